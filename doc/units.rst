@@ -1,0 +1,326 @@
+Units and their ports
+=====================
+
+The RTL is plain Verilog-2005 in rtl/. Buses of repeated units are flattened,
+so expander ``e``'s field ``x`` of width ``w`` is ``x[w*e +: w]``. Every clock
+domain has its own active-high reset, asserted asynchronously and released
+synchronously. A port named ``*_rst`` is that domain's reset.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contains
+   * - ``pms_top``
+     - all
+     - pads, I/O registers and every unit below
+   * - ``clock_reset``
+     - all
+     - PLLs A, B and C, lock detection, one reset synchronizer per domain
+   * - ``ref_monitor``
+     - pin, ctl
+     - reference phase counter, reference toggle watch
+   * - ``run_control``
+     - core, pin, ctl
+     - arm, ready, start trigger, abort net
+   * - ``regs``
+     - ctl
+     - register map
+   * - ``host_port``
+     - sram
+     - register and SRAM access from the host side (testbench path until the
+       host engine is built)
+   * - ``pattern_memory``
+     - sram, core
+     - SRAM controller and arbiter, twelve ``prefetch_ring``
+   * - ``expander``
+     - core
+     - one protocol expander (twelve instances)
+   * - ``merge_tree``
+     - core
+     - twelve ``tree_fifo`` and eleven ``merge_node``
+   * - ``pin_group``
+     - core, pin
+     - fan-out, eight resolvers, eight ``pin_fifo``, eight ``formatter``
+   * - ``pin_timebase``
+     - pin
+     - 48-bit pin time for one side, lower bound to the core domain
+   * - ``fail_logger``
+     - pin, sram
+     - fail record buffer (512 x 144)
+
+Library modules in rtl/lib: ``sdp_ram`` (simple dual-port RAM with a
+registered read, one or two clocks), ``sync_bits`` (two-flop synchronizer),
+``reset_sync``, and ``gray`` conversion functions in ``gray.vh``.
+
+Prefetch ring, core side
+------------------------
+
+One per expander, in ``pattern_memory``. The ring is 512 x 36. The core side
+shows the word at its fetch pointer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ring_valid``
+     - out
+     - 1
+     - ``ring_word`` holds the word at the fetch pointer
+   * - ``ring_word``
+     - out
+     - 36
+     - pattern word with parity
+   * - ``ring_pop``
+     - in
+     - 1
+     - advance the fetch pointer (only while ``ring_valid``)
+   * - ``ring_mark``
+     - in
+     - 1
+     - pulse: remember the fetch pointer as the loop start and stop freeing
+       words from there on
+   * - ``ring_rewind``
+     - in
+     - 1
+     - pulse: fetch pointer back to the loop start
+   * - ``ring_unmark``
+     - in
+     - 1
+     - pulse: free words again up to the fetch pointer
+   * - ``ring_redirect``
+     - in
+     - 1
+     - pulse with ``ring_redirect_addr``: drop the ring's content and refill
+       from that address
+   * - ``ring_redirect_addr``
+     - in
+     - 21
+     - word address
+   * - ``ring_busy``
+     - out
+     - 1
+     - a redirect is in progress, ``ring_valid`` is low
+
+The free pointer that the SRAM side sees walks one word per core cycle, so it
+crosses in Gray code like any FIFO pointer. A redirect is a handshake: the
+core side sends the address, the SRAM side lets its burst in flight land, both
+pointers are set to zero and held until each side's synchronized copy of the
+other's pointer reads zero, and only then does either side resume. Marks are
+cleared by a redirect. At most 256 words may be held behind a mark.
+
+Expander
+--------
+
+``expander #(INDEX)`` in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``arm``
+     - in
+     - 1
+     - pulse: cursor and registers to 0, error flags cleared, redirect to
+       ``start_addr``, run from there
+   * - ``start_addr``
+     - in
+     - 21
+     - quasi-static
+   * - ``abort``
+     - in
+     - 1
+     - level: stop emitting and stop fetching until the next arm
+   * - ring port
+     - 
+     - 
+     - as above, expander is the client
+   * - ``ev_valid``
+     - out
+     - 4
+     - write one event to group ``g``'s tree input FIFO; at most one bit set
+   * - ``ev_data``
+     - out
+     - 72
+     - the event (format in Data formats, Event), shared by the four groups
+   * - ``ev_full``
+     - in
+     - 4
+     - group ``g``'s FIFO is full; ``ev_valid[g]`` must be low while it is set
+   * - ``g_time``
+     - out
+     - 48
+     - the guarantee for all four groups (see below)
+   * - ``pin_lower``
+     - in
+     - 48
+     - lower bound of pin time, for the horizon
+   * - ``quiet``
+     - out
+     - 1
+     - finished, blocked on a full FIFO or held by the horizon
+   * - ``done``
+     - out
+     - 1
+     - ``END`` reached and every event written
+   * - ``program_error``
+     - out
+     - 1
+     - sticky until arm
+   * - ``parity_error``
+     - out
+     - 1
+     - sticky until arm
+   * - ``error_addr``
+     - out
+     - 21
+     - address of the word that stopped the expander
+
+At every clock edge where a tree FIFO samples ``ev_valid`` and ``ev_data`` it
+also samples ``g_time``. ``g_time`` must be a lower bound for the time of every
+event that the expander writes at a later edge. Words are taken from the ring
+only after arm, and parity is checked on each word that is executed.
+
+Merge tree
+----------
+
+``merge_tree`` in the core domain, one per group, with its twelve tree input
+FIFOs (512 x 72, two EBR each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``in_valid``
+     - in
+     - 12
+     - write strobe of each input FIFO
+   * - ``in_data``
+     - in
+     - 12 x 72
+     - events
+   * - ``in_guarantee``
+     - in
+     - 12 x 48
+     - sampled with ``in_valid`` on every edge
+   * - ``in_full``
+     - out
+     - 12
+     - input FIFO full
+   * - ``flush``
+     - in
+     - 1
+     - level: empty every FIFO and node; while high nothing is accepted
+   * - ``out_valid``
+     - out
+     - 1
+     - root event available
+   * - ``out_event``
+     - out
+     - 58
+     - root event (bits 57:0 of the event format)
+   * - ``out_ready``
+     - in
+     - 1
+     - the fan-out takes the root event
+   * - ``out_watermark``
+     - out
+     - 48
+     - ``W``: every root event handed over at a later edge has at least this
+       time
+   * - ``active``
+     - out
+     - 1
+     - a node moved an event or changed its guarantee in this cycle
+
+A tree input FIFO shows a guarantee that belongs to its visible write pointer.
+While the head is not valid, the guarantee it shows must not exceed the time of
+any event that becomes the head later, even when the event is already written
+into the RAM but not yet readable.
+
+Pin group
+---------
+
+``pin_group #(GROUP)`` takes one root and drives eight pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``root_valid``, ``root_event``, ``root_ready``, ``root_watermark``
+     - 
+     - 
+     - from ``merge_tree``
+   * - ``priority``
+     - in
+     - 8 x 5
+     - per pin: bit 4 enable, 3:0 expander (quasi-static, core domain)
+   * - ``conflicts``
+     - out
+     - 8 x 16
+     - saturating conflict counters, core domain, cleared on arm
+   * - ``arm``, ``flush``
+     - in
+     - 1
+     - core domain
+   * - ``active``
+     - out
+     - 1
+     - fan-out or a holding register moved in this cycle
+   * - ``pin_clk`` side: ``pin_time``, ``running``
+     - in
+     - 48, 1
+     - from ``pin_timebase``
+   * - ``drive_data``, ``drive_enable``
+     - out
+     - 8, 8
+     - D inputs of the output I/O registers
+   * - ``comp_high``, ``comp_low``
+     - in
+     - 8, 8
+     - comparator samples, already through the input I/O register and one
+       fabric register
+   * - ``strobe_valid``, ``strobe_fail``
+     - out
+     - 8, 8
+     - one strobe result per pin and tick, pin domain
+   * - ``late``
+     - out
+     - 1
+     - a head entry's time has passed (sticky until arm)
+
+Pin timebase and start
+----------------------
+
+``pin_timebase`` counts pin ticks. The run controller gives it a one-cycle
+``start`` pulse a fixed number of ticks after the accepted trigger sample, and
+the formatter pipelines are aligned so that an event at pattern time ``t``
+leaves the output I/O register at the pin-clock edge ``k + START_LATENCY + t``
+where ``k`` is the edge at which the trigger input register took the accepted
+sample. ``START_LATENCY`` is 24 pin ticks. The strobe for time ``t`` uses the
+comparator levels that the input I/O register took at that same edge, so it
+sees the pin as it stood after every event of the ticks before ``t``.
+
+Fail logger
+-----------
+
+``fail_logger`` takes the strobe results of all 32 pins and writes one record
+for every tick with a failing strobe (Data formats, Fail record). The buffer,
+its pointers, the overflow flag and the dropped-record count are outside both
+the ``pin_clk`` and the ``sram_clk`` resets and are cleared only on arm.

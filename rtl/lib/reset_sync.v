@@ -1,0 +1,20 @@
+// Reset synchronizer, asserted asynchronously and released on the clock.
+module reset_sync #(
+    parameter STAGES = 3
+) (
+    input  wire clk,
+    input  wire async_rst,
+    output wire rst
+);
+
+    (* async_reg = "true" *) reg [STAGES-1:0] chain;
+
+    always @(posedge clk or posedge async_rst)
+        if (async_rst)
+            chain <= {STAGES{1'b1}};
+        else
+            chain <= {chain[STAGES-2:0], 1'b0};
+
+    assign rst = chain[STAGES-1];
+
+endmodule
