@@ -324,3 +324,152 @@ Fail logger
 for every tick with a failing strobe (Data formats, Fail record). The buffer,
 its pointers, the overflow flag and the dropped-record count are outside both
 the ``pin_clk`` and the ``sram_clk`` resets and are cleared only on arm.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Bank side
+   * - ``ch_drive``, ``ch_enable``
+     - out
+     - 32, 32
+     - channels 0 to 15 left, 16 to 31 right
+   * - ``ch_comp_high``, ``ch_comp_low``
+     - in
+     - 32, 32
+     - as above
+   * - ``ref_in``
+     - in
+     - 1
+     - left, LVDS on a GPLL input of bank 7
+   * - ``trig_in``
+     - in
+     - 1
+     - left, LVDS
+   * - ``osc_50m``
+     - in
+     - 1
+     - left
+   * - ``slot_id``
+     - in
+     - 4
+     - left
+   * - ``trig_out``, ``led``
+     - out
+     - 2, 2
+     - right
+   * - ``sram_clk_out``, ``sram_addr``, ``sram_ce_n``, ``sram_we_n``,
+       ``sram_oe_n``, ``sram_adv_n``, ``sram_cke_n``
+     - out
+     - 1, 21, 1, 1, 1, 1, 1
+     - top
+   * - ``sram_dq``
+     - inout
+     - 36
+     - top
+   * - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd``
+     - in
+     - 1, 1, 4
+     - top, ``rgmii_rxc`` on PCLKT0_0
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``, ``phy_mdc``,
+       ``phy_reset_n``
+     - out
+     - 1, 1, 4, 1, 1
+     - bottom, bank 4
+   * - ``phy_mdio``
+     - inout
+     - 1
+     - bottom, bank 4
+   * - ``flash_cs_n``
+     - out
+     - 1
+     - bottom, bank 8 (clock through ``USRMCLK``)
+   * - ``flash_dq``
+     - inout
+     - 4
+     - bottom, bank 8
+   * - ``programn_out``
+     - out
+     - 1
+     - bottom, bank 8, open drain
+
+Register map
+------------
+
+Registers are 32 bits wide in the ``ctl_clk`` domain, at byte addresses.
+Configuration registers (marked C) refuse writes while a run is armed, ready
+or running, and a refused write leaves them unchanged and sets the refused
+flag in ``STATUS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x504D5301
+   * - 0x004
+     - ``CONTROL``
+     - W
+     - bit 0 arm, bit 1 abort, bits 8 to 12 soft reset of core, pin, sram,
+       ctl and rx domains (pulses)
+   * - 0x008
+     - ``STATUS``
+     - R
+     - 2:0 run state (0 idle, 1 armed, 2 ready, 3 running, 4 done,
+       5 aborted), 3 reference good, 6:4 PLL A, B, C locked, 7 trigger before
+       ready seen, 8 write refused (cleared by reading)
+   * - 0x00C
+     - ``ABORT_CAUSE``
+     - R
+     - bit 0 host, 1 reference lost, 2 late event, 3 parity, 4 program error,
+       5 domain reset, 6 PLL unlock
+   * - 0x010
+     - ``START_LATENCY``
+     - R
+     - 24
+   * - 0x014
+     - ``ERROR_INFO``
+     - R
+     - 20:0 word address, 27:24 expander
+   * - 0x018
+     - ``LATE_PIN``
+     - R
+     - 4:0 first pin with a late event
+   * - 0x01C
+     - ``PREFETCH_PARITY``
+     - R
+     - parity errors counted on prefetched words
+   * - 0x020
+     - ``FAIL_STATUS``
+     - R
+     - 9:0 records held, 16 overflow
+   * - 0x024
+     - ``FAIL_DROPPED``
+     - R
+     - records dropped
+   * - 0x040 + 4e
+     - ``START_ADDR[e]``
+     - RW, C
+     - 20:0 start address of expander ``e`` (0 to 11)
+   * - 0x080 + 4p
+     - ``PRIORITY[p]``
+     - RW, C
+     - 3:0 expander, 4 enable, for pin ``p`` (0 to 31)
+   * - 0x100 + 4p
+     - ``CONFLICTS[p]``
+     - R
+     - 15:0 conflict count of pin ``p``
+   * - 0x180 + 4p
+     - ``FAIL_COUNT[p]``
+     - R
+     - 15:0 failing strobes of pin ``p``, saturating
