@@ -259,3 +259,50 @@ One record per tick at which any strobe fails, 144 bits.
      - comparator high of all 32 pins as sampled for that tick
    * - 143:112
      - comparator low of all 32 pins as sampled for that tick
+
+Case files
+----------
+
+A test case is a folder in tests/cases/ with one source file, ``case.pms``,
+in the assembler's text form (Pattern assembler). The reference model turns it
+into the files below, all plain text with one record per line, hexadecimal
+without prefix unless noted. The top-level testbench reads the inputs and
+writes the observed files, and the comparison script checks them against the
+expected files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line
+     - Meaning
+   * - ``sram.hex``
+     - ``ADDR WORD``
+     - 21-bit word address and 36-bit word to preload into pattern memory
+   * - ``regs.txt``
+     - ``ADDR DATA``
+     - register writes, in order, before arm
+   * - ``dut.txt``
+     - ``TICK PIN LEVEL`` (decimal, level ``0``, ``1`` or ``z``)
+     - the DUT drives pin ``PIN`` to ``LEVEL`` from pattern time ``TICK`` on,
+       seen by strobes from ``TICK + 1``; every pin starts at ``z``
+   * - ``run.txt``
+     - ``KEY VALUE`` (decimal)
+     - ``ticks`` run length after start, ``trigger_ns`` trigger arrival
+       relative to the reference edge, ``stall`` ring stall pattern seed
+   * - ``expect_edges.txt``
+     - ``TICK PIN ENABLE DATA`` (decimal)
+     - every change of drive enable or drive data on a pin, at pattern time
+       ``TICK``; every pin starts with both at 0
+   * - ``expect_fails.txt``
+     - ``TIME MASK HIGH LOW``
+     - fail records in order
+   * - ``expect_status.txt``
+     - ``KEY VALUE``
+     - ``abort`` (``none``, ``late``, ``parity``, ``program``), ``conflicts
+       PIN COUNT`` for each pin with a nonzero count, ``error_addr``,
+       ``error_expander``, ``fail_count PIN COUNT``
+
+The pin level seen by a strobe at ``t`` is the drive data while drive enable
+was set after the events of ticks before ``t``, and otherwise the DUT's level
+(``z`` gives both comparators 0).
