@@ -1,0 +1,118 @@
+Interface
+=========
+
+This note gives what is seen at the sequencer's ports and registers. The
+formats of commands, events and records are in Data formats, the ports and
+register addresses in Units and their ports.
+
+Run states
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Left when
+   * - idle (0)
+     - power-up, or a ``ctl_clk`` reset outside a run
+     - arm
+   * - armed (1)
+     - ``CONTROL`` arm is written with a good reference and every PLL locked
+     - ready, or abort
+   * - ready (2)
+     - the event path is quiescent (Event order, Ready)
+     - the accepted start trigger, or abort
+   * - running (3)
+     - the start trigger sample at reference phase 2 is taken while ready
+     - every expander has finished and every per-pin FIFO and holding register
+       is empty (done), or abort
+   * - done (4)
+     - see running
+     - arm
+   * - aborted (5)
+     - any source of the abort net
+     - arm
+
+Arm clears the expanders' error flags, the conflict and fail counters, the
+prefetch parity count, the fail buffer with its overflow flag and dropped
+count, and the trigger flag. Arm is refused while a run is armed, ready or
+running.
+
+Pins
+----
+
+All 32 channels start with drive enable 0 and drive data 0. An event at
+pattern time ``t`` changes its pin's output registers at the ``pin_clk`` edge
+``k + 24 + t``, where ``k`` is the edge at which the trigger input register
+took the accepted sample. Drive 0 and drive 1 set the drive data and assert
+drive enable. Release deasserts drive enable and leaves drive data as it was.
+
+A strobe at ``t`` compares the comparator inputs taken by the input I/O
+register at edge ``k + 24 + t`` (Data formats, Comparator result). A failing
+strobe increments the pin's fail counter and marks the pin in the tick's fail
+record.
+
+Abort releases every drive enable asynchronously. Drive data keeps its last
+value. A late event (a per-pin FIFO head whose time has already passed)
+aborts the run and its pin is kept in ``LATE_PIN``.
+
+Start trigger
+-------------
+
+``trig_in`` is used only at reference phase 2. A rising level sampled there
+while the run is ready starts the run. A trigger sampled while armed but not
+ready sets ``STATUS`` bit 7 and is ignored. A trigger in any other state is
+ignored.
+
+Registers
+---------
+
+Configuration registers (``START_ADDR`` and ``PRIORITY``) can be written only
+in idle, done and aborted. Counters (``CONFLICTS``, ``FAIL_COUNT``,
+``PREFETCH_PARITY``, ``FAIL_DROPPED``) saturate at their maximum and can be
+read at any time. A read during a run returns a value that the counter held
+within the last microsecond. ``ERROR_INFO`` and ``LATE_PIN`` keep the first
+error of a run.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two drives, or two strobes, on one pin at one tick from different
+       expanders
+     - The pin's priority expander wins if priority is enabled and it took
+       part, otherwise the lower index. The conflict counter increments once
+       for every event that arrives for a slot already held by another
+       expander.
+   * - Two actions of one kind on one pin at one tick from the same expander
+     - The last emitted wins. Not a conflict.
+   * - A drive and a strobe on one pin at one tick
+     - Both take effect. The strobe sees the pin as it stood before the tick.
+   * - A host SRAM write and an expander prefetch of the same address
+     - Free order. Each SRAM cycle serves one request, and the host port wins
+       the next cycle when it asks. A prefetch before the write gets the old
+       word, one after it the new word. Pattern loads are made outside a run.
+   * - A host SRAM access during a run
+     - Served between ring bursts. It takes bandwidth from the rings.
+   * - A configuration write during a run
+     - Refused. The register keeps its value and ``STATUS`` bit 8 is set.
+   * - A fail-buffer read while logging
+     - The read returns the oldest record. A record being written in the same
+       cycle is seen by the next read.
+   * - Arm while armed, ready or running
+     - Refused, like a configuration write.
+   * - Abort while idle, done or aborted
+     - The run state goes to aborted and the cause is recorded.
+   * - A start trigger and an abort in the same tick
+     - Abort wins.
+   * - Two abort causes at once
+     - Both bits are set in ``ABORT_CAUSE``.
+   * - A soft reset of one domain and a register access in the first cycle
+       after it ends
+     - The access is served normally. During the reset the host port does
+       not accept a request to that domain.
