@@ -301,7 +301,8 @@ expected files.
      - ``KEY VALUE``
      - ``abort`` (``none``, ``late``, ``parity``, ``program``), ``conflicts
        PIN COUNT`` for each pin with a nonzero count, ``error_addr``,
-       ``error_expander``, ``fail_count PIN COUNT``
+       ``error_expander``, ``fail_count PIN COUNT``, ``fail_overflow``,
+       ``fail_dropped``
 
 The pin level seen by a strobe at ``t`` is the drive data while drive enable
 was set after the events of ticks before ``t``, and otherwise the DUT's level

@@ -1,0 +1,282 @@
+Reference model
+===============
+
+The reference model in ``model/pms`` gives, for one test case, the edges that
+every pin must show, the fail records and the status registers at the end of
+the run. It follows the event path of the design with one function per unit
+and no clock. Expanders turn the pattern image into event streams, each group
+merges its twelve streams in the ideal order, the resolvers fold each pin's
+actions per tick into FIFO entries, and the formatters turn entries into pin
+waveforms and strobe results. The top-level testbench runs the same case on
+the RTL and the two results are compared edge for edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Content
+   * - ``asm.py``
+     - pattern assembler and parity (Pattern assembler)
+   * - ``expander.py``
+     - command execution, loops, serial transactions, program and parity
+       errors, the guarantee published with each write
+   * - ``tree.py``
+     - merge in key order, and the merge-node rule on guarantees
+   * - ``resolver.py``
+     - holding register, same-expander replacement, conflicts and priority
+   * - ``formatter.py``
+     - pin waveforms, DUT levels, strobes, fail buffer and fail counters
+   * - ``sim.py``
+     - one case from image to result, abort and rate checks
+   * - ``case.py``
+     - command line, case files and comparison
+
+Running
+-------
+
+The package needs only the Python standard library. From the repository root::
+
+    PYTHONPATH=model python3 -m pms.case build tests/cases/smoke -o build/model/smoke
+    PYTHONPATH=model python3 -m pms.case compare build/model/smoke
+    PYTHONPATH=model python3 -m pms.case dump tests/cases/smoke --group 0
+    python3 model/selftest.py
+
+``build`` writes the seven files of Data formats, Case files, and prints one
+summary line. A rate warning goes to standard error, and ``--strict`` turns it
+into a failure. ``compare`` reads the three observed files that the testbench
+writes next to the expected ones. ``dump`` prints each group's events in merge
+order with their encoded form and guarantee, or with ``--entries`` the per-pin
+FIFO entries. Exit codes are 0 for a match, 1 for a difference, and 2 for an
+assembly or model error, a missing file or a line that does not parse.
+
+Model rules
+-----------
+
+* Each group's events are ordered by (time, expander index), and events with
+  equal keys keep the order in which their expander emitted them. We take this
+  ideal order as the reference instead of a cycle-accurate tree, because a
+  correct tree must produce exactly it.
+* The guarantee attached to each event is the start time of its command while
+  the command has more events to write, and the cursor after the command with
+  its last event. ``tree.py`` also implements the merge-node rule on these
+  guarantees, and the self-test reveals writes in random order to check that
+  the rule never passes an event early.
+* A ``SER`` command follows Data formats, Serial transactions, with the start
+  and stop flags ignored for UART as for SPI.
+* Release clears drive enable and keeps drive data (Interface, Pins). An edge
+  line is written only when enable or data actually changes.
+* A strobe at ``t`` sees the drive data when drive enable is set after the
+  events of the ticks before ``t``, and otherwise the DUT level set at a tick
+  before ``t``. The tester drive always wins over the DUT, and a line that
+  neither side drives reads as ``z`` (no pull-up).
+* The fail record of a tick carries the comparator levels of all 32 pins, and
+  pins without a strobe at that tick are included.
+* Fail counters count every failing strobe, also after the fail buffer is full.
+  The overflow flag is set by the first record that does not fit, so exactly
+  512 failing ticks do not overflow.
+
+Case file conventions
+---------------------
+
+The case file table in Data formats leaves some details open. The model
+writes them as follows, and ``compare`` expects the testbench to do the same.
+
+* ``expect_status.txt`` is hexadecimal without prefix, pin numbers included
+  (``conflicts a 2`` is pin 10), since only the other files are marked decimal.
+* ``conflicts`` and ``fail_count`` lines appear only for nonzero counts.
+  ``error_addr`` and ``error_expander`` appear only for a parity or program
+  abort.
+* After a fail buffer overflow, two more lines give ``fail_overflow 1`` and
+  ``fail_dropped`` with the dropped count. Without an overflow they are
+  absent.
+* ``regs.txt`` writes every ``START_ADDR`` and ``PRIORITY`` register and does
+  not contain the arm.
+* ``sram.hex`` lists only the words that the case writes. Every other word is
+  unwritten, and its content is left to the testbench's SRAM. A case in which
+  an expander executes an unwritten word is refused, because a random word
+  passes parity once in 16 and then decodes as some command. Prefetching
+  such words is expected and harmless.
+* ``compare`` sorts both edge lists by tick and pin, because the order of
+  edges at one tick on different pins is free. Fail records are compared in
+  file order, and status lines as a set of keys.
+
+Assumptions
+-----------
+
+The model has no notion of time in the core domain, so some outcomes depend on
+how far the event path has filled. We keep cases inside the range where the
+outcome is fixed, and ``build`` refuses a case outside it.
+
+* Full rate is met. The model never expects a late abort. It computes, per
+  group, how many events must already be in the path at start if the tree
+  delivers exactly 0.36 events per tick from ``START_LATENCY`` ticks before
+  time 0, and warns when this exceeds one pin FIFO (512). Such a case may end
+  in a late abort that the model cannot place.
+* A program or parity error aborts the run before the trigger. This holds
+  when the stopping expander writes at most 256 events to each group before
+  it stops, since its own tree input cannot fill and it cannot become
+  quiescent. The expected edges and fail records are then empty. A case with
+  two stopping expanders, or with conflicts, is refused, because the first
+  error and the conflict count would depend on timing.
+* Every event lies before the end of the run. Conflicts are counted in the
+  core domain ahead of pin time, so events after the end would make the
+  count depend on how far the path ran ahead.
+* The host reads the fail buffer only after the run. A read during the run
+  frees space and more records are logged.
+* A parity error is checked before the opcode, and an order error writes
+  the events of its command that come before the offending one.
+
+Not covered
+-----------
+
+* Cycle timing of expanders, trees, fan-out and FIFOs, stalls of the rings,
+  the redirect handshake and the prefetch parity count.
+* The horizon of ``2^30`` ticks, which holds events but changes no outcome in
+  a case of a few thousand ticks.
+* ``START_LATENCY``, the trigger window and the ``stall`` seed, which are
+  passed through to the testbench in ``run.txt``.
+* Resets, reference loss, host aborts, the host link and the run states.
+* Match loops of the later release.
+
+Cases
+-----
+
+Every case lives in ``tests/cases/NAME/case.pms``. The figures below are the
+model's output, with events counted over all expanders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covers
+     - Ticks
+     - Events
+     - Edges
+     - Fail records
+     - Status
+   * - ``smoke``
+     - vectors, edges and strobes on two groups
+     - 40
+     - 16
+     - 10
+     - 2
+     - none
+   * - ``dr01_guarantee``
+     - strobe at cursor + 3 before a 400-tick wait, against a drive at 1,200
+       on the same pin, plus same-tick conflicts with priority
+     - 1,600
+     - 10
+     - 5
+     - 2
+     - none, conflicts on pins 4 and 6
+   * - ``dr02_busy_group``
+     - pin 2 every 5 ticks, pin 9 once, groups 2 and 3 idle
+     - 6,100
+     - 1,203
+     - 1,203
+     - 0
+     - none
+   * - ``dr02_prefill``
+     - 1,200 events in group 0 before the first in groups 1 to 3
+     - 3,800
+     - 1,209
+     - 1,209
+     - 0
+     - none
+   * - ``dr07_unwritten``
+     - short program followed by unwritten memory and a raw bad word
+     - 60
+     - 12
+     - 8
+     - 0
+     - none
+   * - ``dr07_parity``
+     - parity error in an executed word
+     - 100
+     - 4
+     - 0
+     - 0
+     - parity at 0x302, expander 4
+   * - ``program_error``
+     - drive earlier than a strobe already written to the group
+     - 100
+     - 2
+     - 0
+     - 0
+     - program at 0x43, expander 6
+   * - ``dr10_loop256``
+     - loop body of 256 distinct words, 3 passes
+     - 2,718
+     - 800
+     - 800
+     - 0
+     - none
+   * - ``dr10_loop300``
+     - loop body of 300 distinct words, 3 passes
+     - 3,510
+     - 932
+     - 892
+     - 0
+     - none
+   * - ``conflicts_priority``
+     - cross-expander conflicts with and without priority, same-expander
+       release and drive at one tick
+     - 600
+     - 85
+     - 36
+     - 0
+     - none, conflicts on pins 7 and 10 to 15
+   * - ``serial_spi``
+     - three SPI bytes, one failing bit
+     - 300
+     - 98
+     - 71
+     - 1
+     - none
+   * - ``serial_i2c``
+     - three I2C bytes with start and stop, one missing acknowledge
+     - 620
+     - 91
+     - 76
+     - 1
+     - none
+   * - ``serial_uart``
+     - three UART frames, one bad stop bit
+     - 520
+     - 52
+     - 22
+     - 1
+     - none
+   * - ``fails_overflow``
+     - 600 failing ticks
+     - 1,850
+     - 1,801
+     - 601
+     - 512
+     - none, 88 dropped
+   * - ``full_rate``
+     - 0.36 events per tick in every group for 20,000 ticks, twelve
+       expanders
+     - 20,100
+     - 28,896
+     - 25,664
+     - 0
+     - none
+
+The same-expander case in ``conflicts_priority`` needs a release and a drive
+of one pin at one tick from one expander, with the release coming from a
+serial transaction. A serial transaction releases a pin only before its end
+cursor unless its bit period is 0, so the case sends its last I2C byte with
+``BITP`` 0. The whole byte and its stop then fall on tick 480, and the RTL
+must accept a bit period of 0.
+
+Self-test
+---------
+
+``model/selftest.py`` checks the assembler encodings against the command
+table, the serial bit order, each program error, the resolver rules and the
+counter limit, the strobe timing rule and the fail buffer limit. It builds
+every case and requires no rate warning. It also shows that its checks can
+fail: a guarantee taken from a decode stage one command ahead lets the node
+rule pass an event early in ``dr01_guarantee``, and planted differences in the
+observed files make ``compare`` fail.

@@ -1,0 +1,135 @@
+import bisect
+from dataclasses import dataclass
+
+from .expander import DRIVE_0, DRIVE_1, RELEASE, EXPECT_LOW, EXPECT_HIGH, EXPECT_MID
+from .resolver import COUNTER_LIMIT
+
+FAIL_BUFFER_DEPTH = 512
+DROPPED_LIMIT = 0xFFFFFFFF
+
+
+# PIN WAVEFORM
+
+class PinWaveform:
+    def __init__(self, pin, entries):
+        self.pin = pin
+        self.edges = []
+        enable = data = 0
+        for entry in entries:
+            if entry.drive == DRIVE_0:
+                state = (1, 0)
+            elif entry.drive == DRIVE_1:
+                state = (1, 1)
+            elif entry.drive == RELEASE:
+                state = (0, data)
+            else:
+                continue
+            if state != (enable, data):
+                enable, data = state
+                self.edges.append((entry.time, enable, data))
+        self.ticks = [edge[0] for edge in self.edges]
+
+    def state_before(self, tick):
+        position = bisect.bisect_left(self.ticks, tick)
+        if position == 0:
+            return 0, 0
+        return self.edges[position - 1][1:]
+
+
+# DUT LEVELS
+
+class DutLevels:
+    def __init__(self, lines, pins=32):
+        self.ticks = [[] for _ in range(pins)]
+        self.levels = [[] for _ in range(pins)]
+        for tick, pin, level in sorted((line[0], line[1], line[2]) for line in lines):
+            self.ticks[pin].append(tick)
+            self.levels[pin].append(level)
+
+    def level_seen(self, pin, tick):
+        # A level set at TICK reaches the comparators for the strobe at TICK + 1.
+        position = bisect.bisect_left(self.ticks[pin], tick)
+        if position == 0:
+            return "z"
+        return self.levels[pin][position - 1]
+
+
+def pin_level(waveform, dut, tick):
+    enable, data = waveform.state_before(tick)
+    if enable:
+        return str(data)
+    return dut.level_seen(waveform.pin, tick)
+
+
+def comparators(level):
+    if level == "1":
+        return 1, 0
+    if level == "0":
+        return 0, 1
+    return 0, 0
+
+
+def strobe_passes(expect, high, low):
+    if expect == EXPECT_LOW:
+        return low == 1
+    if expect == EXPECT_HIGH:
+        return high == 1
+    if expect == EXPECT_MID:
+        return high == 0 and low == 0
+    raise ValueError(f"strobe code {expect}")
+
+
+# FAIL LOGGER
+
+@dataclass(frozen=True)
+class FailRecord:
+    time: int
+    mask: int
+    high: int
+    low: int
+
+    def text(self):
+        return f"{self.time:012x} {self.mask:08x} {self.high:08x} {self.low:08x}"
+
+
+class FailLogger:
+    def __init__(self, pins=32, depth=FAIL_BUFFER_DEPTH):
+        self.depth = depth
+        self.records = []
+        self.overflow = False
+        self.dropped = 0
+        self.counts = [0] * pins
+        self.failing_ticks = 0
+
+    def log(self, time, mask, high, low):
+        self.failing_ticks += 1
+        for pin in range(len(self.counts)):
+            if mask >> pin & 1:
+                self.counts[pin] = min(self.counts[pin] + 1, COUNTER_LIMIT)
+        if len(self.records) < self.depth:
+            self.records.append(FailRecord(time, mask, high, low))
+        else:
+            self.overflow = True
+            self.dropped = min(self.dropped + 1, DROPPED_LIMIT)
+
+
+def evaluate_strobes(waveforms, entries_by_pin, dut, logger):
+    strobes = {}
+    for pin, entries in enumerate(entries_by_pin):
+        for entry in entries:
+            if entry.strobe:
+                strobes.setdefault(entry.time, []).append((pin, entry.strobe))
+
+    for tick in sorted(strobes):
+        high = low = 0
+        for waveform in waveforms:
+            pin_high, pin_low = comparators(pin_level(waveform, dut, tick))
+            high |= pin_high << waveform.pin
+            low |= pin_low << waveform.pin
+        mask = 0
+        for pin, expect in strobes[tick]:
+            if not strobe_passes(expect, high >> pin & 1, low >> pin & 1):
+                mask |= 1 << pin
+        if mask:
+            logger.log(tick, mask, high, low)
+    return len(strobes)
