@@ -92,7 +92,7 @@ def test_idle_expanders_and_registers():
     image = assemble(".expander 4 0x20\nEND\n.priority 9 3\n.priority 10 2 off")
     writes = dict(image.register_writes())
     assert writes[0x050] == 0x20
-    assert writes[0x040] == image.idle_address == 0x20 + 1 + 0x400
+    assert writes[0x040] == image.idle_address == 0x20 + 0x400
     assert writes[0x0A4] == 0x13 and writes[0x0A8] == 0x02
 
 

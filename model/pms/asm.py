@@ -317,7 +317,7 @@ class Assembler:
         address = self.image.idle_address
         if address is None:
             highest = max(self.image.words, default=-1)
-            address = highest + 1 + IDLE_DISTANCE
+            address = highest + IDLE_DISTANCE
             if address > ADDRESS_MASK:
                 self.fail("no room above the program for the idle END word, give .idle ADDR")
         self.image.idle_address = address
