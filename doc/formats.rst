@@ -179,7 +179,7 @@ to ``d[7]``, and a 1 stop bit. For slot ``j`` from 0 to 9, ``t = T + jP``:
 2. ``t + H``: strobe ``I`` for the same slot of the expected frame (start 0,
    ``e[0]`` to ``e[7]``, stop 1), expect high or low (only with check)
 
-then ``T += 10P``.
+then ``T += 10P``. Start and stop are ignored.
 
 Event
 -----
@@ -303,6 +303,9 @@ expected files.
        PIN COUNT`` for each pin with a nonzero count, ``error_addr``,
        ``error_expander``, ``fail_count PIN COUNT``, ``fail_overflow``,
        ``fail_dropped``
+
+The testbench writes ``observed_edges.txt``, ``observed_fails.txt`` and
+``observed_status.txt`` in the formats of the matching expected files.
 
 The pin level seen by a strobe at ``t`` is the drive data while drive enable
 was set after the events of ticks before ``t``, and otherwise the DUT's level
