@@ -1,0 +1,382 @@
+Protocol expander
+=================
+
+Each of the twelve expanders reads its program from its own prefetch ring,
+expands every command into pin events and writes them, one per core cycle at
+most, to the tree input FIFO of the event's group. With every event it
+publishes one guarantee for all four groups. The commands, their encoding and
+the serial micro-sequences are those of Data formats, Command set, and the
+guarantee follows Event order and conflicts, Key and guarantee. The ports are
+those of Units and their ports, Expander. The RTL is ``expander`` with two
+submodules, ``expander_fetch`` and ``expander_generator``.
+
+We aim at one event per cycle sustained, twice the group rate, so that a single
+expander can keep a group full and still run ahead after a stall.
+
+Pipeline
+--------
+
+Every stage holds at most one word, command or event, and all event stages
+advance together on one enable (``flow``). That enable comes from registers
+only, so no FIFO full flag and no compare result reaches the wide clock
+enables in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Holds
+     - Work
+   * - Fetch
+     - two-word buffer
+     - pops the ring, checks parity, counts loop bodies and passes, drives
+       mark, rewind, unmark and redirect
+   * - Decode
+     - head word of the buffer
+     - classifies the word, finds program errors, executes ``SET``, ``LOOP``
+       and ``END``, forms the cursor step
+   * - Command register
+     - one command and its step
+     - advances the cursor, hands the command and its start time to the
+       generator
+   * - Generator
+     - one command
+     - picks the next event, its pin, action and offset inside the command
+   * - First event stage
+     - start time and 28-bit offset
+     - slot offset plus the offset inside the slot
+   * - Low sum
+     - low 24 bits of the time and the carry
+     - start time plus offset, low half
+   * - Event stage
+     - 48-bit event time
+     - high half with the carry
+   * - Check stage
+     - the event and two check results
+     - per-group order check and horizon test
+   * - Output
+     - main register and skid register
+     - drives ``ev_valid`` and ``ev_data``
+
+The output is a two-entry buffer. The main register drives ``ev_data``
+directly, and ``ev_valid[g]`` is the main register's valid bit gated by
+``ev_full[g]`` and the abort input. When the main register is held by a full
+FIFO, the event behind it goes into the skid register, and the pipeline stops
+one cycle later on the registered skid flag. A full flag therefore reaches
+only the write strobe and the enables of the two output registers, through two
+LUT levels, and never the pipeline enable.
+
+Fetch and loops
+---------------
+
+The fetch unit pops a word whenever the ring shows one and the buffer has a
+free entry, so a pop never waits for the decoder. It checks the byte parity
+of each popped word and keeps one error bit with it. The decoder reports that
+bit only when the word is executed, so words fetched past the end of a program
+never stop a run (DR-07).
+
+Loop control lives in the fetch unit, because it must act before the word
+after the loop is popped.
+
+* A ``LOOP`` with ``L`` of 256 or fewer and ``N`` of two or more is followed by
+  one cycle with ``ring_mark`` and no pop. The fetch pointer then stands on
+  the first word of the body.
+* At the end of every pass but the last, one cycle carries ``ring_rewind``
+  and no pop. When the pass that follows is the last, the next cycle carries
+  ``ring_unmark``, so the ring frees the body while it is read for the last
+  time.
+* A longer body with two or more passes is refetched. At the end of every
+  pass but the last, the fetch unit sends ``ring_redirect`` with the address
+  of the first body word and waits for the handshake.
+* A loop with one pass needs no ring operation.
+
+After a redirect pulse the fetch unit waits until it has seen ``ring_busy``
+high and then low again. The ring raises ``ring_busy`` on the edge after the
+pulse. Words shown in the pulse cycle are never taken.
+
+The fetch unit stops after ``END``, after a word with bad parity or an
+undefined opcode, and after a bad ``LOOP`` (a nested one, or one with ``L`` or
+``N`` of zero). The word address travels with every word so that errors can
+name it.
+
+Cursor and registers
+--------------------
+
+The decoder forms a 28-bit cursor step for the command register: ``PERIOD``
+for ``VEC`` without hold, the advance of ``EDGE``, the ticks of ``WAIT``, and
+``P`` for ``SER``. A serial command then steps the cursor by ``P`` once per
+cycle, 8 times for SPI, 9 to 11 times for I2C and 10 times for UART, while the
+generator expands it. The generator needs at least 10 cycles for the shortest
+serial command, so the repeated steps cost no throughput and no multiple of
+``P`` is ever formed.
+
+The cursor add is register to register, 48 bits plus a registered 28-bit
+step. It is one carry chain of 24 cells and never appeared on a critical path.
+
+``SET`` writes its register in the decoder. A ``SET`` of ``SOFF``, ``BITP``
+or ``SPINS`` waits while the generator or the command register still holds a
+command that reads the old value. ``3Q`` is computed when ``BITP`` is set,
+while ``H``, ``Q`` and ``2Q`` are wiring. On arm the head word of the fetch
+buffer is cleared to zero, and in the next cycle every register loads that
+word, which clears them without a gate per register bit.
+
+Event generation
+----------------
+
+``VEC`` keeps a 16-bit mask of pending drives and strobes and takes the lowest
+pending bit each cycle, drives first, so empty pin codes cost no cycle. A
+count of the remaining events marks the last one. ``EDGE`` is one event.
+
+A serial command runs through slots of one bit period. A slot is a start
+condition, a bit, the SPI closing clock edge or a stop condition, and each
+slot emits two to four events in the order of Data formats, Serial
+transactions. A 28-bit slot offset grows by ``P`` per slot, and each event adds
+its offset inside the slot: zero, ``Q``, ``2Q``, ``3Q``, ``H`` or, for a
+``VEC`` strobe, ``SOFF``. The largest offset is ``10P + 3Q``, below ``2^28``.
+
+Time arithmetic
+---------------
+
+An event time is the command's start time plus its offset, a 48-bit plus
+28-bit sum. It is split into two registered 24-bit halves, the low half with
+its carry in one stage and the high half in the next. No stage has more than
+one 24 or 28-bit carry chain, and nothing multiplies.
+
+Order check and horizon
+-----------------------
+
+The check stage compares each event with the last event that passed the check
+in its group, a 4 x 48 LUT RAM read at the event's group. An earlier time is a
+program error, and that event is never written. The entry is updated when an
+event enters the check stage, so the next event sees it without a bypass.
+
+An event is held in the check stage while its time is ``2^30`` ticks or more
+beyond ``pin_lower``. The limit ``pin_lower + 2^30`` is registered. The exact
+48-bit test on the check stage is registered too, and so lags a new event by
+one cycle. To avoid a lost cycle per event, an 18-bit test of the high bits
+made on entry admits every event that is clearly inside, and only events in
+the last ``2^30`` step before the limit wait one cycle for the exact test.
+
+Guarantee
+---------
+
+A 16-entry LUT RAM queue keeps the start time of every command that still has
+an event to write, oldest first. A command enters when the generator takes it
+and leaves when its last event is written. At most seven commands are in
+flight (generator, four event stages and two output registers), and the
+testbench checks that bound. The free entry at the write pointer takes the
+cursor every cycle, so an empty queue reads the cursor.
+
+``g_time`` is a register updated as follows.
+
+* When the main output register holds a serial event, its time. Every later
+  event of a serial command is at that time or later, and the next command
+  starts at the end of the transaction, so a serial transaction advances the
+  guarantee per event written.
+* Otherwise, when the main register holds an event or the oldest command has
+  not yet shown one, the start time of the oldest command in the queue.
+* Otherwise it holds its value, because the oldest command has already
+  written an event and its remaining events are no earlier.
+
+When the program is finished the cursor is set to all ones, so the guarantee
+reads the maximum time two cycles after ``done``. Arm clears the guarantee,
+and it is not updated in the first cycle after arm, while the queue's free
+entry still holds the last run's cursor. A stopped or aborted expander keeps
+its guarantee. The guarantee is a registered function of the previous cycle's
+state, so it is one cycle more conservative than the rule requires, and it
+never decreases within a run.
+
+Errors, abort and arm
+---------------------
+
+The first error found stops the expander at once. It takes no further word
+and writes no further event, ``program_error`` or ``parity_error`` is set and
+``error_addr`` holds the word address. For an order error that is the address
+of the command whose event was out of order. The decoder runs ahead of the
+event stages, so a program with two errors may report the later one, and the
+events of commands before the reported word may not all be written. The run
+aborts on either flag, so we keep the simpler rule.
+
+``abort`` gates ``ev_valid`` and ``ring_pop`` in the same cycle and halts the
+expander until the next arm. Arm empties every stage and the queue, clears
+the cursor, the registers, the flags and the guarantee, and sends a redirect
+to ``start_addr``.
+
+``quiet`` is registered. It is set when the program is finished, when the
+main register waits on a full FIFO, or when the check stage is held by the
+horizon with nothing ahead of it. Waiting for the ring never sets it.
+
+Rates
+-----
+
+Measured in the unit testbench with a ring that never stalls and FIFOs that
+never fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - Events
+     - Events per cycle
+   * - ``VEC`` with eight events per word
+     - 1,600
+     - 1.000
+   * - ``EDGE`` only
+     - 400
+     - 1.000
+   * - SPI, I2C and UART with check, start and stop
+     - 1,168
+     - 1.000
+
+The same figures hold against the pattern memory's own ring RTL.
+
+Size and timing
+---------------
+
+Out-of-context runs use ``synth_ecp5`` with its defaults and ``nextpnr-ecp5``
+for the LFE5U-85F, speed grade 8, CABGA554, at 120 MHz on ``core_clk``.
+``syn/ooc_expander.sh 1 2 3`` runs three seeds side by side, ``PLACER=static``
+selects the static placer and ``DELAY_PS`` sets an abc9 delay target. Output
+goes to ``build/expander/ooc``. The expander must meet 120 MHz out of context to
+leave margin for 90 MHz in the full device.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Count
+   * - LUT4, total
+     - 1,558
+   * - of which logic
+     - 1,038
+   * - of which carry (188 CCU2C)
+     - 376
+   * - of which LUT RAM and its write ports (24 DPR16X4)
+     - 144
+   * - Flip-flops
+     - 1,224
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placer
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - heap
+     - 130.3 MHz
+     - 134.1 MHz
+     - 140.1 MHz
+   * - static
+     - 140.4 MHz
+     - 132.9 MHz
+     - 136.4 MHz
+
+The worst paths are the stall chain from the stop flags through the decoder
+into the fetch buffer's clock enable, and the generator's serial decode into
+the first event stage, both about 7.6 ns. The estimate of about 1,500 LUTs is
+exceeded by 4%, so twelve expanders take about 18,700 against 18,000.
+
+Most of the excess comes from abc9 mapping for least depth. With a delay
+target of 4 ns (``DELAY_PS=4000``) the expander takes 1,485 LUTs, but heap
+seed 3 then falls to 114.6 MHz, so we keep the default mapping. By block, with
+hierarchy kept, the generator takes about 500 LUTs, the fetch unit about 300
+and the rest of the top level about 790, of which the two LUT RAMs are 144.
+
+Verification
+------------
+
+The unit testbench (``tb/unit/expander``) drives one expander from a
+behavioural ring and checks every written event against streams that a small
+Python model computes from Data formats. The model expands programs word by
+word and shares no code with the RTL. ``run.sh SEED COUNT`` builds the directed
+cases and ``COUNT`` random programs plus ``COUNT / 4`` random programs with
+one planted error, and runs them all in one Icarus simulation.
+
+The behavioural ring fills at random rates with pauses, shows random bubbles,
+and holds ``ring_busy`` for random periods after a redirect. The tree FIFO
+full flags are off, random or held in long blocks. Each case checks:
+
+* every event, per group, in order and field by field, with the expander
+  index and the zero bits
+* no write into a full FIFO and at most one ``ev_valid`` bit
+* every event at or after every ``g_time`` sampled at an earlier edge, and a
+  guarantee that never decreases within a run (DR-01)
+* no event at or beyond ``pin_lower + 2^30``
+* the ring protocol, with no pop together with a pointer operation, no mark
+  while marked, no rewind or unmark without a mark and at most 256 words held
+* the counts of marks, rewinds, unmarks and redirects that the model predicts
+* at most seven commands in the guarantee queue
+* ``done``, an all-ones guarantee and ``quiet`` at the end, and ``quiet`` only
+  while finished or blocked (the horizon case steps ``pin_lower`` on
+  ``quiet``)
+* the error flag and address for every error case, and nothing written after
+  a stop, an abort or a reset
+
+The directed cases cover the DR-01 program, loops of 1, 7 and 256 words with
+one to three passes, refetched loops of 257 and 300 words, ``END`` inside a
+loop, SPI, I2C and UART at bit periods from 0 to ``2^24 - 1`` with every
+combination of check, start and stop, every program error, parity errors in
+and after a loop, a program past which memory is unwritten, an address wrap
+at the top of memory, the horizon, the three rate cases, an abort followed by
+arm both with and without a core reset, and a core reset in mid-traffic
+followed by arm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``run.sh 1 60``, behavioural ring
+     - 140 passed, 0 failed
+   * - ``run.sh 2 60``, behavioural ring
+     - 140 passed, 0 failed
+   * - ``REAL_RING=1 run.sh 3 60``, ring RTL of the pattern memory
+     - 140 passed, 0 failed
+   * - ``verilator --lint-only -Wall``
+     - clean
+
+``plant.sh`` puts one fault at a time into a copy of the RTL and requires the
+testbench to fail on it, with seed 1 and 20 random programs. All five are
+caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing cases
+   * - guarantee taken from the decode cursor
+     - 78, first ``dr01_guarantee``
+   * - I2C edges at ``H`` instead of ``2Q``
+     - 20, first ``i2c_p2``
+   * - no order check
+     - 4, first ``err_order``
+   * - mark in the same cycle as a pop
+     - 24, first ``loop1_x2``
+   * - high-bit horizon test one step too generous
+     - 1, ``horizon_hold``
+
+The unit testbench does not cover loops with thousands of passes (random
+loops have at most four), ``pin_lower`` moving backwards between runs, or the
+expander in the full device at 90 MHz. The ring RTL run depends on the
+current pattern memory sources and is not part of the default run.
+
+Readings of the specification
+-----------------------------
+
+Where Data formats and Units and their ports leave a choice, we read them as
+follows.
+
+* A ``LOOP`` with one pass still opens a loop body, so a ``LOOP`` inside it is
+  nested and a program error.
+* ``END`` inside a loop body ends the program at once, whatever passes remain.
+* A ``SET`` select of 4 to 15 is a program error. Fields marked zero, and the
+  zero bit of ``VEC``, are not checked.
+* The order check compares with the last event written to the group. As
+  every written event already passed it, that is also the latest time in the
+  group, and equal times pass.
+* ``ring_mark`` names the fetch pointer of its own cycle. We never pop in a
+  cycle with a pointer operation, so the order of the two does not matter.
+* After ``ring_redirect`` the ring must show ``ring_busy`` for at least one
+  cycle. The ring RTL raises it on the next edge.
+* ``quiet`` lags by one cycle, which the 64-cycle ready window absorbs.

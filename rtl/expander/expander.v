@@ -1,0 +1,539 @@
+// Protocol expander that turns pattern commands into timed pin events for the four merge trees.
+module expander #(
+    parameter INDEX = 0
+) (
+    input  wire        core_clk,
+    input  wire        core_rst,
+
+    input  wire        arm,
+    input  wire [20:0] start_addr,
+    /* verilator lint_off SYMRSVDWORD */
+    input  wire        abort,
+    /* verilator lint_on SYMRSVDWORD */
+
+    input  wire        ring_valid,
+    input  wire [35:0] ring_word,
+    output wire        ring_pop,
+    output wire        ring_mark,
+    output wire        ring_rewind,
+    output wire        ring_unmark,
+    output wire        ring_redirect,
+    output wire [20:0] ring_redirect_addr,
+    input  wire        ring_busy,
+
+    output wire [3:0]  ev_valid,
+    output wire [71:0] ev_data,
+    input  wire [3:0]  ev_full,
+    output wire [47:0] g_time,
+    input  wire [47:0] pin_lower,
+    output reg         quiet,
+    output reg         done,
+    output reg         program_error,
+    output reg         parity_error,
+    output reg  [20:0] error_addr
+);
+
+    localparam [3:0] EXPANDER = INDEX;
+    localparam [1:0] K_VEC = 2'd0, K_EDGE = 2'd1, K_SER = 2'd2;
+
+    // RUN STATE
+
+    reg  running;
+    reg  halted;
+    wire stopped = program_error | parity_error;
+    wire go      = running & !halted & !abort & !stopped;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            running <= 1'b0;
+            halted  <= 1'b0;
+        end else if (arm) begin
+            running <= 1'b1;
+            halted  <= 1'b0;
+        end else if (abort) begin
+            halted <= 1'b1;
+        end
+
+    // FETCH
+
+    wire        word_valid;
+    wire [31:0] word;
+    wire        parity_bad;
+    wire [20:0] word_addr;
+    wire        word_loop_error;
+    wire        word_take;
+
+    expander_fetch fetch (
+        .core_clk           (core_clk),
+        .core_rst           (core_rst),
+        .arm                (arm),
+        .start_addr         (start_addr),
+        .enable             (go),
+        .ring_valid         (ring_valid),
+        .ring_word          (ring_word),
+        .ring_pop           (ring_pop),
+        .ring_mark          (ring_mark),
+        .ring_rewind        (ring_rewind),
+        .ring_unmark        (ring_unmark),
+        .ring_redirect      (ring_redirect),
+        .ring_redirect_addr (ring_redirect_addr),
+        .ring_busy          (ring_busy),
+        .word_valid         (word_valid),
+        .word_data          (word),
+        .word_parity_error  (parity_bad),
+        .word_addr          (word_addr),
+        .word_loop_error    (word_loop_error),
+        .word_take          (word_take)
+    );
+
+    // DECODE
+
+    wire [3:0] opcode = word[31:28];
+    wire       is_vec  = opcode == 4'h1;
+    wire       is_edge = opcode == 4'h2;
+    wire       is_wait = opcode == 4'h3;
+    wire       is_set  = opcode == 4'h4;
+    wire       is_ser  = opcode == 4'h6;
+    wire       is_end  = opcode == 4'h7;
+
+    reg vec_code_seven;
+    integer k;
+
+    always @* begin
+        vec_code_seven = 1'b0;
+        for (k = 0; k < 8; k = k + 1)
+            vec_code_seven = vec_code_seven | (&word[3*k +: 3]);
+    end
+
+    wire program_bad = word_loop_error | opcode == 4'h0 | opcode[3] |
+                       (is_vec & vec_code_seven) |
+                       (is_edge & word[21:20] == 2'd0) |
+                       (is_set & word[27:26] != 2'd0) |
+                       (is_ser & word[27:26] == 2'd3);
+
+    reg  end_seen;
+    reg  command_valid;
+    reg  command_events;
+    wire command_free;
+    wire generator_busy;
+
+    wire decode_ready = word_valid & go & !end_seen;
+    wire word_fault   = decode_ready & (parity_bad | program_bad);
+    wire needs_slot   = is_vec | is_edge | is_wait | is_ser;
+
+    // A SET of the strobe offset, bit period or serial pins waits until no command in the
+    // generator or the command register can still read the old value.
+    wire set_blocked  = is_set & word[25:24] != 2'd0 & (generator_busy | command_valid);
+
+    assign word_take = decode_ready & !parity_bad & !program_bad & !set_blocked &
+                       (!needs_slot | command_free);
+
+    // EXPANDER REGISTERS
+
+    reg [23:0] period;
+    reg [23:0] strobe_offset;
+    reg [23:0] bit_period;
+    reg [23:0] three_quarter;
+    reg [14:0] serial_pins;
+    reg        clear_registers;
+
+    wire [23:0] set_value = word[23:0];
+    wire        set_write = word_take & is_set;
+
+    // The cycle after arm, the head word is zero and every register takes it as its clear value.
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            clear_registers <= 1'b0;
+        else
+            clear_registers <= arm;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            period        <= 24'd0;
+            strobe_offset <= 24'd0;
+            bit_period    <= 24'd0;
+            three_quarter <= 24'd0;
+            serial_pins   <= 15'd0;
+        end else begin
+            if (clear_registers | (set_write & word[25:24] == 2'd0))
+                period <= set_value;
+            if (clear_registers | (set_write & word[25:24] == 2'd1))
+                strobe_offset <= set_value;
+            if (clear_registers | (set_write & word[25:24] == 2'd2)) begin
+                bit_period    <= set_value;
+                three_quarter <= {2'd0, set_value[23:2]} + {1'b0, set_value[23:2], 1'b0};
+            end
+            if (clear_registers | (set_write & word[25:24] == 2'd3))
+                serial_pins <= set_value[14:0];
+        end
+
+    // CURSOR STEP OF THE WORD
+
+    // A serial command steps the cursor by one bit period per cycle, 8 to 11 times, while the
+    // generator expands it. This avoids a multiplier or a table of period multiples.
+    reg [27:0] word_step;
+    reg [3:0]  word_repeat;
+
+    always @*
+        if (is_ser)
+            word_step = {4'd0, bit_period};
+        else if (is_vec)
+            word_step = word[25] ? 28'd0 : {4'd0, period};
+        else if (is_edge)
+            word_step = {8'd0, word[19:0]};
+        else
+            word_step = word[27:0];
+
+    always @*
+        case (word[27:26])
+            2'd0:    word_repeat = 4'd7;
+            2'd1:    word_repeat = 4'd8 + {3'd0, word[24]} + {3'd0, word[23]};
+            default: word_repeat = 4'd9;
+        endcase
+
+    // COMMAND REGISTER AND CURSOR
+
+    reg  [1:0]  command_kind;
+    reg  [27:0] command_fields;
+    reg  [27:0] command_step;
+    reg  [3:0]  command_repeat;
+    reg  [20:0] command_addr;
+    reg  [47:0] cursor;
+    wire        generator_ready;
+
+    wire command_advance = command_valid & go & (!command_events | generator_ready);
+    wire command_leave   = command_advance & command_repeat == 4'd0;
+    wire generator_take  = command_advance & command_events;
+    assign command_free  = !command_valid | command_leave;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            command_valid  <= 1'b0;
+            command_events <= 1'b0;
+            command_kind   <= K_VEC;
+            command_fields <= 28'd0;
+            command_step   <= 28'd0;
+            command_repeat <= 4'd0;
+            command_addr   <= 21'd0;
+        end else if (arm) begin
+            command_valid <= 1'b0;
+        end else if (word_take & needs_slot) begin
+            command_valid  <= 1'b1;
+            command_events <= is_edge | is_ser | (is_vec & |word[23:0]);
+            command_kind   <= is_ser ? K_SER : is_edge ? K_EDGE : K_VEC;
+            command_fields <= word[27:0];
+            command_step   <= word_step;
+            command_repeat <= is_ser ? word_repeat : 4'd0;
+            command_addr   <= word_addr;
+        end else if (command_advance) begin
+            command_events <= 1'b0;
+            command_repeat <= command_repeat - 4'd1;
+            if (command_leave)
+                command_valid <= 1'b0;
+        end
+
+    // A finished program parks the cursor at the maximum time, which the guarantee then reads.
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            cursor <= 48'd0;
+        else if (arm)
+            cursor <= 48'd0;
+        else if (done)
+            cursor <= {48{1'b1}};
+        else if (command_advance)
+            cursor <= cursor + {20'd0, command_step};
+
+    // GENERATOR
+
+    wire        flow;
+    wire        first_valid;
+    wire [47:0] first_base;
+    wire [27:0] first_offset;
+    wire [4:0]  first_pin;
+    wire        first_kind;
+    wire [1:0]  first_value;
+    wire        first_last;
+    wire        first_tight;
+    wire [20:0] first_addr;
+
+    expander_generator generator (
+        .core_clk      (core_clk),
+        .core_rst      (core_rst),
+        .clear         (arm),
+        .advance       (flow),
+        .take          (generator_take),
+        .cmd_kind      (command_kind),
+        .cmd_fields    (command_fields),
+        .cmd_time      (cursor),
+        .cmd_addr      (command_addr),
+        .strobe_offset (strobe_offset),
+        .bit_period    (bit_period),
+        .three_quarter (three_quarter),
+        .serial_pins   (serial_pins),
+        .busy          (generator_busy),
+        .ready         (generator_ready),
+        .out_valid     (first_valid),
+        .out_base      (first_base),
+        .out_offset    (first_offset),
+        .out_pin       (first_pin),
+        .out_kind      (first_kind),
+        .out_value     (first_value),
+        .out_last      (first_last),
+        .out_tight     (first_tight),
+        .out_addr      (first_addr)
+    );
+
+    // EVENT TIME
+
+    // The 48-bit sum is split into two registered 24-bit halves to keep each carry chain short.
+    reg         low_valid;
+    reg  [24:0] low_sum;
+    reg  [23:0] low_base_high;
+    reg  [3:0]  low_offset_high;
+    reg  [9:0]  low_event;                // pin, kind, value, last, tight
+    reg  [20:0] low_addr;
+
+    reg         event_valid;
+    reg  [47:0] event_time;
+    reg  [9:0]  event_info;
+    reg  [20:0] event_addr;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            low_valid       <= 1'b0;
+            low_sum         <= 25'd0;
+            low_base_high   <= 24'd0;
+            low_offset_high <= 4'd0;
+            low_event       <= 10'd0;
+            low_addr        <= 21'd0;
+            event_valid     <= 1'b0;
+            event_time      <= 48'd0;
+            event_info      <= 10'd0;
+            event_addr      <= 21'd0;
+        end else if (arm) begin
+            low_valid   <= 1'b0;
+            event_valid <= 1'b0;
+        end else if (flow) begin
+            low_valid       <= first_valid;
+            low_sum         <= {1'b0, first_base[23:0]} + {1'b0, first_offset[23:0]};
+            low_base_high   <= first_base[47:24];
+            low_offset_high <= first_offset[27:24];
+            low_event       <= {first_pin, first_kind, first_value, first_last, first_tight};
+            low_addr        <= first_addr;
+
+            event_valid <= low_valid;
+            event_time  <= {low_base_high + {20'd0, low_offset_high} + {23'd0, low_sum[24]},
+                            low_sum[23:0]};
+            event_info  <= low_event;
+            event_addr  <= low_addr;
+        end
+
+    wire [1:0] event_group = event_info[9:8];
+
+    // ORDER AND HORIZON CHECK
+
+    reg  [47:0] last_time [0:3];          // no reset, last_seen qualifies each entry
+    reg  [3:0]  last_seen;
+    reg  [47:0] horizon;
+
+    reg         check_valid;
+    reg  [47:0] check_time;
+    reg  [9:0]  check_info;
+    reg  [20:0] check_addr;
+    reg         check_order_error;
+    reg         check_clear;              // 18 high bits alone put the event inside the horizon
+    reg         check_fresh;              // the event arrived at the last edge
+    reg         check_inside;             // exact test of the event held at the last edge
+
+    // The exact 48-bit test is registered and so lags the check stage by one cycle. An event that
+    // the high bits alone admit does not wait for it, so only events within one 2^30 step of the
+    // horizon lose a cycle.
+    wire check_near  = check_clear | (check_inside & !check_fresh);
+    wire order_error = last_seen[event_group] & (event_time < last_time[event_group]);
+
+    reg  skid_valid;
+    assign flow = go & !skid_valid & !(check_valid & (!check_near | check_order_error));
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            horizon <= 48'd0;
+        else
+            horizon <= {pin_lower[47:30] + 18'd1, pin_lower[29:0]};
+
+    always @(posedge core_clk)
+        if (flow & event_valid)
+            last_time[event_group] <= event_time;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            last_seen <= 4'd0;
+        else if (arm)
+            last_seen <= 4'd0;
+        else if (flow & event_valid)
+            last_seen[event_group] <= 1'b1;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            check_valid       <= 1'b0;
+            check_time        <= 48'd0;
+            check_info        <= 10'd0;
+            check_addr        <= 21'd0;
+            check_order_error <= 1'b0;
+            check_clear       <= 1'b0;
+            check_fresh       <= 1'b0;
+            check_inside      <= 1'b0;
+        end else begin
+            check_fresh  <= flow;
+            check_inside <= check_time < horizon;
+            if (arm) begin
+                check_valid <= 1'b0;
+            end else if (flow) begin
+                check_valid       <= event_valid;
+                check_time        <= event_time;
+                check_info        <= event_info;
+                check_addr        <= event_addr;
+                check_order_error <= order_error;
+                check_clear       <= event_time[47:30] < horizon[47:30];
+            end
+        end
+
+    // OUTPUT
+
+    wire check_move = flow & check_valid;
+
+    reg         main_valid;
+    reg  [47:0] main_time;
+    reg  [3:0]  main_group;
+    reg  [2:0]  main_pin;
+    reg  [2:0]  main_action;              // kind, value
+    reg         main_last;
+    reg         main_tight;
+
+    reg  [47:0] skid_time;
+    reg  [9:0]  skid_info;
+
+    wire [47:0] load_time = skid_valid ? skid_time : check_time;
+    wire [9:0]  load_info = skid_valid ? skid_info : check_info;
+
+    wire main_blocked = |(main_group & ev_full);
+    wire main_write   = main_valid & !main_blocked & go;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            main_valid  <= 1'b0;
+            main_time   <= 48'd0;
+            main_group  <= 4'd0;
+            main_pin    <= 3'd0;
+            main_action <= 3'd0;
+            main_last   <= 1'b0;
+            main_tight  <= 1'b0;
+            skid_valid  <= 1'b0;
+            skid_time   <= 48'd0;
+            skid_info   <= 10'd0;
+        end else if (arm) begin
+            main_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (!main_valid | main_write) begin
+            main_valid  <= skid_valid | check_move;
+            main_time   <= load_time;
+            main_group  <= 4'b0001 << load_info[9:8];
+            main_pin    <= load_info[7:5];
+            main_action <= load_info[4:2];
+            main_last   <= load_info[1];
+            main_tight  <= load_info[0];
+            skid_valid  <= 1'b0;
+        end else if (check_move) begin
+            skid_valid <= 1'b1;
+            skid_time  <= check_time;
+            skid_info  <= check_info;
+        end
+
+    assign ev_valid = main_group & {4{main_write}};
+    assign ev_data  = {14'd0, main_action[1:0], main_action[2], main_pin, EXPANDER, main_time};
+
+    // GUARANTEE
+
+    // Start times of the commands that still have an event to write, oldest first. The free
+    // entry at the write pointer takes the cursor every cycle, so an empty queue reads the cursor.
+    // That entry holds a stale time in the first cycle after arm, so the guarantee skips it.
+    reg  [47:0] pending_time [0:15];
+    reg  [3:0]  pending_write;
+    reg  [3:0]  pending_read;
+    reg         head_started;             // an event of the oldest command reached the output
+    reg  [47:0] guarantee;
+
+    wire        pending_empty = pending_write == pending_read;
+    wire [47:0] head_time     = pending_time[pending_read];
+    wire        command_done  = main_write & main_last;
+
+    always @(posedge core_clk)
+        pending_time[pending_write] <= cursor;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            pending_write <= 4'd0;
+            pending_read  <= 4'd0;
+            head_started  <= 1'b0;
+        end else if (arm) begin
+            pending_write <= 4'd0;
+            pending_read  <= 4'd0;
+            head_started  <= 1'b0;
+        end else begin
+            if (generator_take)
+                pending_write <= pending_write + 4'd1;
+            if (command_done)
+                pending_read <= pending_read + 4'd1;
+
+            if (command_done)
+                head_started <= 1'b0;
+            else if (main_valid)
+                head_started <= 1'b1;
+        end
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            guarantee <= 48'd0;
+        else if (arm)
+            guarantee <= 48'd0;
+        else if (go & !clear_registers & (main_valid | !head_started))
+            guarantee <= main_valid & main_tight ? main_time : head_time;
+
+    assign g_time = guarantee;
+
+    // STATUS
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            end_seen      <= 1'b0;
+            done          <= 1'b0;
+            quiet         <= 1'b0;
+            program_error <= 1'b0;
+            parity_error  <= 1'b0;
+            error_addr    <= 21'd0;
+        end else if (arm) begin
+            end_seen      <= 1'b0;
+            done          <= 1'b0;
+            quiet         <= 1'b0;
+            program_error <= 1'b0;
+            parity_error  <= 1'b0;
+            error_addr    <= 21'd0;
+        end else begin
+            if (word_take & is_end)
+                end_seen <= 1'b1;
+
+            done  <= end_seen & !command_valid & pending_empty;
+            quiet <= go & (done | (main_valid & main_blocked) |
+                           (check_valid & !check_near & !main_valid));
+
+            // The check stage holds an older command than the decoder, so its error wins a tie.
+            if (go & check_valid & check_order_error) begin
+                program_error <= 1'b1;
+                error_addr    <= check_addr;
+            end else if (word_fault) begin
+                parity_error  <= parity_bad;
+                program_error <= !parity_bad;
+                error_addr    <= word_addr;
+            end
+        end
+
+endmodule

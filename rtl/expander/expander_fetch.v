@@ -1,0 +1,212 @@
+// Prefetch ring client of one expander, with loop replay and refetch.
+module expander_fetch (
+    input  wire        core_clk,
+    input  wire        core_rst,
+
+    input  wire        arm,
+    input  wire [20:0] start_addr,
+    input  wire        enable,
+
+    input  wire        ring_valid,
+    input  wire [35:0] ring_word,
+    output wire        ring_pop,
+    output reg         ring_mark,
+    output reg         ring_rewind,
+    output reg         ring_unmark,
+    output reg         ring_redirect,
+    output wire [20:0] ring_redirect_addr,
+    input  wire        ring_busy,
+
+    output wire        word_valid,
+    output wire [31:0] word_data,
+    output wire        word_parity_error,
+    output wire [20:0] word_addr,
+    output wire        word_loop_error,    // nested loop, or a loop of zero words or passes
+    input  wire        word_take
+);
+
+    localparam [2:0] S_IDLE     = 3'd0,
+                     S_REDIRECT = 3'd1,   // redirect pulse out
+                     S_WAIT     = 3'd2,   // waiting for the ring to go busy
+                     S_REFILL   = 3'd3,   // waiting for the ring to finish
+                     S_RUN      = 3'd4,
+                     S_MARK     = 3'd5,
+                     S_REWIND   = 3'd6,
+                     S_UNMARK   = 3'd7;
+
+    reg  [2:0]  state;
+    reg  [20:0] fetch_addr;               // address of the word at the ring's fetch pointer
+    reg         finished;                 // END or a bad word taken, fetch no further
+
+    // LOOP STATE
+
+    reg         in_body;
+    reg         long_body;
+    reg  [11:0] body_length;
+    reg  [11:0] body_left;
+    reg  [15:0] passes_left;
+    reg  [20:0] loop_start;               // also the start address after arm
+
+    // WORD BUFFER
+
+    reg         head_valid;
+    reg  [54:0] head;
+    reg         tail_valid;
+    reg  [54:0] tail;
+
+    // WORD CHECK AT POP
+
+    wire [3:0] byte_ok;
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : parity
+            assign byte_ok[b] = ^{ring_word[32 + b], ring_word[8*b +: 8]};
+        end
+    endgenerate
+
+    wire        word_good  = &byte_ok;
+    wire [3:0]  opcode     = ring_word[31:28];
+    wire [11:0] new_length = ring_word[27:16];
+    wire [15:0] new_passes = ring_word[15:0];
+
+    wire is_loop    = word_good & (opcode == 4'h5);
+    wire is_end     = word_good & (opcode == 4'h7);
+    wire bad_opcode = opcode == 4'h0 || opcode[3];
+    wire loop_error = is_loop & (in_body | new_length == 12'd0 | new_passes == 16'd0);
+    wire stop_fetch = !word_good | is_end | bad_opcode | loop_error;
+
+    // A pop needs only a free tail entry, so it never waits on the decoder.
+    assign ring_pop = enable & !arm & (state == S_RUN) & !finished & ring_valid & !tail_valid;
+
+    wire        pass_end    = in_body & (body_left == 12'd1);
+    wire        more_passes = passes_left != 16'd1;
+    wire [20:0] next_addr   = fetch_addr + 21'd1;
+
+    // SEQUENCER
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            state              <= S_IDLE;
+            fetch_addr         <= 21'd0;
+            finished           <= 1'b0;
+            in_body            <= 1'b0;
+            long_body          <= 1'b0;
+            body_length        <= 12'd0;
+            body_left          <= 12'd0;
+            passes_left        <= 16'd0;
+            loop_start         <= 21'd0;
+            ring_mark          <= 1'b0;
+            ring_rewind        <= 1'b0;
+            ring_unmark        <= 1'b0;
+            ring_redirect      <= 1'b0;
+        end else begin
+            ring_mark     <= 1'b0;
+            ring_rewind   <= 1'b0;
+            ring_unmark   <= 1'b0;
+            ring_redirect <= 1'b0;
+
+            if (arm) begin
+                state         <= S_REDIRECT;
+                ring_redirect <= 1'b1;
+                loop_start    <= start_addr;
+                finished      <= 1'b0;
+                in_body       <= 1'b0;
+            end else if (enable) begin
+                case (state)
+                    S_REDIRECT: begin
+                        state      <= S_WAIT;
+                        fetch_addr <= loop_start;
+                    end
+                    S_WAIT:
+                        if (ring_busy)
+                            state <= S_REFILL;
+                    S_REFILL:
+                        if (!ring_busy)
+                            state <= S_RUN;
+                    S_MARK:
+                        state <= S_RUN;
+                    S_REWIND: begin
+                        fetch_addr <= loop_start;
+                        if (more_passes) begin
+                            state <= S_RUN;
+                        end else begin
+                            state       <= S_UNMARK;
+                            ring_unmark <= 1'b1;
+                        end
+                    end
+                    S_UNMARK:
+                        state <= S_RUN;
+                    default: ;
+                endcase
+
+                if (ring_pop) begin
+                    fetch_addr <= next_addr;
+
+                    if (stop_fetch) begin
+                        finished <= 1'b1;
+                    end else if (is_loop) begin
+                        in_body     <= 1'b1;
+                        long_body   <= new_length > 12'd256;
+                        body_length <= new_length;
+                        body_left   <= new_length;
+                        passes_left <= new_passes;
+                        loop_start  <= next_addr;
+                        if (new_passes != 16'd1 && new_length <= 12'd256) begin
+                            state     <= S_MARK;
+                            ring_mark <= 1'b1;
+                        end
+                    end else if (pass_end) begin
+                        body_left <= body_length;
+                        if (more_passes) begin
+                            passes_left <= passes_left - 16'd1;
+                            if (long_body) begin
+                                state         <= S_REDIRECT;
+                                ring_redirect <= 1'b1;
+                            end else begin
+                                state       <= S_REWIND;
+                                ring_rewind <= 1'b1;
+                            end
+                        end else begin
+                            in_body <= 1'b0;
+                        end
+                    end else if (in_body) begin
+                        body_left <= body_left - 12'd1;
+                    end
+                end
+            end
+        end
+
+    assign ring_redirect_addr = loop_start;
+
+    // WORD BUFFER UPDATE
+
+    wire [54:0] incoming = {loop_error, !word_good, fetch_addr, ring_word[31:0]};
+
+    // Arm zeroes the head word as well. The expander registers load it as their clear value.
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            head_valid <= 1'b0;
+            head       <= 55'd0;
+            tail_valid <= 1'b0;
+            tail       <= 55'd0;
+        end else if (arm) begin
+            head_valid <= 1'b0;
+            head       <= 55'd0;
+            tail_valid <= 1'b0;
+        end else if (word_take | !head_valid) begin
+            head_valid <= tail_valid | ring_pop;
+            head       <= tail_valid ? tail : incoming;
+            tail_valid <= 1'b0;
+        end else if (ring_pop) begin
+            tail_valid <= 1'b1;
+            tail       <= incoming;
+        end
+
+    assign word_valid        = head_valid;
+    assign word_data         = head[31:0];
+    assign word_addr         = head[52:32];
+    assign word_parity_error = head[53];
+    assign word_loop_error   = head[54];
+
+endmodule

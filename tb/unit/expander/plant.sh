@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+here="$(cd "$(dirname "$0")" && pwd)"
+root="$(cd "$here/../../.." && pwd)"
+out="$root/build/expander/plant"
+mkdir -p "$out"
+
+plant() {
+    local name="$1" file="$2" old="$3" new="$4"
+    local copy="$out/$name"
+    rm -rf "$copy"
+    mkdir -p "$copy/rtl"
+    cp "$root"/rtl/expander/*.v "$copy/rtl/"
+    python3 - "$copy/rtl/$file" "$old" "$new" <<'EOF' || return 2
+import sys
+path, old, new = sys.argv[1:]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit("fault line not found once in " + path)
+open(path, "w").write(text.replace(old, new))
+EOF
+    if RTL="$copy/rtl" OUT="$copy" "$here/run.sh" 1 20 > "$copy/log" 2>&1; then
+        echo "MISSED $name"
+        return 1
+    fi
+    echo "caught $name: $(grep -c '^FAIL' "$copy/log") failing cases, first $(grep -m1 '^FAIL' "$copy/log")"
+}
+
+# FAULTS
+
+# Each fault goes into its own copy of the RTL, and the testbench must fail on every one.
+status=0
+
+# Guarantee taken from the decode cursor, the fault of DR-01.
+plant guarantee_from_cursor expander.v \
+    "guarantee <= main_valid & main_tight ? main_time : head_time;" \
+    "guarantee <= cursor;" || status=1
+
+# I2C data and clock edges at the half period instead of two quarters.
+plant i2c_two_quarters expander_generator.v \
+    "wire        two_quarters = protocol == I2C;" \
+    "wire        two_quarters = 1'b0;" || status=1
+
+# No per-group order check.
+plant no_order_check expander.v \
+    "wire order_error = last_seen[event_group] & (event_time < last_time[event_group]);" \
+    "wire order_error = 1'b0;" || status=1
+
+# Mark taken in the same cycle as a pop.
+plant mark_with_pop expander_fetch.v \
+    "(state == S_RUN) & !finished" \
+    "(state == S_RUN || state == S_MARK) & !finished" || status=1
+
+# Coarse horizon test one step too generous.
+plant horizon_off_by_one expander.v \
+    "check_clear       <= event_time[47:30] < horizon[47:30];" \
+    "check_clear       <= event_time[47:30] <= horizon[47:30];" || status=1
+
+exit $status
