@@ -15,7 +15,9 @@ FIFO write stage. Each command carries its start time ``T`` down the expander
 pipeline, and ``G`` is the start time of the oldest command that still has an
 event to write, or the expander's cursor when no command is in flight. Every
 event of a command has a time of at least its ``T``, and the cursor never
-decreases, so this bound holds for all four groups at once. A finished
+decreases, so this bound holds for all four groups at once. Within a serial
+transaction the expander may advance ``G`` to the time of each event as it is
+written, because the transaction's events are emitted in time order. A finished
 expander publishes the maximum time (all ones). A stopped expander (program
 or parity error) keeps its last guarantee, and the run aborts.
 
