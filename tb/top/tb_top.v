@@ -1,0 +1,1301 @@
+// Self-checking top-level testbench that runs one case on pms_top and writes the observed files.
+`timescale 1ns/1ps
+
+// INTERNAL NAMES
+// The host path and the domain resets are the only names inside pms_top that
+// the testbench uses.
+`ifndef TB_HOST
+`define TB_HOST dut.u_host_stub
+`endif
+`ifndef TB_HOST_CLK
+`define TB_HOST_CLK dut.sram_clk
+`endif
+`ifndef TB_RST_CORE
+`define TB_RST_CORE dut.core_rst
+`endif
+`ifndef TB_RST_PIN
+`define TB_RST_PIN dut.pin_rst
+`endif
+`ifndef TB_RST_SRAM
+`define TB_RST_SRAM dut.sram_rst
+`endif
+`ifndef TB_RST_CTL
+`define TB_RST_CTL dut.ctl_rst
+`endif
+`ifndef TB_RST_RX
+`define TB_RST_RX dut.rx_rst
+`endif
+
+module tb_top;
+
+    localparam START_LATENCY    = 24;
+    localparam REF_PERIOD_PS    = 40000;
+    localparam OSC_HALF_A_PS    = 10000;    // 19.999 ns, +50 ppm against nominal
+    localparam OSC_HALF_B_PS    = 9999;
+    localparam RXC_HALF_A_PS    = 4001;     // 8.001 ns, idle receive clock
+    localparam RXC_HALF_B_PS    = 4000;
+    localparam DRIFT_LIMIT_PS   = 12;       // 300 ppm of the reference period
+    localparam DRIFT_EVERY      = 8;        // reference periods per 1 ps step
+    localparam TRIGGER_WIDTH_NS = 40.0;
+    localparam DUT_DELAY_NS     = 2.0;
+    localparam LOOP_DELAY_NS    = 1.0;
+    localparam ENABLE_LIMIT_NS  = 1000.0;   // the specification's limit for releasing drive enables
+    localparam OFF_GRID_NS      = 2.0;
+    localparam END_MARGIN       = 160;      // ticks, as counters may lag a run by up to 1 us
+    localparam DONE_LIMIT       = 70000;    // ticks, as done waits for the coarse pin-time bound
+    localparam MAX_EDGES        = 1 << 18;
+    localparam MAX_DUT          = 1 << 16;
+    localparam MAX_REGS         = 1024;
+    localparam MAX_FAILS        = 4096;
+
+    localparam REG_ID              = 21'h000;
+    localparam REG_CONTROL         = 21'h004;
+    localparam REG_STATUS          = 21'h008;
+    localparam REG_ABORT_CAUSE     = 21'h00C;
+    localparam REG_START_LATENCY   = 21'h010;
+    localparam REG_ERROR_INFO      = 21'h014;
+    localparam REG_LATE_PIN        = 21'h018;
+    localparam REG_PREFETCH_PARITY = 21'h01C;
+    localparam REG_FAIL_STATUS     = 21'h020;
+    localparam REG_FAIL_DROPPED    = 21'h024;
+    localparam REG_CONFLICTS       = 21'h100;
+    localparam REG_FAIL_COUNT      = 21'h180;
+    localparam ID_VALUE            = 32'h504D5301;
+
+    localparam SPACE_REG  = 2'd0;
+    localparam SPACE_SRAM = 2'd1;
+    localparam SPACE_FAIL = 2'd2;
+
+    localparam STATE_IDLE    = 3'd0;
+    localparam STATE_ARMED   = 3'd1;
+    localparam STATE_READY   = 3'd2;
+    localparam STATE_RUNNING = 3'd3;
+    localparam STATE_DONE    = 3'd4;
+    localparam STATE_ABORTED = 3'd5;
+
+    localparam DOMAIN_CORE = 0;
+    localparam DOMAIN_PIN  = 1;
+    localparam DOMAIN_SRAM = 2;
+    localparam DOMAIN_CTL  = 3;
+    localparam DOMAIN_RX   = 4;
+    localparam DOMAIN_NONE = 7;
+
+    // PORTS
+    wire [31:0] ch_drive;
+    wire [31:0] ch_enable;
+    wire [31:0] ch_comp_high;
+    wire [31:0] ch_comp_low;
+    reg         ref_in;
+    reg         trig_in;
+    reg         osc_50m;
+    reg  [3:0]  slot_id;
+    wire [1:0]  trig_out;
+    wire [1:0]  led;
+    wire        sram_clk_out;
+    wire [20:0] sram_addr;
+    wire        sram_ce_n;
+    wire        sram_we_n;
+    wire        sram_oe_n;
+    wire        sram_adv_n;
+    wire        sram_cke_n;
+    wire [35:0] sram_dq;
+    reg         rgmii_rxc;
+    reg         rgmii_rx_ctl;
+    reg  [3:0]  rgmii_rxd;
+    wire        rgmii_txc;
+    wire        rgmii_tx_ctl;
+    wire [3:0]  rgmii_txd;
+    wire        phy_mdc;
+    wire        phy_reset_n;
+    wire        phy_mdio;
+    wire        flash_cs_n;
+    wire [3:0]  flash_dq;
+    wire        programn_out;
+
+    pullup (programn_out);
+    pullup (phy_mdio);
+    pullup (flash_dq[0]);
+    pullup (flash_dq[1]);
+    pullup (flash_dq[2]);
+    pullup (flash_dq[3]);
+
+    pms_top dut (
+        .ch_drive     (ch_drive),
+        .ch_enable    (ch_enable),
+        .ch_comp_high (ch_comp_high),
+        .ch_comp_low  (ch_comp_low),
+        .ref_in       (ref_in),
+        .trig_in      (trig_in),
+        .osc_50m      (osc_50m),
+        .slot_id      (slot_id),
+        .trig_out     (trig_out),
+        .led          (led),
+        .sram_clk_out (sram_clk_out),
+        .sram_addr    (sram_addr),
+        .sram_ce_n    (sram_ce_n),
+        .sram_we_n    (sram_we_n),
+        .sram_oe_n    (sram_oe_n),
+        .sram_adv_n   (sram_adv_n),
+        .sram_cke_n   (sram_cke_n),
+        .sram_dq      (sram_dq),
+        .rgmii_rxc    (rgmii_rxc),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_txd    (rgmii_txd),
+        .phy_mdc      (phy_mdc),
+        .phy_reset_n  (phy_reset_n),
+        .phy_mdio     (phy_mdio),
+        .flash_cs_n   (flash_cs_n),
+        .flash_dq     (flash_dq),
+        .programn_out (programn_out)
+    );
+
+    zbt_sram_model sram (
+        .clk   (sram_clk_out),
+        .addr  (sram_addr),
+        .ce_n  (sram_ce_n),
+        .we_n  (sram_we_n),
+        .oe_n  (sram_oe_n),
+        .adv_n (sram_adv_n),
+        .cke_n (sram_cke_n),
+        .dq    (sram_dq)
+    );
+
+    // ERRORS
+    integer errors;
+    integer x_reports;
+
+    task fail;
+        input [8*160-1:0] text;
+        begin
+            errors = errors + 1;
+            $display("ERROR at %0t: %0s", $realtime, text);
+        end
+    endtask
+
+    // OPTIONS
+    reg [8*512-1:0] case_dir;
+    reg [8*512-1:0] file_path;
+    integer run_ticks;
+    integer trigger_ns;
+    integer stall_seed;
+    reg     drift_enabled;
+    reg     stall_enabled;
+    reg     early_trigger;
+    integer reset_domain;
+    integer reset_tick;
+    reg     reset_after_run;
+    reg     refloss_enabled;
+    integer refloss_tick;
+    integer timeout_us;
+    reg [8*16-1:0] option_text;
+    reg [8*40-1:0] step;
+
+    // REFERENCE AND PIN GRID
+    // The grid keeps running while the reference is held, so the ticks of a
+    // rerun after a reference loss stay on the same count.
+    integer    ref_period_ps;
+    reg        ref_stuck;
+    reg [63:0] ref_index;
+    realtime   ref_edge_time;
+    realtime   next_ref_time;
+    realtime   ref_fall_time;
+    reg [63:0] grid_index;
+    integer    drift_step;
+    integer    drift_count;
+    integer    slot_offset [0:5];
+    event      grid_edge;
+    event      ref_rise;
+
+    initial begin
+        ref_in = 1'b0;
+        ref_stuck = 1'b0;
+        ref_index = 0;
+        grid_index = 0;
+        ref_period_ps = REF_PERIOD_PS;
+        drift_step = 1;
+        drift_count = 0;
+        ref_edge_time = 0.0;
+        next_ref_time = 0.0;
+        ref_fall_time = 0.0;
+        #(13.0);
+        forever begin
+            slot_offset[0] = 0;
+            slot_offset[1] = ref_period_ps / 5;
+            slot_offset[2] = 2 * ref_period_ps / 5;
+            slot_offset[3] = 3 * ref_period_ps / 5;
+            slot_offset[4] = 4 * ref_period_ps / 5;
+            slot_offset[5] = ref_period_ps / 2;
+
+            ref_edge_time = $realtime;
+            next_ref_time = ref_edge_time + ref_period_ps / 1000.0;
+            if (!ref_stuck)
+                ref_in = 1'b1;
+            grid_index = 5 * ref_index;
+            -> ref_rise;
+            -> grid_edge;
+
+            #((slot_offset[1] - slot_offset[0]) / 1000.0);
+            grid_index = grid_index + 1;
+            -> grid_edge;
+            #((slot_offset[2] - slot_offset[1]) / 1000.0);
+            grid_index = grid_index + 1;
+            -> grid_edge;
+            #((slot_offset[5] - slot_offset[2]) / 1000.0);
+            if (!ref_stuck) begin
+                ref_in = 1'b0;
+                ref_fall_time = $realtime;
+            end
+            #((slot_offset[3] - slot_offset[5]) / 1000.0);
+            grid_index = grid_index + 1;
+            -> grid_edge;
+            #((slot_offset[4] - slot_offset[3]) / 1000.0);
+            grid_index = grid_index + 1;
+            -> grid_edge;
+            #((ref_period_ps - slot_offset[4]) / 1000.0);
+
+            if (drift_enabled) begin
+                drift_count = drift_count + 1;
+                if (drift_count == DRIFT_EVERY) begin
+                    drift_count = 0;
+                    if (ref_period_ps + drift_step > REF_PERIOD_PS + DRIFT_LIMIT_PS ||
+                        ref_period_ps + drift_step < REF_PERIOD_PS - DRIFT_LIMIT_PS)
+                        drift_step = -drift_step;
+                    ref_period_ps = ref_period_ps + drift_step;
+                end
+            end
+            ref_index = ref_index + 1;
+        end
+    end
+
+    // Nearest grid edge to a moment, and how far the moment is from it.
+    realtime grid_offset;
+
+    function [63:0] grid_at;
+        input realtime moment;
+        realtime since_edge;
+        realtime tick_ns;
+        integer  slot;
+        begin
+            since_edge = moment - ref_edge_time;
+            tick_ns = ref_period_ps / 5000.0;
+            slot = $rtoi(since_edge / tick_ns + 0.5);
+            grid_offset = since_edge - slot * tick_ns;
+            grid_at = 5 * ref_index + slot;
+        end
+    endfunction
+
+    // OTHER CLOCKS
+    initial begin
+        osc_50m = 1'b0;
+        #(3.7);
+        forever begin
+            osc_50m = 1'b1;
+            #(OSC_HALF_A_PS / 1000.0);
+            osc_50m = 1'b0;
+            #(OSC_HALF_B_PS / 1000.0);
+        end
+    end
+
+    initial begin
+        rgmii_rxc = 1'b0;
+        rgmii_rx_ctl = 1'b0;
+        rgmii_rxd = 4'd0;
+        #(1.3);
+        forever begin
+            rgmii_rxc = 1'b1;
+            #(RXC_HALF_A_PS / 1000.0);
+            rgmii_rxc = 1'b0;
+            #(RXC_HALF_B_PS / 1000.0);
+        end
+    end
+
+    // RUN TIMING
+    reg        run_started;
+    reg [63:0] start_grid;      // edge k, the accepted trigger sample
+
+    function signed [63:0] pattern_tick;
+        input [63:0] grid;
+        begin
+            pattern_tick = $signed(grid - start_grid) - START_LATENCY;
+        end
+    endfunction
+
+    // DUT MODEL
+    integer          dut_count;
+    integer          dut_next;
+    reg signed [63:0] dut_tick  [0:MAX_DUT-1];
+    reg [4:0]         dut_pin   [0:MAX_DUT-1];
+    reg [1:0]         dut_level [0:MAX_DUT-1];  // 0, 1, or 2 for z
+    reg [31:0]        dut_drives;
+    reg [31:0]        dut_value;
+    reg signed [63:0] dut_now;
+
+    integer run_number;
+    integer dut_run;
+
+    always @(grid_edge) begin
+        if (run_started) begin
+            dut_now = pattern_tick(grid_index);
+            dut_run = run_number;
+            #(DUT_DELAY_NS);
+            while (run_started && dut_run == run_number && dut_next < dut_count && dut_tick[dut_next] <= dut_now) begin
+                dut_drives[dut_pin[dut_next]] = (dut_level[dut_next] != 2'd2);
+                dut_value[dut_pin[dut_next]] = (dut_level[dut_next] == 2'd1);
+                dut_next = dut_next + 1;
+            end
+        end
+    end
+
+    // COMPARATOR LOOPBACK
+    reg [31:0] comp_high_now;
+    reg [31:0] comp_low_now;
+    integer    loop_pin;
+
+    always @* begin
+        for (loop_pin = 0; loop_pin < 32; loop_pin = loop_pin + 1) begin
+            if (ch_enable[loop_pin] === 1'b1) begin
+                comp_high_now[loop_pin] = ch_drive[loop_pin];
+                comp_low_now[loop_pin] = ~ch_drive[loop_pin];
+            end else if (ch_enable[loop_pin] === 1'b0) begin
+                comp_high_now[loop_pin] = dut_drives[loop_pin] && dut_value[loop_pin];
+                comp_low_now[loop_pin] = dut_drives[loop_pin] && !dut_value[loop_pin];
+            end else begin
+                comp_high_now[loop_pin] = 1'bx;
+                comp_low_now[loop_pin] = 1'bx;
+            end
+        end
+    end
+
+    assign #(LOOP_DELAY_NS) ch_comp_high = comp_high_now;
+    assign #(LOOP_DELAY_NS) ch_comp_low = comp_low_now;
+
+    // EDGE RECORDER
+    integer    edge_count;
+    reg [63:0] edge_grid   [0:MAX_EDGES-1];
+    reg [4:0]  edge_pin    [0:MAX_EDGES-1];
+    reg [1:0]  edge_state  [0:MAX_EDGES-1];  // {enable, data} after the tick
+    reg [1:0]  edge_before [0:MAX_EDGES-1];  // {enable, data} before the tick
+    integer    last_entry  [0:31];
+    reg [1:0]  pin_state   [0:31];
+    integer    off_grid_reports;
+    realtime   worst_offset;
+    integer    edge_pin_index;
+    reg [1:0]  edge_new;
+    reg [63:0] edge_at;
+
+    always @(ch_enable or ch_drive) begin
+        edge_at = grid_at($realtime);
+        for (edge_pin_index = 0; edge_pin_index < 32; edge_pin_index = edge_pin_index + 1) begin
+            edge_new = {ch_enable[edge_pin_index], ch_drive[edge_pin_index]};
+            if (edge_new !== pin_state[edge_pin_index]) begin
+                // The abort net clears drive enables asynchronously, so a bare
+                // release may fall between grid edges.
+                if (edge_new !== {1'b0, pin_state[edge_pin_index][0]}) begin
+                    if ((grid_offset > 0 ? grid_offset : -grid_offset) > worst_offset)
+                        worst_offset = grid_offset > 0 ? grid_offset : -grid_offset;
+                    if ((grid_offset > OFF_GRID_NS || grid_offset < -OFF_GRID_NS) && off_grid_reports < 10) begin
+                        off_grid_reports = off_grid_reports + 1;
+                        fail("pin output changed away from the pin grid");
+                    end
+                end
+                if (last_entry[edge_pin_index] >= 0 && edge_grid[last_entry[edge_pin_index]] == edge_at) begin
+                    edge_state[last_entry[edge_pin_index]] = edge_new;
+                end else if (edge_count < MAX_EDGES) begin
+                    edge_grid[edge_count] = edge_at;
+                    edge_pin[edge_count] = edge_pin_index;
+                    edge_state[edge_count] = edge_new;
+                    edge_before[edge_count] = pin_state[edge_pin_index];
+                    last_entry[edge_pin_index] = edge_count;
+                    edge_count = edge_count + 1;
+                end else if (edge_count == MAX_EDGES) begin
+                    fail("edge table full");
+                    edge_count = edge_count + 1;
+                end
+                pin_state[edge_pin_index] = edge_new;
+            end
+        end
+    end
+
+    task clear_edges;
+        integer pin;
+        begin
+            edge_count = 0;
+            for (pin = 0; pin < 32; pin = pin + 1) begin
+                last_entry[pin] = -1;
+                pin_state[pin] = {ch_enable[pin], ch_drive[pin]};
+            end
+        end
+    endtask
+
+    // UNKNOWN OUTPUTS
+    reg x_check;
+
+    always @(grid_edge) begin
+        if (x_check && x_reports < 10 &&
+            ^{ch_drive, ch_enable, trig_out, led, sram_clk_out, sram_addr, sram_ce_n, sram_we_n,
+              sram_oe_n, sram_adv_n, sram_cke_n, rgmii_txc, rgmii_tx_ctl, rgmii_txd, phy_mdc,
+              phy_reset_n, flash_cs_n, programn_out} === 1'bx) begin
+            x_reports = x_reports + 1;
+            fail("unknown value on an output after reset");
+            $display("  ch_enable %h ch_drive %h trig_out %b led %b", ch_enable, ch_drive, trig_out, led);
+            $display("  sram clk %b addr %h ce %b we %b oe %b adv %b cke %b", sram_clk_out, sram_addr,
+                     sram_ce_n, sram_we_n, sram_oe_n, sram_adv_n, sram_cke_n);
+            $display("  rgmii txc %b ctl %b txd %h mdc %b phy_reset_n %b flash_cs_n %b programn %b", rgmii_txc,
+                     rgmii_tx_ctl, rgmii_txd, phy_mdc, phy_reset_n, flash_cs_n, programn_out);
+        end
+    end
+
+    // DOMAIN RESETS
+    wire [4:0] domain_reset = {`TB_RST_RX, `TB_RST_CTL, `TB_RST_SRAM, `TB_RST_PIN, `TB_RST_CORE};
+    realtime   reset_rise_time [0:4];
+    realtime   reset_fall_time [0:4];
+    reg [4:0]  domain_reset_last;
+    integer    reset_bit;
+
+    initial begin
+        domain_reset_last = 5'b00000;
+        for (reset_bit = 0; reset_bit < 5; reset_bit = reset_bit + 1) begin
+            reset_rise_time[reset_bit] = 0.0;
+            reset_fall_time[reset_bit] = 0.0;
+        end
+    end
+
+    always @(domain_reset) begin
+        for (reset_bit = 0; reset_bit < 5; reset_bit = reset_bit + 1) begin
+            if (domain_reset[reset_bit] === 1'b1 && domain_reset_last[reset_bit] !== 1'b1)
+                reset_rise_time[reset_bit] = $realtime;
+            if (domain_reset[reset_bit] === 1'b0 && domain_reset_last[reset_bit] === 1'b1)
+                reset_fall_time[reset_bit] = $realtime;
+        end
+        domain_reset_last = domain_reset;
+    end
+
+    // ENABLE RELEASE WATCH
+    reg      release_watch;
+    realtime release_time;
+
+    always @(ch_enable) begin
+        if (release_watch && ch_enable === 32'd0) begin
+            release_time = $realtime;
+            release_watch = 1'b0;
+        end
+    end
+
+    // HOST PATH
+    integer     host_timeout_cycles;
+    reg [143:0] host_data;
+    reg [1:0]   host_status;
+    reg         host_ok;
+    integer     host_wait;
+    reg         host_done;
+    integer     guard_domain;   // a domain whose reset must hold off acceptance
+
+    // Requests are driven on the falling edge and the handshake is sampled
+    // 1 ns later, away from the rising edge that transfers them. Verilator
+    // resumes a process waiting on a rising edge after that edge's updates,
+    // and cmd_ready depends on cmd_space without a register.
+    task host_access;
+        input        write;
+        input [1:0]  space;
+        input [20:0] address;
+        input [35:0] wdata;
+        input        want_response;
+        begin
+            host_ok = 1'b0;
+            host_data = 144'd0;
+            host_status = 2'd0;
+            @(negedge `TB_HOST_CLK);
+            `TB_HOST.cmd_write = write;
+            `TB_HOST.cmd_space = space;
+            `TB_HOST.cmd_addr = address;
+            `TB_HOST.cmd_wdata = wdata;
+            `TB_HOST.cmd_valid = 1'b1;
+
+            host_wait = 0;
+            host_done = 1'b0;
+            while (!host_done) begin
+                #(1.0);
+                if (`TB_HOST.cmd_ready === 1'b1) begin
+                    host_done = 1'b1;
+                    if (guard_domain != DOMAIN_NONE && domain_reset[guard_domain] === 1'b1)
+                        fail("host port accepted a request while the domain behind it was in reset");
+                end else if (host_wait >= host_timeout_cycles) begin
+                    host_done = 1'b1;
+                end
+                host_wait = host_wait + 1;
+                @(negedge `TB_HOST_CLK);
+            end
+            `TB_HOST.cmd_valid = 1'b0;
+
+            if (host_wait > host_timeout_cycles) begin
+                $display("  host request space %0d address %h not accepted", space, address);
+            end else if (!want_response) begin
+                host_ok = 1'b1;
+            end else begin
+                host_wait = 0;
+                host_done = 1'b0;
+                while (!host_done) begin
+                    #(1.0);
+                    if (`TB_HOST.rsp_valid === 1'b1) begin
+                        host_done = 1'b1;
+                        host_ok = 1'b1;
+                        host_data = `TB_HOST.rsp_data;
+                        host_status = `TB_HOST.rsp_status;
+                        if (guard_domain != DOMAIN_NONE && domain_reset[guard_domain] === 1'b1)
+                            fail("host port answered while the domain behind it was in reset");
+                    end else begin
+                        host_wait = host_wait + 1;
+                        if (host_wait > host_timeout_cycles)
+                            host_done = 1'b1;
+                        else
+                            @(negedge `TB_HOST_CLK);
+                    end
+                end
+                if (!host_ok)
+                    $display("  no response to space %0d address %h", space, address);
+            end
+        end
+    endtask
+
+    reg [31:0] reg_value;
+
+    task reg_read;
+        input [20:0] address;
+        begin
+            host_access(1'b0, SPACE_REG, address, 36'd0, 1'b1);
+            reg_value = host_data[31:0];
+            if (!host_ok)
+                fail("register read timed out");
+            else if (host_status != 2'd0)
+                fail("register read refused");
+        end
+    endtask
+
+    task reg_write;
+        input [20:0] address;
+        input [31:0] data;
+        begin
+            host_access(1'b1, SPACE_REG, address, {4'd0, data}, 1'b1);
+            if (!host_ok)
+                fail("register write timed out");
+            else if (host_status != 2'd0)
+                fail("register write refused by the host port");
+        end
+    endtask
+
+    // STALL TRAFFIC
+    // Host SRAM reads take arbiter cycles from the prefetch rings.
+    integer stall_state;
+    integer stall_reads;
+    integer stall_gap;
+
+    task stall_traffic;
+        begin
+            if (stall_enabled) begin
+                stall_gap = {$random(stall_state)} % 24;
+                repeat (stall_gap) @(posedge `TB_HOST_CLK);
+                host_access(1'b0, SPACE_SRAM, {$random(stall_state)} % (1 << 21), 36'd0, 1'b1);
+                if (!host_ok)
+                    fail("host SRAM read timed out");
+                stall_reads = stall_reads + 1;
+            end else begin
+                repeat (16) @(posedge `TB_HOST_CLK);
+            end
+        end
+    endtask
+
+    task wait_tick;
+        input signed [63:0] tick;
+        begin
+            while (pattern_tick(grid_index) < tick)
+                stall_traffic;
+        end
+    endtask
+
+    // CASE FILES
+    integer    file;
+    integer    scan;
+    reg [63:0] scan_a;
+    reg [63:0] scan_b;
+    reg [63:0] scan_c;
+    reg [8*16-1:0] scan_key;
+    integer    scan_value;
+    reg [7:0]  scan_level;
+
+    integer    regs_count;
+    reg [20:0] regs_addr [0:MAX_REGS-1];
+    reg [31:0] regs_data [0:MAX_REGS-1];
+
+    integer     expect_fail_count;
+    reg [143:0] expect_fail [0:MAX_FAILS-1];
+
+    task open_case_file;
+        input [8*32-1:0] name;
+        begin
+            $sformat(file_path, "%0s/%0s", case_dir, name);
+            file = $fopen(file_path, "r");
+            if (file == 0)
+                fail("missing case file");
+            if (file == 0)
+                $display("  cannot open %0s", file_path);
+        end
+    endtask
+
+    task load_case;
+        reg signed [63:0] last_tick;
+        begin
+            run_ticks = -1;
+            trigger_ns = 0;
+            stall_seed = 0;
+            open_case_file("run.txt");
+            if (file != 0) begin
+                while (!$feof(file)) begin
+                    scan = $fscanf(file, "%s %d\n", scan_key, scan_value);
+                    if (scan == 2) begin
+                        if (scan_key == "ticks")
+                            run_ticks = scan_value;
+                        else if (scan_key == "trigger_ns")
+                            trigger_ns = scan_value;
+                        else if (scan_key == "stall")
+                            stall_seed = scan_value;
+                        else
+                            fail("unknown key in run.txt");
+                    end else if (scan != -1) begin
+                        fail("unreadable line in run.txt");
+                        scan = $fgetc(file);
+                    end
+                end
+                $fclose(file);
+            end
+            if (run_ticks < 0)
+                fail("run.txt gives no ticks");
+
+            regs_count = 0;
+            open_case_file("regs.txt");
+            if (file != 0) begin
+                while (!$feof(file)) begin
+                    scan = $fscanf(file, "%h %h\n", scan_a, scan_b);
+                    if (scan == 2 && regs_count < MAX_REGS) begin
+                        regs_addr[regs_count] = scan_a[20:0];
+                        regs_data[regs_count] = scan_b[31:0];
+                        regs_count = regs_count + 1;
+                    end else if (scan != -1) begin
+                        fail("unreadable line in regs.txt");
+                        scan = $fgetc(file);
+                    end
+                end
+                $fclose(file);
+            end
+
+            dut_count = 0;
+            last_tick = 0;
+            open_case_file("dut.txt");
+            if (file != 0) begin
+                while (!$feof(file)) begin
+                    scan = $fscanf(file, "%d %d %s\n", scan_a, scan_b, scan_level);
+                    if (scan == 3 && dut_count < MAX_DUT && scan_b < 32 &&
+                        (scan_level == "0" || scan_level == "1" || scan_level == "z")) begin
+                        dut_tick[dut_count] = scan_a;
+                        dut_pin[dut_count] = scan_b[4:0];
+                        dut_level[dut_count] = scan_level == "z" ? 2'd2 : scan_level == "1" ? 2'd1 : 2'd0;
+                        if ($signed(scan_a) < last_tick)
+                            fail("dut.txt is not in tick order");
+                        last_tick = scan_a;
+                        dut_count = dut_count + 1;
+                    end else if (scan != -1) begin
+                        fail("unreadable line in dut.txt");
+                        scan = $fgetc(file);
+                    end
+                end
+                $fclose(file);
+            end
+
+            expect_fail_count = 0;
+            open_case_file("expect_fails.txt");
+            if (file != 0) begin
+                while (!$feof(file)) begin
+                    scan = $fscanf(file, "%h %h %h %h\n", scan_a, scan_b, scan_c, scan_value);
+                    if (scan == 4 && expect_fail_count < MAX_FAILS) begin
+                        expect_fail[expect_fail_count] = {scan_value[31:0], scan_c[31:0], scan_b[31:0], scan_a[47:0]};
+                        expect_fail_count = expect_fail_count + 1;
+                    end else if (scan != -1) begin
+                        fail("unreadable line in expect_fails.txt");
+                        scan = $fgetc(file);
+                    end
+                end
+                $fclose(file);
+            end
+            $display("case %0s: ticks %0d, trigger %0d ns, %0d register writes, %0d DUT changes, %0d expected fail records",
+                     case_dir, run_ticks, trigger_ns, regs_count, dut_count, expect_fail_count);
+        end
+    endtask
+
+    // RUN STEPS
+    reg [2:0]  run_state;
+    reg [31:0] status_value;
+    integer    poll_count;
+    reg        ready_seen;
+    integer    reg_index;
+
+    task read_status;
+        begin
+            reg_read(REG_STATUS);
+            status_value = reg_value;
+            run_state = reg_value[2:0];
+        end
+    endtask
+
+    task wait_clocks_good;
+        begin
+            poll_count = 0;
+            read_status;
+            while (!(status_value[3] && status_value[6:4] == 3'b111) && poll_count < 500) begin
+                repeat (32) @(posedge `TB_HOST_CLK);
+                read_status;
+                poll_count = poll_count + 1;
+            end
+            if (!(status_value[3] && status_value[6:4] == 3'b111))
+                fail("reference good and PLL locks never reported");
+        end
+    endtask
+
+    reg [63:0] trigger_target;
+
+    // The trigger is launched relative to the next reference edge and held
+    // for one reference period, so exactly one phase-2 sample sees it high.
+    task fire_trigger;
+        input integer offset_ns;
+        begin
+            @(ref_rise);
+            trigger_target = ref_index + 1;
+            #(next_ref_time + offset_ns - $realtime);
+            trig_in = 1'b1;
+            #(TRIGGER_WIDTH_NS);
+            trig_in = 1'b0;
+        end
+    endtask
+
+    task arm_and_start;
+        input first_run;
+        begin
+            clear_edges;
+            run_started = 1'b0;
+            run_number = run_number + 1;
+            dut_next = 0;
+            dut_drives = 32'd0;
+            dut_value = 32'd0;
+
+            for (reg_index = 0; reg_index < regs_count; reg_index = reg_index + 1)
+                reg_write(regs_addr[reg_index], regs_data[reg_index]);
+            read_status;
+            if (status_value[8])
+                fail("a configuration write before arm was refused");
+
+            reg_write(REG_CONTROL, 32'h1);
+            read_status;
+            if (status_value[8])
+                fail("arm was refused");
+
+            if (early_trigger && first_run) begin
+                if (run_state == STATE_ARMED) begin
+                    fire_trigger(0);
+                    read_status;
+                    if (run_state == STATE_ARMED && !status_value[7])
+                        fail("a trigger before ready did not set STATUS bit 7");
+                    if (run_state == STATE_RUNNING)
+                        fail("a trigger before ready started the run");
+                end else begin
+                    $display("note: run state %0d right after arm, early trigger skipped", run_state);
+                end
+            end
+
+            step = "waiting for ready";
+            poll_count = 0;
+            while (run_state != STATE_READY && run_state != STATE_ABORTED && poll_count < 4000) begin
+                stall_traffic;
+                read_status;
+                poll_count = poll_count + 1;
+            end
+            ready_seen = (run_state == STATE_READY);
+            if (run_state == STATE_ABORTED) begin
+                $display("run aborted before ready");
+            end else if (!ready_seen) begin
+                fail("ready never reported");
+                $display("  run state %0d", run_state);
+            end else begin
+                if (early_trigger && first_run && status_value[7] !== 1'b1)
+                    fail("STATUS bit 7 not set after an early trigger");
+
+                // Edges are recorded from here on. Arm clears drive data that an
+                // aborted run left behind, and every pin must start at 0.
+                if (ch_enable !== 32'd0 || ch_drive !== 32'd0) begin
+                    fail("pin outputs not at 0 when ready");
+                    $display("  enable %h data %h", ch_enable, ch_drive);
+                end
+                clear_edges;
+                fire_trigger(trigger_ns);
+                start_grid = 5 * trigger_target + 2;
+                run_started = 1'b1;
+                $display("trigger at %0d ns to reference edge %0d, start edge k = %0d",
+                         trigger_ns, trigger_target, start_grid);
+            end
+        end
+    endtask
+
+    // RESULTS
+    reg [31:0]  abort_cause;
+    reg [31:0]  error_info;
+    reg [31:0]  late_pin;
+    reg [31:0]  prefetch_parity;
+    reg [31:0]  fail_status;
+    reg [31:0]  fail_dropped;
+    reg [15:0]  conflicts  [0:31];
+    reg [15:0]  fail_count [0:31];
+    integer     fail_record_count;
+    reg [143:0] fail_record [0:MAX_FAILS-1];
+    integer     result_pin;
+    integer     drain_rounds;
+    integer     drain_index;
+    integer     drain_held;
+
+    task drain_fails;
+        begin
+            fail_record_count = 0;
+            drain_rounds = 0;
+            reg_read(REG_FAIL_STATUS);
+            drain_held = reg_value[9:0];
+            while (drain_held != 0 && drain_rounds < 8) begin
+                for (drain_index = 0; drain_index < drain_held; drain_index = drain_index + 1) begin
+                    host_access(1'b0, SPACE_FAIL, 21'd0, 36'd0, 1'b1);
+                    if (!host_ok || host_status != 2'd0)
+                        fail("fail buffer read failed");
+                    else if (fail_record_count < MAX_FAILS) begin
+                        fail_record[fail_record_count] = host_data;
+                        fail_record_count = fail_record_count + 1;
+                    end
+                end
+                reg_read(REG_FAIL_STATUS);
+                drain_held = reg_value[9:0];
+                drain_rounds = drain_rounds + 1;
+            end
+            if (drain_held != 0)
+                fail("fail buffer did not drain");
+            fail_status = reg_value;
+            reg_read(REG_FAIL_DROPPED);
+            fail_dropped = reg_value;
+        end
+    endtask
+
+    task read_results;
+        begin
+            step = "reading results";
+            read_status;
+            reg_read(REG_ABORT_CAUSE);
+            abort_cause = reg_value;
+            reg_read(REG_ERROR_INFO);
+            error_info = reg_value;
+            reg_read(REG_LATE_PIN);
+            late_pin = reg_value;
+            reg_read(REG_PREFETCH_PARITY);
+            prefetch_parity = reg_value;
+            reg_read(REG_START_LATENCY);
+            if (reg_value != START_LATENCY)
+                fail("START_LATENCY register is not 24");
+            for (result_pin = 0; result_pin < 32; result_pin = result_pin + 1) begin
+                reg_read(REG_CONFLICTS + 4 * result_pin);
+                conflicts[result_pin] = reg_value[15:0];
+                reg_read(REG_FAIL_COUNT + 4 * result_pin);
+                fail_count[result_pin] = reg_value[15:0];
+            end
+            drain_fails;
+            if (run_started && abort_cause == 32'd0 && run_state != STATE_DONE)
+                $display("note: run state %0d, not done, %0d ticks after the run length",
+                         run_state, pattern_tick(grid_index) - run_ticks);
+            $display("result: run state %0d, abort cause %h, error info %h, late pin %0d, prefetch parity %0d",
+                     run_state, abort_cause, error_info, late_pin[4:0], prefetch_parity);
+            $display("result: %0d fail records, fail status %h, dropped %0d, %0d host SRAM reads",
+                     fail_record_count, fail_status, fail_dropped, stall_reads);
+        end
+    endtask
+
+    // Records drained after a disruption must be a prefix of the expected
+    // list and hold every record well before the disruption.
+    task check_fail_prefix;
+        input signed [63:0] disruption_tick;
+        integer index;
+        integer needed;
+        begin
+            needed = 0;
+            for (index = 0; index < expect_fail_count; index = index + 1)
+                if ($signed({16'd0, expect_fail[index][47:0]}) < disruption_tick - 64)
+                    needed = index + 1;
+            for (index = 0; index < fail_record_count; index = index + 1)
+                if (index >= expect_fail_count || fail_record[index] !== expect_fail[index]) begin
+                    fail("fail record kept over a disruption differs from the expected list");
+                    $display("  record %0d: %h", index, fail_record[index]);
+                    index = fail_record_count;
+                end
+            if (fail_record_count < needed) begin
+                fail("fail records logged before a disruption were lost");
+                $display("  %0d kept, %0d expected before tick %0d", fail_record_count, needed, disruption_tick);
+            end
+            $display("disruption at tick %0d: %0d fail records kept, %0d needed, %0d dropped",
+                     disruption_tick, fail_record_count, needed, fail_dropped);
+        end
+    endtask
+
+    // OBSERVED FILES
+    integer out_file;
+    integer run_start;
+    integer run_end;
+    integer write_index;
+    integer write_pin;
+    integer written_edges;
+    reg signed [63:0] write_tick;
+    reg [8*16-1:0] abort_name;
+
+    task write_observed;
+        begin
+            $sformat(file_path, "%0s/observed_edges.txt", case_dir);
+            out_file = $fopen(file_path, "w");
+            written_edges = 0;
+            if (edge_count != 0 && !run_started)
+                fail("pin outputs changed in a run that never started");
+            run_start = 0;
+            while (run_started && run_start < edge_count && run_start < MAX_EDGES) begin
+                run_end = run_start;
+                while (run_end < edge_count && run_end < MAX_EDGES && edge_grid[run_end] == edge_grid[run_start])
+                    run_end = run_end + 1;
+                write_tick = pattern_tick(edge_grid[run_start]);
+                for (write_pin = 0; write_pin < 32; write_pin = write_pin + 1)
+                    for (write_index = run_start; write_index < run_end; write_index = write_index + 1)
+                        if (edge_pin[write_index] == write_pin && edge_state[write_index] !== edge_before[write_index] &&
+                            write_tick < run_ticks) begin
+                            $fdisplay(out_file, "%0d %0d %b %b", write_tick, write_pin,
+                                      edge_state[write_index][1], edge_state[write_index][0]);
+                            written_edges = written_edges + 1;
+                        end
+                run_start = run_end;
+            end
+            $fclose(out_file);
+
+            $sformat(file_path, "%0s/observed_fails.txt", case_dir);
+            out_file = $fopen(file_path, "w");
+            for (write_index = 0; write_index < fail_record_count; write_index = write_index + 1)
+                $fdisplay(out_file, "%0h %0h %0h %0h", fail_record[write_index][47:0], fail_record[write_index][79:48],
+                          fail_record[write_index][111:80], fail_record[write_index][143:112]);
+            $fclose(out_file);
+
+            $sformat(file_path, "%0s/observed_status.txt", case_dir);
+            out_file = $fopen(file_path, "w");
+            if (abort_cause[6:0] == 7'd0)
+                abort_name = "none";
+            else if (abort_cause[6:0] == 7'b0000100)
+                abort_name = "late";
+            else if (abort_cause[6:0] == 7'b0001000)
+                abort_name = "parity";
+            else if (abort_cause[6:0] == 7'b0010000)
+                abort_name = "program";
+            else
+                $sformat(abort_name, "cause_%0h", abort_cause[6:0]);
+            $fdisplay(out_file, "abort %0s", abort_name);
+            for (write_pin = 0; write_pin < 32; write_pin = write_pin + 1)
+                if (conflicts[write_pin] != 16'd0)
+                    $fdisplay(out_file, "conflicts %0h %0h", write_pin, conflicts[write_pin]);
+            if (abort_cause[3] || abort_cause[4]) begin
+                $fdisplay(out_file, "error_addr %0h", error_info[20:0]);
+                $fdisplay(out_file, "error_expander %0h", error_info[27:24]);
+            end
+            for (write_pin = 0; write_pin < 32; write_pin = write_pin + 1)
+                if (fail_count[write_pin] != 16'd0)
+                    $fdisplay(out_file, "fail_count %0h %0h", write_pin, fail_count[write_pin]);
+            if (fail_status[16]) begin
+                $fdisplay(out_file, "fail_overflow 1");
+                $fdisplay(out_file, "fail_dropped %0h", fail_dropped);
+            end
+            $fclose(out_file);
+            $display("observed: %0d edges, %0d fail records, worst output offset from the grid %0.3f ns",
+                     written_edges, fail_record_count, worst_offset);
+        end
+    endtask
+
+    // DISRUPTIONS
+    reg [31:0]        enables_before;
+    realtime          request_time;
+    reg signed [63:0] disruption_tick;
+    integer           wait_count;
+
+    function integer ones;
+        input [31:0] value;
+        integer bit_index;
+        begin
+            ones = 0;
+            for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+                ones = ones + value[bit_index];
+        end
+    endfunction
+
+    task soft_reset;
+        input integer domain;
+        input         mid_run;
+        begin
+            step = "domain reset";
+            enables_before = ch_enable;
+            disruption_tick = pattern_tick(grid_index);
+            $display("soft reset of domain %0d at tick %0d with %0d drive enables set",
+                     domain, disruption_tick, ones(enables_before));
+            if (mid_run && domain != DOMAIN_RX && enables_before == 32'd0)
+                $display("note: no drive enable set when the reset was requested");
+            request_time = $realtime;
+
+            // The write that resets the host port itself gets no response.
+            host_access(1'b1, SPACE_REG, REG_CONTROL, 36'h1 << (8 + domain), domain != DOMAIN_SRAM);
+            if (!host_ok)
+                fail("soft reset write not completed");
+
+            wait_count = 0;
+            while (reset_rise_time[domain] < request_time && wait_count < 2000) begin
+                #(1.0);
+                wait_count = wait_count + 1;
+            end
+            if (reset_rise_time[domain] < request_time)
+                fail("domain reset never asserted");
+
+            // A request presented during the reset must wait for its end.
+            guard_domain = (domain == DOMAIN_SRAM || domain == DOMAIN_CTL) ? domain : DOMAIN_NONE;
+            if (guard_domain != DOMAIN_NONE && domain_reset[domain] === 1'b1) begin
+                reg_read(REG_ID);
+                if (reg_value != ID_VALUE)
+                    fail("ID read across a reset returned a wrong value");
+            end
+            guard_domain = DOMAIN_NONE;
+
+            wait_count = 0;
+            while (domain_reset[domain] !== 1'b0 && wait_count < 20000) begin
+                #(1.0);
+                wait_count = wait_count + 1;
+            end
+            if (domain_reset[domain] !== 1'b0)
+                fail("domain reset never released");
+
+            // Register access in the first host cycle after the release
+            reg_read(REG_ID);
+            if (reg_value != ID_VALUE)
+                fail("ID read right after a reset returned a wrong value");
+            $display("reset held %0.1f ns, first access done %0.1f ns after release",
+                     reset_fall_time[domain] - reset_rise_time[domain], $realtime - reset_fall_time[domain]);
+
+            if (mid_run && domain != DOMAIN_RX) begin
+                if (ch_enable !== 32'd0)
+                    fail("drive enables still set after a domain reset in a run");
+                read_status;
+                if (run_state != STATE_ABORTED)
+                    fail("a domain reset in a run did not abort it");
+                reg_read(REG_ABORT_CAUSE);
+                if (!reg_value[5])
+                    fail("ABORT_CAUSE does not show the domain reset");
+                $display("after reset: run state %0d, abort cause %h", run_state, reg_value);
+            end
+        end
+    endtask
+
+    task reference_loss;
+        begin
+            step = "reference loss";
+            enables_before = ch_enable;
+            disruption_tick = pattern_tick(grid_index);
+            if (enables_before == 32'd0)
+                fail("no drive enable set at the reference loss, the release check would prove nothing");
+            @(negedge ref_in);
+            ref_stuck = 1'b1;
+            release_time = $realtime;
+            release_watch = (ch_enable !== 32'd0);
+            $display("reference held low from %0.3f ns at tick %0d with %0d drive enables set",
+                     ref_fall_time, disruption_tick, ones(enables_before));
+
+            #(ENABLE_LIMIT_NS + 500.0);
+            if (release_watch) begin
+                release_watch = 1'b0;
+                fail("drive enables not released after a reference loss");
+                $display("  enables still %h", ch_enable);
+            end else begin
+                $display("drive enables released %0.1f ns after the last reference edge (limit %0.0f ns)",
+                         release_time - ref_fall_time, ENABLE_LIMIT_NS);
+                if (release_time - ref_fall_time > ENABLE_LIMIT_NS)
+                    fail("drive enables released later than 1 us after the last reference edge");
+            end
+
+            #(1000.0);
+            read_status;
+            if (status_value[3])
+                fail("STATUS still shows a good reference");
+            if (run_state != STATE_ABORTED)
+                fail("reference loss did not abort the run");
+            reg_read(REG_ABORT_CAUSE);
+            if (!reg_value[1])
+                fail("ABORT_CAUSE does not show the reference loss");
+
+            @(ref_rise);
+            ref_stuck = 1'b0;
+            wait_clocks_good;
+        end
+    endtask
+
+    // WATCHDOG
+    initial begin
+        timeout_us = 2000;
+        if ($value$plusargs("timeout_us=%d", timeout_us)) ;
+        #(timeout_us * 1000.0);
+        fail("simulation time-out");
+        $display("  during %0s", step);
+        finish_run;
+    end
+
+    reg finished;
+
+    task finish_run;
+        begin
+            if (!finished) begin
+                finished = 1'b1;
+                errors = errors + sram.errors;
+                $sformat(file_path, "%0s/tb_result.txt", case_dir);
+                out_file = $fopen(file_path, "w");
+                if (errors == 0)
+                    $fdisplay(out_file, "pass");
+                else
+                    $fdisplay(out_file, "fail %0d", errors);
+                $fclose(out_file);
+                $display("sram: %0d reads (%0d of unwritten words), %0d writes", sram.reads, sram.unwritten_reads, sram.writes);
+                $display("TB %0s, %0d errors", errors == 0 ? "PASS" : "FAIL", errors);
+                $finish;
+            end
+        end
+    endtask
+
+    // MAIN SEQUENCE
+    initial begin
+        $timeformat(-9, 1, " ns", 1);
+        errors = 0;
+        x_reports = 0;
+        x_check = 1'b0;
+        finished = 1'b0;
+        off_grid_reports = 0;
+        worst_offset = 0.0;
+        run_started = 1'b0;
+        run_number = 0;
+        start_grid = 0;
+        trig_in = 1'b0;
+        slot_id = 4'd3;
+        release_watch = 1'b0;
+        guard_domain = DOMAIN_NONE;
+        stall_reads = 0;
+        dut_drives = 32'd0;
+        dut_value = 32'd0;
+        dut_next = 0;
+        dut_count = 0;
+        edge_count = 0;
+        fail_status = 0;
+        fail_dropped = 0;
+        abort_cause = 0;
+        clear_edges;
+
+        if (!$value$plusargs("case=%s", case_dir)) begin
+            $display("ERROR: +case=DIR is required");
+            $finish;
+        end
+        drift_enabled = $test$plusargs("drift");
+        stall_enabled = $test$plusargs("stall");
+        early_trigger = $test$plusargs("early_trigger");
+        refloss_enabled = $test$plusargs("refloss");
+        load_case;
+        if ($value$plusargs("trigger_ns=%d", scan_value))
+            trigger_ns = scan_value;
+        if (trigger_ns <= -24 || trigger_ns >= 16)
+            $display("note: trigger at %0d ns is outside the window of -24 to +16 ns", trigger_ns);
+        stall_state = stall_seed;
+
+        reset_domain = DOMAIN_NONE;
+        reset_tick = run_ticks / 2;
+        reset_after_run = 1'b0;
+        if ($value$plusargs("reset=%s", option_text)) begin
+            if (option_text == "core") reset_domain = DOMAIN_CORE;
+            else if (option_text == "pin") reset_domain = DOMAIN_PIN;
+            else if (option_text == "sram") reset_domain = DOMAIN_SRAM;
+            else if (option_text == "ctl") reset_domain = DOMAIN_CTL;
+            else if (option_text == "rx") reset_domain = DOMAIN_RX;
+            else fail("unknown +reset domain");
+        end
+        if ($value$plusargs("reset_tick=%d", reset_tick)) ;
+        if (reset_domain != DOMAIN_NONE && reset_tick >= run_ticks)
+            reset_after_run = 1'b1;
+        refloss_tick = run_ticks / 2;
+        if ($value$plusargs("refloss_tick=%d", refloss_tick)) ;
+
+        // POWER-UP
+        step = "power-up";
+        host_timeout_cycles = 4096;
+        `TB_HOST.cmd_valid = 1'b0;
+        `TB_HOST.cmd_write = 1'b0;
+        `TB_HOST.cmd_space = 2'd0;
+        `TB_HOST.cmd_addr = 21'd0;
+        `TB_HOST.cmd_wdata = 36'd0;
+        #(200.0);
+        reg_read(REG_ID);
+        if (reg_value != ID_VALUE) begin
+            fail("ID register wrong after power-up");
+            $display("  ID reads %h", reg_value);
+        end
+        wait_clocks_good;
+        x_check = 1'b1;
+        sram.x_check = 1'b1;
+
+        // FIRST RUN
+        step = "first run";
+        arm_and_start(1'b1);
+        if (run_started) begin
+            if (reset_domain != DOMAIN_NONE && !reset_after_run) begin
+                wait_tick(reset_tick);
+                soft_reset(reset_domain, 1'b1);
+                if (reset_domain != DOMAIN_RX) begin
+                    drain_fails;
+                    check_fail_prefix(disruption_tick);
+                    arm_and_start(1'b0);
+                end
+            end else if (refloss_enabled) begin
+                wait_tick(refloss_tick);
+                while (ch_enable === 32'd0 && pattern_tick(grid_index) < run_ticks)
+                    @(grid_edge);
+                reference_loss;
+                drain_fails;
+                check_fail_prefix(disruption_tick);
+                arm_and_start(1'b0);
+            end
+        end else if (reset_domain != DOMAIN_NONE || refloss_enabled) begin
+            fail("the run never started, so the disruption was not tested");
+        end
+
+        // END OF RUN
+        step = "end of run";
+        if (run_started)
+            wait_tick(run_ticks + END_MARGIN);
+        else
+            repeat (200) @(posedge `TB_HOST_CLK);
+        if (reset_after_run) begin
+            read_status;
+            while (run_started && run_state == STATE_RUNNING && pattern_tick(grid_index) < run_ticks + DONE_LIMIT) begin
+                repeat (64) @(posedge `TB_HOST_CLK);
+                read_status;
+            end
+            if (run_started && run_state != STATE_DONE)
+                fail("run not done before the reset that follows it");
+            soft_reset(reset_domain, 1'b0);
+        end
+        read_results;
+        write_observed;
+        finish_run;
+    end
+
+endmodule
