@@ -7,7 +7,11 @@ module reset_sync #(
     output wire rst
 );
 
-    (* async_reg = "true" *) reg [STAGES-1:0] chain;
+    // Starts asserted so that simulation and configuration agree before the
+    // first edge.
+    /* verilator lint_off PROCASSINIT */
+    (* async_reg = "true" *) reg [STAGES-1:0] chain = {STAGES{1'b1}};
+    /* verilator lint_on PROCASSINIT */
 
     always @(posedge clk or posedge async_rst)
         if (async_rst)
