@@ -1,0 +1,363 @@
+// One expander's 512 x 36 prefetch ring, filled on sram_clk and read on core_clk.
+module prefetch_ring (
+    // SRAM SIDE
+    input  wire        sram_clk,
+    input  wire        sram_rst,
+    input  wire        core_up,              // core side out of reset, synchronized
+    input  wire        grant,                // eight reads start for this ring
+    input  wire        land,                 // one read word arrives
+    input  wire [35:0] land_data,
+    output reg         fetch_ready,          // running, one cycle late
+    output reg         fetch_room,           // room for one more burst
+    output reg  [6:0]  ahead,                // words issued past the furthest word read, in eights
+    output reg  [20:0] fetch_addr,
+
+    // CORE SIDE
+    input  wire        core_clk,
+    input  wire        core_rst,
+    input  wire        sram_up,              // SRAM side out of reset, synchronized
+    output wire        ring_valid,
+    output wire [35:0] ring_word,
+    input  wire        ring_pop,
+    input  wire        ring_mark,
+    input  wire        ring_rewind,
+    input  wire        ring_unmark,
+    input  wire        ring_redirect,
+    input  wire [20:0] ring_redirect_addr,
+    output wire        ring_busy
+);
+
+    localparam [9:0] ROOM_LIMIT = 10'd504;
+
+    localparam [1:0] FILL_IDLE   = 2'd0,
+                     FILL_RUN    = 2'd1,
+                     FILL_DRAIN  = 2'd2,
+                     FILL_SETTLE = 2'd3;
+
+    localparam [1:0] FETCH_IDLE = 2'd0,
+                     FETCH_REQ  = 2'd1,
+                     FETCH_RUN  = 2'd2;
+
+    function [9:0] to_gray;
+        input [9:0] bin;
+        to_gray = bin ^ (bin >> 1);
+    endfunction
+
+    function [9:0] from_gray;
+        input [9:0] gray;
+        integer bit_index;
+        begin
+            from_gray[9] = gray[9];
+            for (bit_index = 8; bit_index >= 0; bit_index = bit_index - 1)
+                from_gray[bit_index] = from_gray[bit_index + 1] ^ gray[bit_index];
+        end
+    endfunction
+
+    // Crossing registers, declared here because both sides use them.
+    reg        req;                          // core: redirect request
+    reg [20:0] request_addr;                 // core: held while req is high
+    reg [9:0]  free_gray;                    // core: free pointer
+    reg [9:0]  reach_gray;                   // core: furthest word read
+    reg        ack;                          // sram: redirect done
+    reg [9:0]  write_gray;                   // sram: write pointer
+
+    // SRAM SIDE
+
+    wire       req_sync;
+    wire [9:0] free_gray_sync;
+    wire [9:0] reach_gray_sync;
+
+    sync_bits #(
+        .WIDTH (21)
+    ) core_to_sram (
+        .clk      (sram_clk),
+        .rst      (sram_rst),
+        .async_in ({req, free_gray, reach_gray}),
+        .sync_out ({req_sync, free_gray_sync, reach_gray_sync})
+    );
+
+    reg [1:0] fill_state;
+    reg       granted;
+    reg [1:0] drain_wait;
+    reg       drain_done;                    // drained, taken a cycle later
+    reg [9:0] issue_ptr;                     // words granted
+    reg [9:0] write_ptr;                     // words landed
+    reg [9:0] free_bin;
+    reg [9:0] reach_bin;
+
+    wire       drained    = issue_ptr == write_ptr;
+    wire [9:0] write_next = write_ptr + 10'd1;
+    wire [9:0] fill_next  = issue_ptr - free_bin;
+    // issue_ptr moves in whole bursts, so its low bits are always zero.
+    wire [6:0] ahead_next = issue_ptr[9:3] - reach_bin[9:3] - {6'd0, |reach_bin[2:0]};
+
+    always @(posedge sram_clk or posedge sram_rst)
+        if (sram_rst) begin
+            fill_state  <= FILL_IDLE;
+            fetch_ready <= 1'b0;
+            granted     <= 1'b0;
+            drain_wait  <= 2'd0;
+            drain_done  <= 1'b0;
+            ack         <= 1'b0;
+            issue_ptr   <= 10'd0;
+            write_ptr   <= 10'd0;
+            write_gray  <= 10'd0;
+            free_bin    <= 10'd0;
+            reach_bin   <= 10'd0;
+            ahead       <= 7'd0;
+            fetch_room  <= 1'b0;
+            fetch_addr  <= 21'd0;
+        end else begin
+            free_bin    <= from_gray(free_gray_sync);
+            reach_bin   <= from_gray(reach_gray_sync);
+            ahead       <= ahead_next;
+            fetch_room  <= (fill_next <= ROOM_LIMIT);
+            fetch_ready <= (fill_state == FILL_RUN) && core_up;
+            granted     <= grant;
+            drain_done  <= (fill_state == FILL_DRAIN) && drained && (drain_wait == 2'd0);
+
+            if (drain_wait != 2'd0)
+                drain_wait <= drain_wait - 2'd1;
+
+            if (granted) begin
+                issue_ptr        <= issue_ptr + 10'd8;
+                fetch_addr[20:3] <= fetch_addr[20:3] + 18'd1;
+            end
+
+            if (land) begin
+                write_ptr  <= write_next;
+                write_gray <= to_gray(write_next);
+            end
+
+            case (fill_state)
+                FILL_IDLE:
+                    if (core_up && req_sync) begin
+                        drain_wait <= 2'd3;
+                        fill_state <= FILL_DRAIN;
+                    end
+
+                FILL_RUN:
+                    if (!core_up) begin
+                        ack        <= 1'b0;
+                        drain_wait <= 2'd3;
+                        fill_state <= FILL_DRAIN;
+                    end else if (ack) begin
+                        if (!req_sync)
+                            ack <= 1'b0;
+                    end else if (req_sync) begin
+                        drain_wait <= 2'd3;
+                        fill_state <= FILL_DRAIN;
+                    end
+
+                // fetch_ready and the controller's copy of it each lag by a
+                // cycle and the grant is registered here, so a last grant can
+                // still reach issue_ptr in the first three cycles of the drain.
+                // After that, once every issued word has landed, no late word
+                // can follow the jump of the write pointer to zero.
+                FILL_DRAIN:
+                    if (drain_done) begin
+                        issue_ptr  <= 10'd0;
+                        write_ptr  <= 10'd0;
+                        write_gray <= 10'd0;
+                        if (core_up && req_sync) begin
+                            fetch_addr <= request_addr;
+                            fill_state <= FILL_SETTLE;
+                        end else begin
+                            fill_state <= FILL_IDLE;
+                        end
+                    end
+
+                // The acknowledge leaves at least one cycle after the write
+                // pointer reached zero, so the core side never pairs it with an
+                // old pointer value.
+                FILL_SETTLE:
+                    if (!core_up || !req_sync) begin
+                        fill_state <= FILL_IDLE;
+                    end else if (free_bin == 10'd0) begin
+                        ack        <= 1'b1;
+                        fill_state <= FILL_RUN;
+                    end
+
+                default:
+                    fill_state <= FILL_IDLE;
+            endcase
+        end
+
+    // CORE SIDE
+
+    wire       ack_sync;
+    wire [9:0] write_gray_sync;
+
+    sync_bits #(
+        .WIDTH (11)
+    ) sram_to_core (
+        .clk      (core_clk),
+        .rst      (core_rst),
+        .async_in ({ack, write_gray}),
+        .sync_out ({ack_sync, write_gray_sync})
+    );
+
+    reg [1:0]  fetch_state;
+    reg        pending;
+    reg [20:0] pending_addr;
+    reg        valid;
+    reg [9:0]  fetch_ptr;
+    reg [9:0]  fetch_succ;                   // fetch_ptr + 1
+    reg [9:0]  free_ptr;
+    reg [9:0]  reach_ptr;
+    reg [9:0]  mark_ptr;
+    reg        marked;
+    reg [9:0]  write_bin;
+
+    // The extra register on the write pointer keeps a pointer that jumps at an
+    // SRAM-side reset from arriving before sram_up falls.
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            write_bin <= 10'd0;
+        else
+            write_bin <= from_gray(write_gray_sync);
+
+    assign ring_valid = valid;
+    assign ring_busy  = pending || (fetch_state == FETCH_REQ);
+
+    wire running = sram_up && !ring_redirect &&
+                   ((fetch_state == FETCH_RUN) ||
+                    ((fetch_state == FETCH_REQ) && ack_sync && !pending));
+
+    wire       pop_taken  = ring_pop && valid;
+    wire       rewinding  = ring_rewind && marked;
+    wire [9:0] fetch_next = !running   ? 10'd0 :
+                            rewinding  ? mark_ptr :
+                            pop_taken  ? fetch_succ :
+                                         fetch_ptr;
+
+    // Next cycle's valid, with every candidate pointer compared before the
+    // select so that ring_pop only passes the last mux. It stays low in the
+    // cycle that leaves FETCH_REQ, because write_bin runs one register behind
+    // ack_sync and may still hold the pointer from before the redirect.
+    wire hold_ahead = fetch_ptr  != write_bin;
+    wire step_ahead = fetch_succ != write_bin;
+    wire mark_ahead = mark_ptr   != write_bin;
+    wire valid_next = running && (fetch_state == FETCH_RUN) &&
+                      (rewinding ? mark_ahead : pop_taken ? step_ahead : hold_ahead);
+
+    wire [9:0] free_target = marked ? mark_ptr : fetch_ptr;
+    wire [9:0] free_step   = free_ptr + 10'd1;
+
+    // Handshake
+    // pending_addr always holds the latest redirect, and pending says that it
+    // still has to be sent. A request cut by an SRAM-side reset is sent again.
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            fetch_state  <= FETCH_IDLE;
+            req          <= 1'b0;
+            request_addr <= 21'd0;
+            pending      <= 1'b0;
+            pending_addr <= 21'd0;
+        end else begin
+            if (ring_redirect)
+                pending_addr <= ring_redirect_addr;
+
+            if (!sram_up) begin
+                fetch_state <= FETCH_IDLE;
+                req         <= 1'b0;
+                if (ring_redirect || (fetch_state == FETCH_REQ))
+                    pending <= 1'b1;
+            end else begin
+                case (fetch_state)
+                    FETCH_IDLE:
+                        if (pending && !ack_sync) begin
+                            req          <= 1'b1;
+                            request_addr <= pending_addr;
+                            pending      <= ring_redirect;
+                            fetch_state  <= FETCH_REQ;
+                        end else if (ring_redirect) begin
+                            pending <= 1'b1;
+                        end
+
+                    FETCH_REQ: begin
+                        if (ring_redirect)
+                            pending <= 1'b1;
+                        if (ack_sync) begin
+                            req         <= 1'b0;
+                            fetch_state <= (pending || ring_redirect) ? FETCH_IDLE : FETCH_RUN;
+                        end
+                    end
+
+                    FETCH_RUN:
+                        if (ring_redirect) begin
+                            pending     <= 1'b1;
+                            fetch_state <= FETCH_IDLE;
+                        end
+
+                    default:
+                        fetch_state <= FETCH_IDLE;
+                endcase
+            end
+        end
+
+    // Pointers
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            valid      <= 1'b0;
+            fetch_ptr  <= 10'd0;
+            fetch_succ <= 10'd1;
+            free_ptr   <= 10'd0;
+            free_gray  <= 10'd0;
+            reach_ptr  <= 10'd0;
+            reach_gray <= 10'd0;
+            mark_ptr   <= 10'd0;
+            marked     <= 1'b0;
+        end else if (!running) begin
+            valid      <= 1'b0;
+            fetch_ptr  <= 10'd0;
+            fetch_succ <= 10'd1;
+            free_ptr   <= 10'd0;
+            free_gray  <= 10'd0;
+            reach_ptr  <= 10'd0;
+            reach_gray <= 10'd0;
+            mark_ptr   <= 10'd0;
+            marked     <= 1'b0;
+        end else begin
+            valid      <= valid_next;
+            fetch_ptr  <= fetch_next;
+            fetch_succ <= fetch_next + 10'd1;
+
+            // The arbiter judges a ring by the words ahead of its furthest
+            // read, so a replayed loop body does not make it look full.
+            if (pop_taken && fetch_ptr == reach_ptr) begin
+                reach_ptr  <= fetch_succ;
+                reach_gray <= to_gray(fetch_succ);
+            end
+
+            if (ring_mark) begin
+                marked   <= 1'b1;
+                mark_ptr <= fetch_ptr;
+            end else if (ring_unmark) begin
+                marked <= 1'b0;
+            end
+
+            // The free pointer crosses in Gray code, so it moves one word per cycle.
+            if (free_ptr != free_target) begin
+                free_ptr  <= free_step;
+                free_gray <= to_gray(free_step);
+            end
+        end
+
+    // STORE
+
+    sdp_ram #(
+        .WIDTH      (36),
+        .ADDR_WIDTH (9)
+    ) store (
+        .write_clk    (sram_clk),
+        .write_enable (land),
+        .write_addr   (write_ptr[8:0]),
+        .write_data   (land_data),
+        .read_clk     (core_clk),
+        .read_enable  (1'b1),
+        .read_addr    (fetch_next[8:0]),
+        .read_data    (ring_word)
+    );
+
+endmodule
