@@ -43,9 +43,12 @@ by position:
 * otherwise nothing passes.
 
 A node makes one decision every two core cycles. Its output guarantee is the
-minimum of the effective times of both sides and of the event in its output
-register, if any. Leaves are the twelve tree input FIFOs, paired in index
-order, and the tree has four levels of 6, 3, 2 and 1 nodes (eleven nodes).
+minimum of the effective times of both sides while its output register is
+empty, and the time of the event in its output register otherwise. The second
+is never below the first and is still a bound, because a node's output is
+sorted. Leaves are the twelve tree input FIFOs, paired in index order. The
+eleven nodes sit in four levels of 6, 3, 1 and 1, and inputs 8 to 11 skip the
+third level and reach the root's right side from their level-2 node.
 The root's output guarantee is the group watermark ``W``.
 
 Resolver and holding register

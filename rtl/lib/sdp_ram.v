@@ -14,6 +14,9 @@ module sdp_ram #(
     output reg  [WIDTH-1:0]      read_data
 );
 
+    // Readers never fetch the word written in the same cycle, so no
+    // read-during-write bypass is built.
+    (* no_rw_check *)
     reg [WIDTH-1:0] mem [0:(1<<ADDR_WIDTH)-1];
 
     always @(posedge write_clk)

@@ -1,0 +1,354 @@
+Merge tree
+==========
+
+Each pin group has one ``merge_tree`` in the core domain. It takes the twelve
+expander streams of its group into twelve tree input FIFOs and merges them
+through eleven two-input nodes into one stream in (time, expander index) order.
+The root's output guarantee is the group watermark ``W``.
+
+Structure
+---------
+
+Stream ``k`` (0 to 11) is input FIFO ``k`` and stream ``12 + n`` is the output of
+node ``n``. Inputs are paired in index order, and the left side of every node
+holds the lower expander indices, so a node compares times only and lets the
+left side win a tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Level
+     - Left side
+     - Right side
+   * - 0 to 5
+     - 1
+     - input ``2n``
+     - input ``2n + 1``
+   * - 6
+     - 2
+     - inputs 0 to 1 (node 0)
+     - inputs 2 to 3 (node 1)
+   * - 7
+     - 2
+     - inputs 4 to 5 (node 2)
+     - inputs 6 to 7 (node 3)
+   * - 8
+     - 2
+     - inputs 8 to 9 (node 4)
+     - inputs 10 to 11 (node 5)
+   * - 9
+     - 3
+     - inputs 0 to 3 (node 6)
+     - inputs 4 to 7 (node 7)
+   * - 10 (root)
+     - 4
+     - inputs 0 to 7 (node 9)
+     - inputs 8 to 11 (node 8)
+
+A binary tree over twelve leaves has exactly eleven nodes, so the levels hold
+6, 3, 1 and 1 nodes. Inputs 8 to 11 skip the third level and reach the root's
+right side straight from node 8. Their path is three nodes deep, and the path
+of inputs 0 to 7 is four nodes deep.
+
+Every stream between two blocks has the same four signals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``valid``
+     - 1
+     - the register holds an event
+   * - ``head``
+     - 58
+     - the event, or in bits 47:0 the block's guarantee while ``valid`` is low
+   * - ``changed``
+     - 1
+     - the register may have changed at the last edge
+   * - ``pop``
+     - 1
+     - from the consumer, the event leaves at this edge
+
+Because the guarantee travels in the time field of an empty register, the
+effective time of a stream is always bits 47:0 of its ``head``, and no node
+needs a multiplexer in front of its comparator.
+
+Tree input FIFO
+---------------
+
+``tree_fifo`` stores bits 57:0 of each event in ``sdp_ram`` (512 x 58, two EBR
+because one EBR is 36 bits wide at depth 512). The reserved bits 71:58 are not
+stored. The RAM has a registered read, so an entry passes through three places:
+the RAM, the RAM's read latch (``fetched``) and the head register that the leaf
+node sees.
+
+The guarantee sampled with each write is kept in one register next to
+``write_ptr``. The pair always matches, because both are written at the same
+edge. The head register shows that guarantee only when the head is empty or
+being popped, no entry is left in the RAM and the read latch is empty. While an
+entry is still on its way through the read latency, the head keeps the time it
+showed last, which is either an older guarantee or the time of the event just
+popped. Both are lower bounds for the entry in flight, so the FIFO never shows
+a guarantee ahead of an event that has been written but is not yet readable.
+
+``in_full`` is registered. It rises when the RAM holds 512 entries, so the head
+register and the read latch add two more places, and the FIFO holds up to 514
+events.
+
+Merge node
+----------
+
+Each side of ``merge_node`` has a two-entry buffer, ``head`` and ``next``. An
+empty head reloads the child's ``head`` on every edge, so its time field is the
+side's effective time whether it holds an event or not. ``next`` is the
+prepared next candidate, and a pop moves it into ``head`` without any compare.
+
+One carry-chain comparator, ``left_first = !(right_time < left_time)``,
+implements the whole node rule of Event order and conflicts (Merge node):
+
+- When both sides hold an event, the left passes if its time is at most the
+  right's.
+- When only the left holds one, it passes if its time is at most the right
+  guarantee.
+- When only the right holds one, it passes if its time is below the left
+  guarantee.
+
+The side picked is the one with the smaller effective time, left on a tie, and
+it passes only if it holds an event and the output register is free at the next
+edge (empty, or popped by the parent in this cycle).
+
+While the output register is empty, its time field carries the node guarantee
+``min(left, right)``, taken from the same comparator. While it holds an event,
+the event's time is the node guarantee. Every later output of the node has a
+key at or above that event, because the node output is sorted, so this bound is
+valid and never lower than the minimum that Event order and conflicts gives.
+
+The loop
+--------
+
+The compare, select and pop loop takes exactly two cycles, with one register
+(``pick_left``, ``pick_right``) in the middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Node
+   * - decision
+     - compares the two registered heads and registers the pick
+   * - apply
+     - loads the picked head into the output register, moves ``next`` into the
+       popped head, and takes no new decision
+
+Each half is a single-cycle path. The decision path runs from the head
+registers through 24 CCU2C cells and two LUT levels to the pick registers and
+to the time field of the output register. The apply path runs from the pick
+registers through one LUT to the head and output registers. No path relies on
+a multicycle exception.
+
+A guarantee can drop between the two cycles, because an expander guarantee is
+not required to be monotonic (a ``VEC`` with ``SOFF`` above ``PERIOD`` is one
+case). The pick stays correct, because the guarantee seen at the decision was a
+valid bound too. The apply cycle therefore selects the output time with the
+registered pick and not with ``left_first``, which may have turned.
+
+Cycle behaviour
+---------------
+
+- A node makes at most one decision every two cycles. At full rate the root
+  hands over one event every two cycles, which is 45 M events/s at 90 MHz.
+- An event written into an idle tree is on ``out_valid`` 14 edges after its
+  write edge (11 for inputs 8 to 11), when the guarantees let it pass. This is
+  two edges in the FIFO and three per node.
+- A guarantee sampled by a FIFO reaches ``out_watermark`` nine edges later
+  (seven for inputs 8 to 11).
+- ``out_watermark`` is the root's time field. While ``out_valid`` is high it
+  equals the time of the event on offer.
+- ``flush`` is registered once in ``merge_tree`` and then clears every valid
+  flag, pointer and time field, so it acts from the edge after the one that
+  samples it. A write in the first cycle of ``flush`` is taken and dropped, and
+  ``in_full`` stays high for two cycles after ``flush`` falls. ``out_valid`` is
+  held low while the registered flush is high.
+- The FIFO guarantee register is not cleared by ``flush``. The run controller
+  must therefore re-arm the expanders at least one cycle before it releases
+  ``flush``, so that the guarantee sampled in the last flush cycle belongs to
+  the new run.
+- ``active`` is a registered OR of the nodes' and FIFOs' change flags and of
+  the registered flush, so it is high one or two cycles after a node moves an
+  event or its guarantee changes. The flags are conservative, and a changed
+  child guarantee that leaves a node's minimum unchanged still counts. After a
+  single guarantee change at an input, ``active`` is high from the second to
+  the tenth edge after the FIFO samples it (the eighth for inputs 8 to 11),
+  which is well inside the 64 quiet cycles of the ready rule.
+
+Resources
+---------
+
+Figures are from Yosys 0.69 with ``synth_ecp5 -nowidelut`` and nextpnr-ecp5
+0.11 out of context.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - LUT4
+     - CCU2C
+     - FF
+     - EBR
+   * - ``merge_node``
+     - 203
+     - 24
+     - 300
+     - 0
+   * - ``tree_fifo``
+     - 127
+     - 15
+     - 130
+     - 2
+   * - ``merge_tree``
+     - 3,804
+     - 444
+     - 4,862
+     - 24
+
+nextpnr packs one tree into 4,882 TRELLIS_COMB cells (LUT4s, two per CCU2C,
+and feed-through LUTs), 4,862 flip-flops and 24 DP16KD. Without
+``-nowidelut`` the tree takes 4,936 cells. Four trees take about 19,500 cells
+and 96 EBR, against the specification's 14,000 LUTs for the four trees. With
+one LUT per bit, each node spends 116 LUTs on its two head multiplexers and 58
+on its output register, and each FIFO spends 40 on the exact guarantee compare
+behind ``active``.
+
+Yosys would add a read-during-write bypass around every EBR, 69 LUTs and 127
+flip-flops per FIFO, because ``sdp_ram`` reads and writes on one clock. The
+FIFO never reads the address that it writes in the same cycle (it reads only
+below ``write_ptr`` and never writes when full), so the out-of-context script
+sets ``no_rw_check`` on the memory. The full-design flow needs the same
+attribute, best placed on the memory in ``sdp_ram`` itself.
+
+Timing
+------
+
+The tree must close at 90 MHz in the full device, so we require 120 MHz out of
+context (90 MHz plus a third). ``syn/ooc_tree.sh`` runs Yosys and then
+``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120``
+on three seeds side by side. ``SYNTH_FLAGS``, ``PLACER``, ``SEEDS`` and ``TOP``
+select the variant.
+
+.. list-table:: Fmax of ``core_clk`` in MHz, 120 MHz target
+   :header-rows: 1
+
+   * - Synthesis
+     - Placer
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``-nowidelut``
+     - heap
+     - 155.4
+     - 157.7
+     - 154.5
+   * - ``-nowidelut``
+     - static
+     - 159.0
+     - 158.8
+     - 155.8
+   * - wide LUTs
+     - heap
+     - 153.0
+     - 158.5
+     - 150.4
+   * - wide LUTs
+     - static
+     - 161.9
+     - 162.9
+     - 146.4
+
+Every run passes. In eleven of the twelve the critical path is the EBR read
+data into a FIFO head register: 4.1 to 4.3 ns of EBR clock-to-output, one LUT
+and 1.7 to 2.6 ns of routing. In the other (wide LUTs, static placer, seed 2)
+it is the compare path of node 7 into its output register, 6.1 ns. A single
+``merge_node`` out of context reaches 195.5, 194.7 and 196.0 MHz on seeds 1 to
+3, with a 5.1 ns path from a head register through the comparator and two LUTs
+to the time field of the output register.
+
+We keep ``-nowidelut`` and the heap placer as the defaults. They give the
+smallest tree, and the spread between seeds is larger than the difference
+between the variants. Out of context the clock is routed in the fabric without
+a global buffer and the ports are not placed, so the full device will differ.
+The worst run still reaches 146 MHz, which leaves a margin of 60 percent over
+90 MHz for that.
+
+Verification
+------------
+
+``tb/unit/tree`` holds a self-checking Icarus testbench (``make sim``, seeds 1
+to 4 by default, about a minute). Twelve stream models write events with
+nondecreasing times, many of them equal within and across inputs, and publish
+guarantees that are tight, slack, held or dropped below earlier values. The
+stimulus runs in segments with random stalls, idle gaps of up to 3,000 ticks,
+slow and fast inputs, and ``out_ready`` held at 0, 10, 50 or 100 percent. One
+flush and one reset fall in mid-traffic, and after the reset every input
+writes in the first cycle that ``in_full`` allows. Two holds freeze every
+input, and at the end every stream finishes with the maximum guarantee and the
+tree drains.
+
+The testbench checks the following:
+
+- Every handover is the next unconsumed event of its input, bit for bit, and
+  no other input has a smaller key pending, written or not.
+- ``out_watermark`` is never above the time of any event not yet handed over.
+- Nothing is lost or handed over twice, and every input drains at the end.
+- The root delivers 500 events in 1,000 cycles with every FIFO backed up.
+- ``active`` is high within four cycles of every handover and every change of
+  ``out_watermark``, and once it has been low for 64 cycles in a hold nothing
+  moves again.
+- ``in_full`` is high on every input while the tree flushes or is in reset.
+- No control output or watermark bit is unknown in the four-state simulation.
+- ``out_watermark`` is the maximum time after the last stream finishes.
+
+Coverage counters must show every input full at least once, ties within and
+across inputs, guarantee drops, and decisions that a guarantee allowed on each
+side. Seeds 1 to 16 pass, with 14,000 to 22,000 events and 44,000 to 59,000
+cycles per seed.
+
+``tb/unit/tree/plant_faults.sh`` plants each fault below in a copy of the RTL
+and runs seeds 1 to 4. Every fault is caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - strict compare, so the right side wins ties
+     - order check, all seeds
+   * - apply cycle selects the time with ``left_first``
+     - event mismatch, all seeds
+   * - output register free only when empty
+     - rate check, all seeds
+   * - empty head ignores the child's change flag
+     - ``active`` check, all seeds
+   * - FIFO shows ``in_guarantee`` without the write pointer pairing
+     - watermark check, all seeds
+   * - FIFO shows its guarantee with entries still in the RAM
+     - watermark check, all seeds
+
+Open points
+-----------
+
+- Event order and conflicts (Merge node) gives four levels of 6, 3, 2 and 1
+  nodes as eleven nodes, but those counts add up to twelve. We build eleven
+  nodes in levels of 6, 3, 1 and 1.
+- The same section defines the node guarantee as the minimum of both
+  effective times and the output register's event. While the output register
+  holds an event we publish that event's time, which is never lower and is
+  still a bound. Publishing the exact minimum would cost a separate guarantee
+  register, a second comparator and a third input on every head multiplexer,
+  about 2,000 LUTs per tree.
+- Units and their ports (Merge tree) names no clock or reset. The tree uses
+  ``core_clk`` and ``core_rst``.
+- The Verilator testbench build stops with an internal fault in Verilator
+  5.046, so the testbench runs in Icarus only.

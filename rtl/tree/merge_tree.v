@@ -1,0 +1,133 @@
+// Merge tree of one pin group, from twelve expander inputs to one time-ordered stream.
+module merge_tree (
+    input  wire             core_clk,
+    input  wire             core_rst,
+
+    input  wire [11:0]      in_valid,
+    input  wire [12*72-1:0] in_data,
+    input  wire [12*48-1:0] in_guarantee,
+    output wire [11:0]      in_full,
+
+    input  wire             flush,
+
+    output wire             out_valid,
+    output wire [57:0]      out_event,
+    input  wire             out_ready,
+    output wire [47:0]      out_watermark,
+
+    output reg              active
+);
+
+    // STREAMS
+
+    // Streams 0 to 11 are the input FIFOs and stream 12 + k is the output of
+    // node k. Every node has the lower expander indices on its left.
+    localparam STREAMS = 23;
+    localparam ROOT    = 22;
+
+    wire [STREAMS-1:0]    stream_valid;
+    wire [STREAMS*58-1:0] stream_head;
+    wire [STREAMS-1:0]    stream_changed;
+    wire [STREAMS-1:0]    stream_pop;
+    wire [10:0]           node_active;
+
+    // Levels of 6, 3, 1 and 1 nodes. Inputs 8 to 11 skip the third level and
+    // reach the root's right side from node 8.
+    function integer left_source;
+        input integer node;
+        begin
+            if (node < 6)
+                left_source = 2 * node;
+            else if (node < 9)
+                left_source = 12 + 2 * (node - 6);
+            else if (node == 9)
+                left_source = 18;
+            else
+                left_source = 21;
+        end
+    endfunction
+
+    function integer right_source;
+        input integer node;
+        begin
+            if (node < 9)
+                right_source = left_source(node) + 1;
+            else if (node == 9)
+                right_source = 19;
+            else
+                right_source = 20;
+        end
+    endfunction
+
+    reg flush_hold;                   // registered once, it fans out to every flop
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            flush_hold <= 1'b1;
+        else
+            flush_hold <= flush;
+
+    // INPUT FIFOS
+
+    genvar index;
+    generate
+        for (index = 0; index < 12; index = index + 1) begin : input_fifo
+            tree_fifo fifo (
+                .core_clk     (core_clk),
+                .core_rst     (core_rst),
+                .flush        (flush_hold),
+                .in_valid     (in_valid[index]),
+                .in_data      (in_data[72*index +: 72]),
+                .in_guarantee (in_guarantee[48*index +: 48]),
+                .in_full      (in_full[index]),
+                .out_valid    (stream_valid[index]),
+                .out_head     (stream_head[58*index +: 58]),
+                .out_changed  (stream_changed[index]),
+                .out_pop      (stream_pop[index])
+            );
+        end
+    endgenerate
+
+    // NODES
+
+    generate
+        for (index = 0; index < 11; index = index + 1) begin : node
+            localparam LEFT   = left_source(index);
+            localparam RIGHT  = right_source(index);
+            localparam OUTPUT = 12 + index;
+
+            merge_node merge (
+                .core_clk      (core_clk),
+                .core_rst      (core_rst),
+                .flush         (flush_hold),
+                .left_valid    (stream_valid[LEFT]),
+                .left_head     (stream_head[58*LEFT +: 58]),
+                .left_changed  (stream_changed[LEFT]),
+                .left_pop      (stream_pop[LEFT]),
+                .right_valid   (stream_valid[RIGHT]),
+                .right_head    (stream_head[58*RIGHT +: 58]),
+                .right_changed (stream_changed[RIGHT]),
+                .right_pop     (stream_pop[RIGHT]),
+                .out_valid     (stream_valid[OUTPUT]),
+                .out_head      (stream_head[58*OUTPUT +: 58]),
+                .out_changed   (stream_changed[OUTPUT]),
+                .out_pop       (stream_pop[OUTPUT]),
+                .active        (node_active[index])
+            );
+        end
+    endgenerate
+
+    // ROOT
+
+    assign out_valid          = stream_valid[ROOT] & !flush_hold;
+    assign out_event          = stream_head[58*ROOT +: 58];
+    assign out_watermark      = stream_head[58*ROOT +: 48];
+    assign stream_pop[ROOT]   = out_valid & out_ready;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            active <= 1'b0;
+        else
+            active <= flush_hold | |node_active | |stream_changed[11:0];
+
+endmodule

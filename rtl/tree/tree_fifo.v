@@ -1,0 +1,116 @@
+// Tree input FIFO with a show-ahead head and the guarantee of its write pointer.
+module tree_fifo (
+    input  wire        core_clk,
+    input  wire        core_rst,
+    input  wire        flush,
+
+    input  wire        in_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [71:0] in_data,       // bits 71:58 are reserved and not stored
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [47:0] in_guarantee,
+    output wire        in_full,
+
+    output reg         out_valid,
+    output reg  [57:0] out_head,      // time field is the guarantee while out_valid is low
+    output reg         out_changed,
+    input  wire        out_pop
+);
+
+    // STORAGE
+
+    reg  [9:0]  write_ptr;
+    reg  [9:0]  read_ptr;
+    reg         fetched;              // read_data holds an entry not yet in the head
+    reg         full;
+    reg  [47:0] guarantee;
+    wire [57:0] read_data;
+
+    wire [9:0] level   = write_ptr - read_ptr;
+    wire       write   = in_valid & !in_full;
+    wire       stored  = write_ptr != read_ptr;
+    wire       load    = fetched & (!out_valid | out_pop);
+    wire       read    = stored & (!fetched | load);
+    wire       drained = !stored & !fetched;
+    wire       refresh = (!out_valid | out_pop) & drained;
+
+    sdp_ram #(
+        .WIDTH      (58),
+        .ADDR_WIDTH (9)
+    ) storage (
+        .write_clk    (core_clk),
+        .write_enable (write),
+        .write_addr   (write_ptr[8:0]),
+        .write_data   (in_data[57:0]),
+        .read_clk     (core_clk),
+        .read_enable  (read),
+        .read_addr    (read_ptr[8:0]),
+        .read_data    (read_data)
+    );
+
+    // POINTERS
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            write_ptr <= 10'd0;
+            read_ptr  <= 10'd0;
+            fetched   <= 1'b0;
+            full      <= 1'b1;
+        end else if (flush) begin
+            // Flush drops the stored entries by moving the read pointer up.
+            read_ptr <= write_ptr;
+            fetched  <= 1'b0;
+            full     <= 1'b1;
+        end else begin
+            if (write)
+                write_ptr <= write_ptr + 10'd1;
+            if (read)
+                read_ptr <= read_ptr + 10'd1;
+
+            if (read)
+                fetched <= 1'b1;
+            else if (load)
+                fetched <= 1'b0;
+
+            full <= !read & (level[9] | (level == 10'd511 & write));
+        end
+
+    assign in_full = full | flush;
+
+    // GUARANTEE
+
+    // Sampled on every edge together with the write, so that it always pairs
+    // with write_ptr. It is shown only once every entry below write_ptr has
+    // left the head, never while an entry waits in the RAM or its read latch.
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            guarantee <= 48'd0;
+        else
+            guarantee <= in_guarantee;
+
+    // HEAD
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            out_valid   <= 1'b0;
+            out_head    <= 58'd0;
+            out_changed <= 1'b0;
+        end else if (flush) begin
+            out_valid      <= 1'b0;
+            out_head[47:0] <= 48'd0;
+            out_changed    <= 1'b0;
+        end else begin
+            out_changed <= load | out_pop | (refresh & guarantee != out_head[47:0]);
+
+            if (load) begin
+                out_valid <= 1'b1;
+                out_head  <= read_data;
+            end else begin
+                if (out_pop)
+                    out_valid <= 1'b0;
+                if (refresh)
+                    out_head[47:0] <= guarantee;
+            end
+        end
+
+endmodule
