@@ -81,27 +81,6 @@ until the bound catches up. The formatter then reads an entry's time as the
 pin time plus the 32-bit difference, taken as a signed number, and a negative
 difference is a late event.
 
-Time in the core domain
------------------------
-
-Expanders keep 48-bit times, but the trees, the fan-out and the resolvers
-carry only bits 31:0 and compare two times by the sign of their 32-bit
-difference. This is exact while every two times compared differ by less than
-``2^31``. Every time in that part of the path lies in a window around the
-pin-time lower bound ``L``:
-
-* an event is below ``L + 2^30``, because the expander holds it at the horizon;
-* an event that is not late is at or above pin time, and so above ``L``;
-* a guarantee is published as ``min(G, L + 2^30)``, and a finished expander
-  publishes ``L + 2^30``;
-* a guarantee can trail pin time by at most the span of one command, because
-  it is the start time of a command whose events are not yet written. The
-  longest command is ``SER`` with ``BITP`` at its 24-bit maximum, 11 periods,
-  below ``2^28`` ticks.
-
-The window is therefore less than ``2^30 + 2^28`` wide. A late event may fall
-outside it, and its run aborts anyway.
-
 Ready
 -----
 
