@@ -51,6 +51,16 @@ eleven nodes sit in four levels of 6, 3, 1 and 1, and inputs 8 to 11 skip the
 third level and reach the root's right side from their level-2 node.
 The root's output guarantee is the group watermark ``W``.
 
+A tree input counts as empty only when its FIFO, the node's two-entry buffer
+and any read in flight between them are all empty. Guarantees and ``W`` are
+not monotone: a strobe-only ``VEC`` with hold, for example, makes ``W`` step
+back to the command's start time. Only the bound matters, so no check may
+require ``W`` to grow.
+
+The root stops passing events while fewer than three entries are free in the
+pin FIFO that its next event would reach, plus one for every register on the
+almost-full path.
+
 Resolver and holding register
 -----------------------------
 

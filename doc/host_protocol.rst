@@ -1,0 +1,301 @@
+Host protocol
+=============
+
+The host controls the board over gigabit Ethernet with a request and response
+protocol of our own, carried in UDP over IPv4. The host sends one request at a
+time and waits for its response, resending the same frame when it times out.
+Every request carries a session and a sequence number, and the board executes
+a request only once, in order, even when frames are lost, duplicated, delayed
+or reordered, or when the protocol engine is reset.
+
+Addresses
+---------
+
+Each board takes its addresses from a fixed prefix and the 4-bit backplane
+slot ID ``s``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Value
+   * - MAC
+     - ``02:50:53:00:00:0s`` (locally administered)
+   * - IPv4
+     - ``192.168.80.(16 + s)``
+   * - UDP port
+     - 20563 (0x5053)
+
+The board answers ARP requests for its own IPv4 address with an ARP reply
+from its MAC and ignores all other ARP traffic. It never sends an ARP request,
+because every response goes to the source MAC, IPv4 address and UDP port of
+the request it answers.
+
+A received frame is dropped without any answer when its FCS is wrong, when it
+is not addressed to the board's MAC (or is broadcast and not ARP), when it is
+neither ARP nor IPv4, or when the IPv4 header has options, is fragmented, has
+a wrong checksum, or does not carry UDP to the board's address and port.
+Requests with a wrong magic number or version, or shorter than the header or
+their length field, are dropped as well. Responses carry a UDP checksum of 0.
+
+Frame layout
+------------
+
+The UDP payload starts with a 12-byte header, followed by up to 1,460 bytes of
+payload. All fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+     - Request
+     - Response
+   * - 0
+     - 2
+     - magic
+     - 0x5053
+     - 0x5053
+   * - 2
+     - 1
+     - version
+     - 1
+     - 1
+   * - 3
+     - 1
+     - command
+     - command code
+     - echoed
+   * - 4
+     - 2
+     - session
+     - host's session, 0 when not known
+     - echoed
+   * - 6
+     - 2
+     - sequence
+     - request number
+     - echoed
+   * - 8
+     - 2
+     - status
+     - 0
+     - status code
+   * - 10
+     - 2
+     - length
+     - payload bytes
+     - payload bytes
+   * - 12
+     - length
+     - payload
+     - per command
+     - per command or status
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Command
+     - Request payload
+     - Response payload
+   * - 0x01
+     - register read
+     - address (4)
+     - value (4)
+   * - 0x02
+     - register write
+     - address (4), value (4)
+     - none
+   * - 0x03
+     - SRAM write burst
+     - word address (4), count n (2), zero (2), n words
+     - none
+   * - 0x04
+     - SRAM read burst
+     - word address (4), count n (2), zero (2)
+     - n words
+   * - 0x05
+     - fail-buffer read
+     - most records m (2), zero (2)
+     - first record index (4), count k (2), flags (2), dropped records (4),
+       k records
+   * - 0x06
+     - flash command
+     - operation (1), zero (1), byte count (2), flash address (4), data
+     - data of a read, status register of a status read, otherwise none
+   * - 0x07
+     - status
+     - none
+     - status block
+
+An SRAM word takes 5 bytes on the wire: parity bits 35:32 in the low four bits
+of the first byte, with the upper four bits zero, then data bits 31:0. The host
+computes the parity, so a test can write a word with a wrong parity bit. A
+burst has 1 to 256 words.
+
+A fail-buffer read returns at most 64 records and at most ``m``. Each record
+takes 18 bytes, holding bits 143:0 of the record described in Data formats,
+Fail record. The first record index counts the records read since arm, so the
+host can tell that nothing is missing. Flag bit 0 is the fail-buffer overflow
+flag, and the dropped count counts records lost to the overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flash operation
+     - Effect
+   * - 0
+     - read up to 1,024 bytes
+   * - 1
+     - program one page of up to 256 bytes
+   * - 2
+     - erase one sector
+   * - 3
+     - read the flash status register
+   * - 4
+     - check the CRC of the second slot, then pulse PROGRAMN after the response
+       has been sent
+
+Program and erase return as soon as the flash has accepted the command, and the
+host polls operation 3 until the flash is no longer busy.
+
+The status block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+   * - 0
+     - 1
+     - run state
+   * - 1
+     - 1
+     - abort cause
+   * - 2
+     - 2
+     - fail records waiting
+   * - 4
+     - 4
+     - fail records dropped
+   * - 8
+     - 2
+     - flags: bit 0 fail overflow, bit 1 reference present, bit 2 ready
+   * - 10
+     - 2
+     - image: 0 first release, 1 upgrade
+
+Status codes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     - executed
+   * - 1
+     - STALE_SESSION
+     - session is not the current one
+   * - 2
+     - BAD_SEQUENCE
+     - number is neither the last one nor the next
+   * - 3
+     - BAD_COMMAND
+     - unknown command or flash operation
+   * - 4
+     - BAD_LENGTH
+     - length does not fit the command
+   * - 5
+     - BAD_ADDRESS
+     - address or count outside the register map, SRAM or flash
+   * - 6
+     - RUN_ACTIVE
+     - configuration write refused while a run is armed
+   * - 7
+     - FLASH_FAILED
+     - flash did not respond, or the second slot's CRC is wrong
+
+The payload of STALE_SESSION and BAD_SEQUENCE is the current session (2 bytes)
+and the number the board expects next (2 bytes).
+
+Sequence rules
+--------------
+
+The board keeps a session number ``S``, the last executed number ``L`` and the
+kept response ``K``, which is the whole response to request ``L``. A request
+in session ``S`` is handled as follows:
+
+- With number ``L + 1`` (modulo 2^16) the request is executed, its response is
+  sent and kept as the new ``K``, and ``L`` becomes its number.
+- With number ``L`` while ``K`` is valid, ``K`` is sent again and nothing is
+  executed.
+- With any other number the request is refused with BAD_SEQUENCE.
+
+A request with any other session is refused with STALE_SESSION. Refusals are
+neither executed nor kept and change nothing on the board. A request in the
+current session with the next number that fails its own checks (BAD_COMMAND,
+BAD_LENGTH, BAD_ADDRESS, RUN_ACTIVE, FLASH_FAILED) counts as executed. It
+consumes its number, and its error response is kept like any other.
+
+The host works like this:
+
+- It starts with session 0, which is never current, so its first request is
+  refused with the current session and the expected number, and it takes both.
+- It sends one request and resends the identical frame on every timeout.
+- It accepts a response only when the echoed session and number are those of
+  its outstanding request, and drops every other response.
+- After an OK it moves to its next operation with the next number.
+- On STALE_SESSION for its outstanding request it takes the new session and
+  number and issues the interrupted operation again as a new request, but only
+  if running it twice is harmless. Reads, register and SRAM writes and status
+  are harmless. Before a flash operation is issued again, the host reads the
+  flash status, and after operation 4 it reads the status block to see which
+  image runs.
+- BAD_SEQUENCE never answers the outstanding request of a single host. A host
+  that receives one has lost step with the board and starts again with
+  session 0.
+
+A delayed copy of a request must not arrive after 65,535 later exchanges,
+because its number then matches ``L + 1`` again. Since the host waits for each
+response, that is 65,535 round trips.
+
+Resets
+------
+
+A reset of the protocol engine is any reset of ``sram_clk``. It sets ``L`` to
+0, clears ``K`` and advances ``S`` by one, skipping 0. The session register is
+outside every domain reset. At configuration it is loaded from a 16-bit
+counter that runs on ``sram_clk`` until the PHY reports link up, and it is
+never 0, so a reconfigured board is unlikely to reuse the session that a host
+still has in flight.
+
+An operation whose response was lost before a reset may therefore run once in
+the old session and once in the new one, never twice in one session.
+
+Fail records
+------------
+
+Records sent in a fail-buffer read response stay in the fail buffer until the
+host confirms that response. The confirmation is the execution of the next
+number in the same session, and the records are freed just before that request
+runs. A repeat of the last number is answered from ``K``, so it carries the
+same records, and the host receives each record once within a session.
+
+A reset of the protocol engine keeps the fail buffer, its pointers, its
+overflow flag and its dropped count, because they sit outside the ``sram_clk``
+reset and are cleared only on arm. Records that were sent but not yet
+confirmed are therefore sent again in the first fail-buffer read of the new
+session, and the host discards the ones whose record index it already holds.
+The message model (Protocol models) checks the earlier rule, in which a reset
+cleared the buffer and counted the records as dropped, and does not cover this
+one.

@@ -1,0 +1,348 @@
+Protocol models
+===============
+
+The event-order protocol and the host link are checked with three Murphi
+models in ``formal/``. The order protocol has two models: one at message level
+with three expanders and two merge nodes, and one at cycle level with the
+registers of one node, its fan-out and the pin clock. The third model covers
+the request and response rules of the host link.
+
+``formal/run_models.sh`` translates each model with ``rumur``, compiles the
+verifier with ``cc -O2 -mcx16`` and runs it with a limit of five minutes. Build
+products go to ``build/model/``. The script fails when a verifier reports an
+error, runs out of time, or ends without the line "No error found". It then
+builds a copy of each model with one fault planted through a constant and fails
+unless the verifier reports that fault. Every model is committed with all fault
+constants off.
+
+Order at message level
+----------------------
+
+``order_messages.m`` has expanders 0, 1 and 2, node (0,1), node (01,2) and the
+holding register of one pin. Node (0,1) writes into a two-entry buffer on the
+left input of node (01,2), whose right input is expander 2. Node (01,2) hands
+its event straight to the holding register. Every step is atomic and the steps
+of all units interleave freely, which covers any stall, idle period or resume
+of an expander.
+
+An expander decodes a command at or after its cursor and places its events at
+the write stage with the command's start time. Commands are an edge (advance 0
+or 1), a vector with a drive at T and a strobe at T + 1 (period 0 to 2), a
+vector with strobes only (period 0 or 1), and the end of the program. A wait
+is folded into the start time of the next command. The write stage moves one
+event at a time into a tree input FIFO of depth 2. G is recomputed in every
+state from the write stage as Event order and conflicts, Key and guarantee,
+states it.
+
+The holding register follows Event order and conflicts, Resolver and holding
+register. Each expander has its own action code, so the winner of a conflict
+is visible in the entry. The priority register is a start choice: off, or on
+for expander 1 or 2. Priority on expander 0 gives the same outcome as off.
+
+We check:
+
+- Every write to a tree input FIFO is at or after the published G.
+- Every event leaving node (01,2) comes first, by (time, expander), among all
+  events not yet delivered and everything an unfinished expander can still
+  decode. Its cursor and last decoded time bound the latter.
+- No event reaches the pin for a tick that is already written or earlier than
+  the held tick, and entries are written in increasing time.
+- At each write-out, every slot holds the priority expander if it took part
+  and the lowest index otherwise, and the tick's conflict count matches the
+  count worked out from the expanders that took part.
+- A state with nothing left to fire has every expander finished and the
+  holding register written out.
+
+The second check at every step and the last one at the end hold exactly when
+the root output is the ideal merge of all programs with nothing lost or
+repeated. The third and fourth then make the pin FIFO contents and the
+conflict counter those of the ideal merge.
+
+The model uses times 0 to 3, at most two events per expander and three events
+in all. It leaves out:
+
+- the output registers of the nodes and the registered guarantees, which the
+  cycle model has
+- the upper tree levels, the other pins and the other groups
+- loops, serial transactions, the horizon and program errors, because they only
+  produce event sequences of the shapes above or stop the run
+- the drive and strobe values, which are replaced by the expander number
+- the 16-bit saturation of the conflict counter
+
+Four events in all took more than five minutes and were cut to three. The
+cases with four events that are lost are a vector together with events from
+two other expanders, and a three-way conflict together with a repeat.
+
+Order at cycle level
+--------------------
+
+``order_pipeline.m`` has expanders 0 (left) and 1 (right), the root node, two
+fan-out stages, the holding register, the pin FIFO and the pin clock. One rule
+is a ``core_clk`` cycle that updates every core register at once from the
+values before the edge. The pin clock, the prefetch rings and the core clock
+interleave freely.
+
+Per expander, a fetched word waits at the head of the prefetch ring, decode
+moves it into the write stage with its start time, and the write stage writes
+one event per cycle into a two-entry FIFO. The FIFO also stands for the node's
+input buffer. G is written with the FIFO write pointer from the state after
+the edge. Commands are an edge, a vector (drive at T, strobe at T + 1), a
+vector with strobes only and the hold bit set, a match and the end of the
+program.
+
+The node decides on every second cycle from the registered heads and
+guarantees and needs an empty output register. Its output guarantee register
+takes the minimum of the effective times of both sides and of the output
+register. The fan-out takes the output register unless the pin FIFO holds
+``PIN_DEPTH - 2`` or more entries, and every stage carries the watermark of the
+cycle in which it was loaded. The holding register compares held ticks with
+the watermark of the second stage.
+
+A match strobes at S, moves the cursor to S + R at decode and waits. G is
+therefore S while the strobe is at the write stage and S + R after it. The
+result returns to the core once pin time has passed S + ``ROUND_TRIP``. Pin
+time passes a tick only when the watermark at the holding register is past it
+and no entry for it is held, which stands for the prefill slack. A late event
+then shows up as a stopped pin clock, so a short R appears as a deadlock and
+not as an abort.
+
+The cycle rule is disabled when two cycles would change nothing but the
+decision phase. A state with nothing to fire is then exactly a deadlock,
+because the core settles within a few cycles once no fetch or pin tick
+arrives. A phase-slip rule keeps both phases open to the next fetch or pin
+tick.
+
+We check the same order conditions at the node output as the message model,
+writes at or after G, no late entry at the pin FIFO or the formatter, no pin
+FIFO overflow and no deadlock.
+
+The model uses times 0 to 4, two events per expander, R = 2 and a round trip of
+one tick. It leaves out the event kinds and values (the message model covers
+conflicts), the EBR read latency between the FIFO and the node buffer, the
+synchronizers of the match result (folded into the round trip), arm, ready and
+the start trigger, and resets.
+
+Host link
+---------
+
+``host_link.m`` has one host, one board and a channel of two frames in each
+direction. The channel loses, duplicates, delays and reorders frames, and the
+board's protocol engine can be reset at any time, at most twice. Frame slots
+are a scalarset, so rumur treats the channel as a bag.
+
+The host runs four operations. All of them are fail-buffer reads because they
+are the ones that must not run twice. Three fail records wait in the buffer.
+The host sends one request at a time and resends the same frame whenever it
+likes, which covers every timeout. The board follows the rules of Host
+protocol, Sequence rules, with sequence numbers modulo 5 and sessions 1 to 3.
+A reset keeps the fail buffer, so records of a response that was never
+confirmed are sent again in the new session, and the host drops a record whose
+index it already holds.
+
+We check:
+
+- The board executes only the operation the host is waiting on, never one
+  twice in a session, and never out of order.
+- An operation runs again only after a reset, as a new request of the host.
+- The host accepts a response only for its own operation.
+- Fail records reach the host in order, a copy resent after a reset is
+  recognised by its index, and no record leaves the buffer before the host
+  holds it.
+- A sequence refusal never answers the host's outstanding request.
+- From every state the host can still complete all four operations. This is a
+  liveness property, so any amount of loss is allowed on the way.
+
+The model leaves out the other commands, whose sequence handling is the same,
+a second host, frames damaged on the wire (they are losses), the four-frame
+receive buffer (a delay), and the session value loaded at configuration.
+Sequence numbers do not wrap in the main run, and a separate run with a
+modulus of 2 shows what a wrap needs. Three frames in each direction did not
+finish within five minutes.
+
+Results
+-------
+
+The figures were measured with rumur 2025.02.02 at its default thread count,
+on a shared machine with 15 threads. Times are those of the verifier alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - ``order_messages.m``
+     - 2,850,873
+     - 12,137,520
+     - 25 s
+   * - ``order_pipeline.m``
+     - 2,672,138
+     - 6,165,265
+     - 53 s
+   * - ``host_link.m``
+     - 454,092
+     - 3,458,669
+     - 6 s
+
+The whole script, with the planted faults and the C compiles, took 4 minutes.
+
+Planted faults
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Constant
+     - Fault
+     - Reported
+   * - messages
+     - ``RIGHT_WINS_TIES``
+     - right side passes on an equal time
+     - event out of the ideal merged order
+   * - messages
+     - ``CURSOR_GUARANTEE``
+     - G from the decode cursor (DR-01)
+     - event earlier than the published guarantee
+   * - pipeline
+     - ``CURSOR_GUARANTEE``
+     - G from the decode cursor (DR-01)
+     - event earlier than the published guarantee
+   * - pipeline
+     - ``MATCH_PUBLISH_STROBE_TIME``
+     - G = S during a match wait (DR-05)
+     - deadlock
+   * - pipeline
+     - ``MATCH_R`` of 1
+     - R equal to the round trip
+     - deadlock
+   * - pipeline
+     - ``GUARANTEE_WITHOUT_OUTPUT``
+     - node guarantee leaves out its output register
+     - event for a tick already written
+   * - pipeline
+     - ``ALMOST_FULL`` of ``PIN_DEPTH - 1``
+     - root stops one entry later
+     - pin FIFO overflow
+   * - host
+     - ``REPLAY_CHECK_LAST_ONLY``
+     - every number except the last executes (DR-09)
+     - executed a request the host is not waiting on
+   * - host
+     - ``IGNORE_SESSION``
+     - session not checked
+     - executed a request the host is not waiting on
+   * - host
+     - ``FREE_ON_SEND``
+     - records freed when sent, not when confirmed
+     - fail record lost
+   * - host
+     - ``SEQUENCE_MOD`` of 2
+     - sequence numbers wrap after two requests
+     - executed a request the host is not waiting on
+
+Decisions
+---------
+
+These points came up while writing the models and belong in the
+specification.
+
+- A tree input is empty only when its FIFO and the node's two-entry buffer are
+  both empty and no read is in flight between them. Otherwise G, published with
+  the write pointer, can be ahead of an event already in the FIFO. The cycle
+  model merges the two into one queue, so the RTL must derive empty this way.
+- G and the node guarantee may be one cycle old. A bound that held once holds
+  for every later event, so a late copy is safe. A copy that is ahead of an
+  event still upstream is not.
+- The node's output guarantee must include its output register. It matters
+  only while the register is held by a stall, which for the root is the
+  almost-full stall of the pin FIFOs.
+- G and W are not monotone. A vector with strobes only and the hold bit set
+  leaves G at T while its strobe at T + 1 has already passed, so W steps back
+  when that strobe leaves the node. Every published value is still a valid
+  bound, so a unit may keep the largest value seen, and a testbench must not
+  require W to grow.
+- With the root reading the pin FIFO level in the same cycle, the root must
+  stop passing events while fewer than three entries are free (two fan-out
+  stages and the holding register). Stopping at two overflows. Every register
+  on the real almost-full path adds to this margin.
+- A watermark taken straight from the root's guarantee register, without the
+  fan-out delay, also passed in the cycle model. We keep W in step with the
+  events because that result depends on the two-cycle decision rate.
+- A match publishes S + R from decode, and R must exceed the round trip from
+  the strobe to the result in ``core_clk``. With R equal to the round trip the
+  pin clock can never pass the tick at which the result would return.
+- The conflict counter counts every arriving event that finds another
+  expander's action in its slot. The count for one tick therefore depends on
+  the priority: a drive of expander 0 and two drives of expander 1 count 2
+  with priority off and 1 with priority on expander 1, whose second drive
+  replaces its own. The specification should say this or count once per tick.
+- The host learns the session from a refusal. A stale-session refusal carries
+  the current session and the expected next number, and session 0 is never
+  current, so a host that has just started opens with session 0.
+- An operation interrupted by a reset may run once in the old session and once
+  in the new one. The host re-issues it only if running it twice is harmless,
+  and reads the flash status first for a flash command.
+- A protocol-engine reset is a ``sram_clk`` reset. The fail buffer is outside
+  it, so records of a response that was never confirmed are sent again, and
+  the record index lets the host drop the copies it already holds.
+- A copy of a request must not be delivered after 65,535 later exchanges,
+  because the number then matches again. The host waits for every response,
+  so that is 65,535 round trips.
+
+Counterexamples and tests
+-------------------------
+
+Each sequence below is what the checker reported for a planted fault. For
+DR-01 the write-stage check was taken out as well, so that the error reaches
+the node. Times are pin ticks, and "E0" is expander 0. Each one is a testbench
+case on the real design, where it must not fail.
+
+- Tie against a guarantee. E2 drives the pin at tick 0 while E0 and E1 have
+  not yet decoded anything (both at G = 0). Node (01,2) must hold E2's drive
+  until E0 and E1 have moved past tick 0. With the fault the drive passes at
+  once. Test: E0 and E2 both drive the pin at tick 0, with E0's prefetch
+  stalled, and the entry must carry E0's drive and count one conflict.
+- DR-01 at the write stage. E0's edge at tick 1 is at the head of its FIFO.
+  E1 decodes an edge at tick 0 with an advance of 1 and, with G taken from the
+  cursor, publishes G = 1 while the edge waits at its write stage. The node
+  passes E0's event at 1 before E1's event at 0. Test: this program pair, with
+  E1's decode delayed until E0's event is in its FIFO, and the program of
+  DR-01 at full size.
+- Match wait with G = S (DR-05). E0 and E1 both run a match at tick 0. The
+  strobes reach the holding register, W stays at 0, the entry is never
+  written, pin time never passes 0 and no result returns. Test: a match with
+  a clock from another expander running through the wait, as the later
+  release requires.
+- R equal to the round trip. E0 runs a match at 0 and E1 a match at 1, with a
+  round trip of one tick. Pin time reaches 1, but E0's guarantee of 1 stops it
+  there, and E0's result needs pin time past 1. Test: a match with R at the
+  register's minimum.
+- Output register outside the guarantee. E0 has an edge at 1 and E1 a vector
+  at 0 (drive at 0, strobe at 1). The pin FIFO holds one entry, so the root
+  keeps E1's strobe at 1 in its output register. The guarantee rises to 2,
+  W passes tick 1 and the entry for tick 1 is written without the strobe,
+  which then arrives for a written tick. Test: two events for one pin at one
+  tick from two expanders, with the pin FIFO near almost-full.
+- Almost-full one entry late. E0 has edges at 0 and 3, E1 a vector at 1
+  (drive at 1, strobe at 2), and the pin clock does not run. The root still
+  passes with two entries free, and ticks 0, 1, 2 and 3 all reach the
+  three-entry pin FIFO. Test: a burst of single events on one pin before the
+  start trigger, filling its FIFO to the threshold.
+- Replay of an older number (DR-09). The host sends request 1 twice, the first
+  copy runs, request 2 runs, then the second copy of request 1 arrives. It
+  must be refused with a sequence status. Test: a fail-buffer read whose copy
+  arrives after the next request.
+- Session not checked. The host sends request 1 twice. One copy runs and its
+  response reaches the host. The protocol engine is reset, and the other copy
+  arrives in the new session with the number the board now expects. It must
+  be refused as stale. Test: a reset between a request and its duplicate.
+- Records freed when sent. The first fail-buffer read returns record 0, and
+  its response is lost. The next read returns record 1, so record 0 is never
+  delivered. Test: a lost fail-buffer response, after which the host must
+  still receive record 0.
+- Sequence wrap. With numbers modulo 2, request 1 is sent twice, one copy runs,
+  request 2 (number 0) runs, and the delayed copy of request 1 matches last
+  plus one and runs again. This is the reason for the frame lifetime rule and
+  needs no test.

@@ -1,0 +1,468 @@
+const
+  LAST_TICK : 4;
+  NEVER : 5;                        -- all-ones guarantee of a finished expander
+  EVENTS : 2;                       -- program length per expander, in events
+  DEPTH : 2;                        -- tree input FIFO with the node's input buffer
+  PIN_DEPTH : 3;
+  ALMOST_FULL : PIN_DEPTH - 2;      -- level at which the root stops feeding the fan-out
+  MATCH_R : 2;
+  ROUND_TRIP : 1;                   -- pin ticks from a strobe to its result in core_clk
+  CURSOR_GUARANTEE : false;         -- planted fault: G taken from the decode cursor
+  MATCH_PUBLISH_STROBE_TIME : false;  -- planted fault: G = S during a match wait
+  GUARANTEE_WITHOUT_OUTPUT : false; -- planted fault: node guarantee ignores its output register
+
+type
+  tick_t : 0..NEVER;
+  side_t : 0..1;                    -- expander 0 on the left, expander 1 on the right
+  command_t : enum { EDGE, VECTOR, STROBE_VECTOR, MATCH, FINISH };
+
+  -- Next program word, at the head of the prefetch ring
+  fetched_t : record
+    ready : boolean;
+    command : command_t;
+    at : tick_t;
+    arg : 0..3;                     -- advance of an edge, period of a vector
+  end;
+
+  expander_t : record
+    cursor : 0..LAST_TICK;
+    ended : boolean;
+    decoded : 0..EVENTS;
+    last : tick_t;                  -- time of the last decoded event
+    waiting : boolean;
+    strobe_at : tick_t;             -- S of the match being waited on
+    fetched : fetched_t;
+    start : tick_t;                 -- start time carried by the command at the write stage
+    staged : 0..EVENTS;
+    stage : array [0..EVENTS-1] of tick_t;
+    fifo_count : 0..DEPTH;
+    fifo : array [0..DEPTH-1] of tick_t;
+    guarantee : tick_t;             -- same register as the FIFO write pointer
+  end;
+
+  fanout_t : record
+    full : boolean;
+    time : tick_t;
+    watermark : tick_t;
+  end;
+
+  core_t : record
+    expander : array [side_t] of expander_t;
+    decide : boolean;               -- node decision on this cycle
+    out_full : boolean;
+    out_time : tick_t;
+    guarantee : tick_t;             -- node output guarantee
+    fanout : array [1..2] of fanout_t;
+    hold_full : boolean;
+    hold_tick : tick_t;
+    pin_count : 0..PIN_DEPTH;
+    pin_fifo : array [0..PIN_DEPTH-1] of tick_t;
+  end;
+
+var
+  core : core_t;
+  pin_time : tick_t;                -- next tick the formatter applies
+
+-- EXPANDER
+
+function least(a : tick_t; b : tick_t) : tick_t;
+begin
+  if a < b then return a; else return b; end;
+end;
+
+-- Oldest command that still has an event to write, else the cursor
+function bound(x : expander_t) : tick_t;
+begin
+  if x.staged > 0 & !CURSOR_GUARANTEE then
+    return x.start;
+  elsif x.ended then
+    return NEVER;
+  else
+    return x.cursor;
+  end;
+end;
+
+function can_decode(x : expander_t) : boolean;
+begin
+  return !x.ended & !x.waiting & x.staged = 0;
+end;
+
+-- A wait before a command is folded into its start time. Its first event must
+-- not be earlier than the last one decoded, and a VEC with strobes only may
+-- start before that event.
+function command_valid(e : side_t; command : command_t; at : tick_t; arg : 0..3) : boolean;
+var x : expander_t;
+var first : tick_t;
+begin
+  x := core.expander[e];
+  if command = FINISH then return at = 0 & arg = 0; end;
+  if at < x.cursor | at > LAST_TICK then return false; end;
+  first := at;
+  if command = STROBE_VECTOR then first := at + 1; end;
+  if x.decoded > 0 then
+    if first < x.last then return false; end;
+  end;
+  switch command
+  case EDGE:
+    return x.decoded + 1 <= EVENTS & arg <= 1 & at + arg <= LAST_TICK;
+  case VECTOR:
+    return x.decoded + 2 <= EVENTS & at + 1 <= LAST_TICK & at + arg <= LAST_TICK
+           & arg >= 1;
+  case STROBE_VECTOR:
+    return x.decoded + 1 <= EVENTS & at + 1 <= LAST_TICK & arg = 0;
+  case MATCH:
+    return x.decoded + 1 <= EVENTS & at + MATCH_R <= LAST_TICK & arg = 0;
+  end;
+  return false;
+end;
+
+procedure decode(var x : expander_t);
+var f : fetched_t;
+begin
+  f := x.fetched;
+  undefine x.fetched;
+  x.fetched.ready := false;
+  switch f.command
+  case EDGE:
+    x.stage[0] := f.at;
+    x.staged := 1;
+    x.last := f.at;
+    x.decoded := x.decoded + 1;
+    x.cursor := f.at + f.arg;
+  case VECTOR:
+    x.stage[0] := f.at;
+    x.stage[1] := f.at + 1;
+    x.staged := 2;
+    x.last := f.at + 1;
+    x.decoded := x.decoded + 2;
+    x.cursor := f.at + f.arg;
+  case STROBE_VECTOR:
+    x.stage[0] := f.at + 1;
+    x.staged := 1;
+    x.last := f.at + 1;
+    x.decoded := x.decoded + 1;
+    x.cursor := f.at + f.arg;
+  case MATCH:
+    x.stage[0] := f.at;
+    x.staged := 1;
+    x.last := f.at;
+    x.decoded := x.decoded + 1;
+    x.waiting := true;
+    x.strobe_at := f.at;
+    if MATCH_PUBLISH_STROBE_TIME then
+      x.cursor := f.at;
+    else
+      x.cursor := f.at + MATCH_R;
+    end;
+  case FINISH:
+    x.ended := true;
+    undefine x.cursor;
+    undefine x.last;
+  end;
+  if f.command != FINISH then x.start := f.at; end;
+end;
+
+-- ORACLE
+
+function before(a : tick_t; a_side : side_t; b : tick_t; b_side : side_t) : boolean;
+begin
+  return a < b | (a = b & a_side <= b_side);
+end;
+
+-- An event entering the root output register must not be later than any event
+-- still upstream, nor than anything either expander can still decode.
+function ideal_next(c : core_t; time : tick_t; source : side_t) : boolean;
+var future : tick_t;
+begin
+  for e : side_t do
+    for i : 0..EVENTS-1 do
+      if i < c.expander[e].staged then
+        if !before(time, source, c.expander[e].stage[i], e) then return false; end;
+      end;
+    end;
+    for i : 0..DEPTH-1 do
+      if i < c.expander[e].fifo_count then
+        if !before(time, source, c.expander[e].fifo[i], e) then return false; end;
+      end;
+    end;
+    if !c.expander[e].ended then
+      future := c.expander[e].cursor;
+      if c.expander[e].decoded > 0 & c.expander[e].last > future then
+        future := c.expander[e].last;
+      end;
+      if !before(time, source, future, e) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+-- PIN FIFO WRITE
+
+procedure write_entry(var c : core_t);
+begin
+  assert c.hold_tick >= pin_time "late event at the pin FIFO";
+  if c.pin_count > 0 then
+    assert c.pin_fifo[c.pin_count - 1] < c.hold_tick "pin FIFO entry not after the previous one";
+  end;
+  assert c.pin_count < PIN_DEPTH "pin FIFO overflow";
+  c.pin_fifo[c.pin_count] := c.hold_tick;
+  c.pin_count := c.pin_count + 1;
+  c.hold_full := false;
+  undefine c.hold_tick;
+end;
+
+-- CORE CYCLE
+
+procedure core_cycle(var c : core_t);
+var
+  winner : 0..2;
+  guarantee_next : tick_t;
+  stall : boolean;
+  next_stage : fanout_t;
+  write : array [side_t] of boolean;
+  e : side_t;
+begin
+
+  -- Node decision from registered heads and guarantees
+  winner := 0;
+  if c.decide & !c.out_full then
+    if c.expander[0].fifo_count > 0 & c.expander[1].fifo_count > 0 then
+      if c.expander[0].fifo[0] <= c.expander[1].fifo[0] then winner := 1; else winner := 2; end;
+    elsif c.expander[0].fifo_count > 0 then
+      if c.expander[0].fifo[0] <= c.expander[1].guarantee then winner := 1; end;
+    elsif c.expander[1].fifo_count > 0 then
+      if c.expander[1].fifo[0] < c.expander[0].guarantee then winner := 2; end;
+    end;
+  end;
+
+  guarantee_next := NEVER;
+  for s : side_t do
+    if c.expander[s].fifo_count > 0 then
+      guarantee_next := least(guarantee_next, c.expander[s].fifo[0]);
+    else
+      guarantee_next := least(guarantee_next, c.expander[s].guarantee);
+    end;
+  end;
+  if c.out_full & !GUARANTEE_WITHOUT_OUTPUT then
+    guarantee_next := least(guarantee_next, c.out_time);
+  end;
+
+  -- Fan-out stages carry the watermark with the event
+  stall := c.pin_count >= ALMOST_FULL;
+  next_stage.watermark := c.guarantee;
+  if c.out_full & !stall then
+    next_stage.full := true;
+    next_stage.time := c.out_time;
+    c.out_full := false;
+    undefine c.out_time;
+  else
+    next_stage.full := false;
+    undefine next_stage.time;
+  end;
+
+  -- Holding register
+  if c.fanout[2].full then
+    if c.hold_full then
+      assert c.fanout[2].time >= c.hold_tick "event earlier than the held tick";
+    end;
+    if c.pin_count > 0 then
+      assert c.pin_fifo[c.pin_count - 1] < c.fanout[2].time "event for a tick already written";
+    end;
+    if c.hold_full then
+      if c.fanout[2].time > c.hold_tick then write_entry(c); end;
+    end;
+    c.hold_full := true;
+    c.hold_tick := c.fanout[2].time;
+  end;
+  if c.hold_full then
+    if c.fanout[2].watermark > c.hold_tick then write_entry(c); end;
+  end;
+
+  c.fanout[2] := c.fanout[1];
+  c.fanout[1] := next_stage;
+
+  -- Write stage, against the FIFO level before the pop
+  for s : side_t do
+    write[s] := c.expander[s].staged > 0 & c.expander[s].fifo_count < DEPTH;
+    if write[s] then
+      assert c.expander[s].stage[0] >= c.expander[s].guarantee
+        "event earlier than the published guarantee";
+    end;
+  end;
+
+  -- Pop the winner into the output register
+  if winner != 0 then
+    e := winner - 1;
+    assert ideal_next(c, c.expander[e].fifo[0], e) "event out of the ideal merged order";
+    c.out_full := true;
+    c.out_time := c.expander[e].fifo[0];
+    for i : 1..DEPTH-1 do
+      if i < c.expander[e].fifo_count then
+        c.expander[e].fifo[i - 1] := c.expander[e].fifo[i];
+      end;
+    end;
+    c.expander[e].fifo_count := c.expander[e].fifo_count - 1;
+    undefine c.expander[e].fifo[c.expander[e].fifo_count];
+  end;
+  c.guarantee := guarantee_next;
+
+  for s : side_t do
+    if write[s] then
+      c.expander[s].fifo[c.expander[s].fifo_count] := c.expander[s].stage[0];
+      c.expander[s].fifo_count := c.expander[s].fifo_count + 1;
+      for i : 1..EVENTS-1 do
+        if i < c.expander[s].staged then
+          c.expander[s].stage[i - 1] := c.expander[s].stage[i];
+        end;
+      end;
+      c.expander[s].staged := c.expander[s].staged - 1;
+      undefine c.expander[s].stage[c.expander[s].staged];
+      if c.expander[s].staged = 0 then undefine c.expander[s].start; end;
+    end;
+  end;
+
+  -- Match result returns once pin time has passed S plus the round trip
+  for s : side_t do
+    if c.expander[s].waiting then
+      if pin_time > c.expander[s].strobe_at + ROUND_TRIP then
+        c.expander[s].waiting := false;
+        if MATCH_PUBLISH_STROBE_TIME then
+          c.expander[s].cursor := c.expander[s].strobe_at + MATCH_R;
+        end;
+        undefine c.expander[s].strobe_at;
+      end;
+    end;
+  end;
+
+  -- Decode, then publish the guarantee with the write pointer
+  for s : side_t do
+    if can_decode(c.expander[s]) & c.expander[s].fetched.ready then
+      decode(c.expander[s]);
+    end;
+    c.expander[s].guarantee := bound(c.expander[s]);
+  end;
+
+  c.decide := !c.decide;
+end;
+
+-- The core is quiet when two cycles change nothing but the decision phase
+function quiet() : boolean;
+var once : core_t; twice : core_t;
+begin
+  once := core;
+  core_cycle(once);
+  once.decide := !once.decide;
+  if once != core then return false; end;
+  once.decide := !once.decide;
+  twice := once;
+  core_cycle(twice);
+  return twice = core;
+end;
+
+function finished() : boolean;
+begin
+  for e : side_t do
+    if !core.expander[e].ended | core.expander[e].staged > 0
+       | core.expander[e].fifo_count > 0 then
+      return false;
+    end;
+  end;
+  return !core.out_full & !core.fanout[1].full & !core.fanout[2].full
+         & !core.hold_full & core.pin_count = 0;
+end;
+
+-- Pin time passes a tick only once the core side has settled it, so a late
+-- entry shows up as a stopped pin clock instead of an abort
+function pin_open() : boolean;
+begin
+  return pin_time <= LAST_TICK & core.fanout[2].watermark > pin_time
+         & !(core.hold_full & core.hold_tick <= pin_time);
+end;
+
+-- START
+
+startstate "arm"
+  undefine core;
+  for e : side_t do
+    core.expander[e].cursor := 0;
+    core.expander[e].ended := false;
+    core.expander[e].decoded := 0;
+    core.expander[e].waiting := false;
+    core.expander[e].fetched.ready := false;
+    core.expander[e].staged := 0;
+    core.expander[e].fifo_count := 0;
+    core.expander[e].guarantee := 0;
+  end;
+  core.decide := false;
+  core.out_full := false;
+  core.guarantee := 0;
+  for i : 1..2 do core.fanout[i].full := false; core.fanout[i].watermark := 0; end;
+  core.hold_full := false;
+  core.pin_count := 0;
+  pin_time := 0;
+end;
+
+-- PREFETCH
+
+-- The next word may arrive at any time, so decode stalls for any number of
+-- cycles between commands
+function fetch_open(e : side_t) : boolean;
+begin
+  return can_decode(core.expander[e]) & !core.expander[e].fetched.ready;
+end;
+
+ruleset e : side_t; command : command_t; at : 0..LAST_TICK; arg : 0..3 do
+  rule "fetch"
+    fetch_open(e) & command_valid(e, command, at, arg)
+  ==>
+  begin
+    core.expander[e].fetched.ready := true;
+    core.expander[e].fetched.command := command;
+    core.expander[e].fetched.at := at;
+    core.expander[e].fetched.arg := arg;
+  end;
+end;
+
+-- CORE CLOCK
+
+-- A quiet core has no cycle rule, so a deadlock is a state with nothing to
+-- fire. Its idle cycles only turn the decision phase, and the phase slip keeps
+-- both phases open to a fetch or pin tick without making a dead state live.
+rule "core cycle"
+  !quiet()
+==>
+begin
+  core_cycle(core);
+end;
+
+rule "phase slip"
+  (fetch_open(0) | fetch_open(1) | pin_open()) & quiet()
+==>
+begin
+  core.decide := !core.decide;
+end;
+
+-- PIN CLOCK
+
+rule "pin tick"
+  pin_open()
+==>
+begin
+  if core.pin_count > 0 then
+    assert core.pin_fifo[0] >= pin_time "late entry at the formatter";
+    if core.pin_fifo[0] = pin_time then
+      for i : 1..PIN_DEPTH-1 do
+        if i < core.pin_count then core.pin_fifo[i - 1] := core.pin_fifo[i]; end;
+      end;
+      core.pin_count := core.pin_count - 1;
+      undefine core.pin_fifo[core.pin_count];
+    end;
+  end;
+  pin_time := pin_time + 1;
+end;
+
+rule "finished"
+  finished()
+==>
+begin
+end;

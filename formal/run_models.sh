@@ -1,0 +1,87 @@
+#!/bin/bash
+set -u
+
+cd "$(dirname "$0")/.."
+out=build/formal
+mkdir -p "$out"
+status=0
+
+# check NAME SOURCE DEADLOCK EXPECT
+# EXPECT is empty for a model that must pass, or text that its error report must contain
+check() {
+    local name=$1 source=$2 deadlock=$3 expect=$4
+    local log=$out/$name.log
+
+    if ! rumur --deadlock-detection "$deadlock" --output "$out/$name.c" "$source" > "$log" 2>&1 \
+       || ! cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread >> "$log" 2>&1; then
+        echo "FAIL  $name: does not build, see $log"
+        status=1
+        return
+    fi
+
+    timeout 300 "$out/$name" > "$log" 2>&1
+    local code=$?
+    local summary
+    summary=$(grep -E "states, .* rules fired in" "$log" | tail -1 | sed 's/^[[:space:]]*//')
+
+    if [ $code -eq 124 ]; then
+        echo "FAIL  $name: no result within 5 minutes"
+        status=1
+    elif [ -z "$expect" ]; then
+        if [ $code -eq 0 ] && grep -q "No error found" "$log"; then
+            echo "PASS  $name: $summary"
+        else
+            echo "FAIL  $name: $(grep -m1 -E 'Assertion failed|deadlock|violated|error' "$log")"
+            status=1
+        fi
+    else
+        if [ $code -ne 0 ] && grep -qE -- "$expect" "$log"; then
+            echo "CAUGHT $name: $expect ($summary)"
+        else
+            echo "MISSED $name: expected '$expect', see $log"
+            status=1
+        fi
+    fi
+}
+
+# fault NAME SOURCE DEADLOCK EXPECT SED-EXPRESSION
+fault() {
+    sed -e "$5" "$2" > "$out/$1.m"
+    if cmp -s "$2" "$out/$1.m"; then
+        echo "FAIL  $1: fault not planted"
+        status=1
+        return
+    fi
+    check "$1" "$out/$1.m" "$3" "$4"
+}
+
+# MODELS
+check order_messages formal/order_messages.m stuck ""
+check order_pipeline formal/order_pipeline.m stuck ""
+check host_link formal/host_link.m off ""
+
+# PLANTED FAULTS
+fault messages_right_ties formal/order_messages.m stuck "ideal merged order" \
+    's/^  RIGHT_WINS_TIES : false;/  RIGHT_WINS_TIES : true;/'
+fault messages_cursor_guarantee formal/order_messages.m stuck "published guarantee" \
+    's/^  CURSOR_GUARANTEE : false;/  CURSOR_GUARANTEE : true;/'
+fault pipeline_cursor_guarantee formal/order_pipeline.m stuck "published guarantee" \
+    's/^  CURSOR_GUARANTEE : false;/  CURSOR_GUARANTEE : true;/'
+fault pipeline_match_at_strobe formal/order_pipeline.m stuck "deadlock" \
+    's/^  MATCH_PUBLISH_STROBE_TIME : false;/  MATCH_PUBLISH_STROBE_TIME : true;/'
+fault pipeline_match_r_round_trip formal/order_pipeline.m stuck "deadlock" \
+    's/^  MATCH_R : 2;/  MATCH_R : 1;/'
+fault pipeline_guarantee_without_output formal/order_pipeline.m stuck "tick already written|late event at the pin FIFO" \
+    's/^  GUARANTEE_WITHOUT_OUTPUT : false;/  GUARANTEE_WITHOUT_OUTPUT : true;/'
+fault pipeline_almost_full_late formal/order_pipeline.m stuck "pin FIFO overflow" \
+    's/^  ALMOST_FULL : PIN_DEPTH - 2;/  ALMOST_FULL : PIN_DEPTH - 1;/'
+fault host_replay_last_only formal/host_link.m off "executed a request" \
+    's/^  REPLAY_CHECK_LAST_ONLY : false;/  REPLAY_CHECK_LAST_ONLY : true;/'
+fault host_no_session formal/host_link.m off "executed a request" \
+    's/^  IGNORE_SESSION : false;/  IGNORE_SESSION : true;/'
+fault host_free_on_send formal/host_link.m off "fail record lost" \
+    's/^  FREE_ON_SEND : false;/  FREE_ON_SEND : true;/'
+fault host_sequence_wrap formal/host_link.m off "executed a request" \
+    's/^  SEQUENCE_MOD : 5;/  SEQUENCE_MOD : 2;/'
+
+exit $status
