@@ -267,7 +267,7 @@ Pin group
      - 
      - 
      - from ``merge_tree``
-   * - ``priority``
+   * - ``pin_priority``
      - in
      - 8 x 5
      - per pin: bit 4 enable, 3:0 expander (quasi-static, core domain)
@@ -304,6 +304,22 @@ Pin group
      - out
      - 1
      - a head entry's time has passed (sticky until arm)
+   * - ``pin_arm``, ``pin_abort``
+     - in
+     - 1, 1
+     - pin domain pulse and level
+   * - ``strobe_high``, ``strobe_low``
+     - out
+     - 8, 8
+     - comparator levels of the strobe tick, for the fail record
+   * - ``late_pin``
+     - out
+     - 5
+     - ``{GROUP, pin}`` of the first late pin (kept until arm)
+
+The port name ``priority`` is a SystemVerilog keyword, so the port is
+``pin_priority``. The full port lists of ``pin_group``, ``pin_timebase`` and
+``fail_logger`` are in Pin path, Ports.
 
 Pin timebase and start
 ----------------------
@@ -473,3 +489,115 @@ flag in ``STATUS``.
      - ``FAIL_COUNT[p]``
      - R
      - 15:0 failing strobes of pin ``p``, saturating
+
+Testbench host path
+-------------------
+
+Until the host protocol engine is built, ``host_stub`` stands in for it in
+front of ``host_port``. Its outputs are plain registers that start at zero and
+have no other driver, so a testbench writes them by hierarchical reference
+(``dut.u_host_stub.cmd_valid`` and so on) and reads the response on the
+stub's inputs. Everything is sampled on the rising edge of ``sram_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port of ``host_stub``
+     - Dir
+     - Width
+     - Meaning
+   * - ``cmd_valid``
+     - out
+     - 1
+     - a command is offered
+   * - ``cmd_write``
+     - out
+     - 1
+     - 1 write, 0 read
+   * - ``cmd_space``
+     - out
+     - 2
+     - 0 register, 1 SRAM, 2 fail buffer
+   * - ``cmd_addr``
+     - out
+     - 21
+     - register byte address or SRAM word address
+   * - ``cmd_wdata``
+     - out
+     - 36
+     - write data
+   * - ``cmd_ready``
+     - in
+     - 1
+     - the command is taken at an edge where both ``cmd_valid`` and
+       ``cmd_ready`` are high
+   * - ``rsp_valid``
+     - in
+     - 1
+     - high for one cycle with the response
+   * - ``rsp_data``
+     - in
+     - 144
+     - read data, zero for writes
+   * - ``rsp_status``
+     - in
+     - 2
+     - outcome (below)
+
+The protocol takes one command at a time:
+
+* The testbench sets the fields and raises ``cmd_valid`` between two rising
+  edges of ``sram_clk``.
+* The command is taken at the first rising edge where ``cmd_valid`` and
+  ``cmd_ready`` are both high. The testbench lowers ``cmd_valid`` before the
+  next rising edge, because ``cmd_ready`` returns with the response and a
+  command still offered then is taken again.
+* The response follows later. ``rsp_valid`` is high for exactly one cycle,
+  with ``rsp_data`` and ``rsp_status`` valid in that cycle, and it cannot be
+  held off. The next command can be offered from the cycle after.
+* ``cmd_ready`` is low while the ``sram_clk`` domain is in reset and while a
+  command is in progress. For a register command it is also low while the
+  ``ctl_clk`` domain is in reset or the previous register handshake has not
+  yet closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cmd_space``
+     - Address
+     - Data
+   * - 0 register
+     - ``cmd_addr[11:0]`` byte address, word aligned, bits 20:12 zero
+     - write ``cmd_wdata[31:0]``, read ``rsp_data[31:0]``
+   * - 1 SRAM
+     - ``cmd_addr`` word address
+     - write ``cmd_wdata``, read ``rsp_data[35:0]`` with its parity bits
+   * - 2 fail buffer
+     - ignored, read only
+     - the oldest record (Data formats, Fail record) in ``rsp_data``, which
+       is then removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rsp_status``
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - refused: a configuration write or an arm while a run is armed, ready
+       or running, or an arm without a good reference and locked PLLs
+       (``STATUS`` bit 8 is set)
+   * - 2
+     - the fail buffer held no record
+   * - 3
+     - bad command: an unmapped or misaligned register, a read of
+       ``CONTROL``, a write to a read-only register, a write to the fail
+       buffer or space 3
+
+A register command crosses to ``ctl_clk`` by a four-phase handshake and
+takes 80 to 160 ns from the offer to the response in simulation. A read of
+``CONFLICTS``, ``ERROR_INFO``, ``FAIL_COUNT`` or ``LATE_PIN`` adds a second
+handshake with the core or pin domain and takes up to 300 ns. While
+that domain is in reset, or has no clock because the reference is missing,
+the value is sampled directly, since nothing in the domain changes then.

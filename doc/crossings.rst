@@ -1,0 +1,167 @@
+Clock crossings
+===============
+
+Every signal that leaves one clock domain for another goes through one of a
+few structures, and each has a bound on its routed delay. The table lists the
+crossings of the top level's own logic (clocks and resets, reference
+monitor, run control, registers and host port) and of the channel I/O.
+
+* A level through a two-flop synchronizer (``sync_bits``) needs a routed
+  delay below one period of the receiving clock, so that a change is seen at
+  most one cycle late and the latencies below hold.
+* A bus that is held still by a four-phase handshake is captured at least one
+  receiving cycle after its strobe is first sampled, so its skew to the
+  strobe must stay below one receiving period.
+* A configuration register is written only outside a run and is first used
+  at the next arm, which reaches the core domain at least eight ``ctl_clk``
+  cycles (160 ns) after the last write. A bound of 100 ns leaves margin.
+* An asynchronous reset or clear is asserted at once and released through a
+  three-flop ``reset_sync``. Its bound only limits the time to release a pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 9 36 10
+
+   * - Signal
+     - From
+     - To
+     - Synchronizer
+     - Bound
+   * - ``run_active`` (arm distribution)
+     - ctl
+     - core, pin, sram
+     - ``sync_bits``, the arm pulse is its rising edge in each domain
+     - 8 ns
+   * - ``abort_net`` (abort level, tree and pin flush)
+     - ctl
+     - core, pin, sram
+     - ``sync_bits``
+     - 8 ns
+   * - ``abort_net`` or ``pin_rst`` to the drive enable registers
+     - ctl, pin
+     - pin I/O
+     - asynchronous clear of ``OFS1P3DX``, released while the D input is 0
+     - 20 ns
+   * - ``core_ready``
+     - core
+     - pin
+     - ``sync_bits``
+     - 8 ns
+   * - ``core_run_q``, ``core_ready``, ``core_finished``, ``core_program``,
+       ``core_parity``
+     - core
+     - ctl
+     - ``sync_bits``
+     - 20 ns
+   * - ``pin_run_q``, ``started``, ``late_flag``, ``trig_early``
+     - pin
+     - ctl
+     - ``sync_bits``
+     - 20 ns
+   * - ``sram_run_q``
+     - sram
+     - ctl
+     - ``sync_bits``
+     - 20 ns
+   * - ``lock_a``, ``lock_b``, ``lock_c``
+     - PLL
+     - ctl
+     - ``sync_bits`` for status and abort causes
+     - 20 ns
+   * - ``lock_a``, ``lock_b``, ``lock_c``, ``ref_lost``, ``soft_reset``,
+       power-on
+     - PLL, ctl
+     - every domain reset
+     - ``reset_sync``, asserted at once, released after three cycles
+     - none
+   * - ``core_seen``, ``pin_seen``, ``sram_seen`` (set by a domain's reset
+       source)
+     - reset source
+     - ctl
+     - ``sync_bits``. The flag holds the domain in reset until the run
+       controller has registered it, so the abort net rises first.
+     - 20 ns
+   * - ``ref_toggle`` (reference divided by two)
+     - ``ref_in``
+     - ctl
+     - ``sync_bits``
+     - 20 ns
+   * - ``phase_good``
+     - pin
+     - ctl
+     - ``sync_bits`` and two more stages, so a pin reset is seen before the
+       phase loss it causes
+     - 20 ns
+   * - ``ref_in`` ball to ``ref_fall``
+     - backplane
+     - pin, falling edge
+     - none. The reference is phase locked to ``pin_clk`` and is sampled
+       4 ns from the aligned rising edges by a flop pinned beside the ball.
+     - 3 ns
+   * - ``ctl_por_rst`` to ``ref_toggle``
+     - ctl
+     - ``ref_in``
+     - asynchronous reset, released without a synchronizer because only the
+       toggle's changes carry information
+     - 20 ns
+   * - ``trig_in`` ball
+     - backplane
+     - pin
+     - input register in the I/O cell, used only at reference phase 2 (trigger
+       window in Sizes and margins)
+     - I/O cell
+   * - ``ch_comp_high``, ``ch_comp_low``
+     - DUT
+     - pin
+     - input register in the I/O cell and one fabric register
+     - I/O cell
+   * - ``reg_req`` with ``reg_write``, ``reg_addr``, ``reg_wdata`` and the
+       held ``PREFETCH_PARITY``, ``FAIL_STATUS`` and ``FAIL_DROPPED``
+     - sram
+     - ctl
+     - ``sync_bits`` on the request, the fields held until the acknowledge
+     - 20 ns
+   * - ``reg_ack`` with ``reg_rdata``, ``reg_status``
+     - ctl
+     - sram
+     - ``sync_bits`` on the acknowledge, the data held until the request falls
+     - 8 ns
+   * - ``ctl_rst``
+     - ctl
+     - sram
+     - ``sync_bits``, register commands wait while it is high
+     - 8 ns
+   * - ``start_addr``, ``pin_priority``
+     - ctl
+     - core
+     - none, quasi-static. Writes are refused during a run.
+     - 100 ns
+   * - snapshot ``req`` with ``select_q``
+     - ctl
+     - core, pin
+     - ``sync_bits`` on the request, the selection held while it is up
+     - 8 ns
+   * - snapshot ``ack`` with ``hold``
+     - core, pin
+     - ctl
+     - ``sync_bits`` on the acknowledge, the copy held until the request falls
+     - 20 ns
+   * - snapshot ``source_rst``, then the selected counter
+     - core, pin
+     - ctl
+     - ``sync_bits`` on the reset. The counter is sampled directly only while
+       its domain is in reset or stopped, when it cannot change.
+     - 20 ns
+
+Run-state latencies follow from the synchronizers. A reference loss is seen
+within 8 ``ctl_clk`` cycles of the missing toggle and reaches the drive enable
+clear one register later. In simulation with the PLL models, every drive enable
+was released 150 ns after the last reference edge by the toggle watch alone,
+and 80 ns after it when PLL A's lock drop came first.
+
+The bounds are checked against the routed design by syn/check_crossings.py,
+which reads the worst path of every pair of clocks from the nextpnr report.
+Every crossing of a pair has to meet the tightest bound of that pair, unless
+the worst path is one of the named looser crossings and still meets the
+tighter bound. Otherwise the check fails, because the report shows only one
+path per pair.

@@ -1,0 +1,697 @@
+// Top level of the 32-channel pattern sequencer.
+module pms_top #(
+    parameter PIN_PATH_LATENCY = 4,
+    parameter CAPTURE_PHASE    = 15          // 3.0 ns, in 0.2 ns steps
+) (
+    // CHANNELS
+    output wire [31:0] ch_drive,
+    output wire [31:0] ch_enable,
+    input  wire [31:0] ch_comp_high,
+    input  wire [31:0] ch_comp_low,
+
+    // BACKPLANE AND BOARD
+    input  wire        ref_in,
+    input  wire        trig_in,
+    input  wire        osc_50m,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [3:0]  slot_id,              // read by the host engine
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire [1:0]  trig_out,
+    output wire [1:0]  led,
+
+    // PATTERN SRAM
+    output wire        sram_clk_out,
+    output wire [20:0] sram_addr,
+    output wire        sram_ce_n,
+    output wire        sram_we_n,
+    output wire        sram_oe_n,
+    output wire        sram_adv_n,
+    output wire        sram_cke_n,
+    inout  wire [35:0] sram_dq,
+
+    // PHY
+    input  wire        rgmii_rxc,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        rgmii_rx_ctl,
+    input  wire [3:0]  rgmii_rxd,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire        rgmii_txc,
+    output wire        rgmii_tx_ctl,
+    output wire [3:0]  rgmii_txd,
+    output wire        phy_mdc,
+    inout  wire        phy_mdio,
+    output wire        phy_reset_n,
+
+    // FLASH
+    output wire        flash_cs_n,
+    inout  wire [3:0]  flash_dq,
+    output wire        programn_out
+);
+
+    localparam START_LATENCY = 24;
+
+    // CLOCKS AND RESETS
+    wire       pin_clk;
+    wire       core_clk;
+    wire       sram_clk;
+    wire       sram_capture_clk;
+    wire       ctl_clk;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       rx_clk;                       // MAC receive
+    wire       rx_rst;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire       pin_rst;
+    wire       core_rst;
+    wire       sram_rst;
+    /* verilator lint_off SYNCASYNCNET */
+    wire       ctl_rst;                      // also seen as an event by the run controller
+    /* verilator lint_on SYNCASYNCNET */
+    wire       ctl_por_rst;
+    wire       lock_a;
+    wire       lock_b;
+    wire       lock_c;
+    wire [2:0] domain_reset_seen;
+    wire [4:0] soft_reset;
+    wire       ref_lost;
+
+    clock_reset #(
+        .CAPTURE_PHASE (CAPTURE_PHASE)
+    ) u_clock_reset (
+        .ref_in            (ref_in),
+        .osc_50m           (osc_50m),
+        .rgmii_rxc         (rgmii_rxc),
+        .ref_lost          (ref_lost),
+        .soft_reset        (soft_reset),
+        .pin_clk           (pin_clk),
+        .core_clk          (core_clk),
+        .sram_clk          (sram_clk),
+        .sram_capture_clk  (sram_capture_clk),
+        .ctl_clk           (ctl_clk),
+        .rx_clk            (rx_clk),
+        .lock_a            (lock_a),
+        .lock_b            (lock_b),
+        .lock_c            (lock_c),
+        .pin_rst           (pin_rst),
+        .core_rst          (core_rst),
+        .sram_rst          (sram_rst),
+        .ctl_rst           (ctl_rst),
+        .ctl_por_rst       (ctl_por_rst),
+        .rx_rst            (rx_rst),
+        .domain_reset_seen (domain_reset_seen)
+    );
+
+    // REFERENCE MONITOR
+    wire [2:0] ref_phase;
+    wire       phase_good;
+    wire       ref_good;
+
+    ref_monitor u_ref_monitor (
+        .ref_in     (ref_in),
+        .pin_clk    (pin_clk),
+        .pin_rst    (pin_rst),
+        .ref_phase  (ref_phase),
+        .phase_good (phase_good),
+        .ctl_clk    (ctl_clk),
+        .ctl_rst    (ctl_por_rst),
+        .lock_a     (lock_a),
+        .ref_lost   (ref_lost),
+        .ref_good   (ref_good)
+    );
+
+    // EVENT PATH NETS
+    wire [11:0]      ring_valid;
+    wire [12*36-1:0] ring_word;
+    wire [11:0]      ring_pop;
+    wire [11:0]      ring_mark;
+    wire [11:0]      ring_rewind;
+    wire [11:0]      ring_unmark;
+    wire [11:0]      ring_redirect;
+    wire [12*21-1:0] ring_redirect_addr;
+    wire [11:0]      ring_busy;
+
+    wire [12*4-1:0]  ev_valid;
+    wire [12*72-1:0] ev_data;
+    wire [12*4-1:0]  ev_full;
+    wire [12*48-1:0] g_time;
+    wire [11:0]      exp_quiet;
+    wire [11:0]      exp_done;
+    wire [11:0]      exp_program_error;
+    wire [11:0]      exp_parity_error;
+    wire [12*21-1:0] exp_error_addr;
+
+    wire [3:0]       tree_active;
+    wire [3:0]       group_active;
+    wire [3:0]       root_taken;
+    wire [4*48-1:0]  root_time;
+    wire [3:0]       late;
+    wire [4*5-1:0]   group_late_pin;
+    wire [32*16-1:0] conflicts;
+    wire [31:0]      drive_data;
+    wire [31:0]      drive_enable;
+    wire [31:0]      strobe_fail;
+    wire [31:0]      strobe_high;
+    wire [31:0]      strobe_low;
+    reg  [31:0]      comp_high;
+    reg  [31:0]      comp_low;
+
+    wire [47:0]      pin_time_left;
+    wire [47:0]      pin_time_right;
+    wire             running_left;
+    wire             running_right;
+    wire [47:0]      pin_lower;
+
+    // RUN CONTROL
+    wire        arm_cmd;
+    wire        abort_cmd;
+    wire [2:0]  run_state;
+    wire [6:0]  abort_cause;
+    wire        abort_net;
+    wire        arm_allowed;
+    wire [2:0]  lock_status;
+    wire        trig_early_seen;
+    wire        core_arm;
+    wire        core_abort;
+    wire [31:0] error_info;
+    wire        trig_sample;
+    wire        pin_arm;
+    wire        pin_abort;
+    wire        start;
+    wire        pin_running;
+    wire        pin_ready;
+    wire [4:0]  late_pin;
+    wire        sram_arm;
+    wire        sram_abort;
+
+    run_control #(
+        .PIN_PATH_LATENCY (PIN_PATH_LATENCY),
+        .START_LATENCY    (START_LATENCY)
+    ) u_run_control (
+        .ctl_clk           (ctl_clk),
+        .ctl_por_rst       (ctl_por_rst),
+        .ctl_rst           (ctl_rst),
+        .arm_cmd           (arm_cmd),
+        .abort_cmd         (abort_cmd),
+        .ref_good          (ref_good),
+        .lock_a            (lock_a),
+        .lock_b            (lock_b),
+        .lock_c            (lock_c),
+        .domain_reset_seen (domain_reset_seen),
+        .run_state         (run_state),
+        .abort_cause       (abort_cause),
+        .abort_net         (abort_net),
+        .arm_allowed       (arm_allowed),
+        .lock_status       (lock_status),
+        .trig_early_seen   (trig_early_seen),
+        .core_clk          (core_clk),
+        .core_rst          (core_rst),
+        .exp_quiet         (exp_quiet),
+        .exp_done          (exp_done),
+        .exp_program_error (exp_program_error),
+        .exp_parity_error  (exp_parity_error),
+        .exp_error_addr    (exp_error_addr),
+        .tree_active       (tree_active),
+        .group_active      (group_active),
+        .root_taken        (root_taken),
+        .root_time         (root_time),
+        .pin_lower         (pin_lower),
+        .core_arm          (core_arm),
+        .core_abort        (core_abort),
+        .error_info        (error_info),
+        .pin_clk           (pin_clk),
+        .pin_rst           (pin_rst),
+        .ref_phase         (ref_phase),
+        .phase_good        (phase_good),
+        .trig_sample       (trig_sample),
+        .late              (late),
+        .group_late_pin    (group_late_pin),
+        .pin_arm           (pin_arm),
+        .pin_abort         (pin_abort),
+        .start             (start),
+        .pin_running       (pin_running),
+        .pin_ready         (pin_ready),
+        .late_pin          (late_pin),
+        .sram_clk          (sram_clk),
+        .sram_rst          (sram_rst),
+        .sram_arm          (sram_arm),
+        .sram_abort        (sram_abort)
+    );
+
+    // HOST PATH
+    wire         cmd_valid;
+    wire         cmd_write;
+    wire [1:0]   cmd_space;
+    wire [20:0]  cmd_addr;
+    wire [35:0]  cmd_wdata;
+    wire         cmd_ready;
+    wire         rsp_valid;
+    wire [143:0] rsp_data;
+    wire [1:0]   rsp_status;
+
+    host_stub u_host_stub (
+        .cmd_valid  (cmd_valid),
+        .cmd_write  (cmd_write),
+        .cmd_space  (cmd_space),
+        .cmd_addr   (cmd_addr),
+        .cmd_wdata  (cmd_wdata),
+        .cmd_ready  (cmd_ready),
+        .rsp_valid  (rsp_valid),
+        .rsp_data   (rsp_data),
+        .rsp_status (rsp_status)
+    );
+
+    wire         reg_req;
+    wire         reg_write;
+    wire [11:0]  reg_addr;
+    wire [31:0]  reg_wdata;
+    wire         reg_ack;
+    wire [31:0]  reg_rdata;
+    wire [1:0]   reg_status;
+    wire [31:0]  prefetch_parity;
+    wire [9:0]   fail_held;
+    wire         fail_overflow;
+    wire [31:0]  fail_dropped;
+    wire [31:0]  prefetch_parity_hold;
+    wire [9:0]   fail_held_hold;
+    wire         fail_overflow_hold;
+    wire [31:0]  fail_dropped_hold;
+    wire         mem_valid;
+    wire         mem_write;
+    wire [20:0]  mem_addr;
+    wire [35:0]  mem_wdata;
+    wire         mem_ready;
+    wire         mem_rvalid;
+    wire [35:0]  mem_rdata;
+    wire         fail_valid;
+    wire [143:0] fail_record;
+    wire         fail_request;
+
+    host_port u_host_port (
+        .sram_clk             (sram_clk),
+        .sram_rst             (sram_rst),
+        .cmd_valid            (cmd_valid),
+        .cmd_write            (cmd_write),
+        .cmd_space            (cmd_space),
+        .cmd_addr             (cmd_addr),
+        .cmd_wdata            (cmd_wdata),
+        .cmd_ready            (cmd_ready),
+        .rsp_valid            (rsp_valid),
+        .rsp_data             (rsp_data),
+        .rsp_status           (rsp_status),
+        .ctl_rst              (ctl_rst),
+        .reg_req              (reg_req),
+        .reg_write            (reg_write),
+        .reg_addr             (reg_addr),
+        .reg_wdata            (reg_wdata),
+        .reg_ack              (reg_ack),
+        .reg_rdata            (reg_rdata),
+        .reg_status           (reg_status),
+        .prefetch_parity      (prefetch_parity),
+        .fail_held            (fail_held),
+        .fail_overflow        (fail_overflow),
+        .fail_dropped         (fail_dropped),
+        .prefetch_parity_hold (prefetch_parity_hold),
+        .fail_held_hold       (fail_held_hold),
+        .fail_overflow_hold   (fail_overflow_hold),
+        .fail_dropped_hold    (fail_dropped_hold),
+        .mem_valid            (mem_valid),
+        .mem_write            (mem_write),
+        .mem_addr             (mem_addr),
+        .mem_wdata            (mem_wdata),
+        .mem_ready            (mem_ready),
+        .mem_rvalid           (mem_rvalid),
+        .mem_rdata            (mem_rdata),
+        .fail_valid           (fail_valid),
+        .fail_record          (fail_record),
+        .fail_request         (fail_request)
+    );
+
+    // REGISTERS
+    wire [12*21-1:0] start_addr;
+    wire [32*5-1:0]  pin_priority;
+    wire [32*16-1:0] fail_count;
+
+    regs #(
+        .START_LATENCY (START_LATENCY)
+    ) u_regs (
+        .ctl_clk         (ctl_clk),
+        .ctl_rst         (ctl_rst),
+        .ctl_por_rst     (ctl_por_rst),
+        .host_req        (reg_req),
+        .host_write      (reg_write),
+        .host_addr       (reg_addr),
+        .host_wdata      (reg_wdata),
+        .prefetch_parity (prefetch_parity_hold),
+        .fail_held       (fail_held_hold),
+        .fail_overflow   (fail_overflow_hold),
+        .fail_dropped    (fail_dropped_hold),
+        .host_ack        (reg_ack),
+        .host_rdata      (reg_rdata),
+        .host_status     (reg_status),
+        .run_state       (run_state),
+        .abort_cause     (abort_cause),
+        .ref_good        (ref_good),
+        .lock_status     (lock_status),
+        .trig_early_seen (trig_early_seen),
+        .arm_allowed     (arm_allowed),
+        .arm_cmd         (arm_cmd),
+        .abort_cmd       (abort_cmd),
+        .soft_reset      (soft_reset),
+        .start_addr      (start_addr),
+        .pin_priority    (pin_priority),
+        .core_clk        (core_clk),
+        .core_rst        (core_rst),
+        .conflicts       (conflicts),
+        .error_info      (error_info),
+        .pin_clk         (pin_clk),
+        .pin_rst         (pin_rst),
+        .fail_count      (fail_count),
+        .late_pin        (late_pin)
+    );
+
+    // PATTERN MEMORY
+    wire [15:0] prefetch_parity_count;
+
+    assign prefetch_parity = {16'd0, prefetch_parity_count};
+
+    pattern_memory u_pattern_memory (
+        .sram_clk           (sram_clk),
+        .sram_fwd_clk       (sram_capture_clk),
+        .sram_rst           (sram_rst),
+        .core_clk           (core_clk),
+        .core_rst           (core_rst),
+        .host_valid         (mem_valid),
+        .host_write         (mem_write),
+        .host_addr          (mem_addr),
+        .host_wdata         (mem_wdata),
+        .host_ready         (mem_ready),
+        .host_rdata_valid   (mem_rvalid),
+        .host_rdata         (mem_rdata),
+        .arm_sram           (sram_arm),
+        .abort_sram         (sram_abort),
+        .prefetch_parity    (prefetch_parity_count),
+        .ring_valid         (ring_valid),
+        .ring_word          (ring_word),
+        .ring_pop           (ring_pop),
+        .ring_mark          (ring_mark),
+        .ring_rewind        (ring_rewind),
+        .ring_unmark        (ring_unmark),
+        .ring_redirect      (ring_redirect),
+        .ring_redirect_addr (ring_redirect_addr),
+        .ring_busy          (ring_busy),
+        .sram_clk_out       (sram_clk_out),
+        .sram_addr          (sram_addr),
+        .sram_dq            (sram_dq),
+        .sram_ce_n          (sram_ce_n),
+        .sram_we_n          (sram_we_n),
+        .sram_oe_n          (sram_oe_n),
+        .sram_adv_n         (sram_adv_n),
+        .sram_cke_n         (sram_cke_n)
+    );
+
+    // EXPANDERS
+    genvar e;
+    generate
+        for (e = 0; e < 12; e = e + 1) begin : expanders
+            expander #(
+                .INDEX (e)
+            ) u_expander (
+                .core_clk           (core_clk),
+                .core_rst           (core_rst),
+                .arm                (core_arm),
+                .start_addr         (start_addr[21*e +: 21]),
+                .abort              (core_abort),
+                .ring_valid         (ring_valid[e]),
+                .ring_word          (ring_word[36*e +: 36]),
+                .ring_pop           (ring_pop[e]),
+                .ring_mark          (ring_mark[e]),
+                .ring_rewind        (ring_rewind[e]),
+                .ring_unmark        (ring_unmark[e]),
+                .ring_redirect      (ring_redirect[e]),
+                .ring_redirect_addr (ring_redirect_addr[21*e +: 21]),
+                .ring_busy          (ring_busy[e]),
+                .ev_valid           (ev_valid[4*e +: 4]),
+                .ev_data            (ev_data[72*e +: 72]),
+                .ev_full            (ev_full[4*e +: 4]),
+                .g_time             (g_time[48*e +: 48]),
+                .pin_lower          (pin_lower),
+                .quiet              (exp_quiet[e]),
+                .done               (exp_done[e]),
+                .program_error      (exp_program_error[e]),
+                .parity_error       (exp_parity_error[e]),
+                .error_addr         (exp_error_addr[21*e +: 21])
+            );
+        end
+    endgenerate
+
+    // GROUPS
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : groups
+            wire [11:0] tree_in_valid;
+            wire [11:0] tree_in_full;
+            wire        root_valid;
+            wire [57:0] root_event;
+            wire        root_ready;
+            wire [47:0] root_watermark;
+
+            for (e = 0; e < 12; e = e + 1) begin : inputs
+                assign tree_in_valid[e] = ev_valid[4*e + g];
+                assign ev_full[4*e + g] = tree_in_full[e];
+            end
+
+            assign root_taken[g]            = root_valid & root_ready;
+            assign root_time[48*g +: 48]    = root_event[47:0];
+
+            merge_tree u_merge_tree (
+                .core_clk      (core_clk),
+                .core_rst      (core_rst),
+                .in_valid      (tree_in_valid),
+                .in_data       (ev_data),
+                .in_guarantee  (g_time),
+                .in_full       (tree_in_full),
+                .flush         (core_abort),
+                .out_valid     (root_valid),
+                .out_event     (root_event),
+                .out_ready     (root_ready),
+                .out_watermark (root_watermark),
+                .active        (tree_active[g])
+            );
+
+            /* verilator lint_off PINCONNECTEMPTY */
+            pin_group #(
+                .GROUP (g)
+            ) u_pin_group (
+                .core_clk       (core_clk),
+                .core_rst       (core_rst),
+                .arm            (core_arm),
+                .flush          (core_abort),
+                .root_valid     (root_valid),
+                .root_event     (root_event),
+                .root_ready     (root_ready),
+                .root_watermark (root_watermark),
+                .pin_priority   (pin_priority[40*g +: 40]),
+                .conflicts      (conflicts[128*g +: 128]),
+                .active         (group_active[g]),
+                .pin_clk        (pin_clk),
+                .pin_rst        (pin_rst),
+                .pin_arm        (pin_arm),
+                .pin_abort      (pin_abort),
+                .pin_time       (g < 2 ? pin_time_left : pin_time_right),
+                .running        (g < 2 ? running_left : running_right),
+                .drive_data     (drive_data[8*g +: 8]),
+                .drive_enable   (drive_enable[8*g +: 8]),
+                .comp_high      (comp_high[8*g +: 8]),
+                .comp_low       (comp_low[8*g +: 8]),
+                .strobe_valid   (),
+                .strobe_fail    (strobe_fail[8*g +: 8]),
+                .strobe_high    (strobe_high[8*g +: 8]),
+                .strobe_low     (strobe_low[8*g +: 8]),
+                .late           (late[g]),
+                .late_pin       (group_late_pin[5*g +: 5])
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+        end
+    endgenerate
+
+    // PIN TIME
+    /* verilator lint_off PINCONNECTEMPTY */
+    pin_timebase u_timebase_left (
+        .pin_clk   (pin_clk),
+        .pin_rst   (pin_rst),
+        .pin_arm   (pin_arm),
+        .start     (start),
+        .pin_abort (pin_abort),
+        .pin_time  (pin_time_left),
+        .running   (running_left),
+        .core_clk  (core_clk),
+        .core_rst  (core_rst),
+        .core_arm  (core_arm),
+        .pin_lower (pin_lower)
+    );
+
+    // The right side's bound equals the left one's, so only the left is used
+    pin_timebase u_timebase_right (
+        .pin_clk   (pin_clk),
+        .pin_rst   (pin_rst),
+        .pin_arm   (pin_arm),
+        .start     (start),
+        .pin_abort (pin_abort),
+        .pin_time  (pin_time_right),
+        .running   (running_right),
+        .core_clk  (core_clk),
+        .core_rst  (core_rst),
+        .core_arm  (core_arm),
+        .pin_lower ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // FAIL LOGGER
+    /* verilator lint_off PINCONNECTEMPTY */
+    fail_logger u_fail_logger (
+        .pin_clk      (pin_clk),
+        .pin_rst      (pin_rst),
+        .pin_arm      (pin_arm),
+        .pin_abort    (pin_abort),
+        .pin_time     (pin_time_left),
+        .strobe_fail  (strobe_fail),
+        .strobe_high  (strobe_high),
+        .strobe_low   (strobe_low),
+        .fail_count   (fail_count),
+        .sram_clk     (sram_clk),
+        .sram_rst     (sram_rst),
+        .read_request (fail_request),
+        .record_valid (fail_valid),
+        .record       (fail_record),
+        .records_held (fail_held),
+        .overflow     (fail_overflow),
+        .dropped      (fail_dropped),
+        .counts_final ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // CHANNEL I/O REGISTERS
+    // Drive enables are cleared asynchronously so that an abort releases
+    // every pin even when pin_clk has stopped.
+    wire        enable_clear = abort_net | pin_rst;
+    wire [31:0] comp_high_io;
+    wire [31:0] comp_low_io;
+
+    genvar ch;
+    generate
+        for (ch = 0; ch < 32; ch = ch + 1) begin : channels
+            OFS1P3DX drive_reg (
+                .D    (drive_data[ch]),
+                .SP   (1'b1),
+                .SCLK (pin_clk),
+                .CD   (1'b0),
+                .Q    (ch_drive[ch])
+            );
+
+            OFS1P3DX enable_reg (
+                .D    (drive_enable[ch]),
+                .SP   (1'b1),
+                .SCLK (pin_clk),
+                .CD   (enable_clear),
+                .Q    (ch_enable[ch])
+            );
+
+            IFS1P3DX comp_high_reg (
+                .D    (ch_comp_high[ch]),
+                .SP   (1'b1),
+                .SCLK (pin_clk),
+                .CD   (1'b0),
+                .Q    (comp_high_io[ch])
+            );
+
+            IFS1P3DX comp_low_reg (
+                .D    (ch_comp_low[ch]),
+                .SP   (1'b1),
+                .SCLK (pin_clk),
+                .CD   (1'b0),
+                .Q    (comp_low_io[ch])
+            );
+        end
+    endgenerate
+
+    always @(posedge pin_clk or posedge pin_rst)
+        if (pin_rst) begin
+            comp_high <= 32'd0;
+            comp_low  <= 32'd0;
+        end else begin
+            comp_high <= comp_high_io;
+            comp_low  <= comp_low_io;
+        end
+
+    // START TRIGGER
+    IFS1P3DX trig_reg (
+        .D    (trig_in),
+        .SP   (1'b1),
+        .SCLK (pin_clk),
+        .CD   (1'b0),
+        .Q    (trig_sample)
+    );
+
+    // STATUS OUTPUTS
+    reg [1:0] trig_out_q;
+    reg [1:0] led_q;
+
+    always @(posedge pin_clk or posedge pin_rst)
+        if (pin_rst)
+            trig_out_q <= 2'b00;
+        else
+            trig_out_q <= {pin_ready, pin_running};
+
+    always @(posedge ctl_clk or posedge ctl_por_rst)
+        if (ctl_por_rst)
+            led_q <= 2'b00;
+        else
+            led_q <= {run_state == 3'd5, run_state == 3'd3};
+
+    assign trig_out = trig_out_q;
+    assign led      = led_q;
+
+    // PHY
+    // Transmit stays idle and the PHY stays in reset until the MAC is built
+    assign rgmii_txc    = 1'b0;
+    assign rgmii_tx_ctl = 1'b0;
+    assign rgmii_txd    = 4'd0;
+    assign phy_mdc      = 1'b0;
+    assign phy_reset_n  = 1'b0;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    BB mdio_pad (
+        .I (1'b0),
+        .T (1'b1),
+        .O (),
+        .B (phy_mdio)
+    );
+
+    // FLASH
+    assign flash_cs_n = 1'b1;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : flash_pads
+            BB flash_dq_pad (
+                .I (1'b0),
+                .T (1'b1),
+                .O (),
+                .B (flash_dq[bit_index])
+            );
+        end
+    endgenerate
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    USRMCLK flash_clock (
+        .USRMCLKI  (1'b0),
+        .USRMCLKTS (1'b0)
+    );
+
+    // PROGRAMN is only ever pulled low, so the pad is released here
+    OBZ programn_pad (
+        .I (1'b0),
+        .T (1'b1),
+        .O (programn_out)
+    );
+
+endmodule

@@ -1,0 +1,389 @@
+// Run state, arm distribution, ready detection, start trigger and the abort net.
+module run_control #(
+    parameter PIN_PATH_LATENCY = 4,          // pin_clk cycles from start to the output register D inputs
+    parameter START_LATENCY    = 24,
+    parameter DRAIN_MARGIN     = 64          // pin ticks after the last event before done
+) (
+    // CTL DOMAIN
+    input  wire              ctl_clk,
+    input  wire              ctl_por_rst,
+    input  wire              ctl_rst,        // observed as an event, the state survives it
+    input  wire              arm_cmd,
+    input  wire              abort_cmd,
+    input  wire              ref_good,
+    input  wire              lock_a,
+    input  wire              lock_b,
+    input  wire              lock_c,
+    input  wire [2:0]        domain_reset_seen,
+    output reg  [2:0]        run_state,
+    output reg  [6:0]        abort_cause,
+    output reg               abort_net,
+    output wire              arm_allowed,
+    output wire [2:0]        lock_status,
+    output wire              trig_early_seen,
+
+    // CORE DOMAIN
+    input  wire              core_clk,
+    input  wire              core_rst,
+    input  wire [11:0]       exp_quiet,
+    input  wire [11:0]       exp_done,
+    input  wire [11:0]       exp_program_error,
+    input  wire [11:0]       exp_parity_error,
+    input  wire [12*21-1:0]  exp_error_addr,
+    input  wire [3:0]        tree_active,
+    input  wire [3:0]        group_active,
+    input  wire [3:0]        root_taken,
+    input  wire [4*48-1:0]   root_time,
+    input  wire [47:0]       pin_lower,
+    output reg               core_arm,
+    output wire              core_abort,
+    output reg  [31:0]       error_info,
+
+    // PIN DOMAIN
+    input  wire              pin_clk,
+    input  wire              pin_rst,
+    input  wire [2:0]        ref_phase,
+    input  wire              phase_good,
+    input  wire              trig_sample,    // trigger input I/O register
+    input  wire [3:0]        late,
+    input  wire [4*5-1:0]    group_late_pin,
+    output reg               pin_arm,
+    output wire              pin_abort,
+    output wire              start,
+    output reg               pin_running,
+    output reg               pin_ready,
+    output reg  [4:0]        late_pin,
+
+    // SRAM DOMAIN
+    input  wire              sram_clk,
+    input  wire              sram_rst,
+    output reg               sram_arm,
+    output wire              sram_abort
+);
+
+    localparam IDLE    = 3'd0;
+    localparam ARMED   = 3'd1;
+    localparam READY   = 3'd2;
+    localparam RUNNING = 3'd3;
+    localparam DONE    = 3'd4;
+    localparam ABORTED = 3'd5;
+
+    // The accepted trigger sample is taken at edge k and reaches the first
+    // fabric register at k + 1. The output register takes pattern time 0 at
+    // the edge after the pin path has had start for PIN_PATH_LATENCY cycles.
+    localparam START_DELAY = START_LATENCY - 2 - PIN_PATH_LATENCY;
+
+    generate
+        if (START_DELAY < 0) begin : latency_check
+            pin_path_latency_exceeds_start_latency latency_error ();
+        end
+    endgenerate
+
+    reg run_active;
+
+    // CORE SIDE
+    wire core_run_sync;
+    reg  core_run_q;
+    reg  core_live;
+    reg  [6:0] idle_count;
+    reg  core_ready;
+    reg  core_finished;
+    reg  core_program;
+    reg  core_parity;
+    reg  error_held;
+    reg  [4*48-1:0] drain_time;              // last root event of each group plus the margin
+    reg  [3:0] drained;
+
+    sync_bits #(.WIDTH(2)) core_sync (
+        .clk      (core_clk),
+        .rst      (core_rst),
+        .async_in ({abort_net, run_active}),
+        .sync_out ({core_abort, core_run_sync})
+    );
+
+    wire core_moving = |tree_active | |group_active | ~&exp_quiet;
+    wire idle_full   = (idle_count == 7'd64);
+
+    // Lowest-numbered expander with an error
+    reg [3:0]  error_index;
+    reg [20:0] error_addr;
+    integer    index;
+    integer    group;
+
+    always @(*) begin
+        error_index = 4'd0;
+        error_addr  = 21'd0;
+        for (index = 11; index >= 0; index = index - 1)
+            if (exp_program_error[index] | exp_parity_error[index]) begin
+                error_index = index[3:0];
+                error_addr  = exp_error_addr[21*index +: 21];
+            end
+    end
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            core_run_q    <= 1'b0;
+            core_arm      <= 1'b0;
+            core_live     <= 1'b0;
+            idle_count    <= 7'd0;
+            core_ready    <= 1'b0;
+            core_finished <= 1'b0;
+            core_program  <= 1'b0;
+            core_parity   <= 1'b0;
+            error_held    <= 1'b0;
+            error_info    <= 32'd0;
+            drain_time    <= {4*48{1'b0}};
+            drained       <= 4'd0;
+        end else begin
+            core_run_q <= core_run_sync;
+            core_arm   <= core_run_sync & ~core_run_q;
+            core_live  <= core_run_sync & core_run_q & (core_live | core_arm);
+
+            if (!core_live || core_moving)
+                idle_count <= 7'd0;
+            else if (!idle_full)
+                idle_count <= idle_count + 7'd1;
+
+            core_ready    <= core_live & core_run_sync & (core_ready | idle_full);
+            core_finished <= core_live & idle_full & (&exp_done) & (&drained);
+            core_program  <= core_live & (|exp_program_error);
+            core_parity   <= core_live & (|exp_parity_error);
+
+            // Roots hand over events in time order, so a group's FIFOs are
+            // drained once pin time has passed its last root event and the
+            // pin path behind it
+            for (group = 0; group < 4; group = group + 1) begin
+                if (core_arm)
+                    drain_time[48*group +: 48] <= DRAIN_MARGIN;
+                else if (root_taken[group])
+                    drain_time[48*group +: 48] <= root_time[48*group +: 48] + DRAIN_MARGIN;
+                drained[group] <= (pin_lower > drain_time[48*group +: 48]);
+            end
+
+            if (core_arm) begin
+                error_held <= 1'b0;
+                error_info <= 32'd0;
+            end else if (core_live && !error_held && (|(exp_program_error | exp_parity_error))) begin
+                error_held <= 1'b1;
+                error_info <= {4'd0, error_index, 3'd0, error_addr};
+            end
+        end
+
+    // PIN SIDE
+    wire pin_run_sync;
+    wire pin_ready_sync;
+    reg  pin_run_q;
+    reg  pin_live;
+    reg  trig_last;
+    reg  started;
+    reg  trig_early;
+    reg  late_held;
+    reg  [START_DELAY:0] start_chain;
+    integer stage;
+
+    sync_bits #(.WIDTH(3)) pin_sync (
+        .clk      (pin_clk),
+        .rst      (pin_rst),
+        .async_in ({core_ready, abort_net, run_active}),
+        .sync_out ({pin_ready_sync, pin_abort, pin_run_sync})
+    );
+
+    wire accept_slot = phase_good && ref_phase == 3'd2;
+    wire trig_rise   = accept_slot & trig_sample & ~trig_last;
+    wire trig_valid  = trig_rise & pin_live & ~started & ~pin_abort;
+    wire launch      = trig_valid & pin_ready_sync;
+
+    reg [4:0] first_late_pin;
+    integer   lane;
+
+    always @(*) begin
+        first_late_pin = 5'd0;
+        for (lane = 3; lane >= 0; lane = lane - 1)
+            if (late[lane])
+                first_late_pin = group_late_pin[5*lane +: 5];
+    end
+
+    always @(posedge pin_clk or posedge pin_rst)
+        if (pin_rst) begin
+            pin_run_q   <= 1'b0;
+            pin_arm     <= 1'b0;
+            pin_live    <= 1'b0;
+            trig_last   <= 1'b1;
+            started     <= 1'b0;
+            trig_early  <= 1'b0;
+            late_held   <= 1'b0;
+            late_pin    <= 5'd0;
+            start_chain <= {(START_DELAY+1){1'b0}};
+            pin_running <= 1'b0;
+            pin_ready   <= 1'b0;
+        end else begin
+            pin_run_q <= pin_run_sync;
+            pin_arm   <= pin_run_sync & ~pin_run_q;
+            pin_live  <= pin_run_sync & pin_run_q & (pin_live | pin_arm);
+
+            if (accept_slot)
+                trig_last <= trig_sample;
+
+            if (!pin_live)
+                started <= 1'b0;
+            else if (launch)
+                started <= 1'b1;
+
+            if (pin_arm)
+                trig_early <= 1'b0;
+            else if (trig_valid && !pin_ready_sync)
+                trig_early <= 1'b1;
+
+            start_chain[0] <= launch;
+            for (stage = 1; stage <= START_DELAY; stage = stage + 1)
+                start_chain[stage] <= start_chain[stage-1];
+
+            if (pin_arm) begin
+                late_held <= 1'b0;
+                late_pin  <= 5'd0;
+            end else if (started && !late_held && |late) begin
+                late_held <= 1'b1;
+                late_pin  <= first_late_pin;
+            end
+
+            pin_running <= started & ~pin_abort;
+            pin_ready   <= pin_live & pin_ready_sync & ~started & ~pin_abort;
+        end
+
+    assign start = start_chain[START_DELAY] & ~pin_abort;
+
+    // SRAM SIDE
+    wire sram_run_sync;
+    reg  sram_run_q;
+
+    sync_bits #(.WIDTH(2)) sram_sync (
+        .clk      (sram_clk),
+        .rst      (sram_rst),
+        .async_in ({abort_net, run_active}),
+        .sync_out ({sram_abort, sram_run_sync})
+    );
+
+    always @(posedge sram_clk or posedge sram_rst)
+        if (sram_rst) begin
+            sram_run_q <= 1'b0;
+            sram_arm   <= 1'b0;
+        end else begin
+            sram_run_q <= sram_run_sync;
+            sram_arm   <= sram_run_sync & ~sram_run_q;
+        end
+
+    // CTL SIDE
+    wire [2:0] lock_sync;
+    wire       core_echo;
+    wire       core_ready_ctl;
+    wire       core_finished_ctl;
+    wire       core_program_ctl;
+    wire       core_parity_ctl;
+    wire       pin_echo;
+    wire       started_ctl;
+    wire       late_ctl;
+    wire       sram_echo;
+    reg        late_flag;
+
+    always @(posedge pin_clk or posedge pin_rst)
+        if (pin_rst)
+            late_flag <= 1'b0;
+        else
+            late_flag <= started & |late;
+
+    sync_bits #(.WIDTH(13)) ctl_sync (
+        .clk      (ctl_clk),
+        .rst      (ctl_por_rst),
+        .async_in ({lock_c, lock_b, lock_a,
+                    core_run_q, core_ready, core_finished, core_program, core_parity,
+                    pin_run_q, started, late_flag, trig_early,
+                    sram_run_q}),
+        .sync_out ({lock_sync,
+                    core_echo, core_ready_ctl, core_finished_ctl, core_program_ctl, core_parity_ctl,
+                    pin_echo, started_ctl, late_ctl, trig_early_seen,
+                    sram_echo})
+    );
+
+    reg       arming;
+    reg [2:0] arm_wait;
+    reg       ctl_rst_prev;
+
+    wire in_run     = (run_state == ARMED) || (run_state == READY) || (run_state == RUNNING);
+    wire ctl_reset  = ctl_rst & ~ctl_rst_prev;
+    wire any_echo   = core_echo | pin_echo | sram_echo;
+
+    // Domain flags are ignored while arming, as they may still show the last run
+    wire [6:0] causes = {~&lock_sync,
+                         (|domain_reset_seen) | ctl_reset,
+                         ~arming & core_program_ctl,
+                         ~arming & core_parity_ctl,
+                         ~arming & late_ctl,
+                         ~ref_good | ~lock_sync[0],
+                         abort_cmd};
+
+    assign arm_allowed = ~in_run & ref_good & (&lock_sync);
+    assign lock_status = lock_sync;
+
+    always @(posedge ctl_clk or posedge ctl_por_rst)
+        if (ctl_por_rst) begin
+            run_state    <= IDLE;
+            abort_cause  <= 7'd0;
+            abort_net    <= 1'b1;
+            run_active   <= 1'b0;
+            arming       <= 1'b0;
+            arm_wait     <= 3'd0;
+            ctl_rst_prev <= 1'b1;
+        end else begin
+            ctl_rst_prev <= ctl_rst;
+
+            if (in_run && |causes) begin
+                run_state   <= ABORTED;
+                abort_cause <= causes;
+                abort_net   <= 1'b1;
+                run_active  <= 1'b0;
+                arming      <= 1'b0;
+            end else if (abort_cmd) begin
+                run_state   <= ABORTED;
+                abort_cause <= ((run_state == ABORTED) ? abort_cause : 7'd0) | 7'd1;
+                abort_net   <= 1'b1;
+            end else if (ctl_reset && !in_run) begin
+                run_state   <= IDLE;
+                abort_cause <= 7'd0;
+            end else if (arm_cmd && arm_allowed) begin
+                run_state   <= ARMED;
+                abort_cause <= 7'd0;
+                abort_net   <= 1'b0;
+                arming      <= 1'b1;
+                arm_wait    <= 3'd0;
+            end else if (arming) begin
+                // Wait for every domain to show the last run ended, then
+                // raise run_active well after the abort net fell
+                if (any_echo)
+                    arm_wait <= 3'd0;
+                else if (arm_wait != 3'd7)
+                    arm_wait <= arm_wait + 3'd1;
+                else begin
+                    arming     <= 1'b0;
+                    run_active <= 1'b1;
+                end
+            end else begin
+                case (run_state)
+                    ARMED:
+                        if (started_ctl)
+                            run_state <= RUNNING;
+                        else if (core_ready_ctl)
+                            run_state <= READY;
+                    READY:
+                        if (started_ctl)
+                            run_state <= RUNNING;
+                    RUNNING:
+                        if (core_finished_ctl) begin
+                            run_state  <= DONE;
+                            run_active <= 1'b0;
+                        end
+                    default: ;
+                endcase
+            end
+        end
+
+endmodule

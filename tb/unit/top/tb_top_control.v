@@ -1,0 +1,681 @@
+// Testbench for the clock, reference, run, register and host units of the top level.
+`timescale 1ns/1ps
+
+module tb_top_control;
+
+    parameter PIN_PATH_LATENCY = 6;
+
+    // CLOCK SOURCES
+    reg  ref_in    = 1'b0;
+    reg  osc_50m   = 1'b0;
+    reg  rgmii_rxc = 1'b0;
+    reg  ref_on    = 1'b1;
+    real ref_half  = 20.0;
+    real osc_half  = 10.0003;               // 30 ppm slow against the reference
+
+    always begin
+        #(ref_half);
+        if (ref_on)
+            ref_in = ~ref_in;
+    end
+
+    always #(osc_half) osc_50m = ~osc_50m;
+    always #4.0 rgmii_rxc = ~rgmii_rxc;
+
+    // CLOCKS AND RESETS
+    wire       pin_clk;
+    wire       core_clk;
+    wire       sram_clk;
+    wire       sram_capture_clk;
+    wire       ctl_clk;
+    wire       rx_clk;
+    wire       pin_rst;
+    wire       core_rst;
+    wire       sram_rst;
+    wire       ctl_rst;
+    wire       ctl_por_rst;
+    wire       rx_rst;
+    wire       lock_a;
+    wire       lock_b;
+    wire       lock_c;
+    wire [2:0] domain_reset_seen;
+    wire [4:0] soft_reset;
+    wire       ref_lost;
+
+    clock_reset #(.CAPTURE_PHASE(15)) u_clock_reset (
+        .ref_in            (ref_in),
+        .osc_50m           (osc_50m),
+        .rgmii_rxc         (rgmii_rxc),
+        .ref_lost          (ref_lost),
+        .soft_reset        (soft_reset),
+        .pin_clk           (pin_clk),
+        .core_clk          (core_clk),
+        .sram_clk          (sram_clk),
+        .sram_capture_clk  (sram_capture_clk),
+        .ctl_clk           (ctl_clk),
+        .rx_clk            (rx_clk),
+        .lock_a            (lock_a),
+        .lock_b            (lock_b),
+        .lock_c            (lock_c),
+        .pin_rst           (pin_rst),
+        .core_rst          (core_rst),
+        .sram_rst          (sram_rst),
+        .ctl_rst           (ctl_rst),
+        .ctl_por_rst       (ctl_por_rst),
+        .rx_rst            (rx_rst),
+        .domain_reset_seen (domain_reset_seen)
+    );
+
+    wire [2:0] ref_phase;
+    wire       phase_good;
+    wire       ref_good;
+
+    ref_monitor u_ref_monitor (
+        .ref_in     (ref_in),
+        .pin_clk    (pin_clk),
+        .pin_rst    (pin_rst),
+        .ref_phase  (ref_phase),
+        .phase_good (phase_good),
+        .ctl_clk    (ctl_clk),
+        .ctl_rst    (ctl_por_rst),
+        .lock_a     (lock_a),
+        .ref_lost   (ref_lost),
+        .ref_good   (ref_good)
+    );
+
+    // EVENT PATH STAND-INS
+    reg  [11:0]      exp_quiet         = 12'h000;
+    reg  [11:0]      exp_done          = 12'h000;
+    reg  [11:0]      exp_program_error = 12'h000;
+    reg  [11:0]      exp_parity_error  = 12'h000;
+    reg  [12*21-1:0] exp_error_addr    = {12*21{1'b0}};
+    reg  [3:0]       tree_active       = 4'h0;
+    reg  [3:0]       group_active      = 4'h0;
+    reg  [3:0]       root_taken        = 4'h0;
+    reg  [4*48-1:0]  root_time         = {4*48{1'b0}};
+    reg  [47:0]      pin_lower         = 48'd0;
+    reg  [3:0]       late              = 4'h0;
+    reg  [4*5-1:0]   group_late_pin    = 20'd0;
+    reg  [32*16-1:0] conflicts;
+    reg  [32*16-1:0] fail_count;
+    reg  [31:0]      prefetch_parity   = 32'd0;
+    reg  [9:0]       fail_held         = 10'd0;
+    reg              fail_overflow     = 1'b0;
+    reg  [31:0]      fail_dropped      = 32'd0;
+
+    integer fill;
+    initial
+        for (fill = 0; fill < 32; fill = fill + 1) begin
+            conflicts[16*fill +: 16]  = 16'h0100 + fill;
+            fail_count[16*fill +: 16] = 16'h0200 + fill;
+        end
+
+    // RUN CONTROL
+    wire        arm_cmd;
+    wire        abort_cmd;
+    wire [2:0]  run_state;
+    wire [6:0]  abort_cause;
+    wire        abort_net;
+    wire        arm_allowed;
+    wire [2:0]  lock_status;
+    wire        trig_early_seen;
+    wire        core_arm;
+    wire        core_abort;
+    wire [31:0] error_info;
+    wire        trig_sample;
+    wire        pin_arm;
+    wire        pin_abort;
+    wire        start;
+    wire        pin_running;
+    wire        pin_ready;
+    wire [4:0]  late_pin;
+    wire        sram_arm;
+    wire        sram_abort;
+    reg         trig_in = 1'b0;
+
+    run_control #(
+        .PIN_PATH_LATENCY (PIN_PATH_LATENCY)
+    ) u_run_control (
+        .ctl_clk           (ctl_clk),
+        .ctl_por_rst       (ctl_por_rst),
+        .ctl_rst           (ctl_rst),
+        .arm_cmd           (arm_cmd),
+        .abort_cmd         (abort_cmd),
+        .ref_good          (ref_good),
+        .lock_a            (lock_a),
+        .lock_b            (lock_b),
+        .lock_c            (lock_c),
+        .domain_reset_seen (domain_reset_seen),
+        .run_state         (run_state),
+        .abort_cause       (abort_cause),
+        .abort_net         (abort_net),
+        .arm_allowed       (arm_allowed),
+        .lock_status       (lock_status),
+        .trig_early_seen   (trig_early_seen),
+        .core_clk          (core_clk),
+        .core_rst          (core_rst),
+        .exp_quiet         (exp_quiet),
+        .exp_done          (exp_done),
+        .exp_program_error (exp_program_error),
+        .exp_parity_error  (exp_parity_error),
+        .exp_error_addr    (exp_error_addr),
+        .tree_active       (tree_active),
+        .group_active      (group_active),
+        .root_taken        (root_taken),
+        .root_time         (root_time),
+        .pin_lower         (pin_lower),
+        .core_arm          (core_arm),
+        .core_abort        (core_abort),
+        .error_info        (error_info),
+        .pin_clk           (pin_clk),
+        .pin_rst           (pin_rst),
+        .ref_phase         (ref_phase),
+        .phase_good        (phase_good),
+        .trig_sample       (trig_sample),
+        .late              (late),
+        .group_late_pin    (group_late_pin),
+        .pin_arm           (pin_arm),
+        .pin_abort         (pin_abort),
+        .start             (start),
+        .pin_running       (pin_running),
+        .pin_ready         (pin_ready),
+        .late_pin          (late_pin),
+        .sram_clk          (sram_clk),
+        .sram_rst          (sram_rst),
+        .sram_arm          (sram_arm),
+        .sram_abort        (sram_abort)
+    );
+
+    // HOST PATH
+    wire         cmd_valid;
+    wire         cmd_write;
+    wire [1:0]   cmd_space;
+    wire [20:0]  cmd_addr;
+    wire [35:0]  cmd_wdata;
+    wire         cmd_ready;
+    wire         rsp_valid;
+    wire [143:0] rsp_data;
+    wire [1:0]   rsp_status;
+
+    host_stub u_host_stub (
+        .cmd_valid  (cmd_valid),
+        .cmd_write  (cmd_write),
+        .cmd_space  (cmd_space),
+        .cmd_addr   (cmd_addr),
+        .cmd_wdata  (cmd_wdata),
+        .cmd_ready  (cmd_ready),
+        .rsp_valid  (rsp_valid),
+        .rsp_data   (rsp_data),
+        .rsp_status (rsp_status)
+    );
+
+    wire         reg_req;
+    wire         reg_write;
+    wire [11:0]  reg_addr;
+    wire [31:0]  reg_wdata;
+    wire         reg_ack;
+    wire [31:0]  reg_rdata;
+    wire [1:0]   reg_status;
+    wire [31:0]  prefetch_parity_hold;
+    wire [9:0]   fail_held_hold;
+    wire         fail_overflow_hold;
+    wire [31:0]  fail_dropped_hold;
+    wire         mem_valid;
+    wire         mem_write;
+    wire [20:0]  mem_addr;
+    wire [35:0]  mem_wdata;
+    reg          mem_rvalid = 1'b0;
+    reg  [35:0]  mem_rdata  = 36'd0;
+    wire         fail_request;
+    reg          fail_valid  = 1'b0;
+    reg  [143:0] fail_record = 144'd0;
+
+    host_port u_host_port (
+        .sram_clk             (sram_clk),
+        .sram_rst             (sram_rst),
+        .cmd_valid            (cmd_valid),
+        .cmd_write            (cmd_write),
+        .cmd_space            (cmd_space),
+        .cmd_addr             (cmd_addr),
+        .cmd_wdata            (cmd_wdata),
+        .cmd_ready            (cmd_ready),
+        .rsp_valid            (rsp_valid),
+        .rsp_data             (rsp_data),
+        .rsp_status           (rsp_status),
+        .ctl_rst              (ctl_rst),
+        .reg_req              (reg_req),
+        .reg_write            (reg_write),
+        .reg_addr             (reg_addr),
+        .reg_wdata            (reg_wdata),
+        .reg_ack              (reg_ack),
+        .reg_rdata            (reg_rdata),
+        .reg_status           (reg_status),
+        .prefetch_parity      (prefetch_parity),
+        .fail_held            (fail_held),
+        .fail_overflow        (fail_overflow),
+        .fail_dropped         (fail_dropped),
+        .prefetch_parity_hold (prefetch_parity_hold),
+        .fail_held_hold       (fail_held_hold),
+        .fail_overflow_hold   (fail_overflow_hold),
+        .fail_dropped_hold    (fail_dropped_hold),
+        .mem_valid            (mem_valid),
+        .mem_write            (mem_write),
+        .mem_addr             (mem_addr),
+        .mem_wdata            (mem_wdata),
+        .mem_ready            (1'b1),
+        .mem_rvalid           (mem_rvalid),
+        .mem_rdata            (mem_rdata),
+        .fail_request         (fail_request),
+        .fail_valid           (fail_valid),
+        .fail_record          (fail_record)
+    );
+
+    wire [12*21-1:0] start_addr;
+    wire [32*5-1:0]  pin_priority;
+
+    regs u_regs (
+        .ctl_clk         (ctl_clk),
+        .ctl_rst         (ctl_rst),
+        .ctl_por_rst     (ctl_por_rst),
+        .host_req        (reg_req),
+        .host_write      (reg_write),
+        .host_addr       (reg_addr),
+        .host_wdata      (reg_wdata),
+        .prefetch_parity (prefetch_parity_hold),
+        .fail_held       (fail_held_hold),
+        .fail_overflow   (fail_overflow_hold),
+        .fail_dropped    (fail_dropped_hold),
+        .host_ack        (reg_ack),
+        .host_rdata      (reg_rdata),
+        .host_status     (reg_status),
+        .run_state       (run_state),
+        .abort_cause     (abort_cause),
+        .ref_good        (ref_good),
+        .lock_status     (lock_status),
+        .trig_early_seen (trig_early_seen),
+        .arm_allowed     (arm_allowed),
+        .arm_cmd         (arm_cmd),
+        .abort_cmd       (abort_cmd),
+        .soft_reset      (soft_reset),
+        .start_addr      (start_addr),
+        .pin_priority    (pin_priority),
+        .core_clk        (core_clk),
+        .core_rst        (core_rst),
+        .conflicts       (conflicts),
+        .error_info      (error_info),
+        .pin_clk         (pin_clk),
+        .pin_rst         (pin_rst),
+        .fail_count      (fail_count),
+        .late_pin        (late_pin)
+    );
+
+    // PATTERN MEMORY AND FAIL BUFFER STAND-INS
+    reg [35:0] sram_words [0:15];
+
+    always @(posedge sram_clk) begin
+        mem_rvalid <= mem_valid & ~mem_write;
+        if (mem_valid && mem_write)
+            sram_words[mem_addr[3:0]] <= mem_wdata;
+        mem_rdata <= sram_words[mem_addr[3:0]];
+        fail_valid  <= fail_request && fail_held != 10'd0;
+        fail_record <= {16'hFA11, 128'd0} | fail_held;
+    end
+
+    // PIN PATH STAND-IN
+    // The event at pattern time 0 is on the D input PIN_PATH_LATENCY cycles
+    // after the cycle in which start is high (at least 3 here).
+    reg  [PIN_PATH_LATENCY-2:0] path_chain = 0;
+    reg                         drive_enable = 1'b0;
+    wire                        ch_enable;
+
+    always @(posedge pin_clk) begin
+        path_chain <= {path_chain[PIN_PATH_LATENCY-3:0], start};
+        if (pin_arm)
+            drive_enable <= 1'b0;
+        else if (path_chain[PIN_PATH_LATENCY-2])
+            drive_enable <= 1'b1;
+    end
+
+    OFS1P3DX enable_reg (
+        .D    (drive_enable),
+        .SP   (1'b1),
+        .SCLK (pin_clk),
+        .CD   (abort_net | pin_rst),
+        .Q    (ch_enable)
+    );
+
+    IFS1P3DX trig_reg (
+        .D    (trig_in),
+        .SP   (1'b1),
+        .SCLK (pin_clk),
+        .CD   (1'b0),
+        .Q    (trig_sample)
+    );
+
+    // Pin time lower bound, counted from start and seen in the core domain
+    reg [47:0] pin_count = 48'd0;
+
+    always @(posedge pin_clk)
+        if (start)
+            pin_count <= 48'd0;
+        else
+            pin_count <= pin_count + 48'd1;
+
+    always @(posedge core_clk)
+        pin_lower <= pin_running ? pin_count : 48'd0;
+
+    // REFERENCE EDGE RECORD
+    realtime last_ref_edge = 0.0;
+
+    always @(posedge ref_in)
+        last_ref_edge = $realtime;
+
+    // HOST ACCESS
+    integer errors = 0;
+    reg [143:0] read_data;
+    reg [1:0]   read_status;
+
+    task host_command;
+        input         write;
+        input  [1:0]  space;
+        input  [20:0] addr;
+        input  [35:0] wdata;
+        begin
+            @(posedge sram_clk);
+            #0.5;
+            u_host_stub.cmd_write = write;
+            u_host_stub.cmd_space = space;
+            u_host_stub.cmd_addr  = addr;
+            u_host_stub.cmd_wdata = wdata;
+            u_host_stub.cmd_valid = 1'b1;
+            @(posedge sram_clk);
+            while (!cmd_ready)
+                @(posedge sram_clk);
+            #0.5;
+            u_host_stub.cmd_valid = 1'b0;
+            while (!rsp_valid)
+                @(posedge sram_clk);
+            read_data   = rsp_data;
+            read_status = rsp_status;
+        end
+    endtask
+
+    task write_register;
+        input [11:0] addr;
+        input [31:0] data;
+        host_command(1'b1, 2'd0, {9'd0, addr}, {4'd0, data});
+    endtask
+
+    task read_register;
+        input [11:0] addr;
+        host_command(1'b0, 2'd0, {9'd0, addr}, 36'd0);
+    endtask
+
+    task expect_read;
+        input [11:0]  addr;
+        input [31:0]  mask;
+        input [31:0]  value;
+        input [8*64-1:0] what;
+        begin
+            read_register(addr);
+            if (read_status != 2'd0 || (read_data[31:0] & mask) != value) begin
+                $display("FAIL %0s: register %h read %h status %0d, expected %h under mask %h",
+                         what, addr, read_data[31:0], read_status, value, mask);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task expect_state;
+        input [2:0]   state;
+        input [8*64-1:0] what;
+        expect_read(12'h008, 32'h7, {29'd0, state}, what);
+    endtask
+
+    task wait_state;
+        input [2:0] state;
+        integer     tries;
+        begin
+            tries = 0;
+            read_register(12'h008);
+            while (read_data[2:0] != state && tries < 200) begin
+                read_register(12'h008);
+                tries = tries + 1;
+            end
+        end
+    endtask
+
+    task check;
+        input         condition;
+        input [8*64-1:0] what;
+        if (!condition) begin
+            $display("FAIL %0s", what);
+            errors = errors + 1;
+        end
+    endtask
+
+    // Arm, wait for ready, and fire the trigger at an offset from a reference edge
+    realtime trigger_edge;
+    realtime enable_rise;
+
+    task run_to_start;
+        input real offset;
+        begin
+            exp_quiet = 12'hFFF;
+            exp_done  = 12'h000;
+            write_register(12'h004, 32'h1);
+            wait_state(3'd2);
+            check(read_data[2:0] == 3'd2, "ready after arm");
+            if (read_data[2:0] != 3'd2) $display("status %h at %0t", read_data[31:0], $time);
+            @(posedge ref_in);
+            if (offset < 0.0)
+                #(40.0 + offset);
+            else begin
+                @(posedge ref_in);
+                #(offset);
+            end
+            trig_in = 1'b1;
+            trigger_edge = (offset < 0.0) ? last_ref_edge + 40.0 : last_ref_edge;
+            @(posedge ch_enable or posedge abort_net);
+            enable_rise = $realtime;
+            trig_in = 1'b0;
+        end
+    endtask
+
+    real offsets [0:5];
+    integer sweep;
+    realtime lost_at;
+
+    initial begin
+        offsets[0] = -23.5;
+        offsets[1] = -12.0;
+        offsets[2] = -0.5;
+        offsets[3] = 0.5;
+        offsets[4] = 8.0;
+        offsets[5] = 15.5;
+
+        // POWER-UP
+        wait (!ctl_por_rst && !sram_rst);
+        wait (ref_good && lock_a && lock_b && lock_c);
+        #200.0;
+        check(!pin_rst && !core_rst, "pin and core out of reset with a reference");
+        expect_read(12'h000, 32'hFFFFFFFF, 32'h504D5301, "ID");
+        expect_read(12'h008, 32'h7F, 32'h78, "idle, reference good, PLLs locked");
+        expect_read(12'h010, 32'hFFFFFFFF, 32'd24, "START_LATENCY");
+
+        // CONFIGURATION AND COUNTERS
+        write_register(12'h04C, 32'h001234);
+        check(read_status == 2'd0, "START_ADDR write accepted");
+        expect_read(12'h04C, 32'hFFFFFFFF, 32'h001234, "START_ADDR[3] read back");
+        check(start_addr[21*3 +: 21] == 21'h1234, "START_ADDR[3] reaches the core side");
+        write_register(12'h0A0, 32'h1B);
+        expect_read(12'h0A0, 32'hFFFFFFFF, 32'h1B, "PRIORITY[8] read back");
+        expect_read(12'h114, 32'hFFFFFFFF, 32'h0105, "CONFLICTS[5] by handshake");
+        expect_read(12'h19C, 32'hFFFFFFFF, 32'h0207, "FAIL_COUNT[7] by handshake");
+        prefetch_parity = 32'd77;
+        fail_held       = 10'd3;
+        fail_dropped    = 32'd9;
+        expect_read(12'h01C, 32'hFFFFFFFF, 32'd77, "PREFETCH_PARITY");
+        expect_read(12'h020, 32'hFFFFFFFF, 32'h3, "FAIL_STATUS");
+        expect_read(12'h024, 32'hFFFFFFFF, 32'd9, "FAIL_DROPPED");
+        read_register(12'h070);
+        check(read_status == 2'd3, "unmapped register refused as bad");
+
+        // SRAM AND FAIL BUFFER SPACES
+        host_command(1'b1, 2'd1, 21'd5, 36'h9_8765_4321);
+        check(read_status == 2'd0, "SRAM write");
+        host_command(1'b0, 2'd1, 21'd5, 36'd0);
+        check(read_status == 2'd0 && read_data[35:0] == 36'h9_8765_4321, "SRAM read back");
+        host_command(1'b0, 2'd2, 21'd0, 36'd0);
+        check(read_status == 2'd0 && read_data[143:128] == 16'hFA11, "fail record read");
+        fail_held = 10'd0;
+        host_command(1'b0, 2'd2, 21'd0, 36'd0);
+        check(read_status == 2'd2, "empty fail buffer");
+
+        // TRIGGER BEFORE READY
+        exp_quiet = 12'h000;
+        write_register(12'h004, 32'h1);
+        wait_state(3'd1);
+        write_register(12'h04C, 32'h000777);
+        check(read_status == 2'd1, "configuration write refused while armed");
+        expect_read(12'h04C, 32'hFFFFFFFF, 32'h001234, "refused write left START_ADDR");
+        write_register(12'h004, 32'h1);
+        check(read_status == 2'd1, "arm refused while armed");
+        @(posedge ref_in);
+        #5.0;
+        trig_in = 1'b1;
+        #200.0;
+        trig_in = 1'b0;
+        expect_read(12'h008, 32'h187, 32'h181, "armed, trigger before ready flagged, write refused");
+        expect_read(12'h008, 32'h100, 32'h000, "refused flag cleared by reading");
+        exp_quiet = 12'hFFF;
+        wait_state(3'd2);
+        check(read_data[2:0] == 3'd2 && !start, "ready, no start from the early trigger");
+        write_register(12'h004, 32'h2);
+        expect_read(12'h00C, 32'h7F, 32'h01, "host abort");
+        expect_state(3'd5, "aborted after host abort");
+
+        // START LATENCY OVER THE TRIGGER WINDOW
+        for (sweep = 0; sweep < 6; sweep = sweep + 1) begin
+            run_to_start(offsets[sweep]);
+            if (enable_rise - trigger_edge < 207.9 || enable_rise - trigger_edge > 208.1) begin
+                $display("FAIL trigger at %0.1f ns: first edge %0.3f ns after the reference edge, expected 208",
+                         offsets[sweep], enable_rise - trigger_edge);
+                errors = errors + 1;
+            end
+            expect_state(3'd3, "running after the trigger");
+            write_register(12'h004, 32'h2);
+            check(ch_enable == 1'b0, "abort released the drive enable");
+        end
+
+        // DONE
+        // Group 1's last event is at pattern time 300, so done must wait
+        // until pin time has passed it by the drain margin
+        run_to_start(4.0);
+        @(posedge core_clk);
+        #1.0;
+        root_time[48*1 +: 48] = 48'd300;
+        root_taken[1] = 1'b1;
+        @(posedge core_clk);
+        #1.0;
+        root_taken[1] = 1'b0;
+        exp_done = 12'hFFF;
+        wait (pin_count >= 48'd320);
+        expect_state(3'd3, "still running before the last event has drained");
+        wait_state(3'd4);
+        check(read_data[2:0] == 3'd4 && pin_count > 48'd364, "done once expanders finish and pin time passes");
+        check(abort_net == 1'b0, "no abort at done");
+
+        // PROGRAM ERROR
+        run_to_start(4.0);
+        exp_error_addr[21*3 +: 21] = 21'h0ABCD;
+        exp_program_error[3] = 1'b1;
+        wait_state(3'd5);
+        expect_read(12'h00C, 32'h7F, 32'h10, "program error cause");
+        expect_read(12'h014, 32'hFFFFFFFF, 32'h0300ABCD, "ERROR_INFO");
+        exp_program_error[3] = 1'b0;
+
+        // LATE EVENT
+        run_to_start(4.0);
+        group_late_pin[5*2 +: 5] = 5'd19;
+        late[2] = 1'b1;
+        wait_state(3'd5);
+        expect_read(12'h00C, 32'h7F, 32'h04, "late event cause");
+        expect_read(12'h018, 32'h1F, 32'd19, "LATE_PIN");
+        late[2] = 1'b0;
+
+        // PIN DOMAIN RESET DURING A RUN
+        run_to_start(4.0);
+        write_register(12'h004, 32'h200);
+        wait (!pin_rst);
+        check(abort_net, "abort net up before the pin domain leaves reset");
+        wait_state(3'd5);
+        expect_read(12'h00C, 32'h7F, 32'h20, "domain reset cause");
+
+        // CTL DOMAIN RESET DURING A RUN
+        run_to_start(4.0);
+        write_register(12'h004, 32'h800);
+        wait_state(3'd5);
+        expect_read(12'h00C, 32'h7F, 32'h20, "ctl reset cause");
+        expect_read(12'h04C, 32'hFFFFFFFF, 32'h0, "ctl reset returned START_ADDR to default");
+
+        // REFERENCE LOSS
+        run_to_start(4.0);
+        @(posedge ref_in);
+        lost_at = $realtime;
+        ref_on = 1'b0;
+        @(negedge ch_enable);
+        $display("drive enable released %0.1f ns after the last reference edge", $realtime - lost_at);
+        check($realtime - lost_at < 1000.0, "drive enable released within 1 us");
+        wait (pin_rst && core_rst);
+        expect_read(12'h00C, 32'h02, 32'h02, "reference lost cause");
+        expect_state(3'd5, "aborted after reference loss");
+        expect_read(12'h19C, 32'hFFFFFFFF, 32'h0207, "FAIL_COUNT readable without pin_clk");
+        write_register(12'h004, 32'h1);
+        check(read_status == 2'd1, "arm refused without a reference");
+
+        // REFERENCE RETURN
+        ref_on = 1'b1;
+        wait (ref_good && lock_a && lock_b && lock_c);
+        #200.0;
+        run_to_start(-6.0);
+        check(enable_rise - trigger_edge > 207.9 && enable_rise - trigger_edge < 208.1,
+              "fixed latency after the reference returns");
+        write_register(12'h004, 32'h2);
+
+        // REFERENCE LOSS WITH THE PLLS STILL LOCKED
+        // The locks are held so that only the toggle watch can see the loss
+        run_to_start(4.0);
+        force u_clock_reset.pll_a.LOCK = 1'b1;
+        force u_clock_reset.pll_b.LOCK = 1'b1;
+        @(posedge ref_in);
+        lost_at = $realtime;
+        ref_on = 1'b0;
+        @(negedge ch_enable);
+        $display("drive enable released %0.1f ns after the last reference edge, toggle watch alone", $realtime - lost_at);
+        check($realtime - lost_at < 1000.0, "drive enable released within 1 us by the toggle watch");
+        wait (pin_rst && core_rst);
+        expect_read(12'h00C, 32'h7F, 32'h02, "reference lost is the only cause");
+        release u_clock_reset.pll_a.LOCK;
+        release u_clock_reset.pll_b.LOCK;
+        ref_on = 1'b1;
+        wait (ref_good && lock_a && lock_b && lock_c);
+        #200.0;
+        run_to_start(12.0);
+        check(enable_rise - trigger_edge > 207.9 && enable_rise - trigger_edge < 208.1,
+              "fixed latency after the second reference return");
+
+        if (errors == 0)
+            $display("PASS");
+        else
+            $display("FAIL %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #2_000_000;
+        $display("FAIL time-out");
+        $finish;
+    end
+
+endmodule
