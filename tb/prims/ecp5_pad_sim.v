@@ -2,24 +2,6 @@
 /* verilator lint_off DECLFILENAME */
 `timescale 1ns/1ps
 
-module OFS1P3DX (
-    input  wire D,
-    input  wire SP,
-    input  wire SCLK,
-    input  wire CD,
-    output reg  Q
-);
-
-    initial Q = 1'b0;
-
-    always @(posedge SCLK or posedge CD)
-        if (CD)
-            Q <= 1'b0;
-        else if (SP)
-            Q <= D;
-
-endmodule
-
 module IFS1P3DX (
     input  wire D,
     input  wire SP,
@@ -35,18 +17,6 @@ module IFS1P3DX (
             Q <= 1'b0;
         else if (SP)
             Q <= D;
-
-endmodule
-
-module BB (
-    input  wire I,
-    input  wire T,
-    output wire O,
-    inout  wire B
-);
-
-    assign B = T ? 1'bz : I;
-    assign O = B;
 
 endmodule
 
