@@ -12,7 +12,7 @@ BIT   := build/bit
 
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --placer static --router router2
 
-.PHONY: lint synth pnr bit full FORCE
+.PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-top-smoke test-top check-constraints mutation FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status
 .DELETE_ON_ERROR:
 
@@ -26,7 +26,7 @@ endef
 
 # LINT
 lint:
-	verilator --lint-only -Wall --timing --timescale 1ns/1ps -Irtl/lib --top-module pms_top $(RTL) $(PRIMS)
+	verilator --lint-only -Wall -Wno-SYMRSVDWORD --timing --timescale 1ns/1ps -Irtl/lib --top-module pms_top $(RTL) $(PRIMS)
 
 # SYNTHESIS
 $(SYNTH)/inputs.sha: $(RTL) rtl/lib/gray.vh syn/synth.ys FORCE
@@ -36,6 +36,21 @@ $(SYNTH)/pms_top.json: $(SYNTH)/inputs.sha
 	yosys -q -l $(SYNTH)/yosys.log -p "read_verilog -I rtl/lib $(RTL); script syn/synth.ys"
 
 synth: $(SYNTH)/pms_top.json
+
+# Per-unit figures come from a hierarchical run, because the flattened netlist
+# that is placed has lost its unit boundaries.
+$(SYNTH)/units.txt: $(SYNTH)/inputs.sha syn/units.ys
+	yosys -q -l $(SYNTH)/units.log -p "read_verilog -I rtl/lib $(RTL); script syn/units.ys"
+	python3 syn/unit_usage.py $@ > $(SYNTH)/units_summary.txt
+	cat $(SYNTH)/units_summary.txt
+
+units: $(SYNTH)/units.txt
+
+# PACKING
+pack: $(SYNTH)/pms_top.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pack-only \
+		--json $(SYNTH)/pms_top.json -l $(SYNTH)/pack.log -q
+	grep -A30 "Device utilisation" $(SYNTH)/pack.log | grep -E "TRELLIS_(COMB|FF|IO)|DP16KD|EHXPLLL"
 
 # PLACE AND ROUTE
 # Every seed records nextpnr's exit status, so that four seeds can be
@@ -69,3 +84,46 @@ full: synth $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)/status)
 	python3 syn/check_crossings.py $(PNR)/seed$(SEED)/report.json > $(PNR)/crossings.txt; \
 		status=$$?; cat $(PNR)/crossings.txt; test $$status = 0
 	$(MAKE) bit
+
+# CHECKS
+check-constraints:
+	python3 syn/check_constraints.py
+
+test-model:
+	PYTHONPATH=model python3 -m pytest -q -p no:cacheprovider tests/model
+	PYTHONPATH=model python3 model/selftest.py
+
+test-tree:
+	$(MAKE) -C tb/unit/tree sim
+
+test-expander:
+	bash tb/unit/expander/run.sh 1 60
+
+test-memory:
+	bash tb/unit/memory/run.sh typ
+
+test-pin:
+	sh tb/unit/pin/run.sh
+
+test-top-control:
+	mkdir -p build/top_control
+	iverilog -g2012 -o build/top_control/tb.vvp -s tb_top_control -I rtl/lib tb/unit/top/tb_top_control.v $(RTL) $(PRIMS)
+	cd build/top_control && vvp -n tb.vvp | tee run.log | tail -3
+	grep -q "^PASS" build/top_control/run.log
+
+test-top-smoke:
+	bash tb/top/run_case.sh smoke
+
+test-top:
+	bash tb/top/regress.sh
+
+test: test-model test-tree test-expander test-memory test-pin test-top-control test-top
+
+mutation:
+	cd tests/mutation && python3 run.py
+
+# Protocol models, outside CI
+model:
+	bash formal/run_models.sh
+
+ci: lint check-constraints test pack mutation

@@ -34,13 +34,13 @@ module merge_tree (
     // Levels of 6, 3, 1 and 1 nodes. Inputs 8 to 11 skip the third level and
     // reach the root's right side from node 8.
     function integer left_source;
-        input integer node;
+        input integer index;
         begin
-            if (node < 6)
-                left_source = 2 * node;
-            else if (node < 9)
-                left_source = 12 + 2 * (node - 6);
-            else if (node == 9)
+            if (index < 6)
+                left_source = 2 * index;
+            else if (index < 9)
+                left_source = 12 + 2 * (index - 6);
+            else if (index == 9)
                 left_source = 18;
             else
                 left_source = 21;
@@ -48,11 +48,11 @@ module merge_tree (
     endfunction
 
     function integer right_source;
-        input integer node;
+        input integer index;
         begin
-            if (node < 9)
-                right_source = left_source(node) + 1;
-            else if (node == 9)
+            if (index < 9)
+                right_source = left_source(index) + 1;
+            else if (index == 9)
                 right_source = 19;
             else
                 right_source = 20;
