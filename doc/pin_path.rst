@@ -1,0 +1,624 @@
+Pin path
+========
+
+The pin path takes each group's merge-tree root and drives the group's eight
+channels. A ``pin_group`` holds a two-stage fan-out, eight resolvers with
+holding registers, eight per-pin FIFOs (512 x 36, written on ``core_clk`` and
+read on ``pin_clk``) and eight formatters. One ``pin_timebase`` per side
+counts pin time, and one ``fail_logger`` turns the strobe results of all 32
+pins into fail records for the host.
+
+Fan-out
+-------
+
+The fan-out has two register stages and no stall of its own:
+
+* Stage 1 sits at the group. It takes the root event when ``root_valid`` and
+  ``root_ready`` are both high, and it registers ``root_watermark`` on every
+  edge together with a copy that is one edge older.
+* Stage 2 sits at each pin. It decodes the pin field and keeps the event and
+  the older watermark next to the pin's resolver.
+
+We pair the event taken at edge ``x`` with the watermark sampled at edge
+``x - 1``. The root's contract only bounds events handed over after
+the edge at which ``W`` is sampled, so this pairing gives ``W <= time`` for
+the event in the same stage. An entry can then be written either because a
+later tick arrived or because ``W`` passed it, never both in one cycle, and a
+pin's FIFO takes at most one write per cycle.
+
+``root_ready`` is a register, the inverse of the OR of the eight almost-full
+flags, and it is low during arm and flush. ``active`` is high when stage 1 or
+stage 2 holds an event, when a holding register writes its FIFO, or when the
+root hands over an event. A change of ``W`` alone is not reported, because
+the tree's own ``active`` already covers a change of the root guarantee.
+
+Resolver
+--------
+
+Each resolver implements Event order, Resolver and holding register. The
+holding register keeps a 48-bit time and a drive slot and a strobe slot, each
+with its code and the expander that set it. A slot is empty when its code is
+0, since an event value is never 0. The same-tick test is a 48-bit equality
+and the ``W > T`` test is the borrow of ``T - W``, which maps onto the carry
+chain. The conflict counter increments one cycle after the conflict and
+saturates at 65535.
+
+A written entry goes through a write-stage register before the FIFO, so the
+RAM write enable starts at a flop.
+
+Per-pin FIFO
+------------
+
+The FIFO is a ``sdp_ram`` of 512 x 36 with 10-bit Gray pointers, each crossing
+through a two-flop ``sync_bits``. The write side raises ``almost_full`` when
+its count, taken against the synchronized read pointer, reaches
+``ALMOST_FULL = 506``. We set the margin of 6 entries from everything that
+can still reach the RAM after the count first reaches the threshold at edge
+``a``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry still on its way
+     - Count
+   * - write stage, written at ``a + 1``
+     - 1
+   * - holding register
+     - 1
+   * - event in fan-out stage 2
+     - 1
+   * - event in fan-out stage 1
+     - 1
+   * - root transfers at ``a + 1`` and ``a + 2``, before ``almost_full`` (set
+       at ``a + 1``) has turned ``root_ready`` low at ``a + 2``
+     - 2
+
+Each event makes at most one entry, and the count rises by at most one per
+edge, so the write side never holds more than 506 + 6 = 512 entries. The
+synchronized read pointer only lags, which hides freed space and cannot cause
+an overflow. The backpressure test drives one pin with an event on every
+tick while the formatters are stopped, and the FIFO peaks at exactly 512.
+
+Both sides of every FIFO in the group are held in reset while ``core_rst``,
+``pin_rst`` or ``flush`` is high, through one ``reset_sync`` per side. The two
+pointers therefore restart together, and a flush of any length empties the
+path. ``almost_full`` is high during reset, so the root sees no room until
+both sides are out of reset, a few core cycles after the last of them.
+
+Formatter
+---------
+
+An entry moves from the RAM output register through ``next_entry`` into
+``head_entry``. Each stage moves when the one after it is free or moving, so
+the formatter takes one entry per tick. The path from the block RAM into
+``next_entry`` sets the pin side's speed, with 4.1 to 4.3 ns of clock-to-out
+and about 1.7 ns of route (Resources and timing).
+
+Every formatter keeps its own two-stage copy of pin time (``upcoming``, then
+``now``), registered straight from the timebase. A ``keep`` attribute stops
+synthesis from merging the copies of a group into one shared register, which
+would put a long route in front of the time compare. The due flag of the head
+is computed one cycle ahead against ``upcoming``, so the fire decision is an
+AND of registers.
+
+When the head fires, the drive code is applied (1 drive 0, 2 drive 1, 3
+release), where release clears ``drive_enable`` and leaves ``drive_data`` as
+it was. The strobe code waits three cycles so that it meets the comparator
+sample of its own tick, and the pass rule is Data formats, Comparator result.
+``strobe_high`` and ``strobe_low`` carry the comparator levels of that tick
+for every pin, with or without a strobe, for the fail record.
+
+Latency from start
+~~~~~~~~~~~~~~~~~~
+
+Edge ``e`` is the ``pin_clk`` edge at which ``pin_timebase`` samples
+``start`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - What happens
+   * - ``e``
+     - ``running`` rises and ``pin_time`` is 0
+   * - ``e + 1``
+     - each formatter's ``upcoming`` is 0
+   * - ``e + 2``
+     - ``now`` is 0 and the entry for pattern time 0 fires in this cycle
+   * - ``e + 3 + t``
+     - ``drive_data`` and ``drive_enable`` change for pattern time ``t``
+   * - ``e + 4 + t``
+     - the output I/O register launches pattern time ``t``, and the input I/O
+       register samples the comparators for ``t``
+   * - ``e + 5 + t``
+     - the fabric register in front of the group presents that sample as
+       ``comp_high`` and ``comp_low``
+   * - ``e + 6 + t``
+     - ``strobe_valid``, ``strobe_fail``, ``strobe_high`` and ``strobe_low``
+       hold the result for ``t``
+
+The pin path latency is therefore ``F = 4``. To meet ``k + 24 + t`` from Units
+and their ports, Pin timebase and start, the timebase must sample ``start`` at
+``e = k + 20``, so the run controller's one-cycle ``start`` pulse is high in
+the cycle after edge ``k + 19``. From the comparator sample to the strobe
+outputs takes two edges. In the cycle that presents the result for ``t``, pin
+time is ``t + 6``, and this is the fail logger's ``RESULT_LAG``.
+
+An entry is in time when it reaches the head before its tick. After it is
+written, the read side sees it two or three ``pin_clk`` edges later through
+the pointer synchronizer, and three more edges bring it from a read to the
+head with the due flag set.
+
+Late events and abort
+~~~~~~~~~~~~~~~~~~~~~
+
+A head entry whose time, taken as pin time plus the signed 32-bit difference
+(Event order, Horizon), is already behind pin time while the formatter runs
+is late. The formatter's ``late`` flag is sticky until ``pin_arm``. The late
+entry never fires and holds its pin until the path is flushed. The group
+ORs the eight flags into ``late`` and keeps ``{GROUP, pin}`` of the first pin
+to go late in ``late_pin``, the lowest pin when several go late in the same
+cycle.
+
+While ``pin_abort`` is high, ``drive_enable`` is cleared at the next edge
+and no drive code is applied, while ``drive_data`` keeps its value. The
+formatters stop firing a cycle later, and strobes already in the pipeline
+complete. The asynchronous clear of the
+drive enable I/O registers stays in the top level.
+
+Resets and arm
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect on the group
+   * - ``core_rst``
+     - fan-out, resolvers and conflict counters to idle, both FIFO sides held
+       in reset
+   * - ``pin_rst``
+     - formatters to idle with ``drive_enable`` low at once, ``late`` cleared,
+       both FIFO sides held in reset
+   * - ``flush`` (core)
+     - fan-out and holding registers cleared, both FIFO sides held in reset
+   * - ``arm`` (core)
+     - fan-out and holding registers cleared, conflict counters to 0
+   * - ``pin_arm``
+     - drive outputs, strobe pipeline, ``late`` and ``late_pin`` to 0
+
+Pin timebase
+------------
+
+``pin_timebase`` counts ``pin_time`` while ``running`` is high. ``start``
+sets ``running`` unless ``pin_abort`` is high, ``pin_abort`` clears it and
+holds the count, and ``pin_arm`` or ``pin_rst`` return both to 0. A
+``start`` during a run changes nothing.
+
+The core domain gets ``pin_lower``, a lower bound of pin time for the
+expanders' horizon. Bits 47:16 of pin time are registered in Gray code and
+cross through a two-flop synchronizer with no reset, so every value it shows
+was really sampled. The core side takes a value only when two successive
+samples agree, which keeps a half-caught multi-bit jump at arm or reset out
+of the bound. After ``core_arm`` or a ``core_rst`` the bound is held at 0
+until the synchronizer shows 0, so the order of the two arms does not matter.
+``pin_lower`` is the decoded value followed by 16 zero bits.
+
+The bound lags pin time by less than 65,536 ticks plus a few cycles, which is
+nothing against the horizon of ``2^30`` ticks. Two cases need care:
+
+* Between a pin-side arm and the core-side arm, ``pin_lower`` can still show
+  the last run's time, because the core side has not yet been told. The
+  expanders are idle between the two arms.
+* After a core reset alone, the bound stays 0 until the next arm, which is
+  safe and only matters to a run that the reset has already aborted.
+
+Fail logger
+-----------
+
+The logger registers the 32 strobe results with pin time and forms the
+record (Data formats, Fail record) one cycle later, with the time taken as
+``pin_time - RESULT_LAG``. A record is written for every tick with a failing
+strobe. The 32 fail counters count every failing strobe and saturate at
+65535.
+
+The 512 x 144 buffer takes four block RAMs. The write side decides one cycle
+ahead whether there is room, exactly for its own writes and one cycle late
+for reads, which only hides freed space. A failing tick is stored while
+there is room and no overflow has occurred. Otherwise the overflow flag is
+set and the 32-bit dropped count, which saturates, counts the tick. After
+the first drop logging stays stopped until the next arm, even when the host
+has read records since.
+
+The buffer, both pointers, the overflow flag, the dropped count and the fail
+counters are outside both resets. They start at 0 at configuration and are
+cleared only by ``pin_arm``. The pin side hands its state to the ``sram_clk``
+side by a snapshot handshake:
+
+* When the previous handshake has closed, the pin side copies its write
+  pointer, overflow flag, dropped count, a frozen flag and a clear flag into
+  snapshot registers and toggles a request.
+* The read side takes the snapshot when the synchronized request changes,
+  and it answers with an acknowledge toggle one cycle later. A snapshot that
+  carries the clear flag also zeroes the read pointer. The acknowledge leaves
+  after the new read pointer, so the pin side never sees one without the
+  other.
+* The read pointer crosses back in Gray code for the room decision.
+
+``pin_arm`` clears the write side and starts a clear. Logging resumes once a
+snapshot with the clear flag has been acknowledged, after at most two round
+trips, and no run can start that early. ``pin_abort`` freezes the write
+side, and the next snapshot raises ``counts_final`` on the read side. A round
+trip takes about seven cycles (four ``sram_clk`` and three ``pin_clk``), so
+a stored record becomes readable within about 120 ns.
+
+A ``read_request`` in a cycle where a record is held reads the oldest one,
+and ``record_valid`` is high in the next cycle with ``record``. Whether a
+record is held is decided a cycle ahead for both outcomes of a read, so a
+request meets a single gate before the RAM. ``records_held`` is registered
+and lags by one cycle. No read is taken while ``sram_rst`` is high.
+
+The two capture stages are reset by ``pin_rst``, so a pin reset drops at most
+the two ticks in flight. Those ticks are not committed records and are not
+counted.
+
+Ports
+-----
+
+``pin_group #(GROUP, ALMOST_FULL = 506)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``, ``core_rst``
+     - in
+     - 1, 1
+     - core domain
+   * - ``arm``, ``flush``
+     - in
+     - 1, 1
+     - core domain pulse and level
+   * - ``root_valid``, ``root_event``, ``root_ready``, ``root_watermark``
+     - in, in, out, in
+     - 1, 58, 1, 48
+     - from ``merge_tree``
+   * - ``pin_priority``
+     - in
+     - 8 x 5
+     - per pin, bit 4 enable, 3:0 expander, quasi-static
+   * - ``conflicts``
+     - out
+     - 8 x 16
+     - saturating conflict counters, cleared on arm
+   * - ``active``
+     - out
+     - 1
+     - fan-out or a holding register moved in this cycle
+   * - ``pin_clk``, ``pin_rst``
+     - in
+     - 1, 1
+     - pin domain
+   * - ``pin_arm``, ``pin_abort``
+     - in
+     - 1, 1
+     - pin domain pulse and level
+   * - ``pin_time``, ``running``
+     - in
+     - 48, 1
+     - from this side's ``pin_timebase``, bits 31:0 used
+   * - ``drive_data``, ``drive_enable``
+     - out
+     - 8, 8
+     - D inputs of the output I/O registers
+   * - ``comp_high``, ``comp_low``
+     - in
+     - 8, 8
+     - comparator samples after the input I/O register and one fabric
+       register
+   * - ``strobe_valid``, ``strobe_fail``
+     - out
+     - 8, 8
+     - one strobe result per pin and tick
+   * - ``strobe_high``, ``strobe_low``
+     - out
+     - 8, 8
+     - comparator levels of the same tick, for the fail record
+   * - ``late``, ``late_pin``
+     - out
+     - 1, 5
+     - a head entry was late, and the first such pin as ``{GROUP, pin}``,
+       both kept until ``pin_arm``
+
+``pin_timebase``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``pin_clk``, ``pin_rst``
+     - in
+     - 1, 1
+     - pin domain
+   * - ``pin_arm``, ``start``, ``pin_abort``
+     - in
+     - 1, 1, 1
+     - pulse, one-cycle pulse, level
+   * - ``pin_time``, ``running``
+     - out
+     - 48, 1
+     - pin time, 0 until the first running cycle
+   * - ``core_clk``, ``core_rst``, ``core_arm``
+     - in
+     - 1, 1, 1
+     - core domain
+   * - ``pin_lower``
+     - out
+     - 48
+     - lower bound of pin time in the core domain, a multiple of 65,536
+
+``fail_logger #(RESULT_LAG = 6)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``pin_clk``, ``pin_rst``, ``pin_arm``, ``pin_abort``
+     - in
+     - 1 each
+     - pin domain
+   * - ``pin_time``
+     - in
+     - 48
+     - from a timebase, aligned so that the strobe result for ``t`` arrives
+       when it reads ``t + RESULT_LAG``
+   * - ``strobe_fail``, ``strobe_high``, ``strobe_low``
+     - in
+     - 32 each
+     - from the four groups
+   * - ``fail_count``
+     - out
+     - 32 x 16
+     - saturating fail counters, pin domain
+   * - ``sram_clk``, ``sram_rst``
+     - in
+     - 1, 1
+     - sram domain
+   * - ``read_request``
+     - in
+     - 1
+     - read the oldest record
+   * - ``record_valid``, ``record``
+     - out
+     - 1, 144
+     - the record, in the cycle after an accepted request
+   * - ``records_held``
+     - out
+     - 10
+     - records in the buffer as seen by the read side
+   * - ``overflow``, ``dropped``, ``counts_final``
+     - out
+     - 1, 32, 1
+     - overflow flag, dropped records, and the write side has frozen after
+       an abort
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Synchronizer
+     - Bound
+   * - FIFO write pointer, 10 bits Gray, per pin
+     - core
+     - pin
+     - ``sync_bits``
+     - skew below 8 ns
+   * - FIFO read pointer, 10 bits Gray, per pin
+     - pin
+     - core
+     - ``sync_bits``
+     - skew below 8 ns
+   * - FIFO side resets (``core_rst``, ``pin_rst``, ``flush``)
+     - core, pin
+     - core, pin
+     - ``reset_sync`` per side
+     - release only
+   * - pin time bits 47:16, Gray
+     - pin
+     - core
+     - ``sync_bits`` without reset, two agreeing samples
+     - skew below 8 ns
+   * - logger request toggle and snapshot (56 bits)
+     - pin
+     - sram
+     - ``sync_bits`` on the toggle, snapshot held until acknowledged
+     - 8 ns
+   * - logger acknowledge toggle and read pointer, 10 bits Gray
+     - sram
+     - pin
+     - ``sync_bits`` without reset
+     - skew below 8 ns
+
+The largest routed delays between the domains, over the three seeds of the
+out-of-context run, are 3.08 ns from core to pin, 3.40 ns from pin to core,
+5.11 ns from pin to sram and 1.18 ns from sram to pin, all below the bounds.
+
+Resources and timing
+--------------------
+
+Synthesis is the stock ``synth_ecp5``. A CCU2C takes two LUT sites, and the
+LUT column counts sites (LUT4 plus twice CCU2C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - LUT sites
+     - FF
+     - EBR
+   * - ``pin_group``
+     - 2,436
+     - 544
+     - 3,524
+     - 3,879
+     - 8
+   * - ``pin_timebase``
+     - 229
+     - 24
+     - 277
+     - 210
+     - 0
+   * - ``fail_logger``
+     - 369
+     - 316
+     - 1,001
+     - 1,025
+     - 4
+   * - four groups, two timebases, one logger
+     - 10,571
+     - 2,540
+     - 15,651
+     - 16,961
+     - 36
+
+The four groups take about 14,100 LUT sites against 8,000 in the unit table,
+and the logger 1,001 against 1,500. Most of a pin's 440 sites go to the exact
+48-bit time compares of the resolver and the 32-bit compares of the
+formatter. The block RAM count is the planned 32 + 4.
+
+``syn/ooc_pin.sh`` places and routes one group, a timebase and the logger in
+a harness (``syn/ooc_pin_wrap.v``) that drives every input from a flop and
+folds every output into registers. The targets are 120 MHz on ``core_clk``
+and 167 MHz on ``pin_clk`` and ``sram_clk``, the real clocks plus a third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``core_clk``
+     - ``pin_clk``
+     - ``sram_clk``
+   * - 1
+     - CORE1
+     - PIN1
+     - SRAM1
+   * - 2
+     - CORE2
+     - PIN2
+     - SRAM2
+   * - 3
+     - CORE3
+     - PIN3
+     - SRAM3
+
+On both fast clocks the limiting path starts at a block RAM output. On
+``pin_clk`` it ends in ``next_entry`` at 5.94 to 5.97 ns, against 5.99 ns at
+167 MHz, so the margin is thin. On ``sram_clk`` it ends in the harness
+register that stands in for the host port, because ``record`` is the RAM
+output itself, and seed 1 misses the target by 1.5%. At the real 125 MHz both
+paths have about 2 ns of slack.
+
+The pin side's critical path moved as the design changed. We kept the
+simplest version that met the target, and the copy stages were left out
+again because they cost 31 LUT4 and 72 FF per pin without shortening the
+route from the RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - ``pin_clk`` (seeds 1, 2, 3)
+     - ``sram_clk``
+     - Limiting pin-side path
+   * - first complete version
+     - 171.9, 168.1, 167.9
+     - 167.6, 165.1, 160.6
+     - time compare fed by one pin-time register per group, which synthesis
+       had merged with the logger's copy
+   * - own pin-time copy per formatter, read decision a cycle ahead
+     - 160.5, 166.9, 164.8
+     - 164.4, 168.0, 166.4
+     - logger full compare into the RAM write enable
+   * - room flag in the logger, one copy stage after the RAM
+     - 159.7, 163.2, 160.2
+     - 163.3, 164.3, 165.4
+     - RAM output into the copy stage, which the placer put 20 rows away
+   * - two copy stages
+     - 166.7, 167.9, 169.1
+     - 167.8, 164.5, 168.4
+     - RAM output into the first copy stage
+   * - no copy stage (current)
+     - PIN1, PIN2, PIN3
+     - SRAM1, SRAM2, SRAM3
+     - RAM output into ``next_entry``
+
+Verification
+------------
+
+``tb/unit/pin/run.sh`` runs the three unit testbenches in Icarus, and
+``tb/unit/pin/faults.py`` plants each fault of ``tb/unit/pin/faults.txt`` in
+a copy of the RTL and requires the named check to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Checks
+   * - ``tb_pin_group``
+     - every FIFO write against a reference resolver (directed cases of Event
+       order plus 6,000 random events with random priorities, watermark lag
+       and root gaps), conflict counts with saturation, holding until a later
+       tick or ``W`` passes, no FIFO write beyond 512 with one pin on every
+       tick, drive outputs on every cycle at ``e + 3 + t``, strobe results at
+       ``e + 6 + t``, a run across the 32-bit wrap of pin time, late entries
+       with their pin, abort, core and pin reset in mid-traffic with a
+       transfer in the first cycle after, and fail records of a real logger
+       against the failing ticks
+   * - ``tb_pin_timebase``
+     - ``pin_time`` and ``running`` after the start sample, counting, abort,
+       ``pin_lower`` never above pin time and lagging by less than one step,
+       both arm orders, each reset alone
+   * - ``tb_fail_logger``
+     - records read back in order while logging, exactly 512 stored and the
+       rest dropped with no reader, logging stopped after an overflow,
+       freeze on abort with ``counts_final``, arm, pin and sram reset alone
+       with no record lost and an access in the first cycle after,
+       saturation of a fail counter
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - unit testbenches, seed 1
+     - all pass, 45,601 FIFO entries, 3,826 strobes (2,213 failing) and
+       1,890 fail records checked
+   * - planted faults
+     - 23 of 23 caught by their named check
+   * - lint, ``verilator --lint-only -Wall``
+     - clean for the three units
+
+Not covered here:
+
+* Metastability is not simulated. The crossings rely on Gray coding, the
+  snapshot handshake and the routed bounds above.
+* Times near the top of the 48-bit range and entries more than ``2^31``
+  ticks late are not exercised.
+* The start delay is checked against ``F = 4`` only by arithmetic here. The
+  end-to-end latency belongs to the top-level testbench.

@@ -1,0 +1,261 @@
+// Fail record buffer, filled per failing tick on pin_clk and drained on sram_clk.
+module fail_logger #(
+    parameter [47:0] RESULT_LAG = 48'd6
+) (
+    input  wire         pin_clk,
+    input  wire         pin_rst,
+    input  wire         pin_arm,
+    input  wire         pin_abort,
+    input  wire [47:0]  pin_time,
+    input  wire [31:0]  strobe_fail,
+    input  wire [31:0]  strobe_high,
+    input  wire [31:0]  strobe_low,
+    output wire [511:0] fail_count,
+
+    input  wire         sram_clk,
+    input  wire         sram_rst,
+    input  wire         read_request,
+    output reg          record_valid,
+    output wire [143:0] record,
+    output reg  [9:0]   records_held,
+    output reg          overflow,
+    output reg  [31:0]  dropped,
+    output reg          counts_final
+);
+
+    `include "gray.vh"
+
+    // Everything below except the capture stage and record_valid is kept
+    // through both resets and cleared only on arm.
+    reg  [9:0]  write_ptr;
+    reg  [9:0]  write_gray;
+    reg  [9:0]  write_gray_next;   // Gray code of write_ptr + 1
+    reg         room;              // the buffer takes a record at the next edge
+    reg         write_overflow;
+    reg  [31:0] write_dropped;
+    reg         frozen;
+    reg         arming;            // pin side armed, read side not yet cleared
+    reg         clear_sent;
+
+    reg         request;
+    reg  [9:0]  snap_write;
+    reg         snap_overflow;
+    reg  [31:0] snap_dropped;
+    reg         snap_final;
+    reg         snap_clear;
+
+    reg         request_seen;
+    reg         acknowledge;
+    reg  [9:0]  read_ptr;
+    reg  [9:0]  read_after;        // read_ptr + 1
+    reg  [9:0]  read_gray;
+    reg  [9:0]  write_seen;
+    reg         readable;          // write_seen differs from read_ptr
+
+    initial begin
+        write_ptr       = 10'd0;
+        write_gray      = 10'd0;
+        write_gray_next = 10'd1;
+        room            = 1'b1;
+        write_overflow  = 1'b0;
+        write_dropped   = 32'd0;
+        frozen          = 1'b0;
+        arming          = 1'b0;
+        clear_sent      = 1'b0;
+        request         = 1'b0;
+        snap_write      = 10'd0;
+        snap_overflow   = 1'b0;
+        snap_dropped    = 32'd0;
+        snap_final      = 1'b0;
+        snap_clear      = 1'b0;
+        request_seen    = 1'b0;
+        acknowledge     = 1'b0;
+        read_ptr        = 10'd0;
+        read_after      = 10'd1;
+        read_gray       = 10'd0;
+        write_seen      = 10'd0;
+        readable        = 1'b0;
+        records_held    = 10'd0;
+        overflow        = 1'b0;
+        dropped         = 32'd0;
+        counts_final    = 1'b0;
+    end
+
+    // CAPTURE
+    reg  [31:0]  capture_mask;
+    reg  [31:0]  capture_high;
+    reg  [31:0]  capture_low;
+    reg  [47:0]  capture_time;
+    reg          record_any;
+    reg  [143:0] record_data;
+
+    always @(posedge pin_clk or posedge pin_rst)
+        if (pin_rst) begin
+            capture_mask <= 32'd0;
+            capture_high <= 32'd0;
+            capture_low  <= 32'd0;
+            capture_time <= 48'd0;
+            record_any   <= 1'b0;
+            record_data  <= 144'd0;
+        end else begin
+            capture_mask <= strobe_fail;
+            capture_high <= strobe_high;
+            capture_low  <= strobe_low;
+            capture_time <= pin_time;
+            record_any   <= |capture_mask;
+            record_data  <= {capture_low, capture_high, capture_mask,
+                             capture_time - RESULT_LAG};
+        end
+
+    // FAIL COUNTERS
+    genvar pin;
+    generate
+        for (pin = 0; pin < 32; pin = pin + 1) begin : counter
+            reg [15:0] count;
+
+            initial count = 16'd0;
+
+            always @(posedge pin_clk)
+                if (pin_arm)
+                    count <= 16'd0;
+                else if (capture_mask[pin] & ~&count)
+                    count <= count + 16'd1;
+
+            assign fail_count[16*pin +: 16] = count;
+        end
+    endgenerate
+
+    // WRITE SIDE
+    // Room is decided a cycle ahead, exact for this side's own writes and
+    // one cycle late for reads, which only hides space that was freed.
+    wire        acknowledge_sync;
+    wire [9:0]  read_gray_sync;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0]  write_next = write_ptr + 10'd1;
+    wire [31:0] write_after_gray = bin_to_gray({22'd0, write_next + 10'd1});
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [9:0]  read_full = {~read_gray_sync[9:8], read_gray_sync[7:0]};
+    wire        logging = record_any & ~frozen & ~arming;
+    wire        store = logging & ~write_overflow & room;
+    wire        lose = logging & (write_overflow | ~room);
+    wire        idle = request == acknowledge_sync;
+
+    sync_bits #(.WIDTH(11)) to_pin (
+        .clk      (pin_clk),
+        .rst      (1'b0),
+        .async_in ({acknowledge, read_gray}),
+        .sync_out ({acknowledge_sync, read_gray_sync})
+    );
+
+    always @(posedge pin_clk)
+        if (pin_arm) begin
+            write_ptr       <= 10'd0;
+            write_gray      <= 10'd0;
+            write_gray_next <= 10'd1;
+            room            <= 1'b1;
+            write_overflow  <= 1'b0;
+            write_dropped   <= 32'd0;
+            frozen          <= 1'b0;
+            arming          <= 1'b1;
+            clear_sent      <= 1'b0;
+        end else begin
+            if (store) begin
+                write_ptr       <= write_next;
+                write_gray      <= write_gray_next;
+                write_gray_next <= write_after_gray[9:0];
+            end
+            room <= store ? write_gray_next != read_full : write_gray != read_full;
+            if (lose) begin
+                write_overflow <= 1'b1;
+                if (~&write_dropped)
+                    write_dropped <= write_dropped + 32'd1;
+            end
+            if (pin_abort)
+                frozen <= 1'b1;
+
+            // snapshot to the read side
+            if (idle) begin
+                request       <= ~request;
+                snap_write    <= write_ptr;
+                snap_overflow <= write_overflow;
+                snap_dropped  <= write_dropped;
+                snap_final    <= frozen;
+                snap_clear    <= arming;
+                clear_sent    <= arming;
+                if (clear_sent)
+                    arming <= 1'b0;
+            end
+        end
+
+    // READ SIDE
+    // The snapshot registers are stable for two sram_clk cycles before the
+    // request toggle is seen. The acknowledge leaves a cycle after a clear
+    // has zeroed read_gray, so the write side never sees it ahead of the new
+    // pointer. Whether a record is left is decided a cycle ahead for both
+    // outcomes of a read, so a request meets a single gate.
+    wire        request_sync;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] read_after_gray = bin_to_gray({22'd0, read_after});
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        arrive = request_sync != request_seen;
+    wire        clear_now = arrive & snap_clear;
+    wire [9:0]  seen_next = arrive ? snap_write : write_seen;
+    wire        read_issue = read_request & ~sram_rst & readable & ~clear_now;
+
+    sync_bits #(.WIDTH(1)) to_sram (
+        .clk      (sram_clk),
+        .rst      (1'b0),
+        .async_in (request),
+        .sync_out (request_sync)
+    );
+
+    always @(posedge sram_clk) begin
+        request_seen <= request_sync;
+        acknowledge  <= request_seen;
+        if (arrive) begin
+            write_seen   <= snap_write;
+            overflow     <= snap_overflow;
+            dropped      <= snap_dropped;
+            counts_final <= snap_final;
+        end
+
+        if (clear_now) begin
+            read_ptr   <= 10'd0;
+            read_after <= 10'd1;
+            read_gray  <= 10'd0;
+            readable   <= snap_write != 10'd0;
+        end else if (read_issue) begin
+            read_ptr   <= read_after;
+            read_after <= read_after + 10'd1;
+            read_gray  <= read_after_gray[9:0];
+            readable   <= seen_next != read_after;
+        end else
+            readable   <= seen_next != read_ptr;
+
+        records_held <= write_seen - read_ptr;
+    end
+
+    always @(posedge sram_clk or posedge sram_rst)
+        if (sram_rst)
+            record_valid <= 1'b0;
+        else
+            record_valid <= read_issue;
+
+    // BUFFER
+    sdp_ram #(
+        .WIDTH      (144),
+        .ADDR_WIDTH (9)
+    ) buffer (
+        .write_clk    (pin_clk),
+        .write_enable (store),
+        .write_addr   (write_ptr[8:0]),
+        .write_data   (record_data),
+        .read_clk     (sram_clk),
+        .read_enable  (read_issue),
+        .read_addr    (read_ptr[8:0]),
+        .read_data    (record)
+    );
+
+endmodule

@@ -1,0 +1,178 @@
+// Eight pins of one group, from the merge-tree root to the pin drivers.
+module pin_group #(
+    parameter [1:0] GROUP = 2'd0,
+    parameter       ALMOST_FULL = 506
+) (
+    input  wire         core_clk,
+    input  wire         core_rst,
+    input  wire         arm,
+    input  wire         flush,
+    input  wire         root_valid,
+    input  wire [57:0]  root_event,
+    output reg          root_ready,
+    input  wire [47:0]  root_watermark,
+    input  wire [39:0]  pin_priority,
+    output wire [127:0] conflicts,
+    output reg          active,
+
+    input  wire         pin_clk,
+    input  wire         pin_rst,
+    input  wire         pin_arm,
+    input  wire         pin_abort,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [47:0]  pin_time,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         running,
+    output wire [7:0]   drive_data,
+    output wire [7:0]   drive_enable,
+    input  wire [7:0]   comp_high,
+    input  wire [7:0]   comp_low,
+    output wire [7:0]   strobe_valid,
+    output wire [7:0]   strobe_fail,
+    output wire [7:0]   strobe_high,
+    output wire [7:0]   strobe_low,
+    output wire         late,
+    output reg  [4:0]   late_pin
+);
+
+    // FIFO RESETS
+    // Both sides of the pin FIFOs are held in reset while either domain is
+    // in reset or flush is high, so the two pointers restart together.
+    wire fifo_write_rst;
+    wire fifo_read_rst;
+
+    reset_sync write_side_reset (
+        .clk       (core_clk),
+        .async_rst (core_rst | pin_rst | flush),
+        .rst       (fifo_write_rst)
+    );
+
+    reset_sync read_side_reset (
+        .clk       (pin_clk),
+        .async_rst (pin_rst | core_rst | flush),
+        .rst       (fifo_read_rst)
+    );
+
+    // FAN-OUT STAGE 1
+    wire        clear = arm | flush;
+    wire        take = root_valid & root_ready;
+    wire [7:0]  almost_full;
+    wire [7:0]  resolver_busy;
+    reg         far_valid;
+    reg  [57:0] far_event;
+    reg  [47:0] far_watermark;
+    reg  [47:0] prior_watermark;   // one edge older than far_watermark
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            far_valid       <= 1'b0;
+            far_event       <= 58'd0;
+            far_watermark   <= 48'd0;
+            prior_watermark <= 48'd0;
+            root_ready      <= 1'b0;
+            active          <= 1'b0;
+        end else begin
+            far_valid       <= take & ~clear;
+            far_event       <= root_event;
+            far_watermark   <= root_watermark;
+            prior_watermark <= far_watermark;
+            root_ready      <= ~|almost_full & ~clear;
+            active          <= take | far_valid | |resolver_busy;
+        end
+
+    // PINS
+    wire [7:0] late_flags;
+
+    genvar pin;
+    generate
+        for (pin = 0; pin < 8; pin = pin + 1) begin : lane
+            wire        write_enable;
+            wire [35:0] write_data;
+            wire        fifo_read;
+            wire        fifo_empty;
+            wire [35:0] fifo_data;
+
+            pin_resolver #(
+                .PIN (pin)
+            ) resolver (
+                .clk          (core_clk),
+                .rst          (core_rst),
+                .arm          (arm),
+                .clear        (clear),
+                .event_valid  (far_valid),
+                .event_data   (far_event),
+                .watermark    (prior_watermark),
+                .pin_priority (pin_priority[5*pin +: 5]),
+                .write_enable (write_enable),
+                .write_data   (write_data),
+                .conflicts    (conflicts[16*pin +: 16]),
+                .busy         (resolver_busy[pin])
+            );
+
+            pin_fifo #(
+                .ALMOST_FULL (ALMOST_FULL)
+            ) fifo (
+                .write_clk    (core_clk),
+                .write_rst    (fifo_write_rst),
+                .write_enable (write_enable),
+                .write_data   (write_data),
+                .almost_full  (almost_full[pin]),
+                .read_clk     (pin_clk),
+                .read_rst     (fifo_read_rst),
+                .read_enable  (fifo_read),
+                .read_data    (fifo_data),
+                .empty        (fifo_empty)
+            );
+
+            formatter format (
+                .clk          (pin_clk),
+                .rst          (pin_rst),
+                .read_rst     (fifo_read_rst),
+                .arm          (pin_arm),
+                .abort        (pin_abort),
+                .pin_time     (pin_time[31:0]),
+                .running      (running),
+                .fifo_read    (fifo_read),
+                .fifo_empty   (fifo_empty),
+                .fifo_data    (fifo_data),
+                .comp_high    (comp_high[pin]),
+                .comp_low     (comp_low[pin]),
+                .drive_data   (drive_data[pin]),
+                .drive_enable (drive_enable[pin]),
+                .strobe_valid (strobe_valid[pin]),
+                .strobe_fail  (strobe_fail[pin]),
+                .strobe_high  (strobe_high[pin]),
+                .strobe_low   (strobe_low[pin]),
+                .late         (late_flags[pin])
+            );
+        end
+    endgenerate
+
+    // FIRST LATE PIN
+    reg       late_seen;
+    reg [2:0] first_late;
+    integer   index;
+
+    always @(*) begin
+        first_late = 3'd0;
+        for (index = 7; index >= 0; index = index - 1)
+            if (late_flags[index])
+                first_late = index[2:0];
+    end
+
+    always @(posedge pin_clk or posedge pin_rst)
+        if (pin_rst) begin
+            late_seen <= 1'b0;
+            late_pin  <= 5'd0;
+        end else if (pin_arm) begin
+            late_seen <= 1'b0;
+            late_pin  <= 5'd0;
+        end else begin
+            late_seen <= late;
+            if (late & ~late_seen)
+                late_pin <= {GROUP, first_late};
+        end
+
+    assign late = |late_flags;
+
+endmodule
