@@ -29,13 +29,9 @@ def check_for(file_name):
 def copy_tree(root, destination):
     if destination.exists():
         shutil.rmtree(destination)
-    listed = subprocess.run(["git", "ls-files"], cwd=root, capture_output=True, text=True, check=True)
-    for name in listed.stdout.splitlines():
-        source = root / name
-        if source.is_file() and not source.is_symlink():
-            target = destination / name
-            target.parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy2(source, target)
+    destination.mkdir(parents=True)
+    archive = subprocess.run(["git", "archive", "HEAD"], cwd=root, capture_output=True, check=True)
+    subprocess.run(["tar", "-x", "-C", str(destination)], input=archive.stdout, check=True)
 
 
 def main():
