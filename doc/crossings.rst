@@ -131,6 +131,13 @@ monitor, run control, registers and host port) and of the channel I/O.
      - sram
      - ``sync_bits``, register commands wait while it is high
      - 8 ns
+   * - bring-up ``request`` with the held command, ``rx_rst``, and back
+       ``acknowledge`` and ``sram_rst``
+     - rx, sram
+     - sram, rx
+     - ``sync_bits`` on each toggle and reset, the command held until the
+       acknowledge returns. A reset of either side realigns the toggles.
+     - 8 ns
    * - ``start_addr``, ``pin_priority``
      - ctl
      - core

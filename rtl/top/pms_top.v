@@ -31,10 +31,8 @@ module pms_top #(
 
     // PHY
     input  wire        rgmii_rxc,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        rgmii_rx_ctl,
     input  wire [3:0]  rgmii_rxd,
-    /* verilator lint_on UNUSEDSIGNAL */
     output wire        rgmii_txc,
     output wire        rgmii_tx_ctl,
     output wire [3:0]  rgmii_txd,
@@ -56,10 +54,8 @@ module pms_top #(
     wire       sram_clk;
     wire       sram_capture_clk;
     wire       ctl_clk;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire       rx_clk;                       // MAC receive
     wire       rx_rst;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire       pin_rst;
     wire       core_rst;
     wire       sram_rst;
@@ -247,16 +243,54 @@ module pms_top #(
     wire [143:0] rsp_data;
     wire [1:0]   rsp_status;
 
+    wire         link_valid;
+    wire         link_write;
+    wire [1:0]   link_space;
+    wire [20:0]  link_addr;
+    wire [35:0]  link_wdata;
+    wire         link_ready;
+    wire         link_rsp_valid;
+
+    bringup_link u_bringup_link (
+        .rx_clk       (rx_clk),
+        .rx_rst       (rx_rst),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
+        .sram_clk     (sram_clk),
+        .sram_rst     (sram_rst),
+        .cmd_valid    (link_valid),
+        .cmd_write    (link_write),
+        .cmd_space    (link_space),
+        .cmd_addr     (link_addr),
+        .cmd_wdata    (link_wdata),
+        .cmd_ready    (link_ready),
+        .rsp_valid    (link_rsp_valid),
+        .rsp_data     (rsp_data),
+        .rsp_status   (rsp_status),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_txd    (rgmii_txd)
+    );
+
     host_stub u_host_stub (
-        .cmd_valid  (cmd_valid),
-        .cmd_write  (cmd_write),
-        .cmd_space  (cmd_space),
-        .cmd_addr   (cmd_addr),
-        .cmd_wdata  (cmd_wdata),
-        .cmd_ready  (cmd_ready),
-        .rsp_valid  (rsp_valid),
-        .rsp_data   (rsp_data),
-        .rsp_status (rsp_status)
+        .sram_clk        (sram_clk),
+        .sram_rst        (sram_rst),
+        .link_valid      (link_valid),
+        .link_write      (link_write),
+        .link_space      (link_space),
+        .link_addr       (link_addr),
+        .link_wdata      (link_wdata),
+        .link_ready      (link_ready),
+        .link_rsp_valid  (link_rsp_valid),
+        .port_valid      (cmd_valid),
+        .port_write      (cmd_write),
+        .port_space      (cmd_space),
+        .port_addr       (cmd_addr),
+        .port_wdata      (cmd_wdata),
+        .port_ready      (cmd_ready),
+        .port_rsp_valid  (rsp_valid),
+        .port_rsp_data   (rsp_data),
+        .port_rsp_status (rsp_status)
     );
 
     wire         reg_req;
@@ -651,10 +685,8 @@ module pms_top #(
     assign led      = led_q;
 
     // PHY
-    // Transmit stays idle and the PHY stays in reset until the MAC is built
-    assign rgmii_txc    = 1'b0;
-    assign rgmii_tx_ctl = 1'b0;
-    assign rgmii_txd    = 4'd0;
+    // The PHY stays in reset until the MAC is built, and the bring-up link
+    // drives the RGMII pins directly
     assign phy_mdc      = 1'b0;
     assign phy_reset_n  = 1'b0;
 
