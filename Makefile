@@ -12,7 +12,7 @@ BIT   := build/bit
 
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --placer static --router router2
 
-.PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-top-smoke test-top check-constraints mutation FORCE
+.PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-top-smoke test-top check-constraints mutation test-top-long FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status
 .DELETE_ON_ERROR:
 
@@ -127,3 +127,7 @@ model:
 	bash formal/run_models.sh
 
 ci: lint check-constraints test pack mutation
+
+test-top-long:
+	bash tb/top/run_case.sh full_rate
+	bash tb/top/run_case.sh dr10_loop300

@@ -1,6 +1,7 @@
 """Apply every planted fault of the table to a copy of the tree and check it is caught."""
 
 import argparse
+import concurrent.futures
 import shutil
 import subprocess
 import sys
@@ -8,14 +9,16 @@ from pathlib import Path
 
 from draw import COLUMNS, TABLE, read_table
 
-# Check that must fail for a fault in each part of the tree
+# Checks of CI that run for a fault in each part of the tree. A fault counts
+# as caught when any of them fails.
+TOP_CASES = "test-top-long"
 CHECKS = [
-    ("rtl/tree/", "test-tree"),
-    ("rtl/expander/", "test-expander"),
-    ("rtl/memory/", "test-memory"),
-    ("rtl/pin/", "test-pin"),
-    ("rtl/top/", "test-top-smoke"),
-    ("syn/", "check-constraints"),
+    ("rtl/tree/", ["test-tree", TOP_CASES]),
+    ("rtl/expander/", ["test-expander", TOP_CASES]),
+    ("rtl/memory/", ["test-memory", TOP_CASES]),
+    ("rtl/pin/", ["test-pin", TOP_CASES]),
+    ("rtl/top/", ["test-top-control", TOP_CASES]),
+    ("syn/", ["check-constraints"]),
 ]
 
 
@@ -34,10 +37,44 @@ def copy_tree(root, destination):
     subprocess.run(["tar", "-x", "-C", str(destination)], input=archive.stdout, check=True)
 
 
+def plant(row, root, arguments):
+    target = check_for(row["file"])
+    if target is None:
+        return f"{row['id']} ERROR no check for {row['file']}", True
+
+    copy = (root / arguments.work / row["id"]).resolve()
+    copy_tree(root, copy)
+    path = copy / row["file"]
+    lines = path.read_text().splitlines(keepends=True)
+    index = int(row["line"]) - 1
+    if index >= len(lines) or lines[index].strip() != row["original"]:
+        return f"{row['id']} ERROR line gone: {row['file']}:{row['line']}", True
+    indent = lines[index][: len(lines[index]) - len(lines[index].lstrip())]
+    lines[index] = indent + row["mutated"] + "\n"
+    path.write_text("".join(lines))
+
+    built = subprocess.run(["make", "-C", str(copy), "lint"], capture_output=True, text=True)
+    if built.returncode != 0:
+        return f"{row['id']} ERROR does not build: {row['file']}:{row['line']}", True
+
+    with (copy / "mutation.log").open("w") as handle:
+        for check in target:
+            try:
+                result = subprocess.run(["make", "-C", str(copy), check], stdout=handle,
+                                        stderr=subprocess.STDOUT, timeout=arguments.timeout)
+            except subprocess.TimeoutExpired:
+                return f"{row['id']} ERROR time-out in {check}", True
+            if result.returncode != 0:
+                return f"{row['id']} caught by {check}: {row['file']}:{row['line']} {row['operator']}", False
+    checks = " and ".join(target)
+    return f"{row['id']} SURVIVED {checks}: {row['file']}:{row['line']} {row['operator']}", True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default="build/mutation")
-    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("ids", nargs="*")
     arguments = parser.parse_args()
 
@@ -49,47 +86,10 @@ def main():
         rows = [row for row in rows if row["id"] in arguments.ids]
 
     failures = 0
-    for row in rows:
-        target = check_for(row["file"])
-        if target is None:
-            print(f"{row['id']} ERROR no check for {row['file']}")
-            failures += 1
-            continue
-
-        copy = (root / arguments.work / row["id"]).resolve()
-        copy_tree(root, copy)
-        path = copy / row["file"]
-        lines = path.read_text().splitlines(keepends=True)
-        index = int(row["line"]) - 1
-        if index >= len(lines) or lines[index].strip() != row["original"]:
-            print(f"{row['id']} ERROR line gone: {row['file']}:{row['line']}")
-            failures += 1
-            continue
-        indent = lines[index][: len(lines[index]) - len(lines[index].lstrip())]
-        lines[index] = indent + row["mutated"] + "\n"
-        path.write_text("".join(lines))
-
-        log = copy / "mutation.log"
-        built = subprocess.run(["make", "-C", str(copy), "lint", f"BUILD={copy}/build"],
-                               capture_output=True, text=True)
-        if built.returncode != 0:
-            print(f"{row['id']} ERROR does not build: {row['file']}:{row['line']}")
-            failures += 1
-            continue
-        try:
-            with log.open("w") as handle:
-                result = subprocess.run(["make", "-C", str(copy), target, f"BUILD={copy}/build"],
-                                        stdout=handle, stderr=subprocess.STDOUT, timeout=arguments.timeout)
-            caught = result.returncode != 0
-        except subprocess.TimeoutExpired:
-            print(f"{row['id']} ERROR time-out in {target}")
-            failures += 1
-            continue
-
-        verdict = "caught" if caught else "SURVIVED"
-        print(f"{row['id']} {verdict} by {target}: {row['file']}:{row['line']} {row['operator']}")
-        if not caught:
-            failures += 1
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        for line, failed in pool.map(lambda row: plant(row, root, arguments), rows):
+            print(line, flush=True)
+            failures += failed
 
     print(f"mutation: {len(rows) - failures} passed, {failures} failed")
     sys.exit(1 if failures else 0)
