@@ -131,3 +131,4 @@ ci: lint check-constraints test pack mutation
 test-top-long:
 	bash tb/top/run_case.sh full_rate
 	bash tb/top/run_case.sh dr10_loop300
+	bash tb/top/run_case.sh long_program
