@@ -10,7 +10,7 @@ SYNTH := build/synth
 PNR   := build/pnr
 BIT   := build/bit
 
-PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --placer static --router router2
+PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --placer static --router router2 --threads 3
 
 .PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-top-smoke test-top check-constraints mutation test-top-long FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status
