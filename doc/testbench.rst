@@ -246,3 +246,39 @@ What is not checked
   them.
 * How long done takes after the last event. A run that is not done when its
   results are read is noted in the log.
+
+Planned cases
+-------------
+
+These cases need units that are not built yet. Their rules are in the
+specification, and each becomes a test when its unit lands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Needs
+     - Checks
+   * - A match wait with a clock from another expander running through it
+       (DR-05)
+     - match loops (later release)
+     - the run neither stalls nor aborts, and edges match the model
+   * - A match strobe before the trigger (SR-3)
+     - match loops
+     - ready is reported and the run starts
+   * - Eight drives and eight strobes of one group at ``S + R`` with ``R`` at
+       its minimum (SR-4)
+     - match loops
+     - no late event, and ``R`` one below the minimum is refused by the
+       assembler
+   * - A lost response, a duplicate and a stale request to a fail-buffer read
+       (DR-09)
+     - host engine
+     - the read runs once and the records arrive once
+   * - A fail-buffer read, a reset of the protocol engine and the read again
+       (SR-1)
+     - host engine
+     - unconfirmed records are sent again with their indices
+   * - The reboot command with a good and a bad second-slot CRC (DR-06)
+     - host engine and flash controller
+     - PROGRAMN is pulsed only for a good CRC
