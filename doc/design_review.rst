@@ -38,8 +38,8 @@ not exist yet says so.
      - high
      - Only the sample at reference phase 2 is used, and PLL A's feedback is
        compensated (Sizes and margins, Start trigger window).
-     - trigger sweep in the top-level testbench, trigger window in the timing
-       budgets
+     - ``smoke --sweep`` and ``full_rate --sweep`` (five trigger offsets, one
+       latency), trigger window in Sizes and margins
    * - DR-04
      - An ``sram_clk`` reset during a loop refills a ring from its reset
        address and the expander runs those words. Undrained fail records
@@ -48,7 +48,9 @@ not exist yet says so.
      - A core, pin, sram or ctl reset during a run asserts the abort net
        first. Rings deliver nothing after a reset until a redirect. The fail
        buffer is outside the pin and sram resets.
-     - reset cases of the top-level testbench
+     - ``fails_overflow --reset D`` for each of the five domains, with an
+       access in the first cycle after the reset, and pattern memory unit
+       testbench
    * - DR-05
      - A match wait that publishes its strobe time freezes every tree.
      - high
@@ -92,8 +94,8 @@ not exist yet says so.
      - medium
      - Redirect handshake for refetch. A replayed body is released by the free
        pointer walking one word per cycle (Units, Prefetch ring).
-     - ``tests/cases/dr10_loop256``, ``tests/cases/dr10_loop300``, pattern
-       memory unit testbench
+     - ``tests/cases/dr10_loop256``, ``tests/cases/dr10_loop300``,
+       ``tests/cases/long_program``, pattern memory unit testbench
    * - DR-11
      - The merge tree takes about 4,000 LUTs against 3,500 in the unit table.
      - medium
@@ -105,8 +107,9 @@ not exist yet says so.
      - high
      - The fail buffer, its pointers, overflow flag and dropped count are
        outside the ``sram_clk`` reset too and are cleared only on arm.
-     - fail-logger unit testbench. The top-level reset case for it does not
-       exist yet.
+     - ``fails_overflow --reset sram@after``, fail-logger unit testbench,
+       ``formal/host_link.m``. The resend of unconfirmed records needs the
+       host engine and its case does not exist yet.
    * - SR-2
      - Expander 3 releases pin 7 at T and then drives it to 1 at T. Index and
        priority cannot tell the two actions apart.
