@@ -102,8 +102,9 @@ Where requests meet
    * - A configuration write during a run
      - Refused. The register keeps its value and ``STATUS`` bit 8 is set.
    * - A fail-buffer read while logging
-     - The read returns the oldest record. A record being written in the same
-       cycle is seen by the next read.
+     - The read returns the oldest record. A new record becomes readable
+       after the pointer handshake from ``pin_clk`` to ``sram_clk``, up to
+       about 120 ns after its tick.
    * - Arm while armed, ready or running
      - Refused, like a configuration write.
    * - Abort while idle, done or aborted

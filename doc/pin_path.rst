@@ -92,7 +92,7 @@ An entry moves from the RAM output register through ``next_entry`` into
 ``head_entry``. Each stage moves when the one after it is free or moving, so
 the formatter takes one entry per tick. The path from the block RAM into
 ``next_entry`` sets the pin side's speed, with 4.1 to 4.3 ns of clock-to-out
-and about 1.7 ns of route (Resources and timing).
+and a 1.7 to 1.9 ns route (Resources and timing).
 
 Every formatter keeps its own two-stage copy of pin time (``upcoming``, then
 ``now``), registered straight from the timebase. A ``keep`` attribute stops
@@ -454,14 +454,15 @@ Clock crossings
      - skew below 8 ns
 
 The largest routed delays between the domains, over the three seeds of the
-out-of-context run, are 3.08 ns from core to pin, 3.40 ns from pin to core,
-5.11 ns from pin to sram and 1.18 ns from sram to pin, all below the bounds.
+out-of-context run, are 2.55 ns from core to pin, 2.82 ns from pin to core,
+5.07 ns from pin to sram and 1.17 ns from sram to pin, all below the bounds.
 
 Resources and timing
 --------------------
 
-Synthesis is the stock ``synth_ecp5``. A CCU2C takes two LUT sites, and the
-LUT column counts sites (LUT4 plus twice CCU2C).
+We synthesize with ``synth_ecp5 -nowidelut``, as the top-level flow does. A
+CCU2C takes two LUT sites, and the LUT column counts sites (LUT4 plus twice
+CCU2C).
 
 .. list-table::
    :header-rows: 1
@@ -473,34 +474,39 @@ LUT column counts sites (LUT4 plus twice CCU2C).
      - FF
      - EBR
    * - ``pin_group``
-     - 2,436
+     - 2,013
      - 544
-     - 3,524
+     - 3,101
      - 3,879
      - 8
    * - ``pin_timebase``
-     - 229
+     - 161
      - 24
-     - 277
+     - 209
      - 210
      - 0
    * - ``fail_logger``
-     - 369
+     - 338
      - 316
-     - 1,001
+     - 970
      - 1,025
      - 4
    * - four groups, two timebases, one logger
-     - 10,571
+     - 8,712
      - 2,540
-     - 15,651
+     - 13,792
      - 16,961
      - 36
 
-The four groups take about 14,100 LUT sites against 8,000 in the unit table,
-and the logger 1,001 against 1,500. Most of a pin's 440 sites go to the exact
+The four groups take about 12,400 LUT sites against 8,000 in the unit table,
+and the logger 970 against 1,500. Most of a pin's 390 sites go to the exact
 48-bit time compares of the resolver and the 32-bit compares of the
 formatter. The block RAM count is the planned 32 + 4.
+
+Synthesis merges registers with the same input, which would fold each pin's
+fan-out stage 2 back into stage 1 and the formatters' pin-time copies into one
+register. Both are written in always blocks with a ``keep`` attribute, and
+the flattened netlist keeps all 3,879 flops of a group.
 
 ``syn/ooc_pin.sh`` places and routes one group, a timebase and the logger in
 a harness (``syn/ooc_pin_wrap.v``) that drives every input from a flop and
@@ -515,57 +521,63 @@ and 167 MHz on ``pin_clk`` and ``sram_clk``, the real clocks plus a third.
      - ``pin_clk``
      - ``sram_clk``
    * - 1
-     - CORE1
-     - PIN1
-     - SRAM1
+     - 133.7 MHz
+     - 164.5 MHz
+     - 166.8 MHz
    * - 2
-     - CORE2
-     - PIN2
-     - SRAM2
+     - 132.1 MHz
+     - 168.3 MHz
+     - 166.9 MHz
    * - 3
-     - CORE3
-     - PIN3
-     - SRAM3
+     - 134.8 MHz
+     - 165.6 MHz
+     - 167.7 MHz
 
-On both fast clocks the limiting path starts at a block RAM output. On
-``pin_clk`` it ends in ``next_entry`` at 5.94 to 5.97 ns, against 5.99 ns at
-167 MHz, so the margin is thin. On ``sram_clk`` it ends in the harness
-register that stands in for the host port, because ``record`` is the RAM
-output itself, and seed 1 misses the target by 1.5%. At the real 125 MHz both
-paths have about 2 ns of slack.
+The core side meets its target on every seed. ``pin_clk`` and ``sram_clk``
+meet 167 MHz on one seed each and miss by at most 1.5% on the others. On both
+the limiting path starts at a block RAM output, with 4.1 to 4.3 ns of
+clock-to-out:
 
-The pin side's critical path moved as the design changed. We kept the
-simplest version that met the target, and the copy stages were left out
-again because they cost 31 LUT4 and 72 FF per pin without shortening the
-route from the RAM.
+* On ``pin_clk`` it ends in ``next_entry`` after a 1.7 to 1.9 ns route, at
+  5.94 to 6.08 ns against 5.99 ns.
+* On ``sram_clk`` it ends in the harness register that stands in for the
+  host port, because ``record`` is the RAM output itself, at 5.96 to 6.0 ns.
+
+At the real 125 MHz both paths have about 2 ns of slack. The RAM's own output
+register would remove about 3 ns from both, but it is not inferred from
+``sdp_ram``.
+
+We made four changes against the pin-side limit, and the table gives each
+version's result. The earlier versions were synthesized without
+``-nowidelut`` and with the merged fan-out stage, so only the trend carries
+over. The copy stages between the RAM and ``next_entry`` were left out again
+because they cost 31 LUT4 and 72 FF per pin without shortening the route from
+the RAM, which the placer keeps long.
 
 .. list-table::
    :header-rows: 1
 
    * - Version
      - ``pin_clk`` (seeds 1, 2, 3)
-     - ``sram_clk``
      - Limiting pin-side path
    * - first complete version
      - 171.9, 168.1, 167.9
-     - 167.6, 165.1, 160.6
      - time compare fed by one pin-time register per group, which synthesis
        had merged with the logger's copy
    * - own pin-time copy per formatter, read decision a cycle ahead
      - 160.5, 166.9, 164.8
-     - 164.4, 168.0, 166.4
      - logger full compare into the RAM write enable
    * - room flag in the logger, one copy stage after the RAM
      - 159.7, 163.2, 160.2
-     - 163.3, 164.3, 165.4
      - RAM output into the copy stage, which the placer put 20 rows away
    * - two copy stages
      - 166.7, 167.9, 169.1
-     - 167.8, 164.5, 168.4
      - RAM output into the first copy stage
-   * - no copy stage (current)
-     - PIN1, PIN2, PIN3
-     - SRAM1, SRAM2, SRAM3
+   * - no copy stage
+     - 167.6, 168.3, 167.6
+     - RAM output into ``next_entry``
+   * - no copy stage, stage 2 kept, ``-nowidelut`` (current)
+     - 164.5, 168.3, 165.6
      - RAM output into ``next_entry``
 
 Verification
@@ -606,9 +618,9 @@ a copy of the RTL and requires the named check to fail.
 
    * - Run
      - Result
-   * - unit testbenches, seed 1
-     - all pass, 45,601 FIFO entries, 3,826 strobes (2,213 failing) and
-       1,890 fail records checked
+   * - unit testbenches, seeds 1, 2 and 3
+     - all pass, with about 45,600 FIFO entries, 3,800 strobes (2,200
+       failing) and 1,900 fail records checked per seed
    * - planted faults
      - 23 of 23 caught by their named check
    * - lint, ``verilator --lint-only -Wall``

@@ -16,16 +16,14 @@ verilator --lint-only -Wall --quiet -I"$root/rtl/lib" $rtl --top-module pin_time
 verilator --lint-only -Wall --quiet -I"$root/rtl/lib" $rtl --top-module fail_logger
 
 # UTILIZATION BY UNIT
-yosys -q -l utilization.log -p "read_verilog -I$root/rtl/lib $rtl; \
-    synth_ecp5 -noflatten -top pin_group; tee -o pin_group_stat.txt stat"
-yosys -q -p "read_verilog -I$root/rtl/lib $rtl; \
-    synth_ecp5 -top pin_timebase; tee -o pin_timebase_stat.txt stat"
-yosys -q -p "read_verilog -I$root/rtl/lib $rtl; \
-    synth_ecp5 -top fail_logger; tee -o fail_logger_stat.txt stat"
+for unit in pin_group pin_timebase fail_logger; do
+    yosys -q -p "read_verilog -I$root/rtl/lib $rtl; \
+        synth_ecp5 -nowidelut -top $unit; tee -o ${unit}_stat.txt stat"
+done
 
 # HARNESS SYNTHESIS
 yosys -q -l synth.log -p "read_verilog -I$root/rtl/lib $rtl $root/syn/ooc_pin_wrap.v; \
-    synth_ecp5 -top ooc_pin_wrap -json ooc_pin.json; tee -o ooc_pin_stat.txt stat"
+    synth_ecp5 -nowidelut -top ooc_pin_wrap -json ooc_pin.json; tee -o ooc_pin_stat.txt stat"
 
 # PLACE AND ROUTE
 seeds=${*:-"1 2 3"}

@@ -19,6 +19,9 @@ module pin_resolver #(
 );
 
     // FAN-OUT STAGE 2
+    // The keep attribute stops synthesis from merging the eight pins'
+    // copies back into stage 1, which would leave one register driving the
+    // whole group.
     reg        near_valid;
     reg [47:0] near_time;
     reg [3:0]  near_expander;
@@ -26,6 +29,7 @@ module pin_resolver #(
     reg [1:0]  near_value;
     reg [47:0] near_watermark;
 
+    (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) begin
             near_valid     <= 1'b0;
