@@ -307,6 +307,7 @@ CASE_FIGURES = {
     "serial_uart": (52, 22, 1),
     "fails_overflow": (1801, 601, 512),
     "full_rate": (28896, 25664, 0),
+    "long_program": (1800, 1800, 0),
 }
 
 
