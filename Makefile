@@ -12,7 +12,7 @@ BIT   := build/bit
 
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --placer static --router router2 --threads 3
 
-.PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-top-smoke test-top check-constraints mutation test-top-long FORCE
+.PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-bringup test-top-smoke test-top check-constraints mutation test-top-long FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status
 .DELETE_ON_ERROR:
 
@@ -111,13 +111,20 @@ test-top-control:
 	cd build/top_control && vvp -n tb.vvp | tee run.log | tail -3
 	grep -q "^PASS" build/top_control/run.log
 
+test-bringup:
+	mkdir -p build/bringup_unit
+	iverilog -g2005 -o build/bringup_unit/tb.vvp -I rtl/lib -s tb_bringup_link tb/unit/top/tb_bringup_link.v \
+		rtl/top/bringup_link.v rtl/top/host_stub.v rtl/lib/sync_bits.v rtl/lib/reset_sync.v $(PRIMS)
+	cd build/bringup_unit && vvp -n tb.vvp > run.log; tail -3 run.log
+	grep -q "^PASS$$" build/bringup_unit/run.log
+
 test-top-smoke:
 	bash tb/top/run_case.sh smoke
 
 test-top:
 	bash tb/top/regress.sh
 
-test: test-model test-tree test-expander test-memory test-pin test-top-control test-top
+test: test-model test-tree test-expander test-memory test-pin test-top-control test-bringup test-top
 
 mutation:
 	cd tests/mutation && python3 run.py

@@ -198,15 +198,24 @@ module tb_top_control;
     wire [1:0]   rsp_status;
 
     host_stub u_host_stub (
-        .cmd_valid  (cmd_valid),
-        .cmd_write  (cmd_write),
-        .cmd_space  (cmd_space),
-        .cmd_addr   (cmd_addr),
-        .cmd_wdata  (cmd_wdata),
-        .cmd_ready  (cmd_ready),
-        .rsp_valid  (rsp_valid),
-        .rsp_data   (rsp_data),
-        .rsp_status (rsp_status)
+        .sram_clk        (sram_clk),
+        .sram_rst        (sram_rst),
+        .link_valid      (1'b0),
+        .link_write      (1'b0),
+        .link_space      (2'd0),
+        .link_addr       (21'd0),
+        .link_wdata      (36'd0),
+        .link_ready      (),
+        .link_rsp_valid  (),
+        .port_valid      (cmd_valid),
+        .port_write      (cmd_write),
+        .port_space      (cmd_space),
+        .port_addr       (cmd_addr),
+        .port_wdata      (cmd_wdata),
+        .port_ready      (cmd_ready),
+        .port_rsp_valid  (rsp_valid),
+        .port_rsp_data   (rsp_data),
+        .port_rsp_status (rsp_status)
     );
 
     wire         reg_req;
