@@ -1,0 +1,14 @@
+Run records
+===========
+
+One folder per full-size run that decided something, failed ones included.
+Each has a short record, excerpts of the tools' reports and, where the
+placement finished, a density picture of it (``placement.png``, drawn by
+syn/placement_png.py from nextpnr's placement SVG). Logs, netlists and
+bitstreams are not kept here.
+
+| Run | Commit | Netlist | Outcome |
+|---|---|---|---|
+| 2026-12-20-a | work tree before the first commit of the top level | hierarchical synthesis, host logic present | router1 stalled, stopped by hand |
+| 2026-12-20-b | work tree, units as of 16:00 | flattened synthesis, host-visible logic trimmed | router2 did not converge in 14 iterations, stopped by hand |
+| 2026-12-20-c | b0abc11 | flattened synthesis with the bring-up link | see its record |
