@@ -181,8 +181,8 @@ on a shared machine with 15 threads. Times are those of the verifier alone.
      - 6,165,265
      - 53 s
    * - ``host_link.m``
-     - 454,092
-     - 3,458,669
+     - 455,356
+     - 3,479,722
      - 6 s
 
 The whole script, with the planted faults and the C compiles, took 4 minutes.
