@@ -160,6 +160,89 @@ monitor, run control, registers and host port) and of the channel I/O.
        its domain is in reset or stopped, when it cannot change.
      - 20 ns
 
+Crossings inside the units
+--------------------------
+
+The units' own crossings are described in their notes (Pattern memory, Pin
+path). They all take one of the structures above, and their bounds are one
+receiving period of skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 9 32 10
+
+   * - Signal
+     - From
+     - To
+     - Synchronizer
+     - Bound
+   * - ring ``req`` and ``request_addr`` (redirect), per ring
+     - core
+     - sram
+     - ``sync_bits`` on the level, the address held while it is up
+     - 8 ns
+   * - ring ``free_ptr`` and ``reach_ptr``, 10 bits Gray, per ring
+     - core
+     - sram
+     - ``sync_bits``, one step per cycle
+     - 8 ns
+   * - ring ``ack`` and ``write_ptr``, 10 bits Gray, per ring
+     - sram
+     - core
+     - ``sync_bits``
+     - 11.1 ns
+   * - ring RAM data
+     - sram
+     - core
+     - read only after the write pointer has crossed
+     - 11.1 ns
+   * - per-pin FIFO write pointer, 10 bits Gray, per pin
+     - core
+     - pin
+     - ``sync_bits``
+     - 8 ns
+   * - per-pin FIFO read pointer, 10 bits Gray, per pin
+     - pin
+     - core
+     - ``sync_bits``
+     - 11.1 ns
+   * - per-pin FIFO RAM data
+     - core
+     - pin
+     - read only after the write pointer has crossed
+     - 8 ns
+   * - pin time bits 47:16 (``pin_lower``), Gray
+     - pin
+     - core
+     - ``sync_bits`` without reset, two agreeing samples
+     - 11.1 ns
+   * - fail logger request toggle and snapshot
+     - pin
+     - sram
+     - ``sync_bits`` on the toggle, snapshot held until acknowledged
+     - 8 ns
+   * - fail logger acknowledge toggle and read pointer, 10 bits Gray
+     - sram
+     - pin
+     - ``sync_bits`` without reset
+     - 8 ns
+   * - fail buffer RAM data
+     - pin
+     - sram
+     - read only after the snapshot has crossed
+     - 8 ns
+   * - bring-up command and its toggle
+     - rx
+     - sram
+     - ``sync_bits`` on the toggle, command held until acknowledged
+     - 8 ns
+
+Out of context the largest routed delays were 1.96 ns (core to sram) and
+1.20 ns (sram to core) in the pattern memory, and 2.55 ns (core to pin),
+2.82 ns (pin to core), 5.07 ns (pin to sram) and 1.17 ns (sram to pin) in the
+pin path. The full-size routed figures belong to a routed run, which
+syn/check_crossings.py reads.
+
 Run-state latencies follow from the synchronizers. A reference loss is seen
 within 8 ``ctl_clk`` cycles of the missing toggle and reaches the drive enable
 clear one register later. In simulation with the PLL models, every drive enable

@@ -22,10 +22,13 @@ Pattern memory bandwidth
 
 At four or more events per command word the board needs at most
 180 / 4 = 45 M words/s from pattern memory. The SRAM gives 125 M words/s raw.
-The controller serves the rings in bursts of 8 words. With at most one idle
-cycle between bursts for the arbitration decision, expander reads get
+The controller serves the rings in bursts of 8 words. Even with one idle
+cycle between bursts for the arbitration decision, expander reads would get
 8 / 9 x 125 = 111 M words/s, and the specification's bar is 87 M words/s with
-all twelve expanders requesting. The measured figure is in Pattern memory.
+all twelve expanders requesting. The controller registers its decision ahead
+of the burst and loses no cycle, so the pattern memory unit testbench
+measures the full 125 M words/s, and 111 M words/s with host reads alongside
+(Pattern memory).
 
 FIFO depths and slack
 ---------------------
