@@ -69,7 +69,7 @@ as ``x[w*e +: w]`` for ring ``e``.
      - out
      - 1, 36
      - sram
-     - read data in request order, seven cycles after the read was taken
+     - read data in request order, six cycles after the read was taken
    * - ``arm_sram``
      - in
      - 1
@@ -116,8 +116,9 @@ words of a burst plus the turnaround below, and a host that never lets
 Two rules protect the data bus.
 
 * A write is held one dead cycle after a read. The SRAM drives the data of a
-  read taken at edge ``n`` until just after edge ``n + 3``, which is where it
-  samples the data of a write taken at ``n + 1``.
+  read taken at edge ``n`` from just after edge ``n + 1`` until just after edge
+  ``n + 2``, and the dead cycle keeps the FPGA's write data off the bus until
+  the SRAM has released it.
 * A read waits two cycles after a write, so that it never meets a write to
   the same word that is still inside the SRAM. We do not count on the part
   forwarding write data.
@@ -370,12 +371,13 @@ At the SRAM pins, an address launched at 0 ns is met by the clock edge at
 Write data leaves two cycles later and has the same margins at edge ``n + 2``.
 
 For a read launched at 0 ns, the SRAM edge ``n`` comes at
-``3.0 + tCOF + b``, and the data is valid at the FPGA pads from
-``3.0 + 16 + tCOF + 2b + 2.6`` to ``3.0 + 24 + tCOF + 2b + 1.0``.
+``3.0 + tCOF + b``. A pipelined ZBT part drives the data tCO after edge
+``n + 1`` and holds it until tDOH after edge ``n + 2``, so it is valid at the
+FPGA pads from ``3.0 + 8 + tCOF + 2b + 2.6`` to ``3.0 + 16 + tCOF + 2b + 1.0``.
 
-* Latest start, with the slow figures, is 3.0 + 16 + 5.0 + 1.2 + 2.6 = 27.8 ns.
-* Earliest end, with the fast figures, is 3.0 + 24 + 2.5 + 0.6 + 1.0 = 31.1 ns.
-* The falling edge at 28.0 ns leaves 0.2 ns of setup and 31.1 - 28.0 - 2.7 =
+* Latest start, with the slow figures, is 3.0 + 8 + 5.0 + 1.2 + 2.6 = 19.8 ns.
+* Earliest end, with the fast figures, is 3.0 + 16 + 2.5 + 0.6 + 1.0 = 23.1 ns.
+* The falling edge at 20.0 ns leaves 0.2 ns of setup and 23.1 - 20.0 - 2.7 =
   0.4 ns of hold.
 
 The window is 3.3 ns wide against 2.7 ns needed, because we take the slow and

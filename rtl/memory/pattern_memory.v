@@ -45,9 +45,9 @@ module pattern_memory (
     localparam RINGS = 12;
 
     // Cycles from the issue register to the fabric copy of a read word: one to
-    // the output register, 3.5 to the falling capture edge, a half in the I/O
+    // the output register, 2.5 to the falling capture edge, a half in the I/O
     // cell and one into the fabric.
-    localparam READ_DELAY = 6;
+    localparam READ_DELAY = 5;
 
     function parity_ok;
         input [35:0] word;

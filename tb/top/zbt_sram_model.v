@@ -112,14 +112,15 @@ module zbt_sram_model #(
         for (word_index = 0; word_index < WORDS; word_index = word_index + 1)
             written[word_index] = 1'b0;
 
-        // Read data leave tCO after edge n + 2, one cycle later than the edge
-        // at which write data are taken. +sram_read_edge=1 drives them after
-        // edge n + 1 instead, which is the usual pipelined ZBT datasheet timing.
-        read_edge = 2;
+        // Read data leave tCO after edge n + 1, so they are valid at edge
+        // n + 2 where write data are taken, as a pipelined ZBT part does.
+        // +sram_read_edge=2 drives them one cycle later, which the controller
+        // must then fail on.
+        read_edge = 1;
         if ($value$plusargs("sram_read_edge=%d", read_edge) && read_edge != 1 && read_edge != 2) begin
             $display("ERROR sram: sram_read_edge must be 1 or 2");
             errors = errors + 1;
-            read_edge = 2;
+            read_edge = 1;
         end
 
         preload_count = 0;

@@ -328,6 +328,10 @@ module tb_pattern_memory;
     // HOST AGENT
     reg [35:0] shadow       [0:HOST_WORDS-1];
     reg        shadow_valid [0:HOST_WORDS-1];
+    reg [35:0] shadow_before [0:HOST_WORDS-1];   // value before the last write
+    realtime   shadow_time   [0:HOST_WORDS-1];   // when the last write was taken
+    realtime   sram_reset_time [0:63];
+    integer    sram_reset_count = 0;
     reg [35:0] expect_queue [0:255];
     reg [20:0] expect_addr  [0:255];
     integer    expect_head, expect_tail;
@@ -345,6 +349,19 @@ module tb_pattern_memory;
     function [35:0] with_parity;
         input [31:0] data;
         with_parity = {~^data[31:24], ~^data[23:16], ~^data[15:8], ~^data[7:0], data};
+    endfunction
+
+    // A write taken in the last few cycles before an SRAM reset may be lost
+    // with the reset, like any command the controller has not yet issued.
+    function cut_by_reset;
+        input realtime taken;
+        integer index;
+        begin
+            cut_by_reset = 1'b0;
+            for (index = 0; index < 64 && index < sram_reset_count; index = index + 1)
+                if (sram_reset_time[index] >= taken && sram_reset_time[index] - taken < 100.0)
+                    cut_by_reset = 1'b1;
+        end
     endfunction
 
     function in_host_region;
@@ -396,6 +413,8 @@ module tb_pattern_memory;
             if (write) begin
                 host_writes = host_writes + 1;
                 if (in_host_region(address)) begin
+                    shadow_before[address - HOST_BASE] = expected_word(address);
+                    shadow_time[address - HOST_BASE]   = $realtime;
                     shadow[address - HOST_BASE]       = data;
                     shadow_valid[address - HOST_BASE] = 1'b1;
                 end
@@ -540,7 +559,12 @@ module tb_pattern_memory;
         input real    length;
         begin
             #(($unsigned($random) % 1000) / 100.0);
-            if (which != 1) sram_reset_request = 1'b1;
+            if (which != 1) begin
+                sram_reset_request = 1'b1;
+                if (sram_reset_count < 64)
+                    sram_reset_time[sram_reset_count] = $realtime;
+                sram_reset_count = sram_reset_count + 1;
+            end
             if (which != 0) core_reset_request = 1'b1;
             #(length);
             sram_reset_request = 1'b0;
@@ -788,7 +812,8 @@ module tb_pattern_memory;
         if (expect_head != expect_tail)
             fail("host reads outstanding at the end");
         for (step = 0; step < HOST_WORDS; step = step + 1)
-            if (shadow_valid[step] && sram.peek(HOST_BASE + step) !== shadow[step])
+            if (shadow_valid[step] && sram.peek(HOST_BASE + step) !== shadow[step] &&
+                !(sram.peek(HOST_BASE + step) === shadow_before[step] && cut_by_reset(shadow_time[step])))
                 fail("host write missing in the SRAM");
 
         $display("events: %0d pops, %0d loops (%0d of 256 words), %0d long loops, %0d rewinds, %0d refetches",

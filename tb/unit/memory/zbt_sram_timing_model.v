@@ -228,9 +228,10 @@ module zbt_sram_timing_model #(
              (cmd2_valid && cmd2_write && cmd2_addr == now_addr)))
             fail("read too soon after a write to the same word");
 
-        // Read data of the command two edges back goes out after this edge
+        // Read data of the command one edge back goes out after this edge, so
+        // that it is valid at the edge where write data are taken
         slot_was_active = slot_active;
-        slot_active     = out2_valid;
+        slot_active     = out1_valid;
         if (slot_was_active)
             dq_out <= #(T_DOH) 36'bx;
         if (slot_active) begin
@@ -238,7 +239,7 @@ module zbt_sram_timing_model #(
                 drive_on <= #(T_CLZ) 1'b1;
                 dq_out   <= #(T_CLZ) 36'bx;
             end
-            dq_out <= #(T_CO) out2_data;
+            dq_out <= #(T_CO) out1_data;
         end else if (slot_was_active) begin
             drive_on <= #(T_CHZ) 1'b0;
             dq_out   <= #(T_CHZ) 36'bz;
