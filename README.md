@@ -75,7 +75,7 @@ channels, nothing reduced.
 | Pattern memory out of context, 167 and 120 MHz | met | sram_clk 188.7 to 199.3, core_clk 177.0 to 186.1 MHz on 3 seeds (doc/pattern_memory.rst), 6b91f5b |
 | Pin path out of context, 120 and 167 MHz | core met, pin and sram 1 of 3 seeds | core_clk 132.1 to 134.8, pin_clk 164.5 to 168.3, sram_clk 166.8 to 167.7 MHz (doc/pin_path.rst), 4a1fb46 |
 | Whole design synthesized and packed | done | CI run at a693e8c: 59,717 of 83,640 TRELLIS_COMB (71%), 53,677 flip-flops, 144 of 208 EBR, 3 PLLs, 223 I/O |
-| Place and route of the whole design | RUNSTATE | runs/2026-12-20-c, commit b0abc11 |
+| Place and route of the whole design | placed, routing not converged | runs/2026-12-20-c, commit b0abc11: router2 stopped at 23,174 to 41,502 overused wires on four seeds |
 | Timing closure of every clock | not met | see Known issues |
 | Bitstream | not packed | needs a routed design |
 | Host link, match loops | not built | see Known issues |
@@ -97,10 +97,10 @@ two per carry cell):
 
 ## Known issues
 
-1. **Timing closure is not met, and the full-size routing has not converged.** After placement of run 2026-12-20-c (commit b0abc11) nextpnr estimates core_clk at 46.9 to 51.1 MHz against 90, pin_clk at 57.6 to 69.8 MHz against 125 and sram_clk at 82.0 to 102.2 MHz against 125 over the four seeds, while every unit met its clock plus a third out of context. The placement is spread evenly over the whole die with no floorplan. One cause is visible in the RTL: an expander's write strobe to its four tree input FIFOs depends combinationally on their four full flags (`main_blocked` in rtl/expander/expander.v), so one core cycle holds two routes between an expander and trees on the far side of the die. The planned fix is a registered write stage that carries the guarantee with the event, FIFO full flags raised early enough to cover it, and placement regions per group. Router1 stalled on the first run and router2 did not converge at 64% use on the second (runs/).
+1. **Timing closure is not met, and the full-size routing has not converged.** After placement of run 2026-12-20-c (commit b0abc11) nextpnr estimates core_clk at 46.9 to 51.1 MHz against 90, pin_clk at 57.6 to 69.8 MHz against 125 and sram_clk at 82.0 to 102.2 MHz against 125 over the four seeds, while every unit met its clock plus a third out of context. The placement is spread evenly over the whole die with no floorplan. One cause is visible in the RTL: an expander's write strobe to its four tree input FIFOs depends combinationally on their four full flags (`main_blocked` in rtl/expander/expander.v), so one core cycle holds two routes between an expander and trees on the far side of the die. The planned fix is a registered write stage that carries the guarantee with the event, FIFO full flags raised early enough to cover it, and placement regions per group. Router1 stalled on the first run, and router2 converged on none of the three later attempts, at 64% and 71% use (runs/).
 2. **The gigabit MAC and host protocol engine are not built.** Registers, SRAM loads and fail-buffer reads reach the design through the testbench host path (`host_stub`) in simulation and through a bring-up command link on the RGMII pins in hardware (doc/units.rst, Bring-up command link). The link has no sequence numbers, so the replay rules of doc/host_protocol.rst (DR-09), the session rule after a reset of the protocol engine (SR-1 resend) and the reboot command (DR-06) have no RTL and no top-level test yet. ARP, UDP and MDIO are absent, and the RGMII receive budget (DR-08) cannot be computed until the MAC exists.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
-4. **SRAM read timing was one cycle late until commit after b0abc11.** The controller first expected read data one SRAM cycle after a pipelined ZBT part drives it, and both SRAM models followed it, so every test passed. It now takes the data at the edge where write data would be taken (`READ_DELAY = 5`), both models drive read data after edge `n + 1`, and the unit testbench fails on the old latency. The full-size run 2026-12-20-c was made before this change. The unit testbench now also accepts a host write lost when an SRAM reset follows within 100 ns of its acceptance, which is the controller's documented behaviour.
+4. **SRAM read timing was one cycle late before commit ba62abf.** The controller first expected read data one SRAM cycle after a pipelined ZBT part drives it, and both SRAM models followed it, so every test passed. It now takes the data at the edge where write data would be taken (`READ_DELAY = 5`), both models drive read data after edge `n + 1`, and the unit testbench fails on the old latency. The full-size run 2026-12-20-c was made before this change. The unit testbench now also accepts a host write lost when an SRAM reset follows within 100 ns of its acceptance, which is the controller's documented behaviour.
 5. **Logic use is above the unit table.** The merge trees (18,720 against 14,000), the pin groups (12,482 against 8,000), the pattern memory (5,315 against 1,800) and the control units (2,919 against 1,500) exceed their estimates, and the whole design comes to 57,541 against 47,800 with the MAC still missing (Status, `make units` at b0abc11). The device still fits at 71% of its logic cells after packing.
 6. **The expander misses its own size estimate** by about 4% (1,558 LUT4 against about 1,500). An abc9 delay target of 4 ns brings it to 1,485 but loses timing margin on one of three seeds (doc/expander.rst).
 7. **The pin path misses its out-of-context margin.** `pin_clk` and `sram_clk` reach 167 MHz on one of three seeds (164.5 to 168.3 MHz), limited by the block RAM's clock-to-output. The EBR output register would remove about 3 ns but is not inferred from `sdp_ram` (doc/pin_path.rst).

@@ -32,7 +32,18 @@ hold slack from a routed design are not available (see Routing).
 
 ## Routing
 
-ROUTING
+Router2 did not converge. After about 40 minutes of routing the four seeds
+stood at iterations 6 to 10 with 23,174 to 41,502 overused wires, and seed 2
+had stopped falling (22,750 at iteration 8, 23,174 at iteration 10). The run
+was stopped with the session, so no routed clock rate, setup or hold slack,
+crossing check or bitstream exists for this commit.
+
+```
+seed 1: Info:     iter=6 wires=1428166 overused=36726 overuse=37781 archfail=NA
+seed 2: Info:     iter=10 wires=1438766 overused=23174 overuse=23476 archfail=NA
+seed 3: Info:     iter=6 wires=1435661 overused=41502 overuse=42890 archfail=NA
+seed 4: Info:     iter=7 wires=1430129 overused=31332 overuse=32140 archfail=NA
+```
 
 ## Cause and next fix
 
