@@ -97,7 +97,7 @@ two per carry cell):
 
 ## Known issues
 
-1. **Timing closure is not met, and the full-size routing has not converged.** After placement of run 2026-12-20-c (commit b0abc11) nextpnr estimates core_clk at 46.9 to 51.1 MHz against 90, pin_clk at 57.6 to 69.8 MHz against 125 and sram_clk at 82.0 to 102.2 MHz against 125 over the four seeds, while every unit met its clock plus a third out of context. The placement is spread evenly over the whole die with no floorplan. One cause is visible in the RTL: an expander's write strobe to its four tree input FIFOs depends combinationally on their four full flags (`main_blocked` in rtl/expander/expander.v), so one core cycle holds two routes between an expander and trees on the far side of the die. The planned fix is a registered write stage that carries the guarantee with the event, FIFO full flags raised early enough to cover it, and placement regions per group. Router1 stalled on the first run, and router2 converged on none of the three later attempts, at 64% and 71% use (runs/).
+1. **Timing closure is not met, and the full-size routing has not converged.** After placement of run 2026-12-20-c (commit b0abc11) nextpnr estimates core_clk at 46.9 to 51.1 MHz against 90, pin_clk at 57.6 to 69.8 MHz against 125 and sram_clk at 82.0 to 102.2 MHz against 125 over the four seeds, while every unit met its clock plus a third out of context. The placement is spread evenly over the whole die with no floorplan. One cause is visible in the RTL: an expander's write strobe to its four tree input FIFOs depends combinationally on their four full flags (`main_blocked` in rtl/expander/expander.v), so one core cycle holds two routes between an expander and trees on the far side of the die. The planned fix is a registered write stage that carries the guarantee with the event, FIFO full flags raised early enough to cover it, and placement regions per group. Router1 stalled on the first run, and router2 did not converge on the second and third, at 64% and 71% use (runs/).
 2. **The gigabit MAC and host protocol engine are not built.** Registers, SRAM loads and fail-buffer reads reach the design through the testbench host path (`host_stub`) in simulation and through a bring-up command link on the RGMII pins in hardware (doc/units.rst, Bring-up command link). The link has no sequence numbers, so the replay rules of doc/host_protocol.rst (DR-09), the session rule after a reset of the protocol engine (SR-1 resend) and the reboot command (DR-06) have no RTL and no top-level test yet. ARP, UDP and MDIO are absent, and the RGMII receive budget (DR-08) cannot be computed until the MAC exists.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **SRAM read timing was one cycle late before commit ba62abf.** The controller first expected read data one SRAM cycle after a pipelined ZBT part drives it, and both SRAM models followed it, so every test passed. It now takes the data at the edge where write data would be taken (`READ_DELAY = 5`), both models drive read data after edge `n + 1`, and the unit testbench fails on the old latency. The full-size run 2026-12-20-c was made before this change. The unit testbench now also accepts a host write lost when an SRAM reset follows within 100 ns of its acceptance, which is the controller's documented behaviour.
