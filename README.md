@@ -54,7 +54,8 @@ Other targets, run outside CI:
 | `make model` | the three Murphi models and their planted faults (rumur from apt) |
 
 Build output goes to build/. Each stage reruns only when the content of its
-inputs changes.
+inputs changes. On a 15-core machine `make ci` takes about 22 minutes, of which
+synthesis is about 10.
 
 ## Status
 
@@ -66,15 +67,15 @@ channels, nothing reduced.
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11 and SR-1 to SR-4 |
 | Protocol models | pass | `make model` at 4c3d7bb: order messages 2,850,873 states, merge-node pipeline 2,672,138, host link 455,356; 11 of 11 planted faults caught |
-| Reference model and assembler | pass | CI run at a693e8c: 335 unit tests and 19 self-tests |
-| Top-level testbench against the model | pass | CI run at a693e8c: 30 of 30 runs, every case of tests/cases plus trigger sweeps, drift and stalls, a reset of each domain, reference loss (drive enables released 67 ns after the last reference edge, against 1 us) and an Icarus run |
-| Unit testbenches | pass | CI run at a693e8c: merge tree, expander, pattern memory, pin path, top-level control, bring-up link |
-| Planted faults | 4 of 4 caught | CI run at a693e8c, tests/mutation/mutants.tsv |
+| Reference model and assembler | pass | CI run at 7a5f9aa: 335 unit tests and 19 self-tests |
+| Top-level testbench against the model | pass | CI run at 7a5f9aa: 30 of 30 runs, every case of tests/cases plus trigger sweeps, drift and stalls, a reset of each domain, reference loss (drive enables released 67 ns after the last reference edge, against 1 us) and an Icarus run |
+| Unit testbenches | pass | CI run at 7a5f9aa: merge tree, expander, pattern memory, pin path, top-level control, bring-up link |
+| Planted faults | 4 of 4 caught | CI run at 7a5f9aa, tests/mutation/mutants.tsv |
 | Merge tree out of context, 120 MHz | met | 146.4 to 162.9 MHz on 12 runs (doc/merge_tree.rst), unit as committed in 70d9e9d |
 | Expander out of context, 120 MHz | met | 130.3 to 140.4 MHz on 6 runs (doc/expander.rst), 7a3c4a0 |
 | Pattern memory out of context, 167 and 120 MHz | met | sram_clk 188.7 to 199.3, core_clk 177.0 to 186.1 MHz on 3 seeds (doc/pattern_memory.rst), 6b91f5b |
 | Pin path out of context, 120 and 167 MHz | core met, pin and sram 1 of 3 seeds | core_clk 132.1 to 134.8, pin_clk 164.5 to 168.3, sram_clk 166.8 to 167.7 MHz (doc/pin_path.rst), 4a1fb46 |
-| Whole design synthesized and packed | done | CI run at a693e8c: 59,717 of 83,640 TRELLIS_COMB (71%), 53,677 flip-flops, 144 of 208 EBR, 3 PLLs, 223 I/O |
+| Whole design synthesized and packed | done | CI run at 7a5f9aa: 59,770 of 83,640 TRELLIS_COMB (71%), 53,671 flip-flops, 144 of 208 EBR, 3 PLLs, 223 I/O |
 | Place and route of the whole design | placed, routing not converged | runs/2026-12-20-c, commit b0abc11: router2 stopped at 23,174 to 41,502 overused wires on four seeds |
 | Timing closure of every clock | not met | see Known issues |
 | Bitstream | not packed | needs a routed design |
