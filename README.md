@@ -103,7 +103,7 @@ two per carry cell):
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **SRAM read timing was one cycle late before commit ba62abf.** The controller first expected read data one SRAM cycle after a pipelined ZBT part drives it, and both SRAM models followed it, so every test passed. It now takes the data at the edge where write data would be taken (`READ_DELAY = 5`), both models drive read data after edge `n + 1`, and the unit testbench fails on the old latency. The full-size run 2026-12-20-c was made before this change. The unit testbench now also accepts a host write lost when an SRAM reset follows within 100 ns of its acceptance, which is the controller's documented behaviour.
 5. **Logic use is above the unit table.** The merge trees (18,720 against 14,000), the pin groups (12,482 against 8,000), the pattern memory (5,315 against 1,800) and the control units (2,919 against 1,500) exceed their estimates, and the whole design comes to 57,541 against 47,800 with the MAC still missing (Status, `make units` at b0abc11). The device still fits at 71% of its logic cells after packing.
-6. **The expander misses its own size estimate** by about 4% (1,558 LUT4 against about 1,500). An abc9 delay target of 4 ns brings it to 1,485 but loses timing margin on one of three seeds (doc/expander.rst).
+6. **The expander misses its own size estimate** by about 4% (1,558 LUT4 against about 1,500, out-of-context synthesis with wide LUTs in doc/expander.rst at 7a3c4a0; the hierarchical `-nowidelut` figure in Status is 1,393 per expander). An abc9 delay target of 4 ns brings it to 1,485 but loses timing margin on one of three seeds (doc/expander.rst).
 7. **The pin path misses its out-of-context margin.** `pin_clk` and `sram_clk` reach 167 MHz on one of three seeds (164.5 to 168.3 MHz), limited by the block RAM's clock-to-output. The EBR output register would remove about 3 ns but is not inferred from `sdp_ram` (doc/pin_path.rst).
 8. **Routed crossing delays are not checked yet.** doc/crossings.rst lists every crossing with its synchronizer and bound, but `syn/check_crossings.py` needs a routed report of the whole design, and the units' crossings were measured only out of context.
 9. **Done is detected indirectly.** `pin_group` has no drained output, so done means every expander done, 64 quiet core cycles and pin time more than 64 ticks past each group's last root event. Because `pin_lower` moves in steps of 65,536 ticks, a short run stays in running for up to 524 us, and the testbench reads results while the run is still running (noted in the log, not failed).
@@ -115,3 +115,5 @@ two per carry cell):
 15. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
 16. **Arm-time corners not analysed.** The trees sample an expander's guarantee at the arm edge itself and so see the previous run's value for one cycle; `flush` is driven by the core abort level, so the expanders must be re-armed at least one cycle before it falls; `pin_lower` can show the previous run's time between the pin-side and core-side arms. The re-arm cases of the reset runs pass, but no test aims at these cycles.
 17. **Planted faults found one gap.** The stuck free pointer of a prefetch ring (tests/mutation, M3) survived every case until `long_program` was added, because no earlier case ran more than 512 words without a redirect.
+18. **CI takes longer than its 20-minute aim.** The CI run at 7a5f9aa took about 22 minutes, about 10 of them in whole-design synthesis. Planted faults already run four at a time.
+19. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic, and neither was restructured.

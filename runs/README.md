@@ -11,4 +11,4 @@ bitstreams are not kept here.
 |---|---|---|---|
 | 2026-12-20-a | work tree before the first commit of the top level | hierarchical synthesis, host logic present | router1 stalled, stopped by hand |
 | 2026-12-20-b | work tree, units as of 16:00 | flattened synthesis, host-visible logic trimmed | router2 did not converge in 14 iterations, stopped by hand |
-| 2026-12-20-c | b0abc11 | flattened synthesis with the bring-up link | placed on four seeds, router2 did not converge, stopped with the session |
+| 2026-12-20-c | b0abc11 | flattened synthesis with the bring-up link | placed on four seeds, router2 did not converge in about 40 minutes, stopped by hand |

@@ -35,7 +35,8 @@ hold slack from a routed design are not available (see Routing).
 Router2 did not converge. After about 40 minutes of routing the four seeds
 stood at iterations 6 to 10 with 23,174 to 41,502 overused wires, and seed 2
 had stopped falling (22,750 at iteration 8, 23,174 at iteration 10). The run
-was stopped with the session, so no routed clock rate, setup or hold slack,
+was stopped by hand at that point to free the machine for a CI run, so no
+routed clock rate, setup or hold slack,
 crossing check or bitstream exists for this commit.
 
 ```
