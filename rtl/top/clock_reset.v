@@ -226,16 +226,35 @@ module clock_reset #(
         .rst       (ctl_rst)
     );
 
+    wire core_rst_local;
+    wire pin_rst_local;
+
     reset_sync core_sync (
         .clk       (core_clk),
         .async_rst (core_source | core_seen),
-        .rst       (core_rst)
+        .rst       (core_rst_local)
     );
 
     reset_sync pin_sync (
         .clk       (pin_clk),
         .async_rst (pin_source | pin_seen),
-        .rst       (pin_rst)
+        .rst       (pin_rst_local)
+    );
+
+    // GLOBAL RESETS
+    // The core and pin resets reach about 38,000 and 6,000 flops. They are
+    // carried on two spare global networks so that their release is skewed
+    // like a clock and they take no fabric routing.
+    DCCA core_rst_buffer (
+        .CLKI (core_rst_local),
+        .CE   (1'b1),
+        .CLKO (core_rst)
+    );
+
+    DCCA pin_rst_buffer (
+        .CLKI (pin_rst_local),
+        .CE   (1'b1),
+        .CLKO (pin_rst)
     );
 
     reset_sync sram_sync (

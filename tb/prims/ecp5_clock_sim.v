@@ -94,3 +94,7 @@ endmodule
 
 module USRMCLK (input wire USRMCLKI, input wire USRMCLKTS);
 endmodule
+
+module DCCA (input wire CLKI, input wire CE, output wire CLKO);
+    assign CLKO = CLKI & CE;
+endmodule
