@@ -51,6 +51,13 @@ synchronously by a three-flop synchronizer. Its sources are power-on, the lock
 of the PLL that makes the clock, and the domain's soft-reset bit in
 ``CONTROL``.
 
+The core and pin resets leave their synchronizers through a DCCA and run on
+two global networks beside the six clocks. nextpnr routes loads other than
+clock pins (here the LSR inputs) only from global networks 0 to 7, so no more
+than two resets can go this way. The release reaches the 38,000 core and 6,000
+pin flip-flops with the skew of a clock and uses no fabric routing. The SRAM,
+control and receive resets stay in the fabric.
+
 .. list-table::
    :header-rows: 1
 
