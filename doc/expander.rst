@@ -56,15 +56,24 @@ enables in the same cycle.
      - per-group order check and horizon test
    * - Output
      - main register and skid register
-     - drives ``ev_valid`` and ``ev_data``
+     - the event that waits for room
+   * - Write
+     - write register
+     - drives ``ev_valid``, ``ev_data`` and ``g_time``
 
-The output is a two-entry buffer. The main register drives ``ev_data``
-directly, and ``ev_valid[g]`` is the main register's valid bit gated by
-``ev_full[g]`` and the abort input. When the main register is held by a full
-FIFO, the event behind it goes into the skid register, and the pipeline stops
-one cycle later on the registered skid flag. A full flag therefore reaches
-only the write strobe and the enables of the two output registers, through two
-LUT levels, and never the pipeline enable.
+The output is a two-entry buffer. The main register is written out when the
+full flag of its group, registered on entry (``full_seen``), is low and the
+expander is not aborted. When the main register is held, the event behind it
+goes into the skid register, and the pipeline stops one cycle later on the
+registered skid flag. A full flag therefore reaches only the write strobe and
+the enables of the two output registers, through two LUT levels, and never the
+pipeline enable.
+
+The write register takes the strobe, the event and the guarantee together, so
+the tree FIFO sees them one cycle later and still in step. Because the full
+flag arrives one edge late and one event sits in the write register, up to two
+events reach a FIFO after its flag rises. The tree FIFO raises ``in_full`` at
+510 entries to leave room for them.
 
 Fetch and loops
 ---------------
@@ -178,8 +187,8 @@ cursor every cycle, so an empty queue reads the cursor.
 * Otherwise it holds its value, because the oldest command has already
   written an event and its remaining events are no earlier.
 
-When the program is finished the cursor is set to all ones, so the guarantee
-reads the maximum time two cycles after ``done``. Arm clears the guarantee,
+When the program is finished the cursor is set to all ones, so ``g_time``
+reads the maximum time three cycles after ``done``. Arm clears the guarantee,
 and it is not updated in the first cycle after arm, while the queue's free
 entry still holds the last run's cursor. A stopped or aborted expander keeps
 its guarantee. The guarantee is a registered function of the previous cycle's
@@ -197,8 +206,10 @@ event stages, so a program with two errors may report the later one, and the
 events of commands before the reported word may not all be written. The run
 aborts on either flag, so we keep the simpler rule.
 
-``abort`` gates ``ev_valid`` and ``ring_pop`` in the same cycle and halts the
-expander until the next arm. Arm empties every stage and the queue, clears
+``abort`` gates the write strobe and ``ring_pop`` in the same cycle and halts the
+expander until the next arm. An event already in the write register still
+reaches its FIFO at the edge where ``abort`` is first seen, and the tree flush
+drops it. Arm empties every stage and the queue, clears
 the cursor, the registers, the flags and the guarantee, and sends a redirect
 to ``start_addr``.
 
@@ -299,9 +310,11 @@ full flags are off, random or held in long blocks. Each case checks:
 
 * every event, per group, in order and field by field, with the expander
   index and the zero bits
-* no write into a full FIFO and at most one ``ev_valid`` bit
+* no more than two writes to a group after the edge at which its ``ev_full``
+  rose, and at most one ``ev_valid`` bit
 * every event at or after every ``g_time`` sampled at an earlier edge, and a
-  guarantee that never decreases within a run (DR-01)
+  guarantee that never decreases within a run (DR-01), where the sample at the
+  first edge after arm is skipped because arm does not clear the write register
 * no event at or beyond ``pin_lower + 2^30``
 * the ring protocol, with no pop together with a pointer operation, no mark
   while marked, no rewind or unmark without a mark and at most 256 words held
@@ -337,7 +350,7 @@ followed by arm.
      - clean
 
 ``plant.sh`` puts one fault at a time into a copy of the RTL and requires the
-testbench to fail on it, with seed 1 and 20 random programs. All five are
+testbench to fail on it, with seed 1 and 20 random programs. All seven are
 caught.
 
 .. list-table::
@@ -352,9 +365,13 @@ caught.
    * - no order check
      - 4, first ``err_order``
    * - mark in the same cycle as a pop
-     - 24, first ``loop1_x2``
+     - 22, first ``loop1_x2``
    * - high-bit horizon test one step too generous
      - 1, ``horizon_hold``
+   * - ``ev_full`` registered twice, so three writes follow its rise
+     - 58, first ``loop256_x1``
+   * - arm leaves the guarantee of the last run
+     - 76, first ``loop1_x1``
 
 The unit testbench does not cover loops with thousands of passes (random
 loops have at most four), ``pin_lower`` moving backwards between runs, or the

@@ -94,9 +94,12 @@ showed last, which is either an older guarantee or the time of the event just
 popped. Both are lower bounds for the entry in flight, so the FIFO never shows
 a guarantee ahead of an event that has been written but is not yet readable.
 
-``in_full`` is registered. It rises when the RAM holds 512 entries, so the head
-register and the read latch add two more places, and the FIFO holds up to 514
-events.
+``in_full`` is registered. It rises when the RAM holds 510 entries, because the
+expander can still write twice after the edge at which the flag rises (see
+Expander, Pipeline). The RAM therefore never holds more than 512, and with the
+head register and the read latch the FIFO holds up to 514 events. A write that
+arrives while the RAM holds 512 would be lost, so the unit and top-level
+testbenches check that it never happens.
 
 Merge node
 ----------
@@ -225,7 +228,7 @@ behind ``active``.
 Yosys would add a read-during-write bypass around every EBR, 69 LUTs and 127
 flip-flops per FIFO, because ``sdp_ram`` reads and writes on one clock. The
 FIFO never reads the address that it writes in the same cycle (it reads only
-below ``write_ptr`` and never writes when full), so the out-of-context script
+below ``write_ptr`` and writes only below 512 entries), so the out-of-context script
 sets ``no_rw_check`` on the memory. The full-design flow needs the same
 attribute, best placed on the memory in ``sdp_ram`` itself.
 
@@ -290,11 +293,14 @@ to 4 by default, about a minute). Twelve stream models write events with
 nondecreasing times, many of them equal within and across inputs, and publish
 guarantees that are tight, slack, held or dropped below earlier values. The
 stimulus runs in segments with random stalls, idle gaps of up to 3,000 ticks,
-slow and fast inputs, and ``out_ready`` held at 0, 10, 50 or 100 percent. One
-flush and one reset fall in mid-traffic, and after the reset every input
-writes in the first cycle that ``in_full`` allows. Two holds freeze every
-input, and at the end every stream finishes with the maximum guarantee and the
-tree drains.
+slow and fast inputs, and ``out_ready`` held at 0, 10, 50 or 100 percent. The
+odd inputs write like an expander. They decide on ``in_full`` as it was one
+cycle earlier and pass the strobe, event and guarantee through a write
+register, so two writes can follow the edge at which ``in_full`` rises. The
+even inputs write only while ``in_full`` is low. One flush and one reset fall
+in mid-traffic, and after the reset every input writes in the first cycle that
+its view of ``in_full`` allows. Two holds freeze every input, and at the end
+every stream finishes with the maximum guarantee and the tree drains.
 
 The testbench checks the following:
 
@@ -302,6 +308,8 @@ The testbench checks the following:
   no other input has a smaller key pending, written or not.
 - ``out_watermark`` is never above the time of any event not yet handed over.
 - Nothing is lost or handed over twice, and every input drains at the end.
+  Every strobe outside flush and reset counts as a write.
+- No write reaches an input FIFO whose RAM holds 512 entries.
 - The root delivers 500 events in 1,000 cycles with every FIFO backed up.
 - ``active`` is high within four cycles of every handover and every change of
   ``out_watermark``, and once it has been low for 64 cycles in a hold nothing
@@ -310,10 +318,10 @@ The testbench checks the following:
 - No control output or watermark bit is unknown in the four-state simulation.
 - ``out_watermark`` is the maximum time after the last stream finishes.
 
-Coverage counters must show every input full at least once, ties within and
-across inputs, guarantee drops, and decisions that a guarantee allowed on each
-side. Seeds 1 to 16 pass, with 14,000 to 22,000 events and 44,000 to 59,000
-cycles per seed.
+Coverage counters must show every input full at least once, the RAM of every
+odd input at 512 entries, ties within and across inputs, guarantee drops, and
+decisions that a guarantee allowed on each side. Seeds 1 to 16 pass, with
+13,000 to 22,000 events and 40,000 to 58,000 cycles per seed.
 
 ``tb/unit/tree/plant_faults.sh`` plants each fault below in a copy of the RTL
 and runs seeds 1 to 4. Every fault is caught.
@@ -335,6 +343,10 @@ and runs seeds 1 to 4. Every fault is caught.
      - watermark check, all seeds
    * - FIFO shows its guarantee with entries still in the RAM
      - watermark check, all seeds
+   * - ``in_full`` rises at 511 entries instead of 510
+     - check of writes into a full RAM, all seeds
+   * - FIFO drops a write while ``in_full`` is high
+     - event mismatch, all seeds
 
 Open points
 -----------

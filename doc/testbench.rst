@@ -4,9 +4,11 @@ Top-level testbench
 The top-level testbench (``tb_top`` in tb/top) drives the real ``pms_top`` on
 its ports, runs one case folder built by the reference model, and writes the
 observed files that ``python3 -m pms.case compare`` checks against the
-expected ones (Data formats, Case files). Beside the ports it uses two kinds of
-internal names: the testbench host path (``u_host_stub`` on ``sram_clk``) and
-the five domain resets, which only the reset cases read.
+expected ones (Data formats, Case files). Beside the ports it uses three kinds
+of internal names: the testbench host path (``u_host_stub`` on ``sram_clk``),
+the five domain resets, which only the reset cases read, and the RAM level of
+every tree input FIFO, which is checked never to take a write at 512 entries.
+The level check is left out when ``TB_NETLIST`` is defined.
 
 Structure
 ---------

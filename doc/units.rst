@@ -163,7 +163,7 @@ Expander
    * - ``ev_full``
      - in
      - 4
-     - group ``g``'s FIFO is full; ``ev_valid[g]`` must be low while it is set
+     - group ``g``'s FIFO is nearly full; at most two events reach it after the edge at which the flag rises
    * - ``g_time``
      - out
      - 48
@@ -193,9 +193,12 @@ Expander
      - 21
      - address of the word that stopped the expander
 
-At every clock edge where a tree FIFO samples ``ev_valid`` and ``ev_data`` it
-also samples ``g_time``. ``g_time`` must be a lower bound for the time of every
-event that the expander writes at a later edge. Words are taken from the ring
+``ev_valid``, ``ev_data`` and ``g_time`` come from one output register, and
+``ev_full`` is registered on entry, so every wire between an expander and the
+four trees runs from flop to flop. At every clock edge where a tree FIFO
+samples ``ev_valid`` and ``ev_data`` it also samples ``g_time``. ``g_time`` must
+be a lower bound for the time of every event that the expander writes at a
+later edge. Words are taken from the ring
 only after arm, and parity is checked on each word that is executed.
 
 Merge tree
@@ -226,7 +229,7 @@ FIFOs (512 x 72, two EBR each).
    * - ``in_full``
      - out
      - 12
-     - input FIFO full
+     - input FIFO holds 510 entries or more (registered)
    * - ``flush``
      - in
      - 1

@@ -415,7 +415,9 @@ module expander #(
     wire [47:0] load_time = skid_valid ? skid_time : check_time;
     wire [9:0]  load_info = skid_valid ? skid_info : check_info;
 
-    wire main_blocked = |(main_group & ev_full);
+    reg  [3:0]  full_seen;
+
+    wire main_blocked = |(main_group & full_seen);
     wire main_write   = main_valid & !main_blocked & go;
 
     always @(posedge core_clk or posedge core_rst)
@@ -448,8 +450,33 @@ module expander #(
             skid_info  <= check_info;
         end
 
-    assign ev_valid = main_group & {4{main_write}};
-    assign ev_data  = {14'd0, main_action[1:0], main_action[2], main_pin, EXPANDER, main_time};
+    // WRITE STAGE
+
+    // The strobe, event and guarantee leave through one register, and the full
+    // flags arrive through one, so that the wires to the four trees start and
+    // end at a flop. A tree FIFO raises its flag with room for the two events
+    // that can still be on their way.
+    reg  [3:0]  write_valid;
+    reg  [57:0] write_event;
+    reg  [47:0] write_guarantee;
+    reg  [47:0] guarantee;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            full_seen       <= 4'b1111;
+            write_valid     <= 4'd0;
+            write_event     <= 58'd0;
+            write_guarantee <= 48'd0;
+        end else begin
+            full_seen       <= ev_full;
+            write_valid     <= main_group & {4{main_write}};
+            write_event     <= {main_action[1:0], main_action[2], main_pin, EXPANDER, main_time};
+            write_guarantee <= guarantee;
+        end
+
+    assign ev_valid = write_valid;
+    assign ev_data  = {14'd0, write_event};
+    assign g_time   = write_guarantee;
 
     // GUARANTEE
 
@@ -460,7 +487,6 @@ module expander #(
     reg  [3:0]  pending_write;
     reg  [3:0]  pending_read;
     reg         head_started;             // an event of the oldest command reached the output
-    reg  [47:0] guarantee;
 
     wire        pending_empty = pending_write == pending_read;
     wire [47:0] head_time     = pending_time[pending_read];
@@ -497,8 +523,6 @@ module expander #(
             guarantee <= 48'd0;
         else if (go & !clear_registers & (main_valid | !head_started))
             guarantee <= main_valid & main_tight ? main_time : head_time;
-
-    assign g_time = guarantee;
 
     // STATUS
 

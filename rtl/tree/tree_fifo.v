@@ -27,12 +27,17 @@ module tree_fifo (
     wire [57:0] read_data;
 
     wire [9:0] level   = write_ptr - read_ptr;
-    wire       write   = in_valid & !in_full;
+    wire       write   = in_valid & !flush;
     wire       stored  = write_ptr != read_ptr;
     wire       load    = fetched & (!out_valid | out_pop);
     wire       read    = stored & (!fetched | load);
     wire       drained = !stored & !fetched;
     wire       refresh = (!out_valid | out_pop) & drained;
+
+    // The expander sees in_full one edge late and has one event in its write
+    // stage, so two writes can still arrive after the flag rises.
+    localparam [9:0] FULL_LEVEL = 10'd510;
+    wire [9:0] level_next = level + {9'd0, write} - {9'd0, read};
 
     sdp_ram #(
         .WIDTH      (58),
@@ -72,7 +77,7 @@ module tree_fifo (
             else if (load)
                 fetched <= 1'b0;
 
-            full <= !read & (level[9] | (level == 10'd511 & write));
+            full <= level_next >= FULL_LEVEL;
         end
 
     assign in_full = full | flush;

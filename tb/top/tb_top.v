@@ -3,7 +3,8 @@
 
 // INTERNAL NAMES
 // The host path and the domain resets are the only names inside pms_top that
-// the testbench uses.
+// the testbench needs. The tree input FIFO check also reads the RAM level of
+// every FIFO, and is left out when TB_NETLIST is defined.
 `ifndef TB_HOST
 `define TB_HOST dut.u_host_stub
 `endif
@@ -447,6 +448,37 @@ module tb_top;
                      rgmii_tx_ctl, rgmii_txd, phy_mdc, phy_reset_n, flash_cs_n, programn_out);
         end
     end
+
+`ifndef TB_NETLIST
+    // TREE INPUT FIFOS
+    // A write that reaches a tree input FIFO while its RAM holds 512 entries
+    // lands on the oldest unread entry and raises no flag.
+`define TB_TREE_FIFO dut.groups[check_group].u_merge_tree.input_fifo[check_input].fifo
+    integer overflow_reports;
+    integer fifo_peak;                  // highest RAM level of any FIFO
+
+    genvar check_group, check_input;
+    generate
+        for (check_group = 0; check_group < 4; check_group = check_group + 1) begin : tree_checks
+            for (check_input = 0; check_input < 12; check_input = check_input + 1) begin : inputs
+                always @(posedge dut.core_clk)
+                    if (!dut.core_rst) begin
+                        if (`TB_TREE_FIFO.level > fifo_peak)
+                            fifo_peak = `TB_TREE_FIFO.level;
+                        if (`TB_TREE_FIFO.in_valid && !`TB_TREE_FIFO.flush &&
+                            `TB_TREE_FIFO.level >= 10'd512) begin
+                            if (overflow_reports < 10) begin
+                                fail("write to a tree input FIFO whose RAM holds 512 entries");
+                                $display("  group %0d input %0d", check_group, check_input);
+                            end
+                            overflow_reports = overflow_reports + 1;
+                        end
+                    end
+            end
+        end
+    endgenerate
+`undef TB_TREE_FIFO
+`endif
 
     // DOMAIN RESETS
     wire [4:0] domain_reset = {`TB_RST_RX, `TB_RST_CTL, `TB_RST_SRAM, `TB_RST_PIN, `TB_RST_CORE};
@@ -1161,6 +1193,10 @@ module tb_top;
             if (!finished) begin
                 finished = 1'b1;
                 errors = errors + sram.errors;
+`ifndef TB_NETLIST
+                $display("tree input FIFOs: highest RAM level %0d, %0d writes into a full RAM",
+                         fifo_peak, overflow_reports);
+`endif
                 $sformat(file_path, "%0s/tb_result.txt", case_dir);
                 out_file = $fopen(file_path, "w");
                 if (errors == 0)
@@ -1184,6 +1220,10 @@ module tb_top;
         finished = 1'b0;
         off_grid_reports = 0;
         worst_offset = 0.0;
+`ifndef TB_NETLIST
+        overflow_reports = 0;
+        fifo_peak = 0;
+`endif
         run_started = 1'b0;
         run_number = 0;
         start_grid = 0;

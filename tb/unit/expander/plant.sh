@@ -6,22 +6,32 @@ root="$(cd "$here/../../.." && pwd)"
 out="$root/build/expander/plant"
 mkdir -p "$out"
 
+# plant NAME FILE OLD NEW [OLD NEW ...]
 plant() {
-    local name="$1" file="$2" old="$3" new="$4"
+    local name="$1" file="$2"
+    shift 2
     local copy="$out/$name"
     rm -rf "$copy"
     mkdir -p "$copy/rtl"
     cp "$root"/rtl/expander/*.v "$copy/rtl/"
-    python3 - "$copy/rtl/$file" "$old" "$new" <<'EOF' || return 2
+    python3 - "$copy/rtl/$file" "$@" <<'EOF' || return 2
 import sys
-path, old, new = sys.argv[1:]
+path = sys.argv[1]
+pairs = sys.argv[2:]
 text = open(path).read()
-if text.count(old) != 1:
-    sys.exit("fault line not found once in " + path)
-open(path, "w").write(text.replace(old, new))
+for old, new in zip(pairs[0::2], pairs[1::2]):
+    if text.count(old) != 1:
+        sys.exit("fault line not found once in " + path)
+    text = text.replace(old, new)
+open(path, "w").write(text)
 EOF
     if RTL="$copy/rtl" OUT="$copy" "$here/run.sh" 1 20 > "$copy/log" 2>&1; then
         echo "MISSED $name"
+        return 1
+    fi
+    # A copy that does not build proves nothing.
+    if ! grep -q '^FAIL' "$copy/log"; then
+        echo "BROKEN $name: no failing case, see $copy/log"
         return 1
     fi
     echo "caught $name: $(grep -c '^FAIL' "$copy/log") failing cases, first $(grep -m1 '^FAIL' "$copy/log")"
@@ -56,5 +66,21 @@ plant mark_with_pop expander_fetch.v \
 plant horizon_off_by_one expander.v \
     "check_clear       <= event_time[47:30] < horizon[47:30];" \
     "check_clear       <= event_time[47:30] <= horizon[47:30];" || status=1
+
+# Full flag registered twice, so three events reach a group after its flag rises.
+plant full_flag_late expander.v \
+    "reg  [3:0]  full_seen;" \
+    "reg  [3:0]  full_seen; reg [3:0] full_early;" \
+    "full_seen       <= 4'b1111;" \
+    "full_seen       <= 4'b1111; full_early <= 4'b1111;" \
+    "full_seen       <= ev_full;" \
+    "full_early      <= ev_full; full_seen <= full_early;" || status=1
+
+# Arm keeps the last run's guarantee, which the first edge after arm may show but no later one.
+plant arm_keeps_guarantee expander.v \
+    "        else if (arm)
+            guarantee <= 48'd0;
+" \
+    "" || status=1
 
 exit $status

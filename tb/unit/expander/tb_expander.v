@@ -106,6 +106,8 @@ module tb_expander;
     reg  [47:0] guarantee_last;
     reg         full_recent;
     reg  [3:0]  full_before;
+    integer     after_full [0:3];        // writes since the group's ev_full rose
+    integer     margin_used;             // second writes after a rise, over the whole run
     integer     quiet_run;
     integer     horizon_steps;
     integer     pops_after_done;
@@ -126,6 +128,7 @@ module tb_expander;
     integer     group;
     integer     position;
     integer     list_index;
+    integer     full_group;
     reg  [47:0] event_time;
 
     always @(posedge core_clk)
@@ -142,8 +145,6 @@ module tb_expander;
 
                 if ((ev_valid & (ev_valid - 4'd1)) != 4'd0)
                     fail("two ev_valid bits at once");
-                if (ev_valid & ev_full)
-                    fail("event written into a full FIFO");
                 if (ev_data[71:58] != 14'd0 || ev_data[51:48] != INDEX)
                     fail("reserved bits or expander index wrong");
                 if (ev_data[57:56] == 2'd0)
@@ -174,12 +175,28 @@ module tb_expander;
                 seen_count[group] = seen_count[group] + 1;
             end
 
-            // The guarantee sampled here binds every event written at a later edge.
-            if (g_time < guarantee_last)
-                fail("guarantee went backwards");
-            guarantee_last = g_time;
-            if (g_time > guarantee_floor)
-                guarantee_floor = g_time;
+            // Writes after a full flag
+            for (full_group = 0; full_group < 4; full_group = full_group + 1)
+                if (!ev_full[full_group]) begin
+                    after_full[full_group] = 0;
+                end else if (ev_valid[full_group]) begin
+                    after_full[full_group] = after_full[full_group] + 1;
+                    if (after_full[full_group] == 2)
+                        margin_used = margin_used + 1;
+                    if (after_full[full_group] > 2)
+                        fail("third write to a group after its ev_full rose");
+                end
+
+            // The guarantee sampled here binds every event written at a later edge. Arm does
+            // not clear the write register, so the sample at the first edge after arm still
+            // belongs to the last run and is skipped.
+            if (cycle > 1) begin
+                if (g_time < guarantee_last)
+                    fail("guarantee went backwards");
+                guarantee_last = g_time;
+                if (g_time > guarantee_floor)
+                    guarantee_floor = g_time;
+            end
 
             if (quiet && !done && cfg_horizon == 0 && !full_recent)
                 fail("quiet while neither finished nor blocked");
@@ -357,8 +374,10 @@ module tb_expander;
             rewinds          = 0;
             unmarks          = 0;
             redirects        = 0;
-            for (index = 0; index < 4; index = index + 1)
-                full_hold[index] = 0;
+            for (index = 0; index < 4; index = index + 1) begin
+                full_hold[index]  = 0;
+                after_full[index] = 0;
+            end
 
             @(negedge core_clk);
             start_addr = cfg_start;
@@ -467,6 +486,7 @@ module tb_expander;
         cfg_horizon = 0;
         ev_full    = 4'd0;
         quiet_blocked = 0;
+        margin_used   = 0;
         passed     = 0;
         failed     = 0;
         if (!$value$plusargs("cases=%s", folder)) begin
@@ -497,6 +517,11 @@ module tb_expander;
         $display("quiet while blocked or held: %0d cycles", quiet_blocked);
         if (quiet_blocked == 0) begin
             $display("FAIL quiet never asserted while blocked");
+            failed = failed + 1;
+        end
+        $display("second write after a full flag rose: %0d times", margin_used);
+        if (margin_used == 0) begin
+            $display("FAIL no group ever took two writes after its full flag rose");
             failed = failed + 1;
         end
         $display("%0d passed, %0d failed", passed, failed);

@@ -13,6 +13,8 @@ faults=(
     "quiet_refresh|merge_node.v|s/ | !head_valid\[side\] \& in_changed\[side\]//"
     "unpaired_guarantee|tree_fifo.v|s/out_head\[47:0\] <= guarantee;/out_head[47:0] <= in_guarantee;/"
     "unread_entries|tree_fifo.v|s/drained = !stored \& !fetched/drained = !fetched/"
+    "full_one_late|tree_fifo.v|s/FULL_LEVEL = 10'd510/FULL_LEVEL = 10'd511/"
+    "write_while_full_dropped|tree_fifo.v|s/write   = in_valid \& !flush/write   = in_valid \& !in_full/"
 )
 
 status=0

@@ -66,6 +66,15 @@ module tb_merge_tree;
     reg [47:0] last_time  [0:11];               // time of the last event written
     integer    stall      [0:11];
 
+    // Odd inputs write like an expander. They decide on in_full as it was one
+    // cycle earlier and send the event through a write register, so up to two
+    // writes follow the edge at which in_full rises.
+    reg        delayed         [0:11];
+    reg        full_late       [0:11];
+    reg        write_valid     [0:11];
+    reg [71:0] write_data      [0:11];
+    reg [47:0] write_guarantee [0:11];
+
     // REFERENCE
 
     reg [57:0] history [0:12*RING-1];
@@ -88,6 +97,7 @@ module tb_merge_tree;
     integer ties_within;
     integer drops;
     integer full_seen;
+    integer filled;                             // inputs whose RAM reached 512 entries
     integer stalls_seen;
     reg [57:0] previous_out;
     reg        previous_ok;
@@ -208,6 +218,10 @@ module tb_merge_tree;
         begin
             if (taken[e] < written[e])
                 next_pending = history[e * RING + taken[e] % RING][47:0];
+            else if (in_valid[e])
+                next_pending = in_data[72*e +: 48];
+            else if (write_valid[e])
+                next_pending = write_data[e][47:0];
             else if (has_cur[e])
                 next_pending = cur_time[e];
             else
@@ -217,11 +231,14 @@ module tb_merge_tree;
 
     // DRIVE
 
-    integer e;
-    reg     writing;
+    integer    e;
+    reg        writing;
+    reg        blocked;
+    reg [71:0] event_word;
 
     always @(negedge core_clk) begin
         for (e = 0; e < 12; e = e + 1) begin
+            blocked = delayed[e] ? full_late[e] : in_full[e];
             writing = 1'b0;
             if (!core_rst && !flush && !frozen && has_cur[e]) begin
                 if (stall[e] > 0)
@@ -230,20 +247,52 @@ module tb_merge_tree;
                     stall[e] = 1 + (pick(10) == 0 ? pick(300) : pick(20));
                     stalls_seen = stalls_seen + 1;
                 end
-                writing = has_cur[e] && !in_full[e] && stall[e] == 0 &&
+                writing = has_cur[e] && !blocked && stall[e] == 0 &&
                           pick(100) < write_percent[e];
             end
 
-            in_valid[e] = writing;
-            in_data[72*e +: 72] = {14'd0, cur_fields[e], e[3:0], cur_time[e]};
+            event_word = {14'd0, cur_fields[e], e[3:0], cur_time[e]};
             if (flush || core_rst)
                 shown[e] = 48'd0;
             else if (!frozen)
                 shown[e] = guarantee_for(e, writing);
-            in_guarantee[48*e +: 48] = shown[e];
+            if (writing)
+                advance(e);
+
+            // Drive the strobe, event and guarantee
+            if (core_rst) begin
+                in_valid[e]              = 1'b0;
+                in_guarantee[48*e +: 48] = 48'd0;
+                write_valid[e]           = 1'b0;
+                write_guarantee[e]       = 48'd0;
+                full_late[e]             = 1'b1;
+            end else if (delayed[e]) begin
+                in_valid[e]              = write_valid[e];
+                in_data[72*e +: 72]      = write_data[e];
+                in_guarantee[48*e +: 48] = write_guarantee[e];
+                write_valid[e]           = writing;
+                write_data[e]            = event_word;
+                write_guarantee[e]       = shown[e];
+                full_late[e]             = in_full[e];
+            end else begin
+                in_valid[e]              = writing;
+                in_data[72*e +: 72]      = event_word;
+                in_guarantee[48*e +: 48] = shown[e];
+            end
         end
         out_ready = pick(100) < ready_percent;
     end
+
+    // FIFO LEVELS
+
+    wire [12*10-1:0] ram_level;
+
+    genvar probe;
+    generate
+        for (probe = 0; probe < 12; probe = probe + 1) begin : level_probe
+            assign ram_level[10*probe +: 10] = dut.input_fifo[probe].fifo.level;
+        end
+    endgenerate
 
     // CHECK
 
@@ -334,11 +383,18 @@ module tb_merge_tree;
             need_active = 4;
         watermark_last = out_watermark;
 
-        // Accepted writes
+        // Accepted writes, which are every strobe outside flush and reset
         for (j = 0; j < 12; j = j + 1) begin
             if (in_full[j] && !flush_hold && !flush && !core_rst)
                 full_seen = full_seen | (1 << j);
-            if (in_valid[j] && !in_full[j]) begin
+            if (ram_level[10*j +: 10] == 10'd512 && !flush_hold && !core_rst)
+                filled = filled | (1 << j);
+            if (in_valid[j] && !flush_hold && !core_rst) begin
+                if (ram_level[10*j +: 10] >= 10'd512) begin
+                    $display("ERROR %0d: write to input %0d while its RAM holds %0d entries",
+                             cycle, j, ram_level[10*j +: 10]);
+                    errors = errors + 1;
+                end
                 if (written[j] - taken[j] >= RING) begin
                     $display("ERROR %0d: more than %0d events outstanding on input %0d",
                              cycle, RING, j);
@@ -346,7 +402,6 @@ module tb_merge_tree;
                 end
                 history[j * RING + written[j] % RING] = in_data[72*j +: 58];
                 written[j] = written[j] + 1;
-                advance(j);
             end
         end
 
@@ -484,6 +539,7 @@ module tb_merge_tree;
         ties_within = 0;
         drops       = 0;
         full_seen   = 0;
+        filled      = 0;
         stalls_seen = 0;
         turned      = 0;
         by_guarantee_left  = 0;
@@ -505,8 +561,13 @@ module tb_merge_tree;
         ready_percent  = 0;
         slack_percent  = 0;
         for (slot = 0; slot < 12; slot = slot + 1) begin
-            write_percent[slot] = 100;
-            pace[slot]          = 1;
+            write_percent[slot]   = 100;
+            pace[slot]            = 1;
+            delayed[slot]         = slot % 2;
+            full_late[slot]       = 1'b1;
+            write_valid[slot]     = 1'b0;
+            write_data[slot]      = 72'd0;
+            write_guarantee[slot] = 48'd0;
         end
         reset_reference;
 
@@ -548,7 +609,7 @@ module tb_merge_tree;
         events = 0;
         for (slot = 0; slot < 12; slot = slot + 1) begin
             events = events + written[slot];
-            if (taken[slot] != written[slot] || has_cur[slot]) begin
+            if (taken[slot] != written[slot] || has_cur[slot] || write_valid[slot]) begin
                 $display("ERROR: input %0d wrote %0d, tree passed %0d", slot, written[slot],
                          taken[slot]);
                 errors = errors + 1;
@@ -565,11 +626,12 @@ module tb_merge_tree;
 
         $display("outputs %0d, last run %0d events, ties %0d across %0d within, %0d guarantee drops",
                  outputs, events, ties_across, ties_within, drops);
-        $display("inputs seen full %03h, stalls %0d, cycles %0d", full_seen, stalls_seen, cycle);
+        $display("inputs seen full %03h, RAM filled to 512 %03h, stalls %0d, cycles %0d", full_seen,
+                 filled, stalls_seen, cycle);
         $display("passed on a guarantee %0d left %0d right, turned in the apply cycle %0d",
                  by_guarantee_left, by_guarantee_right, turned);
-        if (full_seen != 12'hfff || ties_across == 0 || ties_within == 0 || drops == 0 ||
-            by_guarantee_left == 0 || by_guarantee_right == 0) begin
+        if (full_seen != 12'hfff || (filled & 12'haaa) != 12'haaa || ties_across == 0 ||
+            ties_within == 0 || drops == 0 || by_guarantee_left == 0 || by_guarantee_right == 0) begin
             $display("ERROR: coverage incomplete");
             errors = errors + 1;
         end
