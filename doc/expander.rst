@@ -188,7 +188,8 @@ cursor every cycle, so an empty queue reads the cursor.
   written an event and its remaining events are no earlier.
 
 When the program is finished the cursor is set to all ones, so ``g_time``
-reads the maximum time three cycles after ``done``. Arm clears the guarantee,
+reads the maximum time three cycles after ``done``. Arm clears the guarantee
+and the write register,
 and it is not updated in the first cycle after arm, while the queue's free
 entry still holds the last run's cursor. A stopped or aborted expander keeps
 its guarantee. The guarantee is a registered function of the previous cycle's

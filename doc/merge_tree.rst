@@ -175,10 +175,11 @@ Cycle behaviour
   samples it. A write in the first cycle of ``flush`` is taken and dropped, and
   ``in_full`` stays high for two cycles after ``flush`` falls. ``out_valid`` is
   held low while the registered flush is high.
-- The FIFO guarantee register is not cleared by ``flush``. The run controller
-  must therefore re-arm the expanders at least one cycle before it releases
-  ``flush``, so that the guarantee sampled in the last flush cycle belongs to
-  the new run.
+- The FIFO guarantee register is not cleared by ``flush``. The expanders must
+  therefore be re-armed at least two cycles before ``flush`` falls, so that
+  the guarantee sampled in the last flush cycle belongs to the new run. The top
+  level holds ``flush`` (``tree_flush``) for three cycles after every arm, with
+  or without an abort before it.
 - ``active`` is a registered OR of the nodes' and FIFOs' change flags and of
   the registered flush, so it is high one or two cycles after a node moves an
   event or its guarantee changes. The flags are conservative, and a changed

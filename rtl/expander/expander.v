@@ -462,13 +462,20 @@ module expander #(
     reg  [47:0] guarantee;
 
     always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            full_seen <= 4'b1111;
+        else
+            full_seen <= ev_full;
+
+    always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
-            full_seen       <= 4'b1111;
             write_valid     <= 4'd0;
             write_event     <= 58'd0;
             write_guarantee <= 48'd0;
+        end else if (arm) begin
+            write_valid     <= 4'd0;
+            write_guarantee <= 48'd0;
         end else begin
-            full_seen       <= ev_full;
             write_valid     <= main_group & {4{main_write}};
             write_event     <= {main_action[1:0], main_action[2], main_pin, EXPANDER, main_time};
             write_guarantee <= guarantee;

@@ -442,6 +442,19 @@ module pms_top #(
         .sram_cke_n         (sram_cke_n)
     );
 
+    // TREE FLUSH
+    // The trees stay flushed for three cycles after arm. An expander clears its
+    // guarantee at arm, and the tree FIFOs must sample the cleared value before
+    // the flush ends, or the last run's watermark would reach the resolvers.
+    reg  [2:0]  arm_trail;
+    wire        tree_flush = core_abort | core_arm | |arm_trail;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            arm_trail <= 3'd0;
+        else
+            arm_trail <= {arm_trail[1:0], core_arm};
+
     // EXPANDERS
     genvar e;
     generate
@@ -503,7 +516,7 @@ module pms_top #(
                 .in_data       (ev_data),
                 .in_guarantee  (g_time),
                 .in_full       (tree_in_full),
-                .flush         (core_abort),
+                .flush         (tree_flush),
                 .out_valid     (root_valid),
                 .out_event     (root_event),
                 .out_ready     (root_ready),
@@ -518,7 +531,7 @@ module pms_top #(
                 .core_clk       (core_clk),
                 .core_rst       (core_rst),
                 .arm            (core_arm),
-                .flush          (core_abort),
+                .flush          (tree_flush),
                 .root_valid     (root_valid),
                 .root_event     (root_event),
                 .root_ready     (root_ready),

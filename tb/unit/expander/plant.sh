@@ -71,16 +71,29 @@ plant horizon_off_by_one expander.v \
 plant full_flag_late expander.v \
     "reg  [3:0]  full_seen;" \
     "reg  [3:0]  full_seen; reg [3:0] full_early;" \
-    "full_seen       <= 4'b1111;" \
-    "full_seen       <= 4'b1111; full_early <= 4'b1111;" \
-    "full_seen       <= ev_full;" \
-    "full_early      <= ev_full; full_seen <= full_early;" || status=1
+    "        if (core_rst)
+            full_seen <= 4'b1111;
+        else
+            full_seen <= ev_full;" \
+    "        if (core_rst) begin
+            full_seen <= 4'b1111; full_early <= 4'b1111;
+        end else begin
+            full_early <= ev_full; full_seen <= full_early;
+        end" || status=1
 
-# Arm keeps the last run's guarantee, which the first edge after arm may show but no later one.
+# Arm keeps the last run's guarantee.
 plant arm_keeps_guarantee expander.v \
     "        else if (arm)
             guarantee <= 48'd0;
 " \
     "" || status=1
+
+# Arm leaves the last run's guarantee in the write register for one edge.
+plant arm_keeps_write_guarantee expander.v \
+    "            write_valid     <= 4'd0;
+            write_guarantee <= 48'd0;
+        end else begin" \
+    "            write_valid     <= 4'd0;
+        end else begin" || status=1
 
 exit $status

@@ -187,16 +187,12 @@ module tb_expander;
                         fail("third write to a group after its ev_full rose");
                 end
 
-            // The guarantee sampled here binds every event written at a later edge. Arm does
-            // not clear the write register, so the sample at the first edge after arm still
-            // belongs to the last run and is skipped.
-            if (cycle > 1) begin
-                if (g_time < guarantee_last)
-                    fail("guarantee went backwards");
-                guarantee_last = g_time;
-                if (g_time > guarantee_floor)
-                    guarantee_floor = g_time;
-            end
+            // The guarantee sampled here binds every event written at a later edge.
+            if (g_time < guarantee_last)
+                fail("guarantee went backwards");
+            guarantee_last = g_time;
+            if (g_time > guarantee_floor)
+                guarantee_floor = g_time;
 
             if (quiet && !done && cfg_horizon == 0 && !full_recent)
                 fail("quiet while neither finished nor blocked");
