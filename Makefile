@@ -10,10 +10,11 @@ SYNTH := build/synth
 PNR   := build/pnr
 BIT   := build/bit
 
-PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --placer static --router router2 --threads 3
+PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
+	--placer heap --router router2 --threads 3
 
 .PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-bringup test-top-smoke test-top check-constraints mutation test-top-long FORCE
-.PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status
+.PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
 .DELETE_ON_ERROR:
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
@@ -53,18 +54,23 @@ pack: $(SYNTH)/pms_top.json
 	grep -A30 "Device utilisation" $(SYNTH)/pack.log | grep -E "TRELLIS_(COMB|FF|IO)|DP16KD|EHXPLLL"
 
 # PLACE AND ROUTE
-# Every seed records nextpnr's exit status, so that four seeds can be
-# reported side by side even when some of them miss timing.
-$(PNR)/seed%/inputs.sha: $(SYNTH)/pms_top.json syn/pms_top.lpf FORCE
-	$(call stamp,$(PNR_FLAGS) --seed $*,$(SYNTH)/pms_top.json syn/pms_top.lpf)
+# A seed that misses timing ends with an error but still writes its report,
+# so that four seeds can be compared. The status file holds nextpnr's exit
+# status, and pnr_summary.py tells a timing miss from a failed run.
+$(PNR)/seed%/inputs.sha: $(SYNTH)/pms_top.json syn/pms_top.lpf syn/floorplan.py FORCE
+	$(call stamp,$(PNR_FLAGS) --seed $*,$(SYNTH)/pms_top.json syn/pms_top.lpf syn/floorplan.py)
 
 $(PNR)/seed%/status: $(PNR)/seed%/inputs.sha
 	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(SYNTH)/pms_top.json \
 		--textcfg $(@D)/pms_top.config --report $(@D)/report.json --detailed-timing-report \
-		--placed-svg $(@D)/placed.svg -l $(@D)/nextpnr.log -q; echo $$? > $@
+		--write $(@D)/routed.json -l $(@D)/nextpnr.log -q; echo $$? > $@
+
+$(PNR)/seed%/placement.png: $(PNR)/seed%/status
+	python3 syn/placement_png.py $(@D)/routed.json $@
 
 pnr: $(PNR)/seed$(SEED)/status
 	python3 syn/pnr_summary.py --committed $(SEED) $(PNR)/seed$(SEED)
+	python3 syn/check_hold.py $(PNR)/seed$(SEED)/report.json
 	python3 syn/check_crossings.py $(PNR)/seed$(SEED)/report.json
 
 # BITSTREAM
@@ -72,15 +78,17 @@ $(BIT)/inputs.sha: $(PNR)/seed$(SEED)/status FORCE
 	$(call stamp,--bootaddr $(BOOT_ADDR) seed $(SEED),$(PNR)/seed$(SEED)/status $(PNR)/seed$(SEED)/pms_top.config)
 
 $(BIT)/pms_top.bit: $(BIT)/inputs.sha
-	test "$$(cat $(PNR)/seed$(SEED)/status)" = 0
+	python3 syn/pnr_summary.py --committed $(SEED) $(PNR)/seed$(SEED)
 	ecppack --compress --bootaddr $(BOOT_ADDR) --input $(PNR)/seed$(SEED)/pms_top.config --bit $@
 
 bit: $(BIT)/pms_top.bit
 
 # FULL RUN
-full: synth $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)/status)
+full: synth $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)/placement.png)
 	python3 syn/pnr_summary.py --committed $(SEED) $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)) > $(PNR)/summary.txt; \
 		status=$$?; cat $(PNR)/summary.txt; test $$status = 0
+	python3 syn/check_hold.py $(PNR)/seed$(SEED)/report.json > $(PNR)/hold.txt; \
+		status=$$?; cat $(PNR)/hold.txt; test $$status = 0
 	python3 syn/check_crossings.py $(PNR)/seed$(SEED)/report.json > $(PNR)/crossings.txt; \
 		status=$$?; cat $(PNR)/crossings.txt; test $$status = 0
 	$(MAKE) bit

@@ -1,14 +1,26 @@
-"""Draw a small PNG of cell density from nextpnr's placement SVG."""
+"""Draw a small PNG of a placed design, each tile coloured by the unit that owns most of its cells."""
 
+import json
 import re
 import struct
 import sys
 import zlib
 
-TILE = 50.0    # SVG units between tiles
-ZOOM = 4       # pixels per tile
-RECT = re.compile(r'<rect x="([0-9.]+)" y="([0-9.]+)" width="([0-9.]+)" height="([0-9.]+)" '
-                  r'stroke="#([0-9A-Fa-f]{6})" fill="([^"]+)"/>')
+ZOOM = 4                                  # pixels per tile
+BEL = re.compile(r"X(\d+)/Y(\d+)/")
+
+# UNIT COLOURS
+UNITS = [
+    (re.compile(r"expanders\[\d+\]"), (200, 60, 60), "expanders"),
+    (re.compile(r"groups\[0\]\.u_merge_tree"), (40, 90, 220), "tree 0"),
+    (re.compile(r"groups\[1\]\.u_merge_tree"), (20, 170, 200), "tree 1"),
+    (re.compile(r"groups\[2\]\.u_merge_tree"), (130, 60, 200), "tree 2"),
+    (re.compile(r"groups\[3\]\.u_merge_tree"), (200, 60, 180), "tree 3"),
+    (re.compile(r"groups\[\d\]\.u_pin_group"), (230, 150, 30), "pin path"),
+    (re.compile(r"u_pattern_memory|u_sram_io"), (40, 160, 60), "pattern memory"),
+    (re.compile(r"u_fail_logger"), (120, 90, 40), "fail logger"),
+]
+OTHER = ((110, 110, 110), "other")
 
 
 def write_png(path, width, height, rows):
@@ -24,43 +36,54 @@ def write_png(path, width, height, rows):
                      + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+def unit_of(name):
+    for index, (pattern, _, _) in enumerate(UNITS):
+        if pattern.match(name):
+            return index
+    return len(UNITS)
+
+
 def main():
     source, target = sys.argv[1], sys.argv[2]
-    text = open(source).read()
-    view = re.search(r'viewBox="0 0 ([0-9.]+) ([0-9.]+)"', text)
-    if view is None:
-        sys.exit("placement_png: no viewBox in " + source)
-    width = int(float(view.group(1)) / TILE) + 1
-    height = int(float(view.group(2)) / TILE) + 1
-    used = [[0] * width for _ in range(height)]
-    total = [[0] * width for _ in range(height)]
+    design = json.load(open(source))
+    top = next(iter(design["modules"].values()))
 
-    count = 0
-    for match in RECT.finditer(text):
-        x, y = float(match.group(1)), float(match.group(2))
-        if float(match.group(3)) > 1000:
+    tiles = {}
+    placed = 0
+    for name, cell in top["cells"].items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if bel is None:
             continue
-        column, row = int(x / TILE), int(y / TILE)
-        total[row][column] += 1
-        if match.group(6) != "none":
-            used[row][column] += 1
-            count += 1
-    if count == 0:
+        match = BEL.match(bel)
+        if match is None:
+            sys.exit("placement_png: unknown bel " + bel)
+        key = (int(match.group(1)), int(match.group(2)))
+        counts = tiles.setdefault(key, [0] * (len(UNITS) + 1))
+        counts[unit_of(name)] += 1
+        placed += 1
+    if placed == 0:
         sys.exit("placement_png: no placed cell in " + source)
 
+    width = max(x for x, _ in tiles) + 1
+    height = max(y for _, y in tiles) + 1
+    palette = [colour for _, colour, _ in UNITS] + [OTHER[0]]
     rows = []
-    for row in range(height):
+    for y in range(height):
         pixels = []
-        for column in range(width):
-            if total[row][column] == 0:
+        for x in range(width):
+            counts = tiles.get((x, y))
+            if counts is None:
                 colour = [255, 255, 255]
             else:
-                share = used[row][column] / total[row][column]
-                colour = [int(230 - 200 * share), int(230 - 200 * share), 255]
+                owner = max(range(len(counts)), key=lambda index: counts[index])
+                share = min(1.0, sum(counts) / 16.0)
+                colour = [int(255 - (255 - part) * (0.35 + 0.65 * share)) for part in palette[owner]]
             pixels += colour * ZOOM
         rows += [pixels] * ZOOM
     write_png(target, width * ZOOM, height * ZOOM, rows)
-    print(f"placement_png: {count} placed cells, {width} x {height} tiles")
+
+    legend = ", ".join(f"{label} rgb{colour}" for _, colour, label in UNITS)
+    print(f"placement_png: {placed} placed cells, {width} x {height} tiles; {legend}, {OTHER[1]} grey")
 
 
 if __name__ == "__main__":

@@ -18,6 +18,17 @@ def load(folder):
     return status, report
 
 
+def verdict(status, report):
+    # nextpnr exits with an error on a timing miss too, after writing its report.
+    fmax = report.get("fmax", {})
+    slow = [name for name, entry in fmax.items() if entry["achieved"] < entry["constraint"]]
+    if status == 0 and fmax and not slow:
+        return "pass"
+    if fmax and slow:
+        return "timing"
+    return "fail (%d)" % status
+
+
 def main():
     parser = argparse.ArgumentParser(description="Report nextpnr results of several seeds side by side.")
     parser.add_argument("--committed", required=True, help="seed that the release is built from")
@@ -33,8 +44,8 @@ def main():
     clocks = sorted({name for _, _, report in runs for name in report.get("fmax", {})})
     width = 22
     print("%-28s" % "seed" + "".join("%*s" % (width, seed) for seed, _, _ in runs))
-    print("%-28s" % "nextpnr" + "".join("%*s" % (width, "pass" if status == 0 else "fail (%d)" % status)
-                                        for _, status, _ in runs))
+    print("%-28s" % "result" + "".join("%*s" % (width, verdict(status, report))
+                                       for _, status, report in runs))
     for clock in clocks:
         cells = []
         for _, _, report in runs:
@@ -53,7 +64,7 @@ def main():
 
     # The committed seed must meet every clock, and with more seeds at least
     # one of the others must as well.
-    passed = {seed for seed, status, _ in runs if status == 0}
+    passed = {seed for seed, status, report in runs if verdict(status, report) == "pass"}
     others = [seed for seed, _, _ in runs if seed != args.committed]
     if args.committed not in passed:
         print("committed seed %s misses timing or did not run" % args.committed)

@@ -3,9 +3,11 @@ Run records
 
 One folder per full-size run that decided something, failed ones included.
 Each has a short record, excerpts of the tools' reports and, where the
-placement finished, a density picture of it (``placement.png``, drawn by
-syn/placement_png.py from nextpnr's placement SVG). Logs, netlists and
-bitstreams are not kept here.
+placement finished, a small picture of it (``placement.png``). Up to run
+2026-12-20-c the picture shows cell density, drawn from nextpnr's placement
+SVG. Later pictures are drawn by syn/placement_png.py from the design that
+nextpnr writes, with each tile coloured by the unit that owns most of its
+cells. Logs, netlists and bitstreams are not kept here.
 
 | Run | Commit | Netlist | Outcome |
 |---|---|---|---|
