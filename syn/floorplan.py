@@ -30,15 +30,79 @@ RULES = [
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-count = {name: 0 for name in REGIONS}
-for cell_name, cell in ctx.cells:
+
+def region_of(cell_name):
     for pattern, region in RULES:
         match = re.match(pattern, cell_name)
         if match:
-            region = region.format(*match.groups())
-            ctx.constrainCellToRegion(cell_name, region)
-            count[region] += 1
-            break
+            return region.format(*match.groups())
+    return None
+
+
+# CLUSTERS
+# Yosys names a flattened cell after a net it drives, so a flip-flop can carry
+# the name of the unit across the boundary from the LUT that feeds it. Cells
+# that nextpnr places together (a LUT and its flip-flop, a carry chain, a
+# distributed RAM) are grouped first, and a group is bound only when its
+# members agree on one region.
+parent = {}
+
+
+def find(name):
+    while parent.get(name, name) != name:
+        parent[name] = parent.get(parent[name], parent[name])
+        name = parent[name]
+    return name
+
+
+def union(first, second):
+    root_first, root_second = find(first), find(second)
+    if root_first != root_second:
+        parent[root_first] = root_second
+
+
+def driver_of(cell, port_name):
+    try:
+        net = cell.ports[port_name].net
+    except (KeyError, IndexError):
+        return None
+    if net is None or net.driver.cell is None:
+        return None
+    return net.driver
+
+
+for cell_name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF":
+        driver = driver_of(cell, "DI")
+        if driver is not None and driver.cell.type == "TRELLIS_COMB":
+            union(cell_name, driver.cell.name)
+    elif cell.type == "TRELLIS_COMB":
+        for port_name in ("FCI", "WD", "WAD0", "WRE"):
+            driver = driver_of(cell, port_name)
+            if driver is not None and driver.cell.type in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+                union(cell_name, driver.cell.name)
+
+members = {}
+for cell_name, cell in ctx.cells:
+    members.setdefault(find(cell_name), []).append(cell_name)
+
+# BINDING
+# I/O registers stay with their pads and are never bound.
+PLACED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+count = {name: 0 for name in REGIONS}
+split = 0
+for group in members.values():
+    regions = {region_of(name) for name in group if ctx.cells[name].type in PLACED_TYPES} - {None}
+    if len(regions) > 1:
+        split += len(group)
+        continue
+    if regions:
+        region = regions.pop()
+        for name in group:
+            if ctx.cells[name].type in PLACED_TYPES:
+                ctx.constrainCellToRegion(name, region)
+                count[region] += 1
 
 for name in sorted(count):
     print("floorplan: %-10s %6d cells" % (name, count[name]))
+print("floorplan: %d cells left free because their cluster spans two regions" % split)
