@@ -11,7 +11,7 @@ PNR   := build/pnr
 BIT   := build/bit
 
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
-	--placer heap --router router2 --threads 3
+	--placer static --router router2 --threads 3
 
 .PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-bringup test-top-smoke test-top check-constraints mutation test-top-long FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
