@@ -1,69 +1,66 @@
 Floorplan
 =========
 
-The design fills about 70% of the logic cells, and without regions the
+The design fills about 70% of the logic cells, and without guidance the
 placer spreads every unit over the whole die. A merge tree then follows its
 twelve expanders, its nets average about nine tiles, and the trees alone hold a
-third of the estimated wire length of run 2026-12-20-c. We therefore place the
-units in regions that follow the pins and the data flow.
+third of the estimated wire length (run 2026-12-20-c, seed 1). We therefore
+fix the sites of the 144 block RAMs and let the placer gather each unit around
+its own blocks.
 
-Regions
--------
+Block RAM sites
+---------------
 
-syn/floorplan.py runs in nextpnr before placement (``--pre-place``) and binds
-each cell to a rectangle by the instance name it carries after flattening. The
-HeAP placer keeps the regions, and the static placer does not, so the flow
-uses HeAP. Tile coordinates count from the top left corner (x 0 to 126, y 0
-to 95).
+syn/floorplan.py runs in nextpnr before placement (``--pre-place``) and gives
+every DP16KD a site by its instance name. Block RAM sits in four rows at y 22,
+46, 70 and 82 (tile coordinates from the top left corner), with 52 sites in
+each row between x 4 and x 120.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Cells
+   * - Blocks
+     - Row
      - x
-     - y
-   * - pins0, pins1
-     - pin groups 0 and 1, beside channels 0 to 15 on the left edge
-     - 1 to 30
-     - 8 to 52, 44 to 92
-   * - pins2, pins3
-     - pin groups 2 and 3, beside channels 16 to 31 on the right edge
-     - 96 to 125
-     - 6 to 50, 42 to 90
-   * - tree0, tree1
-     - merge trees 0 and 1 with their input FIFOs
-     - 10 to 62
-     - 10 to 50, 44 to 92
-   * - tree2, tree3
-     - merge trees 2 and 3 with their input FIFOs
-     - 64 to 118
-     - 10 to 50, 44 to 92
-   * - expanders
-     - the twelve expanders
-     - 30 to 96
-     - 2 to 94
-   * - memory
-     - pattern memory and rings, under the SRAM balls on the top edge
-     - 10 to 116
-     - 1 to 30
+   * - tree 0 input FIFOs (24)
+     - 46
+     - 13 to 64
+   * - tree 1 input FIFOs (24)
+     - 70
+     - 13 to 64
+   * - tree 2 input FIFOs (24)
+     - 46
+     - 69 to 120
+   * - tree 3 input FIFOs (24)
+     - 70
+     - 69 to 120
+   * - pin group 0 and 2 FIFOs (8 each)
+     - 22
+     - 4 to 19, 105 to 120
+   * - pin group 1 and 3 FIFOs (8 each)
+     - 82
+     - 4 to 19, 105 to 120
+   * - prefetch rings (12)
+     - 22
+     - 46 to 73
+   * - fail buffer (4)
+     - 82
+     - 58 to 64
 
-Block RAM sits in rows at y 22, 46, 70 and 82, with 52 blocks in each. Every
-tree region spans two rows for its 24 FIFO blocks, and the pin regions reach
-the left or right end of the same rows for their eight FIFO blocks.
+The trees take the two middle rows so that the expanders between them reach
+all four at similar distance. Groups 0 and 1 have their channels on the left
+edge and groups 2 and 3 on the right, so each tree sits on its own side. The
+rings are closest to the SRAM balls on the top edge. Each tree FIFO's two
+blocks are adjacent, in input order.
 
-Regions of neighbouring units overlap, so a region bounds a unit without
-reserving its area. Control, registers, the fail logger and the host logic
-have no region.
+Logic regions
+-------------
 
-Limits
-------
-
-Yosys names a cell of the flattened netlist after a net it drives, so a cell
-on a boundary between units can carry the name of the unit on the other side.
-Logic that two groups share after merging (for example the comparisons on the
-pin time of one side) carries the name of one of them. The counts per region
-in the log of a run are therefore only close to the unit sizes. At commit
-97deff6, for example, tree 2 keeps 4,168 cells under its own name against
-about 7,500 for the other trees, and pin group 2 carries 16,091 against 6,302
-to 7,973 for the others.
+Region constraints on the logic were tried first and dropped. Yosys names a
+cell of the flattened netlist after a net it drives, so a LUT and the
+flip-flop it feeds, which share a slice, can carry the names of two units. At
+commit 97deff6 a tree FIFO's full LUT and the expander flip-flop behind it
+fell into the regions of trees 3 and 0, and HeAP stopped with no legal site.
+With cells grouped by slice first (14d432f), no seed finished its first
+placement iteration in about 17 minutes, and the runs were stopped. Block RAM names always follow their instance, so
+fixed sites carry no such risk.
