@@ -29,8 +29,8 @@ the ports and registers). The review table is doc/design_review.rst.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what is
-missing. It runs, in order:
+The test command is `make -j3 ci`, which `.ci/run` calls after installing
+what is missing. It runs the following, three at a time:
 
 * `make lint`: Verilator `-Wall` on the whole design;
 * `make check-constraints`: every port has its site and I/O standard in a bank
@@ -111,9 +111,9 @@ two per carry cell):
 11. **Assumed interface figures.** The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst). The trigger window rests on assumed input register setup and hold. No figure comes from a datasheet read here.
 12. **Release checks not yet run.** Full-length Verilator rate runs beyond `full_rate` (20,100 ticks at exactly 0.36 events per tick per group), the 90% line-coverage measure (a Verilator line-coverage run over 24 cases, on the work tree before the units were committed, gave 95.1% of its coverage points, which is not the same metric), the smoke test on the synthesized netlist, and the four-seed timing sign-off.
 13. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the message model with three events, the host link with two frames per direction; the cycle model's deadlock freedom comes from rumur's deadlock check, and a busy loop without progress is excluded by argument only.
-14. **Testbench limits.** The PLL model is ideal, so grid alignment is checked to 2 ns; `--stall` adds host SRAM reads but does not stall rings directly; the reference is only ever held low, never high; Verilator is two-state and only the Icarus smoke run sees unknown values (doc/testbench.rst). The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it.
+14. **Testbench limits.** The PLL model is ideal, so grid alignment is checked to 2 ns; `--stall` adds host SRAM reads but does not stall rings directly; the reference is only ever held low, never high; Verilator is two-state and only the Icarus smoke run sees unknown values (doc/testbench.rst). The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison: with the full level planted at 511, three such writes met reads of the same address, and the simulation RAM returned the old word, so every edge still matched. The top-level cases that fill a FIFO are `dr02_busy_group`, `dr02_prefill`, the `full_rate` runs and `long_program`. The margin is exactly two writes, so any register added between an expander and the trees must lower the full level.
 15. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
-16. **Arm-time corners not analysed.** The trees sample an expander's guarantee at the arm edge itself and so see the previous run's value for one cycle; `flush` is driven by the core abort level, so the expanders must be re-armed at least one cycle before it falls; `pin_lower` can show the previous run's time between the pin-side and core-side arms. The re-arm cases of the reset runs pass, but no test aims at these cycles.
+16. **Arm-time corners only partly covered.** Since a387cdf arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). `pin_lower` can still show the previous run's time between the pin-side and core-side arms. The re-arm cases of the reset runs pass, but no test aims at these cycles.
 17. **Planted faults found one gap.** The stuck free pointer of a prefetch ring (tests/mutation, M3) survived every case until `long_program` was added, because no earlier case ran more than 512 words without a redirect.
 18. **CI takes longer than its 20-minute aim.** The CI run at 7a5f9aa took about 22 minutes, about 10 of them in whole-design synthesis. Planted faults already run four at a time.
 19. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic, and neither was restructured.
