@@ -54,7 +54,10 @@ case $name in
     */*) source_dir=$(cd "$name" && pwd); name=$(basename "$source_dir") ;;
     *) source_dir=$root/tests/cases/$name ;;
 esac
-base=$build/$name
+# Every variant builds its own copy of the case, because the regression runs
+# the variants of one case side by side.
+base=$build/$name$suffix
+[ $sweep -eq 1 ] && base=$base.sweep
 if [ ! -f "$source_dir/case.pms" ]; then
     echo "FAIL $name: no $source_dir/case.pms" >&2
     exit 1
@@ -90,12 +93,7 @@ simulate() {
 
 # SINGLE RUN
 if [ $sweep -eq 0 ]; then
-    out=$base$suffix
-    if [ "$out" != "$base" ]; then
-        mkdir -p "$out"
-        cp "$base"/{sram.hex,regs.txt,dut.txt,run.txt,expect_edges.txt,expect_fails.txt,expect_status.txt} "$out"/
-    fi
-    simulate "$out" "${plusargs[@]}"
+    simulate "$base" "${plusargs[@]}"
     exit $?
 fi
 
@@ -103,7 +101,7 @@ fi
 result=0
 reference=
 for trigger in -23 -10 0 10 15; do
-    out=$base$suffix.sweep$trigger
+    out=$base$trigger
     mkdir -p "$out"
     cp "$base"/{sram.hex,regs.txt,dut.txt,run.txt,expect_edges.txt,expect_fails.txt,expect_status.txt} "$out"/
     simulate "$out" "${plusargs[@]}" +trigger_ns=$trigger || result=1
