@@ -4,7 +4,7 @@ Floorplan
 The design fills about 70% of the logic cells, and without guidance the
 placer spreads every unit over the whole die. A merge tree then follows its
 twelve expanders, its nets average about nine tiles, and the trees alone hold a
-third of the estimated wire length (run 2026-12-20-c, seed 1). We therefore
+third of the placed wire length (run 2026-12-20-c, seed 1, syn/wire_breakdown.py). We therefore
 fix the sites of the 144 block RAMs and let the placer gather each unit around
 its own blocks.
 
@@ -52,6 +52,11 @@ all four at similar distance. Groups 0 and 1 have their channels on the left
 edge and groups 2 and 3 on the right, so each tree sits on its own side. The
 rings are closest to the SRAM balls on the top edge. Each tree FIFO's two
 blocks are adjacent, in input order.
+
+On seed 1 of run 2026-12-20-e nextpnr's placed wire length fell from 634,315
+to 503,050 against run 2026-12-20-c, and the trees' own nets from 9.2 to 3.7
+tiles on average (syn/wire_breakdown.py). Routing still did not converge
+(runs/).
 
 Logic regions
 -------------

@@ -49,13 +49,13 @@ Other targets, run outside CI:
 
 | Target | Does |
 |---|---|
-| `make full` | synthesis, place and route on seeds 1 to 4 side by side, clock-crossing check, bitstream |
+| `make full` | synthesis, place and route with the block RAM floorplan on seeds 1 to 4 side by side, a placement picture per seed, hold and clock-crossing checks, bitstream |
 | `make units` | per-unit logic, flip-flop and EBR use from a hierarchical synthesis |
 | `make model` | the three Murphi models and their planted faults (rumur from apt) |
 
 Build output goes to build/. Each stage reruns only when the content of its
-inputs changes. On a 15-core machine `make ci` takes about 22 minutes, of which
-synthesis is about 10.
+inputs changes. On a 15-core machine `make -j3 ci` took 19 minutes at 28c9f19,
+while four place-and-route runs shared the machine.
 
 ## Status
 
@@ -67,16 +67,16 @@ channels, nothing reduced.
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11 and SR-1 to SR-4 |
 | Protocol models | pass | `make model` at 4c3d7bb: order messages 2,850,873 states, merge-node pipeline 2,672,138, host link 455,356; 11 of 11 planted faults caught |
-| Reference model and assembler | pass | CI run at 7a5f9aa: 335 unit tests and 19 self-tests |
-| Top-level testbench against the model | pass | CI run at 7a5f9aa: 30 of 30 runs, every case of tests/cases plus trigger sweeps, drift and stalls, a reset of each domain, reference loss (drive enables released 67 ns after the last reference edge, against 1 us) and an Icarus run |
-| Unit testbenches | pass | CI run at 7a5f9aa: merge tree, expander, pattern memory, pin path, top-level control, bring-up link |
-| Planted faults | 4 of 4 caught | CI run at 7a5f9aa, tests/mutation/mutants.tsv |
+| Reference model and assembler | pass | CI run at 28c9f19: 335 unit tests and 19 self-tests |
+| Top-level testbench against the model | pass | CI run at 28c9f19: 30 of 30 runs, every case of tests/cases plus trigger sweeps, drift and stalls, a reset of each domain, reference loss (drive enables released 67 ns after the last reference edge, against 1 us) and an Icarus run |
+| Unit testbenches | pass | CI run at 28c9f19: merge tree, expander, pattern memory, pin path, top-level control, bring-up link |
+| Planted faults | 4 of 4 caught | CI run at 28c9f19, tests/mutation/mutants.tsv |
 | Merge tree out of context, 120 MHz | met | 146.4 to 162.9 MHz on 12 runs (doc/merge_tree.rst), unit as committed in 70d9e9d |
 | Expander out of context, 120 MHz | met | 130.3 to 140.4 MHz on 6 runs (doc/expander.rst), 7a3c4a0 |
 | Pattern memory out of context, 167 and 120 MHz | met | sram_clk 188.7 to 199.3, core_clk 177.0 to 186.1 MHz on 3 seeds (doc/pattern_memory.rst), 6b91f5b |
 | Pin path out of context, 120 and 167 MHz | core met, pin and sram 1 of 3 seeds | core_clk 132.1 to 134.8, pin_clk 164.5 to 168.3, sram_clk 166.8 to 167.7 MHz (doc/pin_path.rst), 4a1fb46 |
-| Whole design synthesized and packed | done | CI run at 7a5f9aa: 59,770 of 83,640 TRELLIS_COMB (71%), 53,671 flip-flops, 144 of 208 EBR, 3 PLLs, 223 I/O |
-| Place and route of the whole design | placed, routing not converged | runs/2026-12-20-c, commit b0abc11: router2 stopped at 23,174 to 41,502 overused wires on four seeds |
+| Whole design synthesized and packed | done | CI run at 28c9f19: 61,605 of 83,640 TRELLIS_COMB (73%), 54,994 flip-flops, 144 of 208 EBR, 3 PLLs, 223 I/O |
+| Place and route of the whole design | placed, routing not converged | runs/2026-12-20-e, commit 608714e: with the block RAM floorplan router2 fell to between 7,767 and 8,541 overused wires on four seeds and stopped falling (23,174 to 41,502 without it, runs/2026-12-20-c) |
 | Timing closure of every clock | not met | see Known issues |
 | Bitstream | not packed | needs a routed design |
 | Host link, match loops | not built | see Known issues |
@@ -98,7 +98,7 @@ two per carry cell):
 
 ## Known issues
 
-1. **Timing closure is not met, and the full-size routing has not converged.** After placement of run 2026-12-20-c (commit b0abc11) nextpnr estimates core_clk at 46.9 to 51.1 MHz against 90, pin_clk at 57.6 to 69.8 MHz against 125 and sram_clk at 82.0 to 102.2 MHz against 125 over the four seeds, while every unit met its clock plus a third out of context. The placement is spread evenly over the whole die with no floorplan. One cause is visible in the RTL: an expander's write strobe to its four tree input FIFOs depends combinationally on their four full flags (`main_blocked` in rtl/expander/expander.v), so one core cycle holds two routes between an expander and trees on the far side of the die. The planned fix is a registered write stage that carries the guarantee with the event, FIFO full flags raised early enough to cover it, and placement regions per group. Router1 stalled on the first run, and router2 did not converge on the second and third, at 64% and 71% use (runs/).
+1. **The full-size routing has not converged, and timing closure is not met.** With the block RAM sites of syn/floorplan.py (doc/floorplan.rst) the placed wire length fell by a fifth and router2 reached about 8,000 overused wires on every seed of run 2026-12-20-e (commit 608714e), from about 96,000 at its first iteration, but then stopped falling (runs/). Without the floorplan it had stopped at 23,174 to 41,502 (run 2026-12-20-c), and router1 had worked through two thirds of the arcs in 108 minutes (run 2026-12-20-d). Placement with timing weights off (`--no-tmdriv`, three more seeds) used less wire but fell more slowly. The remaining overuse lies where the trees meet the expanders in the middle of the die and in the pin paths along the left and right edges (router2 heat maps, run 2026-12-20-e). nextpnr's estimates after placement are core_clk 51.5 to 61.4 MHz against 90, pin_clk 68.9 to 75.4 MHz against 125 and sram_clk 65.6 to 67.8 MHz against 125, while every unit met its clock plus a third out of context. No routed timing, hold figure (syn/check_hold.py), routed crossing check or bitstream exists yet. The core and pin resets now run on global networks and the expander's write stage is registered, and neither changed the routing demand visibly. Logic region constraints could not be used, because flattened cell names do not always follow their unit (doc/floorplan.rst).
 2. **The gigabit MAC and host protocol engine are not built.** Registers, SRAM loads and fail-buffer reads reach the design through the testbench host path (`host_stub`) in simulation and through a bring-up command link on the RGMII pins in hardware (doc/units.rst, Bring-up command link). The link has no sequence numbers, so the replay rules of doc/host_protocol.rst (DR-09), the session rule after a reset of the protocol engine (SR-1 resend) and the reboot command (DR-06) have no RTL and no top-level test yet. ARP, UDP and MDIO are absent, and the RGMII receive budget (DR-08) cannot be computed until the MAC exists.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **SRAM read timing was one cycle late before commit ba62abf.** The controller first expected read data one SRAM cycle after a pipelined ZBT part drives it, and both SRAM models followed it, so every test passed. It now takes the data at the edge where write data would be taken (`READ_DELAY = 5`), both models drive read data after edge `n + 1`, and the unit testbench fails on the old latency. The full-size run 2026-12-20-c was made before this change. The unit testbench now also accepts a host write lost when an SRAM reset follows within 100 ns of its acceptance, which is the controller's documented behaviour.
@@ -113,7 +113,9 @@ two per carry cell):
 13. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the message model with three events, the host link with two frames per direction; the cycle model's deadlock freedom comes from rumur's deadlock check, and a busy loop without progress is excluded by argument only.
 14. **Testbench limits.** The PLL model is ideal, so grid alignment is checked to 2 ns; `--stall` adds host SRAM reads but does not stall rings directly; the reference is only ever held low, never high; Verilator is two-state and only the Icarus smoke run sees unknown values (doc/testbench.rst). The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison: with the full level planted at 511, three such writes met reads of the same address, and the simulation RAM returned the old word, so every edge still matched. The top-level cases that fill a FIFO are `dr02_busy_group`, `dr02_prefill`, the `full_rate` runs and `long_program`. The margin is exactly two writes, so any register added between an expander and the trees must lower the full level.
 15. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
-16. **Arm-time corners only partly covered.** Since a387cdf arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). `pin_lower` can still show the previous run's time between the pin-side and core-side arms. The re-arm cases of the reset runs pass, but no test aims at these cycles.
+16. **Arm-time corners only partly covered.** Since a387cdf, arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). `pin_lower` can still show the previous run's time between the pin-side and core-side arms. The re-arm cases of the reset runs pass, but no test aims at these cycles.
 17. **Planted faults found one gap.** The stuck free pointer of a prefetch ring (tests/mutation, M3) survived every case until `long_program` was added, because no earlier case ran more than 512 words without a redirect.
-18. **CI takes longer than its 20-minute aim.** The CI run at 7a5f9aa took about 22 minutes, about 10 of them in whole-design synthesis. Planted faults already run four at a time.
+18. **CI is close to its 20-minute aim.** The CI run at 28c9f19 took 19 minutes with its targets three at a time, on a machine that was also running four place-and-route seeds. Whole-design synthesis alone takes about 10 minutes of it.
 19. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic, and neither was restructured.
+20. **Hold is judged without clock skew.** nextpnr 0.11 computes minimum arrival times but prints no hold report and puts no clock network delay on either end of a path. syn/check_hold.py therefore compares the smallest same-clock minimum arrival with the largest register hold time of the Trellis database (0.33 ns, block RAM write enable). It was seen to fail on a report with a short path and on one without minimum delays, and has not yet run on a routed design.
+21. **Floorplan by block RAM only.** Logic regions were dropped because flattened cell names do not always follow their unit, so the placer is guided only by the 144 block RAM sites (doc/floorplan.rst). The estimated sram_clk rate fell from 82.0 to 102.2 MHz (run 2026-12-20-c) to 65.6 to 67.8 MHz with this floorplan (run 2026-12-20-e), and the cause has not been read from a report.
