@@ -54,9 +54,9 @@ of the PLL that makes the clock, and the domain's soft-reset bit in
 The core and pin resets leave their synchronizers through a DCCA and run on
 two global networks beside the six clocks. nextpnr routes loads other than
 clock pins (here the LSR inputs) only from global networks 0 to 7, so no more
-than two resets can go this way. The release reaches the 38,000 core and 6,000
-pin flip-flops with the skew of a clock and uses no fabric routing. The SRAM,
-control and receive resets stay in the fabric.
+than two resets can go this way. The release reaches about 42,500 core and
+3,000 pin flip-flops (netlist of 97deff6) with the skew of a clock and uses no
+fabric routing. The SRAM, control and receive resets stay in the fabric.
 
 .. list-table::
    :header-rows: 1

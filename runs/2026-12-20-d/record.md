@@ -33,7 +33,7 @@ Estimated clock rates after placement (MHz):
 
 ## What it showed
 
-The global resets took 38,000 loads off the fabric but changed the first
+The global resets took about 45,500 loads off the fabric but changed the first
 router2 iteration by less than 1% (101,805 overused wires in run
 2026-12-20-c, 101,176 here), and the HeAP placer gave the same demand as the
 static one. Router1 worked through two thirds of the arcs in 108 minutes, too
