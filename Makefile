@@ -141,7 +141,7 @@ mutation:
 model:
 	bash formal/run_models.sh
 
-ci: lint check-constraints test pack mutation
+ci: pack lint check-constraints test mutation
 
 test-top-long:
 	bash tb/top/run_case.sh full_rate

@@ -30,7 +30,8 @@ the ports and registers). The review table is doc/design_review.rst.
 ## Building and testing
 
 The test command is `make -j3 ci`, which `.ci/run` calls after installing
-what is missing. It runs the following, three at a time:
+what is missing. It runs the following, three at a time, with synthesis
+started first because it is the longest:
 
 * `make lint`: Verilator `-Wall` on the whole design;
 * `make check-constraints`: every port has its site and I/O standard in a bank
