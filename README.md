@@ -55,8 +55,8 @@ Other targets, run outside CI:
 | `make model` | the three Murphi models and their planted faults (rumur from apt) |
 
 Build output goes to build/. Each stage reruns only when the content of its
-inputs changes. On a 15-core machine `make -j3 ci` took 19 minutes at 28c9f19,
-while four place-and-route runs shared the machine.
+inputs changes. On a 15-core machine `make -j3 ci` took 19 minutes at 5308b0f
+(19 minutes also at 28c9f19, with four place-and-route runs beside it).
 
 ## Status
 
@@ -116,7 +116,7 @@ two per carry cell):
 15. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
 16. **Arm-time corners only partly covered.** Since a387cdf, arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). `pin_lower` can still show the previous run's time between the pin-side and core-side arms. The re-arm cases of the reset runs pass, but no test aims at these cycles.
 17. **Planted faults found one gap.** The stuck free pointer of a prefetch ring (tests/mutation, M3) survived every case until `long_program` was added, because no earlier case ran more than 512 words without a redirect.
-18. **CI is close to its 20-minute aim.** The CI run at 28c9f19 took 19 minutes with its targets three at a time, on a machine that was also running four place-and-route seeds. Whole-design synthesis alone takes about 10 minutes of it.
+18. **CI is close to its 20-minute aim.** The CI run at 5308b0f took 19 minutes 19 seconds with its targets three at a time. Synthesis is listed first, but make still started it only after the testbenches had taken their slots, and it takes about 10 minutes of the total.
 19. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic, and neither was restructured.
 20. **Hold is judged without clock skew.** nextpnr 0.11 computes minimum arrival times but prints no hold report and puts no clock network delay on either end of a path. syn/check_hold.py therefore compares the smallest same-clock minimum arrival with the largest register hold time of the Trellis database (0.33 ns, block RAM write enable). It was seen to fail on a report with a short path and on one without minimum delays, and has not yet run on a routed design.
 21. **Floorplan by block RAM only.** Logic regions were dropped because flattened cell names do not always follow their unit, so the placer is guided only by the 144 block RAM sites (doc/floorplan.rst). The estimated sram_clk rate fell from 82.0 to 102.2 MHz (run 2026-12-20-c) to 65.6 to 67.8 MHz with this floorplan (run 2026-12-20-e), and the cause has not been read from a report.
