@@ -189,8 +189,8 @@ cursor every cycle, so an empty queue reads the cursor.
 
 When the program is finished the cursor is set to all ones, so ``g_time``
 reads the maximum time three cycles after ``done``. Arm clears the guarantee
-and the write register,
-and it is not updated in the first cycle after arm, while the queue's free
+and the write register, and the guarantee is not updated in the first cycle
+after arm, while the queue's free
 entry still holds the last run's cursor. A stopped or aborted expander keeps
 its guarantee. The guarantee is a registered function of the previous cycle's
 state, so it is one cycle more conservative than the rule requires, and it
@@ -314,8 +314,8 @@ full flags are off, random or held in long blocks. Each case checks:
 * no more than two writes to a group after the edge at which its ``ev_full``
   rose, and at most one ``ev_valid`` bit
 * every event at or after every ``g_time`` sampled at an earlier edge, and a
-  guarantee that never decreases within a run (DR-01), where the sample at the
-  first edge after arm is skipped because arm does not clear the write register
+  guarantee that never decreases within a run (DR-01), the sample at the first
+  edge after arm included
 * no event at or beyond ``pin_lower + 2^30``
 * the ring protocol, with no pop together with a pointer operation, no mark
   while marked, no rewind or unmark without a mark and at most 256 words held
@@ -351,8 +351,9 @@ followed by arm.
      - clean
 
 ``plant.sh`` puts one fault at a time into a copy of the RTL and requires the
-testbench to fail on it, with seed 1 and 20 random programs. All seven are
-caught.
+testbench to fail on it, with seed 1 and 20 random programs. All eight are
+caught. A copy that does not build counts as a failure of the script, not as a
+caught fault.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +373,8 @@ caught.
    * - ``ev_full`` registered twice, so three writes follow its rise
      - 58, first ``loop256_x1``
    * - arm leaves the guarantee of the last run
+     - 76, first ``loop1_x1``
+   * - arm leaves the last run's guarantee in the write register
      - 76, first ``loop1_x1``
 
 The unit testbench does not cover loops with thousands of passes (random

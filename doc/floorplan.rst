@@ -3,10 +3,10 @@ Floorplan
 
 The design fills about 70% of the logic cells, and without guidance the
 placer spreads every unit over the whole die. A merge tree then follows its
-twelve expanders, its nets average about nine tiles, and the trees alone hold a
-third of the placed wire length (run 2026-12-20-c, seed 1, syn/wire_breakdown.py). We therefore
-fix the sites of the 144 block RAMs and let the placer gather each unit around
-its own blocks.
+twelve expanders, its nets average about nine tiles, and the trees alone hold
+a third of the placed wire length (run 2026-12-20-c, seed 1,
+syn/wire_breakdown.py). We therefore fix the sites of the 144 block RAMs and
+let the placer gather each unit around its own blocks.
 
 Block RAM sites
 ---------------
@@ -67,5 +67,5 @@ flip-flop it feeds, which share a slice, can carry the names of two units. At
 commit 97deff6 a tree FIFO's full LUT and the expander flip-flop behind it
 fell into the regions of trees 3 and 0, and HeAP stopped with no legal site.
 With cells grouped by slice first (14d432f), no seed finished its first
-placement iteration in about 17 minutes, and the runs were stopped. Block RAM names always follow their instance, so
-fixed sites carry no such risk.
+placement iteration in about 17 minutes, and the runs were stopped. Block RAM
+names always follow their instance, so fixed sites carry no such risk.

@@ -242,7 +242,7 @@ module clock_reset #(
     );
 
     // GLOBAL RESETS
-    // The core and pin resets reach about 38,000 and 6,000 flops. They are
+    // The core and pin resets reach about 42,500 and 3,000 flops. They are
     // carried on two spare global networks so that their release is skewed
     // like a clock and they take no fabric routing.
     DCCA core_rst_buffer (

@@ -99,11 +99,11 @@ two per carry cell):
 
 ## Known issues
 
-1. **The full-size routing has not converged, and timing closure is not met.** With the block RAM sites of syn/floorplan.py (doc/floorplan.rst) the placed wire length fell by a fifth and router2 reached about 8,000 overused wires on every seed of run 2026-12-20-e (commit 608714e), from about 96,000 at its first iteration, but then stopped falling (runs/). Without the floorplan it had stopped at 23,174 to 41,502 (run 2026-12-20-c), and router1 had worked through two thirds of the arcs in 108 minutes (run 2026-12-20-d). Placement with timing weights off (`--no-tmdriv`, three more seeds) used less wire but fell more slowly. The remaining overuse lies where the trees meet the expanders in the middle of the die and in the pin paths along the left and right edges (router2 heat maps, run 2026-12-20-e). nextpnr's estimates after placement are core_clk 51.5 to 61.4 MHz against 90, pin_clk 68.9 to 75.4 MHz against 125 and sram_clk 65.6 to 67.8 MHz against 125, while every unit met its clock plus a third out of context. No routed timing, hold figure (syn/check_hold.py), routed crossing check or bitstream exists yet. The core and pin resets now run on global networks and the expander's write stage is registered, and neither changed the routing demand visibly. Logic region constraints could not be used, because flattened cell names do not always follow their unit (doc/floorplan.rst).
+1. **The full-size routing has not converged, and timing closure is not met.** With the block RAM sites of syn/floorplan.py (doc/floorplan.rst) the placed wire length fell by a fifth and router2 reached about 8,000 overused wires on every seed of run 2026-12-20-e (commit 608714e), from about 96,000 at its first iteration, but then stopped falling (runs/). Without the floorplan it had stopped at 23,174 to 41,502 (run 2026-12-20-c), and router1 had worked through two thirds of the arcs in 108 minutes (run 2026-12-20-d). Placement with timing weights off (`--no-tmdriv`, three more seeds) used less wire but fell more slowly. The remaining overuse lies where the trees meet the expanders in the middle of the die and in the pin paths along the left and right edges (router2 heat maps, run 2026-12-20-e). nextpnr's estimates after placement are core_clk 51.5 to 61.4 MHz against 90, pin_clk 68.9 to 75.4 MHz against 125 and sram_clk 65.6 to 67.8 MHz against 125, while every unit met its clock plus a third out of context. No routed timing, hold figure (syn/check_hold.py), routed crossing check or bitstream exists yet, and the steps of `make full` after routing (placement picture, summary, hold and crossing checks, bitstream) have never run to their end. That nextpnr writes its report before it exits on a timing miss was read in its source, not seen in a run. The out-of-context figures of the expander and the merge tree in Status predate the write stage and were not measured again. The core and pin resets now run on global networks and the expander's write stage is registered, and neither changed the routing demand visibly. Logic region constraints could not be used, because flattened cell names do not always follow their unit (doc/floorplan.rst).
 2. **The gigabit MAC and host protocol engine are not built.** Registers, SRAM loads and fail-buffer reads reach the design through the testbench host path (`host_stub`) in simulation and through a bring-up command link on the RGMII pins in hardware (doc/units.rst, Bring-up command link). The link has no sequence numbers, so the replay rules of doc/host_protocol.rst (DR-09), the session rule after a reset of the protocol engine (SR-1 resend) and the reboot command (DR-06) have no RTL and no top-level test yet. ARP, UDP and MDIO are absent, and the RGMII receive budget (DR-08) cannot be computed until the MAC exists.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **SRAM read timing was one cycle late before commit ba62abf.** The controller first expected read data one SRAM cycle after a pipelined ZBT part drives it, and both SRAM models followed it, so every test passed. It now takes the data at the edge where write data would be taken (`READ_DELAY = 5`), both models drive read data after edge `n + 1`, and the unit testbench fails on the old latency. The full-size run 2026-12-20-c was made before this change. The unit testbench now also accepts a host write lost when an SRAM reset follows within 100 ns of its acceptance, which is the controller's documented behaviour.
-5. **Logic use is above the unit table.** The merge trees (18,720 against 14,000), the pin groups (12,482 against 8,000), the pattern memory (5,315 against 1,800) and the control units (2,919 against 1,500) exceed their estimates, and the whole design comes to 57,541 against 47,800 with the MAC still missing (Status, `make units` at b0abc11). The device still fits at 71% of its logic cells after packing.
+5. **Logic use is above the unit table.** The merge trees (18,720 against 14,000), the pin groups (12,482 against 8,000), the pattern memory (5,315 against 1,800) and the control units (2,919 against 1,500) exceed their estimates, and the whole design comes to 57,541 against 47,800 with the MAC still missing (Status, `make units` at b0abc11). The per-unit figures predate the write stage of 0041221. The device still fits at 73% of its logic cells after packing (CI run at 28c9f19).
 6. **The expander misses its own size estimate** by about 4% (1,558 LUT4 against about 1,500, out-of-context synthesis with wide LUTs in doc/expander.rst at 7a3c4a0; the hierarchical `-nowidelut` figure in Status is 1,393 per expander). An abc9 delay target of 4 ns brings it to 1,485 but loses timing margin on one of three seeds (doc/expander.rst).
 7. **The pin path misses its out-of-context margin.** `pin_clk` and `sram_clk` reach 167 MHz on one of three seeds (164.5 to 168.3 MHz), limited by the block RAM's clock-to-output. The EBR output register would remove about 3 ns but is not inferred from `sdp_ram` (doc/pin_path.rst).
 8. **Routed crossing delays are not checked yet.** doc/crossings.rst lists every crossing with its synchronizer and bound, but `syn/check_crossings.py` needs a routed report of the whole design, and the units' crossings were measured only out of context.
@@ -111,7 +111,7 @@ two per carry cell):
 10. **LVDS inputs on 3.3 V banks.** `ref_in` and `trig_in` are LVDS inputs in bank 7 at 3.3 V VCCIO. nextpnr accepts this; it was not confirmed from a device datasheet.
 11. **Assumed interface figures.** The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst). The trigger window rests on assumed input register setup and hold. No figure comes from a datasheet read here.
 12. **Release checks not yet run.** Full-length Verilator rate runs beyond `full_rate` (20,100 ticks at exactly 0.36 events per tick per group), the 90% line-coverage measure (a Verilator line-coverage run over 24 cases, on the work tree before the units were committed, gave 95.1% of its coverage points, which is not the same metric), the smoke test on the synthesized netlist, and the four-seed timing sign-off.
-13. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the message model with three events, the host link with two frames per direction; the cycle model's deadlock freedom comes from rumur's deadlock check, and a busy loop without progress is excluded by argument only.
+13. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the message model with three events, the host link with two frames per direction; the cycle model's deadlock freedom comes from rumur's deadlock check, and a busy loop without progress is excluded by argument only. The models were last run at 4c3d7bb and were not updated for the registered write stage and the early full flag of 0041221, so the two-write margin rests on the unit and top-level checks alone.
 14. **Testbench limits.** The PLL model is ideal, so grid alignment is checked to 2 ns; `--stall` adds host SRAM reads but does not stall rings directly; the reference is only ever held low, never high; Verilator is two-state and only the Icarus smoke run sees unknown values (doc/testbench.rst). The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison: with the full level planted at 511, three such writes met reads of the same address, and the simulation RAM returned the old word, so every edge still matched. The top-level cases that fill a FIFO are `dr02_busy_group`, `dr02_prefill`, the `full_rate` runs and `long_program`. The margin is exactly two writes, so any register added between an expander and the trees must lower the full level.
 15. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
 16. **Arm-time corners only partly covered.** Since a387cdf, arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). `pin_lower` can still show the previous run's time between the pin-side and core-side arms. The re-arm cases of the reset runs pass, but no test aims at these cycles.

@@ -40,12 +40,11 @@ static one. Router1 worked through two thirds of the arcs in 108 minutes, too
 slowly to finish in the time left. The write stage did not move the core_clk
 estimate either, so the limit lies elsewhere.
 
-A wire-length breakdown by the unit that drives each net (syn/wire_breakdown.py),
-on a rerun of the
-placement of run 2026-12-20-c, seed 1 (the same wire length at every step),
-gave the cause: the trees' own nets made up 34% of
-the placed wire length, at an average of 9.2 tiles against 2.6 for the
-expanders' and 3.4 for the pin groups'. Each tree followed its twelve
+A wire-length breakdown by the unit that drives each net
+(syn/wire_breakdown.py), on a rerun of the placement of run 2026-12-20-c,
+seed 1 (the same wire length at every step), gave the cause: the trees' own
+nets made up 34% of the placed wire length, at an average of 9.2 tiles against
+2.6 for the expanders' and 3.4 for the pin groups'. Each tree followed its twelve
 expanders over the whole die. The next runs fix this with a floorplan
 (doc/floorplan.rst).
 

@@ -18,8 +18,8 @@ Info: 	        TRELLIS_COMB:   61605/  83640    73%
 ## Placement
 
 Fixing the 144 block RAMs cut the placed wire length by a fifth, from 629,469
-to 655,456 on the three unplanned runs of 2026-12-20-d to 503,050 to 506,862
-here. Estimated clock rates after placement (MHz):
+to 655,456 on the three unplanned runs of 2026-12-20-d (commit 0041221, whose
+netlist lacks only the arm changes of a387cdf) to 503,050 to 506,862 here. Estimated clock rates after placement (MHz):
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
