@@ -1,13 +1,13 @@
 """Draw a small PNG of a placed design, each tile coloured by the unit that owns most of its cells."""
 
-import json
 import re
 import struct
 import sys
 import zlib
 
+from placed_design import load
+
 ZOOM = 4                                  # pixels per tile
-BEL = re.compile(r"X(\d+)/Y(\d+)/")
 
 # UNIT COLOURS
 UNITS = [
@@ -45,24 +45,13 @@ def unit_of(name):
 
 def main():
     source, target = sys.argv[1], sys.argv[2]
-    design = json.load(open(source))
-    top = next(iter(design["modules"].values()))
+    _, sites = load(source, "placement_png")
 
     tiles = {}
-    placed = 0
-    for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        if bel is None:
-            continue
-        match = BEL.match(bel)
-        if match is None:
-            sys.exit("placement_png: unknown bel " + bel)
-        key = (int(match.group(1)), int(match.group(2)))
+    for name, key in sites.items():
         counts = tiles.setdefault(key, [0] * (len(UNITS) + 1))
         counts[unit_of(name)] += 1
-        placed += 1
-    if placed == 0:
-        sys.exit("placement_png: no placed cell in " + source)
+    placed = len(sites)
 
     width = max(x for x, _ in tiles) + 1
     height = max(y for _, y in tiles) + 1

@@ -3,11 +3,11 @@
 
 import argparse
 import collections
-import json
 import re
 import sys
 
-BEL = re.compile(r"X(\d+)/Y(\d+)/")
+from placed_design import load
+
 UNITS = ("expanders[]", "groups[].u_merge_tree", "groups[].u_pin_group", "u_pattern_memory",
          "u_fail_logger", "u_regs", "u_run_control", "u_timebase", "u_bringup", "u_host")
 SKIPPED_PORTS = {"CLK", "CLKA", "CLKB", "LSR", "WCK"}
@@ -27,19 +27,7 @@ def main():
     parser.add_argument("design", help="JSON written by nextpnr --write after placement")
     args = parser.parse_args()
 
-    with open(args.design) as handle:
-        top = next(iter(json.load(handle)["modules"].values()))
-
-    # CELL SITES
-    site = {}
-    for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        if bel:
-            match = BEL.match(bel)
-            site[name] = (int(match.group(1)), int(match.group(2)))
-    if not site:
-        print("wire_breakdown: no placed cell in " + args.design)
-        return 1
+    top, site = load(args.design, "wire_breakdown")
 
     # NETS
     pins = collections.defaultdict(list)
