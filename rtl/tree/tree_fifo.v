@@ -21,12 +21,12 @@ module tree_fifo (
 
     reg  [9:0]  write_ptr;
     reg  [9:0]  read_ptr;
+    reg  [9:0]  level;                // write_ptr - read_ptr
     reg         fetched;              // read_data holds an entry not yet in the head
     reg         full;
     reg  [47:0] guarantee;
     wire [57:0] read_data;
 
-    wire [9:0] level   = write_ptr - read_ptr;
     wire       write   = in_valid & !flush;
     wire       stored  = write_ptr != read_ptr;
     wire       load    = fetched & (!out_valid | out_pop);
@@ -37,7 +37,12 @@ module tree_fifo (
     // The expander sees in_full one edge late and has one event in its write
     // stage, so two writes can still arrive after the flag rises.
     localparam [9:0] FULL_LEVEL = 10'd510;
-    wire [9:0] level_next = level + {9'd0, write} - {9'd0, read};
+
+    // The three outcomes of the next level are compared ahead of the write
+    // and read strobes, to keep two carry chains off the full path.
+    wire full_if_write = level >= FULL_LEVEL - 10'd1;
+    wire full_if_hold  = level >= FULL_LEVEL;
+    wire full_if_read  = level >= FULL_LEVEL + 10'd1;
 
     sdp_ram #(
         .WIDTH      (58),
@@ -59,11 +64,13 @@ module tree_fifo (
         if (core_rst) begin
             write_ptr <= 10'd0;
             read_ptr  <= 10'd0;
+            level     <= 10'd0;
             fetched   <= 1'b0;
             full      <= 1'b1;
         end else if (flush) begin
             // Flush drops the stored entries by moving the read pointer up.
             read_ptr <= write_ptr;
+            level    <= 10'd0;
             fetched  <= 1'b0;
             full     <= 1'b1;
         end else begin
@@ -77,7 +84,14 @@ module tree_fifo (
             else if (load)
                 fetched <= 1'b0;
 
-            full <= level_next >= FULL_LEVEL;
+            if (write & !read) begin
+                level <= level + 10'd1;
+                full  <= full_if_write;
+            end else if (read & !write) begin
+                level <= level - 10'd1;
+                full  <= full_if_read;
+            end else
+                full  <= full_if_hold;
         end
 
     assign in_full = full | flush;
