@@ -11,7 +11,7 @@ PNR   := build/pnr
 BIT   := build/bit
 
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
-	--placer static --router router2 --threads 3
+	--placer static --router router1 --threads 3
 
 .PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-bringup test-top-smoke test-top check-constraints mutation test-top-long FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
@@ -84,14 +84,25 @@ $(BIT)/pms_top.bit: $(BIT)/inputs.sha
 bit: $(BIT)/pms_top.bit
 
 # FULL RUN
+# Every check runs even when an earlier one fails, so that a run that misses
+# timing still reports its hold, crossings and packing. The release bitstream
+# comes from `make bit`, which needs the committed seed to meet timing.
 full: synth $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)/placement.png)
-	python3 syn/pnr_summary.py --committed $(SEED) $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)) > $(PNR)/summary.txt; \
-		status=$$?; cat $(PNR)/summary.txt; test $$status = 0
-	python3 syn/check_hold.py $(PNR)/seed$(SEED)/report.json > $(PNR)/hold.txt; \
-		status=$$?; cat $(PNR)/hold.txt; test $$status = 0
-	python3 syn/check_crossings.py $(PNR)/seed$(SEED)/report.json > $(PNR)/crossings.txt; \
-		status=$$?; cat $(PNR)/crossings.txt; test $$status = 0
-	$(MAKE) bit
+	@status=0; \
+	python3 syn/pnr_summary.py --committed $(SEED) $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)) \
+		> $(PNR)/summary.txt || status=1; \
+	cat $(PNR)/summary.txt; \
+	for seed in $(SEEDS); do \
+		echo "hold, seed $$seed"; \
+		python3 syn/check_hold.py $(PNR)/seed$$seed/report.json > $(PNR)/seed$$seed/hold.txt || status=1; \
+		cat $(PNR)/seed$$seed/hold.txt; \
+	done; \
+	python3 syn/check_crossings.py $(PNR)/seed$(SEED)/report.json > $(PNR)/crossings.txt || status=1; \
+	cat $(PNR)/crossings.txt; \
+	ecppack --compress --bootaddr $(BOOT_ADDR) --input $(PNR)/seed$(SEED)/pms_top.config \
+		--bit $(PNR)/seed$(SEED)/pms_top.bit || status=1; \
+	ls -l $(PNR)/seed$(SEED)/pms_top.bit; \
+	exit $$status
 
 # CHECKS
 check-constraints:

@@ -252,47 +252,64 @@ selects the static placer and ``DELAY_PS`` sets an abc9 delay target. Output
 goes to ``build/expander/ooc``. The expander must meet 120 MHz out of context to
 leave margin for 90 MHz in the full device.
 
-.. list-table::
+.. list-table:: Use at ecba972
    :header-rows: 1
 
    * - Resource
      - Count
    * - LUT4, total
-     - 1,558
+     - 1,651
    * - of which logic
-     - 1,038
+     - 1,131
    * - of which carry (188 CCU2C)
      - 376
    * - of which LUT RAM and its write ports (24 DPR16X4)
      - 144
    * - Flip-flops
-     - 1,224
+     - 1,334
 
-.. list-table::
+.. list-table:: Fmax of ``core_clk``, 120 MHz target
    :header-rows: 1
 
-   * - Placer
+   * - RTL
+     - Placer
      - Seed 1
      - Seed 2
      - Seed 3
-   * - heap
+   * - ecba972
+     - heap
+     - 120.2 MHz
+     - 125.5 MHz
+     - 142.3 MHz
+   * - ecba972
+     - static
+     - 137.6 MHz
+     - 141.1 MHz
+     - 136.8 MHz
+   * - 7a3c4a0
+     - heap
      - 130.3 MHz
      - 134.1 MHz
      - 140.1 MHz
-   * - static
+   * - 7a3c4a0
+     - static
      - 140.4 MHz
      - 132.9 MHz
      - 136.4 MHz
 
-The worst paths are the stall chain from the stop flags through the decoder
-into the fetch buffer's clock enable, and the generator's serial decode into
-the first event stage, both about 7.6 ns. The estimate of about 1,500 LUTs is
-exceeded by 4%, so twelve expanders take about 18,700 against 18,000.
+Every run passes, but heap seed 1 by only 0.2 MHz. The registered write stage
+of 0041221 added 93 LUTs and 110 flip-flops against 7a3c4a0. The worst paths
+at ecba972 are the stall chain from the fetch buffer's head through the
+decoder's done and serial flags and the abort term into the fetch buffer's
+clock enable, ten LUTs and 8.0 to 8.3 ns on the two slow heap seeds, and the
+generator's serial decode into its output registers, 7.1 to 7.3 ns with the
+static placer. The estimate of about 1,500 LUTs is exceeded by 10%, so twelve
+expanders take about 19,800 against 18,000.
 
-Most of the excess comes from abc9 mapping for least depth. With a delay
-target of 4 ns (``DELAY_PS=4000``) the expander takes 1,485 LUTs, but heap
-seed 3 then falls to 114.6 MHz, so we keep the default mapping. By block, with
-hierarchy kept, the generator takes about 500 LUTs, the fetch unit about 300
+At 7a3c4a0 most of the excess came from abc9 mapping for least depth. With a
+delay target of 4 ns (``DELAY_PS=4000``) the expander took 1,485 LUTs, but
+heap seed 3 then fell to 114.6 MHz, so we keep the default mapping. By block,
+with hierarchy kept, the generator takes about 500 LUTs, the fetch unit about 300
 and the rest of the top level about 790, of which the two LUT RAMs are 144.
 
 Verification

@@ -245,46 +245,63 @@ select the variant.
 .. list-table:: Fmax of ``core_clk`` in MHz, 120 MHz target
    :header-rows: 1
 
-   * - Synthesis
+   * - RTL
+     - Synthesis
      - Placer
      - Seed 1
      - Seed 2
      - Seed 3
-   * - ``-nowidelut``
+   * - ecba972
+     - ``-nowidelut``
      - heap
-     - 155.4
-     - 157.7
-     - 154.5
-   * - ``-nowidelut``
-     - static
-     - 159.0
      - 158.8
-     - 155.8
-   * - wide LUTs
+     - 156.5
+     - 157.8
+   * - ecba972
+     - ``-nowidelut``
+     - static
+     - 163.1
+     - 157.1
+     - 166.8
+   * - 0041221
+     - ``-nowidelut``
+     - static
+     - 120.4
+     - 122.7
+     - 122.1
+   * - 70d9e9d
+     - wide LUTs
      - heap
      - 153.0
      - 158.5
      - 150.4
-   * - wide LUTs
+   * - 70d9e9d
+     - wide LUTs
      - static
      - 161.9
      - 162.9
      - 146.4
 
-Every run passes. In eleven of the twelve the critical path is the EBR read
-data into a FIFO head register: 4.1 to 4.3 ns of EBR clock-to-output, one LUT
-and 1.7 to 2.6 ns of routing. In the other (wide LUTs, static placer, seed 2)
-it is the compare path of node 7 into its output register, 6.1 ns. A single
-``merge_node`` out of context reaches 195.5, 194.7 and 196.0 MHz on seeds 1 to
-3, with a 5.1 ns path from a head register through the comparator and two LUTs
-to the time field of the output register.
+Every run passes. At ecba972 five of the six critical paths are the EBR read
+data into a FIFO head register, with 4.1 to 4.3 ns of EBR clock-to-output. The
+sixth (static, seed 3) runs from a FIFO read pointer to the enable of a head
+register. At 0041221 the full flag was formed from the pointer difference plus
+the write and read strobes and then compared with the full level, three carry
+chains in series, and that path limited every seed. Since ecba972 the level is
+a register of its own and the three possible next levels are compared ahead.
+At 70d9e9d, before the write stage, the limit was the EBR read path as well,
+except on one run (wide LUTs, static placer, seed 2) where it was the compare
+path of node 7 into its output register, 6.1 ns. A single ``merge_node`` out
+of context reaches 195.5, 194.7 and 196.0 MHz on seeds 1 to 3, with a 5.1 ns
+path from a head register through the comparator and two LUTs to the time
+field of the output register.
 
 We keep ``-nowidelut`` and the heap placer as the defaults. They give the
 smallest tree, and the spread between seeds is larger than the difference
 between the variants. Out of context the clock is routed in the fabric without
 a global buffer and the ports are not placed, so the full device will differ.
-The worst run still reaches 146 MHz, which leaves a margin of 60 percent over
-90 MHz for that.
+The worst run at ecba972 still reaches 156.5 MHz, which leaves a margin of
+74 percent over 90 MHz for that.
 
 Verification
 ------------
