@@ -38,11 +38,26 @@ module tree_fifo (
     // stage, so two writes can still arrive after the flag rises.
     localparam [9:0] FULL_LEVEL = 10'd510;
 
+    // Written bit by bit, so that Yosys maps a compare with a constant to
+    // LUTs instead of a carry chain.
+    function at_least;
+        input [9:0] value;
+        input [9:0] bound;
+        integer bit_index;
+        begin
+            at_least = 1'b1;
+            for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1)
+                at_least = value[bit_index] & !bound[bit_index]
+                           | (value[bit_index] == bound[bit_index]) & at_least;
+        end
+    endfunction
+
     // The three outcomes of the next level are compared ahead of the write
-    // and read strobes, to keep two carry chains off the full path.
-    wire full_if_write = level >= FULL_LEVEL - 10'd1;
-    wire full_if_hold  = level >= FULL_LEVEL;
-    wire full_if_read  = level >= FULL_LEVEL + 10'd1;
+    // and read strobes, to keep the level update off the full path.
+    wire       full_if_write = at_least(level, FULL_LEVEL - 10'd1);
+    wire       full_if_hold  = at_least(level, FULL_LEVEL);
+    wire       full_if_read  = at_least(level, FULL_LEVEL + 10'd1);
+    wire [9:0] level_step    = write & !read ? 10'd1 : read & !write ? 10'h3ff : 10'd0;
 
     sdp_ram #(
         .WIDTH      (58),
@@ -84,14 +99,13 @@ module tree_fifo (
             else if (load)
                 fetched <= 1'b0;
 
-            if (write & !read) begin
-                level <= level + 10'd1;
-                full  <= full_if_write;
-            end else if (read & !write) begin
-                level <= level - 10'd1;
-                full  <= full_if_read;
-            end else
-                full  <= full_if_hold;
+            level <= level + level_step;
+            if (write & !read)
+                full <= full_if_write;
+            else if (read & !write)
+                full <= full_if_read;
+            else
+                full <= full_if_hold;
         end
 
     assign in_full = full | flush;
