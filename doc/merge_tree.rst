@@ -251,18 +251,18 @@ select the variant.
      - Seed 1
      - Seed 2
      - Seed 3
-   * - ecba972
+   * - 95e9072
      - ``-nowidelut``
      - heap
-     - 158.8
-     - 156.5
-     - 157.8
-   * - ecba972
+     - 156.3
+     - 149.9
+     - 148.8
+   * - 95e9072
      - ``-nowidelut``
      - static
-     - 163.1
-     - 157.1
-     - 166.8
+     - 152.9
+     - 144.3
+     - 150.1
    * - 0041221
      - ``-nowidelut``
      - static
@@ -282,13 +282,16 @@ select the variant.
      - 162.9
      - 146.4
 
-Every run passes. At ecba972 five of the six critical paths are the EBR read
-data into a FIFO head register, with 4.1 to 4.3 ns of EBR clock-to-output. The
-sixth (static, seed 3) runs from a FIFO read pointer to the enable of a head
-register. At 0041221 the full flag was formed from the pointer difference plus
-the write and read strobes and then compared with the full level, three carry
-chains in series, and that path limited every seed. Since ecba972 the level is
-a register of its own and the three possible next levels are compared ahead.
+Every run passes. At 95e9072 the critical paths run from a FIFO pointer through
+the read decision into the level register (static placer, and heap seed 2),
+about 6.7 ns, or from the EBR read data into a FIFO head register, with 4.3 ns
+of EBR clock-to-output. At 0041221 the full flag was formed from the pointer
+difference plus the write and read strobes and then compared with the full
+level, three carry chains in series, and that path limited every seed. Since
+ecba972 the level is a register of its own and the three possible next levels
+are compared ahead, and since 95e9072 those compares are LUTs rather than carry
+chains. That saves 19 carry cells a FIFO and costs a few MHz, because
+ecba972 reached 156.5 to 166.8 MHz on the same six runs.
 At 70d9e9d, before the write stage, the limit was the EBR read path as well,
 except on one run (wide LUTs, static placer, seed 2) where it was the compare
 path of node 7 into its output register, 6.1 ns. A single ``merge_node`` out
@@ -300,8 +303,8 @@ We keep ``-nowidelut`` and the heap placer as the defaults. They give the
 smallest tree, and the spread between seeds is larger than the difference
 between the variants. Out of context the clock is routed in the fabric without
 a global buffer and the ports are not placed, so the full device will differ.
-The worst run at ecba972 still reaches 156.5 MHz, which leaves a margin of
-74 percent over 90 MHz for that.
+The worst run at 95e9072 still reaches 144.3 MHz, which leaves a margin of 60
+percent over 90 MHz for that.
 
 Verification
 ------------
