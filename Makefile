@@ -84,11 +84,13 @@ $(BIT)/pms_top.bit: $(BIT)/inputs.sha
 bit: $(BIT)/pms_top.bit
 
 # FULL RUN
+# The seeds are placed and routed side by side whatever -j make was given.
 # Every check runs even when an earlier one fails, so that a run that misses
 # timing still reports its hold, crossings and packing. The release bitstream
 # comes from `make bit`, which needs the committed seed to meet timing.
-full: synth $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)/placement.png)
+full: synth
 	@status=0; \
+	$(MAKE) -k -j$(words $(SEEDS)) $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)/placement.png) || status=1; \
 	python3 syn/pnr_summary.py --committed $(SEED) $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)) \
 		> $(PNR)/summary.txt || status=1; \
 	cat $(PNR)/summary.txt; \
