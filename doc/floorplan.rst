@@ -55,8 +55,15 @@ blocks are adjacent, in input order.
 
 On seed 1 of run 2026-12-20-e nextpnr's placed wire length fell from 634,315
 to 503,050 against run 2026-12-20-c, and the trees' own nets from 9.2 to 3.7
-tiles on average (syn/wire_breakdown.py). Routing still did not converge
-(runs/).
+tiles on average (syn/wire_breakdown.py). Router2 still stopped at about
+8,000 overused wires on that placement, and router1 routes it. With router1
+every seed of run 2026-12-21-b routed in 66 to 73 minutes (runs/).
+
+The units that no block RAM anchors are placed where their wiring pulls them.
+In run 2026-12-21-b the bring-up link sits by the RGMII pins at the bottom
+and the host port by the SRAM pins at the top, while the register block and
+much of run control sit at the bottom of the middle columns. Their paths cross
+the die and set the pin_clk and sram_clk figures.
 
 Logic regions
 -------------

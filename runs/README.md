@@ -16,3 +16,5 @@ cells. Logs, netlists and bitstreams are not kept here.
 | 2026-12-20-c | b0abc11 | flattened synthesis with the bring-up link | placed on four seeds, router2 did not converge in about 40 minutes, stopped by hand |
 | 2026-12-20-d | 0041221 | reset globals, registered expander write stage, no floorplan | three placer and router settings, none converged, stopped by hand; two logic-region floorplans that did not place |
 | 2026-12-20-e | 608714e | block RAM floorplan | placed on four seeds with a fifth less wire, router2 stopped falling at about 8,000 overused wires |
+| 2026-12-21-a | 608714e | placed design of 2026-12-20-e, seed 1 | router1 completed in 5,087 s without the clock constraints; router2 with alternate weights and a lower heap density did not converge |
+| 2026-12-21-b | 31a1beb | block RAM floorplan, router1 | routed on four seeds in 3,948 to 4,365 s; core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5, sram_clk 79.8 to 85.7 MHz, all three missed; bitstream packed |
