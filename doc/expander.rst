@@ -297,8 +297,9 @@ leave margin for 90 MHz in the full device.
      - 132.9 MHz
      - 136.4 MHz
 
-Every run passes, but heap seed 1 by only 0.2 MHz. The registered write stage
-of 0041221 added 93 LUTs and 110 flip-flops against 7a3c4a0. The worst paths
+Every run passes, but heap seed 1 by only 0.2 MHz. Against 7a3c4a0 the
+expander has 93 more LUTs and 110 more flip-flops, from the registered write
+stage (0041221, a387cdf), the only RTL change since. The worst paths
 at ecba972 are the stall chain from the fetch buffer's head through the
 decoder's done and serial flags and the abort term into the fetch buffer's
 clock enable, ten LUTs and 8.0 to 8.3 ns on the two slow heap seeds, and the

@@ -284,14 +284,14 @@ select the variant.
 
 Every run passes. At 95e9072 the critical paths run from a FIFO pointer through
 the read decision into the level register (static placer, and heap seed 2),
-about 6.7 ns, or from the EBR read data into a FIFO head register, with 4.3 ns
+6.5 to 6.9 ns, or from the EBR read data into a FIFO head register, with 4.3 ns
 of EBR clock-to-output. At 0041221 the full flag was formed from the pointer
 difference plus the write and read strobes and then compared with the full
 level, three carry chains in series, and that path limited every seed. Since
 ecba972 the level is a register of its own and the three possible next levels
 are compared ahead, and since 95e9072 those compares are LUTs rather than carry
-chains. That saves 19 carry cells a FIFO and costs a few MHz, because
-ecba972 reached 156.5 to 166.8 MHz on the same six runs.
+chains. That saves 19 carry cells a FIFO and costs a few MHz against ecba972,
+which reached 156.5 to 166.8 MHz on the same six runs.
 At 70d9e9d, before the write stage, the limit was the EBR read path as well,
 except on one run (wide LUTs, static placer, seed 2) where it was the compare
 path of node 7 into its output register, 6.1 ns. A single ``merge_node`` out

@@ -36,8 +36,8 @@ The placed design was loaded with `--no-pack --no-place`, and in that mode
 the clock frequencies of the LPF were not applied. Every clock was checked
 against nextpnr's default of 12 MHz, so the routing was not driven by the
 real clocks. The saved settings of the design also had to be edited to name
-router1, because the saved `router2` overrode the command line. The figures below are
-what this routing achieved and are not a timing result of the flow.
+router1, because the saved `router2` overrode the command line. The figures
+below are what this routing achieved and are not a timing result of the flow.
 
 | Clock | Target | Achieved |
 |---|---|---|
@@ -57,8 +57,16 @@ The worst paths:
 - sram_clk: 11.9 ns through the bring-up link's accept and command decode,
   running from y 90 to y 13 and back to y 89, 10.38 ns of it routing.
 
-All three are long routes between units that the placer put far apart, not
-deep logic. No hold check or bitstream was made from this routing, because the
-clocks were unconstrained.
+The pin_clk and sram_clk paths are long routes between units that the placer
+put far apart. The core_clk path is the block RAM's clock-to-output and ten
+LUTs of decode. syn/check_hold.py (worst 0.413 ns, pass) and
+syn/check_crossings.py (ctl to core 8.60 ns against 8 ns, fail) were tried on
+this report, but with the clocks unconstrained neither is a result, and no
+bitstream was packed from it.
+
+The steps of `make full` after routing were first run on the timing-driven
+seed 2 above: the summary, hold (0.413 ns worst, pass), crossings (ctl to core
+9.04 ns against 8 ns, fail), the placement picture and ecppack all ran to their
+end.
 
 The placement is the one pictured in run 2026-12-20-e (seed 1).

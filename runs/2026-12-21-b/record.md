@@ -4,10 +4,11 @@
 -nowidelut`, then nextpnr-ecp5 0.11.1 with the block RAM sites of
 syn/floorplan.py, `--placer static --router router1 --threads 3`, seeds 1 to
 4, no allow-fail option. At 31a1beb the seeds still ran one after another
-under `make full`, so seeds 2 to 4 were started beside seed 1 as their own
-targets (`make -j3 build/pnr/seed2/placement.png ...`) and `make full` was run
-again for the checks once all four had routed. Since 5186e11 `make full`
-starts every seed side by side.
+under `make full`. That make was stopped while seed 1 was placing and seed 1
+ran on to its end. Seeds 2 to 4 were started beside it as their own targets
+(`make -j3 build/pnr/seed2/placement.png ...`), and `make full` was run again
+for the pictures and checks once all four had routed. Since 5186e11 `make
+full` starts every seed side by side.
 
 ## Use after packing
 
@@ -78,7 +79,7 @@ y 78 to y 32 (pin_clk).
 
 syn/check_hold.py passes on every seed. The worst same-clock minimum arrival
 is 0.413 ns on core_clk (a tree FIFO pointer into its block RAM address,
-0.083 ns above the 0.33 ns requirement) and 0.602 to 0.639 ns on the other
+0.083 ns above the 0.33 ns requirement) and 0.602 ns or more on the other
 clocks. Clock skew is not modelled by nextpnr 0.11, so this is not a hold
 sign-off.
 
