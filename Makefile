@@ -74,12 +74,14 @@ pnr: $(PNR)/seed$(SEED)/status
 	python3 syn/check_crossings.py $(PNR)/seed$(SEED)/report.json
 
 # BITSTREAM
+PACK := ecppack --compress --bootaddr $(BOOT_ADDR) --input $(PNR)/seed$(SEED)/pms_top.config
+
 $(BIT)/inputs.sha: $(PNR)/seed$(SEED)/status FORCE
 	$(call stamp,--bootaddr $(BOOT_ADDR) seed $(SEED),$(PNR)/seed$(SEED)/status $(PNR)/seed$(SEED)/pms_top.config)
 
 $(BIT)/pms_top.bit: $(BIT)/inputs.sha
 	python3 syn/pnr_summary.py --committed $(SEED) $(PNR)/seed$(SEED)
-	ecppack --compress --bootaddr $(BOOT_ADDR) --input $(PNR)/seed$(SEED)/pms_top.config --bit $@
+	$(PACK) --bit $@
 
 bit: $(BIT)/pms_top.bit
 
@@ -101,8 +103,7 @@ full: synth
 	done; \
 	python3 syn/check_crossings.py $(PNR)/seed$(SEED)/report.json > $(PNR)/crossings.txt || status=1; \
 	cat $(PNR)/crossings.txt; \
-	ecppack --compress --bootaddr $(BOOT_ADDR) --input $(PNR)/seed$(SEED)/pms_top.config \
-		--bit $(PNR)/seed$(SEED)/pms_top.bit || status=1; \
+	$(PACK) --bit $(PNR)/seed$(SEED)/pms_top.bit || status=1; \
 	ls -l $(PNR)/seed$(SEED)/pms_top.bit; \
 	exit $$status
 
