@@ -50,7 +50,7 @@ Other targets, run outside CI:
 
 | Target | Does |
 |---|---|
-| `make full` | synthesis, place and route with the block RAM floorplan and router1 on seeds 1 to 4 side by side (about 90 minutes), a placement picture per seed, the timing summary, hold on every seed, clock crossings and packing of the committed seed; it fails at the end if any of them fails |
+| `make full` | synthesis, place and route with the block RAM floorplan and router1 on seeds 1 to 4 side by side (about 110 minutes), a placement picture per seed, the timing summary, hold on every seed, clock crossings and packing of the committed seed; it fails at the end if any of them fails |
 | `make units` | per-unit logic, flip-flop and EBR use from a hierarchical synthesis |
 | `make model` | the three Murphi models and their planted faults (rumur from apt) |
 
@@ -81,9 +81,9 @@ channels, nothing reduced.
 | Whole design synthesized and packed | done | CI run at 31a1beb: 61,102 of 83,640 TRELLIS_COMB (73%), 55,474 flip-flops, 144 of 208 EBR, 3 PLLs, 223 I/O |
 | Place and route of the whole design | routed on four seeds | runs/2026-12-21-b, `make full` at 31a1beb: router1 with the block RAM floorplan finished in 3,948 to 4,365 s per seed (router2 had stopped at about 8,000 overused wires, runs/2026-12-20-e) |
 | Timing closure of every clock | not met | runs/2026-12-21-b, 31a1beb, seeds 1 to 4: core_clk 70.7 to 72.5 MHz (90), pin_clk 98.1 to 103.5 (125), sram_clk 79.8 to 85.7 (125); ctl_clk 91.7 to 96.6 (50) and the RGMII receive clock 173.1 to 192.0 (125) met |
-| Hold | passes without clock skew | runs/2026-12-21-b: worst same-clock minimum arrival 0.413 ns against 0.33 ns on every seed (syn/check_hold.py) |
-| Routed clock crossings | 1 pair over its bound | runs/2026-12-21-b, seed 1: ctl to core 10.04 ns against 8 ns, every other pair within its bound |
-| Bitstream | packs | runs/2026-12-21-b, seed 1: 1,710,937 bytes compressed; it misses timing and is not a release image |
+| Hold | passes without clock skew | runs/2026-12-21-b, 31a1beb: worst same-clock minimum arrival 0.413 ns against 0.33 ns on every seed (syn/check_hold.py) |
+| Routed clock crossings | 1 pair over its bound | runs/2026-12-21-b, 31a1beb, seed 1: ctl to core 10.04 ns against 8 ns, every other pair within its bound |
+| Bitstream | packs | runs/2026-12-21-b, 31a1beb, seed 1: 1,710,937 bytes compressed; it misses timing and is not a release image |
 | Host link, match loops | not built | see Known issues |
 
 Per-unit use from `make units` at 95e9072 (hierarchical synthesis, LUT4 plus
@@ -102,7 +102,7 @@ two per carry cell):
 
 ## Known issues
 
-1. **Timing closure is not met.** The full-size design routes with router1 and the block RAM sites of syn/floorplan.py (doc/floorplan.rst) on four seeds in 66 to 73 minutes each (run 2026-12-21-b, commit 31a1beb), where router2 had stopped at about 8,000 overused wires (runs 2026-12-20-e and 2026-12-21-a). core_clk reaches 70.7 to 72.5 MHz against 90, pin_clk 98.1 to 103.5 MHz against 125 and sram_clk 79.8 to 85.7 MHz against 125, on every seed, while every unit meets its clock plus a third out of context. The worst core_clk path is the prefetch ring block RAM, which has no output register (4.1 to 4.3 ns clock-to-output), into the expander's fetch decode, ten LUTs deep. The worst pin_clk and sram_clk paths are mostly wire between units on opposite sides of the die: a formatter at the left or right edge into the pin status snapshot or run control, and the bring-up link by the RGMII pins through the host port by the SRAM pins back into the register block. The core and pin resets run on global networks and the expander's write stage is registered, and neither changed the routing demand visibly. Logic region constraints could not be used, because flattened cell names do not always follow their unit (doc/floorplan.rst).
+1. **Timing closure is not met.** The full-size design routes with router1 and the block RAM sites of syn/floorplan.py (doc/floorplan.rst) on four seeds in 66 to 73 minutes each (run 2026-12-21-b, commit 31a1beb), where router2 had stopped at about 8,000 overused wires (runs 2026-12-20-e and 2026-12-21-a). core_clk reaches 70.7 to 72.5 MHz against 90, pin_clk 98.1 to 103.5 MHz against 125 and sram_clk 79.8 to 85.7 MHz against 125, on every seed, while the merge tree, the expander and the pattern memory meet their clock plus a third out of context (the pin path on one of three seeds, item 7). The worst core_clk path is the prefetch ring block RAM, which has no output register (4.1 to 4.3 ns clock-to-output), into the expander's fetch decode, ten LUTs deep. The worst pin_clk and sram_clk paths are mostly wire between units on opposite sides of the die: a formatter at the left or right edge into the pin status snapshot or run control, and the bring-up link by the RGMII pins through the host port by the SRAM pins back into the register block. The core and pin resets run on global networks and the expander's write stage is registered, and neither changed the routing demand visibly. Logic region constraints could not be used, because flattened cell names do not always follow their unit (doc/floorplan.rst). The seeds of run 2026-12-21-b were not routed by one uninterrupted `make full` (runs/2026-12-21-b), and the side-by-side recipe of 5186e11 has so far run only over those routed seeds, not from placement on.
 2. **The gigabit MAC and host protocol engine are not built.** Registers, SRAM loads and fail-buffer reads reach the design through the testbench host path (`host_stub`) in simulation and through a bring-up command link on the RGMII pins in hardware (doc/units.rst, Bring-up command link). The link has no sequence numbers, so the replay rules of doc/host_protocol.rst (DR-09), the session rule after a reset of the protocol engine (SR-1 resend) and the reboot command (DR-06) have no RTL and no top-level test yet. ARP, UDP and MDIO are absent, and the RGMII receive budget (DR-08) cannot be computed until the MAC exists.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **SRAM read timing was one cycle late before commit ba62abf.** The controller first expected read data one SRAM cycle after a pipelined ZBT part drives it, and both SRAM models followed it, so every test passed. It now takes the data at the edge where write data would be taken (`READ_DELAY = 5`), both models drive read data after edge `n + 1`, and the unit testbench fails on the old latency. The full-size run 2026-12-20-c was made before this change. The unit testbench now also accepts a host write lost when an SRAM reset follows within 100 ns of its acceptance, which is the controller's documented behaviour.
@@ -119,7 +119,7 @@ two per carry cell):
 15. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
 16. **Arm-time corners only partly covered.** Since a387cdf, arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). `pin_lower` can still show the previous run's time between the pin-side and core-side arms. The re-arm cases of the reset runs pass, but no test aims at these cycles.
 17. **Planted faults found one gap.** The stuck free pointer of a prefetch ring (tests/mutation, M3) survived every case until `long_program` was added, because no earlier case ran more than 512 words without a redirect.
-18. **CI has little margin on its 20-minute aim.** The CI run at 31a1beb took 15 minutes 12 seconds with four place-and-route runs on the same machine, and the run at 5308b0f took 19 minutes 19 seconds. Synthesis takes about 10 minutes of the total.
+18. **CI has little margin on its 20-minute aim.** The CI run at 31a1beb took 15 minutes 12 seconds with four place-and-route runs on the same machine, the run at 6e7b693 took 18 minutes 15 seconds on an otherwise idle machine, and the run at 5308b0f took 19 minutes 19 seconds. Synthesis takes about 10 minutes of the total.
 19. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic, and neither was restructured.
 20. **Hold is judged without clock skew.** nextpnr 0.11 computes minimum arrival times but prints no hold report and puts no clock network delay on either end of a path. syn/check_hold.py therefore compares the smallest same-clock minimum arrival with the largest register hold time of the Trellis database (0.33 ns, block RAM write enable). On the four routed seeds of run 2026-12-21-b the worst is 0.413 ns on core_clk, a tree FIFO pointer into its block RAM address, 0.083 ns of margin that a skew of the same size would use up.
 21. **Floorplan by block RAM only.** Logic regions were dropped because flattened cell names do not always follow their unit, so the placer is guided only by the 144 block RAM sites (doc/floorplan.rst). The units that no block RAM anchors, the bring-up link, host port, register block and run control, are placed where their wiring pulls them, and their cross-die wires set the pin_clk and sram_clk figures of item 1.
