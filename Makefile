@@ -165,7 +165,8 @@ mutation:
 model:
 	bash formal/run_models.sh
 
-ci: pack lint check-constraints test mutation
+# The longest jobs come first, so that they start together under make -j.
+ci: pack test-top mutation test-host-link test-pin test lint check-constraints
 
 test-top-long:
 	bash tb/top/run_case.sh full_rate

@@ -5,13 +5,15 @@ cd "$(dirname "$0")/../.."
 out=build/tb/regress
 mkdir -p "$out"
 
-runs=()
+# LONGEST FIRST
+runs=(
+    "full_rate --sweep"
+    "smoke --sweep"
+)
 for case in tests/cases/*/case.pms; do
     runs+=("$(basename "$(dirname "$case")")")
 done
 runs+=(
-    "smoke --sweep"
-    "full_rate --sweep"
     "full_rate --drift --stall"
     "dr02_prefill --drift --stall"
     "smoke --jitter 200"
@@ -29,23 +31,37 @@ runs+=(
     "fails_overflow --refloss --refloss-mode mid"
     "fails_overflow --refloss --refloss-mode half"
     "full_rate --refloss"
-    "smoke --icarus"
 )
+
+run_one() {
+    local log="$out/$(echo "$1" | tr " /@" "___").log"
+    if timeout 1200 bash tb/top/run_case.sh $1 > "$log" 2>&1; then
+        echo "PASS $1"
+    else
+        echo "FAIL $1 (log in $log)"
+    fi
+}
+
+# The Icarus run is the longest and needs no Verilator model, so it starts
+# ahead of the build.
+icarus_run="smoke --icarus"
+run_one "$icarus_run" > "$out/icarus_summary.txt" &
+icarus_pid=$!
 
 # The Verilator model is built once before the runs share it
 if ! bash tb/top/run_case.sh smoke > "$out/build.log" 2>&1; then
+    wait $icarus_pid
     echo "regress: build or first smoke run failed, see $out/build.log"
-    echo "0 passed, ${#runs[@]} failed"
+    echo "0 passed, $(( ${#runs[@]} + 1 )) failed"
     exit 1
 fi
 
-printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-8}" -I{} bash -c '
-    log="$0/$(echo "{}" | tr " /@" "___").log"
-    if timeout 1200 bash tb/top/run_case.sh {} > "$log" 2>&1; then
-        echo "PASS {}"
-    else
-        echo "FAIL {} (log in $log)"
-    fi' "$out" | sort > "$out/summary.txt"
+export out
+export -f run_one
+printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-8}" -I{} bash -c 'run_one "{}"' > "$out/runs_summary.txt"
+wait $icarus_pid
+runs+=("$icarus_run")
+sort "$out/runs_summary.txt" "$out/icarus_summary.txt" > "$out/summary.txt"
 
 cat "$out/summary.txt"
 passed=$(grep -c '^PASS' "$out/summary.txt")

@@ -30,7 +30,7 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 
 ## Building and testing
 
-The test command is `make -j3 ci`, which `.ci/run` calls after installing
+The test command is `make -j5 ci`, which `.ci/run` calls after installing
 what is missing. It runs the following, three at a time, with synthesis
 started first because it is the longest:
 
