@@ -113,6 +113,39 @@ Each channel takes the four balls of one I/O row (pads A to D), in the order
 drive, enable, comparator high and comparator low, so the four I/O registers
 of a channel sit together.
 
+LVDS inputs off the 3.3 V banks
+-------------------------------
+
+A 2.5 V bank would settle the VCCIO question, but every 2.5 V bank is on the
+top or bottom edge, and the flow cannot build a differential input there.
+The two LVDS inputs therefore stay in bank 7.
+
+* The Trellis database has a differential input setting (``INPUT_LVDS``)
+  only in the I/O tiles of the left and right edges. The top and bottom
+  tiles offer single-ended inputs and differential outputs.
+* With ``ref_in`` as LVDS on A2 (ULC_GPLL1T_IN, bank 0), nextpnr 0.11.1
+  places and routes a small test design and then stops while writing the
+  configuration with ``Pseudo-differential IO 'ref_in$tr_io' must be
+  output``. An LVDS input on AA22 (bank 4) gets a configuration, which
+  ecppack refuses with ``cannot set INPUT_LVDS``. On C2 and C4 both tools
+  finish.
+* A2 is usable as PLL A's dedicated input. With ``ref_in`` as LVCMOS25 on
+  A2, nextpnr routes the pad to CLKI of the upper-left PLL through
+  ``JREFCLK1_4`` and the PLL's reference select, with no fabric wire, as it
+  does from C2 through ``JREFCLK1_3``.
+
+The left and right banks carry the channels at 3.3 V, so no bank is left
+that is both lower in VCCIO and able to take the pair. The remaining option
+is a receiver on the board that turns the backplane pairs into 2.5 V
+single-ended signals for A2 and a bank 4 ball. Its delay and its spread
+from board to board would then lie ahead of the pad that PLL A aligns
+``pin_clk`` to, so it is a board change and is not part of this plan.
+
+``syn/check_constraints.py`` refuses an LVDS port off the left and right
+edges, on the complement pad of a pair, or with another port on its
+complement ball, and ``syn/pinplan.py`` refuses a plan with LVDS on the top
+or bottom. Such a plan fails in CI instead of after a full place and route.
+
 Configuration pins in bank 8
 ----------------------------
 

@@ -20,7 +20,8 @@ CLOCKS = {
 
 # Bank supplies of the board
 BANK_VCCIO = {0: 2.5, 1: 2.5, 4: 2.5, 2: 3.3, 3: 3.3, 6: 3.3, 7: 3.3, 8: 3.3}
-IO_TYPES = {2.5: {"LVCMOS25"}, 3.3: {"LVCMOS33", "LVDS"}}
+LVCMOS = {2.5: "LVCMOS25", 3.3: "LVCMOS33"}
+COMPLEMENT = {"A": "B", "C": "D"}
 
 REQUIRED_FLAGS = ["--85k", "--package CABGA554", "--speed 8", "--lpf syn/pms_top.lpf"]
 FORBIDDEN_FLAGS = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops", "--ignore-rel-clk"]
@@ -57,6 +58,7 @@ def main():
     package = json.loads(DATABASE.read_text())
     pads = package["packages"]["CABGA554"]
     banks = {(entry["row"], entry["col"], entry["pio"]): entry["bank"] for entry in package["pio_metadata"]}
+    last_column = max(col for _, col, _ in banks)
     ports = top_ports()
     if len(ports) < 200:
         errors.append(f"only {len(ports)} top-level port bits parsed")
@@ -74,10 +76,28 @@ def main():
             errors.append(f"port {port}: {ball} is no I/O ball of CABGA554")
             continue
         bank = banks[(pad["row"], pad["col"], pad["pio"])]
-        if standards[port] not in IO_TYPES[BANK_VCCIO[bank]]:
+        if standards[port] == "LVDS":
+            # The Trellis database has no differential input on the top and
+            # bottom edges. nextpnr or ecppack refuse one only when the
+            # configuration is written, after a full place and route.
+            if pad["col"] not in (0, last_column):
+                errors.append(f"port {port}: LVDS on {ball}, bank {bank}, which is not on the left or right edge")
+            if pad["pio"] not in COMPLEMENT:
+                errors.append(f"port {port}: LVDS on {ball}, which is the complement side of its pair")
+        elif standards[port] != LVCMOS[BANK_VCCIO[bank]]:
             errors.append(f"port {port}: {standards[port]} in bank {bank} at {BANK_VCCIO[bank]} V")
     for port in set(sites) - set(ports):
         errors.append(f"constraint for {port}, which is no top-level port")
+
+    # LVDS COMPLEMENTS
+    places = {(pad["row"], pad["col"], pad["pio"]): ball for ball, pad in pads.items()}
+    for port in ports:
+        if standards.get(port) != "LVDS" or sites.get(port) not in pads:
+            continue
+        pad = pads[sites[port]]
+        mate = places.get((pad["row"], pad["col"], COMPLEMENT.get(pad["pio"])))
+        if mate in balls:
+            errors.append(f"port {port}: its complement ball {mate} holds {balls[mate]}")
 
     # FLOW SETTINGS
     makefile = (ROOT / "Makefile").read_text()

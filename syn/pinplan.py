@@ -163,6 +163,9 @@ def build(pads):
             wanted = "3.3" if pad["iotype"] == "LVCMOS33" else "2.5"
             if BANK_VOLTAGE[pad["bank"]] != wanted:
                 sys.exit("pinplan: %s is %s on a %s V bank" % (port, pad["iotype"], BANK_VOLTAGE[pad["bank"]]))
+        if pad["iotype"] == "LVDS" and BANK_SIDE[pad["bank"]] not in ("left", "right"):
+            sys.exit("pinplan: %s is LVDS on the %s side, where the database has no differential input"
+                     % (port, BANK_SIDE[pad["bank"]]))
         if port.startswith("ch_"):
             channel = int(port.split("[")[1].rstrip("]"))
             side = "left" if channel < 16 else "right"
