@@ -5,7 +5,8 @@ Every top-level port has a ball and an I/O standard in syn/pms_top.lpf. The
 file is written by syn/pinplan.py from the Trellis database of the
 LFE5U-85F in CABGA554, so a change of plan is made in the script and the LPF
 is generated again. The script checks that every LVCMOS port sits in a bank
-of its voltage and that the channels keep to their side.
+of its voltage, that the LVDS inputs sit on the left or right edge and that
+the channels keep to their side.
 
 Banks
 -----
