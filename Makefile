@@ -13,7 +13,7 @@ BIT   := build/bit
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
 	--placer static --router router1 --threads 3
 
-.PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold check-constraints mutation test-top-long rate FORCE
+.PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds check-constraints mutation test-top-long rate FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
 .DELETE_ON_ERROR:
 
@@ -156,7 +156,10 @@ test-host-link-faults:
 test-hold:
 	sh syn/hold_selftest/run.sh
 
-test: test-model test-tree test-expander test-memory test-pin test-top-control test-host test-top test-host-link test-hold
+test-lvds:
+	sh syn/lvds_selftest/run.sh
+
+test: test-model test-tree test-expander test-memory test-pin test-top-control test-host test-top test-host-link test-hold test-lvds
 
 mutation:
 	cd tests/mutation && python3 run.py

@@ -124,12 +124,13 @@ The two LVDS inputs therefore stay in bank 7.
 * The Trellis database has a differential input setting (``INPUT_LVDS``)
   only in the I/O tiles of the left and right edges. The top and bottom
   tiles offer single-ended inputs and differential outputs.
-* With ``ref_in`` as LVDS on A2 (ULC_GPLL1T_IN, bank 0), nextpnr 0.11.1
-  places and routes a small test design and then stops while writing the
-  configuration with ``Pseudo-differential IO 'ref_in$tr_io' must be
-  output``. An LVDS input on AA22 (bank 4) gets a configuration, which
-  ecppack refuses with ``cannot set INPUT_LVDS``. On C2 and C4 both tools
-  finish.
+* With an LVDS input on A2 (ULC_GPLL1T_IN, bank 0), nextpnr 0.11.1 places
+  and routes a small test design and then stops while writing the
+  configuration with ``Pseudo-differential IO ... must be output``. An LVDS
+  input on AA22 (bank 4) gets a configuration, which ecppack refuses with
+  ``cannot set INPUT_LVDS``. On C2 and C4 both tools finish.
+  ``make test-lvds`` (syn/lvds_selftest) repeats this with one input flop
+  on C4, A2 and AA22 and fails unless only C4 gives a bitstream.
 * A2 is usable as PLL A's dedicated input. With ``ref_in`` as LVCMOS25 on
   A2, nextpnr routes the pad to CLKI of the upper-left PLL through
   ``JREFCLK1_4`` and the PLL's reference select, with no fabric wire, as it

@@ -117,7 +117,7 @@ two per carry cell and four per distributed RAM):
 5. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
 6. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). The host protocol does not cover this case.
 7. **One routed clock crossing check may be unprovable.** syn/check_crossings.py sees only the worst path of each clock pair in the report. With the snapshot multiplexer of the core status snapshot moved onto the source clock, the worst ctl-to-core path may be the quasi-static `start_addr` or `pin_priority`, whose exception is matched by cell names that flattening does not always keep. No routed design has been checked since the change.
-8. **LVDS inputs on a 3.3 V bank are not settled.** `ref_in` and `trig_in` are LVDS inputs in bank 7 at 3.3 V VCCIO. nextpnr accepts this. The ECP5 and ECP5-5G sysI/O Usage Guide text available here covers only its overview of the differential pairs, so whether an LVDS input and its termination are allowed at that VCCIO could not be confirmed, and the pair was not moved.
+8. **LVDS inputs on a 3.3 V bank are not settled.** `ref_in` and `trig_in` are LVDS inputs in bank 7 at 3.3 V VCCIO. The ECP5 and ECP5-5G sysI/O Usage Guide text available here covers only its overview of the differential pairs, so whether the receivers are allowed at that VCCIO could not be confirmed. No 2.5 V bank can take the pair: those banks are on the top and bottom edges, where the Trellis database has no differential input, and nextpnr 0.11.1 or ecppack refuse one there (doc/pins.rst, LVDS inputs off the 3.3 V banks). The remaining option is a board receiver feeding 2.5 V single-ended signals to A2, a dedicated input of PLL A's site, and a bank 4 ball. The constraint check now refuses LVDS off the left and right edges.
 9. **Assumed interface figures.** The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst). The trigger window rests on assumed input register setup and hold. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
 10. **Release checks not yet run.** The 90% line-coverage measure, the smoke test on the synthesized netlist and the four-seed timing sign-off, which cannot pass before item 1 is closed.
 11. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
