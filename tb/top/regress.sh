@@ -35,7 +35,7 @@ runs+=(
 
 run_one() {
     local log="$out/$(echo "$1" | tr " /@" "___").log"
-    if timeout 1200 bash tb/top/run_case.sh $1 > "$log" 2>&1; then
+    if timeout "${2:-1200}" bash tb/top/run_case.sh $1 > "$log" 2>&1; then
         echo "PASS $1"
     else
         echo "FAIL $1 (log in $log)"
@@ -43,9 +43,10 @@ run_one() {
 }
 
 # The Icarus run is the longest and needs no Verilator model, so it starts
-# ahead of the build.
+# ahead of the build. It took 765 s on a loaded machine and gets the
+# simulator's own limit of 1800 s.
 icarus_run="smoke --icarus"
-run_one "$icarus_run" > "$out/icarus_summary.txt" &
+run_one "$icarus_run" 1800 > "$out/icarus_summary.txt" &
 icarus_pid=$!
 
 # The Verilator model is built once before the runs share it
