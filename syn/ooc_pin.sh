@@ -6,14 +6,17 @@ out=$root/build/pin/ooc
 mkdir -p "$out"
 cd "$out"
 
-rtl="$root/rtl/lib/reset_sync.v $root/rtl/lib/sync_bits.v $root/rtl/lib/sdp_ram.v \
+rtl="$root/rtl/lib/reset_sync.v $root/rtl/lib/sync_bits.v $root/rtl/lib/sdp_ram_outreg.v \
      $root/rtl/pin/pin_timebase.v $root/rtl/pin/pin_group.v $root/rtl/pin/pin_resolver.v \
      $root/rtl/pin/pin_fifo.v $root/rtl/pin/formatter.v $root/rtl/pin/fail_logger.v"
 
 # LINT
-verilator --lint-only -Wall --quiet -I"$root/rtl/lib" $rtl --top-module pin_group
-verilator --lint-only -Wall --quiet -I"$root/rtl/lib" $rtl --top-module pin_timebase
-verilator --lint-only -Wall --quiet -I"$root/rtl/lib" $rtl --top-module fail_logger
+# The block RAM model stands in for the DP16KD here only. Synthesis takes the
+# primitive from the Yosys cell library.
+model=$root/tb/prims/ecp5_ram_sim.v
+verilator --lint-only -Wall --quiet -I"$root/rtl/lib" $rtl $model --top-module pin_group
+verilator --lint-only -Wall --quiet -I"$root/rtl/lib" $rtl $model --top-module pin_timebase
+verilator --lint-only -Wall --quiet -I"$root/rtl/lib" $rtl $model --top-module fail_logger
 
 # UTILIZATION BY UNIT
 for unit in pin_group pin_timebase fail_logger; do

@@ -19,7 +19,7 @@ module fail_logger #(
     input  wire         read_rewind,
     input  wire         read_confirm,
     output reg          record_valid,  // two cycles after the request
-    output reg  [143:0] record,
+    output wire [143:0] record,
     output reg  [31:0]  records_freed,
     output reg  [9:0]   records_held,
     output reg          overflow,
@@ -96,7 +96,6 @@ module fail_logger #(
         dropped         = 32'd0;
         counts_final    = 1'b0;
         record_valid    = 1'b0;
-        record          = 144'd0;
     end
 
     // CAPTURE
@@ -234,10 +233,16 @@ module fail_logger #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire        arrive = request_sync != request_seen;
     wire        clear_now = arrive & snap_clear;
-    wire [9:0]  seen_next = arrive ? snap_write : write_seen;
     wire        rewind = (read_rewind | sram_rst) & ~read_confirm;
     wire        read_issue = read_request & ~sram_rst & readable & ~clear_now & ~rewind;
     wire [9:0]  peeked = read_ptr - confirm_ptr;
+
+    // Both candidates for the write pointer are compared before arrive
+    // selects one, so that the snapshot toggle does not pass a 10-bit
+    // compare on its way to readable.
+    wire        left_at_confirm = arrive ? snap_write != confirm_ptr : write_seen != confirm_ptr;
+    wire        left_after_read = arrive ? snap_write != read_after : write_seen != read_after;
+    wire        left_at_peek    = arrive ? snap_write != read_ptr : write_seen != read_ptr;
 
     sync_bits #(.WIDTH(1)) to_sram (
         .clk      (sram_clk),
@@ -271,13 +276,13 @@ module fail_logger #(
             if (rewind) begin
                 read_ptr   <= confirm_ptr;
                 read_after <= confirm_ptr + 10'd1;
-                readable   <= seen_next != confirm_ptr;
+                readable   <= left_at_confirm;
             end else if (read_issue) begin
                 read_ptr   <= read_after;
                 read_after <= read_after + 10'd1;
-                readable   <= seen_next != read_after;
+                readable   <= left_after_read;
             end else
-                readable   <= seen_next != read_ptr;
+                readable   <= left_at_peek;
         end
 
         // free pointer walk
@@ -294,35 +299,34 @@ module fail_logger #(
         records_held <= write_seen - confirm_ptr;
     end
 
-    // The RAM has no output register, so one is added in the fabric to
-    // keep its clock-to-out off the path to the host port. Neither stage is
-    // reset, so a read taken just before an sram reset still delivers its
-    // record.
-    reg          read_done;
-    wire [143:0] ram_record;
+    // BUFFER
+    // The record leaves the block RAMs' own output registers, which load a
+    // cycle after the read. Neither read stage is reset, so a read taken
+    // just before an sram reset still delivers its record.
+    reg read_done;
 
     initial read_done = 1'b0;
 
     always @(posedge sram_clk) begin
         read_done    <= read_issue;
         record_valid <= read_done;
-        if (read_done)
-            record <= ram_record;
     end
 
-    // BUFFER
-    sdp_ram #(
-        .WIDTH      (144),
-        .ADDR_WIDTH (9)
-    ) buffer (
-        .write_clk    (pin_clk),
-        .write_enable (store),
-        .write_addr   (write_ptr[8:0]),
-        .write_data   (record_data),
-        .read_clk     (sram_clk),
-        .read_enable  (read_issue),
-        .read_addr    (read_ptr[8:0]),
-        .read_data    (ram_record)
-    );
+    genvar slice;
+    generate
+        for (slice = 0; slice < 4; slice = slice + 1) begin : buffer
+            sdp_ram_outreg storage (
+                .write_clk     (pin_clk),
+                .write_enable  (store),
+                .write_addr    (write_ptr[8:0]),
+                .write_data    (record_data[36*slice +: 36]),
+                .read_clk      (sram_clk),
+                .read_enable   (read_issue),
+                .output_enable (read_done),
+                .read_addr     (read_ptr[8:0]),
+                .read_data     (record[36*slice +: 36])
+            );
+        end
+    endgenerate
 
 endmodule

@@ -9,6 +9,7 @@ module formatter (
     input  wire        running,
 
     output wire        fifo_read,
+    output wire        fifo_output,    // load the RAM output register
     input  wire        fifo_empty,
     input  wire [35:0] fifo_data,
 
@@ -53,10 +54,11 @@ module formatter (
         end
 
     // HEAD PIPELINE
-    // The RAM output register, next_entry and head_entry each hold one entry
-    // and move when the stage after them is free or moving. The due flag is
-    // computed a cycle ahead against upcoming, so the fire decision is a
-    // single gate on registers.
+    // The RAM array output, the RAM output register, next_entry and
+    // head_entry each hold one entry and move when the stage after them is
+    // free or moving. The due flag is computed a cycle ahead against
+    // upcoming, so the fire decision is a single gate on registers.
+    reg        array_valid;
     reg        ram_valid;
     reg        next_valid;
     reg [35:0] next_entry;
@@ -67,21 +69,25 @@ module formatter (
     wire fire = head_valid & head_due & go;
     wire move_head = next_valid & (~head_valid | fire);
     wire move_next = ram_valid & (~next_valid | move_head);
+    wire move_out = array_valid & (~ram_valid | move_next);
 
-    assign fifo_read = ~fifo_empty & (~ram_valid | move_next);
+    assign fifo_read = ~fifo_empty & (~array_valid | move_out);
+    assign fifo_output = move_out;
 
     always @(posedge clk or posedge read_rst)
         if (read_rst) begin
-            ram_valid  <= 1'b0;
-            next_valid <= 1'b0;
-            head_valid <= 1'b0;
-            head_due   <= 1'b0;
+            array_valid <= 1'b0;
+            ram_valid   <= 1'b0;
+            next_valid  <= 1'b0;
+            head_valid  <= 1'b0;
+            head_due    <= 1'b0;
         end else begin
-            ram_valid  <= fifo_read | (ram_valid & ~move_next);
-            next_valid <= move_next | (next_valid & ~move_head);
-            head_valid <= move_head | (head_valid & ~fire);
-            head_due   <= move_head ? next_entry[31:0] == upcoming
-                                    : head_entry[31:0] == upcoming;
+            array_valid <= fifo_read | (array_valid & ~move_out);
+            ram_valid   <= move_out | (ram_valid & ~move_next);
+            next_valid  <= move_next | (next_valid & ~move_head);
+            head_valid  <= move_head | (head_valid & ~fire);
+            head_due    <= move_head ? next_entry[31:0] == upcoming
+                                     : head_entry[31:0] == upcoming;
         end
 
     always @(posedge clk) begin
@@ -164,7 +170,7 @@ module formatter (
             strobe_low    <= comp_low;
         end
 
-    assign busy = ram_valid | next_valid | head_valid | (|expect_launch) | (|expect_pad) |
-                  (|expect_sample) | strobe_valid;
+    assign busy = array_valid | ram_valid | next_valid | head_valid | (|expect_launch) |
+                  (|expect_pad) | (|expect_sample) | strobe_valid;
 
 endmodule

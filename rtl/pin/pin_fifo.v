@@ -11,6 +11,7 @@ module pin_fifo #(
     input  wire        read_clk,
     input  wire        read_rst,       // either side in reset or flushed
     input  wire        read_enable,    // only while not empty
+    input  wire        output_enable,  // RAM output register
     output wire [35:0] read_data,
     output wire        empty
 );
@@ -82,18 +83,16 @@ module pin_fifo #(
         end
 
     // STORAGE
-    sdp_ram #(
-        .WIDTH      (36),
-        .ADDR_WIDTH (9)
-    ) storage (
-        .write_clk    (write_clk),
-        .write_enable (write_enable),
-        .write_addr   (write_ptr[8:0]),
-        .write_data   (write_data),
-        .read_clk     (read_clk),
-        .read_enable  (read_enable),
-        .read_addr    (read_ptr[8:0]),
-        .read_data    (read_data)
+    sdp_ram_outreg storage (
+        .write_clk     (write_clk),
+        .write_enable  (write_enable),
+        .write_addr    (write_ptr[8:0]),
+        .write_data    (write_data),
+        .read_clk      (read_clk),
+        .read_enable   (read_enable),
+        .output_enable (output_enable),
+        .read_addr     (read_ptr[8:0]),
+        .read_data     (read_data)
     );
 
 endmodule

@@ -94,6 +94,7 @@ module pin_group #(
             wire        write_enable;
             wire [35:0] write_data;
             wire        fifo_read;
+            wire        fifo_output;
             wire        fifo_empty;
             wire [35:0] fifo_data;
 
@@ -118,16 +119,17 @@ module pin_group #(
             pin_fifo #(
                 .ALMOST_FULL (ALMOST_FULL)
             ) fifo (
-                .write_clk    (core_clk),
-                .write_rst    (fifo_write_rst),
-                .write_enable (write_enable),
-                .write_data   (write_data),
-                .almost_full  (almost_full[pin]),
-                .read_clk     (pin_clk),
-                .read_rst     (fifo_read_rst),
-                .read_enable  (fifo_read),
-                .read_data    (fifo_data),
-                .empty        (fifo_empty)
+                .write_clk     (core_clk),
+                .write_rst     (fifo_write_rst),
+                .write_enable  (write_enable),
+                .write_data    (write_data),
+                .almost_full   (almost_full[pin]),
+                .read_clk      (pin_clk),
+                .read_rst      (fifo_read_rst),
+                .read_enable   (fifo_read),
+                .output_enable (fifo_output),
+                .read_data     (fifo_data),
+                .empty         (fifo_empty)
             );
 
             formatter format (
@@ -139,6 +141,7 @@ module pin_group #(
                 .pin_time     (pin_time[31:0]),
                 .running      (running),
                 .fifo_read    (fifo_read),
+                .fifo_output  (fifo_output),
                 .fifo_empty   (fifo_empty),
                 .fifo_data    (fifo_data),
                 .comp_high    (comp_high[pin]),
@@ -203,7 +206,13 @@ module pin_group #(
         end
 
     // DRAINED
-    wire core_empty_sync;
+    // Each lane registers its own quiet flag next to its FIFO, because the
+    // FIFO empty compares of the eight lanes are too far apart to meet in one
+    // cycle. The core side flag is delayed by the same register, so drained
+    // is the unregistered decision one pin cycle later.
+    wire       core_empty_sync;
+    reg        core_empty_seen;
+    reg  [7:0] lane_quiet;
 
     sync_bits empty_cross (
         .clk      (pin_clk),
@@ -213,9 +222,14 @@ module pin_group #(
     );
 
     always @(posedge pin_clk or posedge pin_rst)
-        if (pin_rst)
-            drained <= 1'b0;
-        else
-            drained <= core_empty_sync & &fifo_empty_flags & ~|formatter_busy;
+        if (pin_rst) begin
+            core_empty_seen <= 1'b0;
+            lane_quiet      <= 8'd0;
+            drained         <= 1'b0;
+        end else begin
+            core_empty_seen <= core_empty_sync;
+            lane_quiet      <= fifo_empty_flags & ~formatter_busy;
+            drained         <= core_empty_seen & &lane_quiet;
+        end
 
 endmodule

@@ -29,6 +29,17 @@ module pin_resolver #(
     reg        near_kind;
     reg [1:0]  near_value;
     reg [47:0] near_watermark;
+    reg        near_repeat;    // near_time equals held_time, valid with held_valid
+
+    reg        held_valid;
+    reg [47:0] held_time;
+
+    // The same-tick compare is made here, against the time that the holding
+    // register will hold after this edge, so that the 48-bit equality stays
+    // off the holding register's enables. That time is near_time while
+    // stage 2 holds an event, because the event is either loaded or merged
+    // with an equal time.
+    wire [47:0] held_time_next = near_valid ? near_time : held_time;
 
     (* keep *)
     always @(posedge clk or posedge rst)
@@ -39,6 +50,7 @@ module pin_resolver #(
             near_kind      <= 1'b0;
             near_value     <= 2'd0;
             near_watermark <= 48'd0;
+            near_repeat    <= 1'b0;
         end else begin
             near_valid     <= event_valid & (event_data[54:52] == PIN) & ~clear;
             near_time      <= event_data[47:0];
@@ -46,11 +58,10 @@ module pin_resolver #(
             near_kind      <= event_data[55];
             near_value     <= event_data[57:56];
             near_watermark <= watermark;
+            near_repeat    <= event_data[47:0] == held_time_next;
         end
 
     // HOLDING REGISTER
-    reg        held_valid;
-    reg [47:0] held_time;
     reg [1:0]  held_drive;
     reg [3:0]  drive_owner;
     reg [1:0]  held_strobe;
@@ -59,7 +70,7 @@ module pin_resolver #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [48:0] margin = {1'b0, held_time} - {1'b0, near_watermark};
     /* verilator lint_on UNUSEDSIGNAL */
-    wire       same_tick = held_valid & (near_time == held_time);
+    wire       same_tick = held_valid & near_repeat;
     wire       passed = margin[48];
     wire       write_out = held_valid & (near_valid ? ~same_tick : passed);
     wire       merge = near_valid & same_tick;

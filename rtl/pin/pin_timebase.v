@@ -47,9 +47,17 @@ module pin_timebase (
     // After arm the bound stays 0 until the pin side reads 0 as well,
     // whichever domain armed first.
     wire [31:0] bound_sync;
-    wire [31:0] bound_bin = gray_to_bin(bound_sync);
+    reg  [31:0] bound_bin;
     reg  [31:0] bound_last;
     reg         waiting;
+    integer     bit_index;
+
+    // Each binary bit is decoded as the parity of its own Gray suffix, which
+    // maps onto a tree of three LUT levels. The serial chain of gray_to_bin
+    // takes eleven between the synchronizer and pin_lower.
+    always @(*)
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+            bound_bin[bit_index] = ^(bound_sync >> bit_index);
 
     sync_bits #(.WIDTH(32)) bound_cross (
         .clk      (core_clk),

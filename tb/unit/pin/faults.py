@@ -9,12 +9,13 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 TABLE = pathlib.Path(__file__).with_name("faults.txt")
 OUT = ROOT / "build" / "pin" / "faults"
 LIB = ROOT / "rtl" / "lib"
+RAM_MODEL = ROOT / "tb" / "prims" / "ecp5_ram_sim.v"
 
 SOURCES = {
     "tb_pin_timebase": ["pin_timebase.v", LIB / "sync_bits.v"],
-    "tb_fail_logger": ["fail_logger.v", LIB / "sdp_ram.v", LIB / "sync_bits.v"],
+    "tb_fail_logger": ["fail_logger.v", LIB / "sdp_ram_outreg.v", LIB / "sync_bits.v", RAM_MODEL],
     "tb_pin_group": ["pin_group.v", "pin_resolver.v", "pin_fifo.v", "formatter.v", "fail_logger.v",
-                     LIB / "sdp_ram.v", LIB / "sync_bits.v", LIB / "reset_sync.v"],
+                     LIB / "sdp_ram_outreg.v", LIB / "sync_bits.v", LIB / "reset_sync.v", RAM_MODEL],
 }
 
 

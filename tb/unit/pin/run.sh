@@ -6,6 +6,7 @@ rtl=${1:-$root/rtl/pin}
 seed=${2:-1}
 out=$root/build/pin/sim
 lib=$root/rtl/lib
+prims=$root/tb/prims/ecp5_ram_sim.v
 mkdir -p "$out"
 status=0
 
@@ -24,9 +25,9 @@ run() {
 }
 
 run tb_pin_timebase "$rtl/pin_timebase.v" "$lib/sync_bits.v"
-run tb_fail_logger "$rtl/fail_logger.v" "$lib/sdp_ram.v" "$lib/sync_bits.v"
+run tb_fail_logger "$rtl/fail_logger.v" "$lib/sdp_ram_outreg.v" "$lib/sync_bits.v" "$prims"
 run tb_pin_group "$rtl/pin_group.v" "$rtl/pin_resolver.v" "$rtl/pin_fifo.v" "$rtl/formatter.v" \
     "$rtl/fail_logger.v" \
-    "$lib/sdp_ram.v" "$lib/sync_bits.v" "$lib/reset_sync.v"
+    "$lib/sdp_ram_outreg.v" "$lib/sync_bits.v" "$lib/reset_sync.v" "$prims"
 
 exit $status
