@@ -38,10 +38,17 @@ Resolver
 Each resolver implements Event order, Resolver and holding register. The
 holding register keeps a 48-bit time and a drive slot and a strobe slot, each
 with its code and the expander that set it. A slot is empty when its code is
-0, since an event value is never 0. The same-tick test is a 48-bit equality
-and the ``W > T`` test is the borrow of ``T - W``, which maps onto the carry
-chain. The conflict counter increments one cycle after the conflict and
-saturates at 65535.
+0, since an event value is never 0. The ``W > T`` test is the borrow of
+``T - W``, which maps onto the carry chain. The conflict counter increments
+one cycle after the conflict and saturates at 65535.
+
+The same-tick test is a 48-bit equality, and it is made one edge early in
+fan-out stage 2 (``near_repeat``). The event entering stage 2 is compared
+with the time the holding register will hold after that edge, which is the
+time of the event leaving stage 2 if there is one, because that event is
+either loaded or merged with an equal time, and the held time otherwise. The
+holding register then takes ``held_valid & near_repeat`` as its same-tick
+flag, and the compare stays out of the path to its enables.
 
 A written entry goes through a write-stage register before the FIFO, so the
 RAM write enable starts at a flop.
@@ -49,10 +56,16 @@ RAM write enable starts at a flop.
 Per-pin FIFO
 ------------
 
-The FIFO is a ``sdp_ram`` of 512 x 36 with 10-bit Gray pointers, each crossing
-through a two-flop ``sync_bits``. The write side raises ``almost_full`` when
-its count, taken against the synchronized read pointer, reaches
-``ALMOST_FULL = 506``. We set the margin of 6 entries from everything that
+The FIFO is one block RAM of 512 x 36, instantiated through
+``sdp_ram_outreg`` so that the read port uses the RAM's own output register.
+Its 10-bit Gray pointers each cross through a two-flop ``sync_bits``. A read
+moves the read pointer and loads the RAM's array output, and a separate
+enable moves the word on into the output register. A word has therefore left
+its RAM location once it is read, and the read pipeline does not count
+against the write side.
+
+The write side raises ``almost_full`` when its count, taken against the
+synchronized read pointer, reaches ``ALMOST_FULL = 506``. We set the margin of 6 entries from everything that
 can still reach the RAM after the count first reaches the threshold at edge
 ``a``:
 
@@ -88,11 +101,11 @@ both sides are out of reset, a few core cycles after the last of them.
 Formatter
 ---------
 
-An entry moves from the RAM output register through ``next_entry`` into
-``head_entry``. Each stage moves when the one after it is free or moving, so
-the formatter takes one entry per tick. The path from the block RAM into
-``next_entry`` sets the pin side's speed, with 4.1 to 4.3 ns of clock-to-out
-and a 1.7 to 1.9 ns route (Resources and timing).
+An entry moves from the RAM's array output through the RAM's output register
+and ``next_entry`` into ``head_entry``. Each stage moves when the one after it
+is free or moving, so the formatter takes one entry per tick. The output
+register keeps the RAM's array clock-to-out (4.1 to 4.3 ns) off the route to
+``next_entry``.
 
 Every formatter keeps its own two-stage copy of pin time (``upcoming``, then
 ``now``), registered straight from the timebase. A ``keep`` attribute stops
@@ -146,8 +159,10 @@ time is ``t + 6``, and this is the fail logger's ``RESULT_LAG``.
 
 An entry is in time when it reaches the head before its tick. After it is
 written, the read side sees it two or three ``pin_clk`` edges later through
-the pointer synchronizer, and three more edges bring it from a read to the
-head with the due flag set.
+the pointer synchronizer, and four more edges bring it from a read to the
+head with the due flag set. The output register added the fourth. Entries
+are written far ahead of their ticks (Event order, Horizon), and the FIFOs
+are filled before start, so the extra edge changes nothing at the pins.
 
 Late events and abort
 ~~~~~~~~~~~~~~~~~~~~~
@@ -180,14 +195,19 @@ a ``pin_clk`` register, high when all of the following hold:
   (``EMPTY_SETTLE = 4`` plus its register). The delay makes sure that the
   pin side sees the last write pointer before it sees ``core_empty``.
 * every per-pin FIFO is empty as the read side sees it.
-* no formatter holds an entry in the RAM output, ``next_entry`` or
-  ``head_entry`` stage, and no strobe is in its three-stage pipeline or in
-  ``strobe_valid``.
+* no formatter holds an entry in the RAM array output, the RAM output
+  register, ``next_entry`` or ``head_entry``, and no strobe is in its
+  three-stage pipeline or in ``strobe_valid``.
 
-After a drive, ``drained`` can rise at ``E + 1``, where ``E`` is the edge at
-which the output I/O register takes the event. After a strobe it can rise at
-``E + 5``, once the result has left the formatter. ``drained`` can be high
-in the middle of a run, when the group has applied everything it has been
+The last two are registered per lane (``lane_quiet``) before the group
+combines them, because the eight FIFOs' empty compares are too far apart to
+meet ``drained`` in one cycle. ``core_empty`` passes one more register to
+stay aligned with them. After a drive, ``drained`` can rise at ``E + 2``,
+where ``E`` is the edge at which the output I/O register takes the event.
+After a strobe it can rise at ``E + 6``, once the result has left the
+formatter. The lane registers add one edge to both, which is well inside
+the bound on done (Interface, Run states). ``drained`` can be high in the
+middle of a run, when the group has applied everything it has been
 given, so run control uses it only together with the core side's finished
 flag (Interface, Run states).
 
@@ -278,14 +298,18 @@ trip takes about seven cycles (four ``sram_clk`` and three ``pin_clk``), so
 a stored record becomes readable within about 120 ns.
 
 A ``read_request`` in a cycle where a record is held reads the oldest one,
-and ``record_valid`` is high two cycles later with ``record``. The second
-cycle is a fabric register after the RAM, which keeps the RAM's 4.1 to
-4.3 ns of clock-to-out away from the host port. Whether a record is held is
-decided a cycle ahead for both outcomes of a read, so a request meets a
-single gate before the RAM. ``records_held`` is registered and lags by one
-cycle. No read is taken while ``sram_rst`` is high, and a read taken just
-before an ``sram_clk`` reset still delivers its record, as the single-stage
-read did.
+and ``record_valid`` is high two cycles later with ``record``. The buffer is
+four ``sdp_ram_outreg`` blocks, and ``record`` is their output registers,
+loaded in the second cycle. The host port therefore sees a register and
+never the RAM's 4.1 to 4.3 ns of array clock-to-out. Whether a record is
+held is decided a cycle ahead for both outcomes of a read, so a request
+meets a single gate before the RAM. Both values of the write pointer, as it
+is and as an arriving snapshot sets it, are compared with the peek pointers
+before the snapshot toggle selects one.
+
+``records_held`` is registered and lags by one cycle. No read is taken while
+``sram_rst`` is high. Neither read stage is reset, so a read taken just
+before an ``sram_clk`` reset still delivers its record.
 
 ``published`` tells run control that every record stored so far has been
 handed to the read side. It is set when a snapshot is acknowledged that was
@@ -503,10 +527,9 @@ Clock crossings
      - skew below 8 ns
 
 The largest routed delays between the domains, over the three seeds of the
-out-of-context run, are 2.55 ns from core to pin, 2.82 ns from pin to core,
-5.07 ns from pin to sram and 1.17 ns from sram to pin, all below the bounds.
-With ``core_empty`` and the other changes of the second run below they are
-2.69, 3.62, 4.88 and 1.17 ns.
+out-of-context run at commit 8601fcb, are 2.57 ns from core to pin, 2.84 ns
+from pin to core, 4.67 ns from pin to sram and 1.24 ns from sram to pin, all
+below the bounds.
 
 Resources and timing
 --------------------
@@ -525,44 +548,46 @@ CCU2C).
      - FF
      - EBR
    * - ``pin_group``
-     - 2,013
+     - 2,128
      - 544
-     - 3,101
-     - 3,879
+     - 3,216
+     - 3,911
      - 8
    * - ``pin_timebase``
-     - 161
+     - 203
      - 24
-     - 209
+     - 251
      - 210
      - 0
    * - ``fail_logger``
-     - 338
-     - 316
-     - 970
-     - 1,025
+     - 402
+     - 347
+     - 1,096
+     - 1,091
      - 4
    * - four groups, two timebases, one logger
-     - 8,712
-     - 2,540
-     - 13,792
-     - 16,961
+     - 9,320
+     - 2,571
+     - 14,462
+     - 17,155
      - 36
 
-The four groups take about 12,400 LUT sites against 8,000 in the unit table,
-and the logger 970 against 1,500. Most of a pin's 390 sites go to the exact
+The four groups take about 12,900 LUT sites against 8,000 in the unit table,
+and the logger 1,100 against 1,500. Most of a pin's 400 sites go to the exact
 48-bit time compares of the resolver and the 32-bit compares of the
-formatter. The block RAM count is the planned 32 + 4.
+formatter. The block RAM count is the planned 32 + 4, and every one of them
+uses its output register.
 
 Synthesis merges registers with the same input, which would fold each pin's
 fan-out stage 2 back into stage 1 and the formatters' pin-time copies into one
 register. Both are written in always blocks with a ``keep`` attribute, and
-the flattened netlist keeps all 3,879 flops of a group.
+the flattened netlist keeps all 3,911 flops of a group.
 
 ``syn/ooc_pin.sh`` places and routes one group, a timebase and the logger in
 a harness (``syn/ooc_pin_wrap.v``) that drives every input from a flop and
 folds every output into registers. The targets are 120 MHz on ``core_clk``
 and 167 MHz on ``pin_clk`` and ``sram_clk``, the real clocks plus a third.
+At commit 8601fcb every seed meets every target:
 
 .. list-table::
    :header-rows: 1
@@ -572,107 +597,97 @@ and 167 MHz on ``pin_clk`` and ``sram_clk``, the real clocks plus a third.
      - ``pin_clk``
      - ``sram_clk``
    * - 1
-     - 133.7 MHz
-     - 164.5 MHz
-     - 166.8 MHz
+     - 164.3 MHz
+     - 191.0 MHz
+     - 203.9 MHz
    * - 2
-     - 132.1 MHz
-     - 168.3 MHz
-     - 166.9 MHz
+     - 161.3 MHz
+     - 181.9 MHz
+     - 221.7 MHz
    * - 3
-     - 134.8 MHz
-     - 165.6 MHz
-     - 167.7 MHz
+     - 167.1 MHz
+     - 187.0 MHz
+     - 220.2 MHz
 
-The core side meets its target on every seed. ``pin_clk`` and ``sram_clk``
-meet 167 MHz on one seed each and miss by at most 1.5% on the others. On both
-the limiting path starts at a block RAM output, with 4.1 to 4.3 ns of
-clock-to-out:
+The limiting paths that are left are all logic between fabric flops:
 
-* On ``pin_clk`` it ends in ``next_entry`` after a 1.7 to 1.9 ns route, at
-  5.94 to 6.08 ns against 5.99 ns.
-* On ``sram_clk`` it ends in the harness register that stands in for the
-  host port, because ``record`` is the RAM output itself, at 5.96 to 6.0 ns.
+* ``core_clk``, 5.99 to 6.20 ns against 8.33 ns. The resolver's ``W > T``
+  borrow runs up the 25-cell carry chain and on into the holding register's
+  enables.
+* ``pin_clk``, 5.24 to 5.50 ns against 5.99 ns. The formatter's look-ahead
+  compares ``next_entry`` or ``head_entry`` with ``upcoming`` into
+  ``head_due``, through five LUT levels and 3.8 to 4.0 ns of route.
+* ``sram_clk``, 4.51 to 4.90 ns against 5.99 ns. On two seeds it is the
+  logger's ``readable`` decision, and on one the ``records_freed`` adder.
 
-At the real 125 MHz both paths have about 2 ns of slack. The RAM's own output
-register would remove about 3 ns from both, but it is not inferred from
-``sdp_ram``.
-
-The run above was made before the drained and published flags, the
-registered late flags and the fabric register after the fail buffer RAM.
-The same script on the current design gives:
+Before the changes below, at commit 1bc758e, no seed met all three targets.
+Each change answers a path read in the reports of that run:
 
 .. list-table::
    :header-rows: 1
 
-   * - Seed
-     - ``core_clk``
-     - ``pin_clk``
-     - ``sram_clk``
-   * - 1
-     - 128.8 MHz
-     - 162.2 MHz
-     - 165.8 MHz
-   * - 2
-     - 118.2 MHz
-     - 158.4 MHz
-     - 167.9 MHz
-   * - 3
-     - 122.3 MHz
-     - 168.1 MHz
-     - 165.4 MHz
+   * - Clock
+     - Limiting path at 1bc758e
+     - Change
+   * - ``pin_clk``
+     - block RAM array output into ``next_entry``, 6.06 and 6.07 ns with
+       4.26 ns of clock-to-out (seeds 1 and 2)
+     - FIFO read through the RAM's output register
+   * - ``pin_clk``
+     - read pointer through the eight FIFO empty compares into ``drained``,
+       6.27 ns (seed 3), and again 5.60 to 6.06 ns on every seed once the
+       RAM path was gone
+     - ``lane_quiet`` register per lane
+   * - ``sram_clk``
+     - snapshot toggle through the write pointer select and a 10-bit compare
+       into ``readable``, 6.01 to 6.10 ns (every seed)
+     - both write pointers compared before the select
+   * - ``core_clk``
+     - ``held_time`` through the 48-bit same-tick compare into the holding
+       register's enables, 6.99 and 7.50 ns (seeds 1 and 3)
+     - same-tick compare made in fan-out stage 2
+   * - ``core_clk``
+     - Gray decode of the pin-time bound into ``pin_lower``, eleven LUT
+       levels, 7.79 ns (seed 2)
+     - parity tree of three levels
 
-The fabric register after the fail buffer takes the RAM's clock-to-out off
-the path to the host port in the whole design, where the host port can sit
-far from the buffer. Out of context it does not help, because the placer
-puts the register 1.7 to 1.8 ns of route away from the RAM, and the path
-from the RAM into it (5.96 to 6.05 ns) is as long as the one into the
-harness register was. The ``pin_clk`` limit is still the RAM into
-``next_entry`` (5.95 to 6.32 ns, 1.7 to 2.1 ns of it route). Neither path
-has any logic, so only the block RAM's own output register can bring them
-under 5.99 ns. The ``core_clk`` limit moved within the resolver, from the
-watermark compare into the holding register's slots (7.8 to 8.5 ns, 5.4 to
-6.3 ns of it route), and seed 2 misses 120 MHz by 1.5%. The resolver is
-unchanged, and the new ``core_empty`` logic is not on the path, so we take
-the spread as placement noise of the changed netlist, but it is not proven.
+The fail buffer's read path was not the limit on any seed at 1bc758e. It
+moved to the output register with the FIFOs all the same, because in the
+whole design the host port can sit far from the buffer, and ``record`` now
+leaves a register inside the block RAM with no fabric stage to place.
 
-We made four changes against the pin-side limit, and the table gives each
-version's result. The earlier versions were synthesized without
-``-nowidelut`` and with the merged fan-out stage, so only the trend carries
-over. The copy stages between the RAM and ``next_entry`` were left out again
-because they cost 31 LUT4 and 72 FF per pin without shortening the route from
-the RAM, which the placer keeps long.
-
-.. list-table::
+.. list-table:: ``syn/ooc_pin.sh`` in MHz, seeds 1, 2 and 3
    :header-rows: 1
 
    * - Version
-     - ``pin_clk`` (seeds 1, 2, 3)
-     - Limiting pin-side path
-   * - first complete version
-     - 171.9, 168.1, 167.9
-     - time compare fed by one pin-time register per group, which synthesis
-       had merged with the logger's copy
-   * - own pin-time copy per formatter, read decision a cycle ahead
-     - 160.5, 166.9, 164.8
-     - logger full compare into the RAM write enable
-   * - room flag in the logger, one copy stage after the RAM
-     - 159.7, 163.2, 160.2
-     - RAM output into the copy stage, which the placer put 20 rows away
-   * - two copy stages
-     - 166.7, 167.9, 169.1
-     - RAM output into the first copy stage
-   * - no copy stage
-     - 167.6, 168.3, 167.6
-     - RAM output into ``next_entry``
-   * - no copy stage, stage 2 kept, ``-nowidelut`` (current)
-     - 164.5, 168.3, 165.6
-     - RAM output into ``next_entry``
+     - ``core_clk``
+     - ``pin_clk``
+     - ``sram_clk``
+   * - 1bc758e
+     - 143.1, 128.4, 133.4
+     - 165.1, 164.7, 159.5
+     - 164.0, 166.3, 164.6
+   * - output registers only
+     - 133.0, 123.3, 129.6
+     - 177.8, 178.4, 164.9
+     - 162.3, 172.5, 173.7
+   * - 8601fcb, all five changes
+     - 164.3, 161.3, 167.1
+     - 191.0, 181.9, 187.0
+     - 203.9, 221.7, 220.2
+
+The core side moved by up to 10 MHz between the first two rows with no
+change to its logic, which is the placement spread of a changed netlist.
+
+Earlier versions tried fabric copy stages after the RAM instead of its
+output register. They cost 31 LUT4 and 72 FF per pin and gained nothing,
+because the placer kept the route from the RAM as long as before.
 
 Verification
 ------------
 
-``tb/unit/pin/run.sh`` runs the three unit testbenches in Icarus, and
+``tb/unit/pin/run.sh`` runs the three unit testbenches in Icarus, with the
+block RAM model of ``tb/prims`` standing in for the DP16KD, and
 ``tb/unit/pin/faults.py`` plants each fault of ``tb/unit/pin/faults.txt`` in
 a copy of the RTL and requires the named check to fail.
 
@@ -713,9 +728,14 @@ a copy of the RTL and requires the named check to fail.
      - all pass, with about 45,600 FIFO entries, 3,800 strobes (2,200
        failing) and 1,900 fail records checked per seed
    * - planted faults
-     - 27 of 27 caught by their named check
+     - 29 of 30 caught by their named check. The ``reset`` fault that
+       drops ``~sram_rst`` from the read issue fails the ``record`` check
+       instead, because ``rewind`` already blocks a read in reset unless
+       ``read_confirm`` is high in the same cycle.
    * - lint, ``verilator --lint-only -Wall``
      - clean for the three units
+   * - top-level regression and control testbench at 8601fcb
+     - 36 of 36 runs pass, and the control testbench passes
 
 Not covered here:
 
