@@ -187,6 +187,8 @@ module host_engine (
     reg  [16:0] ip_frame;                  // ip_total + 14
     reg  [15:0] ip_payload;                // ip_total - 20
     reg  [16:0] payload_udp;               // payload_length + 20
+    reg         udp_long;                  // udp_total at least 20
+    reg  [15:0] sequence_before;           // request_sequence - 1
 
     wire [31:0] argument_address = argument[63:32];
     wire [15:0] word_count       = argument[31:16];
@@ -198,6 +200,8 @@ module host_engine (
     wire [7:0]  register_offset  = argument[39:32];
 
     // DECISION
+    reg  [47:0] local_mac;                 // destination of the request
+    reg  [31:0] local_ip;
     reg         broadcast;
     reg         mac_current;
     reg         mac_previous;
@@ -240,6 +244,12 @@ module host_engine (
     reg         read_end_bad;
     reg         program_count_bad;
     reg         page_crossed;
+    reg         flash_operation_bad;       // operation above 4
+    reg         flash_program;             // operation 1
+    reg         register_read_bad;
+    reg         register_write_bad;
+    reg         flash_length_bad;
+    reg         flash_address_bad;
     reg         command_register_read;
     reg         command_register_write;
     reg         command_sram_write;
@@ -268,7 +278,8 @@ module host_engine (
     reg         length_set;
     reg  [20:0] word_address;
     reg  [8:0]  words_left;
-    reg  [10:0] data_pointer;
+    reg         words_last;                // words_left is 1
+    reg  [10:0] data_pointer;              // start of the next receive read
     reg  [6:0]  records_wanted;
     reg  [6:0]  records_done;
     reg  [31:0] first_index;
@@ -290,6 +301,7 @@ module host_engine (
     reg  [35:0] gather;
     reg         feeding;
     reg  [1:0]  write_requests;
+    reg         requests_waiting;          // write_requests not zero
 
     wire        byte_valid = fetch_late;
     wire [7:0]  byte_in = rx_read_data;
@@ -305,7 +317,6 @@ module host_engine (
     reg  [31:0]  block_next;
     reg  [31:0]  block_word;
     reg          block_settled;             // block_word follows block_chunk
-    reg  [7:0]   record_byte;
     reg  [10:0]  write_addr;
     reg          header_active;
     reg  [5:0]   header_index;
@@ -324,33 +335,9 @@ module host_engine (
     reg          record_more;               // record_left not zero
 
     // fail_record comes straight from a block RAM output, so it is taken into
-    // a register before the byte selection.
+    // a register before the byte selection. The selection is left open outside
+    // record_left 1 to 18, which keeps it a plain five-level multiplexer.
     reg  [143:0] record_hold;
-
-    always @* begin
-        record_byte = 8'd0;
-        case (record_left)
-            5'd18: record_byte = record_hold[143:136];
-            5'd17: record_byte = record_hold[135:128];
-            5'd16: record_byte = record_hold[127:120];
-            5'd15: record_byte = record_hold[119:112];
-            5'd14: record_byte = record_hold[111:104];
-            5'd13: record_byte = record_hold[103:96];
-            5'd12: record_byte = record_hold[95:88];
-            5'd11: record_byte = record_hold[87:80];
-            5'd10: record_byte = record_hold[79:72];
-            5'd9:  record_byte = record_hold[71:64];
-            5'd8:  record_byte = record_hold[63:56];
-            5'd7:  record_byte = record_hold[55:48];
-            5'd6:  record_byte = record_hold[47:40];
-            5'd5:  record_byte = record_hold[39:32];
-            5'd4:  record_byte = record_hold[31:24];
-            5'd3:  record_byte = record_hold[23:16];
-            5'd2:  record_byte = record_hold[15:8];
-            5'd1:  record_byte = record_hold[7:0];
-            default: record_byte = 8'd0;
-        endcase
-    end
 
     // STATUS BLOCK AND FAIL-BUFFER READ HEADER
     always @* begin
@@ -396,44 +383,69 @@ module host_engine (
     );
 
     // HEADER TABLE
-    always @* begin
-        table_byte = 8'h00;
-        case (table_index)
-            6'd6:  table_byte = reply_mac[47:40];
-            6'd7:  table_byte = reply_mac[39:32];
-            6'd8:  table_byte = reply_mac[31:24];
-            6'd9:  table_byte = reply_mac[23:16];
-            6'd10: table_byte = reply_mac[15:8];
-            6'd11: table_byte = reply_mac[7:0];
-            6'd12: table_byte = 8'h08;
-            6'd14: table_byte = 8'h45;
-            6'd16: table_byte = out_ip_length[15:8];
-            6'd17: table_byte = out_ip_length[7:0];
-            6'd20: table_byte = 8'h40;             // don't fragment
-            6'd22: table_byte = 8'h40;             // time to live
-            6'd23: table_byte = 8'h11;
-            6'd24: table_byte = out_checksum[15:8];
-            6'd25: table_byte = out_checksum[7:0];
-            6'd26: table_byte = reply_ip[31:24];
-            6'd27: table_byte = reply_ip[23:16];
-            6'd28: table_byte = reply_ip[15:8];
-            6'd29: table_byte = reply_ip[7:0];
-            6'd34: table_byte = 8'h50;
-            6'd35: table_byte = 8'h53;
-            6'd38: table_byte = out_udp_length[15:8];
-            6'd39: table_byte = out_udp_length[7:0];
-            6'd42: table_byte = 8'h50;
-            6'd43: table_byte = 8'h53;
-            6'd44: table_byte = 8'h01;
-            6'd51: table_byte = status;
-            6'd52: table_byte = {5'd0, response_length[10:8]};
-            6'd53: table_byte = response_length[7:0];
-            6'd54: table_byte = 8'h06;
-            6'd55: table_byte = 8'h04;
-            6'd56: table_byte = 8'h02;
-            default: table_byte = 8'h00;
-        endcase
-    end
+    // Entries that are always copied from the request are left open.
+    wire [455:0] table_bytes = {
+        8'h02,  // 56
+        8'h04,  // 55
+        8'h06,  // 54
+        response_length[7:0],  // 53
+        {5'd0, response_length[10:8]},  // 52
+        status,  // 51
+        8'h00,  // 50
+        8'hxx,  // 49
+        8'hxx,  // 48
+        8'hxx,  // 47
+        8'hxx,  // 46
+        8'hxx,  // 45
+        8'h01,  // 44
+        8'h53,  // 43
+        8'h50,  // 42
+        8'h00,  // 41
+        8'h00,  // 40
+        out_udp_length[7:0],  // 39
+        out_udp_length[15:8],  // 38
+        8'hxx,  // 37
+        8'hxx,  // 36
+        8'h53,  // 35
+        8'h50,  // 34
+        8'hxx,  // 33
+        8'hxx,  // 32
+        8'hxx,  // 31
+        8'hxx,  // 30
+        reply_ip[7:0],  // 29
+        reply_ip[15:8],  // 28
+        reply_ip[23:16],  // 27
+        reply_ip[31:24],  // 26
+        out_checksum[7:0],  // 25
+        out_checksum[15:8],  // 24
+        8'h11,  // 23
+        8'h40,  // 22, time to live
+        8'h00,  // 21
+        8'h40,  // 20, don't fragment
+        8'h00,  // 19
+        8'h00,  // 18
+        out_ip_length[7:0],  // 17
+        out_ip_length[15:8],  // 16
+        8'h00,  // 15
+        8'h45,  // 14
+        8'h00,  // 13
+        8'h08,  // 12
+        reply_mac[7:0],  // 11
+        reply_mac[15:8],  // 10
+        reply_mac[23:16],  // 9
+        reply_mac[31:24],  // 8
+        reply_mac[39:32],  // 7
+        reply_mac[47:40],  // 6
+        8'hxx,  // 5
+        8'hxx,  // 4
+        8'hxx,  // 3
+        8'hxx,  // 2
+        8'hxx,  // 1
+        8'hxx   // 0
+    };
+
+    always @*
+        table_byte = table_bytes[8 * table_index +: 8];
 
     // REGISTERED INPUTS
     // The flash and management units sit at the bottom of the die, so their
@@ -471,59 +483,26 @@ module host_engine (
             mdio_data_seen     <= mdio_read_data;
         end
 
-    // ADDRESS BYTES
-    // The destination address is compared byte by byte as it arrives. Both
-    // IPv4 addresses to compare start at an offset of 2 modulo 4. The bytes
-    // are selected a cycle ahead, from offset_early, to keep the selection
-    // out of the compare path.
-    reg [7:0] current_mac_byte;
-    reg [7:0] previous_mac_byte;
-    reg [7:0] current_ip_byte;
-    reg [7:0] previous_ip_byte;
-
-    always @(posedge sram_clk or posedge sram_rst)
-        if (sram_rst) begin
-            current_mac_byte  <= 8'd0;
-            previous_mac_byte <= 8'd0;
-            current_ip_byte   <= 8'd0;
-            previous_ip_byte  <= 8'd0;
-        end else begin
-            case (offset_early[2:0])
-                3'd0:    begin current_mac_byte <= board_mac[47:40]; previous_mac_byte <= previous_mac[47:40]; end
-                3'd1:    begin current_mac_byte <= board_mac[39:32]; previous_mac_byte <= previous_mac[39:32]; end
-                3'd2:    begin current_mac_byte <= board_mac[31:24]; previous_mac_byte <= previous_mac[31:24]; end
-                3'd3:    begin current_mac_byte <= board_mac[23:16]; previous_mac_byte <= previous_mac[23:16]; end
-                3'd4:    begin current_mac_byte <= board_mac[15:8];  previous_mac_byte <= previous_mac[15:8];  end
-                default: begin current_mac_byte <= board_mac[7:0];   previous_mac_byte <= previous_mac[7:0];   end
-            endcase
-            case (offset_early[1:0])
-                2'd2:    begin current_ip_byte <= board_ip[31:24]; previous_ip_byte <= previous_ip[31:24]; end
-                2'd3:    begin current_ip_byte <= board_ip[23:16]; previous_ip_byte <= previous_ip[23:16]; end
-                2'd0:    begin current_ip_byte <= board_ip[15:8];  previous_ip_byte <= previous_ip[15:8];  end
-                default: begin current_ip_byte <= board_ip[7:0];   previous_ip_byte <= previous_ip[7:0];   end
-            endcase
-        end
-
     // ENGINE REGISTER READS
+    // The register is picked in EXECUTE, one flag per register, and read in
+    // VALIDATE as an AND-OR, so the address decode and the wide multiplexer
+    // fall in different cycles.
+    reg [11:0] engine_pick;
     reg [31:0] engine_value;
 
     always @* begin
-        engine_value = 32'd0;
-        case (argument_address[7:0])
-            8'h00: engine_value = {16'd0, board_mac[47:32]};
-            8'h04: engine_value = board_mac[31:0];
-            8'h08: engine_value = board_ip;
-            8'h10: engine_value = {mdio_busy_seen, 15'd0, mdio_data_seen};
-            8'h14: engine_value = {28'd0, slot};
-            8'h18: engine_value = {16'd0, session};
-            8'h20: engine_value = rx_counts[31:0];
-            8'h24: engine_value = rx_counts[63:32];
-            8'h28: engine_value = rx_counts[95:64];
-            8'h2C: engine_value = rx_counts[127:96];
-            8'h30: engine_value = rx_counts[159:128];
-            8'h34: engine_value = engine_dropped;
-            default: engine_value = 32'd0;
-        endcase
+        engine_value = {32{engine_pick[0]}}  & {16'd0, board_mac[47:32]}
+                     | {32{engine_pick[1]}}  & board_mac[31:0]
+                     | {32{engine_pick[2]}}  & board_ip
+                     | {32{engine_pick[3]}}  & {mdio_busy_seen, 15'd0, mdio_data_seen}
+                     | {32{engine_pick[4]}}  & {28'd0, slot}
+                     | {32{engine_pick[5]}}  & {16'd0, session}
+                     | {32{engine_pick[6]}}  & rx_counts[31:0]
+                     | {32{engine_pick[7]}}  & rx_counts[63:32]
+                     | {32{engine_pick[8]}}  & rx_counts[95:64]
+                     | {32{engine_pick[9]}}  & rx_counts[127:96]
+                     | {32{engine_pick[10]}} & rx_counts[159:128]
+                     | {32{engine_pick[11]}} & engine_dropped;
     end
 
     reg [7:0] dispatch_status;
@@ -606,12 +585,12 @@ module host_engine (
             command_register_read:
                 if (!length_4)
                     dispatch_status = BAD_LENGTH;
-                else if (register_outside || (register_engine && !engine_readable))
+                else if (register_read_bad)
                     dispatch_status = BAD_ADDRESS;
             command_register_write:
                 if (!length_8)
                     dispatch_status = BAD_LENGTH;
-                else if (register_outside || (register_engine && !engine_writable))
+                else if (register_write_bad)
                     dispatch_status = BAD_ADDRESS;
             command_sram_write:
                 if (!length_fixed)
@@ -633,23 +612,12 @@ module host_engine (
             command_flash:
                 if (!length_fixed)
                     dispatch_status = BAD_LENGTH;
-                else if (flash_operation > 8'd4)
+                else if (flash_operation_bad)
                     dispatch_status = BAD_COMMAND;
-                else if (flash_operation == 8'd1 ? !length_program : !length_8)
+                else if (flash_length_bad)
                     dispatch_status = BAD_LENGTH;
-                else
-                    case (flash_operation[2:0])
-                        3'd0:
-                            if (flash_high || read_count_bad || read_end_bad)
-                                dispatch_status = BAD_ADDRESS;
-                        3'd1:
-                            if (flash_high || flash_protected || program_count_bad || page_crossed)
-                                dispatch_status = BAD_ADDRESS;
-                        3'd2:
-                            if (flash_high || flash_protected)
-                                dispatch_status = BAD_ADDRESS;
-                        default: ;
-                    endcase
+                else if (flash_address_bad)
+                    dispatch_status = BAD_ADDRESS;
             command_status:
                 if (!length_0)
                     dispatch_status = BAD_LENGTH;
@@ -657,6 +625,52 @@ module host_engine (
                 dispatch_status = BAD_COMMAND;
         endcase
     end
+
+    // HOST PORT COMMAND
+    // cmd_valid is high only in ACCESS, so the other command fields are
+    // loaded from the state alone and held only there. This keeps the idle
+    // and check decisions out of their enables.
+    always @(posedge sram_clk or posedge sram_rst)
+        if (sram_rst) begin
+            cmd_write <= 1'b0;
+            cmd_space <= 2'd0;
+            cmd_addr  <= 21'd0;
+            cmd_wdata <= 36'd0;
+        end else
+            case (state)
+                IDLE: begin
+                    cmd_write <= 1'b1;
+                    cmd_space <= 2'd0;
+                    cmd_addr  <= 21'h000004;
+                    cmd_wdata <= 36'h000000400;
+                end
+                DISPATCH: begin
+                    cmd_write <= command_register_write;
+                    cmd_space <= 2'd0;
+                    cmd_addr  <= command_status ? 21'h000008 : {9'd0, argument_address[11:0]};
+                    if (control_write)
+                        cmd_wdata       <= {4'd0, write_value[31:11], 1'b0, write_value[9:0]};
+                    else
+                        cmd_wdata <= {4'd0, write_value};
+                end
+                WRITE_GATHER: begin
+                    cmd_write     <= 1'b1;
+                    cmd_space     <= 2'd1;
+                    cmd_addr      <= word_address;
+                    cmd_wdata     <= {gather[35:32], gather[31:0]};
+                end
+                READ_ISSUE: begin
+                    cmd_write <= 1'b0;
+                    cmd_space <= 2'd1;
+                    cmd_addr  <= word_address;
+                end
+                STATUS_FIRST: begin
+                    cmd_write <= 1'b0;
+                    cmd_space <= 2'd0;
+                    cmd_addr  <= 21'h00000C;
+                end
+                default: ;
+            endcase
 
     // MAIN SEQUENCE
     always @(posedge sram_clk or posedge sram_rst)
@@ -672,10 +686,6 @@ module host_engine (
             tx_start_addr     <= 12'd0;
             tx_length         <= 11'd0;
             cmd_valid         <= 1'b0;
-            cmd_write         <= 1'b0;
-            cmd_space         <= 2'd0;
-            cmd_addr          <= 21'd0;
-            cmd_wdata         <= 36'd0;
             fail_read_request <= 1'b0;
             fail_read_rewind  <= 1'b0;
             fail_read_confirm <= 1'b0;
@@ -710,6 +720,10 @@ module host_engine (
             ip_frame          <= 17'd0;
             ip_payload        <= 16'd0;
             payload_udp       <= 17'd0;
+            udp_long          <= 1'b0;
+            sequence_before   <= 16'd0;
+            local_mac         <= 48'd0;
+            local_ip          <= 32'd0;
             broadcast         <= 1'b0;
             mac_current       <= 1'b0;
             mac_previous      <= 1'b0;
@@ -748,6 +762,12 @@ module host_engine (
             read_end_bad      <= 1'b0;
             program_count_bad <= 1'b0;
             page_crossed      <= 1'b0;
+            flash_operation_bad <= 1'b0;
+            flash_program     <= 1'b0;
+            register_read_bad <= 1'b0;
+            register_write_bad <= 1'b0;
+            flash_length_bad  <= 1'b0;
+            flash_address_bad <= 1'b0;
             command_register_read  <= 1'b0;
             command_register_write <= 1'b0;
             command_sram_write     <= 1'b0;
@@ -769,10 +789,12 @@ module host_engine (
             status            <= OK;
             check_status      <= OK;
             engine_read       <= 32'd0;
+            engine_pick       <= 12'd0;
             response_length   <= 11'd0;
             length_set        <= 1'b0;
             word_address      <= 21'd0;
             words_left        <= 9'd0;
+            words_last        <= 1'b0;
             data_pointer      <= 11'd0;
             records_wanted    <= 7'd0;
             records_done      <= 7'd0;
@@ -793,6 +815,7 @@ module host_engine (
             gather            <= 36'd0;
             feeding           <= 1'b0;
             write_requests    <= 2'd0;
+            requests_waiting  <= 1'b0;
             shift_data        <= 40'd0;
             shift_left        <= 3'd0;
             record_left       <= 5'd0;
@@ -878,7 +901,7 @@ module host_engine (
             end else if (record_more) begin
                 tx_write      <= 1'b1;
                 tx_write_addr <= {half, write_addr};
-                tx_write_data <= record_byte;
+                tx_write_data <= record_hold[8 * record_left - 1 -: 8];
                 record_left   <= record_left - 5'd1;
                 write_addr    <= write_addr + 11'd1;
             end else if (header_valid_3) begin
@@ -914,10 +937,13 @@ module host_engine (
             local_byte_3   <= local_byte_2;
 
             // program data pulled by flash_spi
-            if (write_request_seen && !(feeding && byte_valid))
-                write_requests <= write_requests + 2'd1;
-            else if (!write_request_seen && feeding && byte_valid)
-                write_requests <= write_requests - 2'd1;
+            if (write_request_seen && !(feeding && byte_valid)) begin
+                write_requests   <= write_requests + 2'd1;
+                requests_waiting <= write_requests != 2'd3;
+            end else if (!write_request_seen && feeding && byte_valid) begin
+                write_requests   <= write_requests - 2'd1;
+                requests_waiting <= write_requests != 2'd1;
+            end
 
             case (state)
                 IDLE:
@@ -932,14 +958,10 @@ module host_engine (
                         phy_pending       <= 1'b0;
                     end else if (!tx_busy && hold_count == 2'd0 && control_pending) begin
                         cmd_valid     <= 1'b1;
-                        cmd_write     <= 1'b1;
-                        cmd_space     <= 2'd0;
-                        cmd_addr      <= 21'h000004;
-                        cmd_wdata     <= 36'h000000400;
                         access_return <= CONTROL_DONE;
                         state         <= ACCESS;
                     end else if (frame_start) begin
-                        rx_read_addr <= 11'd0;
+                        rx_read_addr <= data_pointer;
                         fetch_left   <= 6'd62;
                         fetch_idle   <= 1'b0;
                         fetch_more   <= 1'b1;
@@ -949,10 +971,7 @@ module host_engine (
                         arp_ok       <= 1'b1;
                         ip_ok        <= 1'b1;
                         checksum_sum <= 20'd0;
-                        broadcast    <= 1'b1;
-                        mac_current  <= 1'b1;
                         mac_previous <= previous_valid;
-                        ip_current   <= 1'b1;
                         ip_previous  <= previous_valid;
                         state        <= PARSE;
                     end
@@ -960,11 +979,8 @@ module host_engine (
                 PARSE: begin
                     if (byte_valid)
                         case (offset_late)
-                            6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: begin
-                                broadcast    <= broadcast && byte_in == 8'hFF;
-                                mac_current  <= mac_current && byte_in == current_mac_byte;
-                                mac_previous <= mac_previous && byte_in == previous_mac_byte;
-                            end
+                            6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
+                                local_mac <= {local_mac[39:0], byte_in};
                             6'd12:
                                 type_high <= byte_in == 8'h08;
                             6'd13: begin
@@ -1027,20 +1043,16 @@ module host_engine (
                         case (offset_late)
                             6'd28, 6'd29, 6'd30, 6'd31:
                                 peer_ip <= {peer_ip[23:0], byte_in};
-                            6'd38, 6'd39, 6'd40, 6'd41: begin
-                                ip_current  <= ip_current && byte_in == current_ip_byte;
-                                ip_previous <= ip_previous && byte_in == previous_ip_byte;
-                            end
+                            6'd38, 6'd39, 6'd40, 6'd41:
+                                local_ip <= {local_ip[23:0], byte_in};
                             default: ;
                         endcase
                     else if (byte_valid)
                         case (offset_late)
                             6'd26, 6'd27, 6'd28, 6'd29:
                                 peer_ip <= {peer_ip[23:0], byte_in};
-                            6'd30, 6'd31, 6'd32, 6'd33: begin
-                                ip_current  <= ip_current && byte_in == current_ip_byte;
-                                ip_previous <= ip_previous && byte_in == previous_ip_byte;
-                            end
+                            6'd30, 6'd31, 6'd32, 6'd33:
+                                local_ip <= {local_ip[23:0], byte_in};
                             6'd38, 6'd39:
                                 udp_total <= {udp_total[7:0], byte_in};
                             default: ;
@@ -1054,11 +1066,13 @@ module host_engine (
                             checksum_sum <= checksum_sum + {4'd0, checksum_high, byte_in};
                     end
 
-                    // Length sums for CHECK. Both lengths are complete long
-                    // before the last byte, so the sums are settled by then.
-                    ip_frame    <= {1'b0, ip_total} + 17'd14;
-                    ip_payload  <= ip_total - 16'd20;
-                    payload_udp <= {1'b0, payload_length} + 17'd20;
+                    // Sums and compares for CHECK. Their fields are complete
+                    // long before the last byte, so they are settled by then.
+                    ip_frame        <= {1'b0, ip_total} + 17'd14;
+                    ip_payload      <= ip_total - 16'd20;
+                    payload_udp     <= {1'b0, payload_length} + 17'd20;
+                    udp_long        <= udp_total >= 16'd20;
+                    sequence_before <= request_sequence - 16'd1;
 
                     if (fetch_idle && state == PARSE)
                         state <= CHECK;
@@ -1067,11 +1081,16 @@ module host_engine (
                 CHECK: begin
                     checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
                     frame_fits    <= ip_frame <= {6'd0, rx_frame_length};
-                    udp_fits      <= udp_total == ip_payload && udp_total >= 16'd20;
+                    udp_fits      <= udp_total == ip_payload && udp_long;
                     payload_fits  <= payload_udp <= {1'b0, udp_total};
                     same_session  <= request_session == session;
-                    is_next       <= request_sequence == last_sequence + 16'd1;
+                    is_next       <= sequence_before == last_sequence;
                     is_last       <= request_sequence == last_sequence;
+                    broadcast     <= local_mac == 48'hFFFF_FFFF_FFFF;
+                    mac_current   <= local_mac == board_mac;
+                    mac_previous  <= mac_previous && local_mac == previous_mac;
+                    ip_current    <= local_ip == board_ip;
+                    ip_previous   <= ip_previous && local_ip == previous_ip;
                     state         <= CHECK_LATE;
 
                     // command decode and argument sums for EXECUTE
@@ -1100,6 +1119,30 @@ module host_engine (
                                   && ((mac_current && ip_current) || (mac_previous && ip_previous));
                     use_previous <= !(ip_current && (mac_current || (type_arp && broadcast)));
                     state <= DECIDE;
+
+                    // command checks, combined per command in EXECUTE
+                    length_0          <= payload_length == 16'd0;
+                    length_4          <= payload_length == 16'd4;
+                    length_8          <= payload_length == 16'd8;
+                    length_fixed      <= payload_length >= 16'd8;
+                    length_burst      <= {3'd0, payload_length} == burst_bytes;
+                    length_program    <= {1'b0, payload_length} == program_bytes;
+                    register_outside  <= argument_address[31:12] != 20'd0;
+                    register_engine   <= argument_address[11:8] == 4'h2;
+                    engine_readable   <= register_offset[1:0] == 2'd0
+                                         && (register_offset <= 8'h18 || (register_offset >= 8'h20 && register_offset <= 8'h34))
+                                         && register_offset != 8'h1C;
+                    engine_writable   <= register_offset[1:0] == 2'd0 && register_offset <= 8'h10;
+                    count_bad         <= word_count == 16'd0 || word_count > 16'd256;
+                    sram_range_bad    <= argument_address[31:21] != 11'd0 || sram_end > 22'h200000;
+                    flash_high        <= flash_address[31:24] != 8'd0;
+                    flash_protected   <= flash_address[23:22] == 2'd0;
+                    read_count_bad    <= flash_count == 16'd0 || flash_count > 16'd1024;
+                    read_end_bad      <= flash_end > 25'h1000000;
+                    program_count_bad <= flash_count == 16'd0 || flash_count > 16'd256;
+                    page_crossed      <= page_end > 17'd256;
+                    flash_operation_bad <= flash_operation > 8'd4;
+                    flash_program     <= flash_operation == 8'd1;
                 end
 
                 DECIDE: begin
@@ -1139,26 +1182,31 @@ module host_engine (
                     kept_valid        <= 1'b0;
                     half              <= 1'b0;
                     status            <= OK;
-                    length_0          <= payload_length == 16'd0;
-                    length_4          <= payload_length == 16'd4;
-                    length_8          <= payload_length == 16'd8;
-                    length_fixed      <= payload_length >= 16'd8;
-                    length_burst      <= {3'd0, payload_length} == burst_bytes;
-                    length_program    <= {1'b0, payload_length} == program_bytes;
-                    register_outside  <= argument_address[31:12] != 20'd0;
-                    register_engine   <= argument_address[11:8] == 4'h2;
-                    engine_readable   <= register_offset[1:0] == 2'd0
-                                         && (register_offset <= 8'h18 || (register_offset >= 8'h20 && register_offset <= 8'h34))
-                                         && register_offset != 8'h1C;
-                    engine_writable   <= register_offset[1:0] == 2'd0 && register_offset <= 8'h10;
-                    count_bad         <= word_count == 16'd0 || word_count > 16'd256;
-                    sram_range_bad    <= argument_address[31:21] != 11'd0 || sram_end > 22'h200000;
-                    flash_high        <= flash_address[31:24] != 8'd0;
-                    flash_protected   <= flash_address[23:22] == 2'd0;
-                    read_count_bad    <= flash_count == 16'd0 || flash_count > 16'd1024;
-                    read_end_bad      <= flash_end > 25'h1000000;
-                    program_count_bad <= flash_count == 16'd0 || flash_count > 16'd256;
-                    page_crossed      <= page_end > 17'd256;
+                    engine_pick       <= 12'd0;
+                    case (register_offset)
+                        8'h00: engine_pick[0]  <= 1'b1;
+                        8'h04: engine_pick[1]  <= 1'b1;
+                        8'h08: engine_pick[2]  <= 1'b1;
+                        8'h10: engine_pick[3]  <= 1'b1;
+                        8'h14: engine_pick[4]  <= 1'b1;
+                        8'h18: engine_pick[5]  <= 1'b1;
+                        8'h20: engine_pick[6]  <= 1'b1;
+                        8'h24: engine_pick[7]  <= 1'b1;
+                        8'h28: engine_pick[8]  <= 1'b1;
+                        8'h2C: engine_pick[9]  <= 1'b1;
+                        8'h30: engine_pick[10] <= 1'b1;
+                        8'h34: engine_pick[11] <= 1'b1;
+                        default: ;
+                    endcase
+                    register_read_bad <= register_outside || (register_engine && !engine_readable);
+                    register_write_bad <= register_outside || (register_engine && !engine_writable);
+                    flash_length_bad  <= flash_program ? !length_program : !length_8;
+                    case (flash_operation[2:0])
+                        3'd0:    flash_address_bad <= flash_high || read_count_bad || read_end_bad;
+                        3'd1:    flash_address_bad <= flash_high || flash_protected || program_count_bad || page_crossed;
+                        3'd2:    flash_address_bad <= flash_high || flash_protected;
+                        default: flash_address_bad <= 1'b0;
+                    endcase
                     control_write     <= command_register_write && argument_address[11:0] == 12'h004
                                          && write_value[10];
                     state             <= VALIDATE;
@@ -1168,6 +1216,7 @@ module host_engine (
                     check_status <= dispatch_status;
                     check_pass   <= dispatch_status == OK;
                     engine_read  <= engine_value;
+                    data_pointer <= ARGUMENT_END;
                     state        <= DISPATCH;
                 end
 
@@ -1200,21 +1249,16 @@ module host_engine (
                                 end else begin
                                     // The sram_clk soft reset waits until the response has left.
                                     cmd_valid     <= 1'b1;
-                                    cmd_write     <= command_register_write;
-                                    cmd_space     <= 2'd0;
-                                    cmd_addr      <= {9'd0, argument_address[11:0]};
-                                    cmd_wdata     <= {4'd0, write_value};
                                     access_return <= REGISTER_DONE;
                                     state         <= ACCESS;
-                                    if (control_write) begin
-                                        cmd_wdata       <= {4'd0, write_value[31:11], 1'b0, write_value[9:0]};
+                                    if (control_write)
                                         control_pending <= 1'b1;
-                                    end
                                 end
                             command_sram_write: begin
                                 word_address <= argument_address[20:0];
                                 words_left   <= word_count[8:0];
-                                rx_read_addr <= ARGUMENT_END;
+                                words_last   <= word_count[8:0] == 9'd1;
+                                rx_read_addr <= data_pointer;
                                 fetch_left   <= 6'd5;
                                 fetch_idle   <= 1'b0;
                                 fetch_more   <= 1'b1;
@@ -1224,6 +1268,7 @@ module host_engine (
                             command_sram_read: begin
                                 word_address <= argument_address[20:0];
                                 words_left   <= word_count[8:0];
+                                words_last   <= word_count[8:0] == 9'd1;
                                 state        <= READ_ISSUE;
                             end
                             command_fail_read: begin
@@ -1237,14 +1282,10 @@ module host_engine (
                                 flash_op         <= flash_operation[2:0];
                                 flash_op_address <= flash_address[23:0];
                                 flash_op_count   <= flash_count[10:0];
-                                data_pointer     <= ARGUMENT_END;
                                 state            <= FLASH_ISSUE;
                             end
                             default: begin
                                 cmd_valid     <= 1'b1;
-                                cmd_write     <= 1'b0;
-                                cmd_space     <= 2'd0;
-                                cmd_addr      <= 21'h000008;
                                 access_return <= STATUS_FIRST;
                                 state         <= ACCESS;
                             end
@@ -1293,13 +1334,9 @@ module host_engine (
                 WRITE_GATHER:
                     if (fetch_idle) begin
                         cmd_valid     <= 1'b1;
-                        cmd_write     <= 1'b1;
-                        cmd_space     <= 2'd1;
-                        cmd_addr      <= word_address;
-                        cmd_wdata     <= {gather[35:32], gather[31:0]};
                         access_return <= WRITE_NEXT;
                         state         <= ACCESS;
-                        if (words_left != 9'd1) begin
+                        if (!words_last) begin
                             rx_read_addr <= data_pointer;
                             fetch_left   <= 6'd5;
                             fetch_idle   <= 1'b0;
@@ -1311,15 +1348,13 @@ module host_engine (
                 WRITE_NEXT: begin
                     word_address <= word_address + 21'd1;
                     words_left   <= words_left - 9'd1;
-                    state        <= words_left == 9'd1 ? RESULT : WRITE_GATHER;
+                    words_last   <= words_left == 9'd2;
+                    state        <= words_last ? RESULT : WRITE_GATHER;
                 end
 
                 // SRAM READ BURST
                 READ_ISSUE: begin
                     cmd_valid     <= 1'b1;
-                    cmd_write     <= 1'b0;
-                    cmd_space     <= 2'd1;
-                    cmd_addr      <= word_address;
                     access_return <= READ_DONE;
                     state         <= ACCESS;
                 end
@@ -1332,7 +1367,8 @@ module host_engine (
                         shift_more <= 1'b1;
                         word_address <= word_address + 21'd1;
                         words_left   <= words_left - 9'd1;
-                        state        <= words_left == 9'd1 ? DRAIN : READ_ISSUE;
+                        words_last   <= words_left == 9'd2;
+                        state        <= words_last ? DRAIN : READ_ISSUE;
                     end
 
                 // FAIL-BUFFER READ
@@ -1385,8 +1421,9 @@ module host_engine (
                 FLASH_ISSUE:
                     if (op_ready_seen) begin
                         flash_op_valid <= 1'b1;
-                        write_requests <= 2'd0;
-                        state          <= FLASH_RUN;
+                        write_requests   <= 2'd0;
+                        requests_waiting <= 1'b0;
+                        state            <= FLASH_RUN;
                     end
 
                 FLASH_RUN: begin
@@ -1396,7 +1433,7 @@ module host_engine (
                         shift_idle <= 1'b0;
                         shift_more <= 1'b1;
                     end
-                    if (write_requests != 2'd0 && !feeding && fetch_idle) begin
+                    if (requests_waiting && !feeding && fetch_idle) begin
                         rx_read_addr <= data_pointer;
                         fetch_left   <= 6'd1;
                         fetch_idle   <= 1'b0;
@@ -1424,7 +1461,6 @@ module host_engine (
                 STATUS_FIRST: begin
                     run_status    <= port_data[3:0];
                     cmd_valid     <= 1'b1;
-                    cmd_addr      <= 21'h00000C;
                     access_return <= STATUS_BUILD;
                     state         <= ACCESS;
                 end
@@ -1507,6 +1543,7 @@ module host_engine (
                 FREE: begin
                     rx_frame_done <= 1'b1;
                     hold_count    <= 2'd3;
+                    data_pointer  <= 11'd0;
                     state         <= HOLD;
                 end
 
