@@ -188,7 +188,7 @@ module host_engine (
     reg  [15:0] ip_payload;                // ip_total - 20
     reg  [16:0] payload_udp;               // payload_length + 20
     reg         udp_long;                  // udp_total at least 20
-    reg  [15:0] sequence_before;           // request_sequence - 1
+    reg  [15:0] sequence_expected;         // last_sequence + 1
 
     wire [31:0] argument_address = argument[63:32];
     wire [15:0] word_count       = argument[31:16];
@@ -201,7 +201,7 @@ module host_engine (
 
     // DECISION
     reg  [47:0] local_mac;                 // destination of the request
-    reg  [31:0] local_ip;
+    reg  [31:0] local_ip;                  // also the source of its response
     reg         broadcast;
     reg         mac_current;
     reg         mac_previous;
@@ -218,7 +218,6 @@ module host_engine (
     reg         request_ok;
     reg         use_previous;
     reg  [47:0] reply_mac;
-    reg  [31:0] reply_ip;
 
     // SEQUENCE
     reg  [15:0] last_sequence;
@@ -315,7 +314,7 @@ module host_engine (
     reg          block_status;              // status block, else fail-buffer read header
     reg  [1:0]   block_chunk;
     reg  [31:0]  block_next;
-    reg  [31:0]  block_word;
+    reg  [31:0]  block_word;                // also the engine register read in VALIDATE
     reg          block_settled;             // block_word follows block_chunk
     reg  [10:0]  write_addr;
     reg          header_active;
@@ -383,65 +382,23 @@ module host_engine (
     );
 
     // HEADER TABLE
-    // Entries that are always copied from the request are left open.
+    // Entries 56 down to 0. Entries that are always copied from the request
+    // are left open.
     wire [455:0] table_bytes = {
-        8'h02,  // 56
-        8'h04,  // 55
-        8'h06,  // 54
-        response_length[7:0],  // 53
-        {5'd0, response_length[10:8]},  // 52
-        status,  // 51
-        8'h00,  // 50
-        8'hxx,  // 49
-        8'hxx,  // 48
-        8'hxx,  // 47
-        8'hxx,  // 46
-        8'hxx,  // 45
-        8'h01,  // 44
-        8'h53,  // 43
-        8'h50,  // 42
-        8'h00,  // 41
-        8'h00,  // 40
-        out_udp_length[7:0],  // 39
-        out_udp_length[15:8],  // 38
-        8'hxx,  // 37
-        8'hxx,  // 36
-        8'h53,  // 35
-        8'h50,  // 34
-        8'hxx,  // 33
-        8'hxx,  // 32
-        8'hxx,  // 31
-        8'hxx,  // 30
-        reply_ip[7:0],  // 29
-        reply_ip[15:8],  // 28
-        reply_ip[23:16],  // 27
-        reply_ip[31:24],  // 26
-        out_checksum[7:0],  // 25
-        out_checksum[15:8],  // 24
-        8'h11,  // 23
-        8'h40,  // 22, time to live
-        8'h00,  // 21
-        8'h40,  // 20, don't fragment
-        8'h00,  // 19
-        8'h00,  // 18
-        out_ip_length[7:0],  // 17
-        out_ip_length[15:8],  // 16
-        8'h00,  // 15
-        8'h45,  // 14
-        8'h00,  // 13
-        8'h08,  // 12
-        reply_mac[7:0],  // 11
-        reply_mac[15:8],  // 10
-        reply_mac[23:16],  // 9
-        reply_mac[31:24],  // 8
-        reply_mac[39:32],  // 7
-        reply_mac[47:40],  // 6
-        8'hxx,  // 5
-        8'hxx,  // 4
-        8'hxx,  // 3
-        8'hxx,  // 2
-        8'hxx,  // 1
-        8'hxx   // 0
+        8'h02, 8'h04, 8'h06,                                              // 56, ARP constants
+        response_length[7:0], {5'd0, response_length[10:8]}, status,     // 53
+        8'h00, 8'hxx, 8'hxx, 8'hxx, 8'hxx, 8'hxx,                         // 50
+        8'h01, 8'h53, 8'h50, 8'h00, 8'h00,                                // 44
+        out_udp_length[7:0], out_udp_length[15:8], 8'hxx, 8'hxx,          // 39
+        8'h53, 8'h50, 8'hxx, 8'hxx, 8'hxx, 8'hxx,                         // 35
+        local_ip[7:0], local_ip[15:8], local_ip[23:16], local_ip[31:24],  // 29
+        out_checksum[7:0], out_checksum[15:8],                            // 25
+        8'h11, 8'h40, 8'h00, 8'h40, 8'h00, 8'h00,                         // 23, time to live and don't fragment
+        out_ip_length[7:0], out_ip_length[15:8],                          // 17
+        8'h00, 8'h45, 8'h00, 8'h08,                                       // 15
+        reply_mac[7:0], reply_mac[15:8], reply_mac[23:16],                // 11
+        reply_mac[31:24], reply_mac[39:32], reply_mac[47:40],             // 8
+        8'hxx, 8'hxx, 8'hxx, 8'hxx, 8'hxx, 8'hxx                          // 5
     };
 
     always @*
@@ -507,7 +464,6 @@ module host_engine (
 
     reg [7:0] dispatch_status;
     reg [7:0] check_status;
-    reg [31:0] engine_read;
 
     // KEPT STATE UPDATES
     // Each sram_clk reset advances the session once, at its first cycle.
@@ -565,7 +521,7 @@ module host_engine (
             mac_high_staged <= write_value[15:0];
         if (store_mac || store_ip) begin
             previous_mac   <= reply_mac;
-            previous_ip    <= reply_ip;
+            previous_ip    <= local_ip;
             previous_valid <= 1'b1;
         end
         if (store_mac) begin
@@ -651,7 +607,7 @@ module host_engine (
                     if (control_write)
                         cmd_wdata       <= {4'd0, write_value[31:11], 1'b0, write_value[9:0]};
                     else
-                        cmd_wdata <= {4'd0, write_value};
+                        cmd_wdata       <= {4'd0, write_value};
                 end
                 WRITE_GATHER: begin
                     cmd_write     <= 1'b1;
@@ -721,7 +677,7 @@ module host_engine (
             ip_payload        <= 16'd0;
             payload_udp       <= 17'd0;
             udp_long          <= 1'b0;
-            sequence_before   <= 16'd0;
+            sequence_expected <= 16'd0;
             local_mac         <= 48'd0;
             local_ip          <= 32'd0;
             broadcast         <= 1'b0;
@@ -740,7 +696,6 @@ module host_engine (
             request_ok        <= 1'b0;
             use_previous      <= 1'b0;
             reply_mac         <= 48'd0;
-            reply_ip          <= 32'd0;
             last_sequence     <= 16'd0;
             kept_valid        <= 1'b0;
             kept_length       <= 11'd0;
@@ -788,7 +743,6 @@ module host_engine (
             reply_arp         <= 1'b0;
             status            <= OK;
             check_status      <= OK;
-            engine_read       <= 32'd0;
             engine_pick       <= 12'd0;
             response_length   <= 11'd0;
             length_set        <= 1'b0;
@@ -1068,11 +1022,11 @@ module host_engine (
 
                     // Sums and compares for CHECK. Their fields are complete
                     // long before the last byte, so they are settled by then.
-                    ip_frame        <= {1'b0, ip_total} + 17'd14;
-                    ip_payload      <= ip_total - 16'd20;
-                    payload_udp     <= {1'b0, payload_length} + 17'd20;
-                    udp_long        <= udp_total >= 16'd20;
-                    sequence_before <= request_sequence - 16'd1;
+                    ip_frame          <= {1'b0, ip_total} + 17'd14;
+                    ip_payload        <= ip_total - 16'd20;
+                    payload_udp       <= {1'b0, payload_length} + 17'd20;
+                    udp_long          <= udp_total >= 16'd20;
+                    sequence_expected <= last_sequence + 16'd1;
 
                     if (fetch_idle && state == PARSE)
                         state <= CHECK;
@@ -1084,7 +1038,7 @@ module host_engine (
                     udp_fits      <= udp_total == ip_payload && udp_long;
                     payload_fits  <= payload_udp <= {1'b0, udp_total};
                     same_session  <= request_session == session;
-                    is_next       <= sequence_before == last_sequence;
+                    is_next       <= request_sequence == sequence_expected;
                     is_last       <= request_sequence == last_sequence;
                     broadcast     <= local_mac == 48'hFFFF_FFFF_FFFF;
                     mac_current   <= local_mac == board_mac;
@@ -1093,7 +1047,7 @@ module host_engine (
                     ip_previous   <= ip_previous && local_ip == previous_ip;
                     state         <= CHECK_LATE;
 
-                    // command decode and argument sums for EXECUTE
+                    // command decode and argument sums for the checks
                     command_register_read  <= command == 8'h01;
                     command_register_write <= command == 8'h02;
                     command_sram_write     <= command == 8'h03;
@@ -1145,9 +1099,12 @@ module host_engine (
                     flash_program     <= flash_operation == 8'd1;
                 end
 
+                // No payload is being written from DECIDE to REGISTER_DONE, so
+                // shift_data is loaded there whatever the branch, which keeps
+                // the branch decisions out of its enable.
                 DECIDE: begin
+                    shift_data <= {session, sequence_expected, 8'd0};
                     reply_mac       <= use_previous ? previous_mac : board_mac;
-                    reply_ip        <= use_previous ? previous_ip : board_ip;
                     reply_arp       <= arp_answer;
                     half            <= 1'b1;
                     write_addr      <= PAYLOAD_START;
@@ -1168,7 +1125,6 @@ module host_engine (
                         state         <= FREE;
                     end else begin
                         status     <= same_session ? BAD_SEQUENCE : STALE_SESSION;
-                        shift_data <= {session, last_sequence + 16'd1, 8'd0};
                         shift_left <= 3'd4;
                         shift_idle <= 1'b0;
                         shift_more <= 1'b1;
@@ -1215,12 +1171,13 @@ module host_engine (
                 VALIDATE: begin
                     check_status <= dispatch_status;
                     check_pass   <= dispatch_status == OK;
-                    engine_read  <= engine_value;
+                    block_word   <= engine_value;
                     data_pointer <= ARGUMENT_END;
                     state        <= DISPATCH;
                 end
 
-                DISPATCH:
+                DISPATCH: begin
+                    shift_data <= {block_word, 8'd0};
                     if (!check_pass) begin
                         status <= check_status;
                         state  <= RESULT;
@@ -1228,7 +1185,6 @@ module host_engine (
                         case (1'b1)
                             command_register_read, command_register_write:
                                 if (register_engine && command_register_read) begin
-                                    shift_data <= {engine_read, 8'd0};
                                     shift_left <= 3'd4;
                                     shift_idle <= 1'b0;
                                     shift_more <= 1'b1;
@@ -1290,6 +1246,7 @@ module host_engine (
                                 state         <= ACCESS;
                             end
                         endcase
+                end
 
                 // one host_port command and its answer
                 ACCESS: begin
@@ -1314,8 +1271,8 @@ module host_engine (
                         status <= RUN_ACTIVE;
                     else if (port_status != 2'd0)
                         status <= BAD_ADDRESS;
+                    shift_data <= {port_data[31:0], 8'd0};
                     if (port_status == 2'd0 && command_register_read) begin
-                        shift_data <= {port_data[31:0], 8'd0};
                         shift_left <= 3'd4;
                         shift_idle <= 1'b0;
                         shift_more <= 1'b1;
@@ -1501,7 +1458,7 @@ module host_engine (
                     out_ip_length    <= {5'd0, response_length} + 16'd40;
                     out_udp_length   <= {5'd0, response_length} + 16'd20;
                     out_frame_length <= response_length + PAYLOAD_START;
-                    sum_board        <= {2'd0, reply_ip[31:16]} + {2'd0, reply_ip[15:0]} + 18'h0C511;
+                    sum_board        <= {2'd0, local_ip[31:16]} + {2'd0, local_ip[15:0]} + 18'h0C511;
                     sum_peer         <= {2'd0, peer_ip[31:16]} + {2'd0, peer_ip[15:0]};
                     state            <= SUM_SECOND;
                 end
