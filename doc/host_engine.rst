@@ -200,9 +200,10 @@ protocol.
 
 The first 62 bytes of a frame (the headers and the 8 argument bytes of the
 longest fixed request) are read at one byte per cycle. Each byte is checked
-or captured as it arrives, the destination addresses are compared byte by
-byte and the IPv4 header is summed on the way. A frame is dropped, and counted
-in ``RX_COUNT[5]``, unless it is one of these:
+or captured as it arrives and the IPv4 header is summed on the way. The
+destination MAC and IPv4 addresses are captured whole and compared with the
+board's and the previous addresses after the last byte. A frame is dropped,
+and counted in ``RX_COUNT[5]``, unless it is one of these:
 
 - an ARP request (hardware type 1, protocol type 0x0800, sizes 6 and 4,
   operation 1) for the board's IPv4 address, sent to the board's MAC or to
@@ -415,60 +416,109 @@ Results
 ``syn/ooc_engine.sh`` synthesizes the engine alone with ``-nowidelut`` and
 places and routes it out of context at 167 MHz on ``sram_clk`` on seeds 1 to
 5. It uses no block RAM, because both buffers belong to the MAC. The figures
-below are for the RTL of commit 0878b9b.
+below are for the RTL of commit d1e9bc9, beside those of commit 0878b9b.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
-     - ``sram_clk``
-     - Limiting path
+     - 0878b9b
+     - d1e9bc9
+     - Limiting path at d1e9bc9
    * - 1
      - 170.5 MHz
-     - 5.87 ns, ``record_left`` through the fail record byte select to
-       ``tx_write_data``
+     - 184.5 MHz
+     - 5.42 ns, ``phy_pending`` through the frame start decision to the
+       enable of ``session``
    * - 2
      - 164.0 MHz
-     - 6.10 ns, a command check flop through the load select of the host
-       port command to the enable of ``cmd_wdata``
+     - 190.2 MHz
+     - 5.26 ns, ``command_sram_write`` through the start of the burst read
+       in DISPATCH to ``fetch_left``
    * - 3
      - 164.9 MHz
-     - 6.07 ns, the same path as seed 2
+     - 193.8 MHz
+     - 5.16 ns, ``phy_pending`` through the frame start decision to the
+       enable of a PARSE check flag
    * - 4
      - 175.8 MHz
-     - 5.69 ns, the load select of ``rx_read_addr``
+     - 189.2 MHz
+     - 5.29 ns, the load select of ``shift_data``
    * - 5
      - 181.3 MHz
-     - 5.52 ns, ``argument`` through the engine register read multiplexer
+     - 195.2 MHz
+     - 5.12 ns, the DISPATCH state flop through the load select of
+       ``shift_data``
 
-Synthesis gives 2,094 LUT4, 302 CCU2C (2,884 LUT4 with the carry cells, as
-nextpnr counts them) and 1,749 flip-flops. Seeds 2 and 3 miss 167 MHz by
-under 2%. Every limiting path is six LUTs deep, and about three quarters of
-its delay is routing. At the real 125 MHz it has about 1.9 ns of slack.
+Synthesis gives 2,041 LUT4, 296 CCU2C (2,826 LUT4 with the carry cells, as
+nextpnr counts them) and 1,770 flip-flops, against 2,094 LUT4, 302 CCU2C
+(2,884) and 1,749 flip-flops at 0878b9b. Every limiting path is now five LUTs
+deep, and about three quarters of its delay is still routing. The worst seed
+keeps 0.57 ns of slack at 167 MHz and 2.6 ns at the real 125 MHz.
 
-Several decisions are made a state or a cycle ahead of their use, which
-costs about 210 flip-flops but takes the adders and wide compares out of the
-sequence's next-state logic. None of them changes the engine's cycle timing
-at its ports.
+At 0878b9b every limiting path was six LUTs deep. We took a level out of each
+at its cause:
+
+* The host port command fields (``cmd_write``, ``cmd_space``, ``cmd_addr``
+  and ``cmd_wdata``) matter only while ``cmd_valid`` is high, which happens
+  only in ACCESS. They are now loaded from the state alone and held in
+  ACCESS, so the idle and check decisions no longer reach their enables
+  (seeds 2 and 3). Outside ACCESS they follow the state and carry no command.
+* The fail record byte is selected by ``record_left`` with the values outside
+  1 to 18 left open, which maps to a five-level multiplexer (seed 1).
+* The engine register is picked one-hot in EXECUTE and read as an AND-OR in
+  VALIDATE, so the address decode and the read multiplexer fall in different
+  cycles (seed 5).
+* Every receive read starts from ``data_pointer``, which VALIDATE sets to the
+  first argument byte and FREE clears, and the tests of ``words_left`` and
+  ``write_requests`` are kept in flops (``words_last``,
+  ``requests_waiting``), which shortens the load select of ``rx_read_addr``
+  (seed 4).
+
+A depth listing of the synthesized netlist showed more six-level paths that
+had not yet limited a seed, and they were treated the same way:
+
+* The command checks are formed in CHECK_LATE, combined per command in
+  EXECUTE (``register_read_bad``, ``flash_length_bad``,
+  ``flash_address_bad`` and so on) and turned into the status in VALIDATE.
+* The destination addresses are captured during PARSE and compared in CHECK,
+  in place of the byte-by-byte compare.
+* ``sequence_expected`` (``last_sequence`` + 1) and the UDP length test are
+  formed during PARSE, with the frame, UDP and payload length sums.
+* The header table is an indexed vector whose copied entries are left open.
+* DECIDE, DISPATCH and REGISTER_DONE load ``shift_data`` whatever their
+  branch, because no payload is being written in those states, so the
+  sequence decision stays out of the shifter's enable.
+
+These decisions remain from before:
 
 * CHECK decodes the command into one flag per command and forms the argument
   sums (burst length, SRAM end, flash end, page end, program length), and
   VALIDATE registers whether the status is OK along with the status.
-* The frame, UDP and payload length sums are formed during PARSE.
 * ``fetch_left``, ``shift_left`` and ``record_left`` each have a flop that
   holds their zero test, and the idle tests of the read and payload paths
   are flops as well.
 * The header map is looked up one index ahead, so the receive address and
   the table index are loaded from flops.
-* The address bytes to compare are selected from ``offset_early``, a cycle
-  ahead of the byte.
+
+Two of the changes also remove logic. The engine register read is carried
+by ``block_word``, which takes away ``engine_read`` and one source of
+``shift_data``. The response leaves from the request's own destination IPv4
+address (``local_ip``), which for every answered request equals the board or
+previous address that ``reply_ip`` used to select, so ``reply_ip`` and its
+multiplexer are gone. None of the changes moves the engine's cycle timing at
+its ports. Because the destination address is now compared a few cycles after
+its last byte, a board address that changes inside a frame is judged by its
+later value, which can only happen with the default address while
+``slot_id`` changes.
 
 The logic is above the 1,300 to 1,500 LUTs estimated in Sizes. The first
 version took about 3,000 LUT4, and three changes brought it down: the payload
 shifter went from 144 to 40 bits, with fail records written from their
 register byte by byte, the 54-way header multiplexer gave way to a table of
 the bytes that the engine makes and a read-back of the bytes that it repeats
-from the request, and the sequence was encoded one-hot.
+from the request, and the sequence was encoded one-hot. The timing work
+above took it from 2,094 to 2,041 LUT4.
 
 The unit testbench (``tb/unit/host/engine/run.sh``) feeds frames through a
 model of the receive buffer port and models ``host_port``, the fail logger,
