@@ -475,8 +475,7 @@ at its cause:
   ``requests_waiting``), which shortens the load select of ``rx_read_addr``
   (seed 4).
 
-A depth listing of the synthesized netlist showed more six-level paths that
-had not yet limited a seed, and they were treated the same way:
+Six-level paths that had not yet limited a seed were treated the same way:
 
 * The command checks are formed in CHECK_LATE, combined per command in
   EXECUTE (``register_read_bad``, ``flash_length_bad``,
