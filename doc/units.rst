@@ -565,7 +565,9 @@ engine and carries it to the register block or the pattern memory.
        space 2 or 3)
 
 The source lowers ``cmd_valid`` after the accepting edge, because
-``cmd_ready`` returns with the response. ``cmd_ready`` is low while the
+``cmd_ready`` returns with the response. The other command fields are taken
+only at the accepting edge, so they may change while ``cmd_valid`` is low,
+and ``cmd_ready`` follows ``cmd_space`` without a register. ``cmd_ready`` is low while the
 ``sram_clk`` domain is in reset and while a command is in progress, and for a
 register command also while the ``ctl_clk`` domain is in reset or the last
 register handshake has not closed.
