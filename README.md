@@ -84,9 +84,9 @@ completed routing is of the design before the MAC (runs/2026-12-21-b).
 | Merge tree out of context, 120 MHz | met | 144.3 to 156.3 MHz on 6 runs (doc/merge_tree.rst), 95e9072, tree RTL unchanged since |
 | Expander out of context, 120 MHz | met | 125.4 to 139.7 MHz on 6 runs, heap and static placers, and 126.1 to 131.7 MHz with its ring (doc/expander.rst), 44ee508 |
 | Pattern memory out of context, 167 and 120 MHz | met | core_clk 169.0 to 180.9, sram_clk 172.8 to 189.4 MHz on 3 seeds (doc/pattern_memory.rst), 344f879 |
-| Pin path out of context, 120 and 167 MHz | not met | core_clk 118.2 to 128.8, pin_clk 158.4 to 168.1, sram_clk 165.4 to 167.9 MHz on 3 seeds (doc/pin_path.rst), 0b126e4 |
+| Pin path out of context, 120 and 167 MHz | met | core_clk 161.3 to 167.1, pin_clk 181.9 to 191.0, sram_clk 203.9 to 221.7 MHz on 3 seeds (doc/pin_path.rst), 8601fcb |
 | MAC, flash and MDIO out of context, 167 MHz | met | MAC rx_clk 178.3 to 201.8 and sram_clk 181.4 to 198.3 MHz (88bf729), flash 187.3 to 193.2 MHz, MDIO 281.5 to 285.4 MHz (81432c5), 3 seeds each (doc/host_engine.rst) |
-| Host engine out of context, 167 MHz | 3 of 5 seeds | 170.5, 164.0, 164.9, 175.8 and 181.3 MHz (doc/host_engine.rst), 0878b9b |
+| Host engine out of context, 167 MHz | met | 184.5, 190.2, 193.8, 189.2 and 195.2 MHz on seeds 1 to 5 (doc/host_engine.rst), d1e9bc9 |
 | Whole design synthesized and packed | done | CI run at 0abe127: 70,776 of 83,640 TRELLIS_COMB (84%), 61,669 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O |
 | Place and route of the whole design | placed on four seeds, routing not finished | runs/2026-12-21-d, `make full` at 6dcfc6e: placed wire length 592,071 to 595,837; router1 still had 44,500 to 54,022 arcs to route after 5,888 to 6,526 s when the run was stopped at landing. Last complete routing: runs/2026-12-21-b at 31a1beb, without the MAC |
 | Timing closure of every clock | not met | runs/2026-12-21-d, 6dcfc6e, estimates after placement: core_clk 52.0 to 58.3 MHz (90), pin_clk 83.1 to 85.3 (125), sram_clk 67.5 to 69.2 (125), rx_clk 105.2 to 169.2 (125); last routed figures: runs/2026-12-21-b, 31a1beb, core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5, sram_clk 79.8 to 85.7 MHz |
@@ -113,22 +113,21 @@ two per carry cell and four per distributed RAM):
 1. **Timing closure is not met, and the complete design has not finished routing.** In run 2026-12-21-d (6dcfc6e) every seed placed, but after 98 to 109 minutes of router1 each still had 44,500 to 54,022 of its 322,500 arcs to route, falling by about 10 arcs per second, and the run was stopped when the work landed (runs/2026-12-21-d). The placed wire length grew by a sixth against run 2026-12-21-b and the device is 84% full (item 2), so routing is congested. nextpnr's estimates after placement miss every clock but ctl_clk: core_clk 52.0 to 58.3 MHz against 90, pin_clk 83.1 to 85.3 against 125, sram_clk 67.5 to 69.2 against 125, and rx_clk 105.2 to 169.2 against 125 (three seeds miss). In run 2026-12-21-b the routed figures came out 10 to 29 MHz above such estimates, and they were core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5 and sram_clk 79.8 to 85.7 MHz. Since then the ring's block RAM output register and the split fetch decode took out the worst core_clk path, and the pin status, late flag and host port paths are registered at both ends, but no routed figure shows their effect yet. The seeds of 2026-12-21-d have no worst-path report, because nextpnr writes it only after routing.
 2. **Logic use is above the unit table and fills 84% of the device.** The expanders (21,344 against 18,000), trees (19,344 against 14,000), pin groups (12,263 against 8,000), pattern memory (6,276 against 1,800), host units (4,789 against 3,000) and control units (3,130 against 1,500) exceed their estimates, 68,221 against 47,800 in all (Status, `make units` at 6ca08f1). Packing takes 84% of the logic cells (CI run at 0abe127), up from 73% at 31a1beb. The ring's output register and the expander's two-entry command queue added about 265 LUT4 and 200 flip-flops to each expander (doc/expander.rst), and the host engine alone is 2,652 against an estimate of 1,300 to 1,500 (doc/host_engine.rst, Sizes).
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
-4. **Out-of-context margins are missed in two units.** The pin path reaches 167 MHz on one of three seeds on `pin_clk` and `sram_clk` and 118.2 MHz on one seed of `core_clk` (0b126e4). Both 167 MHz limits are a block RAM read port straight into a flip-flop with 1.7 to 2.1 ns of wire, and only the block RAM's own output register, now used in the prefetch ring, would remove them (doc/pin_path.rst). The host engine reaches 167 MHz on three of five seeds and 164.0 and 164.9 MHz on the other two (0878b9b), on six-LUT paths that are three quarters wire, the host port command load and the fail-record byte select among them (doc/host_engine.rst).
-5. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
-6. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). The host protocol does not cover this case.
-7. **One routed clock crossing check may be unprovable.** syn/check_crossings.py sees only the worst path of each clock pair in the report. With the snapshot multiplexer of the core status snapshot moved onto the source clock, the worst ctl-to-core path may be the quasi-static `start_addr` or `pin_priority`, whose exception is matched by cell names that flattening does not always keep. No routed design has been checked since the change.
-8. **LVDS inputs on a 3.3 V bank are not settled.** `ref_in` and `trig_in` are LVDS inputs in bank 7 at 3.3 V VCCIO. The ECP5 and ECP5-5G sysI/O Usage Guide text available here covers only its overview of the differential pairs, so whether the receivers are allowed at that VCCIO could not be confirmed. No 2.5 V bank can take the pair: those banks are on the top and bottom edges, where the Trellis database has no differential input, and nextpnr 0.11.1 or ecppack refuse one there (doc/pins.rst, LVDS inputs off the 3.3 V banks). The remaining option is a board receiver feeding 2.5 V single-ended signals to A2, a dedicated input of PLL A's site, and a bank 4 ball. The constraint check now refuses LVDS off the left and right edges.
-9. **Assumed interface figures.** The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst). The trigger window rests on assumed input register setup and hold. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
-10. **Release checks not yet run.** The 90% line-coverage measure, the smoke test on the synthesized netlist and the four-seed timing sign-off, which cannot pass before item 1 is closed.
-11. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
-12. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst), and no register was added between the expanders and the trees.
-13. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
-14. **Arm-time corners only partly covered.** Arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). The re-arm cases of the reset runs pass, but no test aims at these cycles.
-15. **Planted faults found gaps.** The stuck free pointer of a prefetch ring (M3) survived every case until `long_program` was added. The host link cases found a real fault in the engine: the previous address of an address change was taken from the address in use, not from the changing request, which the case `address_change_reset` caught and which is fixed since 9571b3a. The pin path's own planted-fault script (tb/unit/pin/faults.py, outside CI) reports 29 of 30: row 21, the read request gated by the `sram_clk` reset in the fail logger, now makes the testbench fail on a record mismatch rather than on its own check, because the reset also blocks reads through the rewind, so the script counts it as not caught. A further reset row was added and is caught.
-16. **CI is over its 20-minute aim.** `make -j3 ci` from a clean checkout with an empty HOME took 24 minutes 23 seconds at 0abe127 and 22 minutes 27 seconds at 6ca08f1, both with four place-and-route runs on the same 15-core machine, against 13 minutes 50 seconds at ad46163. Synthesis of the whole design, now 84% of the device, takes about 24 minutes of that under load and is the longest job. Run alone, the host unit testbenches take 1 minute 20 seconds and the host link cases 2 minutes 13 seconds.
-17. **Hold is judged without clock network delay.** syn/check_hold.py fails on any hold violation that nextpnr reports after routing, on any clock derived through logic, and on a same-clock minimum arrival below the largest register hold time of the Trellis database (0.33 ns). The database gives every global clock network 0 ns, so skew between the ends of a path on one global clock is never counted (doc/clocks_resets.rst, Hold). The check was run on the four seeds of run 2026-12-21-b only, because no seed of run 2026-12-21-d finished routing.
-18. **Floorplan by block RAM only.** Logic regions were dropped because flattened cell names do not always follow their unit, so the placer is guided only by the 148 block RAM sites of syn/floorplan.py (doc/floorplan.rst).
-19. **Block RAM output register bit order is unproven on hardware.** The ring's DP16KD is instantiated with its output register (rtl/lib/sdp_ram_outreg.v). Its data pins follow Yosys's own DP16KD mapping, while nextpnr's conversion to PDPW16KD places the read halves on the opposite output pins. Simulation cannot tell which is right, and the bitstream was not inspected.
-20. **The rate run's host traffic is light.** Through Ethernet frames the host reads only 0.22 M SRAM words/s during the rate run, against 4.69 M words/s through the former testbench path. The rings never ran dry, because the case needs 45 M words/s of the SRAM's 125 M, so every stall is a full tree input. The fail buffer is read only after the run. The trees run at exactly their full capacity, so a lost decision is never made up.
-21. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states).
-22. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other.
+4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
+5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). The host protocol does not cover this case.
+6. **One routed clock crossing check may be unprovable.** syn/check_crossings.py sees only the worst path of each clock pair in the report. With the snapshot multiplexer of the core status snapshot moved onto the source clock, the worst ctl-to-core path may be the quasi-static `start_addr` or `pin_priority`, whose exception is matched by cell names that flattening does not always keep. No routed design has been checked since the change.
+7. **LVDS inputs on a 3.3 V bank are not settled.** `ref_in` and `trig_in` are LVDS inputs in bank 7 at 3.3 V VCCIO. The ECP5 and ECP5-5G sysI/O Usage Guide text available here covers only its overview of the differential pairs, so whether the receivers are allowed at that VCCIO could not be confirmed. No 2.5 V bank can take the pair: those banks are on the top and bottom edges, where the Trellis database has no differential input, and nextpnr 0.11.1 or ecppack refuse one there (doc/pins.rst, LVDS inputs off the 3.3 V banks). The remaining option is a board receiver feeding 2.5 V single-ended signals to A2, a dedicated input of PLL A's site, and a bank 4 ball. The constraint check now refuses LVDS off the left and right edges.
+8. **Assumed interface figures.** The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst). The trigger window rests on assumed input register setup and hold. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
+9. **Release checks not yet run.** The 90% line-coverage measure, the smoke test on the synthesized netlist and the four-seed timing sign-off, which cannot pass before item 1 is closed.
+10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
+11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst), and no register was added between the expanders and the trees.
+12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
+13. **Arm-time corners only partly covered.** Arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). The re-arm cases of the reset runs pass, but no test aims at these cycles.
+14. **Planted faults found gaps.** The stuck free pointer of a prefetch ring (M3) survived every case until `long_program` was added. The host link cases found a real fault in the engine: the previous address of an address change was taken from the address in use, not from the changing request, which the case `address_change_reset` caught and which is fixed since 9571b3a. The pin path's own planted-fault script (tb/unit/pin/faults.py, outside CI) reports 29 of 30: row 21, the read request gated by the `sram_clk` reset in the fail logger, now makes the testbench fail on a record mismatch rather than on its own check, because the reset also blocks reads through the rewind, so the script counts it as not caught. A further reset row was added and is caught.
+15. **CI is over its 20-minute aim.** `make -j3 ci` from a clean checkout with an empty HOME took 24 minutes 23 seconds at 0abe127 and 22 minutes 27 seconds at 6ca08f1, both with four place-and-route runs on the same 15-core machine, against 13 minutes 50 seconds at ad46163. Synthesis of the whole design, now 84% of the device, takes about 24 minutes of that under load and is the longest job. Run alone, the host unit testbenches take 1 minute 20 seconds and the host link cases 2 minutes 13 seconds.
+16. **Hold is judged without clock network delay.** syn/check_hold.py fails on any hold violation that nextpnr reports after routing, on any clock derived through logic, and on a same-clock minimum arrival below the largest register hold time of the Trellis database (0.33 ns). The database gives every global clock network 0 ns, so skew between the ends of a path on one global clock is never counted (doc/clocks_resets.rst, Hold). The check was run on the four seeds of run 2026-12-21-b only, because no seed of run 2026-12-21-d finished routing.
+17. **Floorplan by block RAM only.** Logic regions were dropped because flattened cell names do not always follow their unit, so the placer is guided only by the 148 block RAM sites of syn/floorplan.py (doc/floorplan.rst).
+18. **Block RAM output register bit order is unproven on hardware.** The prefetch rings, the per-pin FIFOs and the fail buffer read through the DP16KD's output register (rtl/lib/sdp_ram_outreg.v), 48 blocks in all. Its data pins follow Yosys's own DP16KD mapping, while nextpnr's conversion to PDPW16KD places the read halves on the opposite output pins. Simulation cannot tell which is right, and the bitstream was not inspected.
+19. **The rate run's host traffic is light.** Through Ethernet frames the host reads only 0.22 M SRAM words/s during the rate run, against 4.69 M words/s through the former testbench path. The rings never ran dry, because the case needs 45 M words/s of the SRAM's 125 M, so every stall is a full tree input. The fail buffer is read only after the run. The trees run at exactly their full capacity, so a lost decision is never made up.
+20. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states).
+21. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other.
