@@ -31,8 +31,9 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. It runs the following, three at a time, with synthesis
-started first because it is the longest:
+what is missing. It runs the following, five at a time, with synthesis,
+the top-level regression and the planted faults started first because they
+are the longest:
 
 * `make lint`: Verilator `-Wall` on the whole design;
 * `make check-constraints`: every port has its site and I/O standard in a bank
@@ -44,7 +45,8 @@ started first because it is the longest:
   loaded and read back through Ethernet frames, plus trigger sweeps, drift,
   jitter, ring stalls, a soft reset of each domain in mid-run and after a run,
   four kinds of reference loss, and a four-state Icarus run), the host link
-  cases (doc/testbench.rst, Host link cases) and the hold check's self-test;
+  cases (doc/testbench.rst, Host link cases), the hold check's self-test and
+  the LVDS placement self-test;
 * `make pack`: synthesis of the whole design and packing for the device;
 * `make mutation`: every planted fault of tests/mutation/mutants.tsv must be
   caught by the checks above.
@@ -75,11 +77,11 @@ completed routing is of the design before the MAC (runs/2026-12-21-b).
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4 and the host engine review HE-1 to HE-16 |
 | Protocol models | pass | `make model` at 0abe127: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 8 minutes 29 seconds with four place-and-route runs beside it (doc/models.rst) |
-| Reference model and assembler | pass | CI run at 0abe127: 335 unit tests and 19 self-tests |
-| Top-level testbench against the model | pass | CI run at 0abe127: 36 of 36 runs, every host access by Ethernet frames |
-| Host link cases | pass | CI run at 0abe127: 17 of 17 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change); 8 of 8 planted engine faults caught at 764a53c |
-| Unit testbenches | pass | CI run at 0abe127: merge tree, expander, pattern memory, pin path, top-level control, MAC, host engine, flash and MDIO, host model |
-| Planted faults | 5 of 5 caught | CI run at 0abe127, tests/mutation/mutants.tsv |
+| Reference model and assembler | pass | CI run at 701e5ee: 335 unit tests and 19 self-tests |
+| Top-level testbench against the model | pass | CI run at 701e5ee: 36 of 36 runs, every host access by Ethernet frames |
+| Host link cases | pass | CI run at 701e5ee: 17 of 17 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change); 8 of 8 planted engine faults caught at d1e9bc9 |
+| Unit testbenches | pass | CI run at 701e5ee: merge tree, expander, pattern memory, pin path, top-level control, MAC, host engine, flash and MDIO, host model |
+| Planted faults | 5 of 5 caught | CI run at 701e5ee, tests/mutation/mutants.tsv |
 | Full-length rate run | pass | `make rate` at 6ca08f1 (RTL of 6dcfc6e): 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.93 M words/s against 87 M usable, 601,319 edges and 219 fail records as the model, no late event (doc/testbench.rst, Rate run) |
 | Merge tree out of context, 120 MHz | met | 144.3 to 156.3 MHz on 6 runs (doc/merge_tree.rst), 95e9072, tree RTL unchanged since |
 | Expander out of context, 120 MHz | met | 125.4 to 139.7 MHz on 6 runs, heap and static placers, and 126.1 to 131.7 MHz with its ring (doc/expander.rst), 44ee508 |
@@ -87,7 +89,7 @@ completed routing is of the design before the MAC (runs/2026-12-21-b).
 | Pin path out of context, 120 and 167 MHz | met | core_clk 161.3 to 167.1, pin_clk 181.9 to 191.0, sram_clk 203.9 to 221.7 MHz on 3 seeds (doc/pin_path.rst), 8601fcb |
 | MAC, flash and MDIO out of context, 167 MHz | met | MAC rx_clk 178.3 to 201.8 and sram_clk 181.4 to 198.3 MHz (88bf729), flash 187.3 to 193.2 MHz, MDIO 281.5 to 285.4 MHz (81432c5), 3 seeds each (doc/host_engine.rst) |
 | Host engine out of context, 167 MHz | met | 184.5, 190.2, 193.8, 189.2 and 195.2 MHz on seeds 1 to 5 (doc/host_engine.rst), d1e9bc9 |
-| Whole design synthesized and packed | done | CI run at 0abe127: 70,776 of 83,640 TRELLIS_COMB (84%), 61,669 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O |
+| Whole design synthesized and packed | done | CI run at 701e5ee: 71,423 of 83,640 TRELLIS_COMB (85%), 61,644 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O |
 | Place and route of the whole design | placed on four seeds, routing not finished | runs/2026-12-21-d, `make full` at 6dcfc6e: placed wire length 592,071 to 595,837; router1 still had 44,500 to 54,022 arcs to route after 5,888 to 6,526 s when the run was stopped at landing. Last complete routing: runs/2026-12-21-b at 31a1beb, without the MAC |
 | Timing closure of every clock | not met | runs/2026-12-21-d, 6dcfc6e, estimates after placement: core_clk 52.0 to 58.3 MHz (90), pin_clk 83.1 to 85.3 (125), sram_clk 67.5 to 69.2 (125), rx_clk 105.2 to 169.2 (125); last routed figures: runs/2026-12-21-b, 31a1beb, core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5, sram_clk 79.8 to 85.7 MHz |
 | Hold | passes on the last routed run | syn/check_hold.py as now written, on the four seeds of runs/2026-12-21-b (31a1beb): no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on the global clocks, the one fabric-clocked endpoint (the reference toggle on `ref_in`) judged by nextpnr alone |
@@ -124,7 +126,7 @@ two per carry cell and four per distributed RAM):
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
 13. **Arm-time corners only partly covered.** Arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). The re-arm cases of the reset runs pass, but no test aims at these cycles.
 14. **Planted faults found gaps.** The stuck free pointer of a prefetch ring (M3) survived every case until `long_program` was added. The host link cases found a real fault in the engine: the previous address of an address change was taken from the address in use, not from the changing request, which the case `address_change_reset` caught and which is fixed since 9571b3a. The pin path's own planted-fault script (tb/unit/pin/faults.py, outside CI) reports 29 of 30: row 21, the read request gated by the `sram_clk` reset in the fail logger, now makes the testbench fail on a record mismatch rather than on its own check, because the reset also blocks reads through the rewind, so the script counts it as not caught. A further reset row was added and is caught.
-15. **CI is over its 20-minute aim.** `make -j3 ci` from a clean checkout with an empty HOME took 24 minutes 23 seconds at 0abe127 and 22 minutes 27 seconds at 6ca08f1, both with four place-and-route runs on the same 15-core machine, against 13 minutes 50 seconds at ad46163. Synthesis of the whole design, now 84% of the device, takes about 24 minutes of that under load and is the longest job. Run alone, the host unit testbenches take 1 minute 20 seconds and the host link cases 2 minutes 13 seconds.
+15. **CI time was measured only under load.** `make -j5 ci` from a clean checkout with an empty HOME took 22 minutes 32 seconds at 701e5ee, while two full-size runs placed and routed eight seeds on the same 15-core machine (load 11 to 17), against 24 minutes 23 seconds for `make -j3 ci` at 0abe127 in the same conditions. Synthesis of the whole design finished last; alone it takes about 13 minutes (759 s at 6dcfc6e). The regression's Icarus run, 765 s under load, now starts ahead of the Verilator build, and the regression, the planted faults and synthesis start together. No figure on an idle machine was taken.
 16. **Hold is judged without clock network delay.** syn/check_hold.py fails on any hold violation that nextpnr reports after routing, on any clock derived through logic, and on a same-clock minimum arrival below the largest register hold time of the Trellis database (0.33 ns). The database gives every global clock network 0 ns, so skew between the ends of a path on one global clock is never counted (doc/clocks_resets.rst, Hold). The check was run on the four seeds of run 2026-12-21-b only, because no seed of run 2026-12-21-d finished routing.
 17. **Floorplan by block RAM only.** Logic regions were dropped because flattened cell names do not always follow their unit, so the placer is guided only by the 148 block RAM sites of syn/floorplan.py (doc/floorplan.rst).
 18. **Block RAM output register bit order is unproven on hardware.** The prefetch rings, the per-pin FIFOs and the fail buffer read through the DP16KD's output register (rtl/lib/sdp_ram_outreg.v), 48 blocks in all. Its data pins follow Yosys's own DP16KD mapping, while nextpnr's conversion to PDPW16KD places the read halves on the opposite output pins. Simulation cannot tell which is right, and the bitstream was not inspected.
