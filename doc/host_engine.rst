@@ -456,6 +456,10 @@ nextpnr counts them) and 1,770 flip-flops, against 2,094 LUT4, 302 CCU2C
 deep, and about three quarters of its delay is still routing. The worst seed
 keeps 0.57 ns of slack at 167 MHz and 2.6 ns at the real 125 MHz.
 
+``syn/ooc_flash.sh`` runs the flash and management units the same way on
+seeds 1 to 3. At commit f935fd6 ``flash_spi`` reaches 197.4, 189.9 and
+182.5 MHz and ``mdio_master`` 281.5, 282.8 and 285.4 MHz.
+
 At 0878b9b every limiting path was six LUTs deep. We took a level out of each
 at its cause:
 

@@ -87,7 +87,7 @@ completed routing is of the design before the MAC (runs/2026-12-21-b).
 | Expander out of context, 120 MHz | met | 125.4 to 139.7 MHz on 6 runs, heap and static placers, and 126.1 to 131.7 MHz with its ring (doc/expander.rst), 44ee508 |
 | Pattern memory out of context, 167 and 120 MHz | met | core_clk 169.0 to 180.9, sram_clk 172.8 to 189.4 MHz on 3 seeds (doc/pattern_memory.rst), 344f879 |
 | Pin path out of context, 120 and 167 MHz | met | core_clk 161.3 to 167.1, pin_clk 181.9 to 191.0, sram_clk 203.9 to 221.7 MHz on 3 seeds (doc/pin_path.rst), 8601fcb |
-| MAC, flash and MDIO out of context, 167 MHz | met | MAC rx_clk 178.3 to 201.8 and sram_clk 181.4 to 198.3 MHz (88bf729), flash 187.3 to 193.2 MHz, MDIO 281.5 to 285.4 MHz (81432c5), 3 seeds each (doc/host_engine.rst) |
+| MAC, flash and MDIO out of context, 167 MHz | met | MAC rx_clk 178.3 to 201.8 and sram_clk 181.4 to 198.3 MHz (88bf729), flash 182.5 to 197.4 MHz and MDIO 281.5 to 285.4 MHz (f935fd6), 3 seeds each (doc/host_engine.rst) |
 | Host engine out of context, 167 MHz | met | 184.5, 190.2, 193.8, 189.2 and 195.2 MHz on seeds 1 to 5 (doc/host_engine.rst), d1e9bc9 |
 | Whole design synthesized and packed | done | CI run at 701e5ee: 71,423 of 83,640 TRELLIS_COMB (85%), 61,644 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O |
 | Place and route of the whole design | placed on four seeds, routing not finished | runs/2026-12-21-d, `make full` at 6dcfc6e: placed wire length 592,071 to 595,837; router1 still had 44,500 to 54,022 arcs to route after 5,888 to 6,526 s when the run was stopped at landing. Last complete routing: runs/2026-12-21-b at 31a1beb, without the MAC |
