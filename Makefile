@@ -13,7 +13,7 @@ BIT   := build/bit
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
 	--placer static --router router1 --threads 3
 
-.PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds check-constraints mutation test-top-long rate FORCE
+.PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds check-constraints mutation test-top-long rate coverage coverage-report FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
 .DELETE_ON_ERROR:
 
@@ -175,6 +175,15 @@ test-top-long:
 	bash tb/top/run_case.sh full_rate
 	bash tb/top/run_case.sh dr10_loop300
 	bash tb/top/run_case.sh long_program
+
+# LINE COVERAGE
+# Outside CI. coverage-report merges the coverage files of the last runs again
+# without simulating.
+coverage:
+	bash tb/top/coverage.sh
+
+coverage-report:
+	bash tb/top/coverage.sh --report
 
 # RATE RUN
 # Outside CI. The case has 360,000 words, so it is generated into the build

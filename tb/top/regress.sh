@@ -32,6 +32,10 @@ runs+=(
     "fails_overflow --refloss --refloss-mode half"
     "full_rate --refloss"
 )
+if [ "${1:-}" = --list ]; then
+    printf '%s\n' "${runs[@]}"
+    exit 0
+fi
 
 run_one() {
     local log="$out/$(echo "$1" | tr " /@" "___").log"

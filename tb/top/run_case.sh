@@ -68,16 +68,29 @@ fi
 python3 -m pms.case build "$source_dir" -o "$base" || { echo "FAIL $name: model build" >&2; exit 1; }
 
 # SIMULATOR BUILD
-make -s -f "$root/tb/top/Makefile" $simulator || { echo "FAIL $name: $simulator build" >&2; exit 1; }
+# With COVERAGE_DIR set, the Verilator runs use the line-coverage model and
+# each simulation writes its own .dat file into that folder.
+target=$simulator
+binary=$build/obj/Vtb_top
+if [ -n "${COVERAGE_DIR:-}" ] && [ $simulator = verilator ]; then
+    target=coverage
+    binary=$build/obj_cov/Vtb_top
+fi
+make -s -f "$root/tb/top/Makefile" $target || { echo "FAIL $name: $target build" >&2; exit 1; }
 
 simulate() {
     local out=$1
     shift
+    local coverage=
+    [ $target = coverage ] && coverage=$COVERAGE_DIR/$(basename "$out").dat
     rm -f "$out"/observed_*.txt "$out"/tb_result.txt
     if [ $simulator = icarus ]; then
         timeout 1800 vvp -n "$build/icarus/tb_top.vvp" +case="$out" "$@" > "$out/sim.log" 2>&1
+    elif [ -n "$coverage" ]; then
+        rm -f "$coverage"
+        timeout 900 "$binary" +case="$out" +verilator+coverage+file+"$coverage" "$@" > "$out/sim.log" 2>&1
     else
-        timeout 900 "$build/obj/Vtb_top" +case="$out" "$@" > "$out/sim.log" 2>&1
+        timeout 900 "$binary" +case="$out" "$@" > "$out/sim.log" 2>&1
     fi
     local status=$?
     grep -E "^(ERROR|TB |note|trigger|result|observed|drive|reference|soft|reset|after|disruption)" "$out/sim.log"
@@ -88,6 +101,10 @@ simulate() {
     fi
     if [ "$(cat "$out/tb_result.txt" 2>/dev/null)" != pass ]; then
         echo "FAIL $out: testbench checks" >&2
+        verdict=1
+    fi
+    if [ -n "$coverage" ] && [ ! -s "$coverage" ]; then
+        echo "FAIL $out: no coverage file $coverage" >&2
         verdict=1
     fi
     python3 -m pms.case compare "$out" || verdict=1

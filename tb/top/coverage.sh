@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/../.."
+root=$PWD
+out=build/coverage
+limit=90
+mapfile -t runs < <(bash tb/top/regress.sh --list)
+
+# REGRESSION RUNS
+# Four simulations at most run at a time, because the machine is shared.
+# A sweep run simulates its five trigger points one after the other.
+if [ "${1:-}" != --report ]; then
+    rm -rf "$out"
+    mkdir -p "$out/dat" "$out/logs"
+    make -s -f tb/top/Makefile coverage || { echo "coverage: model build failed"; exit 1; }
+
+    export COVERAGE_DIR=$root/$out/dat out
+    printf '%s\n' "${runs[@]}" | xargs -P 4 -I{} bash -c '
+        log="$out/logs/$(echo "{}" | tr " /@" "___").log"
+        if timeout 1200 bash tb/top/run_case.sh {} > "$log" 2>&1; then
+            echo "PASS {}"
+        else
+            echo "FAIL {} (log in $log)"
+        fi' | sort > "$out/runs.txt"
+    cat "$out/runs.txt"
+    passed=$(grep -c '^PASS' "$out/runs.txt")
+    if [ "$passed" -ne ${#runs[@]} ]; then
+        echo "coverage: $passed of ${#runs[@]} runs passed"
+        exit 1
+    fi
+fi
+
+# MERGE
+expected=0
+for run in "${runs[@]}"; do
+    case " $run " in
+        *" --sweep "*) expected=$((expected + 5)) ;;
+        *) expected=$((expected + 1)) ;;
+    esac
+done
+found=$(find "$out/dat" -name '*.dat' 2>/dev/null | wc -l)
+if [ "$found" -ne $expected ]; then
+    echo "coverage: $found coverage files in $out/dat, expected $expected"
+    exit 1
+fi
+
+# verilator_coverage reads a file of any other content as empty
+bad=$(grep -L '^# SystemC::Coverage-3' "$out"/dat/*.dat)
+if [ -n "$bad" ]; then
+    echo "coverage: not a coverage file: $bad"
+    exit 1
+fi
+
+rm -rf "$out/annotated"
+verilator_coverage --write "$out/merged.dat" "$out"/dat/*.dat || { echo "coverage: merge failed"; exit 1; }
+verilator_coverage --write-info "$out/merged.info" "$out/merged.dat" || { echo "coverage: lcov export failed"; exit 1; }
+verilator_coverage --annotate "$out/annotated" --annotate-min 1 "$out/merged.dat" > "$out/annotate.log" ||
+    { echo "coverage: annotation failed"; exit 1; }
+
+# RTL LINE COUNT
+# A line is covered when any instance executed it. Files without a procedural
+# line have no coverage point and are listed apart.
+awk -v root="$root/" -v uncovered="$out/uncovered.txt" '
+    /^SF:/ { file = substr($0, 4); sub("^" root, "", file); keep = file ~ /^rtl\// }
+    keep && /^DA:/ {
+        split(substr($0, 4), field, ",")
+        lines[file]++
+        if (field[2] > 0) hit[file]++
+        else missed[file] = missed[file] " " field[1]
+    }
+    END {
+        printf "" > uncovered
+        for (file in lines) {
+            printf "%-36s %5d of %5d lines  %6.2f%%\n", file, hit[file], lines[file], 100 * hit[file] / lines[file] | "sort"
+            if (file in missed) printf "%s:%s\n", file, missed[file] > uncovered
+            total += lines[file]
+            covered += hit[file]
+        }
+        close("sort")
+        if (total == 0) exit 1
+        printf "%-36s %5d of %5d lines  %6.2f%%\n", "rtl total", covered, total, 100 * covered / total
+    }' "$out/merged.info" > "$out/summary.txt" || { echo "coverage: no RTL lines in $out/merged.info"; exit 1; }
+for file in $(find rtl -name '*.v' -o -name '*.vh' | sort); do
+    grep -q "^$file " "$out/summary.txt" || echo "$file has no coverage point" >> "$out/summary.txt"
+done
+cat "$out/summary.txt"
+echo "uncovered lines in $out/uncovered.txt, annotated sources in $out/annotated"
+
+total=$(awk '$1 == "rtl" && $2 == "total" { print $3, $5 }' "$out/summary.txt")
+[ -n "$total" ] || { echo "coverage: no total in $out/summary.txt"; exit 1; }
+set -- $total
+if [ $(( $1 * 100 )) -lt $(( $2 * limit )) ]; then
+    echo "coverage: RTL line coverage below $limit%"
+    exit 1
+fi
