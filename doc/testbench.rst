@@ -483,6 +483,98 @@ tick. ``make rate`` then stops at the model's slack warning. Without
 ``--strict`` the simulation aborts with a late event at tick 101,312, so the
 comparison fails on edges, fail records and status, and the target fails.
 
+Line coverage
+-------------
+
+``make coverage`` measures the line coverage of the RTL over the top-level
+regression, outside CI. It builds ``tb_top`` with ``--coverage-line`` into
+build/tb/obj_cov and runs every Verilator run of the regression on that model,
+four simulations at a time. The Icarus run is left out. ``run_case.sh`` uses
+the coverage model when ``COVERAGE_DIR`` is set, and every simulation, each
+trigger point of a sweep included, writes its own coverage file into that
+folder. The 35 runs give 43 files, which ``verilator_coverage`` merges into
+build/coverage/merged.dat.
+
+A line is one that carries a coverage point in the lcov export of the merged
+file, and it is covered when any instance executed it. Only files under rtl/
+are counted. sram_io.v and sdp_ram_outreg.v hold no procedural code, so they
+have no such line and are listed apart. The uncovered line numbers of each
+file are written to build/coverage/uncovered.txt, and the annotated sources,
+with every uncovered line marked ``%000000``, to build/coverage/annotated.
+``make coverage-report`` merges the files of the last runs again without
+simulating.
+
+The target fails when a run fails, when a coverage file is missing or is not
+a coverage file, when the merge or the export fails, and when the total is
+below the specification's 90%.
+
+At commit 8ab9444 the total is 3,067 of 3,467 lines (88.5%), which is below
+that limit. Every run passed. The files below 100% are these,
+and the other 24 files are fully covered.
+
+.. list-table:: Line coverage at commit 8ab9444
+   :header-rows: 1
+
+   * - File
+     - Covered lines
+     - Coverage
+     - Lines not covered
+   * - rtl/tree/merge_tree.v
+     - 8 of 24
+     - 33.3%
+     - the two source functions of the tree wiring, which are evaluated only
+       at elaboration
+   * - rtl/host/flash_spi.v
+     - 99 of 289
+     - 34.3%
+     - erase, program, read and reboot, which run only in the host link
+       cases and the unit testbench
+   * - rtl/host/mdio_master.v
+     - 37 of 72
+     - 51.4%
+     - the MDIO frame and the PHY reset request
+   * - rtl/top/regs.v
+     - 89 of 102
+     - 87.3%
+     - the abort command, refused arm and configuration writes, unaligned
+       and other bad accesses
+   * - rtl/host/host_engine.v
+     - 790 of 894
+     - 88.4%
+     - flash, reboot, MDIO and PHY commands, the BAD_LENGTH, BAD_ADDRESS and
+       BAD_COMMAND checks, resends and stale sessions, address changes
+   * - rtl/top/run_control.v
+     - 142 of 156
+     - 91.0%
+     - the late-event abort, the host abort, a ``ctl_clk`` reset outside a
+       run, and two arming corners
+   * - rtl/top/snapshot_read.v
+     - 41 of 45
+     - 91.1%
+     - a counter read while its domain is in reset
+   * - rtl/host/mac_rx.v
+     - 170 of 183
+     - 92.9%
+     - runt, oversize, no-room, broken preamble and bad FCS endings
+   * - rtl/memory/prefetch_ring.v
+     - 160 of 168
+     - 95.2%
+     - the case defaults, and a redirect or domain loss while a fill or
+       fetch request is open
+   * - rtl/pin/pin_group.v
+     - 48 of 50
+     - 96.0%
+     - the late pin number
+   * - rtl/top/host_port.v
+     - 87 of 88
+     - 98.9%
+     - an empty case default
+
+Most of the missed lines are in units and paths that only the host link
+cases and the unit testbenches aim at. Their coverage is not merged into this
+figure. The late-event abort is never reached, because the reference model
+does not predict one.
+
 Clock watch
 -----------
 
