@@ -121,7 +121,7 @@ two per carry cell and four per distributed RAM):
 6. **One routed clock crossing check may be unprovable.** syn/check_crossings.py sees only the worst path of each clock pair in the report. With the snapshot multiplexer of the core status snapshot moved onto the source clock, the worst ctl-to-core path may be the quasi-static `start_addr` or `pin_priority`, whose exception is matched by cell names that flattening does not always keep. No routed design has been checked since the change.
 7. **LVDS inputs on a 3.3 V bank are not settled.** `ref_in` and `trig_in` are LVDS inputs in bank 7 at 3.3 V VCCIO. The ECP5 and ECP5-5G sysI/O Usage Guide text available here covers only its overview of the differential pairs, so whether the receivers are allowed at that VCCIO could not be confirmed. No 2.5 V bank can take the pair: those banks are on the top and bottom edges, where the Trellis database has no differential input, and nextpnr 0.11.1 or ecppack refuse one there (doc/pins.rst, LVDS inputs off the 3.3 V banks). The remaining option is a board receiver feeding 2.5 V single-ended signals to A2, a dedicated input of PLL A's site, and a bank 4 ball. The constraint check now refuses LVDS off the left and right edges.
 8. **Assumed interface figures.** The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst). The trigger window rests on assumed input register setup and hold. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
-9. **Release checks not met or not run.** Line coverage of the RTL by the top-level regression is 88.5% (3,067 of 3,467 lines, `make coverage` at 8ab9444), below the 90% limit, and the target fails on it. The flash and MDIO units are exercised by their unit testbenches and the host link cases, whose coverage is not merged in, and the 16 lines of `merge_tree.v`'s wiring functions run only at elaboration (doc/testbench.rst, Line coverage). The smoke test on the synthesized netlist has not been run, and the four-state Icarus run is the regression's smoke case only. The four-seed timing sign-off cannot pass before item 1 is closed.
+9. **Release checks not met or not run.** Line coverage of the RTL by the top-level regression is 88.5% (3,067 of 3,467 lines, `make coverage` at 8ab9444), below the 90% limit, and the target fails on it. The flash and MDIO units are exercised by their unit testbenches and the host link cases, whose coverage is not merged in, and the 16 lines of `merge_tree.v`'s wiring functions run only at elaboration (doc/testbench.rst, Line coverage). The smoke test on the synthesized netlist has not been run. The four-state Icarus run of the smoke case, which fails on an unknown output after reset, passes in CI. The four-seed timing sign-off cannot pass before item 1 is closed.
 10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
 11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst), and no register was added between the expanders and the trees.
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
