@@ -5,16 +5,18 @@ root=$PWD
 out=build/coverage
 limit=90
 mapfile -t runs < <(bash tb/top/regress.sh --list)
+mapfile -t host_runs < <(bash tb/top/run_host_link.sh --list)
 
-# REGRESSION RUNS
-# Four simulations at most run at a time, because the machine is shared.
+# RUNS
+# Four simulations at most run at a time, because the machine is shared, so
+# the host link cases start only once the regression runs have ended.
 # A sweep run simulates its five trigger points one after the other.
 if [ "${1:-}" != --report ]; then
     rm -rf "$out"
-    mkdir -p "$out/dat" "$out/logs"
+    mkdir -p "$out/dat/tb_top" "$out/dat/tb_host_link" "$out/logs"
     make -s -f tb/top/Makefile coverage || { echo "coverage: model build failed"; exit 1; }
 
-    export COVERAGE_DIR=$root/$out/dat out
+    export COVERAGE_DIR=$root/$out/dat/tb_top out
     printf '%s\n' "${runs[@]}" | xargs -P 4 -I{} bash -c '
         log="$out/logs/$(echo "{}" | tr " /@" "___").log"
         if timeout 1200 bash tb/top/run_case.sh {} > "$log" 2>&1; then
@@ -24,13 +26,25 @@ if [ "${1:-}" != --report ]; then
         fi' | sort > "$out/runs.txt"
     cat "$out/runs.txt"
     passed=$(grep -c '^PASS' "$out/runs.txt")
+
+    COVERAGE_DIR=$root/$out/dat/tb_host_link JOBS=4 bash tb/top/run_host_link.sh > "$out/host_link.txt" 2>&1
+    host_status=$?
+    cat "$out/host_link.txt"
+    host_passed=$(grep -c '^PASS' "$out/host_link.txt")
+
+    failed=0
     if [ "$passed" -ne ${#runs[@]} ]; then
-        echo "coverage: $passed of ${#runs[@]} runs passed"
-        exit 1
+        echo "coverage: $passed of ${#runs[@]} regression runs passed"
+        failed=1
     fi
+    if [ $host_status -ne 0 ] || [ "$host_passed" -ne ${#host_runs[@]} ]; then
+        echo "coverage: $host_passed of ${#host_runs[@]} host link runs passed"
+        failed=1
+    fi
+    [ $failed -eq 0 ] || exit 1
 fi
 
-# MERGE
+# COVERAGE FILE COUNT
 expected=0
 for run in "${runs[@]}"; do
     case " $run " in
@@ -38,21 +52,25 @@ for run in "${runs[@]}"; do
         *) expected=$((expected + 1)) ;;
     esac
 done
-found=$(find "$out/dat" -name '*.dat' 2>/dev/null | wc -l)
-if [ "$found" -ne $expected ]; then
-    echo "coverage: $found coverage files in $out/dat, expected $expected"
-    exit 1
-fi
+for entry in "tb_top $expected" "tb_host_link ${#host_runs[@]}"; do
+    set -- $entry
+    found=$(find "$out/dat/$1" -name '*.dat' 2>/dev/null | wc -l)
+    if [ "$found" -ne $2 ]; then
+        echo "coverage: $found coverage files in $out/dat/$1, expected $2"
+        exit 1
+    fi
+done
 
+# MERGE
 # verilator_coverage reads a file of any other content as empty
-bad=$(grep -L '^# SystemC::Coverage-3' "$out"/dat/*.dat)
+bad=$(grep -L '^# SystemC::Coverage-3' "$out"/dat/*/*.dat)
 if [ -n "$bad" ]; then
     echo "coverage: not a coverage file: $bad"
     exit 1
 fi
 
 rm -rf "$out/annotated"
-verilator_coverage --write "$out/merged.dat" "$out"/dat/*.dat || { echo "coverage: merge failed"; exit 1; }
+verilator_coverage --write "$out/merged.dat" "$out"/dat/*/*.dat || { echo "coverage: merge failed"; exit 1; }
 verilator_coverage --write-info "$out/merged.info" "$out/merged.dat" || { echo "coverage: lcov export failed"; exit 1; }
 verilator_coverage --annotate "$out/annotated" --annotate-min 1 "$out/merged.dat" > "$out/annotate.log" ||
     { echo "coverage: annotation failed"; exit 1; }

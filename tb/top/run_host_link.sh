@@ -4,7 +4,6 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/host_link
-mkdir -p "$out"
 export PYTHONPATH=$root/model
 
 runs=(
@@ -26,9 +25,25 @@ runs=(
     "flash_reset +cut_nibbles=301"
     "reboot"
 )
+if [ "${1:-}" = --list ]; then
+    printf '%s\n' "${runs[@]}"
+    exit 0
+fi
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi
+
+# COVERAGE MODEL
+# With COVERAGE_DIR set, the cases run on a line-coverage model in a folder of
+# its own and each run writes its own .dat file into COVERAGE_DIR.
+coverage=()
+if [ -n "${COVERAGE_DIR:-}" ]; then
+    mkdir -p "$COVERAGE_DIR"
+    export COVERAGE_DIR=$(cd "$COVERAGE_DIR" && pwd)
+    out=$out/coverage
+    coverage=(--coverage-line)
+fi
+mkdir -p "$out"
 
 # FAIL RECORDS FROM THE REFERENCE MODEL
 if ! python3 -m pms.case build "$root/tests/cases/fails_overflow" -o "$out/fails_overflow" > "$out/model.log" 2>&1; then
@@ -45,7 +60,7 @@ binary=$out/obj/Vtb_host_link
 echo "${sources[*]} ${headers[*]} ${prims[*]} ${DEFINES:-}" > "$out/sources.new"
 if [ ! -x "$binary" ] || ! cmp -s "$out/sources.new" "$out/sources.txt" ||
    [ -n "$(find "${sources[@]}" "${headers[@]}" "${prims[@]}" -newer "$binary" 2>/dev/null)" ]; then
-    if ! verilator --binary --timing -j 0 --top-module tb_host_link --timescale 1ns/1ps \
+    if ! verilator --binary --timing "${coverage[@]}" -j 0 --top-module tb_host_link --timescale 1ns/1ps \
             -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SYMRSVDWORD -I"$root/rtl/lib" -I"$root/tb/top" ${DEFINES:-} \
             --Mdir "$out/obj" -o Vtb_host_link "${sources[@]}" $(printf -- '-v %s ' "${prims[@]}") \
             > "$out/build.log" 2>&1; then
@@ -61,12 +76,22 @@ printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-6}" -I{} bash -c '
     name=$1
     shift
     log="$0/$(echo "{}" | tr " /=+" "____").log"
+    dat=
+    if [ -n "${COVERAGE_DIR:-}" ]; then
+        dat=$COVERAGE_DIR/$(basename "$log" .log).dat
+        rm -f "$dat"
+        set -- "$@" +verilator+coverage+file+"$dat"
+    fi
     timeout 1800 "$0/obj/Vtb_host_link" +host_case=$name +case_dir="$0/fails_overflow" "$@" > "$log" 2>&1
     code=$?
-    if [ $code -eq 0 ] && grep -q "^TB $name PASS" "$log"; then
+    if [ $code -eq 0 ] && grep -q "^TB $name PASS" "$log" && { [ -z "$dat" ] || [ -s "$dat" ]; }; then
         echo "PASS {}"
     else
-        echo "FAIL {} (exit $code, log in $log)"
+        missing=
+        if [ -n "$dat" ] && [ ! -s "$dat" ]; then
+            missing=", no coverage file $dat"
+        fi
+        echo "FAIL {} (exit $code$missing, log in $log)"
         grep -m3 "^ERROR" "$log" | sed "s/^/    /"
     fi' "$out" > "$out/summary.txt"
 
