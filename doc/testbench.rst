@@ -486,33 +486,44 @@ comparison fails on edges, fail records and status, and the target fails.
 Line coverage
 -------------
 
-``make coverage`` measures the line coverage of the RTL over the top-level
-regression, outside CI. It builds ``tb_top`` with ``--coverage-line`` into
-build/tb/obj_cov and runs every Verilator run of the regression on that model,
-four simulations at a time. The Icarus run is left out. ``run_case.sh`` uses
-the coverage model when ``COVERAGE_DIR`` is set, and every simulation, each
-trigger point of a sweep included, writes its own coverage file into that
-folder. The 35 runs give 43 files, which ``verilator_coverage`` merges into
+``make coverage`` measures the line coverage of the RTL over the two
+testbenches of the whole design, outside CI. The figure merges the Verilator
+runs of the top-level regression on ``tb_top`` and the 17 host link cases on
+``tb_host_link``. The Icarus run and the unit testbenches are left out.
+
+Both scripts switch to a line-coverage model when ``COVERAGE_DIR`` is set.
+``run_case.sh`` builds ``tb_top`` with ``--coverage-line`` into
+build/tb/obj_cov, and ``run_host_link.sh`` builds ``tb_host_link`` the same
+way into build/host_link/coverage/obj, apart from its usual model. Every
+simulation writes its own coverage file into that folder, each trigger point
+of a sweep included, and a run whose file is missing or empty fails. The 35
+regression runs give 43 files in build/coverage/dat/tb_top, and the host link
+cases give 17 in build/coverage/dat/tb_host_link. The regression runs go
+first and the host link cases after them, so that no more than four
+simulations run at a time. ``verilator_coverage`` merges all 60 files into
 build/coverage/merged.dat.
 
 A line is one that carries a coverage point in the lcov export of the merged
-file, and it is covered when any instance executed it. Only files under rtl/
-are counted. sram_io.v and sdp_ram_outreg.v hold no procedural code, so they
-have no such line and are listed apart. The uncovered line numbers of each
-file are written to build/coverage/uncovered.txt, and the annotated sources,
-with every uncovered line marked ``%000000``, to build/coverage/annotated.
-``make coverage-report`` merges the files of the last runs again without
-simulating.
+file, and it is covered when any instance in either testbench executed it.
+Only files under rtl/ are counted. sram_io.v and sdp_ram_outreg.v hold no
+procedural code, so they have no such line and are listed apart. The
+uncovered line numbers of each file are written to
+build/coverage/uncovered.txt, and the annotated sources, with every uncovered
+line marked ``%000000``, to build/coverage/annotated. ``make coverage-report``
+merges the files of the last runs again without simulating.
 
-The target fails when a run fails, when a coverage file is missing or is not
-a coverage file, when the merge or the export fails, and when the total is
-below the specification's 90%.
+The target fails when a run of either set fails, when the number of coverage
+files of a set differs from its run count, when a file is not a coverage
+file, when the merge or the export fails, and when the total is below the
+specification's 90%. The run counts come from ``regress.sh --list`` and
+``run_host_link.sh --list``.
 
-At commit 8ab9444 the total is 3,067 of 3,467 lines (88.5%), which is below
-that limit. Every run passed. The files below 100% are these,
-and the other 24 files are fully covered.
+At commit 5c75f6a the total is 3,342 of 3,467 lines (96.4%). Every run of
+both sets passed in two runs of the flow, which took 10 and 12 minutes on the
+shared machine and gave the same figures. The files below 100% are these, and
+the other 24 files are fully covered.
 
-.. list-table:: Line coverage at commit 8ab9444
+.. list-table:: Line coverage at commit 5c75f6a
    :header-rows: 1
 
    * - File
@@ -524,38 +535,24 @@ and the other 24 files are fully covered.
      - 33.3%
      - the two source functions of the tree wiring, which are evaluated only
        at elaboration
-   * - rtl/host/flash_spi.v
-     - 99 of 289
-     - 34.3%
-     - erase, program, read and reboot, which run only in the host link
-       cases and the unit testbench
    * - rtl/host/mdio_master.v
-     - 37 of 72
-     - 51.4%
-     - the MDIO frame and the PHY reset request
+     - 41 of 72
+     - 56.9%
+     - the MDIO frame, and the release of the PHY reset 10 ms after power-up
+       or a request, since no run lasts that long
    * - rtl/top/regs.v
      - 89 of 102
      - 87.3%
      - the abort command, refused arm and configuration writes, unaligned
        and other bad accesses
-   * - rtl/host/host_engine.v
-     - 790 of 894
-     - 88.4%
-     - flash, reboot, MDIO and PHY commands, the BAD_LENGTH, BAD_ADDRESS and
-       BAD_COMMAND checks, resends and stale sessions, address changes
-   * - rtl/top/run_control.v
-     - 142 of 156
-     - 91.0%
-     - the late-event abort, the host abort, a ``ctl_clk`` reset outside a
-       run, and two arming corners
    * - rtl/top/snapshot_read.v
      - 41 of 45
      - 91.1%
      - a counter read while its domain is in reset
-   * - rtl/host/mac_rx.v
-     - 170 of 183
+   * - rtl/top/run_control.v
+     - 145 of 156
      - 92.9%
-     - runt, oversize, no-room, broken preamble and bad FCS endings
+     - the late-event abort, the host abort and two arming corners
    * - rtl/memory/prefetch_ring.v
      - 160 of 168
      - 95.2%
@@ -565,15 +562,34 @@ and the other 24 files are fully covered.
      - 48 of 50
      - 96.0%
      - the late pin number
+   * - rtl/host/mac_rx.v
+     - 177 of 183
+     - 96.7%
+     - a frame that opens with the SFD, a broken preamble and the no-room
+       ending
+   * - rtl/host/host_engine.v
+     - 869 of 894
+     - 97.2%
+     - MAC address writes, the MDIO command, the word count, burst length
+       and range checks of an SRAM write, register accesses refused by the
+       register block,
+       a zero session at the first frame, the return from the delayed soft
+       reset write and a case default
+   * - rtl/host/flash_spi.v
+     - 281 of 289
+     - 97.2%
+     - the unit's own refusal of a bad operation, which the engine's checks
+       stop first, a write enable that does not take, and the case defaults
    * - rtl/top/host_port.v
      - 87 of 88
      - 98.9%
      - an empty case default
 
-Most of the missed lines are in units and paths that only the host link
-cases and the unit testbenches aim at. Their coverage is not merged into this
-figure. The late-event abort is never reached, because the reference model
-does not predict one.
+The host link cases raised the figure from 88.5% for the regression alone,
+mainly in flash_spi.v (from 99 to 281 lines) and host_engine.v (from 790 to
+869 lines). The late-event abort is never reached, because the reference
+model does not predict one. The return from the delayed soft reset write is
+cut off by the ``sram_clk`` reset that the write itself starts.
 
 Clock watch
 -----------
