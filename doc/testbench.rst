@@ -444,7 +444,7 @@ neither fills before the trigger nor drains at the end. Tree events are the
 root outputs of each group, ring words are valid pops, and host reads are
 SRAM model reads for the host path. The edge table holds 2^20 changes.
 
-.. list-table:: Rate run at commit d45d5a7
+.. list-table:: Rate run at commit a37cd09
    :header-rows: 1
 
    * - Figure
@@ -453,20 +453,20 @@ SRAM model reads for the host path. The edge table holds 2^20 changes.
      - 287,997 to 288,000 events in 576,000 core cycles, 0.3600 events per
        tick, 45.00 M events/s
    * - SRAM reads
-     - 49.77 M words/s, of them 4.69 M words/s for the host
+     - 46.93 M words/s, of them 0.22 M words/s for the host
    * - Ring pops
      - 45.08 M words/s
    * - Ring-empty cycles, over twelve rings
      - 0
    * - Full tree-input cycles, summed over inputs
-     - 5,760,002, so ten of the twelve inputs in use are full on average
+     - 5,760,004, so ten of the twelve inputs in use are full on average
    * - Host accesses over the whole run
-     - 37,555 SRAM reads and 9,389 register reads
+     - 1,747 SRAM reads and 436 register reads, all through Ethernet frames
    * - Compared
      - 601,319 edges, 219 fail records, 33 status lines, abort none
    * - Wall time
-     - 315 s for the simulation and 6 min 13 s for the whole target, on a
-       machine shared with other jobs
+     - 652 s for the simulation and 932 s for the whole target, on a
+       machine shared with two place-and-route runs
 
 The roots ran at the trees' full capacity of one event per two core cycles
 through the window, while expanders paused and resumed and the event path

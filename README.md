@@ -84,7 +84,7 @@ completed routing is of the design before the MAC (runs/2026-12-21-b).
 | Unit testbenches | pass | CI run at 701e5ee: merge tree, expander, pattern memory, pin path, top-level control, MAC, host engine, flash and MDIO, host model |
 | Planted faults | 5 of 5 caught | CI run at 701e5ee, tests/mutation/mutants.tsv |
 | RTL line coverage, 90% | met | `make coverage` at 5c75f6a: 3,342 of 3,467 lines (96.4%) over the regression and the host link cases (doc/testbench.rst, Line coverage) |
-| Full-length rate run | pass | `make rate` at 6ca08f1 (RTL of 6dcfc6e): 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.93 M words/s against 87 M usable, 601,319 edges and 219 fail records as the model, no late event (doc/testbench.rst, Rate run) |
+| Full-length rate run | pass | `make rate` at a37cd09: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.93 M words/s against 87 M usable, 601,319 edges and 219 fail records as the model, no late event, 932 s (doc/testbench.rst, Rate run) |
 | Merge tree out of context, 120 MHz | met | 144.3 to 156.3 MHz on 6 runs (doc/merge_tree.rst), 95e9072, tree RTL unchanged since |
 | Expander out of context, 120 MHz | met | 125.4 to 139.7 MHz on 6 runs, heap and static placers, and 126.1 to 131.7 MHz with its ring (doc/expander.rst), 44ee508 |
 | Pattern memory out of context, 167 and 120 MHz | met | core_clk 169.0 to 180.9, sram_clk 172.8 to 189.4 MHz on 3 seeds (doc/pattern_memory.rst), 344f879 |
