@@ -116,7 +116,7 @@ distributed RAM):
 ## Known issues
 
 1. **Timing closure is not met, and the complete design has not finished routing.** In run 2026-12-21-d (6dcfc6e) every seed placed, but after 98 to 109 minutes of router1 each still had 44,500 to 54,022 of its 322,500 arcs to route, falling by about 10 arcs per second, and the run was stopped when the work landed (runs/2026-12-21-d). The placed wire length grew by a sixth against run 2026-12-21-b and the device is 84% full (item 2), so routing is congested. nextpnr's estimates after placement miss every clock but ctl_clk: core_clk 52.0 to 58.3 MHz against 90, pin_clk 83.1 to 85.3 against 125, sram_clk 67.5 to 69.2 against 125, and rx_clk 105.2 to 169.2 against 125 (three seeds miss). In run 2026-12-21-b the routed figures came out 10 to 29 MHz above such estimates, and they were core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5 and sram_clk 79.8 to 85.7 MHz. Since then the ring's block RAM output register and the split fetch decode took out the worst core_clk path, and the pin status, late flag and host port paths are registered at both ends, but no routed figure shows their effect yet. The seeds of 2026-12-21-d have no worst-path report, because nextpnr writes it only after routing.
-2. **Logic use is above the unit table and fills 85% of the device.** The expanders (21,344 against 18,000), trees (19,344 against 14,000), pin groups (13,591 against 8,000), pattern memory (6,276 against 1,800), host units (4,626 against 3,000) and control units (3,130 against 1,500) exceed their estimates, 69,390 against 47,800 in all (Status, `make units` at 0ccaf32). Packing takes 85% of the logic cells (CI run at 701e5ee), up from 73% at 31a1beb. The ring's output register and the expander's two-entry command queue added about 265 LUT4 and 200 flip-flops to each expander (doc/expander.rst), and the host engine alone is 2,640 against an estimate of 1,300 to 1,500 (doc/host_engine.rst, Sizes). The pin path grew by 1,328 since 6ca08f1 for its out-of-context timing, most of it the multiplexer that chooses the time each resolver's same-tick compare is made against (doc/pin_path.rst).
+2. **Logic use is above the unit table and fills 85% of the device.** The expanders (21,344 against 18,000), trees (19,344 against 14,000), pin groups (13,591 against 8,000), pattern memory (6,276 against 1,800), host units (4,626 against 3,000) and control units (3,130 against 1,500) exceed their estimates, 69,390 against 47,800 in all (Status, `make units` at 0ccaf32). Packing takes 85% of the logic cells (CI run at 701e5ee), up from 73% at 31a1beb. The ring's output register and the expander's two-entry command queue added about 265 LUT4 and 200 flip-flops to each expander (doc/expander.rst), and the host engine alone is 2,640 against an estimate of 1,300 to 1,500 (doc/host_engine.rst, Sizes). The pin path grew by 1,328 since 6ca08f1 for its out-of-context timing. Read from the RTL, not measured per cell, most of that is the 48-bit multiplexer in front of each resolver's same-tick compare, one LUT per bit in 32 resolvers, which a compare against both candidate times would make smaller (doc/pin_path.rst).
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
 5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). The host protocol does not cover this case.
