@@ -55,7 +55,7 @@ Other targets, run outside CI:
 
 | Target | Does |
 |---|---|
-| `make full` | synthesis, place and route with the block RAM floorplan and router1 on seeds 1 to 4 side by side (run 2026-12-21-d had not finished routing after two and a half hours), a placement picture per seed, the timing summary, hold on every seed, clock crossings and packing of the committed seed; it fails at the end if any of them fails |
+| `make full` | synthesis, place and route with the block RAM floorplan and router1 on seeds 1 to 4 side by side (no seed of runs 2026-12-21-d to -f finished routing, after up to 3.8 hours of router1), a placement picture per seed, the timing summary, hold on every seed, clock crossings and packing of the committed seed; it fails at the end if any of them fails |
 | `make units` | per-unit logic, flip-flop and EBR use from a hierarchical synthesis |
 | `make coverage` | RTL line coverage in Verilator, merged over every run of the top-level regression but the Icarus one and every host link case; fails below 90% (about 10 to 12 minutes) |
 | `make model` | the Murphi models and their planted faults (rumur from apt) |
@@ -71,8 +71,9 @@ committed seed meets timing.
 Figures name the commit and the run that made them. The full-size design is
 what was built, simulated, synthesized and placed: twelve expanders, four trees
 of twelve inputs, 32 channels, the gigabit MAC and host engine, nothing
-reduced. Its routing was stopped unfinished (runs/2026-12-21-d), and the last
-completed routing is of the design before the MAC (runs/2026-12-21-b).
+reduced. Its routing was stopped unfinished at the RTL of this commit
+(runs/2026-12-21-f), and the last completed routing is of the design before
+the MAC (runs/2026-12-21-b).
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -92,10 +93,10 @@ completed routing is of the design before the MAC (runs/2026-12-21-b).
 | MAC, flash and MDIO out of context, 167 MHz | met | MAC rx_clk 178.3 to 201.8 and sram_clk 181.4 to 198.3 MHz (88bf729), flash 182.5 to 197.4 MHz and MDIO 281.5 to 285.4 MHz (f935fd6), 3 seeds each (doc/host_engine.rst) |
 | Host engine out of context, 167 MHz | met | 184.5, 190.2, 193.8, 189.2 and 195.2 MHz on seeds 1 to 5 (doc/host_engine.rst), d1e9bc9 |
 | Whole design synthesized and packed | done | CI run at 701e5ee: 71,423 of 83,640 TRELLIS_COMB (85%), 61,644 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O |
-| Place and route of the whole design | placed on four seeds, routing not finished | runs/2026-12-21-d, `make full` at 6dcfc6e: placed wire length 592,071 to 595,837; router1 still had 44,500 to 54,022 arcs to route after 5,888 to 6,526 s when the run was stopped at landing. Last complete routing: runs/2026-12-21-b at 31a1beb, without the MAC |
-| Timing closure of every clock | not met | runs/2026-12-21-d, 6dcfc6e, estimates after placement: core_clk 52.0 to 58.3 MHz (90), pin_clk 83.1 to 85.3 (125), sram_clk 67.5 to 69.2 (125), rx_clk 105.2 to 169.2 (125); last routed figures: runs/2026-12-21-b, 31a1beb, core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5, sram_clk 79.8 to 85.7 MHz |
-| Hold | passes on the last routed run | syn/check_hold.py as now written, on the four seeds of runs/2026-12-21-b (31a1beb): no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on the global clocks, the one fabric-clocked endpoint (the reference toggle on `ref_in`) judged by nextpnr alone |
-| Routed clock crossings | 1 pair over its bound at 31a1beb, fixed in RTL, not yet routed again | runs/2026-12-21-b, seed 1: ctl to core 10.04 ns against 8 ns; the snapshot selection is now registered on the source clock (doc/crossings.rst) |
+| Place and route of the whole design | placed on four seeds, routing not finished | runs/2026-12-21-f, `make full` at 0ccaf32, the RTL of this commit: placed wire length 591,807 to 594,903; router1 still had 38,549 to 44,555 of about 325,900 arcs to route after 9,615 to 9,944 s when the run was stopped at landing. The same flow on 1bc758e (runs/2026-12-21-e) had 15,695 to 28,069 left after 12,389 to 13,575 s. Last complete routing: runs/2026-12-21-b at 31a1beb, without the MAC |
+| Timing closure of every clock | not met | runs/2026-12-21-f, 0ccaf32, estimates after placement: core_clk 50.2 to 57.1 MHz (90), pin_clk 77.9 to 82.2 (125), sram_clk 72.3 to 85.4 (125), rx_clk 118.3 to 133.3 (125); last routed figures: runs/2026-12-21-b, 31a1beb, core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5, sram_clk 79.8 to 85.7 MHz |
+| Hold | passes on the last routed run | syn/check_hold.py as now written, on the four seeds of runs/2026-12-21-b (31a1beb): no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on the global clocks, the one fabric-clocked endpoint (the reference toggle on `ref_in`) judged by nextpnr alone; no later run finished routing |
+| Routed clock crossings | 1 pair over its bound at 31a1beb, fixed in RTL, not routed again | runs/2026-12-21-b, seed 1: ctl to core 10.04 ns against 8 ns; the snapshot selection is now registered on the source clock (doc/crossings.rst); no later run finished routing |
 | Bitstream | packs at 31a1beb | runs/2026-12-21-b, seed 1: 1,710,937 bytes compressed; it misses timing and is not a release image |
 
 Per-unit use from `make units` at 0ccaf32, whose RTL is that of this commit
@@ -115,7 +116,7 @@ distributed RAM):
 
 ## Known issues
 
-1. **Timing closure is not met, and the complete design has not finished routing.** In run 2026-12-21-d (6dcfc6e) every seed placed, but after 98 to 109 minutes of router1 each still had 44,500 to 54,022 of its 322,500 arcs to route, falling by about 10 arcs per second, and the run was stopped when the work landed (runs/2026-12-21-d). The placed wire length grew by a sixth against run 2026-12-21-b and the device is 84% full (item 2), so routing is congested. nextpnr's estimates after placement miss every clock but ctl_clk: core_clk 52.0 to 58.3 MHz against 90, pin_clk 83.1 to 85.3 against 125, sram_clk 67.5 to 69.2 against 125, and rx_clk 105.2 to 169.2 against 125 (three seeds miss). In run 2026-12-21-b the routed figures came out 10 to 29 MHz above such estimates, and they were core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5 and sram_clk 79.8 to 85.7 MHz. Since then the ring's block RAM output register and the split fetch decode took out the worst core_clk path, and the pin status, late flag and host port paths are registered at both ends, but no routed figure shows their effect yet. The seeds of 2026-12-21-d have no worst-path report, because nextpnr writes it only after routing.
+1. **Timing closure is not met, and the complete design has not finished routing.** In run 2026-12-21-f (0ccaf32, the RTL of this commit) every seed placed, but router1 still had 38,549 to 44,555 of its 325,900 arcs to route after 9,615 to 9,944 s when the run was stopped at landing (runs/2026-12-21-f). The same flow on 1bc758e, left to run about twice as long as run 2026-12-21-d, still had 15,695 to 28,069 left after 12,389 to 13,575 s, falling by about 4 arcs per second (runs/2026-12-21-e). The device is 85% full (item 2), so routing is congested, and router1 does not finish within a session. nextpnr's estimates after placement miss every clock but ctl_clk: core_clk 50.2 to 57.1 MHz against 90, pin_clk 77.9 to 82.2 against 125, sram_clk 72.3 to 85.4 against 125, and rx_clk 118.3 to 133.3 against 125 (two seeds miss). In run 2026-12-21-b the routed figures came out 10 to 29 MHz above such estimates, and they were core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5 and sram_clk 79.8 to 85.7 MHz. No worst-path report exists for the complete design, because nextpnr writes it only after routing.
 2. **Logic use is above the unit table and fills 85% of the device.** The expanders (21,344 against 18,000), trees (19,344 against 14,000), pin groups (13,591 against 8,000), pattern memory (6,276 against 1,800), host units (4,626 against 3,000) and control units (3,130 against 1,500) exceed their estimates, 69,390 against 47,800 in all (Status, `make units` at 0ccaf32). Packing takes 85% of the logic cells (CI run at 701e5ee), up from 73% at 31a1beb. The ring's output register and the expander's two-entry command queue added about 265 LUT4 and 200 flip-flops to each expander (doc/expander.rst), and the host engine alone is 2,640 against an estimate of 1,300 to 1,500 (doc/host_engine.rst, Sizes). The pin path grew by 1,328 since 6ca08f1 for its out-of-context timing. Read from the RTL, not measured per cell, most of that is the 48-bit multiplexer in front of each resolver's same-tick compare, one LUT per bit in 32 resolvers, which a compare against both candidate times would make smaller (doc/pin_path.rst).
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.

@@ -20,3 +20,5 @@ cells. Logs, netlists and bitstreams are not kept here.
 | 2026-12-21-b | 31a1beb | block RAM floorplan, router1 | routed on four seeds in 3,948 to 4,365 s; core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5, sram_clk 79.8 to 85.7 MHz, all three missed; bitstream packed |
 | 2026-12-21-c | 4c392d1 | first netlist with the MAC and host engine | every seed stopped in the block RAM floorplan, which had no sites for the MAC buffers |
 | 2026-12-21-d | 6dcfc6e | MAC buffers in the floorplan, 84% of the logic cells | placed on four seeds; router1 still had 44,500 to 54,022 arcs to route after 98 to 109 minutes and was stopped when the work landed |
+| 2026-12-21-e | 1bc758e | design of 2026-12-21-d with the host engine fixes, router1 left to run about twice as long | placed on four seeds; router1 still had 15,695 to 28,069 arcs to route after 12,389 to 13,575 s, stopped at landing; a heap-placer seed placed faster with more wire and routed no better |
+| 2026-12-21-f | 0ccaf32 | final RTL: pin path and host engine timing rework, 85% of the logic cells | placed on four seeds; router1 still had 38,549 to 44,555 arcs to route after 9,615 to 9,944 s, stopped at landing; placement picture from seed 1 placed again alone |
