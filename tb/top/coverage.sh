@@ -10,22 +10,14 @@ mapfile -t host_runs < <(bash tb/top/run_host_link.sh --list)
 # RUNS
 # Four simulations at most run at a time, because the machine is shared, so
 # the host link cases start only once the regression runs have ended.
-# A sweep run simulates its five trigger points one after the other.
+# A sweep run simulates its five trigger points one after the other. The
+# regression builds the coverage model itself.
 if [ "${1:-}" != --report ]; then
     rm -rf "$out"
-    mkdir -p "$out/dat/tb_top" "$out/dat/tb_host_link" "$out/logs"
-    make -s -f tb/top/Makefile coverage || { echo "coverage: model build failed"; exit 1; }
-
-    export COVERAGE_DIR=$root/$out/dat/tb_top out
-    printf '%s\n' "${runs[@]}" | xargs -P 4 -I{} bash -c '
-        log="$out/logs/$(echo "{}" | tr " /@" "___").log"
-        if timeout 1200 bash tb/top/run_case.sh {} > "$log" 2>&1; then
-            echo "PASS {}"
-        else
-            echo "FAIL {} (log in $log)"
-        fi' | sort > "$out/runs.txt"
-    cat "$out/runs.txt"
-    passed=$(grep -c '^PASS' "$out/runs.txt")
+    mkdir -p "$out/dat/tb_top" "$out/dat/tb_host_link"
+    COVERAGE_DIR=$root/$out/dat/tb_top JOBS=4 bash tb/top/regress.sh > "$out/regress.txt" 2>&1
+    regress_status=$?
+    cat "$out/regress.txt"
 
     COVERAGE_DIR=$root/$out/dat/tb_host_link JOBS=4 bash tb/top/run_host_link.sh > "$out/host_link.txt" 2>&1
     host_status=$?
@@ -33,8 +25,8 @@ if [ "${1:-}" != --report ]; then
     host_passed=$(grep -c '^PASS' "$out/host_link.txt")
 
     failed=0
-    if [ "$passed" -ne ${#runs[@]} ]; then
-        echo "coverage: $passed of ${#runs[@]} regression runs passed"
+    if [ $regress_status -ne 0 ]; then
+        echo "coverage: the regression failed"
         failed=1
     fi
     if [ $host_status -ne 0 ] || [ "$host_passed" -ne ${#host_runs[@]} ]; then

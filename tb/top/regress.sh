@@ -48,9 +48,14 @@ run_one() {
 
 # The Icarus run is the longest and needs no Verilator model, so it starts
 # ahead of the build. It took 765 s on a loaded machine and gets the
-# simulator's own limit of 1800 s.
-icarus_run="smoke --icarus"
-run_one "$icarus_run" 1800 > "$out/icarus_summary.txt" &
+# simulator's own limit of 1800 s. A line-coverage regression (COVERAGE_DIR
+# set) measures Verilator runs only and leaves it out.
+icarus_runs=("smoke --icarus")
+[ -n "${COVERAGE_DIR:-}" ] && icarus_runs=()
+: > "$out/icarus_summary.txt"
+for run in "${icarus_runs[@]}"; do
+    run_one "$run" 1800 >> "$out/icarus_summary.txt"
+done &
 icarus_pid=$!
 
 # The Verilator model is built once before the runs share it
@@ -65,7 +70,7 @@ export out
 export -f run_one
 printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-8}" -I{} bash -c 'run_one "{}"' > "$out/runs_summary.txt"
 wait $icarus_pid
-runs+=("$icarus_run")
+runs+=("${icarus_runs[@]}")
 sort "$out/runs_summary.txt" "$out/icarus_summary.txt" > "$out/summary.txt"
 
 cat "$out/summary.txt"
