@@ -57,9 +57,9 @@ Other targets, run outside CI:
 |---|---|
 | `make full` | synthesis, place and route with the block RAM floorplan and router1 on seeds 1 to 4 side by side (no seed of runs 2026-12-21-d to -f finished routing, after up to 3.8 hours of router1), a placement picture per seed, the timing summary, hold on every seed, clock crossings and packing of the committed seed; it fails at the end if any of them fails |
 | `make units` | per-unit logic, flip-flop and EBR use from a hierarchical synthesis |
-| `make coverage` | RTL line coverage in Verilator, merged over every run of the top-level regression but the Icarus one and every host link case; fails below 90% (about 10 to 12 minutes) |
+| `make coverage` | RTL line coverage in Verilator, merged over every run of the top-level regression but the Icarus one and every host link case; fails below 90% (971 s at f71f5bd on a loaded machine) |
 | `make model` | the Murphi models and their planted faults (rumur from apt) |
-| `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (about 8 minutes) |
+| `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (932 s at a37cd09 on a loaded machine) |
 | `make test-host-link-faults` | eight planted faults in the host engine and fail logger against the host link cases (about 15 minutes) |
 
 Build output goes to build/. Each stage reruns only when the content of its
@@ -84,7 +84,7 @@ the MAC (runs/2026-12-21-b).
 | Host link cases | pass | CI run at 701e5ee: 17 of 17 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change); 8 of 8 planted engine faults caught at d1e9bc9 |
 | Unit testbenches | pass | CI run at 701e5ee: merge tree, expander, pattern memory, pin path, top-level control, MAC, host engine, flash and MDIO, host model |
 | Planted faults | 5 of 5 caught | CI run at 701e5ee, tests/mutation/mutants.tsv |
-| RTL line coverage, 90% | met | `make coverage` at 5c75f6a: 3,342 of 3,467 lines (96.4%) over the regression and the host link cases (doc/testbench.rst, Line coverage) |
+| RTL line coverage, 90% | met | `make coverage` at 5c75f6a, and the same figure at f71f5bd: 3,342 of 3,467 lines (96.4%) over the regression and the host link cases (doc/testbench.rst, Line coverage) |
 | Full-length rate run | pass | `make rate` at a37cd09: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.93 M words/s against 87 M usable, 601,319 edges and 219 fail records as the model, no late event, 932 s (doc/testbench.rst, Rate run) |
 | Merge tree out of context, 120 MHz | met | 144.3 to 156.3 MHz on 6 runs (doc/merge_tree.rst), 95e9072, tree RTL unchanged since |
 | Expander out of context, 120 MHz | met | 125.4 to 139.7 MHz on 6 runs, heap and static placers, and 126.1 to 131.7 MHz with its ring (doc/expander.rst), 44ee508 |
@@ -124,16 +124,17 @@ distributed RAM):
 6. **One routed clock crossing check may be unprovable.** syn/check_crossings.py sees only the worst path of each clock pair in the report. With the snapshot multiplexer of the core status snapshot moved onto the source clock, the worst ctl-to-core path may be the quasi-static `start_addr` or `pin_priority`, whose exception is matched by cell names that flattening does not always keep. No routed design has been checked since the change.
 7. **LVDS inputs on a 3.3 V bank are not settled.** `ref_in` and `trig_in` are LVDS inputs in bank 7 at 3.3 V VCCIO. The ECP5 and ECP5-5G sysI/O Usage Guide text available here covers only its overview of the differential pairs, so whether the receivers are allowed at that VCCIO could not be confirmed. No 2.5 V bank can take the pair: those banks are on the top and bottom edges, where the Trellis database has no differential input, and nextpnr 0.11.1 or ecppack refuse one there (doc/pins.rst, LVDS inputs off the 3.3 V banks). The remaining option is a board receiver feeding 2.5 V single-ended signals to A2, a dedicated input of PLL A's site, and a bank 4 ball. The constraint check now refuses LVDS off the left and right edges.
 8. **Assumed interface figures.** The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst). The trigger window rests on assumed input register setup and hold. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
-9. **Release checks not run.** Line coverage of the RTL is met: 3,342 of 3,467 lines (96.4%) over the top-level regression and the host link cases (`make coverage` at 5c75f6a, doc/testbench.rst, Line coverage). No run issues an MDIO frame, so `mdio_master.v` stays at 56.9%. The smoke test on the synthesized netlist has not been run. The four-state Icarus run of the smoke case, which fails on an unknown output after reset, passes in CI. The four-seed timing sign-off cannot pass before item 1 is closed.
+9. **Release checks not run, and coverage is of lines only.** The smoke test on the synthesized netlist has not been run, and the four-seed timing sign-off cannot pass before item 1 is closed. Line coverage (96.4%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage, and no run issues an MDIO frame, so `mdio_master.v` stays at 56.9% (doc/testbench.rst, Line coverage). The four-state Icarus run of the smoke case, which fails on an unknown output after reset, passes in CI.
 10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
 11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. `run_host_link.sh` and `run_case.sh` take a set `COVERAGE_DIR` from the environment as a request for the coverage model, so a planted-fault or regression run started with it set would run that model. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst), and no register was added between the expanders and the trees.
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
 13. **Arm-time corners only partly covered.** Arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). The re-arm cases of the reset runs pass, but no test aims at these cycles.
 14. **Planted faults found gaps.** The stuck free pointer of a prefetch ring (M3) survived every case until `long_program` was added. The host link cases found a real fault in the engine: the previous address of an address change was taken from the address in use, not from the changing request, which the case `address_change_reset` caught and which is fixed since 9571b3a. The pin path's own planted-fault script (tb/unit/pin/faults.py, outside CI) reports 29 of 30: row 21, the read request gated by the `sram_clk` reset in the fail logger, now makes the testbench fail on a record mismatch rather than on its own check, because the reset also blocks reads through the rewind, so the script counts it as not caught. A further reset row was added and is caught.
 15. **CI time was measured only under load.** `make -j5 ci` from a clean checkout with an empty HOME took 22 minutes 32 seconds at 701e5ee, while two full-size runs placed and routed eight seeds on the same 15-core machine (load 11 to 17), against 24 minutes 23 seconds for `make -j3 ci` at 0abe127 in the same conditions. Synthesis of the whole design finished last; alone it takes about 13 minutes (759 s at 6dcfc6e). The regression's Icarus run, 765 s under load, now starts ahead of the Verilator build, and the regression, the planted faults and synthesis start together. No figure on an idle machine was taken.
-16. **Hold is judged without clock network delay.** syn/check_hold.py fails on any hold violation that nextpnr reports after routing, on any clock derived through logic, and on a same-clock minimum arrival below the largest register hold time of the Trellis database (0.33 ns). The database gives every global clock network 0 ns, so skew between the ends of a path on one global clock is never counted (doc/clocks_resets.rst, Hold). The check was run on the four seeds of run 2026-12-21-b only, because no seed of run 2026-12-21-d finished routing.
+16. **Hold is judged without clock network delay.** syn/check_hold.py fails on any hold violation that nextpnr reports after routing, on any clock derived through logic, and on a same-clock minimum arrival below the largest register hold time of the Trellis database (0.33 ns). The database gives every global clock network 0 ns, so skew between the ends of a path on one global clock is never counted (doc/clocks_resets.rst, Hold). The check was run on the four seeds of run 2026-12-21-b only, because no seed of runs 2026-12-21-d to -f finished routing.
 17. **Floorplan by block RAM only.** Logic regions were dropped because flattened cell names do not always follow their unit, so the placer is guided only by the 148 block RAM sites of syn/floorplan.py (doc/floorplan.rst).
 18. **Block RAM output register bit order is unproven on hardware.** The prefetch rings, the per-pin FIFOs and the fail buffer read through the DP16KD's output register (rtl/lib/sdp_ram_outreg.v), 48 blocks in all. Its data pins follow Yosys's own DP16KD mapping, while nextpnr's conversion to PDPW16KD places the read halves on the opposite output pins. Simulation cannot tell which is right, and the bitstream was not inspected.
 19. **The rate run's host traffic is light.** Through Ethernet frames the host reads only 0.22 M SRAM words/s during the rate run, against 4.69 M words/s through the former testbench path. The rings never ran dry, because the case needs 45 M words/s of the SRAM's 125 M, so every stall is a full tree input. The fail buffer is read only after the run. The trees run at exactly their full capacity, so a lost decision is never made up.
-20. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states).
+20. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states). The pin path's lane registers (8601fcb) make `drained` one `pin_clk` edge later, and in the 42 simulations of the regression at that commit done followed the last event by 92.2 to 222.1 ns. The split by the kind of the last event that doc/interface.rst gives (90 to 130 ns after a drive) was not measured again.
 21. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other.
+22. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script, and the full design has not routed since it changed, so its timing is unmeasured. The six-level paths that the rework removed were found with a LUT-depth listing that is not in the repository (doc/host_engine.rst, Results).

@@ -18,8 +18,8 @@ long as in 2026-12-21-d.
 | 4 | 2,435 s | 590,003 | 51.30 | 77.44 | 83.06 | 127.37 | 323,155 |
 
 The clock columns are nextpnr's estimates after placement in MHz. The
-annealing took longer than in 2026-12-21-d because up to fourteen nextpnr
-processes and a CI run shared the 15 cores while the seeds placed.
+annealing took longer than in 2026-12-21-d, probably because up to fourteen
+nextpnr processes and a CI run shared the 15 cores while the seeds placed.
 
 ## Routing
 
@@ -47,8 +47,9 @@ Info:     300000 |    50661     247550 |  333   654 |    134013|      10.10    1
 Info:     348000 |    66067     280543 |  345   632 |    153860|      20.00    2537.77|
 ```
 
-It placed in about 50 minutes against 66 to 81 for the static seeds under the
-same load, with 2.5% more wire. Its router1 queue stood at 153,860 arcs
+Its analytic placement and refinement took 2,982 s in all, where the
+annealing alone of the static seeds took 2,435 to 3,427 s under the same
+load (their static phase was not timed), and it placed 2.5% more wire. Its router1 queue stood at 153,860 arcs
 after 2,538 s, where the static seeds stood at 80,000 to 115,000 after 2,100
 to 3,300 s, and it was stopped there to free the core. One seed says little,
 so the flow keeps the static placer.

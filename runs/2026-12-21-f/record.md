@@ -90,8 +90,9 @@ carry the largest shares of the wire. The cuts in view, none of them made in
 this run:
 
 - the same-tick compare of each pin resolver made against both candidate
-  times instead of through a 48-bit multiplexer (about 1,500 LUT4 read from
-  the RTL);
+  times instead of through a 48-bit multiplexer, which costs one LUT4 per
+  bit in 32 resolvers, about 1,500 in all, read from the RTL; the second
+  compare would take back part of that;
 - the duplicate counter multiplexer of the snapshot read;
 - the register stages between each tree input FIFO and its first node (the
   FIFO's show-ahead head and the node's two-entry input buffer), which are
