@@ -498,9 +498,10 @@ way into build/host_link/coverage/obj, apart from its usual model. Every
 simulation writes its own coverage file into that folder, each trigger point
 of a sweep included, and a run whose file is missing or empty fails. The 35
 regression runs give 43 files in build/coverage/dat/tb_top, and the host link
-cases give 17 in build/coverage/dat/tb_host_link. The regression runs go
-first and the host link cases after them, so that no more than four
-simulations run at a time. ``verilator_coverage`` merges all 60 files into
+cases give 17 in build/coverage/dat/tb_host_link. The regression runs
+through ``regress.sh`` with ``COVERAGE_DIR`` set, which leaves out its Icarus
+run, and the host link cases follow it, both with ``JOBS=4``, so that no more
+than four simulations run at a time. ``verilator_coverage`` merges all 60 files into
 build/coverage/merged.dat.
 
 A line is one that carries a coverage point in the lcov export of the merged
@@ -520,7 +521,8 @@ specification's 90%. The run counts come from ``regress.sh --list`` and
 
 At commit 5c75f6a the total is 3,342 of 3,467 lines (96.4%). Every run of
 both sets passed in two runs of the flow, which took 10 and 12 minutes on the
-shared machine and gave the same figures. The files below 100% are these, and
+shared machine and gave the same figures. At f71f5bd, with the regression run
+through ``regress.sh``, the flow gave the same total in 971 s. The files below 100% are these, and
 the other 24 files are fully covered.
 
 .. list-table:: Line coverage at commit 5c75f6a
