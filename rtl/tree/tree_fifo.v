@@ -19,16 +19,19 @@ module tree_fifo (
 
     // STORAGE
 
-    reg  [9:0]  write_ptr;
-    reg  [9:0]  read_ptr;
-    reg  [9:0]  level;                // write_ptr - read_ptr
+    reg  [8:0]  write_ptr;
+    reg  [9:0]  level;                // entries in the RAM
     reg         fetched;              // read_data holds an entry not yet in the head
     reg         full;
     reg  [47:0] guarantee;
     wire [57:0] read_data;
 
+    // The read pointer is derived from the level, so that flush only has to
+    // clear the level.
+    wire [8:0]  read_ptr = write_ptr - level[8:0];
+
     wire       write   = in_valid & !flush;
-    wire       stored  = write_ptr != read_ptr;
+    wire       stored  = |level;
     wire       load    = fetched & (!out_valid | out_pop);
     wire       read    = stored & (!fetched | load);
     wire       drained = !stored & !fetched;
@@ -65,11 +68,11 @@ module tree_fifo (
     ) storage (
         .write_clk    (core_clk),
         .write_enable (write),
-        .write_addr   (write_ptr[8:0]),
+        .write_addr   (write_ptr),
         .write_data   (in_data[57:0]),
         .read_clk     (core_clk),
         .read_enable  (read),
-        .read_addr    (read_ptr[8:0]),
+        .read_addr    (read_ptr),
         .read_data    (read_data)
     );
 
@@ -77,22 +80,18 @@ module tree_fifo (
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
-            write_ptr <= 10'd0;
-            read_ptr  <= 10'd0;
+            write_ptr <= 9'd0;
             level     <= 10'd0;
             fetched   <= 1'b0;
             full      <= 1'b1;
         end else if (flush) begin
-            // Flush drops the stored entries by moving the read pointer up.
-            read_ptr <= write_ptr;
-            level    <= 10'd0;
-            fetched  <= 1'b0;
-            full     <= 1'b1;
+            // Flush drops the stored entries by clearing the level.
+            level   <= 10'd0;
+            fetched <= 1'b0;
+            full    <= 1'b1;
         end else begin
             if (write)
-                write_ptr <= write_ptr + 10'd1;
-            if (read)
-                read_ptr <= read_ptr + 10'd1;
+                write_ptr <= write_ptr + 9'd1;
 
             if (read)
                 fetched <= 1'b1;
@@ -123,6 +122,20 @@ module tree_fifo (
 
     // HEAD
 
+    // Bit pairs are compared in one LUT each, because the mapper otherwise
+    // spends about ten more LUTs on the 48-bit inequality.
+    (* keep *)
+    wire [23:0] pair_moved;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 24; pair = pair + 1) begin : compare
+            assign pair_moved[pair] = |(guarantee[2*pair +: 2] ^ out_head[2*pair +: 2]);
+        end
+    endgenerate
+
+    wire guarantee_moved = |pair_moved;
+
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             out_valid   <= 1'b0;
@@ -133,7 +146,7 @@ module tree_fifo (
             out_head[47:0] <= 48'd0;
             out_changed    <= 1'b0;
         end else begin
-            out_changed <= load | out_pop | (refresh & guarantee != out_head[47:0]);
+            out_changed <= load | out_pop | (refresh & guarantee_moved);
 
             if (load) begin
                 out_valid <= 1'b1;
