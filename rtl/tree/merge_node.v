@@ -1,5 +1,10 @@
 // Two-input merge node of the tree, with the left side winning ties.
-module merge_node (
+module merge_node #(
+    parameter integer LEFT_FIRST    = 0,    // lowest expander index on each side
+    parameter integer RIGHT_FIRST   = 0,
+    parameter integer LEFT_VARYING  = 15,   // index bits that differ between those inputs
+    parameter integer RIGHT_VARYING = 15
+) (
     input  wire        core_clk,
     input  wire        core_rst,
     input  wire        flush,
@@ -28,8 +33,12 @@ module merge_node (
     wire [1:0]   in_changed = {right_changed, left_changed};
     wire [115:0] in_head    = {right_head, left_head};
 
+    // Index bits that cannot vary on a side are never read, so their head
+    // and next flops are removed in synthesis.
+    /* verilator lint_off UNUSEDSIGNAL */
     reg  [115:0] head;                // time field is the effective time of the side
     reg  [115:0] next;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [1:0]   head_valid;
     reg  [1:0]   next_valid;
     reg  [1:0]   head_changed;
@@ -109,6 +118,16 @@ module merge_node (
     // moved since the decision when a child guarantee dropped.
     wire time_left = pending ? pick_left : left_first;
 
+    // The expander index of an event is fixed by the input it came from, so
+    // only the bits that differ below a side travel through its buffer.
+    localparam [3:0] LEFT_BASE  = LEFT_FIRST[3:0];
+    localparam [3:0] RIGHT_BASE = RIGHT_FIRST[3:0];
+    localparam [3:0] LEFT_MASK  = LEFT_VARYING[3:0];
+    localparam [3:0] RIGHT_MASK = RIGHT_VARYING[3:0];
+
+    wire [3:0] left_index  = LEFT_BASE | head[51:48] & LEFT_MASK;
+    wire [3:0] right_index = RIGHT_BASE | head[109:106] & RIGHT_MASK;
+
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             out_valid   <= 1'b0;
@@ -125,7 +144,7 @@ module merge_node (
             if (pending | out_free)
                 out_head[47:0] <= time_left ? left_time : right_time;
             if (pending)
-                out_head[57:48] <= pick_left ? head[57:48] : head[115:106];
+                out_head[57:48] <= pick_left ? {head[57:52], left_index} : {head[115:110], right_index};
 
             if (pending)
                 out_valid <= 1'b1;

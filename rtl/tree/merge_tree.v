@@ -59,6 +59,35 @@ module merge_tree (
         end
     endfunction
 
+    // Lowest expander index and index bits that vary within a stream.
+    function integer first_input;
+        input integer stream;
+        begin
+            if (stream < 12)
+                first_input = stream;
+            else if (stream < 18)
+                first_input = 2 * (stream - 12);
+            else if (stream < 21)
+                first_input = 4 * (stream - 18);
+            else
+                first_input = 0;
+        end
+    endfunction
+
+    function integer varying_bits;
+        input integer stream;
+        begin
+            if (stream < 12)
+                varying_bits = 0;
+            else if (stream < 18)
+                varying_bits = 1;
+            else if (stream < 21)
+                varying_bits = 3;
+            else
+                varying_bits = 7;
+        end
+    endfunction
+
     reg flush_hold;                   // registered once, it fans out to every flop
 
     always @(posedge core_clk or posedge core_rst)
@@ -96,7 +125,12 @@ module merge_tree (
             localparam RIGHT  = right_source(index);
             localparam OUTPUT = 12 + index;
 
-            merge_node merge (
+            merge_node #(
+                .LEFT_FIRST    (first_input(LEFT)),
+                .RIGHT_FIRST   (first_input(RIGHT)),
+                .LEFT_VARYING  (varying_bits(LEFT)),
+                .RIGHT_VARYING (varying_bits(RIGHT))
+            ) merge (
                 .core_clk      (core_clk),
                 .core_rst      (core_rst),
                 .flush         (flush_hold),
