@@ -20,15 +20,22 @@ module tree_fifo (
     // STORAGE
 
     reg  [8:0]  write_ptr;
+    reg  [8:0]  read_ptr;
     reg  [9:0]  level;                // entries in the RAM
     reg         fetched;              // read_data holds an entry not yet in the head
     reg         full;
     reg  [47:0] guarantee;
     wire [57:0] read_data;
 
-    // The read pointer is derived from the level, so that flush only has to
-    // clear the level.
-    wire [8:0]  read_ptr = write_ptr - level[8:0];
+    // The pointers step through all 512 addresses in a shift-register
+    // sequence (x^9 + x^5 + 1 with the zero state inserted), which needs no
+    // carry chain. Only the order matters, because both pointers follow it.
+    function [8:0] step;
+        input [8:0] pointer;
+        begin
+            step = {pointer[7:0], pointer[8] ^ pointer[4] ^ (pointer[7:0] == 8'd0)};
+        end
+    endfunction
 
     wire       write   = in_valid & !flush;
     wire       stored  = |level;
@@ -81,17 +88,21 @@ module tree_fifo (
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             write_ptr <= 9'd0;
+            read_ptr  <= 9'd0;
             level     <= 10'd0;
             fetched   <= 1'b0;
             full      <= 1'b1;
         end else if (flush) begin
-            // Flush drops the stored entries by clearing the level.
-            level   <= 10'd0;
-            fetched <= 1'b0;
-            full    <= 1'b1;
+            // Flush drops the stored entries by moving the read pointer up.
+            read_ptr <= write_ptr;
+            level    <= 10'd0;
+            fetched  <= 1'b0;
+            full     <= 1'b1;
         end else begin
             if (write)
-                write_ptr <= write_ptr + 9'd1;
+                write_ptr <= step(write_ptr);
+            if (read)
+                read_ptr <= step(read_ptr);
 
             if (read)
                 fetched <= 1'b1;
