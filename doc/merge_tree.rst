@@ -85,6 +85,14 @@ stored. The RAM has a registered read, so an entry passes through three places:
 the RAM, the RAM's read latch (``fetched``) and the head register that the leaf
 node sees.
 
+The write and read pointers step through the 512 addresses in the order of a
+9-bit shift register with feedback ``x^9 + x^5 + 1`` and the all-zero state
+inserted, so neither pointer needs a carry chain. Only the order matters,
+because both pointers follow the same sequence. The number of entries in the
+RAM is held in the 10-bit ``level`` register, which also tells whether the RAM
+holds an entry. Flush moves the read pointer to the write pointer and clears
+``level``.
+
 The guarantee sampled with each write is kept in one register next to
 ``write_ptr``. The pair always matches, because both are written at the same
 edge. The head register shows that guarantee only when the head is empty or
@@ -122,6 +130,31 @@ implements the whole node rule of Event order and conflicts (Merge node):
 The side picked is the one with the smaller effective time, left on a tie, and
 it passes only if it holds an event and the output register is free at the next
 edge (empty, or popped by the parent in this cycle).
+
+Bits 51:48 of an event are the expander index, and the index of every event
+on a side lies in a known aligned range (input ``k`` carries expander ``k``).
+A node therefore takes from each side only the index bits that vary within
+that range and forms the others from its parameters, which ``merge_tree`` sets
+per node. The head and next flops of the fixed bits have no reader and are
+removed in synthesis. An input that wrote an index other than its own number
+would leave the tree with its input number in these bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``LEFT_FIRST``, ``RIGHT_FIRST``
+     - 0
+     - lowest expander index on the side
+   * - ``LEFT_VARYING``, ``RIGHT_VARYING``
+     - 15
+     - mask of the index bits that vary on the side (0 at level 1, 1 at
+       level 2, 3 at level 3 and on the root's right side, 7 on the root's
+       left side)
+
+The defaults pass all four index bits, as a node out of context needs.
 
 While the output register is empty, its time field carries the node guarantee
 ``min(left, right)``, taken from the same comparator. While it holds an event,
@@ -202,35 +235,58 @@ Figures are from Yosys 0.69 with ``synth_ecp5 -nowidelut`` and nextpnr-ecp5
      - CCU2C
      - FF
      - EBR
-   * - ``merge_node``
+   * - ``merge_node``, level 1
+     - 193
+     - 24
+     - 282
+     - 0
+   * - ``merge_node``, level 2
+     - 197
+     - 24
+     - 287
+     - 0
+   * - ``merge_node``, level 3
+     - 199
+     - 24
+     - 291
+     - 0
+   * - ``merge_node``, root
+     - 202
+     - 24
+     - 294
+     - 0
+   * - ``merge_node``, default parameters
      - 203
      - 24
      - 300
      - 0
    * - ``tree_fifo``
-     - 127
-     - 15
-     - 130
+     - 128
+     - 5
+     - 138
      - 2
    * - ``merge_tree``
-     - 3,804
-     - 444
-     - 4,862
+     - 3,701
+     - 324
+     - 4,739
      - 24
 
-nextpnr packs one tree into 4,882 TRELLIS_COMB cells (LUT4s, two per CCU2C,
-and feed-through LUTs), 4,862 flip-flops and 24 DP16KD. Without
-``-nowidelut`` the tree takes 4,936 cells. Four trees take about 19,500 cells
-and 96 EBR, against the specification's 14,000 LUTs for the four trees. With
-one LUT per bit, each node spends 116 LUTs on its two head multiplexers and 58
-on its output register, and each FIFO spends 40 on the exact guarantee compare
-behind ``active``.
+nextpnr packs one tree into 4,443 TRELLIS_COMB cells (LUT4s, two per CCU2C,
+and feed-through LUTs), 4,739 flip-flops and 24 DP16KD, against 5,002 cells
+for the RTL of 90a7f06. Four trees take about 17,800 cells and 96 EBR, against
+the specification's 14,000 LUTs for the four trees. With one LUT per bit, a
+first-level node spends 108 LUTs on its two head multiplexers (48 time bits and
+6 event bits per side) and about 55 on its output register, and its comparator
+takes 24 CCU2C. Each FIFO spends 48 LUTs on its head multiplexer and 33 on the
+exact guarantee compare behind ``active``. The compare is written as one LUT
+per pair of bits, because the mapper otherwise spends about ten LUTs more on
+it.
 
 Yosys would add a read-during-write bypass around every EBR, 69 LUTs and 127
 flip-flops per FIFO, because ``sdp_ram`` reads and writes on one clock. The
 FIFO never reads the address that it writes in the same cycle (it reads only
-below ``write_ptr`` and writes only below 512 entries), so the out-of-context script
-sets ``no_rw_check`` on the memory. The full-design flow needs the same
+entries written at an earlier edge and writes only below 512 entries), so the
+out-of-context script sets ``no_rw_check`` on the memory. The full-design flow needs the same
 attribute, best placed on the memory in ``sdp_ram`` itself.
 
 Timing
@@ -269,6 +325,12 @@ select the variant.
      - 120.4
      - 122.7
      - 122.1
+   * - 9fd1902
+     - ``-nowidelut``
+     - heap
+     - 155.4
+     - 158.8
+     - 157.5
    * - 70d9e9d
      - wide LUTs
      - heap
@@ -292,6 +354,8 @@ ecba972 the level is a register of its own and the three possible next levels
 are compared ahead, and since 95e9072 those compares are LUTs rather than carry
 chains. That saves 19 carry cells a FIFO and costs a few MHz against ecba972,
 which reached 156.5 to 166.8 MHz on the same six runs.
+At 9fd1902 the limit on every seed is the EBR read path into a FIFO head
+register, 6.3 to 6.4 ns, of which 4.3 ns is EBR clock-to-output.
 At 70d9e9d, before the write stage, the limit was the EBR read path as well,
 except on one run (wide LUTs, static placer, seed 2) where it was the compare
 path of node 7 into its output register, 6.1 ns. A single ``merge_node`` out
