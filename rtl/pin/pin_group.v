@@ -64,6 +64,8 @@ module pin_group #(
     reg  [57:0] far_event;
     reg  [47:0] far_watermark;
     reg  [47:0] prior_watermark;   // one edge older than far_watermark
+    reg         far_same;          // far_event has the time of the event before it
+    reg  [47:0] last_time;         // time of the last event taken
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
@@ -71,6 +73,8 @@ module pin_group #(
             far_event       <= 58'd0;
             far_watermark   <= 48'd0;
             prior_watermark <= 48'd0;
+            far_same        <= 1'b0;
+            last_time       <= 48'd0;
             root_ready      <= 1'b0;
             active          <= 1'b0;
         end else begin
@@ -78,6 +82,9 @@ module pin_group #(
             far_event       <= root_event;
             far_watermark   <= root_watermark;
             prior_watermark <= far_watermark;
+            far_same        <= root_event[47:0] == last_time;
+            if (take & ~clear)
+                last_time <= root_event[47:0];
             root_ready      <= ~|almost_full & ~clear;
             active          <= take | far_valid | |resolver_busy;
         end
@@ -107,6 +114,7 @@ module pin_group #(
                 .clear        (clear),
                 .event_valid  (far_valid),
                 .event_data   (far_event),
+                .event_same   (far_same),
                 .watermark    (prior_watermark),
                 .pin_priority (pin_priority[5*pin +: 5]),
                 .write_enable (write_enable),

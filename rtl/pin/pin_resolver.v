@@ -9,6 +9,7 @@ module pin_resolver #(
 
     input  wire        event_valid,
     input  wire [57:0] event_data,
+    input  wire        event_same,     // same time as the stream's previous event
     input  wire [47:0] watermark,      // sampled one edge before event_data
     input  wire [4:0]  pin_priority,
 
@@ -30,17 +31,12 @@ module pin_resolver #(
     reg [1:0]  near_value;
     reg [47:0] near_watermark;
     reg        near_repeat;    // near_time equals held_time, valid with held_valid
+    reg        tick_unchanged; // no later tick in the stream since this pin's last event
 
-    reg        held_valid;
-    reg [47:0] held_time;
-
-    // The same-tick compare is made here, against the time that the holding
-    // register will hold after this edge, so that the 48-bit equality stays
-    // off the holding register's enables. That time is near_time while
-    // stage 2 holds an event, because the event is either loaded or merged
-    // with an equal time.
-    wire [47:0] held_time_next = near_valid ? near_time : held_time;
-
+    // The root hands over events in key order, so an event has the time of
+    // this pin's last one exactly when every stream event since then had the
+    // time of the one before it. The group makes that one-bit compare once,
+    // which keeps a 48-bit equality out of every pin.
     (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -51,6 +47,7 @@ module pin_resolver #(
             near_value     <= 2'd0;
             near_watermark <= 48'd0;
             near_repeat    <= 1'b0;
+            tick_unchanged <= 1'b0;
         end else begin
             near_valid     <= event_valid & (event_data[54:52] == PIN) & ~clear;
             near_time      <= event_data[47:0];
@@ -58,10 +55,14 @@ module pin_resolver #(
             near_kind      <= event_data[55];
             near_value     <= event_data[57:56];
             near_watermark <= watermark;
-            near_repeat    <= event_data[47:0] == held_time_next;
+            near_repeat    <= tick_unchanged & event_same;
+            if (event_valid)
+                tick_unchanged <= (event_data[54:52] == PIN) | (tick_unchanged & event_same);
         end
 
     // HOLDING REGISTER
+    reg        held_valid;
+    reg [47:0] held_time;
     reg [1:0]  held_drive;
     reg [3:0]  drive_owner;
     reg [1:0]  held_strobe;
