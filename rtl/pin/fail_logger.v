@@ -125,18 +125,21 @@ module fail_logger #(
         end
 
     // FAIL COUNTERS
+    // Saturation is the carry out of each incrementer, which costs less
+    // than a 16-input AND beside it.
     genvar pin;
     generate
         for (pin = 0; pin < 32; pin = pin + 1) begin : counter
-            reg [15:0] count;
+            reg  [15:0] count;
+            wire [16:0] count_next = {1'b0, count} + 17'd1;
 
             initial count = 16'd0;
 
             always @(posedge pin_clk)
                 if (pin_arm)
                     count <= 16'd0;
-                else if (capture_mask[pin] & ~&count)
-                    count <= count + 16'd1;
+                else if (capture_mask[pin] & ~count_next[16])
+                    count <= count_next[15:0];
 
             assign fail_count[16*pin +: 16] = count;
         end

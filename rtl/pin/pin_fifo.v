@@ -18,6 +18,8 @@ module pin_fifo #(
 
     `include "gray.vh"
 
+    localparam [9:0] FULL_MARK = ALMOST_FULL;
+
     reg  [9:0]  write_ptr;
     reg  [9:0]  write_gray;
     reg  [9:0]  read_ptr_seen;
@@ -33,6 +35,19 @@ module pin_fifo #(
     wire [31:0] read_seen_bin = gray_to_bin({22'd0, read_gray_sync});
     /* verilator lint_on UNUSEDSIGNAL */
     wire [9:0]  used = write_ptr - read_ptr_seen;
+    reg         at_mark;
+    integer     bit_index;
+
+    // The threshold is a constant, so the compare is written bit by bit to
+    // become a few LUTs. A relational operator goes to a carry chain.
+    always @(*) begin
+        at_mark = 1'b1;
+        for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1)
+            if (FULL_MARK[bit_index])
+                at_mark = used[bit_index] & at_mark;
+            else
+                at_mark = used[bit_index] | at_mark;
+    end
 
     sync_bits #(.WIDTH(10)) read_ptr_sync (
         .clk      (write_clk),
@@ -55,7 +70,7 @@ module pin_fifo #(
                 write_gray <= write_next_gray[9:0];
             end
             read_ptr_seen <= read_seen_bin[9:0];
-            almost_full   <= used >= ALMOST_FULL;
+            almost_full   <= at_mark;
         end
 
     // READ SIDE

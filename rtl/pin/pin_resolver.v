@@ -129,7 +129,10 @@ module pin_resolver #(
         end
 
     // CONFLICT COUNTER
-    reg conflict_seen;
+    // Saturation is the carry out of the incrementer, which costs less than
+    // a 16-input AND beside it.
+    reg         conflict_seen;
+    wire [16:0] conflicts_next = {1'b0, conflicts} + 17'd1;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -140,8 +143,8 @@ module pin_resolver #(
             conflicts     <= 16'd0;
         end else begin
             conflict_seen <= conflict & ~clear;
-            if (conflict_seen & ~&conflicts)
-                conflicts <= conflicts + 16'd1;
+            if (conflict_seen & ~conflicts_next[16])
+                conflicts <= conflicts_next[15:0];
         end
 
     assign busy    = near_valid | write_enable;
