@@ -52,12 +52,32 @@ module pin_timebase (
     reg         waiting;
     integer     bit_index;
 
-    // Each binary bit is decoded as the parity of its own Gray suffix, which
-    // maps onto a tree of three LUT levels. The serial chain of gray_to_bin
-    // takes eleven between the synchronizer and pin_lower.
+    // Each binary bit is the parity of its own Gray suffix. The suffixes
+    // are built from shared parts, within a 4-bit block, then within a
+    // 16-bit half, then across the halves, which keeps three LUT levels. The
+    // serial chain of gray_to_bin takes eleven between the synchronizer and
+    // pin_lower.
+    reg  [31:0] block_suffix;
+    reg  [31:0] half_suffix;
+    integer     part_index;
+
+    always @(*)
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
+            block_suffix[bit_index] = 1'b0;
+            for (part_index = bit_index; part_index <= (bit_index | 3); part_index = part_index + 1)
+                block_suffix[bit_index] = block_suffix[bit_index] ^ bound_sync[part_index];
+        end
+
+    always @(*)
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
+            half_suffix[bit_index] = block_suffix[bit_index];
+            for (part_index = (bit_index | 3) + 1; part_index <= (bit_index | 15); part_index = part_index + 4)
+                half_suffix[bit_index] = half_suffix[bit_index] ^ block_suffix[part_index];
+        end
+
     always @(*)
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
-            bound_bin[bit_index] = ^(bound_sync >> bit_index);
+            bound_bin[bit_index] = half_suffix[bit_index] ^ (bit_index < 16 & half_suffix[16]);
 
     sync_bits #(.WIDTH(32)) bound_cross (
         .clk      (core_clk),
