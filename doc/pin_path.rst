@@ -42,13 +42,18 @@ with its code and the expander that set it. A slot is empty when its code is
 ``T - W``, which maps onto the carry chain. The conflict counter increments
 one cycle after the conflict and saturates at 65535.
 
-The same-tick test is a 48-bit equality, and it is made one edge early in
-fan-out stage 2 (``near_repeat``). The event entering stage 2 is compared
-with the time the holding register will hold after that edge, which is the
-time of the event leaving stage 2 if there is one, because that event is
-either loaded or merged with an equal time, and the held time otherwise. The
-holding register then takes ``held_valid & near_repeat`` as its same-tick
-flag, and the compare stays out of the path to its enables.
+The same-tick test uses the root's key order (Event order, Merge node). An
+event has the time of its pin's last event exactly when every event the
+root handed over since then had the time of the one before it. Stage 1
+therefore makes one 48-bit equality per group, between the event it takes
+and the last event taken before it (``far_same``). Each resolver keeps one
+flag (``tick_unchanged``), set by an event for its pin and cleared by any
+event with a new time, and registers ``tick_unchanged & far_same`` in stage 2
+as ``near_repeat``. The holding register then takes ``held_valid &
+near_repeat`` as its same-tick flag, and no compare sits in the path to its
+enables. An arm or flush also flushes the tree, so the events after a clear
+are in key order among themselves, and a pin's flag is set again by its
+first event after the clear.
 
 A written entry goes through a write-stage register before the FIFO, so the
 RAM write enable starts at a flop.
@@ -548,40 +553,68 @@ CCU2C).
      - FF
      - EBR
    * - ``pin_group``
-     - 2,128
-     - 544
-     - 3,216
-     - 3,911
+     - 1,526
+     - 520
+     - 2,566
+     - 3,968
      - 8
    * - ``pin_timebase``
-     - 203
+     - 177
      - 24
-     - 251
+     - 225
      - 210
      - 0
    * - ``fail_logger``
-     - 402
-     - 347
-     - 1,096
+     - 226
+     - 379
+     - 984
      - 1,091
      - 4
    * - four groups, two timebases, one logger
-     - 9,320
-     - 2,571
-     - 14,462
-     - 17,155
+     - 6,684
+     - 2,507
+     - 11,698
+     - 17,383
      - 36
 
-The four groups take about 12,900 LUT sites against 8,000 in the unit table,
-and the logger 1,100 against 1,500. Most of a pin's 400 sites go to the exact
-48-bit time compares of the resolver and the 32-bit compares of the
-formatter. The block RAM count is the planned 32 + 4, and every one of them
-uses its output register.
+The four groups take about 10,300 LUT sites against 8,000 in the unit table,
+and the logger 980 against 1,500. A pin takes about 310 sites, of which the
+resolver has 122, the formatter 117 and the FIFO 72 in a hierarchical run.
+The largest single items are the resolver's ``W > T`` borrow (50), the
+formatter's due compare and late check (about 75) and the sixteen LUTs that
+clear the conflict counter on arm, which cannot use the flops' reset input
+because ``core_rst`` holds it. The block RAM count is the planned 32 + 4, and
+every one of them uses its output register.
+
+Four changes brought the path down from 14,462 sites at commit 90a7f06, and
+none of them changes a port in any cycle. The savings below are from the
+hierarchical run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Sites saved
+   * - same-tick test from one stream compare per group instead of a 48-bit
+       equality per pin (Resolver)
+     - 2,324
+   * - saturation of the conflict and fail counters from the incrementer's
+       carry out instead of a 16-input AND
+     - 161
+   * - FIFO almost-full compare against its constant written bit by bit,
+       which maps onto LUTs instead of a carry chain
+     - 256
+   * - Gray decode of the pin-time bound from shared block and half parities
+     - 62
+
+The last three are proven equal to the 90a7f06 RTL of their units by a
+sequential equivalence check in Yosys (``equiv_make``, ``equiv_induct``). The
+first relies on the root's key order, and the unit testbenches check it.
 
 Synthesis merges registers with the same input, which would fold each pin's
 fan-out stage 2 back into stage 1 and the formatters' pin-time copies into one
 register. Both are written in always blocks with a ``keep`` attribute, and
-the flattened netlist keeps all 3,911 flops of a group.
+the flattened netlist keeps all 3,968 flops of a group.
 
 ``syn/ooc_pin.sh`` places and routes one group, a timebase and the logger in
 a harness (``syn/ooc_pin_wrap.v``) that drives every input from a flop and
