@@ -620,7 +620,7 @@ the flattened netlist keeps all 3,968 flops of a group.
 a harness (``syn/ooc_pin_wrap.v``) that drives every input from a flop and
 folds every output into registers. The targets are 120 MHz on ``core_clk``
 and 167 MHz on ``pin_clk`` and ``sram_clk``, the real clocks plus a third.
-At commit 8601fcb every seed meets every target:
+At commit 6e1069c, after the logic cuts, every seed meets every target:
 
 .. list-table::
    :header-rows: 1
@@ -630,28 +630,29 @@ At commit 8601fcb every seed meets every target:
      - ``pin_clk``
      - ``sram_clk``
    * - 1
-     - 164.3 MHz
-     - 191.0 MHz
-     - 203.9 MHz
+     - 174.5 MHz
+     - 192.9 MHz
+     - 217.2 MHz
    * - 2
-     - 161.3 MHz
-     - 181.9 MHz
-     - 221.7 MHz
+     - 166.1 MHz
+     - 198.5 MHz
+     - 209.3 MHz
    * - 3
-     - 167.1 MHz
-     - 187.0 MHz
-     - 220.2 MHz
+     - 168.1 MHz
+     - 182.4 MHz
+     - 214.8 MHz
 
 The limiting paths that are left are all logic between fabric flops:
 
-* ``core_clk``, 5.99 to 6.20 ns against 8.33 ns. The resolver's ``W > T``
-  borrow runs up the 25-cell carry chain and on into the holding register's
-  enables.
-* ``pin_clk``, 5.24 to 5.50 ns against 5.99 ns. The formatter's look-ahead
+* ``core_clk``, 5.73 to 6.02 ns against 8.33 ns. With the same-tick
+  compare gone from the resolver, the limit moves between the pin-time
+  bound's 32-bit agreement compare into the ``pin_lower`` enables and the
+  resolver's slot logic into the holding register's enables.
+* ``pin_clk``, 5.04 to 5.48 ns against 5.99 ns. The formatter's look-ahead
   compares ``next_entry`` or ``head_entry`` with ``upcoming`` into
-  ``head_due``, through five LUT levels and 3.8 to 4.0 ns of route.
-* ``sram_clk``, 4.51 to 4.90 ns against 5.99 ns. On two seeds it is the
-  logger's ``readable`` decision, and on one the ``records_freed`` adder.
+  ``head_due``.
+* ``sram_clk``, 4.61 to 4.78 ns against 5.99 ns, the logger's ``readable``
+  decision.
 
 Before the changes below, at commit 1bc758e, no seed met all three targets.
 Each change answers a path read in the reports of that run:
@@ -708,6 +709,10 @@ leaves a register inside the block RAM with no fabric stage to place.
      - 164.3, 161.3, 167.1
      - 191.0, 181.9, 187.0
      - 203.9, 221.7, 220.2
+   * - 6e1069c, logic cuts
+     - 174.5, 166.1, 168.1
+     - 192.9, 198.5, 182.4
+     - 217.2, 209.3, 214.8
 
 The core side moved by up to 10 MHz between the first two rows with no
 change to its logic, which is the placement spread of a changed netlist.
