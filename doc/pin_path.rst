@@ -772,7 +772,7 @@ a copy of the RTL and requires the named check to fail.
        ``read_confirm`` is high in the same cycle.
    * - lint, ``verilator --lint-only -Wall``
      - clean for the three units
-   * - top-level regression and control testbench at 8601fcb
+   * - top-level regression and control testbench at 6e1069c
      - 36 of 36 runs pass, and the control testbench passes
 
 Not covered here:
@@ -781,5 +781,9 @@ Not covered here:
   snapshot handshake and the routed bounds above.
 * Times near the top of the 48-bit range and entries more than ``2^31``
   ticks late are not exercised.
+* The simulations reach bits 2:0 of the pin-time bound only. Its decode
+  above them rests on the equivalence check against the 90a7f06 RTL.
+* The same-tick test assumes the root's key order. A root stream out of
+  order is outside the contract and is not exercised.
 * The start delay is checked against ``F = 4`` only by arithmetic here. The
   end-to-end latency belongs to the top-level testbench.
