@@ -42,13 +42,18 @@ with its code and the expander that set it. A slot is empty when its code is
 ``T - W``, which maps onto the carry chain. The conflict counter increments
 one cycle after the conflict and saturates at 65535.
 
-The same-tick test is a 48-bit equality, and it is made one edge early in
-fan-out stage 2 (``near_repeat``). The event entering stage 2 is compared
-with the time the holding register will hold after that edge, which is the
-time of the event leaving stage 2 if there is one, because that event is
-either loaded or merged with an equal time, and the held time otherwise. The
-holding register then takes ``held_valid & near_repeat`` as its same-tick
-flag, and the compare stays out of the path to its enables.
+The same-tick test uses the root's key order (Event order, Merge node). An
+event has the time of its pin's last event exactly when every event the
+root handed over since then had the time of the one before it. Stage 1
+therefore makes one 48-bit equality per group, between the event it takes
+and the last event taken before it (``far_same``). Each resolver keeps one
+flag (``tick_unchanged``), set by an event for its pin and cleared by any
+event with a new time, and registers ``tick_unchanged & far_same`` in stage 2
+as ``near_repeat``. The holding register then takes ``held_valid &
+near_repeat`` as its same-tick flag, and no compare sits in the path to its
+enables. An arm or flush also flushes the tree, so the events after a clear
+are in key order among themselves, and a pin's flag is set again by its
+first event after the clear.
 
 A written entry goes through a write-stage register before the FIFO, so the
 RAM write enable starts at a flop.
@@ -548,46 +553,74 @@ CCU2C).
      - FF
      - EBR
    * - ``pin_group``
-     - 2,128
-     - 544
-     - 3,216
-     - 3,911
+     - 1,526
+     - 520
+     - 2,566
+     - 3,968
      - 8
    * - ``pin_timebase``
-     - 203
+     - 177
      - 24
-     - 251
+     - 225
      - 210
      - 0
    * - ``fail_logger``
-     - 402
-     - 347
-     - 1,096
+     - 226
+     - 379
+     - 984
      - 1,091
      - 4
    * - four groups, two timebases, one logger
-     - 9,320
-     - 2,571
-     - 14,462
-     - 17,155
+     - 6,684
+     - 2,507
+     - 11,698
+     - 17,383
      - 36
 
-The four groups take about 12,900 LUT sites against 8,000 in the unit table,
-and the logger 1,100 against 1,500. Most of a pin's 400 sites go to the exact
-48-bit time compares of the resolver and the 32-bit compares of the
-formatter. The block RAM count is the planned 32 + 4, and every one of them
-uses its output register.
+The four groups take about 10,300 LUT sites against 8,000 in the unit table,
+and the logger 980 against 1,500. A pin takes about 310 sites, of which the
+resolver has 122, the formatter 117 and the FIFO 72 in a hierarchical run.
+The largest single items are the resolver's ``W > T`` borrow (50), the
+formatter's due compare and late check (about 75) and the sixteen LUTs that
+clear the conflict counter on arm, which cannot use the flops' reset input
+because ``core_rst`` holds it. The block RAM count is the planned 32 + 4, and
+every one of them uses its output register.
+
+Four changes brought the path down from 14,462 sites at commit 90a7f06, and
+none of them changes a port in any cycle. The savings below are from the
+hierarchical run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Sites saved
+   * - same-tick test from one stream compare per group instead of a 48-bit
+       equality per pin (Resolver)
+     - 2,324
+   * - saturation of the conflict and fail counters from the incrementer's
+       carry out instead of a 16-input AND
+     - 161
+   * - FIFO almost-full compare against its constant written bit by bit,
+       which maps onto LUTs instead of a carry chain
+     - 256
+   * - Gray decode of the pin-time bound from shared block and half parities
+     - 62
+
+The last three are proven equal to the 90a7f06 RTL of their units by a
+sequential equivalence check in Yosys (``equiv_make``, ``equiv_induct``). The
+first relies on the root's key order, and the unit testbenches check it.
 
 Synthesis merges registers with the same input, which would fold each pin's
 fan-out stage 2 back into stage 1 and the formatters' pin-time copies into one
 register. Both are written in always blocks with a ``keep`` attribute, and
-the flattened netlist keeps all 3,911 flops of a group.
+the flattened netlist keeps all 3,968 flops of a group.
 
 ``syn/ooc_pin.sh`` places and routes one group, a timebase and the logger in
 a harness (``syn/ooc_pin_wrap.v``) that drives every input from a flop and
 folds every output into registers. The targets are 120 MHz on ``core_clk``
 and 167 MHz on ``pin_clk`` and ``sram_clk``, the real clocks plus a third.
-At commit 8601fcb every seed meets every target:
+At commit 6e1069c, after the logic cuts, every seed meets every target:
 
 .. list-table::
    :header-rows: 1
@@ -597,28 +630,29 @@ At commit 8601fcb every seed meets every target:
      - ``pin_clk``
      - ``sram_clk``
    * - 1
-     - 164.3 MHz
-     - 191.0 MHz
-     - 203.9 MHz
+     - 174.5 MHz
+     - 192.9 MHz
+     - 217.2 MHz
    * - 2
-     - 161.3 MHz
-     - 181.9 MHz
-     - 221.7 MHz
+     - 166.1 MHz
+     - 198.5 MHz
+     - 209.3 MHz
    * - 3
-     - 167.1 MHz
-     - 187.0 MHz
-     - 220.2 MHz
+     - 168.1 MHz
+     - 182.4 MHz
+     - 214.8 MHz
 
 The limiting paths that are left are all logic between fabric flops:
 
-* ``core_clk``, 5.99 to 6.20 ns against 8.33 ns. The resolver's ``W > T``
-  borrow runs up the 25-cell carry chain and on into the holding register's
-  enables.
-* ``pin_clk``, 5.24 to 5.50 ns against 5.99 ns. The formatter's look-ahead
+* ``core_clk``, 5.73 to 6.02 ns against 8.33 ns. With the same-tick
+  compare gone from the resolver, the limit moves between the pin-time
+  bound's 32-bit agreement compare into the ``pin_lower`` enables and the
+  resolver's slot logic into the holding register's enables.
+* ``pin_clk``, 5.04 to 5.48 ns against 5.99 ns. The formatter's look-ahead
   compares ``next_entry`` or ``head_entry`` with ``upcoming`` into
-  ``head_due``, through five LUT levels and 3.8 to 4.0 ns of route.
-* ``sram_clk``, 4.51 to 4.90 ns against 5.99 ns. On two seeds it is the
-  logger's ``readable`` decision, and on one the ``records_freed`` adder.
+  ``head_due``.
+* ``sram_clk``, 4.61 to 4.78 ns against 5.99 ns, the logger's ``readable``
+  decision.
 
 Before the changes below, at commit 1bc758e, no seed met all three targets.
 Each change answers a path read in the reports of that run:
@@ -675,6 +709,10 @@ leaves a register inside the block RAM with no fabric stage to place.
      - 164.3, 161.3, 167.1
      - 191.0, 181.9, 187.0
      - 203.9, 221.7, 220.2
+   * - 6e1069c, logic cuts
+     - 174.5, 166.1, 168.1
+     - 192.9, 198.5, 182.4
+     - 217.2, 209.3, 214.8
 
 The core side moved by up to 10 MHz between the first two rows with no
 change to its logic, which is the placement spread of a changed netlist.
@@ -734,7 +772,7 @@ a copy of the RTL and requires the named check to fail.
        ``read_confirm`` is high in the same cycle.
    * - lint, ``verilator --lint-only -Wall``
      - clean for the three units
-   * - top-level regression and control testbench at 8601fcb
+   * - top-level regression and control testbench at 6e1069c
      - 36 of 36 runs pass, and the control testbench passes
 
 Not covered here:
@@ -743,5 +781,9 @@ Not covered here:
   snapshot handshake and the routed bounds above.
 * Times near the top of the 48-bit range and entries more than ``2^31``
   ticks late are not exercised.
+* The simulations reach bits 2:0 of the pin-time bound only. Its decode
+  above them rests on the equivalence check against the 90a7f06 RTL.
+* The same-tick test assumes the root's key order. A root stream out of
+  order is outside the contract and is not exercised.
 * The start delay is checked against ``F = 4`` only by arithmetic here. The
   end-to-end latency belongs to the top-level testbench.
