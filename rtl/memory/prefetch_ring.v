@@ -202,7 +202,6 @@ module prefetch_ring (
     reg [20:0] pending_addr;
     reg        valid;                        // output register holds the word at fetch_ptr
     reg [9:0]  fetch_ptr;
-    reg [9:0]  fetch_succ;                   // fetch_ptr + 1
     reg        read_valid;                   // address register holds a written word
     reg [9:0]  read_ptr;                     // fetch_ptr + valid
     reg [9:0]  read_succ;                    // read_ptr + 1
@@ -229,8 +228,9 @@ module prefetch_ring (
 
     wire       pop_taken  = ring_pop && valid;
     wire       rewinding  = ring_rewind && marked;
+    // A pop needs a valid output word, and then read_ptr is fetch_ptr + 1.
     wire [9:0] fetch_next = rewinding ? mark_ptr :
-                            pop_taken ? fetch_succ :
+                            pop_taken ? read_ptr :
                                         fetch_ptr;
 
     // The RAM reads one word ahead of the output register. The output register
@@ -317,7 +317,6 @@ module prefetch_ring (
         if (core_rst) begin
             valid      <= 1'b0;
             fetch_ptr  <= 10'd0;
-            fetch_succ <= 10'd1;
             read_valid <= 1'b0;
             read_ptr   <= 10'd0;
             read_succ  <= 10'd1;
@@ -325,12 +324,10 @@ module prefetch_ring (
             free_gray  <= 10'd0;
             reach_ptr  <= 10'd0;
             reach_gray <= 10'd0;
-            mark_ptr   <= 10'd0;
             marked     <= 1'b0;
         end else if (!running) begin
             valid      <= 1'b0;
             fetch_ptr  <= 10'd0;
-            fetch_succ <= 10'd1;
             read_valid <= 1'b0;
             read_ptr   <= 10'd0;
             read_succ  <= 10'd1;
@@ -338,12 +335,10 @@ module prefetch_ring (
             free_gray  <= 10'd0;
             reach_ptr  <= 10'd0;
             reach_gray <= 10'd0;
-            mark_ptr   <= 10'd0;
             marked     <= 1'b0;
         end else begin
             valid      <= valid_next;
             fetch_ptr  <= fetch_next;
-            fetch_succ <= fetch_next + 10'd1;
             read_valid <= read_valid_next;
             if (read_load) begin
                 read_ptr  <= read_next;
@@ -353,16 +348,14 @@ module prefetch_ring (
             // The arbiter judges a ring by the words ahead of its furthest
             // read, so a replayed loop body does not make it look full.
             if (pop_taken && fetch_ptr == reach_ptr) begin
-                reach_ptr  <= fetch_succ;
-                reach_gray <= to_gray(fetch_succ);
+                reach_ptr  <= read_ptr;
+                reach_gray <= to_gray(read_ptr);
             end
 
-            if (ring_mark) begin
-                marked   <= 1'b1;
-                mark_ptr <= fetch_ptr;
-            end else if (ring_unmark) begin
+            if (ring_mark)
+                marked <= 1'b1;
+            else if (ring_unmark)
                 marked <= 1'b0;
-            end
 
             // The free pointer crosses in Gray code, so it moves one word per cycle.
             if (free_ptr != free_target) begin
@@ -370,6 +363,14 @@ module prefetch_ring (
                 free_gray <= to_gray(free_step);
             end
         end
+
+    // mark_ptr is read only while marked is set, so it keeps its value when
+    // the pointers clear and saves the clear term on ten flops.
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            mark_ptr <= 10'd0;
+        else if (running && ring_mark)
+            mark_ptr <= fetch_ptr;
 
     // STORE
 
