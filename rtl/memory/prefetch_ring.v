@@ -27,8 +27,6 @@ module prefetch_ring (
     output wire        ring_busy
 );
 
-    localparam [9:0] ROOM_LIMIT = 10'd504;
-
     localparam [1:0] FILL_IDLE   = 2'd0,
                      FILL_RUN    = 2'd1,
                      FILL_DRAIN  = 2'd2,
@@ -82,14 +80,26 @@ module prefetch_ring (
     reg       drain_done;                    // drained, taken a cycle later
     reg [9:0] issue_ptr;                     // words granted
     reg [9:0] write_ptr;                     // words landed
-    reg [9:0] free_bin;
-    reg [9:0] reach_bin;
+    reg [9:3] free_bin;
+    reg       free_part;                     // free pointer inside an eight
+    reg [9:3] reach_bin;
+    reg       reach_part;
+
+    wire [9:0] free_sync  = from_gray(free_gray_sync);
+    wire [9:0] reach_sync = from_gray(reach_gray_sync);
 
     wire       drained    = issue_ptr == write_ptr;
     wire [9:0] write_next = write_ptr + 10'd1;
-    wire [9:0] fill_next  = issue_ptr - free_bin;
-    // issue_ptr moves in whole bursts, so its low bits are always zero.
-    wire [6:0] ahead_next = issue_ptr[9:3] - reach_bin[9:3] - {6'd0, |reach_bin[2:0]};
+
+    // issue_ptr moves in whole bursts, so its low bits are always zero and
+    // both differences are taken in eights. The low bit of each subtraction
+    // turns a partly passed eight into a borrow. The room test is the fill
+    // issue_ptr - free_bin <= 504 on the same terms.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0] fill_eights  = {issue_ptr[9:3], 1'b0} - {free_bin, free_part};
+    wire [7:0] ahead_eights = {issue_ptr[9:3], 1'b0} - {reach_bin, reach_part};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire       room_next    = !fill_eights[7] && (fill_eights[6:1] != 6'd63 || !free_part);
 
     always @(posedge sram_clk or posedge sram_rst)
         if (sram_rst) begin
@@ -102,16 +112,20 @@ module prefetch_ring (
             issue_ptr   <= 10'd0;
             write_ptr   <= 10'd0;
             write_gray  <= 10'd0;
-            free_bin    <= 10'd0;
-            reach_bin   <= 10'd0;
+            free_bin    <= 7'd0;
+            free_part   <= 1'b0;
+            reach_bin   <= 7'd0;
+            reach_part  <= 1'b0;
             ahead       <= 7'd0;
             fetch_room  <= 1'b0;
             fetch_addr  <= 21'd0;
         end else begin
-            free_bin    <= from_gray(free_gray_sync);
-            reach_bin   <= from_gray(reach_gray_sync);
-            ahead       <= ahead_next;
-            fetch_room  <= (fill_next <= ROOM_LIMIT);
+            free_bin    <= free_sync[9:3];
+            free_part   <= |free_sync[2:0];
+            reach_bin   <= reach_sync[9:3];
+            reach_part  <= |reach_sync[2:0];
+            ahead       <= ahead_eights[7:1];
+            fetch_room  <= room_next;
             fetch_ready <= (fill_state == FILL_RUN) && core_up;
             granted     <= grant;
             drain_done  <= (fill_state == FILL_DRAIN) && drained && (drain_wait == 2'd0);
@@ -173,7 +187,7 @@ module prefetch_ring (
                 FILL_SETTLE:
                     if (!core_up || !req_sync) begin
                         fill_state <= FILL_IDLE;
-                    end else if (free_bin == 10'd0) begin
+                    end else if (free_bin == 7'd0 && !free_part) begin
                         ack        <= 1'b1;
                         fill_state <= FILL_RUN;
                     end
