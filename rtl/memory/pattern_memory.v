@@ -174,8 +174,6 @@ module pattern_memory (
     // cycle ahead, so host_ready and a burst start are one gate from a register.
 
     reg [2:0]  burst_left;                   // ring words still to issue
-    reg [3:0]  burst_ring;
-    reg [20:0] burst_addr;
     reg [1:0]  write_hold;                   // cycles before a read may follow a write
     reg        free_cycle;                   // no burst word due in this cycle
     reg        write_ok;
@@ -210,8 +208,6 @@ module pattern_memory (
     always @(posedge sram_clk or posedge sram_rst)
         if (sram_rst) begin
             burst_left  <= 3'd0;
-            burst_ring  <= 4'd0;
-            burst_addr  <= 21'd0;
             last_grant  <= 4'd0;
             write_hold  <= 2'd0;
             free_cycle  <= 1'b1;
@@ -234,18 +230,17 @@ module pattern_memory (
             issue_valid <= read_now || host_store;
             issue_write <= host_store;
             issue_host  <= host_take;
-            issue_ring  <= free_cycle ? cand_ring : burst_ring;
-            issue_addr  <= !free_cycle ? burst_addr :
-                           host_take   ? host_addr :
-                                         cand_addr;
 
-            if (start_ring) begin
-                burst_ring <= cand_ring;
-                burst_addr <= cand_addr + 21'd1;
+            // A burst word follows the start or another burst word, so the
+            // issue registers already hold its ring and the previous address.
+            if (free_cycle)
+                issue_ring <= cand_ring;
+            issue_addr <= !free_cycle ? issue_addr + 21'd1 :
+                          host_take   ? host_addr :
+                                        cand_addr;
+
+            if (start_ring)
                 last_grant <= cand_ring;
-            end else if (!free_cycle) begin
-                burst_addr <= burst_addr + 21'd1;
-            end
         end
 
     // WRITE DATA
