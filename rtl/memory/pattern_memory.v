@@ -153,7 +153,20 @@ module pattern_memory (
     reg  [3:0]  cand_ring;
     reg  [11:0] cand_select;                 // cand_ring, one-hot
     reg  [20:0] cand_addr;
-    wire        cand_ready_next = tree_valid && fetch_ready[tree_winner] && !abort_sram;
+    wire [11:0] winner_select = 12'd1 << tree_winner;
+    wire        cand_ready_next = tree_valid && |(fetch_ready & winner_select) && !abort_sram;
+
+    // Winner's fetch address
+    // An AND-OR over the one-hot select maps into fewer LUTs than the
+    // indexed part-select, which becomes a 12-way mux on every bit.
+    reg  [20:0] winner_addr;
+    integer     select_index;
+
+    always @* begin
+        winner_addr = 21'd0;
+        for (select_index = 0; select_index < RINGS; select_index = select_index + 1)
+            winner_addr = winner_addr | (fetch_addr[21*select_index +: 21] & {21{winner_select[select_index]}});
+    end
 
     always @(posedge sram_clk or posedge sram_rst)
         if (sram_rst) begin
@@ -162,8 +175,8 @@ module pattern_memory (
             cand_addr   <= 21'd0;
         end else begin
             cand_ring   <= tree_winner;
-            cand_select <= 12'd1 << tree_winner;
-            cand_addr   <= fetch_addr[21*tree_winner +: 21];
+            cand_select <= winner_select;
+            cand_addr   <= winner_addr;
         end
 
     // ISSUE

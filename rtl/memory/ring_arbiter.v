@@ -13,15 +13,13 @@ module ring_arbiter (
     // words ahead in eights, then a bit that is set for the rings up to the
     // last one granted, so equal rings are taken in turn. On a full tie the
     // left input wins, which always carries the lower indices.
-    // Write the compare as a subtraction. Yosys then maps it onto one short
-    // carry chain, where the plain comparison spreads into the muxes.
     function left_wins;
         input       left_valid;
         input [7:0] left_level;
         input       right_valid;
         input [7:0] right_level;
         left_wins = left_valid &&
-                    (!right_valid || (({1'b0, right_level} - {1'b0, left_level}) >> 8) == 9'd0);
+                    (!right_valid || right_level >= left_level);
     endfunction
 
     function [12:0] pick;
