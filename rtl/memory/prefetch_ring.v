@@ -220,7 +220,6 @@ module prefetch_ring (
     reg [9:0]  read_ptr;                     // fetch_ptr + valid
     reg [9:0]  read_succ;                    // read_ptr + 1
     reg [9:0]  free_ptr;
-    reg [9:0]  reach_ptr;
     reg [9:0]  mark_ptr;
     reg        marked;
     reg [9:0]  write_bin;
@@ -332,37 +331,26 @@ module prefetch_ring (
             valid      <= 1'b0;
             fetch_ptr  <= 10'd0;
             read_valid <= 1'b0;
-            read_ptr   <= 10'd0;
-            read_succ  <= 10'd1;
             free_ptr   <= 10'd0;
             free_gray  <= 10'd0;
-            reach_ptr  <= 10'd0;
             reach_gray <= 10'd0;
             marked     <= 1'b0;
         end else if (!running) begin
             valid      <= 1'b0;
             fetch_ptr  <= 10'd0;
             read_valid <= 1'b0;
-            read_ptr   <= 10'd0;
-            read_succ  <= 10'd1;
             free_ptr   <= 10'd0;
             free_gray  <= 10'd0;
-            reach_ptr  <= 10'd0;
             reach_gray <= 10'd0;
             marked     <= 1'b0;
         end else begin
             valid      <= valid_next;
             fetch_ptr  <= fetch_next;
             read_valid <= read_valid_next;
-            if (read_load) begin
-                read_ptr  <= read_next;
-                read_succ <= read_next + 10'd1;
-            end
 
             // The arbiter judges a ring by the words ahead of its furthest
             // read, so a replayed loop body does not make it look full.
-            if (pop_taken && fetch_ptr == reach_ptr) begin
-                reach_ptr  <= read_ptr;
+            if (pop_taken && to_gray(fetch_ptr) == reach_gray) begin
                 reach_gray <= to_gray(read_ptr);
             end
 
@@ -376,6 +364,19 @@ module prefetch_ring (
                 free_ptr  <= free_step;
                 free_gray <= to_gray(free_step);
             end
+        end
+
+    // The clear is applied ahead of the increment, so that both registers
+    // share it.
+    wire [9:0] read_load_ptr = running ? read_next : 10'd0;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            read_ptr  <= 10'd0;
+            read_succ <= 10'd1;
+        end else if (read_load || !running) begin
+            read_ptr  <= read_load_ptr;
+            read_succ <= read_load_ptr + 10'd1;
         end
 
     // mark_ptr is read only while marked is set, so it keeps its value when
