@@ -247,8 +247,15 @@ empty differ.
      - Gray, to sram
    * - ``reach_ptr``
      - core
-     - with ``fetch_ptr`` whenever a pop reaches a new word
+     - with ``fetch_ptr`` whenever a pop reaches a new word, held in Gray
+       code only
      - Gray, to sram
+
+A pop needs a valid output register, and then ``read_ptr`` is ``fetch_ptr``
+plus one, so the ring keeps no separate successor of ``fetch_ptr``. The SRAM
+side converts the free and reach pointers to binary in eights, with one bit
+that says whether the pointer is inside an eight. The room test and
+``ahead`` are then 7-bit subtractions in which that bit is the borrow.
 
 The read port is a two-stage pipeline inside the EBR. The address register
 holds ``read_ptr`` and the output register drives ``ring_word``, so
@@ -453,8 +460,8 @@ Clock crossings
      - two flops
 
 The routed delays of these crossings are bounded in the timing report. Out
-of context the longest over three seeds at 344f879 is 1.89 ns from
-``core_clk`` to ``sram_clk`` and 1.16 ns the other way, against 8 ns and
+of context the longest over three seeds at 62f32cc is 1.90 ns from
+``core_clk`` to ``sram_clk`` and 1.34 ns the other way, against 8 ns and
 11.1 ns cycles.
 
 Resources and timing
@@ -467,19 +474,19 @@ routes the clocks on fabric wires and times them as ideal clocks, and it
 needs ``--lpf-allow-unconstrained`` because the fabric ports have no pins.
 The script checks that all 63 pads are placed.
 
-.. list-table:: Use at 344f879
+.. list-table:: Use at 62f32cc
    :header-rows: 1
 
    * - Resource
      - Used
    * - LUT4, logic
-     - 5,023
-   * - LUT4, carry (625 ``CCU2C``)
-     - 1,250
+     - 4,015
+   * - LUT4, carry (495 ``CCU2C``)
+     - 990
    * - Flip-flops in the fabric
-     - 4,059
+     - 3,762
    * - Logic cells after packing (``TRELLIS_COMB``)
-     - 6,763
+     - 5,395
    * - EBR (DP16KD, ``REGMODE_B`` ``OUTREG``)
      - 12, one per ring
    * - I/O cells with registers
@@ -494,14 +501,19 @@ The script checks that all 63 pads are placed.
      - ``sram_clk``
      - ``core_clk``
    * - 1
-     - 189.4 MHz
-     - 169.0 MHz
+     - 188.4 MHz
+     - 163.0 MHz
    * - 2
-     - 187.4 MHz
-     - 174.0 MHz
+     - 189.6 MHz
+     - 162.2 MHz
    * - 3
-     - 172.8 MHz
-     - 180.9 MHz
+     - 195.6 MHz
+     - 177.6 MHz
+
+At 90a7f06 the same seeds gave 172.8 to 189.4 MHz on ``sram_clk`` and 169.0
+to 180.9 MHz on ``core_clk``. The worst ``core_clk`` path now runs from
+``sram_up`` through the clear of the read pointer into the carry chain of its
+successor.
 
 Without the ring's output register the same runs gave 188.7 to 199.3 MHz on
 ``sram_clk`` and 177.0 to 186.1 MHz on ``core_clk``. Out of
@@ -510,13 +522,12 @@ reads it is not placed here. In the full device it was the worst path (see
 Protocol expander, Size and timing).
 
 Most of the logic is in the rings. Synthesized on its own, one ring takes
-485 LUT4 (90 of them carry) and 299 flip-flops, against 394 LUT4 and 278
-flip-flops without the output register, the arbiter 276 LUT4 and the
-controller 455 LUT4. A ring has four crossed pointers with their Gray and
-binary copies, the read and fetch pointers with their successors, the pending
-and requested addresses and its 21-bit fetch address. The unit table of the
-requirements gives the controller and arbiter 1,800 LUTs, and the design uses
-about 6,300 with the rings.
+399 LUT4 (72 of them carry) and 276 flip-flops, the arbiter 254 LUT4 and the
+controller 378 LUT4. At 90a7f06 the same figures were 485, 276 and 455 LUT4.
+A ring has four crossed pointers, the read pointer with its successor, the
+fetch and mark pointers, the pending and requested addresses and its 21-bit
+fetch address. The unit table of the requirements gives the controller and
+arbiter 1,800 LUTs, and the design uses about 5,000 with the rings.
 
 Verification
 ------------
