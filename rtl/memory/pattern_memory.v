@@ -153,7 +153,20 @@ module pattern_memory (
     reg  [3:0]  cand_ring;
     reg  [11:0] cand_select;                 // cand_ring, one-hot
     reg  [20:0] cand_addr;
-    wire        cand_ready_next = tree_valid && fetch_ready[tree_winner] && !abort_sram;
+    wire [11:0] winner_select = 12'd1 << tree_winner;
+    wire        cand_ready_next = tree_valid && |(fetch_ready & winner_select) && !abort_sram;
+
+    // Winner's fetch address
+    // An AND-OR over the one-hot select maps into fewer LUTs than the
+    // indexed part-select, which becomes a 12-way mux on every bit.
+    reg  [20:0] winner_addr;
+    integer     select_index;
+
+    always @* begin
+        winner_addr = 21'd0;
+        for (select_index = 0; select_index < RINGS; select_index = select_index + 1)
+            winner_addr = winner_addr | (fetch_addr[21*select_index +: 21] & {21{winner_select[select_index]}});
+    end
 
     always @(posedge sram_clk or posedge sram_rst)
         if (sram_rst) begin
@@ -162,8 +175,8 @@ module pattern_memory (
             cand_addr   <= 21'd0;
         end else begin
             cand_ring   <= tree_winner;
-            cand_select <= 12'd1 << tree_winner;
-            cand_addr   <= fetch_addr[21*tree_winner +: 21];
+            cand_select <= winner_select;
+            cand_addr   <= winner_addr;
         end
 
     // ISSUE
@@ -174,8 +187,6 @@ module pattern_memory (
     // cycle ahead, so host_ready and a burst start are one gate from a register.
 
     reg [2:0]  burst_left;                   // ring words still to issue
-    reg [3:0]  burst_ring;
-    reg [20:0] burst_addr;
     reg [1:0]  write_hold;                   // cycles before a read may follow a write
     reg        free_cycle;                   // no burst word due in this cycle
     reg        write_ok;
@@ -210,8 +221,6 @@ module pattern_memory (
     always @(posedge sram_clk or posedge sram_rst)
         if (sram_rst) begin
             burst_left  <= 3'd0;
-            burst_ring  <= 4'd0;
-            burst_addr  <= 21'd0;
             last_grant  <= 4'd0;
             write_hold  <= 2'd0;
             free_cycle  <= 1'b1;
@@ -234,18 +243,17 @@ module pattern_memory (
             issue_valid <= read_now || host_store;
             issue_write <= host_store;
             issue_host  <= host_take;
-            issue_ring  <= free_cycle ? cand_ring : burst_ring;
-            issue_addr  <= !free_cycle ? burst_addr :
-                           host_take   ? host_addr :
-                                         cand_addr;
 
-            if (start_ring) begin
-                burst_ring <= cand_ring;
-                burst_addr <= cand_addr + 21'd1;
+            // A burst word follows the start or another burst word, so the
+            // issue registers already hold its ring and the previous address.
+            if (free_cycle)
+                issue_ring <= cand_ring;
+            issue_addr <= !free_cycle ? issue_addr + 21'd1 :
+                          host_take   ? host_addr :
+                                        cand_addr;
+
+            if (start_ring)
                 last_grant <= cand_ring;
-            end else if (!free_cycle) begin
-                burst_addr <= burst_addr + 21'd1;
-            end
         end
 
     // WRITE DATA
