@@ -112,7 +112,6 @@ module expander #(
 
     reg  end_seen;
     reg  command_valid;
-    reg  command_events;
     reg  queue_first_valid;
     reg  queue_second_valid;
     wire generator_busy;
@@ -176,7 +175,6 @@ module expander #(
     // A serial command steps the cursor by one bit period per cycle, 8 to 11 times, while the
     // generator expands it. This avoids a multiplier or a table of period multiples.
     reg [27:0] word_step;
-    reg [3:0]  word_repeat;
 
     always @*
         if (is_ser)
@@ -188,87 +186,96 @@ module expander #(
         else
             word_step = word[27:0];
 
-    always @*
-        case (word[27:26])
-            2'd0:    word_repeat = 4'd7;
-            2'd1:    word_repeat = 4'd8 + {3'd0, word[24]} + {3'd0, word[23]};
-            default: word_repeat = 4'd9;
-        endcase
-
     // COMMAND QUEUE
-    // Two entries between the decoder and the command register keep the command
-    // register's free flag, which passes the generator's ready, out of the decoder.
-    // A command goes straight to a free command register when the queue is empty.
-    wire [83:0] decoded = {is_edge | is_ser | (is_vec & |word[23:0]),
+    // The command register and the two queue entries behind it are one four-entry LUT RAM,
+    // read at the oldest command. The decoder writes an entry whenever the queue has room,
+    // so a command reaches a free command register at the next edge, as through a bypass.
+    wire [79:0] decoded = {is_edge | is_ser | (is_vec & |word[23:0]),
                            is_ser ? K_SER : is_edge ? K_EDGE : K_VEC,
-                           word[27:0], word_step, is_ser ? word_repeat : 4'd0, word_addr};
+                           word[27:0], word_step, word_addr};
 
-    reg  [83:0] queue_first;
-    reg  [83:0] queue_second;
+    reg  [79:0] command_store [0:3];      // no reset, the valid flags qualify each entry
+    reg  [1:0]  store_write;
+    reg  [1:0]  store_read;
+    reg  [3:0]  command_count;            // advances of the oldest command so far
 
     wire        command_free;
+    wire        command_leave;
+    wire        command_advance;
     wire        command_push = word_take & needs_slot;
     wire        command_load = command_free & (queue_first_valid | command_push);
-    wire [83:0] command_next = queue_first_valid ? queue_first : decoded;
     wire        queue_pop    = command_free & queue_first_valid;
     wire        queue_keep   = command_push & !(command_free & !queue_first_valid);
+
+    always @(posedge core_clk)
+        if (command_push)
+            command_store[store_write] <= decoded;
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             queue_first_valid  <= 1'b0;
             queue_second_valid <= 1'b0;
-            queue_first        <= 84'd0;
-            queue_second       <= 84'd0;
+            store_write        <= 2'd0;
+            store_read         <= 2'd0;
         end else if (arm) begin
             queue_first_valid  <= 1'b0;
             queue_second_valid <= 1'b0;
-        end else if (queue_pop) begin
-            queue_first_valid  <= queue_second_valid | command_push;
-            queue_first        <= queue_second_valid ? queue_second : decoded;
-            queue_second_valid <= 1'b0;
-        end else if (queue_keep) begin
-            if (queue_first_valid) begin
-                queue_second_valid <= 1'b1;
-                queue_second       <= decoded;
-            end else begin
-                queue_first_valid <= 1'b1;
-                queue_first       <= decoded;
+            store_write        <= 2'd0;
+            store_read         <= 2'd0;
+        end else begin
+            if (command_push)
+                store_write <= store_write + 2'd1;
+            if (command_leave)
+                store_read <= store_read + 2'd1;
+
+            if (queue_pop) begin
+                queue_first_valid  <= queue_second_valid | command_push;
+                queue_second_valid <= 1'b0;
+            end else if (queue_keep) begin
+                if (queue_first_valid)
+                    queue_second_valid <= 1'b1;
+                else
+                    queue_first_valid <= 1'b1;
             end
         end
 
     // COMMAND REGISTER AND CURSOR
 
-    reg  [1:0]  command_kind;
-    reg  [27:0] command_fields;
-    reg  [27:0] command_step;
-    reg  [3:0]  command_repeat;
-    reg  [20:0] command_addr;
+    wire        command_events_stored;
+    wire [1:0]  command_kind;
+    wire [27:0] command_fields;
+    wire [27:0] command_step;
+    wire [20:0] command_addr;
     reg  [47:0] cursor;
     wire        generator_ready;
 
-    wire command_advance = command_valid & go & (!command_events | generator_ready);
-    wire command_leave   = command_advance & command_repeat == 4'd0;
-    wire generator_take  = command_advance & command_events;
-    assign command_free  = !command_valid | command_leave;
+    assign {command_events_stored, command_kind, command_fields, command_step, command_addr} =
+        command_store[store_read];
+
+    // A serial command steps the cursor once per bit slot before it leaves.
+    wire [3:0] command_repeat = command_kind != K_SER       ? 4'd0 :
+                                command_fields[27:26] == 2'd0 ? 4'd7 :
+                                command_fields[27:26] == 2'd1 ? 4'd8 + {3'd0, command_fields[24]} +
+                                                                {3'd0, command_fields[23]} :
+                                                                4'd9;
+    wire command_events  = command_events_stored & command_count == 4'd0;
+
+    assign command_advance = command_valid & go & (!command_events | generator_ready);
+    assign command_leave   = command_advance & command_count == command_repeat;
+    wire   generator_take  = command_advance & command_events;
+    assign command_free    = !command_valid | command_leave;
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
-            command_valid  <= 1'b0;
-            command_events <= 1'b0;
-            command_kind   <= K_VEC;
-            command_fields <= 28'd0;
-            command_step   <= 28'd0;
-            command_repeat <= 4'd0;
-            command_addr   <= 21'd0;
+            command_valid <= 1'b0;
+            command_count <= 4'd0;
         end else if (arm) begin
             command_valid <= 1'b0;
         end else if (command_load) begin
             command_valid <= 1'b1;
-            {command_events, command_kind, command_fields, command_step, command_repeat,
-             command_addr} <= command_next;
+            command_count <= 4'd0;
         end else if (command_advance) begin
-            command_events <= 1'b0;
-            command_repeat <= command_repeat - 4'd1;
+            command_count <= command_count + 4'd1;
             if (command_leave)
                 command_valid <= 1'b0;
         end

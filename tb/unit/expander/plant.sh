@@ -67,10 +67,12 @@ plant vector_last_late expander_generator.v \
     "wire last_on_emit = kind == K_VEC ? remaining == 4'd2 :" \
     "wire last_on_emit = kind == K_VEC ? remaining == 4'd3 :" || status=1
 
-# The second queue entry is lost when the queue moves up.
+# The write pointer stays while the queue holds a command, so the next command overwrites it.
 plant queue_drops_second expander.v \
-    "queue_first        <= queue_second_valid ? queue_second : decoded;" \
-    "queue_first        <= decoded;" || status=1
+    "            if (command_push)
+                store_write <= store_write + 2'd1;" \
+    "            if (command_push & !queue_first_valid)
+                store_write <= store_write + 2'd1;" || status=1
 
 # Coarse horizon test one step too generous.
 plant horizon_off_by_one expander.v \
