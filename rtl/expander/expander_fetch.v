@@ -80,6 +80,7 @@ module expander_fetch (
     wire        pass_end    = in_body & (body_left == 12'd1);
     wire        more_passes = passes_left != 16'd1;
     wire [20:0] next_addr   = fetch_addr + 21'd1;
+    wire        fetch_jump;
 
     // TAKEN WORD
     // The loop control acts in the cycle after a pop, on flags registered at the
@@ -105,6 +106,7 @@ module expander_fetch (
     assign ring_pop = enable & !arm & (state == S_RUN) & !finished & ring_valid & !tail_valid &
                       !(taken & (!taken_good | taken_hold));
 
+    assign fetch_jump    = act_repeat | (enable & state == S_REDIRECT);
     assign ring_mark     = act_loop & taken_mark;
     assign ring_rewind   = act_repeat & !long_body;
     assign ring_redirect = arm_redirect | (act_repeat & long_body);
@@ -173,7 +175,6 @@ module expander_fetch (
                     passes_left <= taken_passes;
                     loop_start  <= fetch_addr;
                 end else if (act_repeat) begin
-                    fetch_addr <= loop_start;
                     if (long_body) begin
                         state <= S_WAIT;
                     end else if (!more_passes) begin
@@ -184,10 +185,8 @@ module expander_fetch (
 
                 if (enable) begin
                     case (state)
-                        S_REDIRECT: begin
-                            state      <= S_WAIT;
-                            fetch_addr <= loop_start;
-                        end
+                        S_REDIRECT:
+                            state <= S_WAIT;
                         S_WAIT:
                             if (ring_busy)
                                 state <= S_REFILL;
@@ -200,9 +199,12 @@ module expander_fetch (
                     endcase
                 end
 
+                // A pop never comes with a jump, so the address takes one of the two.
+                if (ring_pop | fetch_jump)
+                    fetch_addr <= ring_pop ? next_addr : loop_start;
+
                 // Pop
                 if (ring_pop) begin
-                    fetch_addr <= next_addr;
                     if (in_body) begin
                         body_left <= pass_end ? body_length : body_left - 12'd1;
                         if (pass_end) begin
