@@ -508,7 +508,6 @@ module expander #(
     reg  [3:0]  write_valid;
     reg  [57:0] write_event;
     reg  [47:0] write_guarantee;
-    reg  [47:0] guarantee;
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst)
@@ -518,16 +517,13 @@ module expander #(
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
-            write_valid     <= 4'd0;
-            write_event     <= 58'd0;
-            write_guarantee <= 48'd0;
+            write_valid <= 4'd0;
+            write_event <= 58'd0;
         end else if (arm) begin
-            write_valid     <= 4'd0;
-            write_guarantee <= 48'd0;
+            write_valid <= 4'd0;
         end else begin
-            write_valid     <= main_group & {4{main_write}};
-            write_event     <= {main_action[1:0], main_action[2], main_pin, EXPANDER, main_time};
-            write_guarantee <= guarantee;
+            write_valid <= main_group & {4{main_write}};
+            write_event <= {main_action[1:0], main_action[2], main_pin, EXPANDER, main_time};
         end
 
     assign ev_valid = write_valid;
@@ -572,13 +568,33 @@ module expander #(
                 head_started <= 1'b1;
         end
 
+    // The guarantee is chosen one edge late, from the head time and the main time of the
+    // cycle before, so that the choice and the arm clear take one LUT per bit of the write
+    // register. The time field of the write register is that main time.
+    reg         guarantee_update;
+    reg         guarantee_tight;
+    reg  [47:0] head_time_last;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            guarantee_update <= 1'b0;
+            guarantee_tight  <= 1'b0;
+            head_time_last   <= 48'd0;
+        end else begin
+            guarantee_update <= go & !clear_registers & (main_valid | !head_started);
+            guarantee_tight  <= main_valid & main_tight;
+            head_time_last   <= head_time;
+        end
+
+    // A choice made in the cycle of arm still reads the last run, so the clear holds for the
+    // edge after arm as well.
     always @(posedge core_clk or posedge core_rst)
         if (core_rst)
-            guarantee <= 48'd0;
-        else if (arm)
-            guarantee <= 48'd0;
-        else if (go & !clear_registers & (main_valid | !head_started))
-            guarantee <= main_valid & main_tight ? main_time : head_time;
+            write_guarantee <= 48'd0;
+        else if (arm | clear_registers)
+            write_guarantee <= 48'd0;
+        else if (guarantee_update)
+            write_guarantee <= guarantee_tight ? write_event[47:0] : head_time_last;
 
     // STATUS
 

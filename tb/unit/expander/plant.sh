@@ -44,8 +44,8 @@ status=0
 
 # Guarantee taken from the decode cursor, the fault of DR-01.
 plant guarantee_from_cursor expander.v \
-    "guarantee <= main_valid & main_tight ? main_time : head_time;" \
-    "guarantee <= cursor;" || status=1
+    "write_guarantee <= guarantee_tight ? write_event[47:0] : head_time_last;" \
+    "write_guarantee <= cursor;" || status=1
 
 # I2C data and clock edges at the half period instead of two quarters.
 plant i2c_two_quarters expander_generator.v \
@@ -95,17 +95,16 @@ plant full_flag_late expander.v \
 
 # Arm keeps the last run's guarantee.
 plant arm_keeps_guarantee expander.v \
+    "        else if (arm | clear_registers)
+            write_guarantee <= 48'd0;" \
     "        else if (arm)
-            guarantee <= 48'd0;
-" \
-    "" || status=1
+            write_guarantee <= 48'd0;" || status=1
 
 # Arm leaves the last run's guarantee in the write register for one edge.
 plant arm_keeps_write_guarantee expander.v \
-    "            write_valid     <= 4'd0;
-            write_guarantee <= 48'd0;
-        end else begin" \
-    "            write_valid     <= 4'd0;
-        end else begin" || status=1
+    "        else if (arm | clear_registers)
+            write_guarantee <= 48'd0;" \
+    "        else if (clear_registers)
+            write_guarantee <= 48'd0;" || status=1
 
 exit $status
