@@ -42,7 +42,7 @@ module expander_fetch (
     reg         in_body;
     reg         long_body;
     reg  [11:0] body_length;
-    reg  [11:0] body_left;
+    reg  [11:0] body_count;               // words of this pass popped, counted from one
     reg  [15:0] passes_left;
     reg  [20:0] loop_start;               // also the start address after arm
 
@@ -77,7 +77,7 @@ module expander_fetch (
     wire loop_error = is_loop & (in_body | new_length == 12'd0 | new_passes == 16'd0);
     wire good_loop  = is_loop & !loop_error;
 
-    wire        pass_end    = in_body & (body_left == 12'd1);
+    wire        pass_end    = in_body & (body_count == body_length);
     wire        more_passes = passes_left != 16'd1;
     wire [20:0] next_addr   = fetch_addr + 21'd1;
     wire        fetch_jump;
@@ -149,7 +149,7 @@ module expander_fetch (
             in_body      <= 1'b0;
             long_body    <= 1'b0;
             body_length  <= 12'd0;
-            body_left    <= 12'd0;
+            body_count   <= 12'd0;
             passes_left  <= 16'd0;
             loop_start   <= 21'd0;
             ring_unmark  <= 1'b0;
@@ -171,7 +171,7 @@ module expander_fetch (
                     in_body     <= 1'b1;
                     long_body   <= taken_long;
                     body_length <= taken_length;
-                    body_left   <= taken_length;
+                    body_count  <= 12'd1;
                     passes_left <= taken_passes;
                     loop_start  <= fetch_addr;
                 end else if (act_repeat) begin
@@ -206,7 +206,7 @@ module expander_fetch (
                 // Pop
                 if (ring_pop) begin
                     if (in_body) begin
-                        body_left <= pass_end ? body_length : body_left - 12'd1;
+                        body_count <= pass_end ? 12'd1 : body_count + 12'd1;
                         if (pass_end) begin
                             if (more_passes)
                                 passes_left <= passes_left - 16'd1;
