@@ -39,7 +39,7 @@ flag and no compare result reaches the wide clock enables in the same cycle.
      - two commands
      - holds decoded commands while the command register is full
    * - Command register
-     - one command and its step
+     - one command and its step, the oldest entry of the queue RAM
      - advances the cursor, hands the command and its start time to the
        generator
    * - Generator
@@ -83,6 +83,16 @@ three places.
   from ``flow``.
 * The run enable is one register (``live``) and the ``abort`` input. The
   register falls at the edge where an abort is taken or an error flag is set.
+
+The command register and the two queue entries behind it are one four-entry
+LUT RAM of 80 bits (``command_store``). The decoder writes every command
+once, at the write pointer, and the entry at the read pointer is the command
+register, so a command written while the register is free is the command
+register at the next edge, as it would be through a bypass. The read pointer
+moves when a command leaves. The RAM holds no state that changes while a
+command waits. A four-bit count of the cursor steps taken by the oldest
+command replaces its repeat count and event flag, and the number of steps of
+a serial command is decoded again from its fields.
 
 The command queue sits before the guarantee queue and the cursor, so a queued
 command has not yet moved the cursor and the guarantee rule is unchanged.
@@ -151,8 +161,9 @@ generator expands it. The generator needs at least 10 cycles for the shortest
 serial command, so the repeated steps cost no throughput and no multiple of
 ``P`` is ever formed.
 
-The cursor add is register to register, 48 bits plus a registered 28-bit
-step. It is one carry chain of 24 cells and never appeared on a critical path.
+The cursor add is 48 bits plus a 28-bit step read from the command RAM at
+its read pointer. It is one carry chain of 24 cells and has not appeared on a
+critical path.
 
 ``SET`` writes its register in the decoder. A ``SET`` of ``SOFF``, ``BITP``
 or ``SPINS`` waits while the generator or the command register still holds a
@@ -208,7 +219,7 @@ flight (generator, four event stages and two output registers), and the
 testbench checks that bound. The free entry at the write pointer takes the
 cursor every cycle, so an empty queue reads the cursor.
 
-``g_time`` is a register updated as follows.
+``g_time`` is a register that follows the rule below one edge late.
 
 * When the main output register holds a serial event, its time. Every later
   event of a serial command is at that time or later, and the next command
@@ -219,11 +230,14 @@ cursor every cycle, so an empty queue reads the cursor.
 * Otherwise it holds its value, because the oldest command has already
   written an event and its remaining events are no earlier.
 
+The choice is made in the write register itself. It reads the head time of
+the cycle before from a register and the main time of the cycle before from
+its own time field, so the choice and the arm clear share one LUT per bit.
 When the program is finished the cursor is set to all ones, so ``g_time``
-reads the maximum time three cycles after ``done``. Arm clears the guarantee
-and the write register, and the guarantee is not updated in the first cycle
-after arm, while the queue's free
-entry still holds the last run's cursor. A stopped or aborted expander keeps
+reads the maximum time three cycles after ``done``. Arm clears the write
+register at its own edge and at the next, where the choice still reads the
+last run. No choice is made from the first cycle after arm, while the queue's
+free entry still holds the last run's cursor. A stopped or aborted expander keeps
 its guarantee. The guarantee is a registered function of the previous cycle's
 state, so it is one cycle more conservative than the rule requires, and it
 never decreases within a run.
@@ -304,28 +318,42 @@ synthesized ``RING=1`` netlist.
      - ecba972
      - 44ee508
      - 44ee508 with ring
+     - a6505bd
+     - a6505bd with ring
    * - LUT4, total
      - 1,651
      - 1,916
      - 2,387
+     - 1,693
+     - 2,165
    * - of which logic
      - 1,131
      - 1,396
      - 1,777
+     - 1,053
+     - 1,435
    * - of which carry
      - 376
      - 376
      - 466
-   * - of which LUT RAM and its write ports (24 DPR16X4)
+     - 376
+     - 466
+   * - of which LUT RAM and its write ports (6 per DPR16X4)
      - 144
      - 144
      - 144
+     - 264
+     - 264
    * - Flip-flops
      - 1,334
      - 1,536
      - 1,835
+     - 1,294
+     - 1,593
    * - EBR
      - 0
+     - 0
+     - 1
      - 0
      - 1
 
@@ -337,6 +365,21 @@ synthesized ``RING=1`` netlist.
      - Seed 1
      - Seed 2
      - Seed 3
+   * - a6505bd
+     - heap
+     - 137.5 MHz
+     - 131.8 MHz
+     - 139.9 MHz
+   * - a6505bd
+     - static
+     - 130.7 MHz
+     - 143.0 MHz
+     - 134.3 MHz
+   * - a6505bd with ring
+     - heap
+     - 143.2 MHz
+     - 135.5 MHz
+     - 141.8 MHz
    * - 44ee508
      - heap
      - 128.4 MHz
@@ -374,11 +417,37 @@ to 8.0 ns, of which 4.9 to 6.3 ns is routing, and are about seven LUTs deep:
 * the generator's vector event select, through its lowest-bit carry chain,
   into the first event stage (seed 1 with the ring)
 
-No path from the ring appears among them. Against ecba972 the expander has
-265 more LUTs and 202 more flip-flops, of which the command queue takes about
-170 flip-flops and the muxes in front of the command register. Twelve
-expanders take about 23,000 LUTs against 18,000 in the unit table, and the
-figure for the full device comes from ``make units``.
+No path from the ring appears among them.
+
+At a6505bd every run passes, the slowest by 8.9% (static seed 1). The worst
+paths run from the generator's state through its event select into the first
+event stage (heap seeds 1 and 3, static seeds 2 and 3, ring seeds 1 and 3),
+from the command RAM's read pointer through the RAM and the generator's
+last-event decode into its last-event flag (heap seed 2, ring seed 2), and
+from the check stage through ``flow`` into the generator's enables (static
+seed 1). The RAM read adds one level in front of the generator, where the
+command register used to be a flop.
+
+Three changes took 223 LUTs and 242 flip-flops out of the expander, with no
+change at its ports.
+
+* The two queue entries and the command register were 252 flip-flops behind
+  two 84-bit selects, and synthesis copied the decode of the cursor step into
+  both. They are now one LUT RAM, written once per command.
+* The guarantee register and the write register each had a LUT per bit, one
+  for the choice and one for the arm clear. The write register now makes the
+  choice one edge late, as described under Guarantee.
+* The fetch address loads through a two-way select, and the body word count
+  runs up from one against the body length, so that neither needs a three-way
+  select.
+
+The hierarchical synthesis of ``make units`` counts logic cells as LUT4s plus
+two per CCU2C and four per DPR16X4. By that count the expander went from
+1,777 cells (own 1,026, ``expander_fetch`` 334, ``expander_generator`` 417)
+at 90a7f06 to 1,541 (own 811, ``expander_fetch`` 313, ``expander_generator``
+417) at a6505bd, so twelve expanders take 2,832 cells less. Note that nextpnr
+counts six LUT4 places per DPR16X4, not four, so its totals above fall by
+only 223 per expander.
 
 At 7a3c4a0 most of the excess over the estimate came from abc9 mapping for
 least depth. With a delay target of 4 ns (``DELAY_PS=4000``) the expander
@@ -432,7 +501,7 @@ at the top of memory, the horizon, the three rate cases, an abort followed by
 arm both with and without a core reset, and a core reset in mid-traffic
 followed by arm.
 
-.. list-table:: Results at 44ee508
+.. list-table:: Results at a6505bd
    :header-rows: 1
 
    * - Run
@@ -445,6 +514,12 @@ followed by arm.
      - 140 passed, 0 failed, the three rate cases at 1.000 events per cycle
    * - ``verilator --lint-only -Wall``
      - clean
+
+The cuts of a6505bd were also checked in a copy of the unit testbench that
+runs the 90a7f06 RTL beside the new RTL on the same inputs and compares every
+output at every cycle. Seeds 1, 4 and 7 with the behavioural ring and seed 3
+with the ring RTL showed no difference, and a planted one-step change in the
+serial cursor steps was found at once.
 
 The registered fetch decode, the command queue and the ring's output register
 change no event's time or order and no guarantee, and the checks above are the
@@ -469,31 +544,32 @@ testbench to fail on it, with seed 1 and 20 random programs. All ten are
 caught. A copy that does not build counts as a failure of the script, not as a
 caught fault.
 
-.. list-table:: Planted faults at 44ee508
+.. list-table:: Planted faults at a6505bd
    :header-rows: 1
 
    * - Fault
      - Failing cases
    * - guarantee taken from the decode cursor
-     - 76, first ``dr01_guarantee``
+     - 77, first ``dr01_guarantee``
    * - I2C edges at ``H`` instead of ``2Q``
      - 20, first ``i2c_p2``
    * - no order check
      - 4, first ``err_order``
    * - no pop hold after a ``LOOP``, so the mark comes with a pop
-     - 27, first ``loop1_x2``
+     - 28, first ``loop1_x2``
    * - generator's last-event flag one event late for ``VEC``
      - 41, first ``loop7_x1``
-   * - the second command queue entry lost when the queue moves up
-     - 63, first ``loop7_x1``
+   * - command queue write pointer held while the queue holds a command, so
+       the next command overwrites it
+     - 61, first ``loop256_x1``
    * - high-bit horizon test one step too generous
      - 1, ``horizon_hold``
    * - ``ev_full`` registered twice, so three writes follow its rise
      - 56, first ``loop256_x1``
    * - arm leaves the guarantee of the last run
-     - 76, first ``loop1_x1``
+     - 68, first ``loop1_x1``
    * - arm leaves the last run's guarantee in the write register
-     - 76, first ``loop1_x1``
+     - 74, first ``loop1_x1``
 
 The unit testbench does not cover loops with thousands of passes (random
 loops have at most four), ``pin_lower`` moving backwards between runs, or the
