@@ -252,7 +252,7 @@ module expander #(
     assign {command_events_stored, command_kind, command_fields, command_step, command_addr} =
         command_store[store_read];
 
-    // A serial command steps the cursor once per bit slot before it leaves.
+    // Further cursor steps of a serial command
     wire [3:0] command_repeat = command_kind != K_SER       ? 4'd0 :
                                 command_fields[27:26] == 2'd0 ? 4'd7 :
                                 command_fields[27:26] == 2'd1 ? 4'd8 + {3'd0, command_fields[24]} +
