@@ -42,7 +42,7 @@ module expander_fetch (
     reg         in_body;
     reg         long_body;
     reg  [11:0] body_length;
-    reg  [11:0] body_left;
+    reg  [11:0] body_count;               // words of this pass popped, counted from one
     reg  [15:0] passes_left;
     reg  [20:0] loop_start;               // also the start address after arm
 
@@ -77,9 +77,10 @@ module expander_fetch (
     wire loop_error = is_loop & (in_body | new_length == 12'd0 | new_passes == 16'd0);
     wire good_loop  = is_loop & !loop_error;
 
-    wire        pass_end    = in_body & (body_left == 12'd1);
+    wire        pass_end    = in_body & (body_count == body_length);
     wire        more_passes = passes_left != 16'd1;
     wire [20:0] next_addr   = fetch_addr + 21'd1;
+    wire        fetch_jump;
 
     // TAKEN WORD
     // The loop control acts in the cycle after a pop, on flags registered at the
@@ -105,6 +106,7 @@ module expander_fetch (
     assign ring_pop = enable & !arm & (state == S_RUN) & !finished & ring_valid & !tail_valid &
                       !(taken & (!taken_good | taken_hold));
 
+    assign fetch_jump    = act_repeat | (enable & state == S_REDIRECT);
     assign ring_mark     = act_loop & taken_mark;
     assign ring_rewind   = act_repeat & !long_body;
     assign ring_redirect = arm_redirect | (act_repeat & long_body);
@@ -147,7 +149,7 @@ module expander_fetch (
             in_body      <= 1'b0;
             long_body    <= 1'b0;
             body_length  <= 12'd0;
-            body_left    <= 12'd0;
+            body_count   <= 12'd0;
             passes_left  <= 16'd0;
             loop_start   <= 21'd0;
             ring_unmark  <= 1'b0;
@@ -169,11 +171,10 @@ module expander_fetch (
                     in_body     <= 1'b1;
                     long_body   <= taken_long;
                     body_length <= taken_length;
-                    body_left   <= taken_length;
+                    body_count  <= 12'd1;
                     passes_left <= taken_passes;
                     loop_start  <= fetch_addr;
                 end else if (act_repeat) begin
-                    fetch_addr <= loop_start;
                     if (long_body) begin
                         state <= S_WAIT;
                     end else if (!more_passes) begin
@@ -184,10 +185,8 @@ module expander_fetch (
 
                 if (enable) begin
                     case (state)
-                        S_REDIRECT: begin
-                            state      <= S_WAIT;
-                            fetch_addr <= loop_start;
-                        end
+                        S_REDIRECT:
+                            state <= S_WAIT;
                         S_WAIT:
                             if (ring_busy)
                                 state <= S_REFILL;
@@ -200,11 +199,14 @@ module expander_fetch (
                     endcase
                 end
 
+                // A pop never comes with a jump, so the address takes one of the two.
+                if (ring_pop | fetch_jump)
+                    fetch_addr <= ring_pop ? next_addr : loop_start;
+
                 // Pop
                 if (ring_pop) begin
-                    fetch_addr <= next_addr;
                     if (in_body) begin
-                        body_left <= pass_end ? body_length : body_left - 12'd1;
+                        body_count <= pass_end ? 12'd1 : body_count + 12'd1;
                         if (pass_end) begin
                             if (more_passes)
                                 passes_left <= passes_left - 16'd1;
