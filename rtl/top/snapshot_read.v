@@ -19,8 +19,8 @@ module snapshot_read #(
     localparam WAIT_ACK     = 2'd1;
     localparam WAIT_RELEASE = 2'd2;
 
-    reg  [5:0]  select_q;                    // held while req is up
-    reg  [5:0]  select_source;               // select_q taken on source_clk
+    reg  [32:0] select_q;                    // one-hot, held while req is up
+    reg  [32:0] select_source;               // select_q taken on source_clk
     reg         req;
     reg         ack;
     reg  [31:0] hold;
@@ -28,13 +28,26 @@ module snapshot_read #(
     wire        ack_sync;
     wire        source_down;
 
+    // The selection is kept one-hot, so each multiplexer is an AND-OR tree
+    // with two counters to a LUT instead of a tree of 2:1 stages.
+    function [31:0] pick;
+        input [32:0]          one_hot;
+        input [32*WIDTH-1:0]  counters;
+        input [31:0]          status;
+        integer               entry;
+        begin
+            pick = status & {32{one_hot[32]}};
+            for (entry = 0; entry < 32; entry = entry + 1)
+                pick[WIDTH-1:0] = pick[WIDTH-1:0] | (counters[WIDTH*entry +: WIDTH] & {WIDTH{one_hot[entry]}});
+        end
+    endfunction
+
     // SOURCE SIDE
     // The selection is first registered on source_clk and the counter
     // multiplexer runs from that copy, so the crossing ends in a flop.
     // select_q settles a ctl_clk cycle before req rises, so the copy is
     // stable well before req_sync.
-    wire [31:0] counter  = {{(32-WIDTH){1'b0}}, source_counters[WIDTH*select_source[4:0] +: WIDTH]};
-    wire [31:0] selected = select_source[5] ? source_status : counter;
+    wire [31:0] selected = pick(select_source, source_counters, source_status);
 
     sync_bits req_sync_source (
         .clk      (source_clk),
@@ -45,7 +58,7 @@ module snapshot_read #(
 
     always @(posedge source_clk or posedge source_rst)
         if (source_rst) begin
-            select_source <= 6'd0;
+            select_source <= 33'd1;
             ack           <= 1'b0;
             hold          <= 32'd0;
         end else begin
@@ -66,14 +79,13 @@ module snapshot_read #(
     reg [1:0] state;
     reg       pending;
 
-    wire [31:0] counter_direct  = {{(32-WIDTH){1'b0}}, source_counters[WIDTH*select_q[4:0] +: WIDTH]};
-    wire [31:0] selected_direct = select_q[5] ? source_status : counter_direct;
+    wire [31:0] selected_direct = pick(select_q, source_counters, source_status);
 
     always @(posedge ctl_clk or posedge ctl_rst)
         if (ctl_rst) begin
             state    <= IDLE;
             pending  <= 1'b0;
-            select_q <= 6'd0;
+            select_q <= 33'd1;
             req      <= 1'b0;
             done     <= 1'b0;
             value    <= 32'd0;
@@ -82,7 +94,7 @@ module snapshot_read #(
 
             if (request) begin
                 pending  <= 1'b1;
-                select_q <= select;
+                select_q <= select[5] ? 33'h100000000 : (33'd1 << select[4:0]);
             end
 
             case (state)
