@@ -101,18 +101,39 @@ module run_control #(
     wire idle_full   = (idle_count == 7'd64);
 
     // Lowest-numbered expander with an error
-    reg [3:0]  error_index;
-    reg [20:0] error_addr;
-    integer    index;
+    // The address is picked by a one-hot AND-OR. The pair terms are kept, so
+    // that each takes one LUT instead of being merged into a deeper tree.
+    wire [11:0] error_any = exp_program_error | exp_parity_error;
+    wire [11:0] error_first;
+    (* keep *) wire [6*21-1:0] error_pair;
+    wire [20:0] error_addr;
+    reg  [3:0]  error_index;
+    integer     index;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 12; entry = entry + 1) begin : first
+            if (entry == 0) begin : lowest
+                assign error_first[entry] = error_any[entry];
+            end else begin : above
+                assign error_first[entry] = error_any[entry] & ~|error_any[entry-1:0];
+            end
+        end
+        for (entry = 0; entry < 6; entry = entry + 1) begin : pair
+            assign error_pair[21*entry +: 21] =
+                (exp_error_addr[21*(2*entry)   +: 21] & {21{error_first[2*entry]}}) |
+                (exp_error_addr[21*(2*entry+1) +: 21] & {21{error_first[2*entry+1]}});
+        end
+    endgenerate
+
+    assign error_addr = error_pair[0 +: 21] | error_pair[21 +: 21] | error_pair[42 +: 21] |
+                        error_pair[63 +: 21] | error_pair[84 +: 21] | error_pair[105 +: 21];
 
     always @(*) begin
         error_index = 4'd0;
-        error_addr  = 21'd0;
         for (index = 11; index >= 0; index = index - 1)
-            if (exp_program_error[index] | exp_parity_error[index]) begin
+            if (error_any[index])
                 error_index = index[3:0];
-                error_addr  = exp_error_addr[21*index +: 21];
-            end
     end
 
     always @(posedge core_clk or posedge core_rst)
