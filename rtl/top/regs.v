@@ -59,6 +59,7 @@ module regs #(
     reg        core_request;
     reg        pin_request;
     reg  [5:0] sample_select;
+    wire [32:0] sample_one_hot = sample_select[5] ? 33'h100000000 : (33'd1 << sample_select[4:0]);
     wire       core_done;
     wire       pin_done;
     wire [31:0] core_value;
@@ -68,7 +69,7 @@ module regs #(
         .ctl_clk         (ctl_clk),
         .ctl_rst         (ctl_por_rst),
         .request         (core_request),
-        .select          (sample_select),
+        .select          (sample_one_hot),
         .done            (core_done),
         .value           (core_value),
         .source_clk      (core_clk),
@@ -81,7 +82,7 @@ module regs #(
         .ctl_clk         (ctl_clk),
         .ctl_rst         (ctl_por_rst),
         .request         (pin_request),
-        .select          (sample_select),
+        .select          (sample_one_hot),
         .done            (pin_done),
         .value           (pin_value),
         .source_clk      (pin_clk),
@@ -106,6 +107,28 @@ module regs #(
     wire is_late     = aligned && word == 8'h06;
     wire is_config   = is_start || is_priority;
 
+    // START_ADDR read back
+    // A one-hot AND-OR over kept pair terms, so each pair takes one LUT
+    // instead of being merged into a deeper multiplexer.
+    wire [11:0]       start_hit;
+    (* keep *) wire [6*21-1:0] start_pair;
+    wire [20:0]       start_read;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 12; slot = slot + 1) begin : hit
+            assign start_hit[slot] = (host_addr[5:2] == slot);
+        end
+        for (slot = 0; slot < 6; slot = slot + 1) begin : pair
+            assign start_pair[21*slot +: 21] =
+                (start_addr[21*(2*slot)   +: 21] & {21{start_hit[2*slot]}}) |
+                (start_addr[21*(2*slot+1) +: 21] & {21{start_hit[2*slot+1]}});
+        end
+    endgenerate
+
+    assign start_read = start_pair[0 +: 21] | start_pair[21 +: 21] | start_pair[42 +: 21] |
+                        start_pair[63 +: 21] | start_pair[84 +: 21] | start_pair[105 +: 21];
+
     reg        refused;
     reg        known;
     reg [31:0] read_value;
@@ -116,7 +139,7 @@ module regs #(
         if (!aligned)
             known = 1'b0;
         else if (is_start)
-            read_value = {11'd0, start_addr[21*host_addr[5:2] +: 21]};
+            read_value = {11'd0, start_read};
         else if (is_priority)
             read_value = {27'd0, pin_priority[5*index +: 5]};
         else

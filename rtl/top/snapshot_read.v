@@ -5,7 +5,7 @@ module snapshot_read #(
     input  wire                ctl_clk,
     input  wire                ctl_rst,
     input  wire                request,
-    input  wire [5:0]          select,       // 0 to 31 a counter, 32 the status word
+    input  wire [32:0]         select,       // one-hot, 0 to 31 a counter, 32 the status word
     output reg                 done,
     output reg  [31:0]         value,
 
@@ -94,7 +94,7 @@ module snapshot_read #(
 
             if (request) begin
                 pending  <= 1'b1;
-                select_q <= select[5] ? 33'h100000000 : (33'd1 << select[4:0]);
+                select_q <= select;
             end
 
             case (state)
