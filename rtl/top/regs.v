@@ -59,7 +59,7 @@ module regs #(
     reg        core_request;
     reg        pin_request;
     reg  [5:0] sample_select;
-    wire [32:0] sample_one_hot = sample_select[5] ? 33'h100000000 : (33'd1 << sample_select[4:0]);
+    wire [32:0] sample_one_hot = sample_select[5] ? {1'b1, 32'd0} : {1'b0, 32'd1 << sample_select[4:0]};
     wire       core_done;
     wire       pin_done;
     wire [31:0] core_value;
@@ -110,9 +110,10 @@ module regs #(
     // START_ADDR read back
     // A one-hot AND-OR over kept pair terms, so each pair takes one LUT
     // instead of being merged into a deeper multiplexer.
-    wire [11:0]       start_hit;
-    (* keep *) wire [6*21-1:0] start_pair;
-    wire [20:0]       start_read;
+    wire [11:0]  start_hit;
+    (* keep *)
+    wire [125:0] start_pair;
+    wire [20:0]  start_read;
 
     genvar slot;
     generate

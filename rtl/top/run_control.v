@@ -105,7 +105,8 @@ module run_control #(
     // that each takes one LUT instead of being merged into a deeper tree.
     wire [11:0] error_any = exp_program_error | exp_parity_error;
     wire [11:0] error_first;
-    (* keep *) wire [6*21-1:0] error_pair;
+    (* keep *)
+    wire [125:0] error_pair;
     wire [20:0] error_addr;
     reg  [3:0]  error_index;
     integer     index;
