@@ -182,11 +182,17 @@ The engine sees the frame at the read pointer through these ports:
      - out
      - 5 x 32
      - committed, bad FCS or error (cut frames included), runt, oversize and
-       no-room frames (bits 31:0 to 159:128), Gray-coded on ``rx_clk``,
-       synchronized and returned to binary, wrapping
+       no-room frames (bits 31:0 to 159:128), wrapping
 
 ``rx_frame_valid`` falls in the cycle after ``rx_frame_done`` and rises
 again for the next frame after at least five cycles low.
+
+Each count is kept whole on ``sram_clk``. The ``rx_clk`` side counts each
+reason in 3 bits, and these cross in Gray code through two flops. The
+``sram_clk`` side adds the change of the 3-bit value to the 32-bit count, so a
+count moves four ``sram_clk`` edges after the ``rx_clk`` edge that ended the
+frame, as before. A reason is counted at most once in two ``rx_clk`` cycles,
+so the 3-bit value cannot pass a whole turn between two ``sram_clk`` samples.
 
 Engine
 ------

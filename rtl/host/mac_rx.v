@@ -15,10 +15,9 @@ module mac_rx (
     input  wire [10:0] rx_read_addr,
     output wire [7:0]  rx_read_data,
     input  wire        rx_frame_done,
-    output reg  [159:0] rx_counts
+    output wire [159:0] rx_counts
 );
 
-    `include "gray.vh"
     `include "crc32.vh"
 
     localparam [10:0] MIN_FRAME = 11'd64;     // with the FCS
@@ -35,16 +34,6 @@ module mac_rx (
     localparam [2:0] NO_ROOM   = 3'd4;
 
     genvar reason;
-
-    function [7:0] gray_byte_to_bin;
-        input [7:0] gray;
-        integer bit_index;
-        begin
-            gray_byte_to_bin[7] = gray[7];
-            for (bit_index = 6; bit_index >= 0; bit_index = bit_index - 1)
-                gray_byte_to_bin[bit_index] = gray_byte_to_bin[bit_index + 1] ^ gray[bit_index];
-        end
-    endfunction
 
     // KEPT POINTERS AND HANDSHAKES
     // These registers are outside both resets and start at configuration.
@@ -219,26 +208,30 @@ module mac_rx (
             commit_ptr <= commit_end;
     end
 
-    wire [159:0] count_gray;
+    // Each reason keeps only a 3-bit count on rx_clk, sent across in Gray
+    // code. The full count is kept on sram_clk and advanced by the change of
+    // the 3-bit count. A reason is counted at most once every two rx_clk
+    // cycles, so the 3-bit count cannot wrap between two sram_clk samples.
+    wire [14:0] count_gray;
+    wire [14:0] count_gray_sync;
 
     generate
-        for (reason = 0; reason < 5; reason = reason + 1) begin : frame_count
-            reg  [31:0] binary;
-            reg  [31:0] gray;
-            wire [31:0] binary_next = binary + 32'd1;
+        for (reason = 0; reason < 5; reason = reason + 1) begin : count_low
+            reg  [2:0] binary;
+            reg  [2:0] gray;
 
             initial begin
-                binary = 32'd0;
-                gray   = 32'd0;
+                binary = 3'd0;
+                gray   = 3'd0;
             end
 
             always @(posedge rx_clk) begin
                 if (count_event[reason])
-                    binary <= binary_next;
-                gray <= bin_to_gray(binary);
+                    binary <= binary + 3'd1;
+                gray <= binary ^ (binary >> 1);
             end
 
-            assign count_gray[32*reason +: 32] = gray;
+            assign count_gray[3*reason +: 3] = gray;
         end
     endgenerate
 
@@ -418,28 +411,43 @@ module mac_rx (
     assign rx_read_data = read_data;
 
     // COUNTS TO SRAM_CLK
-    wire [159:0] count_gray_sync;
+    // The synchronizer starts at zero, so no unknown value reaches the
+    // counts, which keep their value from configuration.
+    (* async_reg = "true" *) reg [14:0] count_meta;
+    (* async_reg = "true" *) reg [14:0] count_stable;
 
-    sync_bits #(.WIDTH(160)) counts_to_sram (
-        .clk      (sram_clk),
-        .rst      (1'b0),
-        .async_in (count_gray),
-        .sync_out (count_gray_sync)
-    );
+    initial begin
+        count_meta   = 15'd0;
+        count_stable = 15'd0;
+    end
+
+    always @(posedge sram_clk) begin
+        count_meta   <= count_gray;
+        count_stable <= count_meta;
+    end
+
+    assign count_gray_sync = count_stable;
 
     generate
-        for (reason = 0; reason < 5; reason = reason + 1) begin : count_decode
-            wire [31:0] gray = count_gray_sync[32*reason +: 32];
-            reg  [31:0] partial;   // binary within each byte
+        for (reason = 0; reason < 5; reason = reason + 1) begin : frame_count
+            wire [2:0]  gray = count_gray_sync[3*reason +: 3];
+            reg  [2:0]  seen;          // 3-bit count, binary
+            reg  [2:0]  seen_before;
+            reg  [31:0] binary;
 
-            // Converted in two stages, a byte at a time and then across the
-            // bytes, because a 32-bit chain does not fit in one cycle.
-            always @(posedge sram_clk) begin
-                partial <= {gray_byte_to_bin(gray[31:24]), gray_byte_to_bin(gray[23:16]),
-                            gray_byte_to_bin(gray[15:8]), gray_byte_to_bin(gray[7:0])};
-                rx_counts[32*reason +: 32] <= partial ^ {8'd0, {8{partial[24]}},
-                    {8{partial[24] ^ partial[16]}}, {8{partial[24] ^ partial[16] ^ partial[8]}}};
+            initial begin
+                seen        = 3'd0;
+                seen_before = 3'd0;
+                binary      = 32'd0;
             end
+
+            always @(posedge sram_clk) begin
+                seen        <= {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+                seen_before <= seen;
+                binary      <= binary + {29'd0, seen - seen_before};
+            end
+
+            assign rx_counts[32*reason +: 32] = binary;
         end
     endgenerate
 
