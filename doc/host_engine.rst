@@ -189,9 +189,9 @@ again for the next frame after at least five cycles low.
 
 Each count is kept whole on ``sram_clk``. The ``rx_clk`` side counts each
 reason in 3 bits, and these cross in Gray code through two flops. The
-``sram_clk`` side adds the change of the 3-bit value to the 32-bit count, so a
-count moves four ``sram_clk`` edges after the ``rx_clk`` edge that ended the
-frame, as before. A reason is counted at most once in two ``rx_clk`` cycles,
+``sram_clk`` side adds the change of the 3-bit value to the 32-bit count, which
+moves at the fourth ``sram_clk`` edge after the Gray value changes, as it did
+when the whole count crossed. A reason is counted at most once in two ``rx_clk`` cycles,
 so the 3-bit value cannot pass a whole turn between two ``sram_clk`` samples.
 
 Engine
