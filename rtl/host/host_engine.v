@@ -1025,7 +1025,7 @@ module host_engine (
                     ip_frame          <= {1'b0, ip_total} + 17'd14;
                     ip_payload        <= ip_total - 16'd20;
                     payload_udp       <= {1'b0, payload_length} + 17'd20;
-                    udp_long          <= udp_total >= 16'd20;
+                    udp_long          <= udp_total[15:5] != 11'd0 || (udp_total[4] && udp_total[3:2] != 2'd0);
                     sequence_expected <= last_sequence + 16'd1;
 
                     if (fetch_idle && state == PARSE)
@@ -1078,24 +1078,30 @@ module host_engine (
                     length_0          <= payload_length == 16'd0;
                     length_4          <= payload_length == 16'd4;
                     length_8          <= payload_length == 16'd8;
-                    length_fixed      <= payload_length >= 16'd8;
+                    length_fixed      <= payload_length[15:3] != 13'd0;
                     length_burst      <= {3'd0, payload_length} == burst_bytes;
                     length_program    <= {1'b0, payload_length} == program_bytes;
                     register_outside  <= argument_address[31:12] != 20'd0;
                     register_engine   <= argument_address[11:8] == 4'h2;
-                    engine_readable   <= register_offset[1:0] == 2'd0
-                                         && (register_offset <= 8'h18 || (register_offset >= 8'h20 && register_offset <= 8'h34))
-                                         && register_offset != 8'h1C;
-                    engine_writable   <= register_offset[1:0] == 2'd0 && register_offset <= 8'h10;
-                    count_bad         <= word_count == 16'd0 || word_count > 16'd256;
-                    sram_range_bad    <= argument_address[31:21] != 11'd0 || sram_end > 22'h200000;
+                    // 0x00 to 0x18 and 0x20 to 0x34, each word but 0x1C
+                    engine_readable   <= register_offset[1:0] == 2'd0 && register_offset[7:6] == 2'd0
+                                         && (register_offset[5] ? register_offset[4:3] != 2'b11
+                                                                : register_offset[4:2] != 3'b111);
+                    engine_writable   <= register_offset[1:0] == 2'd0 && register_offset[7:5] == 3'd0
+                                         && !(register_offset[4] && register_offset[3:2] != 2'd0);
+                    count_bad         <= word_count == 16'd0 || word_count[15:9] != 7'd0
+                                         || (word_count[8] && word_count[7:0] != 8'd0);
+                    sram_range_bad    <= argument_address[31:21] != 11'd0
+                                         || (sram_end[21] && sram_end[20:0] != 21'd0);
                     flash_high        <= flash_address[31:24] != 8'd0;
                     flash_protected   <= flash_address[23:22] == 2'd0;
-                    read_count_bad    <= flash_count == 16'd0 || flash_count > 16'd1024;
-                    read_end_bad      <= flash_end > 25'h1000000;
-                    program_count_bad <= flash_count == 16'd0 || flash_count > 16'd256;
-                    page_crossed      <= page_end > 17'd256;
-                    flash_operation_bad <= flash_operation > 8'd4;
+                    read_count_bad    <= flash_count == 16'd0 || flash_count[15:11] != 5'd0
+                                         || (flash_count[10] && flash_count[9:0] != 10'd0);
+                    read_end_bad      <= flash_end[24] && flash_end[23:0] != 24'd0;
+                    program_count_bad <= flash_count == 16'd0 || flash_count[15:9] != 7'd0
+                                         || (flash_count[8] && flash_count[7:0] != 8'd0);
+                    page_crossed      <= page_end[16:9] != 8'd0 || (page_end[8] && page_end[7:0] != 8'd0);
+                    flash_operation_bad <= flash_operation[7:3] != 5'd0 || (flash_operation[2] && flash_operation[1:0] != 2'd0);
                     flash_program     <= flash_operation == 8'd1;
                 end
 
@@ -1229,7 +1235,8 @@ module host_engine (
                             end
                             command_fail_read: begin
                                 fail_read_rewind <= 1'b1;
-                                records_wanted   <= record_limit > 16'd64 ? 7'd64 : record_limit[6:0];
+                                records_wanted   <= record_limit[15:7] != 9'd0 || (record_limit[6] && record_limit[5:0] != 6'd0)
+                                                    ? 7'd64 : record_limit[6:0];
                                 records_done     <= 7'd0;
                                 write_addr       <= PAYLOAD_START + 11'd12;
                                 state            <= FAIL_REWIND;
