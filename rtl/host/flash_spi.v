@@ -42,7 +42,6 @@ module flash_spi #(
     localparam [23:0] SLOT_START      = 24'h400000;
     localparam [23:0] DESCRIPTOR_ADDR = 24'h7FFFF0;
     localparam [31:0] SLOT_MAGIC      = 32'h504D5349;
-    localparam [21:0] SLOT_LENGTH_MAX = 22'h3FFFF0;
 
     // operation states
     localparam IDLE       = 4'd0;
@@ -160,9 +159,10 @@ module flash_spi #(
 
     // Limits checked again here, so that no request can touch the first image
     wire [8:0] page_end    = {1'b0, op_addr[7:0]} + op_bytes[8:0];
-    wire       below_slot  = op_addr < SLOT_START;
-    wire       program_bad = below_slot || op_bytes == 11'd0 || op_bytes > 11'd256 ||
-                             (op_bytes[8:0] != 9'd0 && page_end > 9'd256);
+    wire       below_slot  = op_addr[23:22] == 2'd0;        // below SLOT_START
+    wire       program_bad = below_slot || op_bytes == 11'd0 || op_bytes[10:9] != 2'd0 ||
+                             (op_bytes[8] && op_bytes[7:0] != 8'd0) ||
+                             (op_bytes[8:0] != 9'd0 && page_end[8] && page_end[7:0] != 8'd0);
 
     reg        frame_go;
     reg [1:0]  frame_kind;
@@ -193,7 +193,8 @@ module flash_spi #(
     wire [31:0] slot_length = descriptor[63:32];
     wire [31:0] slot_crc    = descriptor[31:0];
     wire        slot_good   = slot_magic == SLOT_MAGIC && slot_length != 32'd0 &&
-                              slot_length <= {10'd0, SLOT_LENGTH_MAX};
+                              slot_length[31:22] == 10'd0 &&                  // at most 0x3FFFF0
+                              (slot_length[21:4] != 18'h3FFFF || slot_length[3:0] == 4'd0);
 
     // FRAME OF EACH STATE
     reg [7:0]  state_command;
@@ -468,7 +469,7 @@ module flash_spi #(
                 end
 
                 DECIDE:
-                    if (op_running > OP_CHECK || (op_running == OP_READ && op_bytes == 11'd0) ||
+                    if ((op_running[2] && op_running[1:0] != 2'd0) || (op_running == OP_READ && op_bytes == 11'd0) ||
                             (op_running == OP_PROGRAM && program_bad) ||
                             (op_running == OP_ERASE && below_slot)) begin
                         failed <= 1'b1;

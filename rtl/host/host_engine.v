@@ -169,7 +169,6 @@ module host_engine (
     wire [15:0] session_next = (session == 16'hFFFF) ? 16'd1 : session + 16'd1;
 
     // REQUEST FIELDS
-    reg  [31:0] peer_ip;
     reg         type_high;
     reg         type_arp;
     reg         type_ip;
@@ -323,8 +322,7 @@ module host_engine (
     reg  [15:0]  out_ip_length;
     reg  [15:0]  out_udp_length;
     reg  [10:0]  out_frame_length;
-    reg  [17:0]  sum_board;
-    reg  [17:0]  sum_peer;
+    reg  [18:0]  address_sum;               // both IPv4 addresses and the fixed words
     reg  [19:0]  sum_total;
     reg  [16:0]  sum_fold;
     reg  [15:0]  out_checksum;
@@ -658,7 +656,6 @@ module host_engine (
             mdio_register     <= 5'd0;
             mdio_write_data   <= 16'd0;
             phy_reset_request <= 1'b0;
-            peer_ip           <= 32'd0;
             type_high         <= 1'b0;
             type_arp          <= 1'b0;
             type_ip           <= 1'b0;
@@ -804,8 +801,7 @@ module host_engine (
             out_ip_length     <= 16'd0;
             out_udp_length    <= 16'd0;
             out_frame_length  <= 11'd0;
-            sum_board         <= 18'd0;
-            sum_peer          <= 18'd0;
+            address_sum       <= 19'd0;
             sum_total         <= 20'd0;
             sum_fold          <= 17'd0;
             out_checksum      <= 16'd0;
@@ -925,6 +921,7 @@ module host_engine (
                         arp_ok       <= 1'b1;
                         ip_ok        <= 1'b1;
                         checksum_sum <= 20'd0;
+                        address_sum  <= 19'h0C511;
                         mac_previous <= previous_valid;
                         ip_previous  <= previous_valid;
                         state        <= PARSE;
@@ -995,16 +992,12 @@ module host_engine (
                     // addresses and lengths that sit at different offsets in ARP and IPv4
                     if (byte_valid && type_arp)
                         case (offset_late)
-                            6'd28, 6'd29, 6'd30, 6'd31:
-                                peer_ip <= {peer_ip[23:0], byte_in};
                             6'd38, 6'd39, 6'd40, 6'd41:
                                 local_ip <= {local_ip[23:0], byte_in};
                             default: ;
                         endcase
                     else if (byte_valid)
                         case (offset_late)
-                            6'd26, 6'd27, 6'd28, 6'd29:
-                                peer_ip <= {peer_ip[23:0], byte_in};
                             6'd30, 6'd31, 6'd32, 6'd33:
                                 local_ip <= {local_ip[23:0], byte_in};
                             6'd38, 6'd39:
@@ -1019,6 +1012,16 @@ module host_engine (
                         else
                             checksum_sum <= checksum_sum + {4'd0, checksum_high, byte_in};
                     end
+
+                    // The response header carries the request's two addresses
+                    // swapped, so their words are summed here as they pass,
+                    // on top of the response's fixed words (0xC511).
+                    if (byte_valid)
+                        case (offset_late)
+                            6'd27, 6'd29, 6'd31, 6'd33:
+                                address_sum <= address_sum + {3'd0, checksum_high, byte_in};
+                            default: ;
+                        endcase
 
                     // Sums and compares for CHECK. Their fields are complete
                     // long before the last byte, so they are settled by then.
@@ -1465,13 +1468,11 @@ module host_engine (
                     out_ip_length    <= {5'd0, response_length} + 16'd40;
                     out_udp_length   <= {5'd0, response_length} + 16'd20;
                     out_frame_length <= response_length + PAYLOAD_START;
-                    sum_board        <= {2'd0, local_ip[31:16]} + {2'd0, local_ip[15:0]} + 18'h0C511;
-                    sum_peer         <= {2'd0, peer_ip[31:16]} + {2'd0, peer_ip[15:0]};
                     state            <= SUM_SECOND;
                 end
 
                 SUM_SECOND: begin
-                    sum_total <= {2'd0, sum_board} + {2'd0, sum_peer} + {4'd0, out_ip_length};
+                    sum_total <= {1'b0, address_sum} + {4'd0, out_ip_length};
                     state     <= SUM_FOLD;
                 end
 

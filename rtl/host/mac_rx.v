@@ -20,7 +20,6 @@ module mac_rx (
 
     `include "crc32.vh"
 
-    localparam [10:0] MIN_FRAME = 11'd64;     // with the FCS
     localparam [10:0] MAX_FRAME = 11'd1518;   // with the FCS
 
     localparam [1:0] HUNT     = 2'd0;
@@ -115,7 +114,7 @@ module mac_rx (
         end_reason = 5'd0;
         if (frame_error | ~fcs_good)
             end_reason[BAD_FCS] = 1'b1;
-        else if (byte_count < MIN_FRAME)
+        else if (byte_count[10:6] == 5'd0)   // below 64 with the FCS
             end_reason[RUNT] = 1'b1;
         else if (byte_count > MAX_FRAME)
             end_reason[OVERSIZE] = 1'b1;
@@ -160,7 +159,7 @@ module mac_rx (
     always @(posedge rx_clk) begin
         // Room is decided a cycle ahead from the pointers, which leaves one
         // byte of the buffer unused.
-        room <= used < 13'd4095;
+        room <= ~used[12] & ~&used[11:0];
 
         if (state != FRAME) begin
             crc         <= CRC32_INIT;
