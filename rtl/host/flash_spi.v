@@ -162,7 +162,7 @@ module flash_spi #(
     wire       below_slot  = op_addr[23:22] == 2'd0;        // below SLOT_START
     wire       program_bad = below_slot || op_bytes == 11'd0 || op_bytes[10:9] != 2'd0 ||
                              (op_bytes[8] && op_bytes[7:0] != 8'd0) ||
-                             (op_bytes[8:0] != 9'd0 && page_end[8] && page_end[7:0] != 8'd0);
+                             (op_bytes[8:0] != 9'd0 && page_end > 9'd256);
 
     reg        frame_go;
     reg [1:0]  frame_kind;

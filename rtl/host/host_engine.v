@@ -1103,7 +1103,7 @@ module host_engine (
                     read_end_bad      <= flash_end[24] && flash_end[23:0] != 24'd0;
                     program_count_bad <= flash_count == 16'd0 || flash_count[15:9] != 7'd0
                                          || (flash_count[8] && flash_count[7:0] != 8'd0);
-                    page_crossed      <= page_end[16:9] != 8'd0 || (page_end[8] && page_end[7:0] != 8'd0);
+                    page_crossed      <= page_end > 17'd256;
                     flash_operation_bad <= flash_operation[7:3] != 5'd0 || (flash_operation[2] && flash_operation[1:0] != 2'd0);
                     flash_program     <= flash_operation == 8'd1;
                 end
@@ -1238,8 +1238,7 @@ module host_engine (
                             end
                             command_fail_read: begin
                                 fail_read_rewind <= 1'b1;
-                                records_wanted   <= record_limit[15:7] != 9'd0 || (record_limit[6] && record_limit[5:0] != 6'd0)
-                                                    ? 7'd64 : record_limit[6:0];
+                                records_wanted   <= record_limit > 16'd64 ? 7'd64 : record_limit[6:0];
                                 records_done     <= 7'd0;
                                 write_addr       <= PAYLOAD_START + 11'd12;
                                 state            <= FAIL_REWIND;
