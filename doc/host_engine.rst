@@ -353,7 +353,10 @@ is sent from the address that its request was sent to, so the response to a
 change of address still leaves from the old one.
 
 The IPv4 header of a response has identification 0, the don't-fragment flag,
-time to live 64 and its own checksum. The UDP checksum is 0.
+time to live 64 and its own checksum. The UDP checksum is 0. The response
+carries the request's two IPv4 addresses swapped, so their four words are
+summed while the request is parsed, starting from the sum of the fixed words
+(0xC511). The total length is added once the payload length is known.
 
 The engine relies on two timings of the MAC. ``tx_busy`` rises in the cycle
 after ``tx_start``, and ``rx_frame_valid`` falls in the cycle after
