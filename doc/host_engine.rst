@@ -465,6 +465,15 @@ nextpnr counts them) and 1,770 flip-flops, against 2,094 LUT4, 302 CCU2C
 deep, and about three quarters of its delay is still routing. The worst seed
 keeps 0.57 ns of slack at 167 MHz and 2.6 ns at the real 125 MHz.
 
+At commit 3089024 the engine synthesizes to 2,008 LUT4, 263 CCU2C (2,534
+with the carry cells) and 1,722 flip-flops. Limits against constants are
+tested bit by bit rather than through carry chains, and the response header
+sum is taken from the request's address words as they are parsed, which
+removes ``peer_ip``, ``sum_board`` and ``sum_peer``. Out of context it reaches
+200.4, 190.4, 177.5, 189.2 and 184.6 MHz on seeds 1 to 5. The worst seed (3)
+is limited at 5.64 ns by ``offset_late`` through the PARSE capture decode to
+the enable of ``local_ip``, which leaves 0.35 ns of slack at 167 MHz.
+
 ``syn/ooc_flash.sh`` runs the flash and management units the same way on
 seeds 1 to 3. At commit f935fd6 ``flash_spi`` reaches 197.4, 189.9 and
 182.5 MHz and ``mdio_master`` 281.5, 282.8 and 285.4 MHz.
