@@ -1272,8 +1272,8 @@ Sizes
    * - out of context
      - 167 MHz on ``rx_clk`` and ``sram_clk`` on three seeds
    * - MAC units as synthesized
-     - 829 LUT4, 177 CCU2C, 1,420 flip-flops, 4 DP16KD, 5 ``IDDRX1F``,
+     - 520 LUT4, 169 CCU2C, 967 flip-flops, 4 DP16KD, 5 ``IDDRX1F``,
        6 ``ODDRX1F``
    * - MAC out of context, seeds 1 to 3
-     - ``rx_clk`` 178.3 to 201.8 MHz, ``sram_clk`` 181.4 to 198.3 MHz,
+     - ``rx_clk`` 179.5 to 202.3 MHz, ``sram_clk`` 181.8 to 185.9 MHz,
        worst hold slack 0.083 ns
