@@ -475,8 +475,8 @@ is limited at 5.64 ns by ``offset_late`` through the PARSE capture decode to
 the enable of ``local_ip``, which leaves 0.35 ns of slack at 167 MHz.
 
 ``syn/ooc_flash.sh`` runs the flash and management units the same way on
-seeds 1 to 3. At commit f935fd6 ``flash_spi`` reaches 197.4, 189.9 and
-182.5 MHz and ``mdio_master`` 281.5, 282.8 and 285.4 MHz.
+seeds 1 to 3. At commit 3089024 ``flash_spi`` (522 LUT4, 37 CCU2C) reaches
+198.6, 193.7 and 185.1 MHz and ``mdio_master`` 281.5, 282.8 and 285.4 MHz.
 
 At 0878b9b every limiting path was six LUTs deep. We took a level out of each
 at its cause:
