@@ -182,11 +182,17 @@ The engine sees the frame at the read pointer through these ports:
      - out
      - 5 x 32
      - committed, bad FCS or error (cut frames included), runt, oversize and
-       no-room frames (bits 31:0 to 159:128), Gray-coded on ``rx_clk``,
-       synchronized and returned to binary, wrapping
+       no-room frames (bits 31:0 to 159:128), wrapping
 
 ``rx_frame_valid`` falls in the cycle after ``rx_frame_done`` and rises
 again for the next frame after at least five cycles low.
+
+Each count is kept whole on ``sram_clk``. The ``rx_clk`` side counts each
+reason in 3 bits, and these cross in Gray code through two flops. The
+``sram_clk`` side adds the change of the 3-bit value to the 32-bit count, which
+moves at the fourth ``sram_clk`` edge after the Gray value changes, as it did
+when the whole count crossed. A reason is counted at most once in two ``rx_clk`` cycles,
+so the 3-bit value cannot pass a whole turn between two ``sram_clk`` samples.
 
 Engine
 ------
@@ -347,7 +353,10 @@ is sent from the address that its request was sent to, so the response to a
 change of address still leaves from the old one.
 
 The IPv4 header of a response has identification 0, the don't-fragment flag,
-time to live 64 and its own checksum. The UDP checksum is 0.
+time to live 64 and its own checksum. The UDP checksum is 0. The response
+carries the request's two IPv4 addresses swapped, so their four words are
+summed while the request is parsed, starting from the sum of the fixed words
+(0xC511). The total length is added once the payload length is known.
 
 The engine relies on two timings of the MAC. ``tx_busy`` rises in the cycle
 after ``tx_start``, and ``rx_frame_valid`` falls in the cycle after
@@ -456,9 +465,18 @@ nextpnr counts them) and 1,770 flip-flops, against 2,094 LUT4, 302 CCU2C
 deep, and about three quarters of its delay is still routing. The worst seed
 keeps 0.57 ns of slack at 167 MHz and 2.6 ns at the real 125 MHz.
 
+At commit 3089024 the engine synthesizes to 2,008 LUT4, 263 CCU2C (2,534
+with the carry cells) and 1,722 flip-flops. Limits against constants are
+tested bit by bit rather than through carry chains, and the response header
+sum is taken from the request's address words as they are parsed, which
+removes ``peer_ip``, ``sum_board`` and ``sum_peer``. Out of context it reaches
+200.4, 190.4, 177.5, 189.2 and 184.6 MHz on seeds 1 to 5. The worst seed (3)
+is limited at 5.64 ns by ``offset_late`` through the PARSE capture decode to
+the enable of ``local_ip``, which leaves 0.35 ns of slack at 167 MHz.
+
 ``syn/ooc_flash.sh`` runs the flash and management units the same way on
-seeds 1 to 3. At commit f935fd6 ``flash_spi`` reaches 197.4, 189.9 and
-182.5 MHz and ``mdio_master`` 281.5, 282.8 and 285.4 MHz.
+seeds 1 to 3. At commit 3089024 ``flash_spi`` (522 LUT4, 37 CCU2C) reaches
+198.6, 193.7 and 185.1 MHz and ``mdio_master`` 281.5, 282.8 and 285.4 MHz.
 
 At 0878b9b every limiting path was six LUTs deep. We took a level out of each
 at its cause:
@@ -1254,8 +1272,8 @@ Sizes
    * - out of context
      - 167 MHz on ``rx_clk`` and ``sram_clk`` on three seeds
    * - MAC units as synthesized
-     - 829 LUT4, 177 CCU2C, 1,420 flip-flops, 4 DP16KD, 5 ``IDDRX1F``,
+     - 520 LUT4, 169 CCU2C, 967 flip-flops, 4 DP16KD, 5 ``IDDRX1F``,
        6 ``ODDRX1F``
    * - MAC out of context, seeds 1 to 3
-     - ``rx_clk`` 178.3 to 201.8 MHz, ``sram_clk`` 181.4 to 198.3 MHz,
+     - ``rx_clk`` 179.5 to 202.3 MHz, ``sram_clk`` 181.8 to 185.9 MHz,
        worst hold slack 0.083 ns

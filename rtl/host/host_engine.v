@@ -169,7 +169,6 @@ module host_engine (
     wire [15:0] session_next = (session == 16'hFFFF) ? 16'd1 : session + 16'd1;
 
     // REQUEST FIELDS
-    reg  [31:0] peer_ip;
     reg         type_high;
     reg         type_arp;
     reg         type_ip;
@@ -323,8 +322,7 @@ module host_engine (
     reg  [15:0]  out_ip_length;
     reg  [15:0]  out_udp_length;
     reg  [10:0]  out_frame_length;
-    reg  [17:0]  sum_board;
-    reg  [17:0]  sum_peer;
+    reg  [18:0]  address_sum;               // both IPv4 addresses and the fixed words
     reg  [19:0]  sum_total;
     reg  [16:0]  sum_fold;
     reg  [15:0]  out_checksum;
@@ -658,7 +656,6 @@ module host_engine (
             mdio_register     <= 5'd0;
             mdio_write_data   <= 16'd0;
             phy_reset_request <= 1'b0;
-            peer_ip           <= 32'd0;
             type_high         <= 1'b0;
             type_arp          <= 1'b0;
             type_ip           <= 1'b0;
@@ -804,8 +801,7 @@ module host_engine (
             out_ip_length     <= 16'd0;
             out_udp_length    <= 16'd0;
             out_frame_length  <= 11'd0;
-            sum_board         <= 18'd0;
-            sum_peer          <= 18'd0;
+            address_sum       <= 19'd0;
             sum_total         <= 20'd0;
             sum_fold          <= 17'd0;
             out_checksum      <= 16'd0;
@@ -925,6 +921,7 @@ module host_engine (
                         arp_ok       <= 1'b1;
                         ip_ok        <= 1'b1;
                         checksum_sum <= 20'd0;
+                        address_sum  <= 19'h0C511;
                         mac_previous <= previous_valid;
                         ip_previous  <= previous_valid;
                         state        <= PARSE;
@@ -995,16 +992,12 @@ module host_engine (
                     // addresses and lengths that sit at different offsets in ARP and IPv4
                     if (byte_valid && type_arp)
                         case (offset_late)
-                            6'd28, 6'd29, 6'd30, 6'd31:
-                                peer_ip <= {peer_ip[23:0], byte_in};
                             6'd38, 6'd39, 6'd40, 6'd41:
                                 local_ip <= {local_ip[23:0], byte_in};
                             default: ;
                         endcase
                     else if (byte_valid)
                         case (offset_late)
-                            6'd26, 6'd27, 6'd28, 6'd29:
-                                peer_ip <= {peer_ip[23:0], byte_in};
                             6'd30, 6'd31, 6'd32, 6'd33:
                                 local_ip <= {local_ip[23:0], byte_in};
                             6'd38, 6'd39:
@@ -1020,12 +1013,22 @@ module host_engine (
                             checksum_sum <= checksum_sum + {4'd0, checksum_high, byte_in};
                     end
 
+                    // The response header carries the request's two addresses
+                    // swapped, so their words are summed here as they pass,
+                    // on top of the response's fixed words (0xC511).
+                    if (byte_valid)
+                        case (offset_late)
+                            6'd27, 6'd29, 6'd31, 6'd33:
+                                address_sum <= address_sum + {3'd0, checksum_high, byte_in};
+                            default: ;
+                        endcase
+
                     // Sums and compares for CHECK. Their fields are complete
                     // long before the last byte, so they are settled by then.
                     ip_frame          <= {1'b0, ip_total} + 17'd14;
                     ip_payload        <= ip_total - 16'd20;
                     payload_udp       <= {1'b0, payload_length} + 17'd20;
-                    udp_long          <= udp_total >= 16'd20;
+                    udp_long          <= udp_total[15:5] != 11'd0 || (udp_total[4] && udp_total[3:2] != 2'd0);
                     sequence_expected <= last_sequence + 16'd1;
 
                     if (fetch_idle && state == PARSE)
@@ -1078,24 +1081,30 @@ module host_engine (
                     length_0          <= payload_length == 16'd0;
                     length_4          <= payload_length == 16'd4;
                     length_8          <= payload_length == 16'd8;
-                    length_fixed      <= payload_length >= 16'd8;
+                    length_fixed      <= payload_length[15:3] != 13'd0;
                     length_burst      <= {3'd0, payload_length} == burst_bytes;
                     length_program    <= {1'b0, payload_length} == program_bytes;
                     register_outside  <= argument_address[31:12] != 20'd0;
                     register_engine   <= argument_address[11:8] == 4'h2;
-                    engine_readable   <= register_offset[1:0] == 2'd0
-                                         && (register_offset <= 8'h18 || (register_offset >= 8'h20 && register_offset <= 8'h34))
-                                         && register_offset != 8'h1C;
-                    engine_writable   <= register_offset[1:0] == 2'd0 && register_offset <= 8'h10;
-                    count_bad         <= word_count == 16'd0 || word_count > 16'd256;
-                    sram_range_bad    <= argument_address[31:21] != 11'd0 || sram_end > 22'h200000;
+                    // 0x00 to 0x18 and 0x20 to 0x34, each word but 0x1C
+                    engine_readable   <= register_offset[1:0] == 2'd0 && register_offset[7:6] == 2'd0
+                                         && (register_offset[5] ? register_offset[4:3] != 2'b11
+                                                                : register_offset[4:2] != 3'b111);
+                    engine_writable   <= register_offset[1:0] == 2'd0 && register_offset[7:5] == 3'd0
+                                         && !(register_offset[4] && register_offset[3:2] != 2'd0);
+                    count_bad         <= word_count == 16'd0 || word_count[15:9] != 7'd0
+                                         || (word_count[8] && word_count[7:0] != 8'd0);
+                    sram_range_bad    <= argument_address[31:21] != 11'd0
+                                         || (sram_end[21] && sram_end[20:0] != 21'd0);
                     flash_high        <= flash_address[31:24] != 8'd0;
                     flash_protected   <= flash_address[23:22] == 2'd0;
-                    read_count_bad    <= flash_count == 16'd0 || flash_count > 16'd1024;
-                    read_end_bad      <= flash_end > 25'h1000000;
-                    program_count_bad <= flash_count == 16'd0 || flash_count > 16'd256;
+                    read_count_bad    <= flash_count == 16'd0 || flash_count[15:11] != 5'd0
+                                         || (flash_count[10] && flash_count[9:0] != 10'd0);
+                    read_end_bad      <= flash_end[24] && flash_end[23:0] != 24'd0;
+                    program_count_bad <= flash_count == 16'd0 || flash_count[15:9] != 7'd0
+                                         || (flash_count[8] && flash_count[7:0] != 8'd0);
                     page_crossed      <= page_end > 17'd256;
-                    flash_operation_bad <= flash_operation > 8'd4;
+                    flash_operation_bad <= flash_operation[7:3] != 5'd0 || (flash_operation[2] && flash_operation[1:0] != 2'd0);
                     flash_program     <= flash_operation == 8'd1;
                 end
 
@@ -1458,13 +1467,11 @@ module host_engine (
                     out_ip_length    <= {5'd0, response_length} + 16'd40;
                     out_udp_length   <= {5'd0, response_length} + 16'd20;
                     out_frame_length <= response_length + PAYLOAD_START;
-                    sum_board        <= {2'd0, local_ip[31:16]} + {2'd0, local_ip[15:0]} + 18'h0C511;
-                    sum_peer         <= {2'd0, peer_ip[31:16]} + {2'd0, peer_ip[15:0]};
                     state            <= SUM_SECOND;
                 end
 
                 SUM_SECOND: begin
-                    sum_total <= {2'd0, sum_board} + {2'd0, sum_peer} + {4'd0, out_ip_length};
+                    sum_total <= {1'b0, address_sum} + {4'd0, out_ip_length};
                     state     <= SUM_FOLD;
                 end
 
