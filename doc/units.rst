@@ -261,6 +261,12 @@ While the head is not valid, the guarantee it shows must not exceed the time of
 any event that becomes the head later, even when the event is already written
 into the RAM but not yet readable.
 
+Input ``k`` carries only the events of expander ``k``, so bits 51:48 of every
+event on it equal ``k``. The tie rule depends on this, and the merge nodes do
+not carry the index bits that are constant below each side: they form them
+from parameters, so an event written to the wrong input would leave the root
+with that input's number.
+
 Pin group
 ---------
 
@@ -335,6 +341,10 @@ Pin group
 The port name ``priority`` is a SystemVerilog keyword, so the port is
 ``pin_priority``. The full port lists of ``pin_group``, ``pin_timebase`` and
 ``fail_logger`` are in Pin path, Ports.
+
+The pin group relies on the root handing over events in key order. Its
+same-tick test compares each event's time with that of the event before it,
+not with the pin's held time.
 
 Pin timebase and start
 ----------------------
