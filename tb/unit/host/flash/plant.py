@@ -34,7 +34,7 @@ def run(index, fault):
     copy = OUT / f"{index:02d}_{check}"
     shutil.rmtree(copy, ignore_errors=True)
     copy.mkdir(parents=True)
-    shutil.copy(ROOT / "rtl" / "host" / name, copy / name)
+    shutil.copy(ROOT / "rtl" / ("lib" if name.endswith(".vh") else "host") / name, copy / name)
 
     # plant the fault
     target = copy / name
@@ -44,9 +44,13 @@ def run(index, fault):
     target.write_text(text.replace(original, planted))
 
     # build and run the testbench on the copy
-    sources, _ = BENCHES[bench]
+    # A planted include is found ahead of the one in rtl/lib.
+    sources, design = BENCHES[bench]
+    if name != design:
+        target = ROOT / "rtl" / "host" / design
     image = copy / f"{bench}.vvp"
-    build = subprocess.run(["iverilog", "-g2005", "-s", bench, "-o", str(image)] +
+    build = subprocess.run(["iverilog", "-g2005", "-I", str(copy), "-I", str(ROOT / "rtl" / "lib"),
+                            "-s", bench, "-o", str(image)] +
                            [str(path) for path in sources] + [str(target)] + PRIMS,
                            capture_output=True, text=True)
     if build.returncode != 0:

@@ -61,7 +61,7 @@ plant finish_reset mac_rx.v "        finish <= {finish == 2'd1, frame_end & end_
         finish <= 2'd0;"
 plant free_reset mac_rx.v "wire        frame_free = rx_frame_valid & rx_frame_done;" "wire        frame_free = rx_frame_valid & rx_frame_done;
     always @(posedge sram_rst) free_now <= 1'b0;"
-plant count_high_lost mac_rx.v "gray <= bin_to_gray(binary);" "gray <= bin_to_gray(binary) & 32'h0000FFFF;"
+plant count_high_lost mac_rx.v "binary      <= binary + {29'd0, seen - seen_before};" "binary      <= {16'd0, binary[15:0] + {13'd0, seen - seen_before}};"
 plant pad_to_59 mac_tx.v "localparam [10:0] MIN_DATA = 11'd60;" "localparam [10:0] MIN_DATA = 11'd59;"
 plant gap_short mac_tx.v "localparam [3:0]  GAP      = 4'd12;" "localparam [3:0]  GAP      = 4'd8;"
 plant fcs_byte_order mac_tx.v "KIND_FCS:   next_byte = ~crc[8*fcs_index +: 8];" "KIND_FCS:   next_byte = ~crc[8*(3-fcs_index) +: 8];"
