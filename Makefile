@@ -4,6 +4,7 @@ BOOT_ADDR ?= 0x400000
 EXTRA_RTL ?=
 
 RTL   := $(sort $(wildcard rtl/*/*.v)) $(EXTRA_RTL)
+RTL_INCLUDES := $(sort $(wildcard rtl/lib/*.vh))
 PRIMS ?= $(sort $(wildcard tb/prims/*.v))
 
 SYNTH := build/synth
@@ -30,8 +31,8 @@ lint:
 	verilator --lint-only -Wall -Wno-SYMRSVDWORD --timing --timescale 1ns/1ps -Irtl/lib --top-module pms_top $(RTL) $(PRIMS)
 
 # SYNTHESIS
-$(SYNTH)/inputs.sha: $(RTL) rtl/lib/gray.vh syn/synth.ys FORCE
-	$(call stamp,$(RTL),$(RTL) rtl/lib/gray.vh syn/synth.ys)
+$(SYNTH)/inputs.sha: $(RTL) $(RTL_INCLUDES) syn/synth.ys FORCE
+	$(call stamp,$(RTL),$(RTL) $(RTL_INCLUDES) syn/synth.ys)
 
 $(SYNTH)/pms_top.json: $(SYNTH)/inputs.sha
 	yosys -q -l $(SYNTH)/yosys.log -p "read_verilog -I rtl/lib $(RTL); script syn/synth.ys"

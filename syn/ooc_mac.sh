@@ -64,7 +64,7 @@ done
 for seed in $seeds; do
     echo "seed $seed"
     grep -h "Max frequency for clock" "pnr_seed$seed.log" | tail -2
-    python3 "$root/syn/check_hold.py" "report_seed$seed.json" > "hold_seed$seed.txt" || status=1
+    python3 "$root/syn/check_hold.py" "report_seed$seed.json" --log "pnr_seed$seed.log" > "hold_seed$seed.txt" || status=1
     tail -n 3 "hold_seed$seed.txt"
     python3 "$root/syn/check_crossings.py" "report_seed$seed.json" > "crossings_seed$seed.txt" || status=1
     tail -n 2 "crossings_seed$seed.txt"
