@@ -444,7 +444,7 @@ neither fills before the trigger nor drains at the end. Tree events are the
 root outputs of each group, ring words are valid pops, and host reads are
 SRAM model reads for the host path. The edge table holds 2^20 changes.
 
-.. list-table:: Rate run at commit a37cd09
+.. list-table:: Rate run at commit 13e2545
    :header-rows: 1
 
    * - Figure
@@ -465,10 +465,11 @@ SRAM model reads for the host path. The edge table holds 2^20 changes.
    * - Compared
      - 601,319 edges, 219 fail records, 33 status lines, abort none
    * - Wall time
-     - 652 s for the simulation and 932 s for the whole target, on a
-       machine shared with two place-and-route runs
+     - 717 s for the simulation, on a machine shared with four
+       place-and-route runs
 
-The roots ran at the trees' full capacity of one event per two core cycles
+Every figure but the wall time is the same as at a37cd09, before the logic
+cuts. The roots ran at the trees' full capacity of one event per two core cycles
 through the window, while expanders paused and resumed and the event path
 gave up 400 events of slack and won them back. The only stalls are full tree
 inputs. The rings never ran empty, because the case asks for 45 M words/s

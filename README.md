@@ -59,7 +59,7 @@ Other targets, run outside CI:
 | `make units` | per-unit logic, flip-flop and EBR use from a hierarchical synthesis |
 | `make coverage` | RTL line coverage in Verilator, merged over every run of the top-level regression but the Icarus one and every host link case; fails below 90% (971 s at f71f5bd on a loaded machine) |
 | `make model` | the Murphi models and their planted faults (rumur from apt) |
-| `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (932 s at a37cd09 on a loaded machine) |
+| `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (717 s of simulation at 13e2545 beside a full-size run) |
 | `make test-host-link-faults` | eight planted faults in the host engine and fail logger against the host link cases (about 15 minutes) |
 
 Build output goes to build/. Each stage reruns only when the content of its
@@ -79,45 +79,45 @@ the MAC (runs/2026-12-21-b).
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4 and the host engine review HE-1 to HE-16 |
 | Protocol models | pass | `make model` at 0abe127: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 8 minutes 29 seconds with four place-and-route runs beside it (doc/models.rst) |
-| Reference model and assembler | pass | CI run at 701e5ee: 335 unit tests and 19 self-tests |
-| Top-level testbench against the model | pass | CI run at 701e5ee: 36 of 36 runs, every host access by Ethernet frames |
-| Host link cases | pass | CI run at 701e5ee: 17 of 17 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change); 8 of 8 planted engine faults caught at d1e9bc9 |
-| Unit testbenches | pass | CI run at 701e5ee: merge tree, expander, pattern memory, pin path, top-level control, MAC, host engine, flash and MDIO, host model |
-| Planted faults | 5 of 5 caught | CI run at 701e5ee, tests/mutation/mutants.tsv |
+| Reference model and assembler | pass | CI run at 13e2545: 335 unit tests and 19 self-tests |
+| Top-level testbench against the model | pass | CI run at 13e2545: 36 of 36 runs, every host access by Ethernet frames |
+| Host link cases | pass | CI run at 13e2545: 17 of 17 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change); 8 of 8 planted engine faults caught at 3089024 |
+| Unit testbenches | pass | CI run at 13e2545: merge tree, expander, pattern memory, pin path, top-level control, MAC, host engine, flash and MDIO, host model |
+| Planted faults | 5 of 5 caught | CI run at 13e2545, tests/mutation/mutants.tsv |
 | RTL line coverage, 90% | met | `make coverage` at 5c75f6a, and the same figure at f71f5bd: 3,342 of 3,467 lines (96.4%) over the regression and the host link cases (doc/testbench.rst, Line coverage) |
-| Full-length rate run | pass | `make rate` at a37cd09: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.93 M words/s against 87 M usable, 601,319 edges and 219 fail records as the model, no late event, 932 s (doc/testbench.rst, Rate run) |
-| Merge tree out of context, 120 MHz | met | 144.3 to 156.3 MHz on 6 runs (doc/merge_tree.rst), 95e9072, tree RTL unchanged since |
-| Expander out of context, 120 MHz | met | 125.4 to 139.7 MHz on 6 runs, heap and static placers, and 126.1 to 131.7 MHz with its ring (doc/expander.rst), 44ee508 |
-| Pattern memory out of context, 167 and 120 MHz | met | core_clk 169.0 to 180.9, sram_clk 172.8 to 189.4 MHz on 3 seeds (doc/pattern_memory.rst), 344f879 |
-| Pin path out of context, 120 and 167 MHz | met | core_clk 161.3 to 167.1, pin_clk 181.9 to 191.0, sram_clk 203.9 to 221.7 MHz on 3 seeds (doc/pin_path.rst), 8601fcb |
-| MAC, flash and MDIO out of context, 167 MHz | met | MAC rx_clk 178.3 to 201.8 and sram_clk 181.4 to 198.3 MHz (88bf729), flash 182.5 to 197.4 MHz and MDIO 281.5 to 285.4 MHz (f935fd6), 3 seeds each (doc/host_engine.rst) |
-| Host engine out of context, 167 MHz | met | 184.5, 190.2, 193.8, 189.2 and 195.2 MHz on seeds 1 to 5 (doc/host_engine.rst), d1e9bc9 |
-| Whole design synthesized and packed | done | CI run at 701e5ee: 71,423 of 83,640 TRELLIS_COMB (85%), 61,644 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O |
+| Full-length rate run | pass | `make rate` at 13e2545: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.93 M words/s against 87 M usable, 601,319 edges and 219 fail records as the model, no late event, 717 s of simulation (doc/testbench.rst, Rate run) |
+| Merge tree out of context, 120 MHz | met | 155.4, 158.8 and 157.5 MHz on seeds 1 to 3 (doc/merge_tree.rst), 9fd1902, tree RTL unchanged since |
+| Expander out of context, 120 MHz | met | 130.7 to 143.0 MHz on 6 runs, heap and static placers, and 135.5 to 143.2 MHz with the ring of 90a7f06 (doc/expander.rst), a6505bd, expander RTL unchanged since |
+| Pattern memory out of context, 167 and 120 MHz | met | core_clk 162.2 to 177.6, sram_clk 188.4 to 195.6 MHz on 3 seeds (doc/pattern_memory.rst), 62f32cc, memory RTL unchanged since |
+| Pin path out of context, 120 and 167 MHz | met | core_clk 166.1 to 174.5, pin_clk 182.4 to 198.5, sram_clk 209.3 to 217.2 MHz on 3 seeds (doc/pin_path.rst), 6e1069c, pin RTL unchanged since |
+| MAC, flash and MDIO out of context, 167 MHz | met | MAC rx_clk 179.5 to 202.3 and sram_clk 181.8 to 185.9 MHz, flash 185.1 to 198.6 MHz and MDIO 281.5 to 285.4 MHz, 3 seeds each (doc/host_engine.rst), 3089024, host RTL unchanged since |
+| Host engine out of context, 167 MHz | met | 200.4, 190.4, 177.5, 189.2 and 184.6 MHz on seeds 1 to 5 (doc/host_engine.rst), 3089024 |
+| Whole design synthesized and packed | done | CI run at 13e2545: 61,650 of 83,640 TRELLIS_COMB (73%), 57,049 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O; 71,423 (85%) before the logic cuts |
 | Place and route of the whole design | placed on four seeds, routing not finished | runs/2026-12-21-f, `make full` at 0ccaf32, the RTL of this commit: placed wire length 591,807 to 594,903; router1 still had 38,549 to 44,555 of about 325,900 arcs to route after 9,615 to 9,944 s when the run was stopped at landing. The same flow on 1bc758e (runs/2026-12-21-e) had 15,695 to 28,069 left after 12,389 to 13,575 s. Last complete routing: runs/2026-12-21-b at 31a1beb, without the MAC |
 | Timing closure of every clock | not met | runs/2026-12-21-f, 0ccaf32, estimates after placement: core_clk 50.2 to 57.1 MHz (90), pin_clk 77.9 to 82.2 (125), sram_clk 72.3 to 85.4 (125), rx_clk 118.3 to 133.3 (125); last routed figures: runs/2026-12-21-b, 31a1beb, core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5, sram_clk 79.8 to 85.7 MHz |
 | Hold | passes on the last routed run | syn/check_hold.py as now written, on the four seeds of runs/2026-12-21-b (31a1beb): no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on the global clocks, the one fabric-clocked endpoint (the reference toggle on `ref_in`) judged by nextpnr alone; no later run finished routing |
 | Routed clock crossings | 1 pair over its bound at 31a1beb, fixed in RTL, not routed again | runs/2026-12-21-b, seed 1: ctl to core 10.04 ns against 8 ns; the snapshot selection is now registered on the source clock (doc/crossings.rst); no later run finished routing |
 | Bitstream | packs at 31a1beb | runs/2026-12-21-b, seed 1: 1,710,937 bytes compressed; it misses timing and is not a release image |
 
-Per-unit use from `make units` at 0ccaf32, whose RTL is that of this commit
+Per-unit use from `make units` at 13e2545, whose RTL is that of this commit
 (hierarchical synthesis, LUT4 plus two per carry cell and four per
-distributed RAM):
+distributed RAM), against 0ccaf32 before the logic cuts:
 
-| Unit | Count | Logic | Flip-flops | EBR | Unit table |
-|---|---|---|---|---|---|
-| Protocol expander | 12 | 21,344 | 18,455 | 0 | 18,000 |
-| Merge tree with input FIFOs | 4 | 19,344 | 19,928 | 96 | 14,000 |
-| Pin group and pin timebase | 4 + 2 | 13,591 | 16,067 | 32 | 8,000 |
-| Fail logger | 1 | 1,079 | 1,091 | 4 | 1,500 |
-| Pattern memory | 1 | 6,276 | 4,156 | 12 | 1,800 |
-| MAC, host engine, flash, MDIO and host port | 1 | 4,626 | 4,091 | 4 | 3,000 |
-| Clocks, reference monitor, run control, registers | 1 | 3,130 | 1,089 | 0 | 1,500 |
-| Total | | 69,390 | 64,877 | 148 | 47,800 |
+| Unit | Count | Logic | Logic at 0ccaf32 | Flip-flops | EBR | Unit table |
+|---|---|---|---|---|---|---|
+| Protocol expander | 12 | 18,496 | 21,344 | 15,551 | 0 | 18,000 |
+| Merge tree with input FIFOs | 4 | 17,404 | 19,344 | 19,176 | 96 | 14,000 |
+| Pin group and pin timebase | 4 + 2 | 10,872 | 13,591 | 16,295 | 32 | 8,000 |
+| Fail logger | 1 | 985 | 1,079 | 1,091 | 4 | 1,500 |
+| Pattern memory | 1 | 5,010 | 6,276 | 3,859 | 12 | 1,800 |
+| MAC, host engine, flash, MDIO and host port | 1 | 4,153 | 4,626 | 3,333 | 4 | 3,000 |
+| Clocks, reference monitor, run control, registers | 1 | 2,650 | 3,130 | 1,197 | 0 | 1,500 |
+| Total | | 59,570 | 69,390 | 60,502 | 148 | 47,800 |
 
 ## Known issues
 
 1. **Timing closure is not met, and the complete design has not finished routing.** In run 2026-12-21-f (0ccaf32, the RTL of this commit) every seed placed, but router1 still had 38,549 to 44,555 of its 325,900 arcs to route after 9,615 to 9,944 s when the run was stopped at landing (runs/2026-12-21-f). The same flow on 1bc758e, left to run about twice as long as run 2026-12-21-d, still had 15,695 to 28,069 left after 12,389 to 13,575 s, falling by about 4 arcs per second (runs/2026-12-21-e). The device is 85% full (item 2), so routing is congested, and router1 does not finish within a session. nextpnr's estimates after placement miss every clock but ctl_clk: core_clk 50.2 to 57.1 MHz against 90, pin_clk 77.9 to 82.2 against 125, sram_clk 72.3 to 85.4 against 125, and rx_clk 118.3 to 133.3 against 125 (two seeds miss). In run 2026-12-21-b the routed figures came out 10 to 29 MHz above such estimates, and they were core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5 and sram_clk 79.8 to 85.7 MHz. No worst-path report exists for the complete design, because nextpnr writes it only after routing.
-2. **Logic use is above the unit table and fills 85% of the device.** The expanders (21,344 against 18,000), trees (19,344 against 14,000), pin groups (13,591 against 8,000), pattern memory (6,276 against 1,800), host units (4,626 against 3,000) and control units (3,130 against 1,500) exceed their estimates, 69,390 against 47,800 in all (Status, `make units` at 0ccaf32). Packing takes 85% of the logic cells (CI run at 701e5ee), up from 73% at 31a1beb. The ring's output register and the expander's two-entry command queue added about 265 LUT4 and 200 flip-flops to each expander (doc/expander.rst), and the host engine alone is 2,640 against an estimate of 1,300 to 1,500 (doc/host_engine.rst, Sizes). The pin path grew by 1,328 since 6ca08f1 for its out-of-context timing. Read from the RTL, not measured per cell, most of that is the 48-bit multiplexer in front of each resolver's same-tick compare, one LUT per bit in 32 resolvers, which a compare against both candidate times would make smaller (doc/pin_path.rst).
+2. **Logic use is above the unit table.** After the logic cuts the design is 59,570 logic cells against the unit table's 47,800 (`make units` at 13e2545) and packs into 73% of the logic cells (61,650 TRELLIS_COMB, CI run at 13e2545), against 69,390 and 85% at 0ccaf32. Every unit but the fail logger still exceeds its estimate: the expanders (18,496 against 18,000), trees (17,404 against 14,000), pin groups (10,872 against 8,000), pattern memory (5,010 against 1,800), host units (4,153 against 3,000) and control units (2,650 against 1,500). The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). The core status snapshot's counter select for a domain in reset (about 360 cells) could go, because a `core_clk` reset clears those counters, but that changes what the register block returns at its own ports and was not done.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
 5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). The host protocol does not cover this case.
@@ -138,3 +138,4 @@ distributed RAM):
 20. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states). The pin path's lane registers (8601fcb) make `drained` one `pin_clk` edge later, and in the 42 simulations of the regression at that commit done followed the last event by 92.2 to 222.1 ns. The split by the kind of the last event that doc/interface.rst gives (90 to 130 ns after a drive) was not measured again.
 21. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other.
 22. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script, and the full design has not routed since it changed, so its timing is unmeasured. The six-level paths that the rework removed were found with a LUT-depth listing that is not in the repository (doc/host_engine.rst, Results).
+23. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block were run side by side on testbench or random stimulus with no mismatch, in scripts that are not in the repository. Yosys equivalence proved the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their earlier RTL, except the engine's response header sum. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare, the register block's selects and run control's error address keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst).
