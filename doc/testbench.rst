@@ -520,13 +520,14 @@ file, when the merge or the export fails, and when the total is below the
 specification's 90%. The run counts come from ``regress.sh --list`` and
 ``run_host_link.sh --list``.
 
-At commit 5c75f6a the total is 3,342 of 3,467 lines (96.4%). Every run of
-both sets passed in two runs of the flow, which took 10 and 12 minutes on the
-shared machine and gave the same figures. At f71f5bd, with the regression run
-through ``regress.sh``, the flow gave the same total in 971 s. The files below 100% are these, and
-the other 24 files are fully covered.
+At commit 13e2545, after the logic cuts, the total is 3,381 of 3,524 lines
+(95.9%), in 533 s beside a full-size place and route. At 5c75f6a it was 3,342
+of 3,467 (96.4%), in two runs of the flow that gave the same figures, and
+f71f5bd, with the regression run through ``regress.sh``, gave that total
+again. The files below 100% are these, and the other 24 files are fully
+covered.
 
-.. list-table:: Line coverage at commit 5c75f6a
+.. list-table:: Line coverage at commit 13e2545
    :header-rows: 1
 
    * - File
@@ -534,44 +535,44 @@ the other 24 files are fully covered.
      - Coverage
      - Lines not covered
    * - rtl/tree/merge_tree.v
-     - 8 of 24
-     - 33.3%
-     - the two source functions of the tree wiring, which are evaluated only
-       at elaboration
+     - 8 of 42
+     - 19.0%
+     - the four functions of the tree wiring and the node parameters, which
+       are evaluated only at elaboration
    * - rtl/host/mdio_master.v
      - 41 of 72
      - 56.9%
      - the MDIO frame, and the release of the PHY reset 10 ms after power-up
        or a request, since no run lasts that long
    * - rtl/top/regs.v
-     - 89 of 102
-     - 87.3%
+     - 90 of 103
+     - 87.4%
      - the abort command, refused arm and configuration writes, unaligned
        and other bad accesses
    * - rtl/top/snapshot_read.v
-     - 41 of 45
-     - 91.1%
+     - 45 of 49
+     - 91.8%
      - a counter read while its domain is in reset
    * - rtl/top/run_control.v
-     - 145 of 156
+     - 143 of 154
      - 92.9%
      - the late-event abort, the host abort and two arming corners
    * - rtl/memory/prefetch_ring.v
-     - 160 of 168
-     - 95.2%
+     - 161 of 169
+     - 95.3%
      - the case defaults, and a redirect or domain loss while a fill or
        fetch request is open
    * - rtl/pin/pin_group.v
-     - 48 of 50
-     - 96.0%
+     - 53 of 55
+     - 96.4%
      - the late pin number
    * - rtl/host/mac_rx.v
-     - 177 of 183
-     - 96.7%
+     - 181 of 187
+     - 96.8%
      - a frame that opens with the SFD, a broken preamble and the no-room
        ending
    * - rtl/host/host_engine.v
-     - 869 of 894
+     - 872 of 897
      - 97.2%
      - MAC address writes, the MDIO command, the word count, burst length
        and range checks of an SRAM write, register accesses refused by the
@@ -590,7 +591,7 @@ the other 24 files are fully covered.
 
 The host link cases raised the figure from 88.5% for the regression alone,
 mainly in flash_spi.v (from 99 to 281 lines) and host_engine.v (from 790 to
-869 lines). The late-event abort is never reached, because the reference
+869 lines), at 5c75f6a. The late-event abort is never reached, because the reference
 model does not predict one. The return from the delayed soft reset write is
 cut off by the ``sram_clk`` reset that the write itself starts.
 

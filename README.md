@@ -57,7 +57,7 @@ Other targets, run outside CI:
 |---|---|
 | `make full` | synthesis, place and route with the block RAM floorplan and router1 on seeds 1 to 4 side by side (no seed of runs 2026-12-21-d to -f finished routing, after up to 3.8 hours of router1), a placement picture per seed, the timing summary, hold on every seed, clock crossings and packing of the committed seed; it fails at the end if any of them fails |
 | `make units` | per-unit logic, flip-flop and EBR use from a hierarchical synthesis |
-| `make coverage` | RTL line coverage in Verilator, merged over every run of the top-level regression but the Icarus one and every host link case; fails below 90% (971 s at f71f5bd on a loaded machine) |
+| `make coverage` | RTL line coverage in Verilator, merged over every run of the top-level regression but the Icarus one and every host link case; fails below 90% (533 s at 13e2545 beside a full-size run) |
 | `make model` | the Murphi models and their planted faults (rumur from apt) |
 | `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (717 s of simulation at 13e2545 beside a full-size run) |
 | `make test-host-link-faults` | eight planted faults in the host engine and fail logger against the host link cases (about 15 minutes) |
@@ -84,7 +84,7 @@ the MAC (runs/2026-12-21-b).
 | Host link cases | pass | CI run at 13e2545: 17 of 17 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change); 8 of 8 planted engine faults caught at 3089024 |
 | Unit testbenches | pass | CI run at 13e2545: merge tree, expander, pattern memory, pin path, top-level control, MAC, host engine, flash and MDIO, host model |
 | Planted faults | 5 of 5 caught | CI run at 13e2545, tests/mutation/mutants.tsv |
-| RTL line coverage, 90% | met | `make coverage` at 5c75f6a, and the same figure at f71f5bd: 3,342 of 3,467 lines (96.4%) over the regression and the host link cases (doc/testbench.rst, Line coverage) |
+| RTL line coverage, 90% | met | `make coverage` at 13e2545: 3,381 of 3,524 lines (95.9%) over the regression and the host link cases, in 533 s (doc/testbench.rst, Line coverage) |
 | Full-length rate run | pass | `make rate` at 13e2545: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.93 M words/s against 87 M usable, 601,319 edges and 219 fail records as the model, no late event, 717 s of simulation (doc/testbench.rst, Rate run) |
 | Merge tree out of context, 120 MHz | met | 155.4, 158.8 and 157.5 MHz on seeds 1 to 3 (doc/merge_tree.rst), 9fd1902, tree RTL unchanged since |
 | Expander out of context, 120 MHz | met | 130.7 to 143.0 MHz on 6 runs, heap and static placers, and 135.5 to 143.2 MHz with the ring of 90a7f06 (doc/expander.rst), a6505bd, expander RTL unchanged since |
@@ -124,7 +124,7 @@ distributed RAM), against 0ccaf32 before the logic cuts:
 6. **One routed clock crossing check may be unprovable.** syn/check_crossings.py sees only the worst path of each clock pair in the report. With the snapshot multiplexer of the core status snapshot moved onto the source clock, the worst ctl-to-core path may be the quasi-static `start_addr` or `pin_priority`, whose exception is matched by cell names that flattening does not always keep. No routed design has been checked since the change.
 7. **LVDS inputs on a 3.3 V bank are not settled.** `ref_in` and `trig_in` are LVDS inputs in bank 7 at 3.3 V VCCIO. The ECP5 and ECP5-5G sysI/O Usage Guide text available here covers only its overview of the differential pairs, so whether the receivers are allowed at that VCCIO could not be confirmed. No 2.5 V bank can take the pair: those banks are on the top and bottom edges, where the Trellis database has no differential input, and nextpnr 0.11.1 or ecppack refuse one there (doc/pins.rst, LVDS inputs off the 3.3 V banks). The remaining option is a board receiver feeding 2.5 V single-ended signals to A2, a dedicated input of PLL A's site, and a bank 4 ball. The constraint check now refuses LVDS off the left and right edges.
 8. **Assumed interface figures.** The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst). The trigger window rests on assumed input register setup and hold. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
-9. **Release checks not run, and coverage is of lines only.** The smoke test on the synthesized netlist has not been run, and the four-seed timing sign-off cannot pass before item 1 is closed. Line coverage (96.4%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage, and no run issues an MDIO frame, so `mdio_master.v` stays at 56.9% (doc/testbench.rst, Line coverage). The four-state Icarus run of the smoke case, which fails on an unknown output after reset, passes in CI.
+9. **Release checks not run, and coverage is of lines only.** The smoke test on the synthesized netlist has not been run, and the four-seed timing sign-off cannot pass before item 1 is closed. Line coverage (95.9%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage, and no run issues an MDIO frame, so `mdio_master.v` stays at 56.9% (doc/testbench.rst, Line coverage). The four-state Icarus run of the smoke case, which fails on an unknown output after reset, passes in CI.
 10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
 11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. `run_host_link.sh` and `run_case.sh` take a set `COVERAGE_DIR` from the environment as a request for the coverage model, so a planted-fault or regression run started with it set would run that model. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst), and no register was added between the expanders and the trees.
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
