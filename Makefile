@@ -14,7 +14,7 @@ BIT   := build/bit
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
 	--placer static --router router1 --threads 3
 
-.PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds check-constraints mutation test-top-long rate coverage coverage-report FORCE
+.PHONY: lint synth units pack pnr bit full model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds check-constraints mutation test-top-long rate coverage coverage-report test-netlist FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
 .DELETE_ON_ERROR:
 
@@ -185,6 +185,18 @@ coverage:
 
 coverage-report:
 	bash tb/top/coverage.sh --report
+
+# NETLIST SMOKE TEST
+# Outside CI. The smoke case runs on the synthesized netlist in place of the
+# RTL, with the model build of tb/top/Makefile.
+NETLIST_DIR := build/netlist
+
+$(NETLIST_DIR)/pms_top.v: $(SYNTH)/pms_top.json
+	mkdir -p $(@D)
+	yosys -q -l $(NETLIST_DIR)/yosys.log -p "read_json $<; write_verilog -noattr $@"
+
+test-netlist: $(NETLIST_DIR)/pms_top.v
+	bash tb/top/run_case.sh smoke --netlist
 
 # RATE RUN
 # Outside CI. The case has 360,000 words, so it is generated into the build

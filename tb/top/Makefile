@@ -10,7 +10,7 @@ DEFINES   ?=
 VERILATOR_FLAGS := --binary --timing -j 0 --top-module tb_top --timescale 1ns/1ps \
 	-Wno-lint -Wno-style -Wno-ZERODLY -Wno-SYMRSVDWORD -I$(ROOT)/rtl/lib -I$(ROOT)/tb/top $(DEFINES)
 
-.PHONY: verilator icarus coverage clean FORCE
+.PHONY: verilator icarus coverage netlist clean FORCE
 
 verilator: $(BUILD)/obj/Vtb_top
 
@@ -35,4 +35,26 @@ $(BUILD)/icarus/tb_top.vvp: $(TB_FILES) $(TB_HEADERS) $(RTL_FILES) $(PRIM_FILES)
 	iverilog -g2012 -o $@ -s tb_top -I$(ROOT)/rtl/lib -I$(ROOT)/tb/top $(DEFINES) $(TB_FILES) $(RTL_FILES) $(addprefix -l ,$(PRIM_FILES))
 
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/obj_cov $(BUILD)/icarus
+	rm -rf $(BUILD)/obj $(BUILD)/obj_cov $(BUILD)/obj_netlist $(BUILD)/icarus
+
+# NETLIST
+# The synthesized netlist replaces the RTL. Logic cells come from the Yosys
+# installation, less its I/O buffer, and the block RAM and I/O buffer from
+# tb/netlist, because Yosys has only a black box of the one and a model of
+# the other that Verilator cannot build.
+NETLIST       ?= $(ROOT)/build/netlist/pms_top.v
+CELL_DIR      ?= $(shell yosys-config --datdir)/ecp5
+CELLS         := $(BUILD)/netlist_cells/ecp5_cells.v
+NETLIST_PRIMS := $(filter-out %/ecp5_ram_sim.v,$(PRIM_FILES)) $(sort $(wildcard $(ROOT)/tb/netlist/*.v)) $(CELLS)
+NETLIST_JOBS  ?= 6
+
+netlist: $(BUILD)/obj_netlist/Vtb_top
+
+$(CELLS): $(CELL_DIR)/common_sim.vh $(CELL_DIR)/ccu2c_sim.vh
+	mkdir -p $(@D)
+	{ echo '`define NO_INCLUDES'; sed '/^(\* keep \*)$$/,/^endmodule/d' $(CELL_DIR)/common_sim.vh; \
+		cat $(CELL_DIR)/ccu2c_sim.vh; } > $@
+
+$(BUILD)/obj_netlist/Vtb_top: $(TB_FILES) $(TB_HEADERS) $(NETLIST) $(NETLIST_PRIMS)
+	verilator $(VERILATOR_FLAGS) -j $(NETLIST_JOBS) -DTB_NETLIST -Wno-SPECIFYIGN -Wno-INITIALDLY \
+		--Mdir $(@D) -o Vtb_top $(TB_FILES) $(NETLIST) $(addprefix -v ,$(NETLIST_PRIMS))

@@ -8,7 +8,7 @@ export PYTHONPATH=$root/model
 if [ $# -lt 1 ]; then
     echo "usage: $0 NAME [--drift] [--stall] [--early] [--trigger NS] [--sweep]" >&2
     echo "       [--reset core|pin|sram|ctl|rx[@TICK|@after]] [--refloss[@TICK]]" >&2
-    echo "       [--refloss-mode low|high|mid|half] [--jitter PS] [--icarus]" >&2
+    echo "       [--refloss-mode low|high|mid|half] [--jitter PS] [--icarus|--netlist]" >&2
     exit 2
 fi
 name=$1
@@ -46,6 +46,7 @@ while [ $# -gt 0 ]; do
         --refloss-mode) shift; plusargs+=(+refloss_mode=$1); suffix+=.$1 ;;
         --jitter) shift; plusargs+=(+jitter_ps=$1); suffix+=.jitter$1 ;;
         --icarus) simulator=icarus; suffix+=.icarus ;;
+        --netlist) simulator=netlist; suffix+=.netlist ;;
         *) echo "$0: unknown option $1" >&2; exit 2 ;;
     esac
     shift
@@ -72,6 +73,7 @@ python3 -m pms.case build "$source_dir" -o "$base" || { echo "FAIL $name: model 
 # each simulation writes its own .dat file into that folder.
 target=$simulator
 binary=$build/obj/Vtb_top
+[ $simulator = netlist ] && binary=$build/obj_netlist/Vtb_top
 if [ -n "${COVERAGE_DIR:-}" ] && [ $simulator = verilator ]; then
     target=coverage
     binary=$build/obj_cov/Vtb_top
@@ -86,6 +88,8 @@ simulate() {
     rm -f "$out"/observed_*.txt "$out"/tb_result.txt
     if [ $simulator = icarus ]; then
         timeout 1800 vvp -n "$build/icarus/tb_top.vvp" +case="$out" "$@" > "$out/sim.log" 2>&1
+    elif [ $simulator = netlist ]; then
+        timeout 5400 "$binary" +case="$out" "$@" > "$out/sim.log" 2>&1
     elif [ -n "$coverage" ]; then
         rm -f "$coverage"
         timeout 900 "$binary" +case="$out" +verilator+coverage+file+"$coverage" "$@" > "$out/sim.log" 2>&1
