@@ -48,6 +48,9 @@ CELLS         := $(BUILD)/netlist_cells/ecp5_cells.v
 NETLIST_PRIMS := $(filter-out %/ecp5_ram_sim.v,$(PRIM_FILES)) $(sort $(wildcard $(ROOT)/tb/netlist/*.v)) $(CELLS)
 NETLIST_JOBS  ?= 6
 
+# The model is about 680 MB of C++, which takes too long at -Os.
+NETLIST_OPT   := OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1
+
 netlist: $(BUILD)/obj_netlist/Vtb_top
 
 $(CELLS): $(CELL_DIR)/common_sim.vh $(CELL_DIR)/ccu2c_sim.vh
@@ -56,5 +59,6 @@ $(CELLS): $(CELL_DIR)/common_sim.vh $(CELL_DIR)/ccu2c_sim.vh
 		cat $(CELL_DIR)/ccu2c_sim.vh; } > $@
 
 $(BUILD)/obj_netlist/Vtb_top: $(TB_FILES) $(TB_HEADERS) $(NETLIST) $(NETLIST_PRIMS)
-	verilator $(VERILATOR_FLAGS) -j $(NETLIST_JOBS) -DTB_NETLIST -Wno-SPECIFYIGN -Wno-INITIALDLY \
+	verilator $(filter-out -j 0,$(VERILATOR_FLAGS)) --build-jobs $(NETLIST_JOBS) --verilate-jobs $(NETLIST_JOBS) \
+		-MAKEFLAGS "$(NETLIST_OPT)" -DTB_NETLIST -Wno-SPECIFYIGN -Wno-INITIALDLY \
 		--Mdir $(@D) -o Vtb_top $(TB_FILES) $(NETLIST) $(addprefix -v ,$(NETLIST_PRIMS))

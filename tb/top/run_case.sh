@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/tb
+build=${TB_BUILD:-$root/build/tb}
 export PYTHONPATH=$root/model
 
 if [ $# -lt 1 ]; then
@@ -78,7 +78,7 @@ if [ -n "${COVERAGE_DIR:-}" ] && [ $simulator = verilator ]; then
     target=coverage
     binary=$build/obj_cov/Vtb_top
 fi
-make -s -f "$root/tb/top/Makefile" $target || { echo "FAIL $name: $target build" >&2; exit 1; }
+make -s -f "$root/tb/top/Makefile" BUILD="$build" $target || { echo "FAIL $name: $target build" >&2; exit 1; }
 
 simulate() {
     local out=$1
