@@ -1,0 +1,24 @@
+#!/bin/sh
+# Usage: run.sh [DP16KD model], by default tb/netlist/ecp5_ebr_sim.v
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/ebr_check
+model=${1:-$root/tb/netlist/ecp5_ebr_sim.v}
+cells=$out/ecp5_cells.v
+mkdir -p "$out"
+
+# SYNTHESIS
+yosys -q -l "$out/yosys.log" -p "read_verilog -I $root/rtl/lib $root/rtl/lib/sdp_ram.v $root/rtl/lib/sdp_ram_outreg.v \
+    $root/tb/netlist/ebr/ebr_set.v; synth_ecp5 -top ebr_set -nowidelut; rename ebr_set ebr_set_netlist; \
+    write_verilog -noattr $out/ebr_set_netlist.v"
+
+# CELL MODELS
+datdir=$(yosys-config --datdir)/ecp5
+{ echo '`define NO_INCLUDES'; sed '/^(\* keep \*)$/,/^endmodule/d' "$datdir/common_sim.vh"; cat "$datdir/ccu2c_sim.vh"; } > "$cells"
+
+# SIMULATION
+iverilog -g2012 -o "$out/tb_ebr.vvp" -s tb_ebr -I"$root/rtl/lib" "$root/tb/netlist/ebr/tb_ebr.v" \
+    "$root/tb/netlist/ebr/ebr_set.v" "$out/ebr_set_netlist.v" "$root/rtl/lib/sdp_ram.v" \
+    "$root/rtl/lib/sdp_ram_outreg.v" -l "$model" -l "$cells"
+vvp -n "$out/tb_ebr.vvp" | tee "$out/run.log" | grep -v 'finish called'
+grep -q '^PASS' "$out/run.log"
