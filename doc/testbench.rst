@@ -641,6 +641,131 @@ differed by more than 1 %, which 200 ps of jitter per edge does about once a
 microsecond at 25 MHz. Every jitter run then failed with a refused register
 write at 17 us, and the reference monitor itself never reported a loss.
 
+Netlist smoke test
+------------------
+
+``make test-netlist`` runs the ``smoke`` case on the synthesized netlist in
+place of the RTL, outside CI. Yosys reads the netlist of ``make synth``
+(build/synth/pms_top.json, rebuilt only when its inputs change) and writes it
+as Verilog without attributes into build/netlist/pms_top.v. ``run_case.sh
+smoke --netlist`` then builds ``tb_top`` on it in Verilator with
+``TB_NETLIST`` defined, into build/tb/obj_netlist, runs it into
+build/tb/smoke.netlist and compares the observed files with the model, as the
+RTL run does. The netlist is flat, and every name the testbench still reads
+(``sram_clk`` and the five domain resets) keeps its RTL name in it, so the
+``TB_HOST_CLK`` and ``TB_RST_*`` defaults stand.
+
+Each cell type of the netlist takes the model below. The Yosys files are read
+from ``yosys-config --datdir`` at build time. The build writes
+build/tb/netlist_cells/ecp5_cells.v from common_sim.vh, without its
+``TRELLIS_IO`` and with ``NO_INCLUDES`` defined so that the Diamond wrappers
+(``OB``, ``BB``, ``OFS1P3DX`` and the rest) stay out, followed by
+ccu2c_sim.vh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Model
+     - Reason
+   * - ``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``
+     - 42,194, 6,845, 57,274, 528
+     - Yosys, ecp5/common_sim.vh and ecp5/ccu2c_sim.vh
+     - the models that synth_ecp5 maps to
+   * - ``DP16KD``
+     - 148
+     - tb/netlist/ecp5_ebr_sim.v
+     - Yosys has only a black box. The model covers every mode in the
+       netlist: 96 inferred 36-bit blocks without output register (tree input
+       FIFOs), 4 inferred 4-bit true dual-port blocks in read-before-write
+       mode (MAC buffers) and the 48 ``sdp_ram_outreg`` blocks with
+       ``OUTREG``. The model of tb/prims takes only the last mode.
+   * - ``TRELLIS_IO``
+     - 72
+     - tb/netlist/ecp5_trellis_io_sim.v
+     - the Yosys model compares ``T`` with ``z``, which Verilator does not
+       build on a port. Synthesis has turned every ``OB``, ``OBZ`` and
+       ``BB`` of the RTL into this cell.
+   * - ``EHXPLLL``, ``DCCA``, ``USRMCLK``
+     - 3, 2, 1
+     - tb/prims/ecp5_clock_sim.v
+     - the Yosys PLL is a black box, and the RTL run's model keeps the pin
+       grid on the reference
+   * - ``IDDRX1F``, ``ODDRX1F``
+     - 41, 7
+     - tb/prims/ecp5_io_sim.v
+     - Yosys has only black boxes, and the RTL run uses the same models
+
+tb/netlist/ebr/run.sh checks the block RAM model on its own. It synthesizes
+the three memory shapes of the design (58 x 512 and 8 x 4096 ``sdp_ram``, and
+``sdp_ram_outreg``) with ``synth_ecp5`` and runs the netlist beside the RTL in
+Icarus for 200 us, with unrelated write and read clocks and random enables,
+addresses and data. It fails unless every read of a written word matches,
+over at least 1,000 compares. The RTL ``sdp_ram_outreg`` takes the same
+``DP16KD`` model, so for that shape only the pin order is checked. The run
+gives 11,662 compares and no error. With the bit order of the 4-bit mode
+swapped in a copy of the model it gives 10,948 errors, and with the halves of
+the 36-bit output swapped 11,662.
+
+The ECP5 flip-flop starts at its set or reset value, as after configuration,
+where the RTL run starts every register without an initial value at 0 in
+Verilator. The resets of all domains are asserted from power-up, so the two
+meet before the first host access.
+
+The run leaves out what ``TB_NETLIST`` removes, because the names are lost in
+the flat netlist (``run_state`` and the formatter's ``fire`` do not survive
+synthesis):
+
+* the check that no tree input FIFO takes a write at 512 entries, and the
+  highest FIFO level in the log
+* the check that the host command port stays quiet while its domain is in
+  reset, which only the reset cases need
+* the ``led[0]`` bound of 300 ns after the last applied event, and the check
+  that ``led`` and ``trig_out`` follow their sources by one cycle
+* the rate figures, which only ``make rate`` prints
+
+The netlist carries no delays. Setup and hold are left to the timing
+analysis of place and route, and this is the netlist before packing and
+placement. Verilator is two-state, so unknown values after reset are not
+checked here either.
+
+At commit 71bff60, with the RTL of ecb6d89, the smoke case passes on the
+netlist. It compares 10 edges, 2 fail records and 3 status lines with the
+model, and its three observed files are byte for byte those of the RTL run.
+The log differs from the RTL run's only by the two lines that ``TB_NETLIST``
+removes.
+
+.. list-table:: Smoke case, RTL and netlist, on a machine shared with four place-and-route runs
+   :header-rows: 1
+
+   * - Step
+     - RTL
+     - Netlist
+   * - Verilator build
+     - 60 s
+     - 1,036 s (634 s to convert, 317 s to compile 267 MB of C++)
+   * - Simulation of 381 us
+     - 25.1 s (15.2 us/s)
+     - 85.3 s (4.46 us/s)
+
+The check was seen to fail on a planted fault. In a copy of the netlist the
+``INIT`` of the ``LUT4`` that feeds the drive register of group 0 pin 0 was
+inverted, from ``16'h0030`` to ``16'hffcf``:
+
+.. code-block:: sh
+
+   mkdir -p build/fault
+   perl -0pe 's/\Q16'"'"'h0030)\E(\n  \) \Q\groups[0].u_pin_group.lane[0].format.drive_data_TRELLIS_FF_Q_DI_LUT4_Z \E)/16'"'"'hffcf)$1/' \
+       build/netlist/pms_top.v > build/fault/pms_top.v
+   make test-netlist NETLIST=$PWD/build/fault/pms_top.v TB_BUILD=$PWD/build/fault/tb
+
+The substitution matches the instance name and the old value, so on a later
+netlist it must be seen to change exactly one line. The target failed. The
+testbench reported ``pin outputs not at 0 when ready``
+(``data 00000001``), and the comparison stopped at the first edge, where
+``0 0 1 0`` was expected and ``0 0 1 1`` observed.
+
 What is not checked
 -------------------
 
