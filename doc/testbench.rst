@@ -278,7 +278,8 @@ a slash is taken as a case folder outside tests/cases. The script fails when
 the model build, the simulator build or the simulation fails, when the
 testbench reports an error (unknown outputs, time-out, a missing or unreadable
 file among them), or when the comparison finds a difference. A run with
-options writes to build/tb/NAME followed by the options.
+options writes to build/tb/NAME followed by the options. ``TB_BUILD`` in the
+environment moves build/tb elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +326,9 @@ options writes to build/tb/NAME followed by the options.
    * - ``--icarus``
      -
      - runs the Icarus build instead of Verilator
+   * - ``--netlist``
+     -
+     - runs the synthesized netlist instead of the RTL (Netlist smoke test)
 
 The regression list is every case in tests/cases as it is, and these runs:
 

@@ -48,7 +48,8 @@ CELLS         := $(BUILD)/netlist_cells/ecp5_cells.v
 NETLIST_PRIMS := $(filter-out %/ecp5_ram_sim.v,$(PRIM_FILES)) $(sort $(wildcard $(ROOT)/tb/netlist/*.v)) $(CELLS)
 NETLIST_JOBS  ?= 6
 
-# The model is about 680 MB of C++, which takes too long at -Os.
+# The model is about 270 MB of C++, so it is compiled at -O1, and the code
+# that runs once at -O0, which keeps the build near five minutes.
 NETLIST_OPT   := OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1
 
 netlist: $(BUILD)/obj_netlist/Vtb_top
