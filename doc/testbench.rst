@@ -708,14 +708,14 @@ Icarus for 200 us, with unrelated write and read clocks and random enables,
 addresses and data. It fails unless every read of a written word matches,
 over at least 1,000 compares. The RTL ``sdp_ram_outreg`` takes the same
 ``DP16KD`` model, so for that shape only the pin order is checked. The run
-gives 11,662 compares and no error. With the bit order of the 4-bit mode
-swapped in a copy of the model it gives 10,948 errors, and with the halves of
-the 36-bit output swapped 11,662.
+gives 11,662 compares and no error. A copy of the model given as the
+script's argument gives 10,948 errors with the bit order of the 4-bit mode
+swapped, and 11,662 with the halves of the 36-bit output swapped.
 
 The ECP5 flip-flop starts at its set or reset value, as after configuration,
-where the RTL run starts every register without an initial value at 0 in
-Verilator. The resets of all domains are asserted from power-up, so the two
-meet before the first host access.
+which need not be the value that Verilator gives an RTL register without a
+reset or an initial value. Such registers can start differently in the two
+runs, and the domain resets bring only the others to the same state.
 
 The run leaves out what ``TB_NETLIST`` removes, because the names are lost in
 the flat netlist (``run_state`` and the formatter's ``fire`` do not survive

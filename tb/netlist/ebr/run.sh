@@ -1,9 +1,8 @@
 #!/bin/sh
-# Usage: run.sh [DP16KD model], by default tb/netlist/ecp5_ebr_sim.v
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/ebr_check
-model=${1:-$root/tb/netlist/ecp5_ebr_sim.v}
+model=${1:-$root/tb/netlist/ecp5_ebr_sim.v}     # a copy with a planted fault can stand in
 cells=$out/ecp5_cells.v
 mkdir -p "$out"
 
