@@ -738,7 +738,7 @@ At commit 71bff60, with the RTL of ecb6d89, the smoke case passes on the
 netlist. It compares 10 edges, 2 fail records and 3 status lines with the
 model, and its three observed files are byte for byte those of the RTL run.
 The log differs from the RTL run's only by the two lines that ``TB_NETLIST``
-removes.
+removes. Nothing was cut from the case.
 
 .. list-table:: Smoke case, RTL and netlist, on a machine shared with four place-and-route runs
    :header-rows: 1
@@ -748,10 +748,14 @@ removes.
      - Netlist
    * - Verilator build
      - 60 s
-     - 1,036 s (634 s to convert, 317 s to compile 267 MB of C++)
+     - 1,263 s (801 s to convert, 362 s to compile 267 MB of C++)
    * - Simulation of 381 us
      - 25.1 s (15.2 us/s)
-     - 85.3 s (4.46 us/s)
+     - 98.4 s (3.87 us/s)
+
+The whole target took 22 minutes 45 seconds from an empty build/tb. A second
+run on a model built before took 85.3 s, and the build for the planted fault
+below 1,036 s.
 
 The check was seen to fail on a planted fault. In a copy of the netlist the
 ``INIT`` of the ``LUT4`` that feeds the drive register of group 0 pin 0 was

@@ -61,7 +61,7 @@ Other targets, run outside CI:
 | `make model` | the Murphi models and their planted faults (rumur from apt) |
 | `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (717 s of simulation at 13e2545 beside a full-size run) |
 | `make test-host-link-faults` | eight planted faults in the host engine and fail logger against the host link cases (about 15 minutes) |
-| `make test-netlist` | the smoke case on the synthesized netlist in Verilator, compared with the model as in the RTL run (85 s of simulation at fbe9fd1, after a model build of about 17 minutes) |
+| `make test-netlist` | the smoke case on the synthesized netlist in Verilator, compared with the model as in the RTL run (98 s of simulation at 71bff60, 23 minutes in all from an empty build folder) |
 
 Build output goes to build/. Each stage reruns only when the content of its
 inputs changes. `make bit` packs the release bitstream only when the
