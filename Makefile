@@ -101,9 +101,10 @@ full: synth
 		echo "hold, seed $$seed"; \
 		python3 syn/check_hold.py $(PNR)/seed$$seed/report.json > $(PNR)/seed$$seed/hold.txt || status=1; \
 		cat $(PNR)/seed$$seed/hold.txt; \
+		echo "clock crossings, seed $$seed"; \
+		python3 syn/check_crossings.py $(PNR)/seed$$seed/report.json > $(PNR)/seed$$seed/crossings.txt || status=1; \
+		cat $(PNR)/seed$$seed/crossings.txt; \
 	done; \
-	python3 syn/check_crossings.py $(PNR)/seed$(SEED)/report.json > $(PNR)/crossings.txt || status=1; \
-	cat $(PNR)/crossings.txt; \
 	$(PACK) --bit $(PNR)/seed$(SEED)/pms_top.bit || status=1; \
 	ls -l $(PNR)/seed$(SEED)/pms_top.bit; \
 	exit $$status

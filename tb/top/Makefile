@@ -49,7 +49,7 @@ NETLIST_PRIMS := $(filter-out %/ecp5_ram_sim.v,$(PRIM_FILES)) $(sort $(wildcard 
 NETLIST_JOBS  ?= 6
 
 # The model is about 270 MB of C++, so it is compiled at -O1, and the code
-# that runs once at -O0, which keeps the build near five minutes.
+# that runs once at -O0, which keeps its compile near six minutes.
 NETLIST_OPT   := OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1
 
 netlist: $(BUILD)/obj_netlist/Vtb_top

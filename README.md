@@ -55,7 +55,7 @@ Other targets, run outside CI:
 
 | Target | Does |
 |---|---|
-| `make full` | synthesis, place and route with the block RAM floorplan and router1 on seeds 1 to 4 side by side (no seed of runs 2026-12-21-d to -f finished routing, after up to 3.8 hours of router1), a placement picture per seed, the timing summary, hold on every seed, clock crossings and packing of the committed seed; it fails at the end if any of them fails |
+| `make full` | synthesis, place and route with the block RAM floorplan and router1 on seeds 1 to 4 side by side (2 hours 22 minutes at 13e2545), a placement picture per seed, the timing summary, hold and clock crossings on every seed and packing of the committed seed; it fails at the end if any of them fails |
 | `make units` | per-unit logic, flip-flop and EBR use from a hierarchical synthesis |
 | `make coverage` | RTL line coverage in Verilator, merged over every run of the top-level regression but the Icarus one and every host link case; fails below 90% (533 s at 13e2545 beside a full-size run) |
 | `make model` | the Murphi models and their planted faults (rumur from apt) |
@@ -70,11 +70,10 @@ committed seed meets timing.
 ## Status
 
 Figures name the commit and the run that made them. The full-size design is
-what was built, simulated, synthesized and placed: twelve expanders, four trees
-of twelve inputs, 32 channels, the gigabit MAC and host engine, nothing
-reduced. Its routing was stopped unfinished at the RTL of this commit
-(runs/2026-12-21-f), and the last completed routing is of the design before
-the MAC (runs/2026-12-21-b).
+what was built, simulated, synthesized, placed and routed: twelve expanders,
+four trees of twelve inputs, 32 channels, the gigabit MAC and host engine,
+nothing reduced. Run 2026-12-21-g routed it on four seeds at the RTL of this
+commit, and it misses core_clk and sram_clk on every seed.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -94,11 +93,11 @@ the MAC (runs/2026-12-21-b).
 | MAC, flash and MDIO out of context, 167 MHz | met | MAC rx_clk 179.5 to 202.3 and sram_clk 181.8 to 185.9 MHz, flash 185.1 to 198.6 MHz and MDIO 281.5 to 285.4 MHz, 3 seeds each (doc/host_engine.rst), 3089024, host RTL unchanged since |
 | Host engine out of context, 167 MHz | met | 200.4, 190.4, 177.5, 189.2 and 184.6 MHz on seeds 1 to 5 (doc/host_engine.rst), 3089024 |
 | Whole design synthesized and packed | done | CI run at 13e2545: 61,650 of 83,640 TRELLIS_COMB (73%), 57,049 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O; 71,423 (85%) before the logic cuts |
-| Place and route of the whole design | placed on four seeds, routing not finished | runs/2026-12-21-f, `make full` at 0ccaf32, the RTL of this commit: placed wire length 591,807 to 594,903; router1 still had 38,549 to 44,555 of about 325,900 arcs to route after 9,615 to 9,944 s when the run was stopped at landing. The same flow on 1bc758e (runs/2026-12-21-e) had 15,695 to 28,069 left after 12,389 to 13,575 s. Last complete routing: runs/2026-12-21-b at 31a1beb, without the MAC |
-| Timing closure of every clock | not met | runs/2026-12-21-f, 0ccaf32, estimates after placement: core_clk 50.2 to 57.1 MHz (90), pin_clk 77.9 to 82.2 (125), sram_clk 72.3 to 85.4 (125), rx_clk 118.3 to 133.3 (125); last routed figures: runs/2026-12-21-b, 31a1beb, core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5, sram_clk 79.8 to 85.7 MHz |
-| Hold | passes on the last routed run | syn/check_hold.py as now written, on the four seeds of runs/2026-12-21-b (31a1beb): no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on the global clocks, the one fabric-clocked endpoint (the reference toggle on `ref_in`) judged by nextpnr alone; no later run finished routing |
-| Routed clock crossings | 1 pair over its bound at 31a1beb, fixed in RTL, not routed again | runs/2026-12-21-b, seed 1: ctl to core 10.04 ns against 8 ns; the snapshot selection is now registered on the source clock (doc/crossings.rst); no later run finished routing |
-| Bitstream | packs at 31a1beb | runs/2026-12-21-b, seed 1: 1,710,937 bytes compressed; it misses timing and is not a release image |
+| Place and route of the whole design | routed on four seeds | runs/2026-12-21-g, `make full` at 13e2545, the RTL of this commit, from a clean clone in 2 hours 22 minutes: placed wire length 575,351 to 581,551, router1 finished in 5,427 to 6,222 s on every seed. At 85% of the logic cells (runs/2026-12-21-f, 0ccaf32) router1 still had 38,549 to 44,555 arcs left after 2.7 hours |
+| Timing closure of every clock | not met | runs/2026-12-21-g, 13e2545, routed: core_clk 80.0 to 83.9 MHz (90) and sram_clk 96.8 to 105.2 (125) miss on every seed; pin_clk 131.5 on seeds 1 and 2 and 116.6 and 108.5 on seeds 3 and 4 (125); rx_clk 144.1 to 162.9 (125) and ctl_clk 143.8 to 150.2 (50) meet |
+| Hold | passes on every seed | syn/check_hold.py on the four seeds of runs/2026-12-21-g (13e2545): no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on the global clocks, the one fabric-clocked endpoint (the reference toggle on `ref_in`) judged by nextpnr alone |
+| Routed clock crossings | pass on every seed | syn/check_crossings.py on the four seeds of runs/2026-12-21-g (13e2545): 18 clock pairs, each within its bound; ctl to core 6.38 to 6.68 ns against 8 ns, which was 10.04 ns in run 2026-12-21-b before the snapshot fix (doc/crossings.rst); the worst path of each pair only (known issue 6) |
+| Bitstream | packs at 13e2545 | runs/2026-12-21-g, seed 1: 1,755,622 bytes compressed; it misses timing and is not a release image |
 
 Per-unit use from `make units` at 13e2545, whose RTL is that of this commit
 (hierarchical synthesis, LUT4 plus two per carry cell and four per
@@ -117,26 +116,26 @@ distributed RAM), against 0ccaf32 before the logic cuts:
 
 ## Known issues
 
-1. **Timing closure is not met, and the complete design has not finished routing.** In run 2026-12-21-f (0ccaf32, the RTL of this commit) every seed placed, but router1 still had 38,549 to 44,555 of its 325,900 arcs to route after 9,615 to 9,944 s when the run was stopped at landing (runs/2026-12-21-f). The same flow on 1bc758e, left to run about twice as long as run 2026-12-21-d, still had 15,695 to 28,069 left after 12,389 to 13,575 s, falling by about 4 arcs per second (runs/2026-12-21-e). The device is 85% full (item 2), so routing is congested, and router1 does not finish within a session. nextpnr's estimates after placement miss every clock but ctl_clk: core_clk 50.2 to 57.1 MHz against 90, pin_clk 77.9 to 82.2 against 125, sram_clk 72.3 to 85.4 against 125, and rx_clk 118.3 to 133.3 against 125 (two seeds miss). In run 2026-12-21-b the routed figures came out 10 to 29 MHz above such estimates, and they were core_clk 70.7 to 72.5, pin_clk 98.1 to 103.5 and sram_clk 79.8 to 85.7 MHz. No worst-path report exists for the complete design, because nextpnr writes it only after routing.
+1. **Timing closure is not met.** Run 2026-12-21-g (13e2545, the RTL of this commit) routed every seed, and core_clk (80.0 to 83.9 MHz against 90) and sram_clk (96.8 to 105.2 against 125) miss on all four, pin_clk (108.5 and 116.6 against 125) on seeds 3 and 4. The worst paths are the same kind on every seed (runs/2026-12-21-g): run control's core-side control crossing half the die into an expander's ten-level generator path; the host engine's fail-record byte select between the fail logger's block RAMs in row 82 and the MAC's in row 22; and the arm and start controls fanning out to the formatters and the left timebase at the edges. Each has a fix in view in the record, none made. Routing finishes at 73% of the logic cells in 1.5 to 1.7 hours of router1. At 85% (runs 2026-12-21-d to -f) it did not finish within a session, so logic growth, including the later field upgrade's tenth per expander, brings that limit back.
 2. **Logic use is above the unit table.** After the logic cuts the design is 59,570 logic cells against the unit table's 47,800 (`make units` at 13e2545) and packs into 73% of the logic cells (61,650 TRELLIS_COMB, CI run at 13e2545), against 69,390 and 85% at 0ccaf32. Every unit but the fail logger still exceeds its estimate: the expanders (18,496 against 18,000), trees (17,404 against 14,000), pin groups (10,872 against 8,000), pattern memory (5,010 against 1,800), host units (4,153 against 3,000) and control units (2,650 against 1,500). The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). The core status snapshot's counter select for a domain in reset (about 360 cells) could go, because a `core_clk` reset clears those counters, but that changes what the register block returns at its own ports and was not done.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
 5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). The host protocol does not cover this case.
-6. **One routed clock crossing check may be unprovable.** syn/check_crossings.py sees only the worst path of each clock pair in the report. With the snapshot multiplexer of the core status snapshot moved onto the source clock, the worst ctl-to-core path may be the quasi-static `start_addr` or `pin_priority`, whose exception is matched by cell names that flattening does not always keep. No routed design has been checked since the change.
+6. **The routed crossing check sees one path per clock pair.** syn/check_crossings.py judges the worst path of each clock pair in nextpnr's report, by the cell names at its ends, which flattening does not always keep. In run 2026-12-21-g every pair's worst path is within the pair's bound on every seed, so every other path of the pair is too, but a pair whose paths have different bounds is judged by the bound of its worst path only.
 7. **LVDS inputs on a 3.3 V bank are not settled.** `ref_in` and `trig_in` are LVDS inputs in bank 7 at 3.3 V VCCIO. The ECP5 and ECP5-5G sysI/O Usage Guide text available here covers only its overview of the differential pairs, so whether the receivers are allowed at that VCCIO could not be confirmed. No 2.5 V bank can take the pair: those banks are on the top and bottom edges, where the Trellis database has no differential input, and nextpnr 0.11.1 or ecppack refuse one there (doc/pins.rst, LVDS inputs off the 3.3 V banks). The remaining option is a board receiver feeding 2.5 V single-ended signals to A2, a dedicated input of PLL A's site, and a bank 4 ball. The constraint check now refuses LVDS off the left and right edges.
 8. **Assumed interface figures.** The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst). The trigger window rests on assumed input register setup and hold. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
-9. **Release checks not run, and coverage is of lines only.** The smoke test on the synthesized netlist has not been run, and the four-seed timing sign-off cannot pass before item 1 is closed. Line coverage (95.9%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage, and no run issues an MDIO frame, so `mdio_master.v` stays at 56.9% (doc/testbench.rst, Line coverage). The four-state Icarus run of the smoke case, which fails on an unknown output after reset, passes in CI.
+9. **Release sign-off cannot pass, and coverage is of lines only.** The four-seed timing sign-off cannot pass before item 1 is closed. The smoke test on the synthesized netlist (`make test-netlist`, outside CI) passes at 71bff60, whose RTL is that of this commit, in two-state Verilator with zero delays, and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (95.9%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage, and no run issues an MDIO frame, so `mdio_master.v` stays at 56.9% (doc/testbench.rst, Line coverage). The four-state Icarus run of the smoke case, which fails on an unknown output after reset, passes in CI.
 10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
 11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. `run_host_link.sh` and `run_case.sh` take a set `COVERAGE_DIR` from the environment as a request for the coverage model, so a planted-fault or regression run started with it set would run that model. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst), and no register was added between the expanders and the trees.
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
 13. **Arm-time corners only partly covered.** Arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). The re-arm cases of the reset runs pass, but no test aims at these cycles.
 14. **Planted faults found gaps.** The stuck free pointer of a prefetch ring (M3) survived every case until `long_program` was added. The host link cases found a real fault in the engine: the previous address of an address change was taken from the address in use, not from the changing request, which the case `address_change_reset` caught and which is fixed since 9571b3a. The pin path's own planted-fault script (tb/unit/pin/faults.py, outside CI) reports 29 of 30: row 21, the read request gated by the `sram_clk` reset in the fail logger, now makes the testbench fail on a record mismatch rather than on its own check, because the reset also blocks reads through the rewind, so the script counts it as not caught. A further reset row was added and is caught.
-15. **CI time was measured only under load.** `make -j5 ci` from a clean checkout with an empty HOME took 22 minutes 32 seconds at 701e5ee, while two full-size runs placed and routed eight seeds on the same 15-core machine (load 11 to 17), against 24 minutes 23 seconds for `make -j3 ci` at 0abe127 in the same conditions. Synthesis of the whole design finished last; alone it takes about 13 minutes (759 s at 6dcfc6e). The regression's Icarus run, 765 s under load, now starts ahead of the Verilator build, and the regression, the planted faults and synthesis start together. No figure on an idle machine was taken.
-16. **Hold is judged without clock network delay.** syn/check_hold.py fails on any hold violation that nextpnr reports after routing, on any clock derived through logic, and on a same-clock minimum arrival below the largest register hold time of the Trellis database (0.33 ns). The database gives every global clock network 0 ns, so skew between the ends of a path on one global clock is never counted (doc/clocks_resets.rst, Hold). The check was run on the four seeds of run 2026-12-21-b only, because no seed of runs 2026-12-21-d to -f finished routing.
+15. **CI time was measured only under load.** `make -j5 ci` from a clean checkout with an empty HOME took 18 minutes 23 seconds at 13e2545, while a full-size run synthesized and began to place four seeds on the same 15-core machine, and 22 minutes 32 seconds at 701e5ee beside two full-size runs. Synthesis of the whole design finishes last. No figure on an idle machine was taken.
+16. **Hold is judged without clock network delay.** syn/check_hold.py fails on any hold violation that nextpnr reports after routing, on any clock derived through logic, and on a same-clock minimum arrival below the largest register hold time of the Trellis database (0.33 ns). The database gives every global clock network 0 ns, so skew between the ends of a path on one global clock is never counted (doc/clocks_resets.rst, Hold). The check passes on the four seeds of runs 2026-12-21-b and 2026-12-21-g.
 17. **Floorplan by block RAM only.** Logic regions were dropped because flattened cell names do not always follow their unit, so the placer is guided only by the 148 block RAM sites of syn/floorplan.py (doc/floorplan.rst).
 18. **Block RAM output register bit order is unproven on hardware.** The prefetch rings, the per-pin FIFOs and the fail buffer read through the DP16KD's output register (rtl/lib/sdp_ram_outreg.v), 48 blocks in all. Its data pins follow Yosys's own DP16KD mapping, while nextpnr's conversion to PDPW16KD places the read halves on the opposite output pins. Simulation cannot tell which is right, and the bitstream was not inspected.
 19. **The rate run's host traffic is light.** Through Ethernet frames the host reads only 0.22 M SRAM words/s during the rate run, against 4.69 M words/s through the former testbench path. The rings never ran dry, because the case needs 45 M words/s of the SRAM's 125 M, so every stall is a full tree input. The fail buffer is read only after the run. The trees run at exactly their full capacity, so a lost decision is never made up.
 20. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states). The pin path's lane registers (8601fcb) make `drained` one `pin_clk` edge later, and in the 42 simulations of the regression at that commit done followed the last event by 92.2 to 222.1 ns. The split by the kind of the last event that doc/interface.rst gives (90 to 130 ns after a drive) was not measured again.
 21. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other.
-22. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script, and the full design has not routed since it changed, so its timing is unmeasured. The six-level paths that the rework removed were found with a LUT-depth listing that is not in the repository (doc/host_engine.rst, Results).
+22. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script. In run 2026-12-21-g no clock's worst path runs through it. The six-level paths that the rework removed were found with a LUT-depth listing that is not in the repository (doc/host_engine.rst, Results).
 23. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block were run side by side on testbench or random stimulus with no mismatch, in scripts that are not in the repository. Yosys equivalence proved the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their earlier RTL, except the engine's response header sum. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare, the register block's selects and run control's error address keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst).
