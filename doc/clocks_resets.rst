@@ -255,3 +255,9 @@ toggle is the only fabric-clocked endpoint.
 The worst endpoint on ``core_clk`` is a tree FIFO pointer register into the
 address of its block RAM on every seed. The skew of the global networks is
 not in any database read here, so whether 0.083 ns covers it is unchecked.
+
+On the four seeds of run 2026-12-21-g (13e2545), after the logic cuts, the
+check passes again with no hold violation from nextpnr. The smallest
+minimum arrival is 0.413 ns on ``core_clk`` on every seed, on ``pin_clk`` on
+seed 2 and on ``sram_clk`` on seed 1, each a pointer register into its block
+RAM's address. Every other clock and seed gives 0.632 to 0.640 ns.

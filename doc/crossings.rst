@@ -240,8 +240,10 @@ counter, and each has the 8 ns bound of its receiving clock.
 Out of context the largest routed delays were 1.96 ns (core to sram) and
 1.20 ns (sram to core) in the pattern memory, and 2.55 ns (core to pin),
 2.82 ns (pin to core), 5.07 ns (pin to sram) and 1.17 ns (sram to pin) in the
-pin path. The full-size routed figures belong to a routed run, which
-syn/check_crossings.py reads.
+pin path. In the full-size run 2026-12-21-g (13e2545) every one of the 18
+clock pairs is within its bound on all four seeds. The closest are ``ctl`` to
+``core`` at 6.38 to 6.68 ns, ``ctl`` to ``pin`` at 6.32 to 6.63 ns and ``pin``
+to ``sram`` at 5.17 to 6.59 ns, each against 8 ns (runs/).
 
 Done is decided on ``pin_clk`` from three flags that cross separately. The
 core side's ``core_finished`` needs 64 quiet core cycles, so a group that has

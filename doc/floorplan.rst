@@ -62,9 +62,16 @@ to 503,050 against run 2026-12-20-c, and the trees' own nets from 9.2 to 3.7
 tiles on average (syn/wire_breakdown.py). Router2 still stopped at about
 8,000 overused wires on that placement, and router1 routes it. With router1
 every seed of run 2026-12-21-b routed in 66 to 73 minutes (runs/). With the
-MAC, the host engine and the pin path's output registers the device holds
+MAC, the host engine and the pin path's output registers the device held
 85% of its logic cells, and router1 did not finish on any seed of runs
-2026-12-21-d to -f in the time a session gives it.
+2026-12-21-d to -f in the time a session gives it. After the logic cuts it
+holds 73%, and every seed of run 2026-12-21-g routed in 1.5 to 1.7 hours of
+router1.
+
+In that run the fail logger's blocks in row 82 and the MAC's in row 22 put
+the host engine across the die, because it reads the one and writes the
+other, and its fail-record byte select sets the sram_clk figure on every
+seed (runs/).
 
 The units that no block RAM anchors are placed where their wiring pulls them.
 In run 2026-12-21-b the bring-up link sat by the RGMII pins at the bottom
