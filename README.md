@@ -31,9 +31,10 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. It runs the following, five at a time, with synthesis,
-the top-level regression and the planted faults started first because they
-are the longest:
+what is missing. From a clean checkout with an empty HOME it took 12 minutes
+14 seconds at c46f690 on an otherwise idle machine. It runs the following,
+five at a time, with synthesis, the top-level regression and the planted
+faults started first because they are the longest:
 
 * `make lint`: Verilator `-Wall` on the whole design;
 * `make check-constraints`: every port has its site and I/O standard in a bank
@@ -130,12 +131,11 @@ distributed RAM), against 0ccaf32 before the logic cuts:
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
 13. **Arm-time corners only partly covered.** Arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). The re-arm cases of the reset runs pass, but no test aims at these cycles.
 14. **Planted faults found gaps.** The stuck free pointer of a prefetch ring (M3) survived every case until `long_program` was added. The host link cases found a real fault in the engine: the previous address of an address change was taken from the address in use, not from the changing request, which the case `address_change_reset` caught and which is fixed since 9571b3a. The pin path's own planted-fault script (tb/unit/pin/faults.py, outside CI) reports 29 of 30: row 21, the read request gated by the `sram_clk` reset in the fail logger, now makes the testbench fail on a record mismatch rather than on its own check, because the reset also blocks reads through the rewind, so the script counts it as not caught. A further reset row was added and is caught.
-15. **CI time was measured only under load.** `make -j5 ci` from a clean checkout with an empty HOME took 18 minutes 23 seconds at 13e2545, while a full-size run synthesized and began to place four seeds on the same 15-core machine, and 22 minutes 32 seconds at 701e5ee beside two full-size runs. Synthesis of the whole design finishes last. No figure on an idle machine was taken.
-16. **Hold is judged without clock network delay.** syn/check_hold.py fails on any hold violation that nextpnr reports after routing, on any clock derived through logic, and on a same-clock minimum arrival below the largest register hold time of the Trellis database (0.33 ns). The database gives every global clock network 0 ns, so skew between the ends of a path on one global clock is never counted (doc/clocks_resets.rst, Hold). The check passes on the four seeds of runs 2026-12-21-b and 2026-12-21-g.
-17. **Floorplan by block RAM only.** Logic regions were dropped because flattened cell names do not always follow their unit, so the placer is guided only by the 148 block RAM sites of syn/floorplan.py (doc/floorplan.rst).
-18. **Block RAM output register bit order is unproven on hardware.** The prefetch rings, the per-pin FIFOs and the fail buffer read through the DP16KD's output register (rtl/lib/sdp_ram_outreg.v), 48 blocks in all. Its data pins follow Yosys's own DP16KD mapping, while nextpnr's conversion to PDPW16KD places the read halves on the opposite output pins. Simulation cannot tell which is right, and the bitstream was not inspected.
-19. **The rate run's host traffic is light.** Through Ethernet frames the host reads only 0.22 M SRAM words/s during the rate run, against 4.69 M words/s through the former testbench path. The rings never ran dry, because the case needs 45 M words/s of the SRAM's 125 M, so every stall is a full tree input. The fail buffer is read only after the run. The trees run at exactly their full capacity, so a lost decision is never made up.
-20. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states). The pin path's lane registers (8601fcb) make `drained` one `pin_clk` edge later, and in the 42 simulations of the regression at that commit done followed the last event by 92.2 to 222.1 ns. The split by the kind of the last event that doc/interface.rst gives (90 to 130 ns after a drive) was not measured again.
-21. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other. The netlist's block RAM model (tb/netlist/ecp5_ebr_sim.v) repeats the DP16KD port list of the testbench's own RAM model, and its check instantiates the same memory set twice, once from the RTL and once on the model.
-22. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script. In run 2026-12-21-g no clock's worst path runs through it. The six-level paths that the rework removed were found with a LUT-depth listing that is not in the repository (doc/host_engine.rst, Results).
-23. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block were run side by side on testbench or random stimulus with no mismatch, in scripts that are not in the repository. Yosys equivalence proved the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their earlier RTL, except the engine's response header sum. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare, the register block's selects and run control's error address keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst).
+15. **Hold is judged without clock network delay.** syn/check_hold.py fails on any hold violation that nextpnr reports after routing, on any clock derived through logic, and on a same-clock minimum arrival below the largest register hold time of the Trellis database (0.33 ns). The database gives every global clock network 0 ns, so skew between the ends of a path on one global clock is never counted (doc/clocks_resets.rst, Hold). The check passes on the four seeds of runs 2026-12-21-b and 2026-12-21-g.
+16. **Floorplan by block RAM only.** Logic regions were dropped because flattened cell names do not always follow their unit, so the placer is guided only by the 148 block RAM sites of syn/floorplan.py (doc/floorplan.rst).
+17. **Block RAM output register bit order is unproven on hardware.** The prefetch rings, the per-pin FIFOs and the fail buffer read through the DP16KD's output register (rtl/lib/sdp_ram_outreg.v), 48 blocks in all. Its data pins follow Yosys's own DP16KD mapping, while nextpnr's conversion to PDPW16KD places the read halves on the opposite output pins. Simulation cannot tell which is right, and the bitstream was not inspected.
+18. **The rate run's host traffic is light.** Through Ethernet frames the host reads only 0.22 M SRAM words/s during the rate run, against 4.69 M words/s through the former testbench path. The rings never ran dry, because the case needs 45 M words/s of the SRAM's 125 M, so every stall is a full tree input. The fail buffer is read only after the run. The trees run at exactly their full capacity, so a lost decision is never made up.
+19. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states). The pin path's lane registers (8601fcb) make `drained` one `pin_clk` edge later, and in the 42 simulations of the regression at that commit done followed the last event by 92.2 to 222.1 ns. The split by the kind of the last event that doc/interface.rst gives (90 to 130 ns after a drive) was not measured again.
+20. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other. The netlist's block RAM model (tb/netlist/ecp5_ebr_sim.v) repeats the DP16KD port list of the testbench's own RAM model, and its check instantiates the same memory set twice, once from the RTL and once on the model.
+21. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script. In run 2026-12-21-g no clock's worst path runs through it. The six-level paths that the rework removed were found with a LUT-depth listing that is not in the repository (doc/host_engine.rst, Results).
+22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block were run side by side on testbench or random stimulus with no mismatch, in scripts that are not in the repository. Yosys equivalence proved the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their earlier RTL, except the engine's response header sum. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare, the register block's selects and run control's error address keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst).
