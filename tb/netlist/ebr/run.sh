@@ -3,7 +3,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/ebr_check
 model=${1:-$root/tb/netlist/ecp5_ebr_sim.v}     # a copy with a planted fault can stand in
-cells=$out/ecp5_cells.v
+cells=$out/netlist_cells/ecp5_cells.v
 mkdir -p "$out"
 
 # SYNTHESIS
@@ -12,8 +12,7 @@ yosys -q -l "$out/yosys.log" -p "read_verilog -I $root/rtl/lib $root/rtl/lib/sdp
     write_verilog -noattr $out/ebr_set_netlist.v"
 
 # CELL MODELS
-datdir=$(yosys-config --datdir)/ecp5
-{ echo '`define NO_INCLUDES'; sed '/^(\* keep \*)$/,/^endmodule/d' "$datdir/common_sim.vh"; cat "$datdir/ccu2c_sim.vh"; } > "$cells"
+make -s -f "$root/tb/top/Makefile" BUILD="$out" "$cells"
 
 # SIMULATION
 iverilog -g2012 -o "$out/tb_ebr.vvp" -s tb_ebr -I"$root/rtl/lib" "$root/tb/netlist/ebr/tb_ebr.v" \
