@@ -5,12 +5,22 @@ The top-level testbench (``tb_top`` in tb/top) drives the real ``pms_top`` on
 its ports, runs one case folder built by the reference model, and writes the
 observed files that ``python3 -m pms.case compare`` checks against the
 expected ones (Data formats, Case files). Every host access is a frame on the
-RGMII pins. Beside the ports the testbench uses four kinds of internal names:
-``sram_clk``, which paces its waits, the five domain resets, which only the
-reset cases read, the command port of ``host_port``, which must stay quiet
-while the domain behind it is in reset, and the RAM level of every tree input
-FIFO, which is checked never to take a write at 512 entries. The last two
-checks are left out when ``TB_NETLIST`` is defined.
+RGMII pins. Beside the ports the testbench reads internal names of the
+design:
+
+* ``sram_clk``, which paces its waits, and the five domain resets, which the
+  reset cases read;
+* the command port of ``host_port``, which must stay quiet while the domain
+  behind it is in reset;
+* the RAM level of every tree input FIFO, which is checked never to take a
+  write at 512 entries;
+* ``run_state``, ``pin_ready``, ``pin_running``, ``ctl_por_rst`` and each
+  formatter's ``fire``, against which the LEDs, ``trig_out`` and the done
+  bound are checked;
+* the ring pops and the tree outputs, which only the rate figures count.
+
+Every check but those on the clock and the resets is left out when
+``TB_NETLIST`` is defined (Netlist smoke test).
 
 Structure
 ---------
