@@ -268,7 +268,9 @@ Rates
 -----
 
 Measured in the unit testbench with a ring that never stalls and FIFOs that
-never fill:
+never fill, with seed 1 as ``make test-expander`` runs it (commit 0db3389).
+The serial program is drawn from the seed, so its event count changes with
+it:
 
 .. list-table::
    :header-rows: 1
