@@ -173,17 +173,24 @@ module pms_top #(
     wire        trig_early_seen;
     wire        core_arm;
     wire        core_abort;
+    wire [11:0] core_abort_exp;
     wire [31:0] error_info;
     wire        trig_sample;
     wire        pin_arm;
     wire        pin_abort;
-    wire        start;
+    wire [3:0]  pin_arm_group;
+    wire [3:0]  pin_abort_group;
+    wire [1:0]  pin_arm_side;
+    wire [1:0]  pin_abort_side;
+    wire [1:0]  start_side;
     wire        pin_running;
     wire        pin_ready;
     wire [4:0]  late_pin;
     wire        sram_arm;
     wire        sram_abort;
 
+    // start itself is left open: the timebases take start_side, its copies.
+    /* verilator lint_off PINCONNECTEMPTY */
     run_control #(
         .PIN_PATH_LATENCY (PIN_PATH_LATENCY),
         .START_LATENCY    (START_LATENCY)
@@ -215,6 +222,7 @@ module pms_top #(
         .group_active      (group_active),
         .core_arm          (core_arm),
         .core_abort        (core_abort),
+        .core_abort_exp    (core_abort_exp),
         .error_info        (error_info),
         .pin_clk           (pin_clk),
         .pin_rst           (pin_rst),
@@ -227,7 +235,12 @@ module pms_top #(
         .fail_published    (fail_published),
         .pin_arm           (pin_arm),
         .pin_abort         (pin_abort),
-        .start             (start),
+        .start             (),
+        .pin_arm_group     (pin_arm_group),
+        .pin_abort_group   (pin_abort_group),
+        .pin_arm_side      (pin_arm_side),
+        .pin_abort_side    (pin_abort_side),
+        .start_side        (start_side),
         .pin_running       (pin_running),
         .pin_ready         (pin_ready),
         .late_pin          (late_pin),
@@ -236,6 +249,7 @@ module pms_top #(
         .sram_arm          (sram_arm),
         .sram_abort        (sram_abort)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // HOST MAC
     wire [7:0]   rx_data;
@@ -616,7 +630,7 @@ module pms_top #(
                 .core_rst           (core_rst),
                 .arm                (core_arm),
                 .start_addr         (start_addr[21*e +: 21]),
-                .abort              (core_abort),
+                .abort              (core_abort_exp[e]),
                 .ring_valid         (ring_valid[e]),
                 .ring_word          (ring_word[36*e +: 36]),
                 .ring_pop           (ring_pop[e]),
@@ -688,8 +702,8 @@ module pms_top #(
                 .active         (group_active[g]),
                 .pin_clk        (pin_clk),
                 .pin_rst        (pin_rst),
-                .pin_arm        (pin_arm),
-                .pin_abort      (pin_abort),
+                .pin_arm        (pin_arm_group[g]),
+                .pin_abort      (pin_abort_group[g]),
                 .pin_time       (g < 2 ? pin_time_left : pin_time_right),
                 .running        (g < 2 ? running_left : running_right),
                 .drive_data     (drive_data[8*g +: 8]),
@@ -713,9 +727,9 @@ module pms_top #(
     pin_timebase u_timebase_left (
         .pin_clk   (pin_clk),
         .pin_rst   (pin_rst),
-        .pin_arm   (pin_arm),
-        .start     (start),
-        .pin_abort (pin_abort),
+        .pin_arm   (pin_arm_side[0]),
+        .start     (start_side[0]),
+        .pin_abort (pin_abort_side[0]),
         .pin_time  (pin_time_left),
         .running   (running_left),
         .core_clk  (core_clk),
@@ -728,9 +742,9 @@ module pms_top #(
     pin_timebase u_timebase_right (
         .pin_clk   (pin_clk),
         .pin_rst   (pin_rst),
-        .pin_arm   (pin_arm),
-        .start     (start),
-        .pin_abort (pin_abort),
+        .pin_arm   (pin_arm_side[1]),
+        .start     (start_side[1]),
+        .pin_abort (pin_abort_side[1]),
         .pin_time  (pin_time_right),
         .running   (running_right),
         .core_clk  (core_clk),

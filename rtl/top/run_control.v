@@ -33,6 +33,7 @@ module run_control #(
     input  wire [3:0]        group_active,
     output reg               core_arm,
     output wire              core_abort,
+    output wire [11:0]       core_abort_exp,   // copies of core_abort, one beside each expander
     output reg  [31:0]       error_info,
 
     // PIN DOMAIN
@@ -48,6 +49,11 @@ module run_control #(
     output reg               pin_arm,
     output wire              pin_abort,
     output wire              start,
+    output wire [3:0]        pin_arm_group,    // copies of pin_arm, one per pin group
+    output wire [3:0]        pin_abort_group,  // copies of pin_abort, one per pin group
+    output wire [1:0]        pin_arm_side,     // copies for the left and right timebases
+    output wire [1:0]        pin_abort_side,
+    output wire [1:0]        start_side,
     output reg               pin_running,
     output reg               pin_ready,
     output reg  [4:0]        late_pin,
@@ -90,11 +96,22 @@ module run_control #(
     reg  core_parity;
     reg  error_held;
 
-    sync_bits #(.WIDTH(2)) core_sync (
+    sync_bits #(.WIDTH(1)) core_sync (
         .clk      (core_clk),
         .rst      (core_rst),
-        .async_in ({abort_net, run_active}),
-        .sync_out ({core_abort, core_run_sync})
+        .async_in (run_active),
+        .sync_out (core_run_sync)
+    );
+
+    // The expanders take the abort into their run enable, which sits at the
+    // head of their longest paths, and they are spread over the whole die. Each
+    // gets its own second synchronizer stage, equal to core_abort on every
+    // cycle.
+    sync_fanout #(.COPIES(13)) core_abort_sync (
+        .clk      (core_clk),
+        .rst      (core_rst),
+        .async_in (abort_net),
+        .sync_out ({core_abort_exp, core_abort})
     );
 
     wire core_moving = |tree_active | |group_active | ~&exp_quiet;
@@ -189,11 +206,29 @@ module run_control #(
     reg  pin_drained;
     reg  pin_done;
 
-    sync_bits #(.WIDTH(4)) pin_sync (
+    sync_bits #(.WIDTH(3)) pin_sync (
         .clk      (pin_clk),
         .rst      (pin_rst),
-        .async_in ({core_finished, core_ready, abort_net, run_active}),
-        .sync_out ({pin_finished_sync, pin_ready_sync, pin_abort, pin_run_sync})
+        .async_in ({core_finished, core_ready, run_active}),
+        .sync_out ({pin_finished_sync, pin_ready_sync, pin_run_sync})
+    );
+
+    // The pin groups and the two timebases sit at the die edges. Each takes
+    // arm, abort and start from registers of its own, which equal pin_arm,
+    // pin_abort and start on every cycle, so no control net crosses the die
+    // inside a cycle that also holds logic.
+    sync_fanout #(.COPIES(7)) pin_abort_sync (
+        .clk      (pin_clk),
+        .rst      (pin_rst),
+        .async_in (abort_net),
+        .sync_out ({pin_abort_side, pin_abort_group, pin_abort})
+    );
+
+    reg_copies #(.COPIES(6)) pin_arm_copies (
+        .clk (pin_clk),
+        .rst (pin_rst),
+        .d   (pin_run_sync & ~pin_run_q),
+        .q   ({pin_arm_side, pin_arm_group})
     );
 
     wire accept_slot = phase_good && ref_phase == 3'd2;
@@ -283,6 +318,29 @@ module run_control #(
         end
 
     assign start = start_chain[START_DELAY] & ~pin_abort;
+
+    // The last start stage repeated for each timebase
+    wire [1:0] start_last;
+
+    generate
+        if (START_DELAY == 0) begin : start_first
+            reg_copies #(.COPIES(2)) start_copies (
+                .clk (pin_clk),
+                .rst (pin_rst),
+                .d   (launch),
+                .q   (start_last)
+            );
+        end else begin : start_later
+            reg_copies #(.COPIES(2)) start_copies (
+                .clk (pin_clk),
+                .rst (pin_rst),
+                .d   (start_chain[START_DELAY-1]),
+                .q   (start_last)
+            );
+        end
+    endgenerate
+
+    assign start_side = start_last & ~pin_abort_side;
 
     // SRAM SIDE
     wire sram_run_sync;

@@ -120,11 +120,17 @@ module tb_top_control;
     wire        trig_early_seen;
     wire        core_arm;
     wire        core_abort;
+    wire [11:0] core_abort_exp;
     wire [31:0] error_info;
     wire        trig_sample;
     wire        pin_arm;
     wire        pin_abort;
     wire        start;
+    wire [3:0]  pin_arm_group;
+    wire [3:0]  pin_abort_group;
+    wire [1:0]  pin_arm_side;
+    wire [1:0]  pin_abort_side;
+    wire [1:0]  start_side;
     wire        pin_running;
     wire        pin_ready;
     wire [4:0]  late_pin;
@@ -162,6 +168,7 @@ module tb_top_control;
         .group_active      (group_active),
         .core_arm          (core_arm),
         .core_abort        (core_abort),
+        .core_abort_exp    (core_abort_exp),
         .error_info        (error_info),
         .pin_clk           (pin_clk),
         .pin_rst           (pin_rst),
@@ -175,6 +182,11 @@ module tb_top_control;
         .pin_arm           (pin_arm),
         .pin_abort         (pin_abort),
         .start             (start),
+        .pin_arm_group     (pin_arm_group),
+        .pin_abort_group   (pin_abort_group),
+        .pin_arm_side      (pin_arm_side),
+        .pin_abort_side    (pin_abort_side),
+        .start_side        (start_side),
         .pin_running       (pin_running),
         .pin_ready         (pin_ready),
         .late_pin          (late_pin),
@@ -347,6 +359,39 @@ module tb_top_control;
 
     // HOST ACCESS
     integer errors = 0;
+
+    // CONTROL COPIES
+    // Run control gives the expanders, pin groups and timebases their own
+    // registers for abort, arm and start. Each copy must equal the signal it
+    // stands for on every cycle, which this compares at every edge. The counts
+    // show that the copies were seen high.
+    integer copy_errors     = 0;
+    integer core_abort_high = 0;
+    integer pin_abort_high  = 0;
+    integer pin_arm_high    = 0;
+    integer start_high      = 0;
+
+    always @(posedge core_clk) begin
+        if (core_abort_exp !== {12{core_abort}})
+            copy_errors = copy_errors + 1;
+        if (core_abort)
+            core_abort_high = core_abort_high + 1;
+    end
+
+    always @(posedge pin_clk) begin
+        if (pin_abort_group !== {4{pin_abort}} || pin_abort_side !== {2{pin_abort}})
+            copy_errors = copy_errors + 1;
+        if (pin_arm_group !== {4{pin_arm}} || pin_arm_side !== {2{pin_arm}})
+            copy_errors = copy_errors + 1;
+        if (start_side !== {2{start}})
+            copy_errors = copy_errors + 1;
+        if (pin_abort)
+            pin_abort_high = pin_abort_high + 1;
+        if (pin_arm)
+            pin_arm_high = pin_arm_high + 1;
+        if (start)
+            start_high = start_high + 1;
+    end
     reg [35:0]  read_data;
     reg [1:0]   read_status;
 
@@ -653,6 +698,12 @@ module tb_top_control;
         run_to_start(12.0);
         check(enable_rise - trigger_edge > 207.9 && enable_rise - trigger_edge < 208.1,
               "fixed latency after the second reference return");
+
+        $display("control copies: %0d mismatches; core abort high %0d cycles, pin abort %0d, pin arm %0d, start %0d",
+                 copy_errors, core_abort_high, pin_abort_high, pin_arm_high, start_high);
+        check(copy_errors == 0, "control copies equal their signals on every cycle");
+        check(core_abort_high > 0 && pin_abort_high > 0 && pin_arm_high > 0 && start_high > 0,
+              "every copied control was seen high");
 
         if (errors == 0)
             $display("PASS");
