@@ -108,27 +108,21 @@ module regs #(
     wire is_config   = is_start || is_priority;
 
     // START_ADDR read back
-    // A one-hot AND-OR over kept pair terms, so each pair takes one LUT
-    // instead of being merged into a deeper multiplexer.
-    wire [11:0]  start_hit;
-    (* keep *)
-    wire [125:0] start_pair;
-    wire [20:0]  start_read;
+    wire [11:0] start_hit;
+    wire [20:0] start_read;
 
     genvar slot;
     generate
         for (slot = 0; slot < 12; slot = slot + 1) begin : hit
             assign start_hit[slot] = (host_addr[5:2] == slot);
         end
-        for (slot = 0; slot < 6; slot = slot + 1) begin : pair
-            assign start_pair[21*slot +: 21] =
-                (start_addr[21*(2*slot)   +: 21] & {21{start_hit[2*slot]}}) |
-                (start_addr[21*(2*slot+1) +: 21] & {21{start_hit[2*slot+1]}});
-        end
     endgenerate
 
-    assign start_read = start_pair[0 +: 21] | start_pair[21 +: 21] | start_pair[42 +: 21] |
-                        start_pair[63 +: 21] | start_pair[84 +: 21] | start_pair[105 +: 21];
+    pair_select #(.WIDTH(21), .ENTRIES(12)) start_select (
+        .data (start_addr),
+        .hit  (start_hit),
+        .out  (start_read)
+    );
 
     reg        refused;
     reg        known;

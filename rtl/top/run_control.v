@@ -117,13 +117,10 @@ module run_control #(
     wire core_moving = |tree_active | |group_active | ~&exp_quiet;
     wire idle_full   = (idle_count == 7'd64);
 
-    // Lowest-numbered expander with an error
-    // The address is picked by a one-hot AND-OR. The pair terms are kept, so
-    // that each takes one LUT instead of being merged into a deeper tree.
+    // Lowest-numbered expander with an error, its address picked by a one-hot
+    // AND-OR
     wire [11:0] error_any = exp_program_error | exp_parity_error;
     wire [11:0] error_first;
-    (* keep *)
-    wire [125:0] error_pair;
     wire [20:0] error_addr;
     reg  [3:0]  error_index;
     integer     index;
@@ -137,15 +134,13 @@ module run_control #(
                 assign error_first[entry] = error_any[entry] & ~|error_any[entry-1:0];
             end
         end
-        for (entry = 0; entry < 6; entry = entry + 1) begin : pair
-            assign error_pair[21*entry +: 21] =
-                (exp_error_addr[21*(2*entry)   +: 21] & {21{error_first[2*entry]}}) |
-                (exp_error_addr[21*(2*entry+1) +: 21] & {21{error_first[2*entry+1]}});
-        end
     endgenerate
 
-    assign error_addr = error_pair[0 +: 21] | error_pair[21 +: 21] | error_pair[42 +: 21] |
-                        error_pair[63 +: 21] | error_pair[84 +: 21] | error_pair[105 +: 21];
+    pair_select #(.WIDTH(21), .ENTRIES(12)) error_select (
+        .data (exp_error_addr),
+        .hit  (error_first),
+        .out  (error_addr)
+    );
 
     always @(*) begin
         error_index = 4'd0;
