@@ -114,6 +114,13 @@ module flash_spi #(
     );
 
     // INPUT REGISTERS
+    // The engine sits far from the flash pins, so the operation request passes
+    // two registers: the first by the engine, the second by the logic it
+    // starts. The write bytes, which the flash requests one at a time, pass one.
+    reg        op_valid_near;
+    reg [2:0]  op_near;
+    reg [23:0] address_near;
+    reg [10:0] count_near;
     reg        op_valid_in;
     reg        op_valid_last;
     reg [2:0]  op_in;
@@ -125,6 +132,10 @@ module flash_spi #(
 
     always @(posedge sram_clk or posedge sram_rst)
         if (sram_rst) begin
+            op_valid_near  <= 1'b0;
+            op_near        <= 3'd0;
+            address_near   <= 24'd0;
+            count_near     <= 11'd0;
             op_valid_in    <= 1'b0;
             op_valid_last  <= 1'b0;
             op_in          <= 3'd0;
@@ -134,11 +145,15 @@ module flash_spi #(
             write_data_in  <= 8'd0;
             reboot_in      <= 1'b0;
         end else begin
-            op_valid_in    <= op_valid;
+            op_valid_near  <= op_valid;
+            op_near        <= op;
+            address_near   <= op_address;
+            count_near     <= op_count;
+            op_valid_in    <= op_valid_near;
             op_valid_last  <= op_valid_in;
-            op_in          <= op;
-            address_in     <= op_address;
-            count_in       <= op_count;
+            op_in          <= op_near;
+            address_in     <= address_near;
+            count_in       <= count_near;
             write_valid_in <= write_valid;
             write_data_in  <= write_data;
             reboot_in      <= reboot;

@@ -332,8 +332,11 @@ module host_engine (
     reg          record_more;               // record_left not zero
 
     // fail_record comes straight from a block RAM output, so it is taken into
-    // a register before the byte selection. The selection is left open outside
-    // record_left 1 to 18, which keeps it a plain five-level multiplexer.
+    // a register, which then shifts up one byte for every byte written. The
+    // byte written is always the top one, so no selection on record_left
+    // lies between the fail logger's block RAMs and the transmit buffer's.
+    // record_hold equals the loaded record shifted up by 18 - record_left
+    // bytes, as both are set only on loading and change together.
     reg  [143:0] record_hold;
 
     // STATUS BLOCK AND FAIL-BUFFER READ HEADER
@@ -851,7 +854,8 @@ module host_engine (
             end else if (record_more) begin
                 tx_write      <= 1'b1;
                 tx_write_addr <= {half, write_addr};
-                tx_write_data <= record_hold[8 * record_left - 1 -: 8];
+                tx_write_data <= record_hold[143:136];
+                record_hold   <= {record_hold[135:0], 8'd0};
                 record_left   <= record_left - 5'd1;
                 write_addr    <= write_addr + 11'd1;
             end else if (header_valid_3) begin

@@ -62,6 +62,13 @@ module mdio_master #(
     );
 
     // INPUT REGISTERS
+    // Each request passes two registers, the first by the engine and the
+    // second by the frame logic near the pins.
+    reg        start_near;
+    reg        read_near;
+    reg [4:0]  phy_near;
+    reg [4:0]  register_near;
+    reg [15:0] write_data_near;
     reg        start_in;
     reg        read_in;
     reg [4:0]  phy_in;
@@ -71,6 +78,11 @@ module mdio_master #(
 
     always @(posedge sram_clk or posedge sram_rst)
         if (sram_rst) begin
+            start_near       <= 1'b0;
+            read_near        <= 1'b0;
+            phy_near         <= 5'd0;
+            register_near    <= 5'd0;
+            write_data_near  <= 16'd0;
             start_in         <= 1'b0;
             read_in          <= 1'b0;
             phy_in           <= 5'd0;
@@ -78,11 +90,16 @@ module mdio_master #(
             write_data_in    <= 16'd0;
             reset_request_in <= 1'b0;
         end else begin
-            start_in         <= mdio_start;
-            read_in          <= mdio_read;
-            phy_in           <= mdio_phy;
-            register_in      <= mdio_register;
-            write_data_in    <= mdio_write_data;
+            start_near       <= mdio_start;
+            read_near        <= mdio_read;
+            phy_near         <= mdio_phy;
+            register_near    <= mdio_register;
+            write_data_near  <= mdio_write_data;
+            start_in         <= start_near;
+            read_in          <= read_near;
+            phy_in           <= phy_near;
+            register_in      <= register_near;
+            write_data_in    <= write_data_near;
             reset_request_in <= phy_reset_request;
         end
 
