@@ -86,7 +86,11 @@ The previous phase-2 sample is 24 ns before the edge, so a trigger that the
 backplane launches on the reference edge is accepted at the same sample when
 it arrives from 24 ns before the edge (plus the register's hold time) to 16 ns
 after it (less the setup time). The input register's setup and hold and the
-board skew are assumed figures (see the timing budgets).
+board skew are assumed figures. The reference and the trigger reach their
+balls through two channels of one board LVDS receiver, so the window moves
+with the reference edge that PLL A aligns ``pin_clk`` to and loses only the
+skew between the channels, an assumed 0.5 ns (Pin and bank plan, Backplane
+reference and start trigger).
 
 The first edge at pattern time 0 leaves its output I/O register 24 pin ticks
 (192 ns) after the accepted sample edge. This ``START_LATENCY`` covers the

@@ -5,8 +5,10 @@ Every top-level port has a ball and an I/O standard in syn/pms_top.lpf. The
 file is written by syn/pinplan.py from the Trellis database of the
 LFE5U-85F in CABGA554, so a change of plan is made in the script and the LPF
 is generated again. The script checks that every LVCMOS port sits in a bank
-of its voltage, that the LVDS inputs sit on the left or right edge and that
-the channels keep to their side.
+of its voltage, that no LVDS input sits on the top or bottom edge or in a
+3.3 V bank, and that the channels keep to their side. The design has no LVDS
+input: the backplane pairs end in a board receiver (Backplane reference and
+start trigger, below).
 
 Banks
 -----
@@ -23,8 +25,7 @@ Bank 8 holds the configuration flash at 3.3 V.
 * Bottom bank 4 carries RGMII transmit, MDC, MDIO and the PHY reset.
 * Bottom bank 8 carries the flash and the PROGRAMN drive.
 
-The counts below are balls used against balls bonded in this package. The
-complement balls of the two LVDS inputs count as used.
+The counts below are balls used against balls bonded in this package.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +76,7 @@ complement balls of the two LVDS inputs count as used.
      - left
      - 3.3 V
      - 30
-     - 32
+     - 30
      - 32
    * - 8
      - bottom
@@ -84,8 +85,8 @@ complement balls of the two LVDS inputs count as used.
      - 6
      - 13
 
-By side, the left uses 73 of 80 balls, the right 68 of 80, the top 69 of
-72, bank 4 uses 9 of 14 and bank 8 uses 6 of 13. The 223 port bits take 225
+By side, the left uses 71 of 80 balls, the right 68 of 80, the top 69 of
+72, bank 4 uses 9 of 14 and bank 8 uses 6 of 13. The 223 port bits take 223
 of the 259 user balls.
 
 Clock and special pins
@@ -104,26 +105,33 @@ Clock and special pins
   W3 stays free for a single-ended signal.
 * ``rgmii_rxc`` is on A12, PCLKT0_0 in bank 0, a primary clock input.
   ``rgmii_rx_ctl`` and ``rgmii_rxd`` take the nearest bank 0 balls.
-* ``ref_in`` and ``trig_in`` are LVDS inputs on true and complement pairs
-  (C2 with C1, C4 with C3), in bank 7 beside 3.3 V LVCMOS. nextpnr accepts
-  this mix. That the LVDS receivers work at a VCCIO of 3.3 V is an assumed
-  figure, to be confirmed against the device's I/O guide. Termination is on
-  the board.
+* ``ref_in`` (C2) and ``trig_in`` (C4) are LVCMOS33 inputs driven by the
+  board's LVDS receiver (next section). C1 and C3, their former complement
+  balls, are free.
 
 Each channel takes the four balls of one I/O row (pads A to D), in the order
 drive, enable, comparator high and comparator low, so the four I/O registers
 of a channel sit together.
 
-LVDS inputs off the 3.3 V banks
--------------------------------
+Backplane reference and start trigger
+-------------------------------------
 
-A 2.5 V bank would settle the VCCIO question, but every 2.5 V bank is on the
-top or bottom edge, and the flow cannot build a differential input there.
-The two LVDS inputs therefore stay in bank 7.
+The backplane carries the reference and the start trigger as LVDS pairs. A
+receiver on the board, with a 3.3 V supply and both pairs in one package,
+terminates them and drives ``ref_in`` and ``trig_in`` as LVCMOS33 into
+bank 7. The FPGA takes no differential input.
 
-* The Trellis database has a differential input setting (``INPUT_LVDS``)
-  only in the I/O tiles of the left and right edges. The top and bottom
-  tiles offer single-ended inputs and differential outputs.
+The pairs were first planned as LVDS inputs in bank 7. Whether the device's
+LVDS input buffer may be used in a bank at a VCCIO of 3.3 V could not be
+settled: the ECP5 and ECP5-5G sysI/O Usage Guide, the family's I/O guide, is
+reachable here only as its overview of the I/O banks and differential
+pairs, which does not state the VCCIO that an LVDS input needs. No bank of a
+lower VCCIO can take the pair either:
+
+* Every 2.5 V bank is on the top or bottom edge. The Trellis database has a
+  differential input setting (``INPUT_LVDS``) only in the I/O tiles of the
+  left and right edges; the top and bottom tiles offer single-ended inputs
+  and differential outputs.
 * With an LVDS input on A2 (ULC_GPLL1T_IN, bank 0), nextpnr 0.11.1 places
   and routes a small test design and then stops while writing the
   configuration with ``Pseudo-differential IO ... must be output``. An LVDS
@@ -131,22 +139,31 @@ The two LVDS inputs therefore stay in bank 7.
   ``cannot set INPUT_LVDS``. On C2 and C4 both tools finish.
   ``make test-lvds`` (syn/lvds_selftest) repeats this with one input flop
   on C4, A2 and AA22 and fails unless only C4 gives a bitstream.
-* A2 is usable as PLL A's dedicated input. With ``ref_in`` as LVCMOS25 on
-  A2, nextpnr routes the pad to CLKI of the upper-left PLL through
-  ``JREFCLK1_4`` and the PLL's reference select, with no fabric wire, as it
-  does from C2 through ``JREFCLK1_3``.
+* The left and right banks carry the channels at 3.3 V.
 
-The left and right banks carry the channels at 3.3 V, so no bank is left
-that is both lower in VCCIO and able to take the pair. The remaining option
-is a receiver on the board that turns the backplane pairs into 2.5 V
-single-ended signals for A2 and a bank 4 ball. Its delay and its spread
-from board to board would then lie ahead of the pad that PLL A aligns
-``pin_clk`` to, so it is a board change and is not part of this plan.
+A board receiver settles the question without moving a ball: C2 stays the
+dedicated input of PLL A and C4 keeps the trigger beside it. Its cost is
+that the receiver's delay lies ahead of the pad that PLL A aligns
+``pin_clk`` to:
 
-``syn/check_constraints.py`` refuses an LVDS port off the left and right
-edges, on the complement pad of a pair, or with another port on its
-complement ball, and ``syn/pinplan.py`` refuses a plan with LVDS on the top
-or bottom. Such a plan fails in CI instead of after a full place and route.
+* The pin grid lags the backplane reference by the receiver's propagation
+  delay. The trigger passes through the same package, so its window at
+  reference phase 2 moves with the reference and shrinks only by the skew
+  between the two channels (Sizes and margins, Start trigger window).
+* The spread of that delay from board to board offsets one board's edge
+  grid against another's by the same amount. The number of ticks from the
+  accepted trigger to the first edge does not change.
+
+Both figures come from the receiver's data sheet and are assumed figures
+here: a channel-to-channel skew of at most 0.5 ns and a board-to-board
+spread of the propagation delay of at most 1 ns. The board's LVDS
+termination is in the receiver or beside it.
+
+``syn/check_constraints.py`` refuses an LVDS port in a 3.3 V bank, off the
+left and right edges, on the complement pad of a pair, or with another port
+on its complement ball, and ``syn/pinplan.py`` refuses a plan with LVDS on
+the top or bottom or in a 3.3 V bank. Such a plan fails in CI instead of
+after a full place and route.
 
 Configuration pins in bank 8
 ----------------------------
@@ -413,7 +430,7 @@ Other ports
    * - ``ref_in``
      - C2
      - 7
-     - LVDS
+     - LVCMOS33
      - ULC_GPLL0T_IN
    * - ``osc_50m``
      - W2
@@ -423,7 +440,7 @@ Other ports
    * - ``trig_in``
      - C4
      - 7
-     - LVDS
+     - LVCMOS33
      - 
    * - ``slot_id``
      - P2, P1, T2, R1

@@ -387,11 +387,11 @@ Top-level ports
    * - ``ref_in``
      - in
      - 1
-     - left, LVDS on a GPLL input of bank 7
+     - left, LVCMOS33 from the board's LVDS receiver, on a GPLL input of bank 7
    * - ``trig_in``
      - in
      - 1
-     - left, LVDS
+     - left, LVCMOS33 from the board's LVDS receiver
    * - ``osc_50m``
      - in
      - 1

@@ -84,6 +84,11 @@ def main():
                 errors.append(f"port {port}: LVDS on {ball}, bank {bank}, which is not on the left or right edge")
             if pad["pio"] not in COMPLEMENT:
                 errors.append(f"port {port}: LVDS on {ball}, which is the complement side of its pair")
+            # Whether the LVDS receiver may be used at a VCCIO of 3.3 V is not
+            # settled by the sysI/O documentation available here, so the
+            # backplane pairs go through a board receiver instead.
+            if BANK_VCCIO[bank] != 2.5:
+                errors.append(f"port {port}: LVDS on {ball}, bank {bank} at {BANK_VCCIO[bank]} V")
         elif standards[port] != LVCMOS[BANK_VCCIO[bank]]:
             errors.append(f"port {port}: {standards[port]} in bank {bank} at {BANK_VCCIO[bank]} V")
     for port in set(sites) - set(ports):

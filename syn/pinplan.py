@@ -90,6 +90,12 @@ class Plan:
         if differential:
             self.used[partner(pad, self.pads)["ball"]] = port + " (complement)"
 
+    def ball(self, port, ball, iotype, group):
+        found = [p for p in self.pads if p["ball"] == ball]
+        if len(found) != 1:
+            sys.exit("pinplan: ball %s found %d times" % (ball, len(found)))
+        self.take(port, found[0], iotype, group)
+
     def sequence(self, ports, banks, iotype, group, reverse=False):
         free = self.free(banks)
         if reverse:
@@ -129,9 +135,11 @@ def build(pads):
     plan = Plan(pads)
 
     # LEFT SIDE
-    plan.fixed("ref_in", "ULC_GPLL0T_IN", 7, "LVDS", "backplane", differential=True)
+    # The backplane reference and start trigger are LVDS pairs that a board
+    # receiver turns into 3.3 V single-ended signals before they reach bank 7.
+    plan.fixed("ref_in", "ULC_GPLL0T_IN", 7, "LVCMOS33", "backplane")
     plan.fixed("osc_50m", "LLC_GPLL0T_IN", 6, "LVCMOS33", "board")
-    plan.pair("trig_in", [7], "LVDS", "backplane")
+    plan.ball("trig_in", "C4", "LVCMOS33", "backplane")
     plan.channels(0, 15, [7, 6], "channels left")
     plan.sequence(["slot_id[%d]" % i for i in range(4)], [6], "LVCMOS33", "board")
 
@@ -166,6 +174,9 @@ def build(pads):
         if pad["iotype"] == "LVDS" and BANK_SIDE[pad["bank"]] not in ("left", "right"):
             sys.exit("pinplan: %s is LVDS on the %s side, where the database has no differential input"
                      % (port, BANK_SIDE[pad["bank"]]))
+        if pad["iotype"] == "LVDS" and BANK_VOLTAGE[pad["bank"]] != "2.5":
+            sys.exit("pinplan: %s is LVDS in bank %d at %s V, which the sysI/O documentation here does not settle"
+                     % (port, pad["bank"], BANK_VOLTAGE[pad["bank"]]))
         if port.startswith("ch_"):
             channel = int(port.split("[")[1].rstrip("]"))
             side = "left" if channel < 16 else "right"
