@@ -478,6 +478,13 @@ the enable of ``local_ip``, which leaves 0.35 ns of slack at 167 MHz.
 seeds 1 to 3. At commit 3089024 ``flash_spi`` (522 LUT4, 37 CCU2C) reaches
 198.6, 193.7 and 185.1 MHz and ``mdio_master`` 281.5, 282.8 and 285.4 MHz.
 
+With the fail record shifted instead of selected and the second input
+registers of the flash and MDIO requests (commit a2f14f8), the engine
+synthesizes to 2,179 LUT4, 267 CCU2C and 1,722 flip-flops and reaches
+197.6, 192.2, 187.1, 179.3 and 197.2 MHz on seeds 1 to 5; ``flash_spi``
+(524 LUT4, 37 CCU2C) reaches 196.7, 182.4 and 187.3 MHz and ``mdio_master``
+264.7, 267.7 and 284.6 MHz. The shift costs about 170 LUT4 over the select.
+
 At 0878b9b every limiting path was six LUTs deep. We took a level out of each
 at its cause:
 
@@ -486,8 +493,12 @@ at its cause:
   only in ACCESS. They are now loaded from the state alone and held in
   ACCESS, so the idle and check decisions no longer reach their enables
   (seeds 2 and 3). Outside ACCESS they follow the state and carry no command.
-* The fail record byte is selected by ``record_left`` with the values outside
-  1 to 18 left open, which maps to a five-level multiplexer (seed 1).
+* The fail record byte was selected by ``record_left`` with the values
+  outside 1 to 18 left open, a five-level multiplexer (seed 1). The held
+  record now shifts up one byte for each byte written and the top byte is
+  written, so no select is left. In run 2026-12-21-g the select was the
+  worst ``sram_clk`` path of every seed, because the fail logger's block
+  RAMs and the MAC's sit 60 rows apart.
 * The engine register is picked one-hot in EXECUTE and read as an AND-OR in
   VALIDATE, so the address decode and the read multiplexer fall in different
   cycles (seed 5).
@@ -845,14 +856,17 @@ trip of about 8 cycles through the engine's receive buffer read is hidden
 only in part, and SCK is held between bytes when it is not.
 
 Every port is registered inside the unit, and the engine registers its side
-too, so each direction has two registers across the die. The handshakes are
-built for that:
+too, so each direction has two registers across the die. The operation
+request (``op_valid``, ``op``, ``op_address``, ``op_count``) passes a second
+input register in the unit, so that the start decode and the 34 enables it
+drives sit by the flash logic and not by the engine (8 to 9 ns in run
+2026-12-21-g). The handshakes are built for that:
 
 - ``op_valid`` is a pulse while ``op_ready`` is high. The unit starts an
   operation on the rising edge of ``op_valid`` only, so a valid held for a
   few cycles, as an engine that sees ``op_ready`` late would hold it, starts
-  one operation. ``op_ready`` falls two cycles after the pulse and rises with
-  ``op_done``.
+  one operation. ``op_ready`` falls three cycles after the pulse and rises
+  with ``op_done``.
 - ``op_count`` is the byte count of a read (1 to 2,047, the protocol uses up
   to 1,024) or a page program (1 to 256). It is ignored by the other
   operations.
@@ -1082,7 +1096,8 @@ engine cannot set these by MDIO before the host can reach it, and a link at
    * - ``mdio_busy``
      - out
      - 1
-     - a frame is running, from two cycles after ``mdio_start``
+     - a frame is running, from three cycles after ``mdio_start``: the
+       request passes two input registers, the first by the engine
    * - ``mdio_read_data``
      - out
      - 16

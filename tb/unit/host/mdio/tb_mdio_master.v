@@ -101,9 +101,14 @@ module tb_mdio_master;
             start_cycle     = cycle;
             @(posedge clk) #1;
             mdio_start = 1'b0;
+            // The port contract (doc/host_engine.rst): busy from three cycles
+            // after the start, which passes two input registers.
             repeat (2) @(posedge clk);
+            if (mdio_busy !== 1'b0)
+                fail("busy set earlier than three cycles after the start");
+            @(posedge clk);
             if (mdio_busy !== 1'b1)
-                fail("busy not set two cycles after the start");
+                fail("busy not set three cycles after the start");
             if (again) begin
                 repeat (500) @(posedge clk);
                 #1 mdio_start = 1'b1;
