@@ -35,7 +35,9 @@ monitor, run control, registers and host port) and of the channel I/O.
    * - ``abort_net`` (abort level, tree and pin flush)
      - ctl
      - core, pin, sram
-     - ``sync_bits``
+     - ``sync_fanout`` in core and pin, ``sync_bits`` in sram. The core
+       side repeats the second stage for each expander and the pin side for
+       each pin group and timebase; every copy samples the one first stage.
      - 8 ns
    * - ``abort_net`` or ``pin_rst`` to the drive enable registers
      - ctl, pin

@@ -226,9 +226,11 @@ two.
 Results
 -------
 
-The figures come from ``make model`` at 0abe127, with rumur 2025.02.02 at its
+The figures come from ``make model`` at b82e6cf, with rumur 2025.02.02 at its
 default thread count, on a 15-thread machine that was also running four
-place-and-route jobs. Times are those of the verifier alone.
+place-and-route jobs and the unit testbenches. Times are those of the
+verifier alone. The state and rule counts are those of the run at 0abe127,
+as the models did not change.
 
 .. list-table::
    :header-rows: 1
@@ -240,27 +242,27 @@ place-and-route jobs. Times are those of the verifier alone.
    * - ``order_messages.m``
      - 2,850,873
      - 12,137,520
-     - 21 s
+     - 16 s
    * - ``order_pipeline.m``
      - 2,014,636
      - 3,661,456
-     - 33 s
+     - 26 s
    * - ``order_pipeline.m``, mirror run
      - 1,838,514
      - 3,315,105
-     - 28 s
+     - 23 s
    * - ``order_pipeline.m``, fill run
      - 1,243,920
      - 2,378,863
-     - 15 s
+     - 12 s
    * - ``host_link.m``
      - 2,283,086
      - 17,329,010
-     - 45 s
+     - 34 s
 
 Every run found no error, and all 21 planted faults below were caught. The
-whole script, with the planted faults and the C compiles, took 8 minutes
-29 seconds.
+whole script, with the planted faults and the C compiles, took 5 minutes
+52 seconds.
 
 Planted faults
 --------------

@@ -61,7 +61,10 @@ Hierarchy
 Library modules in rtl/lib: ``sdp_ram`` (simple dual-port RAM with a
 registered read, one or two clocks), ``sdp_ram_outreg`` (512 x 36 EBR with
 its output register, two clocks, for the prefetch rings), ``sync_bits``
-(two-flop synchronizer), ``reset_sync``, and ``gray`` conversion functions in
+(two-flop synchronizer), ``sync_fanout`` (two-flop synchronizer whose second
+stage is repeated for far consumers), ``reg_copies`` (one register repeated
+for far consumers), ``pair_select`` (one-hot select as an AND-OR over kept
+pair terms), ``reset_sync``, and ``gray`` conversion functions in
 ``gray.vh``.
 
 Prefetch ring, core side

@@ -79,7 +79,7 @@ commit, and it misses core_clk and sram_clk on every seed.
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4 and the host engine review HE-1 to HE-16 |
-| Protocol models | pass | `make model` at 0abe127: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 8 minutes 29 seconds with four place-and-route runs beside it (doc/models.rst) |
+| Protocol models | pass | `make model` at b82e6cf: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 5 minutes 52 seconds beside a full-size run and the unit tests (doc/models.rst). The same state counts as at 0abe127, as the models did not change |
 | Reference model and assembler | pass | CI run at 13e2545: 335 unit tests and 19 self-tests |
 | Top-level testbench against the model | pass | CI run at 13e2545: 36 of 36 runs, every host access by Ethernet frames |
 | Host link cases | pass | CI run at 13e2545: 17 of 17 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change); 8 of 8 planted engine faults caught at 3089024 |
@@ -123,7 +123,7 @@ distributed RAM), against 0ccaf32 before the logic cuts:
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
 5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). The host protocol does not cover this case.
 6. **The routed crossing check sees one path per clock pair.** syn/check_crossings.py judges the worst path of each clock pair in nextpnr's report, by the cell names at its ends, which flattening does not always keep. In run 2026-12-21-g every pair's worst path is within the pair's bound on every seed, so every other path of the pair is too, but a pair whose paths have different bounds is judged by the bound of its worst path only.
-7. **LVDS inputs on a 3.3 V bank are not settled.** `ref_in` and `trig_in` are LVDS inputs in bank 7 at 3.3 V VCCIO. The ECP5 and ECP5-5G sysI/O Usage Guide text available here covers only its overview of the differential pairs, so whether the receivers are allowed at that VCCIO could not be confirmed. No 2.5 V bank can take the pair: those banks are on the top and bottom edges, where the Trellis database has no differential input, and nextpnr 0.11.1 or ecppack refuse one there (doc/pins.rst, LVDS inputs off the 3.3 V banks). The remaining option is a board receiver feeding 2.5 V single-ended signals to A2, a dedicated input of PLL A's site, and a bank 4 ball. The constraint check now refuses LVDS off the left and right edges.
+7. **The backplane pairs need a board receiver.** `ref_in` and `trig_in` enter bank 7 as LVCMOS33 from a board LVDS receiver, on the balls the LVDS inputs had (C2, PLL A's dedicated input, and C4). The LVDS input at a VCCIO of 3.3 V could not be settled from the ECP5 and ECP5-5G sysI/O Usage Guide, which is reachable here only as its overview, and no 2.5 V bank can take a differential input with nextpnr 0.11.1 and ecppack (`make test-lvds`). The receiver's delay lies ahead of the pad that PLL A aligns `pin_clk` to, so each board's edge grid lags the backplane reference by it, and its channel-to-channel skew narrows the trigger window. Both are assumed figures (0.5 ns of skew, 1 ns of spread from board to board) until a part is chosen (doc/pins.rst, Backplane reference and start trigger). The constraint check refuses LVDS in a 3.3 V bank.
 8. **Assumed interface figures.** The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst). The trigger window rests on assumed input register setup and hold. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
 9. **Release sign-off cannot pass, and coverage is of lines only.** The four-seed timing sign-off cannot pass before item 1 is closed. The smoke test on the synthesized netlist (`make test-netlist`, outside CI) passes at 71bff60, whose RTL is that of this commit, in two-state Verilator with zero delays, and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (95.9%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage, and no run issues an MDIO frame, so `mdio_master.v` stays at 56.9% (doc/testbench.rst, Line coverage). The four-state Icarus run of the smoke case, which fails on an unknown output after reset, passes in CI.
 10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
@@ -136,6 +136,6 @@ distributed RAM), against 0ccaf32 before the logic cuts:
 17. **Block RAM output register bit order is unproven on hardware.** The prefetch rings, the per-pin FIFOs and the fail buffer read through the DP16KD's output register (rtl/lib/sdp_ram_outreg.v), 48 blocks in all. Its data pins follow Yosys's own DP16KD mapping, while nextpnr's conversion to PDPW16KD places the read halves on the opposite output pins. Simulation cannot tell which is right, and the bitstream was not inspected.
 18. **The rate run's host traffic is light.** Through Ethernet frames the host reads only 0.22 M SRAM words/s during the rate run, against 4.69 M words/s through the former testbench path. The rings never ran dry, because the case needs 45 M words/s of the SRAM's 125 M, so every stall is a full tree input. The fail buffer is read only after the run. The trees run at exactly their full capacity, so a lost decision is never made up.
 19. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states). The pin path's lane registers (8601fcb) make `drained` one `pin_clk` edge later, and in the 42 simulations of the regression at that commit done followed the last event by 92.2 to 222.1 ns. The split by the kind of the last event that doc/interface.rst gives (90 to 130 ns after a drive) was not measured again.
-20. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other. The netlist's block RAM model (tb/netlist/ecp5_ebr_sim.v) repeats the DP16KD port list of the testbench's own RAM model and covers its 36-bit mode again. The two stay apart because the netlist's inferred blocks write with partial byte enables, while the RTL runs' model stops on a partial write, which the RTL never makes. The model's check instantiates the same memory set twice, once from the RTL and once on the model. The logic cuts wrote one construct twice: a 12-entry, 21-bit select as an AND-OR over kept pair terms, in rtl/top/regs.v (`START_ADDR` read back) and rtl/top/run_control.v (error address). They were not merged into one module, because the new hierarchy would rename cells in the netlist that run 2026-12-21-g placed and routed.
+20. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other. The netlist's block RAM model (tb/netlist/ecp5_ebr_sim.v) repeats the DP16KD port list of the testbench's own RAM model and covers its 36-bit mode again. The two stay apart because the netlist's inferred blocks write with partial byte enables, while the RTL runs' model stops on a partial write, which the RTL never makes. The model's check instantiates the same memory set twice, once from the RTL and once on the model. The 12-entry, 21-bit select that the logic cuts wrote twice is now one module (rtl/lib/pair_select.v), proved equal to both earlier forms by Yosys equivalence (`equiv_simple` and `equiv_induct`, in a script that is not in the repository).
 21. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script. In run 2026-12-21-g no clock's worst path runs through it. The six-level paths that the rework removed were found with a LUT-depth listing that is not in the repository (doc/host_engine.rst, Results).
-22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block were run side by side on testbench or random stimulus with no mismatch, in scripts that are not in the repository. Yosys equivalence proved the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their earlier RTL, except the engine's response header sum. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare, the register block's selects and run control's error address keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst). The Murphi models were last run at 0abe127 (Status) and not again after the tree cuts, whose cycle behaviour matched the old tree's in side-by-side simulation. Compares with a constant are written bit by bit by hand in the tree FIFO, pin FIFO, host engine, flash controller and MAC, so that Yosys maps them to LUTs instead of carry chains. That is the job of `synth_ecp5 -cmp2softlogic` for the whole design in one place, which was not tried, because it would change the netlist of run 2026-12-21-g. The hand-written forms are harder to read than the compares they replace.
+22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block were run side by side on testbench or random stimulus with no mismatch, in scripts that are not in the repository. Yosys equivalence proved the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their earlier RTL, except the engine's response header sum. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare and the one-hot selects keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst). The Murphi models abstract the tree and were not changed by the cuts, whose cycle behaviour matched the old tree's in side-by-side simulation; they pass again at b82e6cf (Status). Compares with a constant are written bit by bit by hand in the tree FIFO, pin FIFO, host engine, flash controller and MAC, so that Yosys maps them to LUTs instead of carry chains. That is the job of `synth_ecp5 -cmp2softlogic` for the whole design in one place, which was not tried. The hand-written forms are harder to read than the compares they replace.
