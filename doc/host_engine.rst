@@ -818,7 +818,8 @@ boot address.
    * - ``op_valid``, ``op``, ``op_address``, ``op_count``
      - in
      - 1, 3, 24, 11
-     - start an operation, accepted when ``op_ready``
+     - start an operation, accepted when ``op_ready``, the operation taken
+       with ``op_valid``
    * - ``op_ready``
      - out
      - 1
@@ -865,8 +866,8 @@ drives sit by the flash logic and not by the engine (8 to 9 ns in run
 - ``op_valid`` is a pulse while ``op_ready`` is high. The unit starts an
   operation on the rising edge of ``op_valid`` only, so a valid held for a
   few cycles, as an engine that sees ``op_ready`` late would hold it, starts
-  one operation. ``op_ready`` falls three cycles after the pulse and rises
-  with ``op_done``.
+  one operation. ``op_ready`` is low from the third clock edge after the
+  edge that raises ``op_valid`` and rises with ``op_done``.
 - ``op_count`` is the byte count of a read (1 to 2,047, the protocol uses up
   to 1,024) or a page program (1 to 256). It is ignored by the other
   operations.

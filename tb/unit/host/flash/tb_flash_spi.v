@@ -195,6 +195,17 @@ module tb_flash_spi;
             repeat (held) @(posedge clk);
             #1;
             op_valid = 1'b0;
+            finish_op(code, address, count, expect_result, expect_frames);
+        end
+    endtask
+
+    task finish_op;
+        input [2:0]  code;
+        input [23:0] address;
+        input [10:0] count;
+        input [1:0]  expect_result;
+        input integer expect_frames;
+        begin
             while (done_count == done_before) @(posedge clk);
             repeat (20) @(posedge clk);
             if (done_count != done_before + 1)
@@ -217,6 +228,68 @@ module tb_flash_spi;
             if (expect_result == RESULT_BUSY && (ready_count != readies_before ||
                     read_count != reads_before))
                 fail("data moved in a refused operation");
+        end
+    endtask
+
+    // One operation whose fields hold their values only in the cycle of the
+    // op_valid pulse, and decoy values in the cycles before and after it.
+    // Cycles count from the edge that raises op_valid, as the engine's
+    // register would, so op_ready must still read high after the second edge
+    // that follows and low after the third.
+    task run_op_taken;
+        input [2:0]  code;
+        input [23:0] address;
+        input [10:0] count;
+        input [2:0]  decoy_code;
+        input [23:0] decoy_address;
+        input [10:0] decoy_count;
+        input integer expect_frames;
+        integer      edges;
+        begin
+            while (!op_ready) @(posedge clk);
+            frames_before  = flash.frames;
+            reads_before   = read_count;
+            readies_before = ready_count;
+            done_before    = done_count;
+            failed_before  = failed_count;
+            busy_before    = busy_count;
+            program_next   = 0;
+
+            // decoy, pulse, decoy
+            @(posedge clk) #1;
+            op         = decoy_code;
+            op_address = decoy_address;
+            op_count   = decoy_count;
+            @(posedge clk) #1;
+            if (op_ready !== 1'b1)
+                fail("op_ready low when op_valid was sent");
+            op_valid   = 1'b1;
+            op         = code;
+            op_address = address;
+            op_count   = count;
+            @(posedge clk) #1;
+            op_valid   = 1'b0;
+            op         = decoy_code;
+            op_address = decoy_address;
+            op_count   = decoy_count;
+
+            // op_ready falls after the third edge
+            for (edges = 1; edges < 3; edges = edges + 1) begin
+                if (op_ready !== 1'b1) begin
+                    fail("op_ready low before the third cycle after op_valid");
+                    $display("     op %0d: low after edge %0d", code, edges);
+                end
+                @(posedge clk) #1;
+            end
+            if (op_ready !== 1'b0)
+                fail("op_ready still high three cycles after op_valid");
+            while (op_done !== 1'b1) begin
+                @(posedge clk) #1;
+                if (op_ready !== 1'b0 && op_done !== 1'b1)
+                    fail("op_ready high before op_done");
+            end
+
+            finish_op(code, address, count, RESULT_OK, expect_frames);
         end
     endtask
 
@@ -417,6 +490,42 @@ module tb_flash_spi;
         end
         latency_fixed = -1;
         latency_max = 4;
+
+        // REQUEST TAKEN WITH OP_VALID
+        // Each operation runs with the fields of the pulse cycle and never with
+        // the decoy held around it.
+        for (index = 0; index < 256; index = index + 1)
+            flash.memory[16'h0800 + index] = $random(seed);
+        run_op_taken(3'd0, 24'h400812, 11'd9, 3'd1, 24'h400870, 11'd30, 2);
+        expect_frame(1, 8'h6B, 24'h400812, 40 + 18);
+        if (read_count != reads_before + 9 || ready_count != readies_before)
+            fail("read of the pulse cycle moved the wrong bytes");
+        for (index = 0; index < 9; index = index + 1)
+            if (read_log[(reads_before + index) % 2048] !== flash.memory[16'h0812 + index])
+                fail("read data of the pulse cycle");
+
+        run_op_taken(3'd1, 24'h400910, 11'd12, 3'd0, 24'h400A40, 11'd20, 4);
+        expect_frame(3, 8'h32, 24'h400910, 32 + 24);
+        if (ready_count != readies_before + 12 || read_count != reads_before)
+            fail("program of the pulse cycle moved the wrong bytes");
+        for (index = 0; index < 512; index = index + 1)
+            if (flash.memory[16'h0900 + index] !==
+                    (index >= 16'h10 && index < 16'h1C ? program_data[index - 16'h10] : 8'hFF))
+                fail("program data of the pulse cycle");
+
+        flash.memory[16'h2000] = 8'h00;
+        flash.memory[16'h2FFF] = 8'h00;
+        flash.memory[16'h3456] = 8'h00;
+        run_op_taken(3'd2, 24'h402345, 11'd0, 3'd3, 24'h403456, 11'd17, 4);
+        expect_frame(3, 8'h20, 24'h402345, 32);
+        if (flash.memory[16'h2000] !== 8'hFF || flash.memory[16'h2FFF] !== 8'hFF ||
+                flash.memory[16'h3456] !== 8'h00)
+            fail("erase of the pulse cycle");
+        flash.memory[16'h3456] = 8'hFF;
+
+        run_op_taken(3'd3, 24'd0, 11'd0, 3'd0, 24'h400812, 11'd4, 1);
+        if (read_count != reads_before + 1 || read_log[reads_before % 2048] !== 8'h00)
+            fail("status of the pulse cycle");
 
         // BUSY FLASH
         flash.stay_busy = 1'b1;
