@@ -13,12 +13,6 @@ module pair_select #(
 
     localparam PAIRS = ENTRIES / 2;
 
-    generate
-        if (ENTRIES % 2 != 0) begin : entries_check
-            pair_select_needs_an_even_entry_count entries_error ();
-        end
-    endgenerate
-
     (* keep *)
     wire [PAIRS*WIDTH-1:0] pair;
 

@@ -46,7 +46,7 @@ module run_control #(
     input  wire [4*5-1:0]    group_late_pin,
     input  wire [3:0]        group_drained,
     input  wire              fail_published,
-    output wire              pin_arm,
+    output reg               pin_arm,
     output wire              pin_abort,
     output wire              start,
     output wire [3:0]        pin_arm_group,    // copies of pin_arm, one per pin group
@@ -219,13 +219,11 @@ module run_control #(
         .sync_out ({pin_abort_side, pin_abort_group, pin_abort})
     );
 
-    // pin_arm itself is one of the kept copies, or synthesis merges it into
-    // one of the others
-    reg_copies #(.COPIES(7)) pin_arm_copies (
+    reg_copies #(.COPIES(6)) pin_arm_copies (
         .clk (pin_clk),
         .rst (pin_rst),
         .d   (pin_run_sync & ~pin_run_q),
-        .q   ({pin_arm_side, pin_arm_group, pin_arm})
+        .q   ({pin_arm_side, pin_arm_group})
     );
 
     wire accept_slot = phase_good && ref_phase == 3'd2;
@@ -252,6 +250,7 @@ module run_control #(
     always @(posedge pin_clk or posedge pin_rst)
         if (pin_rst) begin
             pin_run_q   <= 1'b0;
+            pin_arm     <= 1'b0;
             pin_live    <= 1'b0;
             trig_last   <= 1'b1;
             started     <= 1'b0;
@@ -274,6 +273,7 @@ module run_control #(
             published_in <= fail_published;
 
             pin_run_q <= pin_run_sync;
+            pin_arm   <= pin_run_sync & ~pin_run_q;
             pin_live  <= pin_run_sync & pin_run_q & (pin_live | pin_arm);
 
             if (accept_slot)
