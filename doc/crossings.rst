@@ -245,7 +245,13 @@ Out of context the largest routed delays were 1.96 ns (core to sram) and
 pin path. In the full-size run 2026-12-21-g (13e2545) every one of the 18
 clock pairs is within its bound on all four seeds. The closest are ``ctl`` to
 ``core`` at 6.38 to 6.68 ns, ``ctl`` to ``pin`` at 6.32 to 6.63 ns and ``pin``
-to ``sram`` at 5.17 to 6.59 ns, each against 8 ns (runs/).
+to ``sram`` at 5.17 to 6.59 ns, each against 8 ns (runs/). In run
+2026-12-21-h (b82e6cf), with the abort copies, all 18 pairs pass again on
+every seed, with ``ctl`` to ``core`` at 6.49 to 7.81 ns, ``ctl`` to ``pin``
+at 6.11 to 7.28 ns and ``pin`` to ``sram`` at 5.74 to 6.40 ns. The abort's
+second stages are reached from the first in 1.13 to 3.14 ns on ``core_clk``
+and 0.71 to 4.45 ns on ``pin_clk``, which the first stage loses from its
+settling time.
 
 Done is decided on ``pin_clk`` from three flags that cross separately. The
 core side's ``core_finished`` needs 64 quiet core cycles, so a group that has

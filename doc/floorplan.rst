@@ -66,12 +66,14 @@ MAC, the host engine and the pin path's output registers the device held
 85% of its logic cells, and router1 did not finish on any seed of runs
 2026-12-21-d to -f in the time a session gives it. After the logic cuts it
 holds 73%, and every seed of run 2026-12-21-g routed in 1.5 to 1.7 hours of
-router1.
+router1, and of run 2026-12-21-h in 2.0 to 2.4 hours with a second run on the
+machine.
 
-In that run the fail logger's blocks in row 82 and the MAC's in row 22 put
-the host engine across the die, because it reads the one and writes the
-other, and its fail-record byte select sets the sram_clk figure on every
-seed (runs/).
+In run 2026-12-21-g the fail logger's blocks in row 82 and the MAC's in row
+22 put the host engine across the die, because it reads the one and writes
+the other, and its fail-record byte select set the sram_clk figure on every
+seed. The record is now shifted out a byte at a time, and in run
+2026-12-21-h the select is gone from the worst paths (runs/).
 
 The units that no block RAM anchors are placed where their wiring pulls them.
 In run 2026-12-21-b the bring-up link sat by the RGMII pins at the bottom

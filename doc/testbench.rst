@@ -458,7 +458,7 @@ neither fills before the trigger nor drains at the end. Tree events are the
 root outputs of each group, ring words are valid pops, and host reads are
 SRAM model reads for the host path. The edge table holds 2^20 changes.
 
-.. list-table:: Rate run at commit 13e2545
+.. list-table:: Rate run at commit 735dddf
    :header-rows: 1
 
    * - Figure
@@ -534,14 +534,15 @@ file, when the merge or the export fails, and when the total is below the
 specification's 90%. The run counts come from ``regress.sh --list`` and
 ``run_host_link.sh --list``.
 
-At commit 13e2545, after the logic cuts, the total is 3,381 of 3,524 lines
-(95.9%), in 533 s beside a full-size place and route. At 5c75f6a it was 3,342
+At commit 0125cbc the total is 3,416 of 3,559 lines (96.0%), in 688 s beside
+a CI run. At 13e2545, after the logic cuts, it was
+3,381 of 3,524 (95.9%). At 5c75f6a it was 3,342
 of 3,467 (96.4%), in two runs of the flow that gave the same figures, and
 f71f5bd, with the regression run through ``regress.sh``, gave that total
-again. The files below 100% are these, and the other 24 files are fully
+again. The files below 100% are these, and the other 27 files are fully
 covered.
 
-.. list-table:: Line coverage at commit 13e2545
+.. list-table:: Line coverage at commit 0125cbc
    :header-rows: 1
 
    * - File
@@ -554,8 +555,8 @@ covered.
      - the four functions of the tree wiring and the node parameters, which
        are evaluated only at elaboration
    * - rtl/host/mdio_master.v
-     - 41 of 72
-     - 56.9%
+     - 51 of 82
+     - 62.2%
      - the MDIO frame, and the release of the PHY reset 10 ms after power-up
        or a request, since no run lasts that long
    * - rtl/top/regs.v
@@ -586,7 +587,7 @@ covered.
      - a frame that opens with the SFD, a broken preamble and the no-room
        ending
    * - rtl/host/host_engine.v
-     - 872 of 897
+     - 873 of 898
      - 97.2%
      - MAC address writes, the MDIO command, the word count, burst length
        and range checks of an SRAM write, register accesses refused by the
@@ -594,8 +595,8 @@ covered.
        a zero session at the first frame, the return from the delayed soft
        reset write and a case default
    * - rtl/host/flash_spi.v
-     - 281 of 289
-     - 97.2%
+     - 289 of 297
+     - 97.3%
      - the unit's own refusal of a bad operation, which the engine's checks
        stop first, a write enable that does not take, and the case defaults
    * - rtl/top/host_port.v
@@ -743,6 +744,12 @@ The netlist carries no delays. Setup and hold are left to the timing
 analysis of place and route, and this is the netlist before packing and
 placement. Verilator is two-state, so unknown values after reset are not
 checked here either.
+
+At commit e45a899 the smoke case passes on the netlist again, and its three
+observed files are byte for byte those of the RTL run of the same commit.
+The whole target took 32 minutes from an empty build/netlist beside two
+place-and-route runs, 119 s of it simulation. The figures below are those of
+the first run.
 
 At commit 71bff60, with the RTL of ecb6d89, the smoke case passes on the
 netlist. It compares 10 edges, 2 fail records and 3 status lines with the

@@ -23,3 +23,5 @@ cells. Logs, netlists and bitstreams are not kept here.
 | 2026-12-21-e | 1bc758e | design of 2026-12-21-d with the host engine fixes, router1 left to run about twice as long | placed on four seeds; router1 still had 15,695 to 28,069 arcs to route after 12,389 to 13,575 s, stopped at landing; a heap-placer seed placed faster with more wire and routed no better |
 | 2026-12-21-f | 0ccaf32 | final RTL: pin path and host engine timing rework, 85% of the logic cells | placed on four seeds; router1 still had 38,549 to 44,555 arcs to route after 9,615 to 9,944 s, stopped at landing; placement picture from seed 1 placed again alone |
 | 2026-12-21-g | 13e2545 | design of 2026-12-21-f after the logic cuts, 73% of the logic cells | routed on four seeds in 5,427 to 6,222 s of router1; core_clk 80.0 to 83.9 and sram_clk 96.8 to 105.2 MHz missed on every seed, pin_clk 108.5 to 131.5 MHz met on seeds 1 and 2, rx_clk and ctl_clk met; hold and the 18 crossing pairs pass on every seed; bitstream packed |
+| 2026-12-21-h | b82e6cf | control copies for expanders, pin groups and timebases, shifted fail record, second flash and MDIO input registers, board receiver for the backplane pairs | routed on four seeds in 7,364 to 8,498 s of router1 beside run 2026-12-21-i; core_clk 84.0 to 86.2 and sram_clk 110.9 to 120.0 MHz missed on every seed, pin_clk 133.5 to 143.2, rx_clk and ctl_clk met; hold and the 18 crossing pairs pass on every seed; bitstream packed |
+| 2026-12-21-i | 94caf6b | design of 2026-12-21-h with `pin_arm` kept as its own copy, taken back after the run | routed on four seeds in 6,909 to 7,653 s of router1 beside run 2026-12-21-h; core_clk 79.3 to 86.6 MHz missed on every seed, pin_clk missed on seeds 1 and 3 (108.3, 123.3), sram_clk met on seed 4 only (128.9); hold and the 18 crossing pairs pass on every seed; bitstream packed |
