@@ -745,10 +745,10 @@ analysis of place and route, and this is the netlist before packing and
 placement. Verilator is two-state, so unknown values after reset are not
 checked here either.
 
-At commit e45a899 the smoke case passes on the netlist again, and its three
+At commit 0125cbc the smoke case passes on the netlist again, and its three
 observed files are byte for byte those of the RTL run of the same commit.
-The whole target took 32 minutes from an empty build/netlist beside two
-place-and-route runs, 119 s of it simulation. The figures below are those of
+The whole target took 34 minutes from an empty build/netlist, beside a CI
+run for part of it, 112 s of it simulation. The figures below are those of
 the first run.
 
 At commit 71bff60, with the RTL of ecb6d89, the smoke case passes on the

@@ -171,13 +171,8 @@ module tb_flash_spi;
     localparam [1:0] RESULT_FAILED = 2'd1;
     localparam [1:0] RESULT_BUSY   = 2'd2;
 
-    task run_op;
-        input [2:0]  code;
-        input [23:0] address;
-        input [10:0] count;
-        input integer held;
-        input [1:0]  expect_result;
-        input integer expect_frames;
+    // Waits for op_ready and takes the counts the result checks compare with
+    task wait_ready;
         begin
             while (!op_ready) @(posedge clk);
             frames_before  = flash.frames;
@@ -187,6 +182,18 @@ module tb_flash_spi;
             failed_before  = failed_count;
             busy_before    = busy_count;
             program_next   = 0;
+        end
+    endtask
+
+    task run_op;
+        input [2:0]  code;
+        input [23:0] address;
+        input [10:0] count;
+        input integer held;
+        input [1:0]  expect_result;
+        input integer expect_frames;
+        begin
+            wait_ready;
             #1;
             op_valid   = 1'b1;
             op         = code;
@@ -246,14 +253,7 @@ module tb_flash_spi;
         input integer expect_frames;
         integer      edges;
         begin
-            while (!op_ready) @(posedge clk);
-            frames_before  = flash.frames;
-            reads_before   = read_count;
-            readies_before = ready_count;
-            done_before    = done_count;
-            failed_before  = failed_count;
-            busy_before    = busy_count;
-            program_next   = 0;
+            wait_ready;
 
             // decoy, pulse, decoy
             @(posedge clk) #1;

@@ -32,7 +32,8 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
 what is missing. From a clean checkout with an empty HOME it took 12 minutes
-14 seconds at c46f690 on an otherwise idle machine. It runs the following,
+14 seconds at c46f690 on an otherwise idle machine, and 16 minutes 33 seconds
+at 0125cbc beside a netlist build. It runs the following,
 five at a time, with synthesis, the top-level regression and the planted
 faults started first because they are the longest:
 
@@ -56,13 +57,13 @@ Other targets, run outside CI:
 
 | Target | Does |
 |---|---|
-| `make full` | synthesis, place and route with the block RAM floorplan and router1 on seeds 1 to 4 side by side (2 hours 22 minutes at 13e2545), a placement picture per seed, the timing summary, hold and clock crossings on every seed and packing of the committed seed; it fails at the end if any of them fails |
+| `make full` | synthesis, place and route with the block RAM floorplan and router1 on seeds 1 to 4 side by side (2 hours 58 minutes at b82e6cf with a second full-size run beside it), a placement picture per seed, the timing summary, hold and clock crossings on every seed and packing of the committed seed; it fails at the end if any of them fails |
 | `make units` | per-unit logic, flip-flop and EBR use from a hierarchical synthesis |
-| `make coverage` | RTL line coverage in Verilator, merged over every run of the top-level regression but the Icarus one and every host link case; fails below 90% (533 s at 13e2545 beside a full-size run) |
+| `make coverage` | RTL line coverage in Verilator, merged over every run of the top-level regression but the Icarus one and every host link case; fails below 90% (688 s at 0125cbc beside CI) |
 | `make model` | the Murphi models and their planted faults (rumur from apt) |
-| `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (717 s of simulation at 13e2545 beside a full-size run) |
+| `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (627 s of simulation at 735dddf beside two full-size runs) |
 | `make test-host-link-faults` | eight planted faults in the host engine and fail logger against the host link cases (about 15 minutes) |
-| `make test-netlist` | the smoke case on the synthesized netlist in Verilator, compared with the model as in the RTL run (98 s of simulation at 71bff60, 23 minutes in all from an empty build folder) |
+| `make test-netlist` | the smoke case on the synthesized netlist in Verilator, compared with the model as in the RTL run (112 s of simulation at 0125cbc, 34 minutes in all from an empty build folder, beside a CI run for part of it) |
 
 Build output goes to build/. Each stage reruns only when the content of its
 inputs changes. `make bit` packs the release bitstream only when the
@@ -73,34 +74,36 @@ committed seed meets timing.
 Figures name the commit and the run that made them. The full-size design is
 what was built, simulated, synthesized, placed and routed: twelve expanders,
 four trees of twelve inputs, 32 channels, the gigabit MAC and host engine,
-nothing reduced. Run 2026-12-21-g routed it on four seeds at the RTL of this
-commit, and it misses core_clk and sram_clk on every seed.
+nothing reduced. Run 2026-12-21-h routed it on four seeds at b82e6cf, whose
+RTL, constraints, floorplan and flags are those of this commit. It meets
+pin_clk, rx_clk and ctl_clk on every seed and misses core_clk and sram_clk on
+every seed.
 
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4 and the host engine review HE-1 to HE-16 |
 | Protocol models | pass | `make model` at b82e6cf: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 5 minutes 52 seconds beside a full-size run and the unit tests (doc/models.rst). The same state counts as at 0abe127, as the models did not change |
-| Reference model and assembler | pass | CI run at 13e2545: 335 unit tests and 19 self-tests |
-| Top-level testbench against the model | pass | CI run at 13e2545: 36 of 36 runs, every host access by Ethernet frames |
-| Host link cases | pass | CI run at 13e2545: 17 of 17 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change); 8 of 8 planted engine faults caught at 3089024 |
-| Unit testbenches | pass | CI run at 13e2545: merge tree, expander, pattern memory, pin path, top-level control, MAC, host engine, flash and MDIO, host model |
-| Planted faults | 5 of 5 caught | CI run at 13e2545, tests/mutation/mutants.tsv |
-| RTL line coverage, 90% | met | `make coverage` at 13e2545: 3,381 of 3,524 lines (95.9%) over the regression and the host link cases, in 533 s (doc/testbench.rst, Line coverage) |
-| Full-length rate run | pass | `make rate` at 13e2545: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.93 M words/s against 87 M usable, 601,319 edges and 219 fail records as the model, no late event, 717 s of simulation (doc/testbench.rst, Rate run) |
+| Reference model and assembler | pass | CI run at 0125cbc: 335 unit tests and 19 self-tests |
+| Top-level testbench against the model | pass | CI run at 0125cbc: 36 of 36 runs, every host access by Ethernet frames |
+| Host link cases | pass | CI run at 0125cbc: 17 of 17 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change); `make test-host-link-faults` at 735dddf, the RTL of this commit: 8 of 8 planted engine and fail logger faults caught in 885 s |
+| Unit testbenches | pass | CI run at 0125cbc: merge tree, expander, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), MAC, host engine, flash (with the request fields taken only with `op_valid`) and MDIO, host model |
+| Planted faults | 5 of 5 caught | CI run at 0125cbc, tests/mutation/mutants.tsv; outside CI at 735dddf, the RTL of this commit: engine 16 of 16, flash and MDIO 27 of 27 |
+| RTL line coverage, 90% | met | `make coverage` at 0125cbc: 3,416 of 3,559 lines (96.0%) over the regression and the host link cases, in 688 s (doc/testbench.rst, Line coverage) |
+| Full-length rate run | pass | `make rate` at 735dddf, the RTL of this commit: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.93 M words/s against 87 M usable, 601,319 edges and 219 fail records as the model, no late event, 627 s of simulation (doc/testbench.rst, Rate run) |
 | Merge tree out of context, 120 MHz | met | 155.4, 158.8 and 157.5 MHz on seeds 1 to 3 (doc/merge_tree.rst), 9fd1902, tree RTL unchanged since |
 | Expander out of context, 120 MHz | met | 130.7 to 143.0 MHz on 6 runs, heap and static placers, and 135.5 to 143.2 MHz with the ring of 90a7f06 (doc/expander.rst), a6505bd, expander RTL unchanged since |
 | Pattern memory out of context, 167 and 120 MHz | met | core_clk 162.2 to 177.6, sram_clk 188.4 to 195.6 MHz on 3 seeds (doc/pattern_memory.rst), 62f32cc, memory RTL unchanged since |
 | Pin path out of context, 120 and 167 MHz | met | core_clk 166.1 to 174.5, pin_clk 182.4 to 198.5, sram_clk 209.3 to 217.2 MHz on 3 seeds (doc/pin_path.rst), 6e1069c, pin RTL unchanged since |
-| MAC, flash and MDIO out of context, 167 MHz | met | MAC rx_clk 179.5 to 202.3 and sram_clk 181.8 to 185.9 MHz, flash 185.1 to 198.6 MHz and MDIO 281.5 to 285.4 MHz, 3 seeds each (doc/host_engine.rst), 3089024, host RTL unchanged since |
-| Host engine out of context, 167 MHz | met | 200.4, 190.4, 177.5, 189.2 and 184.6 MHz on seeds 1 to 5 (doc/host_engine.rst), 3089024 |
-| Whole design synthesized and packed | done | CI run at 13e2545: 61,650 of 83,640 TRELLIS_COMB (73%), 57,049 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O; 71,423 (85%) before the logic cuts |
-| Place and route of the whole design | routed on four seeds | runs/2026-12-21-g, `make full` at 13e2545, the RTL of this commit, from a clean clone in 2 hours 22 minutes: placed wire length 575,351 to 581,551, router1 finished in 5,427 to 6,222 s on every seed. At 85% of the logic cells (runs/2026-12-21-f, 0ccaf32) router1 still had 38,549 to 44,555 arcs left after 2.7 hours |
-| Timing closure of every clock | not met | runs/2026-12-21-g, 13e2545, routed: core_clk 80.0 to 83.9 MHz (90) and sram_clk 96.8 to 105.2 (125) miss on every seed; pin_clk 131.5 on seeds 1 and 2 and 116.6 and 108.5 on seeds 3 and 4 (125); rx_clk 144.1 to 162.9 (125) and ctl_clk 143.8 to 150.2 (50) meet |
-| Hold | passes on every seed | syn/check_hold.py on the four seeds of runs/2026-12-21-g (13e2545): no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on the global clocks, the one fabric-clocked endpoint (the reference toggle on `ref_in`) judged by nextpnr alone |
-| Routed clock crossings | pass on every seed | syn/check_crossings.py on the four seeds of runs/2026-12-21-g (13e2545): 18 clock pairs, each within its bound; ctl to core 6.38 to 6.68 ns against 8 ns, which was 10.04 ns in run 2026-12-21-b before the snapshot fix (doc/crossings.rst); the worst path of each pair only (known issue 6) |
-| Bitstream | packs at 13e2545 | runs/2026-12-21-g, seed 1: 1,755,622 bytes compressed; it misses timing and is not a release image |
+| MAC, flash and MDIO out of context, 167 MHz | met | MAC rx_clk 179.5 to 202.3 and sram_clk 181.8 to 185.9 MHz (3089024, MAC RTL unchanged since); flash 182.4 to 196.7 MHz and MDIO 264.7 to 284.6 MHz at a2f14f8, the RTL of this commit; 3 seeds each (doc/host_engine.rst) |
+| Host engine out of context, 167 MHz | met | 197.6, 192.2, 187.1, 179.3 and 197.2 MHz on seeds 1 to 5 at a2f14f8, the RTL of this commit (doc/host_engine.rst) |
+| Whole design synthesized and packed | done | run 2026-12-21-h, b82e6cf: 61,769 of 83,640 TRELLIS_COMB (73%), 57,141 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O |
+| Place and route of the whole design | routed on four seeds | runs/2026-12-21-h, `make full` at b82e6cf from a clean clone in 2 hours 58 minutes, beside run 2026-12-21-i: placed wire length 574,162 to 582,072, router1 finished in 7,364 to 8,498 s on every seed |
+| Timing closure of every clock | not met | runs/2026-12-21-h, b82e6cf, routed: core_clk 84.0 to 86.2 MHz (90) and sram_clk 110.9 to 120.0 (125) miss on every seed; pin_clk 133.5 to 143.2 (125), rx_clk 143.6 to 154.9 (125) and ctl_clk 113.3 to 134.7 (50) meet on every seed. Run 2026-12-21-g (13e2545) gave core_clk 80.0 to 83.9, sram_clk 96.8 to 105.2 and pin_clk 108.5 to 131.5 |
+| Hold | passes on every seed | syn/check_hold.py on the four seeds of runs/2026-12-21-h (b82e6cf): no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on the global clocks, the one fabric-clocked endpoint (the reference toggle on `ref_in`) judged by nextpnr alone |
+| Routed clock crossings | pass on every seed | syn/check_crossings.py on the four seeds of runs/2026-12-21-h (b82e6cf): 18 clock pairs, each within its bound; ctl to core 6.49 to 7.81 ns against 8 ns (doc/crossings.rst); the worst path of each pair only (known issue 6) |
+| Bitstream | packs at b82e6cf | runs/2026-12-21-h, seed 1: 1,757,525 bytes compressed; it misses timing and is not a release image |
 
-Per-unit use from `make units` at 13e2545, whose RTL is that of this commit
+Per-unit use from `make units` at 0125cbc, whose RTL is that of this commit
 (hierarchical synthesis, LUT4 plus two per carry cell and four per
 distributed RAM), against 0ccaf32 before the logic cuts:
 
@@ -111,31 +114,32 @@ distributed RAM), against 0ccaf32 before the logic cuts:
 | Pin group and pin timebase | 4 + 2 | 10,872 | 13,591 | 16,295 | 32 | 8,000 |
 | Fail logger | 1 | 985 | 1,079 | 1,091 | 4 | 1,500 |
 | Pattern memory | 1 | 5,010 | 6,276 | 3,859 | 12 | 1,800 |
-| MAC, host engine, flash, MDIO and host port | 1 | 4,153 | 4,626 | 3,333 | 4 | 3,000 |
-| Clocks, reference monitor, run control, registers | 1 | 2,650 | 3,130 | 1,197 | 0 | 1,500 |
-| Total | | 59,570 | 69,390 | 60,502 | 148 | 47,800 |
+| MAC, host engine, flash, MDIO and host port | 1 | 4,311 | 4,626 | 3,400 | 4 | 3,000 |
+| Clocks, reference monitor, run control, registers | 1 | 2,751 | 3,130 | 1,223 | 0 | 1,500 |
+| Total | | 59,829 | 69,390 | 60,595 | 148 | 47,800 |
 
 ## Known issues
 
-1. **Timing closure is not met.** Run 2026-12-21-g (13e2545, the RTL of this commit) routed every seed, and core_clk (80.0 to 83.9 MHz against 90) and sram_clk (96.8 to 105.2 against 125) miss on all four, pin_clk (108.5 and 116.6 against 125) on seeds 3 and 4. The worst paths are the same kind on every seed (runs/2026-12-21-g): run control's core-side control crossing half the die into an expander's ten-level generator path; the host engine's fail-record byte select between the fail logger's block RAMs in row 82 and the MAC's in row 22; and the arm and start controls fanning out to the formatters and the left timebase at the edges. Each has a fix in view in the record, none made. Routing finishes at 73% of the logic cells in 1.5 to 1.7 hours of router1. At 85% (runs 2026-12-21-d to -f) it did not finish within a session, so logic growth, including the later field upgrade's tenth per expander, brings that limit back.
-2. **Logic use is above the unit table.** After the logic cuts the design is 59,570 logic cells against the unit table's 47,800 (`make units` at 13e2545) and packs into 73% of the logic cells (61,650 TRELLIS_COMB, CI run at 13e2545), against 69,390 and 85% at 0ccaf32. Every unit but the fail logger still exceeds its estimate: the expanders (18,496 against 18,000), trees (17,404 against 14,000), pin groups (10,872 against 8,000), pattern memory (5,010 against 1,800), host units (4,153 against 3,000) and control units (2,650 against 1,500). The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). The core status snapshot's counter select for a domain in reset (about 360 cells) could go, because a `core_clk` reset clears those counters, but that changes what the register block returns at its own ports and was not done.
+1. **Timing closure is not met.** Run 2026-12-21-h (b82e6cf, the RTL of this commit) routed every seed. core_clk (84.0 to 86.2 MHz against 90) and sram_clk (110.9 to 120.0 against 125) miss on all four; pin_clk, rx_clk and ctl_clk meet. The RTL of this commit takes out the three causes that run 2026-12-21-g named: the abort crossing the die into the expanders, the fail-record byte select between row 82 and row 22, and the arm and start fan-out to the die edges (runs/2026-12-21-h). core_clk is now limited inside the expanders. Each one spreads between its ring in the top block RAM row and the tree FIFOs of four groups, so its nine- or ten-level fetch, decode and generator paths collect 9.4 to 9.9 ns of routing. sram_clk is limited inside the flash controller beside bank 8 and in an MDIO path from bank 4 to the top of the die, at 8.3 to 9.0 ns. No fix for these was placed and routed. Run 2026-12-21-i kept `pin_arm` as a copy of its own (94caf6b) and missed pin_clk on two of four seeds (108.3 and 123.3 MHz) on a run-control path, though it met sram_clk on one seed (128.9 MHz), so that change was taken back. Placement varies enough from run to run that one run per change does not separate its effect from the seed's. Routing finishes at 73% of the logic cells in 2 to 2.4 hours of router1 with eight jobs on the machine. At 85% (runs 2026-12-21-d to -f) it did not finish within a session, so logic growth, including the later field upgrade's tenth per expander, brings that limit back.
+2. **Logic use is above the unit table.** The design is 59,829 logic cells against the unit table's 47,800 (`make units` at 0125cbc) and packs into 73% of the logic cells (61,769 TRELLIS_COMB, run 2026-12-21-h), against 69,390 and 85% at 0ccaf32 before the logic cuts. Every unit but the fail logger still exceeds its estimate: the expanders (18,496 against 18,000), trees (17,404 against 14,000), pin groups (10,872 against 8,000), pattern memory (5,010 against 1,800), host units (4,311 against 3,000) and control units (2,751 against 1,500). The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). The core status snapshot's counter select for a domain in reset (about 360 cells) could go, because a `core_clk` reset clears those counters, but that changes what the register block returns at its own ports and was not done.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
 5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). The host protocol does not cover this case.
-6. **The routed crossing check sees one path per clock pair.** syn/check_crossings.py judges the worst path of each clock pair in nextpnr's report, by the cell names at its ends, which flattening does not always keep. In run 2026-12-21-g every pair's worst path is within the pair's bound on every seed, so every other path of the pair is too, but a pair whose paths have different bounds is judged by the bound of its worst path only.
+6. **The routed crossing check sees one path per clock pair.** syn/check_crossings.py judges the worst path of each clock pair in nextpnr's report, by the cell names at its ends, which flattening does not always keep. In run 2026-12-21-h every pair's worst path is within the pair's bound on every seed, so every other path of the pair is too, but a pair whose paths have different bounds is judged by the bound of its worst path only.
 7. **The backplane pairs need a board receiver.** `ref_in` and `trig_in` enter bank 7 as LVCMOS33 from a board LVDS receiver, on the balls the LVDS inputs had (C2, PLL A's dedicated input, and C4). The LVDS input at a VCCIO of 3.3 V could not be settled from the ECP5 and ECP5-5G sysI/O Usage Guide, which is reachable here only as its overview, and no 2.5 V bank can take a differential input with nextpnr 0.11.1 and ecppack (`make test-lvds`). The receiver's delay lies ahead of the pad that PLL A aligns `pin_clk` to, so each board's edge grid lags the backplane reference by it, and its channel-to-channel skew narrows the trigger window. Both are assumed figures (0.5 ns of skew, 1 ns of spread from board to board) until a part is chosen (doc/pins.rst, Backplane reference and start trigger). The constraint check refuses LVDS in a 3.3 V bank.
 8. **Assumed interface figures.** The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst). The trigger window rests on assumed input register setup and hold. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
-9. **Release sign-off cannot pass, and coverage is of lines only.** The four-seed timing sign-off cannot pass before item 1 is closed. The smoke test on the synthesized netlist (`make test-netlist`, outside CI) passes at 71bff60, whose RTL is that of this commit, in two-state Verilator with zero delays, and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (95.9%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage, and no run issues an MDIO frame, so `mdio_master.v` stays at 56.9% (doc/testbench.rst, Line coverage). The four-state Icarus run of the smoke case, which fails on an unknown output after reset, passes in CI.
+9. **Release sign-off cannot pass, and coverage is of lines only.** The four-seed timing sign-off cannot pass before item 1 is closed. The smoke test on the synthesized netlist (`make test-netlist`, outside CI) passes at 0125cbc, whose RTL is that of this commit, in two-state Verilator with zero delays, and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (96.0%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage, and no run issues an MDIO frame, so `mdio_master.v` stays at 62.2% (doc/testbench.rst, Line coverage). The four-state Icarus run of the smoke case, which fails on an unknown output after reset, passes in CI.
 10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
 11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. `run_host_link.sh` and `run_case.sh` take a set `COVERAGE_DIR` from the environment as a request for the coverage model, so a planted-fault or regression run started with it set would run that model. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst), and no register was added between the expanders and the trees.
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
 13. **Arm-time corners only partly covered.** Arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). The re-arm cases of the reset runs pass, but no test aims at these cycles.
 14. **Planted faults found gaps.** The stuck free pointer of a prefetch ring (M3) survived every case until `long_program` was added. The host link cases found a real fault in the engine: the previous address of an address change was taken from the address in use, not from the changing request, which the case `address_change_reset` caught and which is fixed since 9571b3a. The pin path's own planted-fault script (tb/unit/pin/faults.py, outside CI) reports 29 of 30: row 21, the read request gated by the `sram_clk` reset in the fail logger, now makes the testbench fail on a record mismatch rather than on its own check, because the reset also blocks reads through the rewind, so the script counts it as not caught. A further reset row was added and is caught.
-15. **Hold is judged without clock network delay.** syn/check_hold.py fails on any hold violation that nextpnr reports after routing, on any clock derived through logic, and on a same-clock minimum arrival below the largest register hold time of the Trellis database (0.33 ns). The database gives every global clock network 0 ns, so skew between the ends of a path on one global clock is never counted (doc/clocks_resets.rst, Hold). The check passes on the four seeds of runs 2026-12-21-b and 2026-12-21-g.
+15. **Hold is judged without clock network delay.** syn/check_hold.py fails on any hold violation that nextpnr reports after routing, on any clock derived through logic, and on a same-clock minimum arrival below the largest register hold time of the Trellis database (0.33 ns). The database gives every global clock network 0 ns, so skew between the ends of a path on one global clock is never counted (doc/clocks_resets.rst, Hold). The check passes on the four seeds of runs 2026-12-21-b, 2026-12-21-g and 2026-12-21-h.
 16. **Floorplan by block RAM only.** Logic regions were dropped because flattened cell names do not always follow their unit, so the placer is guided only by the 148 block RAM sites of syn/floorplan.py (doc/floorplan.rst).
 17. **Block RAM output register bit order is unproven on hardware.** The prefetch rings, the per-pin FIFOs and the fail buffer read through the DP16KD's output register (rtl/lib/sdp_ram_outreg.v), 48 blocks in all. Its data pins follow Yosys's own DP16KD mapping, while nextpnr's conversion to PDPW16KD places the read halves on the opposite output pins. Simulation cannot tell which is right, and the bitstream was not inspected.
 18. **The rate run's host traffic is light.** Through Ethernet frames the host reads only 0.22 M SRAM words/s during the rate run, against 4.69 M words/s through the former testbench path. The rings never ran dry, because the case needs 45 M words/s of the SRAM's 125 M, so every stall is a full tree input. The fail buffer is read only after the run. The trees run at exactly their full capacity, so a lost decision is never made up.
 19. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states). The pin path's lane registers (8601fcb) make `drained` one `pin_clk` edge later, and in the 42 simulations of the regression at that commit done followed the last event by 92.2 to 222.1 ns. The split by the kind of the last event that doc/interface.rst gives (90 to 130 ns after a drive) was not measured again.
-20. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other. The netlist's block RAM model (tb/netlist/ecp5_ebr_sim.v) repeats the DP16KD port list of the testbench's own RAM model and covers its 36-bit mode again. The two stay apart because the netlist's inferred blocks write with partial byte enables, while the RTL runs' model stops on a partial write, which the RTL never makes. The model's check instantiates the same memory set twice, once from the RTL and once on the model. The 12-entry, 21-bit select that the logic cuts wrote twice is now one module (rtl/lib/pair_select.v), proved equal to both earlier forms by Yosys equivalence (`equiv_simple` and `equiv_induct`, in a script that is not in the repository).
-21. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script. In run 2026-12-21-g no clock's worst path runs through it. The six-level paths that the rework removed were found with a LUT-depth listing that is not in the repository (doc/host_engine.rst, Results).
+20. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other. The netlist's block RAM model (tb/netlist/ecp5_ebr_sim.v) repeats the DP16KD port list of the testbench's own RAM model and covers its 36-bit mode again. The two stay apart because the netlist's inferred blocks write with partial byte enables, while the RTL runs' model stops on a partial write, which the RTL never makes. The model's check instantiates the same memory set twice, once from the RTL and once on the model. rtl/lib/sync_fanout.v repeats the copy loop of rtl/lib/reg_copies.v for its second stages, which carry the `async_reg` attribute as well. The 12-entry, 21-bit select that the logic cuts wrote twice is now one module (rtl/lib/pair_select.v), proved equal to both earlier forms by Yosys equivalence (`equiv_simple` and `equiv_induct`, in a script that is not in the repository).
+21. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script. In run 2026-12-21-h no clock's worst path runs through it. The six-level paths that the rework removed were found with a LUT-depth listing that is not in the repository (doc/host_engine.rst, Results).
 22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block were run side by side on testbench or random stimulus with no mismatch, in scripts that are not in the repository. Yosys equivalence proved the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their earlier RTL, except the engine's response header sum. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare and the one-hot selects keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst). The Murphi models abstract the tree and were not changed by the cuts, whose cycle behaviour matched the old tree's in side-by-side simulation; they pass again at b82e6cf (Status). Compares with a constant are written bit by bit by hand in the tree FIFO, pin FIFO, host engine, flash controller and MAC, so that Yosys maps them to LUTs instead of carry chains. That is the job of `synth_ecp5 -cmp2softlogic` for the whole design in one place, which was not tried. The hand-written forms are harder to read than the compares they replace.
+23. **Control copies and the added input registers rest on `keep` and on short routes.** Run control gives each expander, pin group and timebase its own abort, arm and start registers (rtl/lib/sync_fanout.v, rtl/lib/reg_copies.v). Only the `keep` attribute on each copy's process stops Yosys from merging them, so another synthesis version or option could undo the copies without any test failing; the testbenches compare each copy with its signal, not with the netlist. A property check in SymbiYosys, in a script that is not in the repository, showed the new run control equal to the previous one on every output and every copy equal to the signal it replaces, for a start delay of 0, 1 and 18, and showed the shifted fail record equal to the byte the engine selected before. `pin_arm` itself has no `keep`, and synthesis merges it into group 1's copy, so run control, the fail logger and group 1 share one flop. Keeping it apart was tried in run 2026-12-21-i and taken back (item 1). The abort copies are second synchronizer stages fed by one first stage across the die. In run 2026-12-21-h that route took 1.13 to 3.14 ns of the 11.1 ns `core_clk` period and 0.71 to 4.45 ns of the 8 ns `pin_clk` period, which shortens the first stage's settling time by as much; no mean time between failures was worked out. The second input registers of the flash and MDIO requests move `op_ready` and `mdio_busy` one cycle later (doc/host_engine.rst), and the MDIO unit testbench's busy check was moved from two to three cycles with that contract.
