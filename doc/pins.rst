@@ -154,9 +154,9 @@ that the receiver's delay lies ahead of the pad that PLL A aligns
   grid against another's by the same amount. The number of ticks from the
   accepted trigger to the first edge does not change.
 
-Both figures come from the receiver's data sheet and are assumed figures
-here: a channel-to-channel skew of at most 0.5 ns and a board-to-board
-spread of the propagation delay of at most 1 ns. The board's LVDS
+Both figures are to be taken from the data sheet of the receiver the board
+uses. Until then they are assumed: a channel-to-channel skew of at most
+0.5 ns and a board-to-board spread of the propagation delay of at most 1 ns. The board's LVDS
 termination is in the receiver or beside it.
 
 ``syn/check_constraints.py`` refuses an LVDS port in a 3.3 V bank, off the
