@@ -156,8 +156,8 @@ that the receiver's delay lies ahead of the pad that PLL A aligns
 
 Both figures are to be taken from the data sheet of the receiver the board
 uses. Until then they are assumed: a channel-to-channel skew of at most
-0.5 ns and a board-to-board spread of the propagation delay of at most 1 ns. The board's LVDS
-termination is in the receiver or beside it.
+0.5 ns and a board-to-board spread of the propagation delay of at most 1 ns.
+The board's LVDS termination is in the receiver or beside it.
 
 ``syn/check_constraints.py`` refuses an LVDS port in a 3.3 V bank, off the
 left and right edges, on the complement pad of a pair, or with another port

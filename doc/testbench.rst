@@ -535,9 +535,8 @@ specification's 90%. The run counts come from ``regress.sh --list`` and
 ``run_host_link.sh --list``.
 
 At commit 0125cbc the total is 3,416 of 3,559 lines (96.0%), in 688 s beside
-a CI run. At 13e2545, after the logic cuts, it was
-3,381 of 3,524 (95.9%). At 5c75f6a it was 3,342
-of 3,467 (96.4%), in two runs of the flow that gave the same figures, and
+a CI run. At 13e2545, after the logic cuts, it was 3,381 of 3,524 (95.9%). At
+5c75f6a it was 3,342 of 3,467 (96.4%), in two runs of the flow that gave the same figures, and
 f71f5bd, with the regression run through ``regress.sh``, gave that total
 again. The files below 100% are these, and the other 27 files are fully
 covered.

@@ -5,10 +5,12 @@ flags of run 2026-12-21-g. Against 13e2545 the RTL gives every expander, pin
 group and timebase its own abort, arm and start registers, writes a fail
 record by shifting it instead of selecting its byte, puts a second input
 register on the flash and MDIO requests and writes the one-hot select once.
-`ref_in` and `trig_in` are LVCMOS33 on their former balls. Run
-2026-12-21-i, started 43 minutes later, has the RTL of the landing commit and
-differs from this one only by a kept `pin_arm` copy. The two ran side by side
-with unit runs beside them, and the target took 2 hours 58 minutes.
+`ref_in` and `trig_in` are LVCMOS33 on their former balls. The RTL,
+constraints, floorplan and flags of b82e6cf are those of the landing commit.
+Run 2026-12-21-i, started 43 minutes later, differs from this one by a kept
+`pin_arm` copy and a guard in `pair_select` that adds no logic, and was taken
+back. The two ran side by side with unit runs beside them, and the target
+took 2 hours 58 minutes.
 
 ## Use after packing
 
@@ -65,7 +67,7 @@ pin_clk now meets on every seed. sram_clk gained 11 to 15 MHz and core_clk
   and 3 it runs from the registered tree full flag through the flow enable
   into the event generator. The abort no longer appears. Each expander
   spreads between its ring in the top row and the tree FIFOs of four groups,
-  so its own ten-level paths gather a few long wires.
+  so its own nine- or ten-level paths gather a few long wires.
 - **sram_clk, 8.34 to 9.02 ns.** The flash controller's operation logic
   beside bank 8 (11 or 12 levels, mostly local) on seeds 2 and 3, and a
   path of the MDIO master from its logic by bank 4 to a register near the

@@ -2,9 +2,10 @@
 
 `make full` at commit 94caf6b from a clean clone, started 43 minutes after run
 2026-12-21-h and run beside it with the same flow, floorplan and flags. The
-RTL differs from b82e6cf only in run control: `pin_arm` is the seventh kept
-arm copy instead of an unkept flop, which synthesis had merged into group 1's
-copy. The change was taken back after this run, so the landing commit has
+RTL differs from b82e6cf in run control, where `pin_arm` is the seventh kept
+arm copy instead of an unkept flop that synthesis merges into group 1's copy,
+and in a guard of `pair_select` against an odd entry count, which adds no
+logic. The change was taken back after this run, so the landing commit has
 the RTL of run 2026-12-21-h.
 
 ## Use after packing
@@ -35,16 +36,23 @@ Info: 	        TRELLIS_COMB:   61769/  83640    73%
 | 4 | 83.51 | 138.24 | 128.93 | 158.88 | 118.25 |
 | Run 2026-12-21-h, b82e6cf | 84.0 to 86.2 | 133.5 to 143.2 | 110.9 to 120.0 | 143.6 to 154.9 | 113.3 to 134.7 |
 
-pin_clk misses on seeds 1 and 3. sram_clk meets on seed 4, the only seed of
-either run to meet it, and misses on the others. core_clk misses on every
-seed. Its worst path on seeds 1 to 3 runs from
+```
+Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 145.33 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock                '$glbnet$sram_clk': 121.43 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$pin_clk': 108.27 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock   '$glbnet$osc_50m$TRELLIS_IO_IN': 130.99 MHz (PASS at 50.00 MHz)
+ERROR: Max frequency for clock                '$glbnet$core_clk': 81.85 MHz (FAIL at 90.00 MHz)
+```
+
+pin_clk misses on seeds 1 and 3. Its worst path on seeds 1 to 3 runs from
 run control's register of group 1's late flag through the first-late-pin
 select to run control's late capture, three levels with 6.9 to 8.3 ns of
 routing, because the register and the capture were placed 35 to 75 rows
-apart. core_clk (expander generator paths from the
-registered tree full flag, 11.55 to 12.61 ns) and sram_clk (the engine's
-receive address after the sram reset, and the MDIO path of run
-2026-12-21-h) miss as in that run.
+apart. sram_clk meets on seed 4, the only seed of either run to meet it, and
+misses on the others (the engine's receive address after the sram reset, and
+the MDIO path of run 2026-12-21-h). core_clk misses on every seed, on
+expander generator paths from the registered tree full flag (11.55 to 12.61
+ns), as in that run.
 
 The path starts at a late flag register, not at `pin_arm`, although
 `pin_arm` clears the same capture registers. One run of each RTL cannot
