@@ -154,6 +154,12 @@ module mdio_master #(
     // Each bit takes 64 cycles. MDIO changes as MDC falls at cycle 0. A read
     // bit is taken as MDC rises on the pin, one cycle after the fabric MDC
     // register, from a pad sample two cycles old: 16 ns before the rise.
+    //
+    // The frame register can be placed apart from the divider, at the far
+    // end of a long route, so it is driven from registers through one gate:
+    // the MDC rise and fall strobes are registers set a cycle ahead from the
+    // divider, and the frame, the bit count and the read flag take the
+    // request whenever no frame runs rather than on the start alone.
     reg [5:0]  divider;
     reg [5:0]  bit_count;
     reg [63:0] frame;
@@ -161,11 +167,11 @@ module mdio_master #(
     reg [15:0] read_shift;
     reg        running;
     reg        read_ended;                   // a read frame ended at the last edge
+    reg        mdc_up;                       // running and divider at 31
+    reg        mdc_down;                     // running and divider at 63
 
     reg  sample_now;                         // one cycle after the fabric MDC rise
     wire take     = !running && start_in;
-    wire mdc_up   = running && divider == 6'd31;
-    wire mdc_down = running && divider == 6'd63;
     wire last_bit = bit_count == 6'd63;
 
     always @* begin
@@ -207,24 +213,34 @@ module mdio_master #(
             reading       <= 1'b0;
             read_shift    <= 16'd0;
             sample_now    <= 1'b0;
+            mdc_up        <= 1'b0;
+            mdc_down      <= 1'b0;
         end else begin
             mdc_pin       <= mdc_next;
             mdio_out      <= mdio_out_next;
             mdio_released <= mdio_released_next;
             read_ended    <= 1'b0;
 
-            if (take) begin
-                running   <= 1'b1;
+            // The divider stays at zero between frames and counts from the
+            // start, so the strobes, set when it reads 30 and 62, match
+            // divider values 31 and 63 of a running frame. The unit
+            // testbench compares both strobes with the divider every cycle.
+            mdc_up   <= running && divider == 6'd30;
+            mdc_down <= running && divider == 6'd62;
+
+            if (take)
+                running <= 1'b1;
+
+            if (!running) begin
                 reading   <= read_in;
                 divider   <= 6'd0;
                 bit_count <= 6'd0;
                 frame     <= {32'hFFFFFFFF, 2'b01, read_in ? 2'b10 : 2'b01,
                               phy_in, register_in, read_in ? 2'b11 : 2'b10,
                               read_in ? 16'hFFFF : write_data_in};
-            end
-
-            if (running)
+            end else begin
                 divider <= divider + 6'd1;
+            end
 
             sample_now    <= mdc_up;
             if (sample_now && reading && bit_count >= 6'd48)

@@ -78,6 +78,14 @@ module tb_mdio_master;
             fail("phy_in_reset differs from the pin");
     end
 
+    // MDC STROBES
+    // The MDC rise and fall strobes are registers set a cycle ahead; each
+    // must equal the divider comparison it stands for in every cycle.
+    always @(posedge clk)
+        if (!rst && (dut.mdc_up !== (dut.running && dut.divider == 6'd31) ||
+                     dut.mdc_down !== (dut.running && dut.divider == 6'd63)))
+            fail("MDC strobe differs from the divider");
+
     // FRAMES
     integer frames_before;
     integer start_cycle;
