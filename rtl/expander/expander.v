@@ -201,15 +201,41 @@ module expander #(
         else
             word_step = word[27:0];
 
+    // TAKE-TIME VALUES
+    // What the generator loads with a command besides its fields is worked out here and kept in
+    // the command store, so that the store's read reaches the generator's registers through
+    // their load multiplexers alone: the event count and the drive flag of a vector, whether
+    // the first event is the last (a serial command's first event never is), and the further
+    // cursor steps of a serial command.
+    reg  [3:0] take_count;
+    reg        take_driving;
+    integer    k;
+
+    always @* begin
+        take_count   = 4'd0;
+        take_driving = 1'b0;
+        for (k = 0; k < 8; k = k + 1) begin
+            take_count   = take_count + {3'd0, |word[3*k +: 3]};
+            take_driving = take_driving | (!word[3*k+2] & (word[3*k+1] | word[3*k]));
+        end
+    end
+
+    wire       take_last   = is_ser ? 1'b0 : is_edge ? 1'b1 : take_count == 4'd1;
+    wire [3:0] take_repeat = !is_ser                ? 4'd0 :
+                             word[27:26] == 2'd0 ? 4'd7 :
+                             word[27:26] == 2'd1 ? 4'd8 + {3'd0, word[24]} + {3'd0, word[23]} :
+                                                   4'd9;
+
     // COMMAND QUEUE
     // The command register and the two queue entries behind it are one four-entry LUT RAM,
     // read at the oldest command. The decoder writes an entry whenever the queue has room,
     // so a command reaches a free command register at the next edge, as through a bypass.
-    wire [79:0] decoded = {is_edge | is_ser | (is_vec & |word[23:0]),
+    wire [89:0] decoded = {take_repeat, take_count, take_driving, take_last,
+                           is_edge | is_ser | (is_vec & |word[23:0]),
                            is_ser ? K_SER : is_edge ? K_EDGE : K_VEC,
                            word[27:0], word_step, word_addr};
 
-    reg  [79:0] command_store [0:3];      // no reset, the valid flags qualify each entry
+    reg  [89:0] command_store [0:3];      // no reset, the valid flags qualify each entry
     reg  [1:0]  store_write;
     reg  [1:0]  store_read;
     reg  [3:0]  command_count;            // advances of the oldest command so far
@@ -264,15 +290,14 @@ module expander #(
     reg  [47:0] cursor;
     wire        generator_ready;
 
-    assign {command_events_stored, command_kind, command_fields, command_step, command_addr} =
-        command_store[store_read];
+    wire [3:0]  command_repeat;           // further cursor steps of a serial command
+    wire [3:0]  command_event_count;
+    wire        command_driving;
+    wire        command_first_last;
 
-    // Further cursor steps of a serial command
-    wire [3:0] command_repeat = command_kind != K_SER       ? 4'd0 :
-                                command_fields[27:26] == 2'd0 ? 4'd7 :
-                                command_fields[27:26] == 2'd1 ? 4'd8 + {3'd0, command_fields[24]} +
-                                                                {3'd0, command_fields[23]} :
-                                                                4'd9;
+    assign {command_repeat, command_event_count, command_driving, command_first_last,
+            command_events_stored, command_kind, command_fields, command_step, command_addr} =
+        command_store[store_read];
     wire command_events  = command_events_stored & command_count == 4'd0;
 
     assign command_advance = command_valid & go & (!command_events | generator_ready);
@@ -329,6 +354,9 @@ module expander #(
         .take          (generator_take),
         .cmd_kind      (command_kind),
         .cmd_fields    (command_fields),
+        .cmd_count     (command_event_count),
+        .cmd_driving   (command_driving),
+        .cmd_last      (command_first_last),
         .cmd_time      (cursor),
         .cmd_addr      (command_addr),
         .strobe_offset (strobe_offset),

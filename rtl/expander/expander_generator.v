@@ -8,6 +8,9 @@ module expander_generator (
     input  wire        take,
     input  wire [1:0]  cmd_kind,          // 0 VEC, 1 EDGE, 2 SER
     input  wire [27:0] cmd_fields,
+    input  wire [3:0]  cmd_count,         // events of a vector command
+    input  wire        cmd_driving,       // a vector command drives a pin
+    input  wire        cmd_last,          // the command's first event is its last
     input  wire [47:0] cmd_time,
     input  wire [20:0] cmd_addr,
 
@@ -63,17 +66,16 @@ module expander_generator (
 
     // VECTOR CODES OF THE NEW COMMAND
 
+    // The event count, the drive flag and the last flag of the first event come with the
+    // command, worked out when it was decoded.
     reg [7:0] new_drives;
     reg [7:0] new_strobes;
-    reg [3:0] new_count;
     integer k;
 
     always @* begin
-        new_count = 4'd0;
         for (k = 0; k < 8; k = k + 1) begin
             new_drives[k]  = !cmd_fields[3*k+2] & (cmd_fields[3*k+1] | cmd_fields[3*k]);
             new_strobes[k] = cmd_fields[3*k+2];
-            new_count      = new_count + {3'd0, |cmd_fields[3*k +: 3]};
         end
     end
 
@@ -264,9 +266,6 @@ module expander_generator (
     wire [1:0]  phase_after = slot_end ? next_phase : phase;
     wire [3:0]  slot_after  = (slot_end && phase == P_BIT) ? slot + 4'd1 : slot;
 
-    wire last_on_take = cmd_kind == K_VEC  ? new_count == 4'd1 :
-                        cmd_kind == K_EDGE ? 1'b1 :
-                        serial_last(cmd_fields[27:26], cmd_fields[25], cmd_fields[23], take_phase, 2'd0, 4'd0);
     wire last_on_emit = kind == K_VEC ? remaining == 4'd2 :
                         serial_last(protocol, check, stop, phase_after, step_after, slot_after);
 
@@ -274,7 +273,7 @@ module expander_generator (
         if (core_rst)
             event_last <= 1'b0;
         else if (take)
-            event_last <= last_on_take;
+            event_last <= cmd_last;
         else if (busy & advance)
             event_last <= last_on_emit;
 
@@ -306,8 +305,8 @@ module expander_generator (
             base        <= cmd_time;
             addr        <= cmd_addr;
             pending     <= {new_strobes, new_drives};
-            remaining   <= new_count;
-            driving     <= |new_drives;
+            remaining   <= cmd_count;
+            driving     <= cmd_driving;
             phase       <= take_phase;
             step        <= 2'd0;
             slot        <= 4'd0;
