@@ -112,14 +112,23 @@ eight credits keep either link at one entry per cycle. Arm empties both
 queues and restores the credits at the same edge.
 
 The command register and the two queue entries behind it are one four-entry
-LUT RAM of 80 bits (``command_store``). The decoder writes every command
+LUT RAM of 90 bits (``command_store``). The decoder writes every command
 once, at the write pointer, and the entry at the read pointer is the command
 register, so a command written while the register is free is the command
 register at the next edge, as it would be through a bypass. The read pointer
 moves when a command leaves. The RAM holds no state that changes while a
 command waits. A four-bit count of the cursor steps taken by the oldest
-command replaces its repeat count and event flag, and the number of steps of
-a serial command is decoded again from its fields.
+command replaces its repeat count and event flag.
+
+Besides the command's fields, cursor step and address, each entry keeps four
+values that the decoder works out from the head word: the number of further
+cursor steps of a serial command, the number of events of a vector command,
+whether a vector command drives any pin, and whether the command's first
+event is its last (always for an edge, for a vector with one event, never
+for a serial command). The generator loads them with the command, so the
+store's read reaches the generator's registers and the leave compare without
+the event count adder, which the decoder now carries ahead of the store's
+write.
 
 The command queue sits before the guarantee queue and the cursor, so a queued
 command has not yet moved the cursor and the guarantee rule is unchanged.

@@ -1230,6 +1230,18 @@ through one gate at most (``mdio_busy`` is the frame flag or a start in the
 input register), because a register with logic ahead of it could be placed
 by the engine at the far end of the die (run 2026-12-21-h).
 
+The MDC rise and fall strobes are registers set one cycle ahead from the
+divider (at divider values 30 and 62 of a running frame), and the frame
+shift register, the bit count, the divider and the read flag take the
+request in every cycle in which no frame runs, not only on the start. The
+frame register is therefore loaded through one gate from registers: the
+strobes, the frame flag and the request's input registers. In run
+2026-12-22-d the placer put a frame register bit by the engine in row 2 and
+the divider by the MDIO pads in row 93, and the path from the divider
+through the MDC logic across the die to that bit limited ``sram_clk`` on
+seeds 3 and 4. The unit testbench compares both strobes with the divider in
+every cycle.
+
 The PHY reset count is a parameter (``RESET_CYCLES``, 1,250,000 for 10 ms)
 so that testbenches can shorten it. A request during a reset starts the
 10 ms again. The count and ``phy_reset_n`` have initial values only (the
