@@ -1,4 +1,4 @@
-SEED      ?= 1
+SEED      ?= 3
 SEEDS     ?= 1 2 3 4
 BOOT_ADDR ?= 0x400000
 EXTRA_RTL ?=
