@@ -9,9 +9,9 @@ the I/O cell figures that all of the budgets share.
 
 Each figure is marked by its source:
 
-* routed, from run 2026-12-21-h (b82e6cf) on all four seeds, read from an
+* routed, from run 2026-12-22-e (989f5ae) on all four seeds, read from an
   SDF file that nextpnr writes from each seed's ``routed.json`` (What the
-  flow reports, below)
+  flow reports, below). The RTL of this commit is that of 989f5ae.
 * Trellis, the speed grade 8 timing database that nextpnr uses
 * nextpnr, the cell delays of nextpnr's own model
 * assumed, a figure that no source read here gives, with the source it is
@@ -56,7 +56,7 @@ Interfaces
    * - RGMII receive
      - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd``
      - Host engine, RGMII budgets, Receive
-     - out of context, and run 2026-12-21-h gives the same 0.25 and 0.05 ns
+     - out of context, and run 2026-12-22-e gives the same 0.25 and 0.05 ns
        on every seed
    * - RGMII transmit
      - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``
@@ -65,11 +65,11 @@ Interfaces
    * - quad-SPI flash
      - ``flash_cs_n``, ``flash_dq``, CCLK through ``USRMCLK``
      - Host engine, Flash budget
-     - run 2026-12-21-h, below, until the present RTL is routed
+     - run 2026-12-22-e, below
    * - MDIO
      - ``phy_mdc``, ``phy_mdio``
      - Host engine, PHY management
-     - run 2026-12-21-h, below
+     - run 2026-12-22-e, below
    * - static and slow pins
      - ``slot_id``, ``led``, ``phy_reset_n``, ``programn_out``, ``osc_50m``
      - none needed: a strap read through a synchronizer, indicators, a 10 ms
@@ -95,17 +95,14 @@ I/O register taken out, with no cells, with an unpacked register, with an
 I/O cell's parameters gone, truncated or missing, and an SDF file with one
 route missing.
 
-On all four seeds of run 2026-12-21-h, and on the packed netlist of the same
-run, the 128 channel registers sit in their I/O cells on ``$glbnet$pin_clk``
-and every enable register is cleared by ``enable_clear``. The other ports
-are listed below as seed 1 of that run uses them, except the MDIO, PHY
-reset, flash data and ``PROGRAMN`` pins. These have since moved into I/O
-cell registers, and their rows give the present RTL as the out-of-context
-runs of ``syn/ooc_flash.sh`` place it. Run 2026-12-22-d (3ed2ba4) confirms
-them on seed 1: MDC, ``phy_reset_n`` and the MDIO output and its enable
-leave output and tristate registers, the flash data enter input registers,
-``PROGRAMN`` leaves its tristate register, and chip select, the flash data
-outputs and ``trig_out`` leave fabric flip-flops.
+On all four seeds of run 2026-12-22-e the 128 channel registers sit in their
+I/O cells on ``$glbnet$pin_clk`` and every enable register is cleared by
+``enable_clear``. The packed netlist was last checked in run 2026-12-21-h,
+with the same result. The other ports are listed below as all four seeds of
+run 2026-12-22-e use them: MDC, ``phy_reset_n`` and the MDIO output and its
+enable leave output and tristate registers, the flash data enter input
+registers, ``PROGRAMN`` leaves its tristate register, and chip select, the
+flash data outputs and ``trig_out`` leave fabric flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +166,8 @@ The I/O cell figures of the budgets:
      - 0.305 and 0.197 ns
      - Trellis
    * - I/O cell to output buffer, pad buffer to I/O cell
-     - 0.10 and 0.05 ns, on every pad and seed
+     - 0.10 and 0.05 ns (0.05 ns from a tristate register), on every pad
+       and seed
      - routed
    * - LVCMOS33 output buffer (``PADDO`` to ``PAD``)
      - 1.819 to 2.193 ns
@@ -213,8 +211,10 @@ the I/O cell. It has no delay for the output register's clock to output,
 the I/O cell to the pad, the pad buffers or the global clock networks, and
 no arc for an asynchronous clear to an output. Its only I/O paths are the
 worst fabric path per clock from or to a pad buffer, given as routing
-without the buffer, for example 5.50 to 7.29 ns from a ``trig_out``
-flip-flop on ``pin_clk`` and 6.38 to 8.67 ns to an MDIO or flash pad on
+without the buffer. On the four seeds of run 2026-12-22-e these are 6.56 to
+7.15 ns from a ``trig_out`` flip-flop on ``pin_clk``, 5.32 to 5.67 ns from a
+flash flip-flop to its pad buffer or to ``USRMCLKI`` on ``sram_clk``, and
+6.39 to 7.58 ns from the MDIO pad buffer to its synchronizer on
 ``sram_clk``. The LPF carries no input or output delay, so no external
 budget is checked by the tool, and every budget here is worked out by hand
 from the figures above.
@@ -229,7 +229,15 @@ per seed::
     python3 syn/check_io_registers.py build/pnr/seed1/routed.json --sdf seed1.sdf
 
 The second command prints the channel routes of the table in Drive data and
-drive enable and fails if the SDF file lacks any of them.
+drive enable and fails if the SDF file lacks any of them. The RGMII figures
+are printed by ``python3 syn/rgmii_delays.py seed1.sdf``.
+
+Every other routed figure in these notes was read from the same SDF files
+by hand. Each is the ``INTERCONNECT`` entry of one net between two named
+cell pins, for example ``u_flash_spi.sck_pin_TRELLIS_FF_Q/Q`` to
+``u_flash_spi.flash_clock/PADDO`` for SCK to ``USRMCLKI``. A range runs
+from the fast value of the lowest entry to the slow value of the highest,
+over the routes and seeds that it names.
 
 Pin electronics
 ---------------
@@ -279,7 +287,7 @@ Drive data and drive enable
 ``drive_data`` and ``drive_enable`` leave formatter flip-flops and are taken
 by the I/O cell registers at the next ``pin_clk`` edge:
 
-.. list-table:: Routed, over the 32 channels and four seeds
+.. list-table:: Routed, run 2026-12-22-e, over the 32 channels and four seeds
    :header-rows: 1
 
    * - Route
@@ -288,35 +296,35 @@ by the I/O cell registers at the next ``pin_clk`` edge:
      - Seed 3
      - Seed 4
    * - ``drive_data`` to its register
-     - 0.529 to 2.761 ns
-     - 0.530 to 2.892 ns
-     - 0.529 to 2.669 ns
-     - 0.626 to 2.562 ns
+     - 0.590 to 2.468 ns
+     - 0.542 to 2.527 ns
+     - 0.533 to 2.602 ns
+     - 0.533 to 2.630 ns
    * - ``drive_enable`` to its register
-     - 0.390 to 2.523 ns
-     - 0.547 to 3.004 ns
-     - 0.390 to 2.653 ns
-     - 0.656 to 2.957 ns
+     - 0.547 to 2.395 ns
+     - 0.575 to 2.541 ns
+     - 0.622 to 2.635 ns
+     - 0.590 to 2.665 ns
    * - comparator register to the fabric
-     - 0.436 to 2.403 ns
-     - 0.436 to 2.837 ns
-     - 0.477 to 2.422 ns
-     - 0.414 to 2.795 ns
+     - 0.414 to 2.821 ns
+     - 0.523 to 2.547 ns
+     - 0.439 to 2.797 ns
+     - 0.530 to 3.212 ns
    * - ``enable_clear`` to the enable registers
-     - 2.518 to 4.411 ns
-     - 2.484 to 4.369 ns
-     - 2.537 to 4.411 ns
-     - 2.570 to 4.403 ns
+     - 2.514 to 4.589 ns
+     - 2.588 to 4.957 ns
+     - 2.329 to 4.580 ns
+     - 2.306 to 4.535 ns
    * - ``pin_clk`` to the 128 registers
      - 0 ns
      - 0 ns
      - 0 ns
      - 0 ns
 
-Into the output registers the longest path is 0.395 + 3.004 + 0.113 =
-3.51 ns of the 8 ns period, which leaves 4.49 ns for the skew between the
-formatter's clock and the I/O cell's. The shortest is 0.329 + 0.390 =
-0.72 ns against a hold of 0 ns.
+Into the output registers the longest path is 0.395 + 2.665 + 0.113 =
+3.17 ns of the 8 ns period, which leaves 4.83 ns for the skew between the
+formatter's clock and the I/O cell's. The shortest is 0.329 + 0.533 =
+0.86 ns against a hold of 0 ns.
 
 From the ``pin_clk`` edge at the I/O cell, both outputs change at their
 balls after 1.018 + 0.10 + 1.819 to 2.193 = 2.94 to 3.31 ns. All 64 outputs
@@ -342,7 +350,7 @@ before the register's clock edge and closes 0.921 + 0.05 - 0.258 = 0.71 ns
 before it, 0.62 ns wide. Over the 32 channels the window moves by A1 + A4 +
 2 x A3 + A5 = 1.05 ns with the comparators included. A comparator edge
 inside its window may be taken at either of two ticks. The fabric register
-behind it leaves at least 8 - 0.364 - 2.837 = 4.80 ns for the first sample
+behind it leaves at least 8 - 0.364 - 3.212 = 4.42 ns for the first sample
 to settle.
 
 The comparators are sampled for tick ``t`` at the same edge at which the
@@ -389,7 +397,7 @@ reference that stops (held low, held high or stopped in mid-period) is:
    * - input buffer, route to ``ref_toggle``, clock to output, route to
        the first synchronizer flop
      -
-     - 0.97 + 4.62 + 0.40 + 0.58 = 6.56
+     - 0.97 + 4.24 + 0.40 + 0.82 = 6.43
      - Trellis, routed
    * - to the first ``ctl_clk`` edge
      - 1
@@ -406,7 +414,7 @@ reference that stops (held low, held high or stopped in mid-period) is:
      - RTL
    * - ``ref_lost`` to the reset synchronizer's set, through two LUTs
      -
-     - 0.40 + 2.23 + 0.18 + 0.46 + 0.18 + 0.71 = 4.16
+     - 0.40 + 1.67 + 0.18 + 1.72 + 0.18 + 0.92 = 5.07
      - routed, nextpnr
    * - set to output of ``pin_rst_local``
      -
@@ -414,11 +422,11 @@ reference that stops (held low, held high or stopped in mid-period) is:
      - assumed, not in the Trellis database
    * - route to the ``DCCA``, global net to ``enable_clear``
      -
-     - 1.38 + 3.0
+     - 2.34 + 3.0
      - routed, assumed (0 ns in the model)
    * - ``enable_clear`` and its route to the 32 enable registers
      -
-     - 0.18 + 4.41
+     - 0.18 + 4.96
      - nextpnr, routed
    * - asynchronous clear to output of the I/O cell register
      -
@@ -430,18 +438,22 @@ reference that stops (held low, held high or stopped in mid-period) is:
      - routed, Trellis
    * - every drive enable low at its ball
      - 12
-     - 265
+     - 267
      -
    * - driver at high impedance (A8)
      -
-     - 275
+     - 277
      -
 
-The route figures are the largest of the four seeds (``ref_in`` to the
-toggle 3.80 to 4.62 ns, ``ref_lost`` to ``pin_source`` 1.54 to 2.23 ns). The
-``abort_net`` path releases the enables one ``ctl_clk`` cycle later, after
-at most 277 ns at the balls. The margin to the specification's 1 us is
-725 ns.
+Each route figure is the largest of the four seeds of run 2026-12-22-e, so
+the sum bounds every seed (``ref_in`` to the toggle 3.32 to
+4.24 ns, the toggle to the first synchronizer flop 0.45 to 0.82 ns,
+``ref_lost`` to ``pin_source`` 0.87 to 1.67 ns, ``pin_source`` to the
+second LUT 0.65 to 1.72 ns, that LUT to the set 0.42 to 0.92 ns and
+``pin_rst_local`` to the ``DCCA`` 0.66 to 2.34 ns). The ``abort_net`` path,
+whose route to the ``enable_clear`` LUT is 1.12 to 2.09 ns, releases the
+enables one ``ctl_clk`` cycle later, after at most 278 ns at the balls. The
+margin to the specification's 1 us is 723 ns.
 
 For a slowed reference the window check decides. A sweep of ``ref_monitor``
 alone in Icarus, with ideal synchronizers, 20 to 40 ``ctl_clk`` phases, the
@@ -457,16 +469,16 @@ last edge of the 25 MHz reference:
      - Drive enables released, worst
    * - stopped
      - 219.5 ns
-     - 265 ns, as above
+     - 267 ns, as above
    * - half rate, 80 ns
      - 539 ns
-     - 584 ns
+     - 586 ns
    * - any period of 80 to 400 ns
      - 739 ns (136 ns period)
-     - 784 ns
+     - 786 ns
    * - any period of 63 to 79 ns
      - 751 ns
-     - 796 ns
+     - 798 ns
    * - 62 and 61 ns
      - 985 and 1,462 ns
      - over 1 us
@@ -474,7 +486,7 @@ last edge of the 25 MHz reference:
      - never, because four toggles take no more than 12 cycles
      - never
 
-The last column adds 45 ns for the first sample's metastability, the input
+The last column adds 47 ns for the first sample's metastability, the input
 route and the release path, and A8 adds 10 ns to each. A reference that
 stops, or whose period grows to 63 ns or more, is therefore released within
 1 us. At a period of 61 or 62 ns the release is late, and at 60 ns or less
@@ -498,7 +510,7 @@ here is counted from the reference edge at C2.
 
 The reference phase counter samples ``ref_in`` on the falling edge of
 ``pin_clk`` in the flop pinned beside C2. The reference reaches that flop
-0.92 to 0.97 + 0.34 to 0.41 ns (routed, four seeds) = 1.27 to 1.38 ns after
+0.92 to 0.97 + 0.34 to 0.41 ns (routed, four seeds) = 1.26 to 1.38 ns after
 the edge at C2. The rising ``pin_clk`` edge in the fabric comes 0.47 to 0.63
 ns after it, within A7. With an assumed duty cycle of 40 to 60 % for PLL A's
 output divider of five, the falling edge that must see the reference high
@@ -514,7 +526,7 @@ by that sample when it reaches C4 between 23.6 ns before and 14.6 ns after
 the reference edge at C2. Less the receiver's assumed 0.5 ns of channel
 skew, that is 23.1 ns before to 14.1 ns after, which replaces the assumed
 setup and hold of Sizes and margins, Start trigger window. The register's
-output reaches the fabric flop behind it in 3.28 to 4.18 ns (routed).
+output reaches the fabric flop behind it in 3.25 to 3.75 ns (routed).
 
 Trigger outputs
 ---------------
@@ -522,9 +534,10 @@ Trigger outputs
 ``trig_out`` carries running and ready as levels, registered on ``pin_clk``
 one cycle behind their sources (Interface, Status outputs). Both registers
 are fabric flip-flops placed with run control, so each bit changes at its
-ball 0.33 to 0.40 + 4.16 to 6.90 (routed, four seeds) + 1.82 to 2.19 = 6.3
-to 9.5 ns after its ``pin_clk`` edge. The route moves with placement, by up
-to 2.7 ns across these four seeds, so a receiver on the pin grid must allow
+ball 0.33 to 0.40 + 3.00 to 6.75 (routed, four seeds) + 1.82 to 2.19 = 5.1
+to 9.3 ns after its ``pin_clk`` edge. The route moves with placement and
+differs between the two bits (3.00 to 4.40 ns for bit 0 and 5.33 to 6.75 ns
+for bit 1 on these four seeds), so a receiver on the pin grid must allow
 for the change to be seen one tick after the edge that Interface, Status
 outputs names. Registering both bits in their I/O cells, as the channels
 are, would give 2.94 to 3.31 ns in every image. This was not done.
@@ -532,49 +545,65 @@ are, would give 2.94 to 3.31 ns in every image. This was not done.
 Flash and MDIO in the full design
 ---------------------------------
 
-In run 2026-12-21-h the flash and MDIO pins were driven and sampled by
-fabric flip-flops, which the placer put several nanoseconds from bank 8 and
-bank 4. The present RTL keeps chip select and the flash data outputs in
-fabric registers beside SCK, and samples the flash data in I/O cell input
+Chip select and the flash data outputs with their enables leave fabric
+registers beside SCK, and the flash data are sampled in I/O cell input
 registers. MDC, ``phy_reset_n`` and the MDIO output and its enable leave I/O
-cell registers loaded from their fabric registers (since 3ed2ba4; before,
-from the next-state logic), and the MDIO input still enters its fabric
-synchronizer.
-The out-of-context figures are of commit 7e5b3a5 on seeds 1 to 3, read from
-SDF files in the same way.
+cell registers loaded from their fabric registers, and the MDIO input
+enters its fabric synchronizer. Run 2026-12-22-e routes this logic as the
+present RTL has it. In run 2026-12-21-h all of these pins were still driven
+and sampled by fabric flip-flops. The out-of-context figures are of commit
+7e5b3a5 on seeds 1 to 3, read from SDF files in the same way.
 
 .. list-table:: Routed delays
    :header-rows: 1
 
    * - Route
-     - Run 2026-12-21-h, four seeds
+     - Run 2026-12-22-e, four seeds
      - Out of context, 7e5b3a5
    * - SCK flip-flop to ``USRMCLKI``
-     - 4.30 to 5.92 ns
+     - 3.15 to 4.97 ns
      - 0.78 to 1.45 ns
    * - flash data, enable and chip select flip-flops to their buffers
-     - 3.59 to 6.86 ns
+     - 2.94 to 5.28 ns
      - 0.58 to 1.48 ns
    * - flash data buffers to their registers
-     - 4.07 to 5.43 ns, fabric flip-flops
      - 0.05 ns, I/O cell registers
-   * - MDC, MDIO and its enable to their buffers
-     - 3.08 to 8.28 ns, fabric flip-flops
+     - 0.05 ns, I/O cell registers
+   * - flash input registers to the fabric flip-flops behind them
+     - 2.14 to 3.66 ns
+     -
+   * - MDC, MDIO and its enable, fabric flip-flops to their I/O cell
+       registers
+     - 1.28 to 4.02 ns
+     -
+   * - ``phy_reset_n``, fabric flip-flop to its I/O cell register
+     - 1.06 to 2.78 ns
+     -
+   * - MDC, MDIO, its enable and ``phy_reset_n``, I/O cell registers to
+       their buffers
+     - 0.10 ns (0.05 ns for the enable)
      -
    * - MDIO buffer to its synchronizer
-     - 5.88 to 7.12 ns
+     - 5.69 to 7.58 ns
      -
 
-The MDIO budget keeps at least 196 ns on every check, so these routes do not
-matter there. In run 2026-12-21-h the flash read sample at 24 ns did not
-hold: with the slowest assumed ``USRMCLK`` delay of 8 ns the read data
-reached their flip-flop 0.40 + 5.92 + 8 + 0.5 + 8 + 0.5 + 0.97 + 5.43 = 29.7
-ns after the falling SCK edge was launched, 5.7 ns late. With the data in
-I/O cell registers the input route goes, but the SCK and output routes
-stay. With the other routes of that run the read sample is met for a
-``USRMCLK`` delay of at most 7.3 ns and the write data hold for one of at
-most 11.9 ns (Host engine, Flash budget). Both limits must be worked again
-from the routes of the next routed run.
+On every seed the placer put the flash registers in rows 35 to 45, 50 to
+60 rows from the bank 8 pads in row 95, and this distance makes the SCK and
+output routes. The MDIO synchronizer sits in rows 15 to 21, across the die
+from its pad. The MDIO budget keeps at least 196 ns on every check, so the
+MDIO routes do not matter there.
+
+With these routes the flash read sample at 24 ns is met for a ``USRMCLK``
+delay of at most 8.3 ns, which covers the whole assumed range of 2 to 8 ns.
+At 8 ns the read data reach their input register
+0.40 + 4.97 + 8 + 0.5 + 8 + 0.5 + 0.97 + 0.05 = 23.4 ns after the falling
+SCK edge was launched, with 0.3 ns to spare over the register's setup. The write data hold is met for a
+delay of at most 12.2 ns (Host engine, Flash budget). In run 2026-12-21-h,
+with the data sampled in fabric flip-flops 4.07 to 5.43 ns from their
+buffers and SCK 4.30 to 5.92 ns from ``USRMCLKI``, the same sample was
+5.7 ns late at 8 ns. The new limit rests on the SCK route alone, which moves
+by 1.8 ns between these four seeds, so it must be worked again from every
+routed run.
 
 Not covered
 -----------
@@ -588,6 +617,7 @@ Not covered
   them.
 * The ``ref_monitor`` sweep is not in the repository, and its synchronizers
   are ideal. Metastability is added by hand as one ``ctl_clk`` cycle.
-* The routed figures are those of run 2026-12-21-h. Placement moves the
-  fabric routes of every new run, and only the channel registers' routes are
-  printed by ``syn/check_io_registers.py``.
+* The routed figures are those of run 2026-12-22-e (989f5ae). Placement
+  moves the fabric routes of every new run. Only the channel registers'
+  routes are printed by ``syn/check_io_registers.py`` and the RGMII figures
+  by ``syn/rgmii_delays.py``, and the others were read by hand.

@@ -1029,11 +1029,10 @@ least two SCK periods.
 
 Chip select and the data outputs with their enables leave fabric registers,
 as SCK does, so each has a fabric route to its pad buffer. The read data are
-sampled by the I/O cell input registers. The routes below are those of run
-2026-12-21-h, which drove these pins from fabric registers as the present
-RTL does (Interface timing budgets, Flash and MDIO in the full design).
-Placement moves them in every run, so the figures of the present RTL must
-come from its next routed run. The I/O cell figures are the speed grade 8
+sampled by the I/O cell input registers. The routes below are those of the
+four seeds of run 2026-12-22-e (989f5ae), whose flash logic is that of the
+present RTL (Interface timing budgets, Flash and MDIO in the full design).
+Placement moves them in every run. The I/O cell figures are the speed grade 8
 delays of the Trellis database for LVCMOS33. The Trellis database has no
 timing for ``USRMCLK``, and we found no published figure for its path to
 CCLK, so that delay is assumed and is written U below. The global clock
@@ -1049,11 +1048,11 @@ network is taken as 0 ns at every register, as nextpnr models it.
      - 0.33 to 0.40 ns
      - nextpnr
    * - routing to ``USRMCLKI``
-     - 4.30 to 5.92 ns
-     - routed, run 2026-12-21-h
+     - 3.15 to 4.97 ns
+     - routed, run 2026-12-22-e
    * - routing to the ``flash_dq`` and ``flash_cs_n`` buffers
-     - 3.59 to 6.86 ns
-     - routed, run 2026-12-21-h
+     - 2.94 to 5.28 ns
+     - routed, run 2026-12-22-e
    * - output buffer, data (PADDO to PAD)
      - 1.82 to 2.19 ns
      - Trellis
@@ -1092,8 +1091,8 @@ network is taken as 0 ns at every register, as nextpnr models it.
      - assumed
 
 With these figures the launch of data, data enable or chip select reaches
-its ball 0.33 + 3.59 + 1.82 = 5.7 to 0.40 + 6.86 + 2.54 = 9.8 ns after the
-``sram_clk`` edge, and SCK reaches CCLK 4.63 + U to 6.32 + U after its edge.
+its ball 0.33 + 2.94 + 1.82 = 5.1 to 0.40 + 5.28 + 2.54 = 8.2 ns after the
+``sram_clk`` edge, and SCK reaches CCLK 3.48 + U to 5.37 + U after its edge.
 Each check takes the CCLK and data traces at opposite ends of their range,
 which costs 0.5 ns. The margins at the flash are:
 
@@ -1105,52 +1104,57 @@ which costs 0.5 ns. The margins at the flash are:
      - Need
      - Margin
    * - data setup to SCK rising
-     - 16 + 4.63 + U - 9.8 - 0.5 = 10.3 + U
+     - 16 + 3.48 + U - 8.2 - 0.5 = 10.8 + U
      - 3 ns
-     - 7.3 ns + U
+     - 7.8 ns + U
    * - data hold after SCK rising
-     - 16 + 5.7 - 6.32 - U - 0.5 = 14.9 - U
+     - 16 + 5.1 - 5.37 - U - 0.5 = 15.2 - U
      - 3 ns
-     - 11.9 ns - U
+     - 12.2 ns - U
    * - chip select setup to the first SCK rising
-     - 16 + 4.63 + U - 9.8 - 0.5 = 10.3 + U
+     - 16 + 3.48 + U - 8.2 - 0.5 = 10.8 + U
      - 5 ns
-     - 5.3 ns + U
+     - 5.8 ns + U
    * - chip select hold after the last SCK rising
-     - 48 + 5.7 - 6.32 - U - 0.5 = 46.9 - U
+     - 48 + 5.1 - 5.37 - U - 0.5 = 47.2 - U
      - 5 ns
-     - 41.9 ns - U
+     - 42.2 ns - U
    * - chip select high
      - 64 ns
      - 50 ns
      - 14 ns
 
 Read data leaves the flash after the falling edge at CCLK and is sampled by
-the input register at 24 ns. It arrives there at most 6.32 + U + 0.5 + 8 +
-0.5 + 0.97 + 0.05 = 16.3 + U after the falling edge was launched (SCK, trace
-out, tV, trace back, input buffer, route), which leaves 24 - 0.32 - 16.3 - U
-= 7.3 ns - U of setup margin. The next nibble arrives no earlier than 32 +
-4.63 + U + 0.92 + 0.05 = 37.6 ns + U, which leaves 13.3 ns + U over the
+the input register at 24 ns. It arrives there at most 5.37 + U + 0.5 + 8 +
+0.5 + 0.97 + 0.05 = 15.4 + U after the falling edge was launched (SCK, trace
+out, tV, trace back, input buffer, route), which leaves 24 - 0.32 - 15.4 - U
+= 8.3 ns - U of setup margin. The next nibble arrives no earlier than 32 +
+3.48 + U + 0.92 + 0.05 = 36.5 ns + U, which leaves 12.2 ns + U over the
 hold.
 
 With these figures the flash interface works for a ``USRMCLK`` delay of 0 to
-7.3 ns:
+8.3 ns:
 
-- The read sample is met up to 7.3 ns, which misses the top 0.7 ns of the
-  assumed 2 to 8 ns.
-- The write data hold is met up to 11.9 ns, and the chip select hold up to
-  41.9 ns.
+- The read sample is met up to 8.3 ns, so the whole assumed range of 2 to
+  8 ns is covered, with 0.3 ns of margin at 8 ns. With the routes of run
+  2026-12-21-h (SCK 4.30 to 5.92 ns, buffers 3.59 to 6.86 ns) the limit was
+  7.3 ns, which missed the top 0.7 ns of that range.
+- The write data hold is met up to 12.2 ns, and the chip select hold up to
+  42.2 ns.
 - The data and chip select setups are met for any delay.
 
 Every limit moves one for one with the route to ``USRMCLKI``, and the write
-hold also with the shortest route to a flash buffer. Out of context these
-routes stay under 1.5 ns (Interface timing budgets, Flash and MDIO in the
-full design), so the limits depend on where the full design places the
-registers. If the ``USRMCLK`` delay or the routes put the read past 24 ns,
-the sample can move to the next edge at 32 ns by reading the input register
-one cycle after the slot boundary. The read is then met up to 15.3 ns with
-5.3 ns + U over the hold, and the write data hold sets the limit at
-11.9 ns.
+hold also with the shortest route to a flash buffer. The read limit rests
+on the longest SCK route of the four seeds (4.97 ns, seed 2), and the other
+seeds leave 0.4 to 1.3 ns more. Out of context these routes stay under
+1.5 ns (Interface timing budgets, Flash and MDIO in the full design), so the
+limits depend on where the full design places the registers, and a routed
+run whose SCK route exceeds 5.26 ns misses the read sample again at a
+``USRMCLK`` delay of 8 ns. If the ``USRMCLK`` delay or the
+routes put the read past 24 ns, the sample can move to the next edge at
+32 ns by reading the input register one cycle after the slot boundary. The
+read is then met up to 16.3 ns with 4.2 ns + U over the hold, and the write
+data hold sets the limit at 12.2 ns.
 
 PHY management
 --------------
