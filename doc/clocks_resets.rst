@@ -262,6 +262,12 @@ minimum arrival is 0.413 ns on ``core_clk`` on every seed, on ``pin_clk`` on
 seed 2 and on ``sram_clk`` on seed 1, each a pointer register into its block
 RAM's address. Every other clock and seed gives 0.632 to 0.640 ns.
 
+Run 2026-12-22-e (989f5ae) passes the check on its four seeds with no hold
+violation from nextpnr; the smallest minimum arrival is 0.413 ns on
+``core_clk`` on every seed and on ``sram_clk`` on seed 2 (the MAC transmit
+read address), 0.613 to 0.629 ns on ``sram_clk`` on the other seeds and
+0.639 ns on every other clock.
+
 Run 2026-12-22-d (3ed2ba4, release 1.0) passes the check on its four seeds
 with no hold violation from nextpnr; the smallest minimum arrival is 0.413 ns
 on ``core_clk`` on every seed (a tree FIFO read pointer into its block RAM)

@@ -670,7 +670,9 @@ stage keeps nearly the whole period to settle. In run 2026-12-21-h, whose
 from the first stage in 1.13 to 3.14 ns on ``core_clk`` and 0.71 to 4.45 ns
 on ``pin_clk``, which that first stage lost from its settling time. In
 run 2026-12-22-d (3ed2ba4), with the copies as a third stage, the settling
-check found at least 4.25 ns left on every first stage of every seed.
+check found at least 4.25 ns left on every first stage of every seed, and in
+run 2026-12-22-e (989f5ae) at least 4.83 ns (smallest MTBF 3.5e27 years with
+the assumed figures).
 
 Check
 -----
@@ -737,10 +739,11 @@ Out of context the largest routed delays were 1.96 ns (core to sram) and
 pin path. Those runs and run 2026-12-21-g were judged by the worst path of
 each clock pair only.
 
-On the four routed seeds of run 2026-12-22-d (3ed2ba4, release 1.0) the
-check passes 62 crossings with no failure, and the ``ctl`` to ``core`` level
-crossings arrive in 0.92 to 1.59 ns against 11.1 ns (runs/2026-12-22-d). The
-figures below are those of the earlier run.
+On the four routed seeds of run 2026-12-22-e (989f5ae) the check passes 62
+crossings with no failure, and the ``ctl`` to ``core`` level crossings
+arrive in 0.91 to 1.61 ns against 11.1 ns (runs/2026-12-22-e); run
+2026-12-22-d (3ed2ba4, release 1.0) gave the same count and 0.92 to 1.59 ns.
+The figures below are those of an earlier run.
 
 We ran the check on the four routed seeds of run 2026-12-21-h (b82e6cf).
 Every one of the 55 timed crossings meets its bound on every seed, the seven

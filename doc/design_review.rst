@@ -146,6 +146,14 @@ written while full, an event or guarantee changes order, or a credit or queue
 entry survives arm. The guarantee queue holds at most twelve commands, as
 derived in Expander, Guarantee.
 
+The MDIO strobe and frame change (9817c3e) and the expander's take-time
+values in the command store (989f5ae) were read in the same way, and each
+was run cycle for cycle beside its earlier RTL on random and unit testbench
+stimulus (400,000 cycles on each of four seeds for the MDIO master, the
+expander's unit cases on four seeds and with the real ring) with no
+difference; those side-by-side benches are not in the repository. LK-4 and
+LK-5 are what that reading found.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 26 26
@@ -185,6 +193,21 @@ derived in Expander, Guarantee.
        and gives the late return as a delay of the sender only.
      - expander unit testbench credit count check, planted row
        ``credit_on_take_edge``
+   * - LK-4
+     - The MDIO master's rise strobe now compares the divider with 30, a
+       cycle ahead, so the flash and MDIO fault table's ``clock_high`` row,
+       which planted 31 to 30, no longer finds its line and plants nothing.
+     - low
+     - Fixed. The row plants 29 in place of 30.
+     - ``tb_mdio_master``, which fails on the planted copy, and its strobe
+       check against the divider
+   * - LK-5
+     - Expander, Command queue still gave an 80-bit store and the serial
+       step count decoded again from the fields after the take-time values
+       moved into the store.
+     - low
+     - Fixed in the document.
+     - no test
 
 Host engine review
 ------------------

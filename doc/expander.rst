@@ -54,13 +54,11 @@ compare result reaches the wide clock enables in the same cycle.
      - one command
      - picks the next event, its pin, action and offset inside the command
    * - Pick stage
-     - start time, slot offset and the offset inside the slot; for a vector,
-       the lowest pending pin, the command's codes and pin group
+     - start time, slot offset and the offset inside the slot
      - holds the event that the generator picked
    * - First event stage
      - start time and 28-bit offset
-     - slot offset plus the offset inside the slot; a vector event's pin
-       number and value, formed from its lowest pending pin and codes
+     - slot offset plus the offset inside the slot
    * - Low sum
      - low 24 bits of the time and the carry
      - start time plus offset, low half
@@ -528,13 +526,20 @@ keeps them in the command store (Command queue, above); at that commit
 LUT4 places, 1,557 flip-flops) and ``RING=1`` 128.1, 124.0 and 132.5 MHz with
 the ring, and the worst path of every run is the generator's vector event
 select: the lowest-bit carry chain over the pending pins, the pin index, the
-code select and the value into the pick stage. c48fc15 registers the lowest
-pending pin, the codes and the pin group in the pick stage and forms the
-vector event's pin number and value in the first event stage; alone it gives
+code select and the value into the pick stage. In run 2026-12-22-e
+(989f5ae) ``core_clk`` meets on every seed (91.3 to 95.6 MHz), and the worst
+path of seeds 2 to 4 still runs inside one expander, from ``store_read`` or
+from the abort copy through the command store into the generator, with 8.4
+to 9.1 ns of routing (runs/2026-12-22-e).
+
+c48fc15, which this RTL does not hold, registered the lowest pending pin,
+the codes and the pin group in the pick stage and formed the vector event's
+pin number and value in the first event stage; alone it gave
 155.8, 167.7 and 166.0 MHz (2,087 LUT4 places, 1,591 flip-flops), with worst
 paths of 6.0 to 6.4 ns through the command store or the generator's serial
-select into the pick stage. Both runs are heap placer at 120 MHz. The
-generator's outputs at c48fc15 were compared cycle for cycle with those of
+select into the pick stage. Both runs are heap placer at 120 MHz. It was
+taken out again because no full-size run routed it before the release
+run's seed was committed. The generator's outputs at c48fc15 were compared cycle for cycle with those of
 the earlier generator in the unit testbench (seeds 1 to 4 and 7, and seed 3
 with the real ring) and on random stimulus with clears and resets, with no
 difference; those lockstep benches are not in the repository.

@@ -69,7 +69,9 @@ holds 73%, and every seed of run 2026-12-21-g routed in 1.5 to 1.7 hours of
 router1, and of run 2026-12-21-h in 2.0 to 2.4 hours with a second run on the
 machine. With the credit links the design holds 78%, and every seed of run
 2026-12-22-d (3ed2ba4, release 1.0) routed in 2.2 to 2.7 hours of router1
-with the floorplan and flags unchanged.
+with the floorplan and flags unchanged. At 79% every seed of run 2026-12-22-e
+(989f5ae) routed in 2.2 to 2.8 hours of router1 beside a second release
+run.
 
 In run 2026-12-21-g the fail logger's blocks in row 82 and the MAC's in row
 22 put the host engine across the die, because it reads the one and writes

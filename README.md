@@ -33,8 +33,9 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
 what is missing. From a clean checkout with an empty HOME it took 12 minutes
 14 seconds at c46f690 on an otherwise idle machine, and 16 minutes 33 seconds
-at 0125cbc beside a netlist build, and 13 minutes 8 seconds at d4c6032, whose
-RTL, tests and flow are those of this commit. It runs the following,
+at 0125cbc beside a netlist build, 13 minutes 8 seconds at d4c6032, and 21
+minutes 24 seconds at 5501a4d beside four routing jobs and planted-fault runs;
+the RTL, tests and flow of 5501a4d are those of this commit. It runs the following,
 five at a time, with synthesis, the top-level regression and the planted
 faults started first because they are the longest:
 
@@ -93,72 +94,90 @@ at 3ed2ba4 (runs/2026-12-22-d):
   release bitstream (known issues 1 and 9); the budgets' routed figures are
   those of run 2026-12-21-h, not read again from this run.
 
+The present commit follows release 1.0 with the MDIO master's registered
+MDC strobes and the expander's take-time values in its command store, its
+RTL that of 989f5ae. Run 2026-12-22-e is `make release` from a clean clone
+at 989f5ae (runs/2026-12-22-e):
+
+* met: every clock on seed 3, now the committed seed, from which `make bit`
+  packs the bitstream (1,817,364 bytes); `core_clk`, `pin_clk`, `rx_clk` and
+  `ctl_clk` on every seed; hold, the 62 clock crossings, synchronizer
+  settling and the channel I/O registers on every seed; the rate run at
+  45.00 M events/s per group; line coverage 96.7%; the netlist and
+  four-state smoke tests; the budgets' routed figures read again from this
+  run;
+* open: `sram_clk` misses seeds 1, 2 and 4 by 0.06 to 0.24 ns, so only one
+  seed of four meets every clock and `make full`, which asks for a second
+  one, fails (known issues 1 and 9).
+
 ## Status
 
 Figures name the commit and the run that made them. The full-size design is
 what was built, simulated, synthesized, placed and routed: twelve expanders,
 four trees of twelve inputs, 32 channels, the gigabit MAC and host engine,
-nothing reduced. Release 1.0 is commit 3ed2ba4. Run 2026-12-22-d is
-`make release` from a clean clone at that commit (runs/2026-12-22-d), and
-the RTL, constraints, floorplan and flags of this commit are those of 3ed2ba4.
-Every clock meets on at least one of the four seeds of that run, and no
-seed meets them all: `core_clk` meets on seed 3 only and `sram_clk` on seed 2
-only, so the release sign-off does not pass (known issues 1 and 9).
+nothing reduced. Release 1.0 is commit 3ed2ba4 (run 2026-12-22-d). Run
+2026-12-22-e is `make release` from a clean clone at 989f5ae
+(runs/2026-12-22-e), and the RTL, constraints, floorplan and flags of this
+commit are those of 989f5ae with seed 3 committed in place of seed 1. Seed 3
+of that run meets every clock and `make bit` packs it; `sram_clk` misses the
+other three seeds by 0.06 to 0.24 ns, so `make full` and the release
+sign-off do not pass (known issues 1 and 9). Run 2026-12-22-f placed c48fc15, a
+later generator change that this commit does not hold, and was stopped
+during routing (runs/README.md).
 
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16 and the link review LK-1 to LK-3 |
 | Protocol models | pass | `make model` at d0241f7: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 466 s (doc/models.rst). The models have not changed since |
-| Reference model and assembler | pass | CI run at d4c6032: 335 unit tests and 19 self-tests |
-| Top-level testbench against the model | pass | CI run at d4c6032: 37 of 37 runs, every host access by Ethernet frames |
-| Host link cases | pass | CI run at d4c6032: 20 of 20 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, and the three cases written from Interface alone); `make test-host-link-faults` on the RTL of 3ed2ba4: 8 of 8 planted engine and fail logger faults caught |
-| Unit testbenches | pass | CI run at d4c6032: merge tree, expander, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught but one | CI run at d4c6032: 5 of 5 of tests/mutation/mutants.tsv. Outside CI on the RTL of 3ed2ba4: host engine 16 of 16, flash and MDIO 28 of 28, host link cases 8 of 8, expander 21 of 21, merge tree 8 of 8 on four seeds, pin path 29 of 30 (known issue 14) |
-| RTL line coverage, 90% | met | run 2026-12-22-d, 3ed2ba4: 3,621 of 3,749 lines (96.6%) over the regression and the host link cases (doc/testbench.rst, Line coverage) |
-| Full-length rate run | pass | run 2026-12-22-d, 3ed2ba4: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.88 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO, 363 s of simulation (doc/testbench.rst, Rate run) |
-| Netlist smoke test and four-state Icarus run | pass | run 2026-12-22-d, 3ed2ba4: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
+| Reference model and assembler | pass | CI run at 5501a4d: 335 unit tests and 19 self-tests |
+| Top-level testbench against the model | pass | CI run at 5501a4d: 37 of 37 runs, every host access by Ethernet frames |
+| Host link cases | pass | CI run at 5501a4d: 20 of 20 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, and the three cases written from Interface alone); `make test-host-link-faults` on the RTL of this commit: 8 of 8 planted engine and fail logger faults caught |
+| Unit testbenches | pass | CI run at 5501a4d: merge tree, expander, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), MAC, host engine, flash and MDIO, host model |
+| Planted faults | caught but one | CI: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, each on RTL of its units identical to this commit's: expander 21 of 21 and host link cases 8 of 8 on this commit, flash and MDIO 28 of 28, host engine 16 of 16, MAC 20 of 20, merge tree 8 of 8 on four seeds, pin path 29 of 30 (known issue 14) |
+| RTL line coverage, 90% | met | run 2026-12-22-e, 989f5ae: 3,632 of 3,755 lines (96.7%) over the regression and the host link cases (doc/testbench.rst, Line coverage) |
+| Full-length rate run | pass | run 2026-12-22-e, 989f5ae: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.88 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run) |
+| Netlist smoke test and four-state Icarus run | pass | run 2026-12-22-e, 989f5ae: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
 | Start latency | 24 `pin_clk` ticks | fixed in doc/interface.rst (Start latency); every regression case that writes edges asserts it exactly (doc/testbench.rst) |
-| Merge tree out of context, 120 MHz | met | 158.2, 156.6 and 159.9 MHz on seeds 1 to 3 at 3ed2ba4 (doc/merge_tree.rst) |
-| Expander out of context, 120 MHz | met | 138.0, 145.2 and 138.5 MHz alone and 138.1, 134.8 and 139.3 MHz with the ring, seeds 1 to 3 at 3ed2ba4 (doc/expander.rst) |
+| Merge tree out of context, 120 MHz | met | 158.2, 156.6 and 159.9 MHz on seeds 1 to 3 at 3ed2ba4, tree RTL unchanged since (doc/merge_tree.rst) |
+| Expander out of context, 120 MHz | met | at 989f5ae: 143.6, 136.5 and 141.3 MHz alone and 128.1, 124.0 and 132.5 MHz with the ring, seeds 1 to 3, heap placer (doc/expander.rst) |
 | Pattern memory out of context, 167 and 120 MHz | met | core_clk 162.2 to 177.6, sram_clk 188.4 to 195.6 MHz on 3 seeds at 62f32cc, memory RTL unchanged since (doc/pattern_memory.rst) |
-| Pin path out of context, 120 and 167 MHz | met | at 3ed2ba4: core_clk 169.4 to 175.3, pin_clk 170.2 to 180.7, sram_clk 205.7 to 227.2 MHz on 3 seeds (doc/pin_path.rst) |
-| MAC, flash and MDIO out of context, 167 MHz | met | at 3ed2ba4 on 3 seeds: MAC rx_clk 175.0 to 191.9 and sram_clk 174.0 to 194.8 MHz, flash 239.6 to 243.3 MHz, MDIO 230.3 to 242.8 MHz (doc/host_engine.rst) |
+| Pin path out of context, 120 and 167 MHz | met | at 3ed2ba4, pin path RTL unchanged since: core_clk 169.4 to 175.3, pin_clk 170.2 to 180.7, sram_clk 205.7 to 227.2 MHz on 3 seeds (doc/pin_path.rst) |
+| MAC, flash and MDIO out of context, 167 MHz | met | on 3 seeds: MAC rx_clk 175.0 to 191.9 and sram_clk 174.0 to 194.8 MHz and flash 239.6 to 243.3 MHz at 3ed2ba4 (MAC and flash RTL unchanged since), MDIO 257.5 to 276.8 MHz at 989f5ae (doc/host_engine.rst) |
 | Host engine out of context, 167 MHz | met | 203.4, 195.9 and 190.7 MHz on seeds 1 to 3 at 31ffeab, engine RTL unchanged since (doc/host_engine.rst) |
-| Whole design synthesized and packed | done | run 2026-12-22-d, 3ed2ba4: 65,975 of 83,640 TRELLIS_COMB (78%), 60,933 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC |
-| Place and route of the whole design | routed on four seeds | runs/2026-12-22-d, `make release` at 3ed2ba4 from a clean clone in 3 hours 7 minutes: placed wire length 614,300 to 623,968, router1 finished in 7,853 to 9,578 s on every seed |
-| Timing closure of every clock | not met | runs/2026-12-22-d, 3ed2ba4, routed, seeds 1 to 4: core_clk 89.6, 66.1, 96.5 and 86.0 MHz (90); sram_clk 116.8, 127.8, 110.3 and 124.1 (125); pin_clk 131.1 to 148.9 (125), rx_clk 142.1 to 156.3 (125) and ctl_clk 128.6 to 148.8 (50) meet on every seed. Run 2026-12-21-h (b82e6cf) gave core_clk 84.0 to 86.2 and sram_clk 110.9 to 120.0 |
-| Hold | passes on every seed | syn/check_hold.py on the four seeds of runs/2026-12-22-d: no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on core_clk (every seed) and sram_clk (seeds 1 and 3), the one fabric-clocked endpoint (the reference toggle on `ref_in`) judged by nextpnr alone |
-| Routed clock crossings and synchronizer settling | pass on every seed | runs/2026-12-22-d: 62 crossings of doc/crossings.rst within their bounds; 1,118 first-stage loads, least settling time 4.25 ns on pin_clk, smallest MTBF 3.1e22 years with assumed device figures (doc/crossings.rst) |
-| Channel I/O registers | pass | runs/2026-12-22-d, every seed, and the packed design in CI: 128 of 128 channel pads in their I/O cell registers on pin_clk |
-| Bitstream | refused | `make bit` refuses the committed seed 1, which misses core_clk and sram_clk; `make full` packed it (1,812,523 bytes), which is not a release image |
+| Whole design synthesized and packed | done | run 2026-12-22-e, 989f5ae: 66,173 of 83,640 TRELLIS_COMB (79%), 60,935 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC |
+| Place and route of the whole design | routed on four seeds | runs/2026-12-22-e, `make release` at 989f5ae from a clean clone in 3 hours 26 minutes beside a second release run: placed wire length 613,521 to 619,433, router1 finished in 7,798 to 10,232 s on every seed |
+| Timing closure of every clock | met on seed 3, the committed seed; not on a second seed | runs/2026-12-22-e, 989f5ae, routed, seeds 1 to 4: core_clk 93.1, 95.6, 91.3 and 92.1 MHz (90); sram_clk 121.4, 123.4, **130.7** and 124.0 (125); pin_clk 128.0 to 137.4 (125), rx_clk 142.7 to 165.9 (125) and ctl_clk 112.3 to 121.8 (50) on every seed. Run 2026-12-22-d (3ed2ba4) met core_clk on seed 3 only and sram_clk on seed 2 only |
+| Hold | passes on every seed | syn/check_hold.py on the four seeds of runs/2026-12-22-e: no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on core_clk (every seed) and sram_clk (seed 2), the one fabric-clocked endpoint (the reference toggle on `ref_in`) judged by nextpnr alone |
+| Routed clock crossings and synchronizer settling | pass on every seed | runs/2026-12-22-e: 62 crossings of doc/crossings.rst within their bounds; 1,118 first-stage loads, least settling time 4.83 ns on pin_clk, smallest MTBF 3.5e27 years with assumed device figures (doc/crossings.rst) |
+| Channel I/O registers | pass | runs/2026-12-22-e, every seed, and the packed design in CI: 128 of 128 channel pads in their I/O cell registers on pin_clk |
+| Bitstream | packed from the committed seed | `make bit SEED=3` after run 2026-12-22-e packed seed 3, which meets every clock (1,817,364 bytes); the flow of that run still had seed 1 committed and so refused it at the end of `make release` |
 
-Per-unit use from `make units` at 1b9d0a5, whose RTL differs from this commit
-only in the MDIO and flash pad registers
+Per-unit use from `make units` on the RTL of this commit
 (hierarchical synthesis, LUT4 plus two per carry cell and four per
 distributed RAM), against 0125cbc before the credit links:
 
 | Unit | Count | Logic | Logic at 0125cbc | Flip-flops | EBR | Unit table |
 |---|---|---|---|---|---|---|
-| Protocol expander | 12 | 21,788 | 18,496 | 18,707 | 0 | 18,000 |
+| Protocol expander | 12 | 21,825 | 18,496 | 18,707 | 0 | 18,000 |
 | Merge tree with input FIFOs | 4 | 17,352 | 17,404 | 19,224 | 96 | 14,000 |
 | Pin group and pin timebase | 4 + 2 | 10,783 | 10,872 | 16,723 | 32 | 8,000 |
 | Fail logger | 1 | 985 | 985 | 1,091 | 4 | 1,500 |
 | Pattern memory | 1 | 5,010 | 5,010 | 3,859 | 12 | 1,800 |
-| MAC, host engine, flash, MDIO and host port | 1 | 4,307 | 4,311 | 3,948 | 4 | 3,000 |
+| MAC, host engine, flash, MDIO and host port | 1 | 4,307 | 4,311 | 3,951 | 4 | 3,000 |
 | Clocks, reference monitor, run control, registers | 1 | 2,754 | 2,751 | 1,350 | 0 | 1,500 |
-| Total | | 62,984 | 59,829 | 65,102 | 148 | 47,800 |
+| Total | | 63,021 | 59,829 | 65,105 | 148 | 47,800 |
 
 ## Known issues
 
-1. **No seed meets every clock.** Run 2026-12-22-d (3ed2ba4, release 1.0) routed every seed. Every clock meets on at least one seed and no seed meets all: `core_clk` meets on seed 3 only (96.5 MHz; 89.6, 66.1 and 86.0 on seeds 1, 2 and 4 against 90) and `sram_clk` on seed 2 only (127.8 MHz; 116.8, 110.3 and 124.1 against 125); `pin_clk`, `rx_clk` and `ctl_clk` meet on every seed. `core_clk` is limited inside the expanders: from `store_read` through the command store and the generator's `event_last` and offset logic, 2.38 ns of logic and 8.0 to 9.3 ns of routing, with one expander spread over 30 rows. The credit links, the decode flags and the pick stage (b841874, 2acaf15) and the control copies raised it from 84.0 to 86.2 MHz in run 2026-12-21-h. `sram_clk` had three changes, each from a report: the host unit rework of 31ffeab (flash logic at five LUT levels, pins in I/O cell registers), which dropped the placer estimate from 84.9 to 98.5 to 63.4 to 67.9 MHz (run 2026-12-22-b); the flash outputs back in fabric registers (7e5b3a5), which left it there (run 2026-12-22-c, whose placement showed the MDIO pad registers fed by logic 160 tiles away); and the MDIO pad registers loaded from fabric registers (3ed2ba4), which raised it to 77.9 to 93.2 and gave the routed figures above. What limits `sram_clk` now is inside the MDIO master: its divider sits by the MDIO pads in the bottom rows and its frame shift register by the host engine in row 2, so the divider's `mdc_next` and `take` reach the frame register across the die (4.5 to 4.7 ns on one route, runs/2026-12-22-d). Registering the frame's load and shift strobes beside the frame register, or keeping the request's second input register and the frame register beside the pads, is the next change and was not built. `make bit` refuses the committed seed 1, so there is no release bitstream. Routing takes 2.2 to 2.7 hours of router1 at 78% of the logic cells with four seeds and other jobs on the machine; at 85% (runs 2026-12-21-d to -f) it did not finish in up to 3.8 hours of router1, so logic growth, including the later field upgrade's tenth per expander, brings that limit back.
-2. **Logic use is above the unit table.** The design is 62,984 logic cells against the unit table's 47,800 (`make units` at 1b9d0a5, whose RTL differs from this commit only in the MDIO and flash pad registers) and packs into 78% of the logic cells (65,975 TRELLIS_COMB, 60,933 flip-flops, run 2026-12-22-d), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders' credit links, with their decode and event queues and the pick stage, took the expanders from 18,496 to 21,788 cells against an estimate of 18,000. The trees (17,352 against 14,000), pin groups and timebases (10,783 against 8,000), pattern memory (5,010 against 1,800), host units (4,307 against 3,000) and control units (2,754 against 1,500) exceed their estimates as well; the fail logger (985 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the later field upgrade.
+1. **Only one seed meets every clock.** Run 2026-12-22-e (989f5ae, the RTL of this commit) routed every seed. Seed 3 meets every clock and is the committed seed, from which `make bit` packs the bitstream; `core_clk` (91.3 to 95.6 MHz against 90), `pin_clk`, `rx_clk` and `ctl_clk` meet on every seed; `sram_clk` meets on seed 3 only (130.7 MHz) and misses seeds 1, 2 and 4 at 121.4, 123.4 and 124.0 MHz, by 0.06 to 0.24 ns. `make full` asks for a second seed that meets every clock and fails. `core_clk` was 84.0 to 86.2 MHz in run 2026-12-21-h and 66.1 to 96.5 MHz in run 2026-12-22-d, after the credit links, decode flags and pick stage (b841874, 2acaf15), and reached its present figures with the take-time values kept in the expander's command store (989f5ae); its worst path is still inside one expander, from `store_read` through the command store into the generator (10.45 to 10.96 ns against 11.1), or on seed 1 from the expanders' error flags through run control into a pin group's drive enable. `sram_clk` had four changes, each from a report: the host unit rework of 31ffeab (run 2026-12-22-b, placer estimate down to 63.4 to 67.9 MHz); the flash outputs back in fabric registers (7e5b3a5, run 2026-12-22-c, no change); the MDIO pad registers loaded from fabric registers (3ed2ba4, run 2026-12-22-d, 110.3 to 127.8 MHz routed, limited by the MDIO master's frame logic across the die); and the MDIO master's registered MDC strobes with the frame loaded whenever no frame runs (9817c3e, run 2026-12-22-e, 121.4 to 130.7 MHz, no MDIO path among the worst). What limits `sram_clk` now: on seeds 1 and 4 the single `sram_host_rst` register beside the engine, which the host units read as data, reaching the fail logger's `readable` logic or the engine's receive read address across the die (6.4 to 6.9 ns of routing); on seed 2 the fail logger's own spread, from its request synchronizer in row 92 to the clear of `records_freed` in row 21; on seed 3 the engine's read confirm into the fail logger's read pointer logic. The next changes, not in this commit: one `sram_host_rst` second stage per host unit (built and tested as 37c40dd, then taken out because no full-size run has routed it), and the fail logger's read side kept together, for example with `records_freed` counted beside its logic and only copied to a register by the engine. The generator change c48fc15 (vector pin and value formed one stage later, expander out of context 155.8 to 167.7 MHz) was taken out for the same reason. Routing takes 2.2 to 2.8 hours of router1 at 79% of the logic cells with four seeds and a second run on the machine; at 85% (runs 2026-12-21-d to -f) it did not finish in up to 3.8 hours of router1, so logic growth, including the later field upgrade's tenth per expander, brings that limit back.
+2. **Logic use is above the unit table.** The design is 63,021 logic cells against the unit table's 47,800 (`make units` on the RTL of this commit) and packs into 79% of the logic cells (66,173 TRELLIS_COMB, 60,935 flip-flops, run 2026-12-22-e), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders' credit links, with their decode and event queues and the pick stage, took the expanders from 18,496 to 21,788 cells, and the take-time values in the command store to 21,825, against an estimate of 18,000. The trees (17,352 against 14,000), pin groups and timebases (10,783 against 8,000), pattern memory (5,010 against 1,800), host units (4,307 against 3,000) and control units (2,754 against 1,500) exceed their estimates as well; the fail logger (985 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the later field upgrade.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
 5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). The host protocol does not cover this case.
 6. **Some crossings are judged by their clock pair only.** syn/check_crossings.py judges each crossing that doc/crossings.rst lists on its own, from the routed net timings, and fails on a missed bound, a first stage it cannot find or a clock pair that no row lists. Five rows keep no register name through synthesis (`start_addr` and `pin_priority`, the held status registers and the two snapshot holds), and an endpoint that nextpnr reaches from several clocks through one LUT has no named launch clock (1,272 core, 1,082 ctl and 666 sram endpoints in run 2026-12-21-h). Those are judged by the worst path of their clock pair against the pair's tightest bound. The PLL locks, the I/O cell inputs and the data of the four dual-clock RAMs are untimed and are only checked to exist.
 7. **The backplane pairs need a board receiver.** `ref_in` and `trig_in` enter bank 7 as LVCMOS33 from a board LVDS receiver, on the balls the LVDS inputs had (C2, PLL A's dedicated input, and C4). The LVDS input at a VCCIO of 3.3 V could not be settled from the ECP5 and ECP5-5G sysI/O Usage Guide, which is reachable here only as its overview, and no 2.5 V bank can take a differential input with nextpnr 0.11.1 and ecppack (`make test-lvds`). The receiver's delay lies ahead of the pad that PLL A aligns `pin_clk` to, so each board's edge grid lags the backplane reference by it, and its channel-to-channel skew narrows the trigger window. Both are assumed figures (0.5 ns of skew, 1 ns of spread from board to board) until a part is chosen (doc/pins.rst, Backplane reference and start trigger). The constraint check refuses LVDS in a 3.3 V bank.
-8. **Assumed interface figures.** Every external interface has one budget, listed in doc/budgets.rst with each assumed figure marked and where it is to come from. The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst), and was not recomputed with the Trellis I/O cell figures, which are looser (2.85 to 2.88 ns clock to pad, 1.23 and -0.68 ns setup and hold at the `IDDRX1F`). The flash chip select and data outputs leave fabric registers in step with the flash clock, which cannot leave an I/O cell, and with the routes of run 2026-12-21-h the read sample holds only while the `USRMCLK` delay to the clock pin stays below 7.3 ns of its assumed 2 to 8 ns (doc/host_engine.rst, Flash budget); that limit was not worked again from the routes of run 2026-12-22-d. The comparator capture, drive clock-to-out and channel spread rest on assumed buffer and clock network figures. `trig_out` leaves fabric registers, so its delay to the ball moves by up to 2.7 ns from seed to seed (6.3 to 9.5 ns in run 2026-12-21-h). The routed figures of doc/budgets.rst (channel routes, reference loss, trigger outputs, flash and MDIO routes) are those of run 2026-12-21-h; they were not read again from the SDF files of run 2026-12-22-d, whose RTL moved the MDIO and flash pad registers. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
-9. **Release sign-off does not pass, and coverage is of lines only.** `make release` at 3ed2ba4 (run 2026-12-22-d) fails on two checks: `make full`, because no seed meets every clock (item 1), and `make bit`, which refuses the committed seed 1. Synthesis, hold, the 62 crossings, synchronizer settling and the I/O registers on every seed, the rate run, line coverage, the netlist smoke test and the four-state Icarus smoke test pass. The netlist smoke test runs in two-state Verilator with zero delays and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (96.6%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage; `mdio_master.v` reaches 75.0% (run 2026-12-22-d).
+8. **Assumed interface figures.** Every external interface has one budget, listed in doc/budgets.rst with each assumed figure marked and where it is to come from. The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst), and was not recomputed with the Trellis I/O cell figures, which are looser (2.85 to 2.88 ns clock to pad, 1.23 and -0.68 ns setup and hold at the `IDDRX1F`). The flash chip select and data outputs leave fabric registers in step with the flash clock, which cannot leave an I/O cell, and with the routes of run 2026-12-22-e the read sample holds while the `USRMCLK` delay to the clock pin stays below 8.3 ns, which covers its assumed 2 to 8 ns with 0.3 ns to spare (7.3 ns with the routes of run 2026-12-21-h); a run whose SCK route exceeds 5.26 ns loses that (doc/host_engine.rst, Flash budget). The comparator capture, drive clock-to-out and channel spread rest on assumed buffer and clock network figures. `trig_out` leaves fabric registers, so its delay to the ball moves from seed to seed and between its two bits (5.1 to 9.3 ns in run 2026-12-22-e). The routed figures of doc/budgets.rst (channel routes, reference loss, trigger outputs, flash and MDIO routes) were read from the SDF files of run 2026-12-22-e, partly by hand; the packed netlist's I/O register check there is still that of run 2026-12-21-h. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
+9. **Release sign-off does not pass, and coverage is of lines only.** `make release` at 989f5ae (run 2026-12-22-e) fails on two checks: `make full`, because the run's committed seed 1 misses `sram_clk` and no second seed meets every clock (item 1), and `make bit`, which refused seed 1. With seed 3 committed, as in this commit, `make bit` packs seed 3 and `make full` still fails for want of a second seed. Synthesis, hold, the 62 crossings, synchronizer settling and the I/O registers on every seed, the rate run, line coverage, the netlist smoke test and the four-state Icarus smoke test pass. The netlist smoke test runs in two-state Verilator with zero delays and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (96.6%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage; `mdio_master.v` reaches 80.7% (run 2026-12-22-e).
 10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
 11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. `run_host_link.sh` and `run_case.sh` take a set `COVERAGE_DIR` from the environment as a request for the coverage model, so a planted-fault or regression run started with it set would run that model. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst). The tree root's pop logic takes the pin group's room flag without a register, one of the four `core_clk` links between units that keep a gate (doc/floorplan.rst, Links between units).
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
@@ -174,4 +193,4 @@ distributed RAM), against 0125cbc before the credit links:
 22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block were run side by side on testbench or random stimulus with no mismatch, in scripts that are not in the repository. Yosys equivalence proved the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their earlier RTL, except the engine's response header sum. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare and the one-hot selects keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst). The Murphi models abstract the tree and were not changed by the cuts, whose cycle behaviour matched the old tree's in side-by-side simulation; they pass again at b82e6cf (Status). Compares with a constant are written bit by bit by hand in the tree FIFO, pin FIFO, host engine, flash controller and MAC, so that Yosys maps them to LUTs instead of carry chains. That is the job of `synth_ecp5 -cmp2softlogic` for the whole design in one place, which was not tried. The hand-written forms are harder to read than the compares they replace.
 23. **Control copies and the added input registers rest on `keep` and on short routes.** Run control gives each expander, pin group and timebase its own abort, arm and start registers (rtl/lib/sync_fanout.v, rtl/lib/reg_copies.v). Only the `keep` attribute on each copy's process stops Yosys from merging them, so another synthesis version or option could undo the copies without any test failing; the testbenches compare each copy with its signal, not with the netlist, and not with the previous RTL, so a latency change shared by a copy and its signal would pass the control testbench. A property check in SymbiYosys, in a script that is not in the repository, showed the new run control equal to the previous one on every output and every copy equal to the signal it replaces, for a start delay of 0, 1 and 18, and showed the shifted fail record equal to the byte the engine selected before. `pin_arm` itself has no `keep`, and synthesis merges it into group 1's copy, so run control, the fail logger and group 1 share one flop. Keeping it apart was tried in run 2026-12-21-i and taken back. The trees' flush registers and the pin groups' FIFO reset registers also rest on `keep` (f02efd6), without which synthesis merges them into single flip-flops with thousands of loads across the die. Since cddd80a the abort synchronizer keeps its first and second stages as single registers side by side and the copies are a third stage, so the copies' routes across the die no longer eat the first stage's settling time. syn/sync_settling.py gives for run 2026-12-22-d at least 4.25 ns of settling on every first stage of every seed (`pin_clk`, a FIFO pointer synchronizer) and a smallest MTBF of 3.1e22 years, from assumed figures (tau 50 ps, T0 1.0 ns, a toggle rate of 62.5 MHz) that no data sheet read here gives. The second input registers of the flash and MDIO requests move `op_ready` and `mdio_busy` one cycle later (doc/host_engine.rst), and the MDIO unit testbench's busy check was moved from two to three cycles with that contract. Since 3ed2ba4 the MDIO pins and `phy_in_reset` follow the frame logic one cycle later, and the read sample moved with them (doc/host_engine.rst).
 24. **Host requests that the design serves where a tester user would expect a refusal.** Interface gives each outcome (doc/interface.rst, Where requests meet), and the RTL was not changed for them. A pattern load into the SRAM while a run is armed, ready or running is neither refused nor flagged, so the run can execute a mix of the old and new program. A reboot through flash operation 4 reconfigures the device in mid-run without an abort. Two hosts share one session and one sequence, and source addresses are not checked, so a second host can be answered with the first host's kept response, and one host can confirm fail records sent to the other. With two requests in flight from one host, executing `L + 2` frees the fail records of `L + 1`'s response even if that response was lost. An arm refused for a bad reference or an unlocked PLL is answered RUN_ACTIVE. The status command clears `STATUS` bit 8, as a `STATUS` read does. An arm written together with the `ctl_clk` soft reset in one `CONTROL` write is answered OK and dropped outside a run, and RUN_ACTIVE during a run although the reset still aborts it. An `MDIO` write while a management frame runs is answered OK and dropped. The status command clears `STATUS` bit 8 but does not carry it in its status block, so a host that polls with it never sees a refusal. `START_ADDR` and `PRIORITY` drop the bits above their fields without an error, so a start address of 0x200000 becomes 0.
-25. **The reference monitor is not a frequency check.** A stopped reference, held high or low, clears the drive enables 265 ns after its last edge in the worst case (doc/budgets.rst, Reference loss), within the 1 us of the requirements. A reference that only slows down is released within 796 ns for periods of 63 to 400 ns, takes up to 1,462 ns at 61 to 62 ns, and is never released at 60 ns or less (16.7 to 25 MHz), which PLL A's lock alone has to catch. These figures come from a simulation sweep of `ref_monitor` with ideal synchronizers, in a script that is not in the repository.
+25. **The reference monitor is not a frequency check.** A stopped reference, held high or low, clears the drive enables 267 ns after its last edge in the worst case (doc/budgets.rst, Reference loss), within the 1 us of the requirements. A reference that only slows down is released within 798 ns for periods of 63 to 400 ns, takes up to 1,462 ns at 61 to 62 ns, and is never released at 60 ns or less (16.7 to 25 MHz), which PLL A's lock alone has to catch. These figures come from a simulation sweep of `ref_monitor` with ideal synchronizers, in a script that is not in the repository.
