@@ -539,10 +539,11 @@ pin number and value in the first event stage; alone it gave
 paths of 6.0 to 6.4 ns through the command store or the generator's serial
 select into the pick stage. Both runs are heap placer at 120 MHz. It was
 taken out again because no full-size run routed it before the release
-run's seed was committed. The generator's outputs at c48fc15 were compared cycle for cycle with those of
-the earlier generator in the unit testbench (seeds 1 to 4 and 7, and seed 3
-with the real ring) and on random stimulus with clears and resets, with no
-difference; those lockstep benches are not in the repository.
+run's seed was committed. The generator's outputs at c48fc15 were compared
+cycle for cycle with those of the earlier generator in the unit testbench
+(seeds 1 to 4 and 7, and seed 3 with the real ring) and on random stimulus
+with clears and resets, with no difference; those lockstep benches are not
+in the repository.
 
 Verification
 ------------

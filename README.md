@@ -34,8 +34,9 @@ The test command is `make -j5 ci`, which `.ci/run` calls after installing
 what is missing. From a clean checkout with an empty HOME it took 12 minutes
 14 seconds at c46f690 on an otherwise idle machine, and 16 minutes 33 seconds
 at 0125cbc beside a netlist build, 13 minutes 8 seconds at d4c6032, and 21
-minutes 24 seconds at 5501a4d beside four routing jobs and planted-fault runs;
-the RTL, tests and flow of 5501a4d are those of this commit. It runs the following,
+minutes 24 seconds at 5501a4d beside four routing jobs and planted-fault runs,
+and 13 minutes 10 seconds at d9b76c7 on an otherwise idle machine; the RTL,
+tests and flow of both are those of this commit. It runs the following,
 five at a time, with synthesis, the top-level regression and the planted
 faults started first because they are the longest:
 
@@ -127,13 +128,13 @@ during routing (runs/README.md).
 
 | Item | State | Figure and source |
 |---|---|---|
-| Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16 and the link review LK-1 to LK-3 |
+| Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16 and the link review LK-1 to LK-5 |
 | Protocol models | pass | `make model` at d0241f7: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 466 s (doc/models.rst). The models have not changed since |
 | Reference model and assembler | pass | CI run at 5501a4d: 335 unit tests and 19 self-tests |
 | Top-level testbench against the model | pass | CI run at 5501a4d: 37 of 37 runs, every host access by Ethernet frames |
 | Host link cases | pass | CI run at 5501a4d: 20 of 20 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, and the three cases written from Interface alone); `make test-host-link-faults` on the RTL of this commit: 8 of 8 planted engine and fail logger faults caught |
 | Unit testbenches | pass | CI run at 5501a4d: merge tree, expander, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught but one | CI: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, each on RTL of its units identical to this commit's: expander 21 of 21 and host link cases 8 of 8 on this commit, flash and MDIO 28 of 28, host engine 16 of 16, MAC 20 of 20, merge tree 8 of 8 on four seeds, pin path 29 of 30 (known issue 14) |
+| Planted faults | caught but one | CI run at 5501a4d: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, each on RTL of its units identical to this commit's: expander 21 of 21 and host link cases 8 of 8 on this commit, flash and MDIO 28 of 28, host engine 16 of 16, MAC 20 of 20, merge tree 8 of 8 on four seeds, pin path 29 of 30 (known issue 14) |
 | RTL line coverage, 90% | met | run 2026-12-22-e, 989f5ae: 3,632 of 3,755 lines (96.7%) over the regression and the host link cases (doc/testbench.rst, Line coverage) |
 | Full-length rate run | pass | run 2026-12-22-e, 989f5ae: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.88 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run) |
 | Netlist smoke test and four-state Icarus run | pass | run 2026-12-22-e, 989f5ae: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
@@ -169,7 +170,7 @@ distributed RAM), against 0125cbc before the credit links:
 
 ## Known issues
 
-1. **Only one seed meets every clock.** Run 2026-12-22-e (989f5ae, the RTL of this commit) routed every seed. Seed 3 meets every clock and is the committed seed, from which `make bit` packs the bitstream; `core_clk` (91.3 to 95.6 MHz against 90), `pin_clk`, `rx_clk` and `ctl_clk` meet on every seed; `sram_clk` meets on seed 3 only (130.7 MHz) and misses seeds 1, 2 and 4 at 121.4, 123.4 and 124.0 MHz, by 0.06 to 0.24 ns. `make full` asks for a second seed that meets every clock and fails. `core_clk` was 84.0 to 86.2 MHz in run 2026-12-21-h and 66.1 to 96.5 MHz in run 2026-12-22-d, after the credit links, decode flags and pick stage (b841874, 2acaf15), and reached its present figures with the take-time values kept in the expander's command store (989f5ae); its worst path is still inside one expander, from `store_read` through the command store into the generator (10.45 to 10.96 ns against 11.1), or on seed 1 from the expanders' error flags through run control into a pin group's drive enable. `sram_clk` had four changes, each from a report: the host unit rework of 31ffeab (run 2026-12-22-b, placer estimate down to 63.4 to 67.9 MHz); the flash outputs back in fabric registers (7e5b3a5, run 2026-12-22-c, no change); the MDIO pad registers loaded from fabric registers (3ed2ba4, run 2026-12-22-d, 110.3 to 127.8 MHz routed, limited by the MDIO master's frame logic across the die); and the MDIO master's registered MDC strobes with the frame loaded whenever no frame runs (9817c3e, run 2026-12-22-e, 121.4 to 130.7 MHz, no MDIO path among the worst). What limits `sram_clk` now: on seeds 1 and 4 the single `sram_host_rst` register beside the engine, which the host units read as data, reaching the fail logger's `readable` logic or the engine's receive read address across the die (6.4 to 6.9 ns of routing); on seed 2 the fail logger's own spread, from its request synchronizer in row 92 to the clear of `records_freed` in row 21; on seed 3 the engine's read confirm into the fail logger's read pointer logic. The next changes, not in this commit: one `sram_host_rst` second stage per host unit (built and tested as 37c40dd, then taken out because no full-size run has routed it), and the fail logger's read side kept together, for example with `records_freed` counted beside its logic and only copied to a register by the engine. The generator change c48fc15 (vector pin and value formed one stage later, expander out of context 155.8 to 167.7 MHz) was taken out for the same reason. Routing takes 2.2 to 2.8 hours of router1 at 79% of the logic cells with four seeds and a second run on the machine; at 85% (runs 2026-12-21-d to -f) it did not finish in up to 3.8 hours of router1, so logic growth, including the later field upgrade's tenth per expander, brings that limit back.
+1. **Only one seed meets every clock.** Run 2026-12-22-e (989f5ae, the RTL of this commit) routed every seed. Seed 3 meets every clock and is the committed seed, from which `make bit` packs the bitstream; `core_clk` (91.3 to 95.6 MHz against 90), `pin_clk`, `rx_clk` and `ctl_clk` meet on every seed; `sram_clk` meets on seed 3 only (130.7 MHz) and misses seeds 1, 2 and 4 at 121.4, 123.4 and 124.0 MHz, by 0.06 to 0.24 ns. `make full` asks for a second seed that meets every clock and fails. `core_clk` was 84.0 to 86.2 MHz in run 2026-12-21-h and 66.1 to 96.5 MHz in run 2026-12-22-d, after the credit links, decode flags and pick stage (b841874, 2acaf15), and reached its present figures with the take-time values kept in the expander's command store (989f5ae); its worst path is still inside one expander, from `store_read` through the command store into the generator (10.45 to 10.96 ns against 11.1), or on seed 1 from the expanders' error flags through run control into a pin group's drive enable. `sram_clk` had four changes, each from a report: the host unit rework of 31ffeab (run 2026-12-22-b, placer estimate down to 63.4 to 67.9 MHz); the flash outputs back in fabric registers (7e5b3a5, run 2026-12-22-c, no change); the MDIO pad registers loaded from fabric registers (3ed2ba4, run 2026-12-22-d, 110.3 to 127.8 MHz routed, limited by the MDIO master's frame logic across the die); and the MDIO master's registered MDC strobes with the frame loaded whenever no frame runs (9817c3e, run 2026-12-22-e, 121.4 to 130.7 MHz, no MDIO path among the worst). What limits `sram_clk` now: on seeds 1 and 4 the single `sram_host_rst` register beside the engine, which the host units read as data, reaching the fail logger's `readable` logic or the engine's receive read address across the die (6.4 to 6.9 ns of routing); on seed 2 the fail logger's own spread, from its request synchronizer in row 92 to the clear of `records_freed` in row 21; on seed 3 the engine's read confirm into the fail logger's read pointer logic. The next changes, not in this commit: one `sram_host_rst` second stage per host unit (built and tested as 37c40dd, then taken out because no full-size run has routed it), and the fail logger's read side kept together, for example with `records_freed` counted beside its logic and only copied to a register by the engine. The generator change c48fc15 (vector pin and value formed one stage later, expander out of context 155.8 to 167.7 MHz) was taken out for the same reason: its release run 2026-12-22-f placed with 2% more wire than run 2026-12-22-e and still had 21,052 to 41,647 arcs to route after about 9,100 s of router1, when it was stopped, so it has no routed figures. Routing takes 2.2 to 2.8 hours of router1 at 79% of the logic cells with four seeds and a second run on the machine; at 85% (runs 2026-12-21-d to -f) it did not finish in up to 3.8 hours of router1, so logic growth, including the later field upgrade's tenth per expander, brings that limit back.
 2. **Logic use is above the unit table.** The design is 63,021 logic cells against the unit table's 47,800 (`make units` on the RTL of this commit) and packs into 79% of the logic cells (66,173 TRELLIS_COMB, 60,935 flip-flops, run 2026-12-22-e), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders' credit links, with their decode and event queues and the pick stage, took the expanders from 18,496 to 21,788 cells, and the take-time values in the command store to 21,825, against an estimate of 18,000. The trees (17,352 against 14,000), pin groups and timebases (10,783 against 8,000), pattern memory (5,010 against 1,800), host units (4,307 against 3,000) and control units (2,754 against 1,500) exceed their estimates as well; the fail logger (985 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the later field upgrade.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
@@ -190,7 +191,7 @@ distributed RAM), against 0125cbc before the credit links:
 19. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states). The pin path's lane registers (8601fcb) make `drained` one `pin_clk` edge later, and in the 42 simulations of the regression at that commit done followed the last event by 92.2 to 222.1 ns. The split by the kind of the last event that doc/interface.rst gives (90 to 130 ns after a drive) was not measured again.
 20. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other. The netlist's block RAM model (tb/netlist/ecp5_ebr_sim.v) repeats the DP16KD port list of the testbench's own RAM model and covers its 36-bit mode again. The two stay apart because the netlist's inferred blocks write with partial byte enables, while the RTL runs' model stops on a partial write, which the RTL never makes. The model's check instantiates the same memory set twice, once from the RTL and once on the model. The flash unit testbench's operation tasks check their results in the same shape as the engine and host model testbenches, but on other ports and counts. rtl/lib/sync_fanout.v repeats the copy loop of rtl/lib/reg_copies.v for its second stages, which carry the `async_reg` attribute as well. The 12-entry, 21-bit select that the logic cuts wrote twice is now one module (rtl/lib/pair_select.v), proved equal to both earlier forms by Yosys equivalence (`equiv_simple` and `equiv_induct`, in a script that is not in the repository).
 21. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script. In run 2026-12-21-h no clock's worst path runs through it. The six-level paths that the rework removed were found with a LUT-depth listing that is not in the repository (doc/host_engine.rst, Results). Four `sram_clk` links between units still end in logic at the receiving side (doc/host_engine.rst, Links between units): the engine's command handshake with the host port, the frame free into `mac_rx`, the fail logger's read request, rewind and confirm, and the host port's handshake with the pattern memory. The fail logger's is the longest, about 60 rows from the MAC. None of them limited a seed in run 2026-12-21-h. The MAC and engine latency changes of the link registers (`rx_read_data` three cycles behind its address, `tx_busy` two cycles after `tx_start`) lengthen the gap between frames from 14 to 16 byte times, and a flash program byte to about 14 cycles, which was worked out and not measured.
-22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block were run side by side on testbench or random stimulus with no mismatch, in scripts that are not in the repository. Yosys equivalence proved the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their earlier RTL, except the engine's response header sum. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare and the one-hot selects keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst). The Murphi models abstract the tree and were not changed by the cuts, whose cycle behaviour matched the old tree's in side-by-side simulation; they pass again at b82e6cf (Status). Compares with a constant are written bit by bit by hand in the tree FIFO, pin FIFO, host engine, flash controller and MAC, so that Yosys maps them to LUTs instead of carry chains. That is the job of `synth_ecp5 -cmp2softlogic` for the whole design in one place, which was not tried. The hand-written forms are harder to read than the compares they replace.
+22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block were run side by side on testbench or random stimulus with no mismatch, in scripts that are not in the repository. The same holds for the MDIO master's registered strobes (9817c3e) and the expander's take-time values (989f5ae), each run side by side with its earlier RTL with no mismatch in benches that are not in the repository (doc/design_review.rst, Link change review). Yosys equivalence proved the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their earlier RTL, except the engine's response header sum. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare and the one-hot selects keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst). The Murphi models abstract the tree and were not changed by the cuts, whose cycle behaviour matched the old tree's in side-by-side simulation; they pass again at b82e6cf (Status). Compares with a constant are written bit by bit by hand in the tree FIFO, pin FIFO, host engine, flash controller and MAC, so that Yosys maps them to LUTs instead of carry chains. That is the job of `synth_ecp5 -cmp2softlogic` for the whole design in one place, which was not tried. The hand-written forms are harder to read than the compares they replace.
 23. **Control copies and the added input registers rest on `keep` and on short routes.** Run control gives each expander, pin group and timebase its own abort, arm and start registers (rtl/lib/sync_fanout.v, rtl/lib/reg_copies.v). Only the `keep` attribute on each copy's process stops Yosys from merging them, so another synthesis version or option could undo the copies without any test failing; the testbenches compare each copy with its signal, not with the netlist, and not with the previous RTL, so a latency change shared by a copy and its signal would pass the control testbench. A property check in SymbiYosys, in a script that is not in the repository, showed the new run control equal to the previous one on every output and every copy equal to the signal it replaces, for a start delay of 0, 1 and 18, and showed the shifted fail record equal to the byte the engine selected before. `pin_arm` itself has no `keep`, and synthesis merges it into group 1's copy, so run control, the fail logger and group 1 share one flop. Keeping it apart was tried in run 2026-12-21-i and taken back. The trees' flush registers and the pin groups' FIFO reset registers also rest on `keep` (f02efd6), without which synthesis merges them into single flip-flops with thousands of loads across the die. Since cddd80a the abort synchronizer keeps its first and second stages as single registers side by side and the copies are a third stage, so the copies' routes across the die no longer eat the first stage's settling time. syn/sync_settling.py gives for run 2026-12-22-d at least 4.25 ns of settling on every first stage of every seed (`pin_clk`, a FIFO pointer synchronizer) and a smallest MTBF of 3.1e22 years, from assumed figures (tau 50 ps, T0 1.0 ns, a toggle rate of 62.5 MHz) that no data sheet read here gives. The second input registers of the flash and MDIO requests move `op_ready` and `mdio_busy` one cycle later (doc/host_engine.rst), and the MDIO unit testbench's busy check was moved from two to three cycles with that contract. Since 3ed2ba4 the MDIO pins and `phy_in_reset` follow the frame logic one cycle later, and the read sample moved with them (doc/host_engine.rst).
 24. **Host requests that the design serves where a tester user would expect a refusal.** Interface gives each outcome (doc/interface.rst, Where requests meet), and the RTL was not changed for them. A pattern load into the SRAM while a run is armed, ready or running is neither refused nor flagged, so the run can execute a mix of the old and new program. A reboot through flash operation 4 reconfigures the device in mid-run without an abort. Two hosts share one session and one sequence, and source addresses are not checked, so a second host can be answered with the first host's kept response, and one host can confirm fail records sent to the other. With two requests in flight from one host, executing `L + 2` frees the fail records of `L + 1`'s response even if that response was lost. An arm refused for a bad reference or an unlocked PLL is answered RUN_ACTIVE. The status command clears `STATUS` bit 8, as a `STATUS` read does. An arm written together with the `ctl_clk` soft reset in one `CONTROL` write is answered OK and dropped outside a run, and RUN_ACTIVE during a run although the reset still aborts it. An `MDIO` write while a management frame runs is answered OK and dropped. The status command clears `STATUS` bit 8 but does not carry it in its status block, so a host that polls with it never sees a refusal. `START_ADDR` and `PRIORITY` drop the bits above their fields without an error, so a start address of 0x200000 becomes 0.
 25. **The reference monitor is not a frequency check.** A stopped reference, held high or low, clears the drive enables 267 ns after its last edge in the worst case (doc/budgets.rst, Reference loss), within the 1 us of the requirements. A reference that only slows down is released within 798 ns for periods of 63 to 400 ns, takes up to 1,462 ns at 61 to 62 ns, and is never released at 60 ns or less (16.7 to 25 MHz), which PLL A's lock alone has to catch. These figures come from a simulation sweep of `ref_monitor` with ideal synchronizers, in a script that is not in the repository.
