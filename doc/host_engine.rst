@@ -1246,8 +1246,9 @@ through the MDC logic across the die to that bit limited ``sram_clk`` on
 seeds 3 and 4. The unit testbench compares both strobes with the divider in
 every cycle. Out of context at 989f5ae (``syn/ooc_flash.sh``, seeds 1 to 3
 at 167 MHz) the MDIO master reaches 269.3, 276.8 and 257.5 MHz, against
-230.3 to 242.8 MHz at 3ed2ba4, and in run 2026-12-22-e no MDIO path is among
-the worst ``sram_clk`` paths of any seed (runs/2026-12-22-e).
+230.3 to 242.8 MHz at 3ed2ba4, and in run 2026-12-22-e no seed's worst
+``sram_clk`` path, the one path per clock that nextpnr reports, runs through
+the MDIO master (runs/2026-12-22-e).
 
 The PHY reset count is a parameter (``RESET_CYCLES``, 1,250,000 for 10 ms)
 so that testbenches can shorten it. A request during a reset starts the

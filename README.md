@@ -170,7 +170,7 @@ distributed RAM), against 0125cbc before the credit links:
 
 ## Known issues
 
-1. **Only one seed meets every clock.** Run 2026-12-22-e (989f5ae, the RTL of this commit) routed every seed. Seed 3 meets every clock and is the committed seed, from which `make bit` packs the bitstream; `core_clk` (91.3 to 95.6 MHz against 90), `pin_clk`, `rx_clk` and `ctl_clk` meet on every seed; `sram_clk` meets on seed 3 only (130.7 MHz) and misses seeds 1, 2 and 4 at 121.4, 123.4 and 124.0 MHz, by 0.06 to 0.24 ns. `make full` asks for a second seed that meets every clock and fails. `core_clk` was 84.0 to 86.2 MHz in run 2026-12-21-h and 66.1 to 96.5 MHz in run 2026-12-22-d, after the credit links, decode flags and pick stage (b841874, 2acaf15), and reached its present figures with the take-time values kept in the expander's command store (989f5ae); its worst path is still inside one expander, from `store_read` through the command store into the generator (10.45 to 10.96 ns against 11.1), or on seed 1 from the expanders' error flags through run control into a pin group's drive enable. `sram_clk` had four changes, each from a report: the host unit rework of 31ffeab (run 2026-12-22-b, placer estimate down to 63.4 to 67.9 MHz); the flash outputs back in fabric registers (7e5b3a5, run 2026-12-22-c, no change); the MDIO pad registers loaded from fabric registers (3ed2ba4, run 2026-12-22-d, 110.3 to 127.8 MHz routed, limited by the MDIO master's frame logic across the die); and the MDIO master's registered MDC strobes with the frame loaded whenever no frame runs (9817c3e, run 2026-12-22-e, 121.4 to 130.7 MHz, no MDIO path among the worst). What limits `sram_clk` now: on seeds 1 and 4 the single `sram_host_rst` register beside the engine, which the host units read as data, reaching the fail logger's `readable` logic or the engine's receive read address across the die (6.4 to 6.9 ns of routing); on seed 2 the fail logger's own spread, from its request synchronizer in row 92 to the clear of `records_freed` in row 21; on seed 3 the engine's read confirm into the fail logger's read pointer logic. The next changes, not in this commit: one `sram_host_rst` second stage per host unit (built and tested as 37c40dd, then taken out because no full-size run has routed it), and the fail logger's read side kept together, for example with `records_freed` counted beside its logic and only copied to a register by the engine. The generator change c48fc15 (vector pin and value formed one stage later, expander out of context 155.8 to 167.7 MHz) was taken out for the same reason: its release run 2026-12-22-f placed with 2% more wire than run 2026-12-22-e and still had 21,052 to 41,647 arcs to route after about 9,100 s of router1, when it was stopped, so it has no routed figures. Routing takes 2.2 to 2.8 hours of router1 at 79% of the logic cells with four seeds and a second run on the machine; at 85% (runs 2026-12-21-d to -f) it did not finish in up to 3.8 hours of router1, so logic growth, including the later field upgrade's tenth per expander, brings that limit back.
+1. **Only one seed meets every clock.** Run 2026-12-22-e (989f5ae, the RTL of this commit) routed every seed. Seed 3 meets every clock and is the committed seed, from which `make bit` packs the bitstream; `core_clk` (91.3 to 95.6 MHz against 90), `pin_clk`, `rx_clk` and `ctl_clk` meet on every seed; `sram_clk` meets on seed 3 only (130.7 MHz) and misses seeds 1, 2 and 4 at 121.4, 123.4 and 124.0 MHz, by 0.06 to 0.24 ns. `make full` asks for a second seed that meets every clock and fails. `core_clk` was 84.0 to 86.2 MHz in run 2026-12-21-h and 66.1 to 96.5 MHz in run 2026-12-22-d, after the credit links, decode flags and pick stage (b841874, 2acaf15), and reached its present figures with the take-time values kept in the expander's command store (989f5ae); its worst path is still inside one expander, from `store_read` through the command store into the generator (10.45 to 10.96 ns against 11.1), or on seed 1 from the expanders' error flags through run control into a pin group's drive enable. `sram_clk` had four changes, each from a report: the host unit rework of 31ffeab (run 2026-12-22-b, placer estimate down to 63.4 to 67.9 MHz); the flash outputs back in fabric registers (7e5b3a5, run 2026-12-22-c, no change); the MDIO pad registers loaded from fabric registers (3ed2ba4, run 2026-12-22-d, 110.3 to 127.8 MHz routed, limited by the MDIO master's frame logic across the die); and the MDIO master's registered MDC strobes with the frame loaded whenever no frame runs (9817c3e, run 2026-12-22-e, 121.4 to 130.7 MHz, no seed's worst path through the MDIO master). What limits `sram_clk` now: on seeds 1 and 4 the single `sram_host_rst` register beside the engine, which the host units read as data, reaching the fail logger's `readable` logic or the engine's receive read address across the die (6.4 to 6.9 ns of routing); on seed 2 the fail logger's own spread, from its request synchronizer in row 92 to the clear of `records_freed` in row 21; on seed 3 the engine's read confirm into the fail logger's read pointer logic. The next changes, not in this commit: one `sram_host_rst` second stage per host unit (built and tested as 37c40dd, then taken out because no full-size run has routed it), and the fail logger's read side kept together, for example with `records_freed` counted beside its logic and only copied to a register by the engine. The generator change c48fc15 (vector pin and value formed one stage later, expander out of context 155.8 to 167.7 MHz) was taken out for the same reason: its release run 2026-12-22-f placed with 2% more wire than run 2026-12-22-e and still had 21,052 to 41,647 arcs to route after about 9,100 s of router1, when it was stopped, so it has no routed figures. Routing takes 2.2 to 2.8 hours of router1 at 79% of the logic cells with four seeds and a second run on the machine; at 85% (runs 2026-12-21-d to -f) it did not finish in up to 3.8 hours of router1, so logic growth, including the later field upgrade's tenth per expander, brings that limit back.
 2. **Logic use is above the unit table.** The design is 63,021 logic cells against the unit table's 47,800 (`make units` on the RTL of this commit) and packs into 79% of the logic cells (66,173 TRELLIS_COMB, 60,935 flip-flops, run 2026-12-22-e), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders' credit links, with their decode and event queues and the pick stage, took the expanders from 18,496 to 21,788 cells, and the take-time values in the command store to 21,825, against an estimate of 18,000. The trees (17,352 against 14,000), pin groups and timebases (10,783 against 8,000), pattern memory (5,010 against 1,800), host units (4,307 against 3,000) and control units (2,754 against 1,500) exceed their estimates as well; the fail logger (985 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the later field upgrade.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
