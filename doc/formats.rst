@@ -68,8 +68,14 @@ arm and only grows.
      - ``END``
      - 27:0 zero
      - The program is finished. Every guarantee goes to the maximum time.
+   * - 0x8
+     - ``MATCH``
+     - 27:26 group ``g``, 25 abort on timeout, 24 zero, 23:0 eight 3-bit
+       match codes
+     - Compares pins of group ``g`` with expected levels and waits for a
+       match, as given under Match loops.
 
-Every other opcode (0x0 and 0x8 to 0xF) is a program error. The field marked
+Every other opcode (0x0 and 0x9 to 0xF) is a program error. The field marked
 zero is not checked.
 
 Pin codes of ``VEC``:
@@ -116,6 +122,9 @@ Expander registers written by ``SET``. All are zero after arm.
    * - 3
      - ``SPINS``
      - 4:0 clock pin, 9:5 data-out pin, 14:10 data-in pin
+   * - 4
+     - ``MLIMIT``
+     - retries of a ``MATCH`` after its first compare
    * - other
      -
      - program error
@@ -125,7 +134,8 @@ Program errors
 
 An expander stops with a program error, and the run aborts, on an undefined
 opcode, a ``VEC`` pin code of 7, an ``EDGE`` value of 0, a ``SET`` select
-above 3, a ``SER`` protocol of 3, a ``LOOP`` with ``L`` or ``N`` of zero, a
+above 4, a ``MATCH`` code other than 0, 4, 5 and 6, a ``MATCH`` with every
+code 0, a ``SER`` protocol of 3, a ``LOOP`` with ``L`` or ``N`` of zero, a
 ``LOOP`` inside a loop body, and an event whose time is earlier than the last
 event that the expander wrote to the same group. The last rule is checked per
 group because each group has its own tree input and only per-group order
@@ -138,6 +148,37 @@ A loop body of 256 words or fewer is replayed from the prefetch ring. The ring
 keeps the body's words until the last pass begins. A longer body is fetched
 again from pattern memory at the start of every pass after the first, through
 the redirect handshake. Loops do not nest.
+
+Match loops
+-----------
+
+``MATCH`` waits until pins of one group show expected levels. Its codes are
+those of ``VEC`` for pin ``8g+k`` in bits ``3k+2:3k``, where 0 leaves the pin
+out of the compare and 4, 5 and 6 expect low, high and mid. A pin matches
+when a strobe with the same expectation would pass (Comparator result), and
+the compare matches when every pin with a nonzero code matches.
+
+With the cursor at ``T`` when ``MATCH`` starts, the match delay ``R`` from
+``MATCH_DELAY`` and the retry limit ``M`` from ``MLIMIT``, compare ``j``
+takes the comparator levels of tick ``S_j = T + jR`` for ``j`` = 0 to ``M``.
+
+* When compare ``j`` matches, the cursor becomes ``T + (j + 1)R`` and the
+  program goes on with the next word.
+* When compare ``M`` does not match and bit 25 is 0, a match-timeout record
+  is written to the fail buffer (Fail record), the cursor becomes
+  ``T + (M + 1)R`` and the program goes on.
+* When compare ``M`` does not match and bit 25 is 1, the expander stops with
+  a match timeout and the run aborts (Interface, Match waits).
+
+A compare is not a strobe. It makes no fail record of its own, counts in no
+fail counter and takes nothing from the per-pin FIFOs, so an ordinary strobe
+on the same pin at the same tick is compared and logged as usual. While
+compare ``j`` is pending the expander's guarantee is at least
+``T + (j + 1)R``, and it writes no event before the result has returned.
+
+The assembler refuses a program whose ``R`` is below the minimum of Later
+release, Match delay, for any ``MATCH`` and any number of retries up to its
+limit.
 
 Serial transactions
 -------------------
@@ -244,21 +285,55 @@ comparator low is 1 when it is below the low threshold. A strobe passes when:
 Fail record
 -----------
 
-One record per tick at which any strobe fails, 144 bits.
+One strobe record per tick at which any strobe fails, and one match-timeout
+record per ``MATCH`` that runs out of retries with bit 25 at 0, 144 bits
+each. Bit 47 tells them apart.
 
-.. list-table::
+.. list-table:: Strobe record
    :header-rows: 1
 
    * - Bits
      - Field
-   * - 47:0
-     - pattern time of the strobe tick
+   * - 46:0
+     - pattern time of the strobe tick, modulo 2^47
+   * - 47
+     - 0
    * - 79:48
      - fail mask, bit ``p`` for pin ``p``
    * - 111:80
      - comparator high of all 32 pins as sampled for that tick
    * - 143:112
      - comparator low of all 32 pins as sampled for that tick
+
+.. list-table:: Match-timeout record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 46:0
+     - tick ``S_M`` of the last compare, modulo 2^47
+   * - 47
+     - 1
+   * - 51:48
+     - expander
+   * - 53:52
+     - group ``g``
+   * - 61:54
+     - pins that did not match, bit ``k`` for pin ``8g+k``
+   * - 79:62
+     - 0
+   * - 111:80
+     - comparator high of all 32 pins as sampled for tick ``S_M``
+   * - 143:112
+     - comparator low of all 32 pins as sampled for tick ``S_M``
+
+The buffer takes at most one record per tick. A match-timeout record for
+tick ``S`` is written in the slot of the first tick at or after ``S`` that
+has no strobe record and no earlier match-timeout record, and two of them
+for one tick are taken in expander order. Match-timeout records therefore
+keep their order by ``S`` but can follow strobe records of later ticks. A
+record that finds the buffer full is dropped like a strobe record, counted in
+``FAIL_DROPPED``, and stops logging.
 
 Case files
 ----------
@@ -299,7 +374,8 @@ expected files.
      - fail records in order
    * - ``expect_status.txt``
      - ``KEY VALUE``
-     - ``abort`` (``none``, ``late``, ``parity``, ``program``), ``conflicts
+     - ``abort`` (``none``, ``late``, ``parity``, ``program``,
+       ``match_timeout``), ``conflicts
        PIN COUNT`` for each pin with a nonzero count, ``error_addr``,
        ``error_expander``, ``fail_count PIN COUNT``, ``fail_overflow``,
        ``fail_dropped``

@@ -306,17 +306,18 @@ testbench, Pin grid and the tick of an edge).
 Registers
 ---------
 
-Configuration registers (``START_ADDR`` and ``PRIORITY``) can be written only
-in idle, done and aborted. Counters (``CONFLICTS``, ``FAIL_COUNT``,
+Configuration registers (``START_ADDR``, ``PRIORITY`` and ``MATCH_DELAY``)
+can be written only in idle, done and aborted. Counters (``CONFLICTS``, ``FAIL_COUNT``,
 ``PREFETCH_PARITY``, ``FAIL_DROPPED``) saturate at their maximum and can be
 read at any time. A read during a run returns a value that the counter held
 within the last microsecond. ``ERROR_INFO`` and ``LATE_PIN`` keep the first
 error of a run. ``PREFETCH_PARITY``, ``FAIL_STATUS`` and ``FAIL_DROPPED`` are
 taken on ``sram_clk`` when the host port decodes the read.
 
-``START_ADDR`` and ``PRIORITY`` hold only their fields (bits 20:0 and 4:0).
-A write with any bit set above the field is refused with BAD_VALUE and
-changes nothing, and a read returns those bits as 0.
+``START_ADDR``, ``PRIORITY`` and ``MATCH_DELAY`` hold only their fields
+(bits 20:0, 4:0 and 15:0). A write with any bit set above the field, or a
+``MATCH_DELAY`` below 64, is refused with BAD_VALUE and changes nothing, and a
+read returns the bits above the field as 0.
 
 A register request is checked in this order, and the first check that fails
 gives the status of Host protocol, Status codes:
@@ -326,10 +327,12 @@ gives the status of Host protocol, Status codes:
    Units and their ports, Register map, or of Host engine, Engine registers.
    A read of ``CONTROL`` and a write of a read-only register fail here too.
    Else BAD_ADDRESS.
-#. The value. A write of ``START_ADDR`` or ``PRIORITY`` with a bit set
-   above its field gives BAD_VALUE.
-#. The run state. A write of ``START_ADDR`` or ``PRIORITY`` while a run is
-   armed, ready or running is refused with RUN_ACTIVE, and so is an arm
+#. The value. A write of ``START_ADDR``, ``PRIORITY`` or ``MATCH_DELAY``
+   with a bit set above its field, or of ``MATCH_DELAY`` below 64, gives
+   BAD_VALUE.
+#. The run state. A write of ``START_ADDR``, ``PRIORITY`` or ``MATCH_DELAY``
+   while a run is armed, ready or running is refused with RUN_ACTIVE, and so
+   is an arm
    (``CONTROL`` bit 0 without bit 1) while a run is armed, ready or running.
 #. The reference. An arm outside a run while the reference is not good or a
    PLL is unlocked is refused with NO_REFERENCE.
@@ -437,6 +440,51 @@ Registers and run control
    * - Two abort causes at once
      - Both bits are set in ``ABORT_CAUSE``. A cause that comes after the run
        has aborted is not added, except a host abort.
+
+Match waits
+~~~~~~~~~~~
+
+A ``MATCH`` compare ``j`` of expander ``e`` (Data formats, Match loops) is a
+request from the expander to the pin domain, carrying ``S_j``, the group and
+the codes. The pin domain takes the comparator levels of tick ``S_j``, the
+same levels that a strobe at ``S_j`` compares, and returns match or no match
+to expander ``e``. Each expander has at most one compare pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A compare and a strobe on one pin at one tick
+     - Both take the same comparator levels. The strobe is logged and counted
+       as usual, and the compare makes no record or count.
+   * - Compares of several expanders at one tick
+     - Each gets its own result, whatever their pins.
+   * - A compare whose request reaches the pin domain after pin time has
+       passed ``S_j``
+     - The run aborts with ``ABORT_CAUSE`` bit 2 (late event), and
+       ``LATE_PIN`` holds the lowest compared pin if no late event came
+       first. It cannot happen with ``R`` at or above the assembler's
+       minimum and the horizon met.
+   * - A compare pending at ready and at the trigger
+     - The expander counts as quiescent once its request has been sent and
+       its guarantee shows ``S_j + R`` (Event order, Ready). The result
+       returns after pin time has passed ``S_j``.
+   * - The last compare without a match, bit 25 at 1
+     - The run aborts with ``ABORT_CAUSE`` bit 7. ``ERROR_INFO`` holds the
+       expander and the address of the ``MATCH`` word.
+   * - The last compare without a match, bit 25 at 0
+     - A match-timeout record (Data formats, Fail record), and the program
+       goes on at ``T + (M + 1)R``.
+   * - An abort, a reference loss or a domain reset during a wait
+     - The run aborts as for any other source, with the drive enables
+       released within the bounds of Run states. A result that returns after
+       the abort is dropped, and the next arm clears every pending compare.
+   * - A write of ``MATCH_DELAY`` during a run
+     - Refused with RUN_ACTIVE like any configuration write. ``R`` is taken
+       at arm and holds for the whole run.
+   * - A register read or a fail-buffer read during a wait
+     - Served. A wait holds no host resource.
 
 Pattern memory
 ~~~~~~~~~~~~~~

@@ -106,5 +106,7 @@ After arm the expanders run ahead and fill the event path. The board is ready
 when every expander is quiescent and no tree node, fan-out stage or holding
 register has moved an event or changed a guarantee for 64 core cycles, which
 covers the tree depth and fan-out. An expander is quiescent when it has
-finished, is blocked on a full tree input FIFO, or is held by the horizon. An
-expander waiting for its prefetch ring is not quiescent.
+finished, is blocked on a full tree input FIFO, is held by the horizon, or
+waits for a match result with its request sent and its guarantee at
+``S_j + R`` (Later release, Match wait). An expander waiting for its prefetch
+ring is not quiescent.

@@ -483,7 +483,7 @@ engine takes it through a synchronizer (Host engine, Run state).
      - ``ABORT_CAUSE``
      - R
      - bit 0 host, 1 reference lost, 2 late event, 3 parity, 4 program error,
-       5 domain reset, 6 PLL unlock
+       5 domain reset, 6 PLL unlock, 7 match timeout
    * - 0x010
      - ``START_LATENCY``
      - R
@@ -508,6 +508,11 @@ engine takes it through a synchronizer (Host engine, Run state).
      - ``FAIL_DROPPED``
      - R
      - records dropped
+   * - 0x028
+     - ``MATCH_DELAY``
+     - RW, C
+     - 15:0 match delay ``R`` in ticks, 64 to 65,535, 112 after a ``ctl_clk``
+       reset
    * - 0x040 + 4e
      - ``START_ADDR[e]``
      - RW, C
