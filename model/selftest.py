@@ -129,7 +129,7 @@ def test_program_errors():
         ("EDGE 1 1\n.word 1 F00000000", "program", 1),
         ("VEC g0 .......X", "program", 0),
         ("EDGE 1 .", "program", 0),
-        ("SET 4 1", "program", 0),
+        ("SET 5 1", "program", 0),
         ("SER 3 0", "program", 0),
         ("LOOP 0\nEND\nENDLOOP", "program", 0),
         ("LOOP 2\nLOOP 2\nEND\nENDLOOP\nENDLOOP", "program", 1),

@@ -1,6 +1,8 @@
 import re
 from dataclasses import dataclass, field
 
+from .match_delay import MATCH_DELAY_DEFAULT, MATCH_DELAY_MAX, MATCH_DELAY_MIN
+
 ADDRESS_BITS = 21
 ADDRESS_MASK = (1 << ADDRESS_BITS) - 1
 DATA_MASK = 0xFFFFFFFF
@@ -8,13 +10,14 @@ WORD_MASK = (1 << 36) - 1
 EXPANDERS = 12
 PINS = 32
 
-OPCODES = {"VEC": 0x1, "EDGE": 0x2, "WAIT": 0x3, "SET": 0x4, "LOOP": 0x5, "SER": 0x6, "END": 0x7}
+OPCODES = {"VEC": 0x1, "EDGE": 0x2, "WAIT": 0x3, "SET": 0x4, "LOOP": 0x5, "SER": 0x6, "END": 0x7, "MATCH": 0x8}
 PIN_CODES = {".": 0, "0": 1, "1": 2, "Z": 3, "L": 4, "H": 5, "M": 6, "X": 7}
 EDGE_ACTIONS = {".": (0, 0), "0": (0, 1), "1": (0, 2), "Z": (0, 3), "L": (1, 1), "H": (1, 2), "M": (1, 3)}
-SET_SELECTS = {"PERIOD": 0, "SOFF": 1, "BITP": 2, "SPINS": 3}
+SET_SELECTS = {"PERIOD": 0, "SOFF": 1, "BITP": 2, "SPINS": 3, "MLIMIT": 4}
 PROTOCOLS = {"SPI": 0, "I2C": 1, "UART": 2}
 RUN_KEYS = ("ticks", "trigger_ns", "stall")
 
+REG_MATCH_DELAY = 0x028
 REG_START_ADDR = 0x040
 REG_PRIORITY = 0x080
 PRIORITY_ENABLE = 0x10
@@ -59,9 +62,15 @@ class Image:
     dut: list = field(default_factory=list)
     run: dict = field(default_factory=lambda: {"ticks": None, "trigger_ns": 0, "stall": 0})
     idle_address: int = None
+    match_delay: int = MATCH_DELAY_DEFAULT
+    match_delay_line: int = None
+    uses_match: bool = False
 
     def register_writes(self):
-        writes = [(REG_START_ADDR + 4 * index, address) for index, address in enumerate(self.start)]
+        writes = []
+        if self.uses_match or self.match_delay_line is not None:
+            writes.append((REG_MATCH_DELAY, self.match_delay))
+        writes += [(REG_START_ADDR + 4 * index, address) for index, address in enumerate(self.start)]
         writes += [(REG_PRIORITY + 4 * pin, value) for pin, value in enumerate(self.priority)]
         return writes
 
@@ -172,6 +181,7 @@ class Assembler:
             self.line = line
             handler(operands)
         self.place_idle()
+        self.image.uses_match = any(statement.mnemonic == "MATCH" for statement in self.statements)
         return self.image
 
     def first_pass_line(self, raw):
@@ -277,6 +287,13 @@ class Assembler:
             value = self.number(operands[1], 0, (1 << 32) - 1, "stall seed")
         self.image.run[key] = value
 
+    def directive_match_delay(self, operands):
+        self.expect_count(operands, 1, 1, ".match_delay R")
+        if self.image.match_delay_line is not None:
+            self.fail(f"the match delay is already set (line {self.image.match_delay_line})")
+        self.image.match_delay = self.number(operands[0], MATCH_DELAY_MIN, MATCH_DELAY_MAX, "match delay")
+        self.image.match_delay_line = self.line
+
     def directive_parity_error(self, operands):
         self.expect_count(operands, 1, 2, ".parity_error ADDR [BYTE]")
         self.deferred.append((self.line, self.plant_parity_error, operands))
@@ -335,24 +352,28 @@ class Assembler:
 
     def encode_vec(self, operands, statement):
         self.expect_count(operands, 2, 3, "VEC GROUP CODES [hold]")
-        group_text = operands[0].lower()
-        if group_text.startswith("g"):
-            group_text = group_text[1:]
-        group = self.number(group_text, 0, 3, "group")
-        codes = operands[1].upper().replace("_", "")
-        if len(codes) != 8:
-            self.fail(f"VEC needs eight pin codes, '{operands[1]}' has {len(codes)}")
-        field_bits = 0
-        for position, character in enumerate(codes):
-            if character not in PIN_CODES:
-                self.fail(f"unknown pin code '{character}' (use . 0 1 Z L H M X)")
-            field_bits |= PIN_CODES[character] << (3 * position)
+        group, field_bits = self.group_and_codes(operands, "VEC")
         hold = 0
         if len(operands) == 3:
             if operands[2].lower() != "hold":
                 self.fail(f"unknown VEC flag '{operands[2]}'")
             hold = 1
         return (group << 26) | (hold << 25) | field_bits
+
+    def group_and_codes(self, operands, mnemonic):
+        group_text = operands[0].lower()
+        if group_text.startswith("g"):
+            group_text = group_text[1:]
+        group = self.number(group_text, 0, 3, "group")
+        codes = operands[1].upper().replace("_", "")
+        if len(codes) != 8:
+            self.fail(f"{mnemonic} needs eight pin codes, '{operands[1]}' has {len(codes)}")
+        field_bits = 0
+        for position, character in enumerate(codes):
+            if character not in PIN_CODES:
+                self.fail(f"unknown pin code '{character}' (use . 0 1 Z L H M X)")
+            field_bits |= PIN_CODES[character] << (3 * position)
+        return group, field_bits
 
     def encode_edge(self, operands, statement):
         self.expect_count(operands, 2, 3, "EDGE PIN ACTION [ADVANCE]")
@@ -367,6 +388,16 @@ class Assembler:
     def encode_wait(self, operands, statement):
         self.expect_count(operands, 1, 1, "WAIT TICKS")
         return self.number(operands[0], 0, (1 << 28) - 1, "wait")
+
+    def encode_match(self, operands, statement):
+        self.expect_count(operands, 2, 3, "MATCH GROUP CODES [abort]")
+        group, field_bits = self.group_and_codes(operands, "MATCH")
+        abort = 0
+        if len(operands) == 3:
+            if operands[2].lower() != "abort":
+                self.fail(f"unknown MATCH flag '{operands[2]}'")
+            abort = 1
+        return (group << 26) | (abort << 25) | field_bits
 
     def encode_set(self, operands, statement):
         if not operands:

@@ -10,7 +10,7 @@ CASE_SOURCE = "case.pms"
 INPUT_FILES = ("sram.hex", "regs.txt", "dut.txt", "run.txt")
 EXPECTED = ("expect_edges.txt", "expect_fails.txt", "expect_status.txt")
 OBSERVED = ("observed_edges.txt", "observed_fails.txt", "observed_status.txt")
-ABORT_VALUES = ("none", "late", "parity", "program")
+ABORT_VALUES = ("none", "late", "parity", "program", "match_timeout")
 
 
 class ParseError(Exception):
@@ -87,7 +87,7 @@ def parse_status(tokens):
     key = tokens[0]
     if key == "abort":
         if len(tokens) != 2 or tokens[1] not in ABORT_VALUES:
-            raise ValueError("abort takes none, late, parity or program")
+            raise ValueError("abort takes none, late, parity, program or match_timeout")
         return ("abort",), tokens[1]
     if key in ("conflicts", "fail_count"):
         if len(tokens) != 3:

@@ -92,10 +92,20 @@ class FailRecord:
         return f"{self.time:012x} {self.mask:08x} {self.high:08x} {self.low:08x}"
 
 
+TIMEOUT_FLAG = 1 << 47
+RECORD_TIME_MASK = TIMEOUT_FLAG - 1
+
+
+def timeout_record(tick, expander, group, missed, high, low):
+    mask = expander | (group << 4) | (missed << 6)
+    return FailRecord(TIMEOUT_FLAG | (tick & RECORD_TIME_MASK), mask, high, low)
+
+
 class FailLogger:
     def __init__(self, pins=32, depth=FAIL_BUFFER_DEPTH):
         self.depth = depth
         self.records = []
+        self.slots = []
         self.overflow = False
         self.dropped = 0
         self.counts = [0] * pins
@@ -106,30 +116,72 @@ class FailLogger:
         for pin in range(len(self.counts)):
             if mask >> pin & 1:
                 self.counts[pin] = min(self.counts[pin] + 1, COUNTER_LIMIT)
+        self.store(FailRecord(time & RECORD_TIME_MASK, mask, high, low), time)
+
+    def store(self, record, slot):
         if len(self.records) < self.depth:
-            self.records.append(FailRecord(time, mask, high, low))
+            self.records.append(record)
+            self.slots.append(slot)
         else:
             self.overflow = True
             self.dropped = min(self.dropped + 1, DROPPED_LIMIT)
 
 
-def evaluate_strobes(waveforms, entries_by_pin, dut, logger):
+def record_slots(strobe_ticks, timeouts):
+    # A match-timeout record takes the first tick at or after its compare that
+    # holds neither a strobe record nor an earlier match-timeout record.
+    taken = set(strobe_ticks)
+    slots = []
+    for tick, expander, record in sorted(timeouts, key=lambda timeout: (timeout[0], timeout[1])):
+        slot = tick
+        while slot in taken:
+            slot += 1
+        taken.add(slot)
+        slots.append((slot, record))
+    return slots
+
+
+def strobe_records(waveforms, entries_by_pin, dut, last_tick=None):
     strobes = {}
     for pin, entries in enumerate(entries_by_pin):
         for entry in entries:
-            if entry.strobe:
+            if entry.strobe and (last_tick is None or entry.time <= last_tick):
                 strobes.setdefault(entry.time, []).append((pin, entry.strobe))
 
+    records = []
     for tick in sorted(strobes):
-        high = low = 0
-        for waveform in waveforms:
-            pin_high, pin_low = comparators(pin_level(waveform, dut, tick))
-            high |= pin_high << waveform.pin
-            low |= pin_low << waveform.pin
+        high, low = levels_at(waveforms, dut, tick)
         mask = 0
         for pin, expect in strobes[tick]:
             if not strobe_passes(expect, high >> pin & 1, low >> pin & 1):
                 mask |= 1 << pin
         if mask:
-            logger.log(tick, mask, high, low)
-    return len(strobes)
+            records.append((tick, mask, high, low))
+    return records, len(strobes)
+
+
+def levels_at(waveforms, dut, tick):
+    high = low = 0
+    for waveform in waveforms:
+        pin_high, pin_low = comparators(pin_level(waveform, dut, tick))
+        high |= pin_high << waveform.pin
+        low |= pin_low << waveform.pin
+    return high, low
+
+
+def log_records(logger, records, timeouts):
+    # Records reach the buffer in slot order, one per tick.
+    timed = record_slots([record[0] for record in records], timeouts)
+    merged = sorted([(record[0], 0, record) for record in records] + [(slot, 1, record) for slot, record in timed],
+                    key=lambda item: item[0])
+    for slot, kind, record in merged:
+        if kind == 0:
+            logger.log(*record)
+        else:
+            logger.store(record, slot)
+
+
+def evaluate_strobes(waveforms, entries_by_pin, dut, logger, timeouts=(), last_tick=None):
+    records, strobe_ticks = strobe_records(waveforms, entries_by_pin, dut, last_tick)
+    log_records(logger, records, list(timeouts))
+    return strobe_ticks

@@ -1,8 +1,10 @@
+import heapq
 from dataclasses import dataclass, field
 
 from .asm import EXPANDERS, PINS
-from .expander import Expander, ModelError
-from .formatter import DutLevels, FailLogger, PinWaveform, evaluate_strobes
+from .expander import DRIVE, Expander, ModelError
+from .formatter import (DutLevels, FailLogger, PinWaveform, comparators, evaluate_strobes, levels_at, pin_level,
+                        strobe_passes, timeout_record)
 from .resolver import resolve_pin
 from .tree import merge_runs
 
@@ -21,6 +23,7 @@ class CaseResult:
     runs: list
     ticks: int
     abort: str = "none"
+    abort_tick: int = None
     error_addr: int = None
     error_expander: int = None
     merged: list = field(default_factory=lambda: [[] for _ in range(GROUPS)])
@@ -43,7 +46,7 @@ class CaseResult:
     def status_lines(self):
         lines = [f"abort {self.abort}"]
         lines += [f"conflicts {pin:x} {count:x}" for pin, count in enumerate(self.conflicts) if count]
-        if self.abort in ("parity", "program"):
+        if self.abort in ("parity", "program", "match_timeout"):
             lines.append(f"error_addr {self.error_addr:x}")
             lines.append(f"error_expander {self.error_expander:x}")
         lines += [f"fail_count {pin:x} {count:x}" for pin, count in enumerate(self.logger.counts) if count]
@@ -70,15 +73,86 @@ def required_slack(merged):
     return worst
 
 
+# MATCH SCHEDULE
+
+class DriveHistory:
+    # Drive events of every pin so far, per expander in the order written,
+    # for the levels that a compare sees.
+    def __init__(self, runs, priority):
+        self.runs = runs
+        self.priority = priority
+        self.scanned = [0] * len(runs)
+        self.drives = [[[] for _ in range(PINS)] for _ in runs]
+
+    def update(self):
+        for position, run in enumerate(self.runs):
+            for event in run.events[self.scanned[position]:]:
+                if event.kind == DRIVE:
+                    self.drives[position][event.pin].append(event)
+            self.scanned[position] = len(run.events)
+
+    def waveform(self, pin, tick):
+        streams = [[event for event in drives[pin] if event.time < tick] for drives in self.drives]
+        events = list(heapq.merge(*streams, key=lambda event: (event.time, event.expander)))
+        entries, _ = resolve_pin(pin, events, self.priority[pin])
+        return PinWaveform(pin, entries)
+
+
+def compare_levels(history, dut, group, tick):
+    high = low = 0
+    for pin in range(8 * group, 8 * group + 8):
+        pin_high, pin_low = comparators(pin_level(history.waveform(pin, tick), dut, tick))
+        high |= pin_high << pin
+        low |= pin_low << pin
+    return high, low
+
+
+def schedule(image):
+    # Expanders run until each waits on a compare or ends. The compare with
+    # the lowest tick is answered next, because every event before that tick
+    # is then written, and its expander runs on to its next compare.
+    expanders = [Expander(index, image.words, image.start[index], match_delay=image.match_delay)
+                 for index in range(EXPANDERS)]
+    for expander in expanders:
+        expander.advance()
+    runs = [expander.result for expander in expanders]
+    if any(run.stopped for run in runs):
+        return expanders
+
+    history = DriveHistory(runs, image.priority)
+    dut = DutLevels(image.dut)
+    while True:
+        waiting = [expander for expander in expanders if expander.pending is not None]
+        if not waiting:
+            return expanders
+        expander = min(waiting, key=lambda expander: (expander.pending.tick, expander.index))
+        compare = expander.pending
+        history.update()
+        high, low = compare_levels(history, dut, compare.group, compare.tick)
+        missed = 0
+        for offset, expect in enumerate(compare.codes):
+            pin = 8 * compare.group + offset
+            if expect and not strobe_passes(expect, high >> pin & 1, low >> pin & 1):
+                missed |= 1 << offset
+        expander.answer(missed == 0, missed=missed)
+        expander.advance()
+        if expander.result.stopped:
+            raise ModelError(f"expander {expander.index} stops with an error after a MATCH "
+                             f"({expander.result.reason}), so the run aborts at a time the model does not know")
+        if expander.result.state == "match_timeout":
+            return expanders
+
+
 # PIN PATH
 
-def resolve_groups(result):
+def resolve_groups(result, last_tick=None):
     image = result.image
     for group in range(GROUPS):
         result.merged[group] = merge_runs(result.runs, group)
         per_pin = [[] for _ in range(8)]
         for event in result.merged[group]:
-            per_pin[event.pin & 7].append(event)
+            if last_tick is None or event.time <= last_tick:
+                per_pin[event.pin & 7].append(event)
         for offset in range(8):
             pin = 8 * group + offset
             entries, conflicts = resolve_pin(pin, per_pin[offset], image.priority[pin])
@@ -86,12 +160,60 @@ def resolve_groups(result):
             result.conflicts[pin] = conflicts
 
 
+def timeout_records(result, waveforms, dut, last_tick=None):
+    records = []
+    for run in result.runs:
+        for outcome in run.matches:
+            compare = outcome.compare
+            if outcome.hit is not None or compare.abort:
+                continue
+            tick = compare.tick
+            if last_tick is not None and tick > last_tick:
+                continue
+            high, low = levels_at(waveforms, dut, tick)
+            record = timeout_record(tick, run.index, compare.group, outcome.missed, high, low)
+            records.append((tick, run.index, record))
+    return records
+
+
+def match_abort(result, expanders, ticks):
+    # The run aborts once the timed-out compare's result is back, which is
+    # within R ticks of its tick. Whatever falls in that band is not known.
+    run = next(run for run in result.runs if run.state == "match_timeout")
+    compare = run.matches[-1].compare
+    tick = compare.tick
+    band = tick + compare.delay
+    for other in result.runs:
+        for event in other.events:
+            if tick < event.time <= band:
+                raise ModelError(f"expander {other.index} has an event at {event.time}, within R of the "
+                                 f"match timeout at {tick}, where the abort may or may not have come")
+    for expander in expanders:
+        if expander.pending is not None and expander.pending.tick <= band:
+            raise ModelError(f"expander {expander.index} has a compare at {expander.pending.tick}, within R of "
+                             f"the match timeout at {tick}")
+    if ticks <= band:
+        raise ModelError(f"run ticks {ticks} end before the match timeout at {tick} has aborted the run")
+    result.abort = "match_timeout"
+    result.abort_tick = tick
+    result.error_addr = run.error_addr
+    result.error_expander = run.index
+    return tick
+
+
 def simulate(image):
-    runs = [Expander(index, image.words, image.start[index]).run() for index in range(EXPANDERS)]
+    expanders = schedule(image)
+    runs = [expander.result for expander in expanders]
     last_time = max((event.time for run in runs for event in run.events), default=-1)
+    resumed = max((outcome.compare.resume_point(outcome.compare.limit if outcome.hit is None else outcome.hit)
+                   for run in runs for outcome in run.matches), default=-1)
     ticks = image.run["ticks"]
     if ticks is None:
-        ticks = last_time + 1 + TICKS_MARGIN
+        ticks = max(last_time, resumed) + 1 + TICKS_MARGIN
+        timed_out = [run for run in runs if run.state == "match_timeout"]
+        if timed_out:
+            compare = timed_out[0].matches[-1].compare
+            ticks = compare.tick + compare.delay + 1 + TICKS_MARGIN
     result = CaseResult(image, runs, ticks)
     resolve_groups(result)
 
@@ -119,14 +241,32 @@ def simulate(image):
         result.error_expander = run.index
         return result
 
+    # Match timeout abort
+    last_tick = None
+    if any(run.state == "match_timeout" for run in runs):
+        last_tick = match_abort(result, expanders, ticks)
+        all_conflicts = list(result.conflicts)
+        resolve_groups(result, last_tick)
+        if result.conflicts != all_conflicts:
+            raise ModelError("conflicts after the match timeout are counted or not depending on how far the "
+                             "path ran ahead of the abort")
+
     # Normal run
-    if last_time >= ticks:
+    if last_tick is None and last_time >= ticks:
         raise ModelError(f"run ticks {ticks} ends before the last event at {last_time}")
     dut = DutLevels(image.dut)
     waveforms = [PinWaveform(pin, result.entries[pin]) for pin in range(PINS)]
+    if last_tick is not None:
+        enabled = [waveform.pin for waveform in waveforms if waveform.state_before(last_tick + 1)[0]]
+        if enabled:
+            raise ModelError(f"pins {enabled} are driven at the match timeout, and the abort releases them at "
+                             "a tick the model does not know")
     result.edges = sorted((tick, waveform.pin, enable, data)
                           for waveform in waveforms for tick, enable, data in waveform.edges)
-    result.strobe_ticks = evaluate_strobes(waveforms, result.entries, dut, result.logger)
+    timeouts = timeout_records(result, waveforms, dut, last_tick)
+    result.strobe_ticks = evaluate_strobes(waveforms, result.entries, dut, result.logger, timeouts, last_tick)
+    if last_tick is not None and any(slot > last_tick for slot in result.logger.slots):
+        raise ModelError("a match-timeout record lands after the match timeout that aborts the run")
 
     for group in range(GROUPS):
         result.slack[group] = required_slack(result.merged[group])

@@ -258,7 +258,7 @@ def stopped_at(body, expected_address, state="program"):
     return run
 
 
-@pytest.mark.parametrize("opcode", [0x0, 0x8, 0x9, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF])
+@pytest.mark.parametrize("opcode", [0x0, 0x9, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF])
 def test_undefined_opcode(opcode):
     stopped_at(f".org 0x42\nEND\n.word 0x41 {odd_parity(opcode << 28 | 0x12345):09x}\n", 0x41)
 
@@ -274,8 +274,8 @@ def test_edge_value_zero():
     stopped_at("EDGE 3 .\nEND\n", 0x41)
 
 
-@pytest.mark.parametrize("select", [4, 7, 15])
-def test_set_select_above_three(select):
+@pytest.mark.parametrize("select", [5, 7, 15])
+def test_set_select_above_four(select):
     stopped_at(f"SET {select} 1\nEND\n", 0x41)
 
 
