@@ -107,9 +107,169 @@ Match delay
   at two core cycles per event per group, with the resuming expander's own
   events written at one per core cycle across the four groups (FU-3, SR-4).
 
-The minimum of ``R``, its derivation and the round trip measured on the RTL
-are given here once, and the assembler and the reference model apply the
-same rule.
+The minimum is a rule on the program, because the merge time depends on
+what is due after each resume point. It adds one constant, the round trip,
+to the merge time of each group's events after the resume. The assembler
+and the reference model apply the same function to it (Reference model,
+Match loops).
+
+Round trip
+~~~~~~~~~~
+
+``MATCH_ROUND_TRIP`` is the time from pin time ``S_j`` until an event that
+the expander writes into its tree input FIFO in its first cycle after the
+result is in its per-pin FIFO in time for its tick. No match RTL exists yet,
+so we add up the latencies of the release 1.0 units, with the request and
+result crossings taken as a toggle and a two-flop synchronizer each way. A
+core cycle is 25/18 ticks (11.1 ns against 8 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Taken from
+     - Cycles
+     - Ticks
+   * - ``S_j`` until the strobe outputs hold its comparator levels
+       (``RESULT_LAG``)
+     - Pin path, Latency from start
+     - 6 pin
+     - 6
+   * - ``match_unit`` slot compare, then the answer toggle register
+     - one register each, assumed
+     - 2 pin
+     - 2
+   * - answer toggle through the two-flop synchronizer and the expander's
+       change detect
+     - Clock crossings, Bounds (level)
+     - 3 core
+     - 4.17
+   * - decoder takes the word after the ``MATCH``
+     - Protocol expander, Pipeline
+     - 1 core
+     - 1.39
+   * - command register, generator, pick, first event, low sum and sum
+       stages, event queue RAM and head, check, output and write registers,
+       tree FIFO write
+     - Protocol expander, Pipeline
+     - 12 core
+     - 16.67
+   * - tree FIFO write to the root's ``out_valid``, inputs 0 to 7
+     - Merge tree, Cycle behaviour
+     - 14 core
+     - 19.44
+   * - root to per-pin FIFO, with the holding register written at the sixth
+       edge after the root's ``W`` has passed the event
+     - Pin path, Fan-out
+     - 7 core
+     - 9.72
+   * - per-pin FIFO write to the head with its due flag (three edges
+       through the pointer synchronizer, four to the head), less the two
+       edges by which ``now`` lags pin time
+     - Pin path, Latency from start
+     - 5 pin
+     - 5
+   * - sum
+     -
+     - 13 pin, 37 core
+     - 64.39
+   * - margin
+     -
+     -
+     - 7.61
+   * - ``MATCH_ROUND_TRIP``
+     -
+     -
+     - 72
+
+The margin of 12% covers one more register in ``match_unit``, at either end
+of each new crossing or at the resume, none of which is built yet. When the
+RTL is measured, the measured figure and a new margin replace the table,
+and the constant is changed in the reference model alone.
+
+Merge after the resume
+~~~~~~~~~~~~~~~~~~~~~~
+
+During compare ``j`` the waiting expander ``e`` publishes ``P = S_j + R``,
+so no root passes a key above ``(P, e)``. Every event at or after ``P``, in
+every group, goes through its root after the result. For each resume point
+``P = S_j + R`` with ``j`` from 0 to ``M`` and for each group we take the
+group's events from ``P`` on in key order and give each a ready cycle,
+counted in core cycles from the resuming expander's first write:
+
+* the resuming expander's ``k``-th event after the resume, counted from 0
+  over all four groups, is ready at ``k``;
+* any other event is ready at the first write after which the resuming
+  expander's guarantee, or its next event in the group, lets it pass a
+  node;
+* an event that only the guarantee of the expander's next ``MATCH`` lets
+  pass belongs to that next wait and is left out.
+
+The root sends event ``i`` at ``f_i = max(ready_i, f_{i-1} + 2)``. The
+program is accepted when every event at ``t_i`` meets
+
+``25 f_i / 18 <= R - MATCH_ROUND_TRIP + (t_i - P)``,
+
+which is the architecture's rule for the window ``[P, P + x]`` with
+``x = t_i - P``. The least ``R`` that one window allows is
+
+``MATCH_ROUND_TRIP + max over i of (ceil(25 f_i / 18) - (t_i - P))``,
+
+and never less than 64. The search of a window stops once the resuming
+expander's events are all counted and the root is 1,024 core cycles (512
+events of the group) ahead of every deadline. The group is then at least as
+far ahead as at the start of a run, where the full-rate rule of release 1.0
+applies. Every window is finite, so the search ends, and resume points whose
+windows hold none of the other expanders' events are checked once for all.
+
+The assembler refuses a program that breaks the rule and names the
+``MATCH`` line, the least ``R`` and the resume point, for every compare up
+to ``MLIMIT`` and whatever the case's DUT levels make of it. The model
+refuses such a case too.
+
+Worked example (FU-3)
+~~~~~~~~~~~~~~~~~~~~~
+
+Expander 5 resumes at ``P`` with eight ``VEC`` words with the hold bit, a
+drive and a strobe on every pin at ``P`` (``SOFF`` 0), group 0 first. No
+other expander has events after ``P``. Each group's sixteen events arrive
+one per cycle and leave the root two cycles apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ready
+     - Last leaves at
+     - Least ``R``
+   * - 0
+     - 0 to 15
+     - 30
+     - 72 + 42 = 114
+   * - 1
+     - 16 to 31
+     - 46
+     - 72 + 64 = 136
+   * - 2
+     - 32 to 47
+     - 62
+     - 72 + 87 = 159
+   * - 3
+     - 48 to 63
+     - 78
+     - 72 + 109 = 181
+
+The minimum is 181 ticks, and the assembler accepts ``.match_delay 181``
+and refuses 180. With the strobes at ``P + 4`` group 3 needs
+72 + 109 - 4 = 177. The default of 112 allows up to 15 events of one group
+at the resume point, and a full vector on resume needs a larger ``R`` or a
+``WAIT`` before it.
+
+A match on a later compare is checked like the first. Expander 5 resumes
+with one ``VEC`` of eight drives in group 0, and expander 1 writes 32
+drives in group 0 at ``T + 3R``, where the resume after compare 2 falls.
+The 40 events of that window leave the root by cycle 78, so ``R`` must be
+at least 181 even when the case's DUT matches on the first compare.
 
 Budget by unit
 --------------

@@ -116,9 +116,10 @@ def parse_number(text):
 
 
 class Assembler:
-    def __init__(self, text, source="<case>"):
+    def __init__(self, text, source="<case>", check_delay=True):
         self.text = text
         self.source = source
+        self.check_delay = check_delay
         self.image = Image(source)
         self.labels = {}
         self.statements = []
@@ -182,7 +183,26 @@ class Assembler:
             handler(operands)
         self.place_idle()
         self.image.uses_match = any(statement.mnemonic == "MATCH" for statement in self.statements)
+        if self.image.uses_match and self.check_delay:
+            self.check_match_delay()
         return self.image
+
+    def check_match_delay(self):
+        # The rule needs the other expanders' events, so the model runs the
+        # case here. A case that the model refuses for another reason is left
+        # to the model to report.
+        from .expander import ModelError
+        from .match_delay import delay_violations
+        from .sim import schedule
+
+        try:
+            expanders = schedule(self.image)
+            violations = delay_violations(expanders, [expander.result for expander in expanders])
+        except ModelError:
+            return
+        if violations:
+            violation = violations[0]
+            self.fail(violation.text(), self.image.line_of(violation.address))
 
     def first_pass_line(self, raw):
         text = re.split(r"[;#]", raw, maxsplit=1)[0]
@@ -454,10 +474,10 @@ class Assembler:
         return 0
 
 
-def assemble(text, source="<case>"):
-    return Assembler(text, source).run()
+def assemble(text, source="<case>", check_delay=True):
+    return Assembler(text, source, check_delay).run()
 
 
-def assemble_file(path):
+def assemble_file(path, check_delay=True):
     with open(path) as handle:
-        return assemble(handle.read(), str(path))
+        return assemble(handle.read(), str(path), check_delay)

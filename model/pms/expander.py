@@ -1,3 +1,4 @@
+import copy
 from dataclasses import dataclass, field
 
 from .asm import ADDRESS_MASK, DATA_MASK, parity_ok
@@ -158,6 +159,7 @@ class Compare:
     codes: tuple        # expectation per pin of the group, strobe value or 0
     abort: bool
     attempt: int = 0    # j
+    continuation: tuple = None     # events after a match on compare 0, and the guarantee after them
 
     @property
     def tick(self):
@@ -237,6 +239,19 @@ class Expander:
         self.result.matches.append(MatchOutcome(compare, hit, self.match_events, missed))
         self.pending = None
         self.next_word(compare.address)
+
+    def continuation(self):
+        # The events a waiting expander writes after a match on its first
+        # compare, up to its next MATCH or its end, with times from the resume.
+        compare = self.pending
+        clone = copy.copy(self)
+        clone.result = ExpanderRun(self.index, self.start)
+        clone.last_time = list(self.last_time)
+        clone.pending = None
+        clone.cursor = compare.resume_point(0) & TIME_MASK
+        clone.next_word(compare.address)
+        clone.advance()
+        return clone.result.events, clone.result.final_guarantee
 
     def next_word(self, address):
         self.address = (address + 1) & ADDRESS_MASK

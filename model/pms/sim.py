@@ -5,6 +5,7 @@ from .asm import EXPANDERS, PINS
 from .expander import DRIVE, Expander, ModelError
 from .formatter import (DutLevels, FailLogger, PinWaveform, comparators, evaluate_strobes, levels_at, pin_level,
                         strobe_passes, timeout_record)
+from .match_delay import delay_violations
 from .resolver import resolve_pin
 from .tree import merge_runs
 
@@ -127,6 +128,8 @@ def schedule(image):
             return expanders
         expander = min(waiting, key=lambda expander: (expander.pending.tick, expander.index))
         compare = expander.pending
+        if compare.attempt == 0:
+            compare.continuation = expander.continuation()
         history.update()
         high, low = compare_levels(history, dut, compare.group, compare.tick)
         missed = 0
@@ -240,6 +243,11 @@ def simulate(image):
         result.error_addr = run.error_addr
         result.error_expander = run.index
         return result
+
+    # Match delay
+    violations = delay_violations(expanders, runs)
+    if violations:
+        raise ModelError(violations[0].text(image))
 
     # Match timeout abort
     last_tick = None

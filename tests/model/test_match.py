@@ -1,7 +1,11 @@
+import time
+
 import pytest
 
 from pms.asm import AsmError, assemble
 from pms.expander import ModelError
+from pms.match_delay import MATCH_ROUND_TRIP, window_need
+from pms.sim import simulate
 
 from conftest import data_at, simulate_text, timeline
 
@@ -235,3 +239,105 @@ def test_timeout_record_dropped_behind_a_full_buffer():
     result = simulate_text(poll(0, dut=".dut 40 17 0\n", extra=extra).replace("WAIT 100", "WAIT 1600"))
     assert all(record.time >> 47 == 0 for record in result.fails)
     assert (len(result.fails), result.logger.dropped) == (512, 1)
+
+
+# MINIMUM OF R
+
+def fu3_case(delay, strobe_offset=0):
+    groups = "".join(f"VEC g{group} 01010101 hold\nVEC g{group} HLHLHLHL hold\n" for group in range(4))
+    return (f".match_delay {delay}\n.expander 5 0\nSET SOFF {strobe_offset}\nWAIT 100\nSET MLIMIT 3\n"
+            f"MATCH g2 H.......\n{groups}WAIT 10\nEND\n.dut 50 16 1\n")
+
+
+def test_fu3_vector_at_the_minimum():
+    result = simulate_text(fu3_case(181))
+    assert len(result.runs[5].events) == 64 and result.runs[5].events[0].time == 281
+
+
+def test_fu3_vector_one_below_the_minimum():
+    error = assembly_error(fu3_case(180))
+    assert error.line == 6
+    assert "at least 181 ticks, not 180" in str(error) and "group 3" in str(error)
+
+
+def test_fu3_strobes_four_ticks_later():
+    simulate_text(fu3_case(177, 4))
+    assert "at least 177" in str(assembly_error(fu3_case(176, 4)))
+
+
+def test_model_refuses_what_the_assembler_refuses():
+    image = assemble(fu3_case(180), "unit.pms", check_delay=False)
+    with pytest.raises(ModelError, match="at least 181"):
+        simulate(image)
+
+
+def burst_case(delay, burst_tick):
+    # Expander 5 matches on its first compare, expander 1 writes 32 events in
+    # group 0 at one tick.
+    burst = "VEC g0 11111111 hold\n" * 4
+    return (f".match_delay {delay}\n.expander 5 0\nWAIT 100\nSET MLIMIT 3\nMATCH g2 H.......\n"
+            f"VEC g0 00000000\nEND\n.dut 50 16 1\n.expander 1 0x40\nWAIT {burst_tick}\n{burst}END\n")
+
+
+def test_burst_at_a_later_resume_point():
+    # At R = 120 the resume after compare 2 (tick 460) meets the burst, which
+    # with the 8 resumed events must leave the root in 80 cycles.
+    error = assembly_error(burst_case(120, 460))
+    assert error.line == 5
+    assert "after compare 2" in str(error) and "resuming at 460" in str(error)
+    need = MATCH_ROUND_TRIP + -(-25 * 2 * 39 // 18)
+    assert f"at least {need} ticks" in str(error)
+
+
+def test_burst_between_resume_points():
+    # 61 ticks after the resume at 340 the burst is in time, 60 ticks after it is not.
+    simulate_text(burst_case(120, 401))
+    simulate_text(burst_case(120, 2000))
+    error = assembly_error(burst_case(120, 400))
+    assert "after compare 1" in str(error) and "at least 121 ticks" in str(error)
+
+
+def test_burst_on_every_resume_point_at_the_minimum():
+    need = MATCH_ROUND_TRIP + -(-25 * 2 * 39 // 18)
+    simulate_text(burst_case(need, 100 + 3 * need))
+    assert f"at least {need} ticks" in str(assembly_error(burst_case(need - 1, 100 + 3 * (need - 1))))
+
+
+def test_resume_without_events_needs_only_the_register_minimum():
+    simulate_text(".match_delay 64\n.expander 0 0\nMATCH g0 M.......\nWAIT 100\nEDGE 1 1\nEND\n")
+    assert "at least 72" in str(assembly_error(".match_delay 64\n.expander 0 0\nMATCH g0 M.......\nEDGE 1 1\nEND\n"))
+
+
+def test_window_need_single_event_is_the_round_trip():
+    assert window_need(1000, 64, [(1000, 0, 1, 0)]) == (MATCH_ROUND_TRIP, 1000)
+    assert window_need(1000, 64, [(1010, 0, 1, 0)])[0] == 64
+
+
+def test_window_search_stops_once_the_backlog_clears():
+    # The root gains 0.16 cycles on every sparse event and is 1,024 cycles
+    # ahead after about 5,800 of them. The burst after that is left to the
+    # rate rule of release 1.0.
+    sparse = [(2000 + 3 * step, 1, 0, 0) for step in range(20_000)]
+    burst = [(70_000, 2, 0, 0)] * 10_000
+    started = time.monotonic()
+    needed, worst = window_need(1000, 200, [(1000, 0, 1, 0)] + sparse + burst)
+    assert time.monotonic() - started < 5
+    assert needed <= 200
+
+
+def test_every_retry_of_a_long_limit_is_checked_quickly():
+    text = (".match_delay 100\n.expander 5 0\nSET MLIMIT 0xFFFFFF\nMATCH g2 H.......\nEDGE 1 1\nEND\n"
+            ".dut 0 16 1\n.expander 1 0x40\nLOOP 200\nEDGE 2 1 37\nENDLOOP\nEND\n")
+    started = time.monotonic()
+    simulate_text(text)
+    assert time.monotonic() - started < 20
+
+
+def test_resume_holds_back_groups_it_does_not_write():
+    # The 40 drives of expander 1 at 205 wait until expander 5 has written its
+    # eight events in group 2 and ended, then leave at cycles 8 to 86.
+    text = (".match_delay 100\n.expander 5 0\nWAIT 100\nMATCH g2 H.......\nVEC g2 00000000\nEND\n.dut 0 16 1\n"
+            ".expander 1 0x40\nWAIT {}\n" + "VEC g0 11111111 hold\n" * 5 + "END\n")
+    error = assembly_error(text.format(205))
+    assert "at least 187 ticks" in str(error) and "group 0" in str(error)
+    simulate_text(text.format(350))
