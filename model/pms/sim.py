@@ -16,6 +16,7 @@ PIN_FIFO_DEPTH = 512
 ABORT_EVENT_LIMIT = 256
 HORIZON = 1 << 30
 TICKS_MARGIN = 16
+COMPARE_LIMIT = 100_000
 
 
 @dataclass
@@ -108,6 +109,31 @@ def compare_levels(history, dut, group, tick):
     return high, low
 
 
+def last_same_outcome(compare, history, dut, expanders):
+    # Later compares see the same levels up to the next DUT change or drive
+    # of a compared pin, and up to the first event another waiting expander
+    # could write. They are skipped, so that a dead DUT under a limit of
+    # 2^24 - 1 costs one compare.
+    tick = compare.tick
+    others = [other.pending for other in expanders if other.pending is not None and other.index != compare.expander]
+    still = min((other.tick + other.delay for other in others), default=None)
+    if compare.abort and others:
+        # A timeout abort ends the schedule, so every earlier compare of the
+        # other expanders must be answered first.
+        still = min(still, min(other.tick for other in others))
+    for offset, expect in enumerate(compare.codes):
+        if not expect:
+            continue
+        pin = 8 * compare.group + offset
+        changes = [change for change in dut.ticks[pin] if change >= tick]
+        changes += [event.time for drives in history.drives for event in drives[pin] if event.time >= tick]
+        if changes:
+            still = min(changes) if still is None else min(still, min(changes))
+    if still is None:
+        return compare.limit
+    return min(compare.limit, (still - compare.start) // compare.delay)
+
+
 def schedule(image):
     # Expanders run until each waits on a compare or ends. The compare with
     # the lowest tick is answered next, because every event before that tick
@@ -122,7 +148,7 @@ def schedule(image):
 
     history = DriveHistory(runs, image.priority)
     dut = DutLevels(image.dut)
-    while True:
+    for _ in range(COMPARE_LIMIT):
         waiting = [expander for expander in expanders if expander.pending is not None]
         if not waiting:
             return expanders
@@ -137,6 +163,8 @@ def schedule(image):
             pin = 8 * compare.group + offset
             if expect and not strobe_passes(expect, high >> pin & 1, low >> pin & 1):
                 missed |= 1 << offset
+        if missed:
+            compare.attempt = max(compare.attempt, last_same_outcome(compare, history, dut, expanders))
         expander.answer(missed == 0, missed=missed)
         expander.advance()
         if expander.result.stopped:
@@ -144,6 +172,7 @@ def schedule(image):
                              f"({expander.result.reason}), so the run aborts at a time the model does not know")
         if expander.result.state == "match_timeout":
             return expanders
+    raise ModelError(f"the case takes more than {COMPARE_LIMIT} compares")
 
 
 # PIN PATH

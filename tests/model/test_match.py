@@ -341,3 +341,43 @@ def test_resume_holds_back_groups_it_does_not_write():
     error = assembly_error(text.format(205))
     assert "at least 187 ticks" in str(error) and "group 0" in str(error)
     simulate_text(text.format(350))
+
+
+# LONG POLLS
+
+def test_dead_dut_under_the_largest_limit():
+    started = time.monotonic()
+    result = simulate_text(poll(0xFFFFFF, dut=".dut 40 17 0\n"))
+    assert time.monotonic() - started < 10
+    last = 100 + 0xFFFFFF * 100
+    assert timeline(result.runs[2]) == [(last + 100, 9, "D1")]
+    assert [record.time for record in result.fails] == [TIMEOUT_FLAG | last]
+
+
+def test_long_poll_still_sees_a_late_change():
+    result = simulate_text(poll(0xFFFFFF, dut=".dut 40 17 0\n.dut 1_000_050 17 1\n"))
+    assert result.runs[2].matches[0].hit == 10_000
+    result = simulate_text(poll(0xFFFFFF, dut=".dut 40 17 0\n",
+                                extra=".expander 0 0x40\nWAIT 2_000_000\nEDGE 17 1\nEND\n"))
+    assert result.runs[2].matches[0].hit == 20_000
+
+
+def test_skipped_compares_keep_the_order_of_a_timeout_abort():
+    # Expander 2 aborts at 300, and expander 4's record of compare 250 still
+    # comes first.
+    text = poll(2, "abort", dut=".dut 40 17 0\n",
+                extra=".expander 4 0x40\nWAIT 250\nMATCH g3 H.......\nEND\n")
+    result = simulate_text(text)
+    assert result.abort == "match_timeout" and result.error_expander == 2
+    assert [(record.time, record.mask & 0xF) for record in result.fails] == [(TIMEOUT_FLAG | 250, 4)]
+
+
+def test_two_resumes_in_one_group():
+    # Expander 6 resumes 40 ticks after expander 5 with 16 drives, and
+    # expander 5's next eight drives 10 ticks later wait behind them.
+    text = (".match_delay {}\n.expander 5 0\nWAIT 100\nMATCH g2 H.......\nVEC g0 00000000\nWAIT 50\n"
+            "VEC g0 11111111\nEND\n.expander 6 0x40\nWAIT 140\nMATCH g2 H.......\nVEC g0 11111111 hold\n"
+            "VEC g0 00000000\nEND\n.dut 0 16 1\n")
+    error = assembly_error(text.format(125))
+    assert error.line == 11 and "at least 126 ticks" in str(error)
+    simulate_text(text.format(126))
