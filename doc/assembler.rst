@@ -43,15 +43,15 @@ Instructions
    * - ``WAIT TICKS``
      - ``WAIT``
      - 0 to 2^28 - 1
-   * - ``SET PERIOD N``, ``SET SOFF N``, ``SET BITP N``
+   * - ``SET PERIOD N``, ``SET SOFF N``, ``SET BITP N``, ``SET MLIMIT N``
      - ``SET``
-     - selects 0, 1 and 2, value 0 to 2^24 - 1
+     - selects 0, 1, 2 and 4, value 0 to 2^24 - 1
    * - ``SET SPINS CLOCK OUT IN``
      - ``SET``
      - select 3, the clock, data-out and data-in pins
    * - ``SET SELECT VALUE``
      - ``SET``
-     - raw select 0 to 15, so that selects above 3 can be tested
+     - raw select 0 to 15, so that selects above 4 can be tested
    * - ``LOOP COUNT`` ... ``ENDLOOP``
      - ``LOOP``
      - The words between the two lines are the body, and the assembler
@@ -62,11 +62,16 @@ Instructions
        ``expect`` sets the expected byte and the check flag. ``check`` alone
        sets the flag with an expected byte of 0, which is what an I2C
        acknowledge strobe needs.
+   * - ``MATCH G CODES [abort]``
+     - ``MATCH``
+     - ``G`` and ``CODES`` as for ``VEC``, with ``.``, ``L``, ``H`` and ``M``
+       for a compare. ``abort`` sets bit 25, so that the run aborts when the
+       last compare misses.
    * - ``END``
      - ``END``
      -
 
-Pin codes, shared by ``VEC`` and ``EDGE``:
+Pin codes, shared by ``VEC``, ``EDGE`` and ``MATCH``:
 
 .. list-table::
    :header-rows: 1
@@ -104,9 +109,13 @@ releases pin 10 at the cursor, strobes pins 12 to 14 at the cursor plus
 ``SOFF``, and leaves the cursor where it is.
 
 The assembler accepts some encodings that the expander rejects (``LOOP 0``, an
-empty loop body, a ``LOOP`` inside a body, ``SER 3``, ``SET 7 1``, ``X``), so
-that program errors can be tested. Range errors in a field are always
-refused.
+empty loop body, a ``LOOP`` inside a body, ``SER 3``, ``SET 7 1``, ``X``, a
+``MATCH`` with a drive code, ``X`` or no compared pin), so that program errors
+can be tested. Range errors in a field are always refused.
+
+For example, ``SET MLIMIT 9`` followed by ``MATCH g2 .H...... abort`` polls
+pin 17 for high up to ten times, ``R`` apart, and aborts the run if it never
+sees it.
 
 Directives
 ----------
@@ -136,6 +145,9 @@ Directives
      - Trigger arrival relative to the reference edge, default 0.
    * - ``.run stall N``
      - Seed of the testbench's ring stall pattern, default 0.
+   * - ``.match_delay R``
+     - Writes ``MATCH_DELAY`` with ``R``, 64 to 65,535 ticks, at most once per
+       case. The default is 112.
    * - ``.parity_error ADDR [BYTE]``
      - Inverts the parity bit of byte ``BYTE`` (default 0) of the word at
        ``ADDR``, which must hold a word.
@@ -153,8 +165,16 @@ Register writes
 
 The image carries one write to every ``START_ADDR`` and every ``PRIORITY``
 register, in address order, so that a case never depends on what an earlier
-case left behind. ``regs.txt`` holds these writes, and the testbench arms after
-them.
+case left behind. A case with a ``MATCH`` word or a ``.match_delay``
+directive writes ``MATCH_DELAY`` first, 112 unless the directive gives
+another value. Only a ``MATCH`` reads ``R``, so a case without one does not
+depend on it, and it keeps the 44 writes that release 1.0 accepts. Release
+1.0 has no register at 0x028 and would refuse the write. ``regs.txt`` holds
+these writes, and the testbench arms after them.
+
+A ``.match_delay`` below 64 is refused, because the register refuses it with
+BAD_VALUE and keeps the value it had, so the case would depend on an earlier
+one.
 
 Every expander starts on arm, because the register map has no enable per
 expander. An expander that the case does not name is therefore pointed at a
@@ -173,6 +193,17 @@ Every error names the file and line and stops the assembly, for example::
 An address written twice is an error that names both lines. A ``LOOP`` without
 ``ENDLOOP``, a body longer than 4,095 words, an undefined label and a DUT level
 given twice for one pin and tick are refused the same way.
+
+A case with a ``MATCH`` is then run through the reference model's schedule,
+and a program whose ``R`` is below the minimum of Later release, Match delay
+is refused at the line of the ``MATCH``, with the least ``R``, the compare
+after which the resume falls and the late event::
+
+    case.pms:6: MATCH of expander 5 at 0x3 needs a match delay of at least 181 ticks, not 180: resuming at 280 after compare 0, the event at 280 in group 3 merges late
+
+The check covers every compare up to ``MLIMIT``, whichever one the case's DUT
+levels match. A case that the model refuses for another reason is not
+checked here and fails in the model.
 
 Example
 -------

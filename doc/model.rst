@@ -18,8 +18,8 @@ the RTL and the two results are compared edge for edge.
    * - ``asm.py``
      - pattern assembler and parity (Pattern assembler)
    * - ``expander.py``
-     - command execution, loops, serial transactions, program and parity
-       errors, the guarantee published with each write
+     - command execution, loops, serial transactions, match waits, program
+       and parity errors, the guarantee published with each write
    * - ``tree.py``
      - merge in key order, and the merge-node rule on guarantees
    * - ``resolver.py``
@@ -27,7 +27,11 @@ the RTL and the two results are compared edge for edge.
    * - ``formatter.py``
      - pin waveforms, DUT levels, strobes, fail buffer and fail counters
    * - ``sim.py``
-     - one case from image to result, abort and rate checks
+     - one case from image to result, the order of compares, abort and rate
+       checks
+   * - ``match_delay.py``
+     - ``MATCH_ROUND_TRIP`` and the minimum of ``R`` (Later release, Match
+       delay)
    * - ``case.py``
      - command line, case files and comparison
 
@@ -75,6 +79,66 @@ Model rules
   The overflow flag is set by the first record that does not fit, so exactly
   512 failing ticks do not overflow.
 
+Match loops
+-----------
+
+A ``MATCH`` follows Data formats, Match loops. Its outcome depends on pin
+levels, and the levels depend on every expander's drives, so the model runs
+the expanders together:
+
+* Every expander runs until it waits on a compare, finishes or stops.
+* The pending compare with the lowest tick (then the lowest expander) is
+  answered next. Every event before its tick has been written by then,
+  because an expander's later events lie at or after its cursor and a
+  waiting expander writes nothing before its resume point.
+* The compare takes the levels that a strobe at its tick would see (drive
+  state after the events of earlier ticks while enabled, else the DUT level,
+  ``z`` giving both comparators 0). Its expander then runs on to its next
+  compare.
+* After a miss, the compares of the same ``MATCH`` up to the next DUT change
+  or drive of a compared pin, and up to the first event another waiting
+  expander could write, see the same levels and are taken as misses at
+  once. A dead DUT under ``MLIMIT`` 2^24 - 1 costs one compare. A case of
+  more than 100,000 compares is refused.
+
+A compare makes no fail record and counts in no fail counter. A
+match-timeout record takes the slot of the first tick at or after its
+compare that has no strobe record and no earlier match-timeout record, ties
+in expander order, and records enter the buffer in slot order. A record
+that finds the buffer full is dropped and counted like a strobe record.
+
+The minimum of ``R`` is checked by ``delay_violations``, which the assembler
+calls before the case is written and ``simulate`` calls again. It needs the
+other expanders' events, and takes them from the schedule above. We chose
+this over enumerating match outcomes, which grow with the product of the
+retry limits, and state what it covers:
+
+* Each executed ``MATCH`` is checked for every compare from 0 to ``MLIMIT``,
+  with its own events after the resume shifted to that resume point. Its
+  start ``T`` and the other expanders' events are those of the case's DUT
+  levels. A program in which another expander's events, or this ``MATCH``'s
+  start, depend on how an earlier ``MATCH`` ended is checked only for the
+  outcome that the case produces.
+* Events that another expander writes after a resume of its own are taken
+  as ready once the resuming expander's guarantee lets them pass. Their own
+  window, which starts at their own resume point, counts them from their
+  own first write.
+* A ``MATCH`` that the run never executes is not checked, for example after
+  a timeout abort or in a case that aborts before the trigger.
+* A window ends once the root is 1,024 core cycles ahead of every deadline
+  (Later release, Match delay). A burst after that is left to the full-rate
+  rule below, whose warning also covers match loops only approximately,
+  because it assumes the paths fill from the trigger with no wait.
+
+A timeout abort ends the run at a tick that the model does not know. The
+abort is raised once the last compare's result is back, which is within
+``R`` of its tick ``S_M``. The model gives the edges, strobes and records up
+to ``S_M`` and refuses a case with an event, another compare or a record
+slot in the ticks after ``S_M`` up to ``S_M + R``, with a pin still driven
+at ``S_M`` (the abort releases it at an unknown tick), or with conflicts
+after ``S_M``. The default run length is then ``S_M + R + 17``. An error of
+an expander after a ``MATCH`` is refused for the same reason.
+
 Case file conventions
 ---------------------
 
@@ -84,13 +148,20 @@ writes them as follows, and ``compare`` expects the testbench to do the same.
 * ``expect_status.txt`` is hexadecimal without prefix, pin numbers included
   (``conflicts a 2`` is pin 10), since only the other files are marked decimal.
 * ``conflicts`` and ``fail_count`` lines appear only for nonzero counts.
-  ``error_addr`` and ``error_expander`` appear only for a parity or program
-  abort.
+  ``error_addr`` and ``error_expander`` appear only for a parity, program or
+  match_timeout abort, with the address of the ``MATCH`` word for the last.
 * After a fail buffer overflow, two more lines give ``fail_overflow 1`` and
   ``fail_dropped`` with the dropped count. Without an overflow they are
   absent.
 * ``regs.txt`` writes every ``START_ADDR`` and ``PRIORITY`` register and does
-  not contain the arm.
+  not contain the arm. A case with match loops writes ``MATCH_DELAY`` first
+  (Pattern assembler, Register writes).
+* A match-timeout record is written in the ``TIME MASK HIGH LOW`` form of a
+  strobe record, with record bits 47:0, 79:48, 111:80 and 143:112 as they
+  are. ``TIME`` therefore has bit 47 set, and ``MASK`` holds the expander in
+  bits 3:0, the group in bits 5:4 and the missed pins in bits 13:6
+  (``800000000064 000000a2 00000000 00020000`` is expander 2 missing pin 17
+  at tick 100).
 * ``sram.hex`` lists only the words that the case writes. Every other word is
   unwritten, and its content is left to the testbench's SRAM. A case in which
   an expander executes an unwritten word is refused, because a random word
@@ -136,7 +207,9 @@ Not covered
 * ``START_LATENCY``, the trigger window and the ``stall`` seed, which are
   passed through to the testbench in ``run.txt``.
 * Resets, reference loss, host aborts, the host link and the run states.
-* Match loops of the later release.
+* The cycle timing of a match wait, the late compare of Interface, Match
+  waits (it cannot occur at or above the minimum of ``R``) and a ``MATCH``
+  whose compare tick lies beyond the horizon.
 
 Cases
 -----

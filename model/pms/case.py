@@ -179,6 +179,16 @@ def dump(case, group, entries):
             if run.stopped:
                 where = f", {run.reason} (line {image.line_of(run.error_addr)})"
             print(f"# expander {run.index}: {len(run.events)} events, {run.words} words, {run.state}{where}")
+        for outcome in run.matches:
+            compare = outcome.compare
+            if outcome.hit is not None:
+                ending = f"match on compare {outcome.hit}, resumes at {compare.resume_point(outcome.hit)}"
+            elif compare.abort:
+                ending = "timeout, abort"
+            else:
+                ending = f"timeout, record, resumes at {compare.resume_point(compare.limit)}"
+            print(f"# expander {run.index}: MATCH @{compare.address:06x} from {compare.start}, R {compare.delay}, "
+                  f"M {compare.limit}, last compare at {compare.tick}: {ending}")
     for index in range(4):
         if group is not None and index != group:
             continue

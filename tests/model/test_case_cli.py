@@ -129,6 +129,30 @@ def test_build_error_names_line(tmp_path):
     assert "case.pms:2:" in completed.stderr
 
 
+def test_match_timeout_case_files(tmp_path):
+    write_case(tmp_path / "poll", ".match_delay 100\n.expander 2 0\nWAIT 100\nSET MLIMIT 1\nMATCH g2 .H...... abort\n"
+               "EDGE 9 1\nEND\n.dut 40 17 0\n")
+    completed = cli("build", str(tmp_path / "poll"), "-o", str(tmp_path / "out"))
+    assert completed.returncode == 0, completed.stderr
+    assert lines(tmp_path / "out" / "regs.txt")[0] == ["028", "00000064"]
+    assert sorted(map(tuple, lines(tmp_path / "out" / "expect_status.txt"))) == [
+        ("abort", "match_timeout"), ("error_addr", "2"), ("error_expander", "2")]
+    assert lines(tmp_path / "out" / "expect_edges.txt") == lines(tmp_path / "out" / "expect_fails.txt") == []
+    assert dict(lines(tmp_path / "out" / "run.txt"))["ticks"] == "317"
+    dumped = cli("dump", str(tmp_path / "poll"))
+    assert "MATCH @000002 from 100, R 100, M 1, last compare at 200: timeout, abort" in dumped.stdout
+    for expected, seen in OBSERVED.items():
+        shutil.copy(tmp_path / "out" / expected, tmp_path / "out" / seen)
+    compared = cli("compare", str(tmp_path / "out"))
+    assert compared.returncode == 0, compared.stdout + compared.stderr
+
+
+def test_match_timeout_record_line(tmp_path):
+    write_case(tmp_path / "poll", ".match_delay 100\n.expander 2 0\nWAIT 100\nMATCH g2 .H......\nEND\n.dut 40 17 0\n")
+    assert cli("build", str(tmp_path / "poll"), "-o", str(tmp_path / "out")).returncode == 0
+    assert lines(tmp_path / "out" / "expect_fails.txt") == [["800000000064", "000000a2", "00000000", "00020000"]]
+
+
 def test_strict_build_fails_on_rate_warning(tmp_path):
     write_case(tmp_path / "dense", ".expander 0 0\nLOOP 600\nVEC g0 11111111 hold\nENDLOOP\nEND\n")
     relaxed = cli("build", str(tmp_path / "dense"), "-o", str(tmp_path / "relaxed"))
