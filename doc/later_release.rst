@@ -205,7 +205,10 @@ counted in core cycles from the resuming expander's first write:
 * an event that only the guarantee of the expander's next ``MATCH`` lets
   pass belongs to that next wait and is left out.
 
-The root sends event ``i`` at ``f_i = max(ready_i, f_{i-1} + 2)``. The
+The root sends event ``i`` at ``f_i = max(ready_i, f_{i-1} + 2)``. As in the
+architecture, the resuming expander is taken at one event per core cycle,
+so words without events after the resume and a cursor held at a tick after
+its last event there are not counted (Reference model, Match loops). The
 program is accepted when every event at ``t_i`` meets
 
 ``25 f_i / 18 <= R - MATCH_ROUND_TRIP + (t_i - P)``,
@@ -260,7 +263,8 @@ one per cycle and leave the root two cycles apart:
      - 72 + 109 = 181
 
 The minimum is 181 ticks, and the assembler accepts ``.match_delay 181``
-and refuses 180. With the strobes at ``P + 4`` group 3 needs
+and refuses 180. The model at 2d0d041 gives the same four figures, and
+``make test-model`` checks 181 and 180. With the strobes at ``P + 4`` group 3 needs
 72 + 109 - 4 = 177. The default of 112 allows up to 15 events of one group
 at the resume point, and a full vector on resume needs a larger ``R`` or a
 ``WAIT`` before it.

@@ -125,6 +125,12 @@ retry limits, and state what it covers:
   own first write.
 * A ``MATCH`` that the run never executes is not checked, for example after
   a timeout abort or in a case that aborts before the trigger.
+* The resuming expander writes one event per core cycle from its first
+  write. Words without events cost nothing, and the holding register of an
+  event is taken as written once the event has left the root. A resume
+  that decodes many words before its events, or that keeps its cursor at a
+  tick after its last event there for many words (a loop of ``WAIT 0``),
+  holds its events or ``W`` longer than counted and is not refused.
 * A window ends once the root is 1,024 core cycles ahead of every deadline
   (Later release, Match delay). A burst after that is left to the full-rate
   rule below, whose warning also covers match loops only approximately,
