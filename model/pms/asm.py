@@ -197,7 +197,7 @@ class Assembler:
 
         try:
             expanders = schedule(self.image)
-            violations = delay_violations(expanders, [expander.result for expander in expanders])
+            violations = delay_violations([expander.result for expander in expanders])
         except ModelError:
             return
         if violations:

@@ -38,20 +38,18 @@ class Violation:
 
 def window_need(resume, delay, items):
     # Least R that lets every event of one group from the resume point on
-    # leave the root in time, with the window as it falls at this R. Each
-    # item is (time, expander, own, ready), ready in core cycles after the
-    # resuming expander's first write. Events leave in key order, two core
+    # leave the root in time, with the window as it falls at this R. Items
+    # come in key order as (time, expander, own, ready), ready in core cycles
+    # after the resuming expander's first write, and leave the root two core
     # cycles apart.
     numerator, denominator = CYCLES_PER_TICK
-    own_left = sum(item[2] for item in items)
     needed, worst_time, leave = MATCH_DELAY_MIN, None, None
-    for time, _, own, ready in sorted(items):
+    for time, _, own_left, ready in items:
         leave = ready if leave is None else max(ready, leave + MERGE_CYCLES)
         offset = time - resume
         need = MATCH_ROUND_TRIP - offset + -(-denominator * leave // numerator)
         if need > needed:
             needed, worst_time = need, time
-        own_left -= own
         lead = numerator * (delay - MATCH_ROUND_TRIP + offset) - denominator * leave
         if own_left == 0 and lead >= denominator * CLEARED_LEAD:
             break
@@ -99,20 +97,45 @@ class Continuation:
         return None
 
 
-def match_needs(outcome, runs, keys):
+def window_items(continuation, group, keys, times, skip, resume):
+    # The group's events from the resume point on in key order, each with
+    # the number of the resuming expander's events still to come, so that
+    # window_need can stop early.
+    shift = resume - continuation.first
+    own = [(time + shift, continuation.index, len(continuation.own[group]) - position - 1, emitted)
+           for position, (time, emitted) in enumerate(continuation.own[group])]
+    position = 0
+    for index in range(bisect.bisect_left(times, resume), len(keys)):
+        time, expander, order = keys[index]
+        if expander == continuation.index and order >= skip:
+            continue
+        while position < len(own) and own[position][:2] < (time, expander):
+            yield own[position]
+            position += 1
+        ready = continuation.ready(group, time, expander, shift)
+        if ready is None:
+            break
+        yield time, expander, len(own) - position, ready
+    yield from own[position:]
+
+
+def match_needs(outcome, keys, times):
     # Every retry count of one MATCH, with the other expanders' events as
-    # scheduled for the case.
+    # scheduled for the case. Resume points with no other event within reach
+    # give the same result, so one of them stands for all.
     compare = outcome.compare
     continuation = Continuation(compare)
     numerator, denominator = CYCLES_PER_TICK
     reach = continuation.span + -(-denominator * (continuation.count + CLEARED_LEAD + MERGE_CYCLES) // numerator) + 1
+    last = compare.resume_point(compare.limit) + reach
     results = []
     for group in range(GROUPS):
-        group_keys = [key for key in keys[group]
-                      if key[1] != compare.expander or key[2] < outcome.events_before]
-        times = [key[0] for key in group_keys]
         attempts = set()
-        for time in times:
+        for index in range(bisect.bisect_left(times[group], compare.resume_point(0)),
+                           bisect.bisect_right(times[group], last)):
+            time, expander, order = keys[group][index]
+            if expander == compare.expander and order >= outcome.events_before:
+                continue
             low = max(0, -(-(time - reach - compare.start) // compare.delay) - 1)
             high = min(compare.limit, (time - compare.start) // compare.delay - 1)
             attempts.update(range(low, high + 1))
@@ -121,31 +144,23 @@ def match_needs(outcome, runs, keys):
             attempts.add(quiet)
         for attempt in sorted(attempts):
             resume = compare.resume_point(attempt)
-            shift = resume - continuation.first
-            items = [(time + shift, compare.expander, 1, emitted) for time, emitted in continuation.own[group]]
-            for time, expander, _ in group_keys[bisect.bisect_left(times, resume):]:
-                ready = continuation.ready(group, time, expander, shift)
-                if ready is None:
-                    break
-                items.append((time, expander, 0, ready))
-            if items:
-                needed, time = window_need(resume, compare.delay, items)
-                results.append((needed, attempt, resume, group, time))
+            items = window_items(continuation, group, keys[group], times[group], outcome.events_before, resume)
+            needed, time = window_need(resume, compare.delay, items)
+            results.append((needed, attempt, resume, group, time))
     return results
 
 
-def delay_violations(expanders, runs):
+def delay_violations(runs):
     keys = [sorted((event.time, run.index, position) for run in runs
                    for position, event in enumerate(run.events) if event.group == group)
             for group in range(GROUPS)]
+    times = [[key[0] for key in group_keys] for group_keys in keys]
     violations = []
     for run in runs:
         for outcome in run.matches:
             compare = outcome.compare
-            needs = match_needs(outcome, runs, keys)
-            if not needs:
-                continue
-            needed, attempt, resume, group, time = max(needs)
+            needed, attempt, resume, group, time = max(match_needs(outcome, keys, times),
+                                                       key=lambda need: (need[0], -need[1]))
             if needed > compare.delay:
                 violations.append(Violation(run.index, compare.address, attempt, resume, group, time,
                                             compare.delay, needed))

@@ -274,7 +274,7 @@ def simulate(image):
         return result
 
     # Match delay
-    violations = delay_violations(expanders, runs)
+    violations = delay_violations(runs)
     if violations:
         raise ModelError(violations[0].text(image))
 

@@ -309,8 +309,8 @@ def test_resume_without_events_needs_only_the_register_minimum():
 
 
 def test_window_need_single_event_is_the_round_trip():
-    assert window_need(1000, 64, [(1000, 0, 1, 0)]) == (MATCH_ROUND_TRIP, 1000)
-    assert window_need(1000, 64, [(1010, 0, 1, 0)])[0] == 64
+    assert window_need(1000, 64, [(1000, 0, 0, 0)]) == (MATCH_ROUND_TRIP, 1000)
+    assert window_need(1000, 64, [(1010, 0, 0, 0)])[0] == 64
 
 
 def test_window_search_stops_once_the_backlog_clears():
@@ -320,7 +320,7 @@ def test_window_search_stops_once_the_backlog_clears():
     sparse = [(2000 + 3 * step, 1, 0, 0) for step in range(20_000)]
     burst = [(70_000, 2, 0, 0)] * 10_000
     started = time.monotonic()
-    needed, worst = window_need(1000, 200, [(1000, 0, 1, 0)] + sparse + burst)
+    needed, worst = window_need(1000, 200, [(1000, 0, 0, 0)] + sparse + burst)
     assert time.monotonic() - started < 5
     assert needed <= 200
 
