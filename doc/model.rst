@@ -139,10 +139,11 @@ retry limits, and state what it covers:
 A timeout abort ends the run at a tick that the model does not know. The
 abort is raised once the last compare's result is back, which is within
 ``R`` of its tick ``S_M``. The model gives the edges, strobes and records up
-to ``S_M`` and refuses a case with an event, another compare or a record
-slot in the ticks after ``S_M`` up to ``S_M + R``, with a pin still driven
-at ``S_M`` (the abort releases it at an unknown tick), or with conflicts
-after ``S_M``. The default run length is then ``S_M + R + 17``. An error of
+to ``S_M``. It refuses a case with an event after ``S_M`` up to ``S_M + R``,
+with another expander's compare pending from ``S_M`` to ``S_M + R`` (one at
+``S_M`` itself included, although its result does come back first), with a
+record placed after ``S_M``, with a pin still driven at ``S_M`` (the abort
+releases it at an unknown tick), or with conflicts after ``S_M``. The default run length is then ``S_M + R + 17``. An error of
 an expander after a ``MATCH`` is refused for the same reason.
 
 Case file conventions

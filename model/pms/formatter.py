@@ -106,6 +106,7 @@ class FailLogger:
         self.depth = depth
         self.records = []
         self.slots = []
+        self.last_slot = None
         self.overflow = False
         self.dropped = 0
         self.counts = [0] * pins
@@ -119,6 +120,7 @@ class FailLogger:
         self.store(FailRecord(time & RECORD_TIME_MASK, mask, high, low), time)
 
     def store(self, record, slot):
+        self.last_slot = slot
         if len(self.records) < self.depth:
             self.records.append(record)
             self.slots.append(slot)

@@ -302,7 +302,7 @@ def simulate(image):
                           for waveform in waveforms for tick, enable, data in waveform.edges)
     timeouts = timeout_records(result, waveforms, dut, last_tick)
     result.strobe_ticks = evaluate_strobes(waveforms, result.entries, dut, result.logger, timeouts, last_tick)
-    if last_tick is not None and any(slot > last_tick for slot in result.logger.slots):
+    if last_tick is not None and result.logger.last_slot is not None and result.logger.last_slot > last_tick:
         raise ModelError("a match-timeout record lands after the match timeout that aborts the run")
 
     for group in range(GROUPS):

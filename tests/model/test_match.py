@@ -381,3 +381,12 @@ def test_two_resumes_in_one_group():
     error = assembly_error(text.format(125))
     assert error.line == 11 and "at least 126 ticks" in str(error)
     simulate_text(text.format(126))
+
+
+def test_abort_refuses_a_record_placed_after_it():
+    # Expander 4's record of compare 299 is pushed past the abort at 300 by
+    # the strobe records of 299 and 300.
+    extra = (".expander 4 0x40\nWAIT 299\nMATCH g3 H.......\nEND\n"
+             ".expander 0 0x80\nWAIT 299\nEDGE 8 H 1\nEDGE 8 H\nEND\n")
+    with pytest.raises(ModelError, match="lands after the match timeout"):
+        simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=extra))
