@@ -4,14 +4,14 @@ set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 rtl="$root/rtl/expander"
 sources="$rtl/expander.v $rtl/expander_fetch.v $rtl/expander_generator.v"
-sources="$sources $root/rtl/lib/link_queue.v $root/rtl/lib/link_credits.v"
+sources="$sources $root/rtl/lib/link_queue.v $root/rtl/lib/link_credits.v $root/rtl/lib/sync_bits.v"
 top=expander
 out="$root/build/expander/ooc"
 
 # RING=1 places the expander with its prefetch ring, so that the ring's read
 # port and the fetch unit are timed together.
 if [ "${RING:-0}" = 1 ]; then
-    sources="$sources $root/rtl/memory/prefetch_ring.v $root/rtl/lib/sync_bits.v"
+    sources="$sources $root/rtl/memory/prefetch_ring.v"
     sources="$sources $root/rtl/lib/sdp_ram_outreg.v $root/syn/ooc_expander_ring.v"
     top=ooc_expander_ring
     out="$root/build/expander/ooc_ring"

@@ -26,7 +26,16 @@ module ooc_expander_ring (
     output wire        done,
     output wire        program_error,
     output wire        parity_error,
-    output wire [20:0] error_addr
+    output wire        match_timeout,
+    output wire [20:0] error_addr,
+    input  wire [15:0] match_delay,
+    output wire        match_request,
+    output wire [31:0] match_tick,
+    output wire [1:0]  match_group,
+    output wire [15:0] match_codes,
+    output wire        match_record,
+    input  wire        match_answer,
+    input  wire        match_hit
 );
 
     wire        ring_valid;
@@ -90,7 +99,16 @@ module ooc_expander_ring (
         .done               (done),
         .program_error      (program_error),
         .parity_error       (parity_error),
-        .error_addr         (error_addr)
+        .match_timeout      (match_timeout),
+        .error_addr         (error_addr),
+        .match_delay        (match_delay),
+        .match_request      (match_request),
+        .match_tick         (match_tick),
+        .match_group        (match_group),
+        .match_codes        (match_codes),
+        .match_record       (match_record),
+        .match_answer       (match_answer),
+        .match_hit          (match_hit)
     );
 
 endmodule

@@ -30,7 +30,17 @@ module expander #(
     output reg         done,
     output reg         program_error,
     output reg         parity_error,
-    output reg  [20:0] error_addr
+    output reg         match_timeout,
+    output reg  [20:0] error_addr,
+
+    input  wire [15:0] match_delay,       // quasi-static
+    output reg         match_request,
+    output wire [31:0] match_tick,
+    output reg  [1:0]  match_group,
+    output reg  [15:0] match_codes,
+    output reg         match_record,
+    input  wire        match_answer,
+    input  wire        match_hit
 );
 
     localparam [3:0] EXPANDER = INDEX;
@@ -60,7 +70,7 @@ module expander #(
     wire        link_parity_bad;
     wire [20:0] link_addr;
     wire        link_loop_error;
-    wire [7:0]  link_flags;
+    wire [8:0]  link_flags;
     wire        word_release;
 
     expander_fetch fetch (
@@ -96,11 +106,11 @@ module expander #(
     wire        parity_bad;
     wire [20:0] word_addr;
     wire        word_loop_error;
-    wire [7:0]  word_flags;
+    wire [8:0]  word_flags;
     wire        word_take;
 
     link_queue #(
-        .WIDTH      (59),
+        .WIDTH      (60),
         .ADDR_WIDTH (3)
     ) decode_queue (
         .clk           (core_clk),
@@ -116,6 +126,7 @@ module expander #(
 
     // DECODE
 
+    wire is_match    = word_flags[8];
     wire is_vec      = word_flags[7];
     wire is_edge     = word_flags[6];
     wire is_wait     = word_flags[5];
@@ -134,8 +145,15 @@ module expander #(
     wire decode_ready = word_valid & go & !end_seen;
     wire word_fault   = decode_ready & (parity_bad | program_bad);
     wire order_stop;
-    assign error_now  = order_stop | word_fault;
+    wire match_stop;
+    assign error_now  = order_stop | word_fault | match_stop;
     wire needs_slot   = is_vec | is_edge | is_wait | is_ser;
+
+    // A MATCH stays at the head of the decode queue until its last result is in. Each compare
+    // goes to the command store as a wait of R with the match flag, and the word is taken on a
+    // match or on a timeout that lets the program go on.
+    reg  match_wait;                      // a flagged wait is out and its result not in
+    reg  match_done;                      // the result lets the decoder take the MATCH word
 
     // A SET of the strobe offset, bit period or serial pins waits until no command in the
     // generator or the command register can still read the old value. The command queue
@@ -144,7 +162,10 @@ module expander #(
 
     // The decoder needs only a free queue entry, so it never waits on the command register.
     assign word_take = decode_ready & !parity_bad & !program_bad & !set_blocked &
-                       (!needs_slot | !queue_second_valid);
+                       (!needs_slot | !queue_second_valid) & (!is_match | match_done);
+
+    wire match_push  = decode_ready & !parity_bad & !program_bad & is_match & !match_wait &
+                       !queue_second_valid;
 
     // EXPANDER REGISTERS
 
@@ -153,6 +174,7 @@ module expander #(
     reg [23:0] bit_period;
     reg [23:0] three_quarter;
     reg [14:0] serial_pins;
+    reg [23:0] match_limit;
     reg        clear_registers;
 
     wire [23:0] set_value = word[23:0];
@@ -172,17 +194,20 @@ module expander #(
             bit_period    <= 24'd0;
             three_quarter <= 24'd0;
             serial_pins   <= 15'd0;
+            match_limit   <= 24'd0;
         end else begin
-            if (clear_registers | (set_write & word[25:24] == 2'd0))
+            if (clear_registers | (set_write & word[26:24] == 3'd0))
                 period <= set_value;
-            if (clear_registers | (set_write & word[25:24] == 2'd1))
+            if (clear_registers | (set_write & word[26:24] == 3'd1))
                 strobe_offset <= set_value;
-            if (clear_registers | (set_write & word[25:24] == 2'd2)) begin
+            if (clear_registers | (set_write & word[26:24] == 3'd2)) begin
                 bit_period    <= set_value;
                 three_quarter <= {2'd0, set_value[23:2]} + {1'b0, set_value[23:2], 1'b0};
             end
-            if (clear_registers | (set_write & word[25:24] == 2'd3))
+            if (clear_registers | (set_write & word[26:24] == 3'd3))
                 serial_pins <= set_value[14:0];
+            if (clear_registers | (set_write & word[26]))
+                match_limit <= set_value;
         end
 
     // CURSOR STEP OF THE WORD
@@ -198,6 +223,8 @@ module expander #(
             word_step = word[25] ? 28'd0 : {4'd0, period};
         else if (is_edge)
             word_step = {8'd0, word[19:0]};
+        else if (is_match)
+            word_step = {12'd0, match_delay};
         else
             word_step = word[27:0];
 
@@ -230,12 +257,12 @@ module expander #(
     // The command register and the two queue entries behind it are one four-entry LUT RAM,
     // read at the oldest command. The decoder writes an entry whenever the queue has room,
     // so a command reaches a free command register at the next edge, as through a bypass.
-    wire [89:0] decoded = {take_repeat, take_count, take_driving, take_last,
+    wire [90:0] decoded = {is_match, take_repeat, take_count, take_driving, take_last,
                            is_edge | is_ser | (is_vec & |word[23:0]),
                            is_ser ? K_SER : is_edge ? K_EDGE : K_VEC,
                            word[27:0], word_step, word_addr};
 
-    reg  [89:0] command_store [0:3];      // no reset, the valid flags qualify each entry
+    reg  [90:0] command_store [0:3];      // no reset, the valid flags qualify each entry
     reg  [1:0]  store_write;
     reg  [1:0]  store_read;
     reg  [3:0]  command_count;            // advances of the oldest command so far
@@ -243,7 +270,7 @@ module expander #(
     wire        command_free;
     wire        command_leave;
     wire        command_advance;
-    wire        command_push = word_take & needs_slot;
+    wire        command_push = (word_take & needs_slot) | match_push;
     wire        command_load = command_free & (queue_first_valid | command_push);
     wire        queue_pop    = command_free & queue_first_valid;
     wire        queue_keep   = command_push & !(command_free & !queue_first_valid);
@@ -294,8 +321,9 @@ module expander #(
     wire [3:0]  command_event_count;
     wire        command_driving;
     wire        command_first_last;
+    wire        command_match;            // a wait of R for one compare of a MATCH
 
-    assign {command_repeat, command_event_count, command_driving, command_first_last,
+    assign {command_match, command_repeat, command_event_count, command_driving, command_first_last,
             command_events_stored, command_kind, command_fields, command_step, command_addr} =
         command_store[store_read];
     wire command_events  = command_events_stored & command_count == 4'd0;
@@ -682,6 +710,133 @@ module expander #(
         else if (guarantee_update)
             write_guarantee <= guarantee_tight ? write_event[47:0] : head_time_last;
 
+    // MATCH REQUEST
+
+    // The request and the toggle have no reset, so that a core reset never changes fields that
+    // the pin side may still be taking. Each compare leaves under the same horizon as an event,
+    // because the pin side keeps only 32 bits of its tick. The test leaves out bits 15:0, which
+    // are zero in pin_lower and so in the horizon. With other low bits it would only wait longer.
+    reg         match_started;            // the head MATCH has sent its first compare
+    reg  [23:0] match_count;              // compare j of the head MATCH
+    reg  [15:0] request_high;             // bits 47:32 of S_j
+    reg  [31:0] request_low;
+    reg         request_held;             // loaded and waiting for the horizon
+    reg         match_sent;
+    reg         match_expired;
+    reg  [1:0]  wait_settled;             // waiting, with every earlier event written
+    reg  [15:0] request_codes;
+    integer     pin;
+
+    initial begin
+        match_request = 1'b0;
+        match_count   = 24'd0;
+        request_high  = 16'd0;
+        request_low   = 32'd0;
+        match_group   = 2'd0;
+        match_codes   = 16'd0;
+        match_record  = 1'b0;
+    end
+
+    // Codes 0, 4, 5 and 6 become none, low, high and mid.
+    always @*
+        for (pin = 0; pin < 8; pin = pin + 1)
+            request_codes[2*pin +: 2] = {word[3*pin+1] | word[3*pin], word[3*pin+2] & !word[3*pin]};
+
+    // The MATCH word is still the head word when the command register takes its flagged wait.
+    wire match_last   = match_count == match_limit;
+    wire request_load = command_valid & command_match & go;
+    wire request_send = request_held & go & ({request_high, request_low[31:16]} < horizon[47:16]);
+
+    always @(posedge core_clk)
+        if (match_push)
+            match_count <= match_started ? match_count + 24'd1 : 24'd0;
+
+    always @(posedge core_clk) begin
+        if (request_load) begin
+            request_high <= cursor[47:32];
+            request_low  <= cursor[31:0];
+            match_group  <= word[27:26];
+            match_codes  <= request_codes;
+            match_record <= match_last & !word[25];
+        end
+        if (request_send)
+            match_request <= !match_request;
+    end
+
+    assign match_tick = request_low;
+
+    // MATCH RESULT
+
+    // The answer toggle is not reset either. The side that sees it follows it on every edge, so
+    // a toggle that arrives while no compare is out, after an abort or across a reset is dropped.
+    wire answer_sync;
+    reg  answer_seen;
+
+    sync_bits #(
+        .WIDTH (1)
+    ) answer_synchronizer (
+        .clk      (core_clk),
+        .rst      (1'b0),
+        .async_in (match_answer),
+        .sync_out (answer_sync)
+    );
+
+    always @(posedge core_clk)
+        answer_seen <= answer_sync;
+
+    // match_hit is held from the toggle, so it is stable once the synchronized toggle has moved.
+    wire result_take = (answer_sync != answer_seen) & match_sent & go;
+    wire result_miss = result_take & !match_hit;
+    assign match_stop = match_expired & go;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            match_wait    <= 1'b0;
+            match_started <= 1'b0;
+            match_done    <= 1'b0;
+            match_expired <= 1'b0;
+            request_held  <= 1'b0;
+            match_sent    <= 1'b0;
+            wait_settled  <= 2'd0;
+        end else if (arm) begin
+            match_wait    <= 1'b0;
+            match_started <= 1'b0;
+            match_done    <= 1'b0;
+            match_expired <= 1'b0;
+            request_held  <= 1'b0;
+            match_sent    <= 1'b0;
+            wait_settled  <= 2'd0;
+        end else begin
+            match_done    <= result_take & (match_hit | (match_last & !word[25]));
+            match_expired <= result_miss & match_last & word[25];
+
+            // A miss with retries left clears the wait, and the decoder sends the next compare.
+            if (match_push) begin
+                match_wait    <= 1'b1;
+                match_started <= 1'b1;
+            end else if (match_done) begin
+                match_wait    <= 1'b0;
+                match_started <= 1'b0;
+            end else if (result_miss & !match_last) begin
+                match_wait    <= 1'b0;
+            end
+
+            if (request_load)
+                request_held <= 1'b1;
+            else if (request_send)
+                request_held <= 1'b0;
+
+            if (request_send)
+                match_sent <= 1'b1;
+            else if (result_take)
+                match_sent <= 1'b0;
+
+            // The guarantee reaches S_j + R three edges after the flagged wait, and two after
+            // the last earlier event has left the guarantee queue.
+            wait_settled <= {wait_settled[0], 1'b1} &
+                            {2{go & (request_held | match_sent) & pending_empty}};
+        end
+
     // STATUS
 
     always @(posedge core_clk or posedge core_rst)
@@ -691,6 +846,7 @@ module expander #(
             quiet         <= 1'b0;
             program_error <= 1'b0;
             parity_error  <= 1'b0;
+            match_timeout <= 1'b0;
             error_addr    <= 21'd0;
         end else if (arm) begin
             end_seen      <= 1'b0;
@@ -698,6 +854,7 @@ module expander #(
             quiet         <= 1'b0;
             program_error <= 1'b0;
             parity_error  <= 1'b0;
+            match_timeout <= 1'b0;
             error_addr    <= 21'd0;
         end else begin
             if (word_take & is_end)
@@ -705,7 +862,7 @@ module expander #(
 
             done  <= end_seen & !command_valid & !queue_first_valid & pending_empty;
             quiet <= go & (done | (main_valid & main_blocked) |
-                           (check_valid & !check_near & !main_valid));
+                           (check_valid & !check_near & !main_valid) | wait_settled[1]);
 
             // The check stage holds an older command than the decoder, so its error wins a tie.
             if (order_stop) begin
@@ -714,6 +871,9 @@ module expander #(
             end else if (word_fault) begin
                 parity_error  <= parity_bad;
                 program_error <= !parity_bad;
+                error_addr    <= word_addr;
+            end else if (match_stop) begin
+                match_timeout <= 1'b1;
                 error_addr    <= word_addr;
             end
         end

@@ -22,7 +22,7 @@ module expander_fetch (
     output wire        word_parity_error,
     output wire [20:0] word_addr,
     output wire        word_loop_error,    // nested loop, or a loop of zero words or passes
-    output wire [7:0]  word_flags,         // VEC, EDGE, WAIT, SET, SER, END, SET waits, bad field
+    output wire [8:0]  word_flags,         // MATCH, VEC, EDGE, WAIT, SET, SER, END, SET waits, bad field
     input  wire        word_release
 );
 
@@ -67,7 +67,7 @@ module expander_fetch (
     // pop register. A word with bad parity stops the fetch whatever its opcode.
     wire is_loop    = opcode == 4'h5;
     wire is_end     = opcode == 4'h7;
-    wire bad_opcode = opcode == 4'h0 || opcode[3];
+    wire bad_opcode = opcode == 4'h0 || (opcode[3] && opcode[2:0] != 3'd0);
     wire loop_error = is_loop & (in_body | new_length == 12'd0 | new_passes == 16'd0);
     wire good_loop  = is_loop & !loop_error;
 
@@ -75,13 +75,22 @@ module expander_fetch (
     // The decoder's opcode classes and field checks are worked out here and
     // travel with the word, so that the decoder's take reads only flags held
     // in the head register of its queue.
+    // Once every match code is 0, 4, 5 or 6, a code is nonzero exactly when its bit 2 is set.
     reg     vec_code_seven;
+    reg     match_code_bad;
+    reg     match_compares;
     integer code;
 
     always @* begin
         vec_code_seven = 1'b0;
-        for (code = 0; code < 8; code = code + 1)
+        match_code_bad = 1'b0;
+        match_compares = 1'b0;
+        for (code = 0; code < 8; code = code + 1) begin
             vec_code_seven = vec_code_seven | (&ring_word[3*code +: 3]);
+            match_code_bad = match_code_bad | (&ring_word[3*code +: 3]) |
+                             (!ring_word[3*code+2] & |ring_word[3*code +: 2]);
+            match_compares = match_compares | ring_word[3*code+2];
+        end
     end
 
     wire is_vec    = opcode == 4'h1;
@@ -89,11 +98,13 @@ module expander_fetch (
     wire is_wait   = opcode == 4'h3;
     wire is_set    = opcode == 4'h4;
     wire is_ser    = opcode == 4'h6;
-    wire set_waits = is_set & ring_word[25:24] != 2'd0;
+    wire is_match  = opcode == 4'h8;
+    wire set_waits = is_set & !ring_word[26] & ring_word[25:24] != 2'd0;
     wire field_bad = bad_opcode | (is_vec & vec_code_seven) |
                      (is_edge & ring_word[21:20] == 2'd0) |
-                     (is_set & ring_word[27:26] != 2'd0) |
-                     (is_ser & ring_word[27:26] == 2'd3);
+                     (is_set & (ring_word[27] | (ring_word[26] & ring_word[25:24] != 2'd0))) |
+                     (is_ser & ring_word[27:26] == 2'd3) |
+                     (is_match & (match_code_bad | !match_compares));
 
     wire        pass_end    = in_body & (body_count == body_length);
     wire        more_passes = passes_left != 16'd1;
@@ -244,7 +255,7 @@ module expander_fetch (
 
     // The decoder sits apart from the ring, so a popped word crosses in its
     // own register and the decoder answers only with registered credits.
-    reg [58:0] link;
+    reg [59:0] link;
 
     link_credits #(
         .ADDR_WIDTH (3)
@@ -260,17 +271,17 @@ module expander_fetch (
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             word_valid <= 1'b0;
-            link       <= 59'd0;
+            link       <= 60'd0;
         end else begin
             word_valid <= ring_pop;
-            link       <= {is_vec, is_edge, is_wait, is_set, is_ser, is_end, set_waits, field_bad,
-                           loop_error, !word_good, fetch_addr, ring_word[27:0]};
+            link       <= {is_match, is_vec, is_edge, is_wait, is_set, is_ser, is_end, set_waits,
+                           field_bad, loop_error, !word_good, fetch_addr, ring_word[27:0]};
         end
 
     assign word_data         = link[27:0];
     assign word_addr         = link[48:28];
     assign word_parity_error = link[49];
     assign word_loop_error   = link[50];
-    assign word_flags        = link[58:51];
+    assign word_flags        = link[59:51];
 
 endmodule
