@@ -4,7 +4,7 @@ import random
 
 import model as m
 
-STATUS = {"done": 0, "parity": 1, "program": 2}
+STATUS = {"done": 0, "parity": 1, "program": 2, "match_timeout": 3}
 RING_FAST, RING_STALL, RING_HEAVY = 0, 1, 2
 FULL_NONE, FULL_RANDOM, FULL_BLOCKS = 0, 1, 2
 HORIZON_OFF, HORIZON_ON = 0, 1
@@ -14,7 +14,8 @@ MEMORY_WORDS = 1 << 16
 class Case:
     def __init__(self, name, words, start=0x100, ring=RING_STALL, full=FULL_RANDOM,
                  horizon=HORIZON_OFF, abort_at=0, measure=0, junk=True, reset_after=0,
-                 reset_at=0):
+                 reset_at=0, match_delay=112, answers=(), abort_on_request=0,
+                 reset_on_request=0, stray_answer=0, answer_delay=20):
         self.name = name
         self.words = words
         self.start = start
@@ -26,6 +27,12 @@ class Case:
         self.junk = junk
         self.reset_after = reset_after
         self.reset_at = reset_at
+        self.match_delay = match_delay
+        self.answers = list(answers)       # per MATCH run, the compare that matches, None for never
+        self.abort_on_request = abort_on_request
+        self.reset_on_request = reset_on_request
+        self.stray_answer = stray_answer
+        self.answer_delay = answer_delay   # most pin cycles before the responder answers
 
 
 # RANDOM PROGRAMS
@@ -63,12 +70,31 @@ def random_command(rng, in_body=False):
         return random_timing(rng)
     if pick < 0.92:
         return random_serial_setup(rng)
-    if pick < 0.96 and not in_body:
+    if pick < 0.935:
+        return [m.set_register(4, rng.choice([0, 1, 2, 3]))]
+    if pick < 0.955:
+        return [random_match(rng)]
+    if pick < 0.97 and not in_body:
         body = []
         for _ in range(rng.randrange(1, 6)):
             body += random_command(rng, in_body=True)
         return [m.loop(len(body), rng.randrange(1, 5))] + body
     return [m.vec(rng.randrange(4), random_codes(rng, 1.0), hold=0)]
+
+
+def random_match(rng, abort_rate=0.15):
+    codes = [rng.choice([0, 0, 4, 5, 6]) for _ in range(8)]
+    if not any(codes):
+        codes[rng.randrange(8)] = rng.choice([4, 5, 6])
+    return m.match(rng.randrange(4), codes, int(rng.random() < abort_rate))
+
+
+def random_answers(rng, count=48):
+    return [None if rng.random() < 0.2 else rng.randrange(4) for _ in range(count)]
+
+
+def random_delay(rng):
+    return rng.choice([64, 100, 112, 1000, rng.randrange(64, 1 << 16)])
 
 
 def random_program(rng, length):
@@ -146,6 +172,11 @@ def directed(rng):
                            m.vec(3, [1, 0, 0, 0, 0, 0, 0, 0])],
         "err_parity": [m.edge(4, 0, 1, 3) ^ (1 << 33)],
         "err_parity_in_loop": [m.loop(3, 3), m.wait(1), m.edge(4, 0, 1, 3), m.wait(2) ^ (1 << 35)],
+        "err_match_code1": [m.match(1, [4, 0, 1, 0, 0, 0, 0, 0])],
+        "err_match_code3": [m.match(2, [0, 0, 0, 0, 0, 0, 3, 5])],
+        "err_match_code7": [m.match(0, [7, 4, 4, 4, 4, 4, 4, 4])],
+        "err_match_none": [m.match(3, [0] * 8, 1)],
+        "err_match_parity": [m.match(0, [5, 0, 0, 0, 0, 0, 0, 0]) ^ (1 << 34)],
     }
     for name, tail in errors.items():
         cases.append(Case(name, prefix + tail + [m.wait(9), m.edge(1, 0, 1, 1), m.end()]))
@@ -181,22 +212,102 @@ def directed(rng):
 
     # A stop on an undefined opcode leaves that word at the head of the decode queue. The case
     # after it sets no register, so its times are right only if arm clears the head word.
-    cases.append(Case("stop_on_bad_word", [m.edge(3, 0, 1, 5), m.with_parity(0x8 << 28 | 0x000123),
+    cases.append(Case("stop_on_bad_word", [m.edge(3, 0, 1, 5), m.with_parity(0x9 << 28 | 0x000123),
                                            m.end()], full=FULL_NONE))
     cases.append(Case("registers_after_stop", [m.vec(0, [1, 2, 4, 0, 0, 0, 0, 0]),
                                                m.vec(1, [2, 1, 0, 0, 0, 0, 0, 0]), m.end()],
                       full=FULL_NONE))
+    return cases + match_cases(rng)
+
+
+def match_cases(rng):
+    cases = []
+    setup = [m.set_register(0, 5), m.set_register(1, 2)]
+    before = [m.edge(20, m.DRIVE, m.DRIVE_1, 3), m.vec(2, [1, 4, 0, 0, 0, 0, 5, 2]),
+              m.edge(21, m.STROBE, m.EXPECT_HIGH, 0)]
+    after = [m.vec(2, [2, 0, 6, 0, 0, 0, 0, 1]), m.edge(20, m.DRIVE, m.DRIVE_0, 7),
+             m.vec(0, [1, 1, 1, 1, 1, 1, 1, 1])]
+    probe = m.match(2, [0, 0, 0, 0, 5, 0, 0, 0])
+
+    # A match on the first and on the third compare, and both outcomes of a timeout.
+    cases.append(Case("match_first", setup + [m.set_register(4, 3)] + before + [probe] + after + [m.end()],
+                      answers=[0]))
+    cases.append(Case("match_third", setup + [m.set_register(4, 3)] + before +
+                      [m.match(1, [4, 5, 6, 0, 4, 5, 6, 0])] + after + [m.end()], answers=[2]))
+    # MLIMIT is 0 after arm, so this compare is the last and carries the record flag.
+    cases.append(Case("match_limit_after_arm", setup + before + [probe] + after + [m.end()],
+                      answers=[None]))
+    cases.append(Case("match_timeout_record", setup + [m.set_register(4, 2)] + before + [probe] +
+                      after + [m.end()], answers=[None], full=FULL_BLOCKS))
+    cases.append(Case("match_timeout_abort", setup + [m.set_register(4, 1)] + before +
+                      [m.match(3, [0, 6, 0, 0, 0, 0, 0, 4], 1)] + after + [m.end()], answers=[None]))
+    cases.append(Case("match_found_last", setup + [m.set_register(4, 2)] + before +
+                      [m.match(3, [0, 6, 0, 0, 0, 0, 0, 4], 1)] + after + [m.end()], answers=[2]))
+
+    # Two in a row, so the compare count must start again, and the limit set between them.
+    cases.append(Case("match_twice", setup + [m.set_register(4, 2), probe, m.set_register(4, 1), probe,
+                                              m.set_register(0, 9)] + after + [m.end()],
+                      answers=[2, None], match_delay=64))
+    cases.append(Case("match_in_loop", setup + [m.set_register(4, 1), m.loop(3, 3), m.edge(9, 0, 2, 1), probe,
+                                                m.vec(1, [1, 2, 0, 0, 0, 0, 4, 0])] + after + [m.end()],
+                      answers=[1, None, 0], match_delay=1000))
+    cases.append(Case("match_limit_258", setup + [m.set_register(4, 258), probe] + after + [m.end()],
+                      answers=[None], match_delay=64, ring=RING_FAST, full=FULL_NONE, answer_delay=0))
+    cases.append(Case("match_wide_delay", setup + [m.set_register(4, 1)] + before + [probe] + after + [m.end()],
+                      answers=[1], match_delay=0xFFFF))
+
+    # Events ahead of the wait held by full trees, so the guarantee reaches S + R late.
+    cases.append(Case("match_behind_full", setup + [m.set_register(4, 1)] +
+                      [m.vec(g, [1, 2, 3, 4, 5, 6, 1, 2]) for g in range(4)] * 6 + [probe] + after + [m.end()],
+                      answers=[1], full=FULL_BLOCKS, ring=RING_HEAVY))
+
+    # Abort and a core reset in mid-wait. The responder answers all the same, and the result
+    # must be dropped. The case after each arms again.
+    cases.append(Case("match_abort", setup + [m.set_register(4, 1)] + before +
+                      [m.match(2, [0, 0, 0, 0, 5, 0, 0, 0], 1)] + after + [m.end()],
+                      answers=[None], abort_on_request=2))
+    cases.append(Case("match_abort_at_load", setup + [m.set_register(4, 1)] + before + [probe] + after +
+                      [m.end()], answers=[0], abort_on_request=-1))
+    cases.append(Case("match_after_abort", setup + [m.set_register(4, 1)] + before + [probe] + after + [m.end()],
+                      answers=[1]))
+    cases.append(Case("match_reset", setup + [m.set_register(4, 3)] + before + [probe, probe] + after + [m.end()],
+                      answers=[None, 3], reset_on_request=1))
+    cases.append(Case("match_after_reset", setup + [m.set_register(4, 1)] + before + [probe] + after + [m.end()],
+                      answers=[0]))
+
+    # A compare beyond the horizon waits for pin time, and a stray result meanwhile is dropped.
+    far = [m.wait((1 << 28) - 1)] * 5
+    cases.append(Case("match_horizon", setup + [m.set_register(4, 1), m.edge(1, 0, 1, 0)] + far + [probe] +
+                      after + far + [probe, m.edge(30, 1, 2, 0), m.end()],
+                      answers=[1, 0], horizon=HORIZON_ON, full=FULL_NONE, stray_answer=1))
+
+    # Round trip inside the expander, with a ring that never stalls and trees that never fill.
+    words = [m.set_register(0, 4), m.set_register(1, 2), m.set_register(4, 1)]
+    answers = []
+    for index in range(30):
+        words += [m.match(rng.randrange(4), [4, 0, 0, 5, 0, 0, 6, 0]),
+                  m.vec(rng.randrange(4), random_codes(rng, 1.0))]
+        answers.append(index % 2)
+    cases.append(Case("match_round_trip", words + [m.end()], answers=answers, ring=RING_FAST,
+                      full=FULL_NONE, measure=2, answer_delay=0))
     return cases
 
 
 def with_error(rng, words):
     words = list(words)
     position = rng.randrange(4, len(words) - 1)
-    pick = rng.randrange(4)
-    if pick == 0:
+    pick = rng.randrange(5)
+    if pick == 4:
+        codes = [rng.choice([0, 4, 5, 6]) for _ in range(8)]
+        if rng.random() < 0.3:
+            codes = [0] * 8
+        else:
+            codes[rng.randrange(8)] = rng.choice([1, 2, 3, 7])
+        words.insert(position, m.match(rng.randrange(4), codes, rng.randrange(2)))
+    elif pick == 0:
         words[position] ^= 1 << rng.randrange(36)
     elif pick == 1:
-        words.insert(position, m.with_parity(rng.choice([0x0, 0x8, 0xB, 0xF]) << 28 | rng.randrange(1 << 28)))
+        words.insert(position, m.with_parity(rng.choice([0x0, 0x9, 0xB, 0xF]) << 28 | rng.randrange(1 << 28)))
     elif pick == 2:
         words.insert(position, m.vec(rng.randrange(4), [rng.choice([0, 1, 4, 7]) for _ in range(7)] + [7]))
     else:
@@ -228,7 +339,7 @@ def write_case(folder, case, rng):
     if case.junk:
         for offset, word in enumerate(junk_words(rng, 600)):
             image.setdefault((case.start + len(case.words) + offset) & 0x1FFFFF, word)
-    result = m.expand(image, case.start)
+    result = m.expand(image, case.start, case.match_delay, case.answers)
     if result.status == "limit":
         raise RuntimeError("case %s does not finish" % case.name)
 
@@ -238,11 +349,16 @@ def write_case(folder, case, rng):
     with open(os.path.join(folder, case.name + ".ev"), "w") as out:
         for time, pin, kind, value in result.events:
             out.write("%x %x %x %x %x\n" % (pin >> 3, time, pin & 7, kind, value))
+    with open(os.path.join(folder, case.name + ".req"), "w") as out:
+        for tick, group, codes, record, hit in result.requests:
+            out.write("%x %x %x %x %x\n" % (tick, group, codes, record, hit))
     with open(os.path.join(folder, case.name + ".cfg"), "w") as out:
         fields = [case.start, STATUS[result.status], result.error_addr, len(result.events),
                   result.marks, result.rewinds, result.unmarks, result.redirects,
                   case.ring, case.full, case.horizon, case.abort_at, case.measure,
-                  case.reset_after, case.reset_at]
+                  case.reset_after, case.reset_at, case.match_delay, len(result.requests),
+                  case.abort_on_request, case.reset_on_request, case.stray_answer,
+                  case.answer_delay]
         out.write(" ".join(str(field) for field in fields) + "\n")
     return result
 
@@ -261,13 +377,16 @@ def main():
         cases.append(Case("random_%03d" % index, random_program(rng, rng.randrange(20, 200)),
                           start=rng.randrange(0, MEMORY_WORDS - 4000),
                           ring=rng.choice([RING_FAST, RING_STALL, RING_STALL, RING_HEAVY]),
-                          full=rng.choice([FULL_NONE, FULL_RANDOM, FULL_RANDOM, FULL_BLOCKS])))
+                          full=rng.choice([FULL_NONE, FULL_RANDOM, FULL_RANDOM, FULL_BLOCKS]),
+                          match_delay=random_delay(rng), answers=random_answers(rng),
+                          answer_delay=rng.choice([0, 3, 20, 200])))
     for index in range(args.random // 4):
         cases.append(Case("random_error_%03d" % index,
                           with_error(rng, random_program(rng, rng.randrange(20, 120))),
                           start=rng.randrange(0, MEMORY_WORDS - 4000),
                           ring=rng.choice([RING_FAST, RING_STALL, RING_HEAVY]),
-                          full=rng.choice([FULL_NONE, FULL_RANDOM, FULL_BLOCKS])))
+                          full=rng.choice([FULL_NONE, FULL_RANDOM, FULL_BLOCKS]),
+                          match_delay=random_delay(rng), answers=random_answers(rng)))
 
     summary = {}
     with open(os.path.join(args.out, "cases.txt"), "w") as listing:

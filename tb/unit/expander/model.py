@@ -1,4 +1,4 @@
-OP_VEC, OP_EDGE, OP_WAIT, OP_SET, OP_LOOP, OP_SER, OP_END = 1, 2, 3, 4, 5, 6, 7
+OP_VEC, OP_EDGE, OP_WAIT, OP_SET, OP_LOOP, OP_SER, OP_END, OP_MATCH = 1, 2, 3, 4, 5, 6, 7, 8
 SPI, I2C, UART = 0, 1, 2
 DRIVE, STROBE = 0, 1
 DRIVE_0, DRIVE_1, RELEASE = 1, 2, 3
@@ -49,6 +49,13 @@ def end():
     return with_parity(OP_END << 28)
 
 
+def match(group, codes, abort=0):
+    data = OP_MATCH << 28 | group << 26 | abort << 25
+    for k, code in enumerate(codes):
+        data |= code << (3 * k)
+    return with_parity(data)
+
+
 def pins(clock, data_out, data_in):
     return clock | data_out << 5 | data_in << 10
 
@@ -79,14 +86,19 @@ class Result:
         self.unmarks = 0
         self.redirects = 1        # the redirect of arm
         self.final_time = 0
+        self.requests = []        # (S_j, group, codes, record, hit) per compare
 
 
 class Expander:
-    def __init__(self, memory, start):
+    def __init__(self, memory, start, match_delay=0, answers=()):
         self.memory = memory
         self.start = start
         self.time = 0
         self.period = self.strobe_offset = self.bit_period = self.serial_pins = 0
+        self.match_limit = 0
+        self.match_delay = match_delay
+        self.answers = list(answers)   # per MATCH run, the compare that matches, None for never
+        self.matches_run = 0
         self.last = [None] * 4
         self.result = Result()
 
@@ -173,7 +185,7 @@ class Expander:
             self.time += field
         elif opcode == OP_SET:
             select, value = field >> 24 & 0xF, field & 0xFFFFFF
-            if select > 3:
+            if select > 4:
                 raise ProgramError("program")
             if select == 0:
                 self.period = value
@@ -181,8 +193,10 @@ class Expander:
                 self.strobe_offset = value
             elif select == 2:
                 self.bit_period = value
-            else:
+            elif select == 3:
                 self.serial_pins = value & 0x7FFF
+            else:
+                self.match_limit = value
         elif opcode == OP_SER:
             protocol = field >> 26 & 3
             if protocol == 3:
@@ -191,9 +205,29 @@ class Expander:
                         field >> 8 & 0xFF, field & 0xFF)
         elif opcode == OP_END:
             return True
+        elif opcode == OP_MATCH:
+            self.match(field >> 26 & 3, field >> 25 & 1, [field >> (3 * k) & 7 for k in range(8)])
         else:
             raise ProgramError("program")
         return False
+
+    def match(self, group, abort, codes):
+        if any(code not in (0, 4, 5, 6) for code in codes) or not any(codes):
+            raise ProgramError("program")
+        found = self.answers[self.matches_run] if self.matches_run < len(self.answers) else None
+        self.matches_run += 1
+        packed = sum((code - 3 if code else 0) << (2 * k) for k, code in enumerate(codes))
+        for j in range(self.match_limit + 1):
+            tick = self.time + j * self.match_delay
+            last = j == self.match_limit
+            self.result.requests.append((tick, group, packed, int(last and not abort),
+                                         int(found == j)))
+            if found == j:
+                self.time = tick + self.match_delay
+                return
+        if abort:
+            raise ProgramError("match_timeout")
+        self.time += (self.match_limit + 1) * self.match_delay
 
     def serial(self, protocol, check, start, stop, expect, data):
         p = self.bit_period
@@ -252,5 +286,5 @@ class Expander:
             self.time = t0 + 10 * p
 
 
-def expand(memory, start):
-    return Expander(memory, start).run()
+def expand(memory, start, match_delay=0, answers=()):
+    return Expander(memory, start, match_delay, answers).run()

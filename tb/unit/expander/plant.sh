@@ -13,7 +13,8 @@ plant() {
     local copy="$out/$name"
     rm -rf "$copy"
     mkdir -p "$copy/rtl"
-    cp "$root"/rtl/expander/*.v "$root"/rtl/lib/link_queue.v "$root"/rtl/lib/link_credits.v "$copy/rtl/"
+    cp "$root"/rtl/expander/*.v "$root"/rtl/lib/link_queue.v "$root"/rtl/lib/link_credits.v \
+        "$root"/rtl/lib/sync_bits.v "$copy/rtl/"
     python3 - "$copy/rtl/$file" "$@" <<'EOF' || return 2
 import sys
 path = sys.argv[1]
@@ -209,5 +210,106 @@ plant wait_in_guarantee_queue expander.v \
                 pending_write <= pending_write + 4'd1;" \
     "            if (command_advance & command_count == 4'd0)
                 pending_write <= pending_write + 4'd1;" || status=1
+
+# MATCH LOOPS
+
+# The free entry of the guarantee queue reads S_j instead of S_j + R during a wait, the fault of DR-05.
+plant wait_publishes_s expander.v \
+    "        pending_time[pending_write] <= cursor;" \
+    "        pending_time[pending_write] <= cursor - (match_wait ? {32'd0, match_delay} : 48'd0);" || status=1
+
+# The request tick is taken after the flagged wait's step.
+plant request_tick_after_step expander.v \
+    "            request_low  <= cursor[31:0];" \
+    "            request_low  <= cursor[31:0] + {16'd0, match_delay};" || status=1
+
+# Every compare asks for a record, not only the last.
+plant record_on_every_compare expander.v \
+    "            match_record <= match_last & !word[25];" \
+    "            match_record <= !word[25];" || status=1
+
+# Low and high codes swapped.
+plant codes_swapped expander.v \
+    "{word[3*pin+1] | word[3*pin], word[3*pin+2] & !word[3*pin]}" \
+    "{word[3*pin+2] & !word[3*pin], word[3*pin+1] | word[3*pin]}" || status=1
+
+# The compare count runs on from the last MATCH.
+plant count_not_restarted expander.v \
+    "            match_count <= match_started ? match_count + 24'd1 : 24'd0;" \
+    "            match_count <= match_count + 24'd1;" || status=1
+
+# Only the low eight bits of the count meet MLIMIT.
+plant limit_low_bits expander.v \
+    "    wire match_last   = match_count == match_limit;" \
+    "    wire match_last   = match_count[7:0] == match_limit[7:0];" || status=1
+
+# A miss with retries left ends the MATCH as if it had matched.
+plant miss_goes_on expander.v \
+    "            match_done    <= result_take & (match_hit | (match_last & !word[25]));" \
+    "            match_done    <= result_take & (match_hit | !word[25]);" || status=1
+
+# The request leaves without waiting for the horizon.
+plant request_ignores_horizon expander.v \
+    "    wire request_send = request_held & go & ({request_high, request_low[31:16]} < horizon[47:16]);" \
+    "    wire request_send = request_held & go;" || status=1
+
+# A result is taken while no compare is out.
+plant result_without_request expander.v \
+    "    wire result_take = (answer_sync != answer_seen) & match_sent & go;" \
+    "    wire result_take = (answer_sync != answer_seen) & (match_sent | match_wait) & go;" || status=1
+
+# The request toggle is cleared by the core reset.
+plant request_toggle_reset expander.v \
+    "        if (request_send)
+            match_request <= !match_request;" \
+    "        if (request_send | core_rst)
+            match_request <= !match_request & !core_rst;" || status=1
+
+# quiet rises a cycle before the guarantee shows S_j + R.
+plant quiet_early expander.v \
+    "(check_valid & !check_near & !main_valid) | wait_settled[1]);" \
+    "(check_valid & !check_near & !main_valid) | wait_settled[0]);" || status=1
+
+# quiet never covers a wait.
+plant quiet_without_wait expander.v \
+    "(check_valid & !check_near & !main_valid) | wait_settled[1]);" \
+    "(check_valid & !check_near & !main_valid));" || status=1
+
+# A timeout with bit 25 set neither stops the expander nor sets its flag.
+plant timeout_not_stopped expander.v \
+    "    assign match_stop = match_expired & go;" \
+    "    assign match_stop = 1'b0;" || status=1
+
+# An abort does not stop a request that the register holds.
+plant abort_sends_held_request expander.v \
+    "    wire request_send = request_held & go & ({request_high, request_low[31:16]} < horizon[47:16]);" \
+    "    wire request_send = request_held & ({request_high, request_low[31:16]} < horizon[47:16]);" || status=1
+
+# A result that comes after an abort is still acted on.
+plant result_after_abort expander.v \
+    "    wire result_take = (answer_sync != answer_seen) & match_sent & go;" \
+    "    wire result_take = (answer_sync != answer_seen) & match_sent;" \
+    "    assign match_stop = match_expired & go;" \
+    "    assign match_stop = match_expired;" || status=1
+
+# The flagged wait does not move the cursor, so the guarantee stays at S_j.
+plant wait_without_step expander.v \
+    "            word_step = {12'd0, match_delay};" \
+    "            word_step = 28'd0;" || status=1
+
+# done rises whenever the command path is empty, a wait included.
+plant done_without_end expander.v \
+    "            done  <= end_seen & !command_valid & !queue_first_valid & pending_empty;" \
+    "            done  <= !command_valid & !queue_first_valid & pending_empty;" || status=1
+
+# SET of MLIMIT also writes PERIOD, as with a two-bit select.
+plant mlimit_writes_period expander.v \
+    "            if (clear_registers | (set_write & word[26:24] == 3'd0))" \
+    "            if (clear_registers | (set_write & word[25:24] == 2'd0))" || status=1
+
+# MATCH codes 1 to 3 and 7 pass the field check.
+plant match_codes_unchecked expander_fetch.v \
+    "(is_match & (match_code_bad | !match_compares));" \
+    "(is_match & !match_compares);" || status=1
 
 exit $status

@@ -13,10 +13,10 @@ mkdir -p "$out"
 python3 "$here/make_cases.py" --out "$out/cases" --seed "$seed" --random "$count"
 
 sources=("$here/tb_expander.v" "$rtl/expander.v" "$rtl/expander_fetch.v" "$rtl/expander_generator.v"
-         "$lib/link_queue.v" "$lib/link_credits.v")
+         "$lib/link_queue.v" "$lib/link_credits.v" "$lib/sync_bits.v")
 if [ "${REAL_RING:-0}" = 1 ]; then
     sources+=(-DREAL_RING "$here/ring_real.v" "$root/rtl/memory/prefetch_ring.v"
-              "$root/rtl/lib/sync_bits.v" "$root/rtl/lib/reset_sync.v" "$root/rtl/lib/sdp_ram_outreg.v"
+              "$root/rtl/lib/reset_sync.v" "$root/rtl/lib/sdp_ram_outreg.v"
               "$root/tb/prims/ecp5_ram_sim.v")
 else
     sources+=("$here/ring_model.v")

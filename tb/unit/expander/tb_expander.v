@@ -34,7 +34,16 @@ module tb_expander;
     wire        done;
     wire        program_error;
     wire        parity_error;
+    wire        match_timeout;
     wire [20:0] error_addr;
+    reg  [15:0] match_delay;
+    wire        match_request;
+    wire [31:0] match_tick;
+    wire [1:0]  match_group;
+    wire [15:0] match_codes;
+    wire        match_record;
+    reg         match_answer = 1'b0;
+    reg         match_hit    = 1'b0;
 
     expander #(.INDEX(INDEX)) dut (
         .core_clk           (core_clk),
@@ -60,7 +69,16 @@ module tb_expander;
         .done               (done),
         .program_error      (program_error),
         .parity_error       (parity_error),
-        .error_addr         (error_addr)
+        .match_timeout      (match_timeout),
+        .error_addr         (error_addr),
+        .match_delay        (match_delay),
+        .match_request      (match_request),
+        .match_tick         (match_tick),
+        .match_group        (match_group),
+        .match_codes        (match_codes),
+        .match_record       (match_record),
+        .match_answer       (match_answer),
+        .match_hit          (match_hit)
     );
 
 `ifdef REAL_RING
@@ -94,6 +112,8 @@ module tb_expander;
     integer cfg_start, cfg_status, cfg_error_addr, cfg_events, cfg_marks, cfg_rewinds;
     integer cfg_unmarks, cfg_redirects, cfg_ring, cfg_full, cfg_horizon, cfg_abort_at;
     integer cfg_measure, cfg_reset_after, cfg_reset_at;
+    integer cfg_match_delay, cfg_requests, cfg_abort_on_request, cfg_reset_on_request;
+    integer cfg_stray, cfg_answer_delay;
 
     // RUN STATE OF THE CHECKER
 
@@ -116,12 +136,41 @@ module tb_expander;
     integer     quiet_blocked;           // cycles quiet while blocked, over the whole run
     integer     pending_most;            // most commands in the guarantee queue, over the whole run
 
+    // Compares: the one the expander has sent and not yet seen answered
+    localparam MAX_REQUESTS = 1024;
+    reg  [47:0] request_time   [0:MAX_REQUESTS-1];
+    reg  [1:0]  request_group  [0:MAX_REQUESTS-1];
+    reg  [15:0] request_codes  [0:MAX_REQUESTS-1];
+    reg         request_record [0:MAX_REQUESTS-1];
+    reg         request_hit    [0:MAX_REQUESTS-1];
+    integer     requests_seen;
+    reg         request_out;
+    reg  [47:0] out_target;              // S_j + R
+    reg  [50:0] out_fields;              // tick, group, codes, record as sent
+    reg         out_hit;
+    reg         wait_published;          // a compare is out and g_time shows S_j + R
+    integer     settled;                 // cycles of wait_published
+    integer     quiet_grace;             // cycles left in which quiet may lag an answer
+    reg         stray_request;
+    reg         stray_sent;
+
     task fail;
         input [8*80-1:0] message;
         begin
             if (case_errors < 8)
                 $display("  error at cycle %0d: %0s", cycle, message);
             case_errors = case_errors + 1;
+        end
+    endtask
+
+    // Errors seen between cases count against the whole run.
+    integer outside_errors;
+
+    task fail_outside;
+        input [8*80-1:0] message;
+        begin
+            $display("  error outside a case: %0s", message);
+            outside_errors = outside_errors + 1;
         end
     endtask
 
@@ -196,7 +245,8 @@ module tb_expander;
             if (g_time > guarantee_floor)
                 guarantee_floor = g_time;
 
-            if (quiet && !done && cfg_horizon == 0 && !full_recent)
+            if (quiet && !done && cfg_horizon == 0 && !full_recent &&
+                !(request_out && g_time == out_target) && quiet_grace == 0)
                 fail("quiet while neither finished nor blocked");
             full_recent = |ev_full | |full_before;
             full_before = ev_full;
@@ -212,7 +262,7 @@ module tb_expander;
             unmarks   = unmarks + ring_unmark;
             redirects = redirects + ring_redirect;
 
-            if (program_error | parity_error)
+            if (program_error | parity_error | match_timeout)
                 stopped_seen = 1'b1;
             if (done && ring_pop)
                 pops_after_done = pops_after_done + 1;
@@ -262,6 +312,172 @@ module tb_expander;
             if (((dut.pending_write - dut.pending_read) & 4'hF) > commands_bound)
                 fail("guarantee queue holds a command with no event in flight");
         end
+
+    // MATCH REQUESTS, CORE SIDE
+
+    // A toggle is checked against the model's list at the edge where it is seen. Its fields
+    // must stay as sent until the answer, and g_time must never pass S_j + R meanwhile.
+    reg         request_last = 1'b0;
+    reg         answer_last  = 1'b0;
+    reg         sync_last    = 1'b0;
+    integer     edges = 0;               // this block's own count, so that no other block races it
+    integer     load_cycle;
+    integer     answer_cycle;
+    reg         answer_hit_seen;
+    reg         resume_open;             // a hit was answered and no event has followed
+    reg         retry_open;              // a miss was answered and no request has followed
+    integer     load_least, load_most, resume_least, resume_most, retry_least, retry_most;
+    integer     request_index;
+    integer     full_quiet = 0;
+
+    always @(posedge core_clk) begin
+        edges = edges + 1;
+        if (dut.request_load)
+            load_cycle = edges;
+
+        if (match_request !== request_last) begin
+            request_index = requests_seen;
+            if (!checking || core_rst) begin
+                fail_outside("request toggle outside a run or in reset");
+            end else begin
+                if (aborted || stopped_seen)
+                    fail("request after an abort or a stop");
+                if (request_out)
+                    fail("second request before the answer");
+                if (request_index < cfg_requests) begin
+                    if (match_tick != request_time[request_index][31:0] ||
+                        match_group != request_group[request_index] ||
+                        match_codes != request_codes[request_index] ||
+                        match_record != request_record[request_index]) begin
+                        $display("  request %0d: tick %0d group %0d codes %h record %0d, expected tick %0d group %0d codes %h record %0d",
+                                 request_index, match_tick, match_group, match_codes, match_record,
+                                 request_time[request_index][31:0], request_group[request_index],
+                                 request_codes[request_index], request_record[request_index]);
+                        fail("request fields differ from the model");
+                    end
+                    if (request_time[request_index] >= pin_lower + HORIZON)
+                        fail("request sent beyond the horizon");
+                    out_target = request_time[request_index] + cfg_match_delay;
+                    out_hit    = request_hit[request_index];
+                end else begin
+                    // Past a stop the decoder may have sent a compare that the model never reaches.
+                    if (cfg_status != 1 && cfg_status != 2)
+                        fail("more requests than the model expects");
+                    out_target = {dut.request_high, match_tick} + cfg_match_delay;
+                    out_hit    = 1'b0;
+                end
+                out_fields  = {match_tick, match_group, match_codes, match_record};
+                request_out = 1'b1;
+                requests_seen = requests_seen + 1;
+                if (cfg_measure == 2) begin
+                    if (edges - load_cycle < load_least)
+                        load_least = edges - load_cycle;
+                    if (edges - load_cycle > load_most)
+                        load_most = edges - load_cycle;
+                    if (retry_open) begin
+                        if (edges - answer_cycle < retry_least)
+                            retry_least = edges - answer_cycle;
+                        if (edges - answer_cycle > retry_most)
+                            retry_most = edges - answer_cycle;
+                    end
+                end
+                retry_open = 1'b0;
+            end
+        end
+        request_last = match_request;
+
+        if (checking && !core_rst) begin
+            if (request_out && {match_tick, match_group, match_codes, match_record} != out_fields)
+                fail("request fields changed while the compare was out");
+            if (request_out && g_time > out_target)
+                fail("guarantee beyond S_j + R during a wait");
+            if (request_out && done)
+                fail("done while a compare is out");
+
+            wait_published = request_out && g_time == out_target;
+            settled = wait_published ? settled + 1 : 0;
+            if (quiet && request_out && !wait_published && full_quiet == 0 && cfg_horizon == 0)
+                fail("quiet in a wait before g_time shows S_j + R");
+            if (settled > 4 && !quiet && !aborted && !stopped_seen && !abort)
+                fail("not quiet in a wait with S_j + R published");
+            if (quiet_grace > 0)
+                quiet_grace = quiet_grace - 1;
+            // A full flag keeps quiet up for three edges after it falls.
+            full_quiet = |ev_full ? 3 : full_quiet > 0 ? full_quiet - 1 : 0;
+        end
+
+        // The answer as the pin side sends it, and as the expander's synchronizer shows it
+        if (match_answer !== answer_last) begin
+            request_out     = 1'b0;
+            quiet_grace     = 8;
+            answer_hit_seen = match_hit;
+        end
+        answer_last = match_answer;
+
+        if (dut.answer_sync !== sync_last && checking) begin
+            answer_cycle = edges;
+            resume_open  = answer_hit_seen;
+            retry_open   = !answer_hit_seen;
+        end
+        sync_last = dut.answer_sync;
+
+        if (checking && |ev_valid && resume_open) begin
+            if (cfg_measure == 2) begin
+                if (edges - answer_cycle < resume_least)
+                    resume_least = edges - answer_cycle;
+                if (edges - answer_cycle > resume_most)
+                    resume_most = edges - answer_cycle;
+            end
+            resume_open = 1'b0;
+        end
+    end
+
+    // MATCH RESPONDER, PIN SIDE
+
+    // The responder answers a compare from the model's list only once g_time shows S_j + R, as
+    // a pin group can sample S_j only after the trees have passed it. After an abort, a stop
+    // or a reset it answers all the same, and the expander must drop that result.
+    reg pin_clk = 1'b0;
+    always #4 pin_clk = !pin_clk;
+
+    reg  [1:0]  request_pipe  = 2'b00;
+    reg         request_taken = 1'b0;
+    reg         responder_busy = 1'b0;
+    integer     answer_wait;
+    reg  [47:0] answer_target;
+    reg         answer_hit;
+    reg         answer_held;             // kept back until the abort or reset of the case
+
+    always @(posedge pin_clk) begin
+        request_pipe <= {request_pipe[0], match_request};
+        if (!responder_busy) begin
+            if (request_pipe[1] != request_taken) begin
+                request_taken  <= request_pipe[1];
+                responder_busy <= 1'b1;
+                if ({match_tick, match_group, match_codes, match_record} != out_fields)
+                    fail("request fields at the pin side differ from those at the toggle");
+                answer_target = out_target;
+                answer_hit    = out_hit;
+                answer_wait   = $unsigned($random) % (cfg_answer_delay + 1);
+                answer_held   = (cfg_abort_on_request > 0 && requests_seen >= cfg_abort_on_request) ||
+                                (cfg_reset_on_request > 0 && requests_seen >= cfg_reset_on_request &&
+                                 request_pipe[1]);
+            end else if (stray_request) begin
+                stray_request = 1'b0;
+                stray_sent    = 1'b1;
+                match_hit    <= 1'b1;
+                match_answer <= !match_answer;
+            end
+        end else if ((g_time >= answer_target && !answer_held) || aborted || stopped_seen || !checking) begin
+            if (answer_wait > 0) begin
+                answer_wait = answer_wait - 1;
+            end else begin
+                match_hit      <= answer_hit;
+                match_answer   <= !match_answer;
+                responder_busy <= 1'b0;
+            end
+        end
+    end
 
     // RING PROTOCOL
 
@@ -352,13 +568,14 @@ module tb_expander;
         begin
             $sformat(path, "%0s/%0s.cfg", folder, case_name);
             file = $fopen(path, "r");
-            scanned = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d",
+            scanned = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d",
                               cfg_start, cfg_status, cfg_error_addr, cfg_events, cfg_marks,
                               cfg_rewinds, cfg_unmarks, cfg_redirects, cfg_ring, cfg_full,
                               cfg_horizon, cfg_abort_at, cfg_measure, cfg_reset_after,
-                              cfg_reset_at);
+                              cfg_reset_at, cfg_match_delay, cfg_requests, cfg_abort_on_request,
+                              cfg_reset_on_request, cfg_stray, cfg_answer_delay);
             $fclose(file);
-            if (scanned != 15) begin
+            if (scanned != 21 || cfg_requests > MAX_REQUESTS) begin
                 $display("cannot read %0s", path);
                 $finish;
             end
@@ -381,6 +598,27 @@ module tb_expander;
             end
             $fclose(file);
 
+            $sformat(path, "%0s/%0s.req", folder, case_name);
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                $display("cannot open %0s", path);
+                $finish;
+            end
+            for (index = 0; index < cfg_requests; index = index + 1) begin
+                scanned = $fscanf(file, "%h %h %h %h %h", value_time, value_group, value_pin,
+                                  value_kind, value_value);
+                if (scanned != 5) begin
+                    $display("cannot read %0s", path);
+                    $finish;
+                end
+                request_time[index]   = value_time;
+                request_group[index]  = value_group;
+                request_codes[index]  = value_pin;
+                request_record[index] = value_kind;
+                request_hit[index]    = value_value;
+            end
+            $fclose(file);
+
             ring.clear_memory;
             $sformat(path, "%0s/%0s.mem", folder, case_name);
             $readmemh(path, ring.memory);
@@ -394,6 +632,8 @@ module tb_expander;
     integer passed, failed;
     integer list;
     integer rate_milli;
+    integer abort_due;
+    reg     timeout_at_abort;
     reg     finished;
 
     task run_case;
@@ -421,9 +661,26 @@ module tb_expander;
                 full_hold[index]  = 0;
                 after_full[index] = 0;
             end
+            requests_seen  = 0;
+            request_out    = 1'b0;
+            wait_published = 1'b0;
+            settled        = 0;
+            quiet_grace    = 0;
+            stray_request  = 1'b0;
+            stray_sent     = 1'b0;
+            resume_open    = 1'b0;
+            retry_open     = 1'b0;
+            abort_due      = -1;
+            timeout_at_abort = 1'b0;
+
+            // The last case's answer must be in before this one arms.
+            while (responder_busy)
+                @(negedge core_clk);
+            repeat (8) @(negedge core_clk);
 
             @(negedge core_clk);
-            start_addr = cfg_start;
+            start_addr  = cfg_start;
+            match_delay = cfg_match_delay;
             arm        = 1'b1;
             @(negedge core_clk);
             arm      = 1'b0;
@@ -438,9 +695,36 @@ module tb_expander;
                 @(negedge core_clk);
                 if (cfg_abort_at != 0 && cycle == cfg_abort_at) begin
                     abort = 1'b1;
+                    timeout_at_abort = match_timeout;
                     @(negedge core_clk);
                     aborted = 1'b1;
                 end
+                // Abort a few cycles into a chosen compare, or in the cycle after the first
+                // flagged wait loads the request register (a negative setting), or reset the
+                // core while a compare is out with the request toggle at 1, so that a reset
+                // toggle would show.
+                if (cfg_abort_on_request > 0 && abort_due < 0 && !aborted && request_out &&
+                    requests_seen >= cfg_abort_on_request)
+                    abort_due = cycle + 10;
+                if (cfg_abort_on_request < 0 && abort_due < 0 && !aborted && dut.request_held)
+                    abort_due = cycle;
+                if (abort_due >= 0 && cycle == abort_due) begin
+                    abort = 1'b1;
+                    timeout_at_abort = match_timeout;
+                    @(negedge core_clk);
+                    aborted = 1'b1;
+                end
+                if (cfg_reset_on_request != 0 && !aborted && request_out && match_request &&
+                    requests_seen >= cfg_reset_on_request) begin
+                    core_rst = 1'b1;
+                    repeat (3) @(negedge core_clk);
+                    core_rst = 1'b0;
+                    aborted  = 1'b1;
+                    guarantee_last = 48'd0;
+                end
+                if (cfg_stray != 0 && !stray_sent && !stray_request && quiet && !done &&
+                    !request_out && dut.request_held)
+                    stray_request = 1'b1;
                 if (cfg_reset_at != 0 && cycle == cfg_reset_at) begin
                     core_rst = 1'b1;
                     repeat (3) @(negedge core_clk);
@@ -448,7 +732,7 @@ module tb_expander;
                     aborted  = 1'b1;
                     guarantee_last = 48'd0;
                 end
-                if (done || program_error || parity_error || aborted)
+                if (done || program_error || parity_error || match_timeout || aborted)
                     settle = settle + 1;
                 if (settle == 300)
                     finished = 1'b1;
@@ -456,20 +740,42 @@ module tb_expander;
             checking = 1'b0;
             abort    = 1'b0;
 
-            if (!finished && case_errors < ERROR_STOP)
+            if (!finished && case_errors < ERROR_STOP) begin
+                if (request_out && g_time != out_target)
+                    fail("guarantee never reached S_j + R in a wait");
                 fail("time-out");
+            end
 
             if (aborted) begin
                 for (index = 0; index < 4; index = index + 1)
                     if (seen_count[index] > expect_count[index])
                         fail("more events than expected");
-                if (cfg_reset_at != 0 && (g_time != 48'd0 || quiet || done))
+                if ((cfg_reset_at != 0 || cfg_reset_on_request != 0) && (g_time != 48'd0 || quiet || done))
                     fail("not idle after a core reset");
+                if (match_timeout && !timeout_at_abort)
+                    fail("match timeout after an abort or reset");
+            end else if (cfg_status == 3) begin
+                if (done)
+                    fail("done despite a match timeout");
+                if (!match_timeout || program_error || parity_error)
+                    fail("wrong error flag");
+                if (error_addr != cfg_error_addr[20:0]) begin
+                    $display("  error_addr %h, expected %h", error_addr, cfg_error_addr);
+                    fail("wrong error address");
+                end
+                if (requests_seen != cfg_requests) begin
+                    $display("  %0d requests, expected %0d", requests_seen, cfg_requests);
+                    fail("request count");
+                end
             end else if (cfg_status == 0) begin
                 if (!done)
                     fail("not done");
-                if (program_error | parity_error)
+                if (program_error | parity_error | match_timeout)
                     fail("unexpected error flag");
+                if (requests_seen != cfg_requests) begin
+                    $display("  %0d requests, expected %0d", requests_seen, cfg_requests);
+                    fail("request count");
+                end
                 for (index = 0; index < 4; index = index + 1)
                     if (seen_count[index] != expect_count[index]) begin
                         $display("  group %0d: %0d events, expected %0d", index, seen_count[index],
@@ -492,7 +798,8 @@ module tb_expander;
             end else begin
                 if (done)
                     fail("done despite an error");
-                if (parity_error != (cfg_status == 1) || program_error != (cfg_status == 2))
+                if (parity_error != (cfg_status == 1) || program_error != (cfg_status == 2) ||
+                    match_timeout)
                     fail("wrong error flag");
                 if (error_addr != cfg_error_addr[20:0]) begin
                     $display("  error_addr %h, expected %h", error_addr, cfg_error_addr);
@@ -502,8 +809,23 @@ module tb_expander;
 
             if (cfg_horizon != 0 && horizon_steps == 0)
                 fail("the horizon never held the expander");
+            if (cfg_stray != 0 && !stray_sent)
+                fail("no stray answer was sent");
+            if (cfg_reset_on_request != 0 && !aborted)
+                fail("no compare to reset in");
+            if (cfg_abort_on_request != 0 && abort_due < 0)
+                fail("no compare to abort in");
+            if (cfg_measure == 2) begin
+                $display("  flagged wait load to request toggle: %0d to %0d cycles", load_least, load_most);
+                $display("  answer at the synchronizer output to the first resumed event: %0d to %0d cycles",
+                         resume_least, resume_most);
+                $display("  answer at the synchronizer output to the next request: %0d to %0d cycles",
+                         retry_least, retry_most);
+                if (resume_most < 0 || retry_most < 0 || load_most < 0)
+                    fail("round trip not measured");
+            end
 
-            if (cfg_measure != 0) begin
+            if (cfg_measure == 1) begin
                 rate_milli = 1000 * writes / (last_write - first_write + 1);
                 $display("  rate %0d events in %0d cycles, %0d.%03d per cycle", writes,
                          last_write - first_write + 1, rate_milli / 1000, rate_milli % 1000);
@@ -532,6 +854,14 @@ module tb_expander;
         ev_full    = 4'd0;
         quiet_blocked = 0;
         margin_used   = 0;
+        outside_errors = 0;
+        match_delay   = 16'd0;
+        load_least    = 1 << 30;
+        load_most     = -1;
+        resume_least  = 1 << 30;
+        resume_most   = -1;
+        retry_least   = 1 << 30;
+        retry_most    = -1;
         pending_most  = 0;
         passed     = 0;
         failed     = 0;
@@ -571,6 +901,10 @@ module tb_expander;
             failed = failed + 1;
         end
         $display("most commands in the guarantee queue: %0d", pending_most);
+        if (outside_errors != 0) begin
+            $display("FAIL %0d errors outside the cases", outside_errors);
+            failed = failed + 1;
+        end
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
