@@ -42,14 +42,23 @@ compare result reaches the wide clock enables in the same cycle.
    * - Decode
      - head word of the decode queue with its class and error flags
      - takes the word on its flags, executes ``SET``, ``LOOP`` and ``END``,
-       forms the cursor step
+       forms the cursor step, and holds a ``MATCH`` at the head while it
+       writes one flagged wait per compare
    * - Command queue
      - two commands
      - holds decoded commands while the command register is full
    * - Command register
      - one command and its step, the oldest entry of the queue RAM
      - advances the cursor, hands the command and its start time to the
-       generator
+       generator, and loads the request register from a flagged wait
+   * - Request register
+     - ``S_j``, group, codes and record flag of the compare that is out
+     - sends the compare on ``match_request`` once ``S_j`` is inside the
+       horizon
+   * - Answer synchronizer
+     - two flip-flops and the value seen at the last edge
+     - takes ``match_hit`` on a change while a compare is out, and the
+       decoder acts on it in the next cycle
    * - Generator
      - one command
      - picks the next event, its pin, action and offset inside the command
@@ -112,7 +121,7 @@ eight credits keep either link at one entry per cycle. Arm empties both
 queues and restores the credits at the same edge.
 
 The command register and the two queue entries behind it are one four-entry
-LUT RAM of 90 bits (``command_store``). The decoder writes every command
+LUT RAM of 91 bits (``command_store``). The decoder writes every command
 once, at the write pointer, and the entry at the read pointer is the command
 register, so a command written while the register is free is the command
 register at the next edge, as it would be through a bypass. The read pointer
@@ -301,9 +310,87 @@ drops it. Arm empties every stage, the command queue and the guarantee
 queue, clears the cursor, the registers, the flags and the guarantee, and
 sends a redirect to ``start_addr``.
 
+A ``MATCH`` whose last compare misses with bit 25 at 1 stops the expander in
+the same way, with ``match_timeout`` set and ``error_addr`` at the address of
+the ``MATCH`` word. ``live`` falls at that edge, as for the other flags.
+
 ``quiet`` is registered. It is set when the program is finished, when the
-main register waits on a full FIFO, or when the check stage is held by the
-horizon with nothing ahead of it. Waiting for the ring never sets it.
+main register waits on a full FIFO, when the check stage is held by the
+horizon with nothing ahead of it, or when a compare is out or held by the
+horizon and ``g_time`` shows ``S_j + R`` (Match wait). Waiting for the ring
+never sets it.
+
+Match wait
+----------
+
+A ``MATCH`` stays in the head register of the decode queue from its first
+compare to its outcome. The decoder therefore takes no other word meanwhile,
+and the word's group, codes, abort bit and address stay at hand without a
+register of their own. For compare ``j`` the decoder writes a wait of ``R``
+ticks into the command store, marked by the match flag, which is the store's
+one added bit. ``R`` is read from ``match_delay`` at every compare, so the
+port must not change during a run. The command register takes the flagged
+wait like a ``WAIT``. The cursor moves from ``S_j`` to ``S_j + R`` at once,
+and the wait has no events and never enters the guarantee queue, so ``g_time``
+shows ``S_j + R`` as soon as every earlier event is written (DR-05).
+
+In the cycle where the command register holds the flagged wait, the request
+register takes the cursor as ``S_j``, the group and the codes from the head
+word, and the record flag. The flag is set on the last compare (``j`` equal
+to ``MLIMIT``) of a ``MATCH`` with bit 25 at 0. Codes 0, 4, 5 and 6 become 0,
+1, 2 and 3. The request toggle flips at the edge after the load if ``S_j``
+is inside the horizon, and otherwise once the horizon has moved past it. The test
+compares bits 47:16 of ``S_j`` with those of the check stage's registered
+limit ``pin_lower + 2^30``. ``pin_lower`` has zero low bits, so this is the
+check stage's rule, and with other low bits it would only hold the request
+longer.
+
+The answer toggle passes a ``sync_bits`` synchronizer and is compared with
+the value seen at the last edge. A change while a compare is out takes
+``match_hit`` in that cycle, and in the next cycle the decoder does one of
+the following:
+
+* takes the ``MATCH`` word on a match, or on a miss of the last compare with
+  bit 25 at 0, and goes on at ``S_j + R``;
+* writes the next flagged wait on a miss with retries left;
+* stops with ``match_timeout`` on a miss of the last compare with bit 25 at 1.
+
+The seen value follows the synchronizer on every edge, so a change while no
+compare is out is dropped. That covers a stray result, a result after an
+abort and a result across a core reset. Neither toggle nor the request fields
+have a reset, because a core reset in mid-wait must neither send a request nor
+change fields that the pin side may still be reading. A 24-bit count of the
+compares of the head ``MATCH`` restarts at its first compare.
+
+An abort halts a wait where it stands. A held request is not sent, and the
+decoder acts on no result until the next arm, which clears the wait. ``done``
+cannot rise during a wait, because ``END`` is behind the ``MATCH`` word.
+
+.. list-table:: Match ports
+   :header-rows: 1
+
+   * - Port
+     - Timing
+   * - ``match_request``
+     - toggles at the second edge after the cycle in which the command
+       register holds the flagged wait, when ``S_j`` is already inside the
+       horizon
+   * - ``match_tick``, ``match_group``, ``match_codes``, ``match_record``
+     - loaded one edge before the toggle, held until the next flagged wait
+   * - ``match_answer``
+     - two synchronizer flip-flops, no reset
+   * - ``match_hit``
+     - read in the cycle in which the synchronized toggle differs from the
+       value seen
+   * - ``match_timeout``
+     - set at the edge where the expander stops, cleared at arm
+   * - ``match_delay``
+     - quasi-static, read at every compare
+
+The guarantee reaches ``S_j + R`` three edges after the flagged wait when no
+earlier event is left, and two edges after the last earlier event leaves the
+guarantee queue. ``quiet`` for the wait is delayed to that edge by a two-bit
+shift register, so it never comes before the guarantee it stands for.
 
 Rates
 -----
@@ -532,18 +619,121 @@ path of seeds 2 to 4 still runs inside one expander, from ``store_read`` or
 from the abort copy through the command store into the generator, with 8.4
 to 9.1 ns of routing (runs/2026-12-22-e).
 
-c48fc15, which this RTL does not hold, registered the lowest pending pin,
+c48fc15 registered the lowest pending pin,
 the codes and the pin group in the pick stage and formed the vector event's
 pin number and value in the first event stage; alone it gave
 155.8, 167.7 and 166.0 MHz (2,087 LUT4 places, 1,591 flip-flops), with worst
 paths of 6.0 to 6.4 ns through the command store or the generator's serial
 select into the pick stage. Both runs are heap placer at 120 MHz. It was
-taken out again because no full-size run routed it before the release
-run's seed was committed. The generator's outputs at c48fc15 were compared
+taken out at 5501a4d because no full-size run had routed it before the
+release run's seed was committed, and put back at d95d5c6, so the RTL of
+76ea3c3 holds it. The generator's outputs at c48fc15 were compared
 cycle for cycle with those of the earlier generator in the unit testbench
 (seeds 1 to 4 and 7, and seed 3 with the real ring) and on random stimulus
 with clears and resets, with no difference; those lockstep benches are not
 in the repository.
+
+The match wait of 7b4bd0f was measured against 76ea3c3 in two ways. Both RTL
+versions were synthesized alone and hierarchically with the options of
+syn/units.ys (``synth_ecp5 -top expander -noflatten -nowidelut``), and the
+logic cells were counted as ``make units`` counts them. ``make units`` on
+the whole design gives 1,821 logic cells and 1,593 flip-flops per expander
+at 76ea3c3, two and one more than the expander alone.
+
+.. list-table:: Expander alone, hierarchical synthesis
+   :header-rows: 1
+
+   * - Part
+     - 76ea3c3
+     - 7b4bd0f
+     - Added
+   * - ``expander`` without submodules
+     - 825 logic, 835 FF
+     - 965 logic, 961 FF
+     - 140 logic, 126 FF
+   * - ``expander_fetch``
+     - 282 logic, 165 FF
+     - 302 logic, 166 FF
+     - 20 logic, 1 FF
+   * - decode queue and answer synchronizer
+     - 132 logic, 67 FF
+     - 133 logic, 70 FF
+     - 1 logic, 3 FF
+   * - event queue, credits, ``expander_generator``
+     - 580 logic, 525 FF
+     - 580 logic, 525 FF
+     - none
+   * - Total
+     - 1,819 logic, 1,592 FF
+     - 1,980 logic, 1,722 FF
+     - 161 logic, 130 FF
+
+The budget is 180 logic cells and 150 flip-flops per expander (Later
+release, Budget by unit). Most of the added logic is in two carry chains and
+a select: the request's horizon test on bits 47:16, the 24-bit compare count
+with its compare against ``MLIMIT``, and the cursor step of ``R`` in the
+decoder. Most of the added flip-flops are the request register (67) and
+``MLIMIT`` with the count (48). Flattened with ``-nowidelut``, as
+syn/synth.ys synthesizes the whole design, the expander alone has 1,815
+logic cells at 76ea3c3 and 1,965 at 7b4bd0f (150 added), with the same
+flip-flops as above. ``syn/ooc_expander.sh 1 2`` places both versions at
+120 MHz, heap placer. Its synthesis keeps the wide-function multiplexers, so
+its LUT4 places below are not logic cells.
+
+.. list-table:: Out of context, ``core_clk`` at 120 MHz
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - LUT4 places
+     - Flip-flops
+   * - 76ea3c3
+     - 155.8 MHz (6.42 ns)
+     - 167.7 MHz (5.96 ns)
+     - 2,087
+     - 1,591
+   * - 7b4bd0f
+     - 162.1 MHz (6.17 ns)
+     - 174.7 MHz (5.72 ns)
+     - 2,241
+     - 1,721
+
+At 76ea3c3 the worst path of both seeds runs from ``store_read`` through the
+command store into the generator's pick stage. At 7b4bd0f the worst path of
+seed 1 runs from ``store_read`` through the command store and the
+generator's last-event flag into the command register's enables, and that
+of seed 2 from ``full_seen`` through the output stage's block into the main
+register's enable. No match signal lies on either, and each is shorter than
+the worst path before. With the ring (``RING=1``) the slowest of three seeds
+is faster than before, but seed 1 is 0.2 ns slower.
+
+.. list-table:: Out of context with the ring, ``core_clk`` at 120 MHz
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - 76ea3c3
+     - 170.2 MHz (5.88 ns)
+     - 158.9 MHz (6.29 ns)
+     - 168.4 MHz (5.94 ns)
+   * - 7b4bd0f
+     - 164.5 MHz (6.08 ns)
+     - 172.4 MHz (5.80 ns)
+     - 169.4 MHz (5.90 ns)
+
+At 7b4bd0f seeds 1 and 3 end their worst path in the command register's
+count and enables, from ``store_read`` through the command store and the
+register's load decision. That decision now also takes the push of a flagged
+wait, so the match control meets the store's read path into the command
+register in one LUT, though not its path into the generator. Seed 2 ends in
+the command store's write enable, which the push of a flagged wait drives
+as well. At 76ea3c3 the three seeds end in ``store_read``'s enable, the
+generator's slot offset and the fetch unit's parity flag. The runs use 2,464
+LUT4 places and 1,867 flip-flops before and 2,726 and 1,997 after. No
+full-size run holds the match wait.
 
 Verification
 ------------
@@ -592,6 +782,77 @@ at the top of memory, the horizon, the three rate cases, an abort followed by
 arm both with and without a core reset, and a core reset in mid-traffic
 followed by arm.
 
+For match loops a responder on its own 8 ns clock stands for the pin side. It
+passes ``match_request`` through two flip-flops, compares the held fields with
+those at the toggle, and answers each compare from the model's list (a match
+at compare ``j``, or never) once ``g_time`` shows ``S_j + R``, because a pin
+group can sample ``S_j`` only after the trees have passed it. After an abort,
+a stop or a core reset it answers all the same. Random programs hold
+``MATCH`` words, ``SET`` of ``MLIMIT`` up to 3 and ``R`` from 64 to 65,535.
+Each case also checks:
+
+* every request's tick, group, codes and record flag against the model at
+  its toggle, none at or beyond ``pin_lower + 2^30``, and no toggle outside a
+  run, in reset, or after an abort or a stop
+* the request fields unchanged from the toggle until the answer
+* ``g_time`` never above ``S_j + R`` while a compare is out, and reaching it
+  (otherwise the case times out with its own message)
+* ``quiet`` never in a wait before ``g_time`` shows ``S_j + R``, and always
+  from the fifth cycle after
+* no ``done`` while a compare is out
+* the resumed events at ``T + (j + 1)R`` as part of the event streams, and
+  the count of requests
+* ``match_timeout`` and the ``MATCH`` address for a timeout with bit 25 set,
+  and no ``match_timeout`` raised after an abort or a core reset
+
+The directed match cases are a match at the first and at the third compare,
+``MLIMIT`` at 0 after arm, both timeout outcomes, a match at the last
+compare of an aborting ``MATCH``, two ``MATCH`` words in a row with
+``MLIMIT`` set between them, a ``MATCH`` in a loop of three passes,
+``MLIMIT`` of 258 without a match, ``R`` of 65,535, a wait behind 192
+events held by full trees, an abort in the last compare with the answer held
+back until after it, an abort in the cycle after the flagged wait loads the
+request register, a core reset in a wait with the request toggle at 1, the
+case after each of these, a ``MATCH`` beyond the horizon with a stray answer
+while its request is held, the round trip, and five ``MATCH`` program
+errors (codes 1, 3 and 7, no code, bad parity).
+
+.. list-table:: Round trip inside the expander, ``match_round_trip`` at
+   d5ffc07 (ring never stalls, trees never fill, seeds 1 to 3)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Core cycles
+   * - the cycle in which the command register holds the flagged wait
+     - the first cycle in which ``match_request`` shows the toggle
+     - 2
+   * - the first cycle in which the synchronized answer shows the toggle
+     - the cycle in which ``ev_valid`` carries the first resumed event
+     - 13
+   * - the same, after a miss
+     - the first cycle in which ``match_request`` shows the next toggle
+     - 4
+
+The synchronizer shows a toggle of ``match_answer`` one to two cycles after
+it, or one more if its first flip-flop resolves late. The expander's share of
+the round trip is therefore 14 to 16 core cycles from that toggle to the
+resumed event at ``ev_valid``, and 2 from the flagged wait to the request.
+
+.. list-table:: Results at d5ffc07
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``run.sh 1 60``, behavioural ring
+     - 165 passed, 0 failed, the three rate cases at 1.000 events per cycle
+   * - ``run.sh 2 60``, behavioural ring
+     - 165 passed, 0 failed, the three rate cases at 1.000 events per cycle
+   * - ``REAL_RING=1 run.sh 3 60``, ring RTL of the pattern memory
+     - 165 passed, 0 failed, the three rate cases at 1.000 events per cycle
+   * - ``verilator --lint-only -Wall`` of the expander alone
+     - clean
+
 .. list-table:: Results at b841874
    :header-rows: 1
 
@@ -631,10 +892,11 @@ reasons, and because the behavioural ring draws its stalls per cycle. No case
 asserts a cycle count other than the rates.
 
 ``plant.sh`` puts one fault at a time into a copy of the RTL and requires the
-testbench to fail on it, with seed 1 and 20 random programs. All 21 are
-caught at b841874. A copy that does not build counts as a failure of the
-script, not as a caught fault. The ten faults of the table below were caught
-at a6505bd as well, and the eleven of the credit links follow it.
+testbench to fail on it, with seed 1 and 20 random programs. All 21 were
+caught at b841874, and all 41 of the present list at d5ffc07. A copy that does
+not build counts as a failure of the script, not as a caught fault. The ten
+faults of the table below were caught at a6505bd as well, and the eleven of
+the credit links follow it.
 
 .. list-table:: Planted faults at a6505bd
    :header-rows: 1
@@ -694,9 +956,63 @@ at a6505bd as well, and the eleven of the credit links follow it.
 The head word kept over arm is caught only by ``registers_after_stop``, which
 follows a program stopped on an undefined opcode and sets no register.
 
-The unit testbench does not cover loops with thousands of passes (random
-loops have at most four), ``pin_lower`` moving backwards between runs, or the
-expander in the full device at 90 MHz. The ring RTL run depends on the
+The 19 faults of the match loops were added with their checks. Every one of
+them fails at least one case, and the run of ``plant.sh`` at d5ffc07 catches
+all 41 faults of the list.
+
+.. list-table:: Planted faults of the match loops at d5ffc07
+   :header-rows: 1
+
+   * - Fault
+     - Failing cases
+   * - the guarantee queue's free entry reads ``S_j``, not ``S_j + R``,
+       during a wait (DR-05)
+     - 40, first ``abort_midrun``, quiet in a wait before ``g_time``
+       reaches ``S_j + R``
+   * - the flagged wait does not move the cursor
+     - 39, first ``abort_midrun``
+   * - request tick taken after the flagged wait's step
+     - 39, first ``abort_midrun``, request fields
+   * - record flag on every compare, not only the last
+     - 19, first ``match_first``, request fields
+   * - low and high codes swapped
+     - 39, first ``abort_midrun``, request fields
+   * - compare count not restarted at a new ``MATCH``
+     - 35, first ``abort_midrun``, more requests than the model expects
+   * - only the low eight bits of the count meet ``MLIMIT``
+     - 1, ``match_limit_258``
+   * - a miss with retries left ends the ``MATCH``
+     - 15, first ``match_third``
+   * - the request leaves without waiting for the horizon
+     - 1, ``match_horizon``, request beyond the horizon
+   * - a result is taken while the request is held and not sent
+     - 1, ``match_horizon`` (stray answer)
+   * - the request toggle cleared by the core reset
+     - 3 errors outside the cases, toggle in reset (``match_reset``)
+   * - an abort does not stop a held request
+     - 1, ``match_abort_at_load``, request after an abort
+   * - a result after an abort is still acted on
+     - 1, ``match_abort``, timeout after an abort
+   * - ``quiet`` a cycle before ``g_time`` shows ``S_j + R``
+     - 8, first ``match_limit_258``
+   * - ``quiet`` never covers a wait
+     - 25, first ``reset_midrun``
+   * - a timeout with bit 25 set neither stops the expander nor sets its flag
+     - 3, first ``match_timeout_abort``
+   * - ``done`` without ``END``, so also during a wait
+     - 98, first ``dr01_guarantee``
+   * - ``SET`` of ``MLIMIT`` also writes ``PERIOD``
+     - 35, first ``match_first``
+   * - ``MATCH`` codes 1 to 3 and 7 pass the field check
+     - 3, first ``err_match_code1``
+
+The unit testbench does not cover loops with thousands of passes (random loops
+have at most four), ``pin_lower`` moving backwards between runs, or the
+expander in the full device at 90 MHz. For match loops it does not cover a
+timeout with ``MLIMIT`` above 258, so bits 9 to 23 of the compare count are
+never set, ``match_delay`` changing during a run, a result that arrives in the
+cycles around arm (every case waits for the responder before it arms), or
+metastability at the answer synchronizer. The ring RTL run depends on the
 current pattern memory sources and is not part of the default run.
 
 Readings of the specification
@@ -708,8 +1024,15 @@ follows.
 * A ``LOOP`` with one pass still opens a loop body, so a ``LOOP`` inside it is
   nested and a program error.
 * ``END`` inside a loop body ends the program at once, whatever passes remain.
-* A ``SET`` select of 4 to 15 is a program error. Fields marked zero, and the
-  zero bit of ``VEC``, are not checked.
+* A ``SET`` select of 5 to 15 is a program error. Fields marked zero, and the
+  zero bits of ``VEC`` and ``MATCH``, are not checked. A ``SET`` of
+  ``MLIMIT`` does not wait for the generator, because only the decoder reads
+  it.
+* A ``MATCH`` in a loop body is a new ``MATCH`` on every pass, with its own
+  count of compares.
+* A compare held by the horizon counts as held by the horizon for ``quiet``,
+  as an event in the check stage does. Otherwise a ``MATCH`` beyond
+  ``2^30`` ticks before the trigger would keep ready from asserting.
 * The order check compares with the last event written to the group. As
   every written event already passed it, that is also the latest time in the
   group, and equal times pass.
@@ -717,4 +1040,6 @@ follows.
   cycle with a pointer operation, so the order of the two does not matter.
 * After ``ring_redirect`` the ring must show ``ring_busy`` for at least one
   cycle. The ring RTL raises it on the next edge.
-* ``quiet`` lags by one cycle, which the 64-cycle ready window absorbs.
+* ``quiet`` lags by one cycle, which the 64-cycle ready window absorbs. It
+  falls two edges after a match result is taken, before any resumed event
+  is written.

@@ -178,11 +178,13 @@ Expander
    * - ``quiet``
      - out
      - 1
-     - finished, blocked on a full FIFO or held by the horizon
+     - finished, blocked on a full FIFO, held by the horizon, or waiting for
+       a match result with the request sent or held by the horizon and
+       ``g_time`` at ``S_j + R``
    * - ``done``
      - out
      - 1
-     - ``END`` reached and every event written
+     - ``END`` reached and every event written, never during a match wait
    * - ``program_error``
      - out
      - 1
@@ -191,10 +193,49 @@ Expander
      - out
      - 1
      - sticky until arm
+   * - ``match_timeout``
+     - out
+     - 1
+     - the last compare of a ``MATCH`` with bit 25 at 1 missed, sticky until
+       arm
    * - ``error_addr``
      - out
      - 21
-     - address of the word that stopped the expander
+     - address of the word that stopped the expander (the ``MATCH`` word on a
+       match timeout)
+   * - ``match_delay``
+     - in
+     - 16
+     - ``R`` from ``MATCH_DELAY``, quasi-static
+   * - ``match_request``
+     - out
+     - 1
+     - toggles once per compare, not reset
+   * - ``match_tick``
+     - out
+     - 32
+     - bits 31:0 of ``S_j``, held from the toggle until the result
+   * - ``match_group``
+     - out
+     - 2
+     - group ``g``, held
+   * - ``match_codes``
+     - out
+     - 16
+     - expectation of pin ``8g+k`` in bits ``2k+1:2k`` (0 none, 1 low,
+       2 high, 3 mid), held
+   * - ``match_record``
+     - out
+     - 1
+     - write a match-timeout record if this compare does not match, held
+   * - ``match_answer``
+     - in
+     - 1
+     - toggles once per result, synchronized in the expander, not reset
+   * - ``match_hit``
+     - in
+     - 1
+     - the result, held from the answer toggle until the next request
 
 ``ev_valid``, ``ev_data`` and ``g_time`` come from one output register, and
 ``ev_full`` is registered on entry, so every wire between an expander and the
