@@ -10,6 +10,10 @@ module fail_logger #(
     input  wire [31:0]  strobe_fail,
     input  wire [31:0]  strobe_high,
     input  wire [31:0]  strobe_low,
+    input  wire         match_waiting,  // a match-timeout record is queued
+    input  wire [143:0] match_record,
+    input  wire         match_lost,     // a match-timeout record found no room in the queue
+    output wire         match_take,     // match_record goes into this tick's slot
     output wire [511:0] fail_count,
     output reg          published,     // every record so far is visible on the read side
 
@@ -117,12 +121,20 @@ module fail_logger #(
     end
 
     // CAPTURE
+    // A tick without a failing strobe gives its slot to the oldest queued
+    // match-timeout record, which never counts in the fail counters.
     reg  [31:0]  capture_mask;
     reg  [31:0]  capture_high;
     reg  [31:0]  capture_low;
     reg  [47:0]  capture_time;
     reg          record_any;
     reg  [143:0] record_data;
+    reg          lost_any;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [47:0]  strobe_tick = capture_time - RESULT_LAG;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign match_take = match_waiting & ~|capture_mask;
 
     always @(posedge pin_clk or posedge pin_rst)
         if (pin_rst) begin
@@ -132,14 +144,16 @@ module fail_logger #(
             capture_time <= 48'd0;
             record_any   <= 1'b0;
             record_data  <= 144'd0;
+            lost_any     <= 1'b0;
         end else begin
             capture_mask <= strobe_fail;
             capture_high <= strobe_high;
             capture_low  <= strobe_low;
             capture_time <= pin_time;
-            record_any   <= |capture_mask;
-            record_data  <= {capture_low, capture_high, capture_mask,
-                             capture_time - RESULT_LAG};
+            record_any   <= |capture_mask | match_take;
+            record_data  <= match_take ? match_record
+                                       : {capture_low, capture_high, capture_mask, 1'b0, strobe_tick[46:0]};
+            lost_any     <= match_lost;
         end
 
     // FAIL COUNTERS
@@ -176,7 +190,10 @@ module fail_logger #(
     wire [9:0]  read_full = {~read_gray_sync[9:8], read_gray_sync[7:0]};
     wire        logging = record_any & ~frozen & ~arming;
     wire        store = logging & ~write_overflow & room;
-    wire        lose = logging & (write_overflow | ~room);
+    wire        lose_record = logging & (write_overflow | ~room);
+    wire        lose_match = lost_any & ~frozen & ~arming;
+    wire        lose = lose_record | lose_match;
+    wire [32:0] dropped_sum = {1'b0, write_dropped} + {31'd0, lose_record & lose_match, lose_record ^ lose_match};
     wire        idle = request == acknowledge_sync;
 
     sync_bits #(.WIDTH(11)) to_pin (
@@ -209,8 +226,7 @@ module fail_logger #(
             room <= store ? write_gray_next != read_full : write_gray != read_full;
             if (lose) begin
                 write_overflow <= 1'b1;
-                if (~&write_dropped)
-                    write_dropped <= write_dropped + 32'd1;
+                write_dropped  <= dropped_sum[32] ? 32'hFFFFFFFF : dropped_sum[31:0];
             end
             if (pin_abort)
                 frozen <= 1'b1;
@@ -233,7 +249,7 @@ module fail_logger #(
                 unsent <= unsent | store | lose;
             end
 
-            published <= clean & ~arming & ~record_any & ~|capture_mask;
+            published <= clean & ~arming & ~record_any & ~|capture_mask & ~match_waiting & ~lost_any;
         end
 
     // READ SIDE

@@ -21,6 +21,10 @@ module tb_fail_logger;
     reg  [31:0]  strobe_high = 32'd0;
     reg  [31:0]  strobe_low = 32'd0;
     wire [511:0] fail_count;
+    reg          match_waiting = 1'b0;
+    reg  [143:0] match_record = 144'd0;
+    reg          match_lost = 1'b0;
+    wire         match_take;
     reg          sram_rst = 1'b1;
     reg          read_request = 1'b0;
     reg          read_rewind = 1'b0;
@@ -43,6 +47,10 @@ module tb_fail_logger;
         .strobe_fail  (strobe_fail),
         .strobe_high  (strobe_high),
         .strobe_low   (strobe_low),
+        .match_waiting (match_waiting),
+        .match_record (match_record),
+        .match_lost   (match_lost),
+        .match_take   (match_take),
         .fail_count   (fail_count),
         .published    (published),
         .sram_clk     (sram_clk),
@@ -99,9 +107,12 @@ module tb_fail_logger;
     reg  [31:0] high_value;
     reg  [31:0] low_value;
     reg  [47:0] next_time;
+    reg  [47:0] strobe_tick;
+    reg         time_jump = 1'b0;
 
     always @(negedge pin_clk) begin
-        next_time = pin_time + 48'd1;
+        next_time = time_jump ? 48'h7FFF_FFFF_FFF0 : pin_time + 48'd1;
+        time_jump = 1'b0;
         mask = 32'd0;
         if (single_ticks > 0) begin
             mask = 32'h8000_0001;
@@ -120,7 +131,8 @@ module tb_fail_logger;
         strobe_high <= high_value;
         strobe_low <= low_value;
         if (mask != 32'd0) begin
-            presented[presented_count] = {low_value, high_value, mask, next_time - 48'd6};
+            strobe_tick = next_time - 48'd6;
+            presented[presented_count] = {low_value, high_value, mask, 1'b0, strobe_tick[46:0]};
             presented_count = presented_count + 1;
             for (pin = 0; pin < 32; pin = pin + 1)
                 if (mask[pin])
@@ -614,6 +626,29 @@ module tb_fail_logger;
         end
         check_counters;
         check_accounting(1);
+
+        // BIT 47 OF A STROBE RECORD
+        // A strobe record keeps its time modulo 2^47, so bit 47 is 0 across
+        // the wrap of the time's bit 47.
+        $display("phase: bit 47");
+        arm_logger;
+        time_jump = 1'b1;
+        wait_pin(2);
+        fail_percent = 60;
+        source_on = 1'b1;
+        wait_pin(40);
+        source_on = 1'b0;
+        wait_pin(40);
+        drain;
+        check_accounting(0);
+        if (read_index != presented_count || pin_time[47] != 1'b1) begin
+            fail_record = fail_record + 1;
+            report("record", "records across bit 47 of the time were not all read back");
+        end
+        if (match_take) begin
+            fail_record = fail_record + 1;
+            report("record", "match_take without a queued match record");
+        end
 
         // SUMMARY
         $display("coverage: %0d records read back and checked", records_checked);
