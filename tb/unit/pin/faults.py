@@ -14,6 +14,7 @@ RAM_MODEL = ROOT / "tb" / "prims" / "ecp5_ram_sim.v"
 SOURCES = {
     "tb_pin_timebase": ["pin_timebase.v", LIB / "sync_bits.v"],
     "tb_fail_logger": ["fail_logger.v", LIB / "sdp_ram_outreg.v", LIB / "sync_bits.v", RAM_MODEL],
+    "tb_match_unit": ["match_unit.v", "fail_logger.v", LIB / "sdp_ram_outreg.v", LIB / "sync_bits.v", RAM_MODEL],
     "tb_pin_group": ["pin_group.v", "pin_resolver.v", "pin_fifo.v", "formatter.v", "fail_logger.v",
                      LIB / "sdp_ram_outreg.v", LIB / "sync_bits.v", LIB / "reset_sync.v", RAM_MODEL],
 }

@@ -26,6 +26,7 @@ run() {
 
 run tb_pin_timebase "$rtl/pin_timebase.v" "$lib/sync_bits.v"
 run tb_fail_logger "$rtl/fail_logger.v" "$lib/sdp_ram_outreg.v" "$lib/sync_bits.v" "$prims"
+run tb_match_unit "$rtl/match_unit.v" "$rtl/fail_logger.v" "$lib/sdp_ram_outreg.v" "$lib/sync_bits.v" "$prims"
 run tb_pin_group "$rtl/pin_group.v" "$rtl/pin_resolver.v" "$rtl/pin_fifo.v" "$rtl/formatter.v" \
     "$rtl/fail_logger.v" \
     "$lib/sdp_ram_outreg.v" "$lib/sync_bits.v" "$lib/reset_sync.v" "$prims"
