@@ -140,6 +140,16 @@ module pms_top #(
     wire [11:0]      exp_program_error;
     wire [11:0]      exp_parity_error;
     wire [12*21-1:0] exp_error_addr;
+    wire [11:0]      match_request;
+    wire [12*32-1:0] match_tick;
+    wire [12*2-1:0]  match_group;
+    wire [12*16-1:0] match_codes;
+    wire [11:0]      match_record;
+    wire [11:0]      match_answer;
+    wire [11:0]      match_hit;
+    wire [11:0]      match_timeout;
+    wire             match_late;
+    wire [4:0]       match_late_pin;
 
     wire [3:0]       tree_active;
     wire [3:0]       group_active;
@@ -166,7 +176,7 @@ module pms_top #(
     wire        arm_cmd;
     wire        abort_cmd;
     wire [2:0]  run_state;
-    wire [6:0]  abort_cause;
+    wire [7:0]  abort_cause;
     wire        abort_net;
     wire        arm_allowed;
     wire [2:0]  lock_status;
@@ -220,6 +230,7 @@ module pms_top #(
         .exp_done          (exp_done),
         .exp_program_error (exp_program_error),
         .exp_parity_error  (exp_parity_error),
+        .exp_match_timeout (match_timeout),
         .exp_error_addr    (exp_error_addr),
         .tree_active       (tree_active),
         .group_active      (group_active),
@@ -237,6 +248,8 @@ module pms_top #(
         .trig_sample       (trig_sample),
         .late              (late),
         .group_late_pin    (group_late_pin),
+        .match_late        (match_late),
+        .match_late_pin    (match_late_pin),
         .group_drained     (group_drained),
         .fail_published    (fail_published),
         .pin_arm           (pin_arm),
@@ -534,6 +547,7 @@ module pms_top #(
     // REGISTERS
     wire [12*21-1:0] start_addr;
     wire [32*5-1:0]  pin_priority;
+    wire [15:0]      match_delay;
     wire [32*16-1:0] fail_count;
 
     regs #(
@@ -565,6 +579,7 @@ module pms_top #(
         .soft_reset      (soft_reset),
         .start_addr      (start_addr),
         .pin_priority    (pin_priority),
+        .match_delay     (match_delay),
         .core_clk        (core_clk),
         .core_rst        (core_rst),
         .conflicts       (conflicts),
@@ -658,7 +673,16 @@ module pms_top #(
                 .done               (exp_done[e]),
                 .program_error      (exp_program_error[e]),
                 .parity_error       (exp_parity_error[e]),
-                .error_addr         (exp_error_addr[21*e +: 21])
+                .error_addr         (exp_error_addr[21*e +: 21]),
+                .match_delay        (match_delay),
+                .match_request      (match_request[e]),
+                .match_tick         (match_tick[32*e +: 32]),
+                .match_group        (match_group[2*e +: 2]),
+                .match_codes        (match_codes[16*e +: 16]),
+                .match_record       (match_record[e]),
+                .match_answer       (match_answer[e]),
+                .match_hit          (match_hit[e]),
+                .match_timeout      (match_timeout[e])
             );
         end
     endgenerate
@@ -763,6 +787,35 @@ module pms_top #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    // MATCH UNIT
+    wire         match_waiting;
+    wire [143:0] match_record_data;
+    wire         match_take;
+    wire         match_lost;
+
+    match_unit u_match_unit (
+        .pin_clk        (pin_clk),
+        .pin_rst        (pin_rst),
+        .pin_arm        (pin_arm),
+        .pin_abort      (pin_abort),
+        .pin_time       (pin_time_left),
+        .strobe_high    (strobe_high),
+        .strobe_low     (strobe_low),
+        .match_request  (match_request),
+        .match_tick     (match_tick),
+        .match_group    (match_group),
+        .match_codes    (match_codes),
+        .match_record   (match_record),
+        .match_answer   (match_answer),
+        .match_hit      (match_hit),
+        .late           (match_late),
+        .late_pin       (match_late_pin),
+        .record_waiting (match_waiting),
+        .record_data    (match_record_data),
+        .record_take    (match_take),
+        .records_lost   (match_lost)
+    );
+
     // FAIL LOGGER
     /* verilator lint_off PINCONNECTEMPTY */
     fail_logger u_fail_logger (
@@ -774,6 +827,10 @@ module pms_top #(
         .strobe_fail   (strobe_fail),
         .strobe_high   (strobe_high),
         .strobe_low    (strobe_low),
+        .match_waiting (match_waiting),
+        .match_record  (match_record_data),
+        .match_lost    (match_lost),
+        .match_take    (match_take),
         .fail_count    (fail_count),
         .published     (fail_published),
         .sram_clk      (sram_clk),

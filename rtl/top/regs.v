@@ -22,7 +22,7 @@ module regs #(
 
     // RUN CONTROL
     input  wire [2:0]        run_state,
-    input  wire [6:0]        abort_cause,
+    input  wire [7:0]        abort_cause,
     input  wire              ref_good,
     input  wire [2:0]        lock_status,
     input  wire              trig_early_seen,
@@ -34,6 +34,7 @@ module regs #(
     // CONFIGURATION
     output reg  [12*21-1:0]  start_addr,
     output reg  [32*5-1:0]   pin_priority,
+    output reg  [15:0]       match_delay,
 
     // OTHER DOMAINS
     input  wire              core_clk,
@@ -106,8 +107,11 @@ module regs #(
     wire is_failcnt  = aligned && host_addr[9:7] == 3'b011;
     wire is_error    = aligned && word == 8'h05;
     wire is_late     = aligned && word == 8'h06;
-    wire is_config   = is_start || is_priority;
-    wire value_bad   = is_start ? host_wdata[31:21] != 11'd0 : host_wdata[31:5] != 27'd0;
+    wire is_delay    = aligned && word == 8'h0A;
+    wire is_config   = is_start || is_priority || is_delay;
+    wire value_bad   = is_start ? host_wdata[31:21] != 11'd0 :
+                       is_delay ? host_wdata[31:16] != 16'd0 || host_wdata[15:6] == 10'd0 :
+                                  host_wdata[31:5] != 27'd0;
 
     // START_ADDR read back
     wire [11:0] start_hit;
@@ -143,11 +147,12 @@ module regs #(
             case (word)
                 8'h00:   read_value = 32'h504D5301;
                 8'h02:   read_value = {23'd0, refused, trig_early_seen, lock_status, ref_good, run_state};
-                8'h03:   read_value = {25'd0, abort_cause};
+                8'h03:   read_value = {24'd0, abort_cause};
                 8'h04:   read_value = START_LATENCY;
                 8'h07:   read_value = prefetch_parity;
                 8'h08:   read_value = {15'd0, fail_overflow, 6'd0, fail_held};
                 8'h09:   read_value = fail_dropped;
+                8'h0A:   read_value = {16'd0, match_delay};
                 default: known = 1'b0;
             endcase
     end
@@ -258,6 +263,7 @@ module regs #(
         if (ctl_rst) begin
             start_addr <= {12*21{1'b0}};
             pin_priority <= {32*5{1'b0}};
+            match_delay <= 16'd112;
             refused    <= 1'b0;
         end else begin
             for (entry = 0; entry < 12; entry = entry + 1)
@@ -266,6 +272,8 @@ module regs #(
             for (entry = 0; entry < 32; entry = entry + 1)
                 if (config_write && is_priority && index == entry[4:0])
                     pin_priority[5*entry +: 5] <= host_wdata[4:0];
+            if (config_write && is_delay)
+                match_delay <= host_wdata[15:0];
 
             if (refuse_now)
                 refused <= 1'b1;

@@ -15,7 +15,7 @@ module run_control #(
     input  wire              lock_c,
     input  wire [2:0]        domain_reset_seen,
     output reg  [2:0]        run_state,
-    output reg  [6:0]        abort_cause,
+    output reg  [7:0]        abort_cause,
     output reg               abort_net,
     output wire              arm_allowed,
     output wire [2:0]        lock_status,
@@ -28,6 +28,7 @@ module run_control #(
     input  wire [11:0]       exp_done,
     input  wire [11:0]       exp_program_error,
     input  wire [11:0]       exp_parity_error,
+    input  wire [11:0]       exp_match_timeout,
     input  wire [12*21-1:0]  exp_error_addr,
     input  wire [3:0]        tree_active,
     input  wire [3:0]        group_active,
@@ -47,6 +48,8 @@ module run_control #(
     input  wire              trig_sample,    // trigger input I/O register
     input  wire [3:0]        late,
     input  wire [4*5-1:0]    group_late_pin,
+    input  wire              match_late,     // a match request came after its tick
+    input  wire [4:0]        match_late_pin,
     input  wire [3:0]        group_drained,
     input  wire              fail_published,
     output reg               pin_arm,
@@ -97,6 +100,7 @@ module run_control #(
     reg  core_finished;
     reg  core_program;
     reg  core_parity;
+    reg  core_match;
     reg  error_held;
 
     sync_bits #(.WIDTH(1)) core_sync (
@@ -124,6 +128,7 @@ module run_control #(
     reg [11:0]      done_seen;
     reg [11:0]      program_seen;
     reg [11:0]      parity_seen;
+    reg [11:0]      match_seen;
     reg [12*21-1:0] error_addr_seen;
     reg [3:0]       tree_seen;
     reg [3:0]       group_seen;
@@ -135,6 +140,7 @@ module run_control #(
             done_seen       <= 12'd0;
             program_seen    <= 12'd0;
             parity_seen     <= 12'd0;
+            match_seen      <= 12'd0;
             error_addr_seen <= {12*21{1'b0}};
             tree_seen       <= 4'd0;
             group_seen      <= 4'd0;
@@ -145,6 +151,7 @@ module run_control #(
             done_seen       <= exp_done;
             program_seen    <= exp_program_error;
             parity_seen     <= exp_parity_error;
+            match_seen      <= exp_match_timeout;
             error_addr_seen <= exp_error_addr;
             tree_seen       <= tree_active;
             group_seen      <= group_active;
@@ -185,7 +192,7 @@ module run_control #(
 
     // Lowest-numbered expander with an error, its address picked by a one-hot
     // AND-OR
-    wire [11:0] error_any = (program_seen | parity_seen) & {12{~arm_last}};
+    wire [11:0] error_any = (program_seen | parity_seen | match_seen) & {12{~arm_last}};
     wire [11:0] error_first;
     wire [20:0] error_addr;
     reg  [3:0]  error_index;
@@ -225,6 +232,7 @@ module run_control #(
             core_finished <= 1'b0;
             core_program  <= 1'b0;
             core_parity   <= 1'b0;
+            core_match    <= 1'b0;
             error_held    <= 1'b0;
             error_info    <= 32'd0;
         end else begin
@@ -241,6 +249,7 @@ module run_control #(
             core_finished <= core_live & idle_full & (&done_seen);
             core_program  <= core_live & ~arm_last & (|program_seen);
             core_parity   <= core_live & ~arm_last & (|parity_seen);
+            core_match    <= core_live & ~arm_last & (|match_seen);
 
             if (core_arm) begin
                 error_held <= 1'b0;
@@ -298,9 +307,10 @@ module run_control #(
     wire launch      = trig_valid & pin_ready_sync;
 
     // The groups sit at the die edges, so their flags are registered here
-    // before any logic
-    reg [3:0]     late_in;
-    reg [4*5-1:0] late_pin_in;
+    // before any logic. The match unit's late request comes last among
+    // late flags of one cycle.
+    reg [4:0]     late_in;
+    reg [5*5-1:0] late_pin_in;
     reg [3:0]     drained_in;
     reg           published_in;
     reg [4:0]     first_late_pin;
@@ -308,7 +318,7 @@ module run_control #(
 
     always @(*) begin
         first_late_pin = 5'd0;
-        for (lane = 3; lane >= 0; lane = lane - 1)
+        for (lane = 4; lane >= 0; lane = lane - 1)
             if (late_in[lane])
                 first_late_pin = late_pin_in[5*lane +: 5];
     end
@@ -326,15 +336,15 @@ module run_control #(
             start_chain <= {(START_DELAY+1){1'b0}};
             pin_running <= 1'b0;
             pin_ready   <= 1'b0;
-            late_in      <= 4'd0;
-            late_pin_in  <= 20'd0;
+            late_in      <= 5'd0;
+            late_pin_in  <= 25'd0;
             drained_in   <= 4'd0;
             published_in <= 1'b0;
             pin_drained  <= 1'b0;
             pin_done     <= 1'b0;
         end else begin
-            late_in      <= late;
-            late_pin_in  <= group_late_pin;
+            late_in      <= {match_late, late};
+            late_pin_in  <= {match_late_pin, group_late_pin};
             drained_in   <= group_drained;
             published_in <= fail_published;
 
@@ -429,6 +439,7 @@ module run_control #(
     wire       core_ready_ctl;
     wire       core_program_ctl;
     wire       core_parity_ctl;
+    wire       core_match_ctl;
     wire       pin_echo;
     wire       started_ctl;
     wire       pin_done_ctl;
@@ -442,15 +453,15 @@ module run_control #(
         else
             late_flag <= started & |late_in;
 
-    sync_bits #(.WIDTH(13)) ctl_sync (
+    sync_bits #(.WIDTH(14)) ctl_sync (
         .clk      (ctl_clk),
         .rst      (ctl_por_rst),
         .async_in ({lock_c, lock_b, lock_a,
-                    core_run_q, core_ready, core_program, core_parity,
+                    core_run_q, core_ready, core_program, core_parity, core_match,
                     pin_run_q, started, pin_done, late_flag, trig_early,
                     sram_run_q}),
         .sync_out ({lock_sync,
-                    core_echo, core_ready_ctl, core_program_ctl, core_parity_ctl,
+                    core_echo, core_ready_ctl, core_program_ctl, core_parity_ctl, core_match_ctl,
                     pin_echo, started_ctl, pin_done_ctl, late_ctl, trig_early_seen,
                     sram_echo})
     );
@@ -464,7 +475,8 @@ module run_control #(
     wire any_echo   = core_echo | pin_echo | sram_echo;
 
     // Domain flags are ignored while arming, as they may still show the last run
-    wire [6:0] causes = {~&lock_sync,
+    wire [7:0] causes = {~arming & core_match_ctl,
+                         ~&lock_sync,
                          (|domain_reset_seen) | ctl_reset,
                          ~arming & core_program_ctl,
                          ~arming & core_parity_ctl,
@@ -478,7 +490,7 @@ module run_control #(
     always @(posedge ctl_clk or posedge ctl_por_rst)
         if (ctl_por_rst) begin
             run_state    <= IDLE;
-            abort_cause  <= 7'd0;
+            abort_cause  <= 8'd0;
             abort_net    <= 1'b1;
             run_active   <= 1'b0;
             arming       <= 1'b0;
@@ -495,14 +507,14 @@ module run_control #(
                 arming      <= 1'b0;
             end else if (abort_cmd) begin
                 run_state   <= ABORTED;
-                abort_cause <= ((run_state == ABORTED) ? abort_cause : 7'd0) | 7'd1;
+                abort_cause <= ((run_state == ABORTED) ? abort_cause : 8'd0) | 8'd1;
                 abort_net   <= 1'b1;
             end else if (ctl_reset && !in_run) begin
                 run_state   <= IDLE;
-                abort_cause <= 7'd0;
+                abort_cause <= 8'd0;
             end else if (arm_cmd && arm_allowed) begin
                 run_state   <= ARMED;
-                abort_cause <= 7'd0;
+                abort_cause <= 8'd0;
                 abort_net   <= 1'b0;
                 arming      <= 1'b1;
                 arm_wait    <= 3'd0;

@@ -90,6 +90,9 @@ module tb_top_control;
     reg  [11:0]      exp_done          = 12'h000;
     reg  [11:0]      exp_program_error = 12'h000;
     reg  [11:0]      exp_parity_error  = 12'h000;
+    reg  [11:0]      exp_match_timeout = 12'h000;
+    reg              match_late        = 1'b0;
+    reg  [4:0]       match_late_pin    = 5'd0;
     reg  [12*21-1:0] exp_error_addr    = {12*21{1'b0}};
     reg  [3:0]       tree_active       = 4'h0;
     reg  [3:0]       group_active      = 4'h0;
@@ -115,7 +118,7 @@ module tb_top_control;
     wire        arm_cmd;
     wire        abort_cmd;
     wire [2:0]  run_state;
-    wire [6:0]  abort_cause;
+    wire [7:0]  abort_cause;
     wire        abort_net;
     wire        arm_allowed;
     wire [2:0]  lock_status;
@@ -168,6 +171,7 @@ module tb_top_control;
         .exp_done          (exp_done),
         .exp_program_error (exp_program_error),
         .exp_parity_error  (exp_parity_error),
+        .exp_match_timeout (exp_match_timeout),
         .exp_error_addr    (exp_error_addr),
         .tree_active       (tree_active),
         .group_active      (group_active),
@@ -185,6 +189,8 @@ module tb_top_control;
         .trig_sample       (trig_sample),
         .late              (late),
         .group_late_pin    (group_late_pin),
+        .match_late        (match_late),
+        .match_late_pin    (match_late_pin),
         .group_drained     (group_drained),
         .fail_published    (fail_published),
         .pin_arm           (pin_arm),
@@ -273,6 +279,7 @@ module tb_top_control;
 
     wire [12*21-1:0] start_addr;
     wire [32*5-1:0]  pin_priority;
+    wire [15:0]      match_delay;
 
     regs u_regs (
         .ctl_clk         (ctl_clk),
@@ -301,6 +308,7 @@ module tb_top_control;
         .soft_reset      (soft_reset),
         .start_addr      (start_addr),
         .pin_priority    (pin_priority),
+        .match_delay     (match_delay),
         .core_clk        (core_clk),
         .core_rst        (core_rst),
         .conflicts       (conflicts),
@@ -644,6 +652,24 @@ module tb_top_control;
         expect_read(12'h01C, 32'hFFFFFFFF, 32'd77, "PREFETCH_PARITY");
         expect_read(12'h020, 32'hFFFFFFFF, 32'h3, "FAIL_STATUS");
         expect_read(12'h024, 32'hFFFFFFFF, 32'd9, "FAIL_DROPPED");
+
+        // MATCH_DELAY
+        expect_read(12'h028, 32'hFFFFFFFF, 32'd112, "MATCH_DELAY after a ctl_clk reset");
+        check(match_delay == 16'd112, "match_delay output 112 after a ctl_clk reset");
+        write_register(12'h028, 32'd63);
+        check(read_status == 3'd4, "MATCH_DELAY below 64 refused as a bad value");
+        write_register(12'h028, 32'h00010040);
+        check(read_status == 3'd4, "MATCH_DELAY bit 16 refused as a bad value");
+        write_register(12'h028, 32'h80000070);
+        check(read_status == 3'd4, "MATCH_DELAY bit 31 refused as a bad value");
+        expect_read(12'h028, 32'hFFFFFFFF, 32'd112, "bad values left MATCH_DELAY");
+        expect_read(12'h008, 32'h100, 32'h000, "bad MATCH_DELAY left the refused flag clear");
+        write_register(12'h028, 32'd64);
+        check(read_status == 3'd0 && match_delay == 16'd64, "MATCH_DELAY of 64 accepted");
+        write_register(12'h028, 32'hFFFF);
+        check(read_status == 3'd0 && match_delay == 16'hFFFF, "MATCH_DELAY of 65535 accepted");
+        expect_read(12'h028, 32'hFFFFFFFF, 32'hFFFF, "MATCH_DELAY read back");
+        write_register(12'h028, 32'd200);
         read_register(12'h070);
         check(read_status == 3'd3, "unmapped register refused as bad");
 
@@ -700,6 +726,11 @@ module tb_top_control;
         check(read_status == 3'd1, "configuration write refused while armed");
         write_register(12'h0A0, 32'h40);
         check(read_status == 3'd4, "value checked ahead of the run state");
+        write_register(12'h028, 32'd90);
+        check(read_status == 3'd1, "MATCH_DELAY write refused while armed");
+        write_register(12'h028, 32'd10);
+        check(read_status == 3'd4, "MATCH_DELAY value checked ahead of the run state");
+        expect_read(12'h028, 32'hFFFFFFFF, 32'd200, "refused writes left MATCH_DELAY");
         expect_read(12'h04C, 32'hFFFFFFFF, 32'h001234, "refused write left START_ADDR");
         write_register(12'h004, 32'h1);
         check(read_status == 3'd1, "arm refused while armed");
@@ -779,6 +810,31 @@ module tb_top_control;
         expect_read(12'h018, 32'h1F, 32'd19, "LATE_PIN");
         late[2] = 1'b0;
 
+        // LATE MATCH REQUEST
+        // A group's late pin in the same cycle wins, so the match unit's
+        // pin is kept only when it comes first.
+        run_to_start(4.0);
+        match_late_pin = 5'd21;
+        match_late = 1'b1;
+        @(posedge pin_clk);
+        @(posedge pin_clk);
+        group_late_pin[5*1 +: 5] = 5'd9;
+        late[1] = 1'b1;
+        wait_state(3'd5);
+        expect_read(12'h00C, 32'hFF, 32'h04, "late match request cause");
+        expect_read(12'h018, 32'h1F, 32'd21, "LATE_PIN of the match request, first late wins");
+        match_late = 1'b0;
+        late[1] = 1'b0;
+
+        // MATCH TIMEOUT
+        run_to_start(4.0);
+        exp_error_addr[21*6 +: 21] = 21'h01234;
+        exp_match_timeout[6] = 1'b1;
+        wait_state(3'd5);
+        expect_read(12'h00C, 32'hFF, 32'h80, "match timeout cause");
+        expect_read(12'h014, 32'hFFFFFFFF, 32'h06001234, "ERROR_INFO of the match timeout");
+        exp_match_timeout[6] = 1'b0;
+
         // PIN DOMAIN RESET DURING A RUN
         run_to_start(4.0);
         write_register(12'h004, 32'h200);
@@ -793,6 +849,7 @@ module tb_top_control;
         wait_state(3'd5);
         expect_read(12'h00C, 32'h7F, 32'h20, "ctl reset cause");
         expect_read(12'h04C, 32'hFFFFFFFF, 32'h0, "ctl reset returned START_ADDR to default");
+        expect_read(12'h028, 32'hFFFFFFFF, 32'd112, "ctl reset returned MATCH_DELAY to 112");
 
         // REFERENCE LOSS
         run_to_start(4.0);
