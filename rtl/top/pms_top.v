@@ -788,8 +788,11 @@ module pms_top #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     // MATCH UNIT
+    wire [110:0] tick_levels;
     wire         match_waiting;
-    wire [143:0] match_record_data;
+    wire         match_fresh;
+    wire [13:0]  match_fields;
+    wire [110:0] match_stored;
     wire         match_take;
     wire         match_lost;
 
@@ -810,8 +813,11 @@ module pms_top #(
         .match_hit      (match_hit),
         .late           (match_late),
         .late_pin       (match_late_pin),
+        .tick_levels    (tick_levels),
         .record_waiting (match_waiting),
-        .record_data    (match_record_data),
+        .record_fresh   (match_fresh),
+        .record_fields  (match_fields),
+        .record_stored  (match_stored),
         .record_take    (match_take),
         .records_lost   (match_lost)
     );
@@ -827,8 +833,11 @@ module pms_top #(
         .strobe_fail   (strobe_fail),
         .strobe_high   (strobe_high),
         .strobe_low    (strobe_low),
+        .tick_levels   (tick_levels),
         .match_waiting (match_waiting),
-        .match_record  (match_record_data),
+        .match_fresh   (match_fresh),
+        .match_fields  (match_fields),
+        .match_stored  (match_stored),
         .match_lost    (match_lost),
         .match_take    (match_take),
         .fail_count    (fail_count),

@@ -21,8 +21,11 @@ module tb_fail_logger;
     reg  [31:0]  strobe_high = 32'd0;
     reg  [31:0]  strobe_low = 32'd0;
     wire [511:0] fail_count;
+    wire [110:0] tick_levels;
     reg          match_waiting = 1'b0;
-    reg  [143:0] match_record = 144'd0;
+    reg          match_fresh = 1'b0;
+    reg  [13:0]  match_fields = 14'd0;
+    reg  [110:0] match_stored = 111'd0;
     reg          match_lost = 1'b0;
     wire         match_take;
     reg          sram_rst = 1'b1;
@@ -47,8 +50,11 @@ module tb_fail_logger;
         .strobe_fail  (strobe_fail),
         .strobe_high  (strobe_high),
         .strobe_low   (strobe_low),
+        .tick_levels  (tick_levels),
         .match_waiting (match_waiting),
-        .match_record (match_record),
+        .match_fresh  (match_fresh),
+        .match_fields (match_fields),
+        .match_stored (match_stored),
         .match_lost   (match_lost),
         .match_take   (match_take),
         .fail_count   (fail_count),

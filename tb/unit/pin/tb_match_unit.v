@@ -32,8 +32,11 @@ module tb_match_unit;
     wire [11:0]  match_hit;
     wire         late;
     wire [4:0]   late_pin;
+    wire [110:0] tick_levels;
     wire         record_waiting;
-    wire [143:0] record_data;
+    wire         record_fresh;
+    wire [13:0]  record_fields;
+    wire [110:0] record_stored;
     wire         record_take;
     wire         records_lost;
 
@@ -64,8 +67,11 @@ module tb_match_unit;
         .match_hit      (match_hit),
         .late           (late),
         .late_pin       (late_pin),
+        .tick_levels    (tick_levels),
         .record_waiting (record_waiting),
-        .record_data    (record_data),
+        .record_fresh   (record_fresh),
+        .record_fields  (record_fields),
+        .record_stored  (record_stored),
         .record_take    (record_take),
         .records_lost   (records_lost)
     );
@@ -80,8 +86,11 @@ module tb_match_unit;
         .strobe_fail   (strobe_fail),
         .strobe_high   (strobe_high),
         .strobe_low    (strobe_low),
+        .tick_levels   (tick_levels),
         .match_waiting (record_waiting),
-        .match_record  (record_data),
+        .match_fresh   (record_fresh),
+        .match_fields  (record_fields),
+        .match_stored  (record_stored),
         .match_lost    (records_lost),
         .match_take    (record_take),
         .fail_count    (fail_count),
@@ -560,15 +569,16 @@ module tb_match_unit;
 
         // LATE REQUEST
         // Taken three edges after the toggle, a request is compared when its
-        // tick lies after the one shown in its first cycle and late otherwise.
+        // tick lies after the one shown in its second cycle and late
+        // otherwise.
         $display("phase: late");
-        request_at_edge(6, -2, 2'd2, 16'h0300, 1'b0);
+        request_at_edge(6, -1, 2'd2, 16'h0300, 1'b0);
         wait_answers;
         if (late) begin
             fail_late = fail_late + 1;
             report("late", "request just in time flagged late");
         end
-        request_at_edge(8, -3, 2'd3, 16'h0C30, 1'b1);        // lowest compared pin is 24 + 2
+        request_at_edge(8, -2, 2'd3, 16'h0C30, 1'b1);        // lowest compared pin is 24 + 2
         wait_pin(20);
         if (!late || late_pin != 5'd26) begin
             fail_late = fail_late + 1;
