@@ -84,7 +84,10 @@ engine's logic. The top-level control testbench compares every copy with
    * - ``pin_clk``
      - Formatters and pin time return to idle, every drive enable is
        released. During a run the abort net is asserted first. The fail
-       buffer, its pointers and counts are kept.
+       buffer, its pointers and counts are kept. The match unit's slots and
+       its queue of match-timeout records are emptied and its late flag
+       cleared, while its answer toggles and held results keep their
+       values.
    * - ``sram_clk``
      - The SRAM controller and host port return to idle, with every host port
        stage emptied, and rings deliver nothing until the next redirect.
@@ -93,8 +96,8 @@ engine's logic. The top-level control testbench compares every copy with
        and frames already committed in the receive buffer are handled again
        in it. The PHY reset and the host addresses are kept.
    * - ``ctl_clk``
-     - Registers return to their defaults. During a run the abort net is
-       asserted first.
+     - Registers return to their defaults, ``MATCH_DELAY`` to 112. During a
+       run the abort net is asserted first.
    * - ``rx_clk``
      - Only the frame not yet committed is discarded and counted as an error.
 
@@ -104,14 +107,25 @@ and the run state leaves aborted only on the next arm. The fail buffer and
 its counts are cleared only on arm, so a reset of either of its sides never
 loses a committed record without counting it.
 
+The match toggles are never reset. Each receiving side, the match unit on
+``pin_clk`` and the expander on ``core_clk``, keeps the last toggle value it
+has seen and takes it again from its synchronizer during its own reset and
+at arm, so a reset of one side makes neither a request nor a result. A
+request that the expander sends while the pin side is in reset is lost, and
+the run has then already aborted on the reset. The match-timeout records
+still queued at a pin reset are dropped without being counted, like the
+ticks in the fail logger's capture stages, because the abort of the same
+reset freezes the logger's write side.
+
 The abort net
 -------------
 
 The abort net is the OR of registered abort requests from every domain. It
 clears the drive enable output registers asynchronously and stays asserted
 until the next arm. Its sources are a host abort, a reference loss, a PLL
-unlock, a late event, a parity error in an executed word, a program error,
-and a reset of the core, pin, sram or ctl domain during a run. Because the
+unlock, a late event or a late match request, a parity error in an
+executed word, a program error, a match timeout with abort on timeout, and a
+reset of the core, pin, sram or ctl domain during a run. Because the
 reference monitor and the abort register run on ``ctl_clk`` from the local
 oscillator, a reference loss releases every drive enable even when
 ``pin_clk`` has stopped.

@@ -149,7 +149,7 @@ Top level
      - 8.0
      - one receiving period, which the done argument below needs
    * - ``core_run_q``, ``core_ready``, ``core_program``,
-       ``core_parity``
+       ``core_parity``, ``core_match``
      - core
      - ``u_run_control.core_*``
      - ctl
@@ -299,9 +299,10 @@ Top level
      - 8.0
      - one receiving period, so the orderings of Host engine, Run state
        hold with their margin of more than 1 us
-   * - ``start_addr``, ``pin_priority``
+   * - ``start_addr``, ``pin_priority``, ``match_delay``
      - ctl
-     - ``u_regs.start_addr``, ``u_regs.pin_priority``
+     - ``u_regs.start_addr``, ``u_regs.pin_priority``,
+       ``u_regs.match_delay``
      - core
      - pair
      - quasi-static
@@ -587,6 +588,43 @@ engine).
      - untimed
      - a record is read only after the snapshot that covers it has
        crossed
+   * - match request toggles
+     - core
+     - expander ``match_request``
+     - pin
+     - ``u_match_unit.request_sync.meta``
+     - level
+     - 8.0
+     - one receiving period
+   * - match request fields
+     - core
+     - expander ``match_tick``, ``match_group``, ``match_codes``,
+       ``match_record``
+     - pin
+     - ``u_match_unit.tick``, ``u_match_unit.group``,
+       ``u_match_unit.codes``, ``u_match_unit.record``
+     - handshake
+     - 8.0
+     - held from the toggle until the answer and taken when the
+       synchronized toggle changes
+   * - ``match_answer`` toggles
+     - pin
+     - ``u_match_unit.match_answer``
+     - core
+     - any
+     - level
+     - 8.0
+     - the tightest bound of the pair, inside one receiving period. The
+       first stage is the expander's synchronizer.
+   * - ``match_hit``
+     - pin
+     - ``u_match_unit.match_hit``
+     - core
+     - any
+     - handshake
+     - 8.0
+     - held from the answer toggle until the next request and taken after
+       the synchronized toggle changes
    * - MAC ``commit_request``
      - rx
      - ``u_mac_rx.commit_request``
@@ -742,6 +780,18 @@ table (``syn/crossings_selftest/crossings.rst``).
 
 Results
 -------
+
+The match unit's four rows have not yet been through a routed run of the
+whole design, whose expanders get their match ports on another branch. At
+83ebf6d ``syn/ooc_match.sh`` checks them, with the fail logger's rows, on
+the out-of-context harness of the match unit (Pin path, Match unit size and
+timing). On seeds 1 and 2 every row passes, with 12 request synchronizer
+stages, 612 request field registers, and 12 answer and 12 hit endpoints
+named. The worst arrivals are 2.04 and 1.84 ns for the request fields and
+1.38 and 1.29 ns for the answer toggles. Copies of the rows with the
+request fields' bound at 1.0 ns, the request synchronizer renamed or the
+answer rows left out fail on both seeds, as bound missed, not found and an
+unlisted ``pin`` to ``core`` pair.
 
 Out of context the largest routed delays were 1.96 ns (core to sram) and
 1.20 ns (sram to core) in the pattern memory, and 2.55 ns (core to pin),

@@ -333,7 +333,9 @@ has no strobe record and no earlier match-timeout record, and two of them
 for one tick are taken in expander order. Match-timeout records therefore
 keep their order by ``S`` but can follow strobe records of later ticks. A
 record that finds the buffer full is dropped like a strobe record, counted in
-``FAIL_DROPPED``, and stops logging.
+``FAIL_DROPPED``, and stops logging. So is a match-timeout record whose
+expander still has an earlier one waiting for its slot, because the pin side
+keeps one waiting record per expander.
 
 Case files
 ----------

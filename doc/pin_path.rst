@@ -330,8 +330,14 @@ Fail logger
 The logger registers the 32 strobe results with pin time and forms the
 record (Data formats, Fail record) one cycle later, with the time taken as
 ``pin_time - RESULT_LAG``. A record is written for every tick with a failing
-strobe. The 32 fail counters count every failing strobe and saturate at
-65535.
+strobe, and its bit 47 is 0, so the time is kept modulo 2^47. The 32 fail
+counters count every failing strobe and saturate at 65535.
+
+A tick without a failing strobe gives its slot to the oldest match-timeout
+record that the match unit has queued (Match unit). The record enters the
+same record stage as a strobe record, so it is stored, or dropped and
+counted when there is no room or logging has stopped, exactly like one. It
+never reaches the fail counters, which take only the strobe results.
 
 The 512 x 144 buffer takes four block RAMs. The write side decides one cycle
 ahead whether there is room, exactly for its own writes and one cycle late
@@ -386,13 +392,133 @@ before an ``sram_clk`` reset still delivers its record.
 ``published`` tells run control that every record stored so far has been
 handed to the read side. It is set when a snapshot is acknowledged that was
 taken after the last record was stored or dropped, and it is low while a
-failing strobe is in the two capture stages or a clear is pending. After
+failing strobe is in the two capture stages, a match-timeout record is
+queued or a clear is pending. After
 the last failing strobe of a run it rises within two snapshot round trips,
 about 165 ns.
 
 The two capture stages are reset by ``pin_rst``, so a pin reset drops at most
 the two ticks in flight. Those ticks are not committed records and are not
 counted.
+
+Match unit
+----------
+
+``match_unit`` answers the match compares of the twelve expanders (Later
+release, Match request and result). It sits beside the fail logger and
+takes the levels of each tick from the same ``strobe_high`` and
+``strobe_low`` outputs of the pin groups, so a compare and a strobe at one
+tick always see the same levels.
+
+Each expander has one slot with the tick (bits 31:0 of ``S_j``), the group,
+the codes and the record flag. The expander's request toggle passes a
+two-flop ``sync_bits`` without reset, and ``request_seen`` follows the
+synchronized toggle on every edge. In the cycle in which the two differ the
+slot loads the expander's held fields, at least one cycle after the toggle
+was first sampled. The expander holds the fields from its toggle until the
+answer, and it has at most one compare pending, so the slot is free when the
+toggle changes.
+
+The strobe outputs show the levels of tick ``now_tick``, which is
+``pin_time - RESULT_LAG``. Each slot tests ``tick <= now_tick`` as the sign
+of the signed 32-bit difference, the formatter's late test, on its own carry
+chain and registers it as ``behind``. Both ends of the chain are registers:
+``now_low`` is pin time registered two ticks ahead, so the test is exact
+while pin time runs. While pin time stands, before start and after an
+abort, it is one tick early, and no slot then holds a tick that it could
+meet. ``behind`` serves for both tests:
+
+* In its second cycle in the slot, the first in which ``behind`` belongs to
+  it, a request with ``behind`` set is late, because the strobe outputs
+  already show its tick or a later one. The slot empties without an answer,
+  and ``late`` rises. One cycle later ``late_pin`` takes the lowest compared
+  pin ``8g + k`` of the lowest late expander from the emptied slot, whose
+  fields stay until its next request. Both are kept until ``pin_arm``.
+* Otherwise the slot compares in the cycle in which ``behind`` turns on,
+  which is the cycle whose strobe outputs show its tick.
+
+A request is therefore compared when the first synchronizer stage takes
+its toggle no later than the edge at which pin time becomes ``S_j + 2``,
+four edges before the strobe outputs show the tick, and it is late one edge
+after that. The testbench checks both sides of this boundary. Note that
+Interface, Match waits calls a request late as soon as pin time has passed
+``S_j``. The unit still compares a request that arrives at pin time
+``S_j + 1`` or ``S_j + 2``, because a late test against pin time itself
+would take a second carry chain in every slot.
+
+A pin matches when a strobe with its code would pass (Data formats,
+Comparator result), and a pin with code 0 always matches. At the edge after
+the compare the slot empties, ``match_answer`` toggles and ``match_hit``
+takes the result, which it holds until the next compare of that expander.
+Every slot compares on its own, so all compares of one tick answer at the
+same edge, whatever their groups.
+
+.. list-table:: Edges of a compare at tick ``S``, from the timebase's start edge ``e``
+   :header-rows: 1
+
+   * - Edge
+     - What happens
+   * - ``e + 4 + S``
+     - the input I/O register samples the comparators for ``S``
+   * - ``e + 5 + S``
+     - the fabric register in front of the groups presents the sample
+   * - ``e + 6 + S``
+     - ``strobe_high`` and ``strobe_low`` hold the levels of ``S``, and the
+       slot compares in the cycle after this edge
+   * - ``e + 7 + S``
+     - ``match_answer`` toggles and ``match_hit`` holds the result
+
+The pin side's share of the round trip is therefore three ``pin_clk`` cycles
+from the comparator sample of ``S`` to the answer toggle leaving the unit.
+The expander's synchronizer and the request's way from the expander come on
+top of it.
+
+Match-timeout records
+~~~~~~~~~~~~~~~~~~~~~
+
+A compare that misses with the record flag set keeps the missed pins and the
+group in its expander's record register. In the next cycle the fail
+logger's capture stage holds the same tick, and the set of expanders that
+missed there (``arrived``) is the newest entry of a tick queue of sixteen
+entries in LUT RAM. At the end of that cycle it is written into the RAM with
+the tick's levels and 47-bit time, which the logger hands over from its
+capture stage (``tick_levels``), less a record that the logger has taken
+from it at once. The logger takes the members of the oldest entry in
+expander order, one per tick without a failing strobe, so a record of tick
+``S`` can take the slot of ``S`` itself, which gives the placement of Data
+formats, Fail record. The members left in the oldest entry are a register
+(``remaining``), and the lowest one is picked by a tree of pairs, so the
+logger's take meets registers only. A record of the newest entry shares its
+levels and time with the tick in the capture stage, and an older one brings
+them from the RAM (``record_stored``).
+
+The RAM is written on every edge at the entry after the last, and the write
+pointer counts that entry one edge later, so no result of the cycle reaches
+a write enable. Each expander holds at most one queued record, so at most
+twelve entries are in use and the entry after the last is always free. A
+record whose expander still has an earlier one queued in the cycle of its
+compare is lost. That needs failing strobes on every tick for a whole match
+delay, and the lost record sets the overflow flag and counts in
+``FAIL_DROPPED`` like a record that finds the buffer full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect on the match unit
+   * - ``pin_rst``
+     - slots and tick queue empty, ``late`` and ``late_pin`` cleared. The
+       toggles, ``request_seen`` and ``match_hit`` have no reset.
+   * - ``pin_arm``
+     - slots and tick queue empty, ``late`` and ``late_pin`` cleared
+   * - ``pin_abort``
+     - slots and tick queue empty while it is high, and no request is taken
+
+A request toggle that changes during any of these is taken as seen and makes
+no compare, and the toggle after it is taken normally, also in the first
+cycle after a reset ends. A reset or an abort drops the queued records
+without counting them, as the logger's capture stages drop their ticks,
+because the logger's write side is frozen by the abort that comes with it.
 
 Ports
 -----
@@ -521,6 +647,24 @@ Ports
      - in
      - 32 each
      - from the four groups
+   * - ``tick_levels``
+     - out
+     - 111
+     - levels and time of the tick in the capture stage, to the match unit
+   * - ``match_waiting``, ``match_fresh``, ``match_fields``,
+       ``match_stored``
+     - in
+     - 1, 1, 14, 111
+     - the match unit's oldest queued match-timeout record
+   * - ``match_take``
+     - out
+     - 1
+     - the record goes into the slot of the tick in the capture stage, which
+       has no failing strobe
+   * - ``match_lost``
+     - in
+     - 1
+     - a match-timeout record was lost, counted like a dropped record
    * - ``fail_count``
      - out
      - 32 x 16
@@ -550,6 +694,68 @@ Ports
      - 1, 32, 1
      - overflow flag, dropped records, and the write side has frozen after
        an abort
+
+``match_unit #(RESULT_LAG = 6)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``pin_clk``, ``pin_rst``, ``pin_arm``, ``pin_abort``
+     - in
+     - 1 each
+     - pin domain
+   * - ``pin_time``
+     - in
+     - 48
+     - the fail logger's pin time, bits 31:0 used
+   * - ``strobe_high``, ``strobe_low``
+     - in
+     - 32 each
+     - from the four groups, as the fail logger takes them
+   * - ``match_request``
+     - in
+     - 12
+     - request toggles of the expanders, core domain
+   * - ``match_tick``, ``match_group``, ``match_codes``, ``match_record``
+     - in
+     - 12 x 32, 12 x 2, 12 x 16, 12
+     - held fields of each expander's request, core domain
+   * - ``match_answer``, ``match_hit``
+     - out
+     - 12, 12
+     - answer toggles and held results, from registers without reset
+   * - ``late``, ``late_pin``
+     - out
+     - 1, 5
+     - a request came after its tick, and its lowest compared pin, kept until
+       ``pin_arm``
+   * - ``tick_levels``
+     - in
+     - 111
+     - levels low and high and time of the tick in the logger's capture
+       stage
+   * - ``record_waiting``, ``record_fresh``
+     - out
+     - 1, 1
+     - a match-timeout record is queued, and it belongs to the tick in the
+       logger's capture stage
+   * - ``record_fields``, ``record_stored``
+     - out
+     - 14, 111
+     - its missed pins, group and expander, and the levels and time of an
+       older tick
+   * - ``record_take``
+     - in
+     - 1
+     - the fail logger takes the record at this edge
+   * - ``records_lost``
+     - out
+     - 1
+     - a record was lost because its expander had one queued
 
 Clock crossings
 ---------------
@@ -597,6 +803,23 @@ Clock crossings
      - pin
      - ``sync_bits``, raised five core cycles after the last FIFO write
      - skew below 8 ns
+   * - match request toggles, 12
+     - core
+     - pin
+     - ``sync_bits`` without reset
+     - 8 ns
+   * - match request fields (tick, group, codes, record flag)
+     - core
+     - pin
+     - held by the expander from its toggle until the answer, loaded after
+       the synchronized toggle changes
+     - 8 ns
+   * - ``match_answer`` toggles and ``match_hit``
+     - pin
+     - core
+     - the expander's synchronizer on the toggle, the hit held until its
+       next request
+     - 11.1 ns
 
 The largest routed delays between the domains, over the three seeds of the
 out-of-context run at commit 8601fcb, are 2.57 ns from core to pin, 2.84 ns
@@ -814,10 +1037,87 @@ Earlier versions tried fabric copy stages after the RAM instead of its
 output register. They cost 31 LUT4 and 72 FF per pin and gained nothing,
 because the placer kept the route from the RAM as long as before.
 
+Match unit size and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``syn/ooc_match.sh`` synthesizes the match unit alone and the fail logger as
+it is and at 12d587a (release 1.0), then places and routes both in a harness
+(``syn/ooc_match_wrap.v``) with twelve expander stand-ins on ``core_clk``,
+against the targets of the pin path. The figures are from 83ebf6d, with
+logic cells counted as in Later release, Budget by unit (LUT4, two per
+CCU2C, four per TRELLIS_DPR16X4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Logic cells
+     - FF
+   * - ``match_unit``
+     - 1,307
+     - 220
+     - 31
+     - 1,871
+     - 952
+   * - ``fail_logger``, added to 12d587a
+     - 161
+     - 0
+     - 0
+     - 161
+     - 0
+   * - together, against the budget of 700 logic cells and 800 FF
+     - 1,468
+     - 220
+     - 31
+     - 2,032
+     - 952
+
+The unit misses its budget by 1,332 logic cells and 152 FF. The slots alone
+take 612 FF for their fields, and each slot needs a 32-bit carry chain for
+the due and late tests (32 cells) and a compare of eight pins behind a
+four-way group select (64 LUT4), so twelve slots come to about 1,150 cells
+before any queue. The record registers (132 FF), the tick queue (124
+cells), the late pin (159 LUT4) and the 144-bit record select in the
+logger make up most of the rest. A unit inside the budget would have to
+share the compare between slots, and then a tick with several compares
+answers over several cycles and its records miss the placement of Data
+formats, Fail record. We have not built such a unit.
+
+.. list-table:: ``syn/ooc_match.sh`` at 83ebf6d, MHz
+   :header-rows: 1
+
+   * - Seed
+     - ``core_clk`` (120)
+     - ``pin_clk`` (167)
+     - ``sram_clk`` (167)
+   * - 1
+     - 316.9
+     - 129.9
+     - 170.5
+   * - 2
+     - 364.0
+     - 134.5
+     - 153.2
+
+``pin_clk`` misses the 167 MHz target on both seeds and meets the 125 MHz
+clock. The limit is the compare itself, from the strobe outputs through the
+group select and the reduction of eight pins to the record flags (7.7 ns on
+seed 1). In the whole design the strobe outputs come from the groups at the
+die edges, so this path will be longer there. ``sram_clk`` on seed 2 is the
+logger's own read path. The script also checks the match unit's and the
+logger's rows of Clock crossings on each seed's report, and fails copies of
+them with the request fields' bound at 1.0 ns, the request synchronizer
+renamed and the answer rows left out. On both seeds the rows pass, with the
+request fields at 2.04 ns and the answer toggles at 1.38 ns on seed 1, and
+each of the three copies fails.
+
 Verification
 ------------
 
-``tb/unit/pin/run.sh`` runs the three unit testbenches in Icarus, with the
+``tb/unit/pin/run.sh`` runs the four unit testbenches in Icarus, with the
 block RAM model of ``tb/prims`` standing in for the DP16KD, and
 ``tb/unit/pin/faults.py`` plants each fault of ``tb/unit/pin/faults.txt`` in
 a copy of the RTL and counts it as caught when its testbench fails. It names
@@ -855,7 +1155,22 @@ it catches 30 of 30.
        freeze on abort with ``counts_final``, arm, pin and sram reset alone
        with no record lost and an access in the first cycle after,
        saturation of a fail counter, ``published`` only while the read side
-       holds the write pointer, and high after the last failing tick
+       holds the write pointer, and high after the last failing tick, and
+       bit 47 of strobe records at 0 across the wrap of the time's bit 47
+   * - ``tb_match_unit``
+     - the match unit with a real fail logger and twelve expander stand-ins
+       on ``core_clk``: five compares at one tick over three groups, a
+       compare and a failing strobe on one pin at one tick, a request on
+       each side of the late boundary with its lowest compared pin and the
+       first late pin kept, three timeouts at one tick between strobe
+       records, 400 rounds of random compares with 40% failing ticks, arm
+       and abort emptying slots and queue, a pin reset in mid-wait with a
+       toggle during it and one reaching the unit in the first cycle after
+       it, and a record lost while its expander has one queued. Every
+       answer toggle is checked for its hit and its edge, ``match_hit`` for
+       staying put between toggles, every record against a placement model,
+       the fail counters against the failing strobes alone, and
+       ``published`` against queued records
 
 .. list-table::
    :header-rows: 1
@@ -877,8 +1192,18 @@ it catches 30 of 30.
        drops ``~sram_rst`` from the read issue fails the ``record`` check
        instead, because ``rewind`` already blocks a read in reset unless
        ``read_confirm`` is high in the same cycle.
+   * - ``tb_match_unit`` at 83ebf6d, seeds 1, 2 and 3
+     - pass, with 1,596 to 1,636 answers and 785 to 823 match-timeout
+       records among 11,529 to 11,772 records read back, and the answer
+       three edges after the comparator sample
+   * - planted faults of the match unit and the logger's record path at
+       83ebf6d, run alone
+     - 14 of 15 caught. The row that masks ``arrive`` during ``pin_rst`` is
+       equivalent, because ``valid`` is held in reset and the fields it
+       loads are never used. The 16 rows of the fail logger, rerun on the
+       new logger, are all caught.
    * - lint, ``verilator --lint-only -Wall``
-     - clean for the three units
+     - clean for the four units
    * - top-level regression and control testbench at 6e1069c
      - 36 of 36 runs pass, and the control testbench passes
 

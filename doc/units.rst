@@ -57,6 +57,9 @@ Hierarchy
    * - ``fail_logger``
      - pin, sram
      - fail record buffer (512 x 144)
+   * - ``match_unit``
+     - pin
+     - one match slot per expander, queue of match-timeout records
 
 Library modules in rtl/lib: ``sdp_ram`` (simple dual-port RAM with a
 registered read, one or two clocks), ``sdp_ram_outreg`` (512 x 36 EBR with
@@ -365,9 +368,48 @@ Fail logger
 -----------
 
 ``fail_logger`` takes the strobe results of all 32 pins and writes one record
-for every tick with a failing strobe (Data formats, Fail record). The buffer,
+for every tick with a failing strobe, and the match unit's match-timeout
+records in ticks without one (Data formats, Fail record). The buffer,
 its pointers, the overflow flag and the dropped-record count are outside both
 the ``pin_clk`` and the ``sram_clk`` resets and are cleared only on arm.
+
+Match unit
+----------
+
+``match_unit`` sits beside the fail logger on ``pin_clk`` and answers the
+expanders' match compares from the strobe outputs of the pin groups (Pin
+path, Match unit). Its expander side is one set of the ports of Later
+release, Match request and result per expander, in flattened buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``match_request``
+     - in
+     - 12
+     - request toggles, core domain, synchronized in the unit
+   * - ``match_tick``, ``match_group``, ``match_codes``, ``match_record``
+     - in
+     - 12 x 32, 12 x 2, 12 x 16, 12
+     - held request fields, core domain
+   * - ``match_answer``, ``match_hit``
+     - out
+     - 12, 12
+     - answer toggles and held results, pin domain registers
+   * - ``late``, ``late_pin``
+     - out
+     - 1, 5
+     - a request came after its tick, to run control
+   * - ``tick_levels``, ``record_waiting``, ``record_fresh``,
+       ``record_fields``, ``record_stored``, ``record_take``,
+       ``records_lost``
+     - 
+     - 111, 1, 1, 14, 111, 1, 1
+     - match-timeout records to the fail logger (Pin path, Ports)
 
 Top-level ports
 ---------------
@@ -448,9 +490,11 @@ Register map
 Registers are 32 bits wide in the ``ctl_clk`` domain, at byte addresses.
 Configuration registers (marked C) refuse writes while a run is armed, ready
 or running, and a refused write leaves them unchanged and sets the refused
-flag in ``STATUS``. A write with a bit set above the field is refused as a
-bad value whatever the run state, and leaves both the register and the flag
-as they were.
+flag in ``STATUS``. A write with a bit set above the field, or a
+``MATCH_DELAY`` below 64, is refused as a bad value whatever the run state,
+and leaves both the register and the flag as they were. ``match_delay``
+goes from the register to every expander as ``start_addr`` does, as a
+quasi-static value that the expanders take at arm.
 
 The register block also drives ``run_busy`` to the host engine, high while
 the run state is armed, ready or running. It is a register on ``ctl_clk``,
@@ -587,8 +631,9 @@ engine and carries it to the register block or the pattern memory.
        (an arm outside a run without a good reference and locked PLLs, with
        ``STATUS`` bit 8 set), 3 bad (an unmapped or misaligned register, a
        read of ``CONTROL``, a write to a read-only register, or space 2 or
-       3), 4 bad value (a write of ``START_ADDR`` or ``PRIORITY`` with a bit
-       set above its field)
+       3), 4 bad value (a write of ``START_ADDR``, ``PRIORITY`` or
+       ``MATCH_DELAY`` with a bit set above its field, or of ``MATCH_DELAY``
+       below 64)
 
 The source sends a command as a one-cycle pulse of ``cmd_valid``, and the
 other fields are read only in that cycle. It sends one only while its own
@@ -626,6 +671,11 @@ handshake only after the reset. ``tb/unit/top/plant.py`` plants the faults
 of ``faults.txt`` beside it. At commit ffb7678 all three are caught: a
 ``cmd_ready`` that rises one edge after the response, fields taken one
 cycle after the pulse, and a register request that does not wait for
-``ctl_clk``. The host link case ``domain_resets`` cannot show that wait,
+``ctl_clk``. The testbench also checks ``MATCH_DELAY`` (112 after a
+``ctl_clk`` reset, BAD_VALUE below 64 and above bit 15, RUN_ACTIVE while
+armed and BAD_VALUE ahead of it), abort cause 7 with ``ERROR_INFO``, and a
+late match request in ``LATE_PIN``. The five rows added for them at b4bfa82
+(reset value, the limit of 64, the configuration check, cause 7 and the
+match unit's late pin) are all caught. The host link case ``domain_resets`` cannot show that wait,
 because its request reaches ``host_port`` about 1.8 us after resets of 80 to
 113 ns have ended.
