@@ -430,10 +430,11 @@ meet. ``behind`` serves for both tests:
 
 * In its second cycle in the slot, the first in which ``behind`` belongs to
   it, a request with ``behind`` set is late, because the strobe outputs
-  already show its tick or a later one. The slot empties without an answer,
-  and ``late`` rises. One cycle later ``late_pin`` takes the lowest compared
-  pin ``8g + k`` of the lowest late expander from the emptied slot, whose
-  fields stay until its next request. Both are kept until ``pin_arm``.
+  already show its tick or a later one. The slot empties without an answer.
+  One cycle later ``late`` rises, and ``late_pin`` takes the lowest
+  compared pin ``8g + k`` of the lowest late expander from the emptied slot,
+  whose fields stay until its next request. Both are kept until
+  ``pin_arm``.
 * Otherwise the slot compares in the cycle in which ``behind`` turns on,
   which is the cycle whose strobe outputs show its tick.
 

@@ -64,13 +64,13 @@ module match_unit #(
 
     // PIN TIME OF THE STROBE OUTPUTS
     // The strobe outputs show the levels of tick now_tick, which is pin time
-    // less RESULT_LAG. Each slot tests
-    // tick <= now_tick on its own carry chain and registers the result as
-    // behind, so both ends of the chain are registers: now_low is pin time
-    // registered two ticks ahead of now_tick, and tick + ~now_low is tick -
-    // now_tick - 2 of the next cycle. The test is exact while pin time runs.
-    // While it stands, before start and after an abort, it lies one tick
-    // early, and no slot then holds a tick that it could meet.
+    // less RESULT_LAG. Each slot tests tick <= now_tick on its own carry
+    // chain and registers the result as behind, so both ends of the chain
+    // are registers: now_low is pin time registered two ticks ahead of
+    // now_tick, and tick + ~now_low is tick - now_tick - 2 of the next cycle.
+    // The test is exact while pin time runs. While it stands, before start
+    // and after an abort, it lies one tick early, and no slot then holds a
+    // tick that it could meet.
     always @(posedge pin_clk)
         now_low <= pin_time[31:0] - RESULT_LAG[31:0] + 32'd2;
 
