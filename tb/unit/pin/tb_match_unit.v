@@ -168,6 +168,7 @@ module tb_match_unit;
     integer      queue_head = 0;
     integer      queue_tail = 0;
     integer      lost_count = 0;
+    integer      deepest = 0;
     reg          modelling = 1'b1;
 
     function [7:0] missed_pins;
@@ -247,6 +248,9 @@ module tb_match_unit;
                         end
                     end
                 end
+
+            if (queue_tail - queue_head > deepest)
+                deepest = queue_tail - queue_head;
 
             // the slot of this tick
             if (modelling && fail_value != 32'd0) begin
@@ -738,6 +742,37 @@ module tb_match_unit;
         state[2] = 3'd0;
         state[3] = 3'd0;
         modelling = 1'b1;
+
+        // A FULL TICK QUEUE ACROSS THE WRAP OF THE TICK
+        // Failing strobes on every tick hold twelve timeouts at twelve ticks
+        // in the queue, and the compares run across the 32-bit wrap of the
+        // tick, whose records keep bit 32 of the time.
+        $display("phase: full queue");
+        arm_and_start;
+        jump_time = 48'h0_FFFF_FF00;
+        jump = 1'b1;
+        wait_pin(4);
+        fail_percent = 100;
+        base = pin_time + 48'd80;
+        for (e = 0; e < 12; e = e + 1)
+            request(e, base[31:0] + e * 3, e % 4, 16'h0001 << (2 * (e % 8)), 1'b1);
+        for (e = 0; e < 12; e = e + 1)
+            fix_tick(base + e * 3, 32'h0, 32'h0, 32'h1);
+        wait_answers;
+        wait_pin(20);
+        if (deepest < 12) begin
+            fail_record = fail_record + 1;
+            if (failures < 40)
+                $display("  queue reached %0d records, want 12", deepest);
+            report("record", "the tick queue did not fill to twelve entries");
+        end
+        fail_percent = 0;
+        drain_records;
+        if (pin_time[32] != 1'b1 || match_records < 12) begin
+            fail_record = fail_record + 1;
+            report("record", "records across the tick wrap missing");
+        end
+        $display("  deepest queue %0d records", deepest);
 
         // RECORD LOST WHILE ITS EXPANDER HAS ONE QUEUED
         // Strobe fails on every tick hold the queue, and expander 4 times
