@@ -1167,7 +1167,9 @@ it catches 30 of 30.
        records, 400 rounds of random compares with 40% failing ticks, arm
        and abort emptying slots and queue, a pin reset in mid-wait with a
        toggle during it and one reaching the unit in the first cycle after
-       it, and a record lost while its expander has one queued. Every
+       it, twelve timeouts at twelve ticks held in the queue by failing
+       strobes across the 32-bit wrap of the tick, and a record lost while
+       its expander has one queued. Every
        answer toggle is checked for its hit and its edge, ``match_hit`` for
        staying put between toggles, every record against a placement model,
        the fail counters against the failing strobes alone, and
@@ -1193,16 +1195,22 @@ it catches 30 of 30.
        drops ``~sram_rst`` from the read issue fails the ``record`` check
        instead, because ``rewind`` already blocks a read in reset unless
        ``read_confirm`` is high in the same cycle.
-   * - ``tb_match_unit`` at 83ebf6d, seeds 1, 2 and 3
-     - pass, with 1,596 to 1,636 answers and 785 to 823 match-timeout
-       records among 11,529 to 11,772 records read back, and the answer
-       three edges after the comparator sample
+   * - ``tb_match_unit`` at 888b5c3, seeds 1, 2 and 3
+     - pass, with 1,608 to 1,648 answers and 797 to 835 match-timeout
+       records among 11,683 to 11,926 records read back, the queue at
+       twelve records, and the answer three edges after the comparator
+       sample
    * - planted faults of the match unit and the logger's record path at
-       83ebf6d, run alone
-     - 14 of 15 caught. The row that masks ``arrive`` during ``pin_rst`` is
+       83ebf6d, run alone, and the row added at 888b5c3
+     - 15 of 16 caught. The row that masks ``arrive`` during ``pin_rst`` is
        equivalent, because ``valid`` is held in reset and the fields it
        loads are never used. The 16 rows of the fail logger, rerun on the
        new logger, are all caught.
+   * - top-level cases ``smoke``, ``fails_overflow`` and ``fails_overflow``
+       with a pin reset, in Icarus at 83ebf6d, with a copy of the expander
+       whose match ports are tied off
+     - pass. The expander's match ports come from another branch, so no
+       top-level case has run a compare yet.
    * - lint, ``verilator --lint-only -Wall``
      - clean for the four units
    * - top-level regression and control testbench at 6e1069c
