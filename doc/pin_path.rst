@@ -1125,7 +1125,10 @@ a copy of the RTL and counts it as caught when its testbench fails. It names
 the failing check, and says so when that is another check than the row's
 (row 21, the read request gated by the ``sram_clk`` reset, fails the record
 check, because the reset also blocks reads through the rewind). At 00fd1ec
-it catches 30 of 30.
+it catches 30 of 30. At e7e41f8 the list has 52 rows and a full run
+catches 51, every one by its named check except the match unit's clear
+row, which the answer check catches. The miss is the match unit's
+equivalent reset row described below.
 
 .. list-table::
    :header-rows: 1
