@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top-level regression: every case in tests/cases plus the sweep, drift, jitter, reset and reference-loss runs.
+# Top-level regression: every case in tests/cases plus the sweep, drift, jitter, reset, abort and reference-loss runs.
 set -u
 cd "$(dirname "$0")/../.."
 out=build/tb/regress
@@ -9,9 +9,11 @@ mkdir -p "$out"
 runs=(
     "full_rate --sweep"
     "smoke --sweep"
+    "fu1_long_poll"
 )
 for case in tests/cases/*/case.pms; do
-    runs+=("$(basename "$(dirname "$case")")")
+    name=$(basename "$(dirname "$case")")
+    [ "$name" = fu1_long_poll ] || runs+=("$name")
 done
 runs+=(
     "full_rate --drift --stall"
@@ -31,6 +33,15 @@ runs+=(
     "fails_overflow --refloss --refloss-mode mid"
     "fails_overflow --refloss --refloss-mode half"
     "full_rate --refloss"
+    "match_full_rate --stall"
+    "match_full_rate --drift --stall"
+    "match_wait_disrupt --reset core"
+    "match_wait_disrupt --reset pin"
+    "match_wait_disrupt --reset sram"
+    "match_wait_disrupt --reset ctl"
+    "match_wait_disrupt --reset rx"
+    "match_wait_disrupt --abort"
+    "match_wait_disrupt --refloss"
 )
 if [ "${1:-}" = --list ]; then
     printf '%s\n' "${runs[@]}"

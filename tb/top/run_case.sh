@@ -8,7 +8,7 @@ export PYTHONPATH=$root/model
 if [ $# -lt 1 ]; then
     echo "usage: $0 NAME [--drift] [--stall] [--early] [--trigger NS] [--sweep]" >&2
     echo "       [--reset core|pin|sram|ctl|rx[@TICK|@after]] [--refloss[@TICK]]" >&2
-    echo "       [--refloss-mode low|high|mid|half] [--jitter PS] [--icarus|--netlist]" >&2
+    echo "       [--refloss-mode low|high|mid|half] [--abort[@TICK]] [--jitter PS] [--icarus|--netlist]" >&2
     exit 2
 fi
 name=$1
@@ -43,6 +43,12 @@ while [ $# -gt 0 ]; do
                 plusargs+=(+refloss_tick=${1#*@})
             fi
             suffix+=.refloss ;;
+        --abort|--abort@*)
+            plusargs+=(+host_abort)
+            if [ "$1" != --abort ]; then
+                plusargs+=(+host_abort_tick=${1#*@})
+            fi
+            suffix+=.abort ;;
         --refloss-mode) shift; plusargs+=(+refloss_mode=$1); suffix+=.$1 ;;
         --jitter) shift; plusargs+=(+jitter_ps=$1); suffix+=.jitter$1 ;;
         --icarus) simulator=icarus; suffix+=.icarus ;;

@@ -108,6 +108,8 @@ module tb_top;
     reg     reset_after_run;
     reg     refloss_enabled;
     integer refloss_tick;
+    reg     abort_enabled;
+    integer abort_tick;
     reg [8*8-1:0] refloss_mode;
     realtime      loss_time;
     integer timeout_us;
@@ -1002,7 +1004,8 @@ module tb_top;
         begin
             needed = 0;
             for (index = 0; index < expect_fail_count; index = index + 1)
-                if ($signed({16'd0, expect_fail[index][47:0]}) < disruption_tick - 64)
+                // Bit 47 marks a match-timeout record, whose bits 46:0 are its tick
+                if ($signed({17'd0, expect_fail[index][46:0]}) < disruption_tick - 64)
                     needed = index + 1;
             for (index = 0; index < fail_record_count; index = index + 1)
                 if (index >= expect_fail_count || fail_record[index] !== expect_fail[index]) begin
@@ -1063,21 +1066,23 @@ module tb_top;
 
             $sformat(file_path, "%0s/observed_status.txt", case_dir);
             out_file = $fopen(file_path, "w");
-            if (abort_cause[6:0] == 7'd0)
+            if (abort_cause[7:0] == 8'd0)
                 abort_name = "none";
-            else if (abort_cause[6:0] == 7'b0000100)
+            else if (abort_cause[7:0] == 8'b00000100)
                 abort_name = "late";
-            else if (abort_cause[6:0] == 7'b0001000)
+            else if (abort_cause[7:0] == 8'b00001000)
                 abort_name = "parity";
-            else if (abort_cause[6:0] == 7'b0010000)
+            else if (abort_cause[7:0] == 8'b00010000)
                 abort_name = "program";
+            else if (abort_cause[7:0] == 8'b10000000)
+                abort_name = "match_timeout";
             else
-                $sformat(abort_name, "cause_%0h", abort_cause[6:0]);
+                $sformat(abort_name, "cause_%0h", abort_cause[7:0]);
             $fdisplay(out_file, "abort %0s", abort_name);
             for (write_pin = 0; write_pin < 32; write_pin = write_pin + 1)
                 if (conflicts[write_pin] != 16'd0)
                     $fdisplay(out_file, "conflicts %0h %0h", write_pin, conflicts[write_pin]);
-            if (abort_cause[3] || abort_cause[4]) begin
+            if (abort_cause[3] || abort_cause[4] || abort_cause[7]) begin
                 $fdisplay(out_file, "error_addr %0h", error_info[20:0]);
                 $fdisplay(out_file, "error_expander %0h", error_info[27:24]);
             end
@@ -1258,6 +1263,59 @@ module tb_top;
             ref_half = 1'b0;
             wait_clocks_good;
             clock_watch = 1'b1;
+        end
+    endtask
+
+    // HOST ABORT
+    // The release is timed from the start of the register request in
+    // host_port, because the frame itself takes about 700 ns to reach it.
+    realtime abort_request_time;
+    reg      abort_request_watch;
+
+    initial begin
+        abort_request_time = 0.0;
+        abort_request_watch = 1'b0;
+    end
+
+`ifndef TB_NETLIST
+    always @(posedge `TB_HOST_PORT.reg_req)
+        if (abort_request_watch) begin
+            abort_request_time = $realtime;
+            abort_request_watch = 1'b0;
+        end
+`endif
+
+    task host_abort;
+        begin
+            step = "host abort";
+            enables_before = ch_enable;
+            disruption_tick = pattern_tick(grid_index);
+            if (enables_before == 32'd0)
+                fail("no drive enable set at the host abort, the release check would prove nothing");
+            $display("host abort at tick %0d with %0d drive enables set", disruption_tick, ones(enables_before));
+            abort_request_time = $realtime;
+            abort_request_watch = 1'b1;
+            release_time = $realtime;
+            release_watch = 1'b1;
+            reg_write(REG_CONTROL, 32'h2);
+            if (ch_enable !== 32'd0)
+                fail("drive enables still set when the abort write was answered");
+            if (release_watch) begin
+                release_watch = 1'b0;
+                fail("drive enables not released after a host abort");
+            end else begin
+                $display("drive enables released %0.1f ns after the abort request reached the host port (limit %0.0f ns)",
+                         release_time - abort_request_time, ENABLE_LIMIT_NS);
+                if (release_time - abort_request_time > ENABLE_LIMIT_NS)
+                    fail("drive enables released later than 1 us after the abort request");
+            end
+            read_status;
+            if (run_state != STATE_ABORTED)
+                fail("a host abort did not abort the run");
+            reg_read(REG_ABORT_CAUSE);
+            if (!reg_value[0])
+                fail("ABORT_CAUSE does not show the host abort");
+            $display("after abort: run state %0d, abort cause %h", run_state, reg_value);
         end
     endtask
 
@@ -1673,6 +1731,9 @@ module tb_top;
             reset_after_run = 1'b1;
         refloss_tick = run_ticks / 2;
         if ($value$plusargs("refloss_tick=%d", refloss_tick)) ;
+        abort_enabled = $test$plusargs("host_abort");
+        abort_tick = run_ticks / 2;
+        if ($value$plusargs("host_abort_tick=%d", abort_tick)) ;
 
         // POWER-UP
         step = "power-up";
@@ -1718,8 +1779,16 @@ module tb_top;
                 drain_fails;
                 check_fail_prefix(disruption_tick);
                 arm_and_start(1'b0);
+            end else if (abort_enabled) begin
+                wait_tick(abort_tick);
+                while (ch_enable === 32'd0 && pattern_tick(grid_index) < run_ticks)
+                    @(grid_edge);
+                host_abort;
+                drain_fails;
+                check_fail_prefix(disruption_tick);
+                arm_and_start(1'b0);
             end
-        end else if (reset_domain != DOMAIN_NONE || refloss_enabled) begin
+        end else if (reset_domain != DOMAIN_NONE || refloss_enabled || abort_enabled) begin
             fail("the run never started, so the disruption was not tested");
         end
 
