@@ -14,7 +14,7 @@ BIT   := build/bit
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
 	--placer static --router router1 --threads 3
 
-.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling check-constraints mutation test-top-long rate coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
+.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling check-constraints mutation test-top-long rate rate-match coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
 .DELETE_ON_ERROR:
 
@@ -260,12 +260,14 @@ test-netlist: $(NETLIST_DIR)/pms_top.v
 # Outside CI. The case has 360,000 words, so it is generated into the build
 # folder and written into the SRAM model by backdoor. The simulator is the
 # one that run_case.sh uses, and the run must finish within 90 minutes.
+# rate-match runs the variant with match polls in its own folder.
 RATE := build/rate
+RATE_CASE := rate_long
 
 rate:
 	mkdir -p $(RATE)
-	python3 tests/cases/rate_long/generate.py $(RATE)/rate_long
-	PYTHONPATH=model python3 -m pms.case build $(RATE)/rate_long -o $(RATE)/run --strict
+	python3 tests/cases/$(RATE_CASE)/generate.py $(RATE)/$(RATE_CASE)
+	PYTHONPATH=model python3 -m pms.case build $(RATE)/$(RATE_CASE) -o $(RATE)/run --strict
 	$(MAKE) -s -f tb/top/Makefile verilator
 	@rm -f $(RATE)/run/observed_*.txt $(RATE)/run/tb_result.txt; \
 	start=$$(date +%s); \
@@ -277,6 +279,9 @@ rate:
 	test $$status -eq 0 && test "$$(cat $(RATE)/run/tb_result.txt)" = pass || status=1; \
 	PYTHONPATH=model python3 -m pms.case compare $(RATE)/run || status=1; \
 	exit $$status
+
+rate-match:
+	$(MAKE) rate RATE=build/rate_match RATE_CASE=rate_match
 
 # RELEASE SIGN-OFF
 # Every release check, from an empty build folder. Synthesis runs first, then
