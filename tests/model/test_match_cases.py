@@ -120,10 +120,10 @@ def test_retries(built):
 
 def test_failing_compares_not_logged(built):
     records = fails(built, "fu1_failing_compares")
-    assert [(time, mask) for time, mask, _, _ in records] == [(10000, 1 << 20), (10112, 1 << 20)]
+    assert [(time, mask) for time, mask, _, _ in records] == [(1000, 1 << 20), (1112, 1 << 20)]
     assert all(low >> 20 & 1 and not high >> 20 & 1 for _, _, high, low in records)
     assert status(built, "fu1_failing_compares") == ["abort none", "fail_count 14 2"]
-    assert pin_edges(built, "fu1_failing_compares", 21) == [(10336, 21, 1, 1), (10346, 21, 0, 1)]
+    assert pin_edges(built, "fu1_failing_compares", 21) == [(1336, 21, 1, 1), (1346, 21, 0, 1)]
 
 
 def test_long_poll_leaves_fail_buffer(built):
@@ -151,25 +151,26 @@ def test_timeout_record_slots(built):
 
 def test_timeout_abort(built):
     assert status(built, "fu2_timeout_abort") == ["abort match_timeout", "error_addr 2", "error_expander 4"]
-    assert sorted(edges(built, "fu2_timeout_abort")) == [(0, 3, 1, 1), (324, 9, 1, 1)]
+    assert sorted(edges(built, "fu2_timeout_abort")) == [(0, 3, 1, 1), (274, 9, 1, 1), (284, 9, 0, 1),
+                                                         (300, 3, 0, 1)]
     assert fails(built, "fu2_timeout_abort") == []
 
 
 def test_vector_on_resume(built):
-    resumed = [edge for edge in edges(built, "fu3_vector32") if edge[0] == 321]
+    resumed = [edge for edge in edges(built, "fu3_vector32") if edge[0] == 325]
     assert sorted(edge[1] for edge in resumed) == list(range(32))
-    released = [edge for edge in edges(built, "fu3_vector32") if edge[0] == 521]
+    released = [edge for edge in edges(built, "fu3_vector32") if edge[0] == 525]
     assert len(released) == 32 and all(edge[2] == 0 for edge in released)
 
 
 def test_burst_after_resume(built):
-    assert sorted({edge[0] for edge in edges(built, "fu3_burst")}) == [353, 399, 499]
+    assert sorted({edge[0] for edge in edges(built, "fu3_burst")}) == [357, 403, 503]
     assert fails(built, "fu3_burst") == []
 
 
 def test_later_compare(built):
-    assert pin_edges(built, "fu3_later_compare", 21) == [(656, 21, 1, 0), (659, 21, 1, 1), (699, 21, 1, 0),
-                                                         (709, 21, 0, 0)]
+    assert pin_edges(built, "fu3_later_compare", 21) == [(674, 21, 1, 0), (677, 21, 1, 1), (717, 21, 1, 0),
+                                                         (727, 21, 0, 0)]
     assert fails(built, "fu3_later_compare") == []
 
 
