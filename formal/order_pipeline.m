@@ -9,9 +9,11 @@ const
   PIN_DEPTH : 3;
   ALMOST_FULL : PIN_DEPTH - 2;      -- level at which the root stops feeding the fan-out
   MATCH_R : 2;
-  ROUND_TRIP : 1;                   -- pin ticks from a strobe to its result in core_clk
+  ROUND_TRIP : 1;                   -- pin ticks from the compare at S to its result in core_clk
+  MATCH_LIMIT : 1;                  -- retries after the first compare
   CURSOR_GUARANTEE : false;         -- planted fault: G taken from the decode cursor
   MATCH_PUBLISH_STROBE_TIME : false;  -- planted fault: G = S during a match wait
+  RESULT_TO_LOWER : false;          -- planted fault: every result goes to expander 0
   GUARANTEE_WITHOUT_OUTPUT : false; -- planted fault: node guarantee ignores its output register
   BACK_TO_BACK : false;             -- next word may arrive while the write stage is busy
 
@@ -34,7 +36,13 @@ type
     decoded : 0..EVENTS;
     last : tick_t;                  -- time of the last decoded event
     waiting : boolean;
-    strobe_at : tick_t;             -- S of the match being waited on
+    match_at : tick_t;              -- S of the pending compare
+    retries : 0..MATCH_LIMIT;       -- compares left after the pending one
+    requested : boolean;            -- pin side: slot holds a request
+    request_tick : tick_t;
+    answered : boolean;             -- pin side: result on its way to the core
+    answer_tick : tick_t;
+    hit : boolean;
     fetched : fetched_t;
     start : tick_t;                 -- start time carried by the command at the write stage
     staged : 0..2;
@@ -126,9 +134,25 @@ begin
   case STROBE_VECTOR:
     return x.decoded + 1 <= events_of(e) & at + 1 <= LAST_TICK & arg = 0;
   case MATCH:
-    return x.decoded + 1 <= events_of(e) & at + MATCH_R <= LAST_TICK & arg = 0;
+    return x.decoded + 1 <= events_of(e) & at + (MATCH_LIMIT + 1) * MATCH_R <= LAST_TICK & arg = 0;
   end;
   return false;
+end;
+
+-- A compare makes no event. The request reaches the pin side's slot at once,
+-- which stands for a crossing shorter than the path of G to the watermark.
+procedure request(var x : expander_t; at : tick_t);
+begin
+  assert at >= pin_time "compare request after pin time has passed its tick";
+  assert !x.requested & !x.answered "second compare while one is pending";
+  x.match_at := at;
+  x.requested := true;
+  x.request_tick := at;
+  if MATCH_PUBLISH_STROBE_TIME then
+    x.cursor := at;
+  else
+    x.cursor := at + MATCH_R;
+  end;
 end;
 
 procedure decode(var x : expander_t);
@@ -158,23 +182,22 @@ begin
     x.decoded := x.decoded + 1;
     x.cursor := f.at + f.arg;
   case MATCH:
-    x.stage[0] := f.at;
-    x.staged := 1;
-    x.last := f.at;
+    -- No event, but later commands are still checked against the last one
+    if x.decoded = 0 then
+      x.last := f.at;
+    elsif x.last < f.at then
+      x.last := f.at;
+    end;
     x.decoded := x.decoded + 1;
     x.waiting := true;
-    x.strobe_at := f.at;
-    if MATCH_PUBLISH_STROBE_TIME then
-      x.cursor := f.at;
-    else
-      x.cursor := f.at + MATCH_R;
-    end;
+    x.retries := MATCH_LIMIT;
+    request(x, f.at);
   case FINISH:
     x.ended := true;
     undefine x.cursor;
     undefine x.last;
   end;
-  if f.command != FINISH then x.start := f.at; end;
+  if f.command != FINISH & f.command != MATCH then x.start := f.at; end;
 end;
 
 -- ORACLE
@@ -359,15 +382,25 @@ begin
     end;
   end;
 
-  -- Match result returns once pin time has passed S plus the round trip
+  -- Match result reaches the expander once pin time has passed S plus the
+  -- round trip. A miss with retries left compares again at S + R.
   for s : side_t do
-    if c.expander[s].waiting then
-      if pin_time > c.expander[s].strobe_at + ROUND_TRIP then
-        c.expander[s].waiting := false;
-        if MATCH_PUBLISH_STROBE_TIME then
-          c.expander[s].cursor := c.expander[s].strobe_at + MATCH_R;
+    if c.expander[s].answered then
+      if pin_time > c.expander[s].answer_tick + ROUND_TRIP then
+        assert c.expander[s].waiting "match result for an expander that is not waiting";
+        assert c.expander[s].answer_tick = c.expander[s].match_at "match result of another compare";
+        c.expander[s].answered := false;
+        undefine c.expander[s].answer_tick;
+        if c.expander[s].hit | c.expander[s].retries = 0 then
+          c.expander[s].waiting := false;
+          c.expander[s].cursor := c.expander[s].match_at + MATCH_R;
+          undefine c.expander[s].match_at;
+          undefine c.expander[s].retries;
+        else
+          c.expander[s].retries := c.expander[s].retries - 1;
+          request(c.expander[s], c.expander[s].match_at + MATCH_R);
         end;
-        undefine c.expander[s].strobe_at;
+        undefine c.expander[s].hit;
       end;
     end;
   end;
@@ -409,6 +442,11 @@ begin
          & !core.hold_full & core.pin_count = 0;
 end;
 
+function slot_at(e : side_t; t : tick_t) : boolean;
+begin
+  return core.expander[e].requested & core.expander[e].request_tick = t;
+end;
+
 -- Pin time passes a tick only once the core side has settled it, so a late
 -- entry shows up as a stopped pin clock instead of an abort
 function pin_open() : boolean;
@@ -426,6 +464,8 @@ startstate "arm"
     core.expander[e].ended := false;
     core.expander[e].decoded := 0;
     core.expander[e].waiting := false;
+    core.expander[e].requested := false;
+    core.expander[e].answered := false;
     core.expander[e].fetched.ready := false;
     core.expander[e].staged := 0;
     core.expander[e].published := 0;
@@ -493,10 +533,28 @@ end;
 
 -- PIN CLOCK
 
+-- The outcome of each compare is free, as from any device under test. A
+-- compare and a strobe of the other expander on the pin at one tick both go
+-- ahead, because the compare never enters the event path.
+ruleset hit0 : boolean; hit1 : boolean do
 rule "pin tick"
-  pin_open()
+  pin_open() & (slot_at(0, pin_time) | !hit0) & (slot_at(1, pin_time) | !hit1)
 ==>
+var target : side_t;
 begin
+  for e : side_t do
+    if core.expander[e].requested then
+      assert core.expander[e].request_tick >= pin_time "compare request passed by pin time";
+    end;
+    if slot_at(e, pin_time) then
+      if RESULT_TO_LOWER then target := 0; else target := e; end;
+      core.expander[target].answered := true;
+      core.expander[target].answer_tick := pin_time;
+      if e = 0 then core.expander[target].hit := hit0; else core.expander[target].hit := hit1; end;
+      core.expander[e].requested := false;
+      undefine core.expander[e].request_tick;
+    end;
+  end;
   if core.pin_count > 0 then
     assert core.pin_fifo[0] >= pin_time "late entry at the formatter";
     if core.pin_fifo[0] = pin_time then
@@ -508,6 +566,7 @@ begin
     end;
   end;
   pin_time := pin_time + 1;
+end;
 end;
 
 rule "finished"

@@ -12,7 +12,7 @@ check() {
     local name=$1 source=$2 deadlock=$3 expect=$4
     local log=$out/$name.log
 
-    if ! rumur --deadlock-detection "$deadlock" --output "$out/$name.c" "$source" > "$log" 2>&1 \
+    if ! rumur --threads "${MODEL_THREADS:-0}" --deadlock-detection "$deadlock" --output "$out/$name.c" "$source" > "$log" 2>&1 \
        || ! cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread >> "$log" 2>&1; then
         echo "FAIL  $name: does not build, see $log"
         status=1
@@ -65,12 +65,16 @@ fault() {
 # back and expander 1 none, so that one tree FIFO fills.
 MIRROR='s/^  LEFT_EVENTS : 2;/  LEFT_EVENTS : 1;/; s/^  RIGHT_EVENTS : 1;/  RIGHT_EVENTS : 2;/'
 FILL='s/^  LEFT_EVENTS : 2;/  LEFT_EVENTS : 4;/; s/^  RIGHT_EVENTS : 1;/  RIGHT_EVENTS : 0;/; s/^  BACK_TO_BACK : false;/  BACK_TO_BACK : true;/'
+# With one retry a match fits only at tick 0. Without retries it may also
+# follow other commands.
+SINGLE='s/^  MATCH_LIMIT : 1;/  MATCH_LIMIT : 0;/'
 
 # MODELS
 check order_messages formal/order_messages.m stuck ""
 check order_pipeline formal/order_pipeline.m stuck ""
 variant order_pipeline_mirror formal/order_pipeline.m stuck "" "$MIRROR"
 variant order_pipeline_fill formal/order_pipeline.m stuck "" "$FILL"
+variant order_pipeline_single formal/order_pipeline.m stuck "" "$SINGLE"
 check host_link formal/host_link.m off ""
 
 # PLANTED FAULTS
@@ -84,6 +88,8 @@ fault pipeline_match_at_strobe formal/order_pipeline.m stuck "deadlock" \
     's/^  MATCH_PUBLISH_STROBE_TIME : false;/  MATCH_PUBLISH_STROBE_TIME : true;/'
 fault pipeline_match_r_round_trip formal/order_pipeline.m stuck "deadlock" \
     's/^  MATCH_R : 2;/  MATCH_R : 1;/'
+fault pipeline_result_to_lower formal/order_pipeline.m stuck "match result|deadlock" \
+    's/^  RESULT_TO_LOWER : false;/  RESULT_TO_LOWER : true;/'
 fault pipeline_guarantee_without_output formal/order_pipeline.m stuck "tick already written|late event at the pin FIFO" \
     's/^  GUARANTEE_WITHOUT_OUTPUT : false;/  GUARANTEE_WITHOUT_OUTPUT : true;/'
 # Three events never hold more than three ticks, so the pin FIFO can only
