@@ -56,9 +56,9 @@ not exist yet says so.
      - high
      - The wait publishes ``S + R`` with ``R`` of at least 64 ticks plus the
        burst allowance of SR-4 (later release).
-     - ``formal/order_pipeline.m`` with the deadlock switched on and off.
-       The top-level test belongs to the later release and does not exist
-       yet.
+     - ``formal/order_pipeline.m`` with the deadlock switched on and off,
+       and ``tests/cases/dr05_match_clock``, written for the later release
+       and not yet run on its RTL.
    * - DR-06
      - The device always loads flash address 0, so an upgrade in a second
        slot is never booted.
@@ -125,14 +125,16 @@ not exist yet says so.
      - high
      - An expander waiting for a match result, with its strobe written and
        ``S + R`` published, counts as quiescent.
-     - later release, no test yet
+     - ``tests/cases/sr3_match_ready`` and ``match_all_waiting``, written for
+       the later release and not yet run on its RTL
    * - SR-4
      - ``R = 64`` covers one event. Eight drives at ``S + 64`` reach their
        pins up to 19 ticks late (later release).
      - high
      - ``R``'s minimum adds the merge time of the largest same-tick group
        burst (16 events, 32 core cycles, 45 ticks), so ``R >= 112``.
-     - later release, no test yet
+     - ``tests/cases/fu3_burst``, written for the later release and not yet
+       run on its RTL
 
 Link change review
 ------------------
@@ -358,8 +360,8 @@ watchdog reboot comes with the upgrade.
      - A match compare is a request beside the event path, sampled on the
        ``pin_clk`` side at ``S`` and returned tagged with the expander that
        asked. It makes no fail record and no count.
-     - field upgrade: top-level cases with failing compares before the match
-       and with a strobe on the match pin at the same tick
+     - field upgrade: ``tests/cases/fu1_failing_compares`` and
+       ``fu1_long_poll``, not yet run on the upgrade's RTL
    * - FU-2
      - A device that never answers makes the expander retry every ``R``
        forever. Every tree waits at its published ``S + R``, done never
@@ -368,8 +370,10 @@ watchdog reboot comes with the upgrade.
      - The match command carries a retry limit, and its outcome at the limit
        is a match-timeout fail record with the run going on, or an abort with
        a cause of its own.
-     - field upgrade: top-level cases for both outcomes, and an abort and a
-       reference loss in mid-wait
+     - field upgrade: ``tests/cases/fu2_timeout_record``,
+       ``fu2_timeout_abort``, and ``match_wait_disrupt`` with each domain
+       reset, a host abort and a reference loss, not yet run on the
+       upgrade's RTL
    * - FU-3
      - ``R`` at 112 ticks covers 16 events at ``S + R``. A 32-pin vector on
        resume reaches group 3 48 to 63 core cycles later, past the 48 ticks
@@ -378,9 +382,9 @@ watchdog reboot comes with the upgrade.
      - The assembler checks every resume point ``S + kR`` up to the retry
        limit and every window after it, counting the resuming expander's own
        events at one per core cycle, and states one minimum.
-     - field upgrade: top-level cases at the minimum with a 32-pin vector, a
-       later burst and a match on a later compare, and the minimum less one
-       refused
+     - field upgrade: ``tests/cases/fu3_vector32``, ``fu3_burst`` and
+       ``fu3_later_compare``, with the minimum less one refused in
+       ``tests/model/test_match_cases.py``, not yet run
    * - FU-4
      - A tenth more logic in each expander takes the design to about 82% of
        the logic cells, near the size that did not finish routing, and the

@@ -95,6 +95,48 @@ Both crossings are listed in Clock crossings. The toggles pass two-flop
 synchronizers, and the held data is bounded by the synchronizer delay of its
 toggle, as for the fail logger's snapshot.
 
+Order model
+-----------
+
+We added the match wait to the cycle-level order model (Protocol models,
+Order at cycle level) at its smallest size: two expanders on one merge node,
+times 0 to 4, ``R`` of 2 ticks, a round trip of one tick and one retry, and a
+second run without retry in which a match may follow the expander's own
+events. A compare makes no event. The expander moves its cursor to
+``S_j + R`` as it takes the ``MATCH`` word, puts its request into its own
+slot on the pin side, and on a miss with a retry left asks again for
+``S_j + R``. The outcome of each compare is free. The model checks order,
+ownership of the results and deadlock with the wait in place.
+
+* The guarantee must read ``S_j + R`` through the wait. With ``S_j``
+  published instead (a planted fault), two expanders that start with a
+  ``MATCH`` at tick 0 hold ``W`` at 0, and the pin clock of the model never
+  passes 0. In the design this is the late event of DR-05.
+* ``R`` must exceed the round trip. With ``R`` equal to it, expander 0 with
+  an edge and a ``MATCH`` at 0 and expander 1 with a ``MATCH`` at 0 both miss,
+  their retries for tick 1 need pin time past 1, and both guarantees of 1
+  stop it there.
+* Results belong to the expander that asked. With every result sent to
+  expander 0 (a planted fault), expander 1's missed compare at 0 reaches
+  expander 0 while it runs an edge at 0 and one at 2, and the model reports a
+  result for an expander that is not waiting.
+* Both expanders may wait at once, and a compare may meet the other
+  expander's strobe on the pin at the same tick. Neither changes the order,
+  and each result returns to its own expander for its own tick.
+
+The model takes the request as reaching the pin side at once. After a miss
+the retry's request must reach the pin side before pin time passes
+``S_j + R``, and the result of ``S_j`` arrives only a round trip after
+``S_j``. The crossing of that request is not in the list of Match delay
+below, and the minimum of ``R`` must cover it as well as the result and the
+refill.
+
+The counterexamples are top-level cases: the wait with ``G = S`` is
+``dr05_match_clock`` and ``match_all_waiting``, the wait with ``R`` at the
+round trip is ``match_retries`` and ``fu3_later_compare``, and the result
+sent to the wrong expander is ``match_all_waiting`` and
+``fu2_timeout_record``, with several compares of one tick.
+
 Match delay
 -----------
 

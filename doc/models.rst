@@ -102,13 +102,19 @@ register. The fan-out takes the output register unless the pin FIFO holds
 cycle in which it was loaded. The holding register compares held ticks with
 the watermark of the second stage.
 
-A match strobes at S, moves the cursor to S + R at decode and waits. G is
-therefore S while the strobe is at the write stage and S + R after it. The
-result returns to the core once pin time has passed S + ``ROUND_TRIP``. Pin
-time passes a tick only when the watermark at the holding register is past it
-and no entry for it is held, which stands for the prefill slack. A late event
-then shows up as a stopped pin clock, so a short R appears as a deadlock and
-not as an abort.
+A match is a compare beside the event path, as Later release, Match request
+and result gives it. At decode the expander writes no event, moves its cursor
+to S + R, so that G reads S + R once its earlier events are written, and puts
+its request into its own slot on the pin side. The pin tick at S takes the
+result from the slot, with the outcome free, and the result reaches the
+expander in the first core cycle after pin time has passed S +
+``ROUND_TRIP``. A match or a miss on the last compare ends the wait at S + R,
+and a miss with a retry left sends a new request for S + R and moves the
+cursor to S + 2R. The request crossing is taken as shorter than the path of G
+to the watermark, which it is by several core cycles. Pin time passes a tick
+only when the watermark at the holding register is past it and no entry for
+it is held, which stands for the prefill slack. A late event then shows up as
+a stopped pin clock, so a short R appears as a deadlock and not as an abort.
 
 The cycle rule is disabled when two cycles would change nothing but the
 decision phase. A state with nothing to fire is then exactly a deadlock,
@@ -119,16 +125,22 @@ tick.
 We check the same order conditions at the node output as the message model,
 writes at or after G (at the main register and again at the tree FIFO),
 no tree FIFO or pin FIFO overflow, no late entry at the pin FIFO or the
-formatter, and no deadlock.
+formatter, and no deadlock. For the match we also check that a request never
+reaches the pin side after pin time has passed its tick, that each expander
+has one compare pending at most, and that every result reaches the expander
+that asked, while it waits, for the compare it waits on.
 
-The model uses times 0 to 4, R = 2 and a round trip of one tick. Expander 0
-has a program of two events and expander 1 one, and a second run
+The model uses times 0 to 4, R = 2, a round trip of one tick and one retry.
+Expander 0 has a program of two commands and expander 1 one, and a second run
 (``order_pipeline_mirror``) swaps them. A third run (``order_pipeline_fill``)
 gives expander 0 four events and expander 1 none and lets the next word arrive
 while the write stage is busy, so that four events leave back to back while
 the node is held by expander 1's guarantee. Only the fill run reaches a full
 tree FIFO, and only it can overflow the pin FIFO, because three events never
-hold more than three ticks.
+hold more than three ticks. A match counts as one of the program's commands,
+and with one retry it fits only at tick 0. A fourth run
+(``order_pipeline_single``) has no retry, so a match may start at 0 to 2 and
+follow the expander's own events.
 
 With the write register and the early full flag, two events on each expander
 gave 17,667,403 states and took 563 s alone on 15 threads at a load of 10 to
@@ -145,7 +157,10 @@ against a vector on the other side and the two-write margin of the tree FIFO
 are still covered. The model also leaves out the event kinds and values (the
 message model covers conflicts), the EBR read latency between the FIFO and the
 node buffer, the synchronizers of the match result (folded into the round
-trip), arm, ready and the start trigger, and resets.
+trip), arm, ready and the start trigger, and resets. Of the match it leaves
+out the abort on timeout, which ends the run, the match-timeout record, the
+compared pins and levels, more than one retry, and a retry after a match at
+a tick other than 0.
 
 Host link
 ---------
@@ -226,11 +241,11 @@ two.
 Results
 -------
 
-The figures come from ``make model`` at b82e6cf, with rumur 2025.02.02 at its
-default thread count, on a 15-thread machine that was also running four
-place-and-route jobs and the unit testbenches. Times are those of the
-verifier alone. The state and rule counts are those of the run at 0abe127,
-as the models did not change.
+``make model`` checks the models with the verifier's threads set by
+``MODEL_THREADS``, which defaults to every hardware thread. The figures below
+come from ``make model`` at 68be294 with ``MODEL_THREADS=2``, rumur
+2025.02.02, on a 15-thread machine that was also running four
+place-and-route jobs. Times are those of the verifier alone.
 
 .. list-table::
    :header-rows: 1
@@ -242,27 +257,33 @@ as the models did not change.
    * - ``order_messages.m``
      - 2,850,873
      - 12,137,520
-     - 16 s
+     - 71 s
    * - ``order_pipeline.m``
-     - 2,014,636
-     - 3,661,456
-     - 26 s
+     - 1,837,908
+     - 3,369,136
+     - 119 s
    * - ``order_pipeline.m``, mirror run
-     - 1,838,514
-     - 3,315,105
-     - 23 s
+     - 1,671,111
+     - 3,037,259
+     - 104 s
    * - ``order_pipeline.m``, fill run
-     - 1,243,920
-     - 2,378,863
-     - 12 s
+     - 1,199,063
+     - 2,300,784
+     - 52 s
+   * - ``order_pipeline.m``, single-compare run
+     - 2,017,710
+     - 3,676,590
+     - 126 s
    * - ``host_link.m``
      - 2,283,086
      - 17,329,010
-     - 34 s
+     - 36 s
 
-Every run found no error, and all 21 planted faults below were caught. The
-whole script, with the planted faults and the C compiles, took 5 minutes
-52 seconds.
+Every run found no error, and all 22 planted faults below were caught. The
+whole script, with the planted faults and the C compiles, took about 12
+minutes. The pipeline runs shrank against the model without the match
+request (2,014,636 states in the main run), because a compare no longer
+puts a strobe into the event path.
 
 Planted faults
 --------------
@@ -294,6 +315,10 @@ Planted faults
      - ``MATCH_R`` of 1
      - R equal to the round trip
      - deadlock
+   * - pipeline
+     - ``RESULT_TO_LOWER``
+     - every match result goes to expander 0
+     - match result for an expander that is not waiting
    * - pipeline
      - ``GUARANTEE_WITHOUT_OUTPUT``
      - node guarantee leaves out its output register
@@ -388,8 +413,9 @@ specification.
   fan-out delay, also passed in the cycle model. We keep W in step with the
   events because that result depends on the two-cycle decision rate.
 - A match publishes S + R from decode, and R must exceed the round trip from
-  the strobe to the result in ``core_clk``. With R equal to the round trip the
-  pin clock can never pass the tick at which the result would return.
+  the compare to the result in ``core_clk``. With R equal to the round trip the
+  pin clock can never pass the tick at which the result would return. Later
+  release, Order model gives what the match wait of the field upgrade added.
 - The conflict counter counts every arriving event that finds another
   expander's action in its slot. The count for one tick therefore depends on
   the priority: a drive of expander 0 and two drives of expander 1 count 2
@@ -444,15 +470,21 @@ case on the real design, where it must not fail.
   passes E0's event at 1 before E1's event at 0. Test: this program pair, with
   E1's decode delayed until E0's event is in its FIFO, and the program of
   DR-01 at full size.
-- Match wait with G = S (DR-05). E0 and E1 both run a match at tick 0. The
-  strobes reach the holding register, W stays at 0, the entry is never
-  written, pin time never passes 0 and no result returns. Test: a match with
-  a clock from another expander running through the wait, as the later
-  release requires.
-- R equal to the round trip. E0 runs a match at 0 and E1 a match at 1, with a
-  round trip of one tick. Pin time reaches 1, but E0's guarantee of 1 stops it
-  there, and E0's result needs pin time past 1. Test: a match with R at the
-  register's minimum.
+- Match wait with G = S (DR-05). E0 and E1 both start with a match at tick
+  0. W stays at 0, pin time never passes 0, and neither compare is taken.
+  Test: a match with a clock from another expander running through the wait
+  (case ``dr05_match_clock``), and all twelve expanders waiting at once
+  (case ``match_all_waiting``).
+- R equal to the round trip. E0 runs an edge and a match at 0, and E1 a match
+  at 0, with a round trip of one tick. Both compares miss, and the retries for
+  tick 1 need pin time past 1, which both guarantees of 1 stop. Test: a poll
+  with several retries (case ``match_retries``), and a match on a later
+  compare with R at the assembler's minimum (case ``fu3_later_compare``).
+- Result to the wrong expander. E1's compare at 0 misses, and with the fault
+  its result reaches E0, which runs an edge at 0 and one at 2 and is not
+  waiting. Test: twelve compares of one tick on overlapping pins, each going
+  on at its own tick (case ``match_all_waiting``), and two match-timeout
+  records of one tick in expander order (case ``fu2_timeout_record``).
 - Output register outside the guarantee. E0 has an edge at 1 and E1 a vector
   at 0 (drive at 0, strobe at 1). The pin FIFO holds one entry, so the root
   keeps E1's strobe at 1 in its output register. The guarantee rises to 2,

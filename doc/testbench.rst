@@ -333,6 +333,10 @@ environment moves build/tb elsewhere.
      - ``+refloss``, ``+refloss_tick=TICK``
      - stops the reference at the first tick from ``TICK`` with a drive
        enable set
+   * - ``--abort[@TICK]``
+     - ``+host_abort``, ``+host_abort_tick=TICK``
+     - writes ``CONTROL`` bit 1 at the first tick from ``TICK`` (by default
+       half the run) with a drive enable set
    * - ``--refloss-mode M``
      - ``+refloss_mode=M``
      - how the reference stops: ``low`` (default) and ``high`` hold it after
@@ -361,7 +365,14 @@ The regression list is every case in tests/cases as it is, and these runs:
 * ``fails_overflow --reset sram@after``
 * ``fails_overflow --refloss`` in each of the four modes, and
   ``full_rate --refloss``
+* ``match_full_rate --stall`` and ``match_full_rate --drift --stall``
+* ``match_wait_disrupt --reset D`` for each of the five domains, and
+  ``match_wait_disrupt`` with ``--abort`` and with ``--refloss``, all at
+  tick 2,355 in the middle of its wait
 * ``smoke --icarus``
+
+``fu1_long_poll`` simulates 463 us of pattern time and starts with the sweeps,
+so that it does not end the regression alone.
 
 Reset and reference-loss cases
 ------------------------------
@@ -384,6 +395,22 @@ waits for the domain's reset to rise and fall, and then checks:
   aborted and ``ABORT_CAUSE`` shows a domain reset.
 * The fail records that survive are a prefix of the expected list and include
   every record more than 64 ticks before the reset.
+
+A host abort (``--abort``) is a write of ``CONTROL`` bit 1 at a tick with a
+drive enable set. Every drive enable must be low when the write is answered,
+and within the specification's 1 us of the rise of the register request in
+``host_port``. The frame itself takes about 700 ns to reach ``host_port``
+(Interface, Host exchanges), so the bound is timed from there. The run must
+then be aborted with ``ABORT_CAUSE`` bit 0. The release time is left out when
+``TB_NETLIST`` is defined.
+
+At commit 117c12a ``fails_overflow --abort`` passes on the RTL of release 1.0,
+with the enables released 76 ns after the register request. A copy of run
+control that ignores the abort command fails the run with four errors. A copy
+without the asynchronous enable clear still passes, with the enables released
+116 ns after the request by the pin domain's own abort, so this check cannot
+tell the two paths apart. Only the reference-loss runs, in which ``pin_clk``
+stops, need the asynchronous clear.
 
 The run is then armed again from ``regs.txt`` and compared in full. An
 ``rx_clk`` reset must leave the run untouched, so its first run is compared.
@@ -507,6 +534,31 @@ tick. ``make rate`` then stops at the model's slack warning. Without
 ``--strict`` the simulation aborts with a late event at tick 101,312, so the
 comparison fails on edges, fail records and status, and the target fails.
 
+Rate run with match loops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rate-match`` runs the same target on tests/cases/rate_match/generate.py,
+in build/rate_match. Every group again carries 0.36 events per tick for
+1,000,000 ticks from three expanders with the same vector shapes and
+residues, on pins 0 to 6 of the group. Pin 7 of each group belongs to the
+DUT. The third expander of each group spends its pauses in back-to-back
+``MATCH`` polls of that pin, while the other two carry the full rate.
+
+* ``R`` is 125, a multiple of 5, so every expander keeps its residue.
+* Each poll expects the level opposite to the DUT's and has a limit of 4 to
+  30 retries. The DUT changes the level for one compare of 1 to the limit,
+  and one poll in eight runs out of retries and writes a match-timeout
+  record. With the fixed seed the case has 655 polls, 563 of them matched,
+  and 92 match-timeout records.
+* No segment runs above full rate. After every compare the event path is
+  only ``R`` minus the round trip ahead of pin time, and at exactly full
+  rate it never gains on it, so the two segments of rate_long at 0.40 and
+  0.32 events per tick are left out.
+
+The generator was run and its polls were walked against its own DUT lines,
+but the target itself has not been run, because it needs the match RTL and
+the model's support for ``MATCH``.
+
 Line coverage
 -------------
 
@@ -520,17 +572,17 @@ Both scripts switch to a line-coverage model when ``COVERAGE_DIR`` is set.
 build/tb/obj_cov, and ``run_host_link.sh`` builds ``tb_host_link`` the same
 way into build/host_link/coverage/obj, apart from its usual model. Every
 simulation writes its own coverage file into that folder, each trigger point
-of a sweep included, and a run whose file is missing or empty fails. The 36
-regression runs give 44 files in build/coverage/dat/tb_top, and the 20 host
+of a sweep included, and a run whose file is missing or empty fails. The 58
+regression runs give 66 files in build/coverage/dat/tb_top, and the 20 host
 link runs give 20 in build/coverage/dat/tb_host_link. The regression runs
 through ``regress.sh`` with ``COVERAGE_DIR`` set, which leaves out its Icarus
 run, and the host link cases follow it, both with ``JOBS=4``, so that no more
-than four simulations run at a time. ``verilator_coverage`` merges all 64 files
+than four simulations run at a time. ``verilator_coverage`` merges all 86 files
 into build/coverage/merged.dat. These counts are taken from the two run lists
-as they stand, with ``overflow_tail`` in the regression and ``run_active``,
-``overflow_confirm`` and ``in_flight`` among the host link runs. No coverage
-run has been made with them yet, so the figures below are still those of 35
-regression runs and 17 host link runs.
+as they stand, with ``overflow_tail`` and the 22 match loop runs in the
+regression and ``run_active``, ``overflow_confirm`` and ``in_flight`` among
+the host link runs. No coverage run has been made with them yet, so the
+figures below are still those of 35 regression runs and 17 host link runs.
 
 A line is one that carries a coverage point in the lcov export of the merged
 file, and it is covered when any instance in either testbench executed it.
@@ -830,30 +882,118 @@ What is not checked
 * Unknown values in Verilator, which is two-state. Only the Icarus run checks
   them.
 
-Planned cases
--------------
+Match loop cases
+----------------
 
-These cases need units that are not built yet. Their rules are in the
-specification, and each becomes a test when its unit lands.
+The match loop cases were written from Data formats, Match loops and Fail
+record, and from Interface, Match waits, before any match RTL existed. The
+DUT answers a compare only through ``dut.txt``, and a compare sees a level
+from the tick after it is set, like a strobe. Each case drives a pin of its
+own at the tick where the waiting expander goes on, so the edges show which
+compare matched. ``tests/model/test_match_cases.py`` states the outcome of
+each case, so that the reference model is checked against the same reading
+of the specification.
+
+``observed_status.txt`` gives ``abort match_timeout`` for ``ABORT_CAUSE``
+bit 7 alone, and then ``error_addr`` and ``error_expander`` from
+``ERROR_INFO``, as for a parity or program abort. A match-timeout record is
+written to ``observed_fails.txt`` like any record, with bit 47 set in its
+first field. The fail records kept over a disruption are checked against the
+tick in bits 46:0.
+
+``R`` is 112 unless the case sets it. The three ``fu3`` cases set ``R`` to
+the assembler's minimum for their program, and the model tests build each
+of them again with one tick less, which must be refused. Their values follow
+the window rule of Later release, Match delay, with a round trip of 72 ticks,
+and each case must follow a change of that constant.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Needs
-     - Checks
-   * - A match wait with a clock from another expander running through it
-       (DR-05)
-     - match loops (later release)
-     - the run neither stalls nor aborts, and edges match the model
-   * - A match strobe before the trigger (SR-3)
-     - match loops
-     - ready is reported and the run starts
-   * - Eight drives and eight strobes of one group at ``S + R`` with ``R`` at
-       its minimum (SR-4)
-     - match loops
-     - no late event, and ``R`` one below the minimum is refused by the
-       assembler
+     - Program
+     - Expected
+     - Ticks
+   * - ``dr05_match_clock``
+     - a compare at 1,000 that matches at once, with clocks on pin 22 of the
+       same group and on pin 3 running through the wait (DR-05)
+     - no stall or abort, pin 16 changes at 1,112
+     - 1,420
+   * - ``match_retries``
+     - a poll with six retries whose pin changes at 424, exactly the tick of
+       compare 2, then a second poll for low
+     - compare 3 matches and the program goes on at 648, the second poll
+       matches on its second compare and goes on at 872
+     - 900
+   * - ``fu1_failing_compares``
+     - a poll from 1,000 that matches on its third compare, and another
+       expander's strobes on the match pin at the same three ticks (FU-1)
+     - exactly the two failing strobe records and a fail count of 2 on
+       pin 20
+     - 1,360
+   * - ``fu1_long_poll``
+     - 514 missed compares before a match, more than the fail buffer holds
+     - one strobe record after the poll, no overflow, fail count 1
+     - 57,820
+   * - ``fu2_timeout_record``
+     - two expanders out of retries at 436, with failing strobes at 436,
+       437 and 440 (FU-2)
+     - records for 436 and 437, the two match-timeout records for 436 with
+       expander 4 first, then 440, and the program goes on at 548
+     - 580
+   * - ``fu2_timeout_abort``
+     - a poll with abort on timeout that never matches, and one that matches
+       on its second compare
+     - abort ``match_timeout`` with ``ERROR_INFO`` naming expander 4 and
+       address 0x002, no record, no edge after the MATCH
+     - 460
+   * - ``fu3_vector32``
+     - a 32-pin vector at ``S + R`` (FU-3), ``R`` = 125
+     - 32 edges at 325, ``R`` = 124 refused
+     - 540
+   * - ``fu3_burst``
+     - 16 events of one group at ``S + R`` and 32 more 46 ticks later, all
+       from the resuming expander, ``R`` = 157 (SR-4)
+     - edges at 357, 403 and 503, no fail, ``R`` = 156 refused
+     - 520
+   * - ``fu3_later_compare``
+     - a match on compare 2 that goes on at ``S + 3R``, where another
+       expander has 32 events, ``R`` = 159
+     - pin 21 changes at 674, 677, 717 and 727, ``R`` = 158 refused
+     - 800
+   * - ``sr3_match_ready``
+     - two expanders that start with a compare at tick 0, pending before the
+       trigger (SR-3)
+     - ready and the start, the two expanders go on at 112 and 224
+     - 250
+   * - ``match_all_waiting``
+     - all twelve expanders compare at 200 on overlapping pins
+     - each goes on at its own tick, match-timeout records for 200, 312 and
+       424
+     - 580
+   * - ``match_full_rate``
+     - groups 0 to 2 at 0.36 events per tick and group 3 at 0.315 around two
+       polls of expander 11
+     - no late event, a match at 2,507 and a match-timeout record for 6,499
+     - 7,900
+   * - ``match_wait_disrupt``
+     - a wait from 100 to 4,692 with four drive enables set and a clock
+       through it, for the disruption runs
+     - a match-timeout record for 4,580, and the full run again after each
+       disruption
+     - 4,710
+
+With the reference model and assembler of commit 2d0d041, which add
+``MATCH``, every case builds without a rate warning and the 33 tests of
+``test_match_cases.py`` pass, the refusals of ``R`` one below included. None
+of the cases has run on the RTL, which has no match loops yet. The model
+self-test limits a case to 8,000 ticks, and ``fu1_long_poll`` needs 57,820,
+because a poll longer than the fail buffer takes more than 512 times ``R``.
+
+A compare whose request arrives after pin time has passed its tick cannot be
+written as a case, because the assembler refuses every program that could
+make one. The refusal of ``MATCH_DELAY`` writes during a run and below 64 is
+a host link matter and has no case here yet.
 
 Host link cases
 ---------------
