@@ -986,7 +986,10 @@ and each case must follow a change of that constant.
 With the reference model and assembler of commit 2d0d041, which add
 ``MATCH``, every case builds without a rate warning and the 33 tests of
 ``test_match_cases.py`` pass, the refusals of ``R`` one below included. None
-of the cases has run on the RTL, which has no match loops yet. The model
+of the cases has run on match RTL, which does not exist yet. On the RTL of
+release 1.0 at e1bfcad, ``dr05_match_clock`` built by that model fails as it
+must: the ``MATCH_DELAY`` write is refused with BAD_ADDRESS, expander 4 stops
+with a program error at its ``MATCH`` word, and the comparison finds no edge. The model
 self-test limits a case to 8,000 ticks, and ``fu1_long_poll`` needs 57,820,
 because a poll longer than the fail buffer takes more than 512 times ``R``.
 
