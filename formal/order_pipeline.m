@@ -14,6 +14,10 @@ const
   CURSOR_GUARANTEE : false;         -- planted fault: G taken from the decode cursor
   MATCH_PUBLISH_STROBE_TIME : false;  -- planted fault: G = S during a match wait
   RESULT_TO_LOWER : false;          -- planted fault: every result goes to expander 0
+  RETRY_SAME_TICK : false;          -- planted fault: a retry compares S again
+  RESULT_KEPT : false;              -- planted fault: a taken result stays on the pin side
+  MATCH_AT_RESUME : false;          -- planted fault: the expander waits on S + R, not S
+  ONE_COMPARE_PER_TICK : false;     -- planted fault: the pin side takes one slot per tick
   GUARANTEE_WITHOUT_OUTPUT : false; -- planted fault: node guarantee ignores its output register
   BACK_TO_BACK : false;             -- next word may arrive while the write stage is busy
 
@@ -145,7 +149,7 @@ procedure request(var x : expander_t; at : tick_t);
 begin
   assert at >= pin_time "compare request after pin time has passed its tick";
   assert !x.requested & !x.answered "second compare while one is pending";
-  x.match_at := at;
+  if MATCH_AT_RESUME then x.match_at := at + MATCH_R; else x.match_at := at; end;
   x.requested := true;
   x.request_tick := at;
   if MATCH_PUBLISH_STROBE_TIME then
@@ -389,8 +393,10 @@ begin
       if pin_time > c.expander[s].answer_tick + ROUND_TRIP then
         assert c.expander[s].waiting "match result for an expander that is not waiting";
         assert c.expander[s].answer_tick = c.expander[s].match_at "match result of another compare";
-        c.expander[s].answered := false;
-        undefine c.expander[s].answer_tick;
+        if !RESULT_KEPT then
+          c.expander[s].answered := false;
+          undefine c.expander[s].answer_tick;
+        end;
         if c.expander[s].hit | c.expander[s].retries = 0 then
           c.expander[s].waiting := false;
           c.expander[s].cursor := c.expander[s].match_at + MATCH_R;
@@ -398,7 +404,11 @@ begin
           undefine c.expander[s].retries;
         else
           c.expander[s].retries := c.expander[s].retries - 1;
-          request(c.expander[s], c.expander[s].match_at + MATCH_R);
+          if RETRY_SAME_TICK then
+            request(c.expander[s], c.expander[s].match_at);
+          else
+            request(c.expander[s], c.expander[s].match_at + MATCH_R);
+          end;
         end;
         undefine c.expander[s].hit;
       end;
@@ -541,12 +551,14 @@ rule "pin tick"
   pin_open() & (slot_at(0, pin_time) | !hit0) & (slot_at(1, pin_time) | !hit1)
 ==>
 var target : side_t;
+var both : boolean;
 begin
+  both := slot_at(0, pin_time) & slot_at(1, pin_time);
   for e : side_t do
     if core.expander[e].requested then
       assert core.expander[e].request_tick >= pin_time "compare request passed by pin time";
     end;
-    if slot_at(e, pin_time) then
+    if slot_at(e, pin_time) & !(ONE_COMPARE_PER_TICK & e = 1 & both) then
       if RESULT_TO_LOWER then target := 0; else target := e; end;
       core.expander[target].answered := true;
       core.expander[target].answer_tick := pin_time;

@@ -90,6 +90,14 @@ fault pipeline_match_r_round_trip formal/order_pipeline.m stuck "deadlock" \
     's/^  MATCH_R : 2;/  MATCH_R : 1;/'
 fault pipeline_result_to_lower formal/order_pipeline.m stuck "match result|deadlock" \
     's/^  RESULT_TO_LOWER : false;/  RESULT_TO_LOWER : true;/'
+fault pipeline_retry_same_tick formal/order_pipeline.m stuck "compare request after pin time" \
+    's/^  RETRY_SAME_TICK : false;/  RETRY_SAME_TICK : true;/'
+fault pipeline_result_kept formal/order_pipeline.m stuck "second compare while one is pending|not waiting" \
+    's/^  RESULT_KEPT : false;/  RESULT_KEPT : true;/'
+fault pipeline_match_at_resume formal/order_pipeline.m stuck "match result of another compare" \
+    's/^  MATCH_AT_RESUME : false;/  MATCH_AT_RESUME : true;/'
+fault pipeline_one_compare_per_tick formal/order_pipeline.m stuck "compare request passed by pin time" \
+    's/^  ONE_COMPARE_PER_TICK : false;/  ONE_COMPARE_PER_TICK : true;/'
 fault pipeline_guarantee_without_output formal/order_pipeline.m stuck "tick already written|late event at the pin FIFO" \
     's/^  GUARANTEE_WITHOUT_OUTPUT : false;/  GUARANTEE_WITHOUT_OUTPUT : true;/'
 # Three events never hold more than three ticks, so the pin FIFO can only
