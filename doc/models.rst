@@ -243,7 +243,7 @@ Results
 
 ``make model`` checks the models with the verifier's threads set by
 ``MODEL_THREADS``, which defaults to every hardware thread. The figures below
-come from ``make model`` at 68be294 with ``MODEL_THREADS=2``, rumur
+come from ``make model`` at 4b19681 with ``MODEL_THREADS=2``, rumur
 2025.02.02, on a 15-thread machine that was also running four
 place-and-route jobs. Times are those of the verifier alone.
 
@@ -257,31 +257,31 @@ place-and-route jobs. Times are those of the verifier alone.
    * - ``order_messages.m``
      - 2,850,873
      - 12,137,520
-     - 71 s
+     - 68 s
    * - ``order_pipeline.m``
      - 1,837,908
      - 3,369,136
-     - 119 s
+     - 105 s
    * - ``order_pipeline.m``, mirror run
      - 1,671,111
      - 3,037,259
-     - 104 s
+     - 91 s
    * - ``order_pipeline.m``, fill run
      - 1,199,063
      - 2,300,784
-     - 52 s
+     - 45 s
    * - ``order_pipeline.m``, single-compare run
      - 2,017,710
      - 3,676,590
-     - 126 s
+     - 111 s
    * - ``host_link.m``
      - 2,283,086
      - 17,329,010
-     - 36 s
+     - 39 s
 
-Every run found no error, and all 22 planted faults below were caught. The
-whole script, with the planted faults and the C compiles, took about 12
-minutes. The pipeline runs shrank against the model without the match
+Every run found no error, and all 26 planted faults below were caught. The
+whole script, with the planted faults and the C compiles, took 13 minutes
+30 seconds. The pipeline runs shrank against the model without the match
 request (2,014,636 states in the main run), because a compare no longer
 puts a strobe into the event path.
 
@@ -319,6 +319,23 @@ Planted faults
      - ``RESULT_TO_LOWER``
      - every match result goes to expander 0
      - match result for an expander that is not waiting
+   * - pipeline
+     - ``RETRY_SAME_TICK``
+     - a retry compares S again instead of S + R
+     - compare request after pin time has passed its tick
+   * - pipeline
+     - ``RESULT_KEPT``
+     - a taken result stays on its way to the expander
+     - second compare while one is pending
+   * - pipeline
+     - ``MATCH_AT_RESUME``
+     - the expander waits on a result for S + R instead of S
+     - match result of another compare
+   * - pipeline
+     - ``ONE_COMPARE_PER_TICK``
+     - the pin side takes only expander 0's slot when both compare at one
+       tick
+     - compare request passed by pin time
    * - pipeline
      - ``GUARANTEE_WITHOUT_OUTPUT``
      - node guarantee leaves out its output register

@@ -556,8 +556,12 @@ DUT. The third expander of each group spends its pauses in back-to-back
   0.32 events per tick are left out.
 
 The generator was run and its polls were walked against its own DUT lines,
-but the target itself has not been run, because it needs the match RTL and
-the model's support for ``MATCH``.
+but the target itself has not been run, because it needs the match RTL. The
+reference model of commit 2d0d041 did not finish building the case within
+30 minutes. Its window check of ``R`` stops searching a window only once the
+root is 1,024 core cycles ahead, which a group at exactly full rate never
+reaches, so each of the case's 11,617 resume points is searched to the
+end of the run.
 
 Line coverage
 -------------
