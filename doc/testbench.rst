@@ -538,30 +538,33 @@ Rate run with match loops
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make rate-match`` runs the same target on tests/cases/rate_match/generate.py,
-in build/rate_match. Every group again carries 0.36 events per tick for
-1,000,000 ticks from three expanders with the same vector shapes and
-residues, on pins 0 to 6 of the group. Pin 7 of each group belongs to the
-DUT. The third expander of each group spends its pauses in back-to-back
-``MATCH`` polls of that pin, while the other two carry the full rate.
+in build/rate_match. Each group has three expanders with the vector shapes
+and residues of rate_long, on pins 0 to 6 of the group. Pin 7 of each group
+belongs to the DUT, and the third expander polls it with ``MATCH`` in every
+second segment of 20,000 ticks, back to back, while the other two run.
 
 * ``R`` is 125, a multiple of 5, so every expander keeps its residue.
 * Each poll expects the level opposite to the DUT's and has a limit of 4 to
   30 retries. The DUT changes the level for one compare of 1 to the limit,
   and one poll in eight runs out of retries and writes a match-timeout
-  record. With the fixed seed the case has 655 polls, 563 of them matched,
-  and 92 match-timeout records.
+  record. With the fixed seed the case has 1,309 polls, 1,114 of them
+  matched, and 195 match-timeout records, against 23,020 compares that the
+  assembler must check.
+* Every running segment carries 0.36 events per tick. The polling segment
+  before it carries 0.36 less the third expander's share of the running
+  segment, because the assembler also checks each earlier match, which
+  moves that share onto the end of the polling segment.
 * No segment runs above full rate. After every compare the event path is
   only ``R`` minus the round trip ahead of pin time, and at exactly full
   rate it never gains on it, so the two segments of rate_long at 0.40 and
   0.32 events per tick are left out.
 
-The generator was run and its polls were walked against its own DUT lines,
-but the target itself has not been run, because it needs the match RTL. The
-reference model of commit 2d0d041 did not finish building the case within
-30 minutes. Its window check of ``R`` stops searching a window only once the
-root is 1,024 core cycles ahead, which a group at exactly full rate never
-reaches, so each of the case's 11,617 resume points is searched to the
-end of the run.
+The generator was run and its polls were walked against its own DUT lines.
+A first version with the polls in the pauses of rate_long was refused by the
+reference model of commit 2d0d041, which asked for an ``R`` of 1,673 ticks
+after an early match moved the third expander's vectors onto full-rate
+segments. The target itself has not been run, because it needs the match
+RTL.
 
 Line coverage
 -------------

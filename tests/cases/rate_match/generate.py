@@ -12,22 +12,32 @@ PLANTED_FAILS = 64
 BASE_STRIDE = 0x10000
 SEED = 11
 
-# Vector periods of a group's three expanders in one segment, None for a
-# pause. Every entry carries 0.09 vectors per tick, so four events per vector
-# give exactly 0.36 events per tick. A pause of the third expander is spent
-# in match polls, a pause of another in a plain wait. No entry runs above
-# full rate, because after each compare the event path is only R minus the
-# round trip ahead of pin time, and at full rate it never gains on it.
-MIXES = [
-    (25, 25, 100),
-    (20, 25, None),
-    (50, 20, 50),
-    (None, 25, 20),
-    (20, 50, 50),
-    (25, 20, None),
-    (100, 25, 25),
-    (25, None, 20),
+# Segments alternate between running and polling. In a running segment the
+# three expanders' vector periods carry 0.09 vectors per tick, so four events
+# per vector give exactly 0.36 events per tick, and None is a plain pause. In
+# the polling segment before it the third expander polls, and the other two
+# leave room for its vectors of the running segment. The assembler checks
+# every compare up to the limit, and an earlier match moves the third
+# expander's running segment earlier by up to the limit times R, onto the end
+# of the polling segment, where the group must then still be at full rate at
+# most. No segment runs above full rate, because after each compare the
+# event path is only R minus the round trip ahead of pin time, and at full
+# rate it never gains on it.
+PAIRS = [
+    ((25, 25, 100), (25, 25)),
+    ((20, 50, 50), (20, 50)),
+    ((None, 25, 20), (50, 50)),
+    ((100, 25, 25), (20, None)),
+    ((50, 20, 50), (50, 20)),
+    ((25, None, 20), (None, 25)),
 ]
+
+
+def mix(group, segment):
+    """Periods of the three expanders in a segment, None for a pause or a poll."""
+    run, poll = PAIRS[(segment // 2 + segment % 2 + group) % len(PAIRS)]
+    return run if segment % 2 == 0 else poll + (None,)
+
 
 # Each expander keeps its own residue of the tick modulo 5, because every
 # period, pause, poll and the strobe offset are multiples of 5, so the case
@@ -74,7 +84,7 @@ def schedule(rng, group, member):
     period = None
     level = 0
     for segment in range(TICKS // SEGMENT):
-        choice = MIXES[(segment + 2 * group) % len(MIXES)][member]
+        choice = mix(group, segment)[member]
         if choice is None and member == 2:
             poll_steps, poll_changes, level = polls(rng, cursor, cursor + SEGMENT, level)
             steps += poll_steps
