@@ -114,8 +114,7 @@ ownership of the results and deadlock with the wait in place.
   passes 0. In the design this is the late event of DR-05.
 * ``R`` must exceed the round trip. With ``R`` equal to it, expander 0 with
   an edge and a ``MATCH`` at 0 and expander 1 with a ``MATCH`` at 0 both miss,
-  their retries for tick 1 need pin time past 1, and both guarantees of 1
-  stop it there.
+  both results need pin time past 1, and both guarantees of 1 stop it there.
 * Results belong to the expander that asked. With every result sent to
   expander 0 (a planted fault), expander 1's missed compare at 0 reaches
   expander 0 while it runs an edge at 0 and one at 2, and the model reports a
@@ -123,6 +122,12 @@ ownership of the results and deadlock with the wait in place.
 * Both expanders may wait at once, and a compare may meet the other
   expander's strobe on the pin at the same tick. Neither changes the order,
   and each result returns to its own expander for its own tick.
+* A request never reaches the pin side after pin time has passed its tick,
+  an expander never has two compares pending, and no result arrives for
+  another compare. Four more planted faults are caught by these checks: a
+  retry of the same tick, a result kept after it is taken, a wait on
+  ``S_j + R`` instead of ``S_j``, and a pin side that takes one compare per
+  tick (Protocol models, Planted faults).
 
 The model takes the request as reaching the pin side at once. After a miss
 the retry's request must reach the pin side before pin time passes
