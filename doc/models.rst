@@ -493,8 +493,8 @@ case on the real design, where it must not fail.
   (case ``dr05_match_clock``), and all twelve expanders waiting at once
   (case ``match_all_waiting``).
 - R equal to the round trip. E0 runs an edge and a match at 0, and E1 a match
-  at 0, with a round trip of one tick. Both compares miss, and the retries for
-  tick 1 need pin time past 1, which both guarantees of 1 stop. Test: a poll
+  at 0, with a round trip of one tick. Both compares miss, and their results
+  need pin time past 1, which both guarantees of 1 stop. Test: a poll
   with several retries (case ``match_retries``), and a match on a later
   compare with R at the assembler's minimum (case ``fu3_later_compare``).
 - Result to the wrong expander. E1's compare at 0 misses, and with the fault
