@@ -825,6 +825,13 @@ as described below the table.
      - ``SESSION``
      - R
      - 15:0 current session
+   * - 0x21C
+     - ``CANCELLED``
+     - R
+     - actions cancelled by an ``sram_clk`` reset after their OK: 0 management
+       frame, 1 PHY reset, 2 reboot, 3 ``sram_clk`` soft reset. Kept through
+       every domain reset, and a bit is cleared when the response that
+       returned it is confirmed (Host protocol, Resets)
    * - 0x220 + 4i
      - ``RX_COUNT[i]``
      - R

@@ -7,7 +7,9 @@ time and waits for its response, resending the same frame when it times out.
 Every request carries a session and a sequence number, and the board executes
 a request only once, in order, even when frames are lost, duplicated, delayed
 or reordered, or when the protocol engine is reset. A host may also keep
-several requests in flight (Sequence rules, Requests in flight).
+several requests in flight (Sequence rules, Requests in flight). A session
+belongs to one host, and requests of any other host are refused (Session
+owner).
 
 Addresses
 ---------
@@ -133,6 +135,10 @@ Commands
      - status
      - none
      - status block
+   * - 0x08
+     - take over
+     - none
+     - new session (2), next number (2)
 
 An SRAM word takes 5 bytes on the wire: parity bits 35:32 in the low four bits
 of the first byte, with the upper four bits zero, then data bits 31:0. The host
@@ -220,6 +226,36 @@ A check that fails is answered FLASH_FAILED and pulses nothing. The device
 ID and the end bytes are read from the flash in the same pass as the CRC, so
 the check takes no longer than before.
 
+Watchdog
+~~~~~~~~
+
+The upgrade image returns the board to the fallback by itself when its host
+link does not work. From the end of configuration it counts 447 steps of
+2^24 ``sram_clk`` cycles (59.99 s). If no request has executed by then, it
+pulses ``PROGRAMN`` for 1 us without a slot check, and the device configures
+from address 0, the boot address packed into the upgrade. The first request
+that executes turns the watchdog off until the next configuration, and an
+``sram_clk`` reset neither restarts nor stops it.
+
+A request counts when it executes in the sequence rules, whatever its status,
+so an answer of BAD_LENGTH or RUN_ACTIVE counts as well as an OK. Executing
+needs the current session, which a host can only have taken from a response,
+so both directions of the link have worked. Refusals, repeats answered from
+``K``, take over commands, ARP requests and dropped frames do not count.
+
+The time covers a host that has asked for the reboot (operation 4) and
+waits for the upgrade to come up. The watchdog starts only after
+configuration, and in the first seconds the PHY is held in reset for 10 ms
+and then negotiates the link. The host resends its first request on every
+timeout, and an operator may have to restart the host program. A minute
+covers these with a wide margin, while an upgrade whose link has failed
+still returns to the fallback within a minute of loading. A watchdog reboot
+that comes too early only loads the fallback, from which the host can reboot
+again.
+
+Release 1.0 has no watchdog, and it is never rebuilt with one, because it
+stays at address 0 as it shipped.
+
 The status block:
 
 .. list-table::
@@ -244,7 +280,8 @@ The status block:
    * - 8
      - 2
      - flags: bit 0 fail overflow, bit 1 reference present, bit 2 ready (run
-       state 2)
+       state 2), bit 3 write refused (``STATUS`` bit 8), bits 7:4 actions
+       cancelled by a reset (``CANCELLED`` bits 3:0, Resets)
    * - 10
      - 2
      - image: 0 first release, 1 upgrade
@@ -296,16 +333,27 @@ Status codes
      - BAD_VALUE
      - a write of ``START_ADDR`` or ``PRIORITY`` with a bit set above its
        field, refused and not truncated
+   * - 11
+     - NOT_OWNER
+     - the request comes from a host other than the session's owner (Session
+       owner)
 
 The payload of STALE_SESSION and BAD_SEQUENCE is the current session (2 bytes)
-and the number the board expects next (2 bytes).
+and the number the board expects next (2 bytes). The payload of NOT_OWNER is
+the owner's IPv4 address (4 bytes).
+
+The status command reads ``STATUS`` and so clears its bit 8, the refused
+flag, as a register read of ``STATUS`` does. The status block returns the
+bit as it was read, so a host that polls with the status command sees every
+refusal once.
 
 Sequence rules
 --------------
 
-The board keeps a session number ``S``, the last executed number ``L`` and the
-kept response ``K``, which is the whole response to request ``L``. A request
-in session ``S`` is handled as follows:
+The board keeps a session number ``S``, the last executed number ``L``, the
+kept response ``K``, which is the whole response to request ``L``, and the
+session's owner (Session owner). A request in session ``S`` from the owner,
+or from any host while the session has no owner, is handled as follows:
 
 - With number ``L + 1`` (modulo 2^16) the request is executed, its response is
   sent and kept as the new ``K``, and ``L`` becomes its number.
@@ -313,8 +361,11 @@ in session ``S`` is handled as follows:
   executed.
 - With any other number the request is refused with BAD_SEQUENCE.
 
-A request with any other session is refused with STALE_SESSION. Refusals are
-neither executed nor kept and change nothing on the board. A request in the
+A request with any other session is refused with STALE_SESSION, whichever
+host sent it. A request in session ``S`` from a host other than the owner is
+refused with NOT_OWNER whatever its number, so a repeat of ``L`` from another
+host never receives ``K``. Refusals are neither executed nor kept and change
+nothing on the board, neither ``L`` nor ``K``. A request in the
 current session with the next number that fails its own checks (BAD_COMMAND,
 BAD_LENGTH, BAD_ADDRESS, RUN_ACTIVE, FLASH_FAILED, FLASH_BUSY, NO_REFERENCE,
 BAD_VALUE) counts as
@@ -338,7 +389,14 @@ The host works like this:
   ``ABORT_CAUSE`` instead to learn what happened, and takes STALE_SESSION
   after a write of the ``sram_clk`` soft reset as its completion. Before a
   flash operation is issued again, the host reads the flash status, and after
-  operation 4 it reads the status block to see which image runs.
+  operation 4 it reads the status block to see which image runs. A status
+  command issued again is harmless, but it reports only the refusals made
+  after the lost one cleared ``STATUS`` bit 8. The host learns of every
+  refusal from the RUN_ACTIVE or NO_REFERENCE answer of the refused request
+  in any case.
+- On NOT_OWNER another host owns the board. The host stops and reports the
+  owner's address from the payload, and it takes the board over only when
+  told to (Session owner).
 - While the host keeps one request in flight, BAD_SEQUENCE never answers its
   outstanding request. A host that receives one has lost step with the board
   and starts again with session 0.
@@ -400,6 +458,66 @@ the next read shows the gap. A host with requests in flight therefore sends
 nothing behind a fail-buffer read or a read of ``STATUS`` until its response
 has arrived, because what these responses carry cannot be had again.
 
+Session owner
+-------------
+
+A session is owned by the source IPv4 address of the first request that
+executes in it. Until then the session has no owner, and any host's request
+with the next number executes and makes its host the owner. The owner's
+requests are then handled by the sequence rules, and every other host's
+requests in the session are refused with NOT_OWNER (Sequence rules). ARP
+requests are answered whoever sends them, and STALE_SESSION still gives any
+host the current session, so a second host learns that the board is owned
+with its second request.
+
+We chose the IPv4 address alone, without the source MAC or UDP port, for
+these reasons:
+
+- Tester host software that is restarted, or a second tool on the same
+  computer, opens a new socket with a new UDP port. It takes the session from
+  STALE_SESSION and goes on as the owner, as a restarted host does today,
+  instead of being locked out until the board is reset.
+- Every response goes to the source MAC, IPv4 address and port of its own
+  request, so a program on the owner's computer receives only its own
+  responses.
+- On the tester's own network one IPv4 address means one computer, so the
+  MAC adds nothing but 48 compared bits.
+
+Programs on the owner's computer therefore share the session, and they must
+not interleave their requests, which is the rule of one host as before.
+
+A session gets a new owner in two ways:
+
+- Any ``sram_clk`` reset starts a new session without an owner (Resets). A
+  power cycle, a reconfiguration or the owner's own ``sram_clk`` soft reset
+  all do this.
+- The take over command (0x08). It is taken in the current session with any
+  number and any payload length, from the owner at any time, from any host
+  while the session has no owner, and from another host once the session
+  has been silent for at least 10.07 s. Silent means that no request has
+  executed and no take over has been taken. The board counts the silence in
+  steps of 2^24 ``sram_clk`` cycles and allows the take over after 76 steps,
+  so between 10.07 and 10.20 s. Otherwise it is refused with NOT_OWNER and
+  changes nothing. It starts a new session as a reset of the
+  engine does: ``S`` advances by one, skipping 0, ``L`` becomes 0, ``K`` is
+  cleared and the fail records sent but not confirmed are sent again by the
+  next fail-buffer read. Its host becomes the owner. The response is OK with
+  the new session and the next number (1) as its payload, and it is not kept,
+  so a resend of the take over carries the old session and is answered with
+  STALE_SESSION, which gives the same session and number.
+
+An owner that means to keep the board sends a request at least every 10 s,
+which a tester's host does anyway when it polls the run state. A silence of
+10 s then means that the owner has gone or sits idle between lots, and a
+takeover does it no harm. The old owner's next request is refused with
+NOT_OWNER, so nothing runs twice or out of order. A second host started by
+mistake cannot take a board from an owner that is working, and an operator
+who replaces the tester's computer, or changes its address, does not have to
+reset the board.
+
+A takeover does not confirm the fail records of ``K``, because they were sent
+to the old owner, who may not have received them.
+
 Resets
 ------
 
@@ -411,7 +529,38 @@ and it is never 0, so a reconfigured board is unlikely to reuse the session
 that a host still has in flight.
 
 An operation whose response was lost before a reset may therefore run once in
-the old session and once in the new one, never twice in one session.
+the old session and once in the new one, never twice in one session. The new
+session has no owner until a request executes in it (Session owner).
+
+Some actions of an executed request are taken only after its response has
+left, and an ``sram_clk`` reset before they are taken cancels them although
+the host holds their OK. The board keeps a flag for each in ``CANCELLED``
+(Host engine, Engine registers), which is outside every domain reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set by an ``sram_clk`` reset while
+   * - 0
+     - a management frame written to ``MDIO`` waits to start or is running
+   * - 1
+     - a PHY reset written to ``PHY_CONTROL`` waits to start
+   * - 2
+     - a reboot after a good slot check waits for its ``PROGRAMN`` pulse, or
+       the pulse has been asked for and no frame has been taken since
+   * - 3
+     - the ``CONTROL`` write of an ``sram_clk`` soft reset waits to be sent
+
+A PHY reset that has started runs its 10 ms, and a reboot whose pulse has
+started reconfigures the device, so neither sets a flag. The flags are
+returned by a read of ``CANCELLED`` and in bits 7:4 of the status block's
+flags. A flag is cleared when the response that reported it is confirmed,
+which is the execution of the owner's next request, as for fail records. A
+response lost on the wire, or a reset before the confirmation, therefore
+leaves the flag set for the next read. A host that meets STALE_SESSION after
+the OK of one of these actions reads the status block in the new session to
+learn whether the action was taken.
 
 Fail records
 ------------
@@ -421,6 +570,14 @@ host confirms that response. The confirmation is the execution of the next
 number in the same session, and the records are freed just before that request
 runs. A repeat of the last number is answered from ``K``, so it carries the
 same records, and the host receives each record once within a session.
+
+Only the owner's requests execute, so the records are confirmed only by the
+host that read them, and another host's request cannot free records that the
+owner has not yet received. Within the owner's own requests the rule of
+Requests in flight still holds. With ``L + 1`` and ``L + 2`` in flight,
+the execution of ``L + 2`` frees the records of ``L + 1``'s response whether
+or not that response has arrived, so a host sends nothing behind a
+fail-buffer read until its response is in.
 
 A reset of the protocol engine keeps the fail buffer, its pointers, the count
 of records freed since arm, its overflow flag and its dropped count, because they sit outside the ``sram_clk``

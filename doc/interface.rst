@@ -415,11 +415,14 @@ Registers and run control
        clears it. A repeat of that read answered from the kept response
        (Host protocol, Sequence rules) is not executed. It returns the bytes
        of the first answer, bit 8 included, and neither clears the bit nor
-       counts as the next read. The status command of Host protocol reads
-       ``STATUS`` too, so it also clears bit 8, but its status block does not
-       carry the bit. A host that polls with the status command therefore
-       never sees a refusal in ``STATUS``, and it learns of one only from the
-       RUN_ACTIVE or NO_REFERENCE answer.
+       counts as the next read.
+   * - A refused write and a status command
+     - The status command reads ``STATUS`` with the same handshake, so it
+       returns bit 8 in bit 3 of the status block's flags and clears it. Of
+       a register read of ``STATUS`` and a status command, the first to
+       execute after the refusal returns the bit and the other reads 0. A
+       repeat answered from the kept response returns the bit again without
+       clearing anything.
    * - A counter read during a run
      - A value that the counter held within the last microsecond.
    * - A read of ``CONFLICTS``, ``ERROR_INFO``, ``FAIL_COUNT`` or
@@ -684,6 +687,20 @@ Outside a run the core, pin and ``sram_clk`` resets leave the run state and
        register command that reached the register block completes there. The
        host issues the operation again only if that is harmless (Host
        protocol, Sequence rules).
+   * - An ``sram_clk`` reset after the OK of a management frame, a PHY
+       reset, a reboot or an ``sram_clk`` soft reset, before the action is
+       taken
+     - The action is cancelled and its bit in ``CANCELLED`` is set (Host
+       protocol, Resets). A management frame already running is cut and
+       counts as cancelled. The bit is returned by a read of ``CANCELLED``
+       and in the status block until the owner's next executed request
+       confirms the response that returned it.
+   * - No request executed within 59.99 s of configuration, upgrade image
+     - ``PROGRAMN`` is pulsed without a slot check and the device configures
+       the fallback from address 0 (Host protocol, Watchdog). A request that
+       executes in time, whatever its status, turns the watchdog off. It
+       cannot meet a run or a flash operation, since both need an executed
+       request.
    * - A ``ctl_clk`` reset and a register request
      - The request waits until the reset ends. SRAM requests are served
        meanwhile. The ``CONTROL`` write that makes the reset completes and is
@@ -697,14 +714,17 @@ Outside a run the core, pin and ``sram_clk`` resets leave the run state and
        no flash access and no ``PROGRAMN`` pulse. The run goes on.
    * - A reboot and a host request in progress
      - Cannot meet, because the reboot pulse is taken only between requests.
-       An ``sram_clk`` reset before the pulse cancels it.
+       An ``sram_clk`` reset before the pulse cancels it and sets
+       ``CANCELLED`` bit 2.
 
 Host sessions
 ~~~~~~~~~~~~~
 
-The board keeps one session, one last number ``L`` and one kept response for
-all hosts, and does not look at a request's source address in the sequence
-rules (Host protocol, Sequence rules).
+The board keeps one session, one last number ``L``, one kept response and
+one owner, the source IPv4 address of the first request executed in the
+session (Host protocol, Session owner). Requests of other hosts in the
+session are refused with NOT_OWNER and change nothing. A host here means a
+source IPv4 address.
 
 .. list-table::
    :header-rows: 1
@@ -718,7 +738,8 @@ rules (Host protocol, Sequence rules).
        ``L + 1`` as the next number, and the host sends it again once
        ``L + 1`` has been answered (Host protocol, Requests in flight).
        Executing ``L + 2`` confirms the fail records of the response to
-       ``L + 1``, whether or not the host has received it.
+       ``L + 1``, whether or not the host has received it. The owner rule
+       does not change this, because both requests come from the owner.
    * - More requests in flight than the receive buffer holds
      - A frame that finds no room is dropped (Slot ID and host addresses),
        and the host sends it again on its timeout. Host protocol, Requests
@@ -726,12 +747,45 @@ rules (Host protocol, Sequence rules).
    * - Two requests with one number and different content
      - The first is executed and the second is answered with the kept
        response of the first.
-   * - Two hosts in one session
-     - Free order, and unsafe. A request of either host with number
-       ``L + 1`` is executed in the shared sequence. The other host's request
-       with the same number is then a repeat of ``L``. It is answered with
-       the kept response, which goes to the first host, so its operation
-       never runs. Any other number is refused with BAD_SEQUENCE, and that
-       host starts again with session 0. A request of one host also confirms
-       the fail records sent to the other. One host must own a board at a
-       time.
+   * - Two hosts in a session that has no owner
+     - Free order. The first request to execute, with number ``L + 1``,
+       makes its host the owner. The other host's request is then refused
+       with NOT_OWNER whatever its number, and it is neither executed nor
+       answered from the kept response.
+   * - A request from a host other than the owner, in the current session
+     - NOT_OWNER with the owner's IPv4 address as payload. ``L``, the kept
+       response, the fail buffer, the owner and the engine registers are
+       unchanged, and the request does not count for the take over or the
+       watchdog. A repeat of ``L`` from that host gets NOT_OWNER too.
+   * - A request from a host other than the owner, with a stale session
+     - STALE_SESSION with the current session and the next number, as for
+       the owner. Its next request in that session gets NOT_OWNER.
+   * - A request from the owner's address with another UDP port or MAC
+     - Handled as the owner's. Its response goes to its own port and MAC,
+       except that a repeat of ``L`` is answered with the kept response,
+       which goes to the port and MAC of the request that made it.
+   * - Fail records read by the owner and a request of another host
+     - The other host's request is refused and confirms nothing. Records are
+       confirmed only by the owner's next executed request.
+   * - A take over (0x08) from another host while the owner is active
+     - NOT_OWNER, and nothing changes, while the session has been silent
+       (no executed request and no take over) for less than 10.07 s. Once
+       it has been silent for 10.20 s the take over is always taken, and
+       between the two either outcome is possible.
+   * - A take over from the owner, from any host in a session without owner,
+       or from another host after the owner's silence
+     - Taken with any number and payload length. The run and the registers
+       are not affected. The session advances by one (skipping 0),
+       ``L`` becomes 0, the kept response is cleared, records sent but not
+       confirmed are rewound and sent again, and the sender becomes the
+       owner. The OK response carries the new session and the number 1 and
+       is not kept. The fail records of the old kept response are not
+       confirmed.
+   * - A resend of a take over after it was executed
+     - Its session is now stale, so STALE_SESSION with the new session and
+       the number 1. Nothing changes.
+   * - The old owner's request after a take over
+     - STALE_SESSION, then NOT_OWNER in the new session.
+   * - The owner and an ``sram_clk`` reset
+     - The new session has no owner. The first request that executes in it
+       makes its host the owner, which need not be the old one.

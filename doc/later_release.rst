@@ -153,3 +153,9 @@ there as the fallback and is packed with the boot address of the second slot.
 A host command checks the second slot's CRC and pulses PROGRAMN through the
 open-drain output on bank 8, so the upgrade is loaded from the second slot. A
 failed load falls back to address 0.
+
+The upgrade is packed with the boot address 0 and has a watchdog that release
+1.0 lacks. If no host request executes within 59.99 s of configuration, it
+pulses PROGRAMN itself, so an upgrade whose host link fails returns the board
+to the fallback (FU-5, Host protocol, Watchdog). Release 1.0 is never rebuilt
+with the watchdog.
