@@ -20,6 +20,7 @@ module flash_spi #(
     output reg         op_failed,
     output reg         op_busy,
     input  wire        reboot,
+    input  wire        fallback,           // level: PROGRAMN without a slot check
 
     // PINS
     output wire        flash_cs_n,
@@ -159,6 +160,8 @@ module flash_spi #(
     reg        write_valid_in;
     reg [7:0]  write_data_in;
     reg        reboot_in;
+    reg        fallback_in;
+    reg        fallback_done;
 
     always @(posedge sram_clk or posedge sram_rst)
         if (sram_rst) begin
@@ -174,6 +177,7 @@ module flash_spi #(
             write_valid_in <= 1'b0;
             write_data_in  <= 8'd0;
             reboot_in      <= 1'b0;
+            fallback_in    <= 1'b0;
         end else begin
             op_valid_near  <= op_valid;
             op_near        <= op;
@@ -187,6 +191,7 @@ module flash_spi #(
             write_valid_in <= write_valid;
             write_data_in  <= write_data;
             reboot_in      <= reboot;
+            fallback_in    <= fallback;
         end
 
     // A level held on op_valid starts one operation only
@@ -522,6 +527,7 @@ module flash_spi #(
             failed            <= 1'b0;
             busy              <= 1'b0;
             armed             <= 1'b0;
+            fallback_done     <= 1'b0;
             pulse_count       <= 7'd0;
             programn_released <= 1'b1;
             op_ready          <= 1'b0;
@@ -602,6 +608,14 @@ module flash_spi #(
                     end else if (reboot_in && armed) begin
                         op_ready          <= 1'b0;
                         armed             <= 1'b0;
+                        programn_released <= 1'b0;
+                        pulse_count       <= REBOOT_CYCLES - 1;
+                        state             <= PULSE;
+                    end else if (fallback_in && !fallback_done) begin
+                        // The upgrade's boot address is the fallback at 0,
+                        // so this pulse needs no slot check.
+                        op_ready          <= 1'b0;
+                        fallback_done     <= 1'b1;
                         programn_released <= 1'b0;
                         pulse_count       <= REBOOT_CYCLES - 1;
                         state             <= PULSE;

@@ -1,5 +1,10 @@
 // Host protocol engine: frame checks, session and sequence, commands and responses on sram_clk.
-module host_engine (
+module host_engine #(
+    parameter WATCHDOG       = 1,           // upgrade image only
+    parameter STEP_BITS      = 24,          // 2^24 sram_clk cycles, 134.2 ms
+    parameter WATCHDOG_STEPS = 447,         // 59.99 s after configuration
+    parameter SILENCE_STEPS  = 76           // take over after 10.07 to 10.20 s
+) (
     input  wire         sram_clk,
     /* verilator lint_off SYNCASYNCNET */
     input  wire         sram_rst,         // asserted and released on sram_clk
@@ -63,6 +68,7 @@ module host_engine (
     input  wire         flash_op_failed,
     input  wire         flash_op_busy,
     output reg          flash_reboot,
+    output reg          flash_fallback,   // level: PROGRAMN without a slot check
 
     // PHY MANAGEMENT
     output reg          mdio_start,
@@ -86,6 +92,7 @@ module host_engine (
     localparam [7:0] FLASH_BUSY    = 8'd8;
     localparam [7:0] NO_REFERENCE  = 8'd9;
     localparam [7:0] BAD_VALUE     = 8'd10;
+    localparam [7:0] NOT_OWNER     = 8'd11;
 
     localparam [10:0] PAYLOAD_START = 11'd54;   // Ethernet, IPv4, UDP and protocol headers
     localparam [10:0] ARGUMENT_END  = 11'd62;   // first byte after the fixed request arguments
@@ -130,6 +137,8 @@ module host_engine (
     localparam [5:0] FAIL_ARRIVE   = 6'd37;
     localparam [5:0] FAIL_FREED    = 6'd38;
     localparam [5:0] FAIL_LATE     = 6'd39;
+    localparam [5:0] REFUSE_OWNER  = 6'd40;
+    localparam [5:0] TAKE_OVER     = 6'd41;
 
     // SLOT ID
     wire [3:0] slot;
@@ -166,6 +175,12 @@ module host_engine (
     reg  [31:0] previous_ip;
     reg         previous_valid;            // previous address still accepted
     reg  [31:0] engine_dropped;
+    reg  [3:0]  cancelled;                 // actions cut by an sram_clk reset after their OK
+    reg  [3:0]  cancel_watch;              // actions waiting, one cycle old
+    reg  [STEP_BITS-1:0] step_count;
+    reg         step;                      // one cycle in 2^STEP_BITS
+    reg  [8:0]  watchdog_count;
+    reg         watchdog_off;
 
     initial begin
         session         = 16'd0;
@@ -180,6 +195,13 @@ module host_engine (
         previous_ip     = 32'd0;
         previous_valid  = 1'b0;
         engine_dropped  = 32'd0;
+        cancelled       = 4'd0;
+        cancel_watch    = 4'd0;
+        step_count      = {STEP_BITS{1'b0}};
+        step            = 1'b0;
+        watchdog_count  = 9'd0;
+        watchdog_off    = WATCHDOG == 0;
+        flash_fallback  = 1'b0;
     end
 
     wire [47:0] board_mac = mac_value;
@@ -206,6 +228,7 @@ module host_engine (
     reg  [16:0] payload_udp;               // payload_length + 20
     reg         udp_long;                  // udp_total at least 20
     reg  [15:0] sequence_expected;         // last_sequence + 1
+    reg  [31:0] source_ip;
 
     wire [31:0] argument_address = argument[63:32];
     wire [15:0] word_count       = argument[31:16];
@@ -235,11 +258,20 @@ module host_engine (
     reg         request_ok;
     reg         use_previous;
     reg  [47:0] reply_mac;
+    reg         owner_match;
+    reg         foreign;                   // an owner is set and the source is not it
+    reg         take_over;                 // take over allowed in the current session
 
     // SEQUENCE
     reg  [15:0] last_sequence;
     reg         kept_valid;
     reg  [10:0] kept_length;
+    reg         owner_valid;
+    reg  [31:0] owner_ip;
+    reg  [6:0]  silence_count;
+    reg         silent;
+    reg  [3:0]  cancelled_reported;        // flags returned in K
+    reg         cancel_report;
 
     // COMMAND CHECKS
     reg         length_0;
@@ -274,6 +306,7 @@ module host_engine (
     reg         command_fail_read;
     reg         command_flash;
     reg         command_status;
+    reg         command_take_over;
     reg         control_write;             // CONTROL write asking for the soft reset
     reg         check_pass;
     reg  [18:0] burst_bytes;
@@ -301,7 +334,7 @@ module host_engine (
     reg  [6:0]  records_wanted;
     reg  [6:0]  records_done;
     reg  [31:0] first_index;
-    reg  [3:0]  run_status;
+    reg  [4:0]  run_status;                // STATUS bit 8 and bits 3:0
     reg  [2:0]  hold_count;
 
     // AFTER THE RESPONSE
@@ -309,6 +342,10 @@ module host_engine (
     reg         reboot_pending;
     reg         mdio_pending;
     reg         phy_pending;
+    reg         control_sent;              // the CONTROL write has reached host_port
+    reg         reboot_asked;              // no frame taken since the reboot pulse
+    reg         mdio_running;
+    reg         mdio_rose;
 
     // REGISTERED INPUTS
     reg           op_ready_seen;
@@ -397,7 +434,8 @@ module host_engine (
             3'b000: block_next = first_index;
             3'b001: block_next = {9'd0, records_done, 15'd0, overflow_seen};
             3'b100: block_next = {5'd0, run_status[2:0], port_data[7:0], 6'd0, held_seen};
-            3'b110: block_next = {13'd0, run_status[2:0] == 3'd2, run_status[3], overflow_seen, 16'd0};
+            3'b110: block_next = {8'd0, cancelled, run_status[4], run_status[2:0] == 3'd2, run_status[3],
+                                  overflow_seen, 16'd0};
             default: block_next = dropped_seen;
         endcase
     end
@@ -526,7 +564,7 @@ module host_engine (
     // The register is picked in EXECUTE, one flag per register, and read in
     // VALIDATE as an AND-OR, so the address decode and the wide multiplexer
     // fall in different cycles.
-    reg [11:0] engine_pick;
+    reg [12:0] engine_pick;
     reg [31:0] engine_value;
 
     always @* begin
@@ -541,7 +579,8 @@ module host_engine (
                      | {32{engine_pick[8]}}  & counts_seen[95:64]
                      | {32{engine_pick[9]}}  & counts_seen[127:96]
                      | {32{engine_pick[10]}} & counts_seen[159:128]
-                     | {32{engine_pick[11]}} & engine_dropped;
+                     | {32{engine_pick[11]}} & engine_dropped
+                     | {32{engine_pick[12]}} & {28'd0, cancelled};
     end
 
     reg [7:0] dispatch_status;
@@ -584,8 +623,30 @@ module host_engine (
                     session <= 16'd1;
             end else
                 session <= session + 16'd1;
-        end else if (sram_rst && !reset_before)
+        end else if ((sram_rst && !reset_before) || state == TAKE_OVER)
             session <= session_next;
+
+        // ACTIONS CANCELLED BY A RESET
+        // The waiting actions are sampled a cycle early, because the reset
+        // clears them before its first edge is seen here.
+        cancel_watch <= {control_pending && !control_sent, reboot_pending || reboot_asked,
+                         phy_pending || phy_reset_request, mdio_pending || mdio_running};
+        if (sram_rst && !reset_before)
+            cancelled <= cancelled | cancel_watch;
+        else if (executing)
+            cancelled <= cancelled & ~cancelled_reported;
+
+        // WATCHDOG
+        {step, step_count} <= {1'b0, step_count} + {{STEP_BITS{1'b0}}, 1'b1};
+        if (executing)
+            watchdog_off <= 1'b1;
+        else if (!watchdog_off && step) begin
+            watchdog_count <= watchdog_count + 9'd1;
+            if (watchdog_count == WATCHDOG_STEPS - 1) begin
+                flash_fallback <= 1'b1;
+                watchdog_off   <= 1'b1;
+            end
+        end
 
         // slot defaults until the first write
         if (!mac_written)
@@ -764,6 +825,7 @@ module host_engine (
             payload_udp       <= 17'd0;
             udp_long          <= 1'b0;
             sequence_expected <= 16'd0;
+            source_ip         <= 32'd0;
             local_mac         <= 48'd0;
             local_ip          <= 32'd0;
             broadcast         <= 1'b0;
@@ -782,9 +844,18 @@ module host_engine (
             request_ok        <= 1'b0;
             use_previous      <= 1'b0;
             reply_mac         <= 48'd0;
+            owner_match       <= 1'b0;
+            foreign           <= 1'b0;
+            take_over         <= 1'b0;
             last_sequence     <= 16'd0;
             kept_valid        <= 1'b0;
             kept_length       <= 11'd0;
+            owner_valid       <= 1'b0;
+            owner_ip          <= 32'd0;
+            silence_count     <= 7'd0;
+            silent            <= 1'b0;
+            cancelled_reported <= 4'd0;
+            cancel_report     <= 1'b0;
             length_0          <= 1'b0;
             length_4          <= 1'b0;
             length_8          <= 1'b0;
@@ -817,6 +888,7 @@ module host_engine (
             command_fail_read      <= 1'b0;
             command_flash          <= 1'b0;
             command_status         <= 1'b0;
+            command_take_over      <= 1'b0;
             control_write     <= 1'b0;
             check_pass        <= 1'b0;
             burst_bytes       <= 19'd0;
@@ -830,7 +902,7 @@ module host_engine (
             reply_arp         <= 1'b0;
             status            <= OK;
             check_status      <= OK;
-            engine_pick       <= 12'd0;
+            engine_pick       <= 13'd0;
             response_length   <= 11'd0;
             length_set        <= 1'b0;
             word_address      <= 21'd0;
@@ -840,12 +912,16 @@ module host_engine (
             records_wanted    <= 7'd0;
             records_done      <= 7'd0;
             first_index       <= 32'd0;
-            run_status        <= 4'd0;
+            run_status        <= 5'd0;
             hold_count        <= 3'd0;
             control_pending   <= 1'b0;
             reboot_pending    <= 1'b0;
             mdio_pending      <= 1'b0;
             phy_pending       <= 1'b0;
+            control_sent      <= 1'b0;
+            reboot_asked      <= 1'b0;
+            mdio_running      <= 1'b0;
+            mdio_rose         <= 1'b0;
             fetch_left        <= 6'd0;
             fetch_early       <= 1'b0;
             fetch_middle      <= 1'b0;
@@ -1002,6 +1078,21 @@ module host_engine (
             header_index_5 <= header_index_4;
             local_byte_5   <= local_byte_4;
 
+            // silence of the session for a take over
+            if (state == EXECUTE || state == TAKE_OVER) begin
+                silence_count <= 7'd0;
+                silent        <= 1'b0;
+            end else if (step && !silent) begin
+                silence_count <= silence_count + 7'd1;
+                silent        <= silence_count == SILENCE_STEPS - 1;
+            end
+
+            // management frame from its start until mdio_busy has come and gone
+            if (mdio_busy_seen)
+                mdio_rose <= 1'b1;
+            else if (mdio_rose)
+                mdio_running <= 1'b0;
+
             // program data pulled by flash_spi
             if (write_request_seen && !(feeding && byte_valid)) begin
                 write_requests   <= write_requests + 2'd1;
@@ -1016,9 +1107,12 @@ module host_engine (
                     if (!tx_busy_seen && hold_count == 3'd0 && reboot_pending) begin
                         flash_reboot   <= 1'b1;
                         reboot_pending <= 1'b0;
+                        reboot_asked   <= 1'b1;
                     end else if (!tx_busy_seen && hold_count == 3'd0 && mdio_pending) begin
                         mdio_start   <= 1'b1;
                         mdio_pending <= 1'b0;
+                        mdio_running <= 1'b1;
+                        mdio_rose    <= 1'b0;
                     end else if (!tx_busy_seen && hold_count == 3'd0 && phy_pending) begin
                         phy_reset_request <= 1'b1;
                         phy_pending       <= 1'b0;
@@ -1027,6 +1121,7 @@ module host_engine (
                         access_return <= CONTROL_DONE;
                         state         <= ACCESS;
                     end else if (frame_start) begin
+                        reboot_asked <= 1'b0;
                         rx_read_addr <= data_pointer;
                         fetch_left   <= 6'd62;
                         fetch_idle   <= 1'b0;
@@ -1086,6 +1181,8 @@ module host_engine (
                                 ip_ok <= ip_ok && byte_in == 8'h00;
                             6'd23:
                                 ip_ok <= ip_ok && byte_in == 8'h11;
+                            6'd26, 6'd27, 6'd28, 6'd29:
+                                source_ip <= {source_ip[23:0], byte_in};
                             6'd36, 6'd42:
                                 ip_ok <= ip_ok && byte_in == 8'h50;
                             6'd37, 6'd43:
@@ -1164,6 +1261,7 @@ module host_engine (
                     mac_previous  <= mac_previous && local_mac == previous_mac;
                     ip_current    <= local_ip == board_ip;
                     ip_previous   <= ip_previous && local_ip == previous_ip;
+                    owner_match   <= source_ip == owner_ip;
                     state         <= CHECK_LATE;
 
                     // command decode and argument sums for the checks
@@ -1174,6 +1272,7 @@ module host_engine (
                     command_fail_read      <= command == 8'h05;
                     command_flash          <= command == 8'h06;
                     command_status         <= command == 8'h07;
+                    command_take_over      <= command == 8'h08;
                     burst_bytes   <= {1'b0, word_count, 2'b00} + {3'd0, word_count} + 19'd8;
                     sram_end      <= {1'b0, argument_address[20:0]} + {6'd0, word_count};
                     flash_end     <= {1'b0, flash_address[23:0]} + {9'd0, flash_count};
@@ -1191,6 +1290,8 @@ module host_engine (
                                   && checksum_fold == 17'h0FFFF
                                   && ((mac_current && ip_current) || (mac_previous && ip_previous));
                     use_previous <= !(ip_current && (mac_current || (type_arp && broadcast)));
+                    foreign      <= owner_valid && !owner_match;
+                    take_over    <= command_take_over && same_session && (!owner_valid || owner_match || silent);
                     state <= DECIDE;
 
                     // command checks, combined per command in EXECUTE
@@ -1202,10 +1303,9 @@ module host_engine (
                     length_program    <= {1'b0, payload_length} == program_bytes;
                     register_outside  <= argument_address[31:12] != 20'd0;
                     register_engine   <= argument_address[11:8] == 4'h2;
-                    // 0x00 to 0x18 and 0x20 to 0x34, each word but 0x1C
+                    // 0x00 to 0x34, each word
                     engine_readable   <= register_offset[1:0] == 2'd0 && register_offset[7:6] == 2'd0
-                                         && (register_offset[5] ? register_offset[4:3] != 2'b11
-                                                                : register_offset[4:2] != 3'b111);
+                                         && (!register_offset[5] || register_offset[4:3] != 2'b11);
                     engine_writable   <= register_offset[1:0] == 2'd0 && register_offset[7:5] == 3'd0
                                          && !(register_offset[4] && register_offset[3:2] != 2'd0);
                     count_bad         <= word_count == 16'd0 || word_count[15:9] != 7'd0
@@ -1242,6 +1342,10 @@ module host_engine (
                         state            <= SUM_LAST;
                     end else if (!request_ok)
                         state <= FREE;
+                    else if (take_over)
+                        state <= TAKE_OVER;
+                    else if (same_session && foreign)
+                        state <= REFUSE_OWNER;
                     else if (same_session && is_next)
                         state <= EXECUTE;
                     else if (same_session && is_last && kept_valid) begin
@@ -1264,7 +1368,10 @@ module host_engine (
                     kept_valid        <= 1'b0;
                     half              <= 1'b0;
                     status            <= OK;
-                    engine_pick       <= 12'd0;
+                    engine_pick       <= 13'd0;
+                    owner_valid       <= 1'b1;
+                    owner_ip          <= source_ip;
+                    cancelled_reported <= 4'd0;
                     case (register_offset)
                         8'h00: engine_pick[0]  <= 1'b1;
                         8'h04: engine_pick[1]  <= 1'b1;
@@ -1278,6 +1385,7 @@ module host_engine (
                         8'h2C: engine_pick[9]  <= 1'b1;
                         8'h30: engine_pick[10] <= 1'b1;
                         8'h34: engine_pick[11] <= 1'b1;
+                        8'h1C: engine_pick[12] <= 1'b1;
                         default: ;
                     endcase
                     register_read_bad <= register_outside || (register_engine && !engine_readable);
@@ -1304,6 +1412,8 @@ module host_engine (
 
                 DISPATCH: begin
                     shift_data <= {block_word, 8'd0};
+                    cancel_report <= check_pass && (command_status
+                                     || (command_register_read && register_engine && engine_pick[12]));
                     if (!check_pass) begin
                         status <= check_status;
                         state  <= RESULT;
@@ -1380,6 +1490,8 @@ module host_engine (
                 // command waits for rsp_valid_seen, and cmd_ready rises with it.
                 ACCESS: begin
                     cmd_valid <= cmd_pending & cmd_ready_seen;
+                    if (cmd_valid && access_return == CONTROL_DONE)
+                        control_sent <= 1'b1;
                     if (cmd_ready_seen)
                         cmd_pending <= 1'b0;
                     if (!cmd_pending && !cmd_valid && rsp_valid_seen) begin
@@ -1416,6 +1528,7 @@ module host_engine (
 
                 CONTROL_DONE: begin
                     control_pending <= 1'b0;
+                    control_sent    <= 1'b0;
                     state           <= IDLE;
                 end
 
@@ -1563,7 +1676,7 @@ module host_engine (
 
                 // STATUS BLOCK
                 STATUS_FIRST: begin
-                    run_status    <= port_data[3:0];
+                    run_status    <= {port_data[8], port_data[3:0]};
                     cmd_pending   <= 1'b1;
                     access_return <= STATUS_BUILD;
                     state         <= ACCESS;
@@ -1596,7 +1709,7 @@ module host_engine (
                 RESULT: begin
                     if (!length_set)
                         response_length <= status == OK || status == STALE_SESSION || status == BAD_SEQUENCE
-                                           ? write_addr - PAYLOAD_START : 11'd0;
+                                           || status == NOT_OWNER ? write_addr - PAYLOAD_START : 11'd0;
                     header_last <= 6'd53;
                     state       <= SUM_FIRST;
                 end
@@ -1639,6 +1752,7 @@ module host_engine (
                         kept_valid    <= 1'b1;
                         kept_length   <= out_frame_length;
                         last_sequence <= request_sequence;
+                        cancelled_reported <= cancel_report ? cancelled : 4'd0;
                     end
                     state <= FREE;
                 end
@@ -1648,6 +1762,33 @@ module host_engine (
                     hold_count    <= 3'd4;
                     data_pointer  <= 11'd0;
                     state         <= HOLD;
+                end
+
+                // OWNER
+                REFUSE_OWNER: begin
+                    status     <= NOT_OWNER;
+                    shift_data <= {owner_ip, 8'd0};
+                    shift_left <= 3'd4;
+                    shift_idle <= 1'b0;
+                    shift_more <= 1'b1;
+                    state      <= DRAIN;
+                end
+
+                // A new session as after a reset, without the reset. The
+                // session register advances at this edge, and the records
+                // of K go back to the fail buffer unconfirmed.
+                TAKE_OVER: begin
+                    status           <= OK;
+                    shift_data       <= {session_next, 16'd1, 8'd0};
+                    shift_left       <= 3'd4;
+                    shift_idle       <= 1'b0;
+                    shift_more       <= 1'b1;
+                    last_sequence    <= 16'd0;
+                    kept_valid       <= 1'b0;
+                    owner_valid      <= 1'b1;
+                    owner_ip         <= source_ip;
+                    fail_read_rewind <= 1'b1;
+                    state            <= DRAIN;
                 end
 
                 default:

@@ -362,6 +362,7 @@ module pms_top #(
     wire         flash_op_failed;
     wire         flash_op_busy;
     wire         flash_reboot;
+    wire         flash_fallback;
 
     wire         mdio_start;
     wire         mdio_read;
@@ -422,6 +423,7 @@ module pms_top #(
         .flash_op_failed     (flash_op_failed),
         .flash_op_busy       (flash_op_busy),
         .flash_reboot        (flash_reboot),
+        .flash_fallback      (flash_fallback),
         .mdio_start          (mdio_start),
         .mdio_read           (mdio_read),
         .mdio_phy            (mdio_phy),
@@ -450,6 +452,7 @@ module pms_top #(
         .op_failed     (flash_op_failed),
         .op_busy       (flash_op_busy),
         .reboot        (flash_reboot),
+        .fallback      (flash_fallback),
         .flash_cs_n    (flash_cs_n),
         .flash_dq      (flash_dq),
         .programn_out  (programn_out)

@@ -13,6 +13,7 @@ module tb_flash_spi;
     reg         write_valid = 1'b0;
     reg  [7:0]  write_data = 8'd0;
     reg         reboot = 1'b0;
+    reg         fallback = 1'b0;
     wire        op_ready;
     wire        write_request;
     wire        read_valid;
@@ -46,6 +47,7 @@ module tb_flash_spi;
         .op_failed     (op_failed),
         .op_busy       (op_busy),
         .reboot        (reboot),
+        .fallback      (fallback),
         .flash_cs_n    (flash_cs_n),
         .flash_dq      (flash_dq),
         .programn_out  (programn_out)
