@@ -85,6 +85,7 @@ module tb_host_engine;
     reg          flash_op_failed = 1'b0;
     reg          flash_op_busy = 1'b0;
     wire         flash_reboot;
+    wire         flash_fallback;
     wire         mdio_start;
     wire         mdio_read;
     wire [4:0]   mdio_phy;
@@ -94,7 +95,13 @@ module tb_host_engine;
     reg          mdio_busy = 1'b0;
     reg  [15:0]  mdio_read_data = 16'hBEEF;
 
-    host_engine dut (
+    // Steps of 128 cycles: the watchdog runs out after 12,800 cycles and a
+    // take over is allowed after 76 steps of silence.
+    host_engine #(
+        .STEP_BITS      (7),
+        .WATCHDOG_STEPS (100),
+        .SILENCE_STEPS  (76)
+    ) dut (
         .sram_clk            (sram_clk),
         .sram_rst            (sram_rst),
         .slot_id             (slot_id),
@@ -144,6 +151,7 @@ module tb_host_engine;
         .flash_op_failed     (flash_op_failed),
         .flash_op_busy       (flash_op_busy),
         .flash_reboot        (flash_reboot),
+        .flash_fallback      (flash_fallback),
         .mdio_start          (mdio_start),
         .mdio_read           (mdio_read),
         .mdio_phy            (mdio_phy),
@@ -153,6 +161,93 @@ module tb_host_engine;
         .mdio_busy           (mdio_busy),
         .mdio_read_data      (mdio_read_data)
     );
+
+    // IDLE ENGINES FOR THE WATCHDOG
+    // No frame ever reaches them. One is built as the upgrade with a watchdog
+    // of five steps and one without, and the first gets an sram_clk reset on
+    // the way.
+    reg  idle_rst = 1'b1;
+    wire idle_fallback;
+    wire idle_off_fallback;
+
+    host_engine #(
+        .STEP_BITS      (6),
+        .WATCHDOG_STEPS (5)
+    ) idle_dut (
+        .sram_clk (sram_clk), .sram_rst (idle_rst), .slot_id (slot_id),
+        .rx_frame_valid (1'b0), .rx_frame_length (11'd0), .rx_read_addr (), .rx_read_data (8'd0),
+        .rx_frame_done (), .rx_counts (160'd0),
+        .tx_write (), .tx_write_addr (), .tx_write_data (), .tx_start (), .tx_start_addr (),
+        .tx_length (), .tx_busy (1'b0),
+        .cmd_valid (), .cmd_write (), .cmd_space (), .cmd_addr (), .cmd_wdata (), .cmd_ready (1'b0),
+        .rsp_valid (1'b0), .rsp_data (36'd0), .rsp_status (3'd0), .run_busy (1'b0),
+        .fail_read_request (), .fail_read_rewind (), .fail_read_confirm (), .fail_record_valid (1'b0),
+        .fail_record (144'd0), .fail_records_freed (32'd0), .fail_records_held (10'd0),
+        .fail_overflow (1'b0), .fail_dropped (32'd0),
+        .flash_op_valid (), .flash_op (), .flash_op_address (), .flash_op_count (), .flash_op_ready (1'b0),
+        .flash_write_request (1'b0), .flash_write_valid (), .flash_write_data (), .flash_read_valid (1'b0),
+        .flash_read_data (8'd0), .flash_op_done (1'b0), .flash_op_failed (1'b0), .flash_op_busy (1'b0),
+        .flash_reboot (), .flash_fallback (idle_fallback),
+        .mdio_start (), .mdio_read (), .mdio_phy (), .mdio_register (), .mdio_write_data (),
+        .phy_reset_request (), .mdio_busy (1'b0), .mdio_read_data (16'd0)
+    );
+
+    host_engine #(
+        .WATCHDOG       (0),
+        .STEP_BITS      (6),
+        .WATCHDOG_STEPS (5)
+    ) idle_off_dut (
+        .sram_clk (sram_clk), .sram_rst (idle_rst), .slot_id (slot_id),
+        .rx_frame_valid (1'b0), .rx_frame_length (11'd0), .rx_read_addr (), .rx_read_data (8'd0),
+        .rx_frame_done (), .rx_counts (160'd0),
+        .tx_write (), .tx_write_addr (), .tx_write_data (), .tx_start (), .tx_start_addr (),
+        .tx_length (), .tx_busy (1'b0),
+        .cmd_valid (), .cmd_write (), .cmd_space (), .cmd_addr (), .cmd_wdata (), .cmd_ready (1'b0),
+        .rsp_valid (1'b0), .rsp_data (36'd0), .rsp_status (3'd0), .run_busy (1'b0),
+        .fail_read_request (), .fail_read_rewind (), .fail_read_confirm (), .fail_record_valid (1'b0),
+        .fail_record (144'd0), .fail_records_freed (32'd0), .fail_records_held (10'd0),
+        .fail_overflow (1'b0), .fail_dropped (32'd0),
+        .flash_op_valid (), .flash_op (), .flash_op_address (), .flash_op_count (), .flash_op_ready (1'b0),
+        .flash_write_request (1'b0), .flash_write_valid (), .flash_write_data (), .flash_read_valid (1'b0),
+        .flash_read_data (8'd0), .flash_op_done (1'b0), .flash_op_failed (1'b0), .flash_op_busy (1'b0),
+        .flash_reboot (), .flash_fallback (idle_off_fallback),
+        .mdio_start (), .mdio_read (), .mdio_phy (), .mdio_register (), .mdio_write_data (),
+        .phy_reset_request (), .mdio_busy (1'b0), .mdio_read_data (16'd0)
+    );
+
+    // Edges are counted from the first one after configuration, and each
+    // output is seen one edge after the edge that sets it.
+    integer edges = 0;
+    integer idle_fallback_edge = 0;
+    integer fallback_edge = 0;
+    integer first_execute_edge = 0;
+    integer last_execute_edge = 0;
+    integer steps_silent = 0;
+
+    always @(posedge sram_clk) begin
+        edges = edges + 1;
+        if (edges == 150)
+            idle_rst <= 1'b0;
+        if (edges == 200)
+            idle_rst <= 1'b1;
+        if (edges == 204)
+            idle_rst <= 1'b0;
+        if (idle_fallback && idle_fallback_edge == 0)
+            idle_fallback_edge = edges;
+        if (idle_off_fallback)
+            fail("watchdog of an engine built without it");
+        if (flash_fallback && fallback_edge == 0)
+            fallback_edge = edges;
+        if (dut.state == 6'd5) begin
+            if (first_execute_edge == 0)
+                first_execute_edge = edges;
+            last_execute_edge = edges;
+        end
+        if (dut.state == 6'd5 || dut.state == 6'd41)
+            steps_silent = 0;
+        else if (dut.step)
+            steps_silent = steps_silent + 1;
+    end
 
     // RECEIVE BUFFER MODEL
     // One frame at a time, read with three cycles of latency like mac_rx: its
@@ -245,6 +340,7 @@ module tb_host_engine;
     time        last_port_answer = 0;
     reg         port_busy = 1'b0;
     reg         reset_request = 1'b0;
+    reg         soft_reset_early = 1'b0;    // reset before the answer of a soft reset write
     reg  [20:0] held_addr;
     reg  [35:0] held_wdata;
     reg         held_write;
@@ -309,7 +405,8 @@ module tb_host_engine;
                 rsp_countdown = rsp_countdown - 1;
                 if (rsp_countdown == 0) begin
                     port_busy <= 1'b0;
-                    rsp_valid <= 1'b1;
+                    rsp_valid <= !(soft_reset_early && held_write && held_space == 2'd0
+                                   && held_addr[11:0] == 12'h004 && held_wdata[10]);
                     rsp_status <= 3'd0;
                     rsp_data <= 36'd0;
                     last_port_answer = $time;
@@ -858,6 +955,20 @@ module tb_host_engine;
         end
     endtask
 
+    // The same, but returns while the response is still being sent.
+    task send_request;
+        input [7:0] command;
+        input integer length;
+        input [7:0] status;
+        input integer response_length;
+        begin
+            number_now = number_now + 16'd1;
+            build_request(command, session_now, number_now, length);
+            exchange;
+            check_response(command, session_now, number_now, status, response_length);
+        end
+    endtask
+
     task register_read;
         input [31:0] address;
         input [7:0] status;
@@ -887,6 +998,51 @@ module tb_host_engine;
             session_now = sent16(54);
             number_now = sent16(56) - 16'd1;
             wait_idle;
+        end
+    endtask
+
+    // Requests of a second host at 192.168.80.2, numbered by the caller.
+    reg  [47:0] owner_mac = 48'h3C_97_0E_11_22_33;
+    reg  [31:0] owner_ip = 32'hC0A8_5001;
+    reg  [47:0] other_mac = 48'h3C_97_0E_44_55_66;
+    reg  [31:0] other_ip = 32'hC0A8_5002;
+
+    task as_other;
+        begin
+            host_mac = other_mac;
+            host_ip = other_ip;
+        end
+    endtask
+
+    task as_owner;
+        begin
+            host_mac = owner_mac;
+            host_ip = owner_ip;
+        end
+    endtask
+
+    task other_request;
+        input [7:0] command;
+        input [15:0] session;
+        input [15:0] number;
+        input integer length;
+        input [7:0] status;
+        begin
+            as_other;
+            build_request(command, session, number, length);
+            exchange;
+            check_response(command, session, number, status, 4);
+            wait_idle;
+            as_owner;
+        end
+    endtask
+
+    task expect_cancelled;
+        input [3:0] want;
+        input [8*100-1:0] message;
+        begin
+            register_read(32'h21C, 0);
+            expect_value(sent32(54), {28'd0, want}, message);
         end
     endtask
 
@@ -1522,6 +1678,239 @@ module tb_host_engine;
         expect_value(control_writes[(count_before + 1) % 8], 32'h0000_0400, "second CONTROL write is the sram_clk reset alone");
         join_session;
         expect_value(session_now, session_before + 16'd1, "session after the soft reset");
+
+        // REFUSED FLAG IN THE STATUS BLOCK
+        $display("phase: status refused flag");
+        status_value = 32'h0000_010A;
+        run_request(8'h07, 0, 0, 12);
+        expect_value(sent16(62), 16'b1111, "status block refused flag");
+        status_value = 32'h0000_000A;
+        run_request(8'h07, 0, 0, 12);
+        expect_value(sent16(62), 16'b0111, "status block refused flag without STATUS bit 8");
+
+        // SESSION OWNER
+        // The soft reset above started a session that the status reads made
+        // the owner's.
+        $display("phase: owner");
+        count_before = port_commands;
+        put32(0, 32'h000);
+        other_request(8'h01, session_now, number_now + 16'd1, 4, 8'd11);
+        expect_value(sent32(54), owner_ip, "NOT_OWNER payload");
+        other_request(8'h07, session_now, number_now, 0, 8'd11);
+        other_request(8'h07, session_now + 16'd1, 16'd1, 0, 8'd1);
+        expect_value(sent16(54), session_now, "STALE_SESSION session for another host");
+        expect_value(sent16(56), number_now + 16'd1, "STALE_SESSION number for another host");
+        expect_value(port_commands, count_before, "request of another host executed");
+        build_request(8'h07, session_now, number_now, 0);
+        exchange;
+        check_same_as_kept("K changed by another host's request");
+        wait_idle;
+        host_port = 16'd40001;
+        register_read(32'h218, 0);
+        expect_value(sent32(54), session_now, "owner's address from another port refused");
+        host_port = 16'd40000;
+
+        // Only the owner confirms the records it read.
+        fail_written = 120;
+        put16(0, 4);
+        put16(2, 0);
+        run_request(8'h05, 4, 0, 12 + 4*18);
+        count_before = fail_free;
+        other_request(8'h07, session_now, number_now + 16'd1, 0, 8'd11);
+        expect_value(fail_free, count_before, "another host's request confirmed the owner's records");
+        run_request(8'h07, 0, 0, 12);
+        expect_value(fail_free, count_before + 4, "owner's request did not confirm its records");
+
+        // TAKE OVER
+        $display("phase: take over");
+        other_request(8'h08, session_now, 16'h7777, 0, 8'd11);
+        expect_value(sent32(54), owner_ip, "NOT_OWNER payload of a take over");
+        put16(0, 2);
+        run_request(8'h05, 4, 0, 12 + 2*18);
+        value = sent32(54);
+        count_before = fail_free;
+        // A frame takes about 80 cycles to its decision, less than a step.
+        while (steps_silent < 75)
+            @(posedge sram_clk);
+        other_request(8'h08, session_now, 16'h7777, 0, 8'd11);
+        register_read(32'h218, 0);
+        expect_value(sent32(54), session_now, "refused take over changed the session");
+        put16(0, 2);
+        run_request(8'h05, 4, 0, 12 + 2*18);
+        value = sent32(54);
+        count_before = fail_free;
+        while (steps_silent < 76)
+            @(posedge sram_clk);
+        other_request(8'h08, session_now, 16'h7777, 0, 8'd0);
+        expect_value(sent16(54), session_now + 16'd1, "take over session");
+        expect_value(sent16(56), 16'd1, "take over next number");
+        expect_value(fail_free, count_before, "take over confirmed the records of K");
+        expect_value(fail_peek, fail_free, "take over did not rewind the records of K");
+        other_request(8'h08, session_now, 16'h7777, 0, 8'd1);
+        expect_value(sent16(54), session_now + 16'd1, "resent take over not refused as stale");
+        expect_value(sent16(56), 16'd1, "resent take over changed the next number");
+        session_now = session_now + 16'd1;
+        number_now = 16'd0;
+        other_request(8'h07, session_now, 16'd0, 0, 8'd2);
+        expect_value(sent16(54), session_now, "SESSION after a take over");
+        expect_value(sent16(56), 16'd1, "number 0 after a take over answered from K");
+        put16(0, 2);
+        as_other;
+        run_request(8'h05, 4, 0, 12 + 2*18);
+        expect_value(sent32(54), value, "records of the old K not sent again after a take over");
+        as_owner;
+        put32(0, 32'h000);
+        build_request(8'h01, session_now, number_now + 16'd1, 4);
+        exchange;
+        check_response(8'h01, session_now, number_now + 16'd1, 8'd11, 4);
+        expect_value(sent32(54), other_ip, "old owner not refused after a take over");
+        wait_idle;
+        build_request(8'h08, session_now, 16'd0, 0);
+        exchange;
+        check_response(8'h08, session_now, 16'd0, 8'd11, 4);
+        wait_idle;
+
+        // the new owner takes over at any time
+        other_request(8'h08, session_now, 16'd0, 0, 8'd0);
+        expect_value(sent16(54), session_now + 16'd1, "take over by the owner");
+        session_now = session_now + 16'd1;
+        number_now = 16'd0;
+
+        // a reset leaves the session without an owner
+        pulse_reset(4);
+        repeat (10) @(posedge sram_clk);
+        join_session;
+        register_read(32'h000, 0);
+        expect_value(sent32(54), 32'h504D5301, "first host after a reset refused");
+
+        // CANCELLED ACTIONS
+        $display("phase: cancelled");
+        expect_cancelled(4'd0, "CANCELLED without a cancelled action");
+
+        // management frame waiting for mac_tx
+        busy_extra = 3000;
+        count_before = mdio_starts;
+        put32(0, 32'h210);
+        put32(4, 32'h0000_1234);
+        send_request(8'h02, 8, 0, 0);
+        pulse_reset(4);
+        busy_extra = 0;
+        repeat (3100) @(posedge sram_clk);
+        expect_value(mdio_starts, count_before, "MDIO frame started after a reset");
+        join_session;
+        register_read(32'h000, 0);
+        run_request(8'h07, 0, 0, 12);
+        expect_value(sent16(62), 16'h0017, "status block cancelled flags");
+        build_request(8'h07, session_now, number_now, 0);
+        exchange;
+        check_same_as_kept("repeat of a status block with cancelled flags");
+        wait_idle;
+        pulse_reset(4);
+        repeat (10) @(posedge sram_clk);
+        join_session;
+        expect_cancelled(4'd1, "cancelled flag lost before its report was confirmed");
+        expect_cancelled(4'd0, "cancelled flag kept after its report was confirmed");
+
+        // management frame cut while running, and one that had finished
+        count_before = mdio_starts;
+        register_write(32'h210, 32'h0000_4321, 0);
+        n = 0;
+        while (mdio_starts == count_before && n < 10000) begin
+            @(posedge sram_clk);
+            n = n + 1;
+        end
+        repeat (4) @(posedge sram_clk);
+        pulse_reset(4);
+        repeat (50) @(posedge sram_clk);
+        join_session;
+        expect_cancelled(4'd1, "running MDIO frame cut by a reset not flagged");
+        register_write(32'h210, 32'h0000_4321, 0);
+        repeat (200) @(posedge sram_clk);
+        pulse_reset(4);
+        repeat (10) @(posedge sram_clk);
+        join_session;
+        expect_cancelled(4'd0, "finished MDIO frame flagged as cancelled");
+
+        // PHY reset waiting for mac_tx
+        busy_extra = 3000;
+        count_before = phy_resets;
+        put32(0, 32'h20C);
+        put32(4, 32'd1);
+        send_request(8'h02, 8, 0, 0);
+        pulse_reset(4);
+        busy_extra = 0;
+        repeat (3100) @(posedge sram_clk);
+        expect_value(phy_resets, count_before, "PHY reset after a reset");
+        join_session;
+        expect_cancelled(4'd2, "cancelled PHY reset not flagged");
+        register_write(32'h20C, 32'd1, 0);
+        repeat (10) @(posedge sram_clk);
+        pulse_reset(4);
+        repeat (10) @(posedge sram_clk);
+        join_session;
+        expect_cancelled(4'd0, "PHY reset that was taken flagged as cancelled");
+
+        // reboot waiting for mac_tx, and a pulse with no frame after it
+        busy_extra = 3000;
+        count_before = reboots;
+        put8(0, 4);
+        put8(1, 0);
+        put16(2, 0);
+        put32(4, 32'h0);
+        send_request(8'h06, 8, 0, 0);
+        pulse_reset(4);
+        busy_extra = 0;
+        repeat (3100) @(posedge sram_clk);
+        expect_value(reboots, count_before, "reboot after a reset");
+        join_session;
+        expect_cancelled(4'd4, "cancelled reboot not flagged");
+        put8(0, 4);
+        run_request(8'h06, 8, 0, 0);
+        repeat (20) @(posedge sram_clk);
+        expect_value(reboots, count_before + 1, "reboot not pulsed");
+        pulse_reset(4);
+        repeat (10) @(posedge sram_clk);
+        join_session;
+        expect_cancelled(4'd4, "reset after the reboot pulse, before any frame, not flagged");
+        put8(0, 4);
+        run_request(8'h06, 8, 0, 0);
+        register_read(32'h000, 0);
+        pulse_reset(4);
+        repeat (10) @(posedge sram_clk);
+        join_session;
+        expect_cancelled(4'd0, "reboot flagged after a frame was taken");
+
+        // second CONTROL write of a soft reset, and a soft reset that ran
+        busy_extra = 3000;
+        count_before = control_count;
+        put32(0, 32'h004);
+        put32(4, 32'h0000_0400);
+        send_request(8'h02, 8, 0, 0);
+        pulse_reset(4);
+        busy_extra = 0;
+        repeat (3100) @(posedge sram_clk);
+        expect_value(control_count, count_before + 1, "second CONTROL write after a reset");
+        join_session;
+        expect_cancelled(4'd8, "cancelled soft reset not flagged");
+        register_write(32'h004, 32'h0000_0400, 0);
+        repeat (400) @(posedge sram_clk);
+        join_session;
+        expect_cancelled(4'd0, "soft reset that ran flagged as cancelled");
+        soft_reset_early = 1'b1;
+        count_before = control_count;
+        register_write(32'h004, 32'h0000_0400, 0);
+        repeat (400) @(posedge sram_clk);
+        soft_reset_early = 1'b0;
+        expect_value(control_count, count_before + 2, "CONTROL writes of a soft reset ahead of its answer");
+        join_session;
+        expect_cancelled(4'd0, "soft reset ahead of its answer flagged as cancelled");
+
+        // WATCHDOG
+        $display("phase: watchdog");
+        expect_value(first_execute_edge < 100*128, 1, "first request after the watchdog time");
+        expect_value(edges > 100*128 + 10, 1, "testbench shorter than the watchdog time");
+        expect_value(fallback_edge, 0, "watchdog pulsed after a request had executed");
+        expect_value(idle_fallback_edge, 5*64 + 2, "watchdog time of an idle engine");
 
         // SUMMARY
         expect_value(pulses_waited > 0 && pulses_waited < pulses, 1, "command pulses both with and without a wait for cmd_ready");

@@ -808,6 +808,20 @@ module tb_flash_spi;
             fail("PROGRAMN not released by the reset");
         run_op(3'd3, 24'd0, 11'd0, 1, RESULT_OK, 1);
 
+        // FALLBACK
+        // The watchdog level pulses PROGRAMN once without a slot check.
+        @(posedge clk) #1 fallback = 1'b1;
+        measure_pulse(3000.0);
+        if (pulse_width < 999.0 || pulse_width > 1001.0) begin
+            fail("fallback PROGRAMN pulse is not 1 us");
+            $display("     pulse %0.1f ns", pulse_width);
+        end
+        measure_pulse(3000.0);
+        if (pulse_width != 0.0)
+            fail("second fallback pulse from one level");
+        @(posedge clk) #1 fallback = 1'b0;
+        run_op(3'd3, 24'd0, 11'd0, 1, RESULT_OK, 1);
+
         repeat (20) @(posedge clk);
         check_idle_pins;
         errors = errors + flash.errors;
