@@ -629,8 +629,8 @@ module host_engine #(
         // ACTIONS CANCELLED BY A RESET
         // The waiting actions are sampled a cycle early, because the reset
         // clears them before its first edge is seen here.
-        cancel_watch <= {control_pending && !control_sent, reboot_pending || reboot_asked,
-                         phy_pending || phy_reset_request, mdio_pending || mdio_running};
+        cancel_watch <= {control_pending && !control_sent, reboot_pending || flash_reboot || reboot_asked,
+                         phy_pending || phy_reset_request, mdio_pending || mdio_start || mdio_running};
         if (sram_rst && !reset_before)
             cancelled <= cancelled | cancel_watch;
         else if (executing)
@@ -774,6 +774,29 @@ module host_engine #(
                 end
                 default: ;
             endcase
+
+    // ACTIONS NOT YET SAFE FROM A RESET
+    // They follow the pulses, not the IDLE decisions, so that they stay out
+    // of the frame start logic.
+    always @(posedge sram_clk or posedge sram_rst)
+        if (sram_rst) begin
+            reboot_asked <= 1'b0;
+            mdio_running <= 1'b0;
+            mdio_rose    <= 1'b0;
+        end else begin
+            if (flash_reboot)
+                reboot_asked <= 1'b1;
+            else if (state == PARSE)
+                reboot_asked <= 1'b0;
+
+            if (mdio_start) begin
+                mdio_running <= 1'b1;
+                mdio_rose    <= 1'b0;
+            end else if (mdio_busy_seen)
+                mdio_rose <= 1'b1;
+            else if (mdio_rose)
+                mdio_running <= 1'b0;
+        end
 
     // MAIN SEQUENCE
     always @(posedge sram_clk or posedge sram_rst)
@@ -919,9 +942,6 @@ module host_engine #(
             mdio_pending      <= 1'b0;
             phy_pending       <= 1'b0;
             control_sent      <= 1'b0;
-            reboot_asked      <= 1'b0;
-            mdio_running      <= 1'b0;
-            mdio_rose         <= 1'b0;
             fetch_left        <= 6'd0;
             fetch_early       <= 1'b0;
             fetch_middle      <= 1'b0;
@@ -1087,11 +1107,6 @@ module host_engine #(
                 silent        <= silence_count == SILENCE_STEPS - 1;
             end
 
-            // management frame from its start until mdio_busy has come and gone
-            if (mdio_busy_seen)
-                mdio_rose <= 1'b1;
-            else if (mdio_rose)
-                mdio_running <= 1'b0;
 
             // program data pulled by flash_spi
             if (write_request_seen && !(feeding && byte_valid)) begin
@@ -1107,12 +1122,9 @@ module host_engine #(
                     if (!tx_busy_seen && hold_count == 3'd0 && reboot_pending) begin
                         flash_reboot   <= 1'b1;
                         reboot_pending <= 1'b0;
-                        reboot_asked   <= 1'b1;
                     end else if (!tx_busy_seen && hold_count == 3'd0 && mdio_pending) begin
                         mdio_start   <= 1'b1;
                         mdio_pending <= 1'b0;
-                        mdio_running <= 1'b1;
-                        mdio_rose    <= 1'b0;
                     end else if (!tx_busy_seen && hold_count == 3'd0 && phy_pending) begin
                         phy_reset_request <= 1'b1;
                         phy_pending       <= 1'b0;
@@ -1121,7 +1133,6 @@ module host_engine #(
                         access_return <= CONTROL_DONE;
                         state         <= ACCESS;
                     end else if (frame_start) begin
-                        reboot_asked <= 1'b0;
                         rx_read_addr <= data_pointer;
                         fetch_left   <= 6'd62;
                         fetch_idle   <= 1'b0;
