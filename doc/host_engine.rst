@@ -318,8 +318,10 @@ upper bits zero.
 The status block holds the run state (``STATUS`` bits 2:0) and the low byte
 of ``ABORT_CAUSE``. The records waiting are ``records_held``, so records that
 were sent but not yet confirmed still count. Flag bit 1 is ``STATUS`` bit 3
-(reference good), and flag bit 2 is set when the run state is ready (2). The
-image field is 0 in this release.
+(reference good), flag bit 2 is set when the run state is ready (2), flag
+bit 3 is ``STATUS`` bit 8 as the status command's read returned it, and
+flag bits 7:4 are ``CANCELLED``. The image field is still 0, as in release
+1.0.
 
 A flash command starts ``flash_spi`` with a single ``op_valid`` pulse once the
 engine sees ``op_ready``. Each ``write_request`` is answered by one
@@ -343,6 +345,111 @@ The engine therefore writes ``CONTROL`` with that bit cleared, sends the
 response, waits until ``mac_tx`` is idle and only then writes ``CONTROL`` with
 the ``sram_clk`` reset bit alone. An ``sram_clk`` reset before an action is
 taken cancels it.
+
+Cancelled actions
+~~~~~~~~~~~~~~~~~
+
+``CANCELLED`` sits with the session register outside the reset. The reset
+clears the engine's pending flags before its first edge is seen, so a copy
+of them (``cancel_watch``) is taken on every edge and ORed into ``CANCELLED``
+in the reset's first cycle, as the session advances. Each bit stands for the
+time in which a reset still loses its action:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Watched while
+   * - 0, management frame
+     - ``mdio_pending``, the ``mdio_start`` pulse, or ``mdio_running``, which
+       follows the pulse and is cleared once ``mdio_busy`` has risen and
+       fallen again
+   * - 1, PHY reset
+     - ``phy_pending`` or the ``phy_reset_request`` pulse, since the request
+       register in ``mdio_master`` is reset and the count behind it is not
+   * - 2, reboot
+     - ``reboot_pending``, the ``flash_reboot`` pulse, or ``reboot_asked``,
+       which follows the pulse until the engine parses its next frame
+   * - 3, soft reset
+     - ``control_pending`` until the second ``CONTROL`` write has stood on
+       ``cmd_valid`` at one edge (``control_sent``)
+
+A reset in the few cycles after ``control_sent`` while ``host_port`` passes
+the write on to the register block can still cut it without the bit, because
+the engine cannot see that part. Any such reset is itself an ``sram_clk``
+reset, so the session advances and a run aborts as the soft reset would have
+made them do.
+
+``mdio_running`` and ``reboot_asked`` have an always block of their own and
+follow the output pulses, not the IDLE branches that raise them. Set inside
+those branches they took ``rx_read_addr``, ``header_table`` and
+``local_byte_2`` to six LUT levels (19 endpoints at commit 26a6809), and in
+their own block no endpoint of the engine is deeper than five at commit
+3aeda12 (``syn/lut_depth.sh``).
+
+The bits are returned by a register read of ``CANCELLED`` (0x21C) and by the
+status command. ``cancel_report`` marks a request that returned them, and
+at ``SEND`` ``cancelled_reported`` takes the bits that went into ``K``. The
+next executed request clears those bits in ``EXECUTE``, together with the
+fail confirm. ``cancelled_reported`` is reset with the engine, so a reset
+before the confirmation leaves the bits set.
+
+Owner and take over
+~~~~~~~~~~~~~~~~~~~
+
+PARSE captures the source IPv4 address (offsets 26 to 29) as ``source_ip``.
+CHECK compares it with ``owner_ip`` and decodes the take over command, and
+CHECK_LATE forms ``foreign`` (an owner is set and this is not it) and
+``take_over`` (a take over in the current session from the owner, in a
+session without owner or after the silence). DECIDE tests these ahead of the
+sequence, in this order: ARP, drop, ``take_over``, ``foreign`` in the current
+session, then the next and the last number as before. ``EXECUTE`` loads
+``owner_valid`` and ``owner_ip`` on every executed request, which changes
+them only in a session without owner, because a foreign request never gets
+there. Both are reset with the engine.
+
+A refusal of another host goes through REFUSE_OWNER, which loads the owner's
+address as the payload, and a take over through TAKE_OVER, which loads the
+new session and the number 1, sets ``L`` to 0, clears ``K``, sets the owner
+and sends ``fail_read_rewind``. Both build their response in the upper half
+of the transmit buffer, as a refusal does, and neither becomes ``K``. The session register
+advances at the TAKE_OVER edge in the kept logic, by the same rule as at a
+reset.
+
+The silence is counted in steps of ``step``, a carry out of the
+``STEP_BITS``-bit free-running counter ``step_count``. ``silence_count`` is
+cleared by EXECUTE and TAKE_OVER and counts steps up to ``SILENCE_STEPS``,
+where ``silent`` is set.
+
+Watchdog
+~~~~~~~~
+
+The watchdog counts ``step`` in ``watchdog_count`` from configuration and
+raises ``flash_fallback`` when it reaches ``WATCHDOG_STEPS``, unless
+``watchdog_off`` is set by an EXECUTE first. The counters, ``watchdog_off``
+and ``flash_fallback`` have initial values only, so an ``sram_clk`` reset
+neither restarts nor stops them. ``flash_fallback`` is a level, and
+``flash_spi`` pulses ``PROGRAMN`` once for it (Flash), so a reset of
+``flash_spi`` at the moment it rises only delays the pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``WATCHDOG``
+     - 1
+     - the watchdog is built, as in the upgrade. Release 1.0 has none.
+   * - ``STEP_BITS``
+     - 24
+     - one step is 2^24 ``sram_clk`` cycles (134.2 ms)
+   * - ``WATCHDOG_STEPS``
+     - 447
+     - 59.99 s from configuration to ``flash_fallback``
+   * - ``SILENCE_STEPS``
+     - 76
+     - steps of silence before another host may take over
 
 Run state
 ~~~~~~~~~
@@ -490,6 +597,10 @@ bits 35:0 of ``rsp_data``. These ports are the engine's own:
      - in
      - 1, 16
      - read back through ``MDIO``
+   * - ``flash_fallback``
+     - out
+     - 1
+     - level from the watchdog: pulse ``PROGRAMN`` without a slot check
 
 Every input from another unit is registered on entry (Links between units),
 so the engine sees each of them one cycle after the other unit drives it.
@@ -1020,6 +1131,10 @@ boot address.
      - in
      - 1
      - pulse: drive ``PROGRAMN`` low for 1 us
+   * - ``fallback``
+     - in
+     - 1
+     - level: drive ``PROGRAMN`` low for 1 us once, without a slot check
 
 Program data is pulled by request rather than pushed with a ready signal,
 because both ends of the port are registered and a ready would be seen four
@@ -1085,6 +1200,12 @@ program of more than 256 bytes or across a page, a program or erase below
 0x400000, and operations 5 to 7 end with ``op_failed`` and no flash access.
 The engine checks the same limits first and answers BAD_LENGTH,
 BAD_ADDRESS or BAD_COMMAND, so these never reach the host as FLASH_FAILED.
+
+The fallback level of the upgrade's watchdog is taken while the unit is
+idle, with no check, and pulses ``PROGRAMN`` once (``fallback_done``, reset
+with the unit). It needs no check because the upgrade is packed with the
+boot address 0, the fallback image, and it cannot meet an operation, since
+no request has executed when it rises.
 
 The reboot pulse is taken only while the unit is idle and only if the last
 operation was a slot check that passed. Any other operation, a failed or
@@ -1470,9 +1591,11 @@ the register at each end, by instance and signal name.
        ``count_near`` (then ``op_valid_in``, ``op_in``, ``address_in``,
        ``count_in``)
    * - 
-     - ``flash_write_valid``, ``flash_write_data``, ``flash_reboot``
+     - ``flash_write_valid``, ``flash_write_data``, ``flash_reboot``,
+       ``flash_fallback``
      - ``u_host_engine``, same names
-     - ``u_flash_spi`` ``write_valid_in``, ``write_data_in``, ``reboot_in``
+     - ``u_flash_spi`` ``write_valid_in``, ``write_data_in``, ``reboot_in``,
+       ``fallback_in``
    * - ``flash_spi`` to engine
      - ``op_ready``, ``write_request``, ``read_valid``, ``read_data``,
        ``op_done``, ``op_failed``, ``op_busy``

@@ -207,7 +207,8 @@ The model leaves out:
 
 - the other commands, whose sequence handling is the same as that of a
   fail-buffer read or a register write
-- a second host, and frames damaged on the wire, which are losses
+- a second host (Session owner), and frames damaged on the wire, which are
+  losses
 - the four-frame receive buffer, which is a delay, and the frame that the
   engine was handling at a reset, which is handled again in the new session
   like a duplicate
@@ -222,6 +223,43 @@ Sequence numbers do not wrap in the main run, and a separate run with a
 modulus of 2 shows what a wrap needs. Three frames in each direction had
 passed 16 million states when the five minutes ran out, so the channel keeps
 two.
+
+Session owner
+-------------
+
+``host_owner.m`` adds a second host to the sequence rules, with the owner
+rule and the take over of Host protocol, Session owner. It was written after
+the RTL of the owner rule, not before. Each host has one fail-buffer read to
+do and may decide once to take the board over after a NOT_OWNER, as an
+operator would tell it to. Two fail records wait in the buffer. The channel
+is that of ``host_link.m``, a bag of two frames in each direction, shared by
+both hosts. The hosts are a scalarset, so rumur treats them alike.
+
+The board's silence timer is a flag that a rule may set at any time and an
+execution or a take over clears, so the model takes a take over from another
+host at any moment of the session. No property below therefore rests on the
+10 s of silence, which only keeps a working owner from being displaced.
+
+We check:
+
+- The board executes only the operation a host is waiting on, and never one
+  twice in a session.
+- A host accepts a response only for its own operation.
+- No fail record leaves the buffer before a host holds it, so neither another
+  host's request nor a take over confirms records that the owner has not
+  received.
+- A sequence refusal never answers a host's outstanding request, so the owner
+  rule never puts a host out of step.
+- A host is never refused with NOT_OWNER in the session that its own take
+  over started.
+- A take over is answered with OK, and a request is refused with NOT_OWNER,
+  somewhere in the state space (cover properties).
+
+The model leaves out what ``host_link.m`` covers for one host (address
+changes, the soft reset, arm, reissue rules and record indices) and the
+resets of the protocol engine. With one reset the run passed 33 million
+states in the five minutes without a result, so the model has none, and the
+owner cleared by a reset is covered by the engine testbench instead.
 
 Results
 -------
@@ -259,6 +297,11 @@ as the models did not change.
      - 2,283,086
      - 17,329,010
      - 34 s
+
+``host_owner.m`` was run by itself at commit 3aeda12 with
+``--threads 2``: 6,675,474 states and 55,017,065 rules fired in 63 s, with
+no error. Each of its four planted faults was caught in under a second. The
+whole script was not run again.
 
 Every run found no error, and all 21 planted faults below were caught. The
 whole script, with the planted faults and the C compiles, took 5 minutes
@@ -358,6 +401,23 @@ Planted faults
      - ``REFUSE_FROM_CURRENT``
      - refusals are sent from the current address
      - host cannot complete its operations (liveness)
+   * - owner
+     - ``NO_OWNER_CHECK``
+     - every host's request runs in the shared sequence
+     - fail record lost
+   * - owner
+     - ``TAKE_OVER_CONFIRMS``
+     - a take over confirms the kept response instead of sending its records
+       again
+     - fail record lost
+   * - owner
+     - ``TAKE_OVER_SAME_SESSION``
+     - a take over keeps the session, so a duplicate of it clears ``L`` again
+     - operation executed twice in one session
+   * - owner
+     - ``TAKE_OVER_KEEPS_OWNER``
+     - a take over leaves the old owner in place
+     - owner refused in the session it took over
 
 Decisions
 ---------

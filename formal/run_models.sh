@@ -72,6 +72,7 @@ check order_pipeline formal/order_pipeline.m stuck ""
 variant order_pipeline_mirror formal/order_pipeline.m stuck "" "$MIRROR"
 variant order_pipeline_fill formal/order_pipeline.m stuck "" "$FILL"
 check host_link formal/host_link.m off ""
+check host_owner formal/host_owner.m off ""
 
 # PLANTED FAULTS
 fault messages_right_ties formal/order_messages.m stuck "ideal merged order" \
@@ -118,5 +119,14 @@ fault host_previous_cleared_by_reset formal/host_link.m off "accepts the address
     's/^  PREVIOUS_CLEARED_BY_RESET : false;/  PREVIOUS_CLEARED_BY_RESET : true;/'
 fault host_refuse_from_current formal/host_link.m off "host completes every operation\" violated" \
     's/^  REFUSE_FROM_CURRENT : false;/  REFUSE_FROM_CURRENT : true;/'
+
+fault owner_not_checked formal/host_owner.m off "fail record lost" \
+    's/^  NO_OWNER_CHECK : false;/  NO_OWNER_CHECK : true;/'
+fault owner_take_over_confirms formal/host_owner.m off "fail record lost" \
+    's/^  TAKE_OVER_CONFIRMS : false;/  TAKE_OVER_CONFIRMS : true;/'
+fault owner_take_over_same_session formal/host_owner.m off "executed twice in one session" \
+    's/^  TAKE_OVER_SAME_SESSION : false;/  TAKE_OVER_SAME_SESSION : true;/'
+fault owner_take_over_keeps_owner formal/host_owner.m off "owner refused in the session it took over" \
+    's/^  TAKE_OVER_KEEPS_OWNER : false;/  TAKE_OVER_KEEPS_OWNER : true;/'
 
 exit $status
