@@ -391,8 +391,9 @@ The bits are returned by a register read of ``CANCELLED`` (0x21C) and by the
 status command. ``cancel_report`` marks a request that returned them, and
 at ``SEND`` ``cancelled_reported`` takes the bits that went into ``K``. The
 next executed request clears those bits in ``EXECUTE``, together with the
-fail confirm. ``cancelled_reported`` is reset with the engine, so a reset
-before the confirmation leaves the bits set.
+fail confirm. ``cancelled_reported`` is reset with the engine and cleared
+by TAKE_OVER, so a reset or a take over before the confirmation leaves the
+bits set.
 
 Owner and take over
 ~~~~~~~~~~~~~~~~~~~
@@ -737,6 +738,18 @@ the receive or transmit handshake (``tx_busy_seen``, ``rx_frame_done``,
 ``tx_start`` logic. No limiting path runs through ACCESS or the command
 registers.
 
+At commit 3aeda12, with the session owner, the take over, ``CANCELLED``,
+the refused flag in the status block and the watchdog, the engine
+synthesizes to 2,336 LUT4, 285 CCU2C and 2,354 flip-flops and reaches
+203.6 and 194.7 MHz on seeds 1 and 2 (``syn/ooc_engine.sh 1 2``), against
+2,187 LUT4, 267 CCU2C and 2,219 flip-flops and 206.2 and 186.7 MHz for the
+same script at 76ea3c3, whose engine is that of da332cc. Both seeds are
+limited at 4.91 and 5.14 ns by five-LUT paths with 3.6 and 3.8 ns of routing.
+Seeds 3 to 5 were not run. The first version of these changes (26a6809)
+reached 173.8 and 188.9 MHz, with seed 1 limited at 5.75 ns by a six-LUT path
+into ``rx_read_addr``, and moving the two trackers out of the IDLE branches
+(Cancelled actions) took that path back to five LUTs.
+
 At 0878b9b every limiting path was six LUTs deep. We took a level out of each
 at its cause:
 
@@ -816,11 +829,26 @@ records, address changes, the deferred soft reset, resets in the middle of
 a request, and the refusals of a write burst and a reboot during a run with
 their check order. ``plant.py`` beside it plants the faults of
 ``faults.txt`` one at a time and expects each to be caught by its named
-check. At commit da332cc all 26 are caught. Two of them belong to the
+check. At commit da332cc all 26 were caught. Two of them belong to the
 command link: ``cmd_ready_seen`` tied high, and ``cmd_pending`` cleared one
 cycle late so that the pulse lasts two cycles. The fault that sends the last
 word of a write burst straight to RESULT now leaves that word unsent, because
 only ACCESS raises ``cmd_valid``, and it is caught by the word count.
+
+The bench also covers the rules of the upgrade: ``STATUS`` bit 8 in the
+status block, NOT_OWNER for another host's requests (the next number, a
+repeat of ``L`` and a take over), STALE_SESSION for it, the owner's address
+from another port, fail records confirmed only by the owner, a take over
+refused after 75 silent steps and taken after 76, its new session, rewind
+and unkept response, the old owner refused after it, a take over by the
+owner and an owner cleared by a reset. It checks each bit of ``CANCELLED``
+for an action cut by a reset and for one that was taken, and the clear on
+the confirm. The engine runs with steps of 128 cycles, and two idle engines
+with steps of 64 cycles check the watchdog: one fires at edge 322 (five steps
+and two edges) through an ``sram_clk`` reset, and one built without the
+watchdog never fires. The bench's own engine must not fire after its first
+request. At commit 3aeda12 all 54 planted faults are caught, 28 of them in
+the new logic.
 
 Fail buffer read
 ----------------

@@ -515,8 +515,9 @@ mistake cannot take a board from an owner that is working, and an operator
 who replaces the tester's computer, or changes its address, does not have to
 reset the board.
 
-A takeover does not confirm the fail records of ``K``, because they were sent
-to the old owner, who may not have received them.
+A takeover does not confirm the fail records or the cancelled-action flags
+(Resets) of ``K``, because they were sent to the old owner, who may not have
+received them.
 
 Resets
 ------

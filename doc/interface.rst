@@ -779,8 +779,8 @@ source IPv4 address.
        ``L`` becomes 0, the kept response is cleared, records sent but not
        confirmed are rewound and sent again, and the sender becomes the
        owner. The OK response carries the new session and the number 1 and
-       is not kept. The fail records of the old kept response are not
-       confirmed.
+       is not kept. The fail records and ``CANCELLED`` flags of the old
+       kept response are not confirmed.
    * - A resend of a take over after it was executed
      - Its session is now stale, so STALE_SESSION with the new session and
        the number 1. Nothing changes.

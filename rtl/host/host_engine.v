@@ -1787,7 +1787,7 @@ module host_engine #(
 
                 // A new session as after a reset, without the reset. The
                 // session register advances at this edge, and the records
-                // of K go back to the fail buffer unconfirmed.
+                // and cancelled flags of K stay unconfirmed.
                 TAKE_OVER: begin
                     status           <= OK;
                     shift_data       <= {session_next, 16'd1, 8'd0};
@@ -1798,6 +1798,7 @@ module host_engine #(
                     kept_valid       <= 1'b0;
                     owner_valid      <= 1'b1;
                     owner_ip         <= source_ip;
+                    cancelled_reported <= 4'd0;
                     fail_read_rewind <= 1'b1;
                     state            <= DRAIN;
                 end

@@ -1905,6 +1905,29 @@ module tb_host_engine;
         join_session;
         expect_cancelled(4'd0, "soft reset ahead of its answer flagged as cancelled");
 
+        // A take over confirms neither records nor flags of the old K.
+        busy_extra = 3000;
+        put32(0, 32'h210);
+        put32(4, 32'h0000_1234);
+        send_request(8'h02, 8, 0, 0);
+        pulse_reset(4);
+        busy_extra = 0;
+        repeat (3100) @(posedge sram_clk);
+        join_session;
+        run_request(8'h07, 0, 0, 12);
+        expect_value(sent16(62), 16'h0017, "status block cancelled flags before a take over");
+        while (steps_silent < 76)
+            @(posedge sram_clk);
+        other_request(8'h08, session_now, 16'd0, 0, 8'd0);
+        session_now = session_now + 16'd1;
+        number_now = 16'd0;
+        as_other;
+        run_request(8'h07, 0, 0, 12);
+        expect_value(sent16(62), 16'h0017, "cancelled flag confirmed by a take over");
+        run_request(8'h07, 0, 0, 12);
+        expect_value(sent16(62), 16'h0007, "cancelled flag kept after the new owner's confirm");
+        as_owner;
+
         // WATCHDOG
         $display("phase: watchdog");
         expect_value(first_execute_edge < 100*128, 1, "first request after the watchdog time");
