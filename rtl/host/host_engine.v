@@ -1789,6 +1789,7 @@ module host_engine #(
                 // session register advances at this edge, and the records
                 // and cancelled flags of K stay unconfirmed.
                 TAKE_OVER: begin
+                    cancelled_reported <= 4'd0;
                     status           <= OK;
                     shift_data       <= {session_next, 16'd1, 8'd0};
                     shift_left       <= 3'd4;
@@ -1798,7 +1799,6 @@ module host_engine #(
                     kept_valid       <= 1'b0;
                     owner_valid      <= 1'b1;
                     owner_ip         <= source_ip;
-                    cancelled_reported <= 4'd0;
                     fail_read_rewind <= 1'b1;
                     state            <= DRAIN;
                 end
