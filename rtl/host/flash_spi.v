@@ -605,17 +605,12 @@ module flash_spi #(
                         image_tail      <= 64'd0;
                         image_count     <= 11'd0;
                         state           <= DECIDE;
-                    end else if (reboot_in && armed) begin
+                    end else if ((reboot_in && armed) || (fallback_in && !fallback_done)) begin
+                        // The upgrade's boot address is the fallback at 0,
+                        // so the watchdog's pulse needs no slot check.
                         op_ready          <= 1'b0;
                         armed             <= 1'b0;
-                        programn_released <= 1'b0;
-                        pulse_count       <= REBOOT_CYCLES - 1;
-                        state             <= PULSE;
-                    end else if (fallback_in && !fallback_done) begin
-                        // The upgrade's boot address is the fallback at 0,
-                        // so this pulse needs no slot check.
-                        op_ready          <= 1'b0;
-                        fallback_done     <= 1'b1;
+                        fallback_done     <= fallback_done | fallback_in;
                         programn_released <= 1'b0;
                         pulse_count       <= REBOOT_CYCLES - 1;
                         state             <= PULSE;
