@@ -738,17 +738,51 @@ the receive or transmit handshake (``tx_busy_seen``, ``rx_frame_done``,
 ``tx_start`` logic. No limiting path runs through ACCESS or the command
 registers.
 
-At commit 3aeda12, with the session owner, the take over, ``CANCELLED``,
-the refused flag in the status block and the watchdog, the engine
-synthesizes to 2,336 LUT4, 285 CCU2C and 2,354 flip-flops and reaches
-203.6 and 194.7 MHz on seeds 1 and 2 (``syn/ooc_engine.sh 1 2``), against
-2,187 LUT4, 267 CCU2C and 2,219 flip-flops and 206.2 and 186.7 MHz for the
-same script at 76ea3c3, whose engine is that of da332cc. Both seeds are
-limited at 4.91 and 5.14 ns by five-LUT paths with 3.6 and 3.8 ns of routing.
-Seeds 3 to 5 were not run. The first version of these changes (26a6809)
-reached 173.8 and 188.9 MHz, with seed 1 limited at 5.75 ns by a six-LUT path
-into ``rx_read_addr``, and moving the two trackers out of the IDLE branches
-(Cancelled actions) took that path back to five LUTs.
+With the session owner, the take over, ``CANCELLED``, the refused flag in
+the status block and the watchdog, ``syn/ooc_engine.sh 1 2`` gives these
+figures, against 76ea3c3, whose engine is that of da332cc. Seeds 3 to 5
+were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - LUT4, CCU2C, flip-flops
+     - Seed 1
+     - Seed 2
+   * - 76ea3c3
+     - 2,187, 267, 2,219
+     - 206.2 MHz
+     - 186.7 MHz
+   * - 26a6809
+     - 2,335, 288, 2,354
+     - 173.8 MHz
+     - 188.9 MHz
+   * - 3aeda12
+     - 2,336, 285, 2,354
+     - 203.6 MHz
+     - 194.7 MHz
+   * - d9e2f1d
+     - 2,327, 285, 2,354
+     - 168.8 MHz
+     - 185.5 MHz
+
+At 26a6809 seed 1 was limited at 5.75 ns by a six-LUT path into
+``rx_read_addr``, and moving the two trackers out of the IDLE branches
+(Cancelled actions) took that path back to five LUTs at 3aeda12. d9e2f1d
+differs from 3aeda12 only by the clear of ``cancelled_reported`` in
+TAKE_OVER, and its seed 1 is limited at 5.92 ns by a five-LUT path from
+``tx_busy_seen`` through the frame start decision to an enable, with 4.63 ns
+of routing in it, the kind of path that limited every seed at da332cc. The
+fall from 203.6 to 168.8 MHz is therefore placement, not logic depth, but it
+leaves seed 1 only 0.07 ns of slack at 167 MHz. The 135 added flip-flops are
+mostly ``source_ip``, ``owner_ip`` and the step and watchdog counters.
+
+``syn/ooc_flash.sh`` on seeds 1 and 2 at 0122553 gives ``flash_spi`` 636
+LUT4 and 548 flip-flops at 224.9 and 221.2 MHz, against 652 LUT4, 546
+flip-flops and 247.0 and 248.1 MHz for the same script at 45d98d9, whose
+``flash_spi`` is that of 76ea3c3. ``mdio_master`` is unchanged at 269.3 and
+276.8 MHz.
 
 At 0878b9b every limiting path was six LUTs deep. We took a level out of each
 at its cause:
@@ -847,7 +881,7 @@ the confirm. The engine runs with steps of 128 cycles, and two idle engines
 with steps of 64 cycles check the watchdog: one fires at edge 322 (five steps
 and two edges) through an ``sram_clk`` reset, and one built without the
 watchdog never fires. The bench's own engine must not fire after its first
-request. At commit 3aeda12 all 54 planted faults are caught, 28 of them in
+request. At commit d9e2f1d all 55 planted faults are caught, 29 of them in
 the new logic.
 
 Fail buffer read
@@ -1315,8 +1349,10 @@ an ID with the IDCODE of another device, an ID that starts at byte 1,024, no
 ID, a descriptor written for the first 1,300 bytes of a 1,600-byte image,
 and a last byte of 0xFE. Images of exactly 1,024 bytes and with the ID
 starting at byte 1,023 pass. ``tb/unit/host/flash/plant.py`` plants the
-faults of ``faults.txt``, and at commit c257359 all 35 are caught, seven of
-them in the slot check.
+faults of ``faults.txt``, and at commit c257359 all 35 were caught, seven of
+them in the slot check. The bench also raises ``fallback`` and checks one
+PROGRAMN pulse of 1 us without a check, and at commit 0122553 all 37 faults
+are caught, two of them in the fallback.
 
 .. list-table::
    :header-rows: 1
