@@ -553,13 +553,12 @@ the host holds their OK. The board keeps a flag for each in ``CANCELLED``
    * - 3
      - the ``CONTROL`` write of an ``sram_clk`` soft reset waits to be sent
 
-A PHY reset that has started runs its 10 ms, and a reboot whose pulse has
-started reconfigures the device, so neither sets a flag. A reset in the few
-cycles in which the ``CONTROL`` write passes from the engine through the host
-port to the register block can cut it without setting bit 3 (Host engine,
-Cancelled actions). The flags are
-returned by a read of ``CANCELLED`` and in bits 7:4 of the status block's
-flags. A flag is cleared when the response that reported it is confirmed,
+A PHY reset that has started runs its 10 ms and sets no flag, and a reboot
+whose pulse has started reconfigures the device, which clears every flag. A
+reset in the few cycles in which the ``CONTROL`` write passes from the engine
+through the host port to the register block can cut it without setting bit 3
+(Host engine, Cancelled actions). The flags are returned by a read of
+``CANCELLED`` and in bits 7:4 of the status block's flags. A flag is cleared when the response that reported it is confirmed,
 which is the execution of the owner's next request, as for fail records. A
 response lost on the wire, or a reset before the confirmation, therefore
 leaves the flag set for the next read. A host that meets STALE_SESSION after
