@@ -880,9 +880,11 @@ for an action cut by a reset and for one that was taken, and the clear on
 the confirm. The engine runs with steps of 128 cycles, and two idle engines
 with steps of 64 cycles check the watchdog: one fires at edge 322 (five steps
 and two edges) through an ``sram_clk`` reset, and one built without the
-watchdog never fires. The bench's own engine must not fire after its first
-request. At commit d9e2f1d all 55 planted faults are caught, 29 of them in
-the new logic.
+watchdog never fires. The bench's own engine keeps its watchdog on through
+ARP, dropped frames, a refusal and a take over, turns it off at its first
+executed request and must not fire after it. With the testbench of the
+commit that follows d9e2f1d's RTL, all 57 planted faults are caught, 31 of
+them in the new logic.
 
 Fail buffer read
 ----------------

@@ -1136,8 +1136,25 @@ module tb_host_engine;
         checks = checks + 1;
         if (session_now == 16'd0 || number_now != 16'd0)
             fail("first refusal did not give a session and number 1");
+
+        // Only an executed request turns the watchdog off. A take over in
+        // a session without owner is taken from any host.
+        expect_value(dut.watchdog_off, 0, "watchdog turned off by ARP, a dropped frame or a refusal");
+        build_request(8'h08, session_now, 16'd0, 0);
+        exchange;
+        check_response(8'h08, session_now, 16'd0, 8'd0, 4);
+        expect_value(sent16(54), session_now + 16'd1, "take over in a session without owner");
+        wait_idle;
+        expect_value(dut.watchdog_off, 0, "watchdog turned off by a take over");
+
+        // A reset leaves no owner, so that a fault in the take over shows
+        // at its own checks further on.
+        pulse_reset(4);
+        repeat (10) @(posedge sram_clk);
+        join_session;
         register_read(32'h214, 0);
         expect_value(sent32(54), slot_id, "SLOT_ID");
+        expect_value(dut.watchdog_off, 1, "watchdog still on after an executed request");
         register_read(32'h218, 0);
         expect_value(sent32(54), session_now, "SESSION register");
 
