@@ -882,9 +882,8 @@ with steps of 64 cycles check the watchdog: one fires at edge 322 (five steps
 and two edges) through an ``sram_clk`` reset, and one built without the
 watchdog never fires. The bench's own engine keeps its watchdog on through
 ARP, dropped frames, a refusal and a take over, turns it off at its first
-executed request and must not fire after it. With the testbench of the
-commit that follows d9e2f1d's RTL, all 57 planted faults are caught, 31 of
-them in the new logic.
+executed request and must not fire after it. At commit fc2e1f4 all 57
+planted faults are caught, 31 of them in the new logic.
 
 Fail buffer read
 ----------------
