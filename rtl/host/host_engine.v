@@ -1107,7 +1107,6 @@ module host_engine #(
                 silent        <= silence_count == SILENCE_STEPS - 1;
             end
 
-
             // program data pulled by flash_spi
             if (write_request_seen && !(feeding && byte_valid)) begin
                 write_requests   <= write_requests + 2'd1;
