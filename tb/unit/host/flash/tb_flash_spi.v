@@ -13,6 +13,7 @@ module tb_flash_spi;
     reg         write_valid = 1'b0;
     reg  [7:0]  write_data = 8'd0;
     reg         reboot = 1'b0;
+    reg         fallback = 1'b0;
     wire        op_ready;
     wire        write_request;
     wire        read_valid;
@@ -46,6 +47,7 @@ module tb_flash_spi;
         .op_failed     (op_failed),
         .op_busy       (op_busy),
         .reboot        (reboot),
+        .fallback      (fallback),
         .flash_cs_n    (flash_cs_n),
         .flash_dq      (flash_dq),
         .programn_out  (programn_out)
@@ -804,6 +806,20 @@ module tb_flash_spi;
         reset_now;
         if (programn_out !== 1'bz)
             fail("PROGRAMN not released by the reset");
+        run_op(3'd3, 24'd0, 11'd0, 1, RESULT_OK, 1);
+
+        // FALLBACK
+        // The watchdog level pulses PROGRAMN once without a slot check.
+        @(posedge clk) #1 fallback = 1'b1;
+        measure_pulse(3000.0);
+        if (pulse_width < 999.0 || pulse_width > 1001.0) begin
+            fail("fallback PROGRAMN pulse is not 1 us");
+            $display("     pulse %0.1f ns", pulse_width);
+        end
+        measure_pulse(3000.0);
+        if (pulse_width != 0.0)
+            fail("second fallback pulse from one level");
+        @(posedge clk) #1 fallback = 1'b0;
         run_op(3'd3, 24'd0, 11'd0, 1, RESULT_OK, 1);
 
         repeat (20) @(posedge clk);
