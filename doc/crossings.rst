@@ -601,12 +601,12 @@ engine).
      - expander ``match_tick``, ``match_group``, ``match_codes``,
        ``match_record``
      - pin
-     - ``u_match_unit.tick``, ``u_match_unit.group``,
-       ``u_match_unit.codes``, ``u_match_unit.record``
+     - ``u_match_unit.field_tick``, ``u_match_unit.field_group``,
+       ``u_match_unit.field_codes``, ``u_match_unit.field_record``
      - handshake
      - 8.0
-     - held from the toggle until the answer and taken when the
-       synchronized toggle changes
+     - held from the toggle until the answer and read in the slot's turn
+       once the synchronized toggle has changed
    * - ``match_answer`` toggles
      - pin
      - ``u_match_unit.match_answer``

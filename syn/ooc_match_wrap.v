@@ -77,7 +77,6 @@ module ooc_match_wrap (
     wire [4:0]   late_pin;
     wire [110:0] tick_levels;
     wire         record_waiting;
-    wire         record_fresh;
     wire [13:0]  record_fields;
     wire [110:0] record_stored;
     wire         record_take;
@@ -98,8 +97,6 @@ module ooc_match_wrap (
         .pin_arm        (pin_chain[0]),
         .pin_abort      (pin_chain[1]),
         .pin_time       (pin_time),
-        .strobe_high    (pin_chain[33:2]),
-        .strobe_low     (pin_chain[65:34]),
         .match_request  (match_request),
         .match_tick     (match_tick),
         .match_group    (match_group),
@@ -111,7 +108,6 @@ module ooc_match_wrap (
         .late_pin       (late_pin),
         .tick_levels    (tick_levels),
         .record_waiting (record_waiting),
-        .record_fresh   (record_fresh),
         .record_fields  (record_fields),
         .record_stored  (record_stored),
         .record_take    (record_take),
@@ -129,7 +125,6 @@ module ooc_match_wrap (
         .strobe_low    (pin_chain[65:34]),
         .tick_levels   (tick_levels),
         .match_waiting (record_waiting),
-        .match_fresh   (record_fresh),
         .match_fields  (record_fields),
         .match_stored  (record_stored),
         .match_lost    (records_lost),

@@ -12,9 +12,8 @@ module fail_logger #(
     input  wire [31:0]  strobe_low,
     output wire [110:0] tick_levels,    // levels low and high and time of the tick in the capture stage
     input  wire         match_waiting,  // a match-timeout record is queued
-    input  wire         match_fresh,    // it belongs to the tick in the capture stage
     input  wire [13:0]  match_fields,   // missed pins, group, expander
-    input  wire [110:0] match_stored,   // levels and time of an older tick
+    input  wire [110:0] match_stored,   // levels and time of its tick
     input  wire         match_lost,     // a match-timeout record was lost
     output wire         match_take,     // the record goes into this tick's slot
     output wire [511:0] fail_count,
@@ -140,9 +139,6 @@ module fail_logger #(
     assign match_take = match_waiting & ~|capture_mask;
     assign tick_levels = {capture_low, capture_high, strobe_tick[46:0]};
 
-    // A record of the tick in the capture stage shares its levels and time
-    wire [110:0] match_levels = match_fresh ? tick_levels : match_stored;
-
     always @(posedge pin_clk or posedge pin_rst)
         if (pin_rst) begin
             capture_mask <= 32'd0;
@@ -158,7 +154,7 @@ module fail_logger #(
             capture_low  <= strobe_low;
             capture_time <= pin_time;
             record_any   <= |capture_mask | match_take;
-            record_data  <= match_take ? {match_levels[110:47], 18'd0, match_fields, 1'b1, match_levels[46:0]}
+            record_data  <= match_take ? {match_stored[110:47], 18'd0, match_fields, 1'b1, match_stored[46:0]}
                                        : {capture_low, capture_high, capture_mask, 1'b0, strobe_tick[46:0]};
             lost_any     <= match_lost;
         end

@@ -1,4 +1,4 @@
-// Match compares of the twelve expanders against the comparator levels of their ticks.
+// Match compares of the twelve expanders, examined in turn through one shared compare.
 module match_unit #(
     parameter [47:0] RESULT_LAG = 48'd6
 ) (
@@ -7,10 +7,8 @@ module match_unit #(
     input  wire          pin_arm,
     input  wire          pin_abort,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [47:0]   pin_time,         // bits 31:0 used
+    input  wire [47:0]   pin_time,         // bits 46:0 used
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [31:0]   strobe_high,
-    input  wire [31:0]   strobe_low,
 
     // EXPANDERS (core domain, held from the toggle until the answer)
     input  wire [11:0]   match_request,
@@ -26,24 +24,24 @@ module match_unit #(
     output reg  [4:0]    late_pin,
 
     // FAIL LOGGER
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [110:0]  tick_levels,      // levels low and high and time of the tick in its capture stage
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire          record_waiting,   // a match-timeout record is queued
-    output wire          record_fresh,     // it belongs to the tick in the capture stage
     output wire [13:0]   record_fields,    // missed pins, group, expander
-    output wire [110:0]  record_stored,    // levels low and high and time of an older tick
+    output wire [110:0]  record_stored,    // levels low and high and time of its tick
     input  wire          record_take,
-    output reg           records_lost      // a record lost for want of room, one cycle after its compare
+    output reg           records_lost      // a record lost while its expander had one queued
 );
 
-    // Toggles, hits and the seen copies have no reset. The seen copy follows
-    // the synchronized toggle on every edge, so a toggle that changes during
-    // a reset, arm or abort is taken as seen and makes no compare.
+    // Toggles, hits and the seen copies have no reset. The seen copy
+    // follows the synchronized toggle on every edge, and a change outside a
+    // reset, arm or abort marks the slot's request as arrived until it is
+    // taken, so a toggle that changes during one of them makes no compare.
     reg  [11:0] request_seen;
     wire [11:0] request_now;
-    reg  [31:0] now_low;
 
     initial begin
-        now_low      = 32'd0;
         request_seen = 12'd0;
         match_answer = 12'd0;
         match_hit    = 12'd0;
@@ -59,284 +57,252 @@ module match_unit #(
     always @(posedge pin_clk)
         request_seen <= request_now;
 
-    wire        clear = pin_arm | pin_abort;
-    wire [11:0] arrive = (request_now ^ request_seen) & {12{~clear}};
+    wire clear = pin_arm | pin_abort;
 
-    // PIN TIME OF THE STROBE OUTPUTS
-    // The strobe outputs show the levels of tick now_tick, which is pin time
-    // less RESULT_LAG. Each slot tests tick <= now_tick on its own carry
-    // chain and registers the result as behind, so both ends of the chain
-    // are registers: now_low is pin time registered two ticks ahead of
-    // now_tick, and tick + ~now_low is tick - now_tick - 2 of the next cycle.
-    // The test is exact while pin time runs. While it stands, before start
-    // and after an abort, it lies one tick early, and no slot then holds a
-    // tick that it could meet.
+    // ROTATION
+    // While pin time runs, turn is the low four bits of the tick in the
+    // logger's capture stage, so slot e is read in the cycle of tick X
+    // with X mod 16 = e. While pin time stands, turn counts on by itself,
+    // so requests are still taken before start. No slot can be due then.
+    reg  [3:0]  time_last;
+    reg  [3:0]  turn;
+    reg  [11:0] turn_hot;
+    reg  [3:0]  history_write;        // low bits of the tick in the capture stage
+
+    wire        moved = pin_time[3:0] != time_last;
+    wire [3:0]  capture_next = pin_time[3:0] - RESULT_LAG[3:0];
+    wire [3:0]  turn_next = moved ? capture_next : turn + 4'd1;
+
+    initial begin
+        time_last     = 4'd0;
+        turn          = 4'd0;
+        turn_hot      = 12'd1;
+        history_write = 4'd0;
+    end
+
+    always @(posedge pin_clk) begin
+        time_last     <= pin_time[3:0];
+        turn          <= turn_next;
+        turn_hot      <= 12'd1 << turn_next;
+        history_write <= capture_next;
+    end
+
+    // LEVEL HISTORY
+    // Levels of the last sixteen ticks in LUT RAM, no reset. The entry of
+    // tick X - 15 is overwritten by tick X + 1 at the end of the decision
+    // cycle of X, so it is still read in that cycle.
+    reg  [63:0] history [0:15];       // low 63:32, high 31:0
+
     always @(posedge pin_clk)
-        now_low <= pin_time[31:0] - RESULT_LAG[31:0] + 32'd2;
+        history[history_write] <= tick_levels[110:47];
 
-    // SLOTS
-    reg  [11:0]  valid;
-    reg  [11:0]  fresh;               // first cycle in the slot
-    reg  [11:0]  young;               // second cycle, the first with its own behind
-    reg  [11:0]  behind;              // tick is at or before now_tick
-    reg  [11:0]  behind_last;
-    reg  [383:0] tick;
-    reg  [23:0]  group;
-    reg  [191:0] codes;
-    reg  [11:0]  record;
+    // SLOT STATE
+    reg  [11:0] arrived;              // a request not yet taken
+    reg  [11:0] waiting;              // taken and not yet compared
+    reg  [11:0] pending;              // the expander's record is queued
 
-    wire [11:0]  behind_next;
-    wire [11:0]  compare = valid & ~fresh & ~young & behind & ~behind_last & {12{~clear}};
-    wire [11:0]  too_late = valid & young & behind & {12{~clear}};
-    wire [11:0]  hit_now;
-    wire [95:0]  missed;
-    wire [95:0]  compared;            // pins with a nonzero code
+    // READ
+    // The held fields of the slot in turn are read through one select. A
+    // slot still in the decision or compare stage is not read again, which
+    // only happens when the rotation jumps at start.
+    reg         read_valid;
+    reg  [3:0]  read_slot;
+    reg  [11:0] read_hot;
+    reg         read_new;
+    reg         read_waiting;
+    reg         read_pending;
+    reg  [31:0] field_tick;
+    reg  [1:0]  field_group;
+    reg  [15:0] field_codes;
+    reg         field_record;
 
-    genvar e;
-    generate
-        for (e = 0; e < 12; e = e + 1) begin : slot
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [31:0] ahead = tick[32*e +: 32] + ~now_low;
-            /* verilator lint_on UNUSEDSIGNAL */
-            wire [1:0]  slot_group = group[2*e +: 2];
-            wire [7:0]  level_high = strobe_high[8*slot_group +: 8];
-            wire [7:0]  level_low = strobe_low[8*slot_group +: 8];
+    reg         decide_valid;
+    reg  [3:0]  decide_slot;
+    reg  [11:0] decide_hot;
 
-            assign behind_next[e] = ahead[31];
+    reg  [31:0] tick_pick;
+    reg  [1:0]  group_pick;
+    reg  [15:0] codes_pick;
+    integer     index;
 
-            genvar k;
-            for (k = 0; k < 8; k = k + 1) begin : pin
-                wire [1:0] code = codes[16*e + 2*k +: 2];
-
-                assign missed[8*e + k] = (code == 2'd1 & ~level_low[k]) |
-                                         (code == 2'd2 & ~level_high[k]) |
-                                         (code == 2'd3 & (level_high[k] | level_low[k]));
-                assign compared[8*e + k] = code != 2'd0;
-            end
-
-            assign hit_now[e] = ~|missed[8*e +: 8];
-
-            always @(posedge pin_clk)
-                if (arrive[e]) begin
-                    tick[32*e +: 32]  <= match_tick[32*e +: 32];
-                    group[2*e +: 2]   <= match_group[2*e +: 2];
-                    codes[16*e +: 16] <= match_codes[16*e +: 16];
-                    record[e]         <= match_record[e];
-                end
+    always @(*) begin
+        tick_pick  = 32'd0;
+        group_pick = 2'd0;
+        codes_pick = 16'd0;
+        for (index = 0; index < 12; index = index + 1) begin
+            tick_pick  = tick_pick | (match_tick[32*index +: 32] & {32{turn_hot[index]}});
+            group_pick = group_pick | (match_group[2*index +: 2] & {2{turn_hot[index]}});
+            codes_pick = codes_pick | (match_codes[16*index +: 16] & {16{turn_hot[index]}});
         end
-    endgenerate
+    end
+
+    wire busy = (read_valid & read_slot == turn) | (decide_valid & decide_slot == turn);
+    wire look = |turn_hot & ~busy & ~clear;
+
+    always @(posedge pin_clk) begin
+        read_slot    <= turn;
+        read_hot     <= turn_hot;
+        read_new     <= |(turn_hot & arrived);
+        read_waiting <= |(turn_hot & waiting);
+        read_pending <= |(turn_hot & pending);
+        field_tick   <= tick_pick;
+        field_group  <= group_pick;
+        field_codes  <= codes_pick;
+        field_record <= |(turn_hot & match_record);
+    end
+
+    // DECIDE
+    // One subtract against pin time serves both tests. A new request is
+    // late when pin time has passed its tick. A waiting one is due when its
+    // tick is at or before X, which is pin time less eight in this cycle.
+    // The carry out tells whether the tick lies before the last wrap of
+    // bit 31, for the record's time.
+    wire [32:0] ahead = {1'b0, field_tick} - {1'b0, pin_time[31:0]};
+    wire        behind = ahead[31];
+    wire        near = &ahead[30:3] & |ahead[2:0];       // -7 to -1
+    wire        due_now = read_waiting & ~read_new & behind & ~near;
+
+    wire [63:0] history_read = history[field_tick[3:0]];
+    wire [7:0]  group_high = history_read[8*field_group +: 8];
+    wire [7:0]  group_low = history_read[32 + 8*field_group +: 8];
+
+    reg         decide_late;
+    reg         decide_take;
+    reg         decide_due;
+    reg         decide_pending;
+    reg  [15:0] decide_codes;
+    reg  [1:0]  decide_group;
+    reg         decide_record;
+    reg  [7:0]  decide_high;
+    reg  [7:0]  decide_low;
+    reg  [63:0] decide_levels;
+    reg  [31:0] decide_tick;
+    reg  [14:0] decide_upper;
+    reg         decide_borrow;
+
+    always @(posedge pin_clk) begin
+        decide_slot    <= read_slot;
+        decide_hot     <= read_hot;
+        decide_late    <= read_new & behind;
+        decide_take    <= read_new & ~behind;
+        decide_due     <= due_now;
+        decide_pending <= read_pending;
+        decide_codes   <= field_codes;
+        decide_group   <= field_group;
+        decide_record  <= field_record;
+        decide_high    <= group_high;
+        decide_low     <= group_low;
+        decide_levels  <= history_read;
+        decide_tick    <= field_tick;
+        decide_upper   <= pin_time[46:32];
+        decide_borrow  <= ~ahead[32];
+    end
 
     always @(posedge pin_clk or posedge pin_rst)
         if (pin_rst) begin
-            valid       <= 12'd0;
-            fresh       <= 12'd0;
-            young       <= 12'd0;
-            behind      <= 12'd0;
-            behind_last <= 12'd0;
+            read_valid   <= 1'b0;
+            decide_valid <= 1'b0;
         end else begin
-            valid       <= arrive | (valid & ~compare & ~too_late & {12{~clear}});
-            fresh       <= arrive;
-            young       <= fresh;
-            behind      <= behind_next;
-            behind_last <= behind;
+            read_valid   <= look;
+            decide_valid <= read_valid & ~clear;
         end
+
+    // COMPARE
+    // A pin with code 0 always matches.
+    wire [7:0] missed;
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : pin
+            wire [1:0] code = decide_codes[2*k +: 2];
+
+            assign missed[k] = (code == 2'd1 & ~decide_low[k]) |
+                               (code == 2'd2 & ~decide_high[k]) |
+                               (code == 2'd3 & (decide_high[k] | decide_low[k]));
+        end
+    endgenerate
+
+    wire        act = decide_valid & ~clear;
+    wire        hit_now = ~|missed;
+    wire [11:0] answer_now = decide_hot & {12{act & decide_due}};
+    wire [11:0] taken_now = decide_hot & {12{act & (decide_take | decide_late)}};
 
     // ANSWERS
     always @(posedge pin_clk) begin
-        match_answer <= match_answer ^ compare;
-        match_hit    <= (match_hit & ~compare) | (hit_now & compare);
+        match_answer <= match_answer ^ answer_now;
+        match_hit    <= (match_hit & ~answer_now) | ({12{hit_now}} & answer_now);
     end
 
     // LATE REQUEST
-    // The first late request keeps its lowest compared pin, the lowest
-    // expander's when several are late in one cycle. The pin is taken a
-    // cycle later from the emptied slot, whose fields stay until its next
-    // request.
-    reg  [11:0] late_seen;
-    wire [11:0] late_first;
-    reg  [7:0]  late_compared;
-    reg  [1:0]  late_group;
-    reg  [2:0]  late_lowest;
-    integer     index;
-    integer     position;
-
-    generate
-        for (e = 0; e < 12; e = e + 1) begin : first_late
-            if (e == 0) begin : lowest
-                assign late_first[e] = late_seen[e];
-            end else begin : above
-                assign late_first[e] = late_seen[e] & ~|late_seen[e-1:0];
-            end
-        end
-    endgenerate
+    // The first late request keeps its lowest compared pin.
+    reg [2:0] lowest;
+    integer   position;
 
     always @(*) begin
-        late_compared = 8'd0;
-        late_group    = 2'd0;
-        for (index = 0; index < 12; index = index + 1) begin
-            late_compared = late_compared | (compared[8*index +: 8] & {8{late_first[index]}});
-            late_group    = late_group | (group[2*index +: 2] & {2{late_first[index]}});
-        end
-        late_lowest = 3'd0;
+        lowest = 3'd0;
         for (position = 7; position >= 0; position = position - 1)
-            if (late_compared[position])
-                late_lowest = position[2:0];
+            if (decide_codes[2*position +: 2] != 2'd0)
+                lowest = position[2:0];
     end
 
     always @(posedge pin_clk or posedge pin_rst)
         if (pin_rst) begin
-            late_seen <= 12'd0;
-            late      <= 1'b0;
-            late_pin  <= 5'd0;
+            late     <= 1'b0;
+            late_pin <= 5'd0;
         end else if (pin_arm) begin
-            late_seen <= 12'd0;
-            late      <= 1'b0;
-            late_pin  <= 5'd0;
-        end else if (!late && |late_seen) begin
-            late_seen <= 12'd0;
-            late      <= 1'b1;
-            late_pin  <= {late_group, late_lowest};
-        end else
-            late_seen <= too_late;
+            late     <= 1'b0;
+            late_pin <= 5'd0;
+        end else if (act && decide_late && !late) begin
+            late     <= 1'b1;
+            late_pin <= {decide_group, lowest};
+        end
 
     // MATCH-TIMEOUT RECORDS
-    // A missed compare with the record flag keeps its group and missed pins
-    // in its expander's record register. In the next cycle the fail
-    // logger's capture stage holds the same tick, and the set of expanders
-    // that missed there (arrived) is the newest entry of the tick queue. It
-    // is written into the LUT RAM with the tick's levels and time from the
-    // logger at the end of that cycle, less a record that the logger takes
-    // from it at once. The logger takes the members of the oldest entry in
-    // expander order. Each expander holds at most one queued record, so at
-    // most twelve entries are in use. A record whose expander still has one
-    // queued in the cycle of its compare is lost and counted as dropped.
-    reg  [11:0] pending;              // the expander's record waits in the queue
-    reg  [11:0] arrived;
-    wire [11:0] freed;
-    wire [11:0] record_miss = compare & ~hit_now & record;
-    wire [11:0] queued = record_miss & ~pending;
-    wire [11:0] lost = record_miss & pending;
-    reg  [95:0] pending_missed;
-    reg  [23:0] pending_group;
+    // The queue entry at the write pointer is written on every edge, and
+    // the pointer counts it only for a missed compare with the record flag.
+    // An expander has at most one record queued, so at most twelve of the
+    // sixteen entries are in use and the written entry is always free. A
+    // record whose expander's earlier one was still queued at the start of
+    // the decision cycle is lost and counted as dropped.
+    reg  [124:0] queue [0:15];        // levels, time, missed pins, group, expander
+    reg  [3:0]   queue_write;
+    reg  [3:0]   queue_read;
 
-    // The record registers load on every compare with the record flag whose
-    // expander has none queued, which keeps the result off their enables.
-    wire [11:0] record_compare = compare & record & ~pending;
-
-    generate
-        for (e = 0; e < 12; e = e + 1) begin : hold
-            always @(posedge pin_clk)
-                if (record_compare[e]) begin
-                    pending_missed[8*e +: 8] <= missed[8*e +: 8];
-                    pending_group[2*e +: 2]  <= group[2*e +: 2];
-                end
-        end
-    endgenerate
-
-    // tick queue in LUT RAM, no reset, qualified by its pointers. The
-    // members are kept apart and read at the entry after the head, so that
-    // the members left in the head (remaining) can be a register.
-    reg  [110:0] tick_queue [0:15];   // levels low and high, time
-    reg  [11:0]  member_queue [0:15];
-    reg  [4:0]   queue_base;
-    reg          queue_step;          // the last edge wrote an entry
-    reg  [4:0]   queue_read;
-    reg  [11:0]  remaining;
-    reg          from_arrived;        // the RAM holds no entry, remaining is 0
-    reg          arrived_any;
-
-    // Taking the lowest member is the borrow of members - 1, on a carry chain
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [11:0]  head_members = from_arrived ? arrived : remaining;
-    wire [11:0]  head_rest = head_members & (head_members - 12'd1);
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [11:0]  pick = head_members & ~head_rest;
+    wire [14:0]  upper_time = decide_upper - {14'd0, decide_borrow};
+    wire         record_miss = act & decide_due & decide_record & ~hit_now;
+    wire         keep = record_miss & ~decide_pending;
+    wire [124:0] head = queue[queue_read];
     wire         take = record_take & record_waiting;
-    wire [11:0]  arrived_left = from_arrived && take ? head_rest : arrived;
+    wire [11:0]  freed = {11'd0, take} << head[3:0];
 
-    // The entry after the last one is written on every edge, and the write
-    // pointer counts it one edge later, so no result of this cycle reaches
-    // the RAMs' write enables or the pointer's enable. That entry is never
-    // in use, because at most twelve of the sixteen entries are.
-    wire [4:0]   queue_write = queue_base + {4'd0, queue_step};
+    always @(posedge pin_clk)
+        queue[queue_write] <= {decide_levels, upper_time, decide_tick, missed, decide_group, decide_slot};
 
-    always @(posedge pin_clk) begin
-        tick_queue[queue_write[3:0]]   <= tick_levels;
-        member_queue[queue_write[3:0]] <= arrived_left;
-    end
-
-    wire [4:0]   queue_next = queue_read + 5'd1;
-    wire [11:0]  next_members = member_queue[queue_next[3:0]];
-    wire         last = head_rest == 12'd0;
-    wire         refill = queue_next == queue_write;
-
-    // The head's lowest member is selected by a tree of pairs, four LUT
-    // levels from the registers.
-    reg  [321:0] level_data;          // 23 nodes of index, group and missed pins
-    reg  [22:0]  level_valid;
-    integer      node;
-
-    always @(*) begin
-        for (node = 0; node < 12; node = node + 1) begin
-            level_data[14*node +: 14] = {node[3:0], pending_group[2*node +: 2], pending_missed[8*node +: 8]};
-            level_valid[node]         = head_members[node];
-        end
-        for (node = 0; node < 10; node = node + 1) begin
-            level_valid[12 + node]           = level_valid[2*node] | level_valid[2*node + 1];
-            level_data[14*(12 + node) +: 14] = level_valid[2*node] ? level_data[14*(2*node) +: 14]
-                                                                   : level_data[14*(2*node + 1) +: 14];
-        end
-
-        // node 21 holds expanders 0 to 7 and node 20 expanders 8 to 11
-        level_valid[22]         = level_valid[21] | level_valid[20];
-        level_data[14*22 +: 14] = level_valid[21] ? level_data[14*21 +: 14] : level_data[14*20 +: 14];
-    end
-
-    wire [13:0] first = level_data[14*22 +: 14];
-
-    assign freed = pick & {12{take}};
-    assign record_waiting = ~from_arrived | arrived_any;
-    assign record_fresh = from_arrived;
-    assign record_fields = {first[7:0], first[9:8], first[13:10]};
-    assign record_stored = tick_queue[queue_read[3:0]];
+    assign record_waiting = queue_write != queue_read;
+    assign record_stored = head[124:14];
+    assign record_fields = head[13:0];
 
     always @(posedge pin_clk or posedge pin_rst)
         if (pin_rst) begin
             arrived      <= 12'd0;
-            arrived_any  <= 1'b0;
-            queue_base   <= 5'd0;
-            queue_step   <= 1'b0;
-            queue_read   <= 5'd0;
-            remaining    <= 12'd0;
-            from_arrived <= 1'b1;
+            waiting      <= 12'd0;
             pending      <= 12'd0;
+            queue_write  <= 4'd0;
+            queue_read   <= 4'd0;
             records_lost <= 1'b0;
         end else if (clear) begin
             arrived      <= 12'd0;
-            arrived_any  <= 1'b0;
-            queue_base   <= 5'd0;
-            queue_step   <= 1'b0;
-            queue_read   <= 5'd0;
-            remaining    <= 12'd0;
-            from_arrived <= 1'b1;
+            waiting      <= 12'd0;
             pending      <= 12'd0;
+            queue_write  <= 4'd0;
+            queue_read   <= 4'd0;
             records_lost <= 1'b0;
         end else begin
-            arrived     <= queued;
-            arrived_any <= |queued;
-            queue_base  <= queue_write;
-            queue_step  <= |arrived_left;
-            if (from_arrived) begin
-                remaining    <= arrived_left;
-                from_arrived <= arrived_left == 12'd0;
-            end else if (take && last) begin
-                queue_read   <= queue_next;
-                remaining    <= refill ? arrived_left : next_members;
-                from_arrived <= refill && arrived_left == 12'd0;
-            end else if (take)
-                remaining <= head_rest;
-            pending      <= (pending & ~freed) | queued;
-            records_lost <= |lost;
+            arrived      <= (arrived & ~taken_now) | (request_now ^ request_seen);
+            waiting      <= (waiting & ~answer_now) | (decide_hot & {12{act & decide_take}});
+            pending      <= (pending & ~freed) | (decide_hot & {12{keep}});
+            queue_write  <= queue_write + {3'd0, keep};
+            queue_read   <= queue_read + {3'd0, take};
+            records_lost <= record_miss & decide_pending;
         end
 
 endmodule

@@ -790,7 +790,6 @@ module pms_top #(
     // MATCH UNIT
     wire [110:0] tick_levels;
     wire         match_waiting;
-    wire         match_fresh;
     wire [13:0]  match_fields;
     wire [110:0] match_stored;
     wire         match_take;
@@ -802,8 +801,6 @@ module pms_top #(
         .pin_arm        (pin_arm),
         .pin_abort      (pin_abort),
         .pin_time       (pin_time_left),
-        .strobe_high    (strobe_high),
-        .strobe_low     (strobe_low),
         .match_request  (match_request),
         .match_tick     (match_tick),
         .match_group    (match_group),
@@ -815,7 +812,6 @@ module pms_top #(
         .late_pin       (match_late_pin),
         .tick_levels    (tick_levels),
         .record_waiting (match_waiting),
-        .record_fresh   (match_fresh),
         .record_fields  (match_fields),
         .record_stored  (match_stored),
         .record_take    (match_take),
@@ -835,7 +831,6 @@ module pms_top #(
         .strobe_low    (strobe_low),
         .tick_levels   (tick_levels),
         .match_waiting (match_waiting),
-        .match_fresh   (match_fresh),
         .match_fields  (match_fields),
         .match_stored  (match_stored),
         .match_lost    (match_lost),

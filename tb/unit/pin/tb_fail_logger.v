@@ -23,7 +23,6 @@ module tb_fail_logger;
     wire [511:0] fail_count;
     wire [110:0] tick_levels;
     reg          match_waiting = 1'b0;
-    reg          match_fresh = 1'b0;
     reg  [13:0]  match_fields = 14'd0;
     reg  [110:0] match_stored = 111'd0;
     reg          match_lost = 1'b0;
@@ -52,7 +51,6 @@ module tb_fail_logger;
         .strobe_low   (strobe_low),
         .tick_levels  (tick_levels),
         .match_waiting (match_waiting),
-        .match_fresh  (match_fresh),
         .match_fields (match_fields),
         .match_stored (match_stored),
         .match_lost   (match_lost),

@@ -34,7 +34,6 @@ module tb_match_unit;
     wire [4:0]   late_pin;
     wire [110:0] tick_levels;
     wire         record_waiting;
-    wire         record_fresh;
     wire [13:0]  record_fields;
     wire [110:0] record_stored;
     wire         record_take;
@@ -56,8 +55,6 @@ module tb_match_unit;
         .pin_arm        (pin_arm),
         .pin_abort      (pin_abort),
         .pin_time       (pin_time),
-        .strobe_high    (strobe_high),
-        .strobe_low     (strobe_low),
         .match_request  (match_request),
         .match_tick     (match_tick),
         .match_group    (match_group),
@@ -69,7 +66,6 @@ module tb_match_unit;
         .late_pin       (late_pin),
         .tick_levels    (tick_levels),
         .record_waiting (record_waiting),
-        .record_fresh   (record_fresh),
         .record_fields  (record_fields),
         .record_stored  (record_stored),
         .record_take    (record_take),
@@ -88,7 +84,6 @@ module tb_match_unit;
         .strobe_low    (strobe_low),
         .tick_levels   (tick_levels),
         .match_waiting (record_waiting),
-        .match_fresh   (record_fresh),
         .match_fields  (record_fields),
         .match_stored  (record_stored),
         .match_lost    (records_lost),
@@ -165,6 +160,7 @@ module tb_match_unit;
     reg  [143:0] queue [0:63];
     reg  [11:0]  queued_of;            // the expander has a record in the model queue
     reg  [3:0]   queue_owner [0:63];
+    reg  [47:0]  queue_ready [0:63];   // first tick whose slot the record may take
     integer      queue_head = 0;
     integer      queue_tail = 0;
     integer      lost_count = 0;
@@ -191,6 +187,8 @@ module tb_match_unit;
     reg  [47:0] shown;
     reg         jump = 1'b0;
     reg  [47:0] jump_time;
+    reg  [47:0] record_time;
+    reg  [31:0] wait_span;
     reg  [31:0] high_value;
     reg  [31:0] low_value;
     reg  [31:0] fail_value;
@@ -228,26 +226,37 @@ module tb_match_unit;
                 if (fail_value[lane])
                     strobe_ticks[lane] = strobe_ticks[lane] + 1;
 
-            // compares of this tick, in expander order
-            for (m = 0; m < 12; m = m + 1)
-                if (state[m] == 3'd1 && want_tick[m] == shown[31:0]) begin
-                    miss = missed_pins(want_codes[m], high_value[8*want_group[m] +: 8],
-                                       low_value[8*want_group[m] +: 8]);
-                    want_hit[m] = miss == 8'd0;
-                    want_edge[m] = next_time + 48'd1;
-                    state[m] = 3'd2;
-                    if (modelling && miss != 8'd0 && want_record[m]) begin
-                        if (queued_of[m])
-                            lost_count = lost_count + 1;
-                        else begin
-                            queue[queue_tail % 64] = {low_value, high_value, 18'd0, miss, want_group[m],
-                                                      m[3:0], 1'b1, shown[46:0]};
-                            queue_owner[queue_tail % 64] = m[3:0];
-                            queued_of[m] = 1'b1;
-                            queue_tail = queue_tail + 1;
-                        end
+            // The slot examined at tick X is X mod 16. It compares at the
+            // first such X at or after its tick, against the levels of its
+            // tick, answers at the edge after which pin time is X + 10,
+            // and its record may take the slot of X + 3 or a later one.
+            m = shown[3:0];
+            if (m < 12 && state[m] == 3'd1 && $signed(shown[31:0] - want_tick[m]) >= 0) begin
+                if (shown[31:0] - want_tick[m] > 32'd15) begin
+                    fail_timing = fail_timing + 1;
+                    report("timing", "model: a compare passed its examination");
+                end
+                slot = want_tick[m][12:0];
+                miss = missed_pins(want_codes[m], tick_high[slot][8*want_group[m] +: 8],
+                                   tick_low[slot][8*want_group[m] +: 8]);
+                want_hit[m] = miss == 8'd0;
+                want_edge[m] = next_time + 48'd4;
+                state[m] = 3'd2;
+                if (modelling && miss != 8'd0 && want_record[m]) begin
+                    if (queued_of[m])
+                        lost_count = lost_count + 1;
+                    else begin
+                        wait_span = shown[31:0] - want_tick[m];
+                        record_time = shown - {16'd0, wait_span};
+                        queue[queue_tail % 64] = {tick_low[slot], tick_high[slot], 18'd0, miss, want_group[m],
+                                                  m[3:0], 1'b1, record_time[46:0]};
+                        queue_owner[queue_tail % 64] = m[3:0];
+                        queue_ready[queue_tail % 64] = shown + 48'd3;
+                        queued_of[m] = 1'b1;
+                        queue_tail = queue_tail + 1;
                     end
                 end
+            end
 
             if (queue_tail - queue_head > deepest)
                 deepest = queue_tail - queue_head;
@@ -256,7 +265,7 @@ module tb_match_unit;
             if (modelling && fail_value != 32'd0) begin
                 expected[expected_count] = {low_value, high_value, fail_value, 1'b0, shown[46:0]};
                 expected_count = expected_count + 1;
-            end else if (modelling && queue_head != queue_tail) begin
+            end else if (modelling && queue_head != queue_tail && queue_ready[queue_head % 64] <= shown) begin
                 expected[expected_count] = queue[queue_head % 64];
                 queued_of[queue_owner[queue_head % 64]] = 1'b0;
                 expected_count = expected_count + 1;
@@ -270,11 +279,13 @@ module tb_match_unit;
 
     // ANSWER WATCH
     // Every answer toggle must be expected, carry the expected hit and come
-    // at the edge after the cycle whose strobe outputs show the tick. The
-    // hit must not move without a toggle.
+    // at the edge of its examination. The hit must not move without a
+    // toggle. The delay is counted from the comparator sample of the tick.
     reg [11:0] answer_last = 12'd0;
     reg [11:0] hit_last = 12'd0;
-    integer    first_delay = -1;
+    integer    delay_least = 1000;
+    integer    delay_most = -1;
+    integer    delay;
 
     always @(posedge pin_clk) begin
         #1;
@@ -295,10 +306,13 @@ module tb_match_unit;
                         if (failures < 40)
                             $display("  expander %0d answered at pin time %0d, want %0d", w, pin_time,
                                      want_edge[w]);
-                        report("timing", "answer toggle not at the edge after its tick is shown");
+                        report("timing", "answer toggle not at the edge of its examination");
                     end
-                    if (first_delay < 0)
-                        first_delay = pin_time - (want_tick[w] + 4);
+                    delay = pin_time[31:0] - (want_tick[w] + 32'd4);
+                    if (delay < delay_least)
+                        delay_least = delay;
+                    if (delay > delay_most)
+                        delay_most = delay;
                     state[w] = 3'd0;
                     answers_checked = answers_checked + 1;
                 end
@@ -351,6 +365,7 @@ module tb_match_unit;
     integer count;
     reg [47:0] base;
     reg [15:0] codes;
+    reg [39:0] order;
 
     task wait_pin;
         input integer cycles;
@@ -413,26 +428,32 @@ module tb_match_unit;
         end
     endtask
 
-    // request toggled one time unit after a pin edge, so that it is taken at
-    // the third edge after it
-    task request_at_edge;
+    // Request toggled one time unit after the edge after which pin time is
+    // P with P mod 16 = expander + 4. Three edges later the toggle has
+    // passed the synchronizer and marked the slot, which is read in the
+    // cycle of pin time P + 3, the slot's turn, and decided at P + 4. A tick
+    // of P + 4 is therefore just in time and P + 3 is late.
+    task request_at_turn;
         input integer  expander;
-        input integer  offset;       // tick relative to pin time at the edge
+        input integer  offset;       // tick relative to pin time in the decision cycle
         input [1:0]    in_group;
         input [15:0]   in_codes;
-        input          late_expected;
         begin
             @(posedge pin_clk);
             #1;
-            match_tick[32*expander +: 32] = pin_time[31:0] + offset;
+            while (pin_time[3:0] != expander + 4) begin
+                @(posedge pin_clk);
+                #1;
+            end
+            match_tick[32*expander +: 32] = pin_time[31:0] + 32'd4 + offset;
             match_group[2*expander +: 2] = in_group;
             match_codes[16*expander +: 16] = in_codes;
             match_record[expander] = 1'b0;
-            want_tick[expander] = pin_time[31:0] + offset;
+            want_tick[expander] = pin_time[31:0] + 32'd4 + offset;
             want_group[expander] = in_group;
             want_codes[expander] = in_codes;
             want_record[expander] = 1'b0;
-            state[expander] = late_expected ? 3'd3 : 3'd1;
+            state[expander] = offset < 0 ? 3'd3 : 3'd1;
             match_request[expander] = ~match_request[expander];
         end
     endtask
@@ -541,10 +562,12 @@ module tb_match_unit;
 
         // SEVERAL EXPANDERS AT ONE TICK
         // Five compares at one tick over three groups, with a fixed level
-        // pattern so that some match and some do not.
+        // pattern so that some match and some do not. The tick is 12 modulo
+        // 16, so expander 11 waits the longest for its examination.
         $display("phase: one tick");
         arm_and_start;
         base = pin_time + 48'd200;
+        base[3:0] = 4'd12;
         fix_tick(base, 32'hF0F0_A5A5, 32'h0F0F_5A5A, 32'd0);
         request(0, base[31:0], 2'd0, 16'h5555, 1'b0);        // low on every pin, misses
         request(3, base[31:0], 2'd0, 16'h9999, 1'b0);        // 5A: low on 1, 3, 4, 6
@@ -552,37 +575,41 @@ module tb_match_unit;
         request(7, base[31:0], 2'd2, 16'h0055, 1'b0);        // 0F: low on pins 0 to 3
         request(11, base[31:0], 2'd1, 16'hFFFF, 1'b0);       // mid on every pin, misses
         wait_answers;
-        if (first_delay != 3) begin
+        if (delay_least != 10 || delay_most != 21) begin
             fail_timing = fail_timing + 1;
-            report("timing", "answer not three edges after the comparator sample");
+            if (failures < 40)
+                $display("  answers %0d to %0d edges after the sample, want 10 to 21", delay_least, delay_most);
+            report("timing", "answers of one tick not at the edges of their examinations");
         end
-        $display("round trip, pin side: %0d pin_clk edges from the comparator sample of S to the answer toggle",
-                 first_delay);
 
         // A COMPARE AND A STROBE ON ONE PIN AT ONE TICK
         // Pin 9 fails its strobe and is compared at the same tick. The
         // strobe is logged and counted, the compare makes no record.
         $display("phase: compare and strobe");
         base = pin_time + 48'd150;
+        base[3:0] = 4'd2;
         fix_tick(base, 32'h0000_0000, 32'h0000_0000, 32'h0000_0200);
         request(2, base[31:0], 2'd1, 16'h0008, 1'b0);        // pin 9 high, misses
         request(4, base[31:0], 2'd1, 16'h000C, 1'b1);        // pin 9 mid, matches
         wait_answers;
+        if (delay_least != 6) begin
+            fail_timing = fail_timing + 1;
+            report("timing", "a compare examined at its own tick not answered six edges after the sample");
+        end
         drain_records;
         check_counts;
 
         // LATE REQUEST
-        // Taken three edges after the toggle, a request is compared when its
-        // tick lies after the one shown in its second cycle and late
-        // otherwise.
+        // A request is late when pin time in its decision cycle has passed
+        // its tick, and compared otherwise.
         $display("phase: late");
-        request_at_edge(6, -1, 2'd2, 16'h0300, 1'b0);
+        request_at_turn(6, 0, 2'd2, 16'h0300);
         wait_answers;
         if (late) begin
             fail_late = fail_late + 1;
             report("late", "request just in time flagged late");
         end
-        request_at_edge(8, -2, 2'd3, 16'h0C30, 1'b1);        // lowest compared pin is 24 + 2
+        request_at_turn(8, -1, 2'd3, 16'h0C30);              // lowest compared pin is 24 + 2
         wait_pin(20);
         if (!late || late_pin != 5'd26) begin
             fail_late = fail_late + 1;
@@ -590,7 +617,7 @@ module tb_match_unit;
                 $display("  late %b pin %0d, want 1 and 26", late, late_pin);
             report("late", "late request not flagged with its lowest compared pin");
         end
-        request_at_edge(9, -40, 2'd0, 16'h0001, 1'b1);
+        request_at_turn(9, -40, 2'd0, 16'h0001);
         wait_pin(20);
         if (late_pin != 5'd26) begin
             fail_late = fail_late + 1;
@@ -599,8 +626,12 @@ module tb_match_unit;
         wait_answers;
 
         // RECORDS NEXT TO STROBE RECORDS
-        // Three timeouts at one tick with strobe fails at that tick, the next
-        // one and the fourth, then one timeout at a tick without any.
+        // Three timeouts at one tick S = 0 modulo 16, examined at S + 1,
+        // S + 4 and S + 10, may take the slots of S + 4, S + 7 and S + 13.
+        // Strobe fails at S, S + 4, S + 5, S + 7 and S + 13 push them to
+        // S + 6, S + 8 and S + 14, so the records read back as strobe,
+        // strobe, strobe, expander 1, strobe, expander 4, strobe, expander
+        // 10. One more timeout follows at a tick without any.
         $display("phase: records");
         arm_and_start;
         if (late) begin
@@ -608,17 +639,25 @@ module tb_match_unit;
             report("late", "arm did not clear late");
         end
         base = pin_time + 48'd300;
+        base[3:0] = 4'd0;
         fix_tick(base, 32'h1234_5678, 32'h8765_4321, 32'h0000_0001);
-        fix_tick(base + 1, 32'h0, 32'h0, 32'h0000_0002);
-        fix_tick(base + 2, 32'h0, 32'h0, 32'h0);
-        fix_tick(base + 3, 32'h0, 32'h0, 32'h0000_0004);
-        fix_tick(base + 4, 32'h0, 32'h0, 32'h0);
-        fix_tick(base + 5, 32'h0, 32'h0, 32'h0);
+        for (i = 1; i < 16; i = i + 1)
+            fix_tick(base + i, 32'h0, 32'h0, (i == 4 || i == 5 || i == 7 || i == 13) ? 32'h0000_0100 << i : 32'h0);
         request(10, base[31:0], 2'd2, 16'hFFFF, 1'b1);
         request(1, base[31:0], 2'd0, 16'h5555, 1'b1);
         request(4, base[31:0], 2'd3, 16'hAAAA, 1'b1);
         request(5, base[31:0], 2'd1, 16'h0000 | 16'h4000, 1'b0);
         wait_answers;
+        wait_pin(30);
+        order = 0;
+        for (i = 0; i < 8 && i < expected_count; i = i + 1)
+            order = {order[39:0], expected[i][47] ? {1'b1, expected[i][51:48]} : 5'd0};
+        if (expected_count != 8 || order != {5'd0, 5'd0, 5'd0, 5'd17, 5'd0, 5'd20, 5'd0, 5'd26}) begin
+            fail_record = fail_record + 1;
+            if (failures < 40)
+                $display("  %0d records in the order %h", expected_count, order);
+            report("record", "model places the records of one tick in the wrong slots");
+        end
         base = pin_time + 48'd100;
         fix_tick(base, 32'hFFFF_FFFF, 32'h0, 32'h0);
         request(7, base[31:0], 2'd1, 16'h0001, 1'b1);
@@ -636,7 +675,7 @@ module tb_match_unit;
         $display("phase: random");
         fail_percent = 40;
         for (i = 0; i < 400; i = i + 1) begin
-            base = pin_time + 48'd40;
+            base = pin_time + 48'd48;
             for (e = 0; e < 12; e = e + 1)
                 if (($unsigned($random(seed)) % 3) == 0)
                     request(e, base[31:0] + ($unsigned($random(seed)) % 24), $random(seed),
@@ -725,10 +764,10 @@ module tb_match_unit;
         pin_rst <= 1'b0;
         @(posedge pin_clk);
         #1;
-        if (dut.valid != 12'h200) begin
+        if (dut.arrived != 12'h200 || dut.waiting != 12'h000) begin
             fail_reset = fail_reset + 1;
             if (failures < 40)
-                $display("  slots %h, want 200", dut.valid);
+                $display("  arrived %h waiting %h, want 200 and 000", dut.arrived, dut.waiting);
             report("reset", "first cycle after the pin reset: slots not as expected");
         end
         modelling = 1'b0;
@@ -745,19 +784,20 @@ module tb_match_unit;
 
         // A FULL TICK QUEUE ACROSS THE WRAP OF THE TICK
         // Failing strobes on every tick hold twelve timeouts at twelve ticks
-        // in the queue, and the compares run across the 32-bit wrap of the
-        // tick, whose records keep bit 32 of the time.
+        // in the queue. The ticks run from 12 below the 32-bit wrap of the
+        // tick to 10 above it, so some are decided after pin time has
+        // wrapped, and their records must keep bit 32 of the time.
         $display("phase: full queue");
         arm_and_start;
         jump_time = 48'h0_FFFF_FF00;
         jump = 1'b1;
         wait_pin(4);
         fail_percent = 100;
-        base = pin_time + 48'd80;
+        base = 48'h0_FFFF_FFF4;
         for (e = 0; e < 12; e = e + 1)
-            request(e, base[31:0] + e * 3, e % 4, 16'h0001 << (2 * (e % 8)), 1'b1);
+            request(e, base[31:0] + e * 2, e % 4, 16'h0001 << (2 * (e % 8)), 1'b1);
         for (e = 0; e < 12; e = e + 1)
-            fix_tick(base + e * 3, 32'h0, 32'h0, 32'h1);
+            fix_tick(base + e * 2, 32'h0, 32'h0, 32'h1);
         wait_answers;
         wait_pin(20);
         if (deepest < 12) begin
@@ -784,8 +824,8 @@ module tb_match_unit;
         request(4, base[31:0], 2'd0, 16'h0001, 1'b1);
         fix_tick(base, 32'h0, 32'h0, 32'h1);
         wait_answers;
-        request(4, base[31:0] + 32'd30, 2'd0, 16'h0001, 1'b1);
-        fix_tick(base + 30, 32'h0, 32'h0, 32'h1);
+        request(4, base[31:0] + 32'd60, 2'd0, 16'h0001, 1'b1);
+        fix_tick(base + 60, 32'h0, 32'h0, 32'h1);
         count = 0;
         while (!records_lost && count < 200) begin
             @(posedge pin_clk);
@@ -806,6 +846,8 @@ module tb_match_unit;
         wait_pin(100);
 
         // SUMMARY
+        $display("round trip, pin side: %0d to %0d pin_clk edges from the comparator sample of S to the answer toggle",
+                 delay_least, delay_most);
         $display("coverage: %0d answers, %0d records read back, %0d match-timeout records", answers_checked,
                  records_checked, match_records);
         $display("checks failed: answer %0d timing %0d hold %0d late %0d record %0d clear %0d reset %0d fail_count %0d dropped %0d published %0d",

@@ -105,7 +105,6 @@ module tb_pin_group;
         .strobe_low   ({24'd0, strobe_low}),
         .tick_levels  (),
         .match_waiting (1'b0),
-        .match_fresh  (1'b0),
         .match_fields (14'd0),
         .match_stored (111'd0),
         .match_lost   (1'b0),
