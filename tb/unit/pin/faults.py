@@ -74,14 +74,20 @@ def run_one(index, fault):
 
 
 def main():
-    faults = load_table()
+    # An optional testbench name runs only that testbench's rows, which keep
+    # their numbers in the full table.
     jobs = int(sys.argv[1]) if len(sys.argv) > 1 else 3
+    only = sys.argv[2] if len(sys.argv) > 2 else None
+    faults = [(index, fault) for index, fault in enumerate(load_table()) if only in (None, fault[1])]
+    if not faults:
+        print(f"no planted faults for {only}")
+        return 1
     OUT.mkdir(parents=True, exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        verdicts = list(pool.map(lambda item: run_one(*item), enumerate(faults)))
+        verdicts = list(pool.map(lambda item: run_one(*item), faults))
 
     caught = 0
-    for index, (fault, (verdict, detail)) in enumerate(zip(faults, verdicts)):
+    for (index, fault), (verdict, detail) in zip(faults, verdicts):
         check, bench, name = fault[:3]
         print(f"{verdict:8} {index:2d} {bench:16} {check:14} {name:16} {detail}")
         caught += verdict == "CAUGHT"

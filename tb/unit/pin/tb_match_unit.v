@@ -366,6 +366,7 @@ module tb_match_unit;
     reg [47:0] base;
     reg [15:0] codes;
     reg [39:0] order;
+    integer    takes;
 
     task wait_pin;
         input integer cycles;
@@ -840,7 +841,20 @@ module tb_match_unit;
                          logger.write_overflow, lost_count);
             report("dropped", "record of an expander with one queued not counted as dropped");
         end
+        // Once the strobes pass again the logger must take exactly one
+        // record, the first, because the lost one was never queued.
         fail_percent = 0;
+        takes = 0;
+        for (count = 0; count < 100; count = count + 1) begin
+            @(posedge pin_clk);
+            takes = takes + record_take;
+        end
+        if (takes != 1 || record_waiting) begin
+            fail_dropped = fail_dropped + 1;
+            if (failures < 40)
+                $display("  %0d records taken after the loss, want 1", takes);
+            report("dropped", "the lost record was queued beside its expander's first one");
+        end
         wait_answers;
         modelling = 1'b0;
         wait_pin(100);
