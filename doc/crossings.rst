@@ -782,13 +782,15 @@ Results
 -------
 
 The match unit's four rows have not yet been through a routed run of the
-whole design, whose expanders get their match ports on another branch. At
-83ebf6d ``syn/ooc_match.sh`` checks them, with the fail logger's rows, on
-the out-of-context harness of the match unit (Pin path, Match unit size and
-timing). On seeds 1 and 2 every row passes, with 12 request synchronizer
-stages, 612 request field registers, and 12 answer and 12 hit endpoints
-named. The worst arrivals are 2.04 and 1.84 ns for the request fields and
-1.38 and 1.29 ns for the answer toggles. Copies of the rows with the
+whole design, whose expanders get their match ports on another branch.
+``syn/ooc_match.sh`` checks them, with the fail logger's rows, on the
+out-of-context harness of the match unit (Pin path, Match unit size and
+timing). At a4f8dd3, on seeds 1 and 2, every row passes, with 12 request
+synchronizer stages, 51 request field registers behind the select of the
+slot in turn, and 12 answer and 12 hit endpoints named. The worst arrivals
+are 4.50 and 4.46 ns for the request fields and 1.16 and 1.25 ns for the
+answer toggles. At 83ebf6d, with 612 field registers loaded straight from
+the expanders, the request fields arrived in 2.04 and 1.84 ns. Copies of the rows with the
 request fields' bound at 1.0 ns, the request synchronizer renamed or the
 answer rows left out fail on both seeds, as bound missed, not found and an
 unlisted ``pin`` to ``core`` pair.

@@ -327,15 +327,22 @@ each. Bit 47 tells them apart.
    * - 143:112
      - comparator low of all 32 pins as sampled for tick ``S_M``
 
-The buffer takes at most one record per tick. A match-timeout record for
-tick ``S`` is written in the slot of the first tick at or after ``S`` that
-has no strobe record and no earlier match-timeout record, and two of them
-for one tick are taken in expander order. Match-timeout records therefore
-keep their order by ``S`` but can follow strobe records of later ticks. A
-record that finds the buffer full is dropped like a strobe record, counted in
-``FAIL_DROPPED``, and stops logging. So is a match-timeout record whose
-expander still has an earlier one waiting for its slot, because the pin side
-keeps one waiting record per expander.
+The buffer takes at most one record per tick. The last compare of expander
+``e`` at tick ``S`` is made at its examination tick ``X``, the first tick at
+or after ``S`` with ``X mod 16 = e`` (Later release, Match request and
+result), so ``0 <= X - S <= 15``. Its match-timeout record becomes
+available at tick ``X + 3`` and is written in the slot of the first tick at
+or after ``X + 3`` that has no strobe record and no earlier match-timeout
+record. Every tick examines at most one expander, so no two match-timeout
+records become available at the same tick, and they are written in the
+order of ``X``. They can therefore follow strobe records of later ticks,
+and one of an earlier ``S`` can follow one of a later ``S``.
+
+A record that finds the buffer full is dropped like a strobe record, counted
+in ``FAIL_DROPPED``, and stops logging. So is a match-timeout record whose
+expander's previous match-timeout record has not been written by the slot
+of tick ``X - 1``, because the pin side keeps one waiting record per
+expander.
 
 Case files
 ----------

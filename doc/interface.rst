@@ -464,8 +464,10 @@ to expander ``e``. Each expander has at most one compare pending.
        passed ``S_j``
      - The run aborts with ``ABORT_CAUSE`` bit 2 (late event), and
        ``LATE_PIN`` holds the lowest compared pin if no late event came
-       first. It cannot happen with ``R`` at or above the assembler's
-       minimum and the horizon met.
+       first. The request reaches the pin domain in the cycle in which the
+       match unit decides it (Later release, Match request and result). It
+       cannot happen with ``R`` at or above the assembler's minimum and the
+       horizon met.
    * - A compare pending at ready and at the trigger
      - The expander counts as quiescent once its request has been sent and
        its guarantee shows ``S_j + R`` (Event order, Ready). The result

@@ -75,15 +75,30 @@ never changes while its toggle is on its way.
      - 1
      - the last compare missed with abort on timeout, sticky until arm
 
-The pin side is ``match_unit`` on ``pin_clk`` beside the fail logger. It keeps
-one slot per expander with the tick, group, codes and record flag, and takes
-the comparator levels of each tick from the same strobe outputs of the pin
-groups that the fail logger reads, ``RESULT_LAG`` ticks after the tick. The
-slot whose tick equals that tick compares, returns its result and empties. A
-request whose tick is already behind pin time when it arrives is late
-(Interface, Match waits). A missed compare with the record flag set queues a
-match-timeout record for the fail logger's write side, which takes it in the
-first slot without a strobe record (Data formats, Fail record).
+The pin side is ``match_unit`` on ``pin_clk`` beside the fail logger. It
+examines the expanders' slots in turn through one compare, and takes the
+comparator levels of each tick from the fail logger's capture stage, which
+holds tick ``t`` while pin time is ``t + 7``.
+
+* Slot ``e`` is examined for every tick ``X`` with ``X mod 16 = e``, and a
+  tick with ``X mod 16`` from 12 to 15 examines nothing. The examination
+  reads the expander's held fields at pin time ``X + 7`` and decides at pin
+  time ``X + 8``.
+* A request is taken by the first examination of its slot that reads its
+  changed toggle, at most 18 ``pin_clk`` edges after the unit's
+  synchronizer first samples the toggle. It is late when pin time in the
+  deciding cycle, ``X + 8``, is greater than ``S_j`` (Interface, Match
+  waits), and a late request gets no answer.
+* A request that is not late is compared once, at the first ``X`` at or
+  after ``S_j`` with ``X mod 16 = e``, against the levels of ``S_j``.
+  ``match_answer`` toggles and ``match_hit`` takes the result at the edge
+  after which pin time is ``X + 10``.
+* A missed compare with the record flag set makes a match-timeout record,
+  available at tick ``X + 3`` (Data formats, Fail record).
+
+From the comparator sample of ``S_j``, at the edge after which pin time is
+``S_j + 4``, to the answer toggle the pin side takes ``6 + (X - S_j)``
+``pin_clk`` edges, 6 at best and 21 at worst.
 
 Neither toggle is reset. Each receiving side keeps the last value it has
 seen, and loads it from the synchronized toggle at its own reset and at arm,
@@ -110,6 +125,81 @@ Match delay
 The minimum of ``R``, its derivation and the round trip measured on the RTL
 are given here once, and the assembler and the reference model apply the
 same rule.
+
+Round trip
+~~~~~~~~~~
+
+``MATCH_ROUND_TRIP`` is the time from pin time ``S_j`` until an event that
+the expander writes into its tree input FIFO in its first cycle after the
+result is in its per-pin FIFO in time for its tick. The ``match_unit`` row
+is the shared compare at a4f8dd3 in its worst case, ``X = S_j + 15``. The
+other rows add up the latencies of the release 1.0 units, with the request
+and result crossings taken as a toggle and a two-flop synchronizer each
+way. A core cycle is 25/18 ticks (11.1 ns against 8 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Taken from
+     - Cycles
+     - Ticks
+   * - ``S_j`` until the strobe outputs hold its comparator levels
+       (``RESULT_LAG``)
+     - Pin path, Latency from start
+     - 6 pin
+     - 6
+   * - ``match_unit``: capture stage, wait for the examination of
+       ``X = S_j + 15``, read, decide and compare, answer toggle at pin time
+       ``X + 10``
+     - Pin path, Match unit
+     - 19 pin
+     - 19
+   * - answer toggle through the two-flop synchronizer and the expander's
+       change detect
+     - Clock crossings, Bounds (level)
+     - 3 core
+     - 4.17
+   * - decoder takes the word after the ``MATCH``
+     - Protocol expander, Pipeline
+     - 1 core
+     - 1.39
+   * - command register, generator, pick, first event, low sum and sum
+       stages, event queue RAM and head, check, output and write registers,
+       tree FIFO write
+     - Protocol expander, Pipeline
+     - 12 core
+     - 16.67
+   * - tree FIFO write to the root's ``out_valid``, inputs 0 to 7
+     - Merge tree, Cycle behaviour
+     - 14 core
+     - 19.44
+   * - root to per-pin FIFO, with the holding register written at the sixth
+       edge after the root's ``W`` has passed the event
+     - Pin path, Fan-out
+     - 7 core
+     - 9.72
+   * - per-pin FIFO write to the head with its due flag (three edges
+       through the pointer synchronizer, four to the head), less the two
+       edges by which ``now`` lags pin time
+     - Pin path, Latency from start
+     - 5 pin
+     - 5
+   * - sum
+     -
+     - 30 pin, 37 core
+     - 81.39
+
+The sum is above the 72 ticks of ``MATCH_ROUND_TRIP`` in the reference model
+at 1592d3a, because a compare waits up to fifteen ticks for its slot's turn
+and takes three stages after it. The constant must rise to at least 82
+ticks, or 92 with a margin of 12%, and it is changed in the reference model
+alone.
+
+A retry's request must also be taken before pin time passes
+``S_j + R``. It leaves the expander after the result, and the pin side
+decides it at most 18 ``pin_clk`` edges after its synchronizer first samples
+the toggle.
 
 Budget by unit
 --------------

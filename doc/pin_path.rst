@@ -405,101 +405,131 @@ Match unit
 ----------
 
 ``match_unit`` answers the match compares of the twelve expanders (Later
-release, Match request and result). It sits beside the fail logger and
-takes the levels of each tick from the same ``strobe_high`` and
-``strobe_low`` outputs of the pin groups, so a compare and a strobe at one
-tick always see the same levels.
+release, Match request and result). One datapath examines the expanders'
+slots in turn, one slot per cycle, and a single compare serves all of them.
+The comparator levels come from the fail logger's capture stage
+(``tick_levels``), which holds the same ``strobe_high`` and ``strobe_low``
+that the logger records, so a compare and a strobe at one tick always see
+the same levels.
 
-Each expander has one slot with the tick (bits 31:0 of ``S_j``), the group,
-the codes and the record flag. The expander's request toggle passes a
-two-flop ``sync_bits`` without reset, and ``request_seen`` follows the
-synchronized toggle on every edge. In the cycle in which the two differ the
-slot loads the expander's held fields, at least one cycle after the toggle
-was first sampled. The expander holds the fields from its toggle until the
-answer, and it has at most one compare pending, so the slot is free when the
-toggle changes.
+The unit keeps no copy of the request fields. An expander holds its tick,
+group, codes and record flag from its request toggle until the answer, so
+the unit reads them from the expander's ports through one select whenever
+the slot is examined. Per expander it keeps three flags: ``arrived`` (a
+toggle seen and not yet taken), ``waiting`` (taken, not yet compared) and
+``pending`` (a match-timeout record of this expander is queued). The toggle
+passes a two-flop ``sync_bits`` without reset, ``request_seen`` follows the
+synchronized toggle on every edge, and a difference sets ``arrived``.
 
-The strobe outputs show the levels of tick ``now_tick``, which is
-``pin_time - RESULT_LAG``. Each slot tests ``tick <= now_tick`` as the sign
-of the signed 32-bit difference, the formatter's late test, on its own carry
-chain and registers it as ``behind``. Both ends of the chain are registers:
-``now_low`` is pin time registered two ticks ahead, so the test is exact
-while pin time runs. While pin time stands, before start and after an
-abort, it is one tick early, and no slot then holds a tick that it could
-meet. ``behind`` serves for both tests:
+The levels of the last sixteen ticks are kept in LUT RAM (``history``, 64
+bits per tick), written on every edge with the tick in the logger's capture
+stage.
 
-* In its second cycle in the slot, the first in which ``behind`` belongs to
-  it, a request with ``behind`` set is late, because the strobe outputs
-  already show its tick or a later one. The slot empties without an answer.
-  One cycle later ``late`` rises, and ``late_pin`` takes the lowest
-  compared pin ``8g + k`` of the lowest late expander from the emptied slot,
-  whose fields stay until its next request. Both are kept until
-  ``pin_arm``.
-* Otherwise the slot compares in the cycle in which ``behind`` turns on,
-  which is the cycle whose strobe outputs show its tick.
+Examination
+~~~~~~~~~~~
 
-A request is therefore compared when the first synchronizer stage takes
-its toggle no later than the edge at which pin time becomes ``S_j + 2``,
-four edges before the strobe outputs show the tick, and it is late one edge
-after that. The testbench checks both sides of this boundary. Note that
-Interface, Match waits calls a request late as soon as pin time has passed
-``S_j``. The unit still compares a request that arrives at pin time
-``S_j + 1`` or ``S_j + 2``, because a late test against pin time itself
-would take a second carry chain in every slot.
+While pin time runs, slot ``e`` is examined for the ticks ``X`` with
+``X mod 16 = e``, and ticks with low bits 12 to 15 examine nothing. The
+examination of ``X`` takes three cycles:
+
+* read, at pin time ``X + 7``, when the logger's capture stage holds ``X``.
+  ``turn`` is ``X mod 16``, and the slot's flags and held fields are
+  registered (``field_tick``, ``field_group``, ``field_codes``,
+  ``field_record``);
+* decide, at pin time ``X + 8``. One 32-bit subtract gives ``D = S - P``
+  from the slot's tick ``S`` and pin time ``P``. The history is read at
+  ``S mod 16`` and the slot's group of eight pins is selected;
+* compare, at pin time ``X + 9``. The eight pins are compared, and the
+  answer, the flags and the record queue are written at the edge after
+  which pin time is ``X + 10``.
+
+In the decide cycle:
+
+* an arrived request is taken. It is late when ``D < 0``, that is when pin
+  time in the decide cycle has passed ``S``, and otherwise it waits;
+* a waiting request is due when ``D <= -8``, that is when ``S <= X``.
+
+A request that was not late has ``S >= X + 8`` at its take, so it is
+compared at exactly one examination: the first ``X`` at or after ``S`` with
+``X mod 16 = e``, where ``0 <= X - S <= 15``. In the decide cycle of ``X``
+the history holds the ticks ``X - 15`` to ``X``. The entry of ``X - 15`` is
+overwritten by ``X + 1`` only at the end of that cycle, so sixteen entries
+are enough. The subtract, and the history read with the group select, each run
+between registers, so the compare starts from registers.
 
 A pin matches when a strobe with its code would pass (Data formats,
-Comparator result), and a pin with code 0 always matches. At the edge after
-the compare the slot empties, ``match_answer`` toggles and ``match_hit``
-takes the result, which it holds until the next compare of that expander.
-Every slot compares on its own, so all compares of one tick answer at the
-same edge, whatever their groups.
+Comparator result), and a pin with code 0 always matches. A due compare
+toggles ``match_answer`` and sets ``match_hit``, which holds the result
+until the next compare of that expander, and empties the slot.
 
-.. list-table:: Edges of a compare at tick ``S``, from the timebase's start edge ``e``
+While pin time stands, before start and after an abort, ``turn`` counts on
+by itself, so requests are still taken and judged against the standing pin
+time. No slot can be due then, because every taken request has
+``S >= P``. ``turn`` follows pin time again from the cycle in which pin
+time reaches 2. A slot that is still in its decide or compare stage is not
+read again and waits for its next turn, which can only happen in the cycle
+where ``turn`` jumps back to pin time.
+
+.. list-table:: Edges of a compare at tick ``S``, examined at ``X``, from the timebase's start edge ``e``
    :header-rows: 1
 
    * - Edge
      - What happens
    * - ``e + 4 + S``
      - the input I/O register samples the comparators for ``S``
-   * - ``e + 5 + S``
-     - the fabric register in front of the groups presents the sample
-   * - ``e + 6 + S``
-     - ``strobe_high`` and ``strobe_low`` hold the levels of ``S``, and the
-       slot compares in the cycle after this edge
    * - ``e + 7 + S``
+     - the logger's capture stage holds ``S`` and writes it into the
+       history at the next edge
+   * - ``e + 7 + X``
+     - the slot's fields are read in the cycle after this edge
+   * - ``e + 8 + X``
+     - decide, with pin time ``X + 8``
+   * - ``e + 9 + X``
+     - compare
+   * - ``e + 10 + X``
      - ``match_answer`` toggles and ``match_hit`` holds the result
 
-The pin side's share of the round trip is therefore three ``pin_clk`` cycles
-from the comparator sample of ``S`` to the answer toggle leaving the unit.
-The expander's synchronizer and the request's way from the expander come on
-top of it.
+The pin side's share of the round trip is therefore ``6 + (X - S)``
+``pin_clk`` edges from the comparator sample of ``S`` to the answer toggle,
+6 at best and 21 at worst. The expander's synchronizer and the request's
+way from the expander come on top of it.
+
+A request toggle is first sampled at some edge ``t``. The synchronizer shows
+it after ``t + 1`` and ``arrived`` is set at ``t + 2``. The slot is read in
+its next turn, at most fifteen cycles later, and decided in the cycle after
+that, so the decide cycle starts at edge ``t + 18`` at the latest. A request
+is late when pin time in its decide cycle is greater than ``S``. The
+testbench checks both sides of this boundary.
+
+The first late request raises ``late`` at the end of its compare cycle, the
+edge after which pin time is ``X + 10``, and ``late_pin`` keeps its lowest
+compared pin ``8g + k``. Both are kept
+until ``pin_arm``. A late request is taken without an answer.
 
 Match-timeout records
 ~~~~~~~~~~~~~~~~~~~~~
 
-A compare that misses with the record flag set keeps the missed pins and the
-group in its expander's record register. In the next cycle the fail
-logger's capture stage holds the same tick, and the set of expanders that
-missed there (``arrived``) is the newest entry of a tick queue of sixteen
-entries in LUT RAM. At the end of that cycle it is written into the RAM with
-the tick's levels and 47-bit time, which the logger hands over from its
-capture stage (``tick_levels``), less a record that the logger has taken
-from it at once. The logger takes the members of the oldest entry in
-expander order, one per tick without a failing strobe, so a record of tick
-``S`` can take the slot of ``S`` itself, which gives the placement of Data
-formats, Fail record. The members left in the oldest entry are a register
-(``remaining``), and the lowest one is picked by a tree of pairs, so the
-logger's take meets registers only. A record of the newest entry shares its
-levels and time with the tick in the capture stage, and an older one brings
-them from the RAM (``record_stored``).
+A due compare that misses with the record flag set makes a record for its
+tick ``S`` with the history entry of ``S``, the time of ``S`` and the missed
+pins. The queue (sixteen entries of 125 bits in LUT RAM) is written on every
+edge at the write pointer, which counts the entry only for such a record, so
+no result of the compare reaches a write enable. The record is in the queue
+from the edge after which pin time is ``X + 10``, when the logger's capture
+stage holds ``X + 3``. The logger takes the oldest record in every tick
+without a failing strobe (Data formats, Fail record). Records enter the
+queue in examination order, one per cycle at most, so no two become
+available at the same tick.
 
-The RAM is written on every edge at the entry after the last, and the write
-pointer counts that entry one edge later, so no result of the cycle reaches
-a write enable. Each expander holds at most one queued record, so at most
-twelve entries are in use and the entry after the last is always free. A
-record whose expander still has an earlier one queued in the cycle of its
-compare is lost. That needs failing strobes on every tick for a whole match
-delay, and the lost record sets the overflow flag and counts in
+The record's time is bits 31:0 of ``S`` below bits 46:32 of pin time in the
+decide cycle, less one when the subtract's carry shows that ``S`` lies
+before the last wrap of pin time's bits 31:0.
+
+Each expander has at most one record queued, so at most twelve entries are
+in use and the entry at the write pointer is always free. A record whose
+expander's earlier record was still queued in the read cycle is lost. That
+means the earlier record had not been written by the slot of tick
+``X - 1``, which needs failing strobes on every tick for a whole match
+delay. The lost record sets the overflow flag and counts in
 ``FAIL_DROPPED`` like a record that finds the buffer full.
 
 .. list-table::
@@ -508,16 +538,18 @@ delay, and the lost record sets the overflow flag and counts in
    * - Event
      - Effect on the match unit
    * - ``pin_rst``
-     - slots and tick queue empty, ``late`` and ``late_pin`` cleared. The
-       toggles, ``request_seen`` and ``match_hit`` have no reset.
+     - flags, queue and the read and decide stages empty, ``late`` and
+       ``late_pin`` cleared. The toggles, ``request_seen``, ``match_answer``
+       and ``match_hit`` have no reset.
    * - ``pin_arm``
-     - slots and tick queue empty, ``late`` and ``late_pin`` cleared
+     - flags and queue empty, ``late`` and ``late_pin`` cleared
    * - ``pin_abort``
-     - slots and tick queue empty while it is high, and no request is taken
+     - flags and queue empty while it is high, no request is taken and no
+       compare answers
 
-A request toggle that changes during any of these is taken as seen and makes
-no compare, and the toggle after it is taken normally, also in the first
-cycle after a reset ends. A reset or an abort drops the queued records
+A request toggle that changes during any of these sets no ``arrived`` and
+makes no compare, and the toggle after it is taken normally, also in the
+first cycle after a reset ends. A reset or an abort drops the queued records
 without counting them, as the logger's capture stages drop their ticks,
 because the logger's write side is frozen by the abort that comes with it.
 
@@ -652,10 +684,9 @@ Ports
      - out
      - 111
      - levels and time of the tick in the capture stage, to the match unit
-   * - ``match_waiting``, ``match_fresh``, ``match_fields``,
-       ``match_stored``
+   * - ``match_waiting``, ``match_fields``, ``match_stored``
      - in
-     - 1, 1, 14, 111
+     - 1, 14, 111
      - the match unit's oldest queued match-timeout record
    * - ``match_take``
      - out
@@ -712,11 +743,7 @@ Ports
    * - ``pin_time``
      - in
      - 48
-     - the fail logger's pin time, bits 31:0 used
-   * - ``strobe_high``, ``strobe_low``
-     - in
-     - 32 each
-     - from the four groups, as the fail logger takes them
+     - the fail logger's pin time, bits 46:0 used
    * - ``match_request``
      - in
      - 12
@@ -737,18 +764,17 @@ Ports
    * - ``tick_levels``
      - in
      - 111
-     - levels low and high and time of the tick in the logger's capture
-       stage
-   * - ``record_waiting``, ``record_fresh``
+     - levels low and high of the tick in the logger's capture stage, bits
+       110:47 used
+   * - ``record_waiting``
      - out
-     - 1, 1
-     - a match-timeout record is queued, and it belongs to the tick in the
-       logger's capture stage
+     - 1
+     - a match-timeout record is queued
    * - ``record_fields``, ``record_stored``
      - out
      - 14, 111
-     - its missed pins, group and expander, and the levels and time of an
-       older tick
+     - the oldest record's missed pins, group and expander, and the levels
+       and time of its tick
    * - ``record_take``
      - in
      - 1
@@ -756,7 +782,8 @@ Ports
    * - ``records_lost``
      - out
      - 1
-     - a record was lost because its expander had one queued
+     - a record was lost because its expander had one queued, one cycle
+       after its compare
 
 Clock crossings
 ---------------
@@ -1044,9 +1071,10 @@ Match unit size and timing
 ``syn/ooc_match.sh`` synthesizes the match unit alone and the fail logger as
 it is and at 12d587a (release 1.0), then places and routes both in a harness
 (``syn/ooc_match_wrap.v``) with twelve expander stand-ins on ``core_clk``,
-against the targets of the pin path. The figures are from 83ebf6d, with
-logic cells counted as in Later release, Budget by unit (LUT4, two per
-CCU2C, four per TRELLIS_DPR16X4).
+against the targets of the pin path. Logic cells are counted as in Later
+release, Budget by unit (LUT4, two per CCU2C, four per TRELLIS_DPR16X4). The
+first unit, with a slot and a compare per expander, is at 83ebf6d, and the
+shared compare at a4f8dd3.
 
 .. list-table::
    :header-rows: 1
@@ -1057,63 +1085,99 @@ CCU2C, four per TRELLIS_DPR16X4).
      - DPR16X4
      - Logic cells
      - FF
-   * - ``match_unit``
+   * - ``match_unit`` at 83ebf6d
      - 1,307
      - 220
      - 31
      - 1,871
      - 952
-   * - ``fail_logger``, added to 12d587a
+   * - ``fail_logger`` at 83ebf6d, added to 12d587a
      - 161
      - 0
      - 0
      - 161
      - 0
-   * - together, against the budget of 700 logic cells and 800 FF
+   * - together at 83ebf6d
      - 1,468
      - 220
      - 31
      - 2,032
      - 952
+   * - ``match_unit`` at a4f8dd3
+     - 730
+     - 25
+     - 48
+     - 972
+     - 373
+   * - ``fail_logger`` at a4f8dd3, added to 12d587a
+     - 161
+     - 0
+     - 0
+     - 161
+     - 0
+   * - together at a4f8dd3, against the budget of 700 logic cells and 800 FF
+     - 891
+     - 25
+     - 48
+     - 1,133
+     - 373
 
-The unit misses its budget by 1,332 logic cells and 152 FF. The slots alone
-take 612 FF for their fields, and each slot needs a 32-bit carry chain for
-the due and late tests (32 cells) and a compare of eight pins behind a
-four-way group select (64 LUT4), so twelve slots come to about 1,150 cells
-before any queue. The record registers (132 FF), the tick queue (124
-cells), the late pin (159 LUT4) and the 144-bit record select in the
-logger make up most of the rest. A unit inside the budget would have to
-share the compare between slots, and then a tick with several compares
-answers over several cycles and its records miss the placement of Data
-formats, Fail record. We have not built such a unit.
+The shared compare meets the FF budget and misses the logic budget by 433
+cells. Three parts that any unit with these ports and this record format
+needs already come to more than the budget:
 
-.. list-table:: ``syn/ooc_match.sh`` at 83ebf6d, MHz
+* the select of the held fields, 51 bits from each of twelve expanders. A
+  twelve-way select of 51 bits synthesized alone takes 408 LUT4;
+* the history (16 DPR16X4, 64 cells) and the record queue (32 DPR16X4, 128
+  cells), because a record must keep the 64 levels and 47-bit time of its
+  tick until it finds a free slot;
+* the select between a strobe record and a match-timeout record in front of
+  the logger's record register (161 LUT4).
+
+That is 761 cells before the subtract, the compare and the flags. We also
+tried a copy of a4f8dd3, not committed, that registers bits 31:4 of each
+expander's tick in twelve registers cleared outside the expander's turn and
+joins them with an OR. It takes 620 LUT4 and 681 FF (1,023 logic cells with
+the logger), but reached only 146.2 and 136.4 MHz on ``pin_clk`` on seeds 1
+and 2. Its worst path ran from the logger's capture mask through
+``match_take`` into the queued flags (6.84 ns on seed 1). It would still
+miss the logic budget, so we kept the select.
+
+.. list-table:: ``syn/ooc_match.sh``, MHz
    :header-rows: 1
 
-   * - Seed
+   * - Commit, seed
      - ``core_clk`` (120)
      - ``pin_clk`` (167)
      - ``sram_clk`` (167)
-   * - 1
+   * - 83ebf6d, 1
      - 316.9
      - 129.9
      - 170.5
-   * - 2
+   * - 83ebf6d, 2
      - 364.0
      - 134.5
      - 153.2
+   * - a4f8dd3, 1
+     - 332.6
+     - 181.1
+     - 184.7
+   * - a4f8dd3, 2
+     - 339.3
+     - 178.7
+     - 199.9
 
-``pin_clk`` misses the 167 MHz target on both seeds and meets the 125 MHz
-clock. The limit is the compare itself, from the strobe outputs through the
-group select and the reduction of eight pins to the record flags (7.7 ns on
-seed 1). In the whole design the strobe outputs come from the groups at the
-die edges, so this path will be longer there. ``sram_clk`` on seed 2 is the
-logger's own read path. The script also checks the match unit's and the
-logger's rows of Clock crossings on each seed's report, and fails copies of
-them with the request fields' bound at 1.0 ns, the request synchronizer
-renamed and the answer rows left out. On both seeds the rows pass, with the
-request fields at 2.04 ns and the answer toggles at 1.38 ns on seed 1, and
-each of the three copies fails.
+``pin_clk`` now meets the 167 MHz target on both seeds. At 83ebf6d the limit
+was the compare, from the strobe outputs through the group select to the
+record flags (7.7 ns on seed 1). The compare now starts from registers, and
+the worst path at a4f8dd3 is the rotation's decode of pin time into the
+one-hot turn (5.52 ns on seed 1). The script also checks the match unit's
+and the logger's rows of Clock crossings on each seed's report, and fails
+copies of them with the request fields' bound at 1.0 ns, the request
+synchronizer renamed and the answer rows left out. On both seeds the rows
+pass and each of the three copies fails. The request fields now pass the
+select before their first register, and arrive in 4.50 and 4.46 ns on seeds
+1 and 2 (2.04 ns at 83ebf6d), against their bound of 8.0 ns.
 
 Verification
 ------------
@@ -1128,7 +1192,11 @@ check, because the reset also blocks reads through the rewind). At 00fd1ec
 it catches 30 of 30. At e7e41f8 the list has 52 rows and a full run
 catches 51, every one by its named check except the match unit's clear
 row, which the answer check catches. The miss is the match unit's
-equivalent reset row described below.
+equivalent reset row described below. At e4bcabb the list has 58 rows.
+Eleven match unit rows left it with the lines of the per-slot unit (the
+equivalent reset row among them), one still matches the shared unit, and
+seventeen were added for it. A full run catches 58 of 58, every one by its
+named check except the new clear row, which the answer check catches.
 
 .. list-table::
    :header-rows: 1
@@ -1163,20 +1231,22 @@ equivalent reset row described below.
        bit 47 of strobe records at 0 across the wrap of the time's bit 47
    * - ``tb_match_unit``
      - the match unit with a real fail logger and twelve expander stand-ins
-       on ``core_clk``: five compares at one tick over three groups, a
-       compare and a failing strobe on one pin at one tick, a request on
-       each side of the late boundary with its lowest compared pin and the
-       first late pin kept, three timeouts at one tick between strobe
-       records, 400 rounds of random compares with 40% failing ticks, arm
-       and abort emptying slots and queue, a pin reset in mid-wait with a
-       toggle during it and one reaching the unit in the first cycle after
-       it, twelve timeouts at twelve ticks held in the queue by failing
-       strobes across the 32-bit wrap of the tick, and a record lost while
-       its expander has one queued. Every
-       answer toggle is checked for its hit and its edge, ``match_hit`` for
-       staying put between toggles, every record against a placement model,
-       the fail counters against the failing strobes alone, and
-       ``published`` against queued records
+       on ``core_clk``: five compares at one tick over three groups, 4 to 15
+       ticks from their examinations, a compare examined at its own tick, a
+       compare and a failing strobe on one pin at one tick, a request
+       decided at pin time equal to its tick and one a tick later, with its
+       lowest compared pin and the first late pin kept, three timeouts at
+       one tick pushed past strobe records into the slots derived by hand,
+       400 rounds of random compares with 40% failing ticks, arm and abort
+       emptying slots and queue, a pin reset in mid-wait with a toggle
+       during it and one reaching the unit in the first cycle after it,
+       twelve timeouts held in the queue by failing strobes on ticks from 12
+       below to 10 above the 32-bit wrap, and a record lost while its
+       expander has one queued, after which exactly one record is taken.
+       Every answer toggle is checked for its hit and for the edge of its
+       examination, ``match_hit`` for staying put between toggles, every
+       record against a placement model, the fail counters against the
+       failing strobes alone, and ``published`` against queued records
 
 .. list-table::
    :header-rows: 1
@@ -1209,13 +1279,24 @@ equivalent reset row described below.
        equivalent, because ``valid`` is held in reset and the fields it
        loads are never used. The 16 rows of the fail logger, rerun on the
        new logger, are all caught.
+   * - ``tb_match_unit`` at e4bcabb (RTL of a4f8dd3), seeds 1, 2 and 3
+     - pass, with 1,615 to 1,684 answers and 787 to 852 match-timeout
+       records among 15,115 to 15,305 records read back, the queue at
+       twelve records, and the answers 6 to 21 edges after the comparator
+       sample, each at the edge of its examination
+   * - planted faults of the shared match unit at e4bcabb, run alone
+     - 20 of 21 caught on the first run. The row that queues a record
+       beside its expander's first one passed, because logging had stopped
+       at the loss and the extra record was dropped unseen. With the check
+       that exactly one record is taken after the loss, 21 of 21 are
+       caught
    * - top-level cases ``smoke``, ``fails_overflow`` and ``fails_overflow``
        with a pin reset, in Icarus at 83ebf6d, with a copy of the expander
        whose match ports are tied off
      - pass. The expander's match ports come from another branch, so no
        top-level case has run a compare yet.
    * - lint, ``verilator --lint-only -Wall``
-     - clean for the four units
+     - clean for the four units and the match unit at a4f8dd3
    * - top-level regression and control testbench at 6e1069c
      - 36 of 36 runs pass, and the control testbench passes
 

@@ -59,7 +59,8 @@ Hierarchy
      - fail record buffer (512 x 144)
    * - ``match_unit``
      - pin
-     - one match slot per expander, queue of match-timeout records
+     - match slots examined in turn through one compare, queue of
+       match-timeout records
 
 Library modules in rtl/lib: ``sdp_ram`` (simple dual-port RAM with a
 registered read, one or two clocks), ``sdp_ram_outreg`` (512 x 36 EBR with
@@ -377,7 +378,7 @@ Match unit
 ----------
 
 ``match_unit`` sits beside the fail logger on ``pin_clk`` and answers the
-expanders' match compares from the strobe outputs of the pin groups (Pin
+expanders' match compares from the levels in the logger's capture stage (Pin
 path, Match unit). Its expander side is one set of the ports of Later
 release, Match request and result per expander, in flattened buses.
 
@@ -404,11 +405,10 @@ release, Match request and result per expander, in flattened buses.
      - out
      - 1, 5
      - a request came after its tick, to run control
-   * - ``tick_levels``, ``record_waiting``, ``record_fresh``,
-       ``record_fields``, ``record_stored``, ``record_take``,
-       ``records_lost``
+   * - ``tick_levels``, ``record_waiting``, ``record_fields``,
+       ``record_stored``, ``record_take``, ``records_lost``
      - 
-     - 111, 1, 1, 14, 111, 1, 1
+     - 111, 1, 14, 111, 1, 1
      - match-timeout records to the fail logger (Pin path, Ports)
 
 Top-level ports
