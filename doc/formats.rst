@@ -340,9 +340,9 @@ and one of an earlier ``S`` can follow one of a later ``S``.
 
 A record that finds the buffer full is dropped like a strobe record, counted
 in ``FAIL_DROPPED``, and stops logging. So is a match-timeout record whose
-expander's previous match-timeout record has not been written by the slot
-of tick ``X - 1``, because the pin side keeps one waiting record per
-expander.
+expander's previous match-timeout record has not yet had its slot, stored
+or dropped, at a tick up to ``X - 1``, because the pin side keeps one
+waiting record per expander.
 
 Case files
 ----------

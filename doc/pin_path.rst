@@ -527,9 +527,8 @@ before the last wrap of pin time's bits 31:0.
 Each expander has at most one record queued, so at most twelve entries are
 in use and the entry at the write pointer is always free. A record whose
 expander's earlier record was still queued in the read cycle is lost. That
-means the earlier record had not been written by the slot of tick
-``X - 1``, which needs failing strobes on every tick for a whole match
-delay. The lost record sets the overflow flag and counts in
+means the earlier record had not had its slot at a tick up to ``X - 1``,
+which needs failing strobes on every tick for a whole match delay. The lost record sets the overflow flag and counts in
 ``FAIL_DROPPED`` like a record that finds the buffer full.
 
 .. list-table::
