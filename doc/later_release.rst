@@ -180,10 +180,11 @@ Round trip
 
 ``MATCH_ROUND_TRIP`` is the time from pin time ``S_j`` until an event that
 the expander writes into its tree input FIFO in its first cycle after the
-result is in its per-pin FIFO in time for its tick. No match RTL exists yet,
-so we add up the latencies of the release 1.0 units, with the request and
-result crossings taken as a toggle and a two-flop synchronizer each way. A
-core cycle is 25/18 ticks (11.1 ns against 8 ns).
+result is in its per-pin FIFO in time for its tick. The ``match_unit`` row
+is the shared compare at a4f8dd3 in its worst case, ``X = S_j + 15``. The
+other rows add up the latencies of the release 1.0 units, with the request
+and result crossings taken as a toggle and a two-flop synchronizer each
+way. A core cycle is 25/18 ticks (11.1 ns against 8 ns).
 
 .. list-table::
    :header-rows: 1
@@ -197,10 +198,12 @@ core cycle is 25/18 ticks (11.1 ns against 8 ns).
      - Pin path, Latency from start
      - 6 pin
      - 6
-   * - ``match_unit`` slot compare, then the answer toggle register
-     - one register each, assumed
-     - 2 pin
-     - 2
+   * - ``match_unit``: capture stage, wait for the examination of
+       ``X = S_j + 15``, read, decide and compare, answer toggle at pin time
+       ``X + 10``
+     - Pin path, Match unit
+     - 19 pin
+     - 19
    * - answer toggle through the two-flop synchronizer and the expander's
        change detect
      - Clock crossings, Bounds (level)
@@ -233,21 +236,17 @@ core cycle is 25/18 ticks (11.1 ns against 8 ns).
      - 5
    * - sum
      -
-     - 13 pin, 37 core
-     - 64.39
-   * - margin
-     -
-     -
-     - 7.61
-   * - ``MATCH_ROUND_TRIP``
-     -
-     -
-     - 72
+     - 30 pin, 37 core
+     - 81.39
 
-The margin of 12% covers one more register in ``match_unit``, at either end
-of each new crossing or at the resume, none of which is built yet. When the
-RTL is measured, the measured figure and a new margin replace the table,
-and the constant is changed in the reference model alone.
+``MATCH_ROUND_TRIP`` is 92 ticks, the sum with a margin of 10.6 ticks
+(13%) for a register more at either end of a crossing or at the resume.
+The reference model and the assembler take it from one constant.
+
+A retry's request must also be taken before pin time passes
+``S_j + R``. It leaves the expander after the result, and the pin side
+decides it at most 18 ``pin_clk`` edges after its synchronizer first samples
+the toggle, well inside ``R``.
 
 Merge after the resume
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -336,81 +335,6 @@ with one ``VEC`` of eight drives in group 0, and expander 1 writes 32
 drives in group 0 at ``T + 3R``, where the resume after compare 2 falls.
 The 40 events of that window leave the root by cycle 78, so ``R`` must be
 at least 181 even when the case's DUT matches on the first compare.
-
-Round trip
-~~~~~~~~~~
-
-``MATCH_ROUND_TRIP`` is the time from pin time ``S_j`` until an event that
-the expander writes into its tree input FIFO in its first cycle after the
-result is in its per-pin FIFO in time for its tick. The ``match_unit`` row
-is the shared compare at a4f8dd3 in its worst case, ``X = S_j + 15``. The
-other rows add up the latencies of the release 1.0 units, with the request
-and result crossings taken as a toggle and a two-flop synchronizer each
-way. A core cycle is 25/18 ticks (11.1 ns against 8 ns).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Taken from
-     - Cycles
-     - Ticks
-   * - ``S_j`` until the strobe outputs hold its comparator levels
-       (``RESULT_LAG``)
-     - Pin path, Latency from start
-     - 6 pin
-     - 6
-   * - ``match_unit``: capture stage, wait for the examination of
-       ``X = S_j + 15``, read, decide and compare, answer toggle at pin time
-       ``X + 10``
-     - Pin path, Match unit
-     - 19 pin
-     - 19
-   * - answer toggle through the two-flop synchronizer and the expander's
-       change detect
-     - Clock crossings, Bounds (level)
-     - 3 core
-     - 4.17
-   * - decoder takes the word after the ``MATCH``
-     - Protocol expander, Pipeline
-     - 1 core
-     - 1.39
-   * - command register, generator, pick, first event, low sum and sum
-       stages, event queue RAM and head, check, output and write registers,
-       tree FIFO write
-     - Protocol expander, Pipeline
-     - 12 core
-     - 16.67
-   * - tree FIFO write to the root's ``out_valid``, inputs 0 to 7
-     - Merge tree, Cycle behaviour
-     - 14 core
-     - 19.44
-   * - root to per-pin FIFO, with the holding register written at the sixth
-       edge after the root's ``W`` has passed the event
-     - Pin path, Fan-out
-     - 7 core
-     - 9.72
-   * - per-pin FIFO write to the head with its due flag (three edges
-       through the pointer synchronizer, four to the head), less the two
-       edges by which ``now`` lags pin time
-     - Pin path, Latency from start
-     - 5 pin
-     - 5
-   * - sum
-     -
-     - 30 pin, 37 core
-     - 81.39
-
-The sum is above the 72 ticks of ``MATCH_ROUND_TRIP`` in the reference model
-at 1592d3a, because a compare waits up to fifteen ticks for its slot's turn
-and takes three stages after it. The constant must rise to at least 82
-ticks, or 92 with a margin of 12%, and it is changed in the reference model
-alone.
-
-A retry's request must also be taken before pin time passes
-``S_j + R``. It leaves the expander after the result, and the pin side
-decides it at most 18 ``pin_clk`` edges after its synchronizer first samples
-the toggle.
 
 Budget by unit
 --------------
