@@ -563,8 +563,13 @@ The generator was run and its polls were walked against its own DUT lines.
 A first version with the polls in the pauses of rate_long was refused by the
 reference model of commit 2d0d041, which asked for an ``R`` of 1,673 ticks
 after an early match moved the third expander's vectors onto full-rate
-segments. The target itself has not been run, because it needs the match
-RTL.
+segments. The same generator cut to 100,000 ticks (103 polls) builds with
+that model under ``--strict`` in 67 s. The full case did not finish building
+within two hours, because the model takes the levels of every compare from
+every drive written before it, so its time grows with compares times events.
+Until the model is faster, ``make rate-match`` spends hours before the
+simulation starts. The target itself has not been run, because it needs the
+match RTL.
 
 Line coverage
 -------------
