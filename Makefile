@@ -14,7 +14,7 @@ BIT   := build/bit
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
 	--placer static --router router1 --threads 3
 
-.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling check-constraints mutation test-top-long rate coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
+.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins check-constraints check-pins mutation test-top-long rate coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
 .DELETE_ON_ERROR:
 
@@ -121,6 +121,11 @@ full: synth
 check-constraints:
 	python3 syn/check_constraints.py
 
+# Sites and I/O standards must stay those of release 1.0, whose commit the
+# check reads from git history.
+check-pins:
+	python3 syn/check_pins.py
+
 test-model:
 	PYTHONPATH=model python3 -m pytest -q -p no:cacheprovider tests/model
 	PYTHONPATH=model python3 model/selftest.py
@@ -192,7 +197,10 @@ test-crossings:
 test-settling:
 	sh syn/settling_selftest/run.sh
 
-test: test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-host test-top test-host-link test-hold test-lvds test-ebr test-io-registers test-crossings test-settling
+test-pins:
+	sh syn/pins_selftest/run.sh
+
+test: test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-host test-top test-host-link test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins
 
 mutation:
 	cd tests/mutation && python3 run.py
@@ -228,7 +236,7 @@ lut-depth:
 	sh syn/lut_depth.sh $(LUT_DEPTH_COMMIT) 5
 
 # The longest jobs come first, so that they start together under make -j.
-ci: pack test-top mutation test-host-link test-pin test lint check-constraints
+ci: pack test-top mutation test-host-link test-pin test lint check-constraints check-pins
 
 test-top-long:
 	bash tb/top/run_case.sh full_rate
