@@ -1,6 +1,5 @@
 SEED      ?= 3
 SEEDS     ?= 1 2 3 4
-BOOT_ADDR ?= 0x400000
 EXTRA_RTL ?=
 
 RTL   := $(sort $(wildcard rtl/*/*.v)) $(EXTRA_RTL)
@@ -14,7 +13,7 @@ BIT   := build/bit
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
 	--placer static --router router1 --threads 3
 
-.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins check-constraints check-pins mutation test-top-long rate coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
+.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins test-boot-address check-constraints check-pins mutation test-top-long rate coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
 .DELETE_ON_ERROR:
 
@@ -76,6 +75,10 @@ pnr: $(PNR)/seed$(SEED)/status
 	python3 syn/check_crossings.py $(PNR)/seed$(SEED)/report.json
 
 # BITSTREAM
+# The upgrade is written to the second flash slot and packed with boot
+# address 0, so that a PROGRAMN pulse from its own watchdog loads the
+# fallback image at address 0 again (Host protocol, Image slots).
+BOOT_ADDR := 0
 PACK := ecppack --compress --bootaddr $(BOOT_ADDR) --input $(PNR)/seed$(SEED)/pms_top.config
 
 $(BIT)/inputs.sha: $(PNR)/seed$(SEED)/status FORCE
@@ -84,6 +87,7 @@ $(BIT)/inputs.sha: $(PNR)/seed$(SEED)/status FORCE
 $(BIT)/pms_top.bit: $(BIT)/inputs.sha
 	python3 syn/pnr_summary.py --committed $(SEED) $(PNR)/seed$(SEED)
 	$(PACK) --bit $@
+	python3 syn/check_boot_address.py $@ $(BOOT_ADDR)
 	sha256sum $@
 
 bit: $(BIT)/pms_top.bit
@@ -200,7 +204,10 @@ test-settling:
 test-pins:
 	sh syn/pins_selftest/run.sh
 
-test: test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-host test-top test-host-link test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins
+test-boot-address:
+	sh syn/boot_address_selftest/run.sh
+
+test: test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-host test-top test-host-link test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins test-boot-address
 
 mutation:
 	cd tests/mutation && python3 run.py
