@@ -13,7 +13,7 @@ BIT   := build/bit
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
 	--placer static --router router1 --threads 3
 
-.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins test-boot-address check-constraints check-pins mutation test-top-long rate coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
+.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins test-boot-address check-constraints check-pins fallback-bit mutation test-top-long rate coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
 .DELETE_ON_ERROR:
 
@@ -91,6 +91,18 @@ $(BIT)/pms_top.bit: $(BIT)/inputs.sha
 	sha256sum $@
 
 bit: $(BIT)/pms_top.bit
+
+# FALLBACK IMAGE
+# Release 1.0 stays at flash address 0. Its commit and the SHA-256 of its
+# release bitstream are in syn/fallback_image.txt. The target rebuilds that
+# commit in a clean checkout under build/fallback with the commit's own
+# `make bit`, which packs it with the second slot's boot address, and fails
+# unless the SHA-256 equals the recorded one. From an empty build folder this
+# is synthesis (5.5 minutes in the release run of 12d587a) and one seed placed
+# and routed (13 to 15 minutes of placement and 2.2 to 2.8 hours of router1
+# per seed in run 2026-12-22-e), about three hours in all.
+fallback-bit:
+	sh syn/fallback_bit.sh syn/fallback_image.txt build/fallback
 
 # FULL RUN
 # The seeds are placed and routed side by side whatever -j make was given.
@@ -295,9 +307,13 @@ rate:
 
 # RELEASE SIGN-OFF
 # Every release check, from an empty build folder. Synthesis runs first, then
-# the four seeds are placed and routed while the simulations run beside them.
-# Every check runs even when another fails, and syn/release_summary.py writes
-# the summary and fails unless every check passed.
+# the four seeds are placed and routed while the simulations and the rebuild
+# of the fallback image run beside them. Run 2026-12-22-e took 3 hours 26
+# minutes, 2.2 to 2.8 hours of it routing. The rebuild adds a fifth place and
+# route of about the same length, so the release takes as long only while the
+# machine has the cores for it. Every check runs even when another fails, and
+# syn/release_summary.py writes the summary with the SHA-256 of both
+# bitstreams and fails unless every check passed.
 RELEASE := build/release
 
 release:
@@ -305,6 +321,7 @@ release:
 	@mkdir -p $(RELEASE)
 	@$(MAKE) synth > $(RELEASE)/synth.log 2>&1; echo $$? > $(RELEASE)/synth.status
 	@{ $(MAKE) full > $(RELEASE)/full.log 2>&1; echo $$? > $(RELEASE)/full.status; } & \
+	{ $(MAKE) fallback-bit > $(RELEASE)/fallback-bit.log 2>&1; echo $$? > $(RELEASE)/fallback-bit.status; } & \
 	for check in rate coverage test-netlist; do \
 		$(MAKE) -o $(SYNTH)/pms_top.json $$check > $(RELEASE)/$$check.log 2>&1; echo $$? > $(RELEASE)/$$check.status; \
 	done; \

@@ -14,7 +14,8 @@ CHECKS = [
     ("line coverage", "coverage", re.compile(r"^(rtl total|coverage:)")),
     ("netlist smoke test", "test-netlist", re.compile(r"^(PASS|FAIL)")),
     ("four-state smoke test", "icarus", re.compile(r"^(PASS|FAIL)")),
-    ("bitstream", "bit", None),
+    ("bitstream", "bit", re.compile(r"^check_boot_address:")),
+    ("fallback image rebuilt from release 1.0", "fallback-bit", re.compile(r"^(fallback-bit|check_boot_address):")),
 ]
 
 
@@ -64,11 +65,17 @@ def main():
             last = text.strip().splitlines()[-1] if text.strip() else "empty report"
             print("%s %s: %s" % (seed_folder, check, last))
 
-    bitstream = os.path.join(build, "bit", "pms_top.bit")
-    if os.path.exists(bitstream):
+    # BITSTREAMS
+    # The upgrade goes to the second flash slot, the fallback to address 0.
+    for title, bitstream in (("upgrade", os.path.join(build, "bit", "pms_top.bit")),
+                             ("fallback", os.path.join(build, "fallback", "pms_top.bit"))):
+        if not os.path.exists(bitstream):
+            print("%s bitstream %s missing" % (title, bitstream))
+            failed += 1
+            continue
         with open(bitstream, "rb") as handle:
             digest = hashlib.sha256(handle.read()).hexdigest()
-        print("bitstream %s, %d bytes, SHA-256 %s" % (bitstream, os.path.getsize(bitstream), digest))
+        print("%s bitstream %s, %d bytes, SHA-256 %s" % (title, bitstream, os.path.getsize(bitstream), digest))
 
     print()
     print("release checks: %d failed" % failed)
