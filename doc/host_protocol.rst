@@ -197,10 +197,18 @@ through flash operations 1 and 2.
    * - 0x800000 to 0xFFFFFF
      - not used
 
-An uncompressed bitstream of the LFE5U-85F takes 1,927,725 bytes with the
-comment header that ecppack writes, and a compressed one less, so each image
-fits its slot with more than 2 MB to spare, and both slots together take
-half of the flash.
+An uncompressed bitstream of the LFE5U-85F takes 1,927,725 bytes with no
+block RAM contents: 13,294 frames of 145 bytes (142 of data, a CRC of 2 and
+one pad byte), 29 bytes of the comment header that ecppack writes and 66
+bytes of preamble, commands and padding. nextpnr writes the contents of every
+block RAM that the design uses, zeros included, and each block adds 2,318
+bytes (256 frames of 9 bytes, 14 bytes of commands and CRC). The design used
+148 blocks in run 2026-12-22-e (989f5ae), which gives 2,270,789 bytes, and all
+208 blocks give 2,409,869. Both images are packed compressed. The code takes
+1 to 10 bits for a byte (as Project Trellis reads it), so a compressed image
+is mostly smaller (1,817,364 bytes for seed 3 of run 2026-12-22-e) but can
+reach about 3.1 MB in the worst case. Each image therefore fits its slot with
+at least 1.1 MB to spare, and both slots together take half of the flash.
 
 Operation 4 reads the descriptor and then the whole image, and passes only
 if every one of these holds:
