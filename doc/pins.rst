@@ -559,3 +559,31 @@ Other ports
      - 8
      - LVCMOS33
      - D7/IO7
+
+Pins of the field upgrade
+-------------------------
+
+The upgrade ships to installed boards, so every site and I/O standard must
+stay that of release 1.0. ``make check-pins`` (syn/check_pins.py, in CI)
+reads the constraints of the release 1.0 commit named in
+syn/fallback_image.txt with ``git show`` and fails on any ``LOCATE`` site or
+``IO_TYPE`` that was changed, added or removed. A ``LOCATE`` of a cell that
+is not a port fails too, because cells are placed in syn/floorplan.py. The
+check also fails when git, the record or the commit cannot be read, as in a
+shallow clone without the release in its history.
+
+These may differ from release 1.0:
+
+* ``FREQUENCY`` lines, because they are timing targets for the tools and
+  not board connections. syn/check_constraints.py holds them to the
+  specification's clocks.
+* Other ``IOBUF`` settings, such as ``PULLMODE``, ``DRIVE`` or
+  ``SLEWRATE``, because they tune the buffer on the same ball and standard
+  without changing what the board connects or supplies. Release 1.0 sets
+  none of them, so the tools' defaults apply, and a change in the upgrade
+  must be argued on its own because this check does not catch it.
+* Comments, blank lines and the order of lines.
+
+Any other statement, for example ``SYSCONFIG``, fails the check until the
+check has been taught what it may change. ``make test-pins`` runs the check
+on changed copies of the constraints and records (syn/pins_selftest).
