@@ -19,9 +19,11 @@ git cat-file -e "$commit^{commit}" 2> /dev/null || fail "commit $commit is not i
 
 # CLEAN CHECKOUT
 tree=$folder/$commit
-rm -rf "$tree" "$folder/pms_top.bit"
+rm -rf "$tree" "$tree.tar" "$folder/pms_top.bit"
 mkdir -p "$tree"
-git archive "$commit" | tar -x -C "$tree" || fail "git archive of $commit failed"
+git archive --format=tar -o "$tree.tar" "$commit" || fail "git archive of $commit failed"
+tar -x -f "$tree.tar" -C "$tree" || fail "cannot extract $tree.tar"
+rm "$tree.tar"
 [ ! -e "$tree/build" ] || fail "the checkout of $commit has a build folder of its own"
 mkdir "$tree/build"
 
