@@ -1,6 +1,5 @@
 SEED      ?= 3
 SEEDS     ?= 1 2 3 4
-BOOT_ADDR ?= 0x400000
 EXTRA_RTL ?=
 
 RTL   := $(sort $(wildcard rtl/*/*.v)) $(EXTRA_RTL)
@@ -14,7 +13,7 @@ BIT   := build/bit
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
 	--placer static --router router1 --threads 3
 
-.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling check-constraints mutation test-top-long rate rate-match coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
+.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins test-boot-address check-constraints check-pins fallback-bit mutation test-top-long rate rate-match coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
 .DELETE_ON_ERROR:
 
@@ -76,6 +75,10 @@ pnr: $(PNR)/seed$(SEED)/status
 	python3 syn/check_crossings.py $(PNR)/seed$(SEED)/report.json
 
 # BITSTREAM
+# The upgrade is written to the second flash slot and packed with boot
+# address 0, so that a PROGRAMN pulse from its own watchdog loads the
+# fallback image at address 0 again (Host protocol, Image slots).
+BOOT_ADDR := 0
 PACK := ecppack --compress --bootaddr $(BOOT_ADDR) --input $(PNR)/seed$(SEED)/pms_top.config
 
 $(BIT)/inputs.sha: $(PNR)/seed$(SEED)/status FORCE
@@ -84,9 +87,22 @@ $(BIT)/inputs.sha: $(PNR)/seed$(SEED)/status FORCE
 $(BIT)/pms_top.bit: $(BIT)/inputs.sha
 	python3 syn/pnr_summary.py --committed $(SEED) $(PNR)/seed$(SEED)
 	$(PACK) --bit $@
+	python3 syn/check_boot_address.py $@ $(BOOT_ADDR)
 	sha256sum $@
 
 bit: $(BIT)/pms_top.bit
+
+# FALLBACK IMAGE
+# Release 1.0 stays at flash address 0. Its commit and the SHA-256 of its
+# release bitstream are in syn/fallback_image.txt. The target rebuilds that
+# commit in a clean checkout under build/fallback with the commit's own
+# `make bit`, which packs it with the second slot's boot address, and fails
+# unless the SHA-256 equals the recorded one. From an empty build folder this
+# is synthesis (5.5 minutes in the release run of 12d587a) and one seed placed
+# and routed (13 to 15 minutes of placement and 2.2 to 2.8 hours of router1
+# per seed in run 2026-12-22-e), about three hours in all.
+fallback-bit:
+	sh syn/fallback_bit.sh syn/fallback_image.txt build/fallback
 
 # FULL RUN
 # The seeds are placed and routed side by side whatever -j make was given.
@@ -120,6 +136,11 @@ full: synth
 # CHECKS
 check-constraints:
 	python3 syn/check_constraints.py
+
+# Sites and I/O standards must stay those of release 1.0, whose commit the
+# check reads from git history.
+check-pins:
+	python3 syn/check_pins.py
 
 test-model:
 	PYTHONPATH=model python3 -m pytest -q -p no:cacheprovider tests/model
@@ -192,7 +213,13 @@ test-crossings:
 test-settling:
 	sh syn/settling_selftest/run.sh
 
-test: test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-host test-top test-host-link test-hold test-lvds test-ebr test-io-registers test-crossings test-settling
+test-pins:
+	sh syn/pins_selftest/run.sh
+
+test-boot-address:
+	sh syn/boot_address_selftest/run.sh
+
+test: test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-host test-top test-host-link test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins test-boot-address
 
 mutation:
 	cd tests/mutation && python3 run.py
@@ -228,7 +255,7 @@ lut-depth:
 	sh syn/lut_depth.sh $(LUT_DEPTH_COMMIT) 5
 
 # The longest jobs come first, so that they start together under make -j.
-ci: pack test-top mutation test-host-link test-pin test lint check-constraints
+ci: pack test-top mutation test-host-link test-pin test lint check-constraints check-pins
 
 test-top-long:
 	bash tb/top/run_case.sh full_rate
@@ -285,9 +312,13 @@ rate-match:
 
 # RELEASE SIGN-OFF
 # Every release check, from an empty build folder. Synthesis runs first, then
-# the four seeds are placed and routed while the simulations run beside them.
-# Every check runs even when another fails, and syn/release_summary.py writes
-# the summary and fails unless every check passed.
+# the four seeds are placed and routed while the simulations and the rebuild
+# of the fallback image run beside them. Run 2026-12-22-e took 3 hours 26
+# minutes, 2.2 to 2.8 hours of it routing. The rebuild adds a fifth place and
+# route of about the same length, so the release takes as long only while the
+# machine has the cores for it. Every check runs even when another fails, and
+# syn/release_summary.py writes the summary with the SHA-256 of both
+# bitstreams and fails unless every check passed.
 RELEASE := build/release
 
 release:
@@ -295,6 +326,7 @@ release:
 	@mkdir -p $(RELEASE)
 	@$(MAKE) synth > $(RELEASE)/synth.log 2>&1; echo $$? > $(RELEASE)/synth.status
 	@{ $(MAKE) full > $(RELEASE)/full.log 2>&1; echo $$? > $(RELEASE)/full.status; } & \
+	{ $(MAKE) fallback-bit > $(RELEASE)/fallback-bit.log 2>&1; echo $$? > $(RELEASE)/fallback-bit.status; } & \
 	for check in rate coverage test-netlist; do \
 		$(MAKE) -o $(SYNTH)/pms_top.json $$check > $(RELEASE)/$$check.log 2>&1; echo $$? > $(RELEASE)/$$check.status; \
 	done; \
