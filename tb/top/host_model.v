@@ -2,9 +2,12 @@
 `timescale 1ns/1ps
 
 module host_model #(
-    parameter [47:0] HOST_MAC  = 48'h02484F535401,
-    parameter [31:0] HOST_IP   = 32'hC0A85001,      // 192.168.80.1
-    parameter [15:0] HOST_PORT = 16'd50000
+    parameter [47:0] HOST_MAC   = 48'h02484F535401,
+    parameter [31:0] HOST_IP    = 32'hC0A85001,     // 192.168.80.1
+    parameter [15:0] HOST_PORT  = 16'd50000,
+    parameter [47:0] OTHER_MAC  = 48'h02484F535402,
+    parameter [31:0] OTHER_IP   = 32'hC0A85002,     // 192.168.80.2
+    parameter [15:0] OTHER_PORT = 16'd50002
 ) (
     output reg        rgmii_rxc,
     output reg        rgmii_rx_ctl,
@@ -27,11 +30,13 @@ module host_model #(
     localparam COMMAND_FAIL_READ      = 8'h05;
     localparam COMMAND_FLASH          = 8'h06;
     localparam COMMAND_STATUS         = 8'h07;
+    localparam COMMAND_TAKE_OVER      = 8'h08;
 
     localparam STATUS_NONE          = -1;       // no answer after every resend
     localparam STATUS_OK            = 0;
     localparam STATUS_STALE_SESSION = 1;
     localparam STATUS_BAD_SEQUENCE  = 2;
+    localparam STATUS_NOT_OWNER     = 11;
 
     localparam FLASH_READ    = 0;
     localparam FLASH_PROGRAM = 1;
@@ -420,6 +425,41 @@ module host_model #(
     reg        udp_checksum_enabled;
     reg [7:0]  request_payload [0:1471];
 
+    // HOSTS
+    // Host 1 shares the PHY with host 0 and keeps its own addresses, session
+    // and number. A test switches between them with use_host.
+    reg [47:0] host_mac;
+    reg [31:0] host_ip;
+    reg [15:0] host_port;
+    integer    host_index;
+    reg [15:0] kept_session [0:1];
+    reg [15:0] kept_number [0:1];
+
+    initial begin
+        host_mac = HOST_MAC;
+        host_ip = HOST_IP;
+        host_port = HOST_PORT;
+        host_index = 0;
+        kept_session[0] = 16'd0;
+        kept_session[1] = 16'd0;
+        kept_number[0] = 16'd0;
+        kept_number[1] = 16'd0;
+    end
+
+    task use_host;
+        input integer next;
+        begin
+            kept_session[host_index] = session;
+            kept_number[host_index] = number;
+            host_index = next;
+            session = kept_session[next];
+            number = kept_number[next];
+            host_mac = next == 0 ? HOST_MAC : OTHER_MAC;
+            host_ip = next == 0 ? HOST_IP : OTHER_IP;
+            host_port = next == 0 ? HOST_PORT : OTHER_PORT;
+        end
+    endtask
+
     task put16;
         input integer    offset;
         input [15:0]     value;
@@ -451,8 +491,8 @@ module host_model #(
             // Ethernet
             put32(0, board_mac[47:16]);
             put16(4, board_mac[15:0]);
-            put32(6, HOST_MAC[47:16]);
-            put16(10, HOST_MAC[15:0]);
+            put32(6, host_mac[47:16]);
+            put16(10, host_mac[15:0]);
             put16(12, 16'h0800);
 
             // IPv4
@@ -462,7 +502,7 @@ module host_model #(
             put16(20, 16'h4000);
             put16(22, 16'h4011);
             put16(24, 16'h0000);
-            put32(26, HOST_IP);
+            put32(26, host_ip);
             put32(30, board_ip);
             sum = 0;
             for (index = 14; index < 34; index = index + 2)
@@ -471,7 +511,7 @@ module host_model #(
             identification = identification + 16'd1;
 
             // UDP
-            put16(34, HOST_PORT);
+            put16(34, host_port);
             put16(36, BOARD_PORT);
             put16(38, frame_length - 34);
             put16(40, 16'h0000);
@@ -488,7 +528,7 @@ module host_model #(
                 frame[HEADER_END + index] = request_payload[index];
 
             if (udp_checksum_enabled) begin
-                sum = {16'd0, HOST_IP[31:16]} + HOST_IP[15:0] + board_ip[31:16] + board_ip[15:0] +
+                sum = {16'd0, host_ip[31:16]} + host_ip[15:0] + board_ip[31:16] + board_ip[15:0] +
                       32'd17 + (frame_length - 34);
                 for (index = 34; index < frame_length; index = index + 2)
                     sum = sum + {frame[index], index + 1 < frame_length ? frame[index + 1] : 8'd0};
@@ -532,7 +572,7 @@ module host_model #(
                 sum = sum + reply16(index);
             if (reply_length < HEADER_END)
                 fail("response shorter than its headers");
-            else if ({reply32(0), reply16(4)} != HOST_MAC)
+            else if ({reply32(0), reply16(4)} != host_mac)
                 fail("response not sent to the host MAC");
             else if ({reply32(6), reply16(10)} != board_mac)
                 fail("response not sent from the board MAC");
@@ -548,9 +588,9 @@ module host_model #(
                 fail("response does not carry UDP");
             else if (fold(sum) != 16'hFFFF)
                 fail("response IPv4 header checksum is wrong");
-            else if (reply32(26) != board_ip || reply32(30) != HOST_IP)
+            else if (reply32(26) != board_ip || reply32(30) != host_ip)
                 fail("response IPv4 addresses are wrong");
-            else if (reply16(34) != BOARD_PORT || reply16(36) != HOST_PORT)
+            else if (reply16(34) != BOARD_PORT || reply16(36) != host_port)
                 fail("response UDP ports are wrong");
             else if (reply16(38) != total - 20)
                 fail("response UDP length does not match the IPv4 length");
@@ -595,6 +635,7 @@ module host_model #(
     integer    dropped_replies;
     integer    lost_replies;
     integer    restarts;
+    reg [31:0] owner_address;                   // payload of the last NOT_OWNER
 
     initial begin
         errors = 0;
@@ -630,6 +671,7 @@ module host_model #(
         dropped_replies = 0;
         lost_replies = 0;
         restarts = 0;
+        owner_address = 32'd0;
     end
 
     task await_reply;
@@ -789,6 +831,12 @@ module host_model #(
                         fail("operation refused in eight rounds");
                         done = 1'b1;
                     end
+                end else if (reply_status == STATUS_NOT_OWNER) begin
+                    if (reply_payload_length != 4)
+                        fail("NOT_OWNER without the owner's address");
+                    owner_address = reply32(HEADER_END);
+                    status = reply_status;
+                    done = 1'b1;
                 end else begin
                     number = number + 16'd1;
                     status = reply_status;
@@ -801,6 +849,21 @@ module host_model #(
     task start_session;
         begin
             session = 16'd0;
+        end
+    endtask
+
+    // The response names the new session and number and is not kept, so a
+    // lost one comes back as STALE_SESSION with the same two values.
+    task take_over;
+        input  integer payload_length;
+        output integer status;
+        begin
+            exchange(COMMAND_TAKE_OVER, payload_length, 1'b0, 0.0, status);
+            if (status == STATUS_OK) begin
+                expect_payload(4);
+                session = reply16(HEADER_END);
+                number = reply16(HEADER_END + 2);
+            end
         end
     endtask
 
@@ -1031,14 +1094,14 @@ module host_model #(
             frame_length = 42;
             put32(0, 32'hFFFFFFFF);
             put16(4, 16'hFFFF);
-            put32(6, HOST_MAC[47:16]);
-            put16(10, HOST_MAC[15:0]);
+            put32(6, host_mac[47:16]);
+            put16(10, host_mac[15:0]);
             put16(12, 16'h0806);
             put32(14, 32'h00010800);
             put32(18, 32'h06040001);
-            put32(22, HOST_MAC[47:16]);
-            put16(26, HOST_MAC[15:0]);
-            put32(28, HOST_IP);
+            put32(22, host_mac[47:16]);
+            put16(26, host_mac[15:0]);
+            put32(28, host_ip);
             for (index = 32; index < 38; index = index + 1)
                 frame[index] = 8'd0;
             put32(38, board_ip);
@@ -1049,13 +1112,13 @@ module host_model #(
                 receive_raw(response_timeout, got);
             if (!got)
                 fail("no ARP reply");
-            else if ({reply32(0), reply16(4)} != HOST_MAC || {reply32(6), reply16(10)} != board_mac)
+            else if ({reply32(0), reply16(4)} != host_mac || {reply32(6), reply16(10)} != board_mac)
                 fail("ARP reply with wrong Ethernet addresses");
             else if (reply32(14) != 32'h00010800 || reply32(18) != 32'h06040002)
                 fail("ARP reply header is wrong");
             else if ({reply32(22), reply16(26)} != board_mac || reply32(28) != board_ip)
                 fail("ARP reply names the wrong sender");
-            else if ({reply32(32), reply16(36)} != HOST_MAC || reply32(38) != HOST_IP)
+            else if ({reply32(32), reply16(36)} != host_mac || reply32(38) != host_ip)
                 fail("ARP reply names the wrong target");
             else
                 status = STATUS_OK;
