@@ -188,6 +188,8 @@ reset may cut the transmitter short.
      - Value
    * - host MAC, IPv4 address and UDP port
      - 02:48:4F:53:54:01, 192.168.80.1, 50000
+   * - second host
+     - 02:48:4F:53:54:02, 192.168.80.2, 50002
    * - board MAC and IPv4 address
      - 02:50:53:00:00:0s and 192.168.80.(16 + s) from ``slot_id``, which is 3,
        or ``board_mac_set`` and ``board_ip_set`` once ``board_address_set``
@@ -210,7 +212,15 @@ again and return STALE_SESSION to the caller, and a register write is issued
 again only if the caller allows it. A flash operation is issued again only
 after a flash status read shows the flash idle, and a reboot is not issued
 again. A reboot waits 0.3 s before its resend. BAD_SEQUENCE is an error, and
-the host then starts again from session 0.
+the host then starts again from session 0. NOT_OWNER goes to the caller with
+the owner's address in ``owner_address``, and the number is kept for the next
+request.
+
+The second host shares the PHY and keeps its own session and number.
+``use_host`` switches the source addresses and the session between the two,
+and only the host in use sends and takes responses, so a test lets one host
+finish its exchange before the other starts. The owner's address with another
+port or MAC is had by writing ``host_port`` and ``host_mac``.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +241,9 @@ the host then starts again from session 0.
    * - ``status_read``
      -
      - the status block in ``block_*``
+   * - ``take_over``
+     - payload length
+     - the new session and number, taken as the host's own
    * - ``flash_command``
      - operation, flash address, byte count, program data in ``flash_data``
      - read data in ``flash_data``, ``flash_status_register``
@@ -865,20 +878,40 @@ flash model ``qspi_flash_model``. ``tb/top/run_host_link.sh`` builds it once in
 Verilator and runs every case side by side, and ``make test-host-link`` runs
 that script after the flash model's own testbench. A case passes when the
 testbench, the host model, the SRAM model and the flash model report no error.
-The script first builds ``fails_overflow`` and ``overflow_tail`` with the
+``JOBS`` sets how many cases run at once (6) and ``BUILD_JOBS`` the threads
+of the Verilator build (0, all). The script first builds ``fails_overflow`` and ``overflow_tail`` with the
 reference model. The cases ``dr09``, ``sr1``, ``fail_reset_resend`` and
 ``in_flight`` run ``fails_overflow`` to its end, which leaves 512 records and
 88 dropped in the buffer. ``run_active``, ``reboot_run``, ``bad_value`` and
 ``overflow_confirm`` make requests while their own run is armed, ready or
 running, against ``fails_overflow`` and ``overflow_tail``, and so does
 ``pattern_load_run`` against ``overflow_tail``, which runs long enough for
-three requests while running. Every case with fail records compares each record that
+three requests while running. ``not_owner`` runs ``fails_overflow`` to its
+end as well, and ``take_over`` and ``status_refused`` make requests while it
+is ready and running. Every case with fail records compares each record that
 reaches the host with the reference model's list by its index.
+
+The engine counts the silence before a take over and the upgrade's watchdog
+in steps of 2^24 ``sram_clk`` cycles (``STEP_BITS``), which no simulation
+reaches. Verilator 5.046 takes no ``defparam`` below the first level of the
+hierarchy, and ``pms_top`` passes no step size down, so the script builds the
+engine from a copy in build/host_link whose ``STEP_BITS`` is 9. A step is
+then 4.1 us, a take over from another host is allowed after 307 to 311 us of
+silence, and the watchdog pulses 1.83 ms after configuration. The copy keeps
+the file name and line numbers of rtl/host/host_engine.v, the build fails if
+the copy has no ``STEP_BITS`` of 24 to change, and every case runs on this
+build. ``take_over_silence`` times the silence from the end of the last
+executed request's response, which lies at most 4 us after its execution
+began. A take over that must be refused is sent 70 steps after that end and
+one that must be taken 78 steps after it, clear of the 75 to 76 steps in which
+either outcome is allowed. The watchdog is timed in ``sram_clk`` cycles,
+because the oscillator runs 50 ppm fast.
 
 Beside the ports the testbench uses these internal names, each behind a macro
 at the top of the file: the five domain resets, the command port of
-``host_port``, the soft reset bits of the register block, and the ``MCLK`` net
-of the ``USRMCLK`` model, which carries the flash clock. A reset "from
+``host_port``, the soft reset bits of the register block, the ``MCLK`` net
+of the ``USRMCLK`` model, which carries the flash clock, and the engine's
+``phy_reset_request`` output. A reset "from
 outside" forces the ``sram_clk`` soft reset bit for four ``ctl_clk`` cycles
 without any host request, as a reset that does not come from the link would.
 The host model's board address is forced where a case moves the board to a
@@ -894,6 +927,14 @@ only where the builder puts them, and the descriptor takes its CRC from the
 bytes that the model holds. ``no_reference`` forces ``ref_in`` low while the
 grid goes on. ``STATUS`` then shows the reference lost and PLL A and B
 unlocked, and the force is released before the next arm.
+
+``cancelled`` starts a reset from outside as the last byte of a response
+leaves the transmit pins. The engine takes the action of that request only
+once its transmitter is idle, a few cycles later, so the reset falls between
+the OK and the action. The case fails as untested if the PHY reset request,
+the ``PROGRAMN`` pulse or the engine's second ``CONTROL`` write comes first.
+A management frame runs for 32.8 us, and its reset comes after eight MDC
+cycles.
 
 Each case runs in its own ``initial`` process. Verilator builds a process as
 one C++ function, and with every case in one process the build took 248 s
@@ -1071,6 +1112,83 @@ against 82 s now.
        CRC written for the cut bytes, 1,016 bytes, and 1,536 bytes
      - OK with one ``PROGRAMN`` pulse for the first two and the last,
        FLASH_FAILED and no pulse for each of the others
+   * - ``not_owner``
+     - after ``fails_overflow``, a read of eight records by host 0, then
+       requests of host 1: a fail-buffer read that first meets
+       STALE_SESSION, a status command, writes of ``START_ADDR[1]``,
+       ``PHY_CONTROL`` and ``IP_ADDR``, a read with the owner's last number,
+       one with a number seven ahead, and a take over. Host 0 then repeats
+       its read and reads on, host 1 reads once more, a reset from outside
+       follows, and host 0 reads from another port and MAC
+     - STALE_SESSION names the owner's session and next number, then every
+       request of host 1 gets NOT_OWNER with 192.168.80.1. The repeat gets
+       the kept response byte for byte, the next read runs from index 8, the
+       three registers keep their values and no PHY reset is requested.
+       Records 16 to 23 come again after the reset, so host 1 confirmed
+       nothing. The other port and MAC are served as the owner, and the
+       status block holds 416 records
+   * - ``take_over``
+     - ``fails_overflow`` ready: a refused ``PRIORITY`` write and a take over
+       by the owner with number ``L + 5`` and 3 payload bytes, another take
+       over while running, the run to its end, a take over after the last
+       fail-buffer read, a request with number 0 and a resend of the take
+       over, a reset from outside, a take over by host 1 in the session
+       without owner, then host 0 again
+     - each take over answered OK with the next session and number 1.
+       ``STATUS`` bit 8 and ``PRIORITY`` unchanged, and the run ends with the
+       results of ``run_active`` and every record equal to the model.
+       BAD_SEQUENCE naming number 1 for number 0, STALE_SESSION with the
+       same session and number for the resend. Records 448 to 511 of the
+       kept response come again after the take over and after the reset.
+       Host 0 meets STALE_SESSION, then NOT_OWNER with 192.168.80.2, also
+       for its take over
+   * - ``take_over_silence``
+     - host 0 reads, host 1 sends a request at once and after 30 steps and a
+       take over after 70 and 78 steps. Host 0 sends a request and a take
+       over, host 1 reads, host 0 sends a request after 20 steps and a take
+       over after 30, host 1 repeats its read after 50 steps, host 0 sends
+       ARP after 60 steps and a take over after 78
+     - NOT_OWNER up to 70 steps, and the take over after 78 steps taken.
+       Host 0 is then refused, its take over too, because the take over just
+       taken ends the silence. Refusals, refused take overs, a repeat
+       answered from the kept response and ARP do not, so host 0 takes the
+       board after 78 steps and host 1 is refused
+   * - ``status_refused``
+     - ``fails_overflow`` ready: a status command, a refused ``PRIORITY``
+       write, a status command, its resend, another status command and a
+       ``STATUS`` read. A refused arm, a ``STATUS`` read and a status
+       command. A refused ``START_ADDR`` write, a status command and a
+       ``STATUS`` read. A BAD_VALUE write and a status command. A refused
+       arm and a status command while running, and one once done
+     - flag bit 3 only in the first status command or ``STATUS`` read after
+       a refusal, and in the resend answered from the kept response, which
+       clears nothing. Bit 2 follows ready, bits 7:4 stay 0, and bit 0 shows
+       the overflow once done
+   * - ``cancelled``
+     - an ``MDIO`` read frame cut by a reset from outside, then a
+       ``PHY_CONTROL`` write, a reboot with a good second slot and an
+       ``sram_clk`` soft reset write, each with a reset from outside as its
+       OK leaves the pins. A refused request of host 1 and a second reset,
+       or a ``ctl_clk`` reset, come before a flag is read
+     - ``CANCELLED`` bits 0 to 3 and the status block's flag bits 4 to 7 set
+       for the cancelled action alone. MDC stopped and ``MDIO`` not busy, no
+       PHY reset request, no ``PROGRAMN`` pulse, no reset but the one from
+       outside. A flag is returned again by a resend answered from the kept
+       response, after the second reset and after the ``ctl_clk`` reset, and
+       reads 0 once a later request of the owner has confirmed the response
+       that returned it
+   * - ``watchdog``
+     - no request executes: ARP, a take over in the session without owner, a
+       request of host 1, a number three ahead, a request with a bad FCS,
+       and a reset from outside after 200 steps
+     - one ``PROGRAMN`` pulse of 990 to 1,100 ns, falling no earlier than 447
+       steps after the first ``sram_clk`` edge and no later than 16 cycles
+       past 447 steps after the first release of the ``sram_clk`` reset, and
+       no flash command
+   * - ``watchdog_off``
+     - the first request answered BAD_LENGTH, a reset from outside after 200
+       steps, then nothing up to 467 steps
+     - no ``PROGRAMN`` pulse
 
 The cases that come from the host link model are listed with its
 counterexamples in Protocol models.

@@ -33,6 +33,13 @@ runs=(
     "bad_value"
     "fallback_region"
     "image_checks"
+    "not_owner"
+    "take_over"
+    "take_over_silence"
+    "status_refused"
+    "cancelled"
+    "watchdog"
+    "watchdog_off"
 )
 if [ "${1:-}" = --list ]; then
     printf '%s\n' "${runs[@]}"
@@ -64,17 +71,37 @@ if ! python3 -m pms.case build "$root/tests/cases/overflow_tail" -o "$out/overfl
     exit 1
 fi
 
+# SHORT STEPS
+# The engine counts the silence before a take over and its watchdog in steps
+# of 2^24 sram_clk cycles. Verilator 5.046 takes no defparam below the first
+# level of the hierarchy, so the cases build the engine from a copy with
+# 2^9-cycle steps (4.1 us). The copy keeps the name and line numbers of the
+# original for messages and coverage.
+step_bits=9
+engine=$root/rtl/host/host_engine.v
+{ echo "\`line 1 \"$engine\" 0"; sed -E "s/^( *parameter STEP_BITS *= *)24\b/\1$step_bits/" "$engine"; } > "$out/host_engine.new"
+if ! grep -qE "^ *parameter STEP_BITS *= *$step_bits\b" "$out/host_engine.new"; then
+    echo "FAIL host link: no parameter STEP_BITS = 24 in $engine"
+    exit 1
+fi
+if cmp -s "$out/host_engine.new" "$out/host_engine.v"; then
+    rm "$out/host_engine.new"
+else
+    mv "$out/host_engine.new" "$out/host_engine.v"
+fi
+
 # SIMULATOR BUILD
 sources=("$root/tb/top/tb_host_link.v" "$root/tb/top/host_model.v" "$root/tb/top/zbt_sram_model.v"
-         "$root/tb/top/qspi_flash_model.v" $(ls "$root"/rtl/*/*.v))
+         "$root/tb/top/qspi_flash_model.v" $(ls "$root"/rtl/*/*.v | grep -v /rtl/host/host_engine.v)
+         "$out/host_engine.v")
 prims=($(ls "$root"/tb/prims/*.v))
 headers=("$root/tb/top/harness.vh")
 binary=$out/obj/Vtb_host_link
 echo "${sources[*]} ${headers[*]} ${prims[*]} ${DEFINES:-}" > "$out/sources.new"
 if [ ! -x "$binary" ] || ! cmp -s "$out/sources.new" "$out/sources.txt" ||
    [ -n "$(find "${sources[@]}" "${headers[@]}" "${prims[@]}" -newer "$binary" 2>/dev/null)" ]; then
-    if ! verilator --binary --timing "${coverage[@]}" -j 0 --top-module tb_host_link --timescale 1ns/1ps \
-            -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SYMRSVDWORD -I"$root/rtl/lib" -I"$root/tb/top" ${DEFINES:-} \
+    if ! verilator --binary --timing "${coverage[@]}" -j "${BUILD_JOBS:-0}" --top-module tb_host_link --timescale 1ns/1ps \
+            -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SYMRSVDWORD -I"$root/rtl/lib" -I"$root/tb/top" -DTB_STEP_BITS=$step_bits ${DEFINES:-} \
             --Mdir "$out/obj" -o Vtb_host_link "${sources[@]}" $(printf -- '-v %s ' "${prims[@]}") \
             > "$out/build.log" 2>&1; then
         echo "FAIL host link: Verilator build, see $out/build.log"

@@ -29,6 +29,12 @@
 `ifndef TB_RST_RX
 `define TB_RST_RX dut.rx_rst
 `endif
+`ifndef TB_PHY_RESET_REQUEST
+`define TB_PHY_RESET_REQUEST dut.phy_reset_request
+`endif
+`ifndef TB_STEP_BITS
+`define TB_STEP_BITS 9
+`endif
 
 module tb_host_link;
 
@@ -100,6 +106,12 @@ module tb_host_link;
     localparam [23:0] DESCRIPTOR = 24'h7FFFF0;
 
     `include "harness.vh"
+
+    // The engine is built with steps of 2^TB_STEP_BITS sram_clk cycles
+    // (run_host_link.sh)
+    localparam real STEP_NS        = 8.0 * (1 << `TB_STEP_BITS);
+    localparam      SILENCE_STEPS  = 76;
+    localparam      WATCHDOG_STEPS = 447;
 
     // FLASH
     pullup (flash_cs_n);
@@ -2390,6 +2402,707 @@ module tb_host_link;
         end
     endtask
 
+    // SESSION OWNER
+    localparam STATUS_NOT_OWNER = 11;
+    localparam [31:0] REG_CANCELLED = 32'h21C;
+    localparam [31:0] REG_MDIO      = 32'h210;
+    localparam [31:0] HOST_IP       = 32'hC0A85001;
+    localparam [31:0] OTHER_IP      = 32'hC0A85002;
+
+    reg [7:0]  kept_reply [0:2047];
+    integer    kept_length;
+    reg [15:0] owner_session;
+    reg [15:0] last_number;
+    realtime   last_executed;
+    integer    phy_reset_requests;
+    integer    mdc_edges;
+    realtime   first_sram_edge;
+
+    initial begin
+        phy_reset_requests = 0;
+        mdc_edges = 0;
+        first_sram_edge = 0.0;
+    end
+
+    always @(posedge `TB_PHY_RESET_REQUEST) phy_reset_requests = phy_reset_requests + 1;
+    always @(posedge phy_mdc) mdc_edges = mdc_edges + 1;
+
+    // The oscillator runs 50 ppm fast, so the watchdog is timed in cycles
+    reg [63:0] sram_cycles;
+    reg [63:0] release_cycle;
+    reg [63:0] programn_fall_cycle;
+
+    initial begin
+        sram_cycles = 0;
+        release_cycle = 0;
+        programn_fall_cycle = 0;
+    end
+
+    always @(posedge `TB_HOST_CLK) begin
+        if (sram_cycles == 0)
+            first_sram_edge = $realtime;
+        sram_cycles = sram_cycles + 1;
+    end
+
+    always @(negedge `TB_RST_SRAM)
+        if (release_cycle == 0)
+            release_cycle = sram_cycles;
+
+    always @(negedge programn_out) programn_fall_cycle = sram_cycles;
+
+    task keep_reply;
+        begin
+            kept_length = host.reply_length;
+            for (copy_index = 0; copy_index < kept_length; copy_index = copy_index + 1)
+                kept_reply[copy_index] = host.reply[copy_index];
+        end
+    endtask
+
+    // A repeat answered from the kept response carries its bytes unchanged
+    task expect_kept_reply;
+        input [8*60-1:0] what;
+        integer differences;
+        begin
+            differences = 0;
+            if (host.reply_length != kept_length)
+                differences = 1;
+            for (copy_index = 0; copy_index < kept_length && differences == 0; copy_index = copy_index + 1)
+                if (host.reply[copy_index] !== kept_reply[copy_index])
+                    differences = differences + 1;
+            if (differences != 0) begin
+                $sformat(message, "%0s: answer differs from the kept response", what);
+                fail(message);
+            end
+        end
+    endtask
+
+    task resend_kept;
+        input [8*60-1:0] what;
+        begin
+            send_saved_frame;
+            await_raw(owner_session, last_number, 20000.0, found);
+            if (!found) begin
+                $sformat(message, "%0s: no answer", what);
+                fail(message);
+            end else begin
+                expect_kept_reply(what);
+            end
+        end
+    endtask
+
+    task expect_owner;
+        input [31:0]     owner;
+        input [8*60-1:0] what;
+        begin
+            expect_status(status, STATUS_NOT_OWNER, what);
+            if (status == STATUS_NOT_OWNER && host.owner_address != owner) begin
+                $sformat(message, "%0s: NOT_OWNER names %h, expected %h", what, host.owner_address, owner);
+                fail(message);
+            end
+        end
+    endtask
+
+    // A frame of the current host with any session and number
+    task expect_raw_refusal;
+        input [15:0]     session;
+        input [15:0]     number;
+        input integer    expected;
+        input [31:0]     first_word;
+        input [8*60-1:0] what;
+        begin
+            await_raw(session, number, 20000.0, found);
+            if (!found) begin
+                $sformat(message, "%0s: no answer", what);
+                fail(message);
+            end else if (host.reply_status != expected) begin
+                $sformat(message, "%0s answered status %0d, expected %0d", what, host.reply_status, expected);
+                fail(message);
+            end else if (host.reply_payload_length != 4 || host.reply32(54) != first_word) begin
+                $sformat(message, "%0s: payload %h, expected %h", what, host.reply32(54), first_word);
+                fail(message);
+            end
+        end
+    endtask
+
+    task build_register_read;
+        input [31:0] address;
+        input [15:0] session;
+        input [15:0] number;
+        begin
+            {host.request_payload[0], host.request_payload[1], host.request_payload[2], host.request_payload[3]} = address;
+            host.build_request(8'h01, session, number, 4);
+        end
+    endtask
+
+    function [15:0] next_session;
+        input [15:0] session;
+        begin
+            next_session = session == 16'hFFFF ? 16'd1 : session + 16'd1;
+        end
+    endfunction
+
+    // Requests of another host change nothing, and the owner goes on
+    reg [31:0] start_value;
+    integer    requests_before;
+
+    task case_not_owner;
+        begin
+            fail_run;
+            step = "owner's read";
+            read_reg(REG_START_ADDR + 4);
+            start_value = value;
+            read_fails(8, 0, "owner's read");
+            save_frame;
+            keep_reply;
+            owner_session = host.session;
+            last_number = host.number - 16'd1;
+            requests_before = phy_reset_requests;
+
+            step = "other host";
+            host.use_host(1);
+            stale_before = host.stale_refusals;
+            host.fail_read(8, status);
+            expect_owner(HOST_IP, "other host's first fail-buffer read");
+            if (host.stale_refusals != stale_before + 1 || host.session != owner_session ||
+                host.number != last_number + 16'd1)
+                fail("STALE_SESSION to the other host does not name the session and the owner's next number");
+            host.status_read(status);
+            expect_owner(HOST_IP, "other host's status command");
+            host.register_write(REG_START_ADDR + 4, 32'h00012345, 1'b1, status);
+            expect_owner(HOST_IP, "other host's START_ADDR write");
+            host.register_write(REG_PHY_CONTROL, 32'd1, 1'b1, status);
+            expect_owner(HOST_IP, "other host's PHY_CONTROL write");
+            host.register_write(REG_IP_ADDR, 32'hC0A85063, 1'b1, status);
+            expect_owner(HOST_IP, "other host's IP_ADDR write");
+            {host.request_payload[0], host.request_payload[1]} = 16'd8;
+            {host.request_payload[2], host.request_payload[3]} = 16'd0;
+            raw_request(8'h05, owner_session, last_number, 4);
+            expect_raw_refusal(owner_session, last_number, STATUS_NOT_OWNER, HOST_IP,
+                               "other host's read with the owner's last number");
+            build_register_read(REG_ID, owner_session, last_number + 16'd7);
+            host.send_frame;
+            expect_raw_refusal(owner_session, last_number + 16'd7, STATUS_NOT_OWNER, HOST_IP,
+                               "other host's read with a number ahead");
+            host.take_over(0, status);
+            expect_owner(HOST_IP, "other host's take over while the owner is active");
+            host.use_host(0);
+
+            step = "owner after the refusals";
+            resend_kept("owner's repeat after the refusals");
+            read_fails(8, 8, "owner's next read");
+            check_reg(REG_START_ADDR + 4, start_value);
+            check_reg(REG_IP_ADDR, {24'hC0A850, 8'd16 + SLOT});
+            check_reg(REG_SESSION, {16'd0, owner_session});
+            if (phy_reset_requests != requests_before)
+                fail("a PHY_CONTROL write of the other host reached the PHY reset");
+
+            // Records 16 to 23 are sent and not confirmed. Only the owner may
+            // confirm them, so a reset sends them again.
+            step = "fail records confirmed by the owner only";
+            read_fails(8, 16, "owner's read before the other host's");
+            host.use_host(1);
+            host.fail_read(8, status);
+            expect_owner(HOST_IP, "other host's fail-buffer read");
+            host.use_host(0);
+            outside_reset;
+            #(2000.0);
+            record_copies = 0;
+            read_fails(8, 16, "owner's read after a reset");
+            if (record_copies != 8)
+                fail("records sent to the owner were not sent again after the other host's read and a reset");
+
+            step = "owner's address with another port and MAC";
+            host.host_port = 16'd50001;
+            host.host_mac = 48'h02484F535409;
+            read_fails(8, 24, "read from another port and MAC of the owner's address");
+            host.host_port = 16'd50000;
+            host.host_mac = 48'h02484F535401;
+            read_fails(64, 32, "owner's long read");
+            expect_held(BUFFER_RECORDS - 96);
+        end
+    endtask
+
+    // TAKE OVER
+    reg [15:0] take_session;
+    reg [15:0] take_number;
+
+    task take_over_checked;
+        input [15:0]     number;
+        input integer    payload_length;
+        input [8*60-1:0] what;
+        begin
+            take_session = host.session;
+            take_number = number;
+            host.number = number;
+            for (index = 0; index < payload_length; index = index + 1)
+                host.request_payload[index] = 8'hA0 + index;
+            host.take_over(payload_length, status);
+            expect_status(status, STATUS_OK, what);
+            if (status == STATUS_OK && (host.session != next_session(take_session) || host.number != 16'd1)) begin
+                $sformat(message, "%0s: answer names session %0d and number %0d, expected %0d and 1", what,
+                         host.session, host.number, next_session(take_session));
+                fail(message);
+            end
+        end
+    endtask
+
+    // Taken from the owner during a run and after it, and from a host in a
+    // session without owner, with the old owner refused afterwards
+    task case_take_over;
+        begin
+            step = "owner's take over while ready";
+            arm_fail_case;
+            await_state(STATE_READY);
+            refused_write(REG_PRIORITY + 4 * 5, 32'h15, "PRIORITY write while ready");
+            take_over_checked(host.number + 16'd5, 3, "owner's take over while ready");
+            check_status(STATE_READY, 1'b1);
+            check_reg(REG_PRIORITY + 4 * 5, 32'h0);
+
+            step = "owner's take over while running";
+            start_fail_case;
+            await_tick(0);
+            take_over_checked(host.number, 0, "owner's take over while running");
+            check_run_state(STATE_RUNNING);
+
+            step = "run after the take overs";
+            await_tick(run_ticks + 200);
+            await_state(STATE_DONE);
+            check_run_results(FAILING_TICKS);
+
+            // Records 448 to 511 are in the kept response, not confirmed
+            step = "take over after a fail-buffer read";
+            take_over_checked(host.number + 16'd100, 0, "owner's take over after a read");
+            save_frame;
+            build_register_read(REG_ID, host.session, 16'd0);
+            host.send_frame;
+            expect_raw_refusal(host.session, 16'd0, STATUS_BAD_SEQUENCE, {host.session, 16'd1},
+                               "number 0 after the take over");
+            send_saved_frame;
+            expect_raw_refusal(take_session, take_number, STATUS_STALE_SESSION, {host.session, 16'd1},
+                               "resend of the take over");
+            check_reg(REG_SESSION, {16'd0, next_session(take_session)});
+            record_copies = 0;
+            read_fails(64, BUFFER_RECORDS - 64, "read after the take over");
+            if (record_copies != 64)
+                fail("the take over confirmed the records of the kept response");
+
+            step = "take over in a session without owner";
+            outside_reset;
+            #(2000.0);
+            host.use_host(1);
+            host.take_over(2, status);
+            expect_status(status, STATUS_OK, "other host's take over in a session without owner");
+            record_copies = 0;
+            read_fails(64, BUFFER_RECORDS - 64, "new owner's read");
+            if (record_copies != 64)
+                fail("records sent but not confirmed before the reset were not sent again");
+
+            step = "old owner after the take over";
+            host.use_host(0);
+            stale_before = host.stale_refusals;
+            host.register_read(REG_ID, value, status);
+            expect_owner(OTHER_IP, "old owner's request after the take over");
+            if (host.stale_refusals != stale_before + 1)
+                fail("the old owner's request was not refused as stale first");
+            host.take_over(0, status);
+            expect_owner(OTHER_IP, "old owner's take over");
+            host.use_host(1);
+            read_fails(64, BUFFER_RECORDS, "new owner's last read");
+            if (status == STATUS_OK && host.fail_record_count != 0)
+                fail("records left after the last read");
+        end
+    endtask
+
+    task await_steps;
+        input realtime origin;
+        input integer  steps;
+        begin
+            if (origin + steps * STEP_NS > $realtime)
+                #(origin + steps * STEP_NS - $realtime);
+        end
+    endtask
+
+    // The silence is measured from the end of the last executed request's
+    // response, which is at most 4 us after the execution began.
+    task case_take_over_silence;
+        begin
+            step = "owner active";
+            check_reg(REG_ID, ID_VALUE);
+            last_executed = tx_frame_end;
+            host.use_host(1);
+            host.register_read(REG_ID, value, status);
+            expect_owner(HOST_IP, "other host's first request");
+            await_steps(last_executed, 30);
+            host.register_read(REG_ID, value, status);
+            expect_owner(HOST_IP, "other host's request after 30 steps");
+            await_steps(last_executed, SILENCE_STEPS - 6);
+            host.take_over(0, status);
+            expect_owner(HOST_IP, "other host's take over after 70 steps");
+
+            step = "owner silent";
+            await_steps(last_executed, SILENCE_STEPS + 2);
+            take_over_checked(host.number, 0, "other host's take over after 78 steps");
+            last_executed = tx_frame_end;
+            host.use_host(0);
+            host.register_read(REG_ID, value, status);
+            expect_owner(OTHER_IP, "old owner's request after the take over");
+            host.take_over(0, status);
+            expect_owner(OTHER_IP, "old owner's take over right after the other's");
+
+            // Refusals, a repeat from K and refused take overs must not end the
+            // silence
+            step = "silence with refusals and a repeat";
+            host.use_host(1);
+            check_reg(REG_ID, ID_VALUE);
+            last_executed = tx_frame_end;
+            save_frame;
+            keep_reply;
+            owner_session = host.session;
+            last_number = host.number - 16'd1;
+            host.use_host(0);
+            await_steps(last_executed, 20);
+            host.register_read(REG_ID, value, status);
+            expect_owner(OTHER_IP, "old owner's request after 20 steps");
+            await_steps(last_executed, 30);
+            host.take_over(0, status);
+            expect_owner(OTHER_IP, "old owner's take over after 30 steps");
+            await_steps(last_executed, 50);
+            host.use_host(1);
+            resend_kept("owner's repeat after 50 steps");
+            host.use_host(0);
+            await_steps(last_executed, 60);
+            host.arp_probe(status);
+            expect_status(status, STATUS_OK, "ARP request after 60 steps");
+            await_steps(last_executed, SILENCE_STEPS + 2);
+            take_over_checked(host.number, 1, "old owner's take over after 78 steps");
+            check_reg(REG_ID, ID_VALUE);
+            host.use_host(1);
+            host.register_read(REG_ID, value, status);
+            expect_owner(HOST_IP, "other host after the second take over");
+            host.use_host(0);
+        end
+    endtask
+
+    // STATUS BIT 8 IN THE STATUS BLOCK
+    task expect_block;
+        input            refused;
+        input            ready;
+        input [8*60-1:0] what;
+        begin
+            host.status_read(status);
+            expect_status(status, STATUS_OK, what);
+            if (status == STATUS_OK && (host.block_flags[3] != refused || host.block_flags[2] != ready ||
+                                        host.block_flags[7:4] != 4'd0)) begin
+                $sformat(message, "%0s: flags %h, expected refused %0d and ready %0d", what, host.block_flags,
+                         refused, ready);
+                fail(message);
+            end
+        end
+    endtask
+
+    task case_status_refused;
+        begin
+            step = "status command after a refusal";
+            arm_fail_case;
+            await_state(STATE_READY);
+            expect_block(1'b0, 1'b1, "status command before any refusal");
+            refused_write(REG_PRIORITY + 4 * 5, 32'h15, "PRIORITY write while ready");
+            expect_block(1'b1, 1'b1, "status command after the refusal");
+            save_frame;
+            keep_reply;
+            owner_session = host.session;
+            last_number = host.number - 16'd1;
+            resend_kept("repeat of the status command");
+            expect_block(1'b0, 1'b1, "second status command");
+            check_status(STATE_READY, 1'b0);
+
+            step = "STATUS read first";
+            refused_arm;
+            check_status(STATE_READY, 1'b1);
+            expect_block(1'b0, 1'b1, "status command after the STATUS read");
+
+            step = "status command first";
+            refused_write(REG_START_ADDR, 32'h100, "START_ADDR write while ready");
+            expect_block(1'b1, 1'b1, "status command after the refusal");
+            check_status(STATE_READY, 1'b0);
+
+            step = "bad value";
+            host.register_write(REG_START_ADDR + 4, 32'h00200000, 1'b1, status);
+            expect_status(status, STATUS_BAD_VALUE, "START_ADDR write with bit 21");
+            expect_block(1'b0, 1'b1, "status command after BAD_VALUE");
+
+            step = "running";
+            start_fail_case;
+            await_tick(0);
+            refused_arm;
+            expect_block(1'b1, 1'b0, "status command while running");
+
+            step = "after the run";
+            await_tick(run_ticks + 200);
+            await_state(STATE_DONE);
+            expect_block(1'b0, 1'b0, "status command once done");
+            if (!host.block_flags[0])
+                fail("status block: no overflow flag once done");
+            check_status(STATE_DONE, 1'b0);
+        end
+    endtask
+
+    // ACTIONS CANCELLED BY A RESET AFTER THEIR OK
+    // The reset from outside starts as the response's last byte leaves the
+    // pins. The engine takes the action only once its transmitter is idle,
+    // some cycles later, so the reset comes between the two.
+    reg      cancel_armed;
+    realtime control_request_time;
+    reg      control_request_before = 1'b0;
+
+    always @(posedge `TB_HOST_CLK) begin
+        if (cancel_armed && `TB_HOST_PORT.reg_req === 1'b1 && control_request_before === 1'b0 &&
+            control_request_time == 0.0)
+            control_request_time = $realtime;
+        control_request_before = `TB_HOST_PORT.reg_req;
+    end
+
+    task reset_after_response;
+        integer sent_before;
+        integer frames_before_reset;
+        begin
+            sent_before = host.frames_sent;
+            wait (host.frames_sent != sent_before);
+            frames_before_reset = tx_frames;
+            wait (tx_frames != frames_before_reset);
+            cancel_armed = 1'b1;
+            outside_reset;
+        end
+    endtask
+
+    task expect_cancelled;
+        input [3:0]      expected;
+        input [8*60-1:0] what;
+        begin
+            host.register_read(REG_CANCELLED, value, status);
+            $sformat(message, "%0s: read of CANCELLED", what);
+            expect_status(status, STATUS_OK, message);
+            if (status == STATUS_OK && value != {28'd0, expected}) begin
+                $sformat(message, "%0s: CANCELLED reads %h, expected %h", what, value, expected);
+                fail(message);
+            end
+        end
+    endtask
+
+    task expect_cancelled_block;
+        input [3:0]      expected;
+        input [8*60-1:0] what;
+        begin
+            host.status_read(status);
+            expect_status(status, STATUS_OK, what);
+            if (status == STATUS_OK && host.block_flags[7:4] != expected) begin
+                $sformat(message, "%0s: status block flags %h, expected bits 7:4 %h", what, host.block_flags, expected);
+                fail(message);
+            end
+        end
+    endtask
+
+    // The response that reported the flag is confirmed by the next request
+    task confirm_and_clear;
+        input [8*60-1:0] what;
+        begin
+            check_reg(REG_ID, ID_VALUE);
+            expect_cancelled(4'd0, what);
+            expect_cancelled_block(4'd0, what);
+        end
+    endtask
+
+    task case_cancelled;
+        integer edges_before;
+        integer pulses_before;
+        begin
+            step = "nothing cancelled";
+            cancel_armed = 1'b0;
+            expect_cancelled(4'd0, "start");
+            expect_cancelled_block(4'd0, "start");
+
+            // A management frame runs for 32.8 us
+            step = "management frame cut";
+            write_reg(REG_MDIO, 32'h80000000 | (32'd1 << 21) | (32'd2 << 16));
+            edges_before = mdc_edges;
+            wait (mdc_edges >= edges_before + 8);
+            outside_reset;
+            edges_before = mdc_edges;
+            #(5000.0);
+            if (mdc_edges != edges_before)
+                fail("phy_mdc still runs after the reset");
+            expect_cancelled_block(4'd1, "status command after the cut frame");
+            save_frame;
+            keep_reply;
+            owner_session = host.session;
+            last_number = host.number - 16'd1;
+            resend_kept("repeat of the status command");
+            read_reg(REG_MDIO);
+            if (value[31])
+                fail("MDIO shows a frame running after the reset");
+            confirm_and_clear("after the confirmation");
+            if (mdc_edges != edges_before)
+                fail("a management frame ran after the reset");
+
+            step = "PHY reset cancelled";
+            requests_before = phy_reset_requests;
+            fork
+                write_reg(REG_PHY_CONTROL, 32'd1);
+                reset_after_response;
+            join
+            #(2000.0);
+            if (phy_reset_requests != requests_before)
+                fail("the PHY reset started before the reset from outside, so nothing was tested");
+            expect_cancelled(4'd2, "first read in the new session");
+            host.use_host(1);
+            host.register_read(REG_ID, value, status);
+            expect_owner(HOST_IP, "other host's request");
+            host.use_host(0);
+            outside_reset;
+            #(2000.0);
+            expect_cancelled(4'd2, "read after a reset before the confirmation");
+            confirm_and_clear("after the confirmation");
+
+            step = "reboot cancelled";
+            put_image(1536, ID_OFFSET, DEVICE_ID_BYTES);
+            put_descriptor(1536, 32'h0);
+            pulses_before = programn_pulses;
+            fork
+                flash_op(FLASH_REBOOT, 24'd0, 0, STATUS_OK, "reboot with a good slot");
+                reset_after_response;
+            join
+            #(5000.0);
+            if (programn_pulses != pulses_before || programn_out !== 1'b1)
+                fail("PROGRAMN pulsed before the reset from outside, so nothing was tested");
+            expect_cancelled_block(4'd4, "status command after the reboot");
+            confirm_and_clear("after the confirmation");
+            if (programn_pulses != pulses_before)
+                fail("PROGRAMN pulsed after the reset");
+
+            // The ctl_clk reset in between keeps the flag
+            step = "soft reset cancelled";
+            resets_before = reset_count[DOMAIN_SRAM];
+            cancel_armed = 1'b0;
+            control_request_time = 0.0;
+            fork
+                begin
+                    host.register_write(REG_CONTROL, 32'h1 << (8 + DOMAIN_SRAM), 1'b0, status);
+                    expect_status(status, STATUS_OK, "sram_clk soft reset write");
+                end
+                reset_after_response;
+            join
+            #(20000.0);
+            $display("response ended at %0.1f ns, reset from outside at %0.1f ns, CONTROL request at %0.1f ns",
+                     tx_frame_end, reset_rise_time[DOMAIN_SRAM], control_request_time);
+            if (control_request_time != 0.0 && control_request_time < reset_rise_time[DOMAIN_SRAM])
+                fail("the engine wrote CONTROL before the reset from outside, so nothing was tested");
+            else if (reset_count[DOMAIN_SRAM] != resets_before + 1) begin
+                $sformat(message, "%0d sram_clk resets, expected only the one from outside",
+                         reset_count[DOMAIN_SRAM] - resets_before);
+                fail(message);
+            end
+            cancel_armed = 1'b0;
+            check_reg(REG_ID, ID_VALUE);
+            host.register_write(REG_CONTROL, 32'h1 << (8 + DOMAIN_CTL), 1'b0, status);
+            expect_status(status, STATUS_OK, "ctl_clk soft reset write");
+            #(2000.0);
+            expect_cancelled_block(4'd8, "status command after the ctl_clk reset");
+            confirm_and_clear("after the confirmation");
+        end
+    endtask
+
+    // WATCHDOG
+    // The count starts at configuration, time 0 here. It cannot start before
+    // the first sram_clk edge nor, allowing 16 cycles for the path to the
+    // pin, later than the first release of the sram_clk reset.
+    task check_watchdog_pulse;
+        reg [63:0] earliest;
+        reg [63:0] latest;
+        begin
+            earliest = WATCHDOG_STEPS * (64'd1 << `TB_STEP_BITS);
+            latest = release_cycle + WATCHDOG_STEPS * (64'd1 << `TB_STEP_BITS) + 16;
+            $display("PROGRAMN fell at %0.1f ns in sram_clk cycle %0d, window %0d to %0d, low for %0.1f ns",
+                     programn_fall, programn_fall_cycle, earliest, latest, programn_rise - programn_fall);
+            if (programn_fall_cycle < earliest || programn_fall_cycle > latest)
+                fail("watchdog pulse outside its window");
+            if (programn_rise - programn_fall < 990.0 || programn_rise - programn_fall > 1100.0)
+                fail("watchdog pulse is not 1 us long");
+        end
+    endtask
+
+    // Nothing but frames that do not execute
+    task case_watchdog;
+        realtime first_release_time;
+        begin
+            step = "frames that do not execute";
+            wait (`TB_RST_SRAM === 1'b0);
+            first_release_time = reset_fall_time[DOMAIN_SRAM];
+            $display("first sram_clk edge at %0.1f ns, its reset released at %0.1f ns in cycle %0d", first_sram_edge,
+                     first_release_time, release_cycle);
+            host.arp_probe(status);
+            expect_status(status, STATUS_OK, "ARP request");
+            host.take_over(0, status);
+            expect_status(status, STATUS_OK, "take over in a session without owner");
+            host.use_host(1);
+            host.register_read(REG_ID, value, status);
+            expect_owner(HOST_IP, "other host's request");
+            host.use_host(0);
+            build_register_read(REG_ID, host.session, host.number + 16'd3);
+            host.send_frame;
+            expect_raw_refusal(host.session, host.number + 16'd3, STATUS_BAD_SEQUENCE, {host.session, host.number},
+                               "request with a number ahead");
+            build_register_read(REG_ID, host.session, host.number);
+            host.send_bad_fcs = 1'b1;
+            host.send_frame;
+            host.send_bad_fcs = 1'b0;
+            expect_silence(8000.0);
+            if (programn_pulses != 0)
+                fail("PROGRAMN pulsed early");
+
+            step = "reset while counting";
+            await_steps(first_sram_edge, 200);
+            outside_reset;
+
+            step = "watchdog pulse";
+            await_steps(first_release_time, WATCHDOG_STEPS + 1);
+            #(2000.0);
+            if (programn_pulses != 1) begin
+                $sformat(message, "PROGRAMN pulsed %0d times by %0.1f ns, expected once", programn_pulses, $realtime);
+                fail(message);
+            end else begin
+                check_watchdog_pulse;
+            end
+            if (flash.commands != 0) begin
+                $sformat(message, "%0d flash commands, a watchdog reboot checks no slot", flash.commands);
+                fail(message);
+            end
+            await_steps(programn_fall, 20);
+            if (programn_pulses != 1)
+                fail("PROGRAMN pulsed again");
+        end
+    endtask
+
+    // One request that fails its checks turns the watchdog off for good
+    task case_watchdog_off;
+        begin
+            step = "request with a bad length";
+            host.request_payload[0] = 8'd0;
+            host.request_payload[1] = 8'd0;
+            host.request_payload[2] = 8'd0;
+            host.exchange(8'h01, 3, 1'b1, 0.0, status);
+            expect_status(status, STATUS_BAD_LENGTH, "register read with 3 payload bytes");
+
+            step = "reset while counting";
+            await_steps(first_sram_edge, 200);
+            outside_reset;
+
+            step = "no watchdog pulse";
+            await_steps(first_sram_edge, WATCHDOG_STEPS + 20);
+            if (programn_pulses != 0)
+                fail("PROGRAMN pulsed after a request had executed");
+        end
+    endtask
+
     // MAIN SEQUENCE
     reg [8*32-1:0] case_name;
     reg            case_known;
@@ -2463,7 +3176,14 @@ module tb_host_link;
                      || case_name == "no_reference"
                      || case_name == "bad_value"
                      || case_name == "fallback_region"
-                     || case_name == "image_checks";
+                     || case_name == "image_checks"
+                     || case_name == "not_owner"
+                     || case_name == "take_over"
+                     || case_name == "take_over_silence"
+                     || case_name == "status_refused"
+                     || case_name == "cancelled"
+                     || case_name == "watchdog"
+                     || case_name == "watchdog_off";
         if (!case_known) begin
             fail("unknown +host_case");
             end_case;
@@ -2692,6 +3412,67 @@ module tb_host_link;
         if (case_name == "image_checks") begin
             check_reg(REG_ID, ID_VALUE);
             case_image_checks;
+            finish_case;
+        end
+    end
+
+    initial begin
+        wait (case_go);
+        if (case_name == "not_owner") begin
+            check_reg(REG_ID, ID_VALUE);
+            case_not_owner;
+            finish_case;
+        end
+    end
+
+    initial begin
+        wait (case_go);
+        if (case_name == "take_over") begin
+            check_reg(REG_ID, ID_VALUE);
+            case_take_over;
+            finish_case;
+        end
+    end
+
+    initial begin
+        wait (case_go);
+        if (case_name == "take_over_silence") begin
+            check_reg(REG_ID, ID_VALUE);
+            case_take_over_silence;
+            finish_case;
+        end
+    end
+
+    initial begin
+        wait (case_go);
+        if (case_name == "status_refused") begin
+            check_reg(REG_ID, ID_VALUE);
+            case_status_refused;
+            finish_case;
+        end
+    end
+
+    initial begin
+        wait (case_go);
+        if (case_name == "cancelled") begin
+            check_reg(REG_ID, ID_VALUE);
+            case_cancelled;
+            finish_case;
+        end
+    end
+
+    initial begin
+        wait (case_go);
+        if (case_name == "watchdog") begin
+            case_watchdog;
+            finish_case;
+        end
+    end
+
+    initial begin
+        wait (case_go);
+        if (case_name == "watchdog_off") begin
+            case_watchdog_off;
             finish_case;
         end
     end
