@@ -1119,21 +1119,23 @@ against 82 s now.
        ``PHY_CONTROL`` and ``IP_ADDR``, a read with the owner's last number,
        one with a number seven ahead, and a take over. Host 0 then repeats
        its read and reads on, host 1 reads once more, a reset from outside
-       follows, and host 0 reads from another port and MAC
+       follows, and host 0 reads from another port and MAC and repeats that
+       read from its first port
      - STALE_SESSION names the owner's session and next number, then every
        request of host 1 gets NOT_OWNER with 192.168.80.1. The repeat gets
        the kept response byte for byte, the next read runs from index 8, the
        three registers keep their values and no PHY reset is requested.
        Records 16 to 23 come again after the reset, so host 1 confirmed
-       nothing. The other port and MAC are served as the owner, and the
-       status block holds 416 records
+       nothing. The other port and MAC are served as the owner, the repeat's
+       kept response goes to them, and the status block holds 416 records
    * - ``take_over``
      - ``fails_overflow`` ready: a refused ``PRIORITY`` write and a take over
        by the owner with number ``L + 5`` and 3 payload bytes, another take
        over while running, the run to its end, a take over after the last
        fail-buffer read, a request with number 0 and a resend of the take
        over, a reset from outside, a take over by host 1 in the session
-       without owner, then host 0 again
+       without owner, then host 0 again, a second reset, and a request of
+       host 0 ahead of host 1
      - each take over answered OK with the next session and number 1.
        ``STATUS`` bit 8 and ``PRIORITY`` unchanged, and the run ends with the
        results of ``run_active`` and every record equal to the model.
@@ -1141,7 +1143,8 @@ against 82 s now.
        same session and number for the resend. Records 448 to 511 of the
        kept response come again after the take over and after the reset.
        Host 0 meets STALE_SESSION, then NOT_OWNER with 192.168.80.2, also
-       for its take over
+       for its take over. After the second reset host 0 owns the session and
+       host 1 gets NOT_OWNER
    * - ``take_over_silence``
      - host 0 reads, host 1 sends a request at once and after 30 steps and a
        take over after 70 and 78 steps. Host 0 sends a request and a take

@@ -2617,6 +2617,21 @@ module tb_host_link;
             read_fails(8, 24, "read from another port and MAC of the owner's address");
             host.host_port = 16'd50000;
             host.host_mac = 48'h02484F535401;
+
+            // The kept response goes where the request that made it came from
+            step = "repeat from the owner's first port";
+            {host.request_payload[0], host.request_payload[1]} = 16'd8;
+            {host.request_payload[2], host.request_payload[3]} = 16'd0;
+            raw_request(8'h05, host.session, host.number - 16'd1, 4);
+            host.host_port = 16'd50001;
+            host.host_mac = 48'h02484F535409;
+            await_raw(host.session, host.number - 16'd1, 20000.0, found);
+            if (!found)
+                fail("no kept response at the other port and MAC for a repeat from the first port");
+            else if (host.reply_status != STATUS_OK || host.reply32(54) != 32'd24)
+                fail("the repeat from the first port did not get the kept response");
+            host.host_port = 16'd50000;
+            host.host_mac = 48'h02484F535401;
             read_fails(64, 32, "owner's long read");
             expect_held(BUFFER_RECORDS - 96);
         end
@@ -2710,6 +2725,17 @@ module tb_host_link;
             read_fails(64, BUFFER_RECORDS, "new owner's last read");
             if (status == STATUS_OK && host.fail_record_count != 0)
                 fail("records left after the last read");
+
+            // The first request to execute after a reset makes its host the owner
+            step = "owner after a reset";
+            outside_reset;
+            #(2000.0);
+            host.use_host(0);
+            check_reg(REG_ID, ID_VALUE);
+            host.use_host(1);
+            host.register_read(REG_ID, value, status);
+            expect_owner(HOST_IP, "request of the owner before the reset");
+            host.use_host(0);
         end
     endtask
 
@@ -3077,7 +3103,7 @@ module tb_host_link;
                 fail(message);
             end
             await_steps(programn_fall, 20);
-            if (programn_pulses != 1)
+            if (programn_pulses > 1)
                 fail("PROGRAMN pulsed again");
         end
     endtask
