@@ -1232,6 +1232,21 @@ requires a failure in at least one of the listed cases:
    * - the previous address is never accepted
      - engine
      - ``address_change``
+   * - the watchdog left out (``WATCHDOG`` 0)
+     - engine
+     - ``watchdog``
+   * - the watchdog counts 448 steps
+     - engine
+     - ``watchdog``
+   * - a take over allowed after 20 steps of silence
+     - engine
+     - ``take_over_silence``
+   * - a take over allowed only after 80 steps
+     - engine
+     - ``take_over_silence``
+   * - the watchdog level to ``flash_spi`` tied high
+     - top level
+     - ``watchdog``, ``watchdog_off``
 
 A case that hangs on a fault stops at the simulation limit of 2.5 ms, so a
 run of the script takes several minutes.

@@ -43,6 +43,26 @@ FAULTS = [
      "mac_previous <= previous_valid;",
      "mac_previous <= 1'b0;",
      ["address_change"]),
+    ("watchdog left out", "rtl/host/host_engine.v",
+     "parameter WATCHDOG       = 1,",
+     "parameter WATCHDOG       = 0,",
+     ["watchdog"]),
+    ("watchdog after 448 steps", "rtl/host/host_engine.v",
+     "parameter WATCHDOG_STEPS = 447,",
+     "parameter WATCHDOG_STEPS = 448,",
+     ["watchdog"]),
+    ("take over after 20 steps", "rtl/host/host_engine.v",
+     "parameter SILENCE_STEPS  = 76",
+     "parameter SILENCE_STEPS  = 20",
+     ["take_over_silence"]),
+    ("take over after 80 steps", "rtl/host/host_engine.v",
+     "parameter SILENCE_STEPS  = 76",
+     "parameter SILENCE_STEPS  = 80",
+     ["take_over_silence"]),
+    ("watchdog level tied high", "rtl/top/pms_top.v",
+     ".fallback      (flash_fallback),",
+     ".fallback      (1'b1),",
+     ["watchdog", "watchdog_off"]),
 ]
 
 def run_one(index, fault):
@@ -62,7 +82,7 @@ def run_one(index, fault):
 
     # every run of the regression
     result = subprocess.run(["bash", str(copy / "tb" / "top" / "run_host_link.sh")],
-                            capture_output=True, text=True, env={**os.environ, "JOBS": "4"})
+                            capture_output=True, text=True, env={"JOBS": "4", **os.environ})
     (copy / "summary.txt").write_text(result.stdout)
     lines = result.stdout.splitlines()
     if any(line.startswith("FAIL host link:") for line in lines):
@@ -75,18 +95,20 @@ def run_one(index, fault):
     return "CAUGHT", "failed in " + " ".join(failed), failed
 
 
+# Usage: plant_host_link.py [copies at once] [fault index ...]
 def main():
     jobs = int(sys.argv[1]) if len(sys.argv) > 1 else 3
+    chosen = [int(word) for word in sys.argv[2:]] or list(range(len(FAULTS)))
     OUT.mkdir(parents=True, exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        verdicts = list(pool.map(lambda item: run_one(*item), enumerate(FAULTS)))
+        verdicts = list(pool.map(lambda index: run_one(index, FAULTS[index]), chosen))
 
     caught = 0
-    for index, (fault, (verdict, detail, _)) in enumerate(zip(FAULTS, verdicts)):
-        print(f"{verdict:8} {index:2d} {fault[0]:32} {detail}")
+    for index, (verdict, detail, _) in zip(chosen, verdicts):
+        print(f"{verdict:8} {index:2d} {FAULTS[index][0]:32} {detail}")
         caught += verdict == "CAUGHT"
-    print(f"{caught} of {len(FAULTS)} planted faults caught")
-    return 0 if caught == len(FAULTS) else 1
+    print(f"{caught} of {len(chosen)} planted faults caught")
+    return 0 if caught == len(chosen) else 1
 
 
 if __name__ == "__main__":
