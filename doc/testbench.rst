@@ -1172,14 +1172,14 @@ against 82 s now.
        ``PHY_CONTROL`` write, a reboot with a good second slot and an
        ``sram_clk`` soft reset write, each with a reset from outside as its
        OK leaves the pins. A refused request of host 1 and a second reset,
-       or a ``ctl_clk`` reset, come before a flag is read
+       a take over, or a ``ctl_clk`` reset come before a flag is read again
      - ``CANCELLED`` bits 0 to 3 and the status block's flag bits 4 to 7 set
        for the cancelled action alone. MDC stopped and ``MDIO`` not busy, no
        PHY reset request, no ``PROGRAMN`` pulse, no reset but the one from
        outside. A flag is returned again by a resend answered from the kept
-       response, after the second reset and after the ``ctl_clk`` reset, and
-       reads 0 once a later request of the owner has confirmed the response
-       that returned it
+       response, after the second reset, the take over and the ``ctl_clk``
+       reset, and reads 0 once a later request of the owner has confirmed
+       the response that returned it
    * - ``watchdog``
      - no request executes: ARP, a take over in the session without owner, a
        request of host 1, a number three ahead, a request with a bad FCS,

@@ -3001,6 +3001,10 @@ module tb_host_link;
             if (programn_pulses != pulses_before || programn_out !== 1'b1)
                 fail("PROGRAMN pulsed before the reset from outside, so nothing was tested");
             expect_cancelled_block(4'd4, "status command after the reboot");
+
+            // A take over clears K without confirming it
+            take_over_checked(host.number, 0, "owner's take over after the report");
+            expect_cancelled_block(4'd4, "status command after the take over");
             confirm_and_clear("after the confirmation");
             if (programn_pulses != pulses_before)
                 fail("PROGRAMN pulsed after the reset");
