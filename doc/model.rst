@@ -102,10 +102,16 @@ the expanders together:
   more than 100,000 compares is refused.
 
 A compare makes no fail record and counts in no fail counter. A
-match-timeout record takes the slot of the first tick at or after its
-compare that has no strobe record and no earlier match-timeout record, ties
-in expander order, and records enter the buffer in slot order. A record
-that finds the buffer full is dropped and counted like a strobe record.
+match-timeout record is placed as in Data formats, Fail record. The model
+takes the examination tick ``X`` of the last compare as the first tick at or
+after ``S_M`` with ``X mod 16`` equal to the expander, makes the record
+available at ``X + 3``, and gives it the first tick from there with no
+strobe record and no earlier match-timeout record. Records enter the buffer
+in slot order. A record that finds the buffer full is dropped and counted
+like a strobe record. A record is lost when its expander's previous record
+has had no slot up to ``X - 1``. It is counted as dropped and stops logging
+at ``X + 3``, after the record of that tick, because that is when the fail
+logger learns of it.
 
 The minimum of ``R`` is checked by ``delay_violations``, which the assembler
 calls before the case is written and ``simulate`` calls again. It needs the
@@ -142,8 +148,11 @@ abort is raised once the last compare's result is back, which is within
 to ``S_M``. It refuses a case with an event after ``S_M`` up to ``S_M + R``,
 with another expander's compare pending from ``S_M`` to ``S_M + R`` (one at
 ``S_M`` itself included, although its result does come back first), with a
-record placed after ``S_M``, with a pin still driven at ``S_M`` (the abort
-releases it at an unknown tick), or with conflicts after ``S_M``. The default run length is then ``S_M + R + 17``. An error of
+record placed after ``X_M + 2``, with a pin still driven at ``S_M`` (the
+abort releases it at an unknown tick), or with conflicts after ``S_M``. A
+record in the slot of ``X_M + 2``, where ``X_M`` is the examination tick of
+the last compare, is stored in the cycle in which that compare answers, so
+it is always ahead of the abort. The default run length is then ``S_M + R + 17``. An error of
 an expander after a ``MATCH`` is refused for the same reason.
 
 Case file conventions

@@ -945,8 +945,9 @@ and each case must follow a change of that constant.
    * - ``fu2_timeout_record``
      - two expanders out of retries at 436, with failing strobes at 436,
        437 and 440 (FU-2)
-     - records for 436 and 437, the two match-timeout records for 436 with
-       expander 4 first, then 440, and the program goes on at 548
+     - records for 436 and 437, expander 4's match-timeout record for 436
+       in the slot of 439, the record for 440, then expander 9's for 436 in
+       the slot of 444, and the program goes on at 548
      - 580
    * - ``fu2_timeout_abort``
      - a poll with abort on timeout that never matches, and one that matches

@@ -6,6 +6,8 @@ from .resolver import COUNTER_LIMIT
 
 FAIL_BUFFER_DEPTH = 512
 DROPPED_LIMIT = 0xFFFFFFFF
+EXAMINATION_TURNS = 16      # ticks in one rotation of the shared compare
+RECORD_LAG = 3              # ticks from the examination to the first slot
 
 
 # PIN WAVEFORM
@@ -121,25 +123,45 @@ class FailLogger:
 
     def store(self, record, slot):
         self.last_slot = slot
-        if len(self.records) < self.depth:
+        if not self.overflow and len(self.records) < self.depth:
             self.records.append(record)
             self.slots.append(slot)
         else:
-            self.overflow = True
-            self.dropped = min(self.dropped + 1, DROPPED_LIMIT)
+            self.drop()
+
+    def drop(self):
+        self.overflow = True
+        self.dropped = min(self.dropped + 1, DROPPED_LIMIT)
+
+
+def examination_tick(tick, expander):
+    # The shared compare takes slot e at the ticks X with X mod 16 = e.
+    return tick + (expander - tick) % EXAMINATION_TURNS
 
 
 def record_slots(strobe_ticks, timeouts):
-    # A match-timeout record takes the first tick at or after its compare that
-    # holds neither a strobe record nor an earlier match-timeout record.
+    # Records become available in examination order, at X + 3, and each takes
+    # the first tick from there that neither a strobe record nor an earlier
+    # match-timeout record holds. A record is lost when its expander's last
+    # queued record has had no slot before X, since the pin side queues one
+    # record per expander. Lost records come back with no slot.
     taken = set(strobe_ticks)
+    queued = {}
     slots = []
-    for tick, expander, record in sorted(timeouts, key=lambda timeout: (timeout[0], timeout[1])):
-        slot = tick
+    last = None
+    for tick, expander, record in sorted(timeouts, key=lambda timeout: examination_tick(timeout[0], timeout[1])):
+        examined = examination_tick(tick, expander)
+        if expander in queued and queued[expander] >= examined:
+            slots.append((examined + RECORD_LAG, None, record))
+            continue
+        slot = examined + RECORD_LAG
+        if last is not None:
+            slot = max(slot, last + 1)
         while slot in taken:
             slot += 1
         taken.add(slot)
-        slots.append((slot, record))
+        queued[expander] = last = slot
+        slots.append((slot, slot, record))
     return slots
 
 
@@ -172,15 +194,19 @@ def levels_at(waveforms, dut, tick):
 
 
 def log_records(logger, records, timeouts):
-    # Records reach the buffer in slot order, one per tick.
+    # Records reach the buffer in slot order, one per tick. A lost record
+    # stops logging as it becomes available, after the record of that tick.
     timed = record_slots([record[0] for record in records], timeouts)
-    merged = sorted([(record[0], 0, record) for record in records] + [(slot, 1, record) for slot, record in timed],
-                    key=lambda item: item[0])
-    for slot, kind, record in merged:
+    merged = [(record[0], 0, record) for record in records]
+    merged += [(tick, 1 if slot is not None else 2, record) for tick, slot, record in timed]
+    for tick, kind, record in sorted(merged, key=lambda item: item[:2]):
         if kind == 0:
             logger.log(*record)
+        elif kind == 1:
+            logger.store(record, tick)
         else:
-            logger.store(record, slot)
+            logger.last_slot = tick
+            logger.drop()
 
 
 def evaluate_strobes(waveforms, entries_by_pin, dut, logger, timeouts=(), last_tick=None):

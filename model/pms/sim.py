@@ -3,8 +3,8 @@ from dataclasses import dataclass, field
 
 from .asm import EXPANDERS, PINS
 from .expander import DRIVE, Expander, ModelError
-from .formatter import (DutLevels, FailLogger, PinWaveform, comparators, evaluate_strobes, levels_at, pin_level,
-                        strobe_passes, timeout_record)
+from .formatter import (RECORD_LAG, DutLevels, FailLogger, PinWaveform, comparators, evaluate_strobes,
+                        examination_tick, levels_at, pin_level, strobe_passes, timeout_record)
 from .match_delay import delay_violations
 from .resolver import resolve_pin
 from .tree import merge_runs
@@ -302,8 +302,13 @@ def simulate(image):
                           for waveform in waveforms for tick, enable, data in waveform.edges)
     timeouts = timeout_records(result, waveforms, dut, last_tick)
     result.strobe_ticks = evaluate_strobes(waveforms, result.entries, dut, result.logger, timeouts, last_tick)
-    if last_tick is not None and result.logger.last_slot is not None and result.logger.last_slot > last_tick:
-        raise ModelError("a match-timeout record lands after the match timeout that aborts the run")
+    if last_tick is not None and result.logger.last_slot is not None:
+        # A record in the slot of X + 2 is stored in the cycle in which the
+        # timed-out compare answers, so it is surely ahead of the abort.
+        settled = examination_tick(last_tick, result.error_expander) + RECORD_LAG - 1
+        if result.logger.last_slot > settled:
+            raise ModelError(f"a match-timeout record lands at {result.logger.last_slot}, after {settled}, "
+                             "where the match timeout may already have aborted the run")
 
     for group in range(GROUPS):
         result.slack[group] = required_slack(result.merged[group])

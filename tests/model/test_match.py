@@ -206,30 +206,43 @@ def test_strobe_on_the_compare_tick_is_logged_alone():
 # RECORD PLACEMENT
 
 def test_timeout_record_takes_the_first_free_tick():
-    # Strobe records at 300 and 301 push the record of compare 300 to 302, after the strobe record of 301.
-    extra = ".expander 0 0x40\nWAIT 300\nEDGE 8 H 1\nEDGE 8 H 2\nEDGE 8 H\nEND\n"
+    # Compare 300 of expander 2 is examined at 306, so its record is
+    # available at 309. Strobe records at 309 and 310 push it to 311, after
+    # the strobe record of 310.
+    extra = ".expander 0 0x40\nWAIT 309\nEDGE 8 H 1\nEDGE 8 H 2\nEDGE 8 H\nEND\n"
     result = simulate_text(poll(2, dut=".dut 40 17 0\n", extra=extra))
-    assert [record[0] for record in records(result)] == [300, 301, TIMEOUT_FLAG | 300, 303]
-    assert result.logger.slots == [300, 301, 302, 303]
+    assert [record[0] for record in records(result)] == [309, 310, TIMEOUT_FLAG | 300, 312]
+    assert result.logger.slots == [309, 310, 311, 312]
 
 
-def test_timeout_records_of_one_tick_in_expander_order():
-    text = (".match_delay 100\n.expander 7 0\nMATCH g1 L.......\nEND\n"
-            ".expander 3 0x10\nMATCH g0 ...H....\nEND\n.expander 0 0x20\nEDGE 0 H\nEND\n")
+def test_timeout_record_waits_for_its_examination():
+    # Strobe records at 300 to 305 leave the ticks free from 306, and the
+    # record of compare 300 still waits for 309.
+    extra = ".expander 0 0x40\nWAIT 300\nLOOP 6\nEDGE 8 H 1\nENDLOOP\nEND\n"
+    result = simulate_text(poll(2, dut=".dut 40 17 0\n", extra=extra))
+    assert [record[0] for record in records(result)][-2:] == [305, TIMEOUT_FLAG | 300]
+    assert result.logger.slots[-1] == 309
+
+
+def test_timeout_records_in_examination_order():
+    # Expander 3's compare at 2 is examined at 3 and expander 9's at 0 is
+    # examined at 9, so the record of the later tick comes first.
+    text = (".match_delay 100\n.expander 9 0\nMATCH g1 L.......\nEND\n"
+            ".expander 3 0x10\nWAIT 2\nMATCH g0 ...H....\nEND\n.expander 0 0x20\nEDGE 0 H\nEND\n")
     result = simulate_text(text)
     assert [(record[0], record[1] & 0xF) for record in records(result)] == [
-        (0, 1), (TIMEOUT_FLAG, 3), (TIMEOUT_FLAG, 7)]
-    assert result.logger.slots == [0, 1, 2]
+        (0, 1), (TIMEOUT_FLAG | 2, 3), (TIMEOUT_FLAG, 9)]
+    assert result.logger.slots == [0, 6, 12]
 
 
 def test_timeout_record_takes_its_place_in_a_full_buffer():
     # 512 failing strobes every third tick and the record of compare 100,
-    # which lands at 100 between the strobes of 99 and 102. The last strobe
-    # record is the one dropped.
+    # examined at 114, which lands at 118 between the strobes of 117 and
+    # 120. The last strobe record is the one dropped.
     extra = ".expander 0 0x40\nLOOP 512\nEDGE 8 H 3\nENDLOOP\nEND\n"
     result = simulate_text(poll(0, dut=".dut 40 17 0\n", extra=extra))
     times = [record.time for record in result.fails]
-    assert len(times) == 512 and times[33:36] == [99, TIMEOUT_FLAG | 100, 102] and times[-1] == 3 * 510
+    assert len(times) == 512 and times[39:42] == [117, TIMEOUT_FLAG | 100, 120] and times[-1] == 3 * 510
     assert (result.logger.overflow, result.logger.dropped) == (True, 1)
     assert result.logger.counts[8] == 512
 
@@ -239,6 +252,34 @@ def test_timeout_record_dropped_behind_a_full_buffer():
     result = simulate_text(poll(0, dut=".dut 40 17 0\n", extra=extra).replace("WAIT 100", "WAIT 1600"))
     assert all(record.time >> 47 == 0 for record in result.fails)
     assert (len(result.fails), result.logger.dropped) == (512, 1)
+
+
+def lost_case(strobes):
+    # Expander 2 times out at 100 (examined at 114) and at 250 (examined at
+    # 258), and expander 0 strobes pin 8 on every tick from 117.
+    return (".match_delay 150\n.expander 2 0\nWAIT 100\nMATCH g2 .H......\nMATCH g2 .H......\nEDGE 9 1\nEND\n"
+            f".dut 40 17 0\n.expander 0 0x40\nWAIT 117\nLOOP {strobes}\nEDGE 8 H 1\nENDLOOP\nEND\n")
+
+
+def test_timeout_record_with_its_slot_before_the_next_examination():
+    # The first record has the slot of 257, one tick before the second
+    # examination, so the second one is queued and takes 261.
+    result = simulate_text(lost_case(140))
+    assert [record.time for record in result.fails][-2:] == [TIMEOUT_FLAG | 100, TIMEOUT_FLAG | 250]
+    assert result.logger.slots[-2:] == [257, 261]
+    assert not result.logger.overflow
+
+
+def test_timeout_record_lost_behind_its_own_expander():
+    # With strobes up to 262 the first record is still queued at the
+    # examination of 258. The second is lost and stops logging at 261, so
+    # the strobe record of 262 and the first record, in the slot of 263,
+    # are dropped as well.
+    result = simulate_text(lost_case(146))
+    times = [record.time for record in result.fails]
+    assert times == list(range(117, 262))
+    assert (result.logger.overflow, result.logger.dropped) == (True, 3)
+    assert result.logger.counts[8] == 146
 
 
 # MINIMUM OF R
@@ -384,9 +425,13 @@ def test_two_resumes_in_one_group():
 
 
 def test_abort_refuses_a_record_placed_after_it():
-    # Expander 4's record of compare 299 is pushed past the abort at 300 by
-    # the strobe records of 299 and 300.
-    extra = (".expander 4 0x40\nWAIT 299\nMATCH g3 H.......\nEND\n"
-             ".expander 0 0x80\nWAIT 299\nEDGE 8 H 1\nEDGE 8 H\nEND\n")
-    with pytest.raises(ModelError, match="lands after the match timeout"):
-        simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=extra))
+    # Expander 2's timed-out compare at 300 answers with the slot of 308 in
+    # the buffer. Expander 4's record of compare 290, examined at 292, lands
+    # at 295 and is kept, and its record of compare 299, examined at 308,
+    # lands at 311 and is refused.
+    extra = ".expander 4 0x40\nWAIT {}\nMATCH g3 H.......\nEND\n"
+    result = simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=extra.format(290)))
+    assert [(record.time, record.mask & 0xF) for record in result.fails] == [(TIMEOUT_FLAG | 290, 4)]
+    assert result.logger.slots == [295]
+    with pytest.raises(ModelError, match="lands at 311, after 308"):
+        simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=extra.format(299)))

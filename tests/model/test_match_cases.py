@@ -138,11 +138,11 @@ def test_timeout_record_slots(built):
         (436, 1 << 3),
         (437, 1 << 3),
         (TIMEOUT_FLAG | 436, timeout_mask(4, 2, 1 << 4)),
-        (TIMEOUT_FLAG | 436, timeout_mask(9, 0, 1 << 0)),
         (440, 1 << 3),
+        (TIMEOUT_FLAG | 436, timeout_mask(9, 0, 1 << 0)),
     ]
     # Comparator fields of the records for 436: pin 0 high, pin 20 low
-    for _, _, high, low in records[2:4]:
+    for _, _, high, low in (records[2], records[4]):
         assert high & 1 and low >> 20 & 1
     assert pin_edges(built, "fu2_timeout_record", 16) == [(548, 16, 1, 1), (558, 16, 0, 1)]
     assert pin_edges(built, "fu2_timeout_record", 1) == [(548, 1, 1, 1), (558, 1, 0, 1)]
