@@ -6,7 +6,7 @@ GROUPS = 4
 # Ticks from a compare's tick until a resumed event, written into its tree
 # input FIFO one core cycle after the result, is in its per-pin FIFO in time
 # (Later release, Match delay).
-MATCH_ROUND_TRIP = 72
+MATCH_ROUND_TRIP = 92
 
 MATCH_DELAY_MIN = 64        # MATCH_DELAY register
 MATCH_DELAY_MAX = 65535

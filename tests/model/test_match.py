@@ -216,11 +216,11 @@ def test_timeout_record_takes_the_first_free_tick():
 
 
 def test_timeout_record_waits_for_its_examination():
-    # Strobe records at 300 to 305 leave the ticks free from 306, and the
+    # Strobe records at 300 and 301 leave the ticks free from 302, and the
     # record of compare 300 still waits for 309.
-    extra = ".expander 0 0x40\nWAIT 300\nLOOP 6\nEDGE 8 H 1\nENDLOOP\nEND\n"
+    extra = ".expander 0 0x40\nWAIT 300\nLOOP 2\nEDGE 8 H 1\nENDLOOP\nEND\n"
     result = simulate_text(poll(2, dut=".dut 40 17 0\n", extra=extra))
-    assert [record[0] for record in records(result)][-2:] == [305, TIMEOUT_FLAG | 300]
+    assert [record[0] for record in records(result)] == [300, 301, TIMEOUT_FLAG | 300]
     assert result.logger.slots[-1] == 309
 
 
@@ -291,24 +291,24 @@ def fu3_case(delay, strobe_offset=0):
 
 
 def test_fu3_vector_at_the_minimum():
-    result = simulate_text(fu3_case(181))
-    assert len(result.runs[5].events) == 64 and result.runs[5].events[0].time == 281
+    result = simulate_text(fu3_case(201))
+    assert len(result.runs[5].events) == 64 and result.runs[5].events[0].time == 301
 
 
 def test_fu3_vector_one_below_the_minimum():
-    error = assembly_error(fu3_case(180))
+    error = assembly_error(fu3_case(200))
     assert error.line == 6
-    assert "at least 181 ticks, not 180" in str(error) and "group 3" in str(error)
+    assert "at least 201 ticks, not 200" in str(error) and "group 3" in str(error)
 
 
 def test_fu3_strobes_four_ticks_later():
-    simulate_text(fu3_case(177, 4))
-    assert "at least 177" in str(assembly_error(fu3_case(176, 4)))
+    simulate_text(fu3_case(197, 4))
+    assert "at least 197" in str(assembly_error(fu3_case(196, 4)))
 
 
 def test_model_refuses_what_the_assembler_refuses():
-    image = assemble(fu3_case(180), "unit.pms", check_delay=False)
-    with pytest.raises(ModelError, match="at least 181"):
+    image = assemble(fu3_case(200), "unit.pms", check_delay=False)
+    with pytest.raises(ModelError, match="at least 201"):
         simulate(image)
 
 
@@ -331,10 +331,10 @@ def test_burst_at_a_later_resume_point():
 
 
 def test_burst_between_resume_points():
-    # 61 ticks after the resume at 340 the burst is in time, 60 ticks after it is not.
-    simulate_text(burst_case(120, 401))
+    # 81 ticks after the resume at 340 the burst is in time, 80 ticks after it is not.
+    simulate_text(burst_case(120, 421))
     simulate_text(burst_case(120, 2000))
-    error = assembly_error(burst_case(120, 400))
+    error = assembly_error(burst_case(120, 420))
     assert "after compare 1" in str(error) and "at least 121 ticks" in str(error)
 
 
@@ -346,12 +346,13 @@ def test_burst_on_every_resume_point_at_the_minimum():
 
 def test_resume_without_events_needs_only_the_register_minimum():
     simulate_text(".match_delay 64\n.expander 0 0\nMATCH g0 M.......\nWAIT 100\nEDGE 1 1\nEND\n")
-    assert "at least 72" in str(assembly_error(".match_delay 64\n.expander 0 0\nMATCH g0 M.......\nEDGE 1 1\nEND\n"))
+    assert "at least 92" in str(assembly_error(".match_delay 64\n.expander 0 0\nMATCH g0 M.......\nEDGE 1 1\nEND\n"))
 
 
 def test_window_need_single_event_is_the_round_trip():
     assert window_need(1000, 64, [(1000, 0, 0, 0)]) == (MATCH_ROUND_TRIP, 1000)
-    assert window_need(1000, 64, [(1010, 0, 0, 0)])[0] == 64
+    assert window_need(1000, 64, [(1010, 0, 0, 0)])[0] == MATCH_ROUND_TRIP - 10
+    assert window_need(1000, 64, [(1030, 0, 0, 0)])[0] == 64
 
 
 def test_window_search_stops_once_the_backlog_clears():
@@ -375,13 +376,13 @@ def test_every_retry_of_a_long_limit_is_checked_quickly():
 
 
 def test_resume_holds_back_groups_it_does_not_write():
-    # The 40 drives of expander 1 at 205 wait until expander 5 has written its
+    # The 40 drives of expander 1 at 225 wait until expander 5 has written its
     # eight events in group 2 and ended, then leave at cycles 8 to 86.
-    text = (".match_delay 100\n.expander 5 0\nWAIT 100\nMATCH g2 H.......\nVEC g2 00000000\nEND\n.dut 0 16 1\n"
+    text = (".match_delay 120\n.expander 5 0\nWAIT 100\nMATCH g2 H.......\nVEC g2 00000000\nEND\n.dut 0 16 1\n"
             ".expander 1 0x40\nWAIT {}\n" + "VEC g0 11111111 hold\n" * 5 + "END\n")
-    error = assembly_error(text.format(205))
-    assert "at least 187 ticks" in str(error) and "group 0" in str(error)
-    simulate_text(text.format(350))
+    error = assembly_error(text.format(225))
+    assert "at least 207 ticks" in str(error) and "group 0" in str(error)
+    simulate_text(text.format(370))
 
 
 # LONG POLLS
@@ -419,9 +420,9 @@ def test_two_resumes_in_one_group():
     text = (".match_delay {}\n.expander 5 0\nWAIT 100\nMATCH g2 H.......\nVEC g0 00000000\nWAIT 50\n"
             "VEC g0 11111111\nEND\n.expander 6 0x40\nWAIT 140\nMATCH g2 H.......\nVEC g0 11111111 hold\n"
             "VEC g0 00000000\nEND\n.dut 0 16 1\n")
-    error = assembly_error(text.format(125))
-    assert error.line == 11 and "at least 126 ticks" in str(error)
-    simulate_text(text.format(126))
+    error = assembly_error(text.format(145))
+    assert error.line == 11 and "at least 146 ticks" in str(error)
+    simulate_text(text.format(146))
 
 
 def test_abort_refuses_a_record_placed_after_it():

@@ -157,20 +157,20 @@ def test_timeout_abort(built):
 
 
 def test_vector_on_resume(built):
-    resumed = [edge for edge in edges(built, "fu3_vector32") if edge[0] == 325]
+    resumed = [edge for edge in edges(built, "fu3_vector32") if edge[0] == 345]
     assert sorted(edge[1] for edge in resumed) == list(range(32))
-    released = [edge for edge in edges(built, "fu3_vector32") if edge[0] == 525]
+    released = [edge for edge in edges(built, "fu3_vector32") if edge[0] == 545]
     assert len(released) == 32 and all(edge[2] == 0 for edge in released)
 
 
 def test_burst_after_resume(built):
-    assert sorted({edge[0] for edge in edges(built, "fu3_burst")}) == [357, 403, 503]
+    assert sorted({edge[0] for edge in edges(built, "fu3_burst")}) == [377, 423, 523]
     assert fails(built, "fu3_burst") == []
 
 
 def test_later_compare(built):
-    assert pin_edges(built, "fu3_later_compare", 21) == [(674, 21, 1, 0), (677, 21, 1, 1), (717, 21, 1, 0),
-                                                         (727, 21, 0, 0)]
+    assert pin_edges(built, "fu3_later_compare", 21) == [(734, 21, 1, 0), (737, 21, 1, 1), (777, 21, 1, 0),
+                                                         (787, 21, 0, 0)]
     assert fails(built, "fu3_later_compare") == []
 
 
@@ -196,11 +196,11 @@ def test_full_rate_around_polls(built):
     group3 = [edge for edge in edges(built, "match_full_rate") if edge[1] >= 24]
     assert not [edge for edge in group3 if edge[1] == 31]
     own = {59, 126, 193}
-    for start, end in ((2000, 2659), (4259, 6659)):
+    for start, end in ((2000, 2859), (4259, 6859)):
         assert not [edge for edge in group3 if start < edge[0] < end and edge[0] % 200 in own]
-    assert {2659, 6659} <= {edge[0] for edge in group3}
+    assert {2859, 6859} <= {edge[0] for edge in group3}
     assert [(time, mask) for time, mask, _, _ in fails(built, "match_full_rate")] == [
-        (TIMEOUT_FLAG | 6499, timeout_mask(11, 3, 1 << 7)),
+        (TIMEOUT_FLAG | 6679, timeout_mask(11, 3, 1 << 7)),
     ]
     assert status(built, "match_full_rate") == ["abort none"]
     assert dict(lines(output(built, "match_full_rate") / "run.txt"))["stall"] == "11"
