@@ -199,7 +199,7 @@ and a program whose ``R`` is below the minimum of Later release, Match delay
 is refused at the line of the ``MATCH``, with the least ``R``, the compare
 after which the resume falls and the late event::
 
-    case.pms:6: MATCH of expander 5 at 0x3 needs a match delay of at least 181 ticks, not 180: resuming at 280 after compare 0, the event at 280 in group 3 merges late
+    case.pms:6: MATCH of expander 5 at 0x3 needs a match delay of at least 201 ticks, not 200: resuming at 300 after compare 0, the event at 300 in group 3 merges late
 
 The check covers every compare up to ``MLIMIT``, whichever one the case's DUT
 levels match. A case that the model refuses for another reason is not

@@ -309,32 +309,33 @@ one per cycle and leave the root two cycles apart:
    * - 0
      - 0 to 15
      - 30
-     - 72 + 42 = 114
+     - 92 + 42 = 134
    * - 1
      - 16 to 31
      - 46
-     - 72 + 64 = 136
+     - 92 + 64 = 156
    * - 2
      - 32 to 47
      - 62
-     - 72 + 87 = 159
+     - 92 + 87 = 179
    * - 3
      - 48 to 63
      - 78
-     - 72 + 109 = 181
+     - 92 + 109 = 201
 
-The minimum is 181 ticks, and the assembler accepts ``.match_delay 181``
-and refuses 180. The model at 2d0d041 gives the same four figures, and
-``make test-model`` checks 181 and 180. With the strobes at ``P + 4`` group 3 needs
-72 + 109 - 4 = 177. The default of 112 allows up to 15 events of one group
-at the resume point, and a full vector on resume needs a larger ``R`` or a
-``WAIT`` before it.
+The minimum is 201 ticks, so the assembler accepts ``.match_delay 201`` and
+refuses 200. The model at 70b393f gives the same four figures, and
+``make test-model`` checks 201 and 200. With the strobes at ``P + 4`` group
+3 needs 92 + 109 - 4 = 197. The default of 112 leaves 20 ticks after the
+round trip, which allows up to eight events of one group at the resume
+point (the eighth leaves at cycle 14, 19.4 ticks), so a full vector on
+resume needs a larger ``R`` or a ``WAIT`` before it.
 
 A match on a later compare is checked like the first. Expander 5 resumes
 with one ``VEC`` of eight drives in group 0, and expander 1 writes 32
 drives in group 0 at ``T + 3R``, where the resume after compare 2 falls.
 The 40 events of that window leave the root by cycle 78, so ``R`` must be
-at least 181 even when the case's DUT matches on the first compare.
+at least 201 even when the case's DUT matches on the first compare.
 
 Budget by unit
 --------------

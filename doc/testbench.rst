@@ -911,8 +911,10 @@ tick in bits 46:0.
 ``R`` is 112 unless the case sets it. The three ``fu3`` cases set ``R`` to
 the assembler's minimum for their program, and the model tests build each
 of them again with one tick less, which must be refused. Their values follow
-the window rule of Later release, Match delay, with a round trip of 72 ticks,
-and each case must follow a change of that constant.
+the window rule of Later release, Match delay, with a round trip of 92 ticks,
+and each case must follow a change of that constant. ``match_full_rate``
+sets 121, the least ``R`` for which its program is accepted with expander 11
+going on at the next tick of 59 modulo 200 after each poll.
 
 .. list-table::
    :header-rows: 1
@@ -956,19 +958,19 @@ and each case must follow a change of that constant.
        address 0x002, no record, no edge after the MATCH
      - 460
    * - ``fu3_vector32``
-     - a 32-pin vector at ``S + R`` (FU-3), ``R`` = 125
-     - 32 edges at 325, ``R`` = 124 refused
-     - 540
+     - a 32-pin vector at ``S + R`` (FU-3), ``R`` = 145
+     - 32 edges at 345, ``R`` = 144 refused
+     - 560
    * - ``fu3_burst``
      - 16 events of one group at ``S + R`` and 32 more 46 ticks later, all
-       from the resuming expander, ``R`` = 157 (SR-4)
-     - edges at 357, 403 and 503, no fail, ``R`` = 156 refused
-     - 520
+       from the resuming expander, ``R`` = 177 (SR-4)
+     - edges at 377, 423 and 523, no fail, ``R`` = 176 refused
+     - 540
    * - ``fu3_later_compare``
      - a match on compare 2 that goes on at ``S + 3R``, where another
-       expander has 32 events, ``R`` = 159
-     - pin 21 changes at 674, 677, 717 and 727, ``R`` = 158 refused
-     - 800
+       expander has 32 events, ``R`` = 179
+     - pin 21 changes at 734, 737, 777 and 787, ``R`` = 178 refused
+     - 860
    * - ``sr3_match_ready``
      - two expanders that start with a compare at tick 0, pending before the
        trigger (SR-3)
@@ -981,8 +983,8 @@ and each case must follow a change of that constant.
      - 580
    * - ``match_full_rate``
      - groups 0 to 2 at 0.36 events per tick and group 3 at 0.315 around two
-       polls of expander 11
-     - no late event, a match at 2,507 and a match-timeout record for 6,499
+       polls of expander 11, ``R`` = 121
+     - no late event, a match at 2,543 and a match-timeout record for 6,679
      - 7,900
    * - ``match_wait_disrupt``
      - a wait from 100 to 4,692 with four drive enables set and a clock
