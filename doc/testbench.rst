@@ -1000,8 +1000,9 @@ of the cases has run on match RTL, which does not exist yet. On the RTL of
 release 1.0 at e1bfcad, ``dr05_match_clock`` built by that model fails as it
 must: the ``MATCH_DELAY`` write is refused with BAD_ADDRESS, expander 4 stops
 with a program error at its ``MATCH`` word, and the comparison finds no edge. The model
-self-test limits a case to 8,000 ticks, and ``fu1_long_poll`` needs 57,820,
-because a poll longer than the fail buffer takes more than 512 times ``R``.
+self-test limits a case to 8,000 ticks, apart from ``full_rate`` and
+``fu1_long_poll``, which needs 57,820 because a poll longer than the fail
+buffer takes more than 512 times ``R``.
 
 A compare whose request arrives after pin time has passed its tick cannot be
 written as a case, because the assembler refuses every program that could

@@ -309,7 +309,23 @@ CASE_FIGURES = {
     "full_rate": (28896, 25664, 0),
     "long_program": (1800, 1800, 0),
     "overflow_tail": (2001, 1001, 512),
+    "dr05_match_clock": (365, 365, 0),
+    "match_retries": (3, 3, 0),
+    "fu1_failing_compares": (5, 2, 2),
+    "fu1_long_poll": (3, 2, 1),
+    "fu2_timeout_record": (7, 4, 5),
+    "fu2_timeout_abort": (4, 4, 0),
+    "fu3_vector32": (64, 64, 0),
+    "fu3_burst": (56, 24, 0),
+    "fu3_later_compare": (74, 25, 0),
+    "sr3_match_ready": (7, 7, 0),
+    "match_all_waiting": (24, 24, 3),
+    "match_full_rate": (10617, 9258, 1),
+    "match_wait_disrupt": (929, 929, 1),
 }
+
+# A poll longer than the fail buffer takes more than 512 times R.
+LONG_CASES = ("full_rate", "fu1_long_poll")
 
 
 def test_cases_build_without_warnings():
@@ -321,7 +337,7 @@ def test_cases_build_without_warnings():
             assert (result.event_count, len(result.edges), len(result.fails)) == CASE_FIGURES[name], name
             for run in result.runs:
                 assert check_guarantees(run) is None, name
-            if name != "full_rate":
+            if name not in LONG_CASES:
                 assert result.ticks <= 8000, name
 
 
