@@ -995,14 +995,85 @@ going on at the next tick of 59 modulo 200 after each poll.
 
 With the reference model and assembler of commit 2d0d041, which add
 ``MATCH``, every case builds without a rate warning and the 33 tests of
-``test_match_cases.py`` pass, the refusals of ``R`` one below included. None
-of the cases has run on match RTL, which does not exist yet. On the RTL of
-release 1.0 at e1bfcad, ``dr05_match_clock`` built by that model fails as it
-must: the ``MATCH_DELAY`` write is refused with BAD_ADDRESS, expander 4 stops
-with a program error at its ``MATCH`` word, and the comparison finds no edge. The model
-self-test limits a case to 8,000 ticks, apart from ``full_rate`` and
-``fu1_long_poll``, which needs 57,820 because a poll longer than the fail
-buffer takes more than 512 times ``R``.
+``test_match_cases.py`` pass, the refusals of ``R`` one below included. On
+the RTL of release 1.0 at e1bfcad, ``dr05_match_clock`` built by that model
+fails as it must: the ``MATCH_DELAY`` write is refused with BAD_ADDRESS,
+expander 4 stops with a program error at its ``MATCH`` word, and the
+comparison finds no edge. The model self-test limits a case to 8,000 ticks,
+apart from ``full_rate`` and ``fu1_long_poll``, which needs 57,820 because a
+poll longer than the fail buffer takes more than 512 times ``R``.
+
+We ran every match case with ``run_case.sh`` on the RTL of 55598b4, which
+has the shared compare, with the model and cases of 70b393f (a round trip
+of 92 ticks). The Verilator model was built once, and at most two cases ran
+at a time. Edges, fail records and status match the model in all thirteen
+cases, and in the nine match runs of the regression list
+(``match_full_rate`` with ``--stall`` and with ``--drift --stall``, and
+``match_wait_disrupt`` with each domain reset, ``--abort`` and
+``--refloss``). The testbench's own checks fail in eight of the thirteen
+cases and in all nine variants, each time on the done bound alone (done more than
+300 ns after the last applied event).
+
+.. list-table:: Match cases on the RTL of 55598b4 with the model of 70b393f
+   :header-rows: 1
+
+   * - Case
+     - Compared with the model
+     - ``led[0]`` fall after the last event
+   * - ``dr05_match_clock``
+     - 365 edges, 0 records, status
+     - 352.9 ns, bound failed
+   * - ``match_retries``
+     - 3 edges, 0 records, status
+     - 437.7 ns, bound failed
+   * - ``fu1_failing_compares``
+     - 2 edges, 2 records, status
+     - 445.4 ns, bound failed
+   * - ``fu1_long_poll``
+     - 2 edges, 1 record, status
+     - 291.0 ns
+   * - ``fu2_timeout_record``
+     - 4 edges, 5 records, status
+     - 349.6 ns, bound failed
+   * - ``fu2_timeout_abort``
+     - 4 edges, 0 records, status
+     - aborted, no done
+   * - ``fu3_vector32``
+     - 64 edges, 0 records, status
+     - 93.9 ns
+   * - ``fu3_burst``
+     - 24 edges, 0 records, status
+     - 109.9 ns
+   * - ``fu3_later_compare``
+     - 25 edges, 0 records, status
+     - 97.4 ns
+   * - ``sr3_match_ready``
+     - 7 edges, 0 records, status
+     - 381.7 ns, bound failed
+   * - ``match_all_waiting``
+     - 24 edges, 3 records, status
+     - 384.3 ns, bound failed
+   * - ``match_full_rate``
+     - 9,258 edges, 1 record, status
+     - 396.0 ns, bound failed
+   * - ``match_wait_disrupt``
+     - 929 edges, 1 record, status
+     - 435.3 ns, bound failed
+
+Two programs outside tests/cases, those of the lost-record tests in
+``test_match.py`` with a release of pin 9 added, ran the same way. With strobes up to 262 the RTL gives
+the model's 145 records, the second match-timeout record lost and 3
+dropped. With strobes up to 256 it gives both match-timeout records and no
+drop.
+
+``fu3_vector32`` was also run below its minimum, built by the model of
+077115c, whose round trip of 72 ticks still accepts it. At 125, the old
+minimum, and at 130 and 131 the run aborts late with ``LATE_PIN`` 24, and
+the comparison stops at group 3's first resumed edge. At 132 to 135 and
+at 144 it passes. Its compare is examined 13 ticks after its tick,
+so the RTL needs 13 ticks less than the model's 145 here, against the
+margin of 10.6 ticks and the two ticks to the worst examination in Later
+release, Round trip.
 
 A compare whose request arrives after pin time has passed its tick cannot be
 written as a case, because the assembler refuses every program that could
