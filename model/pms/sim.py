@@ -100,9 +100,14 @@ class DriveHistory:
         return PinWaveform(pin, entries)
 
 
-def compare_levels(history, dut, group, tick):
+def compare_levels(history, dut, group, tick, codes):
+    # Only the compared pins, because a long poll beside full-rate vectors
+    # would otherwise resolve every drive of the group again at each compare.
     high = low = 0
-    for pin in range(8 * group, 8 * group + 8):
+    for offset, expect in enumerate(codes):
+        if not expect:
+            continue
+        pin = 8 * group + offset
         pin_high, pin_low = comparators(pin_level(history.waveform(pin, tick), dut, tick))
         high |= pin_high << pin
         low |= pin_low << pin
@@ -157,7 +162,7 @@ def schedule(image):
         if compare.attempt == 0:
             compare.continuation = expander.continuation()
         history.update()
-        high, low = compare_levels(history, dut, compare.group, compare.tick)
+        high, low = compare_levels(history, dut, compare.group, compare.tick, compare.codes)
         missed = 0
         for offset, expect in enumerate(compare.codes):
             pin = 8 * compare.group + offset
