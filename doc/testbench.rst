@@ -563,8 +563,10 @@ The generator was run and its polls were walked against its own DUT lines.
 A first version with the polls in the pauses of rate_long was refused by the
 reference model of commit 2d0d041, which asked for an ``R`` of 1,673 ticks
 after an early match moved the third expander's vectors onto full-rate
-segments. The target itself has not been run, because it needs the match
-RTL.
+segments. The model of c911c5b, with a round trip of 92 ticks, still
+accepts ``R`` = 125 and builds the case under ``--strict`` in 140 s, with
+1,186,400 events, 495,590 edges and 446 fail records. The simulation of
+the target has not been run.
 
 Line coverage
 -------------
