@@ -576,13 +576,10 @@ The generator was run and its polls were walked against its own DUT lines.
 A first version with the polls in the pauses of rate_long was refused by the
 reference model of commit 2d0d041, which asked for an ``R`` of 1,673 ticks
 after an early match moved the third expander's vectors onto full-rate
-segments. The same generator cut to 100,000 ticks (103 polls) builds with
-that model under ``--strict`` in 67 s. The full case did not finish building
-within two hours, because the model takes the levels of every compare from
-every drive written before it, so its time grows with compares times events.
-Until the model is faster, ``make rate-match`` spends hours before the
-simulation starts. The target itself has not been run, because it needs the
-match RTL.
+segments. The model of c911c5b, with a round trip of 92 ticks, still
+accepts ``R`` = 125 and builds the case under ``--strict`` in 140 s, with
+1,186,400 events, 495,590 edges and 446 fail records. The simulation of
+the target has not been run.
 
 Line coverage
 -------------
@@ -929,8 +926,10 @@ tick in bits 46:0.
 ``R`` is 112 unless the case sets it. The three ``fu3`` cases set ``R`` to
 the assembler's minimum for their program, and the model tests build each
 of them again with one tick less, which must be refused. Their values follow
-the window rule of Later release, Match delay, with a round trip of 72 ticks,
-and each case must follow a change of that constant.
+the window rule of Later release, Match delay, with a round trip of 92 ticks,
+and each case must follow a change of that constant. ``match_full_rate``
+sets 121, the least ``R`` for which its program is accepted with expander 11
+going on at the next tick of 59 modulo 200 after each poll.
 
 .. list-table::
    :header-rows: 1
@@ -963,8 +962,9 @@ and each case must follow a change of that constant.
    * - ``fu2_timeout_record``
      - two expanders out of retries at 436, with failing strobes at 436,
        437 and 440 (FU-2)
-     - records for 436 and 437, the two match-timeout records for 436 with
-       expander 4 first, then 440, and the program goes on at 548
+     - records for 436 and 437, expander 4's match-timeout record for 436
+       in the slot of 439, the record for 440, then expander 9's for 436 in
+       the slot of 444, and the program goes on at 548
      - 580
    * - ``fu2_timeout_abort``
      - a poll with abort on timeout that never matches, and one that matches
@@ -973,19 +973,19 @@ and each case must follow a change of that constant.
        address 0x002, no record, no edge after the MATCH
      - 460
    * - ``fu3_vector32``
-     - a 32-pin vector at ``S + R`` (FU-3), ``R`` = 125
-     - 32 edges at 325, ``R`` = 124 refused
-     - 540
+     - a 32-pin vector at ``S + R`` (FU-3), ``R`` = 145
+     - 32 edges at 345, ``R`` = 144 refused
+     - 560
    * - ``fu3_burst``
      - 16 events of one group at ``S + R`` and 32 more 46 ticks later, all
-       from the resuming expander, ``R`` = 157 (SR-4)
-     - edges at 357, 403 and 503, no fail, ``R`` = 156 refused
-     - 520
+       from the resuming expander, ``R`` = 177 (SR-4)
+     - edges at 377, 423 and 523, no fail, ``R`` = 176 refused
+     - 540
    * - ``fu3_later_compare``
      - a match on compare 2 that goes on at ``S + 3R``, where another
-       expander has 32 events, ``R`` = 159
-     - pin 21 changes at 674, 677, 717 and 727, ``R`` = 158 refused
-     - 800
+       expander has 32 events, ``R`` = 179
+     - pin 21 changes at 734, 737, 777 and 787, ``R`` = 178 refused
+     - 860
    * - ``sr3_match_ready``
      - two expanders that start with a compare at tick 0, pending before the
        trigger (SR-3)
@@ -998,8 +998,8 @@ and each case must follow a change of that constant.
      - 580
    * - ``match_full_rate``
      - groups 0 to 2 at 0.36 events per tick and group 3 at 0.315 around two
-       polls of expander 11
-     - no late event, a match at 2,507 and a match-timeout record for 6,499
+       polls of expander 11, ``R`` = 121
+     - no late event, a match at 2,543 and a match-timeout record for 6,679
      - 7,900
    * - ``match_wait_disrupt``
      - a wait from 100 to 4,692 with four drive enables set and a clock
@@ -1010,13 +1010,85 @@ and each case must follow a change of that constant.
 
 With the reference model and assembler of commit 2d0d041, which add
 ``MATCH``, every case builds without a rate warning and the 33 tests of
-``test_match_cases.py`` pass, the refusals of ``R`` one below included. None
-of the cases has run on match RTL, which does not exist yet. On the RTL of
-release 1.0 at e1bfcad, ``dr05_match_clock`` built by that model fails as it
-must: the ``MATCH_DELAY`` write is refused with BAD_ADDRESS, expander 4 stops
-with a program error at its ``MATCH`` word, and the comparison finds no edge. The model
-self-test limits a case to 8,000 ticks, and ``fu1_long_poll`` needs 57,820,
-because a poll longer than the fail buffer takes more than 512 times ``R``.
+``test_match_cases.py`` pass, the refusals of ``R`` one below included. On
+the RTL of release 1.0 at e1bfcad, ``dr05_match_clock`` built by that model
+fails as it must: the ``MATCH_DELAY`` write is refused with BAD_ADDRESS,
+expander 4 stops with a program error at its ``MATCH`` word, and the
+comparison finds no edge. The model self-test limits a case to 8,000 ticks,
+apart from ``full_rate`` and ``fu1_long_poll``, which needs 57,820 because a
+poll longer than the fail buffer takes more than 512 times ``R``.
+
+We ran every match case with ``run_case.sh`` on the RTL of 55598b4, which
+has the shared compare, with the model and cases of 70b393f (a round trip
+of 92 ticks). The Verilator model was built once, and at most two cases ran
+at a time. Edges, fail records and status match the model in all thirteen
+cases, and in the nine match runs of the regression list
+(``match_full_rate`` with ``--stall`` and with ``--drift --stall``, and
+``match_wait_disrupt`` with each domain reset, ``--abort`` and
+``--refloss``). The testbench's own checks fail in eight of the thirteen
+cases and in all nine variants, each time on the done bound alone (done more than
+300 ns after the last applied event).
+
+.. list-table:: Match cases on the RTL of 55598b4 with the model of 70b393f
+   :header-rows: 1
+
+   * - Case
+     - Compared with the model
+     - ``led[0]`` fall after the last event
+   * - ``dr05_match_clock``
+     - 365 edges, 0 records, status
+     - 352.9 ns, bound failed
+   * - ``match_retries``
+     - 3 edges, 0 records, status
+     - 437.7 ns, bound failed
+   * - ``fu1_failing_compares``
+     - 2 edges, 2 records, status
+     - 445.4 ns, bound failed
+   * - ``fu1_long_poll``
+     - 2 edges, 1 record, status
+     - 291.0 ns
+   * - ``fu2_timeout_record``
+     - 4 edges, 5 records, status
+     - 349.6 ns, bound failed
+   * - ``fu2_timeout_abort``
+     - 4 edges, 0 records, status
+     - aborted, no done
+   * - ``fu3_vector32``
+     - 64 edges, 0 records, status
+     - 93.9 ns
+   * - ``fu3_burst``
+     - 24 edges, 0 records, status
+     - 109.9 ns
+   * - ``fu3_later_compare``
+     - 25 edges, 0 records, status
+     - 97.4 ns
+   * - ``sr3_match_ready``
+     - 7 edges, 0 records, status
+     - 381.7 ns, bound failed
+   * - ``match_all_waiting``
+     - 24 edges, 3 records, status
+     - 384.3 ns, bound failed
+   * - ``match_full_rate``
+     - 9,258 edges, 1 record, status
+     - 396.0 ns, bound failed
+   * - ``match_wait_disrupt``
+     - 929 edges, 1 record, status
+     - 435.3 ns, bound failed
+
+Two programs outside tests/cases, those of the lost-record tests in
+``test_match.py`` with a release of pin 9 added, ran the same way. With strobes up to 262 the RTL gives
+the model's 145 records, the second match-timeout record lost and 3
+dropped. With strobes up to 256 it gives both match-timeout records and no
+drop.
+
+``fu3_vector32`` was also run below its minimum, built by the model of
+077115c, whose round trip of 72 ticks still accepts it. At 125, the old
+minimum, and at 130 and 131 the run aborts late with ``LATE_PIN`` 24, and
+the comparison stops at group 3's first resumed edge. At 132 to 135 and
+at 144 it passes. Its compare is examined 13 ticks after its tick,
+so the RTL needs 13 ticks less than the model's 145 here, against the
+margin of 10.6 ticks and the two ticks to the worst examination in Later
+release, Round trip.
 
 A compare whose request arrives after pin time has passed its tick cannot be
 written as a case, because the assembler refuses every program that could

@@ -206,30 +206,43 @@ def test_strobe_on_the_compare_tick_is_logged_alone():
 # RECORD PLACEMENT
 
 def test_timeout_record_takes_the_first_free_tick():
-    # Strobe records at 300 and 301 push the record of compare 300 to 302, after the strobe record of 301.
-    extra = ".expander 0 0x40\nWAIT 300\nEDGE 8 H 1\nEDGE 8 H 2\nEDGE 8 H\nEND\n"
+    # Compare 300 of expander 2 is examined at 306, so its record is
+    # available at 309. Strobe records at 309 and 310 push it to 311, after
+    # the strobe record of 310.
+    extra = ".expander 0 0x40\nWAIT 309\nEDGE 8 H 1\nEDGE 8 H 2\nEDGE 8 H\nEND\n"
     result = simulate_text(poll(2, dut=".dut 40 17 0\n", extra=extra))
-    assert [record[0] for record in records(result)] == [300, 301, TIMEOUT_FLAG | 300, 303]
-    assert result.logger.slots == [300, 301, 302, 303]
+    assert [record[0] for record in records(result)] == [309, 310, TIMEOUT_FLAG | 300, 312]
+    assert result.logger.slots == [309, 310, 311, 312]
 
 
-def test_timeout_records_of_one_tick_in_expander_order():
-    text = (".match_delay 100\n.expander 7 0\nMATCH g1 L.......\nEND\n"
-            ".expander 3 0x10\nMATCH g0 ...H....\nEND\n.expander 0 0x20\nEDGE 0 H\nEND\n")
+def test_timeout_record_waits_for_its_examination():
+    # Strobe records at 300 and 301 leave the ticks free from 302, and the
+    # record of compare 300 still waits for 309.
+    extra = ".expander 0 0x40\nWAIT 300\nLOOP 2\nEDGE 8 H 1\nENDLOOP\nEND\n"
+    result = simulate_text(poll(2, dut=".dut 40 17 0\n", extra=extra))
+    assert [record[0] for record in records(result)] == [300, 301, TIMEOUT_FLAG | 300]
+    assert result.logger.slots[-1] == 309
+
+
+def test_timeout_records_in_examination_order():
+    # Expander 3's compare at 2 is examined at 3 and expander 9's at 0 is
+    # examined at 9, so the record of the later tick comes first.
+    text = (".match_delay 100\n.expander 9 0\nMATCH g1 L.......\nEND\n"
+            ".expander 3 0x10\nWAIT 2\nMATCH g0 ...H....\nEND\n.expander 0 0x20\nEDGE 0 H\nEND\n")
     result = simulate_text(text)
     assert [(record[0], record[1] & 0xF) for record in records(result)] == [
-        (0, 1), (TIMEOUT_FLAG, 3), (TIMEOUT_FLAG, 7)]
-    assert result.logger.slots == [0, 1, 2]
+        (0, 1), (TIMEOUT_FLAG | 2, 3), (TIMEOUT_FLAG, 9)]
+    assert result.logger.slots == [0, 6, 12]
 
 
 def test_timeout_record_takes_its_place_in_a_full_buffer():
     # 512 failing strobes every third tick and the record of compare 100,
-    # which lands at 100 between the strobes of 99 and 102. The last strobe
-    # record is the one dropped.
+    # examined at 114, which lands at 118 between the strobes of 117 and
+    # 120. The last strobe record is the one dropped.
     extra = ".expander 0 0x40\nLOOP 512\nEDGE 8 H 3\nENDLOOP\nEND\n"
     result = simulate_text(poll(0, dut=".dut 40 17 0\n", extra=extra))
     times = [record.time for record in result.fails]
-    assert len(times) == 512 and times[33:36] == [99, TIMEOUT_FLAG | 100, 102] and times[-1] == 3 * 510
+    assert len(times) == 512 and times[39:42] == [117, TIMEOUT_FLAG | 100, 120] and times[-1] == 3 * 510
     assert (result.logger.overflow, result.logger.dropped) == (True, 1)
     assert result.logger.counts[8] == 512
 
@@ -241,6 +254,34 @@ def test_timeout_record_dropped_behind_a_full_buffer():
     assert (len(result.fails), result.logger.dropped) == (512, 1)
 
 
+def lost_case(strobes):
+    # Expander 2 times out at 100 (examined at 114) and at 250 (examined at
+    # 258), and expander 0 strobes pin 8 on every tick from 117.
+    return (".match_delay 150\n.expander 2 0\nWAIT 100\nMATCH g2 .H......\nMATCH g2 .H......\nEDGE 9 1\nEND\n"
+            f".dut 40 17 0\n.expander 0 0x40\nWAIT 117\nLOOP {strobes}\nEDGE 8 H 1\nENDLOOP\nEND\n")
+
+
+def test_timeout_record_with_its_slot_before_the_next_examination():
+    # The first record has the slot of 257, one tick before the second
+    # examination, so the second one is queued and takes 261.
+    result = simulate_text(lost_case(140))
+    assert [record.time for record in result.fails][-2:] == [TIMEOUT_FLAG | 100, TIMEOUT_FLAG | 250]
+    assert result.logger.slots[-2:] == [257, 261]
+    assert not result.logger.overflow
+
+
+def test_timeout_record_lost_behind_its_own_expander():
+    # With strobes up to 262 the first record is still queued at the
+    # examination of 258. The second is lost and stops logging at 261, so
+    # the strobe record of 262 and the first record, in the slot of 263,
+    # are dropped as well.
+    result = simulate_text(lost_case(146))
+    times = [record.time for record in result.fails]
+    assert times == list(range(117, 262))
+    assert (result.logger.overflow, result.logger.dropped) == (True, 3)
+    assert result.logger.counts[8] == 146
+
+
 # MINIMUM OF R
 
 def fu3_case(delay, strobe_offset=0):
@@ -250,24 +291,24 @@ def fu3_case(delay, strobe_offset=0):
 
 
 def test_fu3_vector_at_the_minimum():
-    result = simulate_text(fu3_case(181))
-    assert len(result.runs[5].events) == 64 and result.runs[5].events[0].time == 281
+    result = simulate_text(fu3_case(201))
+    assert len(result.runs[5].events) == 64 and result.runs[5].events[0].time == 301
 
 
 def test_fu3_vector_one_below_the_minimum():
-    error = assembly_error(fu3_case(180))
+    error = assembly_error(fu3_case(200))
     assert error.line == 6
-    assert "at least 181 ticks, not 180" in str(error) and "group 3" in str(error)
+    assert "at least 201 ticks, not 200" in str(error) and "group 3" in str(error)
 
 
 def test_fu3_strobes_four_ticks_later():
-    simulate_text(fu3_case(177, 4))
-    assert "at least 177" in str(assembly_error(fu3_case(176, 4)))
+    simulate_text(fu3_case(197, 4))
+    assert "at least 197" in str(assembly_error(fu3_case(196, 4)))
 
 
 def test_model_refuses_what_the_assembler_refuses():
-    image = assemble(fu3_case(180), "unit.pms", check_delay=False)
-    with pytest.raises(ModelError, match="at least 181"):
+    image = assemble(fu3_case(200), "unit.pms", check_delay=False)
+    with pytest.raises(ModelError, match="at least 201"):
         simulate(image)
 
 
@@ -290,10 +331,10 @@ def test_burst_at_a_later_resume_point():
 
 
 def test_burst_between_resume_points():
-    # 61 ticks after the resume at 340 the burst is in time, 60 ticks after it is not.
-    simulate_text(burst_case(120, 401))
+    # 81 ticks after the resume at 340 the burst is in time, 80 ticks after it is not.
+    simulate_text(burst_case(120, 421))
     simulate_text(burst_case(120, 2000))
-    error = assembly_error(burst_case(120, 400))
+    error = assembly_error(burst_case(120, 420))
     assert "after compare 1" in str(error) and "at least 121 ticks" in str(error)
 
 
@@ -305,12 +346,13 @@ def test_burst_on_every_resume_point_at_the_minimum():
 
 def test_resume_without_events_needs_only_the_register_minimum():
     simulate_text(".match_delay 64\n.expander 0 0\nMATCH g0 M.......\nWAIT 100\nEDGE 1 1\nEND\n")
-    assert "at least 72" in str(assembly_error(".match_delay 64\n.expander 0 0\nMATCH g0 M.......\nEDGE 1 1\nEND\n"))
+    assert "at least 92" in str(assembly_error(".match_delay 64\n.expander 0 0\nMATCH g0 M.......\nEDGE 1 1\nEND\n"))
 
 
 def test_window_need_single_event_is_the_round_trip():
     assert window_need(1000, 64, [(1000, 0, 0, 0)]) == (MATCH_ROUND_TRIP, 1000)
-    assert window_need(1000, 64, [(1010, 0, 0, 0)])[0] == 64
+    assert window_need(1000, 64, [(1010, 0, 0, 0)])[0] == MATCH_ROUND_TRIP - 10
+    assert window_need(1000, 64, [(1030, 0, 0, 0)])[0] == 64
 
 
 def test_window_search_stops_once_the_backlog_clears():
@@ -334,13 +376,13 @@ def test_every_retry_of_a_long_limit_is_checked_quickly():
 
 
 def test_resume_holds_back_groups_it_does_not_write():
-    # The 40 drives of expander 1 at 205 wait until expander 5 has written its
+    # The 40 drives of expander 1 at 225 wait until expander 5 has written its
     # eight events in group 2 and ended, then leave at cycles 8 to 86.
-    text = (".match_delay 100\n.expander 5 0\nWAIT 100\nMATCH g2 H.......\nVEC g2 00000000\nEND\n.dut 0 16 1\n"
+    text = (".match_delay 120\n.expander 5 0\nWAIT 100\nMATCH g2 H.......\nVEC g2 00000000\nEND\n.dut 0 16 1\n"
             ".expander 1 0x40\nWAIT {}\n" + "VEC g0 11111111 hold\n" * 5 + "END\n")
-    error = assembly_error(text.format(205))
-    assert "at least 187 ticks" in str(error) and "group 0" in str(error)
-    simulate_text(text.format(350))
+    error = assembly_error(text.format(225))
+    assert "at least 207 ticks" in str(error) and "group 0" in str(error)
+    simulate_text(text.format(370))
 
 
 # LONG POLLS
@@ -378,15 +420,19 @@ def test_two_resumes_in_one_group():
     text = (".match_delay {}\n.expander 5 0\nWAIT 100\nMATCH g2 H.......\nVEC g0 00000000\nWAIT 50\n"
             "VEC g0 11111111\nEND\n.expander 6 0x40\nWAIT 140\nMATCH g2 H.......\nVEC g0 11111111 hold\n"
             "VEC g0 00000000\nEND\n.dut 0 16 1\n")
-    error = assembly_error(text.format(125))
-    assert error.line == 11 and "at least 126 ticks" in str(error)
-    simulate_text(text.format(126))
+    error = assembly_error(text.format(145))
+    assert error.line == 11 and "at least 146 ticks" in str(error)
+    simulate_text(text.format(146))
 
 
 def test_abort_refuses_a_record_placed_after_it():
-    # Expander 4's record of compare 299 is pushed past the abort at 300 by
-    # the strobe records of 299 and 300.
-    extra = (".expander 4 0x40\nWAIT 299\nMATCH g3 H.......\nEND\n"
-             ".expander 0 0x80\nWAIT 299\nEDGE 8 H 1\nEDGE 8 H\nEND\n")
-    with pytest.raises(ModelError, match="lands after the match timeout"):
-        simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=extra))
+    # Expander 2's timed-out compare at 300 answers with the slot of 308 in
+    # the buffer. Expander 4's record of compare 290, examined at 292, lands
+    # at 295 and is kept, and its record of compare 299, examined at 308,
+    # lands at 311 and is refused.
+    extra = ".expander 4 0x40\nWAIT {}\nMATCH g3 H.......\nEND\n"
+    result = simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=extra.format(290)))
+    assert [(record.time, record.mask & 0xF) for record in result.fails] == [(TIMEOUT_FLAG | 290, 4)]
+    assert result.logger.slots == [295]
+    with pytest.raises(ModelError, match="lands at 311, after 308"):
+        simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=extra.format(299)))
