@@ -380,10 +380,15 @@ expected files.
        ``match_timeout``), ``conflicts
        PIN COUNT`` for each pin with a nonzero count, ``error_addr``,
        ``error_expander``, ``fail_count PIN COUNT``, ``fail_overflow``,
-       ``fail_dropped``
+       ``fail_dropped``, and ``last_compare`` for a case with a ``MATCH``
 
 The testbench writes ``observed_edges.txt``, ``observed_fails.txt`` and
 ``observed_status.txt`` in the formats of the matching expected files.
+``last_compare`` is the tick of the run's last match compare, the highest
+``S_j`` of any expander. The testbench reads it for the bound on done
+(Interface, Run states) and checks it against the compares that it sees,
+so ``observed_status.txt`` has no such line and the comparison leaves the
+key out.
 
 The pin level seen by a strobe at ``t`` is the drive data while drive enable
 was set after the events of ticks before ``t``, and otherwise the DUT's level

@@ -160,6 +160,10 @@ writes them as follows, and ``compare`` expects the testbench to do the same.
 * After a fail buffer overflow, two more lines give ``fail_overflow 1`` and
   ``fail_dropped`` with the dropped count. Without an overflow they are
   absent.
+* ``last_compare`` appears only in a case that executes a ``MATCH``. It is
+  the highest compare tick of the schedule (Match loops), the tick of the
+  matching compare or of compare ``MLIMIT``, also when the misses before it
+  were skipped.
 * ``regs.txt`` writes every ``START_ADDR`` and ``PRIORITY`` register and does
   not contain the arm. A case with match loops writes ``MATCH_DELAY`` first
   (Pattern assembler, Register writes).

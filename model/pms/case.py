@@ -96,7 +96,7 @@ def parse_status(tokens):
         if not 0 <= pin < 32:
             raise ValueError("pin out of range")
         return (key, pin), int(tokens[2], 16)
-    if key in ("error_addr", "error_expander", "fail_overflow", "fail_dropped"):
+    if key in ("error_addr", "error_expander", "fail_overflow", "fail_dropped", "last_compare"):
         if len(tokens) != 2:
             raise ValueError(f"expected {key} VALUE")
         return (key,), int(tokens[1], 16)
@@ -127,12 +127,18 @@ def first_difference(expected, observed, what):
 
 
 def status_order(key):
-    names = ("abort", "conflicts", "error_addr", "error_expander", "fail_count", "fail_overflow", "fail_dropped")
+    names = ("abort", "conflicts", "error_addr", "error_expander", "fail_count", "fail_overflow", "fail_dropped",
+             "last_compare")
     return names.index(key[0]), key[1:]
 
 
+# The testbench reads the tick of the last compare for its bound on done and
+# checks it there, so it writes no observed line for it.
+TESTBENCH_KEYS = {("last_compare",)}
+
+
 def compare_status(expected, observed):
-    for key in sorted(set(expected) | set(observed), key=status_order):
+    for key in sorted((set(expected) - TESTBENCH_KEYS) | set(observed), key=status_order):
         want = expected.get(key)
         seen = observed.get(key)
         if want is None or seen is None or want[0] != seen[0]:
@@ -164,7 +170,7 @@ def compare(outdir):
         compare_status(expected_status, observed_status),
     ]
     differences = [text for text in differences if text]
-    counts = (len(expected_edges), len(expected_fails), len(expected_status))
+    counts = (len(expected_edges), len(expected_fails), len(set(expected_status) - TESTBENCH_KEYS))
     return differences, counts
 
 

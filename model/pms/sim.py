@@ -45,6 +45,10 @@ class CaseResult:
     def fails(self):
         return self.logger.records
 
+    @property
+    def last_compare(self):
+        return max((outcome.compare.tick for run in self.runs for outcome in run.matches), default=None)
+
     def status_lines(self):
         lines = [f"abort {self.abort}"]
         lines += [f"conflicts {pin:x} {count:x}" for pin, count in enumerate(self.conflicts) if count]
@@ -55,6 +59,8 @@ class CaseResult:
         if self.logger.overflow:
             lines.append("fail_overflow 1")
             lines.append(f"fail_dropped {self.logger.dropped:x}")
+        if self.last_compare is not None:
+            lines.append(f"last_compare {self.last_compare:x}")
         return lines
 
     def summary(self):

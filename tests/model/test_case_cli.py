@@ -136,7 +136,7 @@ def test_match_timeout_case_files(tmp_path):
     assert completed.returncode == 0, completed.stderr
     assert lines(tmp_path / "out" / "regs.txt")[0] == ["028", "00000064"]
     assert sorted(map(tuple, lines(tmp_path / "out" / "expect_status.txt"))) == [
-        ("abort", "match_timeout"), ("error_addr", "2"), ("error_expander", "2")]
+        ("abort", "match_timeout"), ("error_addr", "2"), ("error_expander", "2"), ("last_compare", "c8")]
     assert lines(tmp_path / "out" / "expect_edges.txt") == lines(tmp_path / "out" / "expect_fails.txt") == []
     assert dict(lines(tmp_path / "out" / "run.txt"))["ticks"] == "317"
     dumped = cli("dump", str(tmp_path / "poll"))

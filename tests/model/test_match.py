@@ -130,7 +130,7 @@ def test_match_on_first_compare():
     result = simulate_text(poll(5, dut=".dut 40 17 1\n"))
     assert timeline(result.runs[2]) == [(200, 9, "D1")]
     assert result.fails == [] and result.logger.counts == [0] * 32
-    assert status(result) == ["abort none"]
+    assert status(result) == ["abort none", "last_compare 64"]
     outcome, = result.runs[2].matches
     assert (outcome.hit, outcome.compare.tick) == (0, 100)
 
@@ -139,7 +139,7 @@ def test_match_after_retries():
     result = simulate_text(poll(5, dut=".dut 40 17 0\n.dut 299 17 1\n"))
     assert timeline(result.runs[2]) == [(400, 9, "D1")]
     assert result.runs[2].matches[0].hit == 2
-    assert result.fails == [] and status(result) == ["abort none"]
+    assert result.fails == [] and status(result) == ["abort none", "last_compare 12c"]
 
 
 def test_level_set_at_the_compare_tick_is_seen_one_tick_later():
@@ -152,7 +152,7 @@ def test_never_with_timeout_record():
     assert timeline(result.runs[2]) == [(400, 9, "D1")]
     mask = 2 | (2 << 4) | (0b10 << 6)
     assert records(result) == [(TIMEOUT_FLAG | 300, mask, 1 << 20, 1 << 17)]
-    assert status(result) == ["abort none"]
+    assert status(result) == ["abort none", "last_compare 12c"]
     assert result.logger.counts == [0] * 32
 
 
@@ -160,7 +160,7 @@ def test_never_with_abort():
     result = simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=".expander 0 0x40\nEDGE 3 1 250\nEDGE 3 Z\nEND\n"))
     assert result.abort == "match_timeout"
     assert (result.error_addr, result.error_expander) == (2, 2)
-    assert status(result) == ["abort match_timeout", "error_addr 2", "error_expander 2"]
+    assert status(result) == ["abort match_timeout", "error_addr 2", "error_expander 2", "last_compare 12c"]
     assert result.edges == [(0, 3, 1, 1), (250, 3, 0, 1)]
     assert result.fails == []
     assert result.ticks == 300 + 100 + 17

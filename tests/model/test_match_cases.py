@@ -106,7 +106,7 @@ def test_one_below_minimum_refused(tmp_path, name):
 # OUTCOMES
 
 def test_first_compare_with_clock_through(built):
-    assert status(built, "dr05_match_clock") == ["abort none"]
+    assert status(built, "dr05_match_clock") == ["abort none", "last_compare 3e8"]
     assert pin_edges(built, "dr05_match_clock", 16) == [(0, 16, 1, 1), (1112, 16, 1, 0), (1122, 16, 0, 0)]
     assert len(pin_edges(built, "dr05_match_clock", 22)) == 201
     assert fails(built, "dr05_match_clock") == []
@@ -115,20 +115,20 @@ def test_first_compare_with_clock_through(built):
 def test_retries(built):
     assert pin_edges(built, "match_retries", 16) == [(648, 16, 1, 1), (872, 16, 1, 0), (882, 16, 0, 0)]
     assert fails(built, "match_retries") == []
-    assert status(built, "match_retries") == ["abort none"]
+    assert status(built, "match_retries") == ["abort none", "last_compare 2f8"]
 
 
 def test_failing_compares_not_logged(built):
     records = fails(built, "fu1_failing_compares")
     assert [(time, mask) for time, mask, _, _ in records] == [(1000, 1 << 20), (1112, 1 << 20)]
     assert all(low >> 20 & 1 and not high >> 20 & 1 for _, _, high, low in records)
-    assert status(built, "fu1_failing_compares") == ["abort none", "fail_count 14 2"]
+    assert status(built, "fu1_failing_compares") == ["abort none", "fail_count 14 2", "last_compare 4c8"]
     assert pin_edges(built, "fu1_failing_compares", 21) == [(1336, 21, 1, 1), (1346, 21, 0, 1)]
 
 
 def test_long_poll_leaves_fail_buffer(built):
     assert [(time, mask) for time, mask, _, _ in fails(built, "fu1_long_poll")] == [(57800, 1 << 21)]
-    assert status(built, "fu1_long_poll") == ["abort none", "fail_count 15 1"]
+    assert status(built, "fu1_long_poll") == ["abort none", "fail_count 15 1", "last_compare e144"]
     assert pin_edges(built, "fu1_long_poll", 16) == [(57780, 16, 1, 1), (57800, 16, 0, 1)]
 
 
@@ -146,11 +146,12 @@ def test_timeout_record_slots(built):
         assert high & 1 and low >> 20 & 1
     assert pin_edges(built, "fu2_timeout_record", 16) == [(548, 16, 1, 1), (558, 16, 0, 1)]
     assert pin_edges(built, "fu2_timeout_record", 1) == [(548, 1, 1, 1), (558, 1, 0, 1)]
-    assert status(built, "fu2_timeout_record") == ["abort none", "fail_count 3 3"]
+    assert status(built, "fu2_timeout_record") == ["abort none", "fail_count 3 3", "last_compare 1b4"]
 
 
 def test_timeout_abort(built):
-    assert status(built, "fu2_timeout_abort") == ["abort match_timeout", "error_addr 2", "error_expander 4"]
+    assert status(built, "fu2_timeout_abort") == ["abort match_timeout", "error_addr 2", "error_expander 4",
+                                             "last_compare 144"]
     assert sorted(edges(built, "fu2_timeout_abort")) == [(0, 3, 1, 1), (274, 9, 1, 1), (284, 9, 0, 1),
                                                          (300, 3, 0, 1)]
     assert fails(built, "fu2_timeout_abort") == []
@@ -202,7 +203,7 @@ def test_full_rate_around_polls(built):
     assert [(time, mask) for time, mask, _, _ in fails(built, "match_full_rate")] == [
         (TIMEOUT_FLAG | 6499, timeout_mask(11, 3, 1 << 7)),
     ]
-    assert status(built, "match_full_rate") == ["abort none"]
+    assert status(built, "match_full_rate") == ["abort none", "last_compare 1963"]
     assert dict(lines(output(built, "match_full_rate") / "run.txt"))["stall"] == "11"
 
 
@@ -213,3 +214,11 @@ def test_wait_for_disruptions(built):
     for pin in (0, 8, 16, 24):
         assert pin_edges(built, "match_wait_disrupt", pin) == [(0, pin, 1, 1), (4692, pin, 0, 1)]
     assert dict(lines(output(built, "match_wait_disrupt") / "run.txt"))["ticks"] == "4710"
+
+
+@pytest.mark.parametrize("name, tick", [
+    ("fu3_vector32", 200), ("fu3_burst", 200), ("fu3_later_compare", 518), ("sr3_match_ready", 112),
+    ("match_all_waiting", 424), ("match_wait_disrupt", 4580),
+])
+def test_last_compare(built, name, tick):
+    assert f"last_compare {tick:x}" in status(built, name)
