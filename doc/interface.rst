@@ -63,6 +63,102 @@ written ahead of the trigger or the FIFOs run ahead of pin time:
 A last event that reaches its FIFO later than that moves done to at most
 300 ns after the core side has seen its 64 quiet cycles (711 ns).
 
+With match loops the core side cannot finish before the run's last compare
+has been answered, because the waiting expander holds its ``MATCH`` word
+until the result is in (Protocol expander, Match wait). Let ``S`` be the tick
+of the last compare, the highest ``S_j`` of any expander, and ``E_S`` the
+edge ``k + 24 + S`` at which the input I/O registers take its comparator
+levels. The bound holds when the following are true:
+
+* every expander whose last compare is at ``S`` goes on with at most eight
+  words up to and including its ``END``;
+* at most eight events are written after the result, at most four of them
+  to one group;
+* every other event of the run is in its per-pin FIFO when the result
+  returns, which is the case when no other expander has an event at or after
+  ``S + R`` and the groups run below full rate around ``S``.
+
+Then:
+
+* ``STATUS`` reads done, and ``led[0]`` falls, no later than 300 ns after
+  ``E`` or 1.43 us after ``E_S``, whichever is later.
+* Done is never reported before 735 ns after ``E_S``. The answer leaves the
+  match unit 24 ns after ``E_S``, and the expander's resume restarts the 64
+  quiet cycles of the core side.
+
+The worst path runs from the answer to the last holding register write of
+the resume and then through the quiet count. A synchronizer is taken to
+catch a change one cycle late at its first stage (Clock crossings, Bounds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Taken from
+     - Cycles
+     - After ``E_S``
+   * - answer toggle at ``E_S + 3``
+     - Pin path, Match unit
+     - 3 pin
+     - 24 ns
+   * - answer synchronizer, change detect and the decoder's match flag
+     - Protocol expander, Match wait
+     - 4 core
+     - 68 ns
+   * - ``MATCH`` word taken, then the first word after it
+     - Protocol expander, Pipeline
+     - 2 core
+     - 91 ns
+   * - command register to the tree FIFO write of the first event
+     - Later release, Round trip
+     - 12 core
+     - 224 ns
+   * - seven more words or events, one per core cycle
+     - Protocol expander, Pipeline
+     - 7 core
+     - 302 ns
+   * - ``done`` one edge after the last write, ``g_time`` at all ones three
+       edges later, taken by the tree FIFO at the next edge
+     - Protocol expander, Guarantee
+     - 5 core
+     - 357 ns
+   * - that guarantee at the root, which is also when the fourth event of one
+       group leaves it
+     - Merge tree, Cycle behaviour
+     - 9 core
+     - 457 ns
+   * - root to per-pin FIFO, the holding register written at the sixth edge
+       after ``W`` has passed
+     - Later release, Round trip
+     - 7 core
+     - 535 ns
+   * - group ``active`` low and run control's input register
+     - Pin path, Drained
+     - 3 core
+     - 568 ns
+   * - 64 quiet cycles, then the finished flag
+     - Run states
+     - 65 core
+     - 1,291 ns
+   * - finished through the ``pin_clk`` synchronizer, then ``pin_done``
+     -
+     - 4 pin
+     - 1,323 ns
+   * - ``pin_done`` through the ``ctl_clk`` synchronizer, the run state and
+       ``led[0]``
+     - Status outputs
+     - 5 ctl
+     - 1,423 ns
+
+The drained flags and the fail logger give the other bound, 300 ns after
+``E``, as above, so done is reported at the later of the two. A compare that
+times out with bit 25 at 0 queues a match-timeout record, which takes the
+slot of ``S`` or of the first later tick without a failing strobe (Data
+formats, Fail record). The record is readable at most 120 ns after the edge
+of that tick (Fail buffer). The tick is ``S`` itself, or the tick after a
+failing strobe of the run, so the record is readable within both bounds and
+``FAIL_STATUS`` and the fail buffer include it once ``STATUS`` reads done.
+
 Arm to ready
 ~~~~~~~~~~~~
 
