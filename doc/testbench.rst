@@ -14,9 +14,9 @@ design:
   behind it is in reset;
 * the RAM level of every tree input FIFO, which is checked never to take a
   write at 512 entries;
-* ``run_state``, ``pin_ready``, ``pin_running``, ``ctl_por_rst`` and each
-  formatter's ``fire``, against which the LEDs, ``trig_out`` and the done
-  bound are checked;
+* ``run_state``, ``pin_ready``, ``pin_running``, ``ctl_por_rst``, each
+  formatter's ``fire`` and the match unit's ``match_answer``, against which
+  the LEDs, ``trig_out`` and the bounds on done are checked;
 * the ring pops and the tree outputs, which only the rate figures count.
 
 Every check but those on the clock and the resets is left out when
@@ -423,9 +423,18 @@ of Interface, Run states and Status outputs: ``led[0]`` falls at most 300 ns
 after the output edge of the last event that a formatter applied, and never
 before it, ``trig_out[0]`` rises and ``trig_out[1]`` falls exactly three
 edges after edge ``k``, and both ``led`` and ``trig_out`` register their
-sources one cycle later on every cycle of the run. The last-event time and
-the per-cycle checks read names inside ``pms_top`` and are left out when
-``TB_NETLIST`` is defined.
+sources one cycle later on every cycle of the run.
+
+In a case with a ``MATCH`` the testbench reads ``last_compare`` (``S``) from
+``expect_status.txt`` and takes the time of edge ``k + 24 + S``. The match
+unit's last answer toggle must change at edge ``k + 27 + S``, so that the
+model's tick belongs to a compare that the RTL made. ``led[0]`` must then
+fall no earlier than 735 ns after edge ``k + 24 + S`` and no later than
+the later of 300 ns after the last event and 1.43 us after that edge. The
+bound is checked whether or not the case meets the conditions of Run states,
+so a case outside them fails and is looked at. The last-event and compare
+times and the per-cycle checks read names inside ``pms_top`` and are left
+out when ``TB_NETLIST`` is defined.
 
 For a reference loss the reference is stopped while at least one drive enable
 is set, and the time from the loss to the last drive enable falling must be
@@ -816,8 +825,9 @@ synthesis):
   highest FIFO level in the log
 * the check that the host command port stays quiet while its domain is in
   reset, which only the reset cases need
-* the ``led[0]`` bound of 300 ns after the last applied event, and the check
-  that ``led`` and ``trig_out`` follow their sources by one cycle
+* the bounds on ``led[0]`` after the last applied event and the last
+  compare, and the check that ``led`` and ``trig_out`` follow their sources
+  by one cycle
 * the rate figures, which only ``make rate`` prints
 
 The netlist carries no delays. Setup and hold are left to the timing

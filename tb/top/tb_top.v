@@ -621,6 +621,7 @@ module tb_top;
 
     integer     expect_fail_count;
     reg [143:0] expect_fail [0:MAX_FAILS-1];
+    integer     last_compare;               // tick of the run's last match compare, -1 without one
 
     task open_case_file;
         input [8*32-1:0] name;
@@ -718,8 +719,29 @@ module tb_top;
                 end
                 $fclose(file);
             end
+            // Only the last compare is taken here, and the other keys are
+            // compared after the run. The file is read word by word, because
+            // no value of another key reads as a key.
+            last_compare = -1;
+            open_case_file("expect_status.txt");
+            if (file != 0) begin
+                while (!$feof(file)) begin
+                    scan = $fscanf(file, "%s", scan_key);
+                    if (scan == 1 && scan_key == "last_compare") begin
+                        scan = $fscanf(file, "%h", scan_a);
+                        if (scan == 1)
+                            last_compare = scan_a;
+                        else
+                            fail("unreadable last_compare in expect_status.txt");
+                    end
+                end
+                $fclose(file);
+            end
+
             $display("case %0s: ticks %0d, trigger %0d ns, %0d register writes, %0d DUT changes, %0d expected fail records",
                      case_dir, run_ticks, trigger_ns, regs_count, dut_count, expect_fail_count);
+            if (last_compare >= 0)
+                $display("case: last match compare at tick %0d", last_compare);
         end
     endtask
 
@@ -1526,11 +1548,17 @@ module tb_top;
     // trig_out = {ready, running} and led = {aborted, running}. The rise of
     // trig_out[0] and the fall of trig_out[1] come exactly three grid edges
     // after edge k. Done must reach led[0] within DONE_BOUND_NS of the edge
-    // at which the run's last event reaches the pin registers, and the
-    // results of a run that was not aborted are read only once it is done.
-    localparam TRIG_OUT_DELAY = 3;
-    localparam DONE_BOUND_NS  = 300.0;
-    localparam LED_DELAY_NS   = 120.0;      // run state to led, through the ctl synchronizers
+    // at which the run's last event reaches the pin registers. With match
+    // loops it may instead wait for the last compare, and then it must come
+    // between COMPARE_EARLIEST_NS and COMPARE_BOUND_NS after the edge
+    // k + 24 + S of that compare. The results of a run that was not aborted
+    // are read only once it is done.
+    localparam TRIG_OUT_DELAY      = 3;
+    localparam DONE_BOUND_NS       = 300.0;
+    localparam COMPARE_BOUND_NS    = 1430.0;
+    localparam COMPARE_EARLIEST_NS = 735.0;
+    localparam ANSWER_DELAY        = 3;     // edges from k + 24 + S to the answer toggle
+    localparam LED_DELAY_NS        = 120.0; // run state to led, through the ctl synchronizers
 
     realtime   led_run_rise;
     realtime   led_run_fall;
@@ -1541,6 +1569,11 @@ module tb_top;
     reg [63:0] trig_ready_fall_grid;
     realtime   last_event_time;             // output register edge of the last event
     reg [63:0] last_event_grid;
+    realtime   compare_edge_time;           // edge k + 24 + S of the last compare
+    reg [63:0] compare_start_grid;          // edge k of the run that compare_edge_time belongs to
+    reg [63:0] answer_grid;                 // edge of the match unit's last answer toggle
+    reg [11:0] answer_last;
+    realtime   done_bound;
 
     initial begin
         led_run_rise = 0.0;
@@ -1552,6 +1585,10 @@ module tb_top;
         trig_ready_fall_grid = 0;
         last_event_time = 0.0;
         last_event_grid = 0;
+        compare_edge_time = 0.0;
+        compare_start_grid = 0;
+        answer_grid = 0;
+        answer_last = 12'd0;
     end
 
     always @(posedge led[0]) led_run_rise = $realtime;
@@ -1587,6 +1624,20 @@ module tb_top;
             end
         end
     endgenerate
+
+    // The answer toggle of a compare at S changes at edge k + 24 + S + 3,
+    // which ties the model's last compare to one that the match unit made.
+    always @(negedge dut.pin_clk) begin
+        if (run_started && last_compare >= 0 &&
+            grid_at($realtime + 4.0) == start_grid + START_LATENCY + last_compare) begin
+            compare_edge_time = $realtime + 4.0;
+            compare_start_grid = start_grid;
+        end
+        if (dut.match_answer !== answer_last) begin
+            answer_grid = grid_at($realtime - 4.0);
+            answer_last = dut.match_answer;
+        end
+    end
 
     reg [1:0] led_expected;
     reg [1:0] trig_expected;
@@ -1647,12 +1698,27 @@ module tb_top;
                 $display("done: led[0] fell %0.1f ns after the last event at tick %0d, trig_out[0] %0.1f ns after led[0]",
                          led_run_fall - last_event_time, pattern_tick(last_event_grid),
                          trig_run_fall - led_run_fall);
+                done_bound = last_event_time + DONE_BOUND_NS;
+                if (last_compare >= 0) begin
+                    $display("done: led[0] fell %0.1f ns after the edge of the last compare at tick %0d, answered at tick %0d",
+                             led_run_fall - compare_edge_time, last_compare,
+                             pattern_tick(answer_grid) - ANSWER_DELAY);
+                    if (pattern_tick(answer_grid) - ANSWER_DELAY != last_compare)
+                        fail("the match unit's last answer is not for the model's last compare");
+                    if (compare_start_grid != start_grid)
+                        fail("the edge of the last compare was not seen");
+                    else if (led_run_fall < compare_edge_time + COMPARE_EARLIEST_NS)
+                        fail("done before the last compare's result could have returned");
+                    if (compare_edge_time + COMPARE_BOUND_NS > done_bound)
+                        done_bound = compare_edge_time + COMPARE_BOUND_NS;
+                end
                 if (last_event_grid <= start_grid)
                     fail("no event applied in a run that ended in done");
                 else if (led_run_fall < last_event_time)
                     fail("done before the last event reached its pin");
-                else if (led_run_fall - last_event_time > DONE_BOUND_NS)
-                    fail("done later than its bound after the last event");
+                else if (led_run_fall > done_bound)
+                    fail(last_compare >= 0 ? "done later than its bounds after the last event and the last compare" :
+                                             "done later than its bound after the last event");
 `endif
                 if (trig_run_fall < led_run_fall - 24.0 || trig_run_fall > led_run_fall + LED_DELAY_NS)
                     fail("trig_out[0] did not fall with the end of the run");
