@@ -68,7 +68,7 @@ has been answered, because the waiting expander holds its ``MATCH`` word
 until the result is in (Protocol expander, Match wait). Let ``S`` be the tick
 of the last compare, the highest ``S_j`` of any expander, and ``E_S`` the
 edge ``k + 24 + S`` at which the input I/O registers take its comparator
-levels. The bound holds when the following are true:
+levels. The bounds below hold when:
 
 * every expander whose last compare is at ``S`` goes on with at most eight
   words up to and including its ``END``;

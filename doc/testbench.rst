@@ -436,6 +436,128 @@ so a case outside them fails and is looked at. The last-event and compare
 times and the per-cycle checks read names inside ``pms_top`` and are left
 out when ``TB_NETLIST`` is defined.
 
+At commit e9407f7 the match cases and the regression's match variants give
+the figures below, all with the trigger at 0 ns. ``E`` is the output edge of
+the last event and ``E_S`` the edge ``k + 24 + S`` of the last compare. In
+every case the match unit's last answer came for the model's tick.
+
+.. list-table:: ``led[0]`` fall at done, RTL of e9407f7
+   :header-rows: 1
+
+   * - Case
+     - ``S``
+     - Last event
+     - After ``E``
+     - After ``E_S``
+     - Result
+   * - ``match_retries``
+     - 760
+     - 882
+     - 317.7 ns
+     - 1,293.7 ns
+     - pass
+   * - ``fu2_timeout_record``
+     - 436
+     - 558
+     - 329.6 ns
+     - 1,305.6 ns
+     - pass
+   * - ``fu1_failing_compares``
+     - 1,224
+     - 1,346
+     - 325.4 ns
+     - 1,301.4 ns
+     - pass
+   * - ``sr3_match_ready``
+     - 112
+     - 234
+     - 321.7 ns
+     - 1,297.7 ns
+     - pass
+   * - ``match_wait_disrupt``
+     - 4,580
+     - 4,692
+     - 415.3 ns
+     - 1,311.3 ns
+     - pass
+   * - ``match_wait_disrupt`` after a core, pin, sram or ctl reset, an
+       abort or a reference loss, and the rerun
+     - 4,580
+     - 4,692
+     - 406.1 to 406.5 ns
+     - 1,302.1 to 1,302.5 ns
+     - pass
+   * - ``match_all_waiting``
+     - 424
+     - 556
+     - 244.3 ns
+     - 1,300.3 ns
+     - pass
+   * - ``fu1_long_poll``
+     - 57,668
+     - 57,800
+     - 271.0 ns
+     - 1,327.0 ns
+     - pass
+   * - ``dr05_match_clock``
+     - 1,000
+     - 1,400
+     - 233.0 ns
+     - 3,433.0 ns
+     - pass
+   * - ``fu3_burst``
+     - 200
+     - 503
+     - 109.9 ns
+     - 2,533.9 ns
+     - pass
+   * - ``fu3_vector32``
+     - 200
+     - 525
+     - 93.9 ns
+     - 2,693.9 ns
+     - pass
+   * - ``fu3_later_compare``
+     - 518
+     - 777
+     - 97.5 ns
+     - 2,169.5 ns
+     - pass
+   * - ``match_full_rate``, also with ``--stall`` and ``--drift --stall``
+     - 6,499
+     - 7,859
+     - 356.0 ns
+     - 11,236 ns
+     - fail
+   * - ``fu2_timeout_abort``
+     - 324
+     -
+     -
+     -
+     -
+     - pass, aborted as expected
+
+With an ``rx_clk`` reset ``match_wait_disrupt`` runs on and gives the
+figures of its plain run. ``smoke`` and its five-trigger sweep (241.9 ns in
+every run) and the three serial cases (93.9 to 94.0 ns) have no ``MATCH``
+and still pass the 300 ns bound.
+
+``match_full_rate`` is outside the conditions of both bounds. Its groups run
+at full rate after the last resume, so the last event is not written 1 us
+ahead. With a probe on the per-pin FIFO writes, run on a copy of the
+testbench of e9407f7 and not kept, the last write came 475.6 ns before
+``E``, the core side's finished flag 744.4 ns after that write and
+``led[0]`` 87.1 ns after the flag. That is inside the rule for a late last
+event in Interface, Run states, but the testbench has no check for that rule
+and fails the case on the two bounds it does check.
+
+Three runs showed that the new checks fail. On ``match_retries``, a copy of
+the testbench with the compare bound at 1,200 ns reported done later than
+its bounds, one with the earliest done at 1,400 ns reported done before the
+result could have returned, and the testbench of e9407f7 on a built case
+with ``last_compare`` edited from 2f8 to 2f7 reported that the last answer
+was not for the model's last compare.
+
 For a reference loss the reference is stopped while at least one drive enable
 is set, and the time from the loss to the last drive enable falling must be
 within the specification's 1 us. The loss is timed from the last edge for a
