@@ -540,7 +540,9 @@ every case the match unit's last answer came for the model's tick.
 With an ``rx_clk`` reset ``match_wait_disrupt`` runs on and gives the
 figures of its plain run. ``smoke`` and its five-trigger sweep (241.9 ns in
 every run) and the three serial cases (93.9 to 94.0 ns) have no ``MATCH``
-and still pass the 300 ns bound.
+and still pass the 300 ns bound. The other eleven cases that end in done
+give 93.3 to 191.4 ns after ``E``, and ``dr07_parity`` and ``program_error``
+abort as expected.
 
 ``match_full_rate`` is outside the conditions of both bounds. Its groups run
 at full rate after the last resume, so the last event is not written 1 us
