@@ -150,8 +150,9 @@ catch a change one cycle late at its first stage (Clock crossings, Bounds).
      - 5 ctl
      - 1,423 ns
 
-The drained flags and the fail logger give the other bound, 300 ns after
-``E``, as above, so done is reported at the later of the two. A compare that
+The sum of 1,423 ns is rounded up to the 1.43 us of the bound. The drained
+flags and the fail logger give the other bound, 300 ns after ``E``, as
+above, so done is reported at the later of the two. A compare that
 times out with bit 25 at 0 queues a match-timeout record, which takes the
 slot of ``S`` or of the first later tick without a failing strobe (Data
 formats, Fail record). The record is readable at most 120 ns after the edge
