@@ -1548,15 +1548,20 @@ module tb_top;
     // trig_out = {ready, running} and led = {aborted, running}. The rise of
     // trig_out[0] and the fall of trig_out[1] come exactly three grid edges
     // after edge k. Done must reach led[0] within DONE_BOUND_NS of the edge
-    // at which the run's last event reaches the pin registers. With match
-    // loops it may instead wait for the last compare, and then it must come
-    // between COMPARE_EARLIEST_NS and COMPARE_BOUND_NS after the edge
-    // k + 24 + S of that compare. The results of a run that was not aborted
-    // are read only once it is done.
+    // at which the run's last event reaches the pin registers. A last event
+    // written into its pin FIFO less than EARLY_WRITE_NS before that edge
+    // moves the bound to DONE_BOUND_NS after the rise of the core side's
+    // finished flag. With match loops it may instead wait for the last
+    // compare, and then it must come between COMPARE_EARLIEST_NS and
+    // COMPARE_BOUND_NS after the edge k + 24 + S of that compare. The results
+    // of a run that was not aborted are read only once it is done.
     localparam TRIG_OUT_DELAY      = 3;
     localparam DONE_BOUND_NS       = 300.0;
+    localparam EARLY_WRITE_NS      = 1000.0;
     localparam COMPARE_BOUND_NS    = 1430.0;
     localparam COMPARE_EARLIEST_NS = 735.0;
+    localparam RESUME_EVENTS       = 8;     // events written after the last result, all groups
+    localparam RESUME_GROUP_EVENTS = 4;     // the same, in one group
     localparam ANSWER_DELAY        = 3;     // edges from k + 24 + S to the answer toggle
     localparam LED_DELAY_NS        = 120.0; // run state to led, through the ctl synchronizers
 
@@ -1573,6 +1578,18 @@ module tb_top;
     reg [63:0] compare_start_grid;          // edge k of the run that compare_edge_time belongs to
     reg [63:0] answer_grid;                 // edge of the match unit's last answer toggle
     reg [11:0] answer_last;
+    realtime   last_event_write;            // pin FIFO write of the last event
+    realtime   last_write;                  // latest pin FIFO write of any event
+    realtime   finished_time;               // rise of the core side's finished flag, 0 before it
+    realtime   core_edge_time;
+    reg        finished_last;
+    integer    resume_events;               // pin FIFO writes after the latest answer toggle
+    integer    resume_group_events [0:3];
+    integer    resume_group_peak;
+    integer    resume_group;
+    integer    write_reports;
+    reg        compare_governs;             // the last compare is followed only by its resume
+    reg        written_early;
     realtime   done_bound;
 
     initial begin
@@ -1589,6 +1606,16 @@ module tb_top;
         compare_start_grid = 0;
         answer_grid = 0;
         answer_last = 12'd0;
+        last_event_write = 0.0;
+        last_write = 0.0;
+        finished_time = 0.0;
+        core_edge_time = 0.0;
+        finished_last = 1'b0;
+        resume_events = 0;
+        for (resume_group = 0; resume_group < 4; resume_group = resume_group + 1)
+            resume_group_events[resume_group] = 0;
+        resume_group_peak = 0;
+        write_reports = 0;
     end
 
     always @(posedge led[0]) led_run_rise = $realtime;
@@ -1612,21 +1639,82 @@ module tb_top;
     // rising edge, and its output register takes it one edge later. The LED
     // and trigger output registers must follow their sources by exactly one
     // cycle of their own clock.
+    //
+    // Every pin FIFO write is timed at the core_clk edge that takes it, and
+    // the time is kept until the formatter fires that entry. The ring is
+    // twice the FIFO depth because the formatter holds four more entries.
+    // Of several events at the last edge, the latest write counts.
     genvar watch_group, watch_pin;
     generate
         for (watch_group = 0; watch_group < 4; watch_group = watch_group + 1) begin : event_watch
             for (watch_pin = 0; watch_pin < 8; watch_pin = watch_pin + 1) begin : pins
-                always @(negedge dut.pin_clk)
+                realtime   write_time [0:1023];
+                integer    writes;
+                integer    fires;
+                reg        write_due;
+                reg [63:0] fire_grid;
+
+                initial begin
+                    writes = 0;
+                    fires = 0;
+                    write_due = 1'b0;
+                end
+
+                always @(negedge dut.core_clk) begin
+                    write_due = dut.groups[watch_group].u_pin_group.lane[watch_pin].write_enable &
+                                ~dut.groups[watch_group].u_pin_group.fifo_write_rst;
+                    if (dut.groups[watch_group].u_pin_group.fifo_write_rst)
+                        writes = 0;
+                end
+
+                always @(posedge dut.core_clk)
+                    if (write_due) begin
+                        write_time[writes % 1024] = $realtime;
+                        last_write = $realtime;
+                        writes = writes + 1;
+                        resume_events = resume_events + 1;
+                        resume_group_events[watch_group] = resume_group_events[watch_group] + 1;
+                        if (resume_group_events[watch_group] > resume_group_peak)
+                            resume_group_peak = resume_group_events[watch_group];
+                        write_due = 1'b0;
+                    end
+
+                always @(negedge dut.pin_clk) begin
+                    if (dut.groups[watch_group].u_pin_group.fifo_read_rst)
+                        fires = 0;
                     if (dut.groups[watch_group].u_pin_group.lane[watch_pin].format.fire) begin
-                        last_event_grid = grid_at($realtime + 4.0) + 1;
+                        fire_grid = grid_at($realtime + 4.0) + 1;
+                        if (fires >= writes && write_reports < 10) begin
+                            write_reports = write_reports + 1;
+                            fail("formatter fired an entry whose pin FIFO write was not seen");
+                        end
+                        if (fire_grid != last_event_grid || write_time[fires % 1024] > last_event_write)
+                            last_event_write = write_time[fires % 1024];
+                        fires = fires + 1;
+                        last_event_grid = fire_grid;
                         last_event_time = $realtime + 12.0;
                     end
+                end
             end
         end
     endgenerate
 
+    // CORE SIDE FINISHED
+    // core_finished is registered one cycle after the 64th quiet cycle. Its
+    // last rise since the arm of the run is kept.
+    always @(posedge dut.core_clk) core_edge_time = $realtime;
+
+    always @(negedge dut.core_clk) begin
+        if (dut.u_run_control.core_arm)
+            finished_time = 0.0;
+        else if (dut.u_run_control.core_finished && !finished_last)
+            finished_time = core_edge_time;
+        finished_last = dut.u_run_control.core_finished;
+    end
+
     // The answer toggle of a compare at S changes at edge k + 24 + S + 3,
     // which ties the model's last compare to one that the match unit made.
+    // The pin FIFO writes are counted again from every toggle.
     always @(negedge dut.pin_clk) begin
         if (run_started && last_compare >= 0 &&
             grid_at($realtime + 4.0) == start_grid + START_LATENCY + last_compare) begin
@@ -1636,6 +1724,10 @@ module tb_top;
         if (dut.match_answer !== answer_last) begin
             answer_grid = grid_at($realtime - 4.0);
             answer_last = dut.match_answer;
+            resume_events = 0;
+            for (resume_group = 0; resume_group < 4; resume_group = resume_group + 1)
+                resume_group_events[resume_group] = 0;
+            resume_group_peak = 0;
         end
     end
 
@@ -1698,27 +1790,47 @@ module tb_top;
                 $display("done: led[0] fell %0.1f ns after the last event at tick %0d, trig_out[0] %0.1f ns after led[0]",
                          led_run_fall - last_event_time, pattern_tick(last_event_grid),
                          trig_run_fall - led_run_fall);
+                $display("done: last event written into its pin FIFO %0.1f ns before its edge, the last write of the run %0.1f ns before it",
+                         last_event_time - last_event_write, last_event_time - last_write);
+                $display("done: core side finished %0.1f ns after the last write of the run, led[0] fell %0.1f ns after finished",
+                         finished_time - last_write, led_run_fall - finished_time);
+
+                // Bound of the run
+                // The compare bound holds only while at most eight events
+                // follow the last result. Any other run takes the bound of
+                // its last pin FIFO write.
+                compare_governs = last_compare >= 0 && resume_events <= RESUME_EVENTS &&
+                                  resume_group_peak <= RESUME_GROUP_EVENTS;
+                written_early = last_event_time - last_event_write >= EARLY_WRITE_NS;
                 done_bound = last_event_time + DONE_BOUND_NS;
+                if (!compare_governs && !written_early) begin
+                    if (finished_time <= last_event_write)
+                        fail("core side not seen finished after the last event's pin FIFO write");
+                    done_bound = finished_time + DONE_BOUND_NS;
+                end
+
                 if (last_compare >= 0) begin
-                    $display("done: led[0] fell %0.1f ns after the edge of the last compare at tick %0d, answered at tick %0d",
+                    $display("done: led[0] fell %0.1f ns after the edge of the last compare at tick %0d, answered at tick %0d, then %0d events written, %0d at most in one group",
                              led_run_fall - compare_edge_time, last_compare,
-                             pattern_tick(answer_grid) - ANSWER_DELAY);
+                             pattern_tick(answer_grid) - ANSWER_DELAY, resume_events, resume_group_peak);
                     if (pattern_tick(answer_grid) - ANSWER_DELAY != last_compare)
                         fail("the match unit's last answer is not for the model's last compare");
                     if (compare_start_grid != start_grid)
                         fail("the edge of the last compare was not seen");
                     else if (led_run_fall < compare_edge_time + COMPARE_EARLIEST_NS)
                         fail("done before the last compare's result could have returned");
-                    if (compare_edge_time + COMPARE_BOUND_NS > done_bound)
+                    if (compare_governs && compare_edge_time + COMPARE_BOUND_NS > done_bound)
                         done_bound = compare_edge_time + COMPARE_BOUND_NS;
                 end
+
                 if (last_event_grid <= start_grid)
                     fail("no event applied in a run that ended in done");
                 else if (led_run_fall < last_event_time)
                     fail("done before the last event reached its pin");
                 else if (led_run_fall > done_bound)
-                    fail(last_compare >= 0 ? "done later than its bounds after the last event and the last compare" :
-                                             "done later than its bound after the last event");
+                    fail(compare_governs ? "done later than its bounds after the last event and the last compare" :
+                         written_early   ? "done later than its bound after the last event" :
+                                           "done later than its bound after the core side finished");
 `endif
                 if (trig_run_fall < led_run_fall - 24.0 || trig_run_fall > led_run_fall + LED_DELAY_NS)
                     fail("trig_out[0] did not fall with the end of the run");
