@@ -50,9 +50,9 @@ counters, ``FAIL_STATUS`` and the fail buffer hold their final values.
 
 The bound on done is taken from edge ``E``, at which the output I/O register
 takes the run's last event (``E = k + 24 + t`` for an event at pattern time
-``t``, Start latency). If the last event was written into its per-pin FIFO at
-least 1 us before ``E``, which is the case whenever the run's events are
-written ahead of the trigger or the FIFOs run ahead of pin time:
+``t``, Start latency). If every event of the run was written into its
+per-pin FIFO at least 1 us before ``E``, which is the case whenever the run's
+events are written ahead of the trigger or the FIFOs run ahead of pin time:
 
 * ``STATUS`` reads done, and ``led[0]`` falls, no later than 300 ns after
   ``E``. The worst case is a failing strobe, whose record needs up to two
@@ -60,8 +60,11 @@ written ahead of the trigger or the FIFOs run ahead of pin time:
   After a drive or a passing strobe it is 90 to 130 ns.
 * Done is never reported before ``E``.
 
-A last event that reaches its FIFO later than that moves done to at most
-300 ns after the core side has seen its 64 quiet cycles (711 ns).
+A run whose last per-pin FIFO write comes later than that, for the last
+event or an earlier one in another group, moves done to at most 300 ns after
+the core side has seen its 64 quiet cycles (711 ns) after that write. The
+300 ns after ``E`` rests on the core side having finished by ``E``, which
+any later write undoes.
 
 With match loops the core side cannot finish before the run's last compare
 has been answered, because the waiting expander holds its ``MATCH`` word

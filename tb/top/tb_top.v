@@ -1801,11 +1801,11 @@ module tb_top;
                 // its last pin FIFO write.
                 compare_governs = last_compare >= 0 && resume_events <= RESUME_EVENTS &&
                                   resume_group_peak <= RESUME_GROUP_EVENTS;
-                written_early = last_event_time - last_event_write >= EARLY_WRITE_NS;
+                written_early = last_event_time - last_write >= EARLY_WRITE_NS;
                 done_bound = last_event_time + DONE_BOUND_NS;
                 if (!compare_governs && !written_early) begin
-                    if (finished_time <= last_event_write)
-                        fail("core side not seen finished after the last event's pin FIFO write");
+                    if (finished_time <= last_write)
+                        fail("core side not seen finished after the run's last pin FIFO write");
                     done_bound = finished_time + DONE_BOUND_NS;
                 end
 
