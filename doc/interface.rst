@@ -84,10 +84,10 @@ levels. The bounds below hold when:
 Then:
 
 * ``STATUS`` reads done, and ``led[0]`` falls, no later than 300 ns after
-  ``E`` or 1.43 us after ``E_S``, whichever is later.
-* Done is never reported before 735 ns after ``E_S``. The answer leaves the
-  match unit 24 ns after ``E_S``, and the expander's resume restarts the 64
-  quiet cycles of the core side.
+  ``E`` or 1.57 us after ``E_S``, whichever is later.
+* Done is never reported before 759 ns after ``E_S``. The answer leaves the
+  match unit at least 48 ns after ``E_S``, and the expander's resume
+  restarts the 64 quiet cycles of the core side.
 
 The worst path runs from the answer to the last holding register write of
 the resume and then through the quiet count. A synchronizer is taken to
@@ -100,68 +100,76 @@ catch a change one cycle late at its first stage (Clock crossings, Bounds).
      - Taken from
      - Cycles
      - After ``E_S``
-   * - answer toggle at ``E_S + 3``
+   * - answer toggle at ``E_S + 6 + (X - S)``, ``X`` the examination of
+       the compare, at most ``S + 15``
      - Pin path, Match unit
-     - 3 pin
-     - 24 ns
+     - 21 pin
+     - 168 ns
    * - answer synchronizer, change detect and the decoder's match flag
      - Protocol expander, Match wait
      - 4 core
-     - 68 ns
+     - 212 ns
    * - ``MATCH`` word taken, then the first word after it
      - Protocol expander, Pipeline
      - 2 core
-     - 91 ns
+     - 235 ns
    * - command register to the tree FIFO write of the first event
      - Later release, Round trip
      - 12 core
-     - 224 ns
+     - 368 ns
    * - seven more words or events, one per core cycle
      - Protocol expander, Pipeline
      - 7 core
-     - 302 ns
+     - 446 ns
    * - ``done`` one edge after the last write, ``g_time`` at all ones three
        edges later, taken by the tree FIFO at the next edge
      - Protocol expander, Guarantee
      - 5 core
-     - 357 ns
+     - 501 ns
    * - that guarantee at the root, which is also when the fourth event of one
        group leaves it
      - Merge tree, Cycle behaviour
      - 9 core
-     - 457 ns
+     - 601 ns
    * - root to per-pin FIFO, the holding register written at the sixth edge
        after ``W`` has passed
      - Later release, Round trip
      - 7 core
-     - 535 ns
+     - 679 ns
    * - group ``active`` low and run control's input register
      - Pin path, Drained
      - 3 core
-     - 568 ns
+     - 712 ns
    * - 64 quiet cycles, then the finished flag
      - Run states
      - 65 core
-     - 1,291 ns
+     - 1,435 ns
    * - finished through the ``pin_clk`` synchronizer, then ``pin_done``
      -
      - 4 pin
-     - 1,323 ns
+     - 1,467 ns
    * - ``pin_done`` through the ``ctl_clk`` synchronizer, the run state and
        ``led[0]``
      - Status outputs
      - 5 ctl
-     - 1,423 ns
+     - 1,567 ns
 
-The sum of 1,423 ns is rounded up to the 1.43 us of the bound. The drained
-flags and the fail logger give the other bound, 300 ns after ``E``, as
-above, so done is reported at the later of the two. A compare that
-times out with bit 25 at 0 queues a match-timeout record, which takes the
-slot of ``S`` or of the first later tick without a failing strobe (Data
-formats, Fail record). The record is readable at most 120 ns after the edge
-of that tick (Fail buffer). The tick is ``S`` itself, or the tick after a
-failing strobe of the run, so the record is readable within both bounds and
-``FAIL_STATUS`` and the fail buffer include it once ``STATUS`` reads done.
+The sum of 1,567 ns is rounded up to the 1.57 us of the bound. The first
+row is 48 ns when the compare is examined at ``S`` itself, so the least time
+from ``E_S`` to done is 48 ns plus the 64 quiet cycles and the finished
+flag (711 ns), 759 ns. The drained flags and the fail logger give the other
+bound, 300 ns after ``E``, as above, so done is reported at the later of the
+two. A compare that times out with bit 25 at 0 queues a match-timeout
+record, available at tick ``X + 3`` and written in the slot of the first
+tick from there without a strobe record or an earlier match-timeout record
+(Data formats, Fail record). The record is readable at most 120 ns after the
+edge of that tick (Fail buffer). Without failing strobes after ``X + 3``
+that is at most 144 + 120 ns after ``E_S``, well within the compare bound,
+so ``FAIL_STATUS`` and the fail buffer include it once ``STATUS`` reads done.
+Failing strobes and earlier match-timeout records from ``X + 3`` on move it
+to the first tick after them that is free. A strobe record's tick is at most
+the tick of ``E``, so the slot is then at most one tick after ``E`` and the
+record readable 128 ns after ``E``, within the bound of 300 ns after ``E``.
 
 Arm to ready
 ~~~~~~~~~~~~

@@ -440,11 +440,10 @@ before the output edge ``E`` of the last event that a formatter applied,
 edge ``k``, and both ``led`` and ``trig_out`` register their sources one
 cycle later on every cycle of the run.
 
-The upper bound depends on when the last event was written into its pin
-FIFO. The testbench times every pin FIFO write at the ``core_clk`` edge that
-takes it and keeps the time until the formatter fires that entry. Where
-several events are applied at ``E``, the latest of their writes counts.
-``led[0]`` must then fall:
+The upper bound depends on when the run's last pin FIFO write came, for the
+last event or for an earlier event of another group. The testbench times
+every pin FIFO write at the ``core_clk`` edge that takes it. ``led[0]`` must
+then fall:
 
 * no later than 300 ns after ``E`` when that write came at least 1 us
   before ``E``;
@@ -453,20 +452,19 @@ several events are applied at ``E``, the latest of their writes counts.
   64th quiet cycle, and its pin side synchronizes it into ``pin_done``. The
   flag must have risen after the write, or the run fails.
 
-Note that the rule reads the write of the last event, not the last write of
-the run. At full rate another group can write an event for an earlier tick
-after the last event is already in its FIFO.
-
 In a case with a ``MATCH`` the testbench reads ``last_compare`` (``S``) from
-``expect_status.txt`` and takes the time of edge ``k + 24 + S``. The match
-unit's last answer toggle must change at edge ``k + 27 + S``, so that the
-model's tick belongs to a compare that the RTL made, and ``led[0]`` must
-fall no earlier than 735 ns after edge ``k + 24 + S``. The testbench also
-counts the pin FIFO writes from that toggle to done. With at most eight of
-them, and at most four in one group, the last compare decides, and
-``led[0]`` must fall no later than the later of 300 ns after ``E`` and
-1.43 us after edge ``k + 24 + S``. This bound is applied whatever the time
-of the last write. The other conditions of Run states are not checked, so a
+``expect_status.txt`` and takes the time of edge ``k + 24 + S``, ``E_S``.
+Expander ``e`` compares at the examination of ``X``, the first tick at or
+after ``S`` with ``X mod 16 = e``, and its answer toggle changes at edge
+``k + 30 + X`` (Pin path, Match unit). The testbench keeps the edge of each
+expander's last answer toggle, and one expander's must be at ``k + 30 + X``
+for ``S``, so that the model's tick belongs to a compare that the RTL made.
+``led[0]`` must fall no earlier than 759 ns after ``E_S``. The testbench
+also counts the pin FIFO writes from the run's last answer toggle to done.
+With at most eight of them, and at most four in one group, the last compare
+decides, and ``led[0]`` must fall no later than the later of 300 ns after
+``E`` and 1.57 us after ``E_S``. This bound is applied whatever the time of
+the last write. The other conditions of Run states are not checked, so a
 case that fails them but meets the count is still held to the compare bound
 and is looked at. A case with more writes after the answer takes the bound
 of its last write as above.
@@ -475,232 +473,247 @@ The write, finished, last-event and compare times and the per-cycle checks
 read names inside ``pms_top`` and are left out when ``TB_NETLIST`` is
 defined.
 
-At commit e9407f7, before the write times were checked, the match cases and
-the regression's match variants gave the ``led[0]`` figures below, all with
-the trigger at 0 ns. ``E`` is the output edge of the last event and ``E_S``
-the edge ``k + 24 + S`` of the last compare. In every case the match unit's
-last answer came for the model's tick. The RTL has not changed since, and
-the current testbench gives the same figures in the runs of the second
-table.
+The table gives the figures of the match cases and the regression's match
+variants on the RTL of d73a264 with the testbench that checks the answer
+edge by expander, all with the trigger at 0 ns. ``E`` is the output edge of
+the last event. Every run passed.
 
-.. list-table:: ``led[0]`` fall at done, RTL of e9407f7
+.. list-table:: ``led[0]`` fall at done, RTL of d73a264
    :header-rows: 1
 
    * - Case
      - ``S``
+     - Expander, ``X``
      - Last event
      - After ``E``
      - After ``E_S``
-   * - ``match_retries``
-     - 760
-     - 882
-     - 317.7 ns
-     - 1,293.7 ns
-   * - ``fu2_timeout_record``
-     - 436
-     - 558
-     - 329.6 ns
-     - 1,305.6 ns
-   * - ``fu1_failing_compares``
-     - 1,224
-     - 1,346
-     - 325.4 ns
-     - 1,301.4 ns
-   * - ``sr3_match_ready``
-     - 112
-     - 234
-     - 321.7 ns
-     - 1,297.7 ns
-   * - ``match_wait_disrupt``
-     - 4,580
-     - 4,692
-     - 415.3 ns
-     - 1,311.3 ns
-   * - ``match_wait_disrupt`` after a core, pin, sram or ctl reset, an
-       abort or a reference loss, and the rerun
-     - 4,580
-     - 4,692
-     - 406.1 to 406.5 ns
-     - 1,302.1 to 1,302.5 ns
-   * - ``match_all_waiting``
-     - 424
-     - 556
-     - 244.3 ns
-     - 1,300.3 ns
-   * - ``fu1_long_poll``
-     - 57,668
-     - 57,800
-     - 271.0 ns
-     - 1,327.0 ns
-   * - ``dr05_match_clock``
-     - 1,000
-     - 1,400
-     - 233.0 ns
-     - 3,433.0 ns
-   * - ``fu3_burst``
-     - 200
-     - 503
-     - 109.9 ns
-     - 2,533.9 ns
-   * - ``fu3_vector32``
-     - 200
-     - 525
-     - 93.9 ns
-     - 2,693.9 ns
-   * - ``fu3_later_compare``
-     - 518
-     - 777
-     - 97.5 ns
-     - 2,169.5 ns
-   * - ``match_full_rate``, also with ``--stall`` and ``--drift --stall``
-     - 6,499
-     - 7,859
-     - 356.0 ns
-     - 11,236 ns
-
-``fu2_timeout_abort`` aborts as expected. With an ``rx_clk`` reset
-``match_wait_disrupt`` runs on and gives the figures of its plain run.
-``smoke`` and its five-trigger sweep (241.9 ns in every run) and the three
-serial cases (93.9 to 94.0 ns) have no ``MATCH``. The other eleven cases
-that end in done give 93.3 to 191.4 ns after ``E``, and ``dr07_parity`` and
-``program_error`` abort as expected.
-
-The table below gives the write times and the bound that decides, from the
-testbench of this section on the same RTL. The core side finished 744.4 ns
-after the last write of the run in every case (744.5 ns with drift).
-
-.. list-table:: Write times and the deciding bound
-   :header-rows: 1
-
-   * - Case
-     - Last event written before ``E``
+     - Last write before ``E``
      - Writes after the answer, most in one group
      - Bound
-     - ``led[0]`` after ``core_finished``
      - Result
    * - ``match_retries``
-     - 512.9 ns
+     - 760
+     - 4, 772
+     - 882
+     - 437.7 ns
+     - 1,413.7 ns
+     - 390.7 ns
      - 2, 2
      - compare
-     - 86.2 ns
      - pass
    * - ``fu2_timeout_record``
-     - 512.0 ns
+     - 436
+     - 4, 436
+     - 558
+     - 349.6 ns
+     - 1,325.6 ns
+     - 478.7 ns
      - 4, 2
      - compare
-     - 97.1 ns
      - pass
    * - ``fu1_failing_compares``
-     - 511.6 ns
+     - 1,224
+     - 4, 1,236
+     - 1,346
+     - 445.4 ns
+     - 1,421.4 ns
+     - 389.3 ns
      - 2, 2
      - compare
-     - 92.5 ns
      - pass
    * - ``sr3_match_ready``
-     - 515.6 ns
+     - 112
+     - 3, 115
+     - 234
+     - 381.7 ns
+     - 1,357.7 ns
+     - 460.0 ns
      - 2, 2
      - compare
-     - 92.8 ns
      - pass
    * - ``match_wait_disrupt``
-     - 419.6 ns
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 435.3 ns
+     - 1,331.3 ns
+     - 397.3 ns
      - 4, 1
      - compare
-     - 90.4 ns
      - pass
-   * - ``match_wait_disrupt --reset core``, the rerun
-     - 424.0 ns
+   * - ``match_wait_disrupt --abort``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 446.5 ns
+     - 1,342.5 ns
+     - 395.1 ns
      - 4, 1
      - compare
-     - 86.0 ns
+     - pass
+   * - ``match_wait_disrupt --refloss``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 426.3 ns
+     - 1,322.3 ns
+     - 401.8 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --reset core``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 426.4 ns
+     - 1,322.4 ns
+     - 401.8 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --reset pin``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 426.4 ns
+     - 1,322.4 ns
+     - 401.8 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --reset sram``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 446.1 ns
+     - 1,342.1 ns
+     - 395.1 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --reset ctl``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 426.4 ns
+     - 1,322.4 ns
+     - 401.8 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --reset rx``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 435.3 ns
+     - 1,331.3 ns
+     - 397.3 ns
+     - 4, 1
+     - compare
      - pass
    * - ``match_all_waiting``
-     - 587.1 ns
+     - 424
+     - 1, 433
+     - 556
+     - 384.3 ns
+     - 1,440.3 ns
+     - 453.8 ns
      - 4, 2
      - compare
-     - 86.9 ns
      - pass
    * - ``fu1_long_poll``
-     - 570.2 ns
+     - 57,668
+     - 4, 57,668
+     - 57,800
+     - 291.0 ns
+     - 1,347.0 ns
+     - 548.0 ns
      - 3, 3
      - compare
-     - 96.8 ns
      - pass
    * - ``dr05_match_clock``
-     - 599.1 ns
+     - 1,000
+     - 4, 1,012
+     - 1,400
+     - 352.9 ns
+     - 3,552.9 ns
+     - 488.0 ns
      - 189, 99
      - ``core_finished``
-     - 87.6 ns
      - pass
    * - ``fu3_burst``
-     - 758.7 ns
+     - 200
+     - 6, 214
+     - 523
+     - 109.9 ns
+     - 2,693.9 ns
+     - 785.3 ns
      - 24, 24
      - ``core_finished``
-     - 124.1 ns
-     - pass
-   * - ``fu3_later_compare``
-     - 808.4 ns
-     - 18, 18
-     - ``core_finished``
-     - 161.5 ns
      - pass
    * - ``fu3_vector32``
-     - 1,381.3 ns
+     - 200
+     - 5, 213
+     - 545
+     - 93.9 ns
+     - 2,853.9 ns
+     - 1,408.0 ns
      - 64, 16
      - ``E``
-     - 730.8 ns
      - pass
-   * - ``match_full_rate``, also with ``--stall`` and ``--drift --stall``
-     - 1,720.0 ns
-     - 1,807, 472
-     - ``E``
-     - 87.1 ns
-     - fail
-   * - ``smoke``
-     - 4,808.9 ns
-     -
-     - ``E``
-     - 4,306.4 ns
+   * - ``fu3_later_compare``
+     - 558
+     - 5, 565
+     - 837
+     - 97.4 ns
+     - 2,329.4 ns
+     - 888.4 ns
+     - 18, 18
+     - ``core_finished``
      - pass
-   * - ``full_rate``
-     - 90,326.7 ns
-     -
-     - ``E``
-     - 89,690.0 ns
+   * - ``match_full_rate``
+     - 6,679
+     - 11, 6,683
+     - 7,859
+     - 396.0 ns
+     - 9,836.0 ns
+     - 431.1 ns
+     - 1544, 408
+     - ``core_finished``
      - pass
-   * - ``long_program``
-     - 20,241.3 ns
-     -
-     - ``E``
-     - 19,600.1 ns
+   * - ``match_full_rate --stall``
+     - 6,679
+     - 11, 6,683
+     - 7,859
+     - 396.0 ns
+     - 9,836.0 ns
+     - 431.1 ns
+     - 1544, 408
+     - ``core_finished``
+     - pass
+   * - ``match_full_rate --drift --stall``
+     - 6,679
+     - 11, 6,683
+     - 7,859
+     - 416.0 ns
+     - 9,854.9 ns
+     - 431.1 ns
+     - 1544, 408
+     - ``core_finished``
      - pass
 
-``match_full_rate`` is outside the conditions of the compare bound, and its
-last event (tick 7,859) was written 1,720.0 ns before ``E``, so the bound is
-300 ns after ``E`` and the case fails by 56 ns. The last write of the run
-came 475.6 ns before ``E``, for an event of an earlier tick in another
-group, and ``led[0]`` fell 87.1 ns after ``core_finished``. The case would
-meet the rule for a late last event if that rule read the last write of the
-run, but Interface, Run states words it on the last event.
+``fu2_timeout_abort`` aborts as expected. The core side finished 744.4 ns
+after the last write of the run in every case that ended in done. Where the
+compare decides, ``led[0]`` fell 1,322.3 to 1,440.3 ns after ``E_S``; the
+highest is ``match_all_waiting``, whose last compare is examined nine ticks
+after ``S``.
 
-Note that for a last event written between about 745 ns and 1 us before
-``E`` the ``core_finished`` bound is earlier than 300 ns after ``E``,
-because the flag comes 744.4 ns after the write. ``fu3_later_compare`` meets
-it with its bound at 236.0 ns after ``E``. A run in that window that ends on
-a failing strobe can miss it, because done then takes up to about 270 ns
-after ``E``.
-
-Three runs showed that the compare checks fail. On ``match_retries``, a copy
-of the testbench with the compare bound at 1,200 ns reported done later than
-its bounds, one with the earliest done at 1,400 ns reported done before the
-result could have returned, and the testbench of e9407f7 on a built case
-with ``last_compare`` edited from 2f8 to 2f7 reported that the last answer
-was not for the model's last compare. For the ``core_finished`` bound, a
-copy of the RTL whose ``pin_done`` waits 30 more ``pin_clk`` cycles for the
-synchronized flag failed ``fu3_later_compare`` with ``led[0]`` 341.4 ns
-after the flag (277.4 ns after ``E``, which the check of e9407f7 passed).
-With 40 cycles it failed both ``fu3_later_compare`` and ``fu3_burst``
-(421.4 and 404.1 ns).
+Two copies of the testbench showed that the compare checks fail. With the
+answer delay at 5 edges instead of 6, ``fu1_failing_compares`` reported that
+no expander's last answer was for the model's last compare. With the compare
+bound at 1.43 us, the bound of the per-slot compare that came before the
+shared one, ``match_all_waiting`` reported done later than its bounds. Both
+copies were thrown away after the run.
 
 For a reference loss the reference is stopped while at least one drive enable
 is set, and the time from the loss to the last drive enable falling must be

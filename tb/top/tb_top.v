@@ -1558,11 +1558,11 @@ module tb_top;
     localparam TRIG_OUT_DELAY      = 3;
     localparam DONE_BOUND_NS       = 300.0;
     localparam EARLY_WRITE_NS      = 1000.0;
-    localparam COMPARE_BOUND_NS    = 1430.0;
-    localparam COMPARE_EARLIEST_NS = 735.0;
+    localparam COMPARE_BOUND_NS    = 1570.0;
+    localparam COMPARE_EARLIEST_NS = 759.0;
     localparam RESUME_EVENTS       = 8;     // events written after the last result, all groups
     localparam RESUME_GROUP_EVENTS = 4;     // the same, in one group
-    localparam ANSWER_DELAY        = 3;     // edges from k + 24 + S to the answer toggle
+    localparam ANSWER_DELAY        = 6;     // edges from k + 24 + X to the answer toggle
     localparam LED_DELAY_NS        = 120.0; // run state to led, through the ctl synchronizers
 
     realtime   led_run_rise;
@@ -1577,7 +1577,11 @@ module tb_top;
     realtime   compare_edge_time;           // edge k + 24 + S of the last compare
     reg [63:0] compare_start_grid;          // edge k of the run that compare_edge_time belongs to
     reg [63:0] answer_grid;                 // edge of the match unit's last answer toggle
+    reg [63:0] answer_grid_of [0:11];       // edge of each expander's last answer toggle
     reg [11:0] answer_last;
+    integer    answer_slot;
+    integer    answer_match_slot;           // expander whose last answer is for S, -1 if none
+    reg [63:0] answer_expected;
     realtime   last_event_write;            // pin FIFO write of the last event
     realtime   last_write;                  // latest pin FIFO write of any event
     realtime   finished_time;               // rise of the core side's finished flag, 0 before it
@@ -1605,6 +1609,8 @@ module tb_top;
         compare_edge_time = 0.0;
         compare_start_grid = 0;
         answer_grid = 0;
+        for (answer_slot = 0; answer_slot < 12; answer_slot = answer_slot + 1)
+            answer_grid_of[answer_slot] = 0;
         answer_last = 12'd0;
         last_event_write = 0.0;
         last_write = 0.0;
@@ -1712,9 +1718,12 @@ module tb_top;
         finished_last = dut.u_run_control.core_finished;
     end
 
-    // The answer toggle of a compare at S changes at edge k + 24 + S + 3,
-    // which ties the model's last compare to one that the match unit made.
-    // The pin FIFO writes are counted again from every toggle.
+    // Expander e's compare at S is examined at X, the first tick at or after
+    // S with X mod 16 = e, and its answer toggle changes at edge
+    // k + 24 + X + 6 (Pin path, Match unit). An expander whose last toggle
+    // came at that edge for the model's last compare ties the model's tick to
+    // a compare that the match unit made. The pin FIFO writes are counted
+    // again from every toggle.
     always @(negedge dut.pin_clk) begin
         if (run_started && last_compare >= 0 &&
             grid_at($realtime + 4.0) == start_grid + START_LATENCY + last_compare) begin
@@ -1723,6 +1732,9 @@ module tb_top;
         end
         if (dut.match_answer !== answer_last) begin
             answer_grid = grid_at($realtime - 4.0);
+            for (answer_slot = 0; answer_slot < 12; answer_slot = answer_slot + 1)
+                if (dut.match_answer[answer_slot] !== answer_last[answer_slot])
+                    answer_grid_of[answer_slot] = answer_grid;
             answer_last = dut.match_answer;
             resume_events = 0;
             for (resume_group = 0; resume_group < 4; resume_group = resume_group + 1)
@@ -1810,11 +1822,19 @@ module tb_top;
                 end
 
                 if (last_compare >= 0) begin
-                    $display("done: led[0] fell %0.1f ns after the edge of the last compare at tick %0d, answered at tick %0d, then %0d events written, %0d at most in one group",
-                             led_run_fall - compare_edge_time, last_compare,
+                    answer_match_slot = -1;
+                    for (answer_slot = 0; answer_slot < 12; answer_slot = answer_slot + 1) begin
+                        answer_expected = start_grid + START_LATENCY + last_compare +
+                                          ((answer_slot - last_compare) & 15) + ANSWER_DELAY;
+                        if (answer_match_slot < 0 && answer_grid_of[answer_slot] == answer_expected)
+                            answer_match_slot = answer_slot;
+                    end
+                    $display("done: led[0] fell %0.1f ns after the edge of the last compare at tick %0d, answered for expander %0d at tick %0d, last answer of the run at tick %0d, then %0d events written, %0d at most in one group",
+                             led_run_fall - compare_edge_time, last_compare, answer_match_slot,
+                             answer_match_slot < 0 ? -1 : pattern_tick(answer_grid_of[answer_match_slot]) - ANSWER_DELAY,
                              pattern_tick(answer_grid) - ANSWER_DELAY, resume_events, resume_group_peak);
-                    if (pattern_tick(answer_grid) - ANSWER_DELAY != last_compare)
-                        fail("the match unit's last answer is not for the model's last compare");
+                    if (answer_match_slot < 0)
+                        fail("no expander's last answer is for the model's last compare");
                     if (compare_start_grid != start_grid)
                         fail("the edge of the last compare was not seen");
                     else if (led_run_fall < compare_edge_time + COMPARE_EARLIEST_NS)
