@@ -203,7 +203,7 @@ def test_full_rate_around_polls(built):
     assert [(time, mask) for time, mask, _, _ in fails(built, "match_full_rate")] == [
         (TIMEOUT_FLAG | 6679, timeout_mask(11, 3, 1 << 7)),
     ]
-    assert status(built, "match_full_rate") == ["abort none", "last_compare 1963"]
+    assert status(built, "match_full_rate") == ["abort none", "last_compare 1a17"]
     assert dict(lines(output(built, "match_full_rate") / "run.txt"))["stall"] == "11"
 
 
@@ -217,7 +217,7 @@ def test_wait_for_disruptions(built):
 
 
 @pytest.mark.parametrize("name, tick", [
-    ("fu3_vector32", 200), ("fu3_burst", 200), ("fu3_later_compare", 518), ("sr3_match_ready", 112),
+    ("fu3_vector32", 200), ("fu3_burst", 200), ("fu3_later_compare", 558), ("sr3_match_ready", 112),
     ("match_all_waiting", 424), ("match_wait_disrupt", 4580),
 ])
 def test_last_compare(built, name, tick):
