@@ -50,9 +50,9 @@ counters, ``FAIL_STATUS`` and the fail buffer hold their final values.
 
 The bound on done is taken from edge ``E``, at which the output I/O register
 takes the run's last event (``E = k + 24 + t`` for an event at pattern time
-``t``, Start latency). If the last event was written into its per-pin FIFO at
-least 1 us before ``E``, which is the case whenever the run's events are
-written ahead of the trigger or the FIFOs run ahead of pin time:
+``t``, Start latency). If every event of the run was written into its
+per-pin FIFO at least 1 us before ``E``, which is the case whenever the run's
+events are written ahead of the trigger or the FIFOs run ahead of pin time:
 
 * ``STATUS`` reads done, and ``led[0]`` falls, no later than 300 ns after
   ``E``. The worst case is a failing strobe, whose record needs up to two
@@ -60,8 +60,116 @@ written ahead of the trigger or the FIFOs run ahead of pin time:
   After a drive or a passing strobe it is 90 to 130 ns.
 * Done is never reported before ``E``.
 
-A last event that reaches its FIFO later than that moves done to at most
-300 ns after the core side has seen its 64 quiet cycles (711 ns).
+A run whose last per-pin FIFO write comes later than that, for the last
+event or an earlier one in another group, moves done to at most 300 ns after
+the core side has seen its 64 quiet cycles (711 ns) after that write. The
+300 ns after ``E`` rests on the core side having finished by ``E``, which
+any later write undoes.
+
+With match loops the core side cannot finish before the run's last compare
+has been answered, because the waiting expander holds its ``MATCH`` word
+until the result is in (Protocol expander, Match wait). Let ``S`` be the tick
+of the last compare, the highest ``S_j`` of any expander, and ``E_S`` the
+edge ``k + 24 + S`` at which the input I/O registers take its comparator
+levels. The bounds below hold when:
+
+* every expander whose last compare is at ``S`` goes on with at most eight
+  words up to and including its ``END``;
+* at most eight events are written after the result, at most four of them
+  to one group;
+* every other event of the run is in its per-pin FIFO when the result
+  returns, which is the case when no other expander has an event at or after
+  ``S + R`` and the groups run below full rate around ``S``.
+
+Then:
+
+* ``STATUS`` reads done, and ``led[0]`` falls, no later than 300 ns after
+  ``E`` or 1.57 us after ``E_S``, whichever is later.
+* Done is never reported before 759 ns after ``E_S``. The answer leaves the
+  match unit at least 48 ns after ``E_S``, and the expander's resume
+  restarts the 64 quiet cycles of the core side.
+
+The worst path runs from the answer to the last holding register write of
+the resume and then through the quiet count. A synchronizer is taken to
+catch a change one cycle late at its first stage (Clock crossings, Bounds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Taken from
+     - Cycles
+     - After ``E_S``
+   * - answer toggle at ``E_S + 6 + (X - S)``, ``X`` the examination of
+       the compare, at most ``S + 15``
+     - Pin path, Match unit
+     - 21 pin
+     - 168 ns
+   * - answer synchronizer, change detect and the decoder's match flag
+     - Protocol expander, Match wait
+     - 4 core
+     - 212 ns
+   * - ``MATCH`` word taken, then the first word after it
+     - Protocol expander, Pipeline
+     - 2 core
+     - 235 ns
+   * - command register to the tree FIFO write of the first event
+     - Later release, Round trip
+     - 12 core
+     - 368 ns
+   * - seven more words or events, one per core cycle
+     - Protocol expander, Pipeline
+     - 7 core
+     - 446 ns
+   * - ``done`` one edge after the last write, ``g_time`` at all ones three
+       edges later, taken by the tree FIFO at the next edge
+     - Protocol expander, Guarantee
+     - 5 core
+     - 501 ns
+   * - that guarantee at the root, which is also when the fourth event of one
+       group leaves it
+     - Merge tree, Cycle behaviour
+     - 9 core
+     - 601 ns
+   * - root to per-pin FIFO, the holding register written at the sixth edge
+       after ``W`` has passed
+     - Later release, Round trip
+     - 7 core
+     - 679 ns
+   * - group ``active`` low and run control's input register
+     - Pin path, Drained
+     - 3 core
+     - 712 ns
+   * - 64 quiet cycles, then the finished flag
+     - Run states
+     - 65 core
+     - 1,435 ns
+   * - finished through the ``pin_clk`` synchronizer, then ``pin_done``
+     -
+     - 4 pin
+     - 1,467 ns
+   * - ``pin_done`` through the ``ctl_clk`` synchronizer, the run state and
+       ``led[0]``
+     - Status outputs
+     - 5 ctl
+     - 1,567 ns
+
+The sum of 1,567 ns is rounded up to the 1.57 us of the bound. The first
+row is 48 ns when the compare is examined at ``S`` itself, so the least time
+from ``E_S`` to done is 48 ns plus the 64 quiet cycles and the finished
+flag (711 ns), 759 ns. The drained flags and the fail logger give the other
+bound, 300 ns after ``E``, as above, so done is reported at the later of the
+two. A compare that times out with bit 25 at 0 queues a match-timeout
+record, available at tick ``X + 3`` and written in the slot of the first
+tick from there without a strobe record or an earlier match-timeout record
+(Data formats, Fail record). The record is readable at most 120 ns after the
+edge of that tick (Fail buffer). Without failing strobes after ``X + 3``
+that is at most 144 + 120 ns after ``E_S``, well within the compare bound,
+so ``FAIL_STATUS`` and the fail buffer include it once ``STATUS`` reads done.
+Failing strobes and earlier match-timeout records from ``X + 3`` on move it
+to the first tick after them that is free. A strobe record's tick is at most
+the tick of ``E``, so the slot is then at most one tick after ``E`` and the
+record readable 128 ns after ``E``, within the bound of 300 ns after ``E``.
 
 Arm to ready
 ~~~~~~~~~~~~
@@ -306,17 +414,18 @@ testbench, Pin grid and the tick of an edge).
 Registers
 ---------
 
-Configuration registers (``START_ADDR`` and ``PRIORITY``) can be written only
-in idle, done and aborted. Counters (``CONFLICTS``, ``FAIL_COUNT``,
+Configuration registers (``START_ADDR``, ``PRIORITY`` and ``MATCH_DELAY``)
+can be written only in idle, done and aborted. Counters (``CONFLICTS``, ``FAIL_COUNT``,
 ``PREFETCH_PARITY``, ``FAIL_DROPPED``) saturate at their maximum and can be
 read at any time. A read during a run returns a value that the counter held
 within the last microsecond. ``ERROR_INFO`` and ``LATE_PIN`` keep the first
 error of a run. ``PREFETCH_PARITY``, ``FAIL_STATUS`` and ``FAIL_DROPPED`` are
 taken on ``sram_clk`` when the host port decodes the read.
 
-``START_ADDR`` and ``PRIORITY`` hold only their fields (bits 20:0 and 4:0).
-A write with any bit set above the field is refused with BAD_VALUE and
-changes nothing, and a read returns those bits as 0.
+``START_ADDR``, ``PRIORITY`` and ``MATCH_DELAY`` hold only their fields
+(bits 20:0, 4:0 and 15:0). A write with any bit set above the field, or a
+``MATCH_DELAY`` below 64, is refused with BAD_VALUE and changes nothing, and a
+read returns the bits above the field as 0.
 
 A register request is checked in this order, and the first check that fails
 gives the status of Host protocol, Status codes:
@@ -326,10 +435,12 @@ gives the status of Host protocol, Status codes:
    Units and their ports, Register map, or of Host engine, Engine registers.
    A read of ``CONTROL`` and a write of a read-only register fail here too.
    Else BAD_ADDRESS.
-#. The value. A write of ``START_ADDR`` or ``PRIORITY`` with a bit set
-   above its field gives BAD_VALUE.
-#. The run state. A write of ``START_ADDR`` or ``PRIORITY`` while a run is
-   armed, ready or running is refused with RUN_ACTIVE, and so is an arm
+#. The value. A write of ``START_ADDR``, ``PRIORITY`` or ``MATCH_DELAY``
+   with a bit set above its field, or of ``MATCH_DELAY`` below 64, gives
+   BAD_VALUE.
+#. The run state. A write of ``START_ADDR``, ``PRIORITY`` or ``MATCH_DELAY``
+   while a run is armed, ready or running is refused with RUN_ACTIVE, and so
+   is an arm
    (``CONTROL`` bit 0 without bit 1) while a run is armed, ready or running.
 #. The reference. An arm outside a run while the reference is not good or a
    PLL is unlocked is refused with NO_REFERENCE.
@@ -412,11 +523,14 @@ Registers and run control
        clears it. A repeat of that read answered from the kept response
        (Host protocol, Sequence rules) is not executed. It returns the bytes
        of the first answer, bit 8 included, and neither clears the bit nor
-       counts as the next read. The status command of Host protocol reads
-       ``STATUS`` too, so it also clears bit 8, but its status block does not
-       carry the bit. A host that polls with the status command therefore
-       never sees a refusal in ``STATUS``, and it learns of one only from the
-       RUN_ACTIVE or NO_REFERENCE answer.
+       counts as the next read.
+   * - A refused write and a status command
+     - The status command reads ``STATUS`` with the same handshake, so it
+       returns bit 8 in bit 3 of the status block's flags and clears it. Of
+       a register read of ``STATUS`` and a status command, the first to
+       execute after the refusal returns the bit and the other reads 0. A
+       repeat answered from the kept response returns the bit again without
+       clearing anything.
    * - A counter read during a run
      - A value that the counter held within the last microsecond.
    * - A read of ``CONFLICTS``, ``ERROR_INFO``, ``FAIL_COUNT`` or
@@ -437,6 +551,53 @@ Registers and run control
    * - Two abort causes at once
      - Both bits are set in ``ABORT_CAUSE``. A cause that comes after the run
        has aborted is not added, except a host abort.
+
+Match waits
+~~~~~~~~~~~
+
+A ``MATCH`` compare ``j`` of expander ``e`` (Data formats, Match loops) is a
+request from the expander to the pin domain, carrying ``S_j``, the group and
+the codes. The pin domain takes the comparator levels of tick ``S_j``, the
+same levels that a strobe at ``S_j`` compares, and returns match or no match
+to expander ``e``. Each expander has at most one compare pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A compare and a strobe on one pin at one tick
+     - Both take the same comparator levels. The strobe is logged and counted
+       as usual, and the compare makes no record or count.
+   * - Compares of several expanders at one tick
+     - Each gets its own result, whatever their pins.
+   * - A compare whose request reaches the pin domain after pin time has
+       passed ``S_j``
+     - The run aborts with ``ABORT_CAUSE`` bit 2 (late event), and
+       ``LATE_PIN`` holds the lowest compared pin if no late event came
+       first. The request reaches the pin domain in the cycle in which the
+       match unit decides it (Later release, Match request and result). It
+       cannot happen with ``R`` at or above the assembler's minimum and the
+       horizon met.
+   * - A compare pending at ready and at the trigger
+     - The expander counts as quiescent once its request has been sent and
+       its guarantee shows ``S_j + R`` (Event order, Ready). The result
+       returns after pin time has passed ``S_j``.
+   * - The last compare without a match, bit 25 at 1
+     - The run aborts with ``ABORT_CAUSE`` bit 7. ``ERROR_INFO`` holds the
+       expander and the address of the ``MATCH`` word.
+   * - The last compare without a match, bit 25 at 0
+     - A match-timeout record (Data formats, Fail record), and the program
+       goes on at ``T + (M + 1)R``.
+   * - An abort, a reference loss or a domain reset during a wait
+     - The run aborts as for any other source, with the drive enables
+       released within the bounds of Run states. A result that returns after
+       the abort is dropped, and the next arm clears every pending compare.
+   * - A write of ``MATCH_DELAY`` during a run
+     - Refused with RUN_ACTIVE like any configuration write. ``R`` is taken
+       at arm and holds for the whole run.
+   * - A register read or a fail-buffer read during a wait
+     - Served. A wait holds no host resource.
 
 Pattern memory
 ~~~~~~~~~~~~~~
@@ -636,6 +797,20 @@ Outside a run the core, pin and ``sram_clk`` resets leave the run state and
        register command that reached the register block completes there. The
        host issues the operation again only if that is harmless (Host
        protocol, Sequence rules).
+   * - An ``sram_clk`` reset after the OK of a management frame, a PHY
+       reset, a reboot or an ``sram_clk`` soft reset, before the action is
+       taken
+     - The action is cancelled and its bit in ``CANCELLED`` is set (Host
+       protocol, Resets). A management frame already running is cut and
+       counts as cancelled. The bit is returned by a read of ``CANCELLED``
+       and in the status block until the owner's next executed request
+       confirms the response that returned it.
+   * - No request executed within 59.99 s of configuration, upgrade image
+     - ``PROGRAMN`` is pulsed without a slot check and the device configures
+       the fallback from address 0 (Host protocol, Watchdog). A request that
+       executes in time, whatever its status, turns the watchdog off. It
+       cannot meet a run or a flash operation, since both need an executed
+       request.
    * - A ``ctl_clk`` reset and a register request
      - The request waits until the reset ends. SRAM requests are served
        meanwhile. The ``CONTROL`` write that makes the reset completes and is
@@ -649,14 +824,17 @@ Outside a run the core, pin and ``sram_clk`` resets leave the run state and
        no flash access and no ``PROGRAMN`` pulse. The run goes on.
    * - A reboot and a host request in progress
      - Cannot meet, because the reboot pulse is taken only between requests.
-       An ``sram_clk`` reset before the pulse cancels it.
+       An ``sram_clk`` reset before the pulse cancels it and sets
+       ``CANCELLED`` bit 2.
 
 Host sessions
 ~~~~~~~~~~~~~
 
-The board keeps one session, one last number ``L`` and one kept response for
-all hosts, and does not look at a request's source address in the sequence
-rules (Host protocol, Sequence rules).
+The board keeps one session, one last number ``L``, one kept response and
+one owner, the source IPv4 address of the first request executed in the
+session (Host protocol, Session owner). Requests of other hosts in the
+session are refused with NOT_OWNER and change nothing. A host here means a
+source IPv4 address.
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +848,8 @@ rules (Host protocol, Sequence rules).
        ``L + 1`` as the next number, and the host sends it again once
        ``L + 1`` has been answered (Host protocol, Requests in flight).
        Executing ``L + 2`` confirms the fail records of the response to
-       ``L + 1``, whether or not the host has received it.
+       ``L + 1``, whether or not the host has received it. The owner rule
+       does not change this, because both requests come from the owner.
    * - More requests in flight than the receive buffer holds
      - A frame that finds no room is dropped (Slot ID and host addresses),
        and the host sends it again on its timeout. Host protocol, Requests
@@ -678,12 +857,45 @@ rules (Host protocol, Sequence rules).
    * - Two requests with one number and different content
      - The first is executed and the second is answered with the kept
        response of the first.
-   * - Two hosts in one session
-     - Free order, and unsafe. A request of either host with number
-       ``L + 1`` is executed in the shared sequence. The other host's request
-       with the same number is then a repeat of ``L``. It is answered with
-       the kept response, which goes to the first host, so its operation
-       never runs. Any other number is refused with BAD_SEQUENCE, and that
-       host starts again with session 0. A request of one host also confirms
-       the fail records sent to the other. One host must own a board at a
-       time.
+   * - Two hosts in a session that has no owner
+     - Free order. The first request to execute, with number ``L + 1``,
+       makes its host the owner. The other host's request is then refused
+       with NOT_OWNER whatever its number, and it is neither executed nor
+       answered from the kept response.
+   * - A request from a host other than the owner, in the current session
+     - NOT_OWNER with the owner's IPv4 address as payload. ``L``, the kept
+       response, the fail buffer, the owner and the engine registers are
+       unchanged, and the request does not count for the take over or the
+       watchdog. A repeat of ``L`` from that host gets NOT_OWNER too.
+   * - A request from a host other than the owner, with a stale session
+     - STALE_SESSION with the current session and the next number, as for
+       the owner. Its next request in that session gets NOT_OWNER.
+   * - A request from the owner's address with another UDP port or MAC
+     - Handled as the owner's. Its response goes to its own port and MAC,
+       except that a repeat of ``L`` is answered with the kept response,
+       which goes to the port and MAC of the request that made it.
+   * - Fail records read by the owner and a request of another host
+     - The other host's request is refused and confirms nothing. Records are
+       confirmed only by the owner's next executed request.
+   * - A take over (0x08) from another host while the owner is active
+     - NOT_OWNER, and nothing changes, while the session has been silent
+       (no executed request and no take over) for less than 10.07 s. Once
+       it has been silent for 10.20 s the take over is always taken, and
+       between the two either outcome is possible.
+   * - A take over from the owner, from any host in a session without owner,
+       or from another host after the owner's silence
+     - Taken with any number and payload length. The run and the registers
+       are not affected. The session advances by one (skipping 0),
+       ``L`` becomes 0, the kept response is cleared, records sent but not
+       confirmed are rewound and sent again, and the sender becomes the
+       owner. The OK response carries the new session and the number 1 and
+       is not kept. The fail records and ``CANCELLED`` flags of the old
+       kept response are not confirmed.
+   * - A resend of a take over after it was executed
+     - Its session is now stale, so STALE_SESSION with the new session and
+       the number 1. Nothing changes.
+   * - The old owner's request after a take over
+     - STALE_SESSION, then NOT_OWNER in the new session.
+   * - The owner and an ``sram_clk`` reset
+     - The new session has no owner. The first request that executes in it
+       makes its host the owner, which need not be the old one.

@@ -14,9 +14,11 @@ design:
   behind it is in reset;
 * the RAM level of every tree input FIFO, which is checked never to take a
   write at 512 entries;
-* ``run_state``, ``pin_ready``, ``pin_running``, ``ctl_por_rst`` and each
-  formatter's ``fire``, against which the LEDs, ``trig_out`` and the done
-  bound are checked;
+* ``run_state``, ``pin_ready``, ``pin_running``, ``ctl_por_rst``, each
+  formatter's ``fire``, each pin FIFO's write enable and resets, run
+  control's ``core_arm`` and ``core_finished``, and the match unit's
+  ``match_answer``, against which the LEDs, ``trig_out`` and the bounds on
+  done are checked;
 * the ring pops and the tree outputs, which only the rate figures count.
 
 Every check but those on the clock and the resets is left out when
@@ -188,6 +190,8 @@ reset may cut the transmitter short.
      - Value
    * - host MAC, IPv4 address and UDP port
      - 02:48:4F:53:54:01, 192.168.80.1, 50000
+   * - second host
+     - 02:48:4F:53:54:02, 192.168.80.2, 50002
    * - board MAC and IPv4 address
      - 02:50:53:00:00:0s and 192.168.80.(16 + s) from ``slot_id``, which is 3,
        or ``board_mac_set`` and ``board_ip_set`` once ``board_address_set``
@@ -210,7 +214,15 @@ again and return STALE_SESSION to the caller, and a register write is issued
 again only if the caller allows it. A flash operation is issued again only
 after a flash status read shows the flash idle, and a reboot is not issued
 again. A reboot waits 0.3 s before its resend. BAD_SEQUENCE is an error, and
-the host then starts again from session 0.
+the host then starts again from session 0. NOT_OWNER goes to the caller with
+the owner's address in ``owner_address``, and the number is kept for the next
+request.
+
+The second host shares the PHY and keeps its own session and number.
+``use_host`` switches the source addresses and the session between the two,
+and only the host in use sends and takes responses, so a test lets one host
+finish its exchange before the other starts. The owner's address with another
+port or MAC is had by writing ``host_port`` and ``host_mac``.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +243,9 @@ the host then starts again from session 0.
    * - ``status_read``
      -
      - the status block in ``block_*``
+   * - ``take_over``
+     - payload length
+     - the new session and number, taken as the host's own
    * - ``flash_command``
      - operation, flash address, byte count, program data in ``flash_data``
      - read data in ``flash_data``, ``flash_status_register``
@@ -333,6 +348,10 @@ environment moves build/tb elsewhere.
      - ``+refloss``, ``+refloss_tick=TICK``
      - stops the reference at the first tick from ``TICK`` with a drive
        enable set
+   * - ``--abort[@TICK]``
+     - ``+host_abort``, ``+host_abort_tick=TICK``
+     - writes ``CONTROL`` bit 1 at the first tick from ``TICK`` (by default
+       half the run) with a drive enable set
    * - ``--refloss-mode M``
      - ``+refloss_mode=M``
      - how the reference stops: ``low`` (default) and ``high`` hold it after
@@ -361,7 +380,14 @@ The regression list is every case in tests/cases as it is, and these runs:
 * ``fails_overflow --reset sram@after``
 * ``fails_overflow --refloss`` in each of the four modes, and
   ``full_rate --refloss``
+* ``match_full_rate --stall`` and ``match_full_rate --drift --stall``
+* ``match_wait_disrupt --reset D`` for each of the five domains, and
+  ``match_wait_disrupt`` with ``--abort`` and with ``--refloss``, all at
+  tick 2,355 in the middle of its wait
 * ``smoke --icarus``
+
+``fu1_long_poll`` simulates 463 us of pattern time and starts with the sweeps,
+so that it does not end the regression alone.
 
 Reset and reference-loss cases
 ------------------------------
@@ -385,6 +411,22 @@ waits for the domain's reset to rise and fall, and then checks:
 * The fail records that survive are a prefix of the expected list and include
   every record more than 64 ticks before the reset.
 
+A host abort (``--abort``) is a write of ``CONTROL`` bit 1 at a tick with a
+drive enable set. Every drive enable must be low when the write is answered,
+and within the specification's 1 us of the rise of the register request in
+``host_port``. The frame itself takes about 700 ns to reach ``host_port``
+(Interface, Host exchanges), so the bound is timed from there. The run must
+then be aborted with ``ABORT_CAUSE`` bit 0. The release time is left out when
+``TB_NETLIST`` is defined.
+
+At commit 117c12a ``fails_overflow --abort`` passes on the RTL of release 1.0,
+with the enables released 76 ns after the register request. A copy of run
+control that ignores the abort command fails the run with four errors. A copy
+without the asynchronous enable clear still passes, with the enables released
+116 ns after the request by the pin domain's own abort, so this check cannot
+tell the two paths apart. Only the reference-loss runs, in which ``pin_clk``
+stops, need the asynchronous clear.
+
 The run is then armed again from ``regs.txt`` and compared in full. An
 ``rx_clk`` reset must leave the run untouched, so its first run is compared.
 With ``@after`` the testbench waits up to 1,000 ticks for done, resets the
@@ -392,13 +434,286 @@ domain, and then reads and compares the results of that run.
 
 At the end of every run the testbench waits for done and fails a run that
 is neither done nor aborted when its results are read. It checks the bounds
-of Interface, Run states and Status outputs: ``led[0]`` falls at most 300 ns
-after the output edge of the last event that a formatter applied, and never
-before it, ``trig_out[0]`` rises and ``trig_out[1]`` falls exactly three
-edges after edge ``k``, and both ``led`` and ``trig_out`` register their
-sources one cycle later on every cycle of the run. The last-event time and
-the per-cycle checks read names inside ``pms_top`` and are left out when
-``TB_NETLIST`` is defined.
+of Interface, Run states and Status outputs. ``led[0]`` must never fall
+before the output edge ``E`` of the last event that a formatter applied,
+``trig_out[0]`` rises and ``trig_out[1]`` falls exactly three edges after
+edge ``k``, and both ``led`` and ``trig_out`` register their sources one
+cycle later on every cycle of the run.
+
+The upper bound depends on when the run's last pin FIFO write came, for the
+last event or for an earlier event of another group. The testbench times
+every pin FIFO write at the ``core_clk`` edge that takes it. ``led[0]`` must
+then fall:
+
+* no later than 300 ns after ``E`` when that write came at least 1 us
+  before ``E``;
+* no later than 300 ns after the rise of ``core_finished`` when it came
+  later. Run control raises this flag on the core side one cycle after the
+  64th quiet cycle, and its pin side synchronizes it into ``pin_done``. The
+  flag must have risen after the write, or the run fails.
+
+In a case with a ``MATCH`` the testbench reads ``last_compare`` (``S``) from
+``expect_status.txt`` and takes the time of edge ``k + 24 + S``, ``E_S``.
+Expander ``e`` compares at the examination of ``X``, the first tick at or
+after ``S`` with ``X mod 16 = e``, and its answer toggle changes at edge
+``k + 30 + X`` (Pin path, Match unit). The testbench keeps the edge of each
+expander's last answer toggle, and one expander's must be at ``k + 30 + X``
+for ``S``, so that the model's tick belongs to a compare that the RTL made.
+``led[0]`` must fall no earlier than 759 ns after ``E_S``. The testbench
+also counts the pin FIFO writes from the run's last answer toggle to done.
+With at most eight of them, and at most four in one group, the last compare
+decides, and ``led[0]`` must fall no later than the later of 300 ns after
+``E`` and 1.57 us after ``E_S``. This bound is applied whatever the time of
+the last write. The other conditions of Run states are not checked, so a
+case that fails them but meets the count is still held to the compare bound
+and is looked at. A case with more writes after the answer takes the bound
+of its last write as above.
+
+The write, finished, last-event and compare times and the per-cycle checks
+read names inside ``pms_top`` and are left out when ``TB_NETLIST`` is
+defined.
+
+The table gives the figures of the match cases and the regression's match
+variants on the RTL of d73a264 with the testbench that checks the answer
+edge by expander, all with the trigger at 0 ns. ``E`` is the output edge of
+the last event. Every run passed.
+
+.. list-table:: ``led[0]`` fall at done, RTL of d73a264
+   :header-rows: 1
+
+   * - Case
+     - ``S``
+     - Expander, ``X``
+     - Last event
+     - After ``E``
+     - After ``E_S``
+     - Last write before ``E``
+     - Writes after the answer, most in one group
+     - Bound
+     - Result
+   * - ``match_retries``
+     - 760
+     - 4, 772
+     - 882
+     - 437.7 ns
+     - 1,413.7 ns
+     - 390.7 ns
+     - 2, 2
+     - compare
+     - pass
+   * - ``fu2_timeout_record``
+     - 436
+     - 4, 436
+     - 558
+     - 349.6 ns
+     - 1,325.6 ns
+     - 478.7 ns
+     - 4, 2
+     - compare
+     - pass
+   * - ``fu1_failing_compares``
+     - 1,224
+     - 4, 1,236
+     - 1,346
+     - 445.4 ns
+     - 1,421.4 ns
+     - 389.3 ns
+     - 2, 2
+     - compare
+     - pass
+   * - ``sr3_match_ready``
+     - 112
+     - 3, 115
+     - 234
+     - 381.7 ns
+     - 1,357.7 ns
+     - 460.0 ns
+     - 2, 2
+     - compare
+     - pass
+   * - ``match_wait_disrupt``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 435.3 ns
+     - 1,331.3 ns
+     - 397.3 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --abort``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 446.5 ns
+     - 1,342.5 ns
+     - 395.1 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --refloss``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 426.3 ns
+     - 1,322.3 ns
+     - 401.8 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --reset core``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 426.4 ns
+     - 1,322.4 ns
+     - 401.8 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --reset pin``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 426.4 ns
+     - 1,322.4 ns
+     - 401.8 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --reset sram``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 446.1 ns
+     - 1,342.1 ns
+     - 395.1 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --reset ctl``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 426.4 ns
+     - 1,322.4 ns
+     - 401.8 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_wait_disrupt --reset rx``
+     - 4,580
+     - 4, 4,580
+     - 4,692
+     - 435.3 ns
+     - 1,331.3 ns
+     - 397.3 ns
+     - 4, 1
+     - compare
+     - pass
+   * - ``match_all_waiting``
+     - 424
+     - 1, 433
+     - 556
+     - 384.3 ns
+     - 1,440.3 ns
+     - 453.8 ns
+     - 4, 2
+     - compare
+     - pass
+   * - ``fu1_long_poll``
+     - 57,668
+     - 4, 57,668
+     - 57,800
+     - 291.0 ns
+     - 1,347.0 ns
+     - 548.0 ns
+     - 3, 3
+     - compare
+     - pass
+   * - ``dr05_match_clock``
+     - 1,000
+     - 4, 1,012
+     - 1,400
+     - 352.9 ns
+     - 3,552.9 ns
+     - 488.0 ns
+     - 189, 99
+     - ``core_finished``
+     - pass
+   * - ``fu3_burst``
+     - 200
+     - 6, 214
+     - 523
+     - 109.9 ns
+     - 2,693.9 ns
+     - 785.3 ns
+     - 24, 24
+     - ``core_finished``
+     - pass
+   * - ``fu3_vector32``
+     - 200
+     - 5, 213
+     - 545
+     - 93.9 ns
+     - 2,853.9 ns
+     - 1,408.0 ns
+     - 64, 16
+     - ``E``
+     - pass
+   * - ``fu3_later_compare``
+     - 558
+     - 5, 565
+     - 837
+     - 97.4 ns
+     - 2,329.4 ns
+     - 888.4 ns
+     - 18, 18
+     - ``core_finished``
+     - pass
+   * - ``match_full_rate``
+     - 6,679
+     - 11, 6,683
+     - 7,859
+     - 396.0 ns
+     - 9,836.0 ns
+     - 431.1 ns
+     - 1544, 408
+     - ``core_finished``
+     - pass
+   * - ``match_full_rate --stall``
+     - 6,679
+     - 11, 6,683
+     - 7,859
+     - 396.0 ns
+     - 9,836.0 ns
+     - 431.1 ns
+     - 1544, 408
+     - ``core_finished``
+     - pass
+   * - ``match_full_rate --drift --stall``
+     - 6,679
+     - 11, 6,683
+     - 7,859
+     - 416.0 ns
+     - 9,854.9 ns
+     - 431.1 ns
+     - 1544, 408
+     - ``core_finished``
+     - pass
+
+``fu2_timeout_abort`` aborts as expected. The core side finished 744.4 ns
+after the last write of the run in every case that ended in done. Where the
+compare decides, ``led[0]`` fell 1,322.3 to 1,440.3 ns after ``E_S``; the
+highest is ``match_all_waiting``, whose last compare is examined nine ticks
+after ``S``.
+
+Two copies of the testbench showed that the compare checks fail. With the
+answer delay at 5 edges instead of 6, ``fu1_failing_compares`` reported that
+no expander's last answer was for the model's last compare. With the compare
+bound at 1.43 us, the bound of the per-slot compare that came before the
+shared one, ``match_all_waiting`` reported done later than its bounds. Both
+copies were thrown away after the run.
 
 For a reference loss the reference is stopped while at least one drive enable
 is set, and the time from the loss to the last drive enable falling must be
@@ -507,6 +822,40 @@ tick. ``make rate`` then stops at the model's slack warning. Without
 ``--strict`` the simulation aborts with a late event at tick 101,312, so the
 comparison fails on edges, fail records and status, and the target fails.
 
+Rate run with match loops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rate-match`` runs the same target on tests/cases/rate_match/generate.py,
+in build/rate_match. Each group has three expanders with the vector shapes
+and residues of rate_long, on pins 0 to 6 of the group. Pin 7 of each group
+belongs to the DUT, and the third expander polls it with ``MATCH`` in every
+second segment of 20,000 ticks, back to back, while the other two run.
+
+* ``R`` is 125, a multiple of 5, so every expander keeps its residue.
+* Each poll expects the level opposite to the DUT's and has a limit of 4 to
+  30 retries. The DUT changes the level for one compare of 1 to the limit,
+  and one poll in eight runs out of retries and writes a match-timeout
+  record. With the fixed seed the case has 1,309 polls, 1,114 of them
+  matched, and 195 match-timeout records, against 23,020 compares that the
+  assembler must check.
+* Every running segment carries 0.36 events per tick. The polling segment
+  before it carries 0.36 less the third expander's share of the running
+  segment, because the assembler also checks each earlier match, which
+  moves that share onto the end of the polling segment.
+* No segment runs above full rate. After every compare the event path is
+  only ``R`` minus the round trip ahead of pin time, and at exactly full
+  rate it never gains on it, so the two segments of rate_long at 0.40 and
+  0.32 events per tick are left out.
+
+The generator was run and its polls were walked against its own DUT lines.
+A first version with the polls in the pauses of rate_long was refused by the
+reference model of commit 2d0d041, which asked for an ``R`` of 1,673 ticks
+after an early match moved the third expander's vectors onto full-rate
+segments. The model of c911c5b, with a round trip of 92 ticks, still
+accepts ``R`` = 125 and builds the case under ``--strict`` in 140 s, with
+1,186,400 events, 495,590 edges and 446 fail records. The simulation of
+the target has not been run.
+
 Line coverage
 -------------
 
@@ -520,17 +869,17 @@ Both scripts switch to a line-coverage model when ``COVERAGE_DIR`` is set.
 build/tb/obj_cov, and ``run_host_link.sh`` builds ``tb_host_link`` the same
 way into build/host_link/coverage/obj, apart from its usual model. Every
 simulation writes its own coverage file into that folder, each trigger point
-of a sweep included, and a run whose file is missing or empty fails. The 36
-regression runs give 44 files in build/coverage/dat/tb_top, and the 20 host
+of a sweep included, and a run whose file is missing or empty fails. The 58
+regression runs give 66 files in build/coverage/dat/tb_top, and the 20 host
 link runs give 20 in build/coverage/dat/tb_host_link. The regression runs
 through ``regress.sh`` with ``COVERAGE_DIR`` set, which leaves out its Icarus
 run, and the host link cases follow it, both with ``JOBS=4``, so that no more
-than four simulations run at a time. ``verilator_coverage`` merges all 64 files
+than four simulations run at a time. ``verilator_coverage`` merges all 86 files
 into build/coverage/merged.dat. These counts are taken from the two run lists
-as they stand, with ``overflow_tail`` in the regression and ``run_active``,
-``overflow_confirm`` and ``in_flight`` among the host link runs. No coverage
-run has been made with them yet, so the figures below are still those of 35
-regression runs and 17 host link runs.
+as they stand, with ``overflow_tail`` and the 22 match loop runs in the
+regression and ``run_active``, ``overflow_confirm`` and ``in_flight`` among
+the host link runs. No coverage run has been made with them yet, so the
+figures below are still those of 35 regression runs and 17 host link runs.
 
 A line is one that carries a coverage point in the lcov export of the merged
 file, and it is covered when any instance in either testbench executed it.
@@ -757,8 +1106,9 @@ synthesis):
   highest FIFO level in the log
 * the check that the host command port stays quiet while its domain is in
   reset, which only the reset cases need
-* the ``led[0]`` bound of 300 ns after the last applied event, and the check
-  that ``led`` and ``trig_out`` follow their sources by one cycle
+* the bounds on ``led[0]`` after the last applied event and the last
+  compare, and the check that ``led`` and ``trig_out`` follow their sources
+  by one cycle
 * the rate figures, which only ``make rate`` prints
 
 The netlist carries no delays. Setup and hold are left to the timing
@@ -830,30 +1180,196 @@ What is not checked
 * Unknown values in Verilator, which is two-state. Only the Icarus run checks
   them.
 
-Planned cases
--------------
+Match loop cases
+----------------
 
-These cases need units that are not built yet. Their rules are in the
-specification, and each becomes a test when its unit lands.
+The match loop cases were written from Data formats, Match loops and Fail
+record, and from Interface, Match waits, before any match RTL existed. The
+DUT answers a compare only through ``dut.txt``, and a compare sees a level
+from the tick after it is set, like a strobe. Each case drives a pin of its
+own at the tick where the waiting expander goes on, so the edges show which
+compare matched. ``tests/model/test_match_cases.py`` states the outcome of
+each case, so that the reference model is checked against the same reading
+of the specification.
+
+``observed_status.txt`` gives ``abort match_timeout`` for ``ABORT_CAUSE``
+bit 7 alone, and then ``error_addr`` and ``error_expander`` from
+``ERROR_INFO``, as for a parity or program abort. A match-timeout record is
+written to ``observed_fails.txt`` like any record, with bit 47 set in its
+first field. The fail records kept over a disruption are checked against the
+tick in bits 46:0.
+
+``R`` is 112 unless the case sets it. The three ``fu3`` cases set ``R`` to
+the assembler's minimum for their program, and the model tests build each
+of them again with one tick less, which must be refused. Their values follow
+the window rule of Later release, Match delay, with a round trip of 92 ticks,
+and each case must follow a change of that constant. ``match_full_rate``
+sets 121, the least ``R`` for which its program is accepted with expander 11
+going on at the next tick of 59 modulo 200 after each poll.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Needs
-     - Checks
-   * - A match wait with a clock from another expander running through it
-       (DR-05)
-     - match loops (later release)
-     - the run neither stalls nor aborts, and edges match the model
-   * - A match strobe before the trigger (SR-3)
-     - match loops
-     - ready is reported and the run starts
-   * - Eight drives and eight strobes of one group at ``S + R`` with ``R`` at
-       its minimum (SR-4)
-     - match loops
-     - no late event, and ``R`` one below the minimum is refused by the
-       assembler
+     - Program
+     - Expected
+     - Ticks
+   * - ``dr05_match_clock``
+     - a compare at 1,000 that matches at once, with clocks on pin 22 of the
+       same group and on pin 3 running through the wait (DR-05)
+     - no stall or abort, pin 16 changes at 1,112
+     - 1,420
+   * - ``match_retries``
+     - a poll with six retries whose pin changes at 424, exactly the tick of
+       compare 2, then a second poll for low
+     - compare 3 matches and the program goes on at 648, the second poll
+       matches on its second compare and goes on at 872
+     - 900
+   * - ``fu1_failing_compares``
+     - a poll from 1,000 that matches on its third compare, and another
+       expander's strobes on the match pin at the same three ticks (FU-1)
+     - exactly the two failing strobe records and a fail count of 2 on
+       pin 20
+     - 1,360
+   * - ``fu1_long_poll``
+     - 514 missed compares before a match, more than the fail buffer holds
+     - one strobe record after the poll, no overflow, fail count 1
+     - 57,820
+   * - ``fu2_timeout_record``
+     - two expanders out of retries at 436, with failing strobes at 436,
+       437 and 440 (FU-2)
+     - records for 436 and 437, expander 4's match-timeout record for 436
+       in the slot of 439, the record for 440, then expander 9's for 436 in
+       the slot of 444, and the program goes on at 548
+     - 580
+   * - ``fu2_timeout_abort``
+     - a poll with abort on timeout that never matches, and one that matches
+       on its second compare
+     - abort ``match_timeout`` with ``ERROR_INFO`` naming expander 4 and
+       address 0x002, no record, no edge after the MATCH
+     - 460
+   * - ``fu3_vector32``
+     - a 32-pin vector at ``S + R`` (FU-3), ``R`` = 145
+     - 32 edges at 345, ``R`` = 144 refused
+     - 560
+   * - ``fu3_burst``
+     - 16 events of one group at ``S + R`` and 32 more 46 ticks later, all
+       from the resuming expander, ``R`` = 177 (SR-4)
+     - edges at 377, 423 and 523, no fail, ``R`` = 176 refused
+     - 540
+   * - ``fu3_later_compare``
+     - a match on compare 2 that goes on at ``S + 3R``, where another
+       expander has 32 events, ``R`` = 179
+     - pin 21 changes at 734, 737, 777 and 787, ``R`` = 178 refused
+     - 860
+   * - ``sr3_match_ready``
+     - two expanders that start with a compare at tick 0, pending before the
+       trigger (SR-3)
+     - ready and the start, the two expanders go on at 112 and 224
+     - 250
+   * - ``match_all_waiting``
+     - all twelve expanders compare at 200 on overlapping pins
+     - each goes on at its own tick, match-timeout records for 200, 312 and
+       424
+     - 580
+   * - ``match_full_rate``
+     - groups 0 to 2 at 0.36 events per tick and group 3 at 0.315 around two
+       polls of expander 11, ``R`` = 121
+     - no late event, a match at 2,543 and a match-timeout record for 6,679
+     - 7,900
+   * - ``match_wait_disrupt``
+     - a wait from 100 to 4,692 with four drive enables set and a clock
+       through it, for the disruption runs
+     - a match-timeout record for 4,580, and the full run again after each
+       disruption
+     - 4,710
+
+With the reference model and assembler of commit 2d0d041, which add
+``MATCH``, every case builds without a rate warning and the 33 tests of
+``test_match_cases.py`` pass, the refusals of ``R`` one below included. On
+the RTL of release 1.0 at e1bfcad, ``dr05_match_clock`` built by that model
+fails as it must: the ``MATCH_DELAY`` write is refused with BAD_ADDRESS,
+expander 4 stops with a program error at its ``MATCH`` word, and the
+comparison finds no edge. The model self-test limits a case to 8,000 ticks,
+apart from ``full_rate`` and ``fu1_long_poll``, which needs 57,820 because a
+poll longer than the fail buffer takes more than 512 times ``R``.
+
+We ran every match case with ``run_case.sh`` on the RTL of 55598b4, which
+has the shared compare, with the model and cases of 70b393f (a round trip
+of 92 ticks). The Verilator model was built once, and at most two cases ran
+at a time. Edges, fail records and status match the model in all thirteen
+cases, and in the nine match runs of the regression list
+(``match_full_rate`` with ``--stall`` and with ``--drift --stall``, and
+``match_wait_disrupt`` with each domain reset, ``--abort`` and
+``--refloss``). The testbench's own checks fail in eight of the thirteen
+cases and in all nine variants, each time on the done bound alone (done more than
+300 ns after the last applied event).
+
+.. list-table:: Match cases on the RTL of 55598b4 with the model of 70b393f
+   :header-rows: 1
+
+   * - Case
+     - Compared with the model
+     - ``led[0]`` fall after the last event
+   * - ``dr05_match_clock``
+     - 365 edges, 0 records, status
+     - 352.9 ns, bound failed
+   * - ``match_retries``
+     - 3 edges, 0 records, status
+     - 437.7 ns, bound failed
+   * - ``fu1_failing_compares``
+     - 2 edges, 2 records, status
+     - 445.4 ns, bound failed
+   * - ``fu1_long_poll``
+     - 2 edges, 1 record, status
+     - 291.0 ns
+   * - ``fu2_timeout_record``
+     - 4 edges, 5 records, status
+     - 349.6 ns, bound failed
+   * - ``fu2_timeout_abort``
+     - 4 edges, 0 records, status
+     - aborted, no done
+   * - ``fu3_vector32``
+     - 64 edges, 0 records, status
+     - 93.9 ns
+   * - ``fu3_burst``
+     - 24 edges, 0 records, status
+     - 109.9 ns
+   * - ``fu3_later_compare``
+     - 25 edges, 0 records, status
+     - 97.4 ns
+   * - ``sr3_match_ready``
+     - 7 edges, 0 records, status
+     - 381.7 ns, bound failed
+   * - ``match_all_waiting``
+     - 24 edges, 3 records, status
+     - 384.3 ns, bound failed
+   * - ``match_full_rate``
+     - 9,258 edges, 1 record, status
+     - 396.0 ns, bound failed
+   * - ``match_wait_disrupt``
+     - 929 edges, 1 record, status
+     - 435.3 ns, bound failed
+
+Two programs outside tests/cases, those of the lost-record tests in
+``test_match.py`` with a release of pin 9 added, ran the same way. With strobes up to 262 the RTL gives
+the model's 145 records, the second match-timeout record lost and 3
+dropped. With strobes up to 256 it gives both match-timeout records and no
+drop.
+
+``fu3_vector32`` was also run below its minimum, built by the model of
+077115c, whose round trip of 72 ticks still accepts it. At 125, the old
+minimum, and at 130 and 131 the run aborts late with ``LATE_PIN`` 24, and
+the comparison stops at group 3's first resumed edge. At 132 to 135 and
+at 144 it passes. Its compare is examined 13 ticks after its tick,
+so the RTL needs 13 ticks less than the model's 145 here, against the
+margin of 10.6 ticks and the two ticks to the worst examination in Later
+release, Round trip.
+
+A compare whose request arrives after pin time has passed its tick cannot be
+written as a case, because the assembler refuses every program that could
+make one. The refusal of ``MATCH_DELAY`` writes during a run and below 64 is
+a host link matter and has no case here yet.
 
 Host link cases
 ---------------
@@ -865,20 +1381,40 @@ flash model ``qspi_flash_model``. ``tb/top/run_host_link.sh`` builds it once in
 Verilator and runs every case side by side, and ``make test-host-link`` runs
 that script after the flash model's own testbench. A case passes when the
 testbench, the host model, the SRAM model and the flash model report no error.
-The script first builds ``fails_overflow`` and ``overflow_tail`` with the
+``JOBS`` sets how many cases run at once (6) and ``BUILD_JOBS`` the threads
+of the Verilator build (0, all). The script first builds ``fails_overflow`` and ``overflow_tail`` with the
 reference model. The cases ``dr09``, ``sr1``, ``fail_reset_resend`` and
 ``in_flight`` run ``fails_overflow`` to its end, which leaves 512 records and
 88 dropped in the buffer. ``run_active``, ``reboot_run``, ``bad_value`` and
 ``overflow_confirm`` make requests while their own run is armed, ready or
 running, against ``fails_overflow`` and ``overflow_tail``, and so does
 ``pattern_load_run`` against ``overflow_tail``, which runs long enough for
-three requests while running. Every case with fail records compares each record that
+three requests while running. ``not_owner`` runs ``fails_overflow`` to its
+end as well, and ``take_over`` and ``status_refused`` make requests while it
+is ready and running. Every case with fail records compares each record that
 reaches the host with the reference model's list by its index.
+
+The engine counts the silence before a take over and the upgrade's watchdog
+in steps of 2^24 ``sram_clk`` cycles (``STEP_BITS``), which no simulation
+reaches. Verilator 5.046 takes no ``defparam`` below the first level of the
+hierarchy, and ``pms_top`` passes no step size down, so the script builds the
+engine from a copy in build/host_link whose ``STEP_BITS`` is 9. A step is
+then 4.1 us, a take over from another host is allowed after 307 to 311 us of
+silence, and the watchdog pulses 1.83 ms after configuration. The copy keeps
+the file name and line numbers of rtl/host/host_engine.v, the build fails if
+the copy has no ``STEP_BITS`` of 24 to change, and every case runs on this
+build. ``take_over_silence`` times the silence from the end of the last
+executed request's response, which lies at most 4 us after its execution
+began. A take over that must be refused is sent 70 steps after that end and
+one that must be taken 78 steps after it, clear of the 75 to 76 steps in which
+either outcome is allowed. The watchdog is timed in ``sram_clk`` cycles,
+because the oscillator runs 50 ppm fast.
 
 Beside the ports the testbench uses these internal names, each behind a macro
 at the top of the file: the five domain resets, the command port of
-``host_port``, the soft reset bits of the register block, and the ``MCLK`` net
-of the ``USRMCLK`` model, which carries the flash clock. A reset "from
+``host_port``, the soft reset bits of the register block, the ``MCLK`` net
+of the ``USRMCLK`` model, which carries the flash clock, and the engine's
+``phy_reset_request`` output. A reset "from
 outside" forces the ``sram_clk`` soft reset bit for four ``ctl_clk`` cycles
 without any host request, as a reset that does not come from the link would.
 The host model's board address is forced where a case moves the board to a
@@ -894,6 +1430,14 @@ only where the builder puts them, and the descriptor takes its CRC from the
 bytes that the model holds. ``no_reference`` forces ``ref_in`` low while the
 grid goes on. ``STATUS`` then shows the reference lost and PLL A and B
 unlocked, and the force is released before the next arm.
+
+``cancelled`` starts a reset from outside as the last byte of a response
+leaves the transmit pins. The engine takes the action of that request only
+once its transmitter is idle, a few cycles later, so the reset falls between
+the OK and the action. The case fails as untested if the PHY reset request,
+the ``PROGRAMN`` pulse or the engine's second ``CONTROL`` write comes first.
+A management frame runs for 32.8 us, and its reset comes after eight MDC
+cycles.
 
 Each case runs in its own ``initial`` process. Verilator builds a process as
 one C++ function, and with every case in one process the build took 248 s
@@ -1071,6 +1615,86 @@ against 82 s now.
        CRC written for the cut bytes, 1,016 bytes, and 1,536 bytes
      - OK with one ``PROGRAMN`` pulse for the first two and the last,
        FLASH_FAILED and no pulse for each of the others
+   * - ``not_owner``
+     - after ``fails_overflow``, a read of eight records by host 0, then
+       requests of host 1: a fail-buffer read that first meets
+       STALE_SESSION, a status command, writes of ``START_ADDR[1]``,
+       ``PHY_CONTROL`` and ``IP_ADDR``, a read with the owner's last number,
+       one with a number seven ahead, and a take over. Host 0 then repeats
+       its read and reads on, host 1 reads once more, a reset from outside
+       follows, and host 0 reads from another port and MAC and repeats that
+       read from its first port
+     - STALE_SESSION names the owner's session and next number, then every
+       request of host 1 gets NOT_OWNER with 192.168.80.1. The repeat gets
+       the kept response byte for byte, the next read runs from index 8, the
+       three registers keep their values and no PHY reset is requested.
+       Records 16 to 23 come again after the reset, so host 1 confirmed
+       nothing. The other port and MAC are served as the owner, the repeat's
+       kept response goes to them, and the status block holds 416 records
+   * - ``take_over``
+     - ``fails_overflow`` ready: a refused ``PRIORITY`` write and a take over
+       by the owner with number ``L + 5`` and 3 payload bytes, another take
+       over while running, the run to its end, a take over after the last
+       fail-buffer read, a request with number 0 and a resend of the take
+       over, a reset from outside, a take over by host 1 in the session
+       without owner, then host 0 again, a second reset, and a request of
+       host 0 ahead of host 1
+     - each take over answered OK with the next session and number 1.
+       ``STATUS`` bit 8 and ``PRIORITY`` unchanged, and the run ends with the
+       results of ``run_active`` and every record equal to the model.
+       BAD_SEQUENCE naming number 1 for number 0, STALE_SESSION with the
+       same session and number for the resend. Records 448 to 511 of the
+       kept response come again after the take over and after the reset.
+       Host 0 meets STALE_SESSION, then NOT_OWNER with 192.168.80.2, also
+       for its take over. After the second reset host 0 owns the session and
+       host 1 gets NOT_OWNER
+   * - ``take_over_silence``
+     - host 0 reads, host 1 sends a request at once and after 30 steps and a
+       take over after 70 and 78 steps. Host 0 sends a request and a take
+       over, host 1 reads, host 0 sends a request after 20 steps and a take
+       over after 30, host 1 repeats its read after 50 steps, host 0 sends
+       ARP after 60 steps and a take over after 78
+     - NOT_OWNER up to 70 steps, and the take over after 78 steps taken.
+       Host 0 is then refused, its take over too, because the take over just
+       taken ends the silence. Refusals, refused take overs, a repeat
+       answered from the kept response and ARP do not, so host 0 takes the
+       board after 78 steps and host 1 is refused
+   * - ``status_refused``
+     - ``fails_overflow`` ready: a status command, a refused ``PRIORITY``
+       write, a status command, its resend, another status command and a
+       ``STATUS`` read. A refused arm, a ``STATUS`` read and a status
+       command. A refused ``START_ADDR`` write, a status command and a
+       ``STATUS`` read. A BAD_VALUE write and a status command. A refused
+       arm and a status command while running, and one once done
+     - flag bit 3 only in the first status command or ``STATUS`` read after
+       a refusal, and in the resend answered from the kept response, which
+       clears nothing. Bit 2 follows ready, bits 7:4 stay 0, and bit 0 shows
+       the overflow once done
+   * - ``cancelled``
+     - an ``MDIO`` read frame cut by a reset from outside, then a
+       ``PHY_CONTROL`` write, a reboot with a good second slot and an
+       ``sram_clk`` soft reset write, each with a reset from outside as its
+       OK leaves the pins. A refused request of host 1 and a second reset,
+       a take over, or a ``ctl_clk`` reset come before a flag is read again
+     - ``CANCELLED`` bits 0 to 3 and the status block's flag bits 4 to 7 set
+       for the cancelled action alone. MDC stopped and ``MDIO`` not busy, no
+       PHY reset request, no ``PROGRAMN`` pulse, no reset but the one from
+       outside. A flag is returned again by a resend answered from the kept
+       response, after the second reset, the take over and the ``ctl_clk``
+       reset, and reads 0 once a later request of the owner has confirmed
+       the response that returned it
+   * - ``watchdog``
+     - no request executes: ARP, a take over in the session without owner, a
+       request of host 1, a number three ahead, a request with a bad FCS,
+       and a reset from outside after 200 steps
+     - one ``PROGRAMN`` pulse of 990 to 1,100 ns, falling no earlier than 447
+       steps after the first ``sram_clk`` edge and no later than 16 cycles
+       past 447 steps after the first release of the ``sram_clk`` reset, and
+       no flash command
+   * - ``watchdog_off``
+     - the first request answered BAD_LENGTH, a reset from outside after 200
+       steps, then nothing up to 467 steps
+     - no ``PROGRAMN`` pulse
 
 The cases that come from the host link model are listed with its
 counterexamples in Protocol models.
@@ -1111,6 +1735,21 @@ requires a failure in at least one of the listed cases:
    * - the previous address is never accepted
      - engine
      - ``address_change``
+   * - the watchdog left out (``WATCHDOG`` 0)
+     - engine
+     - ``watchdog``
+   * - the watchdog counts 448 steps
+     - engine
+     - ``watchdog``
+   * - a take over allowed after 20 steps of silence
+     - engine
+     - ``take_over_silence``
+   * - a take over allowed only after 80 steps
+     - engine
+     - ``take_over_silence``
+   * - the watchdog level to ``flash_spi`` tied high
+     - top level
+     - ``watchdog``, ``watchdog_off``
 
 A case that hangs on a fault stops at the simulation limit of 2.5 ms, so a
 run of the script takes several minutes.

@@ -57,6 +57,10 @@ Hierarchy
    * - ``fail_logger``
      - pin, sram
      - fail record buffer (512 x 144)
+   * - ``match_unit``
+     - pin
+     - match slots examined in turn through one compare, queue of
+       match-timeout records
 
 Library modules in rtl/lib: ``sdp_ram`` (simple dual-port RAM with a
 registered read, one or two clocks), ``sdp_ram_outreg`` (512 x 36 EBR with
@@ -178,11 +182,13 @@ Expander
    * - ``quiet``
      - out
      - 1
-     - finished, blocked on a full FIFO or held by the horizon
+     - finished, blocked on a full FIFO, held by the horizon, or waiting for
+       a match result with the request sent or held by the horizon and
+       ``g_time`` at ``S_j + R``
    * - ``done``
      - out
      - 1
-     - ``END`` reached and every event written
+     - ``END`` reached and every event written, never during a match wait
    * - ``program_error``
      - out
      - 1
@@ -191,10 +197,49 @@ Expander
      - out
      - 1
      - sticky until arm
+   * - ``match_timeout``
+     - out
+     - 1
+     - the last compare of a ``MATCH`` with bit 25 at 1 missed, sticky until
+       arm
    * - ``error_addr``
      - out
      - 21
-     - address of the word that stopped the expander
+     - address of the word that stopped the expander (the ``MATCH`` word on a
+       match timeout)
+   * - ``match_delay``
+     - in
+     - 16
+     - ``R`` from ``MATCH_DELAY``, quasi-static
+   * - ``match_request``
+     - out
+     - 1
+     - toggles once per compare, not reset
+   * - ``match_tick``
+     - out
+     - 32
+     - bits 31:0 of ``S_j``, held from the toggle until the result
+   * - ``match_group``
+     - out
+     - 2
+     - group ``g``, held
+   * - ``match_codes``
+     - out
+     - 16
+     - expectation of pin ``8g+k`` in bits ``2k+1:2k`` (0 none, 1 low,
+       2 high, 3 mid), held
+   * - ``match_record``
+     - out
+     - 1
+     - write a match-timeout record if this compare does not match, held
+   * - ``match_answer``
+     - in
+     - 1
+     - toggles once per result, synchronized in the expander, not reset
+   * - ``match_hit``
+     - in
+     - 1
+     - the result, held from the answer toggle until the next request
 
 ``ev_valid``, ``ev_data`` and ``g_time`` come from one output register, and
 ``ev_full`` is registered on entry, so every wire between an expander and the
@@ -365,9 +410,47 @@ Fail logger
 -----------
 
 ``fail_logger`` takes the strobe results of all 32 pins and writes one record
-for every tick with a failing strobe (Data formats, Fail record). The buffer,
+for every tick with a failing strobe, and the match unit's match-timeout
+records in ticks without one (Data formats, Fail record). The buffer,
 its pointers, the overflow flag and the dropped-record count are outside both
 the ``pin_clk`` and the ``sram_clk`` resets and are cleared only on arm.
+
+Match unit
+----------
+
+``match_unit`` sits beside the fail logger on ``pin_clk`` and answers the
+expanders' match compares from the levels in the logger's capture stage (Pin
+path, Match unit). Its expander side is one set of the ports of Later
+release, Match request and result per expander, in flattened buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``match_request``
+     - in
+     - 12
+     - request toggles, core domain, synchronized in the unit
+   * - ``match_tick``, ``match_group``, ``match_codes``, ``match_record``
+     - in
+     - 12 x 32, 12 x 2, 12 x 16, 12
+     - held request fields, core domain
+   * - ``match_answer``, ``match_hit``
+     - out
+     - 12, 12
+     - answer toggles and held results, pin domain registers
+   * - ``late``, ``late_pin``
+     - out
+     - 1, 5
+     - a request came after its tick, to run control
+   * - ``tick_levels``, ``record_waiting``, ``record_fields``,
+       ``record_stored``, ``record_take``, ``records_lost``
+     - 
+     - 111, 1, 14, 111, 1, 1
+     - match-timeout records to the fail logger (Pin path, Ports)
 
 Top-level ports
 ---------------
@@ -448,9 +531,11 @@ Register map
 Registers are 32 bits wide in the ``ctl_clk`` domain, at byte addresses.
 Configuration registers (marked C) refuse writes while a run is armed, ready
 or running, and a refused write leaves them unchanged and sets the refused
-flag in ``STATUS``. A write with a bit set above the field is refused as a
-bad value whatever the run state, and leaves both the register and the flag
-as they were.
+flag in ``STATUS``. A write with a bit set above the field, or a
+``MATCH_DELAY`` below 64, is refused as a bad value whatever the run state,
+and leaves both the register and the flag as they were. ``match_delay``
+goes from the register to every expander as ``start_addr`` does, as a
+quasi-static value that the expanders take at arm.
 
 The register block also drives ``run_busy`` to the host engine, high while
 the run state is armed, ready or running. It is a register on ``ctl_clk``,
@@ -483,7 +568,7 @@ engine takes it through a synchronizer (Host engine, Run state).
      - ``ABORT_CAUSE``
      - R
      - bit 0 host, 1 reference lost, 2 late event, 3 parity, 4 program error,
-       5 domain reset, 6 PLL unlock
+       5 domain reset, 6 PLL unlock, 7 match timeout
    * - 0x010
      - ``START_LATENCY``
      - R
@@ -508,6 +593,11 @@ engine takes it through a synchronizer (Host engine, Run state).
      - ``FAIL_DROPPED``
      - R
      - records dropped
+   * - 0x028
+     - ``MATCH_DELAY``
+     - RW, C
+     - 15:0 match delay ``R`` in ticks, 64 to 65,535, 112 after a ``ctl_clk``
+       reset
    * - 0x040 + 4e
      - ``START_ADDR[e]``
      - RW, C
@@ -582,8 +672,9 @@ engine and carries it to the register block or the pattern memory.
        (an arm outside a run without a good reference and locked PLLs, with
        ``STATUS`` bit 8 set), 3 bad (an unmapped or misaligned register, a
        read of ``CONTROL``, a write to a read-only register, or space 2 or
-       3), 4 bad value (a write of ``START_ADDR`` or ``PRIORITY`` with a bit
-       set above its field)
+       3), 4 bad value (a write of ``START_ADDR``, ``PRIORITY`` or
+       ``MATCH_DELAY`` with a bit set above its field, or of ``MATCH_DELAY``
+       below 64)
 
 The source sends a command as a one-cycle pulse of ``cmd_valid``, and the
 other fields are read only in that cycle. It sends one only while its own
@@ -621,6 +712,11 @@ handshake only after the reset. ``tb/unit/top/plant.py`` plants the faults
 of ``faults.txt`` beside it. At commit ffb7678 all three are caught: a
 ``cmd_ready`` that rises one edge after the response, fields taken one
 cycle after the pulse, and a register request that does not wait for
-``ctl_clk``. The host link case ``domain_resets`` cannot show that wait,
+``ctl_clk``. The testbench also checks ``MATCH_DELAY`` (112 after a
+``ctl_clk`` reset, BAD_VALUE below 64 and above bit 15, RUN_ACTIVE while
+armed and BAD_VALUE ahead of it), abort cause 7 with ``ERROR_INFO``, and a
+late match request in ``LATE_PIN``. The five rows added for them at b4bfa82
+(reset value, the limit of 64, the configuration check, cause 7 and the
+match unit's late pin) are all caught. The host link case ``domain_resets`` cannot show that wait,
 because its request reaches ``host_port`` about 1.8 us after resets of 80 to
 113 ns have ended.

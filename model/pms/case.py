@@ -10,7 +10,7 @@ CASE_SOURCE = "case.pms"
 INPUT_FILES = ("sram.hex", "regs.txt", "dut.txt", "run.txt")
 EXPECTED = ("expect_edges.txt", "expect_fails.txt", "expect_status.txt")
 OBSERVED = ("observed_edges.txt", "observed_fails.txt", "observed_status.txt")
-ABORT_VALUES = ("none", "late", "parity", "program")
+ABORT_VALUES = ("none", "late", "parity", "program", "match_timeout")
 
 
 class ParseError(Exception):
@@ -87,7 +87,7 @@ def parse_status(tokens):
     key = tokens[0]
     if key == "abort":
         if len(tokens) != 2 or tokens[1] not in ABORT_VALUES:
-            raise ValueError("abort takes none, late, parity or program")
+            raise ValueError("abort takes none, late, parity, program or match_timeout")
         return ("abort",), tokens[1]
     if key in ("conflicts", "fail_count"):
         if len(tokens) != 3:
@@ -96,7 +96,7 @@ def parse_status(tokens):
         if not 0 <= pin < 32:
             raise ValueError("pin out of range")
         return (key, pin), int(tokens[2], 16)
-    if key in ("error_addr", "error_expander", "fail_overflow", "fail_dropped"):
+    if key in ("error_addr", "error_expander", "fail_overflow", "fail_dropped", "last_compare"):
         if len(tokens) != 2:
             raise ValueError(f"expected {key} VALUE")
         return (key,), int(tokens[1], 16)
@@ -127,12 +127,18 @@ def first_difference(expected, observed, what):
 
 
 def status_order(key):
-    names = ("abort", "conflicts", "error_addr", "error_expander", "fail_count", "fail_overflow", "fail_dropped")
+    names = ("abort", "conflicts", "error_addr", "error_expander", "fail_count", "fail_overflow", "fail_dropped",
+             "last_compare")
     return names.index(key[0]), key[1:]
 
 
+# The testbench reads the tick of the last compare for its bound on done and
+# checks it there, so it writes no observed line for it.
+TESTBENCH_KEYS = {("last_compare",)}
+
+
 def compare_status(expected, observed):
-    for key in sorted(set(expected) | set(observed), key=status_order):
+    for key in sorted((set(expected) - TESTBENCH_KEYS) | set(observed), key=status_order):
         want = expected.get(key)
         seen = observed.get(key)
         if want is None or seen is None or want[0] != seen[0]:
@@ -164,7 +170,7 @@ def compare(outdir):
         compare_status(expected_status, observed_status),
     ]
     differences = [text for text in differences if text]
-    counts = (len(expected_edges), len(expected_fails), len(expected_status))
+    counts = (len(expected_edges), len(expected_fails), len(set(expected_status) - TESTBENCH_KEYS))
     return differences, counts
 
 
@@ -179,6 +185,16 @@ def dump(case, group, entries):
             if run.stopped:
                 where = f", {run.reason} (line {image.line_of(run.error_addr)})"
             print(f"# expander {run.index}: {len(run.events)} events, {run.words} words, {run.state}{where}")
+        for outcome in run.matches:
+            compare = outcome.compare
+            if outcome.hit is not None:
+                ending = f"match on compare {outcome.hit}, resumes at {compare.resume_point(outcome.hit)}"
+            elif compare.abort:
+                ending = "timeout, abort"
+            else:
+                ending = f"timeout, record, resumes at {compare.resume_point(compare.limit)}"
+            print(f"# expander {run.index}: MATCH @{compare.address:06x} from {compare.start}, R {compare.delay}, "
+                  f"M {compare.limit}, last compare at {compare.tick}: {ending}")
     for index in range(4):
         if group is not None and index != group:
             continue

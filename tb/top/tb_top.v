@@ -108,6 +108,8 @@ module tb_top;
     reg     reset_after_run;
     reg     refloss_enabled;
     integer refloss_tick;
+    reg     abort_enabled;
+    integer abort_tick;
     reg [8*8-1:0] refloss_mode;
     realtime      loss_time;
     integer timeout_us;
@@ -619,6 +621,7 @@ module tb_top;
 
     integer     expect_fail_count;
     reg [143:0] expect_fail [0:MAX_FAILS-1];
+    integer     last_compare;               // tick of the run's last match compare, -1 without one
 
     task open_case_file;
         input [8*32-1:0] name;
@@ -716,8 +719,29 @@ module tb_top;
                 end
                 $fclose(file);
             end
+            // Only the last compare is taken here, and the other keys are
+            // compared after the run. The file is read word by word, because
+            // no value of another key reads as a key.
+            last_compare = -1;
+            open_case_file("expect_status.txt");
+            if (file != 0) begin
+                while (!$feof(file)) begin
+                    scan = $fscanf(file, "%s", scan_key);
+                    if (scan == 1 && scan_key == "last_compare") begin
+                        scan = $fscanf(file, "%h", scan_a);
+                        if (scan == 1)
+                            last_compare = scan_a;
+                        else
+                            fail("unreadable last_compare in expect_status.txt");
+                    end
+                end
+                $fclose(file);
+            end
+
             $display("case %0s: ticks %0d, trigger %0d ns, %0d register writes, %0d DUT changes, %0d expected fail records",
                      case_dir, run_ticks, trigger_ns, regs_count, dut_count, expect_fail_count);
+            if (last_compare >= 0)
+                $display("case: last match compare at tick %0d", last_compare);
         end
     endtask
 
@@ -1002,7 +1026,8 @@ module tb_top;
         begin
             needed = 0;
             for (index = 0; index < expect_fail_count; index = index + 1)
-                if ($signed({16'd0, expect_fail[index][47:0]}) < disruption_tick - 64)
+                // Bit 47 marks a match-timeout record, whose bits 46:0 are its tick
+                if ($signed({17'd0, expect_fail[index][46:0]}) < disruption_tick - 64)
                     needed = index + 1;
             for (index = 0; index < fail_record_count; index = index + 1)
                 if (index >= expect_fail_count || fail_record[index] !== expect_fail[index]) begin
@@ -1063,21 +1088,23 @@ module tb_top;
 
             $sformat(file_path, "%0s/observed_status.txt", case_dir);
             out_file = $fopen(file_path, "w");
-            if (abort_cause[6:0] == 7'd0)
+            if (abort_cause[7:0] == 8'd0)
                 abort_name = "none";
-            else if (abort_cause[6:0] == 7'b0000100)
+            else if (abort_cause[7:0] == 8'b00000100)
                 abort_name = "late";
-            else if (abort_cause[6:0] == 7'b0001000)
+            else if (abort_cause[7:0] == 8'b00001000)
                 abort_name = "parity";
-            else if (abort_cause[6:0] == 7'b0010000)
+            else if (abort_cause[7:0] == 8'b00010000)
                 abort_name = "program";
+            else if (abort_cause[7:0] == 8'b10000000)
+                abort_name = "match_timeout";
             else
-                $sformat(abort_name, "cause_%0h", abort_cause[6:0]);
+                $sformat(abort_name, "cause_%0h", abort_cause[7:0]);
             $fdisplay(out_file, "abort %0s", abort_name);
             for (write_pin = 0; write_pin < 32; write_pin = write_pin + 1)
                 if (conflicts[write_pin] != 16'd0)
                     $fdisplay(out_file, "conflicts %0h %0h", write_pin, conflicts[write_pin]);
-            if (abort_cause[3] || abort_cause[4]) begin
+            if (abort_cause[3] || abort_cause[4] || abort_cause[7]) begin
                 $fdisplay(out_file, "error_addr %0h", error_info[20:0]);
                 $fdisplay(out_file, "error_expander %0h", error_info[27:24]);
             end
@@ -1258,6 +1285,61 @@ module tb_top;
             ref_half = 1'b0;
             wait_clocks_good;
             clock_watch = 1'b1;
+        end
+    endtask
+
+    // HOST ABORT
+    // The release is timed from the start of the register request in
+    // host_port, because the frame itself takes about 700 ns to reach it.
+    realtime abort_request_time;
+    reg      abort_request_watch;
+
+    initial begin
+        abort_request_time = 0.0;
+        abort_request_watch = 1'b0;
+    end
+
+`ifndef TB_NETLIST
+    always @(posedge `TB_HOST_PORT.reg_req)
+        if (abort_request_watch) begin
+            abort_request_time = $realtime;
+            abort_request_watch = 1'b0;
+        end
+`endif
+
+    task host_abort;
+        begin
+            step = "host abort";
+            enables_before = ch_enable;
+            disruption_tick = pattern_tick(grid_index);
+            if (enables_before == 32'd0)
+                fail("no drive enable set at the host abort, the release check would prove nothing");
+            $display("host abort at tick %0d with %0d drive enables set", disruption_tick, ones(enables_before));
+            abort_request_time = $realtime;
+            abort_request_watch = 1'b1;
+            release_time = $realtime;
+            release_watch = 1'b1;
+            reg_write(REG_CONTROL, 32'h2);
+            if (ch_enable !== 32'd0)
+                fail("drive enables still set when the abort write was answered");
+            if (release_watch) begin
+                release_watch = 1'b0;
+                fail("drive enables not released after a host abort");
+            end else begin
+                $display("drive enables released %0.1f ns after the abort request reached the host port (limit %0.0f ns)",
+                         release_time - abort_request_time, ENABLE_LIMIT_NS);
+`ifndef TB_NETLIST
+                if (release_time - abort_request_time > ENABLE_LIMIT_NS)
+                    fail("drive enables released later than 1 us after the abort request");
+`endif
+            end
+            read_status;
+            if (run_state != STATE_ABORTED)
+                fail("a host abort did not abort the run");
+            reg_read(REG_ABORT_CAUSE);
+            if (!reg_value[0])
+                fail("ABORT_CAUSE does not show the host abort");
+            $display("after abort: run state %0d, abort cause %h", run_state, reg_value);
         end
     endtask
 
@@ -1466,11 +1548,22 @@ module tb_top;
     // trig_out = {ready, running} and led = {aborted, running}. The rise of
     // trig_out[0] and the fall of trig_out[1] come exactly three grid edges
     // after edge k. Done must reach led[0] within DONE_BOUND_NS of the edge
-    // at which the run's last event reaches the pin registers, and the
-    // results of a run that was not aborted are read only once it is done.
-    localparam TRIG_OUT_DELAY = 3;
-    localparam DONE_BOUND_NS  = 300.0;
-    localparam LED_DELAY_NS   = 120.0;      // run state to led, through the ctl synchronizers
+    // at which the run's last event reaches the pin registers. A last event
+    // written into its pin FIFO less than EARLY_WRITE_NS before that edge
+    // moves the bound to DONE_BOUND_NS after the rise of the core side's
+    // finished flag. With match loops it may instead wait for the last
+    // compare, and then it must come between COMPARE_EARLIEST_NS and
+    // COMPARE_BOUND_NS after the edge k + 24 + S of that compare. The results
+    // of a run that was not aborted are read only once it is done.
+    localparam TRIG_OUT_DELAY      = 3;
+    localparam DONE_BOUND_NS       = 300.0;
+    localparam EARLY_WRITE_NS      = 1000.0;
+    localparam COMPARE_BOUND_NS    = 1570.0;
+    localparam COMPARE_EARLIEST_NS = 759.0;
+    localparam RESUME_EVENTS       = 8;     // events written after the last result, all groups
+    localparam RESUME_GROUP_EVENTS = 4;     // the same, in one group
+    localparam ANSWER_DELAY        = 6;     // edges from k + 24 + X to the answer toggle
+    localparam LED_DELAY_NS        = 120.0; // run state to led, through the ctl synchronizers
 
     realtime   led_run_rise;
     realtime   led_run_fall;
@@ -1481,6 +1574,27 @@ module tb_top;
     reg [63:0] trig_ready_fall_grid;
     realtime   last_event_time;             // output register edge of the last event
     reg [63:0] last_event_grid;
+    realtime   compare_edge_time;           // edge k + 24 + S of the last compare
+    reg [63:0] compare_start_grid;          // edge k of the run that compare_edge_time belongs to
+    reg [63:0] answer_grid;                 // edge of the match unit's last answer toggle
+    reg [63:0] answer_grid_of [0:11];       // edge of each expander's last answer toggle
+    reg [11:0] answer_last;
+    integer    answer_slot;
+    integer    answer_match_slot;           // expander whose last answer is for S, -1 if none
+    reg [63:0] answer_expected;
+    realtime   last_event_write;            // pin FIFO write of the last event
+    realtime   last_write;                  // latest pin FIFO write of any event
+    realtime   finished_time;               // rise of the core side's finished flag, 0 before it
+    realtime   core_edge_time;
+    reg        finished_last;
+    integer    resume_events;               // pin FIFO writes after the latest answer toggle
+    integer    resume_group_events [0:3];
+    integer    resume_group_peak;
+    integer    resume_group;
+    integer    write_reports;
+    reg        compare_governs;             // the last compare is followed only by its resume
+    reg        written_early;
+    realtime   done_bound;
 
     initial begin
         led_run_rise = 0.0;
@@ -1492,6 +1606,22 @@ module tb_top;
         trig_ready_fall_grid = 0;
         last_event_time = 0.0;
         last_event_grid = 0;
+        compare_edge_time = 0.0;
+        compare_start_grid = 0;
+        answer_grid = 0;
+        for (answer_slot = 0; answer_slot < 12; answer_slot = answer_slot + 1)
+            answer_grid_of[answer_slot] = 0;
+        answer_last = 12'd0;
+        last_event_write = 0.0;
+        last_write = 0.0;
+        finished_time = 0.0;
+        core_edge_time = 0.0;
+        finished_last = 1'b0;
+        resume_events = 0;
+        for (resume_group = 0; resume_group < 4; resume_group = resume_group + 1)
+            resume_group_events[resume_group] = 0;
+        resume_group_peak = 0;
+        write_reports = 0;
     end
 
     always @(posedge led[0]) led_run_rise = $realtime;
@@ -1515,18 +1645,103 @@ module tb_top;
     // rising edge, and its output register takes it one edge later. The LED
     // and trigger output registers must follow their sources by exactly one
     // cycle of their own clock.
+    //
+    // Every pin FIFO write is timed at the core_clk edge that takes it, and
+    // the time is kept until the formatter fires that entry. The ring is
+    // twice the FIFO depth because the formatter holds four more entries.
+    // Of several events at the last edge, the latest write counts.
     genvar watch_group, watch_pin;
     generate
         for (watch_group = 0; watch_group < 4; watch_group = watch_group + 1) begin : event_watch
             for (watch_pin = 0; watch_pin < 8; watch_pin = watch_pin + 1) begin : pins
-                always @(negedge dut.pin_clk)
+                realtime   write_time [0:1023];
+                integer    writes;
+                integer    fires;
+                reg        write_due;
+                reg [63:0] fire_grid;
+
+                initial begin
+                    writes = 0;
+                    fires = 0;
+                    write_due = 1'b0;
+                end
+
+                always @(negedge dut.core_clk) begin
+                    write_due = dut.groups[watch_group].u_pin_group.lane[watch_pin].write_enable &
+                                ~dut.groups[watch_group].u_pin_group.fifo_write_rst;
+                    if (dut.groups[watch_group].u_pin_group.fifo_write_rst)
+                        writes = 0;
+                end
+
+                always @(posedge dut.core_clk)
+                    if (write_due) begin
+                        write_time[writes % 1024] = $realtime;
+                        last_write = $realtime;
+                        writes = writes + 1;
+                        resume_events = resume_events + 1;
+                        resume_group_events[watch_group] = resume_group_events[watch_group] + 1;
+                        if (resume_group_events[watch_group] > resume_group_peak)
+                            resume_group_peak = resume_group_events[watch_group];
+                        write_due = 1'b0;
+                    end
+
+                always @(negedge dut.pin_clk) begin
+                    if (dut.groups[watch_group].u_pin_group.fifo_read_rst)
+                        fires = 0;
                     if (dut.groups[watch_group].u_pin_group.lane[watch_pin].format.fire) begin
-                        last_event_grid = grid_at($realtime + 4.0) + 1;
+                        fire_grid = grid_at($realtime + 4.0) + 1;
+                        if (fires >= writes && write_reports < 10) begin
+                            write_reports = write_reports + 1;
+                            fail("formatter fired an entry whose pin FIFO write was not seen");
+                        end
+                        if (fire_grid != last_event_grid || write_time[fires % 1024] > last_event_write)
+                            last_event_write = write_time[fires % 1024];
+                        fires = fires + 1;
+                        last_event_grid = fire_grid;
                         last_event_time = $realtime + 12.0;
                     end
+                end
             end
         end
     endgenerate
+
+    // CORE SIDE FINISHED
+    // core_finished is registered one cycle after the 64th quiet cycle. Its
+    // last rise since the arm of the run is kept.
+    always @(posedge dut.core_clk) core_edge_time = $realtime;
+
+    always @(negedge dut.core_clk) begin
+        if (dut.u_run_control.core_arm)
+            finished_time = 0.0;
+        else if (dut.u_run_control.core_finished && !finished_last)
+            finished_time = core_edge_time;
+        finished_last = dut.u_run_control.core_finished;
+    end
+
+    // Expander e's compare at S is examined at X, the first tick at or after
+    // S with X mod 16 = e, and its answer toggle changes at edge
+    // k + 24 + X + 6 (Pin path, Match unit). An expander whose last toggle
+    // came at that edge for the model's last compare ties the model's tick to
+    // a compare that the match unit made. The pin FIFO writes are counted
+    // again from every toggle.
+    always @(negedge dut.pin_clk) begin
+        if (run_started && last_compare >= 0 &&
+            grid_at($realtime + 4.0) == start_grid + START_LATENCY + last_compare) begin
+            compare_edge_time = $realtime + 4.0;
+            compare_start_grid = start_grid;
+        end
+        if (dut.match_answer !== answer_last) begin
+            answer_grid = grid_at($realtime - 4.0);
+            for (answer_slot = 0; answer_slot < 12; answer_slot = answer_slot + 1)
+                if (dut.match_answer[answer_slot] !== answer_last[answer_slot])
+                    answer_grid_of[answer_slot] = answer_grid;
+            answer_last = dut.match_answer;
+            resume_events = 0;
+            for (resume_group = 0; resume_group < 4; resume_group = resume_group + 1)
+                resume_group_events[resume_group] = 0;
+            resume_group_peak = 0;
+        end
+    end
 
     reg [1:0] led_expected;
     reg [1:0] trig_expected;
@@ -1587,12 +1802,55 @@ module tb_top;
                 $display("done: led[0] fell %0.1f ns after the last event at tick %0d, trig_out[0] %0.1f ns after led[0]",
                          led_run_fall - last_event_time, pattern_tick(last_event_grid),
                          trig_run_fall - led_run_fall);
+                $display("done: last event written into its pin FIFO %0.1f ns before its edge, the last write of the run %0.1f ns before it",
+                         last_event_time - last_event_write, last_event_time - last_write);
+                $display("done: core side finished %0.1f ns after the last write of the run, led[0] fell %0.1f ns after finished",
+                         finished_time - last_write, led_run_fall - finished_time);
+
+                // Bound of the run
+                // The compare bound holds only while at most eight events
+                // follow the last result. Any other run takes the bound of
+                // its last pin FIFO write.
+                compare_governs = last_compare >= 0 && resume_events <= RESUME_EVENTS &&
+                                  resume_group_peak <= RESUME_GROUP_EVENTS;
+                written_early = last_event_time - last_write >= EARLY_WRITE_NS;
+                done_bound = last_event_time + DONE_BOUND_NS;
+                if (!compare_governs && !written_early) begin
+                    if (finished_time <= last_write)
+                        fail("core side not seen finished after the run's last pin FIFO write");
+                    done_bound = finished_time + DONE_BOUND_NS;
+                end
+
+                if (last_compare >= 0) begin
+                    answer_match_slot = -1;
+                    for (answer_slot = 0; answer_slot < 12; answer_slot = answer_slot + 1) begin
+                        answer_expected = start_grid + START_LATENCY + last_compare +
+                                          ((answer_slot - last_compare) & 15) + ANSWER_DELAY;
+                        if (answer_match_slot < 0 && answer_grid_of[answer_slot] == answer_expected)
+                            answer_match_slot = answer_slot;
+                    end
+                    $display("done: led[0] fell %0.1f ns after the edge of the last compare at tick %0d, answered for expander %0d at tick %0d, last answer of the run at tick %0d, then %0d events written, %0d at most in one group",
+                             led_run_fall - compare_edge_time, last_compare, answer_match_slot,
+                             answer_match_slot < 0 ? -1 : pattern_tick(answer_grid_of[answer_match_slot]) - ANSWER_DELAY,
+                             pattern_tick(answer_grid) - ANSWER_DELAY, resume_events, resume_group_peak);
+                    if (answer_match_slot < 0)
+                        fail("no expander's last answer is for the model's last compare");
+                    if (compare_start_grid != start_grid)
+                        fail("the edge of the last compare was not seen");
+                    else if (led_run_fall < compare_edge_time + COMPARE_EARLIEST_NS)
+                        fail("done before the last compare's result could have returned");
+                    if (compare_governs && compare_edge_time + COMPARE_BOUND_NS > done_bound)
+                        done_bound = compare_edge_time + COMPARE_BOUND_NS;
+                end
+
                 if (last_event_grid <= start_grid)
                     fail("no event applied in a run that ended in done");
                 else if (led_run_fall < last_event_time)
                     fail("done before the last event reached its pin");
-                else if (led_run_fall - last_event_time > DONE_BOUND_NS)
-                    fail("done later than its bound after the last event");
+                else if (led_run_fall > done_bound)
+                    fail(compare_governs ? "done later than its bounds after the last event and the last compare" :
+                         written_early   ? "done later than its bound after the last event" :
+                                           "done later than its bound after the core side finished");
 `endif
                 if (trig_run_fall < led_run_fall - 24.0 || trig_run_fall > led_run_fall + LED_DELAY_NS)
                     fail("trig_out[0] did not fall with the end of the run");
@@ -1673,6 +1931,9 @@ module tb_top;
             reset_after_run = 1'b1;
         refloss_tick = run_ticks / 2;
         if ($value$plusargs("refloss_tick=%d", refloss_tick)) ;
+        abort_enabled = $test$plusargs("host_abort");
+        abort_tick = run_ticks / 2;
+        if ($value$plusargs("host_abort_tick=%d", abort_tick)) ;
 
         // POWER-UP
         step = "power-up";
@@ -1718,8 +1979,16 @@ module tb_top;
                 drain_fails;
                 check_fail_prefix(disruption_tick);
                 arm_and_start(1'b0);
+            end else if (abort_enabled) begin
+                wait_tick(abort_tick);
+                while (ch_enable === 32'd0 && pattern_tick(grid_index) < run_ticks)
+                    @(grid_edge);
+                host_abort;
+                drain_fails;
+                check_fail_prefix(disruption_tick);
+                arm_and_start(1'b0);
             end
-        end else if (reset_domain != DOMAIN_NONE || refloss_enabled) begin
+        end else if (reset_domain != DOMAIN_NONE || refloss_enabled || abort_enabled) begin
             fail("the run never started, so the disruption was not tested");
         end
 
