@@ -298,17 +298,17 @@ rate:
 	$(MAKE) -s -f tb/top/Makefile verilator
 	@rm -f $(RATE)/run/observed_*.txt $(RATE)/run/tb_result.txt; \
 	start=$$(date +%s); \
-	timeout 5400 build/tb/obj/Vtb_top +case=$(RATE)/run +sram_backdoor +rate_run +stall +timeout_us=10000 \
+	timeout 5400 build/tb/obj/Vtb_top +case=$(RATE)/run +sram_backdoor +rate_run +stall +timeout_us=10000 $(RATE_PLUSARGS) \
 		> $(RATE)/run/sim.log 2>&1; \
 	status=$$?; \
-	grep -E "^(ERROR|pattern|trigger|rate|result|observed|tree|TB)" $(RATE)/run/sim.log; \
+	grep -E "^(ERROR|pattern|trigger|rate|segment|result|observed|tree|TB)" $(RATE)/run/sim.log; \
 	echo "wall time $$(( $$(date +%s) - start )) s, simulator exit status $$status"; \
 	test $$status -eq 0 && test "$$(cat $(RATE)/run/tb_result.txt)" = pass || status=1; \
 	PYTHONPATH=model python3 -m pms.case compare $(RATE)/run || status=1; \
 	exit $$status
 
 rate-match:
-	$(MAKE) rate RATE=build/rate_match RATE_CASE=rate_match
+	$(MAKE) rate RATE=build/rate_match RATE_CASE=rate_match RATE_PLUSARGS=+rate_segment=20000
 
 # RELEASE SIGN-OFF
 # Every release check, from an empty build folder. Synthesis runs first, then

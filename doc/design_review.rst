@@ -57,9 +57,9 @@ not exist yet says so.
      - The wait publishes ``S + R`` with ``R`` of at least 64 ticks plus the
        burst allowance of SR-4 (later release).
      - ``formal/order_pipeline.m`` with the deadlock switched on and off,
-       and ``tests/cases/dr05_match_clock``, which matches the model on the
-       RTL of 55598b4 but fails the done bound (Testbench, Match loop
-       cases).
+       and ``tests/cases/dr05_match_clock``, which matches the model and
+       passes every testbench check on the RTL of d73a264 with the
+       testbench of ea2dac9 (Testbench, Match loop cases).
    * - DR-06
      - The device always loads flash address 0, so an upgrade in a second
        slot is never booted.
@@ -127,14 +127,15 @@ not exist yet says so.
      - An expander waiting for a match result, with its strobe written and
        ``S + R`` published, counts as quiescent.
      - ``tests/cases/sr3_match_ready`` and ``match_all_waiting``, which
-       match the model on the RTL of 55598b4 but fail the done bound
+       match the model and pass every testbench check on the RTL of
+       d73a264 with the testbench of ea2dac9
    * - SR-4
      - ``R = 64`` covers one event. Eight drives at ``S + 64`` reach their
        pins up to 19 ticks late (later release).
      - high
      - ``R``'s minimum adds the merge time of the largest same-tick group
        burst (16 events, 32 core cycles, 45 ticks), so ``R >= 112``.
-     - ``tests/cases/fu3_burst``, which passes on the RTL of 55598b4
+     - ``tests/cases/fu3_burst``, which passes on the RTL of d73a264
 
 Link change review
 ------------------
@@ -361,8 +362,8 @@ watchdog reboot comes with the upgrade.
        ``pin_clk`` side at ``S`` and returned tagged with the expander that
        asked. It makes no fail record and no count.
      - field upgrade: ``tests/cases/fu1_failing_compares`` and
-       ``fu1_long_poll``, which match the model on the RTL of 55598b4
-       (the first fails the done bound)
+       ``fu1_long_poll``, which match the model and pass every testbench
+       check on the RTL of d73a264 with the testbench of ea2dac9
    * - FU-2
      - A device that never answers makes the expander retry every ``R``
        forever. Every tree waits at its published ``S + R``, done never
@@ -373,9 +374,9 @@ watchdog reboot comes with the upgrade.
        a cause of its own.
      - field upgrade: ``tests/cases/fu2_timeout_record``,
        ``fu2_timeout_abort``, and ``match_wait_disrupt`` with each domain
-       reset, a host abort and a reference loss, which match the model on
-       the RTL of 55598b4 (all but ``fu2_timeout_abort`` fail the done
-       bound)
+       reset, a host abort and a reference loss, which match the model and
+       pass every testbench check on the RTL of d73a264 with the testbench
+       of ea2dac9
    * - FU-3
      - ``R`` at 112 ticks covers 16 events at ``S + R``. A 32-pin vector on
        resume reaches group 3 48 to 63 core cycles later, past the 48 ticks
@@ -387,7 +388,7 @@ watchdog reboot comes with the upgrade.
      - field upgrade: ``tests/cases/fu3_vector32``, ``fu3_burst`` and
        ``fu3_later_compare``, with the minimum less one refused in
        ``tests/model/test_match_cases.py``, which pass on the RTL of
-       55598b4 at the minimums for a round trip of 92 ticks
+       d73a264 at the minimums for a round trip of 92 ticks
    * - FU-4
      - A tenth more logic in each expander takes the design to about 82% of
        the logic cells, near the size that did not finish routing, and the

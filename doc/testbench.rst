@@ -853,8 +853,42 @@ reference model of commit 2d0d041, which asked for an ``R`` of 1,673 ticks
 after an early match moved the third expander's vectors onto full-rate
 segments. The model of c911c5b, with a round trip of 92 ticks, still
 accepts ``R`` = 125 and builds the case under ``--strict`` in 140 s, with
-1,186,400 events, 495,590 edges and 446 fail records. The simulation of
-the target has not been run.
+1,186,400 events, 495,590 edges and 446 fail records.
+
+``make rate-match`` at commit 9eca301, the RTL of d73a264, passed in 310 s
+of simulation beside a full-size run: 495,590 edges, 446 fail records and
+the status as the model, no late event and no write into a full tree FIFO.
+The target passes ``+rate_segment=20000``, so the testbench prints every
+group's tree output for each segment.
+
+.. list-table:: Tree output per segment, events per tick, ``make rate-match`` at 9eca301
+   :header-rows: 1
+
+   * - Segments
+     - Least
+     - Most
+     - Mean over the window of ticks 100,000 to 900,000
+   * - running, all three expanders of every group issuing (even)
+     - 0.3383
+     - 0.3620
+     -
+   * - polling, the third expander of a group in its match waits (odd)
+     - 0.1588
+     - 0.3236
+     -
+   * - all
+     -
+     -
+     - 0.2960 to 0.3000 (37.00 to 37.50 M events/s)
+
+The running segments ask for 0.36 events per tick (45 M events/s), less the
+share of the third expander that an early match moves onto the end of the
+polling segment before it. The tree output is counted at the root, so a
+segment also gains or loses the events that the root runs ahead
+of pin time at its edges. The path never fell behind, because a late event
+aborts the run and this one ended in done. We did not count the
+program's own events per segment, so the run does not separate the moved
+share from a shortfall of the path.
 
 Line coverage
 -------------
@@ -1294,62 +1328,15 @@ comparison finds no edge. The model self-test limits a case to 8,000 ticks,
 apart from ``full_rate`` and ``fu1_long_poll``, which needs 57,820 because a
 poll longer than the fail buffer takes more than 512 times ``R``.
 
-We ran every match case with ``run_case.sh`` on the RTL of 55598b4, which
-has the shared compare, with the model and cases of 70b393f (a round trip
-of 92 ticks). The Verilator model was built once, and at most two cases ran
-at a time. Edges, fail records and status match the model in all thirteen
-cases, and in the nine match runs of the regression list
+We ran every match case and the nine match runs of the regression list
 (``match_full_rate`` with ``--stall`` and with ``--drift --stall``, and
 ``match_wait_disrupt`` with each domain reset, ``--abort`` and
-``--refloss``). The testbench's own checks fail in eight of the thirteen
-cases and in all nine variants, each time on the done bound alone (done more than
-300 ns after the last applied event).
-
-.. list-table:: Match cases on the RTL of 55598b4 with the model of 70b393f
-   :header-rows: 1
-
-   * - Case
-     - Compared with the model
-     - ``led[0]`` fall after the last event
-   * - ``dr05_match_clock``
-     - 365 edges, 0 records, status
-     - 352.9 ns, bound failed
-   * - ``match_retries``
-     - 3 edges, 0 records, status
-     - 437.7 ns, bound failed
-   * - ``fu1_failing_compares``
-     - 2 edges, 2 records, status
-     - 445.4 ns, bound failed
-   * - ``fu1_long_poll``
-     - 2 edges, 1 record, status
-     - 291.0 ns
-   * - ``fu2_timeout_record``
-     - 4 edges, 5 records, status
-     - 349.6 ns, bound failed
-   * - ``fu2_timeout_abort``
-     - 4 edges, 0 records, status
-     - aborted, no done
-   * - ``fu3_vector32``
-     - 64 edges, 0 records, status
-     - 93.9 ns
-   * - ``fu3_burst``
-     - 24 edges, 0 records, status
-     - 109.9 ns
-   * - ``fu3_later_compare``
-     - 25 edges, 0 records, status
-     - 97.4 ns
-   * - ``sr3_match_ready``
-     - 7 edges, 0 records, status
-     - 381.7 ns, bound failed
-   * - ``match_all_waiting``
-     - 24 edges, 3 records, status
-     - 384.3 ns, bound failed
-   * - ``match_full_rate``
-     - 9,258 edges, 1 record, status
-     - 396.0 ns, bound failed
-   * - ``match_wait_disrupt``
-     - 929 edges, 1 record, status
-     - 435.3 ns, bound failed
+``--refloss``) with ``run_case.sh`` on the RTL of d73a264, which has the
+shared compare, with the testbench of ea2dac9. Edges, fail records and
+status match the model in every run, and every testbench check passes. The
+done figures are in the table of ``led[0]`` fall at done above. At 55598b4,
+with the testbench that still took the per-slot compare's fixed answer
+delay, the same runs matched the model and failed only the done bound.
 
 Two programs outside tests/cases, those of the lost-record tests in
 ``test_match.py`` with a release of pin 9 added, ran the same way. With strobes up to 262 the RTL gives

@@ -1471,6 +1471,40 @@ module tb_top;
             end
         end
 
+    // SEGMENT FIGURES
+    // +rate_segment=N prints every group's tree output for each N ticks of
+    // pattern time, so that a program whose rate changes from segment to
+    // segment can be read segment by segment.
+    integer    rate_segment;
+    integer    segment_index;
+    reg [63:0] segment_events [0:3];
+    integer    segment_group;
+
+    initial begin
+        rate_segment = 0;
+        if ($value$plusargs("rate_segment=%d", rate_segment)) ;
+        segment_index = 0;
+        for (segment_group = 0; segment_group < 4; segment_group = segment_group + 1)
+            segment_events[segment_group] = 0;
+    end
+
+    always @(grid_edge)
+        if (rate_run && run_started && rate_segment > 0 &&
+            pattern_tick(grid_index) >= (segment_index + 1) * rate_segment &&
+            pattern_tick(grid_index) <= run_ticks) begin
+            $display("segment: %0d from tick %0d, tree output %0d %0d %0d %0d events, %0.4f %0.4f %0.4f %0.4f events per tick",
+                     segment_index, segment_index * rate_segment,
+                     figure[FIGURE_TREE_EVENTS] - segment_events[0], figure[FIGURE_TREE_EVENTS + 1] - segment_events[1],
+                     figure[FIGURE_TREE_EVENTS + 2] - segment_events[2], figure[FIGURE_TREE_EVENTS + 3] - segment_events[3],
+                     (figure[FIGURE_TREE_EVENTS] - segment_events[0]) * 1.0 / rate_segment,
+                     (figure[FIGURE_TREE_EVENTS + 1] - segment_events[1]) * 1.0 / rate_segment,
+                     (figure[FIGURE_TREE_EVENTS + 2] - segment_events[2]) * 1.0 / rate_segment,
+                     (figure[FIGURE_TREE_EVENTS + 3] - segment_events[3]) * 1.0 / rate_segment);
+            for (segment_group = 0; segment_group < 4; segment_group = segment_group + 1)
+                segment_events[segment_group] = figure[FIGURE_TREE_EVENTS + segment_group];
+            segment_index = segment_index + 1;
+        end
+
     function real per_second;
         input integer index;
         begin

@@ -31,12 +31,9 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. At 3017632, whose RTL, tests and flow are those of this
-commit, `make -j5 ci` took 14 minutes 48 seconds on an otherwise idle
-machine (from an empty build folder in a work tree, not from a clean clone
-with an empty HOME; earlier commits took 12 to 21 minutes that way). `.ci/run`
-from a clean clone at 6f6498f with an empty HOME passed in 7 minutes 13
-seconds, beside one nextpnr seed. It runs
+what is missing. `.ci/run` from a clean clone at 2100c06, whose RTL and tests
+are those of this commit, with an empty HOME passed in 10 minutes 30
+seconds, beside a four-seed full-size run and a fifth nextpnr seed. It runs
 the following,
 five at a time, with synthesis, the top-level regression and the planted
 faults started first because they are the longest:
@@ -56,6 +53,8 @@ faults started first because they are the longest:
   placement and the block RAM data pin order;
 * `make pack`: synthesis of the whole design and packing for the device, and
   the I/O register check on the packed design;
+* `make check-pins`: the site and I/O standard lines of syn/pms_top.lpf
+  must be those of release 1.0's commit;
 * `make mutation`: every planted fault of tests/mutation/mutants.tsv must be
   caught by the checks above.
 
@@ -69,6 +68,8 @@ Other targets, run outside CI:
 | `make coverage` | RTL line coverage in Verilator, merged over every run of the top-level regression but the Icarus one and every host link case; fails below 90% (688 s at 0125cbc beside CI) |
 | `make model` | the Murphi models and their planted faults (rumur from apt) |
 | `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (627 s of simulation at 735dddf beside two full-size runs) |
+| `make rate-match` | the full-length rate run with match polls in every group, with the group rates printed for every segment of 20,000 ticks |
+| `make fallback-bit` | release 1.0's bitstream rebuilt from its commit (syn/fallback_image.txt) in a clean checkout, its boot address checked and its SHA-256 compared with the record |
 | `make test-host-link-faults` | eight planted faults in the host engine and fail logger against the host link cases (about 15 minutes) |
 | `make equiv`, `make equiv-planted` | Yosys equivalence of the logic cuts, `pair_select`, the run control copies and the shifted fail record against their earlier commits, and the same checks with a planted change, which must fail (doc/equivalence.rst) |
 | `make sidebyside`, `make sidebyside-planted` | the earlier and new RTL of seven changes run side by side on the unit testbenches, and the same with a planted change (doc/equivalence.rst) |
