@@ -855,13 +855,13 @@ segments. The model of c911c5b, with a round trip of 92 ticks, still
 accepts ``R`` = 125 and builds the case under ``--strict`` in 140 s, with
 1,186,400 events, 495,590 edges and 446 fail records.
 
-``make rate-match`` at commit 9eca301, the RTL of d73a264, passed in 310 s
+``make rate-match`` with the testbench of 5fd8163, the RTL of d73a264, passed in 310 s
 of simulation beside a full-size run: 495,590 edges, 446 fail records and
 the status as the model, no late event and no write into a full tree FIFO.
 The target passes ``+rate_segment=20000``, so the testbench prints every
 group's tree output for each segment.
 
-.. list-table:: Tree output per segment, events per tick, ``make rate-match`` at 9eca301
+.. list-table:: Tree output per segment, events per tick, ``make rate-match``, RTL of d73a264
    :header-rows: 1
 
    * - Segments
