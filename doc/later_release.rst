@@ -341,7 +341,8 @@ Budget by unit
 --------------
 
 The budget was set before any match RTL, against ``make units`` on the RTL
-of release 1.0 (logic cells as LUT4 plus two per carry cell).
+of release 1.0 (logic cells as LUT4 plus two per carry cell and four per
+distributed RAM). The last column is ``make units`` on the RTL of d73a264.
 
 .. list-table::
    :header-rows: 1
@@ -349,27 +350,39 @@ of release 1.0 (logic cells as LUT4 plus two per carry cell).
    * - Unit
      - Release 1.0
      - Added at most
+     - Added, d73a264
    * - Expander, one
      - 1,821 logic, 1,593 FF
      - 180 logic, 150 FF (a tenth is 182 logic)
+     - 163 logic, 130 FF (9.0%)
    * - Expanders, twelve
      - 21,849 logic, 19,115 FF
      - 2,160 logic, 1,800 FF
+     - 1,962 logic, 1,560 FF
    * - ``match_unit`` with the record path into the fail logger
      - none
      - 700 logic, 800 FF
+     - 1,121 logic, 373 FF (969 in ``match_unit``, 152 in the fail logger)
    * - Register block and run control
      - 2,763 logic, 1,559 FF
      - 60 logic, 30 FF
+     - 21 logic
+   * - Host units (owner, take over, ``CANCELLED``, watchdog)
+     - 4,476 logic, 4,045 FF
+     - not budgeted
+     - 226 logic
    * - Whole design
      - 63,728 logic, 65,932 FF
      - 2,920 logic, 2,630 FF
+     - 3,333 logic, 2,107 FF
 
-At the budget the design is about 66,650 logic cells by ``make units``. In
-release 1.0 the packed design had 5% more logic cells than ``make units``
-counts, so the upgrade would pack into about 70,000 of 83,640 (84%). Runs at
-85% did not finish routing in 3.8 hours of router1, so the budget is a
-ceiling and the full-device placement is judged before any routed run.
+The expanders stay inside their tenth. The match unit is 421 logic cells
+over its line, mostly the select of the twelve held requests (50 bits from
+each) and the two LUT RAMs of the level history and the record queue, and
+the host units were left out of the budget, so the whole design is 413 over
+it, at 67,061 logic cells. It packs into 70,319 TRELLIS_COMB of 83,640
+(84.1%), against 66,929 (80.0%) for release 1.0, and the placement of run
+2026-12-23-c has 11 to 14% more wire than that of release 1.0.
 
 Second image
 ------------

@@ -108,23 +108,56 @@ image at flash address 0 of every board and the fallback of any later image.
 Earlier release candidates, which did not pass the sign-off, are listed in
 runs/README.md.
 
+## Release 1.1, the field upgrade
+
+This commit holds release 1.1 as built so far, on top of release 1.0: a
+`MATCH` command in every expander whose compare the pin side makes through
+one shared compare and answers by expander, with a retry limit, a
+match-timeout record or an abort of its own, and the match delay `R` from
+`MATCH_DELAY` (doc/later_release.rst, doc/formats.rst, doc/interface.rst);
+the assembler's minimum `R` for every resume point; the host session owner,
+take over, `CANCELLED` and `STATUS` bit 8 in the status block; and an image
+for the second flash slot, packed with boot address 0, whose watchdog pulses
+`PROGRAMN` when no host request executes within 59.99 s of configuration.
+Release 1.0 stays at flash address 0 as its fallback. Release 1.1 is not
+signed off.
+
+* met: `.ci/run` from a clean clone at 2100c06; the thirteen match cases and
+  nine match variants of the regression match the model edge for edge with
+  every testbench check passing, the start latency of 24 ticks and the bound
+  on done after the last compare (1.57 us) included (doc/testbench.rst);
+  the rate run with match loops (`make rate-match`, RTL of d73a264, 495,590
+  edges and 446 records as the model); each expander 163 logic cells
+  larger, 9.0%, within its tenth (`make units` at d73a264); the pins of
+  release 1.0 (`make check-pins` in CI); the same five clocks; the
+  watchdog, owner, take over and `CANCELLED` host link cases; the
+  assembler's `R` minimum with one less refused (FU-3, SR-4);
+* open: no `make release` at a release 1.1 commit, so no clock, hold,
+  crossing or settling figure, coverage, netlist run or bitstream of the
+  upgrade exists yet; the full-size placement and routing of run
+  2026-12-23-c (known issue 3); the match unit over its budget line (known
+  issue 3).
+
 ## Status
 
 Figures name the commit and the run that made them. The full-size design is
 what was built, simulated, synthesized, placed and routed: twelve expanders,
 four trees of twelve inputs, 32 channels, the gigabit MAC and host engine,
-nothing reduced. The RTL, constraints, floorplan and flags of this commit
-are those of release 1.0 (12d587a, the RTL of 3017632), which run
-2026-12-23-b built from a clean clone (runs/2026-12-23-b).
+nothing reduced. The rows of place and route, timing, hold, crossings,
+I/O registers, coverage, the rate run and the bitstream are those of
+release 1.0 (12d587a, the RTL of 3017632), which run 2026-12-23-b built from
+a clean clone (runs/2026-12-23-b). The RTL of this commit adds the field
+upgrade, whose figures so far are in Release 1.1 and in the rows that name
+a later commit.
 
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16, the link review LK-1 to LK-5 and the field upgrade review FU-1 to FU-5 |
 | Protocol models | pass | `make model` at d0241f7: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 466 s (doc/models.rst). The models have not changed since |
-| Reference model and assembler | pass | `make -j5 ci` at 3017632: 335 unit tests and 19 self-tests |
-| Top-level testbench against the model | pass | `make -j5 ci` at 3017632: 37 of 37 runs, every host access by Ethernet frames |
-| Host link cases | pass | `make -j5 ci` at 3017632: 26 of 26 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
-| Unit testbenches | pass | `make -j5 ci` at 3017632: merge tree, expander (142 cases), pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
+| Reference model and assembler | pass | `.ci/run` at 2100c06: 434 unit tests, the match rules included, and 19 self-tests |
+| Top-level testbench against the model | pass | `.ci/run` at 2100c06: 59 of 59 runs, the thirteen match cases and nine match variants included, every host access by Ethernet frames |
+| Host link cases | pass | `.ci/run` at 2100c06: 33 of 33 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
+| Unit testbenches | pass | `.ci/run` at 2100c06: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
 | Planted faults | caught | `make -j5 ci` at 3017632: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, on the RTL of this commit (3017632): expander 22 of 22, host engine 26 of 26, flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, pin path 36 of 36, top-level control 3 of 3, reference monitor 6 of 6, host link cases 8 of 8 (`make test-host-link-faults`) |
 | RTL line coverage, 90% | met | run 2026-12-23-b, 12d587a: 3,738 of 3,856 lines (96.9%) over the regression and the host link cases; `mdio_master.v` 80.7% (doc/testbench.rst, Line coverage) |
 | Full-length rate run | pass | run 2026-12-23-b, 12d587a: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s) with the root credits, ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run) |
@@ -164,9 +197,9 @@ credit links:
 
 1. **Two seeds of four meet every clock, and `core_clk` has little margin.** Run 2026-12-23-b (12d587a, release 1.0) routed every seed. Seeds 3 and 4 meet every clock; seed 3 is the committed seed and `make bit` packs it. `sram_clk` meets on every seed (126.6 to 135.9 MHz, against 121.4 to 130.7 in run 2026-12-22-e) after the host unit reset copies and the registered fail logger and command links. Seed 2 misses `core_clk` at 83.9 MHz and seed 3 meets it at 90.3 MHz, 0.3% over: the worst path of every seed is inside one expander, from `store_read` through the command store and the generator's last-event or stop logic back into the store's read side or the generator, with 8.5 to 9.7 ns of routing over cells spread across up to 40 rows. The generator change c48fc15, which moved the vector pin and value a stage later, did not remove it. Seed 1 misses `pin_clk` at 116.8 MHz, on a path from pin group 2's `late` register across the die (4.38 ns) into run control's trigger and late logic, which a register at run control's input would cut. Routing took 2.6 to 3.4 hours of router1 with four seeds on a loaded machine, the last 2,000 or so arcs of each seed 22 to 36 minutes. The field upgrade adds logic to the expander, so the expander's store-to-generator path and its spread are the first place to work on for release 1.1.
 2. **Logic use is above the unit table.** The design is 63,728 logic cells against the unit table's 47,800 (`make units` at 3017632, the RTL of release 1.0) and packs into 80% of the logic cells (66,929 TRELLIS_COMB, 62,346 flip-flops, run 2026-12-23-b), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders (21,849 against 18,000), trees (17,380 against 14,000), pin groups and timebases (11,264 against 8,000), pattern memory (5,010 against 1,800), host units (4,476 against 3,000) and control units (2,763 against 1,500) exceed their estimates; the fail logger (986 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the field upgrade.
-3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
+3. **Release 1.1 is built and simulated but not closed.** The match loops, the host owner rule and the second image are in the RTL of this commit and pass CI (Release 1.1). No `make release` has run on it. Run 2026-12-23-c placed it on four seeds at 84.1% of the logic cells with 11 to 14% more wire than release 1.0, and its routing is the judge of whether the upgrade closes at this size (runs/2026-12-23-c). The match unit is 421 logic cells over its budget line and the host units' additions were not budgeted (doc/later_release.rst, Budget by unit). The Murphi order model has the match wait but not several retries, the timeout, the record or the abort (doc/models.rst), and the rate run with match loops does not separate the events that an early match moves between segments from the path's own rate (doc/testbench.rst, Rate run with match loops).
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
-5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). The host protocol does not cover this case.
+5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). Since the field upgrade the engine sets a bit of `CANCELLED` for each such action and the status block carries it in flag bits 7:4 until the owner confirms a response that returned it (host link case `cancelled`); release 1.0 still gives the host no sign of it.
 6. **Some crossings are judged by their clock pair only.** syn/check_crossings.py judges each crossing that doc/crossings.rst lists on its own, from the routed net timings, and fails on a missed bound, a first stage it cannot find or a clock pair that no row lists. Five rows keep no register name through synthesis (`start_addr` and `pin_priority`, the held status registers and the two snapshot holds), and an endpoint that nextpnr reaches from several clocks through one LUT has no named launch clock (1,272 core, 1,082 ctl and 666 sram endpoints in run 2026-12-21-h). Those are judged by the worst path of their clock pair against the pair's tightest bound. The PLL locks, the I/O cell inputs and the data of the four dual-clock RAMs are untimed and are only checked to exist.
 7. **The backplane pairs need a board receiver.** `ref_in` and `trig_in` enter bank 7 as LVCMOS33 from a board LVDS receiver, on the balls the LVDS inputs had (C2, PLL A's dedicated input, and C4). The LVDS input at a VCCIO of 3.3 V could not be settled from the ECP5 and ECP5-5G sysI/O Usage Guide, which is reachable here only as its overview, and no 2.5 V bank can take a differential input with nextpnr 0.11.1 and ecppack (`make test-lvds`). The receiver's delay lies ahead of the pad that PLL A aligns `pin_clk` to, so each board's edge grid lags the backplane reference by it, and its channel-to-channel skew narrows the trigger window. Both are assumed figures (0.5 ns of skew, 1 ns of spread from board to board) until a part is chosen (doc/pins.rst, Backplane reference and start trigger). The constraint check refuses LVDS in a 3.3 V bank.
 8. **Assumed interface figures.** Every external interface has one budget, listed in doc/budgets.rst with each assumed figure marked and where it is to come from. The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst), and was not recomputed with the Trellis I/O cell figures, which are looser (2.85 to 2.88 ns clock to pad, 1.23 and -0.68 ns setup and hold at the `IDDRX1F`). The flash chip select and data outputs leave fabric registers in step with the flash clock, which cannot leave an I/O cell, and with the routes of run 2026-12-22-e the read sample holds while the `USRMCLK` delay to the clock pin stays below 8.3 ns, which covers its assumed 2 to 8 ns with 0.3 ns to spare (7.3 ns with the routes of run 2026-12-21-h); a run whose SCK route exceeds 5.26 ns loses that (doc/host_engine.rst, Flash budget). The comparator capture, drive clock-to-out and channel spread rest on assumed buffer and clock network figures. `trig_out` leaves fabric registers, so its delay to the ball moves from seed to seed and between its two bits (5.1 to 9.3 ns in run 2026-12-22-e). The routed figures of doc/budgets.rst (channel routes, reference loss, trigger outputs, flash and MDIO routes) were read from the SDF files of run 2026-12-22-e, partly by hand; the packed netlist's I/O register check there is still that of run 2026-12-21-h. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
@@ -185,6 +218,6 @@ credit links:
 21. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script. In run 2026-12-21-h no clock's worst path runs through it. The six-level paths were found with a LUT-depth listing, now `make lut-depth` (doc/equivalence.rst): 185 six-level endpoints at 0878b9b, 12 left after the rework at d1e9bc9, none at 00fd1ec. The fail logger's read request, rewind and confirm now enter input registers and its counts leave copy registers, and the engine's command link to the host port is a registered pulse with a registered ready (doc/host_engine.rst, Links between units). Two `sram_clk` links still end in logic at the receiving side, each for a reason given in doc/floorplan.rst, Links between units: the frame free into `mac_rx`, which must be applied whole at an `sram_clk` reset, and the host port's handshake with the pattern memory, where a request register would let a ring burst start ahead of a host access and break the bound of seven words and the turnaround of Interface, Pattern memory, and an early announcement would cost an SRAM cycle per host access and bring the rings' share below the 87 M words/s of the specification at the documented host rate. The pattern memory's `host_rdata_valid` also reaches the host port's state logic directly. The fail-record latencies that the new registers give (about 135 ns and 165 ns in doc/pin_path.rst) are worked out, not measured. A `ctl_clk` reset wait in the host port is shown only by the top-level control testbench, which forces it, because the host link cases reach the host port about 1.8 us after such a reset ends. The MAC and engine latency changes of the link registers (`rx_read_data` three cycles behind its address, `tx_busy` two cycles after `tx_start`) lengthen the gap between frames from 14 to 16 byte times, and a flash program byte to about 14 cycles, which was worked out and not measured.
 22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block, the MDIO master's registered strobes (9817c3e), the expander's take-time values (989f5ae) and the generator's pick stage (c48fc15) run side by side on their unit testbenches with no mismatch (`make sidebyside`, doc/equivalence.rst). That stimulus is the unit testbenches' own, not random, and the register block sees only the few accesses of the top-level control testbench. Yosys equivalence proves the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their RTL before the cuts, except the engine's response header sum (`make equiv`); the induction does not start from reset. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare and the one-hot selects keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst). The Murphi models abstract the tree and were not changed by the cuts, whose cycle behaviour matched the old tree's in side-by-side simulation; they pass again at b82e6cf (Status). Compares with a constant are written bit by bit by hand in the tree FIFO, pin FIFO, host engine, flash controller and MAC, so that Yosys maps them to LUTs instead of carry chains. That is the job of `synth_ecp5 -cmp2softlogic` for the whole design in one place, which was not tried. The hand-written forms are harder to read than the compares they replace.
 23. **Control copies and the added input registers rest on `keep` and on short routes.** Run control gives each expander, pin group and timebase its own abort, arm and start registers (rtl/lib/sync_fanout.v, rtl/lib/reg_copies.v). Only the `keep` attribute on each copy's process stops Yosys from merging them, so another synthesis version or option could undo the copies without any test failing; the testbenches compare each copy with its signal, not with the netlist, and not with the previous RTL, so a latency change shared by a copy and its signal would pass the control testbench. Yosys equivalence (`make equiv`, doc/equivalence.rst) proves the run control of 78bddcb equal to its parent on every output, with every copy equal to the signal it replaces, for a start delay of 0, 1 and 18, and the shifted fail record (a2f14f8) equal to the byte the engine selected before. An earlier statement that this was a SymbiYosys property check was wrong. `pin_arm` itself has no `keep`, and synthesis merges it into group 1's copy, so run control, the fail logger and group 1 share one flop. Keeping it apart was tried in run 2026-12-21-i and taken back. The trees' flush registers and the pin groups' FIFO reset registers also rest on `keep` (f02efd6), without which synthesis merges them into single flip-flops with thousands of loads across the die. Since cddd80a the abort synchronizer keeps its first and second stages as single registers side by side and the copies are a third stage, so the copies' routes across the die no longer eat the first stage's settling time. syn/sync_settling.py gives for run 2026-12-22-d at least 4.25 ns of settling on every first stage of every seed (`pin_clk`, a FIFO pointer synchronizer) and a smallest MTBF of 3.1e22 years, from assumed figures (tau 50 ps, T0 1.0 ns, a toggle rate of 62.5 MHz) that no data sheet read here gives. The second input registers of the flash and MDIO requests move `op_ready` and `mdio_busy` one cycle later (doc/host_engine.rst), and the MDIO unit testbench's busy check was moved from two to three cycles with that contract. Since 3ed2ba4 the MDIO pins and `phy_in_reset` follow the frame logic one cycle later, and the read sample moved with them (doc/host_engine.rst).
-24. **Host requests that the design serves where a tester user would expect a refusal.** Interface gives each outcome (doc/interface.rst, Where requests meet). Pattern loads and reboots during a run are now refused with RUN_ACTIVE, an arm without a good reference or with a PLL unlocked is answered NO_REFERENCE, and `START_ADDR` and `PRIORITY` writes with bits above their fields are answered BAD_VALUE (host link cases `pattern_load_run`, `reboot_run`, `no_reference`, `bad_value`). These remain: two hosts share one session and one sequence, and source addresses are not checked, so a second host can be answered with the first host's kept response, and one host can confirm fail records sent to the other. With two requests in flight from one host, executing `L + 2` frees the fail records of `L + 1`'s response even if that response was lost. The status command clears `STATUS` bit 8, as a `STATUS` read does, but does not carry it in its status block, so a host that polls with it learns of a refusal only from the refused request's own answer. An arm written together with the `ctl_clk` soft reset in one `CONTROL` write is answered OK and dropped outside a run, and RUN_ACTIVE during a run although the reset still aborts it. An `MDIO` write while a management frame runs is answered OK and dropped. The case `pattern_load_run` writes outside the loaded program, so its check that the run goes on unchanged would not fail if a refused load were written; the read-back of the refused words is what catches that. The case `no_reference` stops the reference, which also unlocks PLLs A and B, so an unlocked PLL with a good reference is not tested on its own. Three planted faults of the register block's new checks were caught by the top-level control testbench but are not in a committed fault list.
+24. **Host requests that the design serves where a tester user would expect a refusal.** Interface gives each outcome (doc/interface.rst, Where requests meet). Pattern loads and reboots during a run are now refused with RUN_ACTIVE, an arm without a good reference or with a PLL unlocked is answered NO_REFERENCE, and `START_ADDR` and `PRIORITY` writes with bits above their fields are answered BAD_VALUE (host link cases `pattern_load_run`, `reboot_run`, `no_reference`, `bad_value`). Since the field upgrade a request from a host other than the session's owner (the source IPv4 address of the first executed request) is answered NOT_OWNER and executes nothing, so only the owner confirms the fail records it read, a take over moves the session after 10.07 to 10.20 s of silence, and the status command carries `STATUS` bit 8 in its flag bit 3 (host link cases `not_owner`, `take_over`, `take_over_silence`, `status_refused`). In release 1.0 two hosts still share one session and one sequence, so a second host can be answered with the first host's kept response and can confirm fail records sent to the other. These remain in both: with two requests in flight from one host, executing `L + 2` frees the fail records of `L + 1`'s response even if that response was lost. In release 1.0 the status command clears `STATUS` bit 8, as a `STATUS` read does, but does not carry it in its status block. An arm written together with the `ctl_clk` soft reset in one `CONTROL` write is answered OK and dropped outside a run, and RUN_ACTIVE during a run although the reset still aborts it. An `MDIO` write while a management frame runs is answered OK and dropped. The case `pattern_load_run` writes outside the loaded program, so its check that the run goes on unchanged would not fail if a refused load were written; the read-back of the refused words is what catches that. The case `no_reference` stops the reference, which also unlocks PLLs A and B, so an unlocked PLL with a good reference is not tested on its own. Three planted faults of the register block's new checks were caught by the top-level control testbench but are not in a committed fault list.
 25. **The reference frequency check has bands and a fast limit.** The reference monitor counts eight reference periods through a prescaler on `ref_in` in `ctl_clk` cycles from the local oscillator (doc/clocks_resets.rst, Reference loss). A period of 37.5 to 42.5 ns is never reported lost; 45 ns or more, a stopped reference, and 1.47 to 35 ns are always lost, with the drive enables at high impedance within 797 ns of local time at worst. Between 35 and 37.5 ns and between 42.5 and 45 ns, one `ctl_clk` cycle of resolution in sixteen, the loss depends on phase and has no time bound. A reference faster than 1.47 ns (679 MHz, the prescaler's limit out of context) is not covered, and no bandwidth figure of the board receiver or the LVCMOS33 input at ball C2 was read here. The release time adds 27 ns of routed delay read from run 2026-12-22-e, before the prescaler existed. The unit testbench (`make test-ref-monitor`, in CI) sweeps 1.5 to 400 ns and checks both sides of both edges with ideal synchronizers.
 26. **Release 1.0's run was not alone, and its bitstream is not yet reproduced.** Run 2026-12-23-b shared the machine with unit simulations and model checks at nice 10 (load average 8 to 23 on 15 cores), with a full-size synthesis and one nextpnr seed of the same design started by a flow test from 06:35 to about 07:05, and, in its last 7 minutes, with the synthesis of a second `make bit`. nextpnr's results do not depend on load, and the run's placed wire length and placer estimates equal those of run 2026-12-23-a on another machine, but its run time of 3 hours 43 minutes is not that of an idle machine. The second `make bit` from another clean clone at 12d587a, run to show the same SHA-256, still had 3,070 arcs left in router1 of seed 3 after 9,213 s when it was stopped, so no second bitstream was packed and the reproduction of 525b6f2b is not shown.
