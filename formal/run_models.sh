@@ -138,7 +138,9 @@ fault owner_not_checked formal/host_owner.m off "fail record lost" \
     's/^  NO_OWNER_CHECK : false;/  NO_OWNER_CHECK : true;/'
 fault owner_take_over_confirms formal/host_owner.m off "fail record lost" \
     's/^  TAKE_OVER_CONFIRMS : false;/  TAKE_OVER_CONFIRMS : true;/'
-fault owner_take_over_same_session formal/host_owner.m off "executed twice in one session" \
+# A take over that keeps the session breaks two assertions, and the search
+# order decides which one fails first.
+fault owner_take_over_same_session formal/host_owner.m off "executed twice in one session|owner refused in the session it took over" \
     's/^  TAKE_OVER_SAME_SESSION : false;/  TAKE_OVER_SAME_SESSION : true;/'
 fault owner_take_over_keeps_owner formal/host_owner.m off "owner refused in the session it took over" \
     's/^  TAKE_OVER_KEEPS_OWNER : false;/  TAKE_OVER_KEEPS_OWNER : true;/'
