@@ -13,7 +13,7 @@ BIT   := build/bit
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
 	--placer static --router router1 --threads 3
 
-.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins test-boot-address check-constraints check-pins fallback-bit mutation test-top-long rate rate-match coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
+.PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins test-boot-address check-constraints check-pins fallback-bit mutation test-top-long test-top-match rate rate-match coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
 .DELETE_ON_ERROR:
 
@@ -261,6 +261,17 @@ test-top-long:
 	bash tb/top/run_case.sh full_rate
 	bash tb/top/run_case.sh dr10_loop300
 	bash tb/top/run_case.sh long_program
+
+# Match loop cases that judge a planted fault in the expander or the pin
+# path. The two cases with match-timeout records come first, because make
+# stops at the first failing case.
+test-top-match:
+	bash tb/top/run_case.sh fu2_timeout_record
+	bash tb/top/run_case.sh match_all_waiting
+	bash tb/top/run_case.sh dr05_match_clock
+	bash tb/top/run_case.sh fu1_failing_compares
+	bash tb/top/run_case.sh fu2_timeout_abort
+	bash tb/top/run_case.sh sr3_match_ready
 
 # LINE COVERAGE
 # Outside CI. coverage-report merges the coverage files of the last runs again

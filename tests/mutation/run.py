@@ -12,11 +12,12 @@ from draw import COLUMNS, TABLE, read_table
 # Checks of CI that run for a fault in each part of the tree. A fault counts
 # as caught when any of them fails.
 TOP_CASES = "test-top-long"
+MATCH_CASES = "test-top-match"
 CHECKS = [
     ("rtl/tree/", ["test-tree", TOP_CASES]),
-    ("rtl/expander/", ["test-expander", TOP_CASES]),
+    ("rtl/expander/", ["test-expander", MATCH_CASES, TOP_CASES]),
     ("rtl/memory/", ["test-memory", TOP_CASES]),
-    ("rtl/pin/", ["test-pin", TOP_CASES]),
+    ("rtl/pin/", ["test-pin", MATCH_CASES, TOP_CASES]),
     ("rtl/top/", ["test-top-control", TOP_CASES]),
     ("rtl/host/", ["test-host", TOP_CASES]),
     ("syn/", ["check-constraints"]),
@@ -39,7 +40,7 @@ def copy_tree(root, destination):
 
 
 def plant(row, root, arguments):
-    target = check_for(row["file"])
+    target = [arguments.check] if arguments.check else check_for(row["file"])
     if target is None:
         return f"{row['id']} ERROR no check for {row['file']}", True
 
@@ -76,6 +77,7 @@ def main():
     parser.add_argument("--work", default="build/mutation")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--check", help="judge every row by this make target alone")
     parser.add_argument("ids", nargs="*")
     arguments = parser.parse_args()
 
@@ -84,7 +86,21 @@ def main():
     if not rows:
         sys.exit("mutation: the table is empty")
     if arguments.ids:
+        missing = set(arguments.ids) - {row["id"] for row in rows}
+        if missing:
+            sys.exit(f"mutation: no row {', '.join(sorted(missing))} in the table")
         rows = [row for row in rows if row["id"] in arguments.ids]
+
+    # A check that make does not know would fail on every copy and so catch
+    # every fault, so each one must have its rule before any copy is made.
+    if arguments.check:
+        checks = {arguments.check}
+    else:
+        checks = {check for row in rows for check in check_for(row["file"]) or []}
+    for check in sorted(checks):
+        known = subprocess.run(["make", "-n", "-C", str(root), check], capture_output=True)
+        if known.returncode != 0:
+            sys.exit(f"mutation: make has no target {check}")
 
     failures = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
