@@ -59,7 +59,9 @@ not exist yet says so.
      - ``formal/order_pipeline.m`` with the deadlock switched on and off,
        and ``tests/cases/dr05_match_clock``, which matches the model on the
        RTL of 55598b4 but fails the done bound (Testbench, Match loop
-       cases).
+       cases). The wait publishing ``S`` is row M6 of the planted faults in
+       CI, caught by the expander unit testbench and, run alone, by
+       ``make test-top-match`` (Testbench, Planted faults in CI).
    * - DR-06
      - The device always loads flash address 0, so an upgrade in a second
        slot is never booted.

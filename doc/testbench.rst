@@ -1753,3 +1753,142 @@ requires a failure in at least one of the listed cases:
 
 A case that hangs on a fault stops at the simulation limit of 2.5 ms, so a
 run of the script takes several minutes.
+
+Planted faults in CI
+--------------------
+
+``make mutation`` runs tests/mutation/run.py. It applies each row of
+tests/mutation/mutants.tsv to its own copy of the committed tree, builds the
+copy with ``make lint`` and runs the checks of that part of the tree in turn.
+The first check that fails catches the fault, and a fault that passes every
+check fails the target. A row whose line is gone or whose copy does not build
+fails as well, and so does a check that make has no rule for, because it
+would otherwise fail on every copy and catch every fault.
+
+A fault in rtl/expander/ or rtl/pin/ meets its unit testbench first, then
+``make test-top-match``, then ``make test-top-long``. The cases of
+``test-top-long`` hold no ``MATCH``, so ``test-top-match`` runs six match loop
+cases: ``fu2_timeout_record``, ``match_all_waiting``, ``dr05_match_clock``,
+``fu1_failing_compares``, ``fu2_timeout_abort`` and ``sr3_match_ready``. The
+two with match-timeout records come first, because make stops at the first
+failing case. ``run.py --check TARGET`` judges every row by one target
+alone.
+
+Rows M1 to M5 were drawn by ``draw.py``. None of them lies in the match
+logic, so we added M6 to M14 by hand from Later release, Match wait,
+Protocol expander, Match wait and Pin path, Match unit, one line each. The
+operator column names the kind of change. ``replace_operand``, ``add_term``
+and ``swap_reduction`` are not among the operators that ``draw.py`` draws
+from. The copy must pass ``make lint``, so a fault that would leave a
+signal unread is written to keep it read (M10 ANDs two flags that are never
+high together instead of dropping the wait from ``quiet``).
+
+.. list-table:: Planted faults of the match logic, run.py at 4daee60
+   :header-rows: 1
+
+   * - Row
+     - Line
+     - Fault
+     - Caught by
+     - ``test-top-match`` alone
+   * - M6
+     - expander.v 662
+     - the guarantee queue's free entry reads ``S_j`` instead of
+       ``S_j + R`` during a wait (DR-05)
+     - ``test-expander``, 78 cases fail
+     - abort ``late``, no edge after the poll
+   * - M7
+     - expander.v 359
+     - the flagged wait does not move the cursor, so the expander publishes
+       ``S_j``, retries at ``S_j`` and resumes there
+     - ``test-expander``, 76 cases fail
+     - abort ``late``, no edge after the poll
+   * - M8
+     - expander.v 746
+     - one retry more than ``MLIMIT``
+     - ``test-expander``, 64 cases fail
+     - no edge at 548, records differ, done bound
+   * - M9
+     - expander.v 760
+     - record flag set on the last compare of an aborting ``MATCH`` and
+       clear on that of a recording one
+     - ``test-expander``, 66 cases fail
+     - expander 4's match-timeout record missing
+   * - M10
+     - expander.v 837
+     - a wait never counts as quiet for ready (SR-3)
+     - ``test-expander``, 46 cases fail
+     - simulation time-out at 2 ms
+   * - M11
+     - match_unit.v 218
+     - a pin with code 0 is compared as low
+     - ``test-pin``, ``tb_match_unit``: ``match_hit`` differs from the levels
+       of the tick
+     - expander 4's record names code-0 pins as missed
+   * - M12
+     - match_unit.v 151
+     - every slot read with the record flag set, so every missed compare
+       writes a record (FU-1)
+     - ``test-pin``, ``tb_match_unit``: record read that was never expected
+     - 8 records instead of 5
+   * - M13
+     - match_unit.v 226
+     - the answer goes to the slot in the read stage, the next expander
+     - ``test-pin``, ``tb_match_unit``: answer toggle without a compare due
+     - simulation time-out at 2 ms
+   * - M14
+     - match_unit.v 151
+     - the record flag never read, so no match-timeout record is written
+     - ``test-pin``, ``tb_match_unit``: record differs from the model
+     - expander 4's match-timeout record missing
+
+Every copy failed the first case of ``test-top-match``,
+``fu2_timeout_record`` (``run.py --check test-top-match`` on M6 to M14, 9 of
+9 in 4 minutes 29 seconds). ``make test-top-match`` passes on the tree of
+4daee60 in 72 s.
+
+We also ran all thirteen match cases on each copy. ``fu2_timeout_record``,
+``match_all_waiting``, ``match_full_rate`` and ``match_wait_disrupt`` fail
+on all nine. The cases that pass on a copy are:
+
+* M6: ``fu2_timeout_abort``, ``fu3_vector32``, ``fu3_burst`` and
+  ``fu1_long_poll`` (we have not traced why a guarantee of ``S_j`` makes
+  no event late in these);
+* M8: nine cases, ``fu2_timeout_abort`` among them, whose abort tick the
+  comparison does not check;
+* M9: eight cases, which have no timeout;
+* M12: ``dr05_match_clock``, ``fu3_vector32`` and ``fu3_burst``, which
+  miss no compare;
+* M14: nine cases, which write no match-timeout record.
+
+The DR-05 fault of the order model (``MATCH_PUBLISH_STROBE_TIME``, G = S
+during a match wait) is M6's, and ``make model`` at ea2dac9 with
+``MODEL_THREADS=2`` reported it as a deadlock. M7 corresponds to
+``RETRY_SAME_TICK``, reported as a compare request after pin time has passed
+its tick. That run failed as a whole on ``owner_take_over_same_session``,
+whose planted fault first broke the assertion that the owner is refused in
+the session it took over instead of the expected one (Protocol models,
+Planted faults).
+
+.. list-table:: ``make mutation``, ``--jobs 4`` on six cores of a 15-thread
+   machine that was running other jobs (load average 10 to 18)
+   :header-rows: 1
+
+   * - Commit
+     - Rows
+     - Result
+     - Wall time
+   * - ea2dac9
+     - M1 to M5
+     - 5 of 5 caught
+     - 2 min 31 s
+   * - 4daee60
+     - M1 to M14
+     - 14 of 14 caught
+     - 3 min 40 s
+
+The nine new rows add about 70 s. Each is caught by its unit testbench
+(``test-expander`` 17 to 25 s, ``test-pin`` 65 to 74 s), so none of them
+reaches ``test-top-match`` in CI, and that target's own catches rest on the
+``--check`` run above. M10 and M13 hang the top-level run, which then ends
+only at the 2 ms limit, about a minute per case.
