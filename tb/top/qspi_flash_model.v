@@ -110,6 +110,63 @@ module qspi_flash_model #(
         end
     endtask
 
+    // FILES
+    // One line per byte that is not erased, its address and value in hex, so
+    // that a later simulation can start from the contents that one has left.
+    integer file_lines;
+
+    task dump;
+        input [8*256-1:0] path;
+        integer file;
+        integer sector;
+        integer offset;
+        integer slot;
+        begin
+            file_lines = 0;
+            file = $fopen(path, "w");
+            if (file == 0) begin
+                report_error("dump file cannot be written");
+            end else begin
+                for (sector = 0; sector < SECTORS; sector = sector + 1) begin
+                    slot = sector_slot[sector];
+                    if (slot >= 0)
+                        for (offset = 0; offset < SECTOR_BYTES; offset = offset + 1)
+                            if (pool[slot * SECTOR_BYTES + offset] != 8'hFF) begin
+                                $fdisplay(file, "%h %h", sector * SECTOR_BYTES + offset,
+                                          pool[slot * SECTOR_BYTES + offset]);
+                                file_lines = file_lines + 1;
+                            end
+                end
+                $fclose(file);
+            end
+        end
+    endtask
+
+    task load;
+        input [8*256-1:0] path;
+        integer    file;
+        integer    fields;
+        reg [31:0] load_address;
+        reg [31:0] load_value;
+        begin
+            file_lines = 0;
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                report_error("load file cannot be read");
+            end else begin
+                fields = $fscanf(file, "%h %h\n", load_address, load_value);
+                while (fields == 2 && load_address < 32'h1000000 && load_value < 32'h100) begin
+                    poke(load_address[23:0], load_value[7:0]);
+                    file_lines = file_lines + 1;
+                    fields = $fscanf(file, "%h %h\n", load_address, load_value);
+                end
+                if (fields != -1)
+                    report_error("unreadable line in the load file");
+                $fclose(file);
+            end
+        end
+    endtask
+
     // STATUS REGISTER
     reg     busy;                       // bit 0, write in progress
     reg     write_enable;               // bit 1, write enable latch

@@ -30,6 +30,13 @@ module tb_qspi_flash_model;
         .dq   (dq)
     );
 
+    // A second model that starts from the first one's dump
+    qspi_flash_model copy (
+        .sck  (1'b0),
+        .cs_n (1'b1),
+        .dq   ()
+    );
+
     // CHECKS
     integer failures;
     integer expected_errors;
@@ -238,6 +245,10 @@ module tb_qspi_flash_model;
 
     // TESTS
     integer index;
+    integer sector;
+    integer bad_file;
+    reg [8*256-1:0] dump_path;
+    reg [8*256-1:0] bad_path;
     integer errors_seen;
     reg     good;
 
@@ -404,6 +415,28 @@ module tb_qspi_flash_model;
         receive_single;
         deselect;
         expect_model_errors(1);
+
+        step = "dump and load";
+        dump_path = "";
+        bad_path = "";
+        if (!$value$plusargs("dump=%s", dump_path) || !$value$plusargs("bad_load=%s", bad_path))
+            check(1'b0, "no +dump or +bad_load file given");
+        flash.dump(dump_path);
+        copy.load(dump_path);
+        check(flash.file_lines > 0 && copy.file_lines == flash.file_lines, "dump and load line counts differ");
+        good = 1'b1;
+        for (sector = 0; sector < 4096; sector = sector + 1)
+            if (flash.sector_slot[sector] >= 0 || copy.sector_slot[sector] >= 0)
+                for (index = 0; index < 4096; index = index + 1)
+                    good = good && copy.peek(sector * 4096 + index) === flash.peek(sector * 4096 + index);
+        check(good, "loaded copy differs from the dumped model");
+        check(copy.errors == 0, "load of a dump reported an error");
+        bad_file = $fopen(bad_path, "w");
+        $fdisplay(bad_file, "400000 e2");
+        $fdisplay(bad_file, "400001 gg");
+        $fclose(bad_file);
+        copy.load(bad_path);
+        check(copy.errors == 1 && copy.peek(24'h400000) == 8'hE2, "unreadable line not reported once");
 
         step = "end";
         check(flash.programs == 5 && flash.erases == 1, "program and erase counts");
