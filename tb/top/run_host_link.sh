@@ -7,6 +7,7 @@ out=$root/build/host_link
 export PYTHONPATH=$root/model
 
 runs=(
+    "field_upgrade"
     "basic"
     "drops"
     "gap +rxc_ppm=100"
@@ -91,49 +92,101 @@ else
 fi
 
 # SIMULATOR BUILD
+prims=($(ls "$root"/tb/prims/*.v))
+headers=("$root/tb/top/harness.vh")
+
+build_model() {
+    local dir=$1 rtl=$2 flags=$3
+    shift 3
+    local binary=$dir/obj/Vtb_host_link
+    mkdir -p "$dir"
+    echo "$* ${headers[*]} ${prims[*]} ${DEFINES:-}" > "$dir/sources.new"
+    if [ ! -x "$binary" ] || ! cmp -s "$dir/sources.new" "$dir/sources.txt" ||
+       [ -n "$(find "$@" "${headers[@]}" "${prims[@]}" -newer "$binary" 2>/dev/null)" ]; then
+        if ! verilator --binary --timing $flags -j "${BUILD_JOBS:-0}" --top-module tb_host_link --timescale 1ns/1ps \
+                -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SYMRSVDWORD -I"$rtl/lib" -I"$root/tb/top" -DTB_STEP_BITS=$step_bits ${DEFINES:-} \
+                --Mdir "$dir/obj" -o Vtb_host_link "$@" $(printf -- '-v %s ' "${prims[@]}") \
+                > "$dir/build.log" 2>&1; then
+            echo "FAIL host link: Verilator build, see $dir/build.log"
+            return 1
+        fi
+    fi
+    mv "$dir/sources.new" "$dir/sources.txt"
+}
+
 sources=("$root/tb/top/tb_host_link.v" "$root/tb/top/host_model.v" "$root/tb/top/zbt_sram_model.v"
          "$root/tb/top/qspi_flash_model.v" $(ls "$root"/rtl/*/*.v | grep -v /rtl/host/host_engine.v)
          "$out/host_engine.v")
-prims=($(ls "$root"/tb/prims/*.v))
-headers=("$root/tb/top/harness.vh")
-binary=$out/obj/Vtb_host_link
-echo "${sources[*]} ${headers[*]} ${prims[*]} ${DEFINES:-}" > "$out/sources.new"
-if [ ! -x "$binary" ] || ! cmp -s "$out/sources.new" "$out/sources.txt" ||
-   [ -n "$(find "${sources[@]}" "${headers[@]}" "${prims[@]}" -newer "$binary" 2>/dev/null)" ]; then
-    if ! verilator --binary --timing "${coverage[@]}" -j "${BUILD_JOBS:-0}" --top-module tb_host_link --timescale 1ns/1ps \
-            -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SYMRSVDWORD -I"$root/rtl/lib" -I"$root/tb/top" -DTB_STEP_BITS=$step_bits ${DEFINES:-} \
-            --Mdir "$out/obj" -o Vtb_host_link "${sources[@]}" $(printf -- '-v %s ' "${prims[@]}") \
-            > "$out/build.log" 2>&1; then
-        echo "FAIL host link: Verilator build, see $out/build.log"
+build_model "$out" "$root/rtl" "${coverage[*]}" "${sources[@]}" || exit 1
+
+# RELEASE 1.0
+# The write half of field_upgrade runs on the RTL of release 1.0, extracted
+# from its commit into the build folder. That engine has no steps to shorten,
+# and its model is built without coverage, which measures the upgrade only.
+release_dir=$out/release_1.0
+if printf '%s\n' "${runs[@]}" | grep -q '^field_upgrade\b'; then
+    release=$(awk '$1 == "commit" { print $2 }' "$root/syn/fallback_image.txt")
+    if ! commit=$(git -C "$root" rev-parse -q --verify "$release^{commit}"); then
+        echo "FAIL host link: release 1.0 commit '$release' of syn/fallback_image.txt is not in the repository"
         exit 1
     fi
+    if [ "$(cat "$release_dir/commit" 2>/dev/null)" != "$commit" ]; then
+        rm -rf "$release_dir/rtl" "$release_dir/commit"
+        mkdir -p "$release_dir"
+        if ! git -C "$root" archive -o "$release_dir/rtl.tar" "$commit" rtl || ! tar -xf "$release_dir/rtl.tar" -C "$release_dir"; then
+            echo "FAIL host link: RTL of $commit not extracted into $release_dir"
+            exit 1
+        fi
+        echo "$commit" > "$release_dir/commit"
+    fi
+    release_sources=("$root/tb/top/tb_host_link.v" "$root/tb/top/host_model.v" "$root/tb/top/zbt_sram_model.v"
+                     "$root/tb/top/qspi_flash_model.v" $(ls "$release_dir"/rtl/*/*.v))
+    build_model "$release_dir" "$release_dir/rtl" "" "${release_sources[@]}" || exit 1
 fi
-mv "$out/sources.new" "$out/sources.txt"
 
 # CASES
-printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-6}" -I{} bash -c '
-    set -- {}
+run_one() {
+    local run=$1 name dat= code missing=
+    set -- $run
     name=$1
     shift
-    log="$0/$(echo "{}" | tr " /=+" "____").log"
-    dat=
+    local log=$out/$(echo "$run" | tr " /=+" "____").log
     if [ -n "${COVERAGE_DIR:-}" ]; then
         dat=$COVERAGE_DIR/$(basename "$log" .log).dat
         rm -f "$dat"
-        set -- "$@" +verilator+coverage+file+"$dat"
     fi
-    timeout 1800 "$0/obj/Vtb_host_link" +host_case=$name +case_dir="$0/fails_overflow" "$@" > "$log" 2>&1
-    code=$?
-    if [ $code -eq 0 ] && grep -q "^TB $name PASS" "$log" && { [ -z "$dat" ] || [ -s "$dat" ]; }; then
-        echo "PASS {}"
+    if [ "$name" = field_upgrade ]; then
+        # Release 1.0 writes the upgrade, then the upgrade starts from its flash
+        rm -f "$out/field_upgrade.flash" "$out/field_upgrade.link"
+        timeout 1800 "$release_dir/obj/Vtb_host_link" +host_case=field_upgrade_write +timeout_us=5000 \
+            +flash_dump="$out/field_upgrade.flash" +link_dump="$out/field_upgrade.link" "$@" > "$log" 2>&1
+        code=$?
+        name=field_upgrade_write
+        if [ $code -eq 0 ] && grep -q "^TB $name PASS" "$log"; then
+            name=field_upgrade_boot
+            timeout 1800 "$out/obj/Vtb_host_link" +host_case=$name +flash_load="$out/field_upgrade.flash" \
+                +link_load="$out/field_upgrade.link" "$@" ${dat:++verilator+coverage+file+$dat} >> "$log" 2>&1
+            code=$?
+        fi
     else
-        missing=
+        timeout 1800 "$out/obj/Vtb_host_link" +host_case=$name +case_dir="$out/fails_overflow" "$@" \
+            ${dat:++verilator+coverage+file+$dat} > "$log" 2>&1
+        code=$?
+    fi
+    if [ $code -eq 0 ] && grep -q "^TB $name PASS" "$log" && { [ -z "$dat" ] || [ -s "$dat" ]; }; then
+        echo "PASS $run"
+    else
         if [ -n "$dat" ] && [ ! -s "$dat" ]; then
             missing=", no coverage file $dat"
         fi
-        echo "FAIL {} (exit $code$missing, log in $log)"
+        echo "FAIL $run (exit $code$missing, log in $log)"
         grep -m3 "^ERROR" "$log" | sed "s/^/    /"
-    fi' "$out" > "$out/summary.txt"
+    fi
+}
+
+export out release_dir
+export -f run_one
+printf '%s\n' "${runs[@]}" | xargs -P "${JOBS:-6}" -I{} bash -c 'run_one "{}"' > "$out/summary.txt"
 
 cat "$out/summary.txt"
 passed=$(grep -c '^PASS' "$out/summary.txt")

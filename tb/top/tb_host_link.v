@@ -2014,6 +2014,22 @@ module tb_host_link;
         end
     endfunction
 
+    // The end bytes take precedence over the device ID where the two overlap
+    function [7:0] image_byte;
+        input integer  position;
+        input integer  length;
+        input integer  id_offset;
+        input [63:0]   id_bytes;
+        begin
+            if (position >= length - 8)
+                image_byte = END_BYTES[63 - 8 * (position - length + 8) -: 8];
+            else if (position >= id_offset && position < id_offset + 8)
+                image_byte = id_bytes[63 - 8 * (position - id_offset) -: 8];
+            else
+                image_byte = image_filler(position);
+        end
+    endfunction
+
     task put_image;
         input integer  length;
         input integer  id_offset;
@@ -2021,11 +2037,7 @@ module tb_host_link;
         integer position;
         begin
             for (position = 0; position < length; position = position + 1)
-                flash.poke(SLOT_BASE + position, image_filler(position));
-            for (position = 0; position < 8; position = position + 1) begin
-                flash.poke(SLOT_BASE + id_offset + position, id_bytes[63 - 8 * position -: 8]);
-                flash.poke(SLOT_BASE + length - 8 + position, END_BYTES[63 - 8 * position -: 8]);
-            end
+                flash.poke(SLOT_BASE + position, image_byte(position, length, id_offset, id_bytes));
         end
     endtask
 
@@ -3133,6 +3145,281 @@ module tb_host_link;
         end
     endtask
 
+    // FIELD UPGRADE
+    // Two simulations share one flash. The write half runs on release 1.0 and
+    // leaves the flash contents and the host's session and number in files,
+    // from which the boot half starts the upgrade. The reconfiguration between
+    // them is not modelled.
+    localparam        UPGRADE_BYTES  = 3000;
+    localparam        OLD_BYTES      = 5000;            // an earlier upgrade in the second slot
+    localparam        FALLBACK_BYTES = 6144;
+    localparam [23:0] FALLBACK_TOP   = 24'h3FFF00;
+    localparam [31:0] SLOT_MAGIC     = 32'h504D5349;
+
+    reg [7:0]       upgrade_image [0:UPGRADE_BYTES-1];
+    reg [7:0]       descriptor_bytes [0:15];
+    reg [31:0]      upgrade_crc;
+    reg [8*256-1:0] flash_file;
+    reg [8*256-1:0] link_file;
+
+    // No case may program or erase the fallback region
+    always @(posedge flash.busy)
+        if (flash.operation_address < SLOT_BASE) begin
+            $sformat(message, "command %h at %h reached the flash", flash.command, flash.operation_address);
+            fail(message);
+        end
+
+    // Release 1.0 as the testbench puts it at address 0, and the last page
+    // below the second slot, where a program that starts too low would land
+    function [7:0] fallback_byte;
+        input [23:0] address;
+        begin
+            if (address < FALLBACK_BYTES)
+                fallback_byte = address * 13 + 8'h5B;
+            else if (address >= FALLBACK_TOP && address < SLOT_BASE)
+                fallback_byte = fallback_mark(address);
+            else
+                fallback_byte = 8'hFF;
+        end
+    endfunction
+
+    task build_upgrade;
+        integer position;
+        begin
+            upgrade_crc = 32'hFFFFFFFF;
+            for (position = 0; position < UPGRADE_BYTES; position = position + 1) begin
+                upgrade_image[position] = image_byte(position, UPGRADE_BYTES, ID_OFFSET, DEVICE_ID_BYTES);
+                upgrade_crc = host.crc_byte(upgrade_crc, upgrade_image[position]);
+            end
+            upgrade_crc = ~upgrade_crc;
+            for (position = 0; position < 4; position = position + 1) begin
+                descriptor_bytes[position] = SLOT_MAGIC >> (24 - 8 * position);
+                descriptor_bytes[4 + position] = UPGRADE_BYTES >> (24 - 8 * position);
+                descriptor_bytes[8 + position] = upgrade_crc >> (24 - 8 * position);
+                descriptor_bytes[12 + position] = 8'hFF;
+            end
+        end
+    endtask
+
+    function [7:0] upgraded_byte;
+        input [23:0] address;
+        begin
+            if (address < SLOT_BASE)
+                upgraded_byte = fallback_byte(address);
+            else if (address < SLOT_BASE + UPGRADE_BYTES)
+                upgraded_byte = upgrade_image[address - SLOT_BASE];
+            else if (address >= DESCRIPTOR && address < DESCRIPTOR + 16)
+                upgraded_byte = descriptor_bytes[address - DESCRIPTOR];
+            else
+                upgraded_byte = 8'hFF;
+        end
+    endfunction
+
+    // Every byte of the 16 MB at the flash model
+    task check_upgraded_flash;
+        integer    address;
+        integer    wrong;
+        reg [23:0] first;
+        begin
+            wrong = 0;
+            first = 24'd0;
+            for (address = 0; address < 32'h1000000; address = address + 1)
+                if (flash.peek(address) !== upgraded_byte(address)) begin
+                    if (wrong == 0)
+                        first = address;
+                    wrong = wrong + 1;
+                end
+            if (wrong != 0) begin
+                $sformat(message, "%0d flash bytes differ from the fallback and the upgrade, the first at %h holds %h, expected %h",
+                         wrong, first, flash.peek(first), upgraded_byte(first));
+                fail(message);
+            end
+        end
+    endtask
+
+    task compare_read;
+        input [23:0]     address;
+        input integer    count;
+        input [8*40-1:0] what;
+        integer position;
+        begin
+            for (position = 0; position < count; position = position + 1)
+                if (host.flash_data[position] !== upgraded_byte(address + position)) begin
+                    $sformat(message, "%0s: byte %h reads %h, expected %h", what, address + position,
+                             host.flash_data[position], upgraded_byte(address + position));
+                    fail(message);
+                    position = count;
+                end
+        end
+    endtask
+
+    // Release 1.0 writes the upgrade as Later release, Upgrading a board, has
+    // it, but erases only the three sectors that hold bytes
+    task case_field_upgrade_write;
+        integer  position;
+        integer  count;
+        integer  file;
+        realtime response_end;
+        begin
+            step = "fallback and an earlier upgrade";
+            build_upgrade;
+            for (position = 0; position < FALLBACK_BYTES; position = position + 1)
+                flash.poke(position, fallback_byte(position));
+            for (position = FALLBACK_TOP; position < SLOT_BASE; position = position + 1)
+                flash.poke(position, fallback_byte(position));
+            for (position = 0; position < OLD_BYTES; position = position + 1)
+                flash.poke(SLOT_BASE + position, ~image_byte(position, OLD_BYTES, ID_OFFSET, DEVICE_ID_BYTES));
+            put_descriptor(OLD_BYTES, 32'h0);
+            check_reg(REG_ID, ID_VALUE);
+            host.status_read(status);
+            expect_status(status, STATUS_OK, "status command");
+            if (status == STATUS_OK && host.block_image !== 16'd0) begin
+                $sformat(message, "status block of release 1.0 names image %0d", host.block_image);
+                fail(message);
+            end
+
+            step = "erase";
+            for (position = 0; position < 3; position = position + 1) begin
+                flash_op(FLASH_ERASE, position == 2 ? {DESCRIPTOR[23:12], 12'd0} : SLOT_BASE + 4096 * position, 0,
+                         STATUS_OK, "sector erase");
+                flash_wait_idle;
+            end
+
+            step = "program";
+            for (position = 0; position < UPGRADE_BYTES; position = position + 256) begin
+                count = (UPGRADE_BYTES - position < 256) ? UPGRADE_BYTES - position : 256;
+                for (index = 0; index < count; index = index + 1)
+                    host.flash_data[index] = upgrade_image[position + index];
+                flash_op(FLASH_PROGRAM, SLOT_BASE + position, count, STATUS_OK, "page program");
+                flash_wait_idle;
+            end
+
+            step = "read back";
+            for (position = 0; position < UPGRADE_BYTES; position = position + 1024) begin
+                count = (UPGRADE_BYTES - position < 1024) ? UPGRADE_BYTES - position : 1024;
+                flash_op(FLASH_READ, SLOT_BASE + position, count, STATUS_OK, "read of the upgrade");
+                compare_read(SLOT_BASE + position, count, "upgrade read back");
+            end
+
+            step = "descriptor";
+            for (index = 0; index < 16; index = index + 1)
+                host.flash_data[index] = descriptor_bytes[index];
+            flash_op(FLASH_PROGRAM, DESCRIPTOR, 16, STATUS_OK, "program of the descriptor");
+            flash_wait_idle;
+            flash_op(FLASH_READ, DESCRIPTOR, 16, STATUS_OK, "read of the descriptor");
+            compare_read(DESCRIPTOR, 16, "descriptor read back");
+
+            step = "fallback read back";
+            for (position = 0; position < FALLBACK_BYTES; position = position + 1024) begin
+                flash_op(FLASH_READ, position, 1024, STATUS_OK, "read of the fallback");
+                compare_read(position, 1024, "fallback read back");
+            end
+            flash_op(FLASH_READ, FALLBACK_TOP, 256, STATUS_OK, "read of the last page below 0x400000");
+            compare_read(FALLBACK_TOP, 256, "fallback read back");
+
+            step = "reboot";
+            flash_op(FLASH_REBOOT, 24'd0, 0, STATUS_OK, "reboot into the upgrade");
+            response_end = tx_frame_end;
+            #(5000.0);
+            if (programn_pulses != 1) begin
+                $sformat(message, "PROGRAMN pulsed %0d times, expected once", programn_pulses);
+                fail(message);
+            end else begin
+                $display("PROGRAMN low for %0.1f ns, from %0.1f ns after the response ended",
+                         programn_rise - programn_fall, programn_fall - response_end);
+                if (programn_fall < response_end)
+                    fail("PROGRAMN fell before the response had left");
+                if (programn_rise - programn_fall < 990.0 || programn_rise - programn_fall > 1100.0)
+                    fail("PROGRAMN pulse is not 1 us long");
+            end
+
+            step = "hand over";
+            check_upgraded_flash;
+            flash_file = "";
+            link_file = "";
+            if (!$value$plusargs("flash_dump=%s", flash_file) || !$value$plusargs("link_dump=%s", link_file)) begin
+                fail("no +flash_dump or +link_dump file");
+            end else begin
+                flash.dump(flash_file);
+                file = $fopen(link_file, "w");
+                if (file == 0) begin
+                    fail("link file cannot be written");
+                end else begin
+                    $fdisplay(file, "%h %h", host.session, host.number);
+                    $fclose(file);
+                end
+            end
+            $display("write half: %0d flash bytes dumped at %t, host at session %0d with number %0d next",
+                     flash.file_lines, $realtime, host.session, host.number);
+        end
+    endtask
+
+    // The host goes on with its next request in its old session
+    task case_field_upgrade_boot;
+        integer    file;
+        integer    fields;
+        reg [31:0] old_session;
+        reg [31:0] old_number;
+        begin
+            step = "flash of the write half";
+            build_upgrade;
+            flash_file = "";
+            link_file = "";
+            old_session = 0;
+            old_number = 0;
+            fields = 0;
+            if (!$value$plusargs("flash_load=%s", flash_file) || !$value$plusargs("link_load=%s", link_file)) begin
+                fail("no +flash_load or +link_load file");
+            end else begin
+                flash.load(flash_file);
+                file = $fopen(link_file, "r");
+                if (file != 0) begin
+                    fields = $fscanf(file, "%h %h\n", old_session, old_number);
+                    $fclose(file);
+                end
+                if (fields != 2)
+                    fail("link file missing or unreadable");
+            end
+            $display("boot half: %0d flash bytes loaded, host at session %0d with number %0d next", flash.file_lines,
+                     old_session, old_number);
+            check_upgraded_flash;
+            host.session = old_session;
+            host.number = old_number;
+
+            // Both images count the same sram_clk cycles from configuration
+            // to their first frame into the session, so a request sent at the
+            // same time as in the write half would find the same session
+            step = "first request";
+            #(host.response_timeout);
+            host.status_read(status);
+            expect_status(status, STATUS_OK, "status command");
+            if (host.stale_refusals != 1) begin
+                $sformat(message, "%0d stale refusals before the first request executed, expected 1", host.stale_refusals);
+                fail(message);
+            end
+            if (status == STATUS_OK) begin
+                $display("upgrade at session %0d, status block image %0d, run state %0d", host.session, host.block_image,
+                         host.block_run_state);
+                if (host.block_image !== 16'd1) begin
+                    $sformat(message, "status block of the upgrade names image %0d, expected 1", host.block_image);
+                    fail(message);
+                end
+                if (host.block_run_state !== 8'd0)
+                    fail("run state not idle after configuration");
+            end
+            check_reg(REG_ID, ID_VALUE);
+            host.register_read(REG_STATUS, value, status);
+            expect_status(status, STATUS_OK, "read of STATUS");
+            if (status == STATUS_OK && value[2:0] !== STATE_IDLE)
+                fail("STATUS does not read idle");
+
+            step = "no watchdog pulse";
+            await_steps(first_sram_edge, WATCHDOG_STEPS + 20);
+            if (programn_pulses != 0)
+                fail("PROGRAMN pulsed after requests had executed");
+        end
+    endtask
+
     // MAIN SEQUENCE
     reg [8*32-1:0] case_name;
     reg            case_known;
@@ -3213,7 +3500,9 @@ module tb_host_link;
                      || case_name == "status_refused"
                      || case_name == "cancelled"
                      || case_name == "watchdog"
-                     || case_name == "watchdog_off";
+                     || case_name == "watchdog_off"
+                     || case_name == "field_upgrade_write"
+                     || case_name == "field_upgrade_boot";
         if (!case_known) begin
             fail("unknown +host_case");
             end_case;
@@ -3503,6 +3792,23 @@ module tb_host_link;
         wait (case_go);
         if (case_name == "watchdog_off") begin
             case_watchdog_off;
+            finish_case;
+        end
+    end
+
+    // The write half ends without another request, which the reboot has cut off
+    initial begin
+        wait (case_go);
+        if (case_name == "field_upgrade_write") begin
+            case_field_upgrade_write;
+            end_case;
+        end
+    end
+
+    initial begin
+        wait (case_go);
+        if (case_name == "field_upgrade_boot") begin
+            case_field_upgrade_boot;
             finish_case;
         end
     end
