@@ -469,6 +469,16 @@ The upgrade's watchdog (Host protocol, Watchdog) counts only an executed
 request, and a refusal is not one, so the host must get its first request in
 the new session executed within the watchdog time.
 
+We simulate this path in the host link case ``field_upgrade`` (Top-level
+testbench, Host link cases). Release 1.0 writes a 3,000-byte image of the
+testbench's own making, reads it and the fallback region back and pulses
+``PROGRAMN`` after its slot check, and a second simulation on the upgrade
+starts from the flash that the first one left and answers the same host in a
+new session. The device's own reconfiguration and load time are not
+modelled, so the second simulation stands for the loaded upgrade, and only
+the sectors that hold bytes are erased. At commit d6c98a8 the upgrade in
+that case answers with image 0 in its status block, not 1.
+
 A power cycle brings every board back to release 1.0. The second slot stays
 written, so after each power-up the host sends operation 4 again.
 

@@ -1431,6 +1431,63 @@ bytes that the model holds. ``no_reference`` forces ``ref_in`` low while the
 grid goes on. ``STATUS`` then shows the reference lost and PLL A and B
 unlocked, and the force is released before the next arm.
 
+``field_upgrade`` runs two simulations that share the flash. The write half
+runs on release 1.0, whose RTL the script extracts with ``git archive`` from
+the commit in syn/fallback_image.txt into build/host_link/release_1.0 and
+builds there without coverage. The run fails if that commit is not in the
+repository, which the planted-fault script, whose copies lie outside it,
+names in ``HOST_LINK_REPOSITORY``. Before the first request the testbench puts its own bytes into
+the fallback region (6,144 bytes at address 0 and the last page below
+0x400000), and an earlier upgrade of 5,000 bytes with its descriptor into the
+second slot. The host then follows Later release, Upgrading a board, with a
+3,000-byte image from the builder of ``image_checks``. It erases only the
+three sectors that hold bytes, not the 1,024 of the slot, because an erase
+takes 200 us in the model. At the end the flash model writes every byte that
+is not 0xFF to build/host_link/field_upgrade.flash, one address and value a
+line, and the testbench writes the host's session and next number to
+field_upgrade.link. A missing or unreadable file fails the case.
+
+The boot half runs on the upgrade, loads both files and stands for the
+upgrade once loaded, since the reconfiguration is not modelled. Both halves
+compare every byte of the 16 MB in the flash model with the fallback bytes,
+the image and its descriptor, so a byte changed in the dump fails the boot
+half. The host sends its first request one host time-out (20 us) later than
+in the write half. Both images count ``sram_clk`` cycles from configuration
+up to their first frame into the session, so with the same timing the
+upgrade takes the session of release 1.0 and the old request is refused with
+BAD_SEQUENCE instead of STALE_SESSION. In every case a program or an erase
+that reaches the flash below 0x400000 is an error.
+
+At commit d6c98a8 the write half passes. It makes 349 exchanges in 2.36 ms
+of simulated time, most of them flash status polls. That is close to the
+simulation limit of 2.5 ms, so the script runs it with a limit of 5 ms. The
+flash sees 13 programs and 3 erases, and ``PROGRAMN`` is low for 999.9 ns
+from 70.0 ns after the reboot's response. The dump holds 9,372 bytes, and the host is left in
+session 333 with number 350 next. The boot half fails one check. The
+upgrade's status block names image 0, where Host protocol, Image slots, and
+Later release, Upgrading a board, give 1, because the engine still returns
+the image field of release 1.0 (Host engine, Engine). Its other checks
+pass: the request of session 333 is refused once as stale and the upgrade
+answers in session 2833. With the same timing in both halves, the boot half
+found the upgrade in session 333 and failed on BAD_SEQUENCE. The two halves
+took 62 to 85 s and 51 s of wall time, and the whole script 4 minutes with
+six cases at a time and both models built before.
+
+Five runs at commit d6c98a8 showed that the case fails on bad input. The
+copies were made outside the tree and thrown away afterwards.
+
+- One byte of the image in the dump (0x400100) changed to 0x00: the boot
+  half reported that byte, and with an unreadable line added to the dump the
+  flash model reported the line as well.
+- The descriptor's CRC with bit 16 inverted: release 1.0 answered operation
+  4 with FLASH_FAILED and gave no pulse.
+- Every page programmed 256 bytes lower: release 1.0 refused the page at
+  0x3FFF00 with BAD_ADDRESS, and the read-back, the slot check and the
+  flash compare failed.
+- The same host on a copy of release 1.0 whose engine and flash controller
+  let a program below 0x400000 pass: the testbench reported the program at
+  0x3FFF00 at the flash, and the fallback read-back found 0x00 there.
+
 ``cancelled`` starts a reset from outside as the last byte of a response
 leaves the transmit pins. The engine takes the action of that request only
 once its transmitter is idle, a few cycles later, so the reset falls between
@@ -1695,6 +1752,19 @@ against 82 s now.
      - the first request answered BAD_LENGTH, a reset from outside after 200
        steps, then nothing up to 467 steps
      - no ``PROGRAMN`` pulse
+   * - ``field_upgrade``
+     - on release 1.0, a status command, erases of the three sectors that
+       hold bytes, the image programmed by pages and read back, the
+       descriptor programmed and read back, the fallback region read back,
+       operation 4 and the flash dumped. On the upgrade, from that flash and
+       the host's old session, a status command, an ``ID`` read and a
+       ``STATUS`` read, then nothing up to 467 steps
+     - image 0 in the status block of release 1.0, every operation OK, each
+       read equal to the image or the fallback bytes, one ``PROGRAMN`` pulse
+       of 990 to 1,100 ns after the response, and the whole flash as
+       written. On the upgrade the whole flash as dumped, one STALE_SESSION,
+       image 1 and the run state idle in the status block, ``STATUS`` idle,
+       and no ``PROGRAMN`` pulse
 
 The cases that come from the host link model are listed with its
 counterexamples in Protocol models.

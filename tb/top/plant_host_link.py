@@ -82,7 +82,7 @@ def run_one(index, fault):
 
     # every run of the regression
     result = subprocess.run(["bash", str(copy / "tb" / "top" / "run_host_link.sh")],
-                            capture_output=True, text=True, env={"JOBS": "4", **os.environ})
+                            capture_output=True, text=True, env={"JOBS": "4", **os.environ, "HOST_LINK_REPOSITORY": str(ROOT)})
     (copy / "summary.txt").write_text(result.stdout)
     lines = result.stdout.splitlines()
     if any(line.startswith("FAIL host link:") for line in lines):

@@ -123,17 +123,20 @@ build_model "$out" "$root/rtl" "${coverage[*]}" "${sources[@]}" || exit 1
 # The write half of field_upgrade runs on the RTL of release 1.0, extracted
 # from its commit into the build folder. That engine has no steps to shorten,
 # and its model is built without coverage, which measures the upgrade only.
+# A copy of the tree outside the repository, as the planted-fault script
+# makes, names the repository in HOST_LINK_REPOSITORY.
 release_dir=$out/release_1.0
+repository=${HOST_LINK_REPOSITORY:-$root}
 if printf '%s\n' "${runs[@]}" | grep -q '^field_upgrade\b'; then
-    release=$(awk '$1 == "commit" { print $2 }' "$root/syn/fallback_image.txt")
-    if ! commit=$(git -C "$root" rev-parse -q --verify "$release^{commit}"); then
-        echo "FAIL host link: release 1.0 commit '$release' of syn/fallback_image.txt is not in the repository"
+    release=$(awk '$1 == "commit" { print $2 }' "$repository/syn/fallback_image.txt")
+    if ! commit=$(git -C "$repository" rev-parse -q --verify "$release^{commit}"); then
+        echo "FAIL host link: release 1.0 commit '$release' of syn/fallback_image.txt is not in $repository"
         exit 1
     fi
     if [ "$(cat "$release_dir/commit" 2>/dev/null)" != "$commit" ]; then
         rm -rf "$release_dir/rtl" "$release_dir/commit"
         mkdir -p "$release_dir"
-        if ! git -C "$root" archive -o "$release_dir/rtl.tar" "$commit" rtl || ! tar -xf "$release_dir/rtl.tar" -C "$release_dir"; then
+        if ! git -C "$repository" archive -o "$release_dir/rtl.tar" "$commit" rtl || ! tar -xf "$release_dir/rtl.tar" -C "$release_dir"; then
             echo "FAIL host link: RTL of $commit not extracted into $release_dir"
             exit 1
         fi
