@@ -1470,8 +1470,10 @@ the image field of release 1.0 (Host engine, Engine). Its other checks
 pass: the request of session 333 is refused once as stale and the upgrade
 answers in session 2833. With the same timing in both halves, the boot half
 found the upgrade in session 333 and failed on BAD_SEQUENCE. The two halves
-took 62 to 85 s and 51 s of wall time, and the whole script 4 minutes with
-six cases at a time and both models built before.
+took 62 to 85 s and 51 to 53 s of wall time. At commit 6863cb2 the whole
+script took 3 minutes 45 seconds from an empty build folder with six cases
+at a time, both model builds included, and passed 33 of its 34 runs, all
+but ``field_upgrade``.
 
 Five runs at commit d6c98a8 showed that the case fails on bad input. The
 copies were made outside the tree and thrown away afterwards.
