@@ -1450,17 +1450,19 @@ of simulated time, most of them flash status polls. That is close to the
 simulation limit of 2.5 ms, so the script runs it with a limit of 5 ms. The
 flash sees 13 programs and 3 erases, and ``PROGRAMN`` is low for 999.9 ns
 from 70.0 ns after the reboot's response. The dump holds 9,372 bytes, and the host is left in
-session 333 with number 350 next. The boot half fails one check. The
-upgrade's status block names image 0, where Host protocol, Image slots, and
-Later release, Upgrading a board, give 1, because the engine still returns
-the image field of release 1.0 (Host engine, Engine). Its other checks
-pass: the request of session 333 is refused once as stale and the upgrade
-answers in session 2833. With the same timing in both halves, the boot half
-found the upgrade in session 333 and failed on BAD_SEQUENCE. The two halves
-took 62 to 85 s and 51 to 53 s of wall time. At commit 6863cb2 the whole
-script took 3 minutes 45 seconds from an empty build folder with six cases
-at a time, both model builds included, and passed 33 of its 34 runs, all
-but ``field_upgrade``.
+session 333 with number 350 next. The boot half then failed one check. The
+upgrade's status block named image 0, where Host protocol, Image slots, and
+Later release, Upgrading a board, give 1, because the engine still returned
+the image field of release 1.0. Its other checks passed: the request of
+session 333 is refused once as stale and the upgrade answers in session
+2833. With the same timing in both halves, the boot half found the upgrade
+in session 333 and failed on BAD_SEQUENCE. The two halves took 62 to 85 s
+and 51 to 53 s of wall time.
+
+The engine now returns image 1 (Host engine, Engine). With that change the
+whole script passed 34 of 34 runs in 3 minutes 32 seconds, ``field_upgrade``
+included, with the same write half figures and the upgrade answering in
+session 2833 with image 1.
 
 Five runs at commit d6c98a8 showed that the case fails on bad input. The
 copies were made outside the tree and thrown away afterwards.
