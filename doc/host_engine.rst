@@ -885,6 +885,62 @@ ARP, dropped frames, a refusal and a take over, turns it off at its first
 executed request and must not fire after it. At commit fc2e1f4 all 57
 planted faults are caught, 31 of them in the new logic.
 
+Eleven more faults in the owner, take over, status block, ``CANCELLED``,
+watchdog and fallback region logic were added at commit c576621, before any
+run. ``plant.py 4`` on that commit, whose RTL is that of ea2dac9, caught 67
+of the 68 rows in 2.2 minutes. The 57 earlier rows were caught again, and ten
+of the eleven new faults failed on their named check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Named check
+     - Result
+   * - owner taken from the destination address (offsets 30 to 33)
+     - request of another host executed
+     - not on its check (138 failures, see below)
+   * - another host's next number executed ahead of the owner check
+     - request of another host executed
+     - caught
+   * - NOT_OWNER never sent, the frame freed without a response
+     - no response
+     - caught
+   * - take over taken with any session
+     - resent take over not refused as stale
+     - caught
+   * - NOT_OWNER confirms the records of ``K``
+     - another host's request confirmed the owner's records
+     - caught
+   * - take over confirms the records of ``K`` instead of rewinding
+     - take over confirmed the records of K
+     - caught
+   * - status block flag bits 3 (refused) and 2 (ready) swapped
+     - status block refused flag
+     - caught
+   * - status block flag bits 7:4 in reverse order
+     - status block cancelled flags
+     - caught
+   * - a reset replaces the cancelled flags instead of adding to them
+     - cancelled flag lost before its report was confirmed
+     - caught
+   * - watchdog count cleared by an ``sram_clk`` reset
+     - watchdog time of an idle engine
+     - caught
+   * - fallback region ending one page early (0x3FFF00 programmable)
+     - response status
+     - caught
+
+The owner taken from the destination address is seen by the bench but not
+on its named check, so the script counts it as missed. With that fault the
+owner is the board's own address, and after the bench's ``IP_ADDR`` write
+every request to the new address is taken for another host's and refused.
+The first failure is at the address change ("resend to the new address was
+not answered from K"). The soft reset write that should start the owner
+phase is refused too, and every host, the second one included, then gets
+NOT_OWNER, so no request of another host executes. The row keeps its named
+check, and ``plant.py`` reports it as OTHER.
+
 Fail buffer read
 ----------------
 

@@ -1750,6 +1750,60 @@ requires a failure in at least one of the listed cases:
    * - the watchdog level to ``flash_spi`` tied high
      - top level
      - ``watchdog``, ``watchdog_off``
+   * - the owner taken from the destination address
+     - engine
+     - ``address_change``, ``address_change_reset``, ``not_owner``, ``take_over``, ``take_over_silence``, ``cancelled``, ``watchdog``
+   * - another host's next number executed, the owner checked after the sequence
+     - engine
+     - ``not_owner``, ``take_over``, ``take_over_silence``, ``cancelled``, ``watchdog``
+   * - NOT_OWNER never sent, the frame freed without a response
+     - engine
+     - ``not_owner``, ``take_over``, ``take_over_silence``, ``cancelled``, ``watchdog``
+   * - a take over taken with any session
+     - engine
+     - ``take_over``
+   * - a NOT_OWNER refusal confirms the records of ``K``
+     - engine
+     - ``not_owner``
+   * - a take over confirms the records of ``K`` instead of rewinding
+     - engine
+     - ``take_over``
+   * - status block flag bits 3 (refused) and 2 (ready) swapped
+     - engine
+     - ``status_refused``
+   * - status block flag bits 7:4 in reverse order
+     - engine
+     - ``cancelled``
+   * - a reset replaces the cancelled flags instead of adding to them
+     - engine
+     - ``cancelled``
+   * - the watchdog count cleared by an ``sram_clk`` reset
+     - engine
+     - ``watchdog``
+   * - the fallback region ends one page early (0x3FFF00 programmable)
+     - engine
+     - ``flash``, ``fallback_region``
+   * - the slot CRC ignored
+     - flash controller
+     - ``reboot``, ``image_checks``
 
 A case that hangs on a fault stops at the simulation limit of 2.5 ms, so a
 run of the script takes several minutes.
+
+The last twelve rows were added at commit c576621, whose RTL is that of
+ea2dac9, and ``JOBS=3 BUILD_JOBS=3 python3 tb/top/plant_host_link.py 2 13 14
+15 16 17 18 19 20 21 22 23 24`` on that commit caught 12 of 12 in 21.9
+minutes. The cases in the table are those that failed in that run. They give
+``not_owner``, ``take_over``, ``status_refused``, ``cancelled``,
+``fallback_region`` and ``image_checks`` their first planted faults. Two
+results need a note:
+
+- With the fallback region a page short, the engine passes the program of
+  0x3FFF00 to ``flash_spi``, which checks the region again and answers
+  FLASH_FAILED without a flash command. ``fallback_region`` fails on the
+  status (7, expected 5), and the marked bytes stay unchanged, so the second
+  check in ``flash_spi`` hides a fault in the engine's bound from every check
+  but the status.
+- The owner taken from the destination address is first seen by
+  ``address_change``, because the owner is then the board's own address and
+  every request to a new address is refused with NOT_OWNER.
