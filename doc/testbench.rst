@@ -1701,7 +1701,9 @@ counterexamples in Protocol models.
 
 ``tb/top/plant_host_link.py`` (``make test-host-link-faults``, outside CI)
 plants each of these faults in a copy of the RTL, runs every case and
-requires a failure in at least one of the listed cases:
+requires a failure in at least one of the cases that its row in the script
+names. The last column gives the cases that failed in the runs on commit
+c576621 (RTL of ea2dac9):
 
 .. list-table::
    :header-rows: 1
@@ -1711,30 +1713,33 @@ requires a failure in at least one of the listed cases:
      - Cases that fail
    * - an older number than ``L`` is executed
      - engine
-     - ``dr09``
+     - ``dr09``, ``in_flight``, ``watchdog``
    * - the session is not compared
      - engine
-     - every case
+     - every case but ``watchdog``
    * - the session does not advance on a reset
      - engine
      - ``stale_duplicate``, ``sr1``, ``soft_reset_lost``,
-       ``fail_reset_resend``, ``flash_reset``
+       ``fail_reset_resend``, ``address_change_reset``, ``flash_reset``,
+       ``not_owner``, ``take_over``, ``cancelled``, ``watchdog``,
+       ``watchdog_off``
    * - records are freed when their response is built
      - engine
-     - ``fail_reset_resend``
+     - ``fail_reset_resend``, ``overflow_confirm``, ``not_owner``,
+       ``take_over``
    * - records are freed by a reset
      - fail logger
-     - ``fail_reset_resend``
+     - ``fail_reset_resend``, ``not_owner``, ``take_over``
    * - the freed count is cleared by a reset
      - fail logger
-     - ``sr1``, ``fail_reset_resend``
+     - ``sr1``, ``fail_reset_resend``, ``not_owner``, ``take_over``
    * - the ``sram_clk`` soft reset is written with its response still
        unsent
      - engine
-     - ``sr1``
+     - ``sr1``, ``cancelled``
    * - the previous address is never accepted
      - engine
-     - ``address_change``
+     - ``address_change``, ``address_change_reset``
    * - the watchdog left out (``WATCHDOG`` 0)
      - engine
      - ``watchdog``
@@ -1749,16 +1754,21 @@ requires a failure in at least one of the listed cases:
      - ``take_over_silence``
    * - the watchdog level to ``flash_spi`` tied high
      - top level
-     - ``watchdog``, ``watchdog_off``
+     - ``reboot``, ``flash``, ``reboot_run``, ``cancelled``,
+       ``watchdog``, ``watchdog_off``
    * - the owner taken from the destination address
      - engine
-     - ``address_change``, ``address_change_reset``, ``not_owner``, ``take_over``, ``take_over_silence``, ``cancelled``, ``watchdog``
-   * - another host's next number executed, the owner checked after the sequence
+     - ``address_change``, ``address_change_reset``, ``not_owner``,
+       ``take_over``, ``take_over_silence``, ``cancelled``, ``watchdog``
+   * - another host's next number executed, the owner checked after the
+       sequence
      - engine
-     - ``not_owner``, ``take_over``, ``take_over_silence``, ``cancelled``, ``watchdog``
+     - ``not_owner``, ``take_over``, ``take_over_silence``,
+       ``cancelled``, ``watchdog``
    * - NOT_OWNER never sent, the frame freed without a response
      - engine
-     - ``not_owner``, ``take_over``, ``take_over_silence``, ``cancelled``, ``watchdog``
+     - ``not_owner``, ``take_over``, ``take_over_silence``,
+       ``cancelled``, ``watchdog``
    * - a take over taken with any session
      - engine
      - ``take_over``
@@ -1790,13 +1800,13 @@ requires a failure in at least one of the listed cases:
 A case that hangs on a fault stops at the simulation limit of 2.5 ms, so a
 run of the script takes several minutes.
 
-The last twelve rows were added at commit c576621, whose RTL is that of
-ea2dac9, and ``JOBS=3 BUILD_JOBS=3 python3 tb/top/plant_host_link.py 2 13 14
-15 16 17 18 19 20 21 22 23 24`` on that commit caught 12 of 12 in 21.9
-minutes. The cases in the table are those that failed in that run. They give
-``not_owner``, ``take_over``, ``status_refused``, ``cancelled``,
-``fallback_region`` and ``image_checks`` their first planted faults. Two
-results need a note:
+The last twelve rows were added at commit c576621. On that commit,
+``JOBS=3 BUILD_JOBS=3 python3 tb/top/plant_host_link.py 2`` caught the first
+thirteen faults (indexes 0 to 12) in 26.9 minutes and the last twelve (13 to
+24) in 21.9 minutes, 25 of 25 in all, with the fault indexes given after
+the number of copies. The new rows give ``not_owner``, ``take_over``,
+``status_refused``, ``cancelled``, ``fallback_region`` and ``image_checks``
+their first planted faults. Two results need a note:
 
 - With the fallback region a page short, the engine passes the program of
   0x3FFF00 to ``flash_spi``, which checks the region again and answers
