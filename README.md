@@ -70,7 +70,7 @@ Other targets, run outside CI:
 | `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (627 s of simulation at 735dddf beside two full-size runs) |
 | `make rate-match` | the full-length rate run with match polls in every group, with the group rates printed for every segment of 20,000 ticks |
 | `make fallback-bit` | release 1.0's bitstream rebuilt from its commit (syn/fallback_image.txt) in a clean checkout, its boot address checked and its SHA-256 compared with the record |
-| `make test-host-link-faults` | eight planted faults in the host engine and fail logger against the host link cases (about 15 minutes) |
+| `make test-host-link-faults` | 25 planted faults in the host engine, flash controller and fail logger against the host link cases (about 50 minutes with two copies at a time) |
 | `make equiv`, `make equiv-planted` | Yosys equivalence of the logic cuts, `pair_select`, the run control copies and the shifted fail record against their earlier commits, and the same checks with a planted change, which must fail (doc/equivalence.rst) |
 | `make sidebyside`, `make sidebyside-planted` | the earlier and new RTL of seven changes run side by side on the unit testbenches, and the same with a planted change (doc/equivalence.rst) |
 | `make lut-depth` | LUT levels in front of every host engine register, failing above five |
@@ -158,7 +158,7 @@ a later commit.
 | Top-level testbench against the model | pass | `.ci/run` at 2100c06: 59 of 59 runs, the thirteen match cases and nine match variants included, every host access by Ethernet frames |
 | Host link cases | pass | `.ci/run` at 2100c06: 33 of 33 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
 | Unit testbenches | pass | `.ci/run` at 2100c06: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught | `make -j5 ci` at 3017632: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, on the RTL of this commit (3017632): expander 22 of 22, host engine 26 of 26, flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, pin path 36 of 36, top-level control 3 of 3, reference monitor 6 of 6, host link cases 8 of 8 (`make test-host-link-faults`) |
+| Planted faults | caught, one row on another check | `.ci/run` at 2100c06: 5 of 5 of tests/mutation/mutants.tsv; with the nine match rows, 14 of 14 in `make mutation` at 94b3e33. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 and match unit with pin path 58 of 58 on the upgrade RTL (doc/expander.rst, doc/pin_path.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
 | RTL line coverage, 90% | met | run 2026-12-23-b, 12d587a: 3,738 of 3,856 lines (96.9%) over the regression and the host link cases; `mdio_master.v` 80.7% (doc/testbench.rst, Line coverage) |
 | Full-length rate run | pass | run 2026-12-23-b, 12d587a: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s) with the root credits, ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run) |
 | Netlist smoke test and four-state Icarus run | pass | run 2026-12-23-b, 12d587a: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
@@ -223,3 +223,4 @@ credit links:
 26. **Release 1.0's run was not alone, and its bitstream is not yet reproduced.** Run 2026-12-23-b shared the machine with unit simulations and model checks at nice 10 (load average 8 to 23 on 15 cores), with a full-size synthesis and one nextpnr seed of the same design started by a flow test from 06:35 to about 07:05, and, in its last 7 minutes, with the synthesis of a second `make bit`. nextpnr's results do not depend on load, and the run's placed wire length and placer estimates equal those of run 2026-12-23-a on another machine, but its run time of 3 hours 43 minutes is not that of an idle machine. The second `make bit` from another clean clone at 12d587a, run to show the same SHA-256, still had 3,070 arcs left in router1 of seed 3 after 9,213 s when it was stopped, so no second bitstream was packed and the reproduction of 525b6f2b is not shown.
 27. **The match loops' planted faults rest on the unit testbenches.** Rows M6 to M14 of tests/mutation/mutants.tsv are caught in CI by the expander and pin path unit testbenches, which run before `make test-top-match`, so the top-level catches of those rows were shown once, with `run.py --check test-top-match` (9 of 9, at 94b3e33), and are not repeated in CI. Run alone at top level, the wait publishing `S` (M6, DR-05) passes `fu2_timeout_abort`, `fu3_vector32`, `fu3_burst` and `fu1_long_poll`, not traced further; one retry too many (M8) passes `fu2_timeout_abort`, because no case checks when an aborting `MATCH` aborts, so at top level only the record outcome pins the retry limit; masked pins are checked only because the DUT leaves them at non-low levels; M10 and M13 are caught at top level only by the 2 ms simulation time-out. The rows were chosen by hand from the match rules, not drawn by tests/mutation/draw.py, and `make lint` with `-Wall` keeps out faults that leave a signal unread, so no row reaches the fail count from `match_unit.v`. Any failure of a check counts as a catch, a missing tool or an unrelated crash included; only a check without a make rule is refused.
 28. **The field upgrade path is simulated in part, and needs history.** The host link case `field_upgrade` runs release 1.0's RTL, taken from its commit into the build folder, to erase and program the second slot, read it and the fallback region back and reboot, and then starts the present RTL from the flash it left (doc/testbench.rst, Host link cases). It erases only the three sectors that hold bytes, writes a 3,000-byte image of the testbench's own builder rather than a bitstream, so the slot check is short, and does not model the device's reconfiguration, load time or PHY reset; the boot half runs on the engine built with 9-bit watchdog steps, and release 1.0 is built with today's testbench, host model and primitive models. Both images take their first session from an `sram_clk` count from configuration to the first frame, so the upgrade can start in the session release 1.0 last used (about 1 in 65,535), and the host's next request is then answered BAD_SEQUENCE and the host restarts, where Later release says it is refused as stale; the case sends its first request 20 us later to avoid that. The case and `make check-pins` read release 1.0 from commit 12d587a, so `.ci/run` fetches the full history of a shallow clone and stops with 'missing history' when it cannot. In Verilator the flash model reads an `x` or `z` digit of a dump file as 0.
+29. **Two host faults are seen only indirectly.** With the session owner taken from the destination address instead of the source, the engine testbench fails 138 checks but not the one its fault row names, because every request after the address change is refused and the owner phase never runs, so the row is counted as caught on another check (doc/host_engine.rst). With the engine's fallback region bound a page short, `flash_spi` refuses the program on its own second check and answers FLASH_FAILED, so only the status code shows the engine's fault. A reset that stops the watchdog, the device ID check in the engine and the silence count across a reset have no planted fault of their own.
