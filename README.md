@@ -153,7 +153,7 @@ a later commit.
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16, the link review LK-1 to LK-5 and the field upgrade review FU-1 to FU-5 |
-| Protocol models | pass | `make model` at d0241f7: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 466 s (doc/models.rst). The models have not changed since |
+| Protocol models | pass | `make model` at 66bbdb6 with two threads: order messages 2,850,873 states, merge-node pipeline with the match wait 1,837,908, its mirror 1,671,111, fill 1,199,063 and single-compare 2,017,710 runs, host link 2,283,086, host owner and take over 6,675,474; 30 of 30 planted faults caught, the DR-05 wait publishing `S` among them; 904 s beside a full-size run (doc/models.rst) |
 | Reference model and assembler | pass | `.ci/run` at 2100c06: 434 unit tests, the match rules included, and 19 self-tests |
 | Top-level testbench against the model | pass | `.ci/run` at 2100c06: 59 of 59 runs, the thirteen match cases and nine match variants included, every host access by Ethernet frames |
 | Host link cases | pass | `.ci/run` at 2100c06: 33 of 33 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
