@@ -720,3 +720,211 @@ late match request in ``LATE_PIN``. The five rows added for them at b4bfa82
 match unit's late pin) are all caught. The host link case ``domain_resets`` cannot show that wait,
 because its request reaches ``host_port`` about 1.8 us after resets of 80 to
 113 ns have ended.
+
+Logic cells and routing
+-----------------------
+
+The field upgrade packs into 70,319 TRELLIS_COMB of 83,640 (84.1%), against
+66,929 (80.0%) for release 1.0 (Later release, Budget by unit). At 85%,
+router1 did not finish on any seed of runs 2026-12-21-d to -f in up to 3.8
+hours (Floorplan). We looked for about 3,500 logic cells, which would bring
+the upgrade back to the packed size of release 1.0, while every function,
+port behaviour and figure of the specification stays as it is. Logic cells are counted as in Later release,
+Budget by unit (LUT4, two per CCU2C, four per TRELLIS_DPR16X4).
+
+``make units`` at 66bbdb6 gives 67,054 logic cells and 68,039 FF. To see
+where the cells of a unit go, we synthesized the unit alone with the flow of
+``make units`` (``synth_ecp5 -noflatten -nowidelut``) and followed every LUT
+and carry cell forward to the registers it feeds. A cell that feeds several
+register groups is shared out evenly between them, so the figures below are
+close but not exact. For each change we then synthesized a copy of the
+changed modules the same way. The copies were made under the build folder and
+are not part of the repository.
+
+Where the cells go
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Largest structures at 66bbdb6, logic cells per instance
+   :header-rows: 1
+
+   * - Unit (instances), logic cells in all
+     - Largest structures
+   * - ``expander`` (12), 23,811
+     - LUT RAM 188 (command store 92, guarantee queue 48, last time per
+       group 48); check stage 120 (48-bit order compare, exact 48-bit
+       horizon compare, 18-bit high compare); decode into the command store
+       118 (28-bit cursor step select, event count); cursor 96 (48-bit adder
+       and 48 LUTs of arm clear and done set); match request and result
+       about 110 (32-bit horizon compare, 24-bit compare count, codes);
+       guarantee and output time selects 97; event time adders 51;
+       ``expander_generator`` 398 (slot offset adder and select 56, offset
+       adder 28, event select and last flag about 200);
+       ``expander_fetch`` 302 (opcode and field checks about 70, fetch and
+       loop addresses 64, link register 47); the decode and event queues 305
+       (LUT RAM 140, arm clear of the 60-bit and 79-bit head registers 139).
+       Carry chains come to 454 cells of each expander.
+   * - ``merge_tree`` (4), 17,380
+     - twelve ``tree_fifo`` of 138 (head load, refresh and flush 49,
+       guarantee change compare 34, level and pointers about 40); eleven
+       ``merge_node`` of 240 to 249 (input and second buffers 121, 48-bit
+       compare 48, output select 80)
+   * - ``pin_group`` (4), 10,816
+     - eight ``pin_resolver`` of 122 (49-bit watermark subtract 50,
+       saturating conflict counter 39); eight ``formatter`` of 116 (two
+       32-bit due equalities with the head pipeline 60, 32-bit late
+       subtract 33); eight ``pin_fifo`` of 75; fan-out 200
+   * - ``pattern_memory`` (1), 5,010
+     - twelve ``prefetch_ring`` of 367 (fill and room arithmetic 65, fetch
+       address increment and load 54, core-side pointers in Gray code about
+       100); winner address select 196 (21 bits from twelve rings); issue
+       address 62; ``ring_arbiter`` 213
+   * - ``host_engine`` (1), 2,915
+     - main sequence 2,143 (the 40-bit response shifter loaded from eight
+       sources, the 144-bit fail record shifter, the engine register read
+       as an AND-OR of thirteen 32-bit registers); byte select of the
+       57-entry response header table 150
+   * - ``regs`` (1), 2,312
+     - two ``snapshot_read`` of 805, each with two 33-way selects of its 32
+       counters, one on either side of the crossing; register read select
+       289; ``START_ADDR`` select 210
+   * - ``match_unit`` (1), 969
+     - tick select 274 and codes select 140 (twelve slots); LUT RAM 192
+       (record queue 128, level history 64); decide subtract and record time
+       93
+
+Changes
+~~~~~~~
+
+The changes are ordered by cells saved per risk. The figures are the
+difference between the changed copy and 66bbdb6, synthesized alone as above,
+times the instance count. Release 1.0's worst ``core_clk`` path, inside one
+expander from ``store_read`` through the command store into the generator,
+has 0.3% of margin, so a change that adds logic on that path is ruled out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic cells saved
+     - Run on the changed copy
+     - Timing risk
+   * - 1. Queue head registers of the expander. The arm clear stays on bits
+       23:0 of the decode queue's head word, which the expander registers
+       load as their clear value, and is dropped from its other 36 bits and
+       from the whole 79-bit head of the event queue. Those bits are read
+       only with their valid flag or at a later load.
+     - 1,380 (115 per expander)
+     - ``make test-expander`` 165 of 165; top-level cases below
+     - low. One gate less between the LUT RAM read and the head register,
+       also on the decode queue's way into the command store
+   * - 2. One counter select in ``snapshot_read``, driven by ``select_q``,
+       for both the handshake and the direct read while the source domain
+       is down. ``select_source`` goes.
+     - 662 (331 per instance)
+     - ``make test-top-control`` PASS; top-level cases below
+     - low to medium. ``select_q`` then reaches ``hold`` through the select
+       instead of through a source-clock register. Its two rows in Clock
+       crossings, Top level keep their bounds of 11.1 and 8.0 ns and hold
+       while the request is up, but the routed check must be run again
+   * - 3. One saturating incrementer per group for the eight conflict
+       counters, through a one-hot select of the counter whose
+       ``conflict_seen`` is set. The fan-out hands at most one event per
+       core cycle to the eight resolvers, so at most one pin of a group sees
+       a conflict in a cycle. The counters stay registers, so the
+       ``CONFLICTS`` read is unchanged.
+     - 668 (167 per group)
+     - ``make test-pin`` 4 of 4 (``tb_pin_group`` checks the conflict
+       counts); top-level cases below
+     - medium. One core cycle from ``conflict_seen`` through an 8-way
+       select and a 16-bit carry chain to 128 flops of one group
+   * - 4. Change flag of the guarantee. Each expander registers whether its
+       guarantee changed, and the tree FIFO uses that flag instead of its
+       own 48-bit compare of the guarantee with the head, which is made four
+       times for every expander now.
+     - 816 (28 per FIFO, less 44 per expander)
+     - not simulated
+     - medium to high. The flag must pass a LUT in the FIFO after the
+       expander-to-tree wire, against the rule under Expander above that
+       those wires run from flop to flop. Taken flop to flop, from the
+       value ahead of the expander's register, the expander grows by 113
+       and the design by 12 cells. The flag also misses the first refresh after a flush,
+       which the FIFO must mark as a change by itself
+   * - 5. Prefetch ring address. The arbiter forms the granted ring's next
+       burst address once, and the ring loads it instead of advancing its
+       own 18-bit counter.
+     - 186 (measured on a copy that fails)
+     - ``make test-memory`` FAIL on our copy (client and SRAM model
+       errors), PASS at 66bbdb6
+     - medium. The candidate address must equal the ring's address at the
+       grant, which our copy did not ensure, and the next address goes to
+       twelve rings on ``sram_clk``
+
+Changes 1 to 3 save 2,710 logic cells, measured, and change 4 brings the sum
+to 3,526 if its wire can leave the flop-to-flop rule. We also tried two
+smaller changes to the expander and dropped them, because both grew it: a
+compare count that counts down to zero (12 cells more) and the exact horizon
+test split at bit 30 (9 more).
+
+The combined copy with changes 1 to 3 passes these top-level runs in
+Verilator: ``smoke``, ``conflicts_priority``, ``program_error``,
+``match_wait_disrupt``, ``match_retries``, ``fu2_timeout_abort``,
+``serial_i2c``, ``dr10_loop300``, ``dr02_busy_group``, ``fails_overflow``
+with a core, pin and ``ctl_clk`` reset, and ``match_wait_disrupt`` with a
+core reset and with a host abort. With no arm clear at all on the decode
+queue's head, the expander testbench fails 17 cases (``registers_after_stop``
+among them), mostly on the request fields and the quiet checks, which shows
+that the low 24 bits must keep theirs.
+
+Match unit
+~~~~~~~~~~
+
+The unit is at 969 logic cells, and 1,121 with the record path into the
+fail logger, against its line of 700. The tick select is its largest part,
+so we checked whether the specification's bounds let it take fewer bits.
+
+The decide cycle forms ``D = S - P`` from the slot's tick ``S`` and pin time
+``P``. It needs the sign of ``D`` to tell a late request from a waiting one,
+and ``D <= -8`` for a due one. With ``w`` bits of tick, ``D`` is right when
+``-2^(w-1) <= D < 2^(w-1)``.
+
+* A request leaves the expander once bits 47:16 of ``S`` are below those of
+  its registered limit ``pin_lower + 2^30`` (Event order, Horizon). The
+  limit has zero low bits and ``pin_lower`` is at most ``P``, so ``D`` is
+  below ``2^30`` when the request leaves and smaller at its take. That
+  needs ``w - 1 >= 30``.
+* How late a request can be is bounded only by how far its expander falls
+  behind pin time. A ``LOOP`` of ``WAIT 1`` words costs three core cycles
+  or more per pass and advances the cursor by one tick, and a body of more
+  than 256 words is fetched again at about 12 ns a word against 8 ns of
+  cursor. An expander can so fall behind by seconds without writing an
+  event. Interface, Match waits asks for the late abort whatever the
+  amount.
+
+With 32 bits the unit judges a request right when it is less than ``2^31``
+ticks (17 s) late, and with 31 bits less than ``2^30`` ticks (8.6 s). Neither
+bound is in the specification, so the present select already rests on one,
+and dropping bit 31 saves about 10 cells for a halved bound. A tighter horizon
+for requests alone, ``S`` within ``2^17`` ticks of ``pin_lower``, would allow a 20-bit
+select and save about 120 cells in the unit (12 bits of select at about 9
+cells and 12 bits of subtract). Each expander would need its own 31-bit limit
+or compare for it, about 32 cells or 384 for twelve, and the judged lateness
+would shrink to about ``2^19`` ticks.
+
+Without the tick, the select of codes and group, the two LUT RAMs and the
+record select in the fail logger come to 140 + 26 + 192 + 152 = 510 cells,
+and the tick select and the decide subtract add about 310. We found no change
+that brings the unit to 700 with its ports and the record format as they
+are.
+
+Not run
+~~~~~~~
+
+* None of the changes was packed, placed or routed. ``make units`` counts a
+  hierarchy and the packed design is flat, and the 67,054 cells of
+  ``make units`` pack into 70,319, so the saving in TRELLIS_COMB is not
+  known.
+* The full top-level list, the planted faults and the equivalence checks
+  were not run on the copies. Change 4 was not simulated, and change 5
+  failed its testbench.
+* Change 2 needs the routed crossing check, and changes 1 and 3 need the
+  routed ``core_clk`` result on the committed seed.
