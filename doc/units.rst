@@ -728,9 +728,10 @@ The field upgrade packs into 70,319 TRELLIS_COMB of 83,640 (84.1%), against
 66,929 (80.0%) for release 1.0 (Later release, Budget by unit). At 85%,
 router1 did not finish on any seed of runs 2026-12-21-d to -f in up to 3.8
 hours (Floorplan). We looked for about 3,500 logic cells, which would bring
-the upgrade back to the packed size of release 1.0, while every function,
-port behaviour and figure of the specification stays as it is. Logic cells are counted as in Later release,
-Budget by unit (LUT4, two per CCU2C, four per TRELLIS_DPR16X4).
+the upgrade back to the packed size of release 1.0, while every function, port
+behaviour and figure of the specification stays as it is. Logic cells are
+counted as in Later release, Budget by unit (LUT4, two per CCU2C, four per
+TRELLIS_DPR16X4).
 
 ``make units`` at 66bbdb6 gives 67,054 logic cells and 68,039 FF. To see
 where the cells of a unit go, we synthesized the unit alone with the flow of
@@ -837,7 +838,17 @@ has 0.3% of margin, so a change that adds logic on that path is ruled out.
        counts); top-level cases below
      - medium. One core cycle from ``conflict_seen`` through an 8-way
        select and a 16-bit carry chain to 128 flops of one group
-   * - 4. Change flag of the guarantee. Each expander registers whether its
+   * - 4. Prefetch ring address. The arbiter forms the granted ring's next
+       burst address once, from the candidate address, and the ring loads it
+       instead of advancing its own 18-bit counter.
+     - 186 for the unit, with 18 more FF
+     - ``make test-memory`` (typical corner) PASS; top-level cases below
+     - medium. The next address goes to twelve rings on ``sram_clk``. The
+       candidate address must equal the granted ring's address at the
+       grant. We expect that, because a burst takes eight cycles and a ring
+       in a redirect is not a candidate, but only the testbench has
+       checked it
+   * - 5. Change flag of the guarantee. Each expander registers whether its
        guarantee changed, and the tree FIFO uses that flag instead of its
        own 48-bit compare of the guarantee with the head, which is made four
        times for every expander now.
@@ -847,20 +858,11 @@ has 0.3% of margin, so a change that adds logic on that path is ruled out.
        expander-to-tree wire, against the rule under Expander above that
        those wires run from flop to flop. Taken flop to flop, from the
        value ahead of the expander's register, the expander grows by 113
-       and the design by 12 cells. The flag also misses the first refresh after a flush,
-       which the FIFO must mark as a change by itself
-   * - 5. Prefetch ring address. The arbiter forms the granted ring's next
-       burst address once, and the ring loads it instead of advancing its
-       own 18-bit counter.
-     - 186 (measured on a copy that fails)
-     - ``make test-memory`` FAIL on our copy (client and SRAM model
-       errors), PASS at 66bbdb6
-     - medium. The candidate address must equal the ring's address at the
-       grant, which our copy did not ensure, and the next address goes to
-       twelve rings on ``sram_clk``
+       and the design by 12 cells. The flag also misses the first refresh
+       after a flush, which the FIFO must mark as a change by itself
 
-Changes 1 to 3 save 2,710 logic cells, measured, and change 4 brings the sum
-to 3,526 if its wire can leave the flop-to-flop rule. We also tried two
+Changes 1 to 4 save 2,896 logic cells, measured, and change 5 brings the sum
+to 3,712 if its wire can leave the flop-to-flop rule. We also tried two
 smaller changes to the expander and dropped them, because both grew it: a
 compare count that counts down to zero (12 cells more) and the exact horizon
 test split at bit 30 (9 more).
@@ -868,12 +870,14 @@ test split at bit 30 (9 more).
 The combined copy with changes 1 to 3 passes these top-level runs in
 Verilator: ``smoke``, ``conflicts_priority``, ``program_error``,
 ``match_wait_disrupt``, ``match_retries``, ``fu2_timeout_abort``,
-``serial_i2c``, ``dr10_loop300``, ``dr02_busy_group``, ``fails_overflow``
-with a core, pin and ``ctl_clk`` reset, and ``match_wait_disrupt`` with a
-core reset and with a host abort. With no arm clear at all on the decode
-queue's head, the expander testbench fails 17 cases (``registers_after_stop``
-among them), mostly on the request fields and the quiet checks, which shows
-that the low 24 bits must keep theirs.
+``serial_i2c``, ``dr10_loop300``, ``dr02_busy_group``, ``fails_overflow`` with
+a core, pin and ``ctl_clk`` reset, and ``match_wait_disrupt`` with a core
+reset and with a host abort. With change 4 added it passes ``smoke``,
+``dr10_loop256``, ``dr10_loop300``, ``dr07_unwritten``, ``long_program`` and
+``fails_overflow`` with an ``sram_clk`` reset. With no arm clear at all on the
+decode queue's head, the expander testbench fails 17 cases
+(``registers_after_stop`` among them), mostly on the request fields and the
+quiet checks, which shows that the low 24 bits must keep theirs.
 
 Match unit
 ~~~~~~~~~~
@@ -902,13 +906,13 @@ and ``D <= -8`` for a due one. With ``w`` bits of tick, ``D`` is right when
 
 With 32 bits the unit judges a request right when it is less than ``2^31``
 ticks (17 s) late, and with 31 bits less than ``2^30`` ticks (8.6 s). Neither
-bound is in the specification, so the present select already rests on one,
-and dropping bit 31 saves about 10 cells for a halved bound. A tighter horizon
-for requests alone, ``S`` within ``2^17`` ticks of ``pin_lower``, would allow a 20-bit
-select and save about 120 cells in the unit (12 bits of select at about 9
-cells and 12 bits of subtract). Each expander would need its own 31-bit limit
-or compare for it, about 32 cells or 384 for twelve, and the judged lateness
-would shrink to about ``2^19`` ticks.
+bound is in the specification, so the present select already rests on one, and
+dropping bit 31 saves about 10 cells for a halved bound. A tighter horizon for
+requests alone, ``S`` within ``2^17`` ticks of ``pin_lower``, would allow a
+20-bit select and save about 120 cells in the unit (12 bits of select at about
+9 cells and 12 bits of subtract). Each expander would need its own 31-bit
+limit or compare for it, about 32 cells or 384 for twelve, and the judged
+lateness would shrink to about ``2^19`` ticks.
 
 Without the tick, the select of codes and group, the two LUT RAMs and the
 record select in the fail logger come to 140 + 26 + 192 + 152 = 510 cells,
@@ -924,7 +928,13 @@ Not run
   ``make units`` pack into 70,319, so the saving in TRELLIS_COMB is not
   known.
 * The full top-level list, the planted faults and the equivalence checks
-  were not run on the copies. Change 4 was not simulated, and change 5
-  failed its testbench.
-* Change 2 needs the routed crossing check, and changes 1 and 3 need the
-  routed ``core_clk`` result on the committed seed.
+  were not run on the copies, and ``make test-memory`` only at its typical
+  corner. Change 5 was not simulated.
+* Our first copy of change 4 failed ``make test-memory`` with SRAM model
+  and client errors, because the next address was used in the ring
+  instances ahead of its declaration and so became a 1-bit net in
+  simulation. With the declaration moved it passes. The synthesized count
+  was the same for both.
+* Change 2 needs the routed crossing check, changes 1 and 3 need the
+  routed ``core_clk`` result on the committed seed, and change 4 the routed
+  ``sram_clk`` result.
