@@ -224,4 +224,4 @@ credit links:
 27. **The match loops' planted faults rest on the unit testbenches.** Rows M6 to M14 of tests/mutation/mutants.tsv are caught in CI by the expander and pin path unit testbenches, which run before `make test-top-match`, so the top-level catches of those rows were shown once, with `run.py --check test-top-match` (9 of 9, at 94b3e33), and are not repeated in CI. Run alone at top level, the wait publishing `S` (M6, DR-05) passes `fu2_timeout_abort`, `fu3_vector32`, `fu3_burst` and `fu1_long_poll`, not traced further; one retry too many (M8) passes `fu2_timeout_abort`, because no case checks when an aborting `MATCH` aborts, so at top level only the record outcome pins the retry limit; masked pins are checked only because the DUT leaves them at non-low levels; M10 and M13 are caught at top level only by the 2 ms simulation time-out. The rows were chosen by hand from the match rules, not drawn by tests/mutation/draw.py, and `make lint` with `-Wall` keeps out faults that leave a signal unread, so no row reaches the fail count from `match_unit.v`. Any failure of a check counts as a catch, a missing tool or an unrelated crash included; only a check without a make rule is refused.
 28. **The field upgrade path is simulated in part, and needs history.** The host link case `field_upgrade` runs release 1.0's RTL, taken from its commit into the build folder, to erase and program the second slot, read it and the fallback region back and reboot, and then starts the present RTL from the flash it left (doc/testbench.rst, Host link cases). It erases only the three sectors that hold bytes, writes a 3,000-byte image of the testbench's own builder rather than a bitstream, so the slot check is short, and does not model the device's reconfiguration, load time or PHY reset; the boot half runs on the engine built with 9-bit watchdog steps, and release 1.0 is built with today's testbench, host model and primitive models. Both images take their first session from an `sram_clk` count from configuration to the first frame, so the upgrade can start in the session release 1.0 last used (about 1 in 65,535), and the host's next request is then answered BAD_SEQUENCE and the host restarts, where Later release says it is refused as stale; the case sends its first request 20 us later to avoid that. The case and `make check-pins` read release 1.0 from commit 12d587a, so `.ci/run` fetches the full history of a shallow clone and stops with 'missing history' when it cannot. In Verilator the flash model reads an `x` or `z` digit of a dump file as 0.
 29. **Two host faults are seen only indirectly.** With the session owner taken from the destination address instead of the source, the engine testbench fails 138 checks but not the one its fault row names, because every request after the address change is refused and the owner phase never runs, so the row is counted as caught on another check (doc/host_engine.rst). With the engine's fallback region bound a page short, `flash_spi` refuses the program on its own second check and answers FLASH_FAILED, so only the status code shows the engine's fault. A reset that stops the watchdog, the device ID check in the engine and the silence count across a reset have no planted fault of their own.
-30. **Logic to give back before release 1.1 is routed, and two points found on the way.** A size analysis of the RTL of 66bbdb6 (doc/units.rst, Logic cells and routing) measured, on changed copies synthesized alone and run on the unit testbenches and part of the regression, 2,896 logic cells that four changes would save without changing any port behaviour: the arm clear of the expanders' queue heads kept on the 24 bits read without their valid flag (1,380), one counter select in each snapshot read (662), one conflict counter incrementer per group (668) and the ring burst address formed once in the arbiter (186). None is in this commit. The match unit's late test takes the 32-bit difference of the request's tick and pin time, so a request that arrives more than 2^31 ticks (about 17 s) late would be taken as waiting rather than late; this is reasoned from the RTL and not simulated. `run_case.sh smoke --abort` and `smoke --reset core` fail their testbench checks ("no drive enable set at the host abort", "a domain reset in a run did not abort it") at 66bbdb6; these pairs are not in the regression list, whose disruption runs use `fails_overflow` and `match_wait_disrupt`, and the cause, likely a smoke run too short for the disruption tick, was not traced.
+30. **Logic to give back before release 1.1 is routed, and two points found on the way.** A size analysis of the RTL of 66bbdb6 (doc/units.rst, Logic cells and routing) measured, on changed copies synthesized alone and run on the unit testbenches and part of the regression, 2,896 logic cells that four changes would save without changing any port behaviour: the arm clear of the expanders' queue heads kept on the 24 bits read without their valid flag (1,380), one counter select in each snapshot read (662), one conflict counter incrementer per group (668) and the ring burst address formed once in the arbiter (186). None is in this commit. The match unit's late test takes the 32-bit difference of the request's tick and pin time, so a request that arrives more than 2^31 ticks (about 17 s) late would be taken as waiting rather than late; this is reasoned from the RTL and not simulated. `run_case.sh smoke --abort` and `smoke --reset core` fail their testbench checks ("no drive enable set at the host abort", "a domain reset in a run did not abort it") at 66bbdb6; these pairs are not in the regression list, whose disruption runs use `fails_overflow` and `match_wait_disrupt`, and the cause was not traced.
