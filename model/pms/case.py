@@ -96,7 +96,7 @@ def parse_status(tokens):
         if not 0 <= pin < 32:
             raise ValueError("pin out of range")
         return (key, pin), int(tokens[2], 16)
-    if key in ("error_addr", "error_expander", "fail_overflow", "fail_dropped", "last_compare"):
+    if key in ("error_addr", "error_expander", "fail_overflow", "fail_dropped", "last_compare", "timeout_compare"):
         if len(tokens) != 2:
             raise ValueError(f"expected {key} VALUE")
         return (key,), int(tokens[1], 16)
@@ -128,13 +128,14 @@ def first_difference(expected, observed, what):
 
 def status_order(key):
     names = ("abort", "conflicts", "error_addr", "error_expander", "fail_count", "fail_overflow", "fail_dropped",
-             "last_compare")
+             "last_compare", "timeout_compare")
     return names.index(key[0]), key[1:]
 
 
 # The testbench reads the tick of the last compare for its bound on done and
-# checks it there, so it writes no observed line for it.
-TESTBENCH_KEYS = {("last_compare",)}
+# the tick of the timed-out compare for its bound on the abort. It checks both
+# there, so it writes no observed line for them.
+TESTBENCH_KEYS = {("last_compare",), ("timeout_compare",)}
 
 
 def compare_status(expected, observed):

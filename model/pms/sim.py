@@ -61,6 +61,8 @@ class CaseResult:
             lines.append(f"fail_dropped {self.logger.dropped:x}")
         if self.last_compare is not None:
             lines.append(f"last_compare {self.last_compare:x}")
+        if self.abort == "match_timeout":
+            lines.append(f"timeout_compare {self.abort_tick:x}")
         return lines
 
     def summary(self):

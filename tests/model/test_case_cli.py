@@ -136,13 +136,22 @@ def test_match_timeout_case_files(tmp_path):
     assert completed.returncode == 0, completed.stderr
     assert lines(tmp_path / "out" / "regs.txt")[0] == ["028", "00000064"]
     assert sorted(map(tuple, lines(tmp_path / "out" / "expect_status.txt"))) == [
-        ("abort", "match_timeout"), ("error_addr", "2"), ("error_expander", "2"), ("last_compare", "c8")]
+        ("abort", "match_timeout"), ("error_addr", "2"), ("error_expander", "2"), ("last_compare", "c8"),
+        ("timeout_compare", "c8")]
     assert lines(tmp_path / "out" / "expect_edges.txt") == lines(tmp_path / "out" / "expect_fails.txt") == []
     assert dict(lines(tmp_path / "out" / "run.txt"))["ticks"] == "317"
     dumped = cli("dump", str(tmp_path / "poll"))
     assert "MATCH @000002 from 100, R 100, M 1, last compare at 200: timeout, abort" in dumped.stdout
     for expected, seen in OBSERVED.items():
         shutil.copy(tmp_path / "out" / expected, tmp_path / "out" / seen)
+    compared = cli("compare", str(tmp_path / "out"))
+    assert compared.returncode == 0, compared.stdout + compared.stderr
+
+    # The testbench writes no line for the compare ticks
+    status_path = tmp_path / "out" / "observed_status.txt"
+    status_path.write_text("".join(line for line in status_path.read_text().splitlines(keepends=True)
+                                   if not line.endswith("_compare c8\n")))
+    assert "compare" not in status_path.read_text()
     compared = cli("compare", str(tmp_path / "out"))
     assert compared.returncode == 0, compared.stdout + compared.stderr
 
@@ -198,6 +207,7 @@ def test_compare_missing_file(observed, name):
     ("observed_edges.txt", "0 0 1\n"),
     ("observed_fails.txt", "zz 1 0 0\n"),
     ("observed_status.txt", "abort sometimes\n"),
+    ("observed_status.txt", "timeout_compare\n"),
 ])
 def test_compare_unparsable_line(observed, name, garbage):
     edit(observed / name, lambda text: text + garbage)

@@ -160,7 +160,8 @@ def test_never_with_abort():
     result = simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=".expander 0 0x40\nEDGE 3 1 250\nEDGE 3 Z\nEND\n"))
     assert result.abort == "match_timeout"
     assert (result.error_addr, result.error_expander) == (2, 2)
-    assert status(result) == ["abort match_timeout", "error_addr 2", "error_expander 2", "last_compare 12c"]
+    assert status(result) == ["abort match_timeout", "error_addr 2", "error_expander 2", "last_compare 12c",
+                              "timeout_compare 12c"]
     assert result.edges == [(0, 3, 1, 1), (250, 3, 0, 1)]
     assert result.fails == []
     assert result.ticks == 300 + 100 + 17

@@ -151,7 +151,7 @@ def test_timeout_record_slots(built):
 
 def test_timeout_abort(built):
     assert status(built, "fu2_timeout_abort") == ["abort match_timeout", "error_addr 2", "error_expander 4",
-                                             "last_compare 144"]
+                                             "last_compare 144", "timeout_compare 144"]
     assert sorted(edges(built, "fu2_timeout_abort")) == [(0, 3, 1, 1), (274, 9, 1, 1), (284, 9, 0, 1),
                                                          (300, 3, 0, 1)]
     assert fails(built, "fu2_timeout_abort") == []
