@@ -622,6 +622,8 @@ module tb_top;
     integer     expect_fail_count;
     reg [143:0] expect_fail [0:MAX_FAILS-1];
     integer     last_compare;               // tick of the run's last match compare, -1 without one
+    integer     timeout_compare;            // tick of the compare whose miss aborts the run, -1 without one
+    integer     timeout_expander;           // the expander of that compare
 
     task open_case_file;
         input [8*32-1:0] name;
@@ -719,10 +721,12 @@ module tb_top;
                 end
                 $fclose(file);
             end
-            // Only the last compare is taken here, and the other keys are
-            // compared after the run. The file is read word by word, because
-            // no value of another key reads as a key.
+            // Only the compare ticks and the expander of an error are taken
+            // here, and the other keys are compared after the run. The file is
+            // read word by word, because no value of another key reads as a key.
             last_compare = -1;
+            timeout_compare = -1;
+            timeout_expander = -1;
             open_case_file("expect_status.txt");
             if (file != 0) begin
                 while (!$feof(file)) begin
@@ -733,15 +737,31 @@ module tb_top;
                             last_compare = scan_a;
                         else
                             fail("unreadable last_compare in expect_status.txt");
+                    end else if (scan == 1 && scan_key == "timeout_compare") begin
+                        scan = $fscanf(file, "%h", scan_a);
+                        if (scan == 1)
+                            timeout_compare = scan_a;
+                        else
+                            fail("unreadable timeout_compare in expect_status.txt");
+                    end else if (scan == 1 && scan_key == "error_expander") begin
+                        scan = $fscanf(file, "%h", scan_a);
+                        if (scan == 1 && scan_a < 12)
+                            timeout_expander = scan_a;
+                        else
+                            fail("unreadable error_expander in expect_status.txt");
                     end
                 end
                 $fclose(file);
             end
+            if (timeout_compare >= 0 && timeout_expander < 0)
+                fail("expect_status.txt gives a timeout_compare without its error_expander");
 
             $display("case %0s: ticks %0d, trigger %0d ns, %0d register writes, %0d DUT changes, %0d expected fail records",
                      case_dir, run_ticks, trigger_ns, regs_count, dut_count, expect_fail_count);
             if (last_compare >= 0)
                 $display("case: last match compare at tick %0d", last_compare);
+            if (timeout_compare >= 0)
+                $display("case: expander %0d aborts on its compare at tick %0d", timeout_expander, timeout_compare);
         end
     endtask
 
@@ -1587,8 +1607,11 @@ module tb_top;
     // moves the bound to DONE_BOUND_NS after the rise of the core side's
     // finished flag. With match loops it may instead wait for the last
     // compare, and then it must come between COMPARE_EARLIEST_NS and
-    // COMPARE_BOUND_NS after the edge k + 24 + S of that compare. The results
-    // of a run that was not aborted are read only once it is done.
+    // COMPARE_BOUND_NS after the edge k + 24 + S of that compare. A run that
+    // aborts on a match timeout must raise the abort net between
+    // TIMEOUT_EARLIEST_NS and TIMEOUT_BOUND_NS after the edge k + 24 + S of
+    // the compare that missed, and led[1] must rise by TIMEOUT_LED_BOUND_NS.
+    // The results of a run that was not aborted are read only once it is done.
     localparam TRIG_OUT_DELAY      = 3;
     localparam DONE_BOUND_NS       = 300.0;
     localparam EARLY_WRITE_NS      = 1000.0;
@@ -1598,6 +1621,10 @@ module tb_top;
     localparam RESUME_GROUP_EVENTS = 4;     // the same, in one group
     localparam ANSWER_DELAY        = 6;     // edges from k + 24 + X to the answer toggle
     localparam LED_DELAY_NS        = 120.0; // run state to led, through the ctl synchronizers
+    localparam TIMEOUT_EARLIEST_NS  = 140.0;
+    localparam TIMEOUT_BOUND_NS     = 330.0;
+    localparam TIMEOUT_LED_BOUND_NS = 350.0;
+    localparam ABORT_TRIG_NS        = 48.0; // six pin_clk cycles from the abort net to the fall of trig_out[0]
 
     realtime   led_run_rise;
     realtime   led_run_fall;
@@ -1610,6 +1637,11 @@ module tb_top;
     reg [63:0] last_event_grid;
     realtime   compare_edge_time;           // edge k + 24 + S of the last compare
     reg [63:0] compare_start_grid;          // edge k of the run that compare_edge_time belongs to
+    realtime   timeout_edge_time;           // edge k + 24 + S of the compare that aborts the run
+    reg [63:0] timeout_start_grid;
+    realtime   abort_net_rise;
+    realtime   led_abort_rise;
+    reg [63:0] timeout_answer_grid;         // edge at which the timed-out compare must answer
     reg [63:0] answer_grid;                 // edge of the match unit's last answer toggle
     reg [63:0] answer_grid_of [0:11];       // edge of each expander's last answer toggle
     reg [11:0] answer_last;
@@ -1642,6 +1674,11 @@ module tb_top;
         last_event_grid = 0;
         compare_edge_time = 0.0;
         compare_start_grid = 0;
+        timeout_edge_time = 0.0;
+        timeout_start_grid = 0;
+        abort_net_rise = 0.0;
+        led_abort_rise = 0.0;
+        timeout_answer_grid = 0;
         answer_grid = 0;
         for (answer_slot = 0; answer_slot < 12; answer_slot = answer_slot + 1)
             answer_grid_of[answer_slot] = 0;
@@ -1660,6 +1697,7 @@ module tb_top;
 
     always @(posedge led[0]) led_run_rise = $realtime;
     always @(negedge led[0]) led_run_fall = $realtime;
+    always @(posedge led[1]) led_abort_rise = $realtime;
 
     always @(posedge trig_out[0]) begin
         trig_run_rise = $realtime;
@@ -1739,6 +1777,8 @@ module tb_top;
         end
     endgenerate
 
+    always @(posedge dut.abort_net) abort_net_rise = $realtime;
+
     // CORE SIDE FINISHED
     // core_finished is registered one cycle after the 64th quiet cycle. Its
     // last rise since the arm of the run is kept.
@@ -1763,6 +1803,11 @@ module tb_top;
             grid_at($realtime + 4.0) == start_grid + START_LATENCY + last_compare) begin
             compare_edge_time = $realtime + 4.0;
             compare_start_grid = start_grid;
+        end
+        if (run_started && timeout_compare >= 0 &&
+            grid_at($realtime + 4.0) == start_grid + START_LATENCY + timeout_compare) begin
+            timeout_edge_time = $realtime + 4.0;
+            timeout_start_grid = start_grid;
         end
         if (dut.match_answer !== answer_last) begin
             answer_grid = grid_at($realtime - 4.0);
@@ -1827,6 +1872,8 @@ module tb_top;
                 if (led_run_rise < trig_run_rise - 24.0 || led_run_rise > trig_run_rise + LED_DELAY_NS)
                     fail("led[0] did not follow the start of the run");
             end
+            if (run_started && timeout_compare >= 0 && run_state != STATE_ABORTED)
+                fail("no abort on the model's match timeout");
             if (run_started && run_state == STATE_DONE) begin
                 if (led !== 2'b00 || trig_out !== 2'b00)
                     fail("led or trig_out not low after done");
@@ -1891,6 +1938,33 @@ module tb_top;
             end else if (run_started && run_state == STATE_ABORTED) begin
                 if (led !== 2'b10 || trig_out[0] !== 1'b0)
                     fail("led or trig_out does not show the aborted run");
+`ifndef TB_NETLIST
+                // Bound of a match timeout abort
+                // The abort net and the run state change at the same ctl_clk
+                // edge, and led[1] follows a cycle later.
+                if (timeout_compare >= 0) begin
+                    timeout_answer_grid = start_grid + START_LATENCY + timeout_compare +
+                                          ((timeout_expander - timeout_compare) & 15) + ANSWER_DELAY;
+                    $display("abort: abort net %0.1f ns, led[1] %0.1f ns and trig_out[0] fall %0.1f ns after the edge of the compare of expander %0d at tick %0d, its last answer at tick %0d against %0d",
+                             abort_net_rise - timeout_edge_time, led_abort_rise - timeout_edge_time,
+                             trig_run_fall - timeout_edge_time, timeout_expander, timeout_compare,
+                             pattern_tick(answer_grid_of[timeout_expander]) - ANSWER_DELAY,
+                             pattern_tick(timeout_answer_grid) - ANSWER_DELAY);
+                    if (timeout_start_grid != start_grid)
+                        fail("the edge of the timed-out compare was not seen");
+                    else if (abort_net_rise < timeout_edge_time + TIMEOUT_EARLIEST_NS)
+                        fail("abort before the timed-out compare's result could have returned");
+                    else if (abort_net_rise > timeout_edge_time + TIMEOUT_BOUND_NS)
+                        fail("match timeout abort later than its bound after the timed-out compare");
+                    else if (led_abort_rise < abort_net_rise || led_abort_rise > timeout_edge_time + TIMEOUT_LED_BOUND_NS)
+                        fail("led[1] did not rise within its bound after the timed-out compare");
+                    if (trig_run_fall < abort_net_rise ||
+                        trig_run_fall > abort_net_rise + ABORT_TRIG_NS)
+                        fail("trig_out[0] did not fall within six pin_clk cycles after the abort net");
+                    if (answer_grid_of[timeout_expander] != timeout_answer_grid)
+                        fail("the timed-out expander's last answer is not for the model's timed-out compare");
+                end
+`endif
             end else if (run_started) begin
                 fail("run neither done nor aborted when its results are read");
                 $display("  run state %0d, %0d ticks after the run length",
