@@ -733,19 +733,19 @@ module tb_top;
                     scan = $fscanf(file, "%s", scan_key);
                     if (scan == 1 && scan_key == "last_compare") begin
                         scan = $fscanf(file, "%h", scan_a);
-                        if (scan == 1)
+                        if (scan == 1 && ^scan_a !== 1'bx)
                             last_compare = scan_a;
                         else
                             fail("unreadable last_compare in expect_status.txt");
                     end else if (scan == 1 && scan_key == "timeout_compare") begin
                         scan = $fscanf(file, "%h", scan_a);
-                        if (scan == 1)
+                        if (scan == 1 && ^scan_a !== 1'bx)
                             timeout_compare = scan_a;
                         else
                             fail("unreadable timeout_compare in expect_status.txt");
                     end else if (scan == 1 && scan_key == "error_expander") begin
                         scan = $fscanf(file, "%h", scan_a);
-                        if (scan == 1 && scan_a < 12)
+                        if (scan == 1 && ^scan_a !== 1'bx && scan_a < 12)
                             timeout_expander = scan_a;
                         else
                             fail("unreadable error_expander in expect_status.txt");
@@ -1942,7 +1942,7 @@ module tb_top;
                 // Bound of a match timeout abort
                 // The abort net and the run state change at the same ctl_clk
                 // edge, and led[1] follows a cycle later.
-                if (timeout_compare >= 0) begin
+                if (timeout_compare >= 0 && timeout_expander >= 0) begin
                     timeout_answer_grid = start_grid + START_LATENCY + timeout_compare +
                                           ((timeout_expander - timeout_compare) & 15) + ANSWER_DELAY;
                     $display("abort: abort net %0.1f ns, led[1] %0.1f ns and trig_out[0] fall %0.1f ns after the edge of the compare of expander %0d at tick %0d, its last answer at tick %0d against %0d",
