@@ -13,7 +13,7 @@ AT_MINIMUM = ["fu3_vector32", "fu3_burst", "fu3_later_compare"]
 
 MATCH_CASES = [
     "dr05_match_clock", "match_retries", "fu1_failing_compares", "fu1_long_poll", "fu2_timeout_record",
-    "fu2_timeout_abort", "sr3_match_ready", "match_all_waiting", "match_full_rate", "match_wait_disrupt",
+    "fu2_timeout_abort", "fu2_abort_late_slot", "sr3_match_ready", "match_all_waiting", "match_full_rate", "match_wait_disrupt",
 ] + AT_MINIMUM
 
 
@@ -155,6 +155,14 @@ def test_timeout_abort(built):
     assert sorted(edges(built, "fu2_timeout_abort")) == [(0, 3, 1, 1), (274, 9, 1, 1), (284, 9, 0, 1),
                                                          (300, 3, 0, 1)]
     assert fails(built, "fu2_timeout_abort") == []
+
+
+def test_timeout_abort_in_the_late_slot(built):
+    # Compare 1 at 220 has low bits 12, so expander 11 is examined at 235
+    assert status(built, "fu2_abort_late_slot") == ["abort match_timeout", "error_addr 2", "error_expander b",
+                                                "last_compare dc", "timeout_compare dc"]
+    assert edges(built, "fu2_abort_late_slot") == [(0, 2, 1, 1), (200, 2, 0, 1)]
+    assert fails(built, "fu2_abort_late_slot") == []
 
 
 def test_vector_on_resume(built):
