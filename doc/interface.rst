@@ -171,6 +171,59 @@ to the first tick after them that is free. A strobe record's tick is at most
 the tick of ``E``, so the slot is then at most one tick after ``E`` and the
 record readable 128 ns after ``E``, within the bound of 300 ns after ``E``.
 
+A ``MATCH`` with bit 25 at 1 whose last compare misses ends the run at a time
+set by that compare and not by the program. With ``S`` the tick of that
+compare and ``E_S`` its edge ``k + 24 + S`` as above:
+
+* The abort net rises, which releases every drive enable, and the run state
+  reads aborted with ``ABORT_CAUSE`` bit 7, no earlier than 140 ns and no
+  later than 330 ns after ``E_S``.
+* ``led[1]`` rises one ``ctl_clk`` cycle later, no later than 350 ns after
+  ``E_S``, and ``trig_out[0]`` falls within six ``pin_clk`` cycles of the
+  abort net (Status outputs).
+
+The path runs from the answer through the expander's stop and run control's
+input registers to the ``ctl_clk`` synchronizer of the abort causes. The
+abort net, the run state and ``ABORT_CAUSE`` are set at the same ``ctl_clk``
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Taken from
+     - Cycles
+     - After ``E_S``
+   * - answer toggle at ``E_S + 6 + (X - S)``, ``X`` at most ``S + 15``
+     - Pin path, Match unit
+     - 21 pin
+     - 168 ns
+   * - answer synchronizer and change detect, the miss flag, then
+       ``match_timeout`` set with the expander stopped
+     - Protocol expander, Match wait
+     - 5 core
+     - 224 ns
+   * - run control's input register, then its match-timeout flag
+     -
+     - 2 core
+     - 246 ns
+   * - that flag through the ``ctl_clk`` synchronizer, then the abort net,
+       the run state and ``ABORT_CAUSE``
+     - Clocks and resets, The abort net
+     - 4 ctl
+     - 326 ns
+   * - ``led[1]``
+     - Status outputs
+     - 1 ctl
+     - 346 ns
+
+The sums are rounded up to the bounds of 330 and 350 ns. The least time is
+48 ns to the answer with ``X = S``, then five ``core_clk`` and two
+``ctl_clk`` cycles with every synchronizer catching the change at its first
+edge, 143.6 ns in all, which is rounded down to 140 ns. A compare that
+retries once more than ``MLIMIT`` moves the abort by ``R`` ticks, at least
+64 (512 ns), so it falls outside the bound.
+
 Arm to ready
 ~~~~~~~~~~~~
 
@@ -584,8 +637,9 @@ to expander ``e``. Each expander has at most one compare pending.
        its guarantee shows ``S_j + R`` (Event order, Ready). The result
        returns after pin time has passed ``S_j``.
    * - The last compare without a match, bit 25 at 1
-     - The run aborts with ``ABORT_CAUSE`` bit 7. ``ERROR_INFO`` holds the
-       expander and the address of the ``MATCH`` word.
+     - The run aborts with ``ABORT_CAUSE`` bit 7 within the bounds of Run
+       states. ``ERROR_INFO`` holds the expander and the address of the
+       ``MATCH`` word.
    * - The last compare without a match, bit 25 at 0
      - A match-timeout record (Data formats, Fail record), and the program
        goes on at ``T + (M + 1)R``.

@@ -143,8 +143,9 @@ retry limits, and state what it covers:
   because it assumes the paths fill from the trigger with no wait.
 
 A timeout abort ends the run at a tick that the model does not know. The
-abort is raised once the last compare's result is back, which is within
-``R`` of its tick ``S_M``. The model gives the edges, strobes and records up
+abort is raised once the last compare's result is back, within the bound of
+Interface, Run states, which lies well inside ``R`` of its tick ``S_M``. The
+model gives the edges, strobes and records up
 to ``S_M``. It refuses a case with an event after ``S_M`` up to ``S_M + R``,
 with another expander's compare pending from ``S_M`` to ``S_M + R`` (one at
 ``S_M`` itself included, although its result does come back first), with a
@@ -173,6 +174,11 @@ writes them as follows, and ``compare`` expects the testbench to do the same.
   the highest compare tick of the schedule (Match loops), the tick of the
   matching compare or of compare ``MLIMIT``, also when the misses before it
   were skipped.
+* ``timeout_compare`` appears only with ``abort match_timeout``. It is the
+  tick ``S_M`` of the compare whose miss aborts the run, and
+  ``error_expander`` names its expander. The testbench times the abort from
+  it (Interface, Run states), so ``compare`` ignores it, like
+  ``last_compare``, when the observed file has no such line.
 * ``regs.txt`` writes every ``START_ADDR`` and ``PRIORITY`` register and does
   not contain the arm. A case with match loops writes ``MATCH_DELAY`` first
   (Pattern assembler, Register writes).

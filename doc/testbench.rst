@@ -469,6 +469,22 @@ case that fails them but meets the count is still held to the compare bound
 and is looked at. A case with more writes after the answer takes the bound
 of its last write as above.
 
+A case that aborts on a match timeout gives ``timeout_compare`` (``S``) and
+``error_expander`` (``e``) in ``expect_status.txt``, and the testbench takes
+``E_S`` for that tick in the same way. The run must end aborted. The rise of
+the abort net must lie within the bounds of Interface, Run states after
+``E_S``, and so must the rise of ``led[1]``, which must not come before the
+abort net. ``trig_out[0]`` must fall within six ``pin_clk`` cycles (48 ns)
+after the abort net (Status outputs). Expander ``e``'s last answer toggle
+must come at ``k + 30 + X`` for ``S``, so a compare beyond ``MLIMIT`` is
+seen twice, as a late abort and as an answer for another tick. We time the
+drive enable release through the abort net, which clears the enables
+asynchronously, because the model refuses a timeout case with a pin still
+driven at ``S`` and no case can show the release at its pins. An
+``expect_status.txt`` with ``timeout_compare`` but without
+``error_expander``, or with either value unreadable, fails the run before
+the trigger.
+
 The write, finished, last-event and compare times and the per-cycle checks
 read names inside ``pms_top`` and are left out when ``TB_NETLIST`` is
 defined.
@@ -702,8 +718,8 @@ the last event. Every run passed.
      - ``core_finished``
      - pass
 
-``fu2_timeout_abort`` aborts as expected. The core side finished 744.4 ns
-after the last write of the run in every case that ended in done. Where the
+The core side finished 744.4 ns after the last write of the run in every
+case that ended in done. Where the
 compare decides, ``led[0]`` fell 1,322.3 to 1,440.3 ns after ``E_S``; the
 highest is ``match_all_waiting``, whose last compare is examined nine ticks
 after ``S``.
@@ -714,6 +730,55 @@ no expander's last answer was for the model's last compare. With the compare
 bound at 1.43 us, the bound of the per-slot compare that came before the
 shared one, ``match_all_waiting`` reported done later than its bounds. Both
 copies were thrown away after the run.
+
+The two cases that abort on a match timeout ran on the tree of 7bd4291,
+whose RTL is that of 66bbdb6, with the trigger at 0 ns. Every check passed.
+
+.. list-table:: Match timeout abort, tree of 7bd4291
+   :header-rows: 1
+
+   * - Case
+     - ``S``
+     - Expander, ``X``
+     - Abort net after ``E_S``
+     - ``led[1]`` after ``E_S``
+     - ``trig_out[0]`` fall after ``E_S``
+   * - ``fu2_timeout_abort``
+     - 324
+     - 4, 324
+     - 161.7 ns
+     - 181.7 ns
+     - 200.0 ns
+   * - ``fu2_abort_late_slot``
+     - 220
+     - 11, 235
+     - 273.9 ns
+     - 293.9 ns
+     - 312.0 ns
+
+With ``--sweep`` (five trigger times), ``--drift --stall`` and
+``--jitter 200`` the abort net rose 161.0 to 161.7 ns and 272.8 to 273.9 ns
+after ``E_S``. The testbench's clocks keep nearly the same phases from run
+to run. For their ``X - S`` of 0 and 15, the figures lie 10 to 18 ns above
+the least time of Interface, Run states, and 44 to 52 ns below the sum of
+its late catches, so neither end of the bound is reached. Copies outside the
+tree showed the checks failing on ``fu2_timeout_abort``:
+
+* M8 of the planted faults (one retry more than ``MLIMIT``): the abort net
+  rose 1,041.6 ns after ``E_S``, and expander 4's last answer was for 436,
+  the extra compare, instead of 324. The run failed with both errors;
+* the late bound at 160 ns: abort later than its bound;
+* the earliest time at 170 ns: abort before the result could have
+  returned;
+* ``led[1]``'s bound at 180 ns and the ``trig_out[0]`` window at 30 ns:
+  both errors.
+
+The built case with ``timeout_compare`` and ``error_expander`` lines added
+to ``fu2_timeout_record``, which ends in done, failed with no abort on the
+match timeout. With ``error_expander`` removed from ``fu2_timeout_abort``, or
+``timeout_compare`` at ``qq``, the run failed before the trigger, and the
+comparison refused the file as well. Every copy was thrown away after the
+run.
 
 For a reference loss the reference is stopped while at least one drive enable
 is set, and the time from the loss to the last drive enable falling must be
@@ -1282,6 +1347,12 @@ going on at the next tick of 59 modulo 200 after each poll.
      - abort ``match_timeout`` with ``ERROR_INFO`` naming expander 4 and
        address 0x002, no record, no edge after the MATCH
      - 460
+   * - ``fu2_abort_late_slot``
+     - expander 11 polls with abort on timeout at ticks with low bits 12,
+       so each compare is examined 15 ticks after its tick
+     - abort ``match_timeout`` with ``ERROR_INFO`` naming expander 11 and
+       address 0x002, near the late end of the abort bound
+     - 349
    * - ``fu3_vector32``
      - a 32-pin vector at ``S + R`` (FU-3), ``R`` = 145
      - 32 edges at 345, ``R`` = 144 refused
@@ -1980,7 +2051,9 @@ on all nine. The cases that pass on a copy are:
   ``fu1_long_poll`` (we have not traced why a guarantee of ``S_j`` makes
   no event late in these);
 * M8: nine cases, ``fu2_timeout_abort`` among them, whose abort tick the
-  comparison does not check;
+  comparison does not check. The testbench has timed the abort since
+  f5eeaf7, and ``fu2_timeout_abort`` now fails on M8 (see the match timeout
+  abort above);
 * M9: eight cases, which have no timeout;
 * M12: ``dr05_match_clock``, ``fu3_vector32`` and ``fu3_burst``, which
   miss no compare;
