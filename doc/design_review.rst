@@ -379,7 +379,9 @@ watchdog reboot comes with the upgrade.
        ``fu2_timeout_abort``, and ``match_wait_disrupt`` with each domain
        reset, a host abort and a reference loss, which match the model and
        pass every testbench check on the RTL of d73a264 with the testbench
-       of ea2dac9
+       of ea2dac9. The time of the abort is checked against Interface, Run
+       states in ``fu2_timeout_abort`` and ``fu2_abort_late_slot`` since
+       f5eeaf7
    * - FU-3
      - ``R`` at 112 ticks covers 16 events at ``S + R``. A 32-pin vector on
        resume reaches group 3 48 to 63 core cycles later, past the 48 ticks

@@ -761,12 +761,15 @@ With ``--sweep`` (five trigger times), ``--drift --stall`` and
 after ``E_S``. The testbench's clocks keep nearly the same phases from run
 to run. For their ``X - S`` of 0 and 15, the figures lie 10 to 18 ns above
 the least time of Interface, Run states, and 44 to 52 ns below the sum of
-its late catches, so neither end of the bound is reached. Copies outside the
-tree showed the checks failing on ``fu2_timeout_abort``:
+its late catches, so neither end of the bound is reached. Copies of the tree
+of da9fcef, each changed in one place, showed the checks failing on
+``fu2_timeout_abort``:
 
 * M8 of the planted faults (one retry more than ``MLIMIT``): the abort net
   rose 1,041.6 ns after ``E_S``, and expander 4's last answer was for 436,
-  the extra compare, instead of 324. The run failed with both errors;
+  the extra compare, instead of 324. The run failed with both errors, and
+  so did ``fu2_abort_late_slot`` (1,173.8 ns, the answer for 347 instead of
+  235);
 * the late bound at 160 ns: abort later than its bound;
 * the earliest time at 170 ns: abort before the result could have
   returned;
@@ -777,8 +780,9 @@ The built case with ``timeout_compare`` and ``error_expander`` lines added
 to ``fu2_timeout_record``, which ends in done, failed with no abort on the
 match timeout. With ``error_expander`` removed from ``fu2_timeout_abort``, or
 ``timeout_compare`` at ``qq``, the run failed before the trigger, and the
-comparison refused the file as well. Every copy was thrown away after the
-run.
+comparison refused the file as well. A copy of the model that compares
+``timeout_compare`` like any other key failed the model test that compares
+a status file without it. Every copy was thrown away after the run.
 
 For a reference loss the reference is stopped while at least one drive enable
 is set, and the time from the loss to the last drive enable falling must be
