@@ -220,9 +220,9 @@ edge.
 The sums are rounded up to the bounds of 330 and 350 ns. The least time is
 48 ns to the answer with ``X = S``, then five ``core_clk`` and two
 ``ctl_clk`` cycles with every synchronizer catching the change at its first
-edge, 143.6 ns in all, which is rounded down to 140 ns. A compare that
-retries once more than ``MLIMIT`` moves the abort by ``R`` ticks, at least
-64 (512 ns), so it falls outside the bound.
+edge, just over 143.6 ns in all, which is rounded down to 140 ns. One
+compare more than ``MLIMIT`` allows would move the abort by ``R`` ticks, at
+least 64 (512 ns), well outside the bound.
 
 Arm to ready
 ~~~~~~~~~~~~

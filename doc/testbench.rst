@@ -756,7 +756,8 @@ whose RTL is that of 66bbdb6, with the trigger at 0 ns. Every check passed.
      - 293.9 ns
      - 312.0 ns
 
-With ``--sweep`` (five trigger times), ``--drift --stall`` and
+Both cases gave the same figures under Icarus (``--icarus``). With
+``--sweep`` (five trigger times), ``--drift --stall`` and
 ``--jitter 200`` the abort net rose 161.0 to 161.7 ns and 272.8 to 273.9 ns
 after ``E_S``. The testbench's clocks keep nearly the same phases from run
 to run. For their ``X - S`` of 0 and 15, the figures lie 10 to 18 ns above
