@@ -756,7 +756,9 @@ whose RTL is that of 66bbdb6, with the trigger at 0 ns. Every check passed.
      - 293.9 ns
      - 312.0 ns
 
-Both cases gave the same figures under Icarus (``--icarus``). With
+Both cases gave the same figures under Icarus (``--icarus``), and the
+whole regression (``regress.sh`` with ``JOBS=5``) passed 60 of 60 runs on
+the tree of 7119dbb in 31 minutes. With
 ``--sweep`` (five trigger times), ``--drift --stall`` and
 ``--jitter 200`` the abort net rose 161.0 to 161.7 ns and 272.8 to 273.9 ns
 after ``E_S``. The testbench's clocks keep nearly the same phases from run
