@@ -31,8 +31,8 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. `.ci/run` from a clean clone at 2100c06, whose RTL and tests
-are those of this commit, with an empty HOME passed in 10 minutes 30
+what is missing. `.ci/run` from a clean clone at aab6a85, whose RTL and tests
+are those of this commit, with an empty HOME passed in 10 minutes 8
 seconds, beside a four-seed full-size run and a fifth nextpnr seed. It runs
 the following,
 five at a time, with synthesis, the top-level regression and the planted
@@ -122,21 +122,27 @@ for the second flash slot, packed with boot address 0, whose watchdog pulses
 Release 1.0 stays at flash address 0 as its fallback. Release 1.1 is not
 signed off.
 
-* met: `.ci/run` from a clean clone at 2100c06; the thirteen match cases and
-  nine match variants of the regression match the model edge for edge with
-  every testbench check passing, the start latency of 24 ticks and the bound
-  on done after the last compare (1.57 us) included (doc/testbench.rst);
-  the rate run with match loops (`make rate-match`, RTL of d73a264, 495,590
-  edges and 446 records as the model); each expander 163 logic cells
-  larger, 9.0%, within its tenth (`make units` at d73a264); the pins of
-  release 1.0 (`make check-pins` in CI); the same five clocks; the
-  watchdog, owner, take over and `CANCELLED` host link cases; the
-  assembler's `R` minimum with one less refused (FU-3, SR-4);
+* met: `.ci/run` from a clean clone at aab6a85; the fourteen match cases
+  and nine match variants of the regression match the model edge for edge
+  with every testbench check passing, the start latency of 24 ticks, the
+  bound on done after the last compare (1.57 us) and the time of a
+  match-timeout abort (330 ns) included (doc/testbench.rst); the rate run
+  with match loops (`make rate-match`, RTL of d73a264, 495,590 edges and 446
+  records as the model); each expander 163 logic cells larger, 9.0%, within
+  its tenth (`make units` at d73a264); the pins of release 1.0 (`make
+  check-pins` in CI); the same five clocks; the watchdog, owner, take over
+  and `CANCELLED` host link cases and `field_upgrade`, release 1.0 writing
+  and booting the upgrade; the assembler's `R` minimum with one less refused
+  (FU-3, SR-4); nine planted faults of the match logic caught in CI; the
+  Murphi models with the match wait and the host owner (`make model` at
+  66bbdb6);
 * open: no `make release` at a release 1.1 commit, so no clock, hold,
   crossing or settling figure, coverage, netlist run or bitstream of the
-  upgrade exists yet; the full-size placement and routing of run
-  2026-12-23-c (known issue 3); the match unit over its budget line (known
-  issue 3).
+  upgrade exists yet; run 2026-12-23-c placed the upgrade at 84.1% of the
+  logic cells and its router1 fell behind release 1.0's at the same time
+  and had not finished when this commit was made (known issue 3); the match
+  unit over its budget line (known issue 3) and the logic that known issue
+  30 would give back.
 
 ## Status
 
@@ -154,11 +160,11 @@ a later commit.
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16, the link review LK-1 to LK-5 and the field upgrade review FU-1 to FU-5 |
 | Protocol models | pass | `make model` at 66bbdb6 with two threads: order messages 2,850,873 states, merge-node pipeline with the match wait 1,837,908, its mirror 1,671,111, fill 1,199,063 and single-compare 2,017,710 runs, host link 2,283,086, host owner and take over 6,675,474; 30 of 30 planted faults caught, the DR-05 wait publishing `S` among them; 904 s beside a full-size run (doc/models.rst) |
-| Reference model and assembler | pass | `.ci/run` at 2100c06: 434 unit tests, the match rules included, and 19 self-tests |
-| Top-level testbench against the model | pass | `.ci/run` at 2100c06: 59 of 59 runs, the thirteen match cases and nine match variants included, every host access by Ethernet frames |
-| Host link cases | pass | `.ci/run` at 2100c06: 33 of 33 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
-| Unit testbenches | pass | `.ci/run` at 2100c06: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught, one row on another check | `.ci/run` at 2100c06: 5 of 5 of tests/mutation/mutants.tsv; with the nine match rows, 14 of 14 in `make mutation` at 94b3e33. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 and match unit with pin path 58 of 58 on the upgrade RTL (doc/expander.rst, doc/pin_path.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
+| Reference model and assembler | pass | `.ci/run` at aab6a85: 437 unit tests, the match rules included, and 19 self-tests |
+| Top-level testbench against the model | pass | `.ci/run` at aab6a85: 60 of 60 runs, the fourteen match cases and nine match variants included, every host access by Ethernet frames |
+| Host link cases | pass | `.ci/run` at aab6a85: 34 of 34 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade and `field_upgrade`, in which release 1.0's RTL writes and boots the second slot and the present RTL answers from the flash it left. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
+| Unit testbenches | pass | `.ci/run` at aab6a85: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
+| Planted faults | caught, one row on another check | `.ci/run` at aab6a85: 14 of 14 of tests/mutation/mutants.tsv, nine of them in the match loops. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 and match unit with pin path 58 of 58 on the upgrade RTL (doc/expander.rst, doc/pin_path.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
 | RTL line coverage, 90% | met | run 2026-12-23-b, 12d587a: 3,738 of 3,856 lines (96.9%) over the regression and the host link cases; `mdio_master.v` 80.7% (doc/testbench.rst, Line coverage) |
 | Full-length rate run | pass | run 2026-12-23-b, 12d587a: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s) with the root credits, ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run) |
 | Netlist smoke test and four-state Icarus run | pass | run 2026-12-23-b, 12d587a: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
