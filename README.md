@@ -89,6 +89,8 @@ folder (runs/2026-12-23-b). Its bitstream, seed 3 packed with boot address
 0x400000, is 1,837,305 bytes with SHA-256
 525b6f2b687406ef448870ed3b89924678f0897000561f28cb9b5dafd3a4ccb6. It is the
 image at flash address 0 of every board and the fallback of any later image.
+`make bit` from another clean clone at 12d587a packed the same 1,837,305
+bytes with the same SHA-256 (runs/2026-12-23-b).
 
 * met: every release check of `make release` (0 failed); every clock on
   seed 3, the committed seed, and on seed 4; hold, the 63 listed clock
@@ -100,8 +102,7 @@ image at flash address 0 of every board and the fallback of any later image.
   figures marked;
 * open: seed 1 misses `pin_clk` (116.8 MHz) and seed 2 misses `core_clk`
   (83.9 MHz), and `core_clk` has 0.3% of margin on seed 3 (known issue 1);
-  the run was not alone on the machine, and a second `make bit` from
-  another clean checkout has not shown the same SHA-256 (known issue 26);
+  the run was not alone on the machine (known issue 26);
   the budgets' routed figures are those of run 2026-12-22-e, not read again
   from this run (known issue 8).
 
@@ -181,7 +182,7 @@ a later commit.
 | Hold | passes on every seed | syn/check_hold.py on the four seeds of runs/2026-12-23-b: no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on core_clk, the one fabric-clocked endpoint group (the reference toggle on `ref_in`) judged by nextpnr alone |
 | Routed clock crossings and synchronizer settling | pass on every seed | runs/2026-12-23-b: 63 crossings of doc/crossings.rst within their bounds; 1,119 first-stage loads, least settling time 4.89 ns on sram_clk, smallest MTBF 1.1e28 years with assumed device figures (doc/crossings.rst) |
 | Channel I/O registers | pass | runs/2026-12-23-b, every seed, and the packed design in CI: 128 of 128 channel pads in their I/O cell registers on pin_clk |
-| Bitstream | packed from the committed seed | run 2026-12-23-b: seed 3 with boot address 0x400000, 1,837,305 bytes, SHA-256 525b6f2b...; not yet reproduced from a second clean checkout (known issue 26) |
+| Bitstream | packed from the committed seed | run 2026-12-23-b: seed 3 with boot address 0x400000, 1,837,305 bytes, SHA-256 525b6f2b...; the same SHA-256 from `make bit` in another clean clone at 12d587a (router1 13,849 s, same placed wire and clock figures) |
 
 Per-unit use from `make units` on the RTL of this commit (3017632;
 hierarchical synthesis, LUT4 plus two per carry cell and four per
@@ -226,7 +227,7 @@ credit links:
 23. **Control copies and the added input registers rest on `keep` and on short routes.** Run control gives each expander, pin group and timebase its own abort, arm and start registers (rtl/lib/sync_fanout.v, rtl/lib/reg_copies.v). Only the `keep` attribute on each copy's process stops Yosys from merging them, so another synthesis version or option could undo the copies without any test failing; the testbenches compare each copy with its signal, not with the netlist, and not with the previous RTL, so a latency change shared by a copy and its signal would pass the control testbench. Yosys equivalence (`make equiv`, doc/equivalence.rst) proves the run control of 78bddcb equal to its parent on every output, with every copy equal to the signal it replaces, for a start delay of 0, 1 and 18, and the shifted fail record (a2f14f8) equal to the byte the engine selected before. An earlier statement that this was a SymbiYosys property check was wrong. `pin_arm` itself has no `keep`, and synthesis merges it into group 1's copy, so run control, the fail logger and group 1 share one flop. Keeping it apart was tried in run 2026-12-21-i and taken back. The trees' flush registers and the pin groups' FIFO reset registers also rest on `keep` (f02efd6), without which synthesis merges them into single flip-flops with thousands of loads across the die. Since cddd80a the abort synchronizer keeps its first and second stages as single registers side by side and the copies are a third stage, so the copies' routes across the die no longer eat the first stage's settling time. syn/sync_settling.py gives for run 2026-12-22-d at least 4.25 ns of settling on every first stage of every seed (`pin_clk`, a FIFO pointer synchronizer) and a smallest MTBF of 3.1e22 years, from assumed figures (tau 50 ps, T0 1.0 ns, a toggle rate of 62.5 MHz) that no data sheet read here gives. The second input registers of the flash and MDIO requests move `op_ready` and `mdio_busy` one cycle later (doc/host_engine.rst), and the MDIO unit testbench's busy check was moved from two to three cycles with that contract. Since 3ed2ba4 the MDIO pins and `phy_in_reset` follow the frame logic one cycle later, and the read sample moved with them (doc/host_engine.rst).
 24. **Host requests that the design serves where a tester user would expect a refusal.** Interface gives each outcome (doc/interface.rst, Where requests meet). Pattern loads and reboots during a run are now refused with RUN_ACTIVE, an arm without a good reference or with a PLL unlocked is answered NO_REFERENCE, and `START_ADDR` and `PRIORITY` writes with bits above their fields are answered BAD_VALUE (host link cases `pattern_load_run`, `reboot_run`, `no_reference`, `bad_value`). Since the field upgrade a request from a host other than the session's owner (the source IPv4 address of the first executed request) is answered NOT_OWNER and executes nothing, so only the owner confirms the fail records it read, a take over moves the session after 10.07 to 10.20 s of silence, and the status command carries `STATUS` bit 8 in its flag bit 3 (host link cases `not_owner`, `take_over`, `take_over_silence`, `status_refused`). In release 1.0 two hosts still share one session and one sequence, so a second host can be answered with the first host's kept response and can confirm fail records sent to the other. These remain in both: with two requests in flight from one host, executing `L + 2` frees the fail records of `L + 1`'s response even if that response was lost. In release 1.0 the status command clears `STATUS` bit 8, as a `STATUS` read does, but does not carry it in its status block. An arm written together with the `ctl_clk` soft reset in one `CONTROL` write is answered OK and dropped outside a run, and RUN_ACTIVE during a run although the reset still aborts it. An `MDIO` write while a management frame runs is answered OK and dropped. The case `pattern_load_run` writes outside the loaded program, so its check that the run goes on unchanged would not fail if a refused load were written; the read-back of the refused words is what catches that. The case `no_reference` stops the reference, which also unlocks PLLs A and B, so an unlocked PLL with a good reference is not tested on its own. Three planted faults of the register block's new checks were caught by the top-level control testbench but are not in a committed fault list.
 25. **The reference frequency check has bands and a fast limit.** The reference monitor counts eight reference periods through a prescaler on `ref_in` in `ctl_clk` cycles from the local oscillator (doc/clocks_resets.rst, Reference loss). A period of 37.5 to 42.5 ns is never reported lost; 45 ns or more, a stopped reference, and 1.47 to 35 ns are always lost, with the drive enables at high impedance within 797 ns of local time at worst. Between 35 and 37.5 ns and between 42.5 and 45 ns, one `ctl_clk` cycle of resolution in sixteen, the loss depends on phase and has no time bound. A reference faster than 1.47 ns (679 MHz, the prescaler's limit out of context) is not covered, and no bandwidth figure of the board receiver or the LVCMOS33 input at ball C2 was read here. The release time adds 27 ns of routed delay read from run 2026-12-22-e, before the prescaler existed. The unit testbench (`make test-ref-monitor`, in CI) sweeps 1.5 to 400 ns and checks both sides of both edges with ideal synchronizers.
-26. **Release 1.0's run was not alone, and its bitstream is not yet reproduced.** Run 2026-12-23-b shared the machine with unit simulations and model checks at nice 10 (load average 8 to 23 on 15 cores), with a full-size synthesis and one nextpnr seed of the same design started by a flow test from 06:35 to about 07:05, and, in its last 7 minutes, with the synthesis of a second `make bit`. nextpnr's results do not depend on load, and the run's placed wire length and placer estimates equal those of run 2026-12-23-a on another machine, but its run time of 3 hours 43 minutes is not that of an idle machine. The second `make bit` from another clean clone at 12d587a, run to show the same SHA-256, still had 3,070 arcs left in router1 of seed 3 after 9,213 s when it was stopped, so no second bitstream was packed and the reproduction of 525b6f2b is not shown.
+26. **Release 1.0's run was not alone.** Run 2026-12-23-b shared the machine with unit simulations and model checks at nice 10 (load average 8 to 23 on 15 cores), with a full-size synthesis and one nextpnr seed of the same design started by a flow test from 06:35 to about 07:05, and, in its last 7 minutes, with the synthesis of a second `make bit`. nextpnr's results do not depend on load: the run's placed wire length and placer estimates equal those of run 2026-12-23-a on another machine, and a later `make bit` from another clean clone at 12d587a, also on a loaded machine, placed seed 3 with the same wire, routed it to the same clock figures and packed the same SHA-256 (525b6f2b). The run time of 3 hours 43 minutes is not that of an idle machine.
 27. **The match loops' planted faults rest on the unit testbenches.** Rows M6 to M14 of tests/mutation/mutants.tsv are caught in CI by the expander and pin path unit testbenches, which run before `make test-top-match`, so the top-level catches of those rows were shown once, with `run.py --check test-top-match` (9 of 9, at 94b3e33), and are not repeated in CI. Run alone at top level, the wait publishing `S` (M6, DR-05) passes `fu2_timeout_abort`, `fu3_vector32`, `fu3_burst` and `fu1_long_poll`, not traced further; one retry too many (M8) passed `fu2_timeout_abort` until the testbench timed a match-timeout abort (doc/interface.rst, Run states), and now fails it there and in `fu2_abort_late_slot`, with the abort 1,041.6 and 1,173.8 ns after the compare edge against a bound of 330 ns; only two cases abort on a match timeout, both with one aborting expander, and their figures (161.7 and 273.9 ns) sit 44 to 52 ns inside the late bound, so its late-catch rows are not exercised, and the drive enables' release is timed there through the internal abort net, not at the pins; masked pins are checked only because the DUT leaves them at non-low levels; M10 and M13 are caught at top level only by the 2 ms simulation time-out. The rows were chosen by hand from the match rules, not drawn by tests/mutation/draw.py, and `make lint` with `-Wall` keeps out faults that leave a signal unread, so no row reaches the fail count from `match_unit.v`. Any failure of a check counts as a catch, a missing tool or an unrelated crash included; only a check without a make rule is refused.
 28. **The field upgrade path is simulated in part, and needs history.** The host link case `field_upgrade` runs release 1.0's RTL, taken from its commit into the build folder, to erase and program the second slot, read it and the fallback region back and reboot, and then starts the present RTL from the flash it left (doc/testbench.rst, Host link cases). It erases only the three sectors that hold bytes, writes a 3,000-byte image of the testbench's own builder rather than a bitstream, so the slot check is short, and does not model the device's reconfiguration, load time or PHY reset; the boot half runs on the engine built with 9-bit watchdog steps, and release 1.0 is built with today's testbench, host model and primitive models. Both images take their first session from an `sram_clk` count from configuration to the first frame, so the upgrade can start in the session release 1.0 last used (about 1 in 65,535), and the host's next request is then answered BAD_SEQUENCE and the host restarts, where Later release says it is refused as stale; the case sends its first request 20 us later to avoid that. The case and `make check-pins` read release 1.0 from commit 12d587a, so `.ci/run` fetches the full history of a shallow clone and stops with 'missing history' when it cannot. In Verilator the flash model reads an `x` or `z` digit of a dump file as 0.
 29. **Two host faults are seen only indirectly.** With the session owner taken from the destination address instead of the source, the engine testbench fails 138 checks but not the one its fault row names, because every request after the address change is refused and the owner phase never runs, so the row is counted as caught on another check (doc/host_engine.rst). With the engine's fallback region bound a page short, `flash_spi` refuses the program on its own second check and answers FLASH_FAILED, so only the status code shows the engine's fault. A reset that stops the watchdog, the device ID check in the engine and the silence count across a reset have no planted fault of their own.

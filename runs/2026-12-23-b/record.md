@@ -141,5 +141,14 @@ This image is release 1.0 and the fallback image at flash address 0.
 
 A second `make bit` from another clean clone at 12d587a, with an empty
 build folder, started at 09:47. Router1 of seed 3 still had 3,070 arcs left
-after 9,213 s when it was stopped, so no second bitstream exists and the
-SHA-256 is not shown to reproduce.
+after 9,213 s when it was stopped.
+
+A third `make bit` from a clean clone at 12d587a, with an empty build
+folder, ran from 12:55 to 17:05 on another day's machine, beside other
+full-size runs and simulations. It placed seed 3 with the same wire length
+(649,635), routed it in 13,849 s of router1, reported the same clock figures
+(core_clk 90.3, sram_clk 126.6, pin_clk 135.8 MHz) and packed 1,837,305
+bytes with SHA-256
+`525b6f2b687406ef448870ed3b89924678f0897000561f28cb9b5dafd3a4ccb6`, the
+same as this run's. The release bitstream is therefore reproduced from a
+clean checkout.
