@@ -144,7 +144,7 @@ build folder, started at 09:47. Router1 of seed 3 still had 3,070 arcs left
 after 9,213 s when it was stopped.
 
 A third `make bit` from a clean clone at 12d587a, with an empty build
-folder, ran from 12:55 to 17:05 on another day's machine, beside other
+folder, ran later that day from 12:55 to 17:05, beside other
 full-size runs and simulations. It placed seed 3 with the same wire length
 (649,635), routed it in 13,849 s of router1, reported the same clock figures
 (core_clk 90.3, sram_clk 126.6, pin_clk 135.8 MHz) and packed 1,837,305
