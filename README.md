@@ -204,7 +204,7 @@ credit links:
 
 1. **Two seeds of four meet every clock, and `core_clk` has little margin.** Run 2026-12-23-b (12d587a, release 1.0) routed every seed. Seeds 3 and 4 meet every clock; seed 3 is the committed seed and `make bit` packs it. `sram_clk` meets on every seed (126.6 to 135.9 MHz, against 121.4 to 130.7 in run 2026-12-22-e) after the host unit reset copies and the registered fail logger and command links. Seed 2 misses `core_clk` at 83.9 MHz and seed 3 meets it at 90.3 MHz, 0.3% over: the worst path of every seed is inside one expander, from `store_read` through the command store and the generator's last-event or stop logic back into the store's read side or the generator, with 8.5 to 9.7 ns of routing over cells spread across up to 40 rows. The generator change c48fc15, which moved the vector pin and value a stage later, did not remove it. Seed 1 misses `pin_clk` at 116.8 MHz, on a path from pin group 2's `late` register across the die (4.38 ns) into run control's trigger and late logic, which a register at run control's input would cut. Routing took 2.6 to 3.4 hours of router1 with four seeds on a loaded machine, the last 2,000 or so arcs of each seed 22 to 36 minutes. The field upgrade adds logic to the expander, so the expander's store-to-generator path and its spread are the first place to work on for release 1.1.
 2. **Logic use is above the unit table.** The design is 63,728 logic cells against the unit table's 47,800 (`make units` at 3017632, the RTL of release 1.0) and packs into 80% of the logic cells (66,929 TRELLIS_COMB, 62,346 flip-flops, run 2026-12-23-b), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders (21,849 against 18,000), trees (17,380 against 14,000), pin groups and timebases (11,264 against 8,000), pattern memory (5,010 against 1,800), host units (4,476 against 3,000) and control units (2,763 against 1,500) exceed their estimates; the fail logger (986 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the field upgrade.
-3. **Release 1.1 is built and simulated but not closed.** The match loops, the host owner rule and the second image are in the RTL of this commit and pass CI (Release 1.1). No `make release` has run on it. Run 2026-12-23-c placed it on four seeds at 84.1% of the logic cells with 11 to 14% more wire than release 1.0, and its routing is the judge of whether the upgrade closes at this size (runs/2026-12-23-c). The match unit is 421 logic cells over its budget line and the host units' additions were not budgeted (doc/later_release.rst, Budget by unit). The Murphi order model has the match wait but not several retries, the timeout, the record or the abort (doc/models.rst), and the rate run with match loops does not separate the events that an early match moves between segments from the path's own rate (doc/testbench.rst, Rate run with match loops).
+3. **Release 1.1 is built and simulated but not closed.** The match loops, the host owner rule and the second image are in the RTL of this commit and pass CI (Release 1.1). No `make release` has run on it. Run 2026-12-23-c placed it on four seeds at 84.1% of the logic cells with 11 to 14% more wire than release 1.0, mostly in nets outside the match logic, and its router1 fell behind release 1.0's on every seed: 32,707 to 57,568 arcs were left after about 13,300 s, when release 1.0 had finished at 9,335 to 12,193 s, and the run has no routed figures (runs/2026-12-23-c). So the upgrade does not route at this size in a session, and logic must be given back first (item 30). The match unit is 421 logic cells over its budget line and the host units' additions were not budgeted (doc/later_release.rst, Budget by unit). The Murphi order model has the match wait but not several retries, the timeout, the record or the abort (doc/models.rst), and the rate run with match loops does not separate the events that an early match moves between segments from the path's own rate (doc/testbench.rst, Rate run with match loops).
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
 5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). Since the field upgrade the engine sets a bit of `CANCELLED` for each such action and the status block carries it in flag bits 7:4 until the owner confirms a response that returned it (host link case `cancelled`); release 1.0 still gives the host no sign of it.
 6. **Some crossings are judged by their clock pair only.** syn/check_crossings.py judges each crossing that doc/crossings.rst lists on its own, from the routed net timings, and fails on a missed bound, a first stage it cannot find or a clock pair that no row lists. Five rows keep no register name through synthesis (`start_addr` and `pin_priority`, the held status registers and the two snapshot holds), and an endpoint that nextpnr reaches from several clocks through one LUT has no named launch clock (1,272 core, 1,082 ctl and 666 sram endpoints in run 2026-12-21-h). Those are judged by the worst path of their clock pair against the pair's tightest bound. The PLL locks, the I/O cell inputs and the data of the four dual-clock RAMs are untimed and are only checked to exist.

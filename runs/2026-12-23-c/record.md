@@ -47,9 +47,10 @@ still to route, from the router's progress lines:
 At 17:17, after 13,254 to 13,439 s of router1, 32,707 to 57,568 arcs were
 left, and the count fell by about 1,000 per 600 s. The run goes on after
 the commit that adds this record and ends with the session, so it has no
-routed figures. The earlier runs at 84 to 85% (2026-12-21-d to -f) had
-15,695 to 44,555 arcs left after similar times, so the upgrade at this size
-routes no better than they did.
+routed figures. Run 2026-12-21-e, an earlier design at 84%, still had
+15,695 to 28,069 arcs left after 12,389 to 13,575 s of router1, so the
+upgrade at this size routes no better than the earlier designs of that
+size.
 
 The cause is the size: 3,390 more logic cells than release 1.0 on a die
 already at 80%, with most of the added wire in nets outside the match
