@@ -404,7 +404,11 @@ watchdog reboot comes with the upgrade.
        unit, the result network included, before its RTL, and keeps its
        control off that path.
      - field upgrade: ``make units`` against release 1.0, and the placement
-       estimate before the routed run
+       estimate before the routed run. At d73a264 each expander grew by
+       9.0% and the design packs into 84.1% of the logic cells. Run
+       2026-12-23-c placed it and had not finished routing after about
+       13,300 s, so the size is not yet covered (Later release, Budget by
+       unit)
    * - FU-5
      - An upgrade that configures but whose host link fails leaves the board
        unreachable. An image for another device or a cut image passes a CRC
