@@ -8,7 +8,7 @@ control changes of b841874, c29f399 and cddd80a, without the `core_arm`
 copies of cddd80a and without the host unit changes of 31ffeab, so it is not
 a commit of its own. Flow, floorplan and flags were those of `make full`.
 Seeds 1 to 4 ran side by side with two full-size synthesis jobs and the
-helpers' simulations on the machine.
+unit simulations on the machine.
 
 ## Use after packing
 
