@@ -2760,6 +2760,15 @@ module tb_host_link;
         end
     endtask
 
+    task expect_no_watchdog;
+        begin
+            step = "no watchdog pulse";
+            await_steps(first_sram_edge, WATCHDOG_STEPS + 20);
+            if (programn_pulses != 0)
+                fail("PROGRAMN pulsed after a request had executed");
+        end
+    endtask
+
     // The silence is measured from the end of the last executed request's
     // response, which is at most 4 us after the execution began.
     task case_take_over_silence;
@@ -3138,10 +3147,7 @@ module tb_host_link;
             await_steps(first_sram_edge, 200);
             outside_reset;
 
-            step = "no watchdog pulse";
-            await_steps(first_sram_edge, WATCHDOG_STEPS + 20);
-            if (programn_pulses != 0)
-                fail("PROGRAMN pulsed after a request had executed");
+            expect_no_watchdog;
         end
     endtask
 
@@ -3413,10 +3419,7 @@ module tb_host_link;
             if (status == STATUS_OK && value[2:0] !== STATE_IDLE)
                 fail("STATUS does not read idle");
 
-            step = "no watchdog pulse";
-            await_steps(first_sram_edge, WATCHDOG_STEPS + 20);
-            if (programn_pulses != 0)
-                fail("PROGRAMN pulsed after requests had executed");
+            expect_no_watchdog;
         end
     endtask
 

@@ -731,24 +731,18 @@ module tb_top;
             if (file != 0) begin
                 while (!$feof(file)) begin
                     scan = $fscanf(file, "%s", scan_key);
-                    if (scan == 1 && scan_key == "last_compare") begin
+                    if (scan == 1 && (scan_key == "last_compare" || scan_key == "timeout_compare" ||
+                                      scan_key == "error_expander")) begin
                         scan = $fscanf(file, "%h", scan_a);
-                        if (scan == 1 && ^scan_a !== 1'bx)
+                        if (scan != 1 || ^scan_a === 1'bx || (scan_key == "error_expander" && scan_a >= 12)) begin
+                            fail("unreadable status value in expect_status.txt");
+                            $display("  key %0s", scan_key);
+                        end else if (scan_key == "last_compare")
                             last_compare = scan_a;
-                        else
-                            fail("unreadable last_compare in expect_status.txt");
-                    end else if (scan == 1 && scan_key == "timeout_compare") begin
-                        scan = $fscanf(file, "%h", scan_a);
-                        if (scan == 1 && ^scan_a !== 1'bx)
+                        else if (scan_key == "timeout_compare")
                             timeout_compare = scan_a;
                         else
-                            fail("unreadable timeout_compare in expect_status.txt");
-                    end else if (scan == 1 && scan_key == "error_expander") begin
-                        scan = $fscanf(file, "%h", scan_a);
-                        if (scan == 1 && ^scan_a !== 1'bx && scan_a < 12)
                             timeout_expander = scan_a;
-                        else
-                            fail("unreadable error_expander in expect_status.txt");
                     end
                 end
                 $fclose(file);
