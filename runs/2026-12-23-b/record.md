@@ -151,4 +151,13 @@ full-size runs and simulations. It placed seed 3 with the same wire length
 bytes with SHA-256
 `525b6f2b687406ef448870ed3b89924678f0897000561f28cb9b5dafd3a4ccb6`, the
 same as this run's. The release bitstream is therefore reproduced from a
-clean checkout.
+clean checkout. From its log:
+
+```
+Info:    1262066 |   508278     745633 |   12    52 |         0|       2.82   13848.53|
+Info: Router1 time 13848.53s
+$glbnet$core_clk                   90.3 / 90.0 MHz
+$glbnet$pin_clk                  135.8 / 125.0 MHz
+$glbnet$sram_clk                 126.6 / 125.0 MHz
+525b6f2b687406ef448870ed3b89924678f0897000561f28cb9b5dafd3a4ccb6  build/bit/pms_top.bit
+```

@@ -45,7 +45,8 @@ still to route, from the router's progress lines:
 | about 13,300 s | 43,420 | 57,568 | 32,707 | 48,812 | finished at 9,335 to 12,193 s |
 
 At 17:17, after 13,254 to 13,439 s of router1, 32,707 to 57,568 arcs were
-left, and the count fell by about 1,000 per 600 s. The run goes on after
+left. Seed 3 still had 29,532 at 18:00, after 15,806 s, so its count fell by
+about 750 per 600 s. The run goes on after
 the commit that adds this record and ends with the session, so it has no
 routed figures. Run 2026-12-21-e, an earlier design at 84%, still had
 15,695 to 28,069 arcs left after 12,389 to 13,575 s of router1, so the
@@ -58,6 +59,22 @@ logic. The next run needs logic given back before it is routed. A size
 analysis on the RTL of 66bbdb6 (Units, Logic cells and routing) measured
 2,896 logic cells in four changes that keep every port behaviour, which
 would bring the design back to about 80%.
+
+## Report excerpts
+
+Seed 3, nextpnr log, after packing, at the end of placement and in router1
+at 18:00:
+
+```
+Info: 	          TRELLIS_FF:   64455/  83640    77%
+Info: 	        TRELLIS_COMB:   70319/  83640    84%
+Info: 	              DP16KD:     148/    208    71%
+Info:   at iteration #44: temp = 0.000000, timing cost = 3232, wirelen = 718052
+Info:    1725000 |   725978     991952 |  615   385 |     29532|      31.22   15806.45|
+```
+
+The last line is router1's progress: iterations, arcs routed and ripped up
+in total and in the last step, arcs still to route, and seconds.
 
 ## What went unchecked
 
