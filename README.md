@@ -31,9 +31,9 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. `.ci/run` from a clean clone at aab6a85, whose RTL and tests
-are those of this commit, with an empty HOME passed in 10 minutes 8
-seconds, beside a four-seed full-size run and a fifth nextpnr seed. It runs
+what is missing. `.ci/run` from a clean clone at cba9e20, whose RTL and tests
+are those of this commit, with an empty HOME passed in 11 minutes 29
+seconds, beside a four-seed full-size run. It runs
 the following,
 five at a time, with synthesis, the top-level regression and the planted
 faults started first because they are the longest:
