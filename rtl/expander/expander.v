@@ -99,8 +99,9 @@ module expander #(
 
     // DECODE QUEUE
 
-    // Arm empties the queue and zeroes its head word, which the expander
-    // registers load as their clear value.
+    // Arm empties the queue and zeroes bits 23:0 of its head word, which the
+    // expander registers load as their clear value. The other head bits are
+    // read only with word_valid or after a later load, so they keep theirs.
     wire        word_valid;
     wire [27:0] word;
     wire        parity_bad;
@@ -111,7 +112,8 @@ module expander #(
 
     link_queue #(
         .WIDTH      (60),
-        .ADDR_WIDTH (3)
+        .ADDR_WIDTH (3),
+        .CLEAR_MASK (60'hFFFFFF)
     ) decode_queue (
         .clk           (core_clk),
         .rst           (core_rst),

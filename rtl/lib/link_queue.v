@@ -1,7 +1,8 @@
 // Receiving end of a credit link between two units placed apart.
 module link_queue #(
     parameter WIDTH      = 8,
-    parameter ADDR_WIDTH = 3
+    parameter ADDR_WIDTH = 3,
+    parameter [WIDTH-1:0] CLEAR_MASK = 0     // head bits that clear zeroes
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -42,7 +43,7 @@ module link_queue #(
             write_ptr     <= {ADDR_WIDTH{1'b0}};
             read_ptr      <= {ADDR_WIDTH{1'b0}};
             out_valid     <= 1'b0;
-            out_data      <= {WIDTH{1'b0}};
+            out_data      <= out_data & ~CLEAR_MASK;
             credit_return <= 1'b0;
         end else begin
             if (in_valid)

@@ -148,6 +148,31 @@ module pin_group #(
             active          <= root_valid | take | entry_valid | far_valid | |resolver_busy;
         end
 
+    // CONFLICT COUNTERS
+    // A resolver sees a conflict only on the event it takes, and far_valid
+    // hands one event per core cycle to the pin its pin field names, so at
+    // most one conflict_pulse bit is set in a cycle. The eight saturating
+    // counters so share one incrementer through a one-hot select.
+    wire [7:0]  conflict_pulse;
+    reg  [127:0] conflict_count;
+    reg  [15:0] conflict_picked;
+    integer     counter_index;
+    always @* begin
+        conflict_picked = 16'd0;
+        for (counter_index = 0; counter_index < 8; counter_index = counter_index + 1)
+            conflict_picked = conflict_picked | (conflict_count[16*counter_index +: 16] & {16{conflict_pulse[counter_index]}});
+    end
+    wire [16:0] conflict_bumped = {1'b0, conflict_picked} + 17'd1;
+    wire [15:0] conflict_next = conflict_bumped[15:0] & {16{!arm}};
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            conflict_count <= 128'd0;
+        else
+            for (counter_index = 0; counter_index < 8; counter_index = counter_index + 1)
+                if (arm | (conflict_pulse[counter_index] & !conflict_bumped[16]))
+                    conflict_count[16*counter_index +: 16] <= conflict_next;
+    assign conflicts = conflict_count;
+
     // PINS
     wire [7:0] late_flags;
     wire [7:0] resolver_holding;
@@ -178,7 +203,7 @@ module pin_group #(
                 .pin_priority (pin_priority[5*pin +: 5]),
                 .write_enable (write_enable),
                 .write_data   (write_data),
-                .conflicts    (conflicts[16*pin +: 16]),
+                .conflict_seen (conflict_pulse[pin]),
                 .busy         (resolver_busy[pin]),
                 .holding      (resolver_holding[pin])
             );

@@ -15,7 +15,7 @@ module pin_resolver #(
 
     output reg         write_enable,
     output reg  [35:0] write_data,
-    output reg  [15:0] conflicts,
+    output reg         conflict_seen,
     output wire        busy,
     output wire        holding
 );
@@ -128,24 +128,13 @@ module pin_resolver #(
             write_data   <= {held_strobe, held_drive, held_time[31:0]};
         end
 
-    // CONFLICT COUNTER
-    // Saturation is the carry out of the incrementer, which costs less than
-    // a 16-input AND beside it.
-    reg         conflict_seen;
-    wire [16:0] conflicts_next = {1'b0, conflicts} + 17'd1;
-
+    // CONFLICT
+    // The group counts conflict_seen in its shared conflict counters.
     always @(posedge clk or posedge rst)
-        if (rst) begin
+        if (rst)
             conflict_seen <= 1'b0;
-            conflicts     <= 16'd0;
-        end else if (arm) begin
-            conflict_seen <= 1'b0;
-            conflicts     <= 16'd0;
-        end else begin
-            conflict_seen <= conflict & ~clear;
-            if (conflict_seen & ~conflicts_next[16])
-                conflicts <= conflicts_next[15:0];
-        end
+        else
+            conflict_seen <= conflict & ~clear & ~arm;
 
     assign busy    = near_valid | write_enable;
     assign holding = held_valid;

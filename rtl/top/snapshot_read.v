@@ -20,7 +20,6 @@ module snapshot_read #(
     localparam WAIT_RELEASE = 2'd2;
 
     reg  [32:0] select_q;                    // one-hot, held while req is up
-    reg  [32:0] select_source;               // select_q taken on source_clk
     reg         req;
     reg         ack;
     reg  [31:0] hold;
@@ -43,11 +42,12 @@ module snapshot_read #(
     endfunction
 
     // SOURCE SIDE
-    // The selection is first registered on source_clk and the counter
-    // multiplexer runs from that copy, so the crossing ends in a flop.
-    // select_q settles a ctl_clk cycle before req rises, so the copy is
-    // stable well before req_sync.
-    wire [31:0] selected = pick(select_source, source_counters, source_status);
+    // One counter multiplexer, driven by select_q, serves the handshake and
+    // the direct read. select_q settles at least a ctl_clk cycle before req
+    // rises and is held while req is up, and hold takes the multiplexer
+    // output two source_clk edges after req_sync's first stage, so select_q
+    // to hold is a handshake crossing with one source_clk period as bound.
+    wire [31:0] selected = pick(select_q, source_counters, source_status);
 
     sync_bits req_sync_source (
         .clk      (source_clk),
@@ -58,11 +58,9 @@ module snapshot_read #(
 
     always @(posedge source_clk or posedge source_rst)
         if (source_rst) begin
-            select_source <= 33'd1;
             ack           <= 1'b0;
             hold          <= 32'd0;
         end else begin
-            select_source <= select_q;
             if (req_sync && !ack)
                 hold <= selected;
             ack <= req_sync;
@@ -78,8 +76,6 @@ module snapshot_read #(
 
     reg [1:0] state;
     reg       pending;
-
-    wire [31:0] selected_direct = pick(select_q, source_counters, source_status);
 
     always @(posedge ctl_clk or posedge ctl_rst)
         if (ctl_rst) begin
@@ -113,7 +109,7 @@ module snapshot_read #(
                     end else if (source_down) begin
                         // A domain in reset or without its clock holds its
                         // counters still, so they are sampled directly
-                        value <= selected_direct;
+                        value <= selected;
                         done  <= 1'b1;
                         req   <= 1'b0;
                         state <= WAIT_RELEASE;
