@@ -134,10 +134,10 @@ plant credit_on_take_edge link_queue.v \
     "            out_data      <= {WIDTH{1'b0}};
             credit_late <= 1'b0;
         end else if (clear) begin" \
-    "            out_data      <= {WIDTH{1'b0}};
+    "            out_data      <= out_data & ~CLEAR_MASK;
             credit_return <= 1'b0;
         end else begin" \
-    "            out_data      <= {WIDTH{1'b0}};
+    "            out_data      <= out_data & ~CLEAR_MASK;
             credit_late <= 1'b0;
         end else begin" || status=1
 
@@ -198,7 +198,7 @@ plant word_credits_kept_on_arm expander_fetch.v \
 
 # Arm empties a link queue but leaves its head word, which the expander registers then load.
 plant queue_head_kept_on_arm link_queue.v \
-    "            out_data      <= {WIDTH{1'b0}};
+    "            out_data      <= out_data & ~CLEAR_MASK;
             credit_return <= 1'b0;
         end else begin" \
     "            credit_return <= 1'b0;
