@@ -332,8 +332,9 @@ Top level
      - any
      - handshake
      - 11.1
-     - held while the request is up and registered on the source clock
-       before the multiplexer
+     - held while the request is up. It drives the counter multiplexer,
+       whose output ``hold`` takes two source clock edges after the
+       request's first synchronizer stage
    * - snapshot ``select_q``
      - ctl
      - ``u_regs.pin_snapshot.select_q``
@@ -341,8 +342,9 @@ Top level
      - any
      - handshake
      - 8.0
-     - held while the request is up and registered on the source clock
-       before the multiplexer
+     - held while the request is up. It drives the counter multiplexer,
+       whose output ``hold`` takes two source clock edges after the
+       request's first synchronizer stage
    * - snapshot ``ack``, ``source_rst``
      - core
      - ``u_regs.core_snapshot.ack``, ``core_rst``

@@ -213,9 +213,11 @@ critical path.
 ``SET`` writes its register in the decoder. A ``SET`` of ``SOFF``, ``BITP``
 or ``SPINS`` waits while the generator or the command register still holds a
 command that reads the old value. ``3Q`` is computed when ``BITP`` is set,
-while ``H``, ``Q`` and ``2Q`` are wiring. On arm the head word of the decode
-queue is cleared to zero, and in the next cycle every register loads that
-word, which clears them without a gate per register bit.
+while ``H``, ``Q`` and ``2Q`` are wiring. On arm bits 23:0 of the decode
+queue's head word are cleared to zero, and in the next cycle every register
+loads that word, which clears them without a gate per register bit. The other
+head bits, and the whole head of the event queue, keep their value over arm:
+they are read only with the head's valid flag or after a later load.
 
 Event generation
 ----------------

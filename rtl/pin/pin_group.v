@@ -154,24 +154,28 @@ module pin_group #(
     // most one conflict_pulse bit is set in a cycle. The eight saturating
     // counters so share one incrementer through a one-hot select.
     wire [7:0]  conflict_pulse;
-    reg  [127:0] conflict_count;
     reg  [15:0] conflict_picked;
-    integer     counter_index;
+    integer     picked_index;
     always @* begin
         conflict_picked = 16'd0;
-        for (counter_index = 0; counter_index < 8; counter_index = counter_index + 1)
-            conflict_picked = conflict_picked | (conflict_count[16*counter_index +: 16] & {16{conflict_pulse[counter_index]}});
+        for (picked_index = 0; picked_index < 8; picked_index = picked_index + 1)
+            conflict_picked = conflict_picked | (conflicts[16*picked_index +: 16] & {16{conflict_pulse[picked_index]}});
     end
     wire [16:0] conflict_bumped = {1'b0, conflict_picked} + 17'd1;
     wire [15:0] conflict_next = conflict_bumped[15:0] & {16{!arm}};
-    always @(posedge core_clk or posedge core_rst)
-        if (core_rst)
-            conflict_count <= 128'd0;
-        else
-            for (counter_index = 0; counter_index < 8; counter_index = counter_index + 1)
-                if (arm | (conflict_pulse[counter_index] & !conflict_bumped[16]))
-                    conflict_count[16*counter_index +: 16] <= conflict_next;
-    assign conflicts = conflict_count;
+
+    genvar counter;
+    generate
+        for (counter = 0; counter < 8; counter = counter + 1) begin : conflict_counter
+            reg [15:0] count;
+            always @(posedge core_clk or posedge core_rst)
+                if (core_rst)
+                    count <= 16'd0;
+                else if (arm | (conflict_pulse[counter] & !conflict_bumped[16]))
+                    count <= conflict_next;
+            assign conflicts[16*counter +: 16] = count;
+        end
+    endgenerate
 
     // PINS
     wire [7:0] late_flags;
