@@ -384,6 +384,13 @@ it, at 67,061 logic cells. It packs into 70,319 TRELLIS_COMB of 83,640
 (84.1%), against 66,929 (80.0%) for release 1.0, and the placement of run
 2026-12-23-c has 11 to 14% more wire than that of release 1.0.
 
+Three changes that keep every port behaviour then gave logic back in the
+expanders, the pin groups and the register block (Units, Logic cells and
+routing). ``make units`` on the RTL of f2ee2e0 gives 64,354 logic cells and
+67,973 FF, 626 logic cells above release 1.0 and so inside the whole design's
+line, while the match unit stays 421 over its own. That RTL packs into 67,436
+TRELLIS_COMB (80.6%) in run 2026-12-23-d.
+
 Second image
 ------------
 

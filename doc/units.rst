@@ -862,7 +862,16 @@ has 0.3% of margin, so a change that adds logic on that path is ruled out.
        after a flush, which the FIFO must mark as a change by itself
 
 Changes 1 to 4 save 2,896 logic cells, measured, and change 5 brings the sum
-to 3,712 if its wire can leave the flop-to-flop rule. We also tried two
+to 3,712 if its wire can leave the flop-to-flop rule.
+
+Changes 1 to 3 are in the RTL from f2ee2e0. ``make units`` there gives 64,354
+logic cells and 67,973 FF, against 67,061 at d73a264: the expanders give back
+1,380, the pin groups 659 and the register block 660. The placed design has
+67,436 TRELLIS_COMB (80.6%), 2,883 fewer than the 70,319 of run 2026-12-23-c
+(run 2026-12-23-d). We left change 4 out. It saves 186 cells but sends one
+18-bit address to twelve rings spread over the memory row on ``sram_clk``,
+which release 1.0 met with 1.3% of margin, and change 5 breaks the
+flop-to-flop rule. We also tried two
 smaller changes to the expander and dropped them, because both grew it: a
 compare count that counts down to zero (12 cells more) and the exact horizon
 test split at bit 30 (9 more).
@@ -923,13 +932,11 @@ are.
 Not run
 ~~~~~~~
 
-* None of the changes was packed, placed or routed. ``make units`` counts a
-  hierarchy and the packed design is flat, and the 67,054 cells of
-  ``make units`` pack into 70,319, so the saving in TRELLIS_COMB is not
-  known.
-* The full top-level list, the planted faults and the equivalence checks
-  were not run on the copies, and ``make test-memory`` only at its typical
-  corner. Change 5 was not simulated.
+* Changes 4 and 5 were not packed, placed or routed, so their saving in
+  TRELLIS_COMB is estimated from ``make units`` only.
+* The equivalence checks were not run on changes 1 to 3. The full CI list,
+  with the planted faults, passes on f2ee2e0 and the commits after it. Change
+  5 was not simulated.
 * Our first copy of change 4 failed ``make test-memory`` with SRAM model
   and client errors, because the next address was used in the ring
   instances ahead of its declaration and so became a 1-bit net in
