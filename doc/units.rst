@@ -935,7 +935,7 @@ Not run
 * Changes 4 and 5 were not packed, placed or routed, so their saving in
   TRELLIS_COMB is estimated from ``make units`` only.
 * The equivalence checks were not run on changes 1 to 3. The full CI list,
-  with the planted faults, passes on f2ee2e0 and the commits after it. Change
+  with the planted faults, passes on dea0671, whose RTL is that of f2ee2e0. Change
   5 was not simulated.
 * Our first copy of change 4 failed ``make test-memory`` with SRAM model
   and client errors, because the next address was used in the ring
