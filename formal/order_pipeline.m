@@ -1,6 +1,6 @@
 const
   LAST_TICK : 4;
-  NEVER : 5;                        -- all-ones guarantee of a finished expander
+  NEVER : LAST_TICK + 1;            -- all-ones guarantee of a finished expander
   LEFT_EVENTS : 2;                  -- program length of expander 0, in events
   RIGHT_EVENTS : 1;                 -- program length of expander 1, in events
   EVENTS : 4;                       -- the larger of the two, for the counters
@@ -11,6 +11,8 @@ const
   MATCH_R : 2;
   ROUND_TRIP : 1;                   -- pin ticks from the compare at S to its result in core_clk
   MATCH_LIMIT : 1;                  -- retries after the first compare
+  ABORT_ON_TIMEOUT : false;         -- every MATCH has bit 25 set, else none
+  MATCH_FIRST : false;              -- expander 0 starts with a MATCH
   CURSOR_GUARANTEE : false;         -- planted fault: G taken from the decode cursor
   MATCH_PUBLISH_STROBE_TIME : false;  -- planted fault: G = S during a match wait
   RESULT_TO_LOWER : false;          -- planted fault: every result goes to expander 0
@@ -19,6 +21,12 @@ const
   MATCH_AT_RESUME : false;          -- planted fault: the expander waits on S + R, not S
   ONE_COMPARE_PER_TICK : false;     -- planted fault: the pin side takes one slot per tick
   GUARANTEE_WITHOUT_OUTPUT : false; -- planted fault: node guarantee ignores its output register
+  RETRY_PUBLISH_START : false;      -- planted fault: a retry publishes S of the first compare
+  EXTRA_RETRY : false;              -- planted fault: one compare more than the limit allows
+  RECORD_EVERY_MISS : false;        -- planted fault: every missed compare writes a record
+  RECORD_ONE_PER_TICK : false;      -- planted fault: one match-timeout record per tick
+  ABORT_TAKES_WORD : false;         -- planted fault: a match timeout with abort does not stop the expander
+  ABORT_IGNORED_AT_WRITE : false;   -- planted fault: the write stage is not held by the abort
   BACK_TO_BACK : false;             -- next word may arrive while the write stage is busy
 
 type
@@ -41,9 +49,16 @@ type
     last : tick_t;                  -- time of the last decoded event
     waiting : boolean;
     match_at : tick_t;              -- S of the pending compare
-    retries : 0..MATCH_LIMIT;       -- compares left after the pending one
+    retries : 0..MATCH_LIMIT+1;     -- compares left after the pending one
+    abort_flag : boolean;           -- bit 25 of the MATCH
+    first : tick_t;                 -- checker: S of the first compare
+    compare : 0..MATCH_LIMIT+1;     -- checker: index of the pending compare
+    timed_out : boolean;            -- match timeout with abort, to run control
+    stopped : boolean;
     requested : boolean;            -- pin side: slot holds a request
     request_tick : tick_t;
+    request_record : boolean;       -- record flag held with the request
+    recorded : boolean;             -- pin side: match-timeout record written for the compare
     answered : boolean;             -- pin side: result on its way to the core
     answer_tick : tick_t;
     hit : boolean;
@@ -84,6 +99,7 @@ type
 var
   core : core_t;
   pin_time : tick_t;                -- next tick the formatter applies
+  aborted : boolean;                -- abort net
 
 -- EXPANDER
 
@@ -109,9 +125,14 @@ begin
   if e = 0 then return LEFT_EVENTS; else return RIGHT_EVENTS; end;
 end;
 
+function go(x : expander_t) : boolean;
+begin
+  return !x.stopped & !aborted;
+end;
+
 function can_decode(x : expander_t) : boolean;
 begin
-  return !x.ended & !x.waiting & x.staged = 0;
+  return !x.ended & !x.waiting & x.staged = 0 & go(x);
 end;
 
 -- A wait before a command is folded into its start time. Its first event must
@@ -122,6 +143,7 @@ var x : expander_t;
 var first : tick_t;
 begin
   x := core.expander[e];
+  if MATCH_FIRST & e = 0 & x.decoded = 0 & command != MATCH then return false; end;
   if command = FINISH then return at = 0 & arg = 0; end;
   if at < x.cursor | at > LAST_TICK then return false; end;
   first := at;
@@ -138,7 +160,8 @@ begin
   case STROBE_VECTOR:
     return x.decoded + 1 <= events_of(e) & at + 1 <= LAST_TICK & arg = 0;
   case MATCH:
-    return x.decoded + 1 <= events_of(e) & at + (MATCH_LIMIT + 1) * MATCH_R <= LAST_TICK & arg = 0;
+    return x.decoded + 1 <= events_of(e) & at + (MATCH_LIMIT + 1) * MATCH_R <= LAST_TICK
+           & arg <= 1 & ((arg = 1) = ABORT_ON_TIMEOUT);
   end;
   return false;
 end;
@@ -147,11 +170,13 @@ end;
 -- which stands for a crossing shorter than the path of G to the watermark.
 procedure request(var x : expander_t; at : tick_t);
 begin
+  assert x.compare <= MATCH_LIMIT "compare beyond the retry limit";
   assert at >= pin_time "compare request after pin time has passed its tick";
   assert !x.requested & !x.answered "second compare while one is pending";
   if MATCH_AT_RESUME then x.match_at := at + MATCH_R; else x.match_at := at; end;
   x.requested := true;
   x.request_tick := at;
+  x.request_record := !x.abort_flag & (x.retries = 0 | RECORD_EVERY_MISS);
   if MATCH_PUBLISH_STROBE_TIME then
     x.cursor := at;
   else
@@ -194,7 +219,10 @@ begin
     end;
     x.decoded := x.decoded + 1;
     x.waiting := true;
-    x.retries := MATCH_LIMIT;
+    if EXTRA_RETRY then x.retries := MATCH_LIMIT + 1; else x.retries := MATCH_LIMIT; end;
+    x.abort_flag := f.arg = 1;
+    x.first := f.at;
+    x.compare := 0;
     request(x, f.at);
   case FINISH:
     x.ended := true;
@@ -274,6 +302,15 @@ begin
     published_next[s] := bound(c.expander[s]);
   end;
 
+  -- A retry keeps G at its own resume point. The first compare is left to the
+  -- deadlock check, which is how G = S shows there.
+  for s : side_t do
+    if c.expander[s].waiting & c.expander[s].compare > 0 then
+      assert published_next[s] >= c.expander[s].first + (c.expander[s].compare + 1) * MATCH_R
+        "guarantee below the resume point during a retry";
+    end;
+  end;
+
   -- Node decision from registered heads and guarantees
   winner := 0;
   if c.decide & !c.out_full then
@@ -332,12 +369,15 @@ begin
   c.fanout[2] := c.fanout[1];
   c.fanout[1] := next_stage;
 
-  -- Write stage, held by the registered full flag
+  -- Write stage, held by the registered full flag and by the run stop
   for s : side_t do
-    write[s] := c.expander[s].staged > 0 & !c.expander[s].full_seen;
+    write[s] := c.expander[s].staged > 0 & !c.expander[s].full_seen & !c.expander[s].stopped
+                & (!aborted | ABORT_IGNORED_AT_WRITE);
     if write[s] then
       assert c.expander[s].stage[0] >= c.expander[s].published
         "event earlier than the published guarantee";
+      assert !c.expander[s].timed_out "event written after the match timeout";
+      assert !aborted "event written after the abort";
     end;
     if c.expander[s].write_full then
       assert c.expander[s].fifo_count < DEPTH "tree FIFO overflow";
@@ -387,28 +427,44 @@ begin
   end;
 
   -- Match result reaches the expander once pin time has passed S plus the
-  -- round trip. A miss with retries left compares again at S + R.
+  -- round trip. A miss with retries left compares again at S + R. After a stop
+  -- or the abort the result is dropped.
   for s : side_t do
-    if c.expander[s].answered then
+    if c.expander[s].answered & go(c.expander[s]) then
       if pin_time > c.expander[s].answer_tick + ROUND_TRIP then
         assert c.expander[s].waiting "match result for an expander that is not waiting";
         assert c.expander[s].answer_tick = c.expander[s].match_at "match result of another compare";
+        if !c.expander[s].hit & c.expander[s].retries = 0 & !c.expander[s].abort_flag then
+          assert c.expander[s].recorded "match-timeout record lost";
+        else
+          assert !c.expander[s].recorded "match-timeout record without a timeout";
+        end;
+        c.expander[s].recorded := false;
         if !RESULT_KEPT then
           c.expander[s].answered := false;
           undefine c.expander[s].answer_tick;
         end;
         if c.expander[s].hit | c.expander[s].retries = 0 then
+          if !c.expander[s].hit & c.expander[s].abort_flag then
+            c.expander[s].timed_out := true;
+            if !ABORT_TAKES_WORD then c.expander[s].stopped := true; end;
+          end;
           c.expander[s].waiting := false;
           c.expander[s].cursor := c.expander[s].match_at + MATCH_R;
           undefine c.expander[s].match_at;
           undefine c.expander[s].retries;
+          undefine c.expander[s].abort_flag;
+          undefine c.expander[s].first;
+          undefine c.expander[s].compare;
         else
           c.expander[s].retries := c.expander[s].retries - 1;
+          c.expander[s].compare := c.expander[s].compare + 1;
           if RETRY_SAME_TICK then
             request(c.expander[s], c.expander[s].match_at);
           else
             request(c.expander[s], c.expander[s].match_at + MATCH_R);
           end;
+          if RETRY_PUBLISH_START then c.expander[s].cursor := c.expander[s].first; end;
         end;
         undefine c.expander[s].hit;
       end;
@@ -461,7 +517,7 @@ end;
 -- entry shows up as a stopped pin clock instead of an abort
 function pin_open() : boolean;
 begin
-  return pin_time <= LAST_TICK & core.fanout[2].watermark > pin_time
+  return !aborted & pin_time <= LAST_TICK & core.fanout[2].watermark > pin_time
          & !(core.hold_full & core.hold_tick <= pin_time);
 end;
 
@@ -474,7 +530,10 @@ startstate "arm"
     core.expander[e].ended := false;
     core.expander[e].decoded := 0;
     core.expander[e].waiting := false;
+    core.expander[e].timed_out := false;
+    core.expander[e].stopped := false;
     core.expander[e].requested := false;
+    core.expander[e].recorded := false;
     core.expander[e].answered := false;
     core.expander[e].fetched.ready := false;
     core.expander[e].staged := 0;
@@ -493,6 +552,7 @@ startstate "arm"
   core.hold_full := false;
   core.pin_count := 0;
   pin_time := 0;
+  aborted := false;
 end;
 
 -- PREFETCH
@@ -504,7 +564,7 @@ function fetch_open(e : side_t) : boolean;
 begin
   if BACK_TO_BACK then
     return !core.expander[e].ended & !core.expander[e].waiting
-           & !core.expander[e].fetched.ready;
+           & !core.expander[e].fetched.ready & go(core.expander[e]);
   else
     return can_decode(core.expander[e]) & !core.expander[e].fetched.ready;
   end;
@@ -552,19 +612,28 @@ rule "pin tick"
 ==>
 var target : side_t;
 var both : boolean;
+var hit : boolean;
+var recorded : boolean;
 begin
   both := slot_at(0, pin_time) & slot_at(1, pin_time);
+  recorded := false;
   for e : side_t do
     if core.expander[e].requested then
       assert core.expander[e].request_tick >= pin_time "compare request passed by pin time";
     end;
     if slot_at(e, pin_time) & !(ONE_COMPARE_PER_TICK & e = 1 & both) then
+      if e = 0 then hit := hit0; else hit := hit1; end;
       if RESULT_TO_LOWER then target := 0; else target := e; end;
       core.expander[target].answered := true;
       core.expander[target].answer_tick := pin_time;
-      if e = 0 then core.expander[target].hit := hit0; else core.expander[target].hit := hit1; end;
+      core.expander[target].hit := hit;
+      if !hit & core.expander[e].request_record & !(RECORD_ONE_PER_TICK & e = 1 & recorded) then
+        core.expander[e].recorded := true;
+        recorded := true;
+      end;
       core.expander[e].requested := false;
       undefine core.expander[e].request_tick;
+      undefine core.expander[e].request_record;
     end;
   end;
   if core.pin_count > 0 then
@@ -583,6 +652,23 @@ end;
 
 rule "finished"
   finished()
+==>
+begin
+end;
+
+-- ABORT
+
+-- The abort net rises at any time after a match timeout with bit 25 set. It
+-- stops every expander and the formatter, so the pin clock ends with it.
+rule "abort net"
+  !aborted & (core.expander[0].timed_out | core.expander[1].timed_out)
+==>
+begin
+  aborted := true;
+end;
+
+rule "aborted"
+  aborted
 ==>
 begin
 end;

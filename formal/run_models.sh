@@ -68,6 +68,11 @@ FILL='s/^  LEFT_EVENTS : 2;/  LEFT_EVENTS : 4;/; s/^  RIGHT_EVENTS : 1;/  RIGHT_
 # With one retry a match fits only at tick 0. Without retries it may also
 # follow other commands.
 SINGLE='s/^  MATCH_LIMIT : 1;/  MATCH_LIMIT : 0;/'
+# Two retries need times 0 to 6. Expander 0 starts with a MATCH and each side
+# has two commands, so that both compare at 0, 2 and 4. The abort run sets bit
+# 25 on every MATCH, the retries run on none.
+RETRIES='s/^  LAST_TICK : 4;/  LAST_TICK : 6;/; s/^  MATCH_LIMIT : 1;/  MATCH_LIMIT : 2;/; s/^  MATCH_FIRST : false;/  MATCH_FIRST : true;/; s/^  RIGHT_EVENTS : 1;/  RIGHT_EVENTS : 2;/'
+ABORT="$RETRIES; s/^  ABORT_ON_TIMEOUT : false;/  ABORT_ON_TIMEOUT : true;/"
 
 # MODELS
 check order_messages formal/order_messages.m stuck ""
@@ -75,6 +80,8 @@ check order_pipeline formal/order_pipeline.m stuck ""
 variant order_pipeline_mirror formal/order_pipeline.m stuck "" "$MIRROR"
 variant order_pipeline_fill formal/order_pipeline.m stuck "" "$FILL"
 variant order_pipeline_single formal/order_pipeline.m stuck "" "$SINGLE"
+variant order_pipeline_retries formal/order_pipeline.m stuck "" "$RETRIES"
+variant order_pipeline_abort formal/order_pipeline.m stuck "" "$ABORT"
 check host_link formal/host_link.m off ""
 check host_owner formal/host_owner.m off ""
 
@@ -107,6 +114,20 @@ fault pipeline_almost_full_late formal/order_pipeline.m stuck "pin FIFO overflow
     "$FILL; s/^  ALMOST_FULL : PIN_DEPTH - 2;/  ALMOST_FULL : PIN_DEPTH - 1;/"
 fault pipeline_tree_full_late formal/order_pipeline.m stuck "tree FIFO overflow" \
     "$FILL; s/^  FULL_LEVEL : DEPTH - 2;/  FULL_LEVEL : DEPTH - 1;/"
+fault pipeline_retry_publish_start formal/order_pipeline.m stuck "guarantee below the resume point" \
+    "$RETRIES; s/^  RETRY_PUBLISH_START : false;/  RETRY_PUBLISH_START : true;/"
+fault pipeline_retries_same_tick formal/order_pipeline.m stuck "compare request after pin time" \
+    "$RETRIES; s/^  RETRY_SAME_TICK : false;/  RETRY_SAME_TICK : true;/"
+fault pipeline_extra_retry formal/order_pipeline.m stuck "compare beyond the retry limit" \
+    "$RETRIES; s/^  EXTRA_RETRY : false;/  EXTRA_RETRY : true;/"
+fault pipeline_record_every_miss formal/order_pipeline.m stuck "record without a timeout" \
+    "$RETRIES; s/^  RECORD_EVERY_MISS : false;/  RECORD_EVERY_MISS : true;/"
+fault pipeline_record_one_per_tick formal/order_pipeline.m stuck "match-timeout record lost" \
+    "$RETRIES; s/^  RECORD_ONE_PER_TICK : false;/  RECORD_ONE_PER_TICK : true;/"
+fault pipeline_abort_takes_word formal/order_pipeline.m stuck "written after the match timeout" \
+    "$ABORT; s/^  ABORT_TAKES_WORD : false;/  ABORT_TAKES_WORD : true;/"
+fault pipeline_abort_ignored_at_write formal/order_pipeline.m stuck "written after the abort" \
+    "$ABORT; s/^  ABORT_IGNORED_AT_WRITE : false;/  ABORT_IGNORED_AT_WRITE : true;/"
 fault host_replay_last_only formal/host_link.m off "executed a request" \
     's/^  REPLAY_CHECK_LAST_ONLY : false;/  REPLAY_CHECK_LAST_ONLY : true;/'
 fault host_no_session formal/host_link.m off "executed a request" \
