@@ -121,7 +121,9 @@ events. A compare makes no event. The expander moves its cursor to
 ``S_j + R`` as it takes the ``MATCH`` word, puts its request into its own
 slot on the pin side, and on a miss with a retry left asks again for
 ``S_j + R``. The outcome of each compare is free. The model checks order,
-ownership of the results and deadlock with the wait in place.
+ownership of the results and deadlock with the wait in place. Two further
+runs take two retries at times 0 to 6, one with the match-timeout record and
+one with the abort on timeout.
 
 * The guarantee must read ``S_j + R`` through the wait. With ``S_j``
   published instead (a planted fault), two expanders that start with a

@@ -108,13 +108,20 @@ to S + R, so that G reads S + R once its earlier events are written, and puts
 its request into its own slot on the pin side. The pin tick at S takes the
 result from the slot, with the outcome free, and the result reaches the
 expander in the first core cycle after pin time has passed S +
-``ROUND_TRIP``. A match or a miss on the last compare ends the wait at S + R,
-and a miss with a retry left sends a new request for S + R and moves the
-cursor to S + 2R. The request crossing is taken as shorter than the path of G
-to the watermark, which it is by several core cycles. Pin time passes a tick
-only when the watermark at the holding register is past it and no entry for
-it is held, which stands for the prefill slack. A late event then shows up as
-a stopped pin clock, so a short R appears as a deadlock and not as an abort.
+``ROUND_TRIP``. A match ends the wait at S + R, and a miss with a retry left
+sends a new request for S + R and moves the cursor to S + 2R. The request
+crossing is taken as shorter than the path of G to the watermark, which it is
+by several core cycles. Pin time passes a tick only when the watermark at the
+holding register is past it and no entry for it is held, which stands for the
+prefill slack. A late event then shows up as a stopped pin clock, so a short R
+appears as a deadlock and not as an abort.
+
+A miss on the last compare has the two outcomes of Interface, Match waits.
+With bit 25 clear the request carries the record flag, the pin side notes a
+match-timeout record apart from the pin FIFO, and the wait ends at S + R as
+after a match. With bit 25 set the expander stops as it takes the result,
+writes nothing more and drops any later result. The abort net then rises at
+any later point, and from there no expander writes and the pin clock stops.
 
 The cycle rule is disabled when two cycles would change nothing but the
 decision phase. A state with nothing to fire is then exactly a deadlock,
@@ -125,10 +132,20 @@ tick.
 We check the same order conditions at the node output as the message model,
 writes at or after G (at the main register and again at the tree FIFO),
 no tree FIFO or pin FIFO overflow, no late entry at the pin FIFO or the
-formatter, and no deadlock. For the match we also check that a request never
-reaches the pin side after pin time has passed its tick, that each expander
-has one compare pending at most, and that every result reaches the expander
-that asked, while it waits, for the compare it waits on.
+formatter, and no deadlock. For the match we also check:
+
+- A request never reaches the pin side after pin time has passed its tick.
+- Each expander has one compare pending at most, and never more than
+  ``MATCH_LIMIT`` retries.
+- Every result reaches the expander that asked, while it waits, for the
+  compare it waits on.
+- While retry k is pending, G reads at least S + (k + 1)R, where S is the
+  first compare's tick (DR-05). The first compare is left to the deadlock
+  check, which is how a wait with G = S shows.
+- A match-timeout record is made for exactly the compares that end a wait by
+  a miss with bit 25 clear.
+- No event is written by an expander after its match timeout with bit 25
+  set, and none by any expander after the abort net rises.
 
 The model uses times 0 to 4, R = 2, a round trip of one tick and one retry.
 Expander 0 has a program of two commands and expander 1 one, and a second run
@@ -141,6 +158,15 @@ hold more than three ticks. A match counts as one of the program's commands,
 and with one retry it fits only at tick 0. A fourth run
 (``order_pipeline_single``) has no retry, so a match may start at 0 to 2 and
 follow the expander's own events.
+
+Two more runs take two retries, so the resume points are S + R, S + 2R and
+S + 3R and times run from 0 to 6. Expander 0 starts with a ``MATCH`` and each
+expander has two commands. A match then fits only at tick 0, and when both
+expanders poll they compare together at 0, 2 and 4. The outcome of every
+compare is free. In ``order_pipeline_retries`` no ``MATCH`` has bit 25 set,
+so the last miss writes a match-timeout record and the program goes on. In
+``order_pipeline_abort`` every ``MATCH`` has it, so the last miss stops the
+expander and aborts the run.
 
 With the write register and the early full flag, two events on each expander
 gave 17,667,403 states and took 563 s alone on 15 threads at a load of 10 to
@@ -158,9 +184,18 @@ are still covered. The model also leaves out the event kinds and values (the
 message model covers conflicts), the EBR read latency between the FIFO and the
 node buffer, the synchronizers of the match result (folded into the round
 trip), arm, ready and the start trigger, and resets. Of the match it leaves
-out the abort on timeout, which ends the run, the match-timeout record, the
-compared pins and levels, more than one retry, and a retry after a match at
-a tick other than 0.
+out:
+
+- the compared pins and levels, and the fail count, so that a compare counts
+  no fail only because it never enters the event path
+- the record's contents and its slot in the fail buffer
+- the time from the match timeout to the abort net, which is left free, and
+  the emptying of the slots at the abort
+- a retry after a match at a tick other than 0, and in the runs with two
+  retries, events of expander 0 before its ``MATCH``, a vector after a
+  resume, and programs in which one ``MATCH`` aborts and the other writes a
+  record
+- more than two retries
 
 Host link
 ---------
@@ -281,9 +316,9 @@ Results
 
 ``make model`` checks the models with the verifier's threads set by
 ``MODEL_THREADS``, which defaults to every hardware thread. The figures below
-come from ``make model`` at 4b19681 with ``MODEL_THREADS=2``, rumur
-2025.02.02, on a 15-thread machine that was also running four
-place-and-route jobs. Times are those of the verifier alone.
+come from ``make model`` at 3765531 with ``MODEL_THREADS=4``, rumur
+2025.02.02, on a 15-thread machine at a load average of 4 to 9 from other
+jobs. Times are those of the verifier alone.
 
 .. list-table::
    :header-rows: 1
@@ -295,37 +330,53 @@ place-and-route jobs. Times are those of the verifier alone.
    * - ``order_messages.m``
      - 2,850,873
      - 12,137,520
-     - 68 s
+     - 31 s
    * - ``order_pipeline.m``
      - 1,837,908
      - 3,369,136
-     - 105 s
+     - 66 s
    * - ``order_pipeline.m``, mirror run
      - 1,671,111
      - 3,037,259
-     - 91 s
+     - 65 s
    * - ``order_pipeline.m``, fill run
      - 1,199,063
      - 2,300,784
-     - 45 s
+     - 30 s
    * - ``order_pipeline.m``, single-compare run
      - 2,017,710
      - 3,676,590
-     - 111 s
+     - 81 s
+   * - ``order_pipeline.m``, retries run
+     - 1,536,885
+     - 2,748,072
+     - 85 s
+   * - ``order_pipeline.m``, abort run
+     - 1,537,541
+     - 2,749,298
+     - 80 s
    * - ``host_link.m``
      - 2,283,086
      - 17,329,010
-     - 39 s
+     - 27 s
+   * - ``host_owner.m``
+     - 6,675,474
+     - 55,017,065
+     - 31 s
 
-``host_owner.m`` was run by itself at commit 3aeda12 with
-``--threads 2``: 6,675,474 states and 55,017,065 rules fired in 63 s, with
-no error. Each of its four planted faults was caught in under a second.
+Every run found no error, and all 37 planted faults below were caught, the
+slowest in 24 s. The whole script, with the planted faults and the C
+compiles, took 16 minutes 55 seconds. The pipeline runs shrank against the
+model without the match request (2,014,636 states in the main run), because
+a compare no longer puts a strobe into the event path. The four runs that
+were there before the retries and abort runs kept their state counts.
 
-Every run found no error, and all 26 planted faults below were caught. The
-whole script, with the planted faults and the C compiles, took 13 minutes
-30 seconds. The pipeline runs shrank against the model without the match
-request (2,014,636 states in the main run), because a compare no longer
-puts a strobe into the event path.
+The new planted faults need several verifier threads. Run alone with one
+thread, ``EXTRA_RETRY``, ``RECORD_ONE_PER_TICK``, ``ABORT_TAKES_WORD`` and
+``ABORT_IGNORED_AT_WRITE`` were not reached within the five minutes, and the
+script then reports them as missed. A retries run without the ``MATCH`` at
+the start of expander 0, with one command on expander 1, passed 5.3 million
+states in the five minutes on four threads without a result.
 
 Planted faults
 --------------
@@ -390,6 +441,36 @@ Planted faults
      - ``FULL_LEVEL`` of ``DEPTH - 1``
      - tree FIFO full flag one write later
      - tree FIFO overflow
+   * - pipeline, retries run
+     - ``RETRY_SAME_TICK``
+     - a retry compares S again instead of S + R
+     - compare request after pin time has passed its tick
+   * - pipeline, retries run
+     - ``RETRY_PUBLISH_START``
+     - a retry publishes the first compare's S as G instead of S + (k + 1)R
+       (DR-05)
+     - guarantee below the resume point during a retry
+   * - pipeline, retries run
+     - ``EXTRA_RETRY``
+     - one compare more than ``MATCH_LIMIT`` allows
+     - compare beyond the retry limit
+   * - pipeline, retries run
+     - ``RECORD_EVERY_MISS``
+     - every missed compare carries the record flag (FU-1)
+     - match-timeout record without a timeout
+   * - pipeline, retries run
+     - ``RECORD_ONE_PER_TICK``
+     - the pin side makes one match-timeout record per tick
+     - match-timeout record lost
+   * - pipeline, abort run
+     - ``ABORT_TAKES_WORD``
+     - the expander goes on after a match timeout with bit 25 set and only the
+       abort net stops it
+     - event written after the match timeout
+   * - pipeline, abort run
+     - ``ABORT_IGNORED_AT_WRITE``
+     - the write stage is not held by the abort net
+     - event written after the abort
    * - host
      - ``REPLAY_CHECK_LAST_ONLY``
      - every number except the last executes (DR-09)
@@ -561,6 +642,30 @@ case on the real design, where it must not fail.
   waiting. Test: twelve compares of one tick on overlapping pins, each going
   on at its own tick (case ``match_all_waiting``), and two match-timeout
   records of one tick in expander order (case ``fu2_timeout_record``).
+- Retry published at S (DR-05). E0 polls from 0 and E1 has an edge at 5.
+  E0's compare at 0 misses, and with the fault its retry for 2 sets the
+  cursor back to 0, so G reads 0 while the compare of 2 is pending. Test:
+  a poll with several retries and events of another expander through the wait
+  (case ``match_retries``).
+- One retry too many. E0 polls from 0 and misses at 0, 2 and 4, and with the
+  fault it asks for a fourth compare at 6. Test: a timeout whose abort tick
+  follows the last compare that ``MLIMIT`` allows (case
+  ``fu2_timeout_abort``).
+- Every miss with the record flag (FU-1). E0's compare at 0 misses and makes
+  a match-timeout record although two retries are left. Test: failing compares
+  before the match, with fail records and counts checked (case
+  ``fu1_failing_compares``).
+- One match-timeout record per tick. E0 and E1 both poll from 0 and miss at
+  0, 2 and 4, and with the fault only E0's record of 4 is made. Test: two
+  match-timeout records of one tick in expander order (case
+  ``fu2_timeout_record``).
+- Abort outcome that lets an event through. E0 and E1 both poll from 0 with
+  bit 25 set. E0 matches at 4 and decodes an edge at 6, E1 misses its last
+  compare at 4, and the abort net rises while E0's edge is at the write
+  stage. With the write stage not held by the abort, the edge is written.
+  With the expander not stopped at its own timeout, E0 polls alone, times
+  out at 4 and writes its edge at 6 before the abort net rises. Test: the edge after
+  the ``MATCH`` that times out never appears (case ``fu2_timeout_abort``).
 - Output register outside the guarantee. E0 has an edge at 1 and E1 a vector
   at 0 (drive at 0, strobe at 1). The pin FIFO holds one entry, so the root
   keeps E1's strobe at 1 in its output register. The guarantee rises to 2,
