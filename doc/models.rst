@@ -371,8 +371,8 @@ model without the match request (2,014,636 states in the main run), because
 a compare no longer puts a strobe into the event path. The four runs that
 were there before the retries and abort runs kept their state counts.
 
-The new planted faults need several verifier threads. Run alone with one
-thread, ``EXTRA_RETRY``, ``RECORD_ONE_PER_TICK``, ``ABORT_TAKES_WORD`` and
+The new planted faults need several verifier threads. Run with one thread
+each, six at a time, ``EXTRA_RETRY``, ``RECORD_ONE_PER_TICK``, ``ABORT_TAKES_WORD`` and
 ``ABORT_IGNORED_AT_WRITE`` were not reached within the five minutes, and the
 script then reports them as missed. A retries run without the ``MATCH`` at
 the start of expander 0, with one command on expander 1, passed 5.3 million
