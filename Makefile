@@ -269,6 +269,7 @@ test-top-match:
 	bash tb/top/run_case.sh fu2_timeout_record
 	bash tb/top/run_case.sh match_all_waiting
 	bash tb/top/run_case.sh dr05_match_clock
+	bash tb/top/run_case.sh dr05_retry_guarantee
 	bash tb/top/run_case.sh fu1_failing_compares
 	bash tb/top/run_case.sh fu2_timeout_abort
 	bash tb/top/run_case.sh sr3_match_ready

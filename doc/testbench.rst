@@ -1325,6 +1325,12 @@ going on at the next tick of 59 modulo 200 after each poll.
        same group and on pin 3 running through the wait (DR-05)
      - no stall or abort, pin 16 changes at 1,112
      - 1,420
+   * - ``dr05_retry_guarantee``
+     - a poll that matches on compare 2 at 624, with a clock on pin 22 of
+       the same group from 514 and drives on pin 3 at 512 and 624, the
+       ticks of the two retries (DR-05)
+     - no late event, pin 16 changes at 736
+     - 780
    * - ``match_retries``
      - a poll with six retries whose pin changes at 424, exactly the tick of
        compare 2, then a second poll for low
@@ -1970,9 +1976,10 @@ would otherwise fail on every copy and catch every fault.
 
 A fault in rtl/expander/ or rtl/pin/ meets its unit testbench first, then
 ``make test-top-match``, then ``make test-top-long``. The cases of
-``test-top-long`` hold no ``MATCH``, so ``test-top-match`` runs six match loop
-cases: ``fu2_timeout_record``, ``match_all_waiting``, ``dr05_match_clock``,
-``fu1_failing_compares``, ``fu2_timeout_abort`` and ``sr3_match_ready``. The
+``test-top-long`` hold no ``MATCH``, so ``test-top-match`` runs seven match
+loop cases: ``fu2_timeout_record``, ``match_all_waiting``,
+``dr05_match_clock``, ``dr05_retry_guarantee``, ``fu1_failing_compares``,
+``fu2_timeout_abort`` and ``sr3_match_ready``. The
 two with match-timeout records come first, because make stops at the first
 failing case. ``run.py --check TARGET`` judges every row by one target
 alone.
@@ -2055,8 +2062,8 @@ We also ran all thirteen match cases on each copy. ``fu2_timeout_record``,
 on all nine. The cases that pass on a copy are:
 
 * M6: ``fu2_timeout_abort``, ``fu3_vector32``, ``fu3_burst`` and
-  ``fu1_long_poll`` (we have not traced why a guarantee of ``S_j`` makes
-  no event late in these);
+  ``fu1_long_poll``, and also ``fu2_abort_late_slot``, which came later
+  (see below);
 * M8: nine cases, ``fu2_timeout_abort`` among them, whose abort tick the
   comparison does not check. The testbench has timed the abort since
   f5eeaf7, and ``fu2_timeout_abort`` now fails on M8 (see the match timeout
@@ -2065,6 +2072,26 @@ on all nine. The cases that pass on a copy are:
 * M12: ``dr05_match_clock``, ``fu3_vector32`` and ``fu3_burst``, which
   miss no compare;
 * M14: nine cases, which write no match-timeout record.
+
+A guarantee of ``S_j`` during a wait (M6) holds back only the events of
+other expanders at ``S_j`` and later, and only until the answer is in. The
+next compare or the resume then raises the guarantee, and an event that
+still reaches its pin FIFO before its tick is not late. We ran a single
+compare at ``S`` = 400 (``X = S + 4``) and at 405 (``X = S + 15``) with one
+drive of expander 7 at ``S + d`` on a copy of f2ee2e0 with M6 planted. The
+run aborted late for ``d`` up to 52 and 64 and passed from 56 and 68, so
+an event is lost only within about ``X - S + 50`` ticks of ``S_j``.
+
+* ``fu3_vector32``, ``fu3_burst`` and ``fu1_long_poll`` have no expander
+  but the waiting one, whose own events come after the result anyway.
+* In ``fu2_timeout_abort`` the nearest event after a compare is pin 9 at
+  274, 62 ticks after compare 1 at 212 with ``X = S``.
+* In ``fu2_abort_late_slot`` pin 2 is released at 200, 92 ticks after
+  compare 0 at 108 with ``X = S + 15``.
+
+``dr05_retry_guarantee`` puts events of two other expanders at ``S_j`` and
+from ``S_j + 2`` on in both retries. On the same copy it aborts late on
+pin 3 at 512 with no edge seen, and it passes on the RTL of f2ee2e0.
 
 The DR-05 fault of the order model (``MATCH_PUBLISH_STROBE_TIME``, G = S
 during a match wait) is M6's, and ``make model`` at ea2dac9 with

@@ -12,7 +12,7 @@ TIMEOUT_FLAG = 1 << 47
 AT_MINIMUM = ["fu3_vector32", "fu3_burst", "fu3_later_compare"]
 
 MATCH_CASES = [
-    "dr05_match_clock", "match_retries", "fu1_failing_compares", "fu1_long_poll", "fu2_timeout_record",
+    "dr05_match_clock", "dr05_retry_guarantee", "match_retries", "fu1_failing_compares", "fu1_long_poll", "fu2_timeout_record",
     "fu2_timeout_abort", "fu2_abort_late_slot", "sr3_match_ready", "match_all_waiting", "match_full_rate", "match_wait_disrupt",
 ] + AT_MINIMUM
 
@@ -110,6 +110,16 @@ def test_first_compare_with_clock_through(built):
     assert pin_edges(built, "dr05_match_clock", 16) == [(0, 16, 1, 1), (1112, 16, 1, 0), (1122, 16, 0, 0)]
     assert len(pin_edges(built, "dr05_match_clock", 22)) == 201
     assert fails(built, "dr05_match_clock") == []
+
+
+def test_events_through_retries(built):
+    assert status(built, "dr05_retry_guarantee") == ["abort none", "last_compare 270"]
+    assert pin_edges(built, "dr05_retry_guarantee", 16) == [(736, 16, 1, 1), (746, 16, 0, 1)]
+    assert pin_edges(built, "dr05_retry_guarantee", 3) == [(512, 3, 1, 1), (520, 3, 0, 1), (624, 3, 1, 0),
+                                                           (632, 3, 0, 0)]
+    toggles = pin_edges(built, "dr05_retry_guarantee", 22)
+    assert len(toggles) == 55 and toggles[0][0] == 514 and toggles[-1][0] == 730
+    assert fails(built, "dr05_retry_guarantee") == []
 
 
 def test_retries(built):
