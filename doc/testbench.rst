@@ -2052,6 +2052,10 @@ high together instead of dropping the wait from ``quiet``).
      - ``test-pin``, ``tb_match_unit``: record differs from the model
      - expander 4's match-timeout record missing
 
+The logic cuts of cbd29a0 moved the lines of M6 to M10 down by two, so
+``run.py`` refused those five rows as gone until the table was given
+their new lines (664, 361, 748, 762 and 839).
+
 Every copy failed the first case of ``test-top-match``,
 ``fu2_timeout_record`` (``run.py --check test-top-match`` on M6 to M14, 9 of
 9 in 4 minutes 29 seconds). ``make test-top-match`` passes on the tree of
