@@ -310,6 +310,7 @@ CASE_FIGURES = {
     "long_program": (1800, 1800, 0),
     "overflow_tail": (2001, 1001, 512),
     "dr05_match_clock": (365, 365, 0),
+    "dr05_retry_guarantee": (61, 61, 0),
     "match_retries": (3, 3, 0),
     "fu1_failing_compares": (5, 2, 2),
     "fu1_long_poll": (3, 2, 1),
