@@ -146,9 +146,13 @@ A timeout abort ends the run at a tick that the model does not know. The
 abort is raised once the last compare's result is back, within the bound of
 Interface, Run states, which lies well inside ``R`` of its tick ``S_M``. The
 model gives the edges, strobes and records up
-to ``S_M``. It refuses a case with an event after ``S_M`` up to ``S_M + R``,
-with another expander's compare pending from ``S_M`` to ``S_M + R`` (one at
-``S_M`` itself included, although its result does come back first), with a
+to ``S_M``. Other expanders' compares from ``S_M`` to ``S_M + R`` are
+answered as well, and each must be the last compare of a ``MATCH`` with
+abort that misses. Of these timeouts the one examined first aborts the run,
+because ``ERROR_INFO`` keeps the first error (Interface, Registers). Its
+tick is ``S_M`` and its expander ``error_expander``, whatever their order
+by tick and number. The model refuses a case with any other outcome in
+that band, with an event after ``S_M`` up to ``S_M + R``, with a
 record placed after ``X_M + 2``, with a pin still driven at ``S_M`` (the
 abort releases it at an unknown tick), or with conflicts after ``S_M``. A
 record in the slot of ``X_M + 2``, where ``X_M`` is the examination tick of

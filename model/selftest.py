@@ -317,6 +317,7 @@ CASE_FIGURES = {
     "fu2_timeout_record": (7, 4, 5),
     "fu2_timeout_abort": (4, 4, 0),
     "fu2_abort_late_slot": (2, 2, 0),
+    "fu2_abort_together": (2, 2, 0),
     "fu3_vector32": (64, 64, 0),
     "fu3_burst": (56, 24, 0),
     "fu3_later_compare": (74, 25, 0),

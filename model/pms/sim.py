@@ -159,14 +159,21 @@ def schedule(image):
     if any(run.stopped for run in runs):
         return expanders
 
+    # After a match timeout with abort, the compares of other expanders within
+    # R of it are still answered, and each must end in a match timeout with
+    # abort too, because the abort takes the first of them (match_abort).
     history = DriveHistory(runs, image.priority)
     dut = DutLevels(image.dut)
+    band = None
     for _ in range(COMPARE_LIMIT):
         waiting = [expander for expander in expanders if expander.pending is not None]
         if not waiting:
             return expanders
         expander = min(waiting, key=lambda expander: (expander.pending.tick, expander.index))
         compare = expander.pending
+        if band is not None and compare.tick > band:
+            return expanders
+        tick = compare.tick
         if compare.attempt == 0:
             compare.continuation = expander.continuation()
         history.update()
@@ -183,8 +190,11 @@ def schedule(image):
         if expander.result.stopped:
             raise ModelError(f"expander {expander.index} stops with an error after a MATCH "
                              f"({expander.result.reason}), so the run aborts at a time the model does not know")
-        if expander.result.state == "match_timeout":
-            return expanders
+        if band is not None and expander.result.state != "match_timeout":
+            raise ModelError(f"expander {expander.index} has a compare at {tick}, within R of a match timeout, "
+                             "that does not end in a match timeout with abort, so its outcome is not known")
+        if expander.result.state == "match_timeout" and band is None:
+            band = compare.tick + compare.delay
     raise ModelError(f"the case takes more than {COMPARE_LIMIT} compares")
 
 
@@ -224,7 +234,10 @@ def timeout_records(result, waveforms, dut, last_tick=None):
 def match_abort(result, expanders, ticks):
     # The run aborts once the timed-out compare's result is back, which is
     # within R ticks of its tick. Whatever falls in that band is not known.
-    run = next(run for run in result.runs if run.state == "match_timeout")
+    # Of several timed-out compares the one examined first aborts the run,
+    # and ERROR_INFO keeps that first error.
+    timed_out = [run for run in result.runs if run.state == "match_timeout"]
+    run = min(timed_out, key=lambda run: examination_tick(run.matches[-1].compare.tick, run.index))
     compare = run.matches[-1].compare
     tick = compare.tick
     band = tick + compare.delay

@@ -172,6 +172,35 @@ def test_abort_refuses_events_inside_the_band():
         simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=".expander 0 0x40\nEDGE 3 1 340\nEDGE 3 Z\nEND\n"))
 
 
+def test_first_examined_timeout_aborts():
+    # Expanders 2 and 3 both run out of retries at 300, which has low bits
+    # 12. Expander 2 is examined at 306 and expander 3 at 307, so expander 2
+    # is named. At 301 expander 3 is examined at 307 and expander 2 at 306
+    # still comes first, and with expander 3 at 291, examined at 291, the
+    # lower tick and the earlier answer name expander 3.
+    second = ".expander 3 0x40\nWAIT {}\nSET MLIMIT 0\nMATCH g3 H....... abort\nEND\n.dut 0 24 0\n"
+    for tick, named, compare in ((300, 2, 300), (301, 2, 300), (291, 3, 291)):
+        result = simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=second.format(tick)))
+        assert (result.abort, result.error_expander, result.abort_tick) == ("match_timeout", named, compare), tick
+
+
+def test_first_examined_timeout_aborts_whatever_the_number():
+    # At 293 expander 5 is examined at once and expander 2 at 306, so
+    # expander 5 is named although its number is higher and its tick later.
+    text = poll(2, "abort", dut=".dut 40 17 0\n.dut 0 24 0\n",
+                extra=".expander 5 0x40\nWAIT 293\nMATCH g3 H....... abort\nEND\n")
+    result = simulate_text(text)
+    assert (result.error_expander, result.error_addr, result.abort_tick) == (5, 0x41, 293)
+
+
+def test_abort_refuses_another_outcome_inside_the_band():
+    # A match, or a match-timeout record, within R of the timeout
+    for extra in (".expander 5 0x40\nWAIT 350\nMATCH g3 L.......\nEND\n",
+                  ".expander 5 0x40\nWAIT 350\nMATCH g3 H.......\nEND\n"):
+        with pytest.raises(ModelError, match="does not end in a match timeout"):
+            simulate_text(poll(2, "abort", dut=".dut 40 17 0\n.dut 0 24 0\n", extra=extra))
+
+
 def test_abort_refuses_a_driven_pin():
     with pytest.raises(ModelError, match="driven at the match timeout"):
         simulate_text(poll(2, "abort", dut=".dut 40 17 0\n", extra=".expander 0 0x40\nEDGE 3 1\nEND\n"))

@@ -13,7 +13,7 @@ AT_MINIMUM = ["fu3_vector32", "fu3_burst", "fu3_later_compare"]
 
 MATCH_CASES = [
     "dr05_match_clock", "dr05_retry_guarantee", "match_retries", "fu1_failing_compares", "fu1_long_poll", "fu2_timeout_record",
-    "fu2_timeout_abort", "fu2_abort_late_slot", "sr3_match_ready", "match_all_waiting", "match_full_rate", "match_wait_disrupt",
+    "fu2_timeout_abort", "fu2_abort_late_slot", "fu2_abort_together", "sr3_match_ready", "match_all_waiting", "match_full_rate", "match_wait_disrupt",
 ] + AT_MINIMUM
 
 
@@ -173,6 +173,14 @@ def test_timeout_abort_in_the_late_slot(built):
                                                 "last_compare dc", "timeout_compare dc"]
     assert edges(built, "fu2_abort_late_slot") == [(0, 2, 1, 1), (200, 2, 0, 1)]
     assert fails(built, "fu2_abort_late_slot") == []
+
+
+def test_timeout_abort_of_three(built):
+    # Expander 5's compare at 325 is examined first, at 325
+    assert status(built, "fu2_abort_together") == ["abort match_timeout", "error_addr 102", "error_expander 5",
+                                               "last_compare 146", "timeout_compare 145"]
+    assert edges(built, "fu2_abort_together") == [(0, 2, 1, 1), (200, 2, 0, 1)]
+    assert fails(built, "fu2_abort_together") == []
 
 
 def test_vector_on_resume(built):
