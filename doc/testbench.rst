@@ -787,6 +787,56 @@ comparison refused the file as well. A copy of the model that compares
 ``timeout_compare`` like any other key failed the model test that compares
 a status file without it. Every copy was thrown away after the run.
 
+``fu2_abort_together`` has three expanders out of retries within two ticks.
+Expander 5's compare at 325 is examined first, so the run aborts on it and
+``ERROR_INFO`` names it as the first error of the run (Interface,
+Registers), although expander 4 has the same tick and a lower number. On
+the tree of e0e32ba, whose RTL is that of f2ee2e0, the abort net rose 153.3
+to 153.5 ns after ``E_S`` in the plain run and with ``--sweep``,
+``--drift --stall`` and ``--jitter 200``, and every run passed. A later
+timeout of another expander cannot move the abort, because the first one
+sets it. A copy of the model that names the lowest-numbered expander made
+the run fail on ``ERROR_INFO`` alone. The timed abort check passed in that
+run, because expander 4 has the same ``S`` and its answer still came at
+``k + 30 + X`` before the abort reached the pin side. Only the comparison
+of the status tells the two expanders apart.
+
+To find how close the aborts come to the ends of the bound we ran single
+aborts at every tick from 300 to 349 whose expander is examined at
+``X = S`` or at ``X = S + 15``. These ticks take the core clock through all
+25 of its phases to the pin grid, and the control clock through its own.
+The cases are written by tests/cases/abort_sweep/generate.py:
+
+.. code-block:: sh
+
+   python3 tests/cases/abort_sweep/generate.py build/abort_sweep
+   for case in build/abort_sweep/*/; do bash tb/top/run_case.sh $case; done
+
+.. list-table:: Match timeout abort sweep, tree of e0e32ba, 73 of 73 runs passed
+   :header-rows: 1
+
+   * - ``X - S``
+     - Runs
+     - Abort net after ``E_S``
+     - ``led[1]`` after ``E_S``
+     - ``trig_out[0]`` fall after ``E_S``
+   * - 0
+     - 36
+     - 145.8 to 173.9 ns
+     - 165.8 to 193.9 ns
+     - 184.0 to 208.0 ns
+   * - 15
+     - 37
+     - 265.8 to 293.9 ns
+     - 285.8 to 313.8 ns
+     - 304.0 to 328.0 ns
+
+The early end lies 2.2 ns above the least time of 143.6 ns, so a shorter
+path would be seen. The late end stays 32.1 ns below the sum of 326 ns. That
+is the one-cycle late catch of the answer synchronizer (11.1 ns) and of the
+``ctl_clk`` synchronizer (20 ns), which a simulation without metastability
+never makes, so the late-catch rows of the bound are still not exercised.
+
 For a reference loss the reference is stopped while at least one drive enable
 is set, and the time from the loss to the last drive enable falling must be
 within the specification's 1 us. The loss is timed from the last edge for a
@@ -1366,6 +1416,12 @@ going on at the next tick of 59 modulo 200 after each poll.
      - abort ``match_timeout`` with ``ERROR_INFO`` naming expander 11 and
        address 0x002, near the late end of the abort bound
      - 349
+   * - ``fu2_abort_together``
+     - expanders 4, 5 and 11 out of retries with abort at 325, 325 and
+       326, examined at 340, 325 and 331
+     - abort ``match_timeout`` with ``ERROR_INFO`` naming expander 5, the
+       first examined, and address 0x102
+     - 460
    * - ``fu3_vector32``
      - a 32-pin vector at ``S + R`` (FU-3), ``R`` = 145
      - 32 edges at 345, ``R`` = 144 refused
