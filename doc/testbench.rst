@@ -416,8 +416,19 @@ drive enable set. Every drive enable must be low when the write is answered,
 and within the specification's 1 us of the rise of the register request in
 ``host_port``. The frame itself takes about 700 ns to reach ``host_port``
 (Interface, Host exchanges), so the bound is timed from there. The run must
-then be aborted with ``ABORT_CAUSE`` bit 0. The release time is left out when
-``TB_NETLIST`` is defined.
+then be aborted with ``ABORT_CAUSE`` bit 0. A drive enable must still be set
+when the request reaches ``host_port``, because the program can release every
+pin while the frame is on its way, and the release would then be timed before
+the request. ``match_wait_disrupt --abort@4680``, whose pins are released at
+4,692, passed before this check with the enables released 1,259.3 ns before
+the request, and now fails. The release time and this check are left out
+when ``TB_NETLIST`` is defined.
+
+A disruption therefore needs a case that still drives a pin about 1 us after
+the disruption tick. ``smoke`` cannot: its last drive enable falls at tick 24
+and the run is done about 250 ns later, before any frame arrives. ``smoke
+--abort`` stops on the missing drive enable, and ``smoke --reset core`` finds
+the run done instead of aborted, so neither is in the regression list.
 
 At commit 117c12a ``fails_overflow --abort`` passes on the RTL of release 1.0,
 with the enables released 76 ns after the register request. A copy of run

@@ -39,16 +39,18 @@ while [ $# -gt 0 ]; do
             suffix+=.reset-${1/@/-} ;;
         --refloss|--refloss@*)
             plusargs+=(+refloss)
+            suffix+=.refloss
             if [ "$1" != --refloss ]; then
                 plusargs+=(+refloss_tick=${1#*@})
-            fi
-            suffix+=.refloss ;;
+                suffix+=-${1#*@}
+            fi ;;
         --abort|--abort@*)
             plusargs+=(+host_abort)
+            suffix+=.abort
             if [ "$1" != --abort ]; then
                 plusargs+=(+host_abort_tick=${1#*@})
-            fi
-            suffix+=.abort ;;
+                suffix+=-${1#*@}
+            fi ;;
         --refloss-mode) shift; plusargs+=(+refloss_mode=$1); suffix+=.$1 ;;
         --jitter) shift; plusargs+=(+jitter_ps=$1); suffix+=.jitter$1 ;;
         --icarus) simulator=icarus; suffix+=.icarus ;;

@@ -1307,16 +1307,19 @@ module tb_top;
     // host_port, because the frame itself takes about 700 ns to reach it.
     realtime abort_request_time;
     reg      abort_request_watch;
+    reg [31:0] abort_request_enables;      // drive enables as the request reaches host_port
 
     initial begin
         abort_request_time = 0.0;
         abort_request_watch = 1'b0;
+        abort_request_enables = 32'd0;
     end
 
 `ifndef TB_NETLIST
     always @(posedge `TB_HOST_PORT.reg_req)
         if (abort_request_watch) begin
             abort_request_time = $realtime;
+            abort_request_enables = ch_enable;
             abort_request_watch = 1'b0;
         end
 `endif
@@ -1336,6 +1339,13 @@ module tb_top;
             reg_write(REG_CONTROL, 32'h2);
             if (ch_enable !== 32'd0)
                 fail("drive enables still set when the abort write was answered");
+
+            // The program can release every pin while the frame is on its
+            // way, and the release would then be timed before the request.
+`ifndef TB_NETLIST
+            if (abort_request_enables === 32'd0)
+                fail("no drive enable set when the abort reached the host port, the release check would prove nothing");
+`endif
             if (release_watch) begin
                 release_watch = 1'b0;
                 fail("drive enables not released after a host abort");
