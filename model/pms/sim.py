@@ -270,8 +270,8 @@ def simulate(image):
         ticks = max(last_time, resumed) + 1 + TICKS_MARGIN
         timed_out = [run for run in runs if run.state == "match_timeout"]
         if timed_out:
-            compare = timed_out[0].matches[-1].compare
-            ticks = compare.tick + compare.delay + 1 + TICKS_MARGIN
+            ticks = max(run.matches[-1].compare.tick + run.matches[-1].compare.delay
+                        for run in timed_out) + 1 + TICKS_MARGIN
     result = CaseResult(image, runs, ticks)
     resolve_groups(result)
 

@@ -193,6 +193,15 @@ def test_first_examined_timeout_aborts_whatever_the_number():
     assert (result.error_expander, result.error_addr, result.abort_tick) == (5, 0x41, 293)
 
 
+def test_default_run_length_covers_the_first_examined_timeout():
+    # Expander 4 times out at 325, examined at 340, and expander 11 at 326,
+    # examined at 331, so the band runs to 426.
+    text = (".match_delay 100\n.expander 4 0\nWAIT 325\nMATCH g2 .H...... abort\nEND\n"
+            ".expander 11 0x40\nWAIT 326\nMATCH g3 H....... abort\nEND\n.dut 0 17 0\n.dut 0 24 0\n")
+    result = simulate_text(text)
+    assert (result.error_expander, result.abort_tick, result.ticks) == (11, 326, 326 + 100 + 17)
+
+
 def test_abort_refuses_another_outcome_inside_the_band():
     # A match, or a match-timeout record, within R of the timeout
     for extra in (".expander 5 0x40\nWAIT 350\nMATCH g3 L.......\nEND\n",
