@@ -416,8 +416,19 @@ drive enable set. Every drive enable must be low when the write is answered,
 and within the specification's 1 us of the rise of the register request in
 ``host_port``. The frame itself takes about 700 ns to reach ``host_port``
 (Interface, Host exchanges), so the bound is timed from there. The run must
-then be aborted with ``ABORT_CAUSE`` bit 0. The release time is left out when
-``TB_NETLIST`` is defined.
+then be aborted with ``ABORT_CAUSE`` bit 0. A drive enable must still be set
+when the request reaches ``host_port``, because the program can release every
+pin while the frame is on its way, and the release would then be timed before
+the request. ``match_wait_disrupt --abort@4680``, whose pins are released at
+4,692, passed before this check with the enables released 1,259.3 ns before
+the request, and now fails. The release time and this check are left out
+when ``TB_NETLIST`` is defined.
+
+A disruption therefore needs a case that still drives a pin about 1 us after
+the disruption tick. ``smoke`` cannot: its last drive enable falls at tick 24
+and the run is done about 250 ns later, before any frame arrives. ``smoke
+--abort`` stops on the missing drive enable, and ``smoke --reset core`` finds
+the run done instead of aborted, so neither is in the regression list.
 
 At commit 117c12a ``fails_overflow --abort`` passes on the RTL of release 1.0,
 with the enables released 76 ns after the register request. A copy of run
@@ -786,6 +797,56 @@ match timeout. With ``error_expander`` removed from ``fu2_timeout_abort``, or
 comparison refused the file as well. A copy of the model that compares
 ``timeout_compare`` like any other key failed the model test that compares
 a status file without it. Every copy was thrown away after the run.
+
+``fu2_abort_together`` has three expanders out of retries within two ticks.
+Expander 5's compare at 325 is examined first, so the run aborts on it and
+``ERROR_INFO`` names it as the first error of the run (Interface,
+Registers), although expander 4 has the same tick and a lower number. On
+the tree of e0e32ba, whose RTL is that of f2ee2e0, the abort net rose 153.3
+to 153.5 ns after ``E_S`` in the plain run and with ``--sweep``,
+``--drift --stall`` and ``--jitter 200``, and every run passed. A later
+timeout of another expander cannot move the abort, because the first one
+sets it. A copy of the model that names the lowest-numbered expander made
+the run fail on ``ERROR_INFO`` alone. The timed abort check passed in that
+run, because expander 4 has the same ``S`` and its answer still came at
+``k + 30 + X`` before the abort reached the pin side. Only the comparison
+of the status tells the two expanders apart.
+
+To find how close the aborts come to the ends of the bound we ran single
+aborts at every tick from 300 to 349 whose expander is examined at
+``X = S`` or at ``X = S + 15``. These ticks take the core clock through all
+25 of its phases to the pin grid, and the control clock through its own.
+The cases are written by tests/cases/abort_sweep/generate.py:
+
+.. code-block:: sh
+
+   python3 tests/cases/abort_sweep/generate.py build/abort_sweep
+   for case in build/abort_sweep/*/; do bash tb/top/run_case.sh $case; done
+
+.. list-table:: Match timeout abort sweep, tree of e0e32ba, 73 of 73 runs passed
+   :header-rows: 1
+
+   * - ``X - S``
+     - Runs
+     - Abort net after ``E_S``
+     - ``led[1]`` after ``E_S``
+     - ``trig_out[0]`` fall after ``E_S``
+   * - 0
+     - 36
+     - 145.8 to 173.9 ns
+     - 165.8 to 193.9 ns
+     - 184.0 to 208.0 ns
+   * - 15
+     - 37
+     - 265.8 to 293.9 ns
+     - 285.8 to 313.8 ns
+     - 304.0 to 328.0 ns
+
+The early end lies 2.2 ns above the least time of 143.6 ns, so a shorter
+path would be seen. The late end stays 32.1 ns below the sum of 326 ns. That
+is the one-cycle late catch of the answer synchronizer (11.1 ns) and of the
+``ctl_clk`` synchronizer (20 ns), which a simulation without metastability
+never makes, so the late-catch rows of the bound are still not exercised.
 
 For a reference loss the reference is stopped while at least one drive enable
 is set, and the time from the loss to the last drive enable falling must be
@@ -1325,6 +1386,12 @@ going on at the next tick of 59 modulo 200 after each poll.
        same group and on pin 3 running through the wait (DR-05)
      - no stall or abort, pin 16 changes at 1,112
      - 1,420
+   * - ``dr05_retry_guarantee``
+     - a poll that matches on compare 2 at 624, with a clock on pin 22 of
+       the same group from 514 and drives on pin 3 at 512 and 624, the
+       ticks of the two retries (DR-05)
+     - no late event, pin 16 changes at 736
+     - 780
    * - ``match_retries``
      - a poll with six retries whose pin changes at 424, exactly the tick of
        compare 2, then a second poll for low
@@ -1360,6 +1427,12 @@ going on at the next tick of 59 modulo 200 after each poll.
      - abort ``match_timeout`` with ``ERROR_INFO`` naming expander 11 and
        address 0x002, near the late end of the abort bound
      - 349
+   * - ``fu2_abort_together``
+     - expanders 4, 5 and 11 out of retries with abort at 325, 325 and
+       326, examined at 340, 325 and 331
+     - abort ``match_timeout`` with ``ERROR_INFO`` naming expander 5, the
+       first examined, and address 0x102
+     - 460
    * - ``fu3_vector32``
      - a 32-pin vector at ``S + R`` (FU-3), ``R`` = 145
      - 32 edges at 345, ``R`` = 144 refused
@@ -1970,9 +2043,10 @@ would otherwise fail on every copy and catch every fault.
 
 A fault in rtl/expander/ or rtl/pin/ meets its unit testbench first, then
 ``make test-top-match``, then ``make test-top-long``. The cases of
-``test-top-long`` hold no ``MATCH``, so ``test-top-match`` runs six match loop
-cases: ``fu2_timeout_record``, ``match_all_waiting``, ``dr05_match_clock``,
-``fu1_failing_compares``, ``fu2_timeout_abort`` and ``sr3_match_ready``. The
+``test-top-long`` hold no ``MATCH``, so ``test-top-match`` runs seven match
+loop cases: ``fu2_timeout_record``, ``match_all_waiting``,
+``dr05_match_clock``, ``dr05_retry_guarantee``, ``fu1_failing_compares``,
+``fu2_timeout_abort`` and ``sr3_match_ready``. The
 two with match-timeout records come first, because make stops at the first
 failing case. ``run.py --check TARGET`` judges every row by one target
 alone.
@@ -2045,6 +2119,10 @@ high together instead of dropping the wait from ``quiet``).
      - ``test-pin``, ``tb_match_unit``: record differs from the model
      - expander 4's match-timeout record missing
 
+The logic cuts of cbd29a0 moved the lines of M6 to M10 down by two, so
+``run.py`` refused those five rows as gone until the table was given
+their new lines (664, 361, 748, 762 and 839).
+
 Every copy failed the first case of ``test-top-match``,
 ``fu2_timeout_record`` (``run.py --check test-top-match`` on M6 to M14, 9 of
 9 in 4 minutes 29 seconds). ``make test-top-match`` passes on the tree of
@@ -2055,8 +2133,8 @@ We also ran all thirteen match cases on each copy. ``fu2_timeout_record``,
 on all nine. The cases that pass on a copy are:
 
 * M6: ``fu2_timeout_abort``, ``fu3_vector32``, ``fu3_burst`` and
-  ``fu1_long_poll`` (we have not traced why a guarantee of ``S_j`` makes
-  no event late in these);
+  ``fu1_long_poll``, and also ``fu2_abort_late_slot``, which came later
+  (see below);
 * M8: nine cases, ``fu2_timeout_abort`` among them, whose abort tick the
   comparison does not check. The testbench has timed the abort since
   f5eeaf7, and ``fu2_timeout_abort`` now fails on M8 (see the match timeout
@@ -2065,6 +2143,26 @@ on all nine. The cases that pass on a copy are:
 * M12: ``dr05_match_clock``, ``fu3_vector32`` and ``fu3_burst``, which
   miss no compare;
 * M14: nine cases, which write no match-timeout record.
+
+A guarantee of ``S_j`` during a wait (M6) holds back only the events of
+other expanders at ``S_j`` and later, and only until the answer is in. The
+next compare or the resume then raises the guarantee, and an event that
+still reaches its pin FIFO before its tick is not late. We ran a single
+compare at ``S`` = 400 (``X = S + 4``) and at 405 (``X = S + 15``) with one
+drive of expander 7 at ``S + d`` on a copy of f2ee2e0 with M6 planted. The
+run aborted late for ``d`` up to 52 and 64 and passed from 56 and 68, so
+an event is lost only within about ``X - S + 50`` ticks of ``S_j``.
+
+* ``fu3_vector32``, ``fu3_burst`` and ``fu1_long_poll`` have no expander
+  but the waiting one, whose own events come after the result anyway.
+* In ``fu2_timeout_abort`` the nearest event after a compare is pin 9 at
+  274, 62 ticks after compare 1 at 212 with ``X = S``.
+* In ``fu2_abort_late_slot`` pin 2 is released at 200, 92 ticks after
+  compare 0 at 108 with ``X = S + 15``.
+
+``dr05_retry_guarantee`` puts events of two other expanders at ``S_j`` and
+from ``S_j + 2`` on in both retries. On the same copy it aborts late on
+pin 3 at 512 with no edge seen, and it passes on the RTL of f2ee2e0.
 
 The DR-05 fault of the order model (``MATCH_PUBLISH_STROBE_TIME``, G = S
 during a match wait) is M6's, and ``make model`` at ea2dac9 with

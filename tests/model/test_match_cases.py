@@ -12,8 +12,8 @@ TIMEOUT_FLAG = 1 << 47
 AT_MINIMUM = ["fu3_vector32", "fu3_burst", "fu3_later_compare"]
 
 MATCH_CASES = [
-    "dr05_match_clock", "match_retries", "fu1_failing_compares", "fu1_long_poll", "fu2_timeout_record",
-    "fu2_timeout_abort", "fu2_abort_late_slot", "sr3_match_ready", "match_all_waiting", "match_full_rate", "match_wait_disrupt",
+    "dr05_match_clock", "dr05_retry_guarantee", "match_retries", "fu1_failing_compares", "fu1_long_poll", "fu2_timeout_record",
+    "fu2_timeout_abort", "fu2_abort_late_slot", "fu2_abort_together", "sr3_match_ready", "match_all_waiting", "match_full_rate", "match_wait_disrupt",
 ] + AT_MINIMUM
 
 
@@ -112,6 +112,16 @@ def test_first_compare_with_clock_through(built):
     assert fails(built, "dr05_match_clock") == []
 
 
+def test_events_through_retries(built):
+    assert status(built, "dr05_retry_guarantee") == ["abort none", "last_compare 270"]
+    assert pin_edges(built, "dr05_retry_guarantee", 16) == [(736, 16, 1, 1), (746, 16, 0, 1)]
+    assert pin_edges(built, "dr05_retry_guarantee", 3) == [(512, 3, 1, 1), (520, 3, 0, 1), (624, 3, 1, 0),
+                                                           (632, 3, 0, 0)]
+    toggles = pin_edges(built, "dr05_retry_guarantee", 22)
+    assert len(toggles) == 55 and toggles[0][0] == 514 and toggles[-1][0] == 730
+    assert fails(built, "dr05_retry_guarantee") == []
+
+
 def test_retries(built):
     assert pin_edges(built, "match_retries", 16) == [(648, 16, 1, 1), (872, 16, 1, 0), (882, 16, 0, 0)]
     assert fails(built, "match_retries") == []
@@ -163,6 +173,14 @@ def test_timeout_abort_in_the_late_slot(built):
                                                 "last_compare dc", "timeout_compare dc"]
     assert edges(built, "fu2_abort_late_slot") == [(0, 2, 1, 1), (200, 2, 0, 1)]
     assert fails(built, "fu2_abort_late_slot") == []
+
+
+def test_timeout_abort_of_three(built):
+    # Expander 5's compare at 325 is examined first, at 325
+    assert status(built, "fu2_abort_together") == ["abort match_timeout", "error_addr 102", "error_expander 5",
+                                               "last_compare 146", "timeout_compare 145"]
+    assert edges(built, "fu2_abort_together") == [(0, 2, 1, 1), (200, 2, 0, 1)]
+    assert fails(built, "fu2_abort_together") == []
 
 
 def test_vector_on_resume(built):
