@@ -10,8 +10,15 @@ SYNTH := build/synth
 PNR   := build/pnr
 BIT   := build/bit
 
+# PLACER=heap and MATCH_REGION="x0 y0 x1 y1" are for placement trials. The
+# region bounds the match unit's cells and reaches syn/floorplan.py through
+# the environment.
+PLACER       ?= static
+MATCH_REGION ?=
+export MATCH_REGION
+
 PNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pre-place syn/floorplan.py \
-	--placer static --router router1 --threads 3
+	--placer $(PLACER) --router router1 --threads 3
 
 .PHONY: lint synth units pack pnr bit full release model ci test test-model test-tree test-expander test-memory test-pin test-top-control test-ref-monitor test-top-smoke test-top test-host test-host-link test-host-link-faults test-hold test-lvds test-ebr test-io-registers test-crossings test-settling test-pins test-boot-address check-constraints check-pins fallback-bit mutation test-top-long test-top-match rate rate-match coverage coverage-report test-netlist equiv equiv-planted lut-depth sidebyside sidebyside-planted FORCE
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/placement.png
@@ -59,7 +66,7 @@ pack: $(SYNTH)/pms_top.json
 # so that four seeds can be compared. The status file holds nextpnr's exit
 # status, and pnr_summary.py tells a timing miss from a failed run.
 $(PNR)/seed%/inputs.sha: $(SYNTH)/pms_top.json syn/pms_top.lpf syn/floorplan.py FORCE
-	$(call stamp,$(PNR_FLAGS) --seed $*,$(SYNTH)/pms_top.json syn/pms_top.lpf syn/floorplan.py)
+	$(call stamp,$(PNR_FLAGS) --seed $* $(MATCH_REGION),$(SYNTH)/pms_top.json syn/pms_top.lpf syn/floorplan.py)
 
 $(PNR)/seed%/status: $(PNR)/seed%/inputs.sha
 	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(SYNTH)/pms_top.json \

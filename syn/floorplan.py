@@ -1,5 +1,6 @@
 # Block RAM sites for nextpnr-ecp5 (--pre-place). The logic of each unit is
 # left to the placer, which gathers it around the blocks it reads and writes.
+import os
 import re
 
 # SITES
@@ -58,3 +59,17 @@ for index, (pattern, row, columns) in enumerate(PLAN):
         ctx.cells[cell_name].setAttr("BEL", "X%d/Y%d/EBR%d" % (column, row, slot))
     print("floorplan: %2d blocks in row %d, x %d to %d, for %s" %
           (len(names), row, columns[0], columns[len(names) - 1], pattern))
+
+# MATCH UNIT REGION
+# Only for placement trials. The HeAP placer keeps the region, while the
+# static placer's strict legaliser ran for 25 minutes with one and was stopped.
+region = os.environ.get("MATCH_REGION", "").split()
+if region:
+    x0, y0, x1, y1 = (int(value) for value in region)
+    ctx.createRectangularRegion("match_region", x0, y0, x1, y1)
+    count = 0
+    for cell_name, cell in ctx.cells:
+        if cell_name.startswith("u_match_unit."):
+            ctx.constrainCellToRegion(cell_name, "match_region")
+            count += 1
+    print("floorplan: %d match unit cells in x %d to %d, y %d to %d" % (count, x0, x1, y0, y1))
