@@ -62,7 +62,7 @@ for index, (pattern, row, columns) in enumerate(PLAN):
 
 # MATCH UNIT REGION
 # Only for placement trials. The HeAP placer keeps the region, while the
-# static placer's strict legaliser ran for 25 minutes with one and was stopped.
+# static placer's strict legaliser ran for about 20 minutes with one and was stopped.
 region = os.environ.get("MATCH_REGION", "").split()
 if region:
     x0, y0, x1, y1 = (int(value) for value in region)

@@ -31,9 +31,7 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. `.ci/run` from a clean clone at cba9e20, whose RTL and tests
-are those of this commit, with an empty HOME passed in 11 minutes 29
-seconds, beside a four-seed full-size run. It runs
+what is missing. CI_LINE It runs
 the following,
 five at a time, with synthesis, the top-level regression and the planted
 faults started first because they are the longest:
@@ -123,27 +121,31 @@ for the second flash slot, packed with boot address 0, whose watchdog pulses
 Release 1.0 stays at flash address 0 as its fallback. Release 1.1 is not
 signed off.
 
-* met: `.ci/run` from a clean clone at aab6a85; the fourteen match cases
-  and nine match variants of the regression match the model edge for edge
-  with every testbench check passing, the start latency of 24 ticks, the
-  bound on done after the last compare (1.57 us) and the time of a
-  match-timeout abort (330 ns) included (doc/testbench.rst); the rate run
-  with match loops (`make rate-match`, RTL of d73a264, 495,590 edges and 446
-  records as the model); each expander 163 logic cells larger, 9.0%, within
-  its tenth (`make units` at d73a264); the pins of release 1.0 (`make
-  check-pins` in CI); the same five clocks; the watchdog, owner, take over
-  and `CANCELLED` host link cases and `field_upgrade`, release 1.0 writing
-  and booting the upgrade; the assembler's `R` minimum with one less refused
-  (FU-3, SR-4); nine planted faults of the match logic caught in CI; the
-  Murphi models with the match wait and the host owner (`make model` at
-  66bbdb6);
-* open: no `make release` at a release 1.1 commit, so no clock, hold,
-  crossing or settling figure, coverage, netlist run or bitstream of the
-  upgrade exists yet; run 2026-12-23-c placed the upgrade at 84.1% of the
-  logic cells and its router1 fell behind release 1.0's at the same time
-  and had not finished when this commit was made (known issue 3); the match
-  unit over its budget line (known issue 3) and the logic that known issue
-  30 would give back.
+* met: `make ci` at 4bbcf14; the sixteen match cases and nine match
+  variants of the regression match the model edge for edge with every
+  testbench check passing, the start latency of 24 ticks, the bound on done
+  after the last compare (1.57 us) and the time of a match-timeout abort
+  (330 ns) included, with three expanders aborting together in
+  `fu2_abort_together` (doc/testbench.rst); the full-length rate run at
+  45.00 M events/s per group and the rate run with match loops (`make rate`,
+  `make rate-match`, RTL of f2ee2e0, 601,319 and 495,590 edges as the
+  model); each expander within its tenth and the whole design inside its
+  budget line (`make units` at f2ee2e0, 64,354 logic cells); the pins of
+  release 1.0 (`make check-pins` in CI); the same five clocks; the watchdog,
+  owner, take over and `CANCELLED` host link cases and `field_upgrade`,
+  release 1.0 writing and booting the upgrade; the assembler's `R` minimum
+  with one less refused (FU-3, SR-4); nine planted faults of the match logic
+  caught in CI, and the DR-05 fault caught at top level by
+  `dr05_retry_guarantee`; the Murphi models with the match wait, two
+  retries, the match-timeout record and abort, and the host owner (`make
+  model` at 3765531, 37 of 37 planted faults);
+* open: no placement of the upgrade has routed in a session, so no clock,
+  hold, crossing or settling figure, coverage, netlist run or bitstream of
+  it exists yet and no `make release` has run (known issue 3). Run
+  2026-12-23-d packs 80.6% after the logic given back (known issue 30), but
+  its static placement routes no faster than at 84%; the HeAP placer comes
+  within 2% of release 1.0's wire (runs/2026-12-23-d). RUN_E_OPEN The match
+  unit stays over its own budget line.
 
 ## Status
 
@@ -162,12 +164,12 @@ a later commit.
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16, the link review LK-1 to LK-5 and the field upgrade review FU-1 to FU-5 |
-| Protocol models | pass | `make model` at 66bbdb6 with two threads: order messages 2,850,873 states, merge-node pipeline with the match wait 1,837,908, its mirror 1,671,111, fill 1,199,063 and single-compare 2,017,710 runs, host link 2,283,086, host owner and take over 6,675,474; 30 of 30 planted faults caught, the DR-05 wait publishing `S` among them; 904 s beside a full-size run (doc/models.rst) |
-| Reference model and assembler | pass | `.ci/run` at aab6a85: 437 unit tests, the match rules included, and 19 self-tests |
-| Top-level testbench against the model | pass | `.ci/run` at aab6a85: 60 of 60 runs, the fourteen match cases and nine match variants included, every host access by Ethernet frames |
-| Host link cases | pass | `.ci/run` at aab6a85: 34 of 34 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade and `field_upgrade`, in which release 1.0's RTL writes and boots the second slot and the present RTL answers from the flash it left. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
-| Unit testbenches | pass | `.ci/run` at aab6a85: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught, one row on another check | `.ci/run` at aab6a85: 14 of 14 of tests/mutation/mutants.tsv, nine of them in the match loops. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 and match unit with pin path 58 of 58 on the upgrade RTL (doc/expander.rst, doc/pin_path.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
+| Protocol models | pass | `make model` at 3765531 with four threads beside a full-size run: order messages 2,850,873 states, merge-node pipeline with the match wait 1,837,908, its mirror 1,671,111, fill 1,199,063 and single-compare 2,017,710 runs, two retries with the match-timeout record 1,536,885 and with the abort 1,537,541, host link 2,283,086, host owner and take over 6,675,474; 37 of 37 planted faults caught, the DR-05 wait publishing `S` and a retry publishing `S` among them; 16 min 55 s (doc/models.rst) |
+| Reference model and assembler | pass | `make ci` at 4bbcf14: 445 unit tests, the match rules included, and 19 self-tests |
+| Top-level testbench against the model | pass | `make ci` at 4bbcf14: 62 of 62 runs, the sixteen match cases and nine match variants included, every host access by Ethernet frames |
+| Host link cases | pass | `make ci` at 4bbcf14: 34 of 34 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade and `field_upgrade`, in which release 1.0's RTL writes and boots the second slot and the present RTL answers from the flash it left. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
+| Unit testbenches | pass | `make ci` at 4bbcf14: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
+| Planted faults | caught, one row on another check | `make ci` at 4bbcf14: 14 of 14 of tests/mutation/mutants.tsv, nine of them in the match loops. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 and match unit with pin path 58 of 58 on the upgrade RTL (doc/expander.rst, doc/pin_path.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
 | RTL line coverage, 90% | met | run 2026-12-23-b, 12d587a: 3,738 of 3,856 lines (96.9%) over the regression and the host link cases; `mdio_master.v` 80.7% (doc/testbench.rst, Line coverage) |
 | Full-length rate run | pass | run 2026-12-23-b, 12d587a: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s) with the root credits, ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run) |
 | Netlist smoke test and four-state Icarus run | pass | run 2026-12-23-b, 12d587a: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
@@ -178,8 +180,8 @@ a later commit.
 | Pin path out of context, 120 and 167 MHz | met | at 8d69477, with the entry queue and root credits: core_clk 175.3, 160.3 and 161.3, pin_clk 195.5, 182.2 and 204.1, sram_clk 216.9, 227.3 and 220.2 MHz on seeds 1 to 3; the fail logger's read port registers (a3353a7) were run on seeds 1 and 2 only (doc/pin_path.rst) |
 | MAC, flash and MDIO out of context, 167 MHz | met | on 3 seeds: MAC rx_clk 175.0 to 191.9 and sram_clk 174.0 to 194.8 MHz at 3ed2ba4 (MAC RTL unchanged since), flash 247.0, 248.1 and 202.8 MHz at 45d98d9 with the extended slot check (flash RTL unchanged since), MDIO 257.5 to 276.8 MHz at 989f5ae (doc/host_engine.rst) |
 | Host engine out of context, 167 MHz | met | 206.2, 186.7 and 189.7 MHz on seeds 1 to 3 at da332cc, with the registered command link, the fail logger links and the run-state refusals; engine RTL unchanged since (doc/host_engine.rst) |
-| Whole design synthesized and packed | done | run 2026-12-23-b, 12d587a: 66,929 of 83,640 TRELLIS_COMB (80%), 62,346 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC; the upgrade, packed in run 2026-12-23-c at ea2dac9: 70,319 TRELLIS_COMB (84.1%) and 64,455 flip-flops |
-| Place and route of the whole design | routed on four seeds | runs/2026-12-23-b, `make release` at 12d587a from a clean clone in 3 hours 43 minutes: placed wire length 640,430 to 650,284, router1 finished in 9,335 to 12,193 s on every seed; the upgrade placed on four seeds in run 2026-12-23-c with 718,052 to 739,423 of wire and not routed, router1 still had 32,707 to 57,568 arcs left after about 13,300 s (known issue 3) |
+| Whole design synthesized and packed | done | run 2026-12-23-b, 12d587a: 66,929 of 83,640 TRELLIS_COMB (80%), 62,346 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC; the upgrade, packed in run 2026-12-23-c at ea2dac9: 70,319 TRELLIS_COMB (84.1%) and 64,455 flip-flops, and with logic given back in run 2026-12-23-d at f2ee2e0: 67,436 (80.6%) and 64,389 |
+| Place and route of the whole design | routed on four seeds | runs/2026-12-23-b, `make release` at 12d587a from a clean clone in 3 hours 43 minutes: placed wire length 640,430 to 650,284, router1 finished in 9,335 to 12,193 s on every seed; the upgrade placed on four seeds in run 2026-12-23-c with 718,052 to 739,423 of wire and not routed, router1 still had 32,707 to 57,568 arcs left after about 13,300 s; at f2ee2e0 in run 2026-12-23-d with 707,817 to 717,236 and about 75,000 arcs left after 7,000 s; RUN_E_ROW (known issue 3) |
 | Timing closure of every clock | met on seed 3, the committed seed, and on seed 4 | runs/2026-12-23-b, 12d587a, routed, seeds 1 to 4: core_clk 97.3, **83.9**, 90.3 and 92.2 MHz (90); sram_clk 133.0, 135.9, 126.6 and 135.6 (125); pin_clk **116.8**, 131.8, 135.8 and 140.8 (125); rx_clk 137.2 to 166.5 (125) and ctl_clk 125.5 to 143.9 (50) on every seed |
 | Hold | passes on every seed | syn/check_hold.py on the four seeds of runs/2026-12-23-b: no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on core_clk, the one fabric-clocked endpoint group (the reference toggle on `ref_in`) judged by nextpnr alone |
 | Routed clock crossings and synchronizer settling | pass on every seed | runs/2026-12-23-b: 63 crossings of doc/crossings.rst within their bounds; 1,119 first-stage loads, least settling time 4.89 ns on sram_clk, smallest MTBF 1.1e28 years with assumed device figures (doc/crossings.rst) |
@@ -202,21 +204,21 @@ credit links:
 | Clocks, reference monitor, run control, registers | 1 | 2,763 | 2,754 | 2,751 | 1,559 | 0 | 1,500 |
 | Total | | 63,728 | 63,021 | 59,829 | 65,932 | 148 | 47,800 |
 
-The upgrade's figures by unit, at d73a264, are in doc/later_release.rst
+The upgrade's figures by unit, at d73a264 and f2ee2e0, are in doc/later_release.rst
 (Budget by unit).
 
 ## Known issues
 
 1. **Two seeds of four meet every clock, and `core_clk` has little margin.** Run 2026-12-23-b (12d587a, release 1.0) routed every seed. Seeds 3 and 4 meet every clock; seed 3 is the committed seed and `make bit` packs it. `sram_clk` meets on every seed (126.6 to 135.9 MHz, against 121.4 to 130.7 in run 2026-12-22-e) after the host unit reset copies and the registered fail logger and command links. Seed 2 misses `core_clk` at 83.9 MHz and seed 3 meets it at 90.3 MHz, 0.3% over: the worst path of every seed is inside one expander, from `store_read` through the command store and the generator's last-event or stop logic back into the store's read side or the generator, with 8.5 to 9.7 ns of routing over cells spread across up to 40 rows. The generator change c48fc15, which moved the vector pin and value a stage later, did not remove it. Seed 1 misses `pin_clk` at 116.8 MHz, on a path from pin group 2's `late` register across the die (4.38 ns) into run control's trigger and late logic, which a register at run control's input would cut. Routing took 2.6 to 3.4 hours of router1 with four seeds on a loaded machine, the last 2,000 or so arcs of each seed 22 to 36 minutes. The field upgrade adds logic to the expander, so the expander's store-to-generator path and its spread are the first place to work on for release 1.1.
 2. **Logic use is above the unit table.** The design is 63,728 logic cells against the unit table's 47,800 (`make units` at 3017632, the RTL of release 1.0) and packs into 80% of the logic cells (66,929 TRELLIS_COMB, 62,346 flip-flops, run 2026-12-23-b), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders (21,849 against 18,000), trees (17,380 against 14,000), pin groups and timebases (11,264 against 8,000), pattern memory (5,010 against 1,800), host units (4,476 against 3,000) and control units (2,763 against 1,500) exceed their estimates; the fail logger (986 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the field upgrade. With the field upgrade the design is 67,061 logic cells (`make units` at d73a264) and packs into 70,319 TRELLIS_COMB, 84.1% (run 2026-12-23-c), which did not finish routing (item 3).
-3. **Release 1.1 is built and simulated but not closed.** The match loops, the host owner rule and the second image are in the RTL of this commit and pass CI (Release 1.1). No `make release` has run on it. Run 2026-12-23-c placed it on four seeds at 84.1% of the logic cells with 11 to 14% more wire than release 1.0, mostly in nets outside the match logic, and its router1 fell behind release 1.0's on every seed: 32,707 to 57,568 arcs were left after about 13,300 s, when release 1.0 had finished at 9,335 to 12,193 s, and the run has no routed figures (runs/2026-12-23-c). So the upgrade does not route at this size in a session, and logic must be given back first (item 30). The match unit is 421 logic cells over its budget line and the host units' additions were not budgeted (doc/later_release.rst, Budget by unit). The Murphi order model has the match wait but not several retries, the timeout, the record or the abort (doc/models.rst), and the rate run with match loops does not separate the events that an early match moves between segments from the path's own rate (doc/testbench.rst, Rate run with match loops).
+3. **Release 1.1 is built and simulated but not closed.** The match loops, the host owner rule and the second image are in the RTL of this commit and pass CI (Release 1.1). No `make release` has run on it, and no placement of it has routed in a session. Run 2026-12-23-c placed it at 84.1% of the logic cells and router1 still had 32,707 to 57,568 arcs left after about 13,300 s. With 2,883 cells given back (item 30) run 2026-12-23-d packs 80.6%, close to release 1.0's 80.0%, but its static placement still has 9 to 11% more wire than release 1.0 and router1 is no faster than in run -c (about 75,000 arcs left after 7,000 s, where release 1.0 had 6,724 to 12,845). The added wire lies mostly in the trees and pin groups: the match unit takes the place where tree 1's logic sat, and tree 1 spreads across the die. The HeAP placer gives the same netlist 663,587 of wire on seed 3, within 2% of release 1.0, and higher estimates on every clock, and with the match unit bounded to the middle of the die the pin_clk estimate rises from 84.0 to 100.8 MHz (runs/2026-12-23-d). RUN_E_SENTENCE The match unit is 421 logic cells over its budget line and the host units' additions were not budgeted (doc/later_release.rst, Budget by unit); the whole design is now inside its line. The rate run with match loops does not separate the events that an early match moves between segments from the path's own rate (doc/testbench.rst, Rate run with match loops).
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
 5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). Since the field upgrade the engine sets a bit of `CANCELLED` for each such action and the status block carries it in flag bits 7:4 until the owner confirms a response that returned it (host link case `cancelled`); release 1.0 still gives the host no sign of it.
 6. **Some crossings are judged by their clock pair only.** syn/check_crossings.py judges each crossing that doc/crossings.rst lists on its own, from the routed net timings, and fails on a missed bound, a first stage it cannot find or a clock pair that no row lists. Five rows keep no register name through synthesis (`start_addr` and `pin_priority`, the held status registers and the two snapshot holds), and an endpoint that nextpnr reaches from several clocks through one LUT has no named launch clock (1,272 core, 1,082 ctl and 666 sram endpoints in run 2026-12-21-h). Those are judged by the worst path of their clock pair against the pair's tightest bound. The PLL locks, the I/O cell inputs and the data of the four dual-clock RAMs are untimed and are only checked to exist.
 7. **The backplane pairs need a board receiver.** `ref_in` and `trig_in` enter bank 7 as LVCMOS33 from a board LVDS receiver, on the balls the LVDS inputs had (C2, PLL A's dedicated input, and C4). The LVDS input at a VCCIO of 3.3 V could not be settled from the ECP5 and ECP5-5G sysI/O Usage Guide, which is reachable here only as its overview, and no 2.5 V bank can take a differential input with nextpnr 0.11.1 and ecppack (`make test-lvds`). The receiver's delay lies ahead of the pad that PLL A aligns `pin_clk` to, so each board's edge grid lags the backplane reference by it, and its channel-to-channel skew narrows the trigger window. Both are assumed figures (0.5 ns of skew, 1 ns of spread from board to board) until a part is chosen (doc/pins.rst, Backplane reference and start trigger). The constraint check refuses LVDS in a 3.3 V bank.
 8. **Assumed interface figures.** Every external interface has one budget, listed in doc/budgets.rst with each assumed figure marked and where it is to come from. The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst), and was not recomputed with the Trellis I/O cell figures, which are looser (2.85 to 2.88 ns clock to pad, 1.23 and -0.68 ns setup and hold at the `IDDRX1F`). The flash chip select and data outputs leave fabric registers in step with the flash clock, which cannot leave an I/O cell, and with the routes of run 2026-12-22-e the read sample holds while the `USRMCLK` delay to the clock pin stays below 8.3 ns, which covers its assumed 2 to 8 ns with 0.3 ns to spare (7.3 ns with the routes of run 2026-12-21-h); a run whose SCK route exceeds 5.26 ns loses that (doc/host_engine.rst, Flash budget). The comparator capture, drive clock-to-out and channel spread rest on assumed buffer and clock network figures. `trig_out` leaves fabric registers, so its delay to the ball moves from seed to seed and between its two bits (5.1 to 9.3 ns in run 2026-12-22-e). The routed figures of doc/budgets.rst (channel routes, reference loss, trigger outputs, flash and MDIO routes) were read from the SDF files of run 2026-12-22-e, partly by hand; the packed netlist's I/O register check there is still that of run 2026-12-21-h. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
 9. **Coverage is of lines only, and the smoke tests are short.** `make release` at 12d587a (run 2026-12-23-b) passes every check. The netlist smoke test runs in two-state Verilator with zero delays and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (96.9%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage; `mdio_master.v` reaches 80.7% (run 2026-12-23-b).
-10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
+10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction. The runs with two retries and with the timeout's record and abort start expander 0 with its `MATCH` at tick 0 and give each side two commands; they leave out events ahead of the `MATCH`, a vector after a resume, a record on one side with an abort on the other, more than two retries and the bound of 140 to 330 ns on the abort, and they stay inside five minutes only with four threads. On the first compare a guarantee of `S` shows as a deadlock rather than as the retry check's failure. The model runner checks that a variant's file changed, not that every substitution in it matched, so a renamed constant could shrink a variant without a failure.
 11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. `run_host_link.sh` and `run_case.sh` take a set `COVERAGE_DIR` from the environment as a request for the coverage model, so a planted-fault or regression run started with it set would run that model. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst). The tree root now pops on a credit count of the pin group's four-entry queue, so no `core_clk` wire between units ends in the root's pop logic (doc/merge_tree.rst, Root credits); the credit loop's full-rate margin is derived there and shown by the rate run and the tree testbench, not by a test that starves the credits on purpose at the top level.
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
 13. **Arm-time corners only partly covered.** Arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). The re-arm cases of the reset runs pass, but no test aims at these cycles.
@@ -233,7 +235,7 @@ The upgrade's figures by unit, at d73a264, are in doc/later_release.rst
 24. **Host requests that the design serves where a tester user would expect a refusal.** Interface gives each outcome (doc/interface.rst, Where requests meet). Pattern loads and reboots during a run are now refused with RUN_ACTIVE, an arm without a good reference or with a PLL unlocked is answered NO_REFERENCE, and `START_ADDR` and `PRIORITY` writes with bits above their fields are answered BAD_VALUE (host link cases `pattern_load_run`, `reboot_run`, `no_reference`, `bad_value`). Since the field upgrade a request from a host other than the session's owner (the source IPv4 address of the first executed request) is answered NOT_OWNER and executes nothing, so only the owner confirms the fail records it read, a take over moves the session after 10.07 to 10.20 s of silence, and the status command carries `STATUS` bit 8 in its flag bit 3 (host link cases `not_owner`, `take_over`, `take_over_silence`, `status_refused`). In release 1.0 two hosts still share one session and one sequence, so a second host can be answered with the first host's kept response and can confirm fail records sent to the other. These remain in both: with two requests in flight from one host, executing `L + 2` frees the fail records of `L + 1`'s response even if that response was lost. In release 1.0 the status command clears `STATUS` bit 8, as a `STATUS` read does, but does not carry it in its status block. An arm written together with the `ctl_clk` soft reset in one `CONTROL` write is answered OK and dropped outside a run, and RUN_ACTIVE during a run although the reset still aborts it. An `MDIO` write while a management frame runs is answered OK and dropped. The case `pattern_load_run` writes outside the loaded program, so its check that the run goes on unchanged would not fail if a refused load were written; the read-back of the refused words is what catches that. The case `no_reference` stops the reference, which also unlocks PLLs A and B, so an unlocked PLL with a good reference is not tested on its own. Three planted faults of the register block's new checks were caught by the top-level control testbench but are not in a committed fault list.
 25. **The reference frequency check has bands and a fast limit.** The reference monitor counts eight reference periods through a prescaler on `ref_in` in `ctl_clk` cycles from the local oscillator (doc/clocks_resets.rst, Reference loss). A period of 37.5 to 42.5 ns is never reported lost; 45 ns or more, a stopped reference, and 1.47 to 35 ns are always lost, with the drive enables at high impedance within 797 ns of local time at worst. Between 35 and 37.5 ns and between 42.5 and 45 ns, one `ctl_clk` cycle of resolution in sixteen, the loss depends on phase and has no time bound. A reference faster than 1.47 ns (679 MHz, the prescaler's limit out of context) is not covered, and no bandwidth figure of the board receiver or the LVCMOS33 input at ball C2 was read here. The release time adds 27 ns of routed delay read from run 2026-12-22-e, before the prescaler existed. The unit testbench (`make test-ref-monitor`, in CI) sweeps 1.5 to 400 ns and checks both sides of both edges with ideal synchronizers.
 26. **Release 1.0's run was not alone.** Run 2026-12-23-b shared the machine with unit simulations and model checks at nice 10 (load average 8 to 23 on 15 cores), with a full-size synthesis and one nextpnr seed of the same design started by a flow test from 06:35 to about 07:05, and, in its last 7 minutes, with the synthesis of a second `make bit`. nextpnr's results do not depend on load: the run's placed wire length and placer estimates equal those of run 2026-12-23-a on another machine, and a later `make bit` from another clean clone at 12d587a, also on a loaded machine, placed seed 3 with the same wire, routed it to the same clock figures and packed the same SHA-256 (525b6f2b). The run time of 3 hours 43 minutes is not that of an idle machine.
-27. **The match loops' planted faults rest on the unit testbenches.** Rows M6 to M14 of tests/mutation/mutants.tsv are caught in CI by the expander and pin path unit testbenches, which run before `make test-top-match`, so the top-level catches of those rows were shown once, with `run.py --check test-top-match` (9 of 9, at 94b3e33), and are not repeated in CI. Run alone at top level, the wait publishing `S` (M6, DR-05) passes `fu2_timeout_abort`, `fu3_vector32`, `fu3_burst` and `fu1_long_poll`, not traced further; one retry too many (M8) passed `fu2_timeout_abort` until the testbench timed a match-timeout abort (doc/interface.rst, Run states), and now fails it there and in `fu2_abort_late_slot`, with the abort 1,041.6 and 1,173.8 ns after the compare edge against a bound of 330 ns; only two cases abort on a match timeout, both with one aborting expander, and their figures (161.7 and 273.9 ns) sit 44 to 52 ns inside the late bound, so its late-catch rows are not exercised, and the drive enables' release is timed there through the internal abort net, not at the pins; masked pins are checked only because the DUT leaves them at non-low levels; M10 and M13 are caught at top level only by the 2 ms simulation time-out. The rows were chosen by hand from the match rules, not drawn by tests/mutation/draw.py, and `make lint` with `-Wall` keeps out faults that leave a signal unread, so no row reaches the fail count from `match_unit.v`. Any failure of a check counts as a catch, a missing tool or an unrelated crash included; only a check without a make rule is refused.
+27. **The match loops' planted faults rest on the unit testbenches.** Rows M6 to M14 of tests/mutation/mutants.tsv are caught in CI by the expander and pin path unit testbenches, which run before `make test-top-match`, so the top-level catches of those rows are not repeated in CI; `run.py --check test-top-match` caught 9 of 9 at 94b3e33 and M6 again at the case `dr05_retry_guarantee`. The wait publishing `S` (M6, DR-05) passes `fu2_timeout_abort`, `fu2_abort_late_slot`, `fu3_vector32`, `fu3_burst` and `fu1_long_poll`: an early guarantee holds back another expander's event only until the answer returns, so an event is lost only within about (X - S) + 50 ticks of `S`, and those cases have no event of another expander that close (doc/testbench.rst). `dr05_retry_guarantee` puts one at each retry tick and aborts late on the fault. One retry too many (M8) fails `fu2_timeout_abort` and `fu2_abort_late_slot` on the timed abort. The late-catch rows of the abort bound cannot be reached in simulation: 73 single aborts of a sweep over ticks 300 to 349 end 32.1 ns inside the late bound, the margin of the two synchronizers' extra cycle that a simulation without metastability never takes; the timed check also cannot tell which expander aborted, which only the status comparison shows. The drive enables' release is timed through the internal abort net, not at the pins; masked pins are checked only because the DUT leaves them at non-low levels; M10 and M13 are caught at top level only by the 2 ms simulation time-out. The rows were chosen by hand from the match rules, not drawn by tests/mutation/draw.py, and `make lint` with `-Wall` keeps out faults that leave a signal unread, so no row reaches the fail count from `match_unit.v`. Any failure of a check counts as a catch, a missing tool or an unrelated crash included; only a check without a make rule is refused. The table names lines by number, so an RTL change above a row moves it: the three changes of item 30 moved M6 to M10 two lines down and the rows were renumbered with the same text.
 28. **The field upgrade path is simulated in part, and needs history.** The host link case `field_upgrade` runs release 1.0's RTL, taken from its commit into the build folder, to erase and program the second slot, read it and the fallback region back and reboot, and then starts the present RTL from the flash it left (doc/testbench.rst, Host link cases). It erases only the three sectors that hold bytes, writes a 3,000-byte image of the testbench's own builder rather than a bitstream, so the slot check is short, and does not model the device's reconfiguration, load time or PHY reset; the boot half runs on the engine built with 9-bit watchdog steps, and release 1.0 is built with today's testbench, host model and primitive models. Both images take their first session from an `sram_clk` count from configuration to the first frame, so the upgrade can start in the session release 1.0 last used (about 1 in 65,535), and the host's next request is then answered BAD_SEQUENCE and the host restarts, where Later release says it is refused as stale; the case sends its first request 20 us later to avoid that. The case and `make check-pins` read release 1.0 from commit 12d587a, so `.ci/run` fetches the full history of a shallow clone and stops with 'missing history' when it cannot. In Verilator the flash model reads an `x` or `z` digit of a dump file as 0.
 29. **Two host faults are seen only indirectly.** With the session owner taken from the destination address instead of the source, the engine testbench fails 138 checks but not the one its fault row names, because every request after the address change is refused and the owner phase never runs, so the row is counted as caught on another check (doc/host_engine.rst). With the engine's fallback region bound a page short, `flash_spi` refuses the program on its own second check and answers FLASH_FAILED, so only the status code shows the engine's fault. A reset that stops the watchdog, the device ID check in the engine and the silence count across a reset have no planted fault of their own.
-30. **Logic to give back before release 1.1 is routed, and two points found on the way.** A size analysis of the RTL of 66bbdb6 (doc/units.rst, Logic cells and routing) measured, on changed copies synthesized alone and run on the unit testbenches and part of the regression, 2,896 logic cells that four changes would save without changing any port behaviour: the arm clear of the expanders' queue heads kept on the 24 bits read without their valid flag (1,380), one counter select in each snapshot read (662), one conflict counter incrementer per group (668) and the ring burst address formed once in the arbiter (186). None is in this commit. The match unit's late test takes the 32-bit difference of the request's tick and pin time, so a request that arrives more than 2^31 ticks (about 17 s) late would be taken as waiting rather than late; this is reasoned from the RTL and not simulated. `run_case.sh smoke --abort` and `smoke --reset core` fail their testbench checks ("no drive enable set at the host abort", "a domain reset in a run did not abort it") at 66bbdb6; these pairs are not in the regression list, whose disruption runs use `fails_overflow` and `match_wait_disrupt`, and the cause was not traced.
+30. **Logic given back, and points found on the way.** Three changes measured by the size analysis of doc/units.rst (Logic cells and routing) are in the RTL from f2ee2e0: the arm clear of the expanders' queue heads kept on the 24 bits read without their valid flag, one counter select in each snapshot read and one conflict counter incrementer per group. `make units` gives 64,354 logic cells, 2,707 fewer, and the design packs 2,883 fewer TRELLIS_COMB (run 2026-12-23-d). They pass CI, the rate run and the rate run with match loops; the equivalence checks were not run on them, and the select from `select_q` to `hold` and the shared counter have no routed figure yet. The ring burst address formed in the arbiter (186 cells) was left out for `sram_clk`. The shared counter rests on one conflict per group per core cycle, which holds because a resolver's `near_valid` decodes the event's pin field; no assertion checks it. The match unit's late test takes the 32-bit difference of the request's tick and pin time, so a request that arrives more than 2^31 ticks (about 17 s) late would be taken as waiting rather than late; this is reasoned from the RTL and not simulated. `run_case.sh smoke --abort` and `smoke --reset core` fail their testbench checks because smoke's last drive enable falls at tick 24 and its run ends about 250 ns later, before a host frame (about 700 ns to the host port) can reach it; smoke stays out of the disruption lists, whose runs use `fails_overflow` and `match_wait_disrupt`. The host-abort check now reads the drive enables when the request reaches the host port, not when it is sent, after `match_wait_disrupt --abort@4680` passed with its pins released before the request arrived.
