@@ -324,6 +324,15 @@ module tb_pin_group;
         root_watermark <= (next_watermark < watermark_cap) ? next_watermark : watermark_cap;
     end
 
+    // SHARED CONFLICT INCREMENTER
+    // The group's eight conflict counters share one incrementer, which counts
+    // right only while at most one resolver flags a conflict in a cycle.
+    always @(posedge core_clk)
+        if (!core_rst && (dut.conflict_pulse & (dut.conflict_pulse - 8'd1)) != 8'd0) begin
+            fail_conflicts = fail_conflicts + 1;
+            report("conflicts", "two resolvers flag a conflict in one cycle");
+        end
+
     // FIFO WRITE CHECK
     integer written [0:7];
     integer max_used [0:7];

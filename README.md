@@ -238,4 +238,4 @@ The upgrade's figures by unit, at d73a264 and f2ee2e0, are in doc/later_release.
 27. **The match loops' planted faults rest on the unit testbenches.** Rows M6 to M14 of tests/mutation/mutants.tsv are caught in CI by the expander and pin path unit testbenches, which run before `make test-top-match`, so the top-level catches of those rows are not repeated in CI; `run.py --check test-top-match` caught 9 of 9 at 94b3e33 and M6 again at the case `dr05_retry_guarantee`. The wait publishing `S` (M6, DR-05) passes `fu2_timeout_abort`, `fu2_abort_late_slot`, `fu3_vector32`, `fu3_burst` and `fu1_long_poll`: an early guarantee holds back another expander's event only until the answer returns, so an event is lost only within about (X - S) + 50 ticks of `S`, and those cases have no event of another expander that close (doc/testbench.rst). `dr05_retry_guarantee` puts one at each retry tick and aborts late on the fault. One retry too many (M8) fails `fu2_timeout_abort` and `fu2_abort_late_slot` on the timed abort. The late-catch rows of the abort bound cannot be reached in simulation: 73 single aborts of a sweep over ticks 300 to 349 end 32.1 ns inside the late bound, the margin of the two synchronizers' extra cycle that a simulation without metastability never takes; the timed check also cannot tell which expander aborted, which only the status comparison shows. The drive enables' release is timed through the internal abort net, not at the pins; masked pins are checked only because the DUT leaves them at non-low levels; M10 and M13 are caught at top level only by the 2 ms simulation time-out. The rows were chosen by hand from the match rules, not drawn by tests/mutation/draw.py, and `make lint` with `-Wall` keeps out faults that leave a signal unread, so no row reaches the fail count from `match_unit.v`. Any failure of a check counts as a catch, a missing tool or an unrelated crash included; only a check without a make rule is refused. The table names lines by number, so an RTL change above a row moves it: the three changes of item 30 moved M6 to M10 two lines down and the rows were renumbered with the same text.
 28. **The field upgrade path is simulated in part, and needs history.** The host link case `field_upgrade` runs release 1.0's RTL, taken from its commit into the build folder, to erase and program the second slot, read it and the fallback region back and reboot, and then starts the present RTL from the flash it left (doc/testbench.rst, Host link cases). It erases only the three sectors that hold bytes, writes a 3,000-byte image of the testbench's own builder rather than a bitstream, so the slot check is short, and does not model the device's reconfiguration, load time or PHY reset; the boot half runs on the engine built with 9-bit watchdog steps, and release 1.0 is built with today's testbench, host model and primitive models. Both images take their first session from an `sram_clk` count from configuration to the first frame, so the upgrade can start in the session release 1.0 last used (about 1 in 65,535), and the host's next request is then answered BAD_SEQUENCE and the host restarts, where Later release says it is refused as stale; the case sends its first request 20 us later to avoid that. The case and `make check-pins` read release 1.0 from commit 12d587a, so `.ci/run` fetches the full history of a shallow clone and stops with 'missing history' when it cannot. In Verilator the flash model reads an `x` or `z` digit of a dump file as 0.
 29. **Two host faults are seen only indirectly.** With the session owner taken from the destination address instead of the source, the engine testbench fails 138 checks but not the one its fault row names, because every request after the address change is refused and the owner phase never runs, so the row is counted as caught on another check (doc/host_engine.rst). With the engine's fallback region bound a page short, `flash_spi` refuses the program on its own second check and answers FLASH_FAILED, so only the status code shows the engine's fault. A reset that stops the watchdog, the device ID check in the engine and the silence count across a reset have no planted fault of their own.
-30. **Logic given back, and points found on the way.** Three changes measured by the size analysis of doc/units.rst (Logic cells and routing) are in the RTL from f2ee2e0: the arm clear of the expanders' queue heads kept on the 24 bits read without their valid flag, one counter select in each snapshot read and one conflict counter incrementer per group. `make units` gives 64,354 logic cells, 2,707 fewer, and the design packs 2,883 fewer TRELLIS_COMB (run 2026-12-23-d). They pass CI, the rate run and the rate run with match loops; the equivalence checks were not run on them, and the select from `select_q` to `hold` and the shared counter have no routed figure yet. The ring burst address formed in the arbiter (186 cells) was left out for `sram_clk`. The shared counter rests on one conflict per group per core cycle, which holds because a resolver's `near_valid` decodes the event's pin field; no assertion checks it. The match unit's late test takes the 32-bit difference of the request's tick and pin time, so a request that arrives more than 2^31 ticks (about 17 s) late would be taken as waiting rather than late; this is reasoned from the RTL and not simulated. `run_case.sh smoke --abort` and `smoke --reset core` fail their testbench checks because smoke's last drive enable falls at tick 24 and its run ends about 250 ns later, before a host frame (about 700 ns to the host port) can reach it; smoke stays out of the disruption lists, whose runs use `fails_overflow` and `match_wait_disrupt`. The host-abort check now reads the drive enables when the request reaches the host port, not when it is sent, after `match_wait_disrupt --abort@4680` passed with its pins released before the request arrived.
+30. **Logic given back, and points found on the way.** Three changes measured by the size analysis of doc/units.rst (Logic cells and routing) are in the RTL from f2ee2e0: the arm clear of the expanders' queue heads kept on the 24 bits read without their valid flag, one counter select in each snapshot read and one conflict counter incrementer per group. `make units` gives 64,354 logic cells, 2,707 fewer, and the design packs 2,883 fewer TRELLIS_COMB (run 2026-12-23-d). They pass CI, the rate run and the rate run with match loops; the equivalence checks were not run on them, and the select from `select_q` to `hold` and the shared counter have no routed figure yet. The ring burst address formed in the arbiter (186 cells) was left out for `sram_clk`. The shared counter rests on one conflict per group per core cycle, which holds because a resolver's `near_valid` decodes the event's pin field; the pin group testbench checks it on every cycle (it fails 500 times on a copy whose resolvers all flag every event), the top-level runs do not. The match unit's late test takes the 32-bit difference of the request's tick and pin time, so a request that arrives more than 2^31 ticks (about 17 s) late would be taken as waiting rather than late; this is reasoned from the RTL and not simulated. `run_case.sh smoke --abort` and `smoke --reset core` fail their testbench checks because smoke's last drive enable falls at tick 24 and its run ends about 250 ns later, before a host frame (about 700 ns to the host port) can reach it; smoke stays out of the disruption lists, whose runs use `fails_overflow` and `match_wait_disrupt`. The host-abort check now reads the drive enables when the request reaches the host port, not when it is sent, after `match_wait_disrupt --abort@4680` passed with its pins released before the request arrived.
