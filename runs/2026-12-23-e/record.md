@@ -23,6 +23,11 @@ core_clk and pin_clk estimates higher on every seed. The sram_clk estimates
 are as low as run -d's (83.5 to 90.5 MHz), and release 1.0 routed to 126.6
 to 135.9 MHz from static estimates of 88.5 to 100.2.
 
+The picture is seed 3 with the region, from the placement trial, whose wire
+equals this run's. HeAP puts the trees in the two middle rows of logic, by
+their FIFO blocks, and the expanders above and below them, where the static
+placer had the expanders between the tree rows.
+
 ## Routing
 
 Arcs still to route, from router1's progress lines:
