@@ -79,6 +79,16 @@ the other, and its fail-record byte select set the sram_clk figure on every
 seed. The record is now shifted out a byte at a time, and in run
 2026-12-21-h the select is gone from the worst paths (runs/).
 
+The field upgrade's match unit has no block RAM either. With the static
+placer it settles at the bottom of the middle columns, between the fail
+logger's blocks and the expanders, where tree 1's logic sat in release 1.0,
+and tree 1 spreads across the die around it (run 2026-12-23-d). The design
+then places with 9 to 11% more wire than release 1.0 at almost the same
+size, and router1 falls behind. The HeAP placer keeps the wire within 3% of
+release 1.0 (run 2026-12-23-e) but crowds the middle rows more. A region for
+the match unit can be set for trials (``MATCH_REGION``), and the static
+placer's strict legaliser did not finish with one in about 20 minutes.
+
 The units that no block RAM anchors are placed where their wiring pulls them.
 In run 2026-12-21-b the bring-up link sat by the RGMII pins at the bottom
 and the host port by the SRAM pins at the top, while the register block and
