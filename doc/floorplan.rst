@@ -85,7 +85,8 @@ logger's blocks and the expanders, where tree 1's logic sat in release 1.0,
 and tree 1 spreads across the die around it (run 2026-12-23-d). The design
 then places with 9 to 11% more wire than release 1.0 at almost the same
 size, and router1 falls behind. The HeAP placer keeps the wire within 3% of
-release 1.0 (run 2026-12-23-e) but crowds the middle rows more. A region for
+release 1.0 (run 2026-12-23-e) but crowds the middle rows more and routes
+more slowly still (syn/routing_demand.py). A region for
 the match unit can be set for trials (``MATCH_REGION``), and the static
 placer's strict legaliser did not finish with one in about 20 minutes.
 

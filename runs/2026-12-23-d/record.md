@@ -33,11 +33,11 @@ Arcs still to route, from router1's progress lines:
 | about 1,300 s | 181,521 | 169,709 | 172,893 | 167,607 | 140,841 to 159,040 | 98,855 to 145,590 |
 | about 3,500 s | 122,653 | 111,484 | 120,721 | 109,150 | 80,539 to 104,680 | 47,567 to 55,626 |
 | about 7,000 s | stopped | 75,837 | stopped | 74,890 | 52,918 to 73,867 | 6,724 to 12,845 |
-| about 10,500 s | stopped | 61,544 | stopped | 59,512 | | finished at 9,335 to 12,193 s |
+| about 15,500 s | stopped | 49,134 | stopped | 47,142 | 32,707 to 57,568 (13,300 s) | finished at 9,335 to 12,193 s |
 
 Seeds 1 and 3 were stopped after about 5,000 s to free cores for the
-placement trials below. The two other seeds run until the session ends, so
-the run has no routed figures.
+placement trials below. Seeds 2 and 4 still had 49,134 and 47,142 arcs left at 23:35, after about
+15,500 s, and run until the session ends, so the run has no routed figures.
 
 Giving back 2,883 cells did not help: router1 is no faster than in run -c.
 So the size is not the cause, and we looked at where the wire goes.
@@ -89,7 +89,7 @@ Seed 4, nextpnr log, after packing, at the end of placement and in router1:
 Info: 	          TRELLIS_FF:   64389/  83640    76%
 Info: 	        TRELLIS_COMB:   67436/  83640    80%
 Info:   at iteration #38: temp = 0.000000, timing cost = 3436, wirelen = 715666
-Info:    1139000 |   430439     701775 |  501   499 |     59512|       8.12   10529.33|
+Info:    1362000 |   545873     809283 |  582   418 |     47142|      50.20   15506.98|
 ```
 
 ## What went unchecked

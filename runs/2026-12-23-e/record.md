@@ -30,10 +30,37 @@ placer had the expanders between the tree rows.
 
 ## Routing
 
-Arcs still to route, from router1's progress lines:
+Arcs still to route, from router1's progress lines, against the static
+placements of run -d and release 1.0:
 
-Router1 had just started when this record was first written.
+| Router1 time | HeAP, seeds 1 to 3 | HeAP with region, seed 3 | Run -d, static, seeds 1 to 4 | Release 1.0, seeds 1 to 4 |
+|---|---|---|---|---|
+| about 1,300 s | 222,423 to 230,788 | 234,538 | 167,607 to 181,521 | 98,855 to 145,590 |
+| about 3,500 s | 181,156 to 203,079 | 194,449 | 109,150 to 122,653 | 47,567 to 55,626 |
+| about 5,000 s | 162,744 to 181,191 | 179,076 | 91,870 to 108,311 | 25,175 to 33,839 |
+
+HeAP's placements route more slowly than the static ones although they have
+6 to 8% less wire, and the region changes little. So the wire length is not
+the measure that matters here. A demand map that spreads each net's
+half-perimeter evenly over its bounding box (syn/routing_demand.py, on the
+placed design) gives 90th-percentile tile demands of 114.1 for release
+1.0's seed 3, 122.0 for run -d's static seed 3 and 125.3 for HeAP's seed 3.
+HeAP puts more of the demand in the rows between y 50 and 70, where the tree
+links, the expander links and the match unit's links cross. The next trial
+should lower that demand with the static placer, for example by keeping the
+match unit away from the middle rows or by narrowing its links, rather than
+by changing the placer.
+
+Seed 3 with HeAP, router1 at 23:35:
+
+```
+Info:     681000 |   218395     459887 |  469   531 |    151831|      10.38    5697.87|
+```
+
+The runs go on after the commit that adds this table and end with the
+session.
 
 ## What went unchecked
 
-No seed had routed when this record was written, so no clock, hold, crossing, settling or I/O register check ran.
+No seed routed, so no clock, hold, crossing, settling or I/O register check
+ran. The demand map was computed once per placement, on seed 3 only.
