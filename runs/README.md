@@ -34,7 +34,7 @@ cells. Logs, netlists and bitstreams are not kept here.
 | 2026-12-23-a | 3017632 | release checks with the host unit reset copies, the registered fail logger and command links, the generator's later vector stage, the root credits, the reference frequency window and the run-safety refusals | placed on four seeds with 640,430 to 650,284 of wire, core_clk estimated at 68.7 to 74.5 MHz and sram_clk at 88.5 to 100.2; the rate run, coverage (96.9%) and both smoke tests passed; lost with the machine during router1 with 37,467 to 47,748 arcs left after about 6,100 s, so no routed figures and no picture |
 | 2026-12-23-b | 12d587a | release 1.0: the RTL of 3017632 from a clean clone | placed exactly as run 2026-12-23-a; routed on four seeds in 9,335 to 12,193 s of router1; seeds 3 and 4 meet every clock (core_clk 90.3 and 92.2 MHz, sram_clk 126.6 and 135.6), seed 1 misses pin_clk (116.8) and seed 2 core_clk (83.9); hold, 63 crossings, settling and I/O registers pass on every seed; rate run, coverage (96.9%) and both smoke tests pass; `make bit` packed seed 3, SHA-256 525b6f2b...; every release check passed; not alone on the machine; a later `make bit` from another clean clone packed the same SHA-256 |
 | 2026-12-23-c | ea2dac9 | field upgrade: the RTL of d73a264 with the match loops, the shared compare and the host owner rule, 84.1% of the logic cells | placed on four seeds with 11 to 14% more wire than release 1.0 and lower placer estimates on pin_clk (67.1 to 77.0 MHz); router1 still had 32,707 to 57,568 arcs left after about 13,300 s, against release 1.0 finishing at 9,335 to 12,193 s; no routed figures, the stop ends it |
-| 2026-12-23-d | f2ee2e0 | field upgrade with three logic changes that keep every port behaviour, 80.6% of the logic cells | placed on four seeds with 707,817 to 717,236 of wire, 9 to 11% above release 1.0 at almost its size; router1 no faster than in run -c (about 75,000 arcs left after 7,000 s); seeds 1 and 3 stopped for placement trials, in which HeAP came within 2% of release 1.0's wire; no routed figures |
+| 2026-12-23-d | f2ee2e0 | field upgrade with three logic changes that keep every port behaviour, 80.6% of the logic cells | placed on four seeds with 707,817 to 717,236 of wire, 9 to 11% above release 1.0 at almost its size; router1 no faster than in run -c (about 75,000 arcs left after 7,000 s); seeds 1 and 3 stopped for placement trials, in which HeAP came within 3% of release 1.0's wire and routed more slowly; no routed figures |
 | 2026-12-23-e | f2ee2e0 | HeAP placements of run -d's netlist on seeds 1 to 3, and on seed 3 with the match unit bounded to the middle of the die | placed with 657,505 to 668,593 of wire, within 3% of release 1.0, and higher core_clk and pin_clk estimates than run -d, but router1 slower than run -d's (162,744 to 181,191 arcs left after 5,000 s against 91,870 to 108,311); no routed figures |
 
 Release 1.0 candidates

@@ -75,7 +75,7 @@ Seed 3, placement only, same netlist:
 | HeAP | none | 663,587 | 76.4 | 84.0 | 88.1 |
 | HeAP | x 52-76, y 50-66 | 668,593 | 78.8 | 100.8 | 89.0 |
 
-With HeAP the wire is within 2% of release 1.0's, and all three estimates
+With HeAP the wire is within 3% of release 1.0's, and all three estimates
 are higher than with the static placer. The region in the middle of the die
 raises the pin_clk estimate by a fifth for 0.8% more wire. Routed runs of
 both HeAP placements are run 2026-12-23-e. The trials are now `make full
