@@ -1,29 +1,18 @@
 import argparse
 import collections
-import json
 import re
 
 import numpy as np
+
+from placed_design import load
 
 WIDTH = 130
 HEIGHT = 100
 
 
-# PLACED CELLS AND NETS
-def load(path):
-    design = json.load(open(path))
-    modules = design["modules"]
-    module = modules["pms_top"] if "pms_top" in modules else list(modules.values())[0]
-
-    location = {}
-    for name, cell in module["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        match = re.match(r"X(\d+)/Y(\d+)/", bel or "")
-        if match:
-            location[name] = (int(match.group(1)), int(match.group(2)))
-    if not location:
-        raise SystemExit("routing_demand: no placed cell in " + path)
-
+# NETS
+def load_nets(path):
+    module, location = load(path, "routing_demand")
     bit_cells = collections.defaultdict(set)
     for name, cell in module["cells"].items():
         if name not in location:
@@ -50,7 +39,7 @@ def unit(net_name):
 # Each net spreads its half-perimeter evenly over its bounding box. Clock and
 # other nets of more than 2,000 cells use global wires and are left out.
 def demand(path):
-    location, bit_cells, names = load(path)
+    location, bit_cells, names = load_nets(path)
     total = np.zeros((WIDTH, HEIGHT))
     by_unit = collections.defaultdict(lambda: np.zeros((WIDTH, HEIGHT)))
     for bit, cells in bit_cells.items():
