@@ -62,7 +62,8 @@ for index, (pattern, row, columns) in enumerate(PLAN):
 
 # MATCH UNIT REGION
 # Only for placement trials. The HeAP placer keeps the region, while the
-# static placer's strict legaliser ran for about 20 minutes with one and was stopped.
+# static placer's strict legaliser ran about 20 minutes with one and was
+# stopped.
 region = os.environ.get("MATCH_REGION", "").split()
 if region:
     x0, y0, x1, y1 = (int(value) for value in region)
@@ -72,4 +73,6 @@ if region:
         if cell_name.startswith("u_match_unit."):
             ctx.constrainCellToRegion(cell_name, "match_region")
             count += 1
+    if count == 0:
+        raise SystemExit("floorplan: no match unit cell for the region")
     print("floorplan: %d match unit cells in x %d to %d, y %d to %d" % (count, x0, x1, y0, y1))

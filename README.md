@@ -147,8 +147,7 @@ signed off.
   2026-12-23-d packs 80.6% after the logic given back (known issue 30), but
   its static placement routes no faster than at 84%, and the HeAP placer,
   within 3% of release 1.0's wire, routes more slowly (runs/2026-12-23-d,
-  runs/2026-12-23-e). HeAP placements route more slowly still (run 2026-12-23-e). The match
-  unit stays over its own budget line.
+  runs/2026-12-23-e). The match unit stays over its own budget line.
 
 ## Status
 
