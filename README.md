@@ -31,8 +31,8 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. `.ci/run` from a clean clone at 3cd072a, whose RTL and tests
-are those of this commit, with an empty HOME passed in 10 minutes 32
+what is missing. `.ci/run` from a clean clone at 35d976e, whose RTL and tests
+are those of this commit, with an empty HOME passed in 9 minutes 29
 seconds, beside full-size runs. It runs
 the following,
 five at a time, with synthesis, the top-level regression and the planted
@@ -123,7 +123,7 @@ for the second flash slot, packed with boot address 0, whose watchdog pulses
 Release 1.0 stays at flash address 0 as its fallback. Release 1.1 is not
 signed off.
 
-* met: `.ci/run` at 3cd072a; the sixteen match cases and nine match
+* met: `.ci/run` at 35d976e; the sixteen match cases and nine match
   variants of the regression match the model edge for edge with every
   testbench check passing, the start latency of 24 ticks, the bound on done
   after the last compare (1.57 us) and the time of a match-timeout abort
@@ -167,11 +167,11 @@ a later commit.
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16, the link review LK-1 to LK-5 and the field upgrade review FU-1 to FU-5 |
 | Protocol models | pass | `make model` at 3765531 with four threads beside a full-size run: order messages 2,850,873 states, merge-node pipeline with the match wait 1,837,908, its mirror 1,671,111, fill 1,199,063 and single-compare 2,017,710 runs, two retries with the match-timeout record 1,536,885 and with the abort 1,537,541, host link 2,283,086, host owner and take over 6,675,474; 37 of 37 planted faults caught, the DR-05 wait publishing `S` and a retry publishing `S` among them; 16 min 55 s (doc/models.rst) |
-| Reference model and assembler | pass | `.ci/run` at 3cd072a: 445 unit tests, the match rules included, and 19 self-tests |
-| Top-level testbench against the model | pass | `.ci/run` at 3cd072a: 62 of 62 runs, the sixteen match cases and nine match variants included, every host access by Ethernet frames |
-| Host link cases | pass | `.ci/run` at 3cd072a: 34 of 34 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade and `field_upgrade`, in which release 1.0's RTL writes and boots the second slot and the present RTL answers from the flash it left. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
-| Unit testbenches | pass | `.ci/run` at 3cd072a: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught, one row on another check | `.ci/run` at 3cd072a: 14 of 14 of tests/mutation/mutants.tsv, nine of them in the match loops. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 and match unit with pin path 58 of 58 on the upgrade RTL (doc/expander.rst, doc/pin_path.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
+| Reference model and assembler | pass | `.ci/run` at 35d976e: 445 unit tests, the match rules included, and 19 self-tests |
+| Top-level testbench against the model | pass | `.ci/run` at 35d976e: 62 of 62 runs, the sixteen match cases and nine match variants included, every host access by Ethernet frames |
+| Host link cases | pass | `.ci/run` at 35d976e: 34 of 34 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade and `field_upgrade`, in which release 1.0's RTL writes and boots the second slot and the present RTL answers from the flash it left. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
+| Unit testbenches | pass | `.ci/run` at 35d976e: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
+| Planted faults | caught, one row on another check | `.ci/run` at 35d976e: 14 of 14 of tests/mutation/mutants.tsv, nine of them in the match loops. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 and match unit with pin path 58 of 58 on the upgrade RTL (doc/expander.rst, doc/pin_path.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
 | RTL line coverage, 90% | met | run 2026-12-23-b, 12d587a: 3,738 of 3,856 lines (96.9%) over the regression and the host link cases; `mdio_master.v` 80.7% (doc/testbench.rst, Line coverage) |
 | Full-length rate run | pass | run 2026-12-23-b, 12d587a: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s) with the root credits, ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run) |
 | Netlist smoke test and four-state Icarus run | pass | run 2026-12-23-b, 12d587a: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
