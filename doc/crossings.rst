@@ -603,12 +603,15 @@ engine).
      - expander ``match_tick``, ``match_group``, ``match_codes``,
        ``match_record``
      - pin
-     - ``u_match_unit.field_tick``, ``u_match_unit.field_group``,
-       ``u_match_unit.field_codes``, ``u_match_unit.field_record``
+     - ``u_match_unit.part_tick``, ``u_match_unit.part_group``,
+       ``u_match_unit.part_codes``, ``u_match_unit.part_record``
      - handshake
      - 8.0
-     - held from the toggle until the answer and read in the slot's turn
-       once the synchronized toggle has changed
+     - held from the toggle until the answer. A part register takes the
+       slot one cycle before its turn, and what it took counts only once
+       the synchronized toggle has changed: two receiving cycles after the
+       first synchronizer stage took the toggle, which left one sending
+       cycle after the fields
    * - ``match_answer`` toggles
      - pin
      - ``u_match_unit.match_answer``

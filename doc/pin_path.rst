@@ -414,8 +414,16 @@ the same levels.
 
 The unit keeps no copy of the request fields. An expander holds its tick,
 group, codes and record flag from its request toggle until the answer, so
-the unit reads them from the expander's ports through one select whenever
-the slot is examined. Per expander it keeps three flags: ``arrived`` (a
+the unit reads them from the expander's ports whenever the slot is
+examined, in two steps. Expanders 0 to 3, 4 to 7 and 8 to 11 each have a
+part select and 51 part registers (``part_tick``, ``part_group``,
+``part_codes``, ``part_record``), which take the fields of the slot named
+by ``turn_ahead``, one cycle ahead of ``turn``, and are zero when the slot
+is not one of their four. In the next cycle the field registers take the OR
+of the three parts. The part registers are the first stage of the request
+fields' crossing (doc/crossings.rst), and their select is a register, so
+the placer can put each part near its four expanders and only 153 field
+bits, not 612, reach the rest of the unit. Per expander it keeps three flags: ``arrived`` (a
 toggle seen and not yet taken), ``waiting`` (taken, not yet compared) and
 ``pending`` (a match-timeout record of this expander is queued). The toggle
 passes a two-flop ``sync_bits`` without reset, ``request_seen`` follows the
@@ -433,7 +441,8 @@ While pin time runs, slot ``e`` is examined for the ticks ``X`` with
 examination of ``X`` takes three cycles:
 
 * read, at pin time ``X + 7``, when the logger's capture stage holds ``X``.
-  ``turn`` is ``X mod 16``, and the slot's flags and held fields are
+  ``turn`` is ``X mod 16``, and the slot's flags and the OR of the part
+  registers, which took its held fields in the cycle before, are
   registered (``field_tick``, ``field_group``, ``field_codes``,
   ``field_record``);
 * decide, at pin time ``X + 8``. One 32-bit subtract gives ``D = S - P``
@@ -465,8 +474,11 @@ until the next compare of that expander, and empties the slot.
 While pin time stands, before start and after an abort, ``turn`` counts on
 by itself, so requests are still taken and judged against the standing pin
 time. No slot can be due then, because every taken request has
-``S >= P``. ``turn`` follows pin time again from the cycle in which pin
-time reaches 2. A slot that is still in its decide or compare stage is not
+``S >= P``. ``turn_ahead`` follows pin time again from the cycle in which
+pin time reaches 2, and ``turn`` one cycle later, when pin time reaches 3.
+In that cycle ``turn`` still counts on by itself, and no slot can be due
+either, because pin time has moved only two ticks past the standing time
+and a due slot needs ``S <= P - 8``. A slot that is still in its decide or compare stage is not
 read again and waits for its next turn, which can only happen in the cycle
 where ``turn`` jumps back to pin time.
 
@@ -481,7 +493,8 @@ where ``turn`` jumps back to pin time.
      - the logger's capture stage holds ``S`` and writes it into the
        history at the next edge
    * - ``e + 7 + X``
-     - the slot's fields are read in the cycle after this edge
+     - the part registers take the slot's fields, and its flags and the OR
+       of the parts are read in the cycle after this edge
    * - ``e + 8 + X``
      - decide, with pin time ``X + 8``
    * - ``e + 9 + X``

@@ -64,17 +64,26 @@ module match_unit #(
     // logger's capture stage, so slot e is read in the cycle of tick X
     // with X mod 16 = e. While pin time stands, turn counts on by itself,
     // so requests are still taken before start. No slot can be due then.
+    // turn_ahead runs one cycle ahead of turn, so that the part selects
+    // below take a registered select. When pin time starts, turn therefore
+    // jumps one cycle later than pin time would move it; in that cycle no
+    // slot can be due either, because a waiting slot's tick is at or after
+    // the pin time at which it was taken.
     reg  [3:0]  time_last;
+    reg  [3:0]  turn_ahead;
+    reg  [11:0] ahead_hot;
     reg  [3:0]  turn;
     reg  [11:0] turn_hot;
     reg  [3:0]  history_write;        // low bits of the tick in the capture stage
 
     wire        moved = pin_time[3:0] != time_last;
     wire [3:0]  capture_next = pin_time[3:0] - RESULT_LAG[3:0];
-    wire [3:0]  turn_next = moved ? capture_next : turn + 4'd1;
+    wire [3:0]  ahead_next = moved ? capture_next + 4'd1 : turn_ahead + 4'd1;
 
     initial begin
         time_last     = 4'd0;
+        turn_ahead    = 4'd1;
+        ahead_hot     = 12'd2;
         turn          = 4'd0;
         turn_hot      = 12'd1;
         history_write = 4'd0;
@@ -82,8 +91,10 @@ module match_unit #(
 
     always @(posedge pin_clk) begin
         time_last     <= pin_time[3:0];
-        turn          <= turn_next;
-        turn_hot      <= 12'd1 << turn_next;
+        turn_ahead    <= ahead_next;
+        ahead_hot     <= 12'd1 << ahead_next;
+        turn          <= turn_ahead;
+        turn_hot      <= ahead_hot;
         history_write <= capture_next;
     end
 
@@ -102,9 +113,15 @@ module match_unit #(
     reg  [11:0] pending;              // the expander's record is queued
 
     // READ
-    // The held fields of the slot in turn are read through one select. A
-    // slot still in the decision or compare stage is not read again, which
-    // only happens when the rotation jumps at start.
+    // The held fields of the slot in turn are read in two steps. A part
+    // select for each four expanders takes the fields of the slot that
+    // turn_ahead names into its part registers, the first stage of the
+    // crossing, so that the expanders' 612 held field bits end in three
+    // places near them rather than in one. In the next cycle that slot is
+    // in turn and the field registers take the OR of the three parts, of
+    // which only the part that holds the slot is not zero. A slot still in
+    // the decision or compare stage is not read again, which only happens
+    // when the rotation jumps at start.
     reg         read_valid;
     reg  [3:0]  read_slot;
     reg  [11:0] read_hot;
@@ -120,20 +137,36 @@ module match_unit #(
     reg  [3:0]  decide_slot;
     reg  [11:0] decide_hot;
 
-    reg  [31:0] tick_pick;
-    reg  [1:0]  group_pick;
-    reg  [15:0] codes_pick;
+    reg  [95:0] part_tick;            // the three parts side by side
+    reg  [5:0]  part_group;
+    reg  [47:0] part_codes;
+    reg  [2:0]  part_record;
+    reg  [95:0] tick_pick;
+    reg  [5:0]  group_pick;
+    reg  [47:0] codes_pick;
+    reg  [2:0]  record_pick;
+    integer     part;
     integer     index;
 
-    always @(*) begin
-        tick_pick  = 32'd0;
-        group_pick = 2'd0;
-        codes_pick = 16'd0;
-        for (index = 0; index < 12; index = index + 1) begin
-            tick_pick  = tick_pick | (match_tick[32*index +: 32] & {32{turn_hot[index]}});
-            group_pick = group_pick | (match_group[2*index +: 2] & {2{turn_hot[index]}});
-            codes_pick = codes_pick | (match_codes[16*index +: 16] & {16{turn_hot[index]}});
+    always @(*)
+        for (part = 0; part < 3; part = part + 1) begin
+            tick_pick[32*part +: 32] = 32'd0;
+            group_pick[2*part +: 2]  = 2'd0;
+            codes_pick[16*part +: 16] = 16'd0;
+            record_pick[part]         = 1'b0;
+            for (index = 4*part; index < 4*part + 4; index = index + 1) begin
+                tick_pick[32*part +: 32]  = tick_pick[32*part +: 32] | (match_tick[32*index +: 32] & {32{ahead_hot[index]}});
+                group_pick[2*part +: 2]   = group_pick[2*part +: 2] | (match_group[2*index +: 2] & {2{ahead_hot[index]}});
+                codes_pick[16*part +: 16] = codes_pick[16*part +: 16] | (match_codes[16*index +: 16] & {16{ahead_hot[index]}});
+                record_pick[part]         = record_pick[part] | (match_record[index] & ahead_hot[index]);
+            end
         end
+
+    always @(posedge pin_clk) begin
+        part_tick   <= tick_pick;
+        part_group  <= group_pick;
+        part_codes  <= codes_pick;
+        part_record <= record_pick;
     end
 
     wire busy = (read_valid & read_slot == turn) | (decide_valid & decide_slot == turn);
@@ -145,10 +178,10 @@ module match_unit #(
         read_new     <= |(turn_hot & arrived);
         read_waiting <= |(turn_hot & waiting);
         read_pending <= |(turn_hot & pending);
-        field_tick   <= tick_pick;
-        field_group  <= group_pick;
-        field_codes  <= codes_pick;
-        field_record <= |(turn_hot & match_record);
+        field_tick   <= part_tick[31:0] | part_tick[63:32] | part_tick[95:64];
+        field_group  <= part_group[1:0] | part_group[3:2] | part_group[5:4];
+        field_codes  <= part_codes[15:0] | part_codes[31:16] | part_codes[47:32];
+        field_record <= |part_record;
     end
 
     // DECIDE
