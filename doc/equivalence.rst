@@ -152,6 +152,17 @@ mismatches.
 ``make sidebyside-planted`` plants the change of ``tb/sidebyside/plants.txt``
 in each newer copy and passes only if every bench then differs.
 
+``tb/sidebyside/masks.txt`` may exclude an output of one bench from the
+compare while a condition holds, written in the two units' signals (the
+earlier unit's outputs are ``old__`` and the name). The tool stops when a
+masked name is not an output of the unit. The match unit's part selects
+(``match_parts``) move its rotation's jump at start one cycle later by
+design (Pin path, Examination), so in that cycle the decide stage holds
+another slot. The record queue writes the decide stage's fields into the
+entry at its write pointer on every edge, so with an empty queue
+``record_fields`` and ``record_stored`` show that slot and differ. The
+bench compares them only while either unit has a record queued.
+
 .. list-table::
    :header-rows: 1
 
@@ -212,10 +223,20 @@ in each newer copy and passes only if every bench then differs.
      - 25,000
      - 2 s
      - ``START_ADDR`` pair entries swapped, ``host_rdata``
+   * - ``match_parts``
+     - 660182f
+     - ad501f3
+     - pin path unit testbenches, of which the match unit's instantiates
+       the unit
+     - 75,000
+     - 82 s
+     - ``turn_ahead`` one tick behind pin time, ``match_answer``
 
 Compares are counted in thousands, at both edges of each clock. Every bench
-passes, and ``make sidebyside-planted`` finds 7 of 7 planted changes in
-95 s. The register block sees only the register accesses of
+passed when it was added; ``match_parts`` was run alone at ad501f3 and
+found its planted change alone, and the other seven rows were not run again
+then. The first seven benches passed together and ``make sidebyside-planted``
+found 7 of 7 planted changes in 95 s. The register block sees only the register accesses of
 the top-level control testbench, far fewer cycles than the other units. The
 pattern memory testbench forces ``prefetch_parity`` to test its saturation,
 so ``tb/sidebyside/mirror.txt`` forces the earlier unit's count with it.

@@ -11,6 +11,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 TABLE = pathlib.Path(__file__).with_name("benches.txt")
 PLANTS = pathlib.Path(__file__).with_name("plants.txt")
 MIRROR = pathlib.Path(__file__).with_name("mirror.txt")
+MASKS = pathlib.Path(__file__).with_name("masks.txt")
 OUT = ROOT / "build" / "sidebyside"
 EXPORTED = ["rtl", "tb", "tests", "model", "Makefile"]
 TIMEOUT = 3600
@@ -75,7 +76,7 @@ def parse_header(text, top):
 
 # The earlier RTL runs inside the new module, beside its logic, so that the
 # testbench's references into the unit still reach the new RTL.
-def lockstep_block(top, parameters, ports, mismatch_file):
+def lockstep_block(top, parameters, ports, mismatch_file, masks):
     clocks = [name for direction, _, _, name in ports if direction == "input" and re.search(r"clk$", name)]
     outputs = [(rng, name) for direction, _, rng, name in ports if direction == "output"]
     inouts = [(rng, name) for direction, _, rng, name in ports if direction == "inout"]
@@ -106,8 +107,13 @@ def lockstep_block(top, parameters, ports, mismatch_file):
     lines.append("    task sidebyside_compare;")
     lines.append("        begin")
     lines.append("            sidebyside_compares = sidebyside_compares + 1;")
+    names = {name for _, name in outputs + inouts}
+    for name in masks:
+        if name not in names:
+            raise SystemExit(f"{top}: masked output {name} is not an output")
     for _, name in outputs + inouts:
-        lines.append(f"            if ({name} !== old__{name}) begin")
+        unmasked = f" && !({masks[name]})" if name in masks else ""
+        lines.append(f"            if ({name} !== old__{name}{unmasked}) begin")
         lines.append("                sidebyside_mismatches = sidebyside_mismatches + 1;")
         lines.append("                if (sidebyside_mismatches <= 20)")
         lines.append(f'                    $fdisplay(sidebyside_file, "MISMATCH %m.{name} new %h old %h t=%0t", '
@@ -173,11 +179,17 @@ def run_one(name, bench, plant_spec):
     target = work / "new" / "rtl" / top_file
     new_text = target.read_text()
     _, parameters, ports = parse_header(new_text, top)
+    masks = {}
+    for line in MASKS.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            bench_name, output, condition = shlex.split(line)
+            if bench_name == name:
+                masks[output] = condition
     mismatch_file = work / "mismatch.txt"
     mismatch_file.write_text("")
     begin = re.search(r"\bmodule\s+" + top + r"\b", new_text).start()
     close = new_text.index("endmodule", begin)
-    new_text = (new_text[:close] + lockstep_block(top, parameters, ports, mismatch_file) + new_text[close:])
+    new_text = (new_text[:close] + lockstep_block(top, parameters, ports, mismatch_file, masks) + new_text[close:])
     # The timescale ends with this file, so that the files compiled after it
     # keep their own.
     target.write_text("`timescale 1ns/1ps\n" + new_text + "\n" + old_text + "\n`resetall\n")
