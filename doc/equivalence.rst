@@ -225,7 +225,7 @@ bench compares them only while either unit has a record queued.
      - ``START_ADDR`` pair entries swapped, ``host_rdata``
    * - ``match_parts``
      - 660182f
-     - ad501f3
+     - be7b5cb
      - pin path unit testbenches, of which the match unit's instantiates
        the unit
      - 75,000
@@ -233,7 +233,7 @@ bench compares them only while either unit has a record queued.
      - ``turn_ahead`` one tick behind pin time, ``match_answer``
 
 Compares are counted in thousands, at both edges of each clock. Every bench
-passed when it was added; ``match_parts`` was run alone at ad501f3 and
+passed when it was added; ``match_parts`` was run alone at be7b5cb and
 found its planted change alone, and the other seven rows were not run again
 then. The first seven benches passed together and ``make sidebyside-planted``
 found 7 of 7 planted changes in 95 s. The register block sees only the register accesses of

@@ -2097,7 +2097,7 @@ high together instead of dropping the wait from ``quiet``).
      - ``test-expander``, 46 cases fail
      - simulation time-out at 2 ms
    * - M11
-     - match_unit.v 258
+     - match_unit.v 251
      - a pin with code 0 is compared as low
      - ``test-pin``, ``tb_match_unit``: ``match_hit`` differs from the levels
        of the tick
@@ -2109,12 +2109,12 @@ high together instead of dropping the wait from ``quiet``).
      - ``test-pin``, ``tb_match_unit``: record read that was never expected
      - 8 records instead of 5
    * - M13
-     - match_unit.v 266
+     - match_unit.v 259
      - the answer goes to the slot in the read stage, the next expander
      - ``test-pin``, ``tb_match_unit``: answer toggle without a compare due
      - simulation time-out at 2 ms
    * - M14
-     - match_unit.v 191
+     - match_unit.v 184
      - the record flag never read, so no match-timeout record is written
      - ``test-pin``, ``tb_match_unit``: record differs from the model
      - expander 4's match-timeout record missing

@@ -162,13 +162,6 @@ module match_unit #(
             end
         end
 
-    initial begin
-        part_tick   = 96'd0;
-        part_group  = 6'd0;
-        part_codes  = 48'd0;
-        part_record = 3'd0;
-    end
-
     always @(posedge pin_clk) begin
         part_tick   <= tick_pick;
         part_group  <= group_pick;
