@@ -393,6 +393,14 @@ routing). ``make units`` on the RTL of f2ee2e0 gives 64,354 logic cells and
 line, while the match unit stays 421 over its own. That RTL packs into 67,436
 TRELLIS_COMB (80.6%) in run 2026-12-23-d.
 
+The part selects of be7b5cb (Pin path, Match unit) add 153 part registers
+and their selects, to lower the routing demand in the middle of the die
+(Floorplan). ``make units`` on that RTL gives the match unit 1,046 logic
+cells and 542 FF, 77 logic cells and 169 FF more, so with the fail logger's
+152 it is 498 logic cells over its line. The whole design is 64,432 logic
+cells and 68,142 FF, still inside its line, and packs into 67,576
+TRELLIS_COMB (80.8%) and 64,558 flip-flops (``.ci/run`` at be7b5cb).
+
 Second image
 ------------
 
