@@ -90,6 +90,23 @@ more slowly still (syn/routing_demand.py). A region for
 the match unit can be set for trials (``MATCH_REGION``), and the static
 placer's strict legaliser did not finish with one in about 20 minutes.
 
+Placement trials of seed 3 in run 2026-12-24-a measured each idea by the
+tile demand of syn/routing_demand.py before any routing. A region in the
+middle of the die (x 52 to 76, y 50 to 66) placed, but raised the
+90th-percentile demand from 122.0 to 126.2; one at the bottom (x 46 to 80,
+y 84 to 94) did not get through the strict legaliser in about 25 minutes.
+Moving the fail logger's four blocks to row 22, at x 22 to 28, 75 to 82 or
+87 to 93, raised it to 124.4 to 127.6. In every placement most of the added
+demand in the hottest tiles, the middle rows between x 48 and 84, came from
+the match request: the expanders' held fields and the nets that load them
+(``cursor``, ``decoded``), ``match_tick``, ``match_codes`` and the unit's
+twelve-way select, 612 field bits from expanders spread across the die to
+one place. The match unit now takes them through three registered part
+selects of four expanders each (Pin path, Match unit), which sit beside
+their expanders, so that 153 bits go on to the rest of the unit. Seed 3 then
+placed with 693,515 of wire and a 90th-percentile demand of 119.2 (99th
+150.6, as release 1.0's 150.9), and seeds 1, 2 and 4 with 120.8 to 121.8.
+
 The units that no block RAM anchors are placed where their wiring pulls them.
 In run 2026-12-21-b the bring-up link sat by the RGMII pins at the bottom
 and the host port by the SRAM pins at the top, while the register block and

@@ -1133,6 +1133,18 @@ shared compare at a4f8dd3.
      - 48
      - 1,133
      - 373
+   * - ``match_unit`` at be7b5cb, with the part selects
+     - 804
+     - 25
+     - 48
+     - 1,046
+     - 542
+   * - together at be7b5cb
+     - 965
+     - 25
+     - 48
+     - 1,207
+     - 542
 
 The shared compare meets the FF budget and misses the logic budget by 433
 cells. Three parts that any unit with these ports and this record format
@@ -1178,6 +1190,14 @@ miss the logic budget, so we kept the select.
      - 339.3
      - 178.7
      - 199.9
+   * - be7b5cb, 1
+     - 350.8
+     - 168.7
+     - 168.6
+   * - be7b5cb, 2
+     - 363.6
+     - **158.4**
+     - 177.2
 
 ``pin_clk`` now meets the 167 MHz target on both seeds. At 83ebf6d the limit
 was the compare, from the strobe outputs through the group select to the
@@ -1190,6 +1210,17 @@ synchronizer renamed and the answer rows left out. On both seeds the rows
 pass and each of the three copies fails. The request fields now pass the
 select before their first register, and arrive in 4.50 and 4.46 ns on seeds
 1 and 2 (2.04 ns at 83ebf6d), against their bound of 8.0 ns.
+
+The part selects of be7b5cb add 153 part registers and 16 rotation
+registers, 74 LUT4 and 169 FF. ``pin_clk`` falls to 168.7 and 158.4 MHz, so
+seed 2 misses the 167 MHz target by 0.3 ns. Neither seed's worst path
+passes through the part selects: on seed 1 it runs from ``decide_codes``
+through the compare into the record queue's write pointer (5.93 ns), on
+seed 2 from the logger's capture stage through ``match_take`` and the
+queue's head into ``decide_record`` (6.31 ns), the path that limited the
+uncommitted copy above. In the whole device that clock is 125 MHz, 8 ns. The
+request fields' first stage is now the part registers, 153 of them named on
+both seeds, and they arrive in 3.91 and 4.11 ns on seeds 1 and 2 against 8.0 ns.
 
 Verification
 ------------
