@@ -401,6 +401,13 @@ The two capture stages are reset by ``pin_rst``, so a pin reset drops at most
 the two ticks in flight. Those ticks are not committed records and are not
 counted.
 
+The first capture stage keeps ``capture_any``, the OR of the failing strobes,
+in a register beside ``capture_mask``. ``match_take``, the record flag and
+``published`` read it instead of a 32-input OR of the mask, so the match
+unit's take starts from a register (Match unit size and timing). The unit
+testbench checks on every cycle that it equals the OR of ``capture_mask``;
+the check fails on a copy whose ``capture_any`` stays low.
+
 Match unit
 ----------
 

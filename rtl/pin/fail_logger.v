@@ -126,6 +126,7 @@ module fail_logger #(
     // A tick without a failing strobe gives its slot to the oldest queued
     // match-timeout record, which never counts in the fail counters.
     reg  [31:0]  capture_mask;
+    reg          capture_any;         // |capture_mask, registered beside it
     reg  [31:0]  capture_high;
     reg  [31:0]  capture_low;
     reg  [47:0]  capture_time;
@@ -136,12 +137,13 @@ module fail_logger #(
     wire [47:0]  strobe_tick = capture_time - RESULT_LAG;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign match_take = match_waiting & ~|capture_mask;
+    assign match_take = match_waiting & ~capture_any;
     assign tick_levels = {capture_low, capture_high, strobe_tick[46:0]};
 
     always @(posedge pin_clk or posedge pin_rst)
         if (pin_rst) begin
             capture_mask <= 32'd0;
+            capture_any  <= 1'b0;
             capture_high <= 32'd0;
             capture_low  <= 32'd0;
             capture_time <= 48'd0;
@@ -150,10 +152,11 @@ module fail_logger #(
             lost_any     <= 1'b0;
         end else begin
             capture_mask <= strobe_fail;
+            capture_any  <= |strobe_fail;
             capture_high <= strobe_high;
             capture_low  <= strobe_low;
             capture_time <= pin_time;
-            record_any   <= |capture_mask | match_take;
+            record_any   <= capture_any | match_take;
             record_data  <= match_take ? {match_stored[110:47], 18'd0, match_fields, 1'b1, match_stored[46:0]}
                                        : {capture_low, capture_high, capture_mask, 1'b0, strobe_tick[46:0]};
             lost_any     <= match_lost;
@@ -252,7 +255,7 @@ module fail_logger #(
                 unsent <= unsent | store | lose;
             end
 
-            published <= clean & ~arming & ~record_any & ~|capture_mask & ~match_waiting & ~lost_any;
+            published <= clean & ~arming & ~record_any & ~capture_any & ~match_waiting & ~lost_any;
         end
 
     // READ SIDE

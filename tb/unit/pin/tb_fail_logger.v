@@ -184,6 +184,13 @@ module tb_fail_logger;
             report("published", "published while a stored record is not visible to the read side");
         end
 
+    // CAPTURE FLAG
+    // capture_any stands for the OR of capture_mask and is registered beside
+    // it, so that the match take and the record flag start from a register.
+    always @(posedge pin_clk)
+        if (dut.capture_any !== |dut.capture_mask)
+            report("capture_any", "capture_any differs from the OR of capture_mask");
+
     // HELPERS
     integer i;
     integer stored;
