@@ -1205,6 +1205,14 @@ miss the logic budget, so we kept the select.
      - 363.6
      - **158.4**
      - 177.2
+   * - 66b7333, 1
+     - 335.9
+     - 182.0
+     - 183.9
+   * - 66b7333, 2
+     - 355.2
+     - 169.4
+     - 173.1
 
 ``pin_clk`` now meets the 167 MHz target on both seeds. At 83ebf6d the limit
 was the compare, from the strobe outputs through the group select to the
@@ -1228,6 +1236,14 @@ queue's head into ``decide_record`` (6.31 ns), the path that limited the
 uncommitted copy above. In the whole device that clock is 125 MHz, 8 ns. The
 request fields' first stage is now the part registers, 153 of them named on
 both seeds, and they arrive in 3.91 and 4.11 ns on seeds 1 and 2 against 8.0 ns.
+
+At 66b7333 the logger keeps the OR of its capture mask in a register
+(``capture_any``, Fail logger), which takes the 32-input OR off the take
+path. ``pin_clk`` reaches 182.0 and 169.4 MHz. The worst paths are now the
+record queue's write pointer through ``match_waiting`` and ``match_take``
+into the record flags (5.50 ns, seed 1) and the decide stage's 33-bit
+subtract from ``field_tick`` (seed 2). The crossing rows pass on both seeds
+(request fields 4.01 and 4.11 ns) and the three changed copies fail.
 
 Verification
 ------------
