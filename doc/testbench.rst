@@ -2123,6 +2123,13 @@ The logic cuts of cbd29a0 moved the lines of M6 to M10 down by two, so
 ``run.py`` refused those five rows as gone until the table was given
 their new lines (664, 361, 748, 762 and 839).
 
+The match unit's part selects (be7b5cb) moved M11 and M13 to lines 251 and
+259. M12 and M14 now plant their faults in the part select's record flag
+(an OR for the AND with ``ahead_hot``) and in the field register's OR of
+the three parts (an AND), with the same effect as before: every slot read
+with its record flag set, and the flag never read. ``run.py M11 M12 M13
+M14`` caught all four by ``test-pin`` at be7b5cb.
+
 Every copy failed the first case of ``test-top-match``,
 ``fu2_timeout_record`` (``run.py --check test-top-match`` on M6 to M14, 9 of
 9 in 4 minutes 29 seconds). ``make test-top-match`` passes on the tree of
