@@ -123,24 +123,24 @@ for the second flash slot, packed with boot address 0, whose watchdog pulses
 Release 1.0 stays at flash address 0 as its fallback. Release 1.1 is not
 signed off.
 
-* met: `.ci/run` at aa2a144; the sixteen match cases and nine match
-  variants of the regression match the model edge for edge with every
-  testbench check passing, the start latency of 24 ticks, the bound on done
-  after the last compare (1.57 us) and the time of a match-timeout abort
-  (330 ns) included, with three expanders aborting together in
-  `fu2_abort_together` (doc/testbench.rst); the full-length rate run at
-  45.00 M events/s per group and the rate run with match loops (`make rate`,
-  `make rate-match` at aa2a144, 601,319 and 495,590 edges as the
-  model); each expander within its tenth and the whole design inside its
-  budget line (`make units` on the RTL of be7b5cb, 64,432 logic cells); the pins of
-  release 1.0 (`make check-pins` in CI); the same five clocks; the watchdog,
-  owner, take over and `CANCELLED` host link cases and `field_upgrade`,
-  release 1.0 writing and booting the upgrade; the assembler's `R` minimum
-  with one less refused (FU-3, SR-4); nine planted faults of the match logic
-  caught in CI, and the DR-05 fault caught at top level by
-  `dr05_retry_guarantee`; the Murphi models with the match wait, two
-  retries, the match-timeout record and abort, and the host owner (`make
-  model` at 3765531, 37 of 37 planted faults);
+* met: `.ci/run` at aa2a144; the sixteen match cases and nine match variants
+  of the regression match the model edge for edge with every testbench check
+  passing, the start latency of 24 ticks, the bound on done after the last
+  compare (1.57 us) and the time of a match-timeout abort (330 ns) included,
+  with three expanders aborting together in `fu2_abort_together`
+  (doc/testbench.rst); the full-length rate run at 45.00 M events/s per
+  group and the rate run with match loops (`make rate`, `make rate-match` at
+  aa2a144, 601,319 and 495,590 edges as the model); each expander within its
+  tenth and the whole design inside its budget line (`make units` on the RTL
+  of be7b5cb, 64,432 logic cells); the pins of release 1.0 (`make
+  check-pins` in CI); the same five clocks; the watchdog, owner, take over
+  and `CANCELLED` host link cases and `field_upgrade`, release 1.0 writing
+  and booting the upgrade; the assembler's `R` minimum with one less refused
+  (FU-3, SR-4); nine planted faults of the match logic caught in CI, and the
+  DR-05 fault caught at top level by `dr05_retry_guarantee`; the Murphi
+  models with the match wait, two retries, the match-timeout record and
+  abort, and the host owner (`make model` at 3765531, 37 of 37 planted
+  faults);
 * open: no placement of the upgrade has routed in a session, so no clock,
   hold, crossing or settling figure, coverage, netlist run or bitstream of
   it exists yet and no `make release` has run (known issue 3). Run
@@ -148,10 +148,11 @@ signed off.
   its static placement routes no faster than at 84%, and the HeAP placer,
   within 3% of release 1.0's wire, routes more slowly (runs/2026-12-23-d,
   runs/2026-12-23-e). The match unit's part selects (be7b5cb) took the match
-  request out of the hottest tiles; in run 2026-12-24-a seed 3 had 43,293 arcs left after
-  about 7,000 s of router1, against about 75,000 for run -d and 6,724 to
-  12,845 for release 1.0, and 29,413 after about 9,700 s when this commit was made,
-  still routing; seeds 1, 2 and 4 route no faster than run -d. The match unit stays over its own budget line. Out of context it
+  request out of the hottest tiles; in run 2026-12-24-a seed 3 had 43,293
+  arcs left after about 7,000 s of router1, against about 75,000 for run -d
+  and 6,724 to 12,845 for release 1.0, and 29,413 after about 9,700 s when
+  this commit was made, still routing; seeds 1, 2 and 4 route no faster than
+  run -d. The match unit stays over its own budget line. Out of context it
   reached 168.7 and 158.4 MHz on `pin_clk` at be7b5cb against the 167 MHz
   target, and 182.0 and 169.4 MHz once the fail logger registered the OR of
   its capture mask (66b7333; doc/pin_path.rst, Match unit size and timing),
