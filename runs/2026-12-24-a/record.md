@@ -60,16 +60,18 @@ Arcs still to route, from router1's progress lines:
 
 Router progress follows the placement's demand: seed 3, the one seed with
 a 90th percentile below 120, has about half the arcs left of the others up
-to 5,000 s, and the other three route no faster than run -d. From about
-6,000 s every seed slows, seed 3 to about 2,000 arcs per 1,000 s, so even
-seed 3 ends far behind release 1.0, whose seed 3, at 114.1, routed in 2.6
-to 3.8 hours. Four more placements of the same netlist on seeds 5 to 8 gave
+to 5,000 s, and the other three route no faster than run -d. Between
+about 7,000 and 9,700 s seed 3 removed about 5,100 arcs per 1,000 s and
+the others 2,800 to 4,100. At those rates, which only fall towards the
+end, seed 3 needs at least another 1.6 hours and the others 5 to 9 hours,
+against release 1.0, whose seed 3, at 114.1, routed in 2.6 to 3.8 hours
+in all. Four more placements of the same netlist on seeds 5 to 8 gave
 90th percentiles of 120.1 to 123.0 and 703,180 to 714,938 of wire, so
 seed 3's lower demand is not what the netlist usually gets, and picking
 seeds would not make a release run finish.
 
-At 04:38, after about 9,700 s of router1, seeds 1 to 4 still had 75,978, 91,387, 29,413 and 84,137
-arcs left. The run goes on after the commit that records it and ends with
+At 04:38, after about 9,700 s of router1, seeds 1 to 4 still had 75,978,
+91,387, 29,413 and 84,137 arcs left. The run goes on after the commit that records it and ends with
 the session, so it has no routed figures.
 
 ## What limits it
