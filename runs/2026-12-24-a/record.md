@@ -70,8 +70,9 @@ in all. Four more placements of the same netlist on seeds 5 to 8 gave
 seed 3's lower demand is not what the netlist usually gets, and picking
 seeds would not make a release run finish.
 
-At 04:38, after about 9,700 s of router1, seeds 1 to 4 still had 75,978,
-91,387, 29,413 and 84,137 arcs left. The run goes on after the commit that records it and ends with
+At 05:00, after about 11,000 s of router1, seeds 1 to 4 still had 72,005,
+82,373, 24,722 and 82,797 arcs left. Seed 3 then removed about 4,300 arcs
+per 1,000 s. The run goes on after the commit that records it and ends with
 the session, so it has no routed figures.
 
 ## What limits it
@@ -102,7 +103,7 @@ Seed 3, nextpnr log, after packing, at the end of placement and in router1:
 Info: 	          TRELLIS_FF:   64558/  83640    77%
 Info: 	        TRELLIS_COMB:   67576/  83640    80%
 Info:   at iteration #33: temp = 0.000000, timing cost = 3953, wirelen = 693515
-Info:    1356000 |   549331     799823 |  563   437 |     29413|      13.17    9780.24|
+Info:    1450000 |   600074     843080 |  518   482 |     24154|      14.74   11049.82|
 ```
 
 The picture is seed 3's placement, from the placement-only run whose wire
