@@ -96,9 +96,9 @@ middle of the die (x 52 to 76, y 50 to 66) placed, but raised the
 90th-percentile demand from 122.0 to 126.2; one at the bottom (x 46 to 80,
 y 84 to 94) did not get through the strict legaliser in about 25 minutes.
 Moving the fail logger's four blocks to row 22, at x 22 to 28, 75 to 82 or
-87 to 93, raised it to 124.4 to 127.6. In every placement most of the added
-demand in the hottest tiles, the middle rows between x 48 and 84, came from
-the match request: the expanders' held fields and the nets that load them
+87 to 93, raised it to 124.4 to 127.6. In the placement of run 2026-12-23-d,
+the one read net by net, most of the added demand in the hottest tiles, the
+middle rows between x 48 and 84, came from the match request: the expanders' held fields and the nets that load them
 (``cursor``, ``decoded``), ``match_tick``, ``match_codes`` and the unit's
 twelve-way select, 612 field bits from expanders spread across the die to
 one place. The match unit now takes them through three registered part
