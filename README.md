@@ -243,7 +243,7 @@ The upgrade's figures by unit, at d73a264 and f2ee2e0, are in doc/later_release.
 19. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states). The pin path's lane registers (8601fcb) make `drained` one `pin_clk` edge later, and in the 42 simulations of the regression at that commit done followed the last event by 92.2 to 222.1 ns. The split by the kind of the last event that doc/interface.rst gives (90 to 130 ns after a drive) was not measured again.
 20. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other. The netlist's block RAM model (tb/netlist/ecp5_ebr_sim.v) repeats the DP16KD port list of the testbench's own RAM model and covers its 36-bit mode again. The two stay apart because the netlist's inferred blocks write with partial byte enables, while the RTL runs' model stops on a partial write, which the RTL never makes. The model's check instantiates the same memory set twice, once from the RTL and once on the model. The flash unit testbench's operation tasks check their results in the same shape as the engine and host model testbenches, but on other ports and counts. rtl/lib/sync_fanout.v repeats the copy loop of rtl/lib/reg_copies.v for its second stages, which carry the `async_reg` attribute as well. The 12-entry, 21-bit select that the logic cuts wrote twice is now one module (rtl/lib/pair_select.v), proved equal to both earlier forms by Yosys equivalence (`make equiv`, doc/equivalence.rst). Against release 1.0 the field upgrade adds 172 pairs to the duplicate report (run at a6e2377): the Murphi host owner model repeats the host link model's host and channel rules, the unit testbenches of the match unit and host engine repeat their clock and reset harness and stimulus blocks, the match unit's out-of-context wrapper repeats the pin path's, the two self-test scripts of the pin and boot address checks share their layout, and the match rate generator repeats the vector writer of the plain rate generator; the RTL pairs are of shape only (register blocks and selects). They were left as they are.
 21. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script. In run 2026-12-21-h no clock's worst path runs through it. The six-level paths were found with a LUT-depth listing, now `make lut-depth` (doc/equivalence.rst): 185 six-level endpoints at 0878b9b, 12 left after the rework at d1e9bc9, none at 00fd1ec. The fail logger's read request, rewind and confirm now enter input registers and its counts leave copy registers, and the engine's command link to the host port is a registered pulse with a registered ready (doc/host_engine.rst, Links between units). Two `sram_clk` links still end in logic at the receiving side, each for a reason given in doc/floorplan.rst, Links between units: the frame free into `mac_rx`, which must be applied whole at an `sram_clk` reset, and the host port's handshake with the pattern memory, where a request register would let a ring burst start ahead of a host access and break the bound of seven words and the turnaround of Interface, Pattern memory, and an early announcement would cost an SRAM cycle per host access and bring the rings' share below the 87 M words/s of the specification at the documented host rate. The pattern memory's `host_rdata_valid` also reaches the host port's state logic directly. The fail-record latencies that the new registers give (about 135 ns and 165 ns in doc/pin_path.rst) are worked out, not measured. A `ctl_clk` reset wait in the host port is shown only by the top-level control testbench, which forces it, because the host link cases reach the host port about 1.8 us after such a reset ends. The MAC and engine latency changes of the link registers (`rx_read_data` three cycles behind its address, `tx_busy` two cycles after `tx_start`) lengthen the gap between frames from 14 to 16 byte times, and a flash program byte to about 14 cycles, which was worked out and not measured.
-22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block, the MDIO master's registered strobes (9817c3e), the expander's take-time values (989f5ae) and the generator's pick stage (c48fc15) run side by side on their unit testbenches with no mismatch (`make sidebyside`, doc/equivalence.rst). That stimulus is the unit testbenches' own, not random, and the register block sees only the few accesses of the top-level control testbench. Yosys equivalence proves the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their RTL before the cuts, except the engine's response header sum (`make equiv`); the induction does not start from reset. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare and the one-hot selects keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst). The Murphi models abstract the tree and were not changed by the cuts, whose cycle behaviour matched the old tree's in side-by-side simulation; they pass again at b82e6cf (Status). Compares with a constant are written bit by bit by hand in the tree FIFO, pin FIFO, host engine, flash controller and MAC, so that Yosys maps them to LUTs instead of carry chains. That is the job of `synth_ecp5 -cmp2softlogic` for the whole design in one place, which was not tried. The hand-written forms are harder to read than the compares they replace.
+22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block, the MDIO master's registered strobes (9817c3e), the expander's take-time values (989f5ae) and the generator's pick stage (c48fc15) run side by side on their unit testbenches with no mismatch (`make sidebyside`, doc/equivalence.rst). That stimulus is the unit testbenches' own, not random, and the register block sees only the few accesses of the top-level control testbench. Yosys equivalence proves the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their RTL before the cuts, except the engine's response header sum (`make equiv`); the induction does not start from reset. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare and the one-hot selects keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst). The Murphi models abstract the tree and were not changed by the cuts, whose cycle behaviour matched the old tree's in side-by-side simulation; they pass again at b82e6cf (Status). Compares with a constant are written bit by bit by hand in the tree FIFO, pin FIFO, host engine, flash controller and MAC, so that Yosys maps them to LUTs instead of carry chains. That is the job of `synth_ecp5 -cmp2softlogic` for the whole design in one place, which was not tried. The hand-written forms are harder to read than the compares they replace. The match unit's part selects (be7b5cb) rest on the same kind of evidence: its side-by-side bench (`match_parts`, doc/equivalence.rst) leaves `record_fields` and `record_stored` out of the compare while neither unit has a record queued, because the rotation's jump at start comes one cycle later by design and the empty queue's head then shows another slot. That no slot can be due in that cycle is reasoned in doc/pin_path.rst (Examination) and not proved; the bench ran the pin path unit testbenches' stimulus only, and the seven earlier benches were not run again with it.
 23. **Control copies and the added input registers rest on `keep` and on short routes.** Run control gives each expander, pin group and timebase its own abort, arm and start registers (rtl/lib/sync_fanout.v, rtl/lib/reg_copies.v). Only the `keep` attribute on each copy's process stops Yosys from merging them, so another synthesis version or option could undo the copies without any test failing; the testbenches compare each copy with its signal, not with the netlist, and not with the previous RTL, so a latency change shared by a copy and its signal would pass the control testbench. Yosys equivalence (`make equiv`, doc/equivalence.rst) proves the run control of 78bddcb equal to its parent on every output, with every copy equal to the signal it replaces, for a start delay of 0, 1 and 18, and the shifted fail record (a2f14f8) equal to the byte the engine selected before. An earlier statement that this was a SymbiYosys property check was wrong. `pin_arm` itself has no `keep`, and synthesis merges it into group 1's copy, so run control, the fail logger and group 1 share one flop. Keeping it apart was tried in run 2026-12-21-i and taken back. The trees' flush registers and the pin groups' FIFO reset registers also rest on `keep` (f02efd6), without which synthesis merges them into single flip-flops with thousands of loads across the die. Since cddd80a the abort synchronizer keeps its first and second stages as single registers side by side and the copies are a third stage, so the copies' routes across the die no longer eat the first stage's settling time. syn/sync_settling.py gives for run 2026-12-22-d at least 4.25 ns of settling on every first stage of every seed (`pin_clk`, a FIFO pointer synchronizer) and a smallest MTBF of 3.1e22 years, from assumed figures (tau 50 ps, T0 1.0 ns, a toggle rate of 62.5 MHz) that no data sheet read here gives. The second input registers of the flash and MDIO requests move `op_ready` and `mdio_busy` one cycle later (doc/host_engine.rst), and the MDIO unit testbench's busy check was moved from two to three cycles with that contract. Since 3ed2ba4 the MDIO pins and `phy_in_reset` follow the frame logic one cycle later, and the read sample moved with them (doc/host_engine.rst).
 24. **Host requests that the design serves where a tester user would expect a refusal.** Interface gives each outcome (doc/interface.rst, Where requests meet). Pattern loads and reboots during a run are now refused with RUN_ACTIVE, an arm without a good reference or with a PLL unlocked is answered NO_REFERENCE, and `START_ADDR` and `PRIORITY` writes with bits above their fields are answered BAD_VALUE (host link cases `pattern_load_run`, `reboot_run`, `no_reference`, `bad_value`). Since the field upgrade a request from a host other than the session's owner (the source IPv4 address of the first executed request) is answered NOT_OWNER and executes nothing, so only the owner confirms the fail records it read, a take over moves the session after 10.07 to 10.20 s of silence, and the status command carries `STATUS` bit 8 in its flag bit 3 (host link cases `not_owner`, `take_over`, `take_over_silence`, `status_refused`). In release 1.0 two hosts still share one session and one sequence, so a second host can be answered with the first host's kept response and can confirm fail records sent to the other. These remain in both: with two requests in flight from one host, executing `L + 2` frees the fail records of `L + 1`'s response even if that response was lost. In release 1.0 the status command clears `STATUS` bit 8, as a `STATUS` read does, but does not carry it in its status block. An arm written together with the `ctl_clk` soft reset in one `CONTROL` write is answered OK and dropped outside a run, and RUN_ACTIVE during a run although the reset still aborts it. An `MDIO` write while a management frame runs is answered OK and dropped. The case `pattern_load_run` writes outside the loaded program, so its check that the run goes on unchanged would not fail if a refused load were written; the read-back of the refused words is what catches that. The case `no_reference` stops the reference, which also unlocks PLLs A and B, so an unlocked PLL with a good reference is not tested on its own. Three planted faults of the register block's new checks were caught by the top-level control testbench but are not in a committed fault list.
 25. **The reference frequency check has bands and a fast limit.** The reference monitor counts eight reference periods through a prescaler on `ref_in` in `ctl_clk` cycles from the local oscillator (doc/clocks_resets.rst, Reference loss). A period of 37.5 to 42.5 ns is never reported lost; 45 ns or more, a stopped reference, and 1.47 to 35 ns are always lost, with the drive enables at high impedance within 797 ns of local time at worst. Between 35 and 37.5 ns and between 42.5 and 45 ns, one `ctl_clk` cycle of resolution in sixteen, the loss depends on phase and has no time bound. A reference faster than 1.47 ns (679 MHz, the prescaler's limit out of context) is not covered, and no bandwidth figure of the board receiver or the LVCMOS33 input at ball C2 was read here. The release time adds 27 ns of routed delay read from run 2026-12-22-e, before the prescaler existed. The unit testbench (`make test-ref-monitor`, in CI) sweeps 1.5 to 400 ns and checks both sides of both edges with ideal synchronizers.
