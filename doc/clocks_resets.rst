@@ -50,7 +50,9 @@ Resets
 Each domain has its own reset, asserted asynchronously and released
 synchronously by a three-flop synchronizer. Its sources are power-on, the lock
 of the PLL that makes the clock, and the domain's soft-reset bit in
-``CONTROL``.
+``CONTROL``. Configuration starts every flip-flop at its reset value, or at
+its initial value where it has no reset (0 where none is given), so the
+registers kept outside the resets start defined.
 
 The core and pin resets leave their synchronizers through a DCCA and run on
 two global networks beside the six clocks. nextpnr routes loads other than

@@ -34,10 +34,10 @@ Run states
      - any source of the abort net
      - arm
 
-Arm clears the expanders' error flags, the conflict and fail counters, the
-prefetch parity count, the fail buffer with its overflow flag and dropped
-count, and the trigger flag. Arm is refused while a run is armed, ready or
-running.
+Arm clears the expanders' error flags, ``ABORT_CAUSE``, ``ERROR_INFO``,
+``LATE_PIN``, the conflict and fail counters, the prefetch parity count, the
+fail buffer with its overflow flag and dropped count, and the trigger flag.
+Arm is refused while a run is armed, ready or running.
 
 Done is judged exactly. The core side reports finished when every expander
 is done and no tree, fan-out stage or resolver has moved for 64 core cycles.
@@ -59,6 +59,8 @@ events are written ahead of the trigger or the FIFOs run ahead of pin time:
   snapshot round trips to reach the ``sram_clk`` side, about 270 ns in all.
   After a drive or a passing strobe it is 90 to 130 ns.
 * Done is never reported before ``E``.
+
+A run without any event goes to done within 300 ns after edge ``k``.
 
 A run whose last per-pin FIFO write comes later than that, for the last
 event or an earlier one in another group, moves done to at most 300 ns after
@@ -377,20 +379,25 @@ adds its own turnaround before the next request.
 Pins
 ----
 
-All 32 channels start with drive enable 0 and drive data 0. An event at
-pattern time ``t`` changes its pin's output registers at the ``pin_clk`` edge
-``k + 24 + t`` (Start latency). Drive 0 and drive 1 set the drive data and
-assert drive enable. Release deasserts drive enable and leaves drive data as
-it was.
+Power-up and every arm set all 32 channels to drive enable 0 and drive data
+0. An event at pattern time ``t`` changes its pin's output registers at the
+``pin_clk`` edge ``k + 24 + t`` (Start latency). Drive 0 and drive 1 set the
+drive data and assert drive enable. Release deasserts drive enable and
+leaves drive data as it was.
 
 A strobe at ``t`` compares the comparator inputs taken by the input I/O
 register at edge ``k + 24 + t`` (Data formats, Comparator result). A failing
 strobe increments the pin's fail counter and marks the pin in the tick's fail
 record.
 
-Abort releases every drive enable asynchronously. Drive data keeps its last
-value until the next arm clears it. A late event (a per-pin FIFO head whose
-time has already passed) aborts the run and its pin is kept in ``LATE_PIN``.
+After done every channel keeps its drive data and drive enable until the
+next arm, and an abort releases the enables.
+
+Abort releases every drive enable asynchronously. Drive data can still take
+the events of the next five ticks, until the abort has reached the pin
+domain, and then keeps its value until the next arm clears it. A late event
+(a per-pin FIFO head whose time has already passed) aborts the run and its
+pin is kept in ``LATE_PIN``.
 
 Start trigger
 -------------
@@ -604,6 +611,9 @@ Registers and run control
    * - Two abort causes at once
      - Both bits are set in ``ABORT_CAUSE``. A cause that comes after the run
        has aborted is not added, except a host abort.
+   * - A reference loss during a run
+     - ``ABORT_CAUSE`` bit 1, bit 6 or both are set, and bit 5 when a reset
+       that the loss causes is seen in the same cycle.
 
 Match waits
 ~~~~~~~~~~~
@@ -802,7 +812,8 @@ an erase returns while the flash is busy.
        pulse, so frames still waiting get no response.
    * - A flash command during a run
      - Served, except a reboot (operation 4), which is refused with
-       RUN_ACTIVE before any flash access. The run is not affected.
+       RUN_ACTIVE before any flash access. The run is not affected and
+       ``STATUS`` bit 8 is not set.
    * - A write of ``MDIO`` while a management frame is running
      - Answered OK, but the new frame is not started. The host reads
        ``MDIO`` until bit 31 is 0 before it writes.
@@ -826,7 +837,8 @@ the ports and registers a soft reset shows as follows.
      - ``CONFLICTS`` and ``ERROR_INFO`` cleared
    * - ``pin_clk``
      - aborted, bit 5, drive enables released at once
-     - ``LATE_PIN`` cleared, ``FAIL_COUNT`` and the fail buffer kept
+     - drive data to 0, ``LATE_PIN`` cleared, ``FAIL_COUNT`` and the fail
+       buffer kept
    * - ``sram_clk``
      - aborted, bit 5, new session
      - ``PREFETCH_PARITY`` cleared, the fail buffer kept
