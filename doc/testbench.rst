@@ -378,6 +378,7 @@ The regression list is every case in tests/cases as it is, and these runs:
   sent after the arm response always arrives before ready
 * ``fails_overflow --reset D`` for each of the five domains
 * ``fails_overflow --reset sram@after``
+* ``core_reset_release --reset core@TICK`` at ticks 120, 250 and 500
 * ``fails_overflow --refloss`` in each of the four modes, and
   ``full_rate --refloss``
 * ``match_full_rate --stall`` and ``match_full_rate --drift --stall``
@@ -410,6 +411,74 @@ waits for the domain's reset to rise and fall, and then checks:
   aborted and ``ABORT_CAUSE`` shows a domain reset.
 * The fail records that survive are a prefix of the expected list and include
   every record more than 64 ticks before the reset.
+
+A ``core_clk`` reset in a run empties the pin FIFOs and formatter heads at
+once, and releases every drive enable at the same moment (Clocks and resets,
+Resets). A pin that still drives once its events are gone shows the DUT a
+level that the pattern has already changed, so for this reset the testbench
+also reads expect_edges.txt and follows the model's enable and data of every
+pin from the ``CONTROL`` write. It samples the pins 2 ns after each grid
+edge, when an output changed on the grid has settled, and from the first
+sample after the rise of ``core_rst`` until every drive enable is low it
+checks:
+
+* Every pin with its drive enable set shows exactly the model's enable and
+  data for that tick.
+* Every drive enable is low at the first tick that begins after the rise,
+  because that tick's event may already have been removed. This is the bound
+  we take for "at once" of Interface, Resets and reboot.
+* At least one drive enable was set when the reset rose and none fell before
+  it, or the run fails, since the comparison would then prove nothing.
+
+``core_reset_release`` is written for this check. Expander 6 drives every
+pin high at tick 0 and then changes one pin per tick, pin ``t mod 32`` at
+tick ``t``, in passes of 32 ticks that alternate between drive and release.
+The ``CONTROL`` write takes about 174 ticks to reach the reset, so the writes
+at 120, 250 and 500 (sent at 122, 250 and 506, on the testbench's polling
+step of 16 ``sram_clk`` cycles) raise it at ticks 295, 422 and 680, 6 to 8
+ticks into a release pass. There a removed event leaves a pin driven that the
+model releases. A change of host timing can move the rise into a drive pass,
+where a removed event only leaves a pin undriven, so the rise tick in the log
+should be looked at whenever the host path changes.
+
+The table gives the runs on the RTL before the enables were cleared by the
+core reset (0bc53c8) and with that clear (187658d). Before it the enables
+fell through the abort net 60 ns after the rise, and events were lost from
+the second tick after the rise.
+
+.. list-table:: Core reset against the model
+   :header-rows: 1
+
+   * - Run
+     - Rise
+     - RTL of 0bc53c8
+     - RTL of 187658d
+   * - ``core_reset_release --reset core@120``
+     - 295
+     - fail, released after 60.0 ns, pins 9 to 14 driven against a release
+       at ticks 297 to 302
+     - pass, released after 0.0 ns
+   * - ``core_reset_release --reset core@250``
+     - 422
+     - fail, released after 60.0 ns, pins 8 to 14 at ticks 424 to 430
+     - pass, released after 0.0 ns
+   * - ``core_reset_release --reset core@500``
+     - 680
+     - fail, released after 60.0 ns, pins 10 to 15 at ticks 682 to 687
+     - pass, released after 0.0 ns
+   * - ``fails_overflow --reset core``
+     - 1,111
+     - fail, pin 16 at data 1 against the model's 0 at ticks 1,113 to 1,115
+     - pass, released after 0.0 ns
+   * - ``match_wait_disrupt --reset core``
+     - 2,536
+     - fail, pin 3 at data 0 against the model's 1 at ticks 2,540 to 2,543
+     - pass, released after 0.0 ns
+
+Every run on 0bc53c8 also failed the bound at the tick after the rise.
+Without this check ``core_reset_release --reset core@250`` and the two older
+runs pass on 0bc53c8, because the enables are low by the time the testbench
+reads them after the reset.
 
 A host abort (``--abort``) is a write of ``CONTROL`` bit 1 at a tick with a
 drive enable set. Every drive enable must be low when the write is answered,
