@@ -344,6 +344,11 @@ environment moves build/tb elsewhere.
      - ``+reset=D``, ``+reset_tick=TICK``
      - soft reset of domain ``D`` (core, pin, sram, ctl or rx), by default at
        half the run, or once the run is done with ``@after``
+   * - ``--reset-removes K``
+     - ``+reset_removes=K``
+     - with a core reset in a run, fails unless the model's first pin change
+       after the tick of the rise is a drive (``drive``) or a release
+       (``release``)
    * - ``--refloss[@TICK]``
      - ``+refloss``, ``+refloss_tick=TICK``
      - stops the reference at the first tick from ``TICK`` with a drive
@@ -378,7 +383,8 @@ The regression list is every case in tests/cases as it is, and these runs:
   sent after the arm response always arrives before ready
 * ``fails_overflow --reset D`` for each of the five domains
 * ``fails_overflow --reset sram@after``
-* ``core_reset_release --reset core@TICK`` at ticks 120, 250 and 500
+* ``core_reset_release --reset core@TICK --reset-removes K`` at ticks 120,
+  250 and 500 with ``release``, and at tick 150 with ``drive``
 * ``fails_overflow --refloss`` in each of the four modes, and
   ``full_rate --refloss``
 * ``match_full_rate --stall`` and ``match_full_rate --drift --stall``
@@ -422,24 +428,61 @@ edge, when an output changed on the grid has settled, and from the first
 sample after the rise of ``core_rst`` until every drive enable is low it
 checks:
 
-* Every pin with its drive enable set shows exactly the model's enable and
-  data for that tick.
+* Each of the 32 pins shows the model's drive enable for that tick, and each
+  pin with its enable set shows the model's data. A removed release then
+  shows as a pin still driven, and a removed drive as a pin left off while
+  others still drive. The sample that finds every enable low ends the
+  comparison, since that is the release and not a mismatch.
 * Every drive enable is low at the first tick that begins after the rise,
   because that tick's event may already have been removed. This is the bound
   we take for "at once" of Interface, Resets and reboot.
 * At least one drive enable was set when the reset rose and none fell before
   it, or the run fails, since the comparison would then prove nothing.
 
+The testbench also logs the model's first pin change after the tick of the
+rise, which is the first event that the reset can remove, as a drive, a
+release or a change of data. ``--reset-removes`` turns this into a check.
+
 ``core_reset_release`` is written for this check. Expander 6 drives every
 pin high at tick 0 and then changes one pin per tick, pin ``t mod 32`` at
 tick ``t``, in passes of 32 ticks that alternate between drive and release.
-The ``CONTROL`` write takes about 174 ticks to reach the reset, so the writes
-at 120, 250 and 500 (sent at 122, 250 and 506, on the testbench's polling
-step of 16 ``sram_clk`` cycles) raise it at ticks 295, 422 and 680, 6 to 8
-ticks into a release pass. There a removed event leaves a pin driven that the
-model releases. A change of host timing can move the rise into a drive pass,
-where a removed event only leaves a pin undriven, so the rise tick in the log
-should be looked at whenever the host path changes.
+The ``CONTROL`` write takes about 174 ticks to reach the reset, and it is
+sent on the testbench's polling step of 16 ``sram_clk`` cycles. The runs
+place the rise as follows:
+
+.. list-table:: Core reset rises in core_reset_release
+   :header-rows: 1
+
+   * - Reset tick
+     - Write sent
+     - Rise
+     - Pass
+     - First change after the rise
+   * - 120
+     - 122
+     - 295
+     - release, ticks 288 to 319
+     - pin 8 released at 296
+   * - 150
+     - 154
+     - 327
+     - drive, ticks 320 to 351
+     - pin 8 driven at 328
+   * - 250
+     - 250
+     - 422
+     - release, ticks 416 to 447
+     - pin 7 released at 423
+   * - 500
+     - 506
+     - 680
+     - release, ticks 672 to 703
+     - pin 9 released at 681
+
+In a release pass a removed event leaves a pin driven that the model
+releases, and in a drive pass it leaves a pin off that the model drives.
+Each regression run names its kind with ``--reset-removes``, so a change of
+host timing that moves a rise into the other kind of pass fails the run.
 
 The table gives the runs on the RTL before the enables were cleared by the
 core reset (0bc53c8) and with that clear (187658d). Before it the enables
@@ -457,6 +500,11 @@ the second tick after the rise.
      - 295
      - fail, released after 60.0 ns, pins 9 to 14 driven against a release
        at ticks 297 to 302
+     - pass, released after 0.0 ns
+   * - ``core_reset_release --reset core@150``
+     - 327
+     - fail, released after 60.0 ns, pins 9 to 15 off against a drive at
+       ticks 329 to 335
      - pass, released after 0.0 ns
    * - ``core_reset_release --reset core@250``
      - 422
@@ -478,7 +526,11 @@ the second tick after the rise.
 Every run on 0bc53c8 also failed the bound at the tick after the rise.
 Without this check ``core_reset_release --reset core@250`` and the two older
 runs pass on 0bc53c8, because the enables are low by the time the testbench
-reads them after the reset.
+reads them after the reset. When the comparison looked only at pins with
+their enable set, ``core_reset_release --reset core@150`` on 0bc53c8 failed
+the bound alone and reported no tick that differs, because every pin still
+driving matched the model. The core_reset_release runs in the table carry
+the ``--reset-removes`` of the regression list, which passed on both.
 
 A host abort (``--abort``) is a write of ``CONTROL`` bit 1 at a tick with a
 drive enable set. Every drive enable must be low when the write is answered,
