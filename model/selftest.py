@@ -325,6 +325,7 @@ CASE_FIGURES = {
     "match_all_waiting": (24, 24, 3),
     "match_full_rate": (10617, 9258, 1),
     "match_wait_disrupt": (929, 929, 1),
+    "core_reset_release": (1432, 1400, 0),
 }
 
 # A poll longer than the fail buffer takes more than 512 times R.
