@@ -31,10 +31,9 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. `.ci/run` from a clean clone at aa2a144, whose RTL and tests
-are those of this commit, with an empty HOME passed in 10 minutes 43
-seconds, beside four nextpnr routing jobs. It runs
-the following,
+what is missing. `.ci/run` from a clean clone at 4a1376d, whose RTL and tests
+are those of this commit, with an empty HOME passed in 13 minutes 43
+seconds, beside twelve nextpnr jobs. It runs the following,
 five at a time, with synthesis, the top-level regression and the planted
 faults started first because they are the longest:
 
@@ -120,17 +119,23 @@ the assembler's minimum `R` for every resume point; the host session owner,
 take over, `CANCELLED` and `STATUS` bit 8 in the status block; and an image
 for the second flash slot, packed with boot address 0, whose watchdog pulses
 `PROGRAMN` when no host request executes within 59.99 s of configuration.
-Release 1.0 stays at flash address 0 as its fallback. Release 1.1 is not
-signed off.
+A `core_clk` reset during a run releases the drive enables at once, where
+release 1.0 lets the pins miss events first (known issue 31). Release 1.0
+stays at flash address 0 as its fallback. Release 1.1 is not signed off.
 
-* met: `.ci/run` at aa2a144; the sixteen match cases and nine match variants
+* met: `.ci/run` at 4a1376d; the four core reset runs of
+  `core_reset_release`, which compare every pin with the model from the
+  reset to the release and each failed on the RTL before the clear
+  (0bc53c8); the sixteen match cases and nine match variants
   of the regression match the model edge for edge with every testbench check
   passing, the start latency of 24 ticks, the bound on done after the last
   compare (1.57 us) and the time of a match-timeout abort (330 ns) included,
   with three expanders aborting together in `fu2_abort_together`
   (doc/testbench.rst); the full-length rate run at 45.00 M events/s per
-  group and the rate run with match loops (`make rate`, `make rate-match` at
-  aa2a144, 601,319 and 495,590 edges as the model); each expander within its
+  group and the rate run with match loops (`make rate` in run 2026-12-24-b
+  at 187658d and `make rate-match` at aa2a144, 601,319 and 495,590 edges as
+  the model); line coverage 97.6% and the netlist and four-state smoke tests
+  (run 2026-12-24-b, `make release` at 187658d); each expander within its
   tenth and the whole design inside its budget line (`make units` on the RTL
   of be7b5cb, 64,432 logic cells); the pins of release 1.0 (`make
   check-pins` in CI); the same five clocks; the watchdog, owner, take over
@@ -142,31 +147,28 @@ signed off.
   abort, and the host owner (`make model` at 3765531, 37 of 37 planted
   faults);
 * open: no placement of the upgrade has routed in a session, so no clock,
-  hold, crossing or settling figure, coverage, netlist run or bitstream of
-  it exists yet and no `make release` has run (known issue 3). Run
-  2026-12-23-d packs 80.6% after the logic given back (known issue 30), but
-  its static placement routes no faster than at 84%, and the HeAP placer,
-  within 3% of release 1.0's wire, routes more slowly (runs/2026-12-23-d,
-  runs/2026-12-23-e). The match unit's part selects (be7b5cb) took the match
-  request out of the hottest tiles; in run 2026-12-24-a seed 3 had 43,293
-  arcs left after about 7,000 s of router1, against about 75,000 for run -d
-  and 6,724 to 12,845 for release 1.0, and 24,722 after about 11,000 s when
-  this commit was made, still routing; seeds 1, 2 and 4 route no faster than
-  run -d. The match unit stays over its own budget line. Out of context it
-  reached 168.7 and 158.4 MHz on `pin_clk` at be7b5cb against the 167 MHz
-  target, and 182.0 and 169.4 MHz once the fail logger registered the OR of
-  its capture mask (66b7333; doc/pin_path.rst, Match unit size and timing),
-  which no full-size run has placed yet.
+  hold, crossing or settling figure or bitstream of it exists, and no
+  `make release` has finished (known issue 3). Run 2026-12-24-b is `make
+  release SEEDS=3` from a clean clone at 187658d, the RTL of this commit,
+  with ten more seeds placed and routed beside it: 698,407 to 720,051 of
+  wire, and after about 14,000 s of router1 the two best seeds still had
+  30,179 and 33,646 arcs left and the committed seed 51,275, where release
+  1.0's seed 3, placed and routed again beside them by the release's
+  fallback rebuild, had 4,566. The stop ends the run. Earlier placements of
+  the upgrade (runs 2026-12-23-c to 2026-12-24-a) did not route either. The
+  match unit stays over its own budget line. Out of context it reached
+  168.7 and 158.4 MHz on `pin_clk` at be7b5cb against the 167 MHz target,
+  and 182.0 and 169.4 MHz once the fail logger registered the OR of its
+  capture mask (66b7333; doc/pin_path.rst, Match unit size and timing).
 
 ## Status
 
 Figures name the commit and the run that made them. The full-size design is
 what was built, simulated, synthesized, placed and routed: twelve expanders,
 four trees of twelve inputs, 32 channels, the gigabit MAC and host engine,
-nothing reduced. The upgrade RTL of this commit was built and simulated;
-that of be7b5cb, which differs from it only by one register in the fail
-logger (66b7333), was synthesized and placed at full size, and its routing
-did not finish (runs/2026-12-24-a). The
+nothing reduced. The upgrade RTL of this commit was built, simulated,
+synthesized and placed at full size in run 2026-12-24-b (187658d), and its
+routing did not finish (runs/2026-12-24-b). The
 rows of place and route, timing, hold, crossings,
 I/O registers, coverage, the rate run and the bitstream are those of
 release 1.0 (12d587a, the RTL of 3017632), which run 2026-12-23-b built from
@@ -178,11 +180,11 @@ a later commit.
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16, the link review LK-1 to LK-5 and the field upgrade review FU-1 to FU-5 |
 | Protocol models | pass | `make model` at 3765531 with four threads beside a full-size run: order messages 2,850,873 states, merge-node pipeline with the match wait 1,837,908, its mirror 1,671,111, fill 1,199,063 and single-compare 2,017,710 runs, two retries with the match-timeout record 1,536,885 and with the abort 1,537,541, host link 2,283,086, host owner and take over 6,675,474; 37 of 37 planted faults caught, the DR-05 wait publishing `S` and a retry publishing `S` among them; 16 min 55 s (doc/models.rst) |
-| Reference model and assembler | pass | `.ci/run` at aa2a144: 445 unit tests, the match rules included, and 19 self-tests |
-| Top-level testbench against the model | pass | `.ci/run` at aa2a144: 62 of 62 runs, the sixteen match cases and nine match variants included, every host access by Ethernet frames |
-| Host link cases | pass | `.ci/run` at aa2a144: 34 of 34 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade and `field_upgrade`, in which release 1.0's RTL writes and boots the second slot and the present RTL answers from the flash it left. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
-| Unit testbenches | pass | `.ci/run` at aa2a144: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught, one row on another check | `.ci/run` at aa2a144: 14 of 14 of tests/mutation/mutants.tsv, nine of them in the match loops. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 on the upgrade RTL and match unit with pin path 58 of 58 at be7b5cb and again at 66b7333 (doc/expander.rst, doc/pin_path.rst); the match unit of be7b5cb side by side with that of 660182f, equal over 75,000 compares with an empty record queue's head left out, and its planted rotation fault found (`tb/sidebyside/lockstep.py match_parts`, doc/equivalence.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
+| Reference model and assembler | pass | `.ci/run` at 4a1376d: 445 unit tests, the match rules included, and 19 self-tests |
+| Top-level testbench against the model | pass | `.ci/run` at 4a1376d: 67 of 67 runs, the sixteen match cases, nine match variants and the four core reset runs of `core_reset_release` included, every host access by Ethernet frames |
+| Host link cases | pass | `.ci/run` at 4a1376d: 34 of 34 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade and `field_upgrade`, in which release 1.0's RTL writes and boots the second slot and the present RTL answers from the flash it left. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
+| Unit testbenches | pass | `.ci/run` at 4a1376d: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
+| Planted faults | caught, one row on another check | `.ci/run` at 4a1376d: 14 of 14 of tests/mutation/mutants.tsv, nine of them in the match loops. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 on the upgrade RTL and match unit with pin path 58 of 58 at be7b5cb and again at 66b7333 (doc/expander.rst, doc/pin_path.rst); the match unit of be7b5cb side by side with that of 660182f, equal over 75,000 compares with an empty record queue's head left out, and its planted rotation fault found (`tb/sidebyside/lockstep.py match_parts`, doc/equivalence.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
 | RTL line coverage, 90% | met | run 2026-12-23-b, 12d587a: 3,738 of 3,856 lines (96.9%) over the regression and the host link cases; `mdio_master.v` 80.7% (doc/testbench.rst, Line coverage) |
 | Full-length rate run | pass | run 2026-12-23-b, 12d587a: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s) with the root credits, ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run) |
 | Netlist smoke test and four-state Icarus run | pass | run 2026-12-23-b, 12d587a: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
@@ -193,8 +195,8 @@ a later commit.
 | Pin path out of context, 120 and 167 MHz | met | at 8d69477, with the entry queue and root credits: core_clk 175.3, 160.3 and 161.3, pin_clk 195.5, 182.2 and 204.1, sram_clk 216.9, 227.3 and 220.2 MHz on seeds 1 to 3; the fail logger's read port registers (a3353a7) were run on seeds 1 and 2 only (doc/pin_path.rst) |
 | MAC, flash and MDIO out of context, 167 MHz | met | on 3 seeds: MAC rx_clk 175.0 to 191.9 and sram_clk 174.0 to 194.8 MHz at 3ed2ba4 (MAC RTL unchanged since), flash 247.0, 248.1 and 202.8 MHz at 45d98d9 with the extended slot check (flash RTL unchanged since), MDIO 257.5 to 276.8 MHz at 989f5ae (doc/host_engine.rst) |
 | Host engine out of context, 167 MHz | met | 206.2, 186.7 and 189.7 MHz on seeds 1 to 3 at da332cc, with the registered command link, the fail logger links and the run-state refusals; engine RTL unchanged since (doc/host_engine.rst) |
-| Whole design synthesized and packed | done | run 2026-12-23-b, 12d587a: 66,929 of 83,640 TRELLIS_COMB (80%), 62,346 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC; the upgrade, packed in run 2026-12-23-c at ea2dac9: 70,319 TRELLIS_COMB (84.1%) and 64,455 flip-flops, with logic given back in run 2026-12-23-d at f2ee2e0: 67,436 (80.6%) and 64,389, and with the match unit's part selects in run 2026-12-24-a at be7b5cb: 67,576 (80.8%) and 64,558 |
-| Place and route of the whole design | routed on four seeds | runs/2026-12-23-b, `make release` at 12d587a from a clean clone in 3 hours 43 minutes: placed wire length 640,430 to 650,284, router1 finished in 9,335 to 12,193 s on every seed; the upgrade placed on four seeds in run 2026-12-23-c with 718,052 to 739,423 of wire and not routed, router1 still had 32,707 to 57,568 arcs left after about 13,300 s; at f2ee2e0 in run 2026-12-23-d with 707,817 to 717,236 and about 75,000 arcs left after 7,000 s; HeAP placements in run 2026-12-23-e with 657,505 to 668,593 and 152,082 to 176,816 arcs left after about 5,600 s; with the part selects at be7b5cb in run 2026-12-24-a with 693,515 to 712,047, and router1 still had 72,005, 82,373, 24,722 and 82,797 arcs left on seeds 1 to 4 after about 11,000 s when this commit was made (known issue 3) |
+| Whole design synthesized and packed | done | run 2026-12-23-b, 12d587a: 66,929 of 83,640 TRELLIS_COMB (80%), 62,346 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC; the upgrade, packed in run 2026-12-23-c at ea2dac9: 70,319 TRELLIS_COMB (84.1%) and 64,455 flip-flops, with logic given back in run 2026-12-23-d at f2ee2e0: 67,436 (80.6%) and 64,389, and with the match unit's part selects in run 2026-12-24-a at be7b5cb: 67,576 (80.8%) and 64,558; with the core reset's enable clear in run 2026-12-24-b at 187658d: 67,530 (80.7%) and 64,560 |
+| Place and route of the whole design | routed on four seeds | runs/2026-12-23-b, `make release` at 12d587a from a clean clone in 3 hours 43 minutes: placed wire length 640,430 to 650,284, router1 finished in 9,335 to 12,193 s on every seed; the upgrade placed on four seeds in run 2026-12-23-c with 718,052 to 739,423 of wire and not routed, router1 still had 32,707 to 57,568 arcs left after about 13,300 s; at f2ee2e0 in run 2026-12-23-d with 707,817 to 717,236 and about 75,000 arcs left after 7,000 s; HeAP placements in run 2026-12-23-e with 657,505 to 668,593 and 152,082 to 176,816 arcs left after about 5,600 s; with the part selects at be7b5cb in run 2026-12-24-a with 693,515 to 712,047, and router1 still had 72,005, 82,373, 24,722 and 82,797 arcs left on seeds 1 to 4 after about 11,000 s; at 187658d in run 2026-12-24-b on eleven seeds with 698,407 to 720,051, and after about 14,000 s the four seeds still routing had 30,179 to 51,275 arcs left when this commit was made (known issue 3) |
 | Timing closure of every clock | met on seed 3, the committed seed, and on seed 4 | runs/2026-12-23-b, 12d587a, routed, seeds 1 to 4: core_clk 97.3, **83.9**, 90.3 and 92.2 MHz (90); sram_clk 133.0, 135.9, 126.6 and 135.6 (125); pin_clk **116.8**, 131.8, 135.8 and 140.8 (125); rx_clk 137.2 to 166.5 (125) and ctl_clk 125.5 to 143.9 (50) on every seed |
 | Hold | passes on every seed | syn/check_hold.py on the four seeds of runs/2026-12-23-b: no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on core_clk, the one fabric-clocked endpoint group (the reference toggle on `ref_in`) judged by nextpnr alone |
 | Routed clock crossings and synchronizer settling | pass on every seed | runs/2026-12-23-b: 63 crossings of doc/crossings.rst within their bounds; 1,119 first-stage loads, least settling time 4.89 ns on sram_clk, smallest MTBF 1.1e28 years with assumed device figures (doc/crossings.rst) |
@@ -224,7 +226,7 @@ The upgrade's figures by unit, at d73a264 and f2ee2e0, are in doc/later_release.
 
 1. **Two seeds of four meet every clock, and `core_clk` has little margin.** Run 2026-12-23-b (12d587a, release 1.0) routed every seed. Seeds 3 and 4 meet every clock; seed 3 is the committed seed and `make bit` packs it. `sram_clk` meets on every seed (126.6 to 135.9 MHz, against 121.4 to 130.7 in run 2026-12-22-e) after the host unit reset copies and the registered fail logger and command links. Seed 2 misses `core_clk` at 83.9 MHz and seed 3 meets it at 90.3 MHz, 0.3% over: the worst path of every seed is inside one expander, from `store_read` through the command store and the generator's last-event or stop logic back into the store's read side or the generator, with 8.5 to 9.7 ns of routing over cells spread across up to 40 rows. The generator change c48fc15, which moved the vector pin and value a stage later, did not remove it. Seed 1 misses `pin_clk` at 116.8 MHz, on a path from pin group 2's `late` register across the die (4.38 ns) into run control's trigger and late logic, which a register at run control's input would cut. Routing took 2.6 to 3.4 hours of router1 with four seeds on a loaded machine, the last 2,000 or so arcs of each seed 22 to 36 minutes. The field upgrade adds logic to the expander, so the expander's store-to-generator path and its spread are the first place to work on for release 1.1.
 2. **Logic use is above the unit table.** The design is 63,728 logic cells against the unit table's 47,800 (`make units` at 3017632, the RTL of release 1.0) and packs into 80% of the logic cells (66,929 TRELLIS_COMB, 62,346 flip-flops, run 2026-12-23-b), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders (21,849 against 18,000), trees (17,380 against 14,000), pin groups and timebases (11,264 against 8,000), pattern memory (5,010 against 1,800), host units (4,476 against 3,000) and control units (2,763 against 1,500) exceed their estimates; the fail logger (986 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the field upgrade. With the field upgrade the design is 67,061 logic cells (`make units` at d73a264) and packs into 70,319 TRELLIS_COMB, 84.1% (run 2026-12-23-c), which did not finish routing (item 3).
-3. **Release 1.1 is built and simulated but not closed.** The match loops, the host owner rule and the second image are in the RTL of this commit and pass CI (Release 1.1). No `make release` has run on it, and no placement of it has routed in a session. Three attempts have been made on its routing. (1) Run 2026-12-23-c placed it at 84.1% of the logic cells; with 2,883 cells given back (item 30) run 2026-12-23-d packs 80.6%, close to release 1.0's 80.0%, but its static placement still has 9 to 11% more wire and router1 was no faster (about 75,000 arcs left after 7,000 s, where release 1.0 had 6,724 to 12,845). (2) The HeAP placer gives that netlist 657,505 to 664,952 of wire, within 3% of release 1.0, but crowds the middle rows and routes more slowly still (162,744 to 181,191 arcs left after 5,000 s, run 2026-12-23-e). Wire length is not the measure: the 90th-percentile tile demand of syn/routing_demand.py is 114.1 for release 1.0's seed 3, 122.0 for run -d's and 125.3 for HeAP's. (3) In run -d's hottest tiles most of the added demand came from the match request, 612 held field bits from expanders across the die into one select; regions for the match unit and other sites for the fail logger's blocks raised the demand (runs/2026-12-24-a). The match unit now takes the fields through three registered part selects (be7b5cb), and in run 2026-12-24-a the demand falls to 119.2 on seed 3 and 120.8 to 121.8 on the others. Router progress follows it: seed 3 had 58,422 arcs left after about 5,000 s and 43,293 after 7,000 s (run -d about 75,000 at 7,000 s, release 1.0 6,724 to 12,845), and 24,722 after about 11,000 s, still routing, when this commit was made, while seeds 1, 2 and 4 route no faster than run -d (99,337 to 118,446 arcs left after about 5,000 s, against 25,175 to 33,839 for release 1.0). What remains is spread over the die: against release 1.0's seed 3 the placed wire is 6.7% higher, in the trees' own nets (+14,955), the expanders' links (+13,220), the top level with the match unit (+9,825) and the pin groups (+8,702), from 1.0% more logic cells and 3.5% more flip-flops, mostly the expanders' match registers and the match unit. Placements of seeds 5 to 8 of the same netlist gave 120.1 to 123.0, so seed 3's demand is the exception, and picking seeds would not bring a release run inside a session. Taking back the shared conflict incrementer raised the demand (122.3 and 122.9 on seeds 2 and 3). A `make release` must finish within a session and check crossings, settling and I/O registers on every seed, and with seeds that route like seeds 1, 2 and 4 it cannot, so the next step is a netlist whose placements all fall near or below seed 3's demand, with fewer cells and flip-flops in the expanders' match logic and the match unit. The match unit is 498 logic cells over its budget line and the host units' additions were not budgeted (doc/later_release.rst, Budget by unit); the whole design is inside its line. Out of context the match unit reached 168.7 and 158.4 MHz on `pin_clk` at be7b5cb, 0.3 ns short of the 167 MHz target on seed 2, on the logger's `match_take` path into the record queue; with the OR of the logger's capture mask in a register (66b7333) it reaches 182.0 and 169.4 MHz, and that register has not been placed at full size. The rate run with match loops does not separate the events that an early match moves between segments from the path's own rate (doc/testbench.rst, Rate run with match loops).
+3. **Release 1.1 is built and simulated but not closed.** The match loops, the host owner rule and the second image are in the RTL of this commit and pass CI (Release 1.1). No `make release` has run on it, and no placement of it has routed in a session. Three attempts have been made on its routing. (1) Run 2026-12-23-c placed it at 84.1% of the logic cells; with 2,883 cells given back (item 30) run 2026-12-23-d packs 80.6%, close to release 1.0's 80.0%, but its static placement still has 9 to 11% more wire and router1 was no faster (about 75,000 arcs left after 7,000 s, where release 1.0 had 6,724 to 12,845). (2) The HeAP placer gives that netlist 657,505 to 664,952 of wire, within 3% of release 1.0, but crowds the middle rows and routes more slowly still (162,744 to 181,191 arcs left after 5,000 s, run 2026-12-23-e). Wire length is not the measure: the 90th-percentile tile demand of syn/routing_demand.py is 114.1 for release 1.0's seed 3, 122.0 for run -d's and 125.3 for HeAP's. (3) In run -d's hottest tiles most of the added demand came from the match request, 612 held field bits from expanders across the die into one select; regions for the match unit and other sites for the fail logger's blocks raised the demand (runs/2026-12-24-a). The match unit now takes the fields through three registered part selects (be7b5cb), and in run 2026-12-24-a the demand falls to 119.2 on seed 3 and 120.8 to 121.8 on the others. Router progress follows it: seed 3 had 58,422 arcs left after about 5,000 s and 43,293 after 7,000 s (run -d about 75,000 at 7,000 s, release 1.0 6,724 to 12,845), and 24,722 after about 11,000 s, still routing, when this commit was made, while seeds 1, 2 and 4 route no faster than run -d (99,337 to 118,446 arcs left after about 5,000 s, against 25,175 to 33,839 for release 1.0). What remains is spread over the die: against release 1.0's seed 3 the placed wire is 6.7% higher, in the trees' own nets (+14,955), the expanders' links (+13,220), the top level with the match unit (+9,825) and the pin groups (+8,702), from 1.0% more logic cells and 3.5% more flip-flops, mostly the expanders' match registers and the match unit. Placements of seeds 5 to 8 of the same netlist gave 120.1 to 123.0, so seed 3's demand is the exception, and picking seeds would not bring a release run inside a session. Taking back the shared conflict incrementer raised the demand (122.3 and 122.9 on seeds 2 and 3). Run 2026-12-24-b, on the RTL with the core reset's enable clear (187658d, one flip-flop and one term more), placed eleven seeds with 698,407 to 720,051 of wire and a demand of 122.1 on seed 3; after about 14,000 s of router1 the best two seeds had 30,179 and 33,646 arcs left, while release 1.0's seed 3, routed again on the same machine by the fallback rebuild, had 4,566. At the rates of the last 1,500 s (about 3,500 arcs per 1,000 s) the best seeds need more than another two hours, so no placement of this netlist is known to route within a session. A `make release` must finish within a session and check crossings, settling and I/O registers on every seed, and with seeds that route like seeds 1, 2 and 4 it cannot, so the next step is a netlist whose placements all fall near or below seed 3's demand, with fewer cells and flip-flops in the expanders' match logic and the match unit. The match unit is 498 logic cells over its budget line and the host units' additions were not budgeted (doc/later_release.rst, Budget by unit); the whole design is inside its line. Out of context the match unit reached 168.7 and 158.4 MHz on `pin_clk` at be7b5cb, 0.3 ns short of the 167 MHz target on seed 2, on the logger's `match_take` path into the record queue; with the OR of the logger's capture mask in a register (66b7333) it reaches 182.0 and 169.4 MHz, and that register has not been placed at full size. The rate run with match loops does not separate the events that an early match moves between segments from the path's own rate (doc/testbench.rst, Rate run with match loops).
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
 5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). Since the field upgrade the engine sets a bit of `CANCELLED` for each such action and the status block carries it in flag bits 7:4 until the owner confirms a response that returned it (host link case `cancelled`); release 1.0 still gives the host no sign of it.
 6. **Some crossings are judged by their clock pair only.** syn/check_crossings.py judges each crossing that doc/crossings.rst lists on its own, from the routed net timings, and fails on a missed bound, a first stage it cannot find or a clock pair that no row lists. Five rows keep no register name through synthesis (`start_addr` and `pin_priority`, the held status registers and the two snapshot holds), and an endpoint that nextpnr reaches from several clocks through one LUT has no named launch clock (1,272 core, 1,082 ctl and 666 sram endpoints in run 2026-12-21-h). Those are judged by the worst path of their clock pair against the pair's tightest bound. The PLL locks, the I/O cell inputs and the data of the four dual-clock RAMs are untimed and are only checked to exist.

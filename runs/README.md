@@ -37,6 +37,7 @@ cells. Logs, netlists and bitstreams are not kept here.
 | 2026-12-23-d | f2ee2e0 | field upgrade with three logic changes that keep every port behaviour, 80.6% of the logic cells | placed on four seeds with 707,817 to 717,236 of wire, 9 to 11% above release 1.0 at almost its size; router1 no faster than in run -c (about 75,000 arcs left after 7,000 s); seeds 1 and 3 stopped for placement trials, in which HeAP came within 3% of release 1.0's wire and routed more slowly; no routed figures |
 | 2026-12-23-e | f2ee2e0 | HeAP placements of run -d's netlist on seeds 1 to 3, and on seed 3 with the match unit bounded to the middle of the die | placed with 657,505 to 668,593 of wire, within 3% of release 1.0, and higher core_clk and pin_clk estimates than run -d, but router1 slower than run -d's (162,744 to 181,191 arcs left after 5,000 s against 91,870 to 108,311); no routed figures |
 | 2026-12-24-a | be7b5cb | field upgrade with the match unit's three part selects, chosen by placement trials of demand (regions for the match unit and other fail logger sites raised it), 80.8% of the logic cells | placed on four seeds with 693,515 to 712,047 of wire and 90th-percentile demands of 119.2 to 121.8; seed 3 has about half the arcs left of run -d's seeds up to 7,000 s (58,422 after about 5,000 s) and seeds 1, 2 and 4 route no faster than run -d (99,337 to 118,446); at about 11,000 s of router1 seeds 1 to 4 still had 72,005, 82,373, 24,722 and 82,797 arcs left; no routed figures, the stop ends it |
+| 2026-12-24-b | 187658d | field upgrade with the core reset's drive enable clear, `make release SEEDS=3` from a clean clone and ten more seeds beside it, 80.7% of the logic cells | placed on eleven seeds with 698,407 to 720,051 of wire (seed 3 demand 122.1); rate run, coverage 97.6% and both smoke tests pass; after about 14,000 s of router1 seeds 1, 3, 4 and 7 still had 30,179 to 51,275 arcs left, where release 1.0's seed 3 routed again beside them had 4,566; no routed figures, the stop ends it |
 
 Release 1.0 candidates
 ----------------------
