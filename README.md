@@ -226,7 +226,7 @@ The upgrade's figures by unit, at d73a264 and f2ee2e0, are in doc/later_release.
 
 1. **Two seeds of four meet every clock, and `core_clk` has little margin.** Run 2026-12-23-b (12d587a, release 1.0) routed every seed. Seeds 3 and 4 meet every clock; seed 3 is the committed seed and `make bit` packs it. `sram_clk` meets on every seed (126.6 to 135.9 MHz, against 121.4 to 130.7 in run 2026-12-22-e) after the host unit reset copies and the registered fail logger and command links. Seed 2 misses `core_clk` at 83.9 MHz and seed 3 meets it at 90.3 MHz, 0.3% over: the worst path of every seed is inside one expander, from `store_read` through the command store and the generator's last-event or stop logic back into the store's read side or the generator, with 8.5 to 9.7 ns of routing over cells spread across up to 40 rows. The generator change c48fc15, which moved the vector pin and value a stage later, did not remove it. Seed 1 misses `pin_clk` at 116.8 MHz, on a path from pin group 2's `late` register across the die (4.38 ns) into run control's trigger and late logic, which a register at run control's input would cut. Routing took 2.6 to 3.4 hours of router1 with four seeds on a loaded machine, the last 2,000 or so arcs of each seed 22 to 36 minutes. The field upgrade adds logic to the expander, so the expander's store-to-generator path and its spread are the first place to work on for release 1.1.
 2. **Logic use is above the unit table.** The design is 63,728 logic cells against the unit table's 47,800 (`make units` at 3017632, the RTL of release 1.0) and packs into 80% of the logic cells (66,929 TRELLIS_COMB, 62,346 flip-flops, run 2026-12-23-b), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders (21,849 against 18,000), trees (17,380 against 14,000), pin groups and timebases (11,264 against 8,000), pattern memory (5,010 against 1,800), host units (4,476 against 3,000) and control units (2,763 against 1,500) exceed their estimates; the fail logger (986 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the field upgrade. With the field upgrade the design is 67,061 logic cells (`make units` at d73a264) and packs into 70,319 TRELLIS_COMB, 84.1% (run 2026-12-23-c), which did not finish routing (item 3).
-3. **Release 1.1 is built and simulated but not closed.** The match loops, the host owner rule and the second image are in the RTL of this commit and pass CI (Release 1.1). No `make release` has run on it, and no placement of it has routed in a session. Three attempts have been made on its routing. (1) Run 2026-12-23-c placed it at 84.1% of the logic cells; with 2,883 cells given back (item 30) run 2026-12-23-d packs 80.6%, close to release 1.0's 80.0%, but its static placement still has 9 to 11% more wire and router1 was no faster (about 75,000 arcs left after 7,000 s, where release 1.0 had 6,724 to 12,845). (2) The HeAP placer gives that netlist 657,505 to 664,952 of wire, within 3% of release 1.0, but crowds the middle rows and routes more slowly still (162,744 to 181,191 arcs left after 5,000 s, run 2026-12-23-e). Wire length is not the measure: the 90th-percentile tile demand of syn/routing_demand.py is 114.1 for release 1.0's seed 3, 122.0 for run -d's and 125.3 for HeAP's. (3) In run -d's hottest tiles most of the added demand came from the match request, 612 held field bits from expanders across the die into one select; regions for the match unit and other sites for the fail logger's blocks raised the demand (runs/2026-12-24-a). The match unit now takes the fields through three registered part selects (be7b5cb), and in run 2026-12-24-a the demand falls to 119.2 on seed 3 and 120.8 to 121.8 on the others. Router progress follows it: seed 3 had 58,422 arcs left after about 5,000 s and 43,293 after 7,000 s (run -d about 75,000 at 7,000 s, release 1.0 6,724 to 12,845), and 24,722 after about 11,000 s, still routing, when this commit was made, while seeds 1, 2 and 4 route no faster than run -d (99,337 to 118,446 arcs left after about 5,000 s, against 25,175 to 33,839 for release 1.0). What remains is spread over the die: against release 1.0's seed 3 the placed wire is 6.7% higher, in the trees' own nets (+14,955), the expanders' links (+13,220), the top level with the match unit (+9,825) and the pin groups (+8,702), from 1.0% more logic cells and 3.5% more flip-flops, mostly the expanders' match registers and the match unit. Placements of seeds 5 to 8 of the same netlist gave 120.1 to 123.0, so seed 3's demand is the exception, and picking seeds would not bring a release run inside a session. Taking back the shared conflict incrementer raised the demand (122.3 and 122.9 on seeds 2 and 3). Run 2026-12-24-b, on the RTL with the core reset's enable clear (187658d, one flip-flop and one term more), placed eleven seeds with 698,407 to 720,051 of wire and a demand of 122.1 on seed 3; after about 14,000 s of router1 the best two seeds had 30,179 and 33,646 arcs left, while release 1.0's seed 3, routed again on the same machine by the fallback rebuild, had 4,566. At the rates of the last 1,500 s (about 3,500 arcs per 1,000 s) the best seeds need more than another two hours, so no placement of this netlist is known to route within a session. A `make release` must finish within a session and check crossings, settling and I/O registers on every seed, and with seeds that route like seeds 1, 2 and 4 it cannot, so the next step is a netlist whose placements all fall near or below seed 3's demand, with fewer cells and flip-flops in the expanders' match logic and the match unit. The match unit is 498 logic cells over its budget line and the host units' additions were not budgeted (doc/later_release.rst, Budget by unit); the whole design is inside its line. Out of context the match unit reached 168.7 and 158.4 MHz on `pin_clk` at be7b5cb, 0.3 ns short of the 167 MHz target on seed 2, on the logger's `match_take` path into the record queue; with the OR of the logger's capture mask in a register (66b7333) it reaches 182.0 and 169.4 MHz, and that register has not been placed at full size. The rate run with match loops does not separate the events that an early match moves between segments from the path's own rate (doc/testbench.rst, Rate run with match loops).
+3. **Release 1.1 is built and simulated but not closed.** The match loops, the host owner rule and the second image are in the RTL of this commit and pass CI (Release 1.1). No `make release` has finished on it (run 2026-12-24-b did not), and no placement of it has routed in a session. Three attempts have been made on its routing. (1) Run 2026-12-23-c placed it at 84.1% of the logic cells; with 2,883 cells given back (item 30) run 2026-12-23-d packs 80.6%, close to release 1.0's 80.0%, but its static placement still has 9 to 11% more wire and router1 was no faster (about 75,000 arcs left after 7,000 s, where release 1.0 had 6,724 to 12,845). (2) The HeAP placer gives that netlist 657,505 to 664,952 of wire, within 3% of release 1.0, but crowds the middle rows and routes more slowly still (162,744 to 181,191 arcs left after 5,000 s, run 2026-12-23-e). Wire length is not the measure: the 90th-percentile tile demand of syn/routing_demand.py is 114.1 for release 1.0's seed 3, 122.0 for run -d's and 125.3 for HeAP's. (3) In run -d's hottest tiles most of the added demand came from the match request, 612 held field bits from expanders across the die into one select; regions for the match unit and other sites for the fail logger's blocks raised the demand (runs/2026-12-24-a). The match unit now takes the fields through three registered part selects (be7b5cb), and in run 2026-12-24-a the demand falls to 119.2 on seed 3 and 120.8 to 121.8 on the others. Router progress follows it: seed 3 had 58,422 arcs left after about 5,000 s and 43,293 after 7,000 s (run -d about 75,000 at 7,000 s, release 1.0 6,724 to 12,845), and 24,722 after about 11,000 s, still routing, when this commit was made, while seeds 1, 2 and 4 route no faster than run -d (99,337 to 118,446 arcs left after about 5,000 s, against 25,175 to 33,839 for release 1.0). What remains is spread over the die: against release 1.0's seed 3 the placed wire is 6.7% higher, in the trees' own nets (+14,955), the expanders' links (+13,220), the top level with the match unit (+9,825) and the pin groups (+8,702), from 1.0% more logic cells and 3.5% more flip-flops, mostly the expanders' match registers and the match unit. Placements of seeds 5 to 8 of the same netlist gave 120.1 to 123.0, so seed 3's demand is the exception, and picking seeds would not bring a release run inside a session. Taking back the shared conflict incrementer raised the demand (122.3 and 122.9 on seeds 2 and 3). Run 2026-12-24-b, on the RTL with the core reset's enable clear (187658d, one flip-flop and one term more), placed eleven seeds with 698,407 to 720,051 of wire and a demand of 122.1 on seed 3; after about 14,000 s of router1 the best two seeds had 30,179 and 33,646 arcs left, while release 1.0's seed 3, routed again on the same machine by the fallback rebuild, had 4,566. At the rates of the last 1,500 s (about 3,500 arcs per 1,000 s) the best seeds need more than another two hours, so no placement of this netlist is known to route within a session. A `make release` must finish within a session and check crossings, settling and I/O registers on every seed, and with seeds that route like seeds 1, 2 and 4 it cannot, so the next step is a netlist whose placements all fall near or below seed 3's demand, with fewer cells and flip-flops in the expanders' match logic and the match unit. The match unit is 498 logic cells over its budget line and the host units' additions were not budgeted (doc/later_release.rst, Budget by unit); the whole design is inside its line. Out of context the match unit reached 168.7 and 158.4 MHz on `pin_clk` at be7b5cb, 0.3 ns short of the 167 MHz target on seed 2, on the logger's `match_take` path into the record queue; with the OR of the logger's capture mask in a register (66b7333) it reaches 182.0 and 169.4 MHz, and that register has not been placed at full size. The rate run with match loops does not separate the events that an early match moves between segments from the path's own rate (doc/testbench.rst, Rate run with match loops).
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
 5. **A reset can cancel an action the host was told is done.** An `sram_clk` reset between a response and the action that follows it (an MDIO frame, a PHY reset, the reboot pulse, the deferred soft-reset write) cancels the action although the host saw OK (doc/host_engine.rst). Since the field upgrade the engine sets a bit of `CANCELLED` for each such action and the status block carries it in flag bits 7:4 until the owner confirms a response that returned it (host link case `cancelled`); release 1.0 still gives the host no sign of it.
 6. **Some crossings are judged by their clock pair only.** syn/check_crossings.py judges each crossing that doc/crossings.rst lists on its own, from the routed net timings, and fails on a missed bound, a first stage it cannot find or a clock pair that no row lists. Five rows keep no register name through synthesis (`start_addr` and `pin_priority`, the held status registers and the two snapshot holds), and an endpoint that nextpnr reaches from several clocks through one LUT has no named launch clock (1,272 core, 1,082 ctl and 666 sram endpoints in run 2026-12-21-h). Those are judged by the worst path of their clock pair against the pair's tightest bound. The PLL locks, the I/O cell inputs and the data of the four dual-clock RAMs are untimed and are only checked to exist.
