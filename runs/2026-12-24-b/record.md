@@ -24,7 +24,7 @@ the top-level simulations of the new case until about 23:20.
 | Line coverage | 4,062 of 4,162 lines, 97.6% |
 | Netlist smoke test (Verilator) | pass, 10 edges and 2 fail records |
 | Four-state smoke test (Icarus) | pass |
-| Fallback image rebuilt from release 1.0 | not finished; its seed 3 had 2,858 arcs left after 14,993 s of router1 when this record was written |
+| Fallback image rebuilt from release 1.0 | not finished; its seed 3 had 621 arcs left after 16,660 s of router1 when this record was written |
 | Place and route of seed 3, the committed seed | not finished, 51,275 arcs left after about 14,000 s of router1 |
 
 ```
@@ -57,7 +57,9 @@ the same wire as run 2026-12-23-b. Seeds 5 and 6 were stopped by hand at about
 machine, as they were furthest behind. Between 12,500 and 14,000 s the
 best seeds removed about 3,500 arcs per 1,000 s, so they need more than
 another two hours and a slower end. No seed of this netlist is known to
-route within a session.
+route within a session. At about 16,700 to 17,000 s, when this record
+was written, seeds 1, 7, 4 and 3 still had 22,044, 22,158, 29,352 and
+43,495 arcs left.
 
 Against run 2026-12-24-a (be7b5cb) the netlist differs by the fail
 logger's capture flag and the enable clear, 46 fewer TRELLIS_COMB and 2
