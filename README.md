@@ -185,9 +185,9 @@ a later commit.
 | Host link cases | pass | `.ci/run` at 4a1376d: 34 of 34 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade and `field_upgrade`, in which release 1.0's RTL writes and boots the second slot and the present RTL answers from the flash it left. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
 | Unit testbenches | pass | `.ci/run` at 4a1376d: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
 | Planted faults | caught, one row on another check | `.ci/run` at 4a1376d: 14 of 14 of tests/mutation/mutants.tsv, nine of them in the match loops. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 on the upgrade RTL and match unit with pin path 58 of 58 at be7b5cb and again at 66b7333 (doc/expander.rst, doc/pin_path.rst); the match unit of be7b5cb side by side with that of 660182f, equal over 75,000 compares with an empty record queue's head left out, and its planted rotation fault found (`tb/sidebyside/lockstep.py match_parts`, doc/equivalence.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
-| RTL line coverage, 90% | met | run 2026-12-23-b, 12d587a: 3,738 of 3,856 lines (96.9%) over the regression and the host link cases; `mdio_master.v` 80.7% (doc/testbench.rst, Line coverage) |
-| Full-length rate run | pass | run 2026-12-23-b, 12d587a: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s) with the root credits, ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run) |
-| Netlist smoke test and four-state Icarus run | pass | run 2026-12-23-b, 12d587a: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
+| RTL line coverage, 90% | met | run 2026-12-23-b, 12d587a: 3,738 of 3,856 lines (96.9%) over the regression and the host link cases; `mdio_master.v` 80.7% (doc/testbench.rst, Line coverage); the upgrade at 187658d in run 2026-12-24-b, `make release`: 4,062 of 4,162 lines (97.6%), before the `core_reset_release` runs were added to the regression |
+| Full-length rate run | pass | run 2026-12-23-b, 12d587a: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s) with the root credits, ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run); the upgrade at 187658d in run 2026-12-24-b: 45.00 M events/s per group, 601,319 edges and 219 fail records as the model |
+| Netlist smoke test and four-state Icarus run | pass | run 2026-12-23-b, 12d587a: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model; the upgrade at 187658d in run 2026-12-24-b: both pass, 10 edges and 2 fail records |
 | Start latency | 24 `pin_clk` ticks | fixed in doc/interface.rst (Start latency); every regression case that writes edges asserts it exactly (doc/testbench.rst) |
 | Merge tree out of context, 120 MHz | met | 150.5, 152.8 and 159.0 MHz on seeds 1 to 3 at 8d69477, with the root credits; tree RTL unchanged since (doc/merge_tree.rst) |
 | Expander out of context, 120 MHz | met | at c48fc15, expander RTL unchanged since: 155.8, 167.7 and 166.0 MHz alone, seeds 1 to 3, heap placer; with the ring last run at 989f5ae (128.1, 124.0 and 132.5 MHz) (doc/expander.rst) |
@@ -234,7 +234,7 @@ The upgrade's figures by unit, at d73a264 and f2ee2e0, are in doc/later_release.
 8. **Assumed interface figures.** Every external interface has one budget, listed in doc/budgets.rst with each assumed figure marked and where it is to come from. The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst), and was not recomputed with the Trellis I/O cell figures, which are looser (2.85 to 2.88 ns clock to pad, 1.23 and -0.68 ns setup and hold at the `IDDRX1F`). The flash chip select and data outputs leave fabric registers in step with the flash clock, which cannot leave an I/O cell, and with the routes of run 2026-12-22-e the read sample holds while the `USRMCLK` delay to the clock pin stays below 8.3 ns, which covers its assumed 2 to 8 ns with 0.3 ns to spare (7.3 ns with the routes of run 2026-12-21-h); a run whose SCK route exceeds 5.26 ns loses that (doc/host_engine.rst, Flash budget). The comparator capture, drive clock-to-out and channel spread rest on assumed buffer and clock network figures. `trig_out` leaves fabric registers, so its delay to the ball moves from seed to seed and between its two bits (5.1 to 9.3 ns in run 2026-12-22-e). The routed figures of doc/budgets.rst (channel routes, reference loss, trigger outputs, flash and MDIO routes) were read from the SDF files of run 2026-12-22-e, partly by hand; the packed netlist's I/O register check there is still that of run 2026-12-21-h. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
 9. **Coverage is of lines only, and the smoke tests are short.** `make release` at 12d587a (run 2026-12-23-b) passes every check. The netlist smoke test runs in two-state Verilator with zero delays and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (96.9%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage; `mdio_master.v` reaches 80.7% (run 2026-12-23-b).
 10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction. The runs with two retries and with the timeout's record and abort start expander 0 with its `MATCH` at tick 0 and give each side two commands; they leave out events ahead of the `MATCH`, a vector after a resume, a record on one side with an abort on the other, more than two retries and the bound of 140 to 330 ns on the abort, and they stay inside five minutes only with four threads. On the first compare a guarantee of `S` shows as a deadlock rather than as the retry check's failure. The model runner checks that a variant's file changed, not that every substitution in it matched, so a renamed constant could shrink a variant without a failure.
-11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. `run_host_link.sh` and `run_case.sh` take a set `COVERAGE_DIR` from the environment as a request for the coverage model, so a planted-fault or regression run started with it set would run that model. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst). The tree root now pops on a credit count of the pin group's four-entry queue, so no `core_clk` wire between units ends in the root's pop logic (doc/merge_tree.rst, Root credits); the credit loop's full-rate margin is derived there and shown by the rate run and the tree testbench, not by a test that starves the credits on purpose at the top level. `build/` is a link into a cache folder, so `make -f tb/top/Makefile` run from a copy of the tree under `build/` sees physical paths where `run_case.sh` sees logical ones, and rebuilds the Verilator model; several such rebuilds side by side have crashed the compiler. A copy is built through `run_case.sh` first. The fail logger testbench draws its failing-strobe masks at random, so no tick fails pin 31 alone: a capture flag that leaves out pin 31 passes every pin path unit testbench, while one that leaves out pins 16 to 31 fails `tb_match_unit` and one that stays low fails the flag's own check.
+11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. `run_host_link.sh` and `run_case.sh` take a set `COVERAGE_DIR` from the environment as a request for the coverage model, so a planted-fault or regression run started with it set would run that model. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst). The tree root now pops on a credit count of the pin group's four-entry queue, so no `core_clk` wire between units ends in the root's pop logic (doc/merge_tree.rst, Root credits); the credit loop's full-rate margin is derived there and shown by the rate run and the tree testbench, not by a test that starves the credits on purpose at the top level. `build/` is a link into a cache folder, so `make -f tb/top/Makefile` run from a copy of the tree under `build/` sees physical paths where `run_case.sh` sees logical ones, and rebuilds the Verilator model; several such rebuilds side by side have crashed the compiler. A copy is built through `run_case.sh` first. The fail logger testbench draws its failing-strobe masks at random, so no tick fails pin 31 alone: a capture flag that leaves out pin 31 passes every pin path unit testbench, while one that leaves out pins 16 to 31 fails `tb_match_unit` and one that stays low fails the flag's own check. Two figures of Interface are derived from the RTL and checked by no testbench: the five ticks in which drive data can still take events after an abort (Pins), and done within 300 ns after edge `k` for a run without any event (Run states), which the top-level testbench cannot run because it fails any run that ends in done without an event. The Line coverage notes of doc/testbench.rst count 58 regression and 20 host link runs, the lists of an earlier commit; the lists now hold 67 and 34, and no coverage run has been made with them. In Verilator 5.046 an `always @(posedge ...)` on one bit of the testbench's `domain_reset` wire never fired, so the core reset comparison takes the rise time from the testbench's `reset_rise_time` record; the cause was not traced.
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
 13. **Arm-time corners only partly covered.** Arm clears the expander's write register and the trees stay flushed for three cycles after arm, so no guarantee or watermark of the previous run reaches the resolvers (doc/merge_tree.rst). The re-arm cases of the reset runs pass, but no test aims at these cycles.
 14. **Planted faults found gaps.** The stuck free pointer of a prefetch ring (M3) survived every case until `long_program` was added. The host link cases found a real fault in the engine: the previous address of an address change was taken from the address in use, not from the changing request, which the case `address_change_reset` caught and which is fixed since 9571b3a. The pin path's own planted-fault script (tb/unit/pin/faults.py, outside CI) counted row 21, the read request gated by the `sram_clk` reset in the fail logger, as missed although its testbench failed on a record mismatch; it now counts a failing testbench as caught, as the other planted-fault scripts do, and names the check that failed (30 of 30 at 00fd1ec, figure for this commit in Status).
