@@ -532,6 +532,18 @@ the bound alone and reported no tick that differs, because every pin still
 driving matched the model. The core_reset_release runs in the table carry
 the ``--reset-removes`` of the regression list, which passed on both.
 
+The control unit testbench (``make test-top-control``) starts a core soft
+reset at 81 offsets in 2 ns steps from 99.3 ns before to 60.7 ns after the
+rise of run control's done condition (``pin_done_ctl``), and a PLL B unlock at
+10 offsets 12 ns apart, one run each. Every run must either hold the drive
+enable clear until the abort net rises and end aborted with ``ABORT_CAUSE``
+bit 5, or never raise the clear and end done with the enable still driven,
+and the sweep fails unless both outcomes occur. With the clear held at the
+done edge (0a9841d), 60 soft-reset runs and 8 unlock runs end aborted and 21
+and 2 end done. On the RTL before it (84e62eb), the soft resets from -19.3 to
+18.7 ns and the unlocks at -9.3, 2.7 and 14.7 ns fail, because the clear falls
+at the done edge with the abort net low and the run ends done.
+
 A host abort (``--abort``) is a write of ``CONTROL`` bit 1 at a tick with a
 drive enable set. Every drive enable must be low when the write is answered,
 and within the specification's 1 us of the rise of the register request in
