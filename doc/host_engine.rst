@@ -321,7 +321,8 @@ were sent but not yet confirmed still count. Flag bit 1 is ``STATUS`` bit 3
 (reference good), flag bit 2 is set when the run state is ready (2), flag
 bit 3 is ``STATUS`` bit 8 as the status command's read returned it, and
 flag bits 7:4 are ``CANCELLED``. The image field is 1, so that a host
-sees that the upgrade runs. Release 1.0 returns 0 there.
+sees that the second slot's image runs. Release 1.0 returns 0 there, and
+release 1.0.1 returns 1.
 
 A flash command starts ``flash_spi`` with a single ``op_valid`` pulse once the
 engine sees ``op_ready``. Each ``write_request`` is answered by one

@@ -292,7 +292,8 @@ The status block:
        cancelled by a reset (``CANCELLED`` bits 3:0, Resets)
    * - 10
      - 2
-     - image: 0 first release, 1 upgrade
+     - image: 0 for release 1.0 at flash address 0, 1 for an image of the
+       second slot (release 1.0.1 or the upgrade)
 
 Status codes
 ------------
