@@ -31,9 +31,9 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. `.ci/run` from a clean clone at 4a1376d, whose RTL and tests
-are those of this commit, with an empty HOME passed in 13 minutes 43
-seconds, beside twelve nextpnr jobs. It runs the following,
+what is missing. `.ci/run` from a clean clone at 48e745c, whose RTL and tests
+are those of this commit, with an empty HOME passed in 11 minutes 34
+seconds, beside a full-size run. It runs the following,
 five at a time, with synthesis, the top-level regression and the planted
 faults started first because they are the longest:
 
@@ -108,6 +108,40 @@ bytes with the same SHA-256 (runs/2026-12-23-b).
 Earlier release candidates, which did not pass the sign-off, are listed in
 runs/README.md.
 
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 with one defect mended, for the second flash
+slot of boards that need the fix before the field upgrade. It is not signed
+off. It is commit e9ccbcd, on a line of its own from release 1.0 (12d587a) that this
+history takes in without its files. In release 1.0 a `core_clk` reset during
+a run can leave a pin driving for six to seven ticks without its events
+(known issue 31). In release 1.0.1 the core reset's flag clears the drive
+enables from arm until done, and a flag already set at the done edge holds
+that clear until the run is aborted. `make bit` at that commit packs the
+image with boot address 0, and the status block's image field is 1
+(doc/later_release.rst, Second image). Release 1.0 stays at flash address 0
+as its fallback.
+
+Run 2026-12-25-a is `make release` from a clean clone at f84cce6, whose
+RTL and flow are those of e9ccbcd but for one comment. The later commits of
+that line add the control testbench's done-edge sweep and notes
+(runs/2026-12-25-a).
+
+* met: synthesis; hold, the 63 listed clock crossings, the drive enable
+  clear with the core reset's flag among them (7.2 to 8.3 ns against 20 ns),
+  synchronizer settling and the channel I/O registers on every seed; every
+  clock on seed 1; the full-length rate run at 45.00 M events/s per group;
+  line coverage 96.9%; the netlist and four-state smoke tests; `.ci/run` at
+  5915821 on that line, with the four core reset runs of
+  `core_reset_release`, each failing on the RTL of release 1.0, and the
+  control testbench's core reset swept across the done edge, failing on the
+  line's earlier commit d19f275;
+* open: the committed seed 3 misses `core_clk` (83.7 MHz) and `pin_clk`
+  (123.3 MHz), seed 2 misses `sram_clk` (111.5 MHz) and seed 4 misses
+  `core_clk` (88.4 MHz), so only seed 1 meets every clock, `make full` and
+  `make bit` fail and there is no image of release 1.0.1 (known issue 31);
+  no watchdog (known issue 32).
+
 ## Release 1.1, the field upgrade
 
 This commit holds release 1.1 as built so far, on top of release 1.0: a
@@ -119,14 +153,17 @@ the assembler's minimum `R` for every resume point; the host session owner,
 take over, `CANCELLED` and `STATUS` bit 8 in the status block; and an image
 for the second flash slot, packed with boot address 0, whose watchdog pulses
 `PROGRAMN` when no host request executes within 59.99 s of configuration.
-A `core_clk` reset during a run releases the drive enables at once, where
-release 1.0 lets the pins miss events first (known issue 31). Release 1.0
+A `core_clk` reset during a run releases the drive enables at once, as in
+release 1.0.1, where release 1.0 lets the pins miss events first (known
+issue 31). Release 1.0
 stays at flash address 0 as its fallback. Release 1.1 is not signed off.
 
-* met: `.ci/run` at 4a1376d; the four core reset runs of
+* met: `.ci/run` at 48e745c; the four core reset runs of
   `core_reset_release`, which compare every pin with the model from the
   reset to the release and each failed on the RTL before the clear
-  (0bc53c8); the sixteen match cases and nine match variants
+  (0bc53c8), and the control unit testbench's core reset swept across the
+  done edge, which failed on the RTL before the clear was held there
+  (84e62eb); the sixteen match cases and nine match variants
   of the regression match the model edge for edge with every testbench check
   passing, the start latency of 24 ticks, the bound on done after the last
   compare (1.57 us) and the time of a match-timeout abort (330 ns) included,
@@ -174,17 +211,19 @@ I/O registers, coverage, the rate run and the bitstream are those of
 release 1.0 (12d587a, the RTL of 3017632), which run 2026-12-23-b built from
 a clean clone (runs/2026-12-23-b). The RTL of this commit adds the field
 upgrade, whose figures so far are in Release 1.1 and in the rows that name
-a later commit.
+a later commit. Release 1.0.1, release 1.0 with the core reset's drive
+enable clear, has its own run (runs/2026-12-25-a), whose figures are in
+Release 1.0.1.
 
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16, the link review LK-1 to LK-5 and the field upgrade review FU-1 to FU-5 |
 | Protocol models | pass | `make model` at 3765531 with four threads beside a full-size run: order messages 2,850,873 states, merge-node pipeline with the match wait 1,837,908, its mirror 1,671,111, fill 1,199,063 and single-compare 2,017,710 runs, two retries with the match-timeout record 1,536,885 and with the abort 1,537,541, host link 2,283,086, host owner and take over 6,675,474; 37 of 37 planted faults caught, the DR-05 wait publishing `S` and a retry publishing `S` among them; 16 min 55 s (doc/models.rst) |
-| Reference model and assembler | pass | `.ci/run` at 4a1376d: 445 unit tests, the match rules included, and 19 self-tests |
-| Top-level testbench against the model | pass | `.ci/run` at 4a1376d: 67 of 67 runs, the sixteen match cases, nine match variants and the four core reset runs of `core_reset_release` included, every host access by Ethernet frames |
-| Host link cases | pass | `.ci/run` at 4a1376d: 34 of 34 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade and `field_upgrade`, in which release 1.0's RTL writes and boots the second slot and the present RTL answers from the flash it left. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
-| Unit testbenches | pass | `.ci/run` at 4a1376d: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught, one row on another check | `.ci/run` at 4a1376d: 14 of 14 of tests/mutation/mutants.tsv, nine of them in the match loops. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 on the upgrade RTL and match unit with pin path 58 of 58 at be7b5cb and again at 66b7333 (doc/expander.rst, doc/pin_path.rst); the match unit of be7b5cb side by side with that of 660182f, equal over 75,000 compares with an empty record queue's head left out, and its planted rotation fault found (`tb/sidebyside/lockstep.py match_parts`, doc/equivalence.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
+| Reference model and assembler | pass | `.ci/run` at 48e745c: 445 unit tests, the match rules included, and 19 self-tests |
+| Top-level testbench against the model | pass | `.ci/run` at 48e745c: 67 of 67 runs, the sixteen match cases, nine match variants and the four core reset runs of `core_reset_release` included, every host access by Ethernet frames |
+| Host link cases | pass | `.ci/run` at 48e745c: 34 of 34 runs, with the owner, take over, `CANCELLED`, status flag and watchdog cases of the field upgrade and `field_upgrade`, in which release 1.0's RTL writes and boots the second slot and the present RTL answers from the flash it left. At 3017632, 26 of 26 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
+| Unit testbenches | pass | `.ci/run` at 48e745c: merge tree, expander (165 cases, 14 of them match timeouts), match unit, pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle, and a core reset swept across the done edge), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
+| Planted faults | caught, one row on another check | `.ci/run` at 48e745c: 14 of 14 of tests/mutation/mutants.tsv, nine of them in the match loops. Outside CI: host engine 67 of 68 on the check each row names and 68 of 68 failing the testbench, and host link cases 25 of 25 (`make test-host-link-faults`), at c576621; expander 41 of 41 on the upgrade RTL and match unit with pin path 58 of 58 at be7b5cb and again at 66b7333 (doc/expander.rst, doc/pin_path.rst); the match unit of be7b5cb side by side with that of 660182f, equal over 75,000 compares with an empty record queue's head left out, and its planted rotation fault found (`tb/sidebyside/lockstep.py match_parts`, doc/equivalence.rst); on 3017632: flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, top-level control 3 of 3, reference monitor 6 of 6 |
 | RTL line coverage, 90% | met | run 2026-12-23-b, 12d587a: 3,738 of 3,856 lines (96.9%) over the regression and the host link cases; `mdio_master.v` 80.7% (doc/testbench.rst, Line coverage); the upgrade at 187658d in run 2026-12-24-b, `make release`: 4,062 of 4,162 lines (97.6%), before the `core_reset_release` runs were added to the regression |
 | Full-length rate run | pass | run 2026-12-23-b, 12d587a: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s) with the root credits, ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run); the upgrade at 187658d in run 2026-12-24-b: 45.00 M events/s per group, 601,319 edges and 219 fail records as the model |
 | Netlist smoke test and four-state Icarus run | pass | run 2026-12-23-b, 12d587a: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model; the upgrade at 187658d in run 2026-12-24-b: both pass, 10 edges and 2 fail records |
@@ -254,4 +293,5 @@ The upgrade's figures by unit, at d73a264 and f2ee2e0, are in doc/later_release.
 28. **The field upgrade path is simulated in part, and needs history.** The host link case `field_upgrade` runs release 1.0's RTL, taken from its commit into the build folder, to erase and program the second slot, read it and the fallback region back and reboot, and then starts the present RTL from the flash it left (doc/testbench.rst, Host link cases). It erases only the three sectors that hold bytes, writes a 3,000-byte image of the testbench's own builder rather than a bitstream, so the slot check is short, and does not model the device's reconfiguration, load time or PHY reset; the boot half runs on the engine built with 9-bit watchdog steps, and release 1.0 is built with today's testbench, host model and primitive models. Both images take their first session from an `sram_clk` count from configuration to the first frame, so the upgrade can start in the session release 1.0 last used (about 1 in 65,535), and the host's next request is then answered BAD_SEQUENCE and the host restarts, where Later release says it is refused as stale; the case sends its first request 20 us later to avoid that. The case and `make check-pins` read release 1.0 from commit 12d587a, so `.ci/run` fetches the full history of a shallow clone and stops with 'missing history' when it cannot. In Verilator the flash model reads an `x` or `z` digit of a dump file as 0.
 29. **Two host faults are seen only indirectly.** With the session owner taken from the destination address instead of the source, the engine testbench fails 138 checks but not the one its fault row names, because every request after the address change is refused and the owner phase never runs, so the row is counted as caught on another check (doc/host_engine.rst). With the engine's fallback region bound a page short, `flash_spi` refuses the program on its own second check and answers FLASH_FAILED, so only the status code shows the engine's fault. A reset that stops the watchdog, the device ID check in the engine and the silence count across a reset have no planted fault of their own.
 30. **Logic given back, and points found on the way.** Three changes measured by the size analysis of doc/units.rst (Logic cells and routing) are in the RTL from f2ee2e0: the arm clear of the expanders' queue heads kept on the 24 bits read without their valid flag, one counter select in each snapshot read and one conflict counter incrementer per group. `make units` gives 64,354 logic cells, 2,707 fewer, and the design packs 2,883 fewer TRELLIS_COMB (run 2026-12-23-d). They pass CI, the rate run and the rate run with match loops; the equivalence checks were not run on them, and the select from `select_q` to `hold` and the shared counter have no routed figure yet. The ring burst address formed in the arbiter (186 cells) was left out for `sram_clk`. The shared counter rests on one conflict per group per core cycle, which holds because a resolver's `near_valid` decodes the event's pin field; the pin group testbench checks it on every cycle (it fails 500 times on a copy whose resolvers all flag every event), the top-level runs do not. The match unit's late test takes the 32-bit difference of the request's tick and pin time, so a request that arrives more than 2^31 ticks (about 17 s) late would be taken as waiting rather than late; this is reasoned from the RTL and not simulated. `run_case.sh smoke --abort` and `smoke --reset core` fail their testbench checks because smoke's last drive enable falls at tick 24 and its run ends about 250 ns later, before a host frame (about 700 ns to the host port) can reach it; smoke stays out of the disruption lists, whose runs use `fails_overflow` and `match_wait_disrupt`. The host-abort check now reads the drive enables when the request reaches the host port, not when it is sent, after `match_wait_disrupt --abort@4680` passed with its pins released before the request arrived.
-31. **Release 1.0 can leave a pin driving without its events after a core reset.** In release 1.0 (12d587a), the image at flash address 0, a `core_clk` reset during a run, from the soft reset or from PLL B losing lock, empties the pin FIFOs and the formatter heads at the next `pin_clk` edge, while the drive enables fall only when the abort net rises, two to three `ctl_clk` cycles later. A pin can then miss its events with its enable still on until the enables fall: in the top-level case `core_reset_release` at 0bc53c8 the enables fell 60 ns after the reset and the events of six to seven ticks were lost (doc/testbench.rst). A host abort and the pin, `sram_clk` and `ctl_clk` resets lose no tick. On release 1.0 a host should abort the run before it writes the core soft reset. From release 1.1 the core reset's flag, set at once by its source, clears the drive enables from arm until done (doc/clocks_resets.rst, The abort net). The top-level runs make the reset by the soft reset only; PLL B's unlock sets the same flag through the same source and is not simulated. Should the reset's flag rise within the skew of the `ctl_clk` edge that ends the run in done, the clear can be a runt pulse and the enables can be released or kept; this is reasoned from the RTL and not simulated. The new clear has no routed figure yet (item 3).
+31. **Release 1.0 can leave a pin driving without its events after a core reset.** In release 1.0 (12d587a), the image at flash address 0, a `core_clk` reset during a run, from the soft reset or from PLL B losing lock, empties the pin FIFOs and the formatter heads at the next `pin_clk` edge, while the drive enables fall only when the abort net rises, two to three `ctl_clk` cycles later. A pin can then miss its events with its enable still on until the enables fall: in the top-level case `core_reset_release` the enables fell 60 ns after the reset and the events of six to seven ticks were lost, on the RTL of 0bc53c8 and of release 1.0 alike (doc/testbench.rst). A host abort and the pin, `sram_clk` and `ctl_clk` resets lose no tick. On release 1.0 a host should abort the run before it writes the core soft reset. Release 1.0.1 and the upgrade mend it: the core reset's flag, set at once by its source, clears the drive enables from arm until done, and a flag already set at the done edge holds the clear until the run is aborted (doc/clocks_resets.rst, The abort net). Such a run reads done for two or three `ctl_clk` cycles before it reads aborted (doc/interface.rst, Run states). The top-level runs make the reset by the soft reset only; a PLL B unlock is swept across the done edge only in the control unit testbench, whose `ctl_clk` does not drift against `pin_clk`, so one phase of the two clocks is covered. The flop that takes the flag at the done edge has no synchronizer, so a flag set within its aperture can still end the clear early; this is reasoned from the RTL and not simulated. Run 2026-12-25-a placed and routed release 1.0.1 (f84cce6) on four seeds. The clear passes the crossing check on every seed, but only seed 1 meets every clock: the committed seed 3 misses `core_clk` (83.7 MHz, inside expander 1 from `store_read` into the command store, as in item 1) and `pin_clk` (123.3 MHz, from `pin_rst_local` through the clear into the enable registers' reset input, 7.44 ns of routing), seed 2 misses `sram_clk` and seed 4 `core_clk`. So no signed-off image carries the fix yet. An earlier run of that line (d19f275) was stopped during routing when the done-edge hold went in.
+32. **Release 1.0.1 has no watchdog, and its reboot returns to release 1.0.** Release 1.0.1 runs from the second slot with boot address 0. Its operation 4 checks the second slot, which holds release 1.0.1 itself, and the `PROGRAMN` pulse then loads release 1.0 from address 0. A board whose host link fails in release 1.0.1 stays in it until a power cycle loads release 1.0, because only the upgrade has the watchdog (doc/later_release.rst, Second image). Its other open points are those of release 1.0 (items 4 and 8), and its seed figures are in Release 1.0.1.
