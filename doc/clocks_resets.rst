@@ -80,7 +80,9 @@ engine's logic. The top-level control testbench compares every copy with
      - Effect
    * - ``core_clk``
      - Expanders, trees and resolvers return to idle and every FIFO they own
-       is emptied. During a run the abort net is asserted first.
+       is emptied, the pin FIFOs and formatter heads at once. From arm until
+       done the reset releases every drive enable at the same moment and the
+       abort net follows. After done the channels keep their state.
    * - ``pin_clk``
      - Formatters and pin time return to idle, every drive enable is
        released. During a run the abort net is asserted first. The fail
@@ -115,6 +117,11 @@ and a reset of the core, pin, sram or ctl domain during a run. Because the
 reference monitor and the abort register run on ``ctl_clk`` from the local
 oscillator, a reference loss releases every drive enable even when
 ``pin_clk`` has stopped.
+
+The core reset's flag (``core_seen``), set by the reset's source, clears
+the same registers from arm until done, because that reset empties the pin
+FIFOs two to three ``ctl_clk`` cycles before its abort reaches the abort
+net. After done it is ignored.
 
 Reference loss
 --------------

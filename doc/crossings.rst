@@ -130,9 +130,11 @@ Top level
      - 8.0
      - one receiving period. The seven copies are a third stage on
        ordinary ``pin_clk`` paths.
-   * - ``abort_net`` to the drive enable registers
+   * - ``abort_net``, and the core reset flag from arm until done, to the
+       drive enable registers
      - ctl
-     - ``u_run_control.abort_net``
+     - ``u_run_control.abort_net``, ``u_run_control.run_open``,
+       ``u_clock_reset.core_seen``
      - pin
      - ``ch_enable[*]$tr_io$IOL``
      - clear

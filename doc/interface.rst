@@ -607,7 +607,7 @@ the ports and registers a soft reset shows as follows.
      - During a run
      - Registers
    * - ``core_clk``
-     - aborted, ``ABORT_CAUSE`` bit 5, drive enables released
+     - aborted, ``ABORT_CAUSE`` bit 5, drive enables released at once
      - ``CONFLICTS`` and ``ERROR_INFO`` cleared
    * - ``pin_clk``
      - aborted, bit 5, drive enables released at once

@@ -29,7 +29,8 @@ module clock_reset #(
     output wire [6:0] sram_host_rst_copies,  // sram_rst asserted on a clock edge, one per host unit
     output wire       rx_host_rst,           // rx_rst asserted on a clock edge
 
-    output wire [2:0] domain_reset_seen      // sram, pin and core resets began, ctl domain
+    output wire [2:0] domain_reset_seen,     // sram, pin and core resets began, ctl domain
+    output wire       core_reset_begun       // core reset began, set at once by its source
 );
 
     localparam CAPTURE_CPHASE = 4 + CAPTURE_PHASE / 8;
@@ -214,6 +215,7 @@ module clock_reset #(
             seen_delayed <= seen_sync;
 
     assign domain_reset_seen = seen_sync;
+    assign core_reset_begun  = core_seen;
 
     // SYNCHRONIZERS
     reset_sync ctl_por_sync (

@@ -71,6 +71,7 @@ module pms_top #(
     wire       lock_b;
     wire       lock_c;
     wire [2:0] domain_reset_seen;
+    wire       core_reset_begun;
     wire [4:0] soft_reset;
     wire       ref_lost;
 
@@ -99,7 +100,8 @@ module pms_top #(
         .rx_rst            (rx_rst),
         .sram_host_rst_copies (sram_host_rst_copies),
         .rx_host_rst       (rx_host_rst),
-        .domain_reset_seen (domain_reset_seen)
+        .domain_reset_seen (domain_reset_seen),
+        .core_reset_begun  (core_reset_begun)
     );
 
     // REFERENCE MONITOR
@@ -168,6 +170,7 @@ module pms_top #(
     wire [2:0]  run_state;
     wire [6:0]  abort_cause;
     wire        abort_net;
+    wire        run_open;
     wire        arm_allowed;
     wire [2:0]  lock_status;
     wire        trig_early_seen;
@@ -211,6 +214,7 @@ module pms_top #(
         .run_state         (run_state),
         .abort_cause       (abort_cause),
         .abort_net         (abort_net),
+        .run_open          (run_open),
         .arm_allowed       (arm_allowed),
         .lock_status       (lock_status),
         .trig_early_seen   (trig_early_seen),
@@ -793,8 +797,11 @@ module pms_top #(
 
     // CHANNEL I/O REGISTERS
     // Drive enables are cleared asynchronously so that an abort releases
-    // every pin even when pin_clk has stopped.
-    wire        enable_clear = abort_net | pin_rst;
+    // every pin even when pin_clk has stopped. A core_clk reset empties the
+    // pin FIFOs at once, before its abort reaches the abort net, so from arm
+    // until done the flag set by the reset's source clears them as well.
+    // After done that flag is ignored and the channels keep their state.
+    wire        enable_clear = abort_net | pin_rst | (core_reset_begun & run_open);
     wire [31:0] comp_high_io;
     wire [31:0] comp_low_io;
 

@@ -17,6 +17,7 @@ module run_control #(
     output reg  [2:0]        run_state,
     output reg  [6:0]        abort_cause,
     output reg               abort_net,
+    output reg               run_open,       // from arm until done, kept through an abort
     output wire              arm_allowed,
     output wire [2:0]        lock_status,
     output wire              trig_early_seen,
@@ -480,6 +481,7 @@ module run_control #(
             run_state    <= IDLE;
             abort_cause  <= 7'd0;
             abort_net    <= 1'b1;
+            run_open     <= 1'b0;
             run_active   <= 1'b0;
             arming       <= 1'b0;
             arm_wait     <= 3'd0;
@@ -504,6 +506,7 @@ module run_control #(
                 run_state   <= ARMED;
                 abort_cause <= 7'd0;
                 abort_net   <= 1'b0;
+                run_open    <= 1'b1;
                 arming      <= 1'b1;
                 arm_wait    <= 3'd0;
             end else if (arming) begin
@@ -530,6 +533,7 @@ module run_control #(
                     RUNNING:
                         if (pin_done_ctl) begin
                             run_state  <= DONE;
+                            run_open   <= 1'b0;
                             run_active <= 1'b0;
                         end
                     default: ;
