@@ -721,6 +721,49 @@ module tb_top;
         end
     endtask
 
+    // MODEL EDGES
+    // Only a run with a core_clk reset in mid-run reads the expected edges,
+    // which the pins are held to until the reset has released them.
+    integer           model_edge_count;
+    reg signed [63:0] model_edge_tick  [0:MAX_EDGES-1];
+    reg [4:0]         model_edge_pin   [0:MAX_EDGES-1];
+    reg [1:0]         model_edge_state [0:MAX_EDGES-1];  // {enable, data} after the tick
+    reg               model_table_full;
+
+    task load_model_edges;
+        reg signed [63:0] last_tick;
+        begin
+            model_edge_count = 0;
+            model_table_full = 1'b0;
+            last_tick = 0;
+            open_case_file("expect_edges.txt");
+            if (file != 0) begin
+                while (!$feof(file)) begin
+                    scan = $fscanf(file, "%d %d %d %d\n", scan_a, scan_b, scan_c, scan_value);
+                    if (scan == 4 && scan_b < 32 && scan_c < 2 && (scan_value == 0 || scan_value == 1)) begin
+                        if ($signed(scan_a) < last_tick)
+                            fail("expect_edges.txt is not in tick order");
+                        last_tick = scan_a;
+                        if (model_edge_count < MAX_EDGES) begin
+                            model_edge_tick[model_edge_count] = scan_a;
+                            model_edge_pin[model_edge_count] = scan_b[4:0];
+                            model_edge_state[model_edge_count] = {scan_c[0], scan_value[0]};
+                            model_edge_count = model_edge_count + 1;
+                        end else if (!model_table_full) begin
+                            fail("expect_edges.txt holds more edges than the table");
+                            model_table_full = 1'b1;
+                        end
+                    end else if (scan != -1) begin
+                        fail("unreadable line in expect_edges.txt");
+                        scan = $fgetc(file);
+                    end
+                end
+                $fclose(file);
+            end
+            $display("case: %0d model edges for the core reset", model_edge_count);
+        end
+    endtask
+
     // PATTERN LOAD
     // Runs of consecutive addresses in sram.hex go out as write bursts of up
     // to 256 words, and no other word is written.
@@ -1113,6 +1156,133 @@ module tb_top;
         end
     endfunction
 
+    // CORE RESET AGAINST THE MODEL
+    // A core_clk reset in a run empties the pin FIFOs at once. From the first
+    // sample after the rise of core_rst until every drive enable is low, a
+    // pin with its enable set must therefore show the model's enable and data,
+    // and the first tick that begins after the rise must find every enable
+    // low. Pins are sampled OFF_GRID_NS after each grid edge, when an output
+    // changed on the grid has settled.
+    reg               model_watch;
+    realtime          model_watch_start;
+    integer           model_next;
+    reg [31:0]        model_enable;
+    reg [31:0]        model_drive;
+    reg [31:0]        model_sampled;          // enables at the last sample before the rise
+    reg [31:0]        model_driven;           // enables set when core_rst rose
+    reg signed [63:0] model_tick;
+    realtime          model_edge_time;
+    reg signed [63:0] model_rise_tick;        // tick in which core_rst rose
+    realtime          model_rise_time;
+    realtime          model_release_time;
+    reg signed [63:0] model_first_tick;
+    reg signed [63:0] model_last_tick;
+    integer           model_bad_ticks;
+    reg [31:0]        model_differ;
+    integer           model_pin;
+
+    initial model_watch = 1'b0;
+
+    task start_model_watch;
+        begin
+            model_watch_start = $realtime;
+            model_next = 0;
+            model_enable = 32'd0;
+            model_drive = 32'd0;
+            model_sampled = ch_enable;
+            model_driven = 32'd0;
+            model_rise_tick = -1;
+            model_rise_time = 0.0;
+            model_release_time = 0.0;
+            model_first_tick = -1;
+            model_last_tick = -1;
+            model_bad_ticks = 0;
+            model_watch = 1'b1;
+        end
+    endtask
+
+    always @(ch_enable)
+        if (model_watch && ch_enable === 32'd0)
+            model_release_time = $realtime;
+
+    always @(grid_edge)
+        if (model_watch) begin
+            model_tick = pattern_tick(grid_index);
+            model_edge_time = $realtime;
+            #(OFF_GRID_NS);
+            if (model_watch) begin
+                while (model_next < model_edge_count && model_edge_tick[model_next] <= model_tick) begin
+                    model_enable[model_edge_pin[model_next]] = model_edge_state[model_next][1];
+                    model_drive[model_edge_pin[model_next]] = model_edge_state[model_next][0];
+                    model_next = model_next + 1;
+                end
+
+                // Enables set at the rise
+                if (model_rise_tick < 0 && reset_rise_time[DOMAIN_CORE] >= model_watch_start) begin
+                    model_rise_time = reset_rise_time[DOMAIN_CORE];
+                    model_first_tick = model_tick;
+                    if (model_rise_time >= model_edge_time) begin
+                        model_rise_tick = model_tick;
+                        model_driven = model_sampled & model_enable;
+                    end else begin
+                        model_rise_tick = model_tick - 1;
+                        model_driven = model_sampled;
+                    end
+                end
+
+                if (model_rise_tick < 0) begin
+                    model_sampled = ch_enable;
+                end else begin
+                    // Driven pins against the model
+                    model_differ = 32'd0;
+                    for (model_pin = 0; model_pin < 32; model_pin = model_pin + 1)
+                        if (ch_enable[model_pin] !== 1'b0 &&
+                            {ch_enable[model_pin], ch_drive[model_pin]} !== {model_enable[model_pin], model_drive[model_pin]})
+                            model_differ[model_pin] = 1'b1;
+                    model_last_tick = model_tick;
+                    if (model_differ != 32'd0) begin
+                        model_bad_ticks = model_bad_ticks + 1;
+                        if (model_bad_ticks <= 8) begin
+                            $sformat(host_text, "tick %0d after a core reset: driven pins %h differ, enable %h drive %h, model %h %h",
+                                     model_tick, model_differ, ch_enable, ch_drive, model_enable, model_drive);
+                            fail(host_text);
+                            for (model_pin = 0; model_pin < 32; model_pin = model_pin + 1)
+                                if (model_differ[model_pin])
+                                    $display("  pin %0d: enable %b data %b, model enable %b data %b", model_pin,
+                                             ch_enable[model_pin], ch_drive[model_pin],
+                                             model_enable[model_pin], model_drive[model_pin]);
+                        end
+                    end
+
+                    // Release bound
+                    if (model_tick == model_rise_tick + 1 && ch_enable !== 32'd0) begin
+                        $sformat(host_text, "tick %0d, the first after the core reset rose: drive enables %h still set",
+                                 model_tick, ch_enable);
+                        fail(host_text);
+                    end
+
+                    if (ch_enable === 32'd0)
+                        model_watch = 1'b0;
+                end
+            end
+        end
+
+    task check_model_watch;
+        begin
+            if (model_watch) begin
+                model_watch = 1'b0;
+                fail("drive enables not released after a core reset");
+            end else if (model_driven == 32'd0 || model_release_time < model_rise_time) begin
+                fail("no drive enable set when the core reset rose, the comparison with the model proves nothing");
+            end else begin
+                $display("after reset: core reset rose in tick %0d with drive enables %h set, released %0.1f ns after the rise",
+                         model_rise_tick, model_driven, model_release_time - model_rise_time);
+                $display("after reset: driven pins held to the model at ticks %0d to %0d, %0d ticks differ",
+                         model_first_tick, model_last_tick, model_bad_ticks);
+            end
+        end
+    endtask
+
     task soft_reset;
         input integer domain;
         input         mid_run;
@@ -1128,6 +1298,8 @@ module tb_top;
             request_time = $realtime;
             session_before = host.session;
             guard_domain = (domain == DOMAIN_SRAM || domain == DOMAIN_CTL) ? domain : DOMAIN_NONE;
+            if (domain == DOMAIN_CORE && mid_run)
+                start_model_watch;
 
             // The engine answers a write of the sram_clk reset before it makes
             // the reset. Should the answer still be lost, the host takes the
@@ -1167,6 +1339,8 @@ module tb_top;
             if (domain_reset[domain] !== 1'b0)
                 fail("domain reset never released");
             guard_domain = DOMAIN_NONE;
+            if (domain == DOMAIN_CORE && mid_run)
+                check_model_watch;
 
             // Register access as soon as the release is seen
             access_time = $realtime;
@@ -1671,6 +1845,8 @@ module tb_top;
         if ($value$plusargs("reset_tick=%d", reset_tick)) ;
         if (reset_domain != DOMAIN_NONE && reset_tick >= run_ticks)
             reset_after_run = 1'b1;
+        if (reset_domain == DOMAIN_CORE && !reset_after_run)
+            load_model_edges;
         refloss_tick = run_ticks / 2;
         if ($value$plusargs("refloss_tick=%d", refloss_tick)) ;
 
