@@ -1158,11 +1158,12 @@ module tb_top;
 
     // CORE RESET AGAINST THE MODEL
     // A core_clk reset in a run empties the pin FIFOs at once. From the first
-    // sample after the rise of core_rst until every drive enable is low, a
-    // pin with its enable set must therefore show the model's enable and data,
-    // and the first tick that begins after the rise must find every enable
-    // low. Pins are sampled OFF_GRID_NS after each grid edge, when an output
-    // changed on the grid has settled.
+    // sample after the rise of core_rst, and while any drive enable is set,
+    // every pin must show the model's enable and every enabled pin the
+    // model's data, so a lost drive shows as well as a lost release. The
+    // first tick that begins after the rise must find every enable low. Pins
+    // are sampled OFF_GRID_NS after each grid edge, when an output changed on
+    // the grid has settled.
     reg               model_watch;
     realtime          model_watch_start;
     integer           model_next;
@@ -1177,6 +1178,7 @@ module tb_top;
     realtime          model_release_time;
     reg signed [63:0] model_first_tick;
     reg signed [63:0] model_last_tick;
+    integer           model_compared;
     integer           model_bad_ticks;
     reg [31:0]        model_differ;
     integer           model_pin;
@@ -1196,6 +1198,7 @@ module tb_top;
             model_release_time = 0.0;
             model_first_tick = -1;
             model_last_tick = -1;
+            model_compared = 0;
             model_bad_ticks = 0;
             model_watch = 1'b1;
         end
@@ -1232,18 +1235,19 @@ module tb_top;
 
                 if (model_rise_tick < 0) begin
                     model_sampled = ch_enable;
-                end else begin
-                    // Driven pins against the model
+                end else if (ch_enable !== 32'd0) begin
+                    // All pins against the model
                     model_differ = 32'd0;
                     for (model_pin = 0; model_pin < 32; model_pin = model_pin + 1)
-                        if (ch_enable[model_pin] !== 1'b0 &&
-                            {ch_enable[model_pin], ch_drive[model_pin]} !== {model_enable[model_pin], model_drive[model_pin]})
+                        if (ch_enable[model_pin] !== model_enable[model_pin] ||
+                            (ch_enable[model_pin] === 1'b1 && ch_drive[model_pin] !== model_drive[model_pin]))
                             model_differ[model_pin] = 1'b1;
                     model_last_tick = model_tick;
+                    model_compared = model_compared + 1;
                     if (model_differ != 32'd0) begin
                         model_bad_ticks = model_bad_ticks + 1;
                         if (model_bad_ticks <= 8) begin
-                            $sformat(host_text, "tick %0d after a core reset: driven pins %h differ, enable %h drive %h, model %h %h",
+                            $sformat(host_text, "tick %0d after a core reset: pins %h differ, enable %h drive %h, model %h %h",
                                      model_tick, model_differ, ch_enable, ch_drive, model_enable, model_drive);
                             fail(host_text);
                             for (model_pin = 0; model_pin < 32; model_pin = model_pin + 1)
@@ -1255,14 +1259,13 @@ module tb_top;
                     end
 
                     // Release bound
-                    if (model_tick == model_rise_tick + 1 && ch_enable !== 32'd0) begin
+                    if (model_tick == model_rise_tick + 1) begin
                         $sformat(host_text, "tick %0d, the first after the core reset rose: drive enables %h still set",
                                  model_tick, ch_enable);
                         fail(host_text);
                     end
-
-                    if (ch_enable === 32'd0)
-                        model_watch = 1'b0;
+                end else begin
+                    model_watch = 1'b0;
                 end
             end
         end
@@ -1277,8 +1280,12 @@ module tb_top;
             end else begin
                 $display("after reset: core reset rose in tick %0d with drive enables %h set, released %0.1f ns after the rise",
                          model_rise_tick, model_driven, model_release_time - model_rise_time);
-                $display("after reset: driven pins held to the model at ticks %0d to %0d, %0d ticks differ",
-                         model_first_tick, model_last_tick, model_bad_ticks);
+                if (model_compared == 0)
+                    $display("after reset: every drive enable low at tick %0d, the first sample after the rise",
+                             model_first_tick);
+                else
+                    $display("after reset: all pins held to the model at ticks %0d to %0d, %0d ticks differ",
+                             model_first_tick, model_last_tick, model_bad_ticks);
             end
         end
     endtask
