@@ -7,7 +7,7 @@ export PYTHONPATH=$root/model
 
 if [ $# -lt 1 ]; then
     echo "usage: $0 NAME [--drift] [--stall] [--early] [--trigger NS] [--sweep]" >&2
-    echo "       [--reset core|pin|sram|ctl|rx[@TICK|@after]] [--refloss[@TICK]]" >&2
+    echo "       [--reset core|pin|sram|ctl|rx[@TICK|@after]] [--reset-removes drive|release] [--refloss[@TICK]]" >&2
     echo "       [--refloss-mode low|high|mid|half] [--jitter PS] [--icarus|--netlist]" >&2
     exit 2
 fi
@@ -37,6 +37,7 @@ while [ $# -gt 0 ]; do
                 fi
             fi
             suffix+=.reset-${1/@/-} ;;
+        --reset-removes) shift; plusargs+=(+reset_removes=$1); suffix+=.removes-$1 ;;
         --refloss|--refloss@*)
             plusargs+=(+refloss)
             if [ "$1" != --refloss ]; then

@@ -106,6 +106,7 @@ module tb_top;
     integer reset_domain;
     integer reset_tick;
     reg     reset_after_run;
+    integer reset_removes;                 // 0 any, 1 drive, 2 release
     reg     refloss_enabled;
     integer refloss_tick;
     reg [8*8-1:0] refloss_mode;
@@ -1182,6 +1183,11 @@ module tb_top;
     integer           model_bad_ticks;
     reg [31:0]        model_differ;
     integer           model_pin;
+    integer           model_scan;
+    reg [31:0]        model_scan_enable;
+    reg [31:0]        model_scan_drive;
+    integer           model_change;           // first pin change after the rise tick
+    integer           model_change_kind;      // 0 none, 1 drive, 2 release, 3 data
 
     initial model_watch = 1'b0;
 
@@ -1200,6 +1206,8 @@ module tb_top;
             model_last_tick = -1;
             model_compared = 0;
             model_bad_ticks = 0;
+            model_change = -1;
+            model_change_kind = 0;
             model_watch = 1'b1;
         end
     endtask
@@ -1230,6 +1238,23 @@ module tb_top;
                     end else begin
                         model_rise_tick = model_tick - 1;
                         model_driven = model_sampled;
+                    end
+
+                    // First change the reset can remove
+                    model_scan_enable = 32'd0;
+                    model_scan_drive = 32'd0;
+                    for (model_scan = 0; model_scan < model_edge_count && model_change < 0; model_scan = model_scan + 1) begin
+                        model_pin = model_edge_pin[model_scan];
+                        if (model_edge_tick[model_scan] > model_rise_tick) begin
+                            if (model_edge_state[model_scan][1] != model_scan_enable[model_pin])
+                                model_change_kind = model_edge_state[model_scan][1] ? 1 : 2;
+                            else if (model_edge_state[model_scan][1] && model_edge_state[model_scan][0] != model_scan_drive[model_pin])
+                                model_change_kind = 3;
+                            if (model_change_kind != 0)
+                                model_change = model_scan;
+                        end
+                        model_scan_enable[model_pin] = model_edge_state[model_scan][1];
+                        model_scan_drive[model_pin] = model_edge_state[model_scan][0];
                     end
                 end
 
@@ -1287,6 +1312,23 @@ module tb_top;
                     $display("after reset: all pins held to the model at ticks %0d to %0d, %0d ticks differ",
                              model_first_tick, model_last_tick, model_bad_ticks);
             end
+
+            // Kind of the first change the reset can remove
+            if (model_change_kind == 0)
+                $display("after reset: the model changes no pin after tick %0d", model_rise_tick);
+            else if (model_change_kind == 1)
+                $display("after reset: the first pin change after the rise drives pin %0d at tick %0d",
+                         model_edge_pin[model_change], model_edge_tick[model_change]);
+            else if (model_change_kind == 2)
+                $display("after reset: the first pin change after the rise releases pin %0d at tick %0d",
+                         model_edge_pin[model_change], model_edge_tick[model_change]);
+            else
+                $display("after reset: the first pin change after the rise sets the data of pin %0d to %0d at tick %0d",
+                         model_edge_pin[model_change], model_edge_state[model_change][0], model_edge_tick[model_change]);
+            if (reset_removes == 1 && model_change_kind != 1)
+                fail("the first pin change after the core reset rose is not the drive that the run asks for");
+            if (reset_removes == 2 && model_change_kind != 2)
+                fail("the first pin change after the core reset rose is not the release that the run asks for");
         end
     endtask
 
@@ -1854,6 +1896,14 @@ module tb_top;
             reset_after_run = 1'b1;
         if (reset_domain == DOMAIN_CORE && !reset_after_run)
             load_model_edges;
+        reset_removes = 0;
+        if ($value$plusargs("reset_removes=%s", option_text)) begin
+            if (option_text == "drive") reset_removes = 1;
+            else if (option_text == "release") reset_removes = 2;
+            else fail("unknown +reset_removes kind");
+            if (reset_domain != DOMAIN_CORE || reset_after_run)
+                fail("+reset_removes needs a core reset in a run");
+        end
         refloss_tick = run_ticks / 2;
         if ($value$plusargs("refloss_tick=%d", refloss_tick)) ;
 
