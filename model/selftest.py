@@ -309,6 +309,7 @@ CASE_FIGURES = {
     "full_rate": (28896, 25664, 0),
     "long_program": (1800, 1800, 0),
     "overflow_tail": (2001, 1001, 512),
+    "core_reset_release": (1432, 1400, 0),
 }
 
 
