@@ -1,6 +1,6 @@
 SEED      ?= 3
 SEEDS     ?= 1 2 3 4
-BOOT_ADDR ?= 0x400000
+BOOT_ADDR ?= 0
 EXTRA_RTL ?=
 
 RTL   := $(sort $(wildcard rtl/*/*.v)) $(EXTRA_RTL)
