@@ -329,6 +329,11 @@ environment moves build/tb elsewhere.
      - ``+reset=D``, ``+reset_tick=TICK``
      - soft reset of domain ``D`` (core, pin, sram, ctl or rx), by default at
        half the run, or once the run is done with ``@after``
+   * - ``--reset-removes K``
+     - ``+reset_removes=K``
+     - with a core reset in a run, fails unless the model's first pin change
+       after the tick of the rise is a drive (``drive``) or a release
+       (``release``)
    * - ``--refloss[@TICK]``
      - ``+refloss``, ``+refloss_tick=TICK``
      - stops the reference at the first tick from ``TICK`` with a drive
@@ -359,6 +364,8 @@ The regression list is every case in tests/cases as it is, and these runs:
   sent after the arm response always arrives before ready
 * ``fails_overflow --reset D`` for each of the five domains
 * ``fails_overflow --reset sram@after``
+* ``core_reset_release --reset core@TICK --reset-removes K`` at ticks 120,
+  250 and 500 with ``release``, and at tick 150 with ``drive``
 * ``fails_overflow --refloss`` in each of the four modes, and
   ``full_rate --refloss``
 * ``smoke --icarus``
@@ -384,6 +391,105 @@ waits for the domain's reset to rise and fall, and then checks:
   aborted and ``ABORT_CAUSE`` shows a domain reset.
 * The fail records that survive are a prefix of the expected list and include
   every record more than 64 ticks before the reset.
+
+A ``core_clk`` reset in a run empties the pin FIFOs and formatter heads at
+once, and releases every drive enable at the same moment (Clocks and resets,
+Resets). A pin that still drives once its events are gone shows the DUT a
+level that the pattern has already changed, so for this reset the testbench
+also reads expect_edges.txt and follows the model's enable and data of every
+pin from the ``CONTROL`` write. It samples the pins 2 ns after each grid
+edge, when an output changed on the grid has settled, and from the first
+sample after the rise of ``core_rst`` until every drive enable is low it
+checks:
+
+* Each of the 32 pins shows the model's drive enable for that tick, and each
+  pin with its enable set shows the model's data. A removed release then
+  shows as a pin still driven, and a removed drive as a pin left off while
+  others still drive. The sample that finds every enable low ends the
+  comparison, since that is the release and not a mismatch.
+* Every drive enable is low at the first tick that begins after the rise,
+  because that tick's event may already have been removed. This is the bound
+  we take for "at once" of Interface, Resets.
+* At least one drive enable was set when the reset rose and none fell before
+  it, or the run fails, since the comparison would then prove nothing.
+
+The testbench also logs the model's first pin change after the tick of the
+rise, which is the first event that the reset can remove, as a drive, a
+release or a change of data. ``--reset-removes`` turns this into a check.
+
+``core_reset_release`` is written for this check. Expander 6 drives every
+pin high at tick 0 and then changes one pin per tick, pin ``t mod 32`` at
+tick ``t``, in passes of 32 ticks that alternate between drive and release.
+The ``CONTROL`` write takes about 174 ticks to reach the reset, and it is
+sent on the testbench's polling step of 16 ``sram_clk`` cycles. The runs
+place the rise as follows:
+
+.. list-table:: Core reset rises in core_reset_release
+   :header-rows: 1
+
+   * - Reset tick
+     - Rise
+     - Pass
+     - First change after the rise
+   * - 120
+     - 295
+     - release, ticks 288 to 319
+     - pin 8 released at 296
+   * - 150
+     - 327
+     - drive, ticks 320 to 351
+     - pin 8 driven at 328
+   * - 250
+     - 422
+     - release, ticks 416 to 447
+     - pin 7 released at 423
+   * - 500
+     - 680
+     - release, ticks 672 to 703
+     - pin 9 released at 681
+
+In a release pass a removed event leaves a pin driven that the model
+releases, and in a drive pass it leaves a pin off that the model drives.
+Each regression run names its kind with ``--reset-removes``, so a change of
+host timing that moves a rise into the other kind of pass fails the run.
+
+The table gives the runs on the RTL of release 1.0 (12d587a), in which the
+enables fall through the abort net 60 ns after the rise, and on the RTL
+with the core reset's enable clear (release 1.0.1).
+
+.. list-table:: Core reset against the model
+   :header-rows: 1
+
+   * - Run
+     - Rise
+     - RTL of release 1.0
+     - RTL of release 1.0.1
+   * - ``core_reset_release --reset core@120``
+     - 295
+     - fail, released after 60.0 ns, pins 9 to 14 driven against a release
+       at ticks 297 to 302
+     - pass, released after 0.0 ns
+   * - ``core_reset_release --reset core@150``
+     - 327
+     - fail, released after 60.0 ns, pins 9 to 15 off against a drive at
+       ticks 329 to 335
+     - pass, released after 0.0 ns
+   * - ``core_reset_release --reset core@250``
+     - 422
+     - fail, released after 60.0 ns, pins 8 to 14 at ticks 424 to 430
+     - pass, released after 0.0 ns
+   * - ``core_reset_release --reset core@500``
+     - 680
+     - fail, released after 60.0 ns, pins 10 to 15 at ticks 682 to 687
+     - pass, released after 0.0 ns
+   * - ``fails_overflow --reset core``
+     - 1,111
+     - fail, released after 60.0 ns, pin 16 at data 1 against the model's 0
+       at ticks 1,113 to 1,115
+     - pass, released after 0.0 ns
+
+Every run on the RTL of release 1.0 also failed the bound at the tick after
+the rise.
 
 The run is then armed again from ``regs.txt`` and compared in full. An
 ``rx_clk`` reset must leave the run untouched, so its first run is compared.
