@@ -247,7 +247,8 @@ The status block:
        state 2)
    * - 10
      - 2
-     - image: 0 first release, 1 upgrade
+     - image: 0 for release 1.0 at flash address 0, 1 for an image of the
+       second slot (this release, or the upgrade)
 
 Status codes
 ------------

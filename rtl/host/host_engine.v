@@ -391,13 +391,17 @@ module host_engine (
     reg  [143:0] record_hold;
 
     // STATUS BLOCK AND FAIL-BUFFER READ HEADER
+    // The image field tells the host which flash image runs, 1 for this
+    // release in the second slot and 0 for release 1.0 at address 0.
+    localparam [15:0] IMAGE = 16'd1;
+
     always @* begin
         block_next = dropped_seen;
         case ({block_status, block_chunk})
             3'b000: block_next = first_index;
             3'b001: block_next = {9'd0, records_done, 15'd0, overflow_seen};
             3'b100: block_next = {5'd0, run_status[2:0], port_data[7:0], 6'd0, held_seen};
-            3'b110: block_next = {13'd0, run_status[2:0] == 3'd2, run_status[3], overflow_seen, 16'd0};
+            3'b110: block_next = {13'd0, run_status[2:0] == 3'd2, run_status[3], overflow_seen, IMAGE};
             default: block_next = dropped_seen;
         endcase
     end

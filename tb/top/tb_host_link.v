@@ -804,7 +804,7 @@ module tb_host_link;
             wait_clocks_good;
             host.status_read(status);
             expect_status(status, STATUS_OK, "status block");
-            if (host.block_run_state != 8'd0 || host.block_image != 16'd0 || !host.block_flags[1])
+            if (host.block_run_state != 8'd0 || host.block_image != 16'd1 || !host.block_flags[1])
                 fail("status block: run state, image or reference flag wrong");
 
             step = "ARP";

@@ -1019,7 +1019,7 @@ module tb_top;
                 host_refused("status", 21'd0);
             end else if (host.block_run_state != {5'd0, run_state} || host.block_abort_cause != abort_cause[7:0] ||
                          host.block_fail_waiting != 16'd0 || host.block_fail_dropped != fail_dropped ||
-                         host.block_flags[1:0] != {status_value[3], fail_status[16]} || host.block_image != 16'd0) begin
+                         host.block_flags[1:0] != {status_value[3], fail_status[16]} || host.block_image != 16'd1) begin
                 fail("status block differs from the registers");
                 $display("  run state %0d, abort cause %h, waiting %0d, dropped %0d, flags %h, image %0d",
                          host.block_run_state, host.block_abort_cause, host.block_fail_waiting,

@@ -1277,7 +1277,7 @@ module tb_host_engine;
         expect_value(sent16(56), 16'd95, "status block records waiting");
         expect_value(sent32(58), 32'd77, "status block dropped records");
         expect_value(sent16(62), 16'b111, "status block flags");
-        expect_value(sent16(64), 16'd0, "status block image");
+        expect_value(sent16(64), 16'd1, "status block image");
 
         put16(0, 200);
         run_request(8'h05, 4, 0, 12 + 64*18);
