@@ -121,7 +121,10 @@ oscillator, a reference loss releases every drive enable even when
 The core reset's flag (``core_seen``), set by the reset's source, clears
 the same registers from arm until done, because that reset empties the pin
 FIFOs two to three ``ctl_clk`` cycles before its abort reaches the abort
-net. After done it is ignored.
+net. A flag already set at the done edge keeps the clear on, and the run is
+aborted when the flag reaches run control, so the enables are never let go
+while the formatters still drive them. Only a flag set within the aperture
+of that one flop can end the clear early. After done a new flag is ignored.
 
 Reference loss
 --------------

@@ -211,6 +211,7 @@ module pms_top #(
         .lock_b            (lock_b),
         .lock_c            (lock_c),
         .domain_reset_seen (domain_reset_seen),
+        .core_reset_begun  (core_reset_begun),
         .run_state         (run_state),
         .abort_cause       (abort_cause),
         .abort_net         (abort_net),

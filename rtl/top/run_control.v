@@ -14,10 +14,11 @@ module run_control #(
     input  wire              lock_b,
     input  wire              lock_c,
     input  wire [2:0]        domain_reset_seen,
+    input  wire              core_reset_begun, // core_seen, set by the reset's source
     output reg  [2:0]        run_state,
     output reg  [6:0]        abort_cause,
     output reg               abort_net,
-    output reg               run_open,       // from arm until done, kept through an abort
+    output reg               run_open,       // from arm until done or its abort
     output wire              arm_allowed,
     output wire [2:0]        lock_status,
     output wire              trig_early_seen,
@@ -461,6 +462,7 @@ module run_control #(
     reg       ctl_rst_prev;
 
     wire in_run     = (run_state == ARMED) || (run_state == READY) || (run_state == RUNNING);
+    wire done_open  = (run_state == DONE) && run_open;
     wire ctl_reset  = ctl_rst & ~ctl_rst_prev;
     wire any_echo   = core_echo | pin_echo | sram_echo;
 
@@ -489,7 +491,7 @@ module run_control #(
         end else begin
             ctl_rst_prev <= ctl_rst;
 
-            if (in_run && |causes) begin
+            if ((in_run || done_open) && |causes) begin
                 run_state   <= ABORTED;
                 abort_cause <= causes;
                 abort_net   <= 1'b1;
@@ -531,9 +533,16 @@ module run_control #(
                         if (started_ctl)
                             run_state <= RUNNING;
                     RUNNING:
+                        // A core reset that began before done reaches the
+                        // causes two or three cycles later. run_open then
+                        // stays set, so its drive enable clear is held until
+                        // that abort, never released with the enables still
+                        // driven. The flag is read here without a synchronizer,
+                        // so only a set within this flop's aperture can end
+                        // the clear early.
                         if (pin_done_ctl) begin
                             run_state  <= DONE;
-                            run_open   <= 1'b0;
+                            run_open   <= core_reset_begun;
                             run_active <= 1'b0;
                         end
                     default: ;

@@ -39,6 +39,8 @@ module tb_top_control;
     wire       lock_b;
     wire       lock_c;
     wire [2:0] domain_reset_seen;
+    wire       core_reset_begun;
+    wire       run_open;
     wire [6:0] sram_host_rst_copies;
     wire [4:0] soft_reset;
     wire       ref_lost;
@@ -65,7 +67,8 @@ module tb_top_control;
         .ctl_por_rst       (ctl_por_rst),
         .rx_rst            (rx_rst),
         .sram_host_rst_copies (sram_host_rst_copies),
-        .domain_reset_seen (domain_reset_seen)
+        .domain_reset_seen (domain_reset_seen),
+        .core_reset_begun  (core_reset_begun)
     );
 
     wire [2:0] ref_phase;
@@ -156,9 +159,11 @@ module tb_top_control;
         .lock_b            (lock_b),
         .lock_c            (lock_c),
         .domain_reset_seen (domain_reset_seen),
+        .core_reset_begun  (core_reset_begun),
         .run_state         (run_state),
         .abort_cause       (abort_cause),
         .abort_net         (abort_net),
+        .run_open          (run_open),
         .arm_allowed       (arm_allowed),
         .lock_status       (lock_status),
         .trig_early_seen   (trig_early_seen),
