@@ -491,6 +491,18 @@ with the core reset's enable clear (release 1.0.1).
 Every run on the RTL of release 1.0 also failed the bound at the tick after
 the rise.
 
+The control unit testbench (``make test-top-control``) starts a core soft
+reset at 81 offsets in 2 ns steps from 99.3 ns before to 60.7 ns after the
+rise of run control's done condition (``pin_done_ctl``), and a PLL B unlock at
+10 offsets 12 ns apart, one run each. Every run must either hold the drive
+enable clear until the abort net rises and end aborted with ``ABORT_CAUSE``
+bit 5, or never raise the clear and end done with the enable still driven,
+and the sweep fails unless both outcomes occur. On the RTL of release 1.0.1,
+60 soft-reset runs and 8 unlock runs end aborted and 21 and 2 end done. On
+the RTL before the clear was held at the done edge (d19f275), the soft resets
+from -19.3 to 18.7 ns and the unlocks at -9.3, 2.7 and 14.7 ns fail, because
+the clear falls at the done edge with the abort net low and the run ends done.
+
 The run is then armed again from ``regs.txt`` and compared in full. An
 ``rx_clk`` reset must leave the run untouched, so its first run is compared.
 With ``@after`` the testbench waits up to 1,000 ticks for done, resets the

@@ -341,11 +341,15 @@ module tb_top_control;
             drive_enable <= 1'b1;
     end
 
+    // The drive enable clear of pms_top. The core reset's flag counts only
+    // while run_open is set.
+    wire enable_clear = abort_net | pin_rst | (core_reset_begun & run_open);
+
     OFS1P3DX enable_reg (
         .D    (drive_enable),
         .SP   (1'b1),
         .SCLK (pin_clk),
-        .CD   (abort_net | pin_rst),
+        .CD   (enable_clear),
         .Q    (ch_enable)
     );
 
@@ -374,6 +378,28 @@ module tb_top_control;
 
     // HOST ACCESS
     integer errors = 0;
+
+    // DONE EDGE WATCH
+    reg      edge_watch        = 1'b0;
+    reg      clear_rose        = 1'b0;
+    integer  clear_early_falls = 0;
+    integer  enable_falls      = 0;
+    realtime done_condition_at = 0.0;
+
+    always @(posedge u_run_control.pin_done_ctl)
+        done_condition_at = $realtime;
+
+    always @(posedge enable_clear)
+        if (edge_watch)
+            clear_rose = 1'b1;
+
+    always @(negedge enable_clear)
+        if (edge_watch && !abort_net)
+            clear_early_falls = clear_early_falls + 1;
+
+    always @(negedge ch_enable)
+        if (edge_watch)
+            enable_falls = enable_falls + 1;
 
     // CONTROL COPIES
     // Run control gives the expanders, pin groups and timebases their own
@@ -611,6 +637,114 @@ module tb_top_control;
         end
     endtask
 
+    // CORE RESET AT THE DONE EDGE
+    // The last done flag is given 3 ns after a ctl_clk edge, so the done
+    // condition (pin_done_ctl) rises a fixed time later, which a run without a
+    // reset measures. The core reset then begins at an offset from that rise.
+    // The soft reset is forced onto the CONTROL bit 8 pulse at clock_reset, so
+    // that it can begin anywhere in a ctl_clk cycle and not only at an edge.
+    localparam NO_RESET     = 0;
+    localparam SOFT_RESET   = 1;
+    localparam PLL_B_UNLOCK = 2;
+
+    realtime    done_latency  = 0.0;
+    realtime    flag_given_at;
+    integer     timed_runs    = 0;
+    integer     timing_misses = 0;
+    integer     cleared_runs [0:2];
+    integer     done_runs    [0:2];
+    reg  [2:0]  end_state;
+    reg  [6:0]  end_cause;
+    reg  [95:0] source_name;
+
+    task done_edge_run;
+        input integer source;
+        input real    offset;
+        begin
+            case (source)
+                SOFT_RESET:   source_name = "soft reset";
+                PLL_B_UNLOCK: source_name = "PLL B unlock";
+                default:      source_name = "no reset";
+            endcase
+
+            run_to_start(4.0);
+            exp_done      = 12'hFFF;
+            group_drained = 4'hF;
+            repeat (20) @(posedge ctl_clk);
+            #3.0;
+
+            clear_rose        = 1'b0;
+            clear_early_falls = 0;
+            enable_falls      = 0;
+            done_condition_at = 0.0;
+            edge_watch        = 1'b1;
+            flag_given_at     = $realtime + 120.0;
+            fork
+                begin
+                    #120.0;
+                    fail_published = 1'b1;
+                end
+                if (source != NO_RESET) begin
+                    #(120.0 + done_latency + offset);
+                    if (source == SOFT_RESET) begin
+                        force u_clock_reset.soft_reset = 5'b00001;
+                        #20.0;
+                        release u_clock_reset.soft_reset;
+                    end else begin
+                        force u_clock_reset.pll_b.LOCK = 1'b0;
+                        #100.0;
+                        release u_clock_reset.pll_b.LOCK;
+                    end
+                end
+            join
+
+            #300.0;
+            wait (!core_reset_begun && !core_rst && lock_b && domain_reset_seen == 3'd0);
+            #400.0;
+            edge_watch = 1'b0;
+
+            if (source == NO_RESET)
+                done_latency = done_condition_at - flag_given_at;
+            else if (done_condition_at > 0.0) begin
+                timed_runs = timed_runs + 1;
+                if (done_condition_at - flag_given_at - done_latency > 0.1 ||
+                    done_condition_at - flag_given_at - done_latency < -0.1)
+                    timing_misses = timing_misses + 1;
+            end
+
+            read_register(12'h008);
+            end_state = read_data[2:0];
+            read_register(12'h00C);
+            end_cause = read_data[6:0];
+
+            if (clear_early_falls != 0) begin
+                $display("FAIL %0s %0.1f ns from the done condition: enable clear let go with the abort net low",
+                         source_name, offset);
+                errors = errors + 1;
+            end
+
+            if (clear_rose) begin
+                cleared_runs[source] = cleared_runs[source] + 1;
+                if (end_state != 3'd5 || !end_cause[5]) begin
+                    $display("FAIL %0s %0.1f ns from the done condition: enable clear rose, run ended in state %0d with ABORT_CAUSE %h",
+                             source_name, offset, end_state, end_cause);
+                    errors = errors + 1;
+                end
+            end else begin
+                done_runs[source] = done_runs[source] + 1;
+                if (end_state != 3'd4 || enable_falls != 0 || !ch_enable) begin
+                    $display("FAIL %0s %0.1f ns from the done condition: no clear, run ended in state %0d, drive enable %0s",
+                             source_name, offset, end_state, (enable_falls != 0 || !ch_enable) ? "fell" : "held");
+                    errors = errors + 1;
+                end
+            end
+
+            fail_published = 1'b0;
+            group_drained  = 4'h0;
+            exp_done       = 12'h000;
+        end
+    endtask
+
     real offsets [0:5];
     integer sweep;
     realtime release_at;
@@ -798,6 +932,28 @@ module tb_top_control;
         wait_state(3'd5);
         expect_read(12'h00C, 32'h7F, 32'h20, "ctl reset cause");
         expect_read(12'h04C, 32'hFFFFFFFF, 32'h0, "ctl reset returned START_ADDR to default");
+
+        // CORE RESET AT THE DONE EDGE
+        // Every offset keeps 0.7 ns from a ctl_clk edge, outside the aperture
+        // of the flop that takes the reset's flag at the done edge.
+        for (sweep = 0; sweep < 3; sweep = sweep + 1) begin
+            cleared_runs[sweep] = 0;
+            done_runs[sweep]    = 0;
+        end
+        done_edge_run(NO_RESET, 0.0);
+        check(done_runs[NO_RESET] == 1 && done_latency > 0.0, "done condition timed in a run without a reset");
+        $display("done condition %0.1f ns after the last done flag", done_latency);
+        for (sweep = 0; sweep <= 80; sweep = sweep + 1)
+            done_edge_run(SOFT_RESET, -99.3 + 2.0 * sweep);
+        for (sweep = 0; sweep < 10; sweep = sweep + 1)
+            done_edge_run(PLL_B_UNLOCK, -69.3 + 12.0 * sweep);
+        $display("done edge sweep, soft reset: %0d runs cleared and aborted, %0d done and left driving",
+                 cleared_runs[SOFT_RESET], done_runs[SOFT_RESET]);
+        $display("done edge sweep, PLL B unlock: %0d runs cleared and aborted, %0d done and left driving",
+                 cleared_runs[PLL_B_UNLOCK], done_runs[PLL_B_UNLOCK]);
+        check(timed_runs > 0 && timing_misses == 0, "done condition rose at its measured time in every swept run");
+        check(cleared_runs[SOFT_RESET] > 0 && done_runs[SOFT_RESET] > 0, "both outcomes seen in the soft reset sweep");
+        check(cleared_runs[PLL_B_UNLOCK] > 0 && done_runs[PLL_B_UNLOCK] > 0, "both outcomes seen in the PLL B unlock sweep");
 
         // REFERENCE LOSS
         run_to_start(4.0);
