@@ -29,7 +29,8 @@ Run states
        is empty (done), or abort
    * - done (4)
      - see running
-     - arm
+     - arm, or a ``core_clk`` reset that began before done and is seen two or
+       three ``ctl_clk`` cycles after it (aborted)
    * - aborted (5)
      - any source of the abort net
      - arm

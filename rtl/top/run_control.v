@@ -18,7 +18,7 @@ module run_control #(
     output reg  [2:0]        run_state,
     output reg  [6:0]        abort_cause,
     output reg               abort_net,
-    output reg               run_open,       // from arm until done or its abort
+    output reg               run_open,       // set at arm, cleared at done
     output wire              arm_allowed,
     output wire [2:0]        lock_status,
     output wire              trig_early_seen,
