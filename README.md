@@ -31,10 +31,9 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. At 3017632, whose RTL, tests and flow are those of this
-commit, `make -j5 ci` took 14 minutes 48 seconds on an otherwise idle
-machine (from an empty build folder in a work tree, not from a clean clone
-with an empty HOME; earlier commits took 12 to 21 minutes that way). It runs
+what is missing. `.ci/run` from a clean clone at 5915821, whose RTL and
+tests are those of this commit, with an empty HOME passed in 10 minutes 10
+seconds beside a full-size run. It runs
 the following,
 five at a time, with synthesis, the top-level regression and the planted
 faults started first because they are the longest:
@@ -77,69 +76,71 @@ Build output goes to build/. Each stage reruns only when the content of its
 inputs changes. `make bit` packs the release bitstream only when the
 committed seed meets timing.
 
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 (12d587a) with one defect mended. It is not
+signed off. In release 1.0 a `core_clk` reset during a run, from the soft reset or from PLL B
+losing lock, empties the pin FIFOs and formatter heads at once, while the
+drive enables fall only when the abort net rises 40 to 60 ns later, so a
+pin can keep driving for six to seven ticks without its events. In release
+1.0.1 the core reset's flag, set at once by the reset's source, also clears
+the drive enables from arm until done, and a flag already set at the done
+edge holds that clear until the run is aborted (doc/clocks_resets.rst, The
+abort net). Its image goes into the second flash slot: `make bit` packs it
+with boot address 0, and the status block's image field is 1 (doc/host_protocol.rst,
+Image slots). Release 1.0 stays at flash address 0 as its fallback.
+Nothing else differs from release 1.0: `git diff 12d587a` touches run
+control, the clock and reset block, the top level's enable clear, the
+engine's image field, the boot address, the testbench and the notes.
+
+Run 2026-12-25-a is `make release` from a clean clone at f84cce6 with an
+empty build folder. Two of its checks fail, so no bitstream was packed.
+
+* met: synthesis; hold, the 63 listed clock crossings, synchronizer settling
+  and the channel I/O registers on every seed; every clock on seed 1; the
+  full-length rate run at 45.00 M events/s per group; line coverage 96.9%;
+  the netlist and four-state smoke tests; `.ci/run` at 5915821, with the
+  four core reset runs of `core_reset_release`, each of which fails on the
+  RTL of release 1.0, and the control testbench's core reset swept across
+  the done edge, which fails on d19f275 (doc/testbench.rst);
+* open: the committed seed 3 misses `core_clk` (83.7 MHz) and `pin_clk`
+  (123.3 MHz), seed 2 misses `sram_clk` (111.5 MHz) and seed 4 misses
+  `core_clk` (88.4 MHz), so only seed 1 meets every clock and `make full`
+  and `make bit` fail (known issue 1).
+
 ## Release 1.0
 
-Release 1.0 is commit 3ed2ba4, the complete sequencer: twelve expanders, four
-trees, 32 channels, the gigabit host link, flash and MDIO. `make release`
-runs every release check from an empty build folder and writes
-build/release/summary.txt. Run 2026-12-22-d is that target from a clean clone
-at 3ed2ba4 (runs/2026-12-22-d):
-
-* met: synthesis; hold, the 62 listed clock crossings, synchronizer settling
-  and the channel I/O registers on every seed; `pin_clk`, `rx_clk` and
-  `ctl_clk` on every seed; the full-length rate run at 45.00 M events/s per
-  group; line coverage 96.6%; the netlist and four-state smoke tests; the
-  start latency fixed at 24 `pin_clk` ticks (doc/interface.rst) and asserted
-  by the regression; a timing budget for every external interface
-  (doc/budgets.rst), with its assumed figures marked;
-* open: `core_clk` meets on seed 3 only and `sram_clk` on seed 2 only, so no
-  seed meets every clock, `make full` and `make bit` fail, and there is no
-  release bitstream (known issues 1 and 9); the budgets' routed figures are
-  those of run 2026-12-21-h, not read again from this run.
-
-The present commit follows release 1.0 with the MDIO master's registered
-MDC strobes and the expander's take-time values in its command store, its
-RTL that of 989f5ae. Run 2026-12-22-e is `make release` from a clean clone
-at 989f5ae (runs/2026-12-22-e):
-
-* met: every clock on seed 3, now the committed seed, from which `make bit`
-  packs the bitstream (1,817,364 bytes); `core_clk`, `pin_clk`, `rx_clk` and
-  `ctl_clk` on every seed; hold, the 62 clock crossings, synchronizer
-  settling and the channel I/O registers on every seed; the rate run at
-  45.00 M events/s per group; line coverage 96.7%; the netlist and
-  four-state smoke tests; the budgets' routed figures read again from this
-  run;
-* open: `sram_clk` misses seeds 1, 2 and 4 by 0.06 to 0.24 ns, so only one
-  seed of four meets every clock and `make full`, which asks for a second
-  one, fails (known issues 1 and 9).
+Release 1.0 is commit 12d587a. Run 2026-12-23-b is `make release` from a
+clean clone at that commit with an empty build folder. Every release check
+passed, and seeds 3 and 4 meet every clock. Its bitstream, seed 3 packed
+with boot address 0x400000, is 1,837,305 bytes with SHA-256
+525b6f2b687406ef448870ed3b89924678f0897000561f28cb9b5dafd3a4ccb6. It is the
+image at flash address 0 of every board. It keeps the core reset's loss of
+pin events (known issue 26).
 
 ## Status
 
 Figures name the commit and the run that made them. The full-size design is
 what was built, simulated, synthesized, placed and routed: twelve expanders,
 four trees of twelve inputs, 32 channels, the gigabit MAC and host engine,
-nothing reduced. Release 1.0 is commit 3ed2ba4 (run 2026-12-22-d). Run
-2026-12-22-e is `make release` from a clean clone at 989f5ae
-(runs/2026-12-22-e), and the RTL, constraints, floorplan and flags of this
-commit are those of 989f5ae with seed 3 committed in place of seed 1. Seed 3
-of that run meets every clock and `make bit` packs it; `sram_clk` misses the
-other three seeds by 0.06 to 0.24 ns, so `make full` and the release
-sign-off do not pass (known issues 1 and 9). Run 2026-12-22-f placed c48fc15, a
-later generator change that this commit does not hold, and was stopped
-during routing (runs/README.md).
+nothing reduced. The release check figures come from run 2026-12-25-a, `make release` from a
+clean clone at f84cce6, whose RTL, constraints, floorplan and flags are
+those of this commit but for one comment in run control (5915821). The
+commits after f84cce6 add the control testbench's done-edge sweep, notes
+and this README. The out-of-context and model rows name their own commits.
 
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16, the link review LK-1 to LK-5 and the field upgrade review FU-1 to FU-5 |
 | Protocol models | pass | `make model` at d0241f7: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 466 s (doc/models.rst). The models have not changed since |
-| Reference model and assembler | pass | `make -j5 ci` at 3017632: 335 unit tests and 19 self-tests |
-| Top-level testbench against the model | pass | `make -j5 ci` at 3017632: 37 of 37 runs, every host access by Ethernet frames |
-| Host link cases | pass | `make -j5 ci` at 3017632: 26 of 26 runs (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
-| Unit testbenches | pass | `make -j5 ci` at 3017632: merge tree, expander (142 cases), pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught | `make -j5 ci` at 3017632: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, on the RTL of this commit (3017632): expander 22 of 22, host engine 26 of 26, flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, pin path 36 of 36, top-level control 3 of 3, reference monitor 6 of 6, host link cases 8 of 8 (`make test-host-link-faults`) |
-| RTL line coverage, 90% | met | run 2026-12-22-e, 989f5ae: 3,632 of 3,755 lines (96.7%) over the regression and the host link cases (doc/testbench.rst, Line coverage) |
-| Full-length rate run | pass | run 2026-12-22-e, 989f5ae: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.88 M words/s, 601,319 edges and 219 fail records as the model, no write into a full tree FIFO (doc/testbench.rst, Rate run) |
-| Netlist smoke test and four-state Icarus run | pass | run 2026-12-22-e, 989f5ae: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
+| Reference model and assembler | pass | `.ci/run` at 5915821: 335 unit tests and 19 self-tests |
+| Top-level testbench against the model | pass | `.ci/run` at 5915821: 42 of 42 runs, the four core reset runs of `core_reset_release` included, every host access by Ethernet frames |
+| Host link cases | pass | `.ci/run` at 5915821: 26 of 26 runs, the status block read with image 1 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
+| Unit testbenches | pass | `.ci/run` at 5915821: merge tree, expander (142 cases), pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle, and a core reset swept across the done edge), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
+| Planted faults | caught | `.ci/run` at 5915821: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, on the RTL of release 1.0 (3017632), not run again on this release: expander 22 of 22, host engine 26 of 26, flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, pin path 36 of 36, top-level control 3 of 3, reference monitor 6 of 6, host link cases 8 of 8 (`make test-host-link-faults`) |
+| RTL line coverage, 90% | met | run 2026-12-25-a, f84cce6: 3,741 of 3,859 lines (96.9%) over the regression, the four core reset runs included, and the host link cases (doc/testbench.rst, Line coverage) |
+| Full-length rate run | pass | run 2026-12-25-a, f84cce6: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model (doc/testbench.rst, Rate run) |
+| Netlist smoke test and four-state Icarus run | pass | run 2026-12-25-a, f84cce6: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
 | Start latency | 24 `pin_clk` ticks | fixed in doc/interface.rst (Start latency); every regression case that writes edges asserts it exactly (doc/testbench.rst) |
 | Merge tree out of context, 120 MHz | met | 150.5, 152.8 and 159.0 MHz on seeds 1 to 3 at 8d69477, with the root credits; tree RTL unchanged since (doc/merge_tree.rst) |
 | Expander out of context, 120 MHz | met | at c48fc15, expander RTL unchanged since: 155.8, 167.7 and 166.0 MHz alone, seeds 1 to 3, heap placer; with the ring last run at 989f5ae (128.1, 124.0 and 132.5 MHz) (doc/expander.rst) |
@@ -147,15 +148,15 @@ during routing (runs/README.md).
 | Pin path out of context, 120 and 167 MHz | met | at 8d69477, with the entry queue and root credits: core_clk 175.3, 160.3 and 161.3, pin_clk 195.5, 182.2 and 204.1, sram_clk 216.9, 227.3 and 220.2 MHz on seeds 1 to 3; the fail logger's read port registers (a3353a7) were run on seeds 1 and 2 only (doc/pin_path.rst) |
 | MAC, flash and MDIO out of context, 167 MHz | met | on 3 seeds: MAC rx_clk 175.0 to 191.9 and sram_clk 174.0 to 194.8 MHz at 3ed2ba4 (MAC RTL unchanged since), flash 247.0, 248.1 and 202.8 MHz at 45d98d9 with the extended slot check (flash RTL unchanged since), MDIO 257.5 to 276.8 MHz at 989f5ae (doc/host_engine.rst) |
 | Host engine out of context, 167 MHz | met | 206.2, 186.7 and 189.7 MHz on seeds 1 to 3 at da332cc, with the registered command link, the fail logger links and the run-state refusals; engine RTL unchanged since (doc/host_engine.rst) |
-| Whole design synthesized and packed | done | run 2026-12-22-e, 989f5ae: 66,173 of 83,640 TRELLIS_COMB (79%), 60,935 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC |
-| Place and route of the whole design | routed on four seeds | runs/2026-12-22-e, `make release` at 989f5ae from a clean clone in 3 hours 26 minutes beside a second release run: placed wire length 613,521 to 619,433, router1 finished in 7,798 to 10,232 s on every seed |
-| Timing closure of every clock | met on seed 3, the committed seed; not on a second seed | runs/2026-12-22-e, 989f5ae, routed, seeds 1 to 4: core_clk 93.1, 95.6, 91.3 and 92.1 MHz (90); sram_clk 121.4, 123.4, **130.7** and 124.0 (125); pin_clk 128.0 to 137.4 (125), rx_clk 142.7 to 165.9 (125) and ctl_clk 112.3 to 121.8 (50) on every seed. Run 2026-12-22-d (3ed2ba4) met core_clk on seed 3 only and sram_clk on seed 2 only |
-| Hold | passes on every seed | syn/check_hold.py on the four seeds of runs/2026-12-22-e: no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on core_clk (every seed) and sram_clk (seed 2), the one fabric-clocked endpoint (the reference toggle on `ref_in`) judged by nextpnr alone |
-| Routed clock crossings and synchronizer settling | pass on every seed | runs/2026-12-22-e: 62 crossings of doc/crossings.rst within their bounds; 1,118 first-stage loads, least settling time 4.83 ns on pin_clk, smallest MTBF 3.5e27 years with assumed device figures (doc/crossings.rst) |
-| Channel I/O registers | pass | runs/2026-12-22-e, every seed, and the packed design in CI: 128 of 128 channel pads in their I/O cell registers on pin_clk |
-| Bitstream | packed from the committed seed | `make bit SEED=3` after run 2026-12-22-e packed seed 3, which meets every clock (1,817,364 bytes); the flow of that run still had seed 1 committed and so refused it at the end of `make release` |
+| Whole design synthesized and packed | done | run 2026-12-25-a, f84cce6: 66,946 of 83,640 TRELLIS_COMB (80%), 62,347 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC |
+| Place and route of the whole design | routed on four seeds | run 2026-12-25-a, f84cce6, `make release` from a clean clone in 3 hours 41 minutes: placed wire length 637,335 to 651,149, router1 finished in 6,411 to 11,614 s on every seed |
+| Timing closure of every clock | met on seed 1 only, not on the committed seed | run 2026-12-25-a, f84cce6, routed, seeds 1 to 4: core_clk 90.5, 96.5, **83.7** and **88.4** MHz (90); sram_clk 137.5, **111.5**, 140.8 and 135.4 (125); pin_clk 133.7, 128.9, **123.3** and 129.6 (125); rx_clk 138.7 to 154.1 (125) and ctl_clk 136.8 to 149.5 (50) on every seed |
+| Hold | passes on every seed | syn/check_hold.py on the four seeds of run 2026-12-25-a, f84cce6: no hold violation reported by nextpnr, the one fabric-clocked endpoint group (the reference toggle on `ref_in`) judged by nextpnr alone |
+| Routed clock crossings and synchronizer settling | pass on every seed | run 2026-12-25-a, f84cce6: 63 crossings of doc/crossings.rst within their bounds, the drive enable clear with the core reset's flag among them; 1,119 first-stage loads, least settling time 4.67 ns on sram_clk (seed 2), smallest MTBF 1.4e26 years with assumed device figures (doc/crossings.rst) |
+| Channel I/O registers | pass | run 2026-12-25-a, f84cce6, every seed, and the packed design in CI: 128 of 128 channel pads in their I/O cell registers on pin_clk |
+| Bitstream | not packed | run 2026-12-25-a, f84cce6: `make bit` refuses seed 3, the committed seed, which misses core_clk and pin_clk |
 
-Per-unit use from `make units` on the RTL of this commit (3017632;
+Per-unit use from `make units` on the RTL of release 1.0 (3017632;
 hierarchical synthesis, LUT4 plus two per carry cell and four per
 distributed RAM), against 989f5ae (run 2026-12-22-e) and 0125cbc before the
 credit links:
@@ -173,7 +174,7 @@ credit links:
 
 ## Known issues
 
-1. **Only one seed meets every clock.** Run 2026-12-22-e (989f5ae, the RTL of this commit) routed every seed. Seed 3 meets every clock and is the committed seed, from which `make bit` packs the bitstream; `core_clk` (91.3 to 95.6 MHz against 90), `pin_clk`, `rx_clk` and `ctl_clk` meet on every seed; `sram_clk` meets on seed 3 only (130.7 MHz) and misses seeds 1, 2 and 4 at 121.4, 123.4 and 124.0 MHz, by 0.06 to 0.24 ns. `make full` asks for a second seed that meets every clock and fails. `core_clk` was 84.0 to 86.2 MHz in run 2026-12-21-h and 66.1 to 96.5 MHz in run 2026-12-22-d, after the credit links, decode flags and pick stage (b841874, 2acaf15), and reached its present figures with the take-time values kept in the expander's command store (989f5ae); its worst path is still inside one expander, from `store_read` through the command store into the generator (10.45 to 10.96 ns against 11.1), or on seed 1 from the expanders' error flags through run control into a pin group's drive enable. `sram_clk` had four changes, each from a report: the host unit rework of 31ffeab (run 2026-12-22-b, placer estimate down to 63.4 to 67.9 MHz); the flash outputs back in fabric registers (7e5b3a5, run 2026-12-22-c, no change); the MDIO pad registers loaded from fabric registers (3ed2ba4, run 2026-12-22-d, 110.3 to 127.8 MHz routed, limited by the MDIO master's frame logic across the die); and the MDIO master's registered MDC strobes with the frame loaded whenever no frame runs (9817c3e, run 2026-12-22-e, 121.4 to 130.7 MHz, no seed's worst path through the MDIO master). What limits `sram_clk` now: on seeds 1 and 4 the single `sram_host_rst` register beside the engine, which the host units read as data, reaching the fail logger's `readable` logic or the engine's receive read address across the die (6.4 to 6.9 ns of routing); on seed 2 the fail logger's own spread, from its request synchronizer in row 92 to the clear of `records_freed` in row 21; on seed 3 the engine's read confirm into the fail logger's read pointer logic. The next changes, not in this commit: one `sram_host_rst` second stage per host unit (built and tested as 37c40dd, then taken out because no full-size run has routed it), and the fail logger's read side kept together, for example with `records_freed` counted beside its logic and only copied to a register by the engine. The generator change c48fc15 (vector pin and value formed one stage later, expander out of context 155.8 to 167.7 MHz) was taken out for the same reason: its release run 2026-12-22-f placed with 2% more wire than run 2026-12-22-e and still had 21,052 to 41,647 arcs to route after about 9,100 s of router1, when it was stopped, so it has no routed figures. Routing takes 2.2 to 2.8 hours of router1 at 79% of the logic cells with four seeds and a second run on the machine; at 85% (runs 2026-12-21-d to -f) it did not finish in up to 3.8 hours of router1, so logic growth, including the later field upgrade's tenth per expander, brings that limit back.
+1. **Only one seed of four meets every clock, and it is not the committed seed.** Run 2026-12-25-a (`make release` at f84cce6, release 1.0.1) routed every seed, in 6,411 to 11,614 s of router1. Seed 1 meets every clock, with `core_clk` at 90.5 MHz against 90. Seed 3, the committed seed, misses `core_clk` at 83.7 MHz, inside expander 1 from `store_read` into the command store's read enable, 2.02 ns of logic and 9.93 ns of routing, and `pin_clk` at 123.3 MHz, from `pin_rst_local` through the drive enable clear to the reset input of the enable registers in the I/O cells, 0.68 ns of logic and 7.44 ns of routing. Seed 2 misses `sram_clk` at 111.5 MHz, from the host units' reset copy 3 across the die into the engine and MAC (7.49 ns of routing), and seed 4 misses `core_clk` at 88.4 MHz on the same expander path as seed 3 (9.11 ns of routing). Release 1.0 (run 2026-12-23-b, 12d587a), 17 logic cells and one flip-flop smaller, met every clock on seeds 3 and 4 and had 0.3% of `core_clk` margin on seed 3. The expander's store-to-generator path, whose cells spread over up to 40 rows, loses `core_clk` on a placement that differs only by chance, and the clear, which now also takes two `ctl_clk` flops, is placed away from the pin reset on seed 3. Changes that would address them, not made here: the expander's command store read kept together with the generator (or a register in that path), and one copy of the clear per pin bank.
 2. **Logic use is above the unit table.** The design is 63,021 logic cells against the unit table's 47,800 (`make units` on the RTL of this commit) and packs into 79% of the logic cells (66,173 TRELLIS_COMB, 60,935 flip-flops, run 2026-12-22-e), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders' credit links, with their decode and event queues and the pick stage, took the expanders from 18,496 to 21,788 cells, and the take-time values in the command store to 21,825, against an estimate of 18,000. The trees (17,352 against 14,000), pin groups and timebases (10,783 against 8,000), pattern memory (5,010 against 1,800), host units (4,307 against 3,000) and control units (2,754 against 1,500) exceed their estimates as well; the fail logger (985 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the later field upgrade.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
@@ -181,7 +182,7 @@ credit links:
 6. **Some crossings are judged by their clock pair only.** syn/check_crossings.py judges each crossing that doc/crossings.rst lists on its own, from the routed net timings, and fails on a missed bound, a first stage it cannot find or a clock pair that no row lists. Five rows keep no register name through synthesis (`start_addr` and `pin_priority`, the held status registers and the two snapshot holds), and an endpoint that nextpnr reaches from several clocks through one LUT has no named launch clock (1,272 core, 1,082 ctl and 666 sram endpoints in run 2026-12-21-h). Those are judged by the worst path of their clock pair against the pair's tightest bound. The PLL locks, the I/O cell inputs and the data of the four dual-clock RAMs are untimed and are only checked to exist.
 7. **The backplane pairs need a board receiver.** `ref_in` and `trig_in` enter bank 7 as LVCMOS33 from a board LVDS receiver, on the balls the LVDS inputs had (C2, PLL A's dedicated input, and C4). The LVDS input at a VCCIO of 3.3 V could not be settled from the ECP5 and ECP5-5G sysI/O Usage Guide, which is reachable here only as its overview, and no 2.5 V bank can take a differential input with nextpnr 0.11.1 and ecppack (`make test-lvds`). The receiver's delay lies ahead of the pad that PLL A aligns `pin_clk` to, so each board's edge grid lags the backplane reference by it, and its channel-to-channel skew narrows the trigger window. Both are assumed figures (0.5 ns of skew, 1 ns of spread from board to board) until a part is chosen (doc/pins.rst, Backplane reference and start trigger). The constraint check refuses LVDS in a 3.3 V bank.
 8. **Assumed interface figures.** Every external interface has one budget, listed in doc/budgets.rst with each assumed figure marked and where it is to come from. The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst), and was not recomputed with the Trellis I/O cell figures, which are looser (2.85 to 2.88 ns clock to pad, 1.23 and -0.68 ns setup and hold at the `IDDRX1F`). The flash chip select and data outputs leave fabric registers in step with the flash clock, which cannot leave an I/O cell, and with the routes of run 2026-12-22-e the read sample holds while the `USRMCLK` delay to the clock pin stays below 8.3 ns, which covers its assumed 2 to 8 ns with 0.3 ns to spare (7.3 ns with the routes of run 2026-12-21-h); a run whose SCK route exceeds 5.26 ns loses that (doc/host_engine.rst, Flash budget). The comparator capture, drive clock-to-out and channel spread rest on assumed buffer and clock network figures. `trig_out` leaves fabric registers, so its delay to the ball moves from seed to seed and between its two bits (5.1 to 9.3 ns in run 2026-12-22-e). The routed figures of doc/budgets.rst (channel routes, reference loss, trigger outputs, flash and MDIO routes) were read from the SDF files of run 2026-12-22-e, partly by hand; the packed netlist's I/O register check there is still that of run 2026-12-21-h. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
-9. **Release sign-off does not pass, and coverage is of lines only.** `make release` at 989f5ae (run 2026-12-22-e) fails on two checks: `make full`, because the run's committed seed 1 misses `sram_clk` and no second seed meets every clock (item 1), and `make bit`, which refused seed 1. With seed 3 committed, as in this commit, `make bit` packs seed 3 and `make full` still fails for want of a second seed. Synthesis, hold, the 62 crossings, synchronizer settling and the I/O registers on every seed, the rate run, line coverage, the netlist smoke test and the four-state Icarus smoke test pass. The netlist smoke test runs in two-state Verilator with zero delays and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (96.6%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage; `mdio_master.v` reaches 80.7% (run 2026-12-22-e).
+9. **Release sign-off does not pass, and coverage is of lines only.** `make release` at f84cce6 (run 2026-12-25-a) fails on `make full`, because the committed seed 3 misses `core_clk` and `pin_clk` and no second seed meets every clock (item 1), and on `make bit`, which refuses seed 3. Synthesis, hold, the 63 crossings, synchronizer settling and the I/O registers on every seed, the rate run, line coverage, the netlist smoke test and the four-state Icarus smoke test pass. The netlist smoke test runs in two-state Verilator with zero delays and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (96.9%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage.
 10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
 11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. `run_host_link.sh` and `run_case.sh` take a set `COVERAGE_DIR` from the environment as a request for the coverage model, so a planted-fault or regression run started with it set would run that model. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst). The tree root now pops on a credit count of the pin group's four-entry queue, so no `core_clk` wire between units ends in the root's pop logic (doc/merge_tree.rst, Root credits); the credit loop's full-rate margin is derived there and shown by the rate run and the tree testbench, not by a test that starves the credits on purpose at the top level.
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
@@ -198,3 +199,6 @@ credit links:
 23. **Control copies and the added input registers rest on `keep` and on short routes.** Run control gives each expander, pin group and timebase its own abort, arm and start registers (rtl/lib/sync_fanout.v, rtl/lib/reg_copies.v). Only the `keep` attribute on each copy's process stops Yosys from merging them, so another synthesis version or option could undo the copies without any test failing; the testbenches compare each copy with its signal, not with the netlist, and not with the previous RTL, so a latency change shared by a copy and its signal would pass the control testbench. Yosys equivalence (`make equiv`, doc/equivalence.rst) proves the run control of 78bddcb equal to its parent on every output, with every copy equal to the signal it replaces, for a start delay of 0, 1 and 18, and the shifted fail record (a2f14f8) equal to the byte the engine selected before. An earlier statement that this was a SymbiYosys property check was wrong. `pin_arm` itself has no `keep`, and synthesis merges it into group 1's copy, so run control, the fail logger and group 1 share one flop. Keeping it apart was tried in run 2026-12-21-i and taken back. The trees' flush registers and the pin groups' FIFO reset registers also rest on `keep` (f02efd6), without which synthesis merges them into single flip-flops with thousands of loads across the die. Since cddd80a the abort synchronizer keeps its first and second stages as single registers side by side and the copies are a third stage, so the copies' routes across the die no longer eat the first stage's settling time. syn/sync_settling.py gives for run 2026-12-22-d at least 4.25 ns of settling on every first stage of every seed (`pin_clk`, a FIFO pointer synchronizer) and a smallest MTBF of 3.1e22 years, from assumed figures (tau 50 ps, T0 1.0 ns, a toggle rate of 62.5 MHz) that no data sheet read here gives. The second input registers of the flash and MDIO requests move `op_ready` and `mdio_busy` one cycle later (doc/host_engine.rst), and the MDIO unit testbench's busy check was moved from two to three cycles with that contract. Since 3ed2ba4 the MDIO pins and `phy_in_reset` follow the frame logic one cycle later, and the read sample moved with them (doc/host_engine.rst).
 24. **Host requests that the design serves where a tester user would expect a refusal.** Interface gives each outcome (doc/interface.rst, Where requests meet). Pattern loads and reboots during a run are now refused with RUN_ACTIVE, an arm without a good reference or with a PLL unlocked is answered NO_REFERENCE, and `START_ADDR` and `PRIORITY` writes with bits above their fields are answered BAD_VALUE (host link cases `pattern_load_run`, `reboot_run`, `no_reference`, `bad_value`). These remain: two hosts share one session and one sequence, and source addresses are not checked, so a second host can be answered with the first host's kept response, and one host can confirm fail records sent to the other. With two requests in flight from one host, executing `L + 2` frees the fail records of `L + 1`'s response even if that response was lost. The status command clears `STATUS` bit 8, as a `STATUS` read does, but does not carry it in its status block, so a host that polls with it learns of a refusal only from the refused request's own answer. An arm written together with the `ctl_clk` soft reset in one `CONTROL` write is answered OK and dropped outside a run, and RUN_ACTIVE during a run although the reset still aborts it. An `MDIO` write while a management frame runs is answered OK and dropped. The case `pattern_load_run` writes outside the loaded program, so its check that the run goes on unchanged would not fail if a refused load were written; the read-back of the refused words is what catches that. The case `no_reference` stops the reference, which also unlocks PLLs A and B, so an unlocked PLL with a good reference is not tested on its own. Three planted faults of the register block's new checks were caught by the top-level control testbench but are not in a committed fault list.
 25. **The reference frequency check has bands and a fast limit.** The reference monitor counts eight reference periods through a prescaler on `ref_in` in `ctl_clk` cycles from the local oscillator (doc/clocks_resets.rst, Reference loss). A period of 37.5 to 42.5 ns is never reported lost; 45 ns or more, a stopped reference, and 1.47 to 35 ns are always lost, with the drive enables at high impedance within 797 ns of local time at worst. Between 35 and 37.5 ns and between 42.5 and 45 ns, one `ctl_clk` cycle of resolution in sixteen, the loss depends on phase and has no time bound. A reference faster than 1.47 ns (679 MHz, the prescaler's limit out of context) is not covered, and no bandwidth figure of the board receiver or the LVCMOS33 input at ball C2 was read here. The release time adds 27 ns of routed delay read from run 2026-12-22-e, before the prescaler existed. The unit testbench (`make test-ref-monitor`, in CI) sweeps 1.5 to 400 ns and checks both sides of both edges with ideal synchronizers.
+26. **Release 1.0 can leave a pin driving without its events after a core reset.** In release 1.0 (12d587a), the image at flash address 0, a `core_clk` reset during a run, from the soft reset or from PLL B losing lock, empties the pin FIFOs and the formatter heads at the next `pin_clk` edge, while the drive enables fall only when the abort net rises, two to three `ctl_clk` cycles later. In `core_reset_release` on the RTL of release 1.0 the enables fell 60 ns after the reset and the events of six to seven ticks were lost (doc/testbench.rst, Reset and reference-loss cases). On release 1.0 a host should abort the run before it writes the core soft reset. Release 1.0.1 mends it.
+27. **Release 1.0.1 has no watchdog, and its reboot returns to release 1.0.** The image runs from the second slot with boot address 0. Operation 4 checks the second slot, which holds this image, and its `PROGRAMN` pulse then loads release 1.0 from address 0. A board whose host link fails in release 1.0.1 stays in it until a power cycle loads release 1.0, because this image has no watchdog of its own.
+28. **The core reset's clear at the done edge rests on one flop and one clock phase.** A core reset whose flag is set at the done edge holds the drive enable clear until the run is aborted, so such a run reads done for two or three `ctl_clk` cycles before it reads aborted (doc/interface.rst, Run states). The flop that takes the flag at that edge has no synchronizer, so a flag set within its aperture can still end the clear early; this is reasoned from the RTL and not simulated. The control unit testbench sweeps a soft reset and a PLL B unlock across the done edge (doc/testbench.rst), but its `ctl_clk` does not drift against `pin_clk` (a half period of 10.0003 ns rounds to 10 ns at 1 ps), so one phase of the two clocks is covered there and in its other latency checks. The top-level runs make the core reset by the soft reset only.
