@@ -409,7 +409,7 @@ checks:
   comparison, since that is the release and not a mismatch.
 * Every drive enable is low at the first tick that begins after the rise,
   because that tick's event may already have been removed. This is the bound
-  we take for "at once" of Interface, Resets.
+  we take for "at once" of Interface, Resets and reboot.
 * At least one drive enable was set when the reset rose and none fell before
   it, or the run fails, since the comparison would then prove nothing.
 
