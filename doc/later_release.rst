@@ -438,7 +438,9 @@ Release 1.0.1). The second slot holds either it or the upgrade, and both are
 written and loaded in the same way. It returns 1 in the status block's image
 field, as the upgrade does. It has no watchdog, so a board whose host link
 fails in release 1.0.1 stays there until a power cycle loads release 1.0.
-Release 1.0.1 is not signed off, so no image of it exists yet.
+Release 1.0.1 is not signed off. Its last run packed an image of the
+committed seed, but no second seed met every clock, so that image is not a
+release.
 
 The upgrade has a watchdog that release 1.0 lacks. If no host request
 executes within 59.99 s of configuration, it pulses ``PROGRAMN`` itself, so
