@@ -230,12 +230,16 @@ module expander #(
     // The command register and the two queue entries behind it are one four-entry LUT RAM,
     // read at the oldest command. The decoder writes an entry whenever the queue has room,
     // so a command reaches a free command register at the next edge, as through a bypass.
-    wire [89:0] decoded = {take_repeat, take_count, take_driving, take_last,
-                           is_edge | is_ser | (is_vec & |word[23:0]),
+    // The two fields that decide whether the command register advances, takes the generator
+    // and leaves (whether it has events, and its further cursor steps) are kept apart in
+    // registers, see COMMAND FLAGS.
+    wire [84:0] decoded = {take_count, take_driving, take_last,
                            is_ser ? K_SER : is_edge ? K_EDGE : K_VEC,
                            word[27:0], word_step, word_addr};
+    wire [4:0]  decoded_flags = {take_repeat, is_edge | is_ser | (is_vec & |word[23:0])};
 
-    reg  [89:0] command_store [0:3];      // no reset, the valid flags qualify each entry
+    reg  [84:0] command_store [0:3];      // no reset, the valid flags qualify each entry
+    reg  [4:0]  flag_store [0:3];         // the same entries' flags, read one entry ahead
     reg  [1:0]  store_write;
     reg  [1:0]  store_read;
     reg  [3:0]  command_count;            // advances of the oldest command so far
@@ -249,8 +253,10 @@ module expander #(
     wire        queue_keep   = command_push & !(command_free & !queue_first_valid);
 
     always @(posedge core_clk)
-        if (command_push)
+        if (command_push) begin
             command_store[store_write] <= decoded;
+            flag_store[store_write]    <= decoded_flags;
+        end
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
@@ -295,9 +301,31 @@ module expander #(
     wire        command_driving;
     wire        command_first_last;
 
-    assign {command_repeat, command_event_count, command_driving, command_first_last,
-            command_events_stored, command_kind, command_fields, command_step, command_addr} =
-        command_store[store_read];
+    assign {command_event_count, command_driving, command_first_last,
+            command_kind, command_fields, command_step, command_addr} = command_store[store_read];
+
+    // COMMAND FLAGS
+    // command_flags holds the flags of the entry at store_read whenever command_valid is set,
+    // so that the command register's advance, take and leave start from flip-flops and not
+    // from the store's read. When the command leaves, the flags of the next entry are loaded,
+    // from the decoder if that entry is written in the same cycle; otherwise the decoder's
+    // flags are loaded when it writes the entry at store_read, which is how every command
+    // reaches an empty command register, also the first after arm, which sets both pointers
+    // to 0. Outside these cases the register keeps its value, stale while the command
+    // register is empty.
+    reg  [4:0]  command_flags;
+    wire [1:0]  read_after = store_read + 2'd1;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            command_flags <= 5'd0;
+        else if (command_leave)
+            command_flags <= (command_push & store_write == read_after) ? decoded_flags
+                                                                        : flag_store[read_after];
+        else if (command_push & store_write == store_read)
+            command_flags <= decoded_flags;
+
+    assign {command_repeat, command_events_stored} = command_flags;
     wire command_events  = command_events_stored & command_count == 4'd0;
 
     assign command_advance = command_valid & go & (!command_events | generator_ready);
