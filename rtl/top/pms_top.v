@@ -802,13 +802,28 @@ module pms_top #(
     // pin FIFOs at once, before its abort reaches the abort net, so from arm
     // until done the flag set by the reset's source clears them as well.
     // After done that flag is ignored and the channels keep their state.
-    wire        enable_clear = abort_net | pin_rst | (core_reset_begun & run_open);
+    // Each channel forms the clear, abort_net | pin_rst | (core_reset_begun
+    // & run_open), in a kept LUT of its own, which the placer puts beside
+    // the channel's I/O cell, so that the pin_clk reset's release reaches
+    // every enable register through one short route from its clock buffer.
+    wire [31:0] enable_clear;
     wire [31:0] comp_high_io;
     wire [31:0] comp_low_io;
 
     genvar ch;
     generate
         for (ch = 0; ch < 32; ch = ch + 1) begin : channels
+            // Z = D | C | (B & A): 16'hFFF8
+            (* keep *) LUT4 #(
+                .INIT (16'hFFF8)
+            ) enable_clear_lut (
+                .A (run_open),
+                .B (core_reset_begun),
+                .C (pin_rst),
+                .D (abort_net),
+                .Z (enable_clear[ch])
+            );
+
             OFS1P3DX drive_reg (
                 .D    (drive_data[ch]),
                 .SP   (1'b1),
@@ -821,7 +836,7 @@ module pms_top #(
                 .D    (drive_enable[ch]),
                 .SP   (1'b1),
                 .SCLK (pin_clk),
-                .CD   (enable_clear),
+                .CD   (enable_clear[ch]),
                 .Q    (ch_enable[ch])
             );
 

@@ -41,11 +41,11 @@ clean:
 # The synthesized netlist replaces the RTL. Logic cells come from the Yosys
 # installation, less its I/O buffer, and the block RAM and I/O buffer from
 # tb/netlist, because Yosys has only a black box of the one and a model of
-# the other that Verilator cannot build.
+# the other that Verilator cannot build. The RTL's own LUT model is left out.
 NETLIST       ?= $(ROOT)/build/netlist/pms_top.v
 CELL_DIR      ?= $(shell yosys-config --datdir)/ecp5
 CELLS         := $(BUILD)/netlist_cells/ecp5_cells.v
-NETLIST_PRIMS := $(filter-out %/ecp5_ram_sim.v,$(PRIM_FILES)) $(sort $(wildcard $(ROOT)/tb/netlist/*.v)) $(CELLS)
+NETLIST_PRIMS := $(filter-out %/ecp5_ram_sim.v %/ecp5_lut_sim.v,$(PRIM_FILES)) $(sort $(wildcard $(ROOT)/tb/netlist/*.v)) $(CELLS)
 NETLIST_JOBS  ?= 6
 
 # The model is about 270 MB of C++, so it is compiled at -O1, and the code
