@@ -1,5 +1,6 @@
-# Block RAM sites for nextpnr-ecp5 (--pre-place). The logic of each unit is
-# left to the placer, which gathers it around the blocks it reads and writes.
+# Block RAM sites for nextpnr-ecp5 (--pre-place), and the drive enable clear
+# LUTs. The logic of each unit is left to the placer, which gathers it around
+# the blocks it reads and writes.
 import re
 
 # SITES
@@ -58,3 +59,21 @@ for index, (pattern, row, columns) in enumerate(PLAN):
         ctx.cells[cell_name].setAttr("BEL", "X%d/Y%d/EBR%d" % (column, row, slot))
     print("floorplan: %2d blocks in row %d, x %d to %d, for %s" %
           (len(names), row, columns[0], columns[len(names) - 1], pattern))
+
+# ENABLE CLEARS
+# Each channel's drive enable clear LUT goes into the logic tile nearest its
+# enable's I/O cell. Left to the placer, some were placed up to 72 tiles
+# away, which puts a long route on the pin_clk reset's release.
+slices = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_COMB":
+        loc = ctx.getBelLocation(bel)
+        slices.setdefault((loc.x, loc.y), []).append(str(bel))
+
+for channel in range(32):
+    pad = re.match(r"X(\d+)/Y(\d+)/", str(ctx.cells["ch_enable[%d]$tr_io" % channel].attrs["BEL"]))
+    x, y = int(pad.group(1)), int(pad.group(2))
+    tile = min((tile for tile in slices if slices[tile]),
+               key=lambda tile: (abs(tile[0] - x) + abs(tile[1] - y), tile))
+    ctx.cells["channels[%d].enable_clear_lut" % channel].setAttr("BEL", slices[tile].pop(0))
+print("floorplan: 32 enable clear LUTs beside their I/O cells")
