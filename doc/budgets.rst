@@ -97,7 +97,7 @@ route missing.
 
 On all four seeds of run 2026-12-22-e the 128 channel registers sit in their
 I/O cells on ``$glbnet$pin_clk`` and every enable register is cleared by
-``enable_clear``. The packed netlist was last checked in run 2026-12-21-h,
+``enable_clear``, then one LUT for all 32 channels. The packed netlist was last checked in run 2026-12-21-h,
 with the same result. The other ports are listed below as all four seeds of
 run 2026-12-22-e use them: MDC, ``phy_reset_n`` and the MDIO output and its
 enable leave output and tristate registers, the flash data enter input
@@ -377,9 +377,10 @@ on ``ctl_clk`` from the local oscillator, and the release path holds no
   reference (Clocks and resets, Reference loss).
 * ``ref_lost`` enters ``pin_source`` in ``clock_reset``, which sets the
   ``pin_clk`` reset synchronizer asynchronously, and ``pin_rst`` leaves
-  through its ``DCCA`` on a global net to ``enable_clear = abort_net |
-  pin_rst``. That clears the 32 enable registers in their I/O cells
-  asynchronously.
+  through its ``DCCA`` on a global net to each channel's enable clear LUT
+  (``abort_net | pin_rst | (core_reset_begun & run_open)``), placed beside
+  the channel's I/O cell. That clears the 32 enable registers in their I/O
+  cells asynchronously.
 * One ``ctl_clk`` cycle later ``run_control`` sets ``abort_net`` through the
   cause ``~ref_good`` during a run, which clears the same registers through
   the same gate.
@@ -446,7 +447,8 @@ reference that stops (held low, held high or stopped in mid-period) is:
      -
 
 Each route figure is the largest of the four seeds of run 2026-12-22-e, so
-the sum bounds every seed (``ref_in`` to the toggle 3.32 to
+the sum bounds every seed of that run, which had one ``enable_clear`` LUT
+for all channels (``ref_in`` to the toggle 3.32 to
 4.24 ns, the toggle to the first synchronizer flop 0.45 to 0.82 ns,
 ``ref_lost`` to ``pin_source`` 0.87 to 1.67 ns, ``pin_source`` to the
 second LUT 0.65 to 1.72 ns, that LUT to the set 0.42 to 0.92 ns and
@@ -454,7 +456,10 @@ second LUT 0.65 to 1.72 ns, that LUT to the set 0.42 to 0.92 ns and
 toggle of the monitor without its prescaler, and the routes of the new
 ``ref_toggle`` have not been measured yet. The ``abort_net`` path, whose
 route to the ``enable_clear`` LUT is 1.12 to 2.09 ns, releases the enables
-one ``ctl_clk`` cycle later, after at most 478 ns at the balls.
+one ``ctl_clk`` cycle later, after at most 478 ns at the balls. Since
+85e0361 each channel has its own clear LUT in the logic tile beside its I/O
+cell. Those routes have not been read from an SDF file, so the table holds
+the single LUT's figures.
 
 For a reference whose period changes, the route and release figures above
 add 27 ns to the bounds of ``ref_lost`` (Clocks and resets, Reference loss):

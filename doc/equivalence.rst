@@ -212,10 +212,19 @@ in each newer copy and passes only if every bench then differs.
      - 25,000
      - 2 s
      - ``START_ADDR`` pair entries swapped, ``host_rdata``
+   * - ``expander_flags``
+     - 35132b4
+     - 1a80ac1
+     - as ``expander_take``
+     - 2,401,000
+     - 176 s
+     - flags at a leave from the decoder when it writes the entry at the
+       read pointer instead of the next one, ``g_time``
 
 Compares are counted in thousands, at both edges of each clock. Every bench
-passes, and ``make sidebyside-planted`` finds 7 of 7 planted changes in
-95 s. The register block sees only the register accesses of
+passes. ``make sidebyside-planted`` found 7 of 7 planted changes in 95 s
+before ``expander_flags`` was added, whose planted change was found on its
+own (``lockstep.py --planted expander_flags``). The register block sees only the register accesses of
 the top-level control testbench, far fewer cycles than the other units. The
 pattern memory testbench forces ``prefetch_parity`` to test its saturation,
 so ``tb/sidebyside/mirror.txt`` forces the earlier unit's count with it.

@@ -112,13 +112,27 @@ eight credits keep either link at one entry per cycle. Arm empties both
 queues and restores the credits at the same edge.
 
 The command register and the two queue entries behind it are one four-entry
-LUT RAM of 90 bits (``command_store``). The decoder writes every command
+LUT RAM of 85 bits (``command_store``). The decoder writes every command
 once, at the write pointer, and the entry at the read pointer is the command
 register, so a command written while the register is free is the command
 register at the next edge, as it would be through a bypass. The read pointer
 moves when a command leaves. The RAM holds no state that changes while a
 command waits. A four-bit count of the cursor steps taken by the oldest
 command replaces its repeat count and event flag.
+
+The command's event flag and further cursor steps decide whether the command
+register advances, takes the generator and leaves. They are kept in a second
+four-entry store (``flag_store``) and, for the command register, in a
+five-bit register (``command_flags``), so that this decision starts from
+flip-flops and not from the read of the wide store. The register equals the
+entry at the read pointer whenever the command register is valid:
+
+* at a leave it loads the next entry's flags, read from ``flag_store`` one
+  entry ahead, or the decoder's flags when that entry is written at the same
+  edge;
+* otherwise it loads the decoder's flags when the decoder writes the entry at
+  the read pointer, which is how a command reaches an empty command register,
+  the first after arm included.
 
 Besides the command's fields, cursor step and address, each entry keeps four
 values that the decoder works out from the head word: the number of further
@@ -532,18 +546,27 @@ path of seeds 2 to 4 still runs inside one expander, from ``store_read`` or
 from the abort copy through the command store into the generator, with 8.4
 to 9.1 ns of routing (runs/2026-12-22-e).
 
-c48fc15, which this RTL does not hold, registered the lowest pending pin,
-the codes and the pin group in the pick stage and formed the vector event's
-pin number and value in the first event stage; alone it gave
-155.8, 167.7 and 166.0 MHz (2,087 LUT4 places, 1,591 flip-flops), with worst
-paths of 6.0 to 6.4 ns through the command store or the generator's serial
-select into the pick stage. Both runs are heap placer at 120 MHz. It was
-taken out again because no full-size run routed it before the release
-run's seed was committed. The generator's outputs at c48fc15 were compared
-cycle for cycle with those of the earlier generator in the unit testbench
-(seeds 1 to 4 and 7, and seed 3 with the real ring) and on random stimulus
-with clears and resets, with no difference; those lockstep benches are not
-in the repository.
+c48fc15 registered the lowest pending pin, the codes and the pin group in
+the pick stage and formed the vector event's pin number and value in the
+first event stage; alone it gave 155.8, 167.7 and 166.0 MHz (2,087 LUT4
+places, 1,591 flip-flops), with worst paths of 6.0 to 6.4 ns through the
+command store or the generator's serial select into the pick stage. Both
+runs are heap placer at 120 MHz. It was taken out for run 2026-12-22-e and
+put back at d95d5c6, so release 1.0 holds it. The generator's outputs at
+c48fc15 were compared cycle for cycle with those of the earlier generator in
+the unit testbench (seeds 1 to 4 and 7, and seed 3 with the real ring) and
+on random stimulus with clears and resets, with no difference; the random
+bench is not in the repository.
+
+In runs 2026-12-23-b and 2026-12-25-a the worst ``core_clk`` path of most
+seeds still ran inside one expander, from ``store_read`` through the
+command store's read of the event flag and step count into the command
+register's advance, take and leave and on into the generator's load
+enables, with 8.4 to 9.9 ns of routing over up to 40 rows. 1a80ac1 keeps
+those flags in registers (Command queue, above). Alone at that commit,
+``syn/ooc_expander.sh 1 2 3`` gives 176.5, 168.4 and 162.3 MHz (2,083 LUT4
+places, 1,596 flip-flops), with the generator's lowest pending pin as the
+worst path of seed 1.
 
 Verification
 ------------

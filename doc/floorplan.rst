@@ -89,6 +89,19 @@ and run control through registers at both ends, and the MAC transmit path
 crosses the die through four registers, so that no single cycle has to
 cross the die between two LUTs (Host engine, Units).
 
+Enable clear LUTs
+-----------------
+
+Each channel's drive enable is cleared by its own LUT, and syn/floorplan.py
+binds that LUT to the first slice of the logic tile nearest the enable's I/O
+cell: x 2 for the left edge's pads and x 124 for the right's, in the pad's
+row. The pin_clk reset reaches the LUTs on its global net, which the placer
+does not weigh, and each ctl_clk input has 32 loads, so in placement-only
+runs of 85e0361 the placer left 10 to 15 of the LUTs 25 to 72 tiles from
+their I/O cells (seeds 1, 3 and 4). On seed 3 of run 2026-12-25-a the one shared LUT of the
+time sat at x 67, y 24, and its 5.4 ns route to channel 15's enable register
+set the pin_clk figure.
+
 Links between units
 -------------------
 
