@@ -605,6 +605,12 @@ full flags are off, random or held in long blocks. Each case checks:
   ``quiet``)
 * the error flag and address for every error case, and nothing written after
   a stop, an abort or a reset
+* on every cycle with ``command_valid`` set, ``command_flags`` equal to the
+  flags that the decoder wrote into the entry at ``store_read``, taken from
+  the testbench's own copy of the store's writes. A mismatch between cases
+  fails the run, and so does a run in which a leave never took its flags from
+  the decoder or from ``flag_store``, or a free command register never took
+  them from a direct write
 
 The directed cases cover the DR-01 program, loops of 1, 7 and 256 words with
 one to three passes, refetched loops of 257 and 300 words, ``END`` inside a

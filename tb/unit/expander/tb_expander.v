@@ -263,6 +263,43 @@ module tb_expander;
                 fail("guarantee queue holds a command with no event in flight");
         end
 
+    // COMMAND FLAGS
+
+    // The register must hold the flags that the decoder wrote into the entry at
+    // store_read, taken here from the store's own writes, not from flag_store.
+    reg  [4:0]  flag_shadow [0:3];
+    integer     flag_errors;             // over the whole run, cases and gaps between them
+    integer     flag_stray;              // of those, outside a case's checking window
+    integer     flag_bypass;             // leaves whose next entry is written in the same cycle
+    integer     flag_ahead;              // leaves whose next entry is already stored
+    integer     flag_direct;             // writes to the entry at store_read of a free register
+
+    always @(posedge core_clk) begin
+        if (!core_rst && dut.command_valid &&
+            dut.command_flags !== flag_shadow[dut.store_read]) begin
+            if (flag_errors < 20)
+                $display("ERROR command_flags %b at cycle %0d, entry %0d was written with %b",
+                         dut.command_flags, cycle, dut.store_read, flag_shadow[dut.store_read]);
+            flag_errors = flag_errors + 1;
+            if (checking)
+                fail("command flags differ from the entry at store_read");
+            else
+                flag_stray = flag_stray + 1;
+        end
+
+        if (!core_rst && dut.command_leave) begin
+            if (dut.command_push && dut.store_write == dut.store_read + 2'd1)
+                flag_bypass = flag_bypass + 1;
+            else
+                flag_ahead = flag_ahead + 1;
+        end
+        if (!core_rst && !dut.command_leave && dut.command_push && dut.store_write == dut.store_read)
+            flag_direct = flag_direct + 1;
+
+        if (dut.command_push)
+            flag_shadow[dut.store_write] <= dut.decoded_flags;
+    end
+
     // RING PROTOCOL
 
     reg     marked;
@@ -533,6 +570,11 @@ module tb_expander;
         quiet_blocked = 0;
         margin_used   = 0;
         pending_most  = 0;
+        flag_errors   = 0;
+        flag_stray    = 0;
+        flag_bypass   = 0;
+        flag_ahead    = 0;
+        flag_direct   = 0;
         passed     = 0;
         failed     = 0;
         if (!$value$plusargs("cases=%s", folder)) begin
@@ -571,6 +613,16 @@ module tb_expander;
             failed = failed + 1;
         end
         $display("most commands in the guarantee queue: %0d", pending_most);
+        $display("command flags: %0d mismatches, leaves %0d from the decoder and %0d from the store, %0d direct writes",
+                 flag_errors, flag_bypass, flag_ahead, flag_direct);
+        if (flag_stray != 0) begin
+            $display("FAIL command flags differ outside a case %0d times", flag_stray);
+            failed = failed + 1;
+        end
+        if (flag_bypass == 0 || flag_ahead == 0 || flag_direct == 0) begin
+            $display("FAIL a way of loading the command flags was never taken");
+            failed = failed + 1;
+        end
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
