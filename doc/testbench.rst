@@ -364,6 +364,8 @@ The regression list is every case in tests/cases as it is, and these runs:
   sent after the arm response always arrives before ready
 * ``fails_overflow --reset D`` for each of the five domains
 * ``fails_overflow --reset sram@after``
+* ``full_rate --reset D`` for ``core``, ``pin`` and ``sram``, in which all 32
+  drive enables are set when the reset rises
 * ``core_reset_release --reset core@TICK --reset-removes K`` at ticks 120,
   250 and 500 with ``release``, and at tick 150 with ``drive``
 * ``fails_overflow --refloss`` in each of the four modes, and
@@ -391,6 +393,19 @@ waits for the domain's reset to rise and fall, and then checks:
   aborted and ``ABORT_CAUSE`` shows a domain reset.
 * The fail records that survive are a prefix of the expected list and include
   every record more than 64 ticks before the reset.
+
+Each channel clears its drive enable from its own LUT, on the abort net, the
+pin reset, or the core reset's flag while the run is open. The formatters also
+drop their enables after an abort or a reset, one or more ticks later, so a
+channel that lost a term of its clear would still pass the checks above. In
+every run the testbench therefore reads the drive enables 100 ps after each
+term rises, before a ``pin_clk`` edge could release them, and fails if any is
+still set. A rise counts as a test of its term when enables were set at the
+last falling edge of ``pin_clk`` and no other term was asserted. After a
+mid-run reset the term of that domain must have been tested, the core reset's
+flag for ``core_clk``, the pin reset for ``pin_clk`` and the abort net for the
+others, or the run fails. In the reference-loss runs the core reset's flag
+rises first, so they test only that term.
 
 A ``core_clk`` reset in a run empties the pin FIFOs and formatter heads at
 once, and releases every drive enable at the same moment (Clocks and resets,

@@ -472,6 +472,47 @@ module tb_top;
         end
     end
 
+`ifndef TB_NETLIST
+    // DRIVE ENABLE CLEAR
+    // Each term of the clear must release the enables before the next pin_clk
+    // edge could, so the enables are read 100 ps after the term rises. A rise
+    // counts as a test of its term only if the enables were set at the last
+    // falling edge of pin_clk and no other term was already asserted.
+    wire        clear_abort = dut.abort_net;
+    wire        clear_pin   = dut.pin_rst;
+    wire        clear_core  = dut.core_reset_begun & dut.run_open;
+    reg  [31:0] enables_sampled = 32'd0;
+    integer     clear_tested [0:2];
+    integer     clear_term;
+    reg [8*96-1:0] clear_text;
+
+    initial
+        for (clear_term = 0; clear_term < 3; clear_term = clear_term + 1)
+            clear_tested[clear_term] = 0;
+
+    always @(negedge dut.pin_clk)
+        enables_sampled <= ch_enable;
+
+    task automatic check_clear;
+        input integer term;
+        input [8*16-1:0] name;
+        input         others;
+        begin
+            if (x_check && enables_sampled != 32'd0 && !others)
+                clear_tested[term] = clear_tested[term] + 1;
+            #(0.1);
+            if (x_check && ch_enable !== 32'd0) begin
+                $sformat(clear_text, "drive enables %h still set 100 ps after the %0s rose", ch_enable, name);
+                fail(clear_text);
+            end
+        end
+    endtask
+
+    always @(posedge clear_abort) check_clear(0, "abort net", clear_pin | clear_core);
+    always @(posedge clear_pin)   check_clear(1, "pin reset", clear_abort | clear_core);
+    always @(posedge clear_core)  check_clear(2, "core reset flag", clear_abort | clear_pin);
+`endif
+
     // HOST
     integer         host_status;
     integer         guard_domain;   // a domain whose reset must hold off the command port
@@ -1415,6 +1456,11 @@ module tb_top;
                 if (!reg_value[5])
                     fail("ABORT_CAUSE does not show the domain reset");
                 $display("after reset: run state %0d, abort cause %h", run_state, reg_value);
+`ifndef TB_NETLIST
+                clear_term = (domain == DOMAIN_CORE) ? 2 : (domain == DOMAIN_PIN) ? 1 : 0;
+                if (clear_tested[clear_term] == 0)
+                    fail("the reset's term of the drive enable clear never rose with drive enables set");
+`endif
             end
             clock_watch = 1'b1;
         end
@@ -1668,6 +1714,10 @@ module tb_top;
 `endif
                 $display("reference: jitter %0d ps per edge, %0d domain resets without a disruption",
                          jitter_ps, unplanned_resets);
+`ifndef TB_NETLIST
+                $display("drive enable clear tested on %0d rises of the abort net, %0d of the pin reset, %0d of the core reset flag",
+                         clear_tested[0], clear_tested[1], clear_tested[2]);
+`endif
                 $sformat(file_path, "%0s/tb_result.txt", case_dir);
                 out_file = $fopen(file_path, "w");
                 if (errors == 0)
