@@ -566,7 +566,8 @@ enables, with 8.4 to 9.9 ns of routing over up to 40 rows. 1a80ac1 keeps
 those flags in registers (Command queue, above). Alone at that commit,
 ``syn/ooc_expander.sh 1 2 3`` gives 176.5, 168.4 and 162.3 MHz (2,083 LUT4
 places, 1,596 flip-flops), with the generator's lowest pending pin as the
-worst path of seed 1.
+worst path of seed 1, and ``RING=1`` gives 172.0, 169.9 and 170.6 MHz with
+the ring (2,679 and 1,872).
 
 Verification
 ------------

@@ -68,7 +68,7 @@ Other targets, run outside CI:
 | `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (627 s of simulation at 735dddf beside two full-size runs) |
 | `make test-host-link-faults` | eight planted faults in the host engine and fail logger against the host link cases (about 15 minutes) |
 | `make equiv`, `make equiv-planted` | Yosys equivalence of the logic cuts, `pair_select`, the run control copies and the shifted fail record against their earlier commits, and the same checks with a planted change, which must fail (doc/equivalence.rst) |
-| `make sidebyside`, `make sidebyside-planted` | the earlier and new RTL of seven changes run side by side on the unit testbenches, and the same with a planted change (doc/equivalence.rst) |
+| `make sidebyside`, `make sidebyside-planted` | the earlier and new RTL of eight changes run side by side on the unit testbenches, and the same with a planted change (doc/equivalence.rst) |
 | `make lut-depth` | LUT levels in front of every host engine register, failing above five |
 | `make test-netlist` | the smoke case on the synthesized netlist in Verilator, compared with the model as in the RTL run (112 s of simulation at 0125cbc, 34 minutes in all from an empty build folder, beside a CI run for part of it) |
 
@@ -89,9 +89,17 @@ edge holds that clear until the run is aborted (doc/clocks_resets.rst, The
 abort net). Its image goes into the second flash slot: `make bit` packs it
 with boot address 0, and the status block's image field is 1 (doc/host_protocol.rst,
 Image slots). Release 1.0 stays at flash address 0 as its fallback.
-Nothing else differs from release 1.0: `git diff 12d587a` touches run
-control, the clock and reset block, the top level's enable clear, the
-engine's image field, the boot address, the testbench and the notes.
+Two timing changes came with it, because the first full-size run of the
+mended RTL (run 2026-12-25-a, f84cce6) met every clock on one seed only.
+The expander keeps the command register's event flag and step count in
+registers, so that the command register's advance, take and leave start
+from flip-flops instead of the command store's read (doc/expander.rst,
+Command queue), and each channel clears its drive enable from its own LUT,
+which the floorplan puts beside the channel's I/O cell (doc/floorplan.rst,
+Enable clear LUTs). Nothing else differs from release 1.0: `git diff
+12d587a` touches run control, the clock and reset block, the top level's
+enable clear, the expander's command queue, the engine's image field, the
+floorplan, the boot address, the testbenches and the notes.
 
 Run 2026-12-25-a is `make release` from a clean clone at f84cce6 with an
 empty build folder. Two of its checks fail, so no bitstream was packed.
@@ -137,13 +145,13 @@ and this README. The out-of-context and model rows name their own commits.
 | Top-level testbench against the model | pass | `.ci/run` at 5915821: 42 of 42 runs, the four core reset runs of `core_reset_release` included, every host access by Ethernet frames |
 | Host link cases | pass | `.ci/run` at 5915821: 26 of 26 runs, the status block read with image 1 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
 | Unit testbenches | pass | `.ci/run` at 5915821: merge tree, expander (142 cases), pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle, and a core reset swept across the done edge), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught | `.ci/run` at 5915821: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, on the RTL of release 1.0 (3017632), not run again on this release: expander 22 of 22, host engine 26 of 26, flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, pin path 36 of 36, top-level control 3 of 3, reference monitor 6 of 6, host link cases 8 of 8 (`make test-host-link-faults`) |
+| Planted faults | caught | `.ci/run` at 5915821: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, expander 22 of 22 at de2a660 (`tb/unit/expander/plant.sh`, with the command flags), and on the RTL of release 1.0 (3017632), not run again on this release: host engine 26 of 26, flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, pin path 36 of 36, top-level control 3 of 3, reference monitor 6 of 6, host link cases 8 of 8 (`make test-host-link-faults`) |
 | RTL line coverage, 90% | met | run 2026-12-25-a, f84cce6: 3,741 of 3,859 lines (96.9%) over the regression, the four core reset runs included, and the host link cases (doc/testbench.rst, Line coverage) |
 | Full-length rate run | pass | run 2026-12-25-a, f84cce6: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model (doc/testbench.rst, Rate run) |
 | Netlist smoke test and four-state Icarus run | pass | run 2026-12-25-a, f84cce6: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
 | Start latency | 24 `pin_clk` ticks | fixed in doc/interface.rst (Start latency); every regression case that writes edges asserts it exactly (doc/testbench.rst) |
 | Merge tree out of context, 120 MHz | met | 150.5, 152.8 and 159.0 MHz on seeds 1 to 3 at 8d69477, with the root credits; tree RTL unchanged since (doc/merge_tree.rst) |
-| Expander out of context, 120 MHz | met | at c48fc15, expander RTL unchanged since: 155.8, 167.7 and 166.0 MHz alone, seeds 1 to 3, heap placer; with the ring last run at 989f5ae (128.1, 124.0 and 132.5 MHz) (doc/expander.rst) |
+| Expander out of context, 120 MHz | met | at 1a80ac1, expander RTL unchanged since: 176.5, 168.4 and 162.3 MHz alone and 172.0, 169.9 and 170.6 MHz with the ring, seeds 1 to 3, heap placer (doc/expander.rst) |
 | Pattern memory out of context, 167 and 120 MHz | met | core_clk 162.2 to 177.6, sram_clk 188.4 to 195.6 MHz on 3 seeds at 62f32cc, memory RTL unchanged since (doc/pattern_memory.rst) |
 | Pin path out of context, 120 and 167 MHz | met | at 8d69477, with the entry queue and root credits: core_clk 175.3, 160.3 and 161.3, pin_clk 195.5, 182.2 and 204.1, sram_clk 216.9, 227.3 and 220.2 MHz on seeds 1 to 3; the fail logger's read port registers (a3353a7) were run on seeds 1 and 2 only (doc/pin_path.rst) |
 | MAC, flash and MDIO out of context, 167 MHz | met | on 3 seeds: MAC rx_clk 175.0 to 191.9 and sram_clk 174.0 to 194.8 MHz at 3ed2ba4 (MAC RTL unchanged since), flash 247.0, 248.1 and 202.8 MHz at 45d98d9 with the extended slot check (flash RTL unchanged since), MDIO 257.5 to 276.8 MHz at 989f5ae (doc/host_engine.rst) |
@@ -195,7 +203,7 @@ credit links:
 19. **Done has a conditional bound.** Done comes at most 300 ns after the last event's output edge if that event reached its FIFO at least 1 us before its tick, and otherwise at most 300 ns after the core side's 64 quiet cycles (doc/interface.rst, Run states). The pin path's lane registers (8601fcb) make `drained` one `pin_clk` edge later, and in the 42 simulations of the regression at that commit done followed the last event by 92.2 to 222.1 ns. The split by the kind of the last event that doc/interface.rst gives (90 to 130 ns after a drive) was not measured again.
 20. **Repeated code left as it is.** The duplicate report shows the three PLL instances in rtl/top/clock_reset.v repeating their tied-off primitive ports, and the top-level control testbench repeating the unit wiring of rtl/top/pms_top.v. Neither repeats logic. The two top-level testbenches share their harness (tb/top/harness.vh) but keep their own case readers and DUT models, which differ in their checks. The engine's unit testbench keeps its own frame builder, apart from the host model's, so that the two check each other. The netlist's block RAM model (tb/netlist/ecp5_ebr_sim.v) repeats the DP16KD port list of the testbench's own RAM model and covers its 36-bit mode again. The two stay apart because the netlist's inferred blocks write with partial byte enables, while the RTL runs' model stops on a partial write, which the RTL never makes. The model's check instantiates the same memory set twice, once from the RTL and once on the model. The flash unit testbench's operation tasks check their results in the same shape as the engine and host model testbenches, but on other ports and counts. rtl/lib/sync_fanout.v repeats the copy loop of rtl/lib/reg_copies.v for its second stages, which carry the `async_reg` attribute as well. The 12-entry, 21-bit select that the logic cuts wrote twice is now one module (rtl/lib/pair_select.v), proved equal to both earlier forms by Yosys equivalence (`make equiv`, doc/equivalence.rst).
 21. **Host engine points left open by its timing rework.** The destination MAC and IPv4 address of a request are compared a few cycles after their last byte, so if `slot_id` changes inside a frame while the default address is in use, the frame is judged by the later address; no test covers it. `host_port.v` is not in any out-of-context script. In run 2026-12-21-h no clock's worst path runs through it. The six-level paths were found with a LUT-depth listing, now `make lut-depth` (doc/equivalence.rst): 185 six-level endpoints at 0878b9b, 12 left after the rework at d1e9bc9, none at 00fd1ec. The fail logger's read request, rewind and confirm now enter input registers and its counts leave copy registers, and the engine's command link to the host port is a registered pulse with a registered ready (doc/host_engine.rst, Links between units). Two `sram_clk` links still end in logic at the receiving side, each for a reason given in doc/floorplan.rst, Links between units: the frame free into `mac_rx`, which must be applied whole at an `sram_clk` reset, and the host port's handshake with the pattern memory, where a request register would let a ring burst start ahead of a host access and break the bound of seven words and the turnaround of Interface, Pattern memory, and an early announcement would cost an SRAM cycle per host access and bring the rings' share below the 87 M words/s of the specification at the documented host rate. The pattern memory's `host_rdata_valid` also reaches the host port's state logic directly. The fail-record latencies that the new registers give (about 135 ns and 165 ns in doc/pin_path.rst) are worked out, not measured. A `ctl_clk` reset wait in the host port is shown only by the top-level control testbench, which forces it, because the host link cases reach the host port about 1.8 us after such a reset ends. The MAC and engine latency changes of the link registers (`rx_read_data` three cycles behind its address, `tx_busy` two cycles after `tx_start`) lengthen the gap between frames from 14 to 16 byte times, and a flash program byte to about 14 cycles, which was worked out and not measured.
-22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block, the MDIO master's registered strobes (9817c3e), the expander's take-time values (989f5ae) and the generator's pick stage (c48fc15) run side by side on their unit testbenches with no mismatch (`make sidebyside`, doc/equivalence.rst). That stimulus is the unit testbenches' own, not random, and the register block sees only the few accesses of the top-level control testbench. Yosys equivalence proves the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their RTL before the cuts, except the engine's response header sum (`make equiv`); the induction does not start from reset. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare and the one-hot selects keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst). The Murphi models abstract the tree and were not changed by the cuts, whose cycle behaviour matched the old tree's in side-by-side simulation; they pass again at b82e6cf (Status). Compares with a constant are written bit by bit by hand in the tree FIFO, pin FIFO, host engine, flash controller and MAC, so that Yosys maps them to LUTs instead of carry chains. That is the job of `synth_ecp5 -cmp2softlogic` for the whole design in one place, which was not tried. The hand-written forms are harder to read than the compares they replace.
+22. **The logic cuts rest partly on simulation.** Each cut keeps its unit's ports cycle for cycle. Besides the unit testbenches, the regression and the planted-fault lists, the old and new RTL of the tree, expander, pattern memory and register block, the MDIO master's registered strobes (9817c3e), the expander's take-time values (989f5ae), the generator's pick stage (c48fc15) and the expander's command flags (1a80ac1) run side by side on their unit testbenches with no mismatch (`make sidebyside`, doc/equivalence.rst). That stimulus is the unit testbenches' own, not random, and the register block sees only the few accesses of the top-level control testbench. Yosys equivalence proves the pin timebase, pin FIFO, fail logger, run control, flash controller and host engine equal to their RTL before the cuts, except the engine's response header sum (`make equiv`); the induction does not start from reset. The MAC receive count change and the ring changes rest on simulation alone. Two cuts rely on contracts instead of equality (doc/units.rst): the merge nodes form the constant expander index bits from parameters, and the pin resolvers' same-tick test relies on root order, which no test breaks on purpose. The pin-time bound's new Gray decode is simulated only in its low three bits and rests on the proof above them. The tree FIFO's guarantee compare and the one-hot selects keep their size through `keep` attributes, so another Yosys version may map them larger. The host engine's worst seed out of context fell from 193.8 to 177.5 MHz, 0.35 ns of slack at 167 MHz (doc/host_engine.rst). The Murphi models abstract the tree and were not changed by the cuts, whose cycle behaviour matched the old tree's in side-by-side simulation; they pass again at b82e6cf (Status). Compares with a constant are written bit by bit by hand in the tree FIFO, pin FIFO, host engine, flash controller and MAC, so that Yosys maps them to LUTs instead of carry chains. That is the job of `synth_ecp5 -cmp2softlogic` for the whole design in one place, which was not tried. The hand-written forms are harder to read than the compares they replace.
 23. **Control copies and the added input registers rest on `keep` and on short routes.** Run control gives each expander, pin group and timebase its own abort, arm and start registers (rtl/lib/sync_fanout.v, rtl/lib/reg_copies.v). Only the `keep` attribute on each copy's process stops Yosys from merging them, so another synthesis version or option could undo the copies without any test failing; the testbenches compare each copy with its signal, not with the netlist, and not with the previous RTL, so a latency change shared by a copy and its signal would pass the control testbench. Yosys equivalence (`make equiv`, doc/equivalence.rst) proves the run control of 78bddcb equal to its parent on every output, with every copy equal to the signal it replaces, for a start delay of 0, 1 and 18, and the shifted fail record (a2f14f8) equal to the byte the engine selected before. An earlier statement that this was a SymbiYosys property check was wrong. `pin_arm` itself has no `keep`, and synthesis merges it into group 1's copy, so run control, the fail logger and group 1 share one flop. Keeping it apart was tried in run 2026-12-21-i and taken back. The trees' flush registers and the pin groups' FIFO reset registers also rest on `keep` (f02efd6), without which synthesis merges them into single flip-flops with thousands of loads across the die. Since cddd80a the abort synchronizer keeps its first and second stages as single registers side by side and the copies are a third stage, so the copies' routes across the die no longer eat the first stage's settling time. syn/sync_settling.py gives for run 2026-12-22-d at least 4.25 ns of settling on every first stage of every seed (`pin_clk`, a FIFO pointer synchronizer) and a smallest MTBF of 3.1e22 years, from assumed figures (tau 50 ps, T0 1.0 ns, a toggle rate of 62.5 MHz) that no data sheet read here gives. The second input registers of the flash and MDIO requests move `op_ready` and `mdio_busy` one cycle later (doc/host_engine.rst), and the MDIO unit testbench's busy check was moved from two to three cycles with that contract. Since 3ed2ba4 the MDIO pins and `phy_in_reset` follow the frame logic one cycle later, and the read sample moved with them (doc/host_engine.rst).
 24. **Host requests that the design serves where a tester user would expect a refusal.** Interface gives each outcome (doc/interface.rst, Where requests meet). Pattern loads and reboots during a run are now refused with RUN_ACTIVE, an arm without a good reference or with a PLL unlocked is answered NO_REFERENCE, and `START_ADDR` and `PRIORITY` writes with bits above their fields are answered BAD_VALUE (host link cases `pattern_load_run`, `reboot_run`, `no_reference`, `bad_value`). These remain: two hosts share one session and one sequence, and source addresses are not checked, so a second host can be answered with the first host's kept response, and one host can confirm fail records sent to the other. With two requests in flight from one host, executing `L + 2` frees the fail records of `L + 1`'s response even if that response was lost. The status command clears `STATUS` bit 8, as a `STATUS` read does, but does not carry it in its status block, so a host that polls with it learns of a refusal only from the refused request's own answer. An arm written together with the `ctl_clk` soft reset in one `CONTROL` write is answered OK and dropped outside a run, and RUN_ACTIVE during a run although the reset still aborts it. An `MDIO` write while a management frame runs is answered OK and dropped. The case `pattern_load_run` writes outside the loaded program, so its check that the run goes on unchanged would not fail if a refused load were written; the read-back of the refused words is what catches that. The case `no_reference` stops the reference, which also unlocks PLLs A and B, so an unlocked PLL with a good reference is not tested on its own. Three planted faults of the register block's new checks were caught by the top-level control testbench but are not in a committed fault list.
 25. **The reference frequency check has bands and a fast limit.** The reference monitor counts eight reference periods through a prescaler on `ref_in` in `ctl_clk` cycles from the local oscillator (doc/clocks_resets.rst, Reference loss). A period of 37.5 to 42.5 ns is never reported lost; 45 ns or more, a stopped reference, and 1.47 to 35 ns are always lost, with the drive enables at high impedance within 797 ns of local time at worst. Between 35 and 37.5 ns and between 42.5 and 45 ns, one `ctl_clk` cycle of resolution in sixteen, the loss depends on phase and has no time bound. A reference faster than 1.47 ns (679 MHz, the prescaler's limit out of context) is not covered, and no bandwidth figure of the board receiver or the LVCMOS33 input at ball C2 was read here. The release time adds 27 ns of routed delay read from run 2026-12-22-e, before the prescaler existed. The unit testbench (`make test-ref-monitor`, in CI) sweeps 1.5 to 400 ns and checks both sides of both edges with ideal synchronizers.
