@@ -31,8 +31,8 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. `.ci/run` from a clean clone at 5915821, whose RTL and
-tests are those of this commit, with an empty HOME passed in 10 minutes 10
+what is missing. `.ci/run` from a clean clone at 4346913, whose RTL and
+tests are those of this commit, with an empty HOME passed in 10 minutes 32
 seconds beside a full-size run. It runs
 the following,
 five at a time, with synthesis, the top-level regression and the planted
@@ -101,20 +101,28 @@ Enable clear LUTs). Nothing else differs from release 1.0: `git diff
 enable clear, the expander's command queue, the engine's image field, the
 floorplan, the boot address, the testbenches and the notes.
 
-Run 2026-12-25-a is `make release` from a clean clone at f84cce6 with an
-empty build folder. Two of its checks fail, so no bitstream was packed.
+Run 2026-12-25-b is `make release` from a clean clone at 47e148c with an
+empty build folder, whose RTL, constraints, floorplan and flags are those of
+this commit. The committed seed meets every clock and its bitstream was
+packed, but no second seed meets `sram_clk`, so the release is not signed
+off.
 
-* met: synthesis; hold, the 63 listed clock crossings, synchronizer settling
-  and the channel I/O registers on every seed; every clock on seed 1; the
-  full-length rate run at 45.00 M events/s per group; line coverage 96.9%;
-  the netlist and four-state smoke tests; `.ci/run` at 5915821, with the
-  four core reset runs of `core_reset_release`, each of which fails on the
-  RTL of release 1.0, and the control testbench's core reset swept across
-  the done edge, which fails on d19f275 (doc/testbench.rst);
-* open: the committed seed 3 misses `core_clk` (83.7 MHz) and `pin_clk`
-  (123.3 MHz), seed 2 misses `sram_clk` (111.5 MHz) and seed 4 misses
-  `core_clk` (88.4 MHz), so only seed 1 meets every clock and `make full`
-  and `make bit` fail (known issue 1).
+* met: synthesis; every clock on seed 3, the committed seed (`core_clk`
+  97.0, `sram_clk` 125.7, `pin_clk` 138.6 MHz); `core_clk` and `pin_clk` on
+  every seed; hold, the 63 listed clock crossings, synchronizer settling and
+  the channel I/O registers on every seed; the full-length rate run at 45.00
+  M events/s per group; line coverage 96.95%; the netlist and four-state
+  smoke tests; `make bit`, which packed seed 3 with boot address 0 (1,833,386
+  bytes, SHA-256
+  7d618256f2d7ce64c1557e0d6d42f50abbfc0802da9992ef6107033e52f7769e);
+  `.ci/run` at 4346913, with the four core reset runs of
+  `core_reset_release`, each of which fails on the RTL of release 1.0, the
+  control testbench's core reset swept across the done edge, which fails on
+  d19f275, and a check in every run that each term of the drive enable
+  clear releases the enables at once (doc/testbench.rst);
+* open: seeds 1, 2 and 4 miss `sram_clk` (121.2, 123.0 and 120.4 MHz), so
+  `make full` fails ("no seed other than 3 meets timing") and the image is
+  not a release (known issue 1).
 
 ## Release 1.0
 
@@ -131,24 +139,24 @@ pin events (known issue 26).
 Figures name the commit and the run that made them. The full-size design is
 what was built, simulated, synthesized, placed and routed: twelve expanders,
 four trees of twelve inputs, 32 channels, the gigabit MAC and host engine,
-nothing reduced. The release check figures come from run 2026-12-25-a, `make release` from a
-clean clone at f84cce6, whose RTL, constraints, floorplan and flags are
-those of this commit but for one comment in run control (5915821). The
-commits after f84cce6 add the control testbench's done-edge sweep, notes
-and this README. The out-of-context and model rows name their own commits.
+nothing reduced. The release check figures come from run 2026-12-25-b, `make release` from a
+clean clone at 47e148c, whose RTL, constraints, floorplan and flags are
+those of this commit. The commits after 47e148c add the expander's flag
+check, the top-level check of the enable clear with three regression runs,
+notes and this README. The out-of-context and model rows name their own commits.
 
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16, the link review LK-1 to LK-5 and the field upgrade review FU-1 to FU-5 |
 | Protocol models | pass | `make model` at d0241f7: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 466 s (doc/models.rst). The models have not changed since |
-| Reference model and assembler | pass | `.ci/run` at 5915821: 335 unit tests and 19 self-tests |
-| Top-level testbench against the model | pass | `.ci/run` at 5915821: 42 of 42 runs, the four core reset runs of `core_reset_release` included, every host access by Ethernet frames |
-| Host link cases | pass | `.ci/run` at 5915821: 26 of 26 runs, the status block read with image 1 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
-| Unit testbenches | pass | `.ci/run` at 5915821: merge tree, expander (142 cases), pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle, and a core reset swept across the done edge), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught | `.ci/run` at 5915821: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, expander 22 of 22 at de2a660 (`tb/unit/expander/plant.sh`, with the command flags), and on the RTL of release 1.0 (3017632), not run again on this release: host engine 26 of 26, flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, pin path 36 of 36, top-level control 3 of 3, reference monitor 6 of 6, host link cases 8 of 8 (`make test-host-link-faults`) |
-| RTL line coverage, 90% | met | run 2026-12-25-a, f84cce6: 3,741 of 3,859 lines (96.9%) over the regression, the four core reset runs included, and the host link cases (doc/testbench.rst, Line coverage) |
-| Full-length rate run | pass | run 2026-12-25-a, f84cce6: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model (doc/testbench.rst, Rate run) |
-| Netlist smoke test and four-state Icarus run | pass | run 2026-12-25-a, f84cce6: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
+| Reference model and assembler | pass | `.ci/run` at 4346913: 335 unit tests and 19 self-tests |
+| Top-level testbench against the model | pass | `.ci/run` at 4346913: 45 of 45 runs, the four core reset runs of `core_reset_release` and the three `full_rate` resets included, each run checking that every term of the drive enable clear releases the enables at once, every host access by Ethernet frames |
+| Host link cases | pass | `.ci/run` at 4346913: 26 of 26 runs, the status block read with image 1 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
+| Unit testbenches | pass | `.ci/run` at 4346913: merge tree, expander (142 cases, with the command flags checked against the decoder's writes on every cycle), pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle, and a core reset swept across the done edge), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
+| Planted faults | caught | `.ci/run` at 4346913: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, expander 22 of 22 at de2a660 (`tb/unit/expander/plant.sh`, with the command flags), and on the RTL of release 1.0 (3017632), not run again on this release: host engine 26 of 26, flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, pin path 36 of 36, top-level control 3 of 3, reference monitor 6 of 6, host link cases 8 of 8 (`make test-host-link-faults`) |
+| RTL line coverage, 90% | met | run 2026-12-25-b, 47e148c: 3,750 of 3,868 lines (96.95%) over the regression, the four core reset runs included, and the host link cases (doc/testbench.rst, Line coverage) |
+| Full-length rate run | pass | run 2026-12-25-b, 47e148c: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model (doc/testbench.rst, Rate run) |
+| Netlist smoke test and four-state Icarus run | pass | run 2026-12-25-b, 47e148c: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
 | Start latency | 24 `pin_clk` ticks | fixed in doc/interface.rst (Start latency); every regression case that writes edges asserts it exactly (doc/testbench.rst) |
 | Merge tree out of context, 120 MHz | met | 150.5, 152.8 and 159.0 MHz on seeds 1 to 3 at 8d69477, with the root credits; tree RTL unchanged since (doc/merge_tree.rst) |
 | Expander out of context, 120 MHz | met | at 1a80ac1, expander RTL unchanged since: 176.5, 168.4 and 162.3 MHz alone and 172.0, 169.9 and 170.6 MHz with the ring, seeds 1 to 3, heap placer (doc/expander.rst) |
@@ -156,13 +164,13 @@ and this README. The out-of-context and model rows name their own commits.
 | Pin path out of context, 120 and 167 MHz | met | at 8d69477, with the entry queue and root credits: core_clk 175.3, 160.3 and 161.3, pin_clk 195.5, 182.2 and 204.1, sram_clk 216.9, 227.3 and 220.2 MHz on seeds 1 to 3; the fail logger's read port registers (a3353a7) were run on seeds 1 and 2 only (doc/pin_path.rst) |
 | MAC, flash and MDIO out of context, 167 MHz | met | on 3 seeds: MAC rx_clk 175.0 to 191.9 and sram_clk 174.0 to 194.8 MHz at 3ed2ba4 (MAC RTL unchanged since), flash 247.0, 248.1 and 202.8 MHz at 45d98d9 with the extended slot check (flash RTL unchanged since), MDIO 257.5 to 276.8 MHz at 989f5ae (doc/host_engine.rst) |
 | Host engine out of context, 167 MHz | met | 206.2, 186.7 and 189.7 MHz on seeds 1 to 3 at da332cc, with the registered command link, the fail logger links and the run-state refusals; engine RTL unchanged since (doc/host_engine.rst) |
-| Whole design synthesized and packed | done | run 2026-12-25-a, f84cce6: 66,946 of 83,640 TRELLIS_COMB (80%), 62,347 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC |
-| Place and route of the whole design | routed on four seeds | run 2026-12-25-a, f84cce6, `make release` from a clean clone in 3 hours 41 minutes: placed wire length 637,335 to 651,149, router1 finished in 6,411 to 11,614 s on every seed |
-| Timing closure of every clock | met on seed 1 only, not on the committed seed | run 2026-12-25-a, f84cce6, routed, seeds 1 to 4: core_clk 90.5, 96.5, **83.7** and **88.4** MHz (90); sram_clk 137.5, **111.5**, 140.8 and 135.4 (125); pin_clk 133.7, 128.9, **123.3** and 129.6 (125); rx_clk 138.7 to 154.1 (125) and ctl_clk 136.8 to 149.5 (50) on every seed |
-| Hold | passes on every seed | syn/check_hold.py on the four seeds of run 2026-12-25-a, f84cce6: no hold violation reported by nextpnr, the one fabric-clocked endpoint group (the reference toggle on `ref_in`) judged by nextpnr alone |
-| Routed clock crossings and synchronizer settling | pass on every seed | run 2026-12-25-a, f84cce6: 63 crossings of doc/crossings.rst within their bounds, the drive enable clear with the core reset's flag among them; 1,119 first-stage loads, least settling time 4.67 ns on sram_clk (seed 2), smallest MTBF 1.4e26 years with assumed device figures (doc/crossings.rst) |
-| Channel I/O registers | pass | run 2026-12-25-a, f84cce6, every seed, and the packed design in CI: 128 of 128 channel pads in their I/O cell registers on pin_clk |
-| Bitstream | not packed | run 2026-12-25-a, f84cce6: `make bit` refuses seed 3, the committed seed, which misses core_clk and pin_clk |
+| Whole design synthesized and packed | done | run 2026-12-25-b, 47e148c: 67,236 of 83,640 TRELLIS_COMB (80%), 62,407 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC |
+| Place and route of the whole design | routed on four seeds | run 2026-12-25-b, 47e148c, `make release` from a clean clone in 4 hours 23 minutes: placed wire length 635,979 to 643,407, router1 finished in 6,219 to 14,250 s on every seed |
+| Timing closure of every clock | met on the committed seed only | run 2026-12-25-b, 47e148c, routed, seeds 1 to 4: core_clk 97.1, 95.1, 97.0 and 95.5 MHz (90); sram_clk **121.2**, **123.0**, 125.7 and **120.4** (125); pin_clk 131.3, 138.7, 138.6 and 148.7 (125); rx_clk 137.8 to 143.9 (125) and ctl_clk 136.1 to 148.0 (50) on every seed |
+| Hold | passes on every seed | syn/check_hold.py on the four seeds of run 2026-12-25-b, 47e148c: no hold violation reported by nextpnr, the one fabric-clocked endpoint group (the reference toggle on `ref_in`) judged by nextpnr alone |
+| Routed clock crossings and synchronizer settling | pass on every seed | run 2026-12-25-b, 47e148c: 63 crossings of doc/crossings.rst within their bounds, the drive enable clear with the core reset's flag among them (6.92 to 7.19 ns against 20 ns); 1,119 first-stage loads, least settling time 4.92 ns on sram_clk (seed 3), smallest MTBF 2.2e28 years with assumed device figures (doc/crossings.rst) |
+| Channel I/O registers | pass | run 2026-12-25-b, 47e148c, every seed, and the packed design in CI: 128 of 128 channel pads in their I/O cell registers on pin_clk |
+| Bitstream | packed, not a release | run 2026-12-25-b, 47e148c: seed 3 with boot address 0, 1,833,386 bytes, SHA-256 7d618256f2d7ce64c1557e0d6d42f50abbfc0802da9992ef6107033e52f7769e; the release needs a second seed to meet every clock as well |
 
 Per-unit use from `make units` on the RTL of release 1.0 (3017632;
 hierarchical synthesis, LUT4 plus two per carry cell and four per
@@ -182,7 +190,7 @@ credit links:
 
 ## Known issues
 
-1. **Only one seed of four meets every clock, and it is not the committed seed.** Run 2026-12-25-a (`make release` at f84cce6, release 1.0.1) routed every seed, in 6,411 to 11,614 s of router1. Seed 1 meets every clock, with `core_clk` at 90.5 MHz against 90. Seed 3, the committed seed, misses `core_clk` at 83.7 MHz, inside expander 1 from `store_read` into the command store's read enable, 2.02 ns of logic and 9.93 ns of routing, and `pin_clk` at 123.3 MHz, from `pin_rst_local` through the drive enable clear to the reset input of the enable registers in the I/O cells, 0.68 ns of logic and 7.44 ns of routing. Seed 2 misses `sram_clk` at 111.5 MHz, from the host units' reset copy 3 across the die into the engine and MAC (7.49 ns of routing), and seed 4 misses `core_clk` at 88.4 MHz on the same expander path as seed 3 (9.11 ns of routing). Release 1.0 (run 2026-12-23-b, 12d587a), 17 logic cells and one flip-flop smaller, met every clock on seeds 3 and 4 and had 0.3% of `core_clk` margin on seed 3. The expander's store-to-generator path, whose cells spread over up to 40 rows, loses `core_clk` on a placement that differs only by chance, and the clear, which now also takes two `ctl_clk` flops, is placed away from the pin reset on seed 3. Changes that would address them, not made here: the expander's command store read kept together with the generator (or a register in that path), and one copy of the clear per pin bank.
+1. **Only the committed seed meets every clock; the others miss `sram_clk`.** Run 2026-12-25-b (`make release` at 47e148c, release 1.0.1) routed every seed, in 6,219 to 14,250 s of router1. Seed 3 meets every clock, with `sram_clk` at 125.7 MHz (0.6% to spare). Seeds 1, 2 and 4 miss `sram_clk` at 121.2, 123.0 and 120.4 MHz. On seeds 1 and 4 the path starts at the host engine's reset copy (`sram_host_copy[3]`), runs through the MAC receive side's frame flag, the engine's state and its previous-address logic into the flash controller, with 1.48 ns of logic and 6.8 ns of routing, 2.5 to 2.9 ns of it on the first route. That copy has about 2,000 loads spread from x 2 to 74 and y 2 to 85 on seed 1, and is placed near the middle of the die. On seed 2 the path stays inside the engine, from `offset_arriving` through nine LUT levels into the previous-address logic (2.02 ns of logic, 6.11 ns of routing). `core_clk` (95.1 to 97.1 MHz) and `pin_clk` (131.3 to 148.7 MHz) meet on every seed since the expander's command flags and the per-channel enable clear; in run 2026-12-25-a (f84cce6) seeds 3 and 4 had missed `core_clk` on the command store path and seed 3 `pin_clk` on the clear. Release 1.0 had `sram_clk` at 126.6 to 135.9 MHz on its seeds (run 2026-12-23-b). Changes that would address it, not made here: more reset copies for the engine, one per group of its registers, and fewer LUT levels in the previous-address logic.
 2. **Logic use is above the unit table.** The design is 63,021 logic cells against the unit table's 47,800 (`make units` on the RTL of this commit) and packs into 79% of the logic cells (66,173 TRELLIS_COMB, 60,935 flip-flops, run 2026-12-22-e), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders' credit links, with their decode and event queues and the pick stage, took the expanders from 18,496 to 21,788 cells, and the take-time values in the command store to 21,825, against an estimate of 18,000. The trees (17,352 against 14,000), pin groups and timebases (10,783 against 8,000), pattern memory (5,010 against 1,800), host units (4,307 against 3,000) and control units (2,754 against 1,500) exceed their estimates as well; the fail logger (985 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the later field upgrade.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
@@ -190,7 +198,7 @@ credit links:
 6. **Some crossings are judged by their clock pair only.** syn/check_crossings.py judges each crossing that doc/crossings.rst lists on its own, from the routed net timings, and fails on a missed bound, a first stage it cannot find or a clock pair that no row lists. Five rows keep no register name through synthesis (`start_addr` and `pin_priority`, the held status registers and the two snapshot holds), and an endpoint that nextpnr reaches from several clocks through one LUT has no named launch clock (1,272 core, 1,082 ctl and 666 sram endpoints in run 2026-12-21-h). Those are judged by the worst path of their clock pair against the pair's tightest bound. The PLL locks, the I/O cell inputs and the data of the four dual-clock RAMs are untimed and are only checked to exist.
 7. **The backplane pairs need a board receiver.** `ref_in` and `trig_in` enter bank 7 as LVCMOS33 from a board LVDS receiver, on the balls the LVDS inputs had (C2, PLL A's dedicated input, and C4). The LVDS input at a VCCIO of 3.3 V could not be settled from the ECP5 and ECP5-5G sysI/O Usage Guide, which is reachable here only as its overview, and no 2.5 V bank can take a differential input with nextpnr 0.11.1 and ecppack (`make test-lvds`). The receiver's delay lies ahead of the pad that PLL A aligns `pin_clk` to, so each board's edge grid lags the backplane reference by it, and its channel-to-channel skew narrows the trigger window. Both are assumed figures (0.5 ns of skew, 1 ns of spread from board to board) until a part is chosen (doc/pins.rst, Backplane reference and start trigger). The constraint check refuses LVDS in a 3.3 V bank.
 8. **Assumed interface figures.** Every external interface has one budget, listed in doc/budgets.rst with each assumed figure marked and where it is to come from. The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst), and was not recomputed with the Trellis I/O cell figures, which are looser (2.85 to 2.88 ns clock to pad, 1.23 and -0.68 ns setup and hold at the `IDDRX1F`). The flash chip select and data outputs leave fabric registers in step with the flash clock, which cannot leave an I/O cell, and with the routes of run 2026-12-22-e the read sample holds while the `USRMCLK` delay to the clock pin stays below 8.3 ns, which covers its assumed 2 to 8 ns with 0.3 ns to spare (7.3 ns with the routes of run 2026-12-21-h); a run whose SCK route exceeds 5.26 ns loses that (doc/host_engine.rst, Flash budget). The comparator capture, drive clock-to-out and channel spread rest on assumed buffer and clock network figures. `trig_out` leaves fabric registers, so its delay to the ball moves from seed to seed and between its two bits (5.1 to 9.3 ns in run 2026-12-22-e). The routed figures of doc/budgets.rst (channel routes, reference loss, trigger outputs, flash and MDIO routes) were read from the SDF files of run 2026-12-22-e, partly by hand; the packed netlist's I/O register check there is still that of run 2026-12-21-h. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
-9. **Release sign-off does not pass, and coverage is of lines only.** `make release` at f84cce6 (run 2026-12-25-a) fails on `make full`, because the committed seed 3 misses `core_clk` and `pin_clk` and no second seed meets every clock (item 1), and on `make bit`, which refuses seed 3. Synthesis, hold, the 63 crossings, synchronizer settling and the I/O registers on every seed, the rate run, line coverage, the netlist smoke test and the four-state Icarus smoke test pass. The netlist smoke test runs in two-state Verilator with zero delays and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (96.9%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage.
+9. **Release sign-off does not pass, and coverage is of lines only.** `make release` at 47e148c (run 2026-12-25-b) fails on `make full`, because no seed other than the committed seed 3 meets every clock (item 1). Synthesis, hold, the 63 crossings, synchronizer settling and the I/O registers on every seed, the rate run, line coverage, the netlist smoke test, the four-state Icarus smoke test and `make bit` pass. The netlist smoke test runs in two-state Verilator with zero delays and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (96.95%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage.
 10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
 11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. `run_host_link.sh` and `run_case.sh` take a set `COVERAGE_DIR` from the environment as a request for the coverage model, so a planted-fault or regression run started with it set would run that model. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst). The tree root now pops on a credit count of the pin group's four-entry queue, so no `core_clk` wire between units ends in the root's pop logic (doc/merge_tree.rst, Root credits); the credit loop's full-rate margin is derived there and shown by the rate run and the tree testbench, not by a test that starves the credits on purpose at the top level.
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
@@ -209,4 +217,4 @@ credit links:
 25. **The reference frequency check has bands and a fast limit.** The reference monitor counts eight reference periods through a prescaler on `ref_in` in `ctl_clk` cycles from the local oscillator (doc/clocks_resets.rst, Reference loss). A period of 37.5 to 42.5 ns is never reported lost; 45 ns or more, a stopped reference, and 1.47 to 35 ns are always lost, with the drive enables at high impedance within 797 ns of local time at worst. Between 35 and 37.5 ns and between 42.5 and 45 ns, one `ctl_clk` cycle of resolution in sixteen, the loss depends on phase and has no time bound. A reference faster than 1.47 ns (679 MHz, the prescaler's limit out of context) is not covered, and no bandwidth figure of the board receiver or the LVCMOS33 input at ball C2 was read here. The release time adds 27 ns of routed delay read from run 2026-12-22-e, before the prescaler existed. The unit testbench (`make test-ref-monitor`, in CI) sweeps 1.5 to 400 ns and checks both sides of both edges with ideal synchronizers.
 26. **Release 1.0 can leave a pin driving without its events after a core reset.** In release 1.0 (12d587a), the image at flash address 0, a `core_clk` reset during a run, from the soft reset or from PLL B losing lock, empties the pin FIFOs and the formatter heads at the next `pin_clk` edge, while the drive enables fall only when the abort net rises, two to three `ctl_clk` cycles later. In `core_reset_release` on the RTL of release 1.0 the enables fell 60 ns after the reset and the events of six to seven ticks were lost (doc/testbench.rst, Reset and reference-loss cases). On release 1.0 a host should abort the run before it writes the core soft reset. Release 1.0.1 mends it.
 27. **Release 1.0.1 has no watchdog, and its reboot returns to release 1.0.** The image runs from the second slot with boot address 0. Operation 4 checks the second slot, which holds this image, and its `PROGRAMN` pulse then loads release 1.0 from address 0. A board whose host link fails in release 1.0.1 stays in it until a power cycle loads release 1.0, because this image has no watchdog of its own. The image field is a constant 1 and the boot address a Makefile setting, so `make bit BOOT_ADDR=0x400000` would pack an image for address 0 that reports 1.
-28. **The core reset's clear at the done edge rests on one flop and one clock phase.** A core reset whose flag is set at the done edge holds the drive enable clear until the run is aborted, so such a run reads done for two or three `ctl_clk` cycles before it reads aborted (doc/interface.rst, Run states). The flop that takes the flag at that edge has no synchronizer, so a flag set within its aperture can still end the clear early; this is reasoned from the RTL and not simulated. The control unit testbench sweeps a soft reset and a PLL B unlock across the done edge (doc/testbench.rst), but its `ctl_clk` does not drift against `pin_clk` (a half period of 10.0003 ns rounds to 10 ns at 1 ps), so one phase of the two clocks is covered there and in its other latency checks. The top-level runs make the core reset by the soft reset only, and none of them resets the core domain while armed or ready, or after done to check that the enables are kept. The assertion path from the reset's source through the flag's asynchronous set to the enable registers' clear is not timed, so no routed delay bounds "at once". The crossing row of the clear names `u_run_control.run_open` as a source, but synthesis names that flop after the clear's LUT (`enable_clear_LUT4_Z_B_TRELLIS_FF_Q`), so the name matches no flop and the check judges the row by its first stage and launch clock alone.
+28. **The core reset's clear at the done edge rests on one flop and one clock phase.** A core reset whose flag is set at the done edge holds the drive enable clear until the run is aborted, so such a run reads done for two or three `ctl_clk` cycles before it reads aborted (doc/interface.rst, Run states). The flop that takes the flag at that edge has no synchronizer, so a flag set within its aperture can still end the clear early; this is reasoned from the RTL and not simulated. The control unit testbench sweeps a soft reset and a PLL B unlock across the done edge (doc/testbench.rst), but its `ctl_clk` does not drift against `pin_clk` (a half period of 10.0003 ns rounds to 10 ns at 1 ps), so one phase of the two clocks is covered there and in its other latency checks. The top-level runs make the core reset by the soft reset only, and none of them resets the core domain while armed or ready, or after done to check that the enables are kept. The assertion path from the reset's source through the flag's asynchronous set to the enable registers' clear is not timed, so no routed delay bounds "at once". The crossing check judges the clear's row by its first stage and launch clock; since the clear is one LUT per channel, synthesis names the flop `u_run_control.run_open_TRELLIS_FF_Q` after its own signal, which starts the worst `ctl_clk` to `pin_clk` path on seed 2 of run 2026-12-25-b. The top-level check that each term of the clear releases the enables (doc/testbench.rst) reads the enables 100 ps after the term rises, so a `pin_clk` edge inside that window could hide a fault, and it reads internal names of the top level. No run sets a drive enable when the abort net rises from a program error, a parity error or a late event, so the abort term is tested only by the `sram_clk` and `ctl_clk` resets. The per-channel clear LUTs' routes were not read from an SDF file (doc/budgets.rst).
