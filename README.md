@@ -112,7 +112,7 @@ runs/README.md.
 
 Release 1.0.1 is release 1.0 with one defect mended, for the second flash
 slot of boards that need the fix before the field upgrade. It is not signed
-off. It is commit c29fb40, on a line of its own from release 1.0 (12d587a)
+off. It is commit db16cc5, on a line of its own from release 1.0 (12d587a)
 that this history takes in without its files. In release 1.0 a `core_clk`
 reset during a run can leave a pin driving for six to seven ticks without
 its events (known issue 31). In release 1.0.1 the core reset's flag clears
@@ -126,7 +126,7 @@ packs the image with boot address 0, and the status block's image field is
 0 as its fallback.
 
 Run 2026-12-25-b is `make release` from a clean clone at 47e148c, whose
-RTL and flow are those of c29fb40. It built and routed the full-size design
+RTL and flow are those of db16cc5. It built and routed the full-size design
 (twelve expanders, four trees, 32 channels, the MAC and host engine),
 nothing reduced. The later commits of that line add two
 testbench checks, three regression runs and notes (runs/2026-12-25-b).
