@@ -217,4 +217,4 @@ credit links:
 25. **The reference frequency check has bands and a fast limit.** The reference monitor counts eight reference periods through a prescaler on `ref_in` in `ctl_clk` cycles from the local oscillator (doc/clocks_resets.rst, Reference loss). A period of 37.5 to 42.5 ns is never reported lost; 45 ns or more, a stopped reference, and 1.47 to 35 ns are always lost, with the drive enables at high impedance within 797 ns of local time at worst. Between 35 and 37.5 ns and between 42.5 and 45 ns, one `ctl_clk` cycle of resolution in sixteen, the loss depends on phase and has no time bound. A reference faster than 1.47 ns (679 MHz, the prescaler's limit out of context) is not covered, and no bandwidth figure of the board receiver or the LVCMOS33 input at ball C2 was read here. The release time adds 27 ns of routed delay read from run 2026-12-22-e, before the prescaler existed. The unit testbench (`make test-ref-monitor`, in CI) sweeps 1.5 to 400 ns and checks both sides of both edges with ideal synchronizers.
 26. **Release 1.0 can leave a pin driving without its events after a core reset.** In release 1.0 (12d587a), the image at flash address 0, a `core_clk` reset during a run, from the soft reset or from PLL B losing lock, empties the pin FIFOs and the formatter heads at the next `pin_clk` edge, while the drive enables fall only when the abort net rises, two to three `ctl_clk` cycles later. In `core_reset_release` on the RTL of release 1.0 the enables fell 60 ns after the reset and the events of six to seven ticks were lost (doc/testbench.rst, Reset and reference-loss cases). On release 1.0 a host should abort the run before it writes the core soft reset. Release 1.0.1 mends it.
 27. **Release 1.0.1 has no watchdog, and its reboot returns to release 1.0.** The image runs from the second slot with boot address 0. Operation 4 checks the second slot, which holds this image, and its `PROGRAMN` pulse then loads release 1.0 from address 0. A board whose host link fails in release 1.0.1 stays in it until a power cycle loads release 1.0, because this image has no watchdog of its own. The image field is a constant 1 and the boot address a Makefile setting, so `make bit BOOT_ADDR=0x400000` would pack an image for address 0 that reports 1.
-28. **The core reset's clear at the done edge rests on one flop and one clock phase.** A core reset whose flag is set at the done edge holds the drive enable clear until the run is aborted, so such a run reads done for two or three `ctl_clk` cycles before it reads aborted (doc/interface.rst, Run states). The flop that takes the flag at that edge has no synchronizer, so a flag set within its aperture can still end the clear early; this is reasoned from the RTL and not simulated. The control unit testbench sweeps a soft reset and a PLL B unlock across the done edge (doc/testbench.rst), but its `ctl_clk` does not drift against `pin_clk` (a half period of 10.0003 ns rounds to 10 ns at 1 ps), so one phase of the two clocks is covered there and in its other latency checks. The top-level runs make the core reset by the soft reset only, and none of them resets the core domain while armed or ready, or after done to check that the enables are kept. The assertion path from the reset's source through the flag's asynchronous set to the enable registers' clear is not timed, so no routed delay bounds "at once". The crossing check judges the clear's row by its first stage and launch clock; since the clear is one LUT per channel, synthesis names the flop `u_run_control.run_open_TRELLIS_FF_Q` after its own signal, which starts the worst `ctl_clk` to `pin_clk` path on seed 2 of run 2026-12-25-b. The top-level check that each term of the clear releases the enables (doc/testbench.rst) reads the enables 100 ps after the term rises, so a `pin_clk` edge inside that window could hide a fault, and it reads internal names of the top level. No run sets a drive enable when the abort net rises from a program error, a parity error or a late event, so the abort term is tested only by the `sram_clk` and `ctl_clk` resets. The per-channel clear LUTs' routes were not read from an SDF file (doc/budgets.rst). Clocks and resets says that during a run the abort net is asserted first on a pin, `sram_clk` or `ctl_clk` reset; for the pin reset the reset itself releases the enables at once and the abort net follows, so "first" holds only against the reset's release.
+28. **The core reset's clear at the done edge rests on one flop and one clock phase.** A core reset whose flag is set at the done edge holds the drive enable clear until the run is aborted, so such a run reads done for two or three `ctl_clk` cycles before it reads aborted (doc/interface.rst, Run states). The flop that takes the flag at that edge has no synchronizer, so a flag set within its aperture can still end the clear early; this is reasoned from the RTL and not simulated. The control unit testbench sweeps a soft reset and a PLL B unlock across the done edge (doc/testbench.rst), but its `ctl_clk` does not drift against `pin_clk` (a half period of 10.0003 ns rounds to 10 ns at 1 ps), so one phase of the two clocks is covered there and in its other latency checks. The top-level runs make the core reset by the soft reset only, and none of them resets the core domain while armed or ready, or after done to check that the enables are kept. The assertion path from the reset's source through the flag's asynchronous set to the enable registers' clear is not timed, so no routed delay bounds "at once". The crossing check judges the clear's row by its first stage and launch clock; since the clear is one LUT per channel, synthesis names the flop `u_run_control.run_open_TRELLIS_FF_Q` after its own signal, which starts the worst `ctl_clk` to `pin_clk` path on seed 2 of run 2026-12-25-b. The top-level check that each term of the clear releases the enables (doc/testbench.rst) reads the enables 100 ps after the term rises, so a `pin_clk` edge inside that window could hide a fault, and it reads internal names of the top level. No run sets a drive enable when the abort net rises from a program error, a parity error or a late event, so the abort term is tested only by the `sram_clk` and `ctl_clk` resets. The per-channel clear LUTs' routes were not read from an SDF file (doc/budgets.rst). The expander's check of its command flags caught six planted faults that its other checks also caught, so it adds the cycle of the first wrong flag, not a new catch. Clocks and resets says that during a run the abort net is asserted first on a pin, `sram_clk` or `ctl_clk` reset; for the pin reset the reset itself releases the enables at once and the abort net follows, so "first" holds only against the reset's release.
