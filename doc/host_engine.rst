@@ -942,6 +942,40 @@ phase is refused too, and every host, the second one included, then gets
 NOT_OWNER, so no request of another host executes. The row keeps its named
 check, and ``plant.py`` reports it as OTHER.
 
+Mapping in the full netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LUT depths in Results are those of the engine synthesized alone. The
+full design was flattened before mapping, and ABC9 maps a module for its least
+depth and then recovers area on every path that is shorter, up to that depth;
+the engine's deeper paths in the flat netlist fit that reading. The depth is
+set by the expanders' ``core_clk`` logic, eleven LUT levels at 44a6036, where
+the engine, the MAC receiver and the flash controller each had endpoints
+eight levels deep. Release 1.0.1, whose full-size run 2026-12-25-b missed
+``sram_clk`` on three of four seeds on such paths (seeds 1 and 4 from the
+engine's reset copy through the MAC receive flag and the engine state, seed
+2 inside the engine through nine levels), has the same engine logic on those
+paths.
+
+``syn/synth.ys`` therefore keeps the engine, the MAC receiver and the flash
+controller as modules of their own (``keep_hierarchy``) through
+``synth_ecp5`` and flattens the netlist afterwards, so each is mapped against
+its own depth and the netlist keeps the names of a flat run. At 54902df their
+deepest endpoints in the full netlist are six, five and four levels, the
+engine's six counting a level in front of its inputs, and the design packs
+60 fewer TRELLIS_COMB and 12 more flip-flops. ``make pack`` fails if the
+depths grow (Equivalence of changes, LUT depth of the host engine). The rest
+of the design is mapped again too; its deepest endpoints stay at eleven
+levels (3 of them against 17 before). No full-size run of this netlist has
+been made.
+
+``frame_start`` also lost its reset term (66ff8f8). While the reset is
+asserted, ``state`` and ``frame_valid_seen`` hold IDLE and 0, so the term was
+redundant, but it put the engine's reset copy, with about 2,000 loads, at the
+head of the main block's next-state logic. The kept session logic, outside
+the reset, still ANDs the reset in. Yosys equivalence proves the engine equal
+to 44a6036 (Equivalence of changes, ``frame_start_reset``).
+
 Fail buffer read
 ----------------
 
