@@ -438,9 +438,10 @@ Release 1.0.1). The second slot holds either it or the upgrade, and both are
 written and loaded in the same way. It returns 1 in the status block's image
 field, as the upgrade does. It has no watchdog, so a board whose host link
 fails in release 1.0.1 stays there until a power cycle loads release 1.0.
-Release 1.0.1 is not signed off. Its last run packed an image of the
+Release 1.0.1 is not signed off. Run 2026-12-25-b packed an image of the
 committed seed, but no second seed met every clock, so that image is not a
-release.
+release; in the last run, 2026-12-25-c, no routed seed met every clock and
+no image was packed.
 
 The upgrade has a watchdog that release 1.0 lacks. If no host request
 executes within 59.99 s of configuration, it pulses ``PROGRAMN`` itself, so

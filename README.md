@@ -112,42 +112,46 @@ runs/README.md.
 
 Release 1.0.1 is release 1.0 with one defect mended, for the second flash
 slot of boards that need the fix before the field upgrade. It is not signed
-off. It is commit db16cc5, on a line of its own from release 1.0 (12d587a)
+off. It is commit 27f8ae6, on a line of its own from release 1.0 (12d587a)
 that this history takes in without its files. In release 1.0 a `core_clk`
 reset during a run can leave a pin driving for six to seven ticks without
 its events (known issue 31). In release 1.0.1 the core reset's flag clears
 the drive enables from arm until done, and a flag already set at the done
-edge holds that clear until the run is aborted. Two timing changes came with
+edge holds that clear until the run is aborted. Timing changes came with
 it: the expander keeps the command register's event flag and step count in
-registers, and each channel clears its drive enable from its own LUT, which
-the floorplan puts beside the channel's I/O cell. `make bit` at that commit
+registers, each channel clears its drive enable from its own LUT, which
+the floorplan puts beside the channel's I/O cell, and synthesis maps the
+host engine, MAC receiver and flash controller apart, with the engine's
+frame start rid of a redundant reset term. `make bit` at that commit
 packs the image with boot address 0, and the status block's image field is
 1 (doc/later_release.rst, Second image). Release 1.0 stays at flash address
 0 as its fallback.
 
-Run 2026-12-25-b is `make release` from a clean clone at 47e148c, whose
-RTL and flow are those of db16cc5. It built and routed the full-size design
-(twelve expanders, four trees, 32 channels, the MAC and host engine),
-nothing reduced. The later commits of that line add two
-testbench checks, three regression runs and notes (runs/2026-12-25-b).
+Run 2026-12-25-c is `make release` from a clean clone at 8c532fb, whose
+RTL and flow are those of 27f8ae6, on the full-size design (twelve
+expanders, four trees, 32 channels, the MAC and host engine), nothing
+reduced (runs/2026-12-25-c). It did not finish: seeds 2 to 4 routed, seed 1
+was still routing when the session ended.
 
-* met: synthesis; every clock on seed 3, the committed seed (`core_clk`
-  97.0, `sram_clk` 125.7, `pin_clk` 138.6 MHz); `core_clk` and `pin_clk` on
-  every seed; hold, the 63 listed clock crossings, the drive enable clear
-  among them (6.9 to 7.2 ns against 20 ns), synchronizer settling and the
-  channel I/O registers on every seed; the full-length rate run at 45.00 M
-  events/s per group; line coverage 96.95%; the netlist and four-state smoke
-  tests; `make bit`, which packed seed 3 (1,833,386 bytes, SHA-256
-  7d618256f2d7ce64c1557e0d6d42f50abbfc0802da9992ef6107033e52f7769e);
-  `.ci/run` at 4346913 on that line, with the four core reset runs of
-  `core_reset_release`, each failing on the RTL of release 1.0, the control
-  testbench's core reset swept across the done edge, failing on the line's
-  earlier commit d19f275, and a check in every top-level run that each term
-  of the enable clear releases the enables at once;
-* open: seeds 1, 2 and 4 miss `sram_clk` (121.2, 123.0 and 120.4 MHz), on
-  the host engine's reset copy and its previous-address logic, so `make
-  full` fails and the packed image is not a release (known issue 31); no
-  watchdog (known issue 32).
+* met: synthesis; `sram_clk` on seeds 2 to 4 (138.1, 138.7 and 136.1 MHz,
+  against 121.2, 123.0, 125.7 and 120.4 in run 2026-12-25-b at 47e148c);
+  hold, the 63 listed clock crossings, the drive enable clear among them
+  (6.9 to 8.2 ns against 20 ns), synchronizer settling and the channel I/O
+  registers on seeds 2 to 4, by the release's scripts run by hand; the
+  full-length rate run at 45.00 M events/s per group; line coverage 96.95%;
+  the netlist and four-state smoke tests; `.ci/run` at af3cac5 on that
+  line, with the four core reset runs of `core_reset_release`, each failing
+  on the RTL of release 1.0, the control testbench's core reset swept across
+  the done edge, failing on the line's earlier commit d19f275, and a check
+  in every top-level run that each term of the enable clear releases the
+  enables at once;
+* open: seeds 2 and 4 miss `core_clk` (85.1 and 89.7 MHz) in one expander
+  and the committed seed 3 misses `pin_clk` (124.2 MHz) on a late flag's
+  route into run control, so no image of 8c532fb was packed (known issue
+  31). Run 2026-12-25-b (47e148c) met every clock on seed 3 only and packed
+  it (1,833,386 bytes, SHA-256
+  7d618256f2d7ce64c1557e0d6d42f50abbfc0802da9992ef6107033e52f7769e), not a
+  release; no watchdog (known issue 32).
 
 ## Release 1.1, the field upgrade
 
@@ -219,7 +223,7 @@ release 1.0 (12d587a, the RTL of 3017632), which run 2026-12-23-b built from
 a clean clone (runs/2026-12-23-b). The RTL of this commit adds the field
 upgrade, whose figures so far are in Release 1.1 and in the rows that name
 a later commit. Release 1.0.1, release 1.0 with the core reset's drive
-enable clear, has its own runs (runs/2026-12-25-a and runs/2026-12-25-b),
+enable clear, has its own runs (runs/2026-12-25-a, runs/2026-12-25-b and runs/2026-12-25-c),
 whose figures are in Release 1.0.1.
 
 | Item | State | Figure and source |
@@ -300,5 +304,5 @@ The upgrade's figures by unit, at d73a264 and f2ee2e0, are in doc/later_release.
 28. **The field upgrade path is simulated in part, and needs history.** The host link case `field_upgrade` runs release 1.0's RTL, taken from its commit into the build folder, to erase and program the second slot, read it and the fallback region back and reboot, and then starts the present RTL from the flash it left (doc/testbench.rst, Host link cases). It erases only the three sectors that hold bytes, writes a 3,000-byte image of the testbench's own builder rather than a bitstream, so the slot check is short, and does not model the device's reconfiguration, load time or PHY reset; the boot half runs on the engine built with 9-bit watchdog steps, and release 1.0 is built with today's testbench, host model and primitive models. Both images take their first session from an `sram_clk` count from configuration to the first frame, so the upgrade can start in the session release 1.0 last used (about 1 in 65,535), and the host's next request is then answered BAD_SEQUENCE and the host restarts, where Later release says it is refused as stale; the case sends its first request 20 us later to avoid that. The case and `make check-pins` read release 1.0 from commit 12d587a, so `.ci/run` fetches the full history of a shallow clone and stops with 'missing history' when it cannot. In Verilator the flash model reads an `x` or `z` digit of a dump file as 0.
 29. **Two host faults are seen only indirectly.** With the session owner taken from the destination address instead of the source, the engine testbench fails 138 checks but not the one its fault row names, because every request after the address change is refused and the owner phase never runs, so the row is counted as caught on another check (doc/host_engine.rst). With the engine's fallback region bound a page short, `flash_spi` refuses the program on its own second check and answers FLASH_FAILED, so only the status code shows the engine's fault. A reset that stops the watchdog, the device ID check in the engine and the silence count across a reset have no planted fault of their own.
 30. **Logic given back, and points found on the way.** Three changes measured by the size analysis of doc/units.rst (Logic cells and routing) are in the RTL from f2ee2e0: the arm clear of the expanders' queue heads kept on the 24 bits read without their valid flag, one counter select in each snapshot read and one conflict counter incrementer per group. `make units` gives 64,354 logic cells, 2,707 fewer, and the design packs 2,883 fewer TRELLIS_COMB (run 2026-12-23-d). They pass CI, the rate run and the rate run with match loops; the equivalence checks were not run on them, and the select from `select_q` to `hold` and the shared counter have no routed figure yet. The ring burst address formed in the arbiter (186 cells) was left out for `sram_clk`. The shared counter rests on one conflict per group per core cycle, which holds because a resolver's `near_valid` decodes the event's pin field; the pin group testbench checks it on every cycle (it fails 500 times on a copy whose resolvers all flag every event), the top-level runs do not. The match unit's late test takes the 32-bit difference of the request's tick and pin time, so a request that arrives more than 2^31 ticks (about 17 s) late would be taken as waiting rather than late; this is reasoned from the RTL and not simulated. `run_case.sh smoke --abort` and `smoke --reset core` fail their testbench checks because smoke's last drive enable falls at tick 24 and its run ends about 250 ns later, before a host frame (about 700 ns to the host port) can reach it; smoke stays out of the disruption lists, whose runs use `fails_overflow` and `match_wait_disrupt`. The host-abort check now reads the drive enables when the request reaches the host port, not when it is sent, after `match_wait_disrupt --abort@4680` passed with its pins released before the request arrived.
-31. **Release 1.0 can leave a pin driving without its events after a core reset.** In release 1.0 (12d587a), the image at flash address 0, a `core_clk` reset during a run, from the soft reset or from PLL B losing lock, empties the pin FIFOs and the formatter heads at the next `pin_clk` edge, while the drive enables fall only when the abort net rises, two to three `ctl_clk` cycles later. A pin can then miss its events with its enable still on until the enables fall: in the top-level case `core_reset_release` the enables fell 60 ns after the reset and the events of six to seven ticks were lost, on the RTL of 0bc53c8 and of release 1.0 alike (doc/testbench.rst). A host abort and the pin, `sram_clk` and `ctl_clk` resets lose no tick. On release 1.0 a host should abort the run before it writes the core soft reset. Release 1.0.1 and the upgrade mend it: the core reset's flag, set at once by its source, clears the drive enables from arm until done, and a flag already set at the done edge holds the clear until the run is aborted (doc/clocks_resets.rst, The abort net). Such a run reads done for two or three `ctl_clk` cycles before it reads aborted (doc/interface.rst, Run states). The top-level runs make the reset by the soft reset only; a PLL B unlock is swept across the done edge only in the control unit testbench, whose `ctl_clk` does not drift against `pin_clk` (a half period of 10.0003 ns rounds to 10 ns at 1 ps), so one phase of the two clocks is covered there and in that testbench's other latency checks. No top-level run resets the core domain while armed or ready, or after done to check that the enables are kept. The assertion path from the reset's source through the flag's asynchronous set to the enable registers' clear is not timed, so no routed delay bounds "at once". The crossing check judges the clear's row by its first stage and launch clock. In the upgrade's RTL one LUT forms the clear for all channels and synthesis names the `run_open` flop after it (`enable_clear_LUT4_Z_B_TRELLIS_FF_Q`), so the row's source name matches no flop there; release 1.0.1 forms the clear in one LUT per channel, and there the flop keeps its name. The upgrade keeps the single LUT and the expander's command store read that the 1.0.1 line changed for timing, so the `pin_clk` and `core_clk` paths that run 2026-12-25-a missed on are still in its RTL. The flop that takes the flag at the done edge has no synchronizer, so a flag set within its aperture can still end the clear early; this is reasoned from the RTL and not simulated. Run 2026-12-25-a placed and routed release 1.0.1 at f84cce6 on four seeds, and only seed 1 met every clock: the committed seed 3 missed `core_clk` (83.7 MHz, inside expander 1 from `store_read` into the command store, as in item 1) and `pin_clk` (123.3 MHz, from `pin_rst_local` through the clear into the enable registers' reset input, 7.44 ns of routing). With the expander's command flags in registers and one clear LUT per channel, run 2026-12-25-b (47e148c) meets `core_clk` and `pin_clk` on every seed and every clock on the committed seed 3, whose image was packed, but seeds 1, 2 and 4 miss `sram_clk` (120.4 to 123.0 MHz) on the host engine's reset copy and previous-address logic. Synthesis had flattened the design before mapping and left the engine's logic up to nine LUT levels deep (five when mapped alone), and the engine's `frame_start` carried a redundant reset term. Both lines now map the engine, the MAC receiver and the flash controller apart and drop that term (line 04ac281 and 8c532fb, here 66ff8f8 and 54902df; doc/host_engine.rst, Mapping in the full netlist); no routed run of the upgrade with them exists. The clear passes the crossing check on every seed of both runs. So no signed-off image carries the fix yet. On that line the top-level testbench reads the drive enables 100 ps after each term of the clear rises, by internal names, so a `pin_clk` edge inside that window could hide a fault; no run has drive enables set when the abort net rises from a program error, a parity error or a late event, so the abort term is tested only by the `sram_clk` and `ctl_clk` resets; the expander's check of its command flags caught six planted faults that its other checks also caught, so it adds the cycle of the first wrong flag, not a new catch; and the per-channel clear LUTs' routes were not read from an SDF file. Clocks and resets says that during a run the abort net is asserted first on a pin, `sram_clk` or `ctl_clk` reset; for the pin reset the reset itself releases the enables at once and the abort net follows, so "first" holds only against the reset's release. An earlier run of that line (d19f275) was stopped during routing when the done-edge hold went in.
+31. **Release 1.0 can leave a pin driving without its events after a core reset.** In release 1.0 (12d587a), the image at flash address 0, a `core_clk` reset during a run, from the soft reset or from PLL B losing lock, empties the pin FIFOs and the formatter heads at the next `pin_clk` edge, while the drive enables fall only when the abort net rises, two to three `ctl_clk` cycles later. A pin can then miss its events with its enable still on until the enables fall: in the top-level case `core_reset_release` the enables fell 60 ns after the reset and the events of six to seven ticks were lost, on the RTL of 0bc53c8 and of release 1.0 alike (doc/testbench.rst). A host abort and the pin, `sram_clk` and `ctl_clk` resets lose no tick. On release 1.0 a host should abort the run before it writes the core soft reset. Release 1.0.1 and the upgrade mend it: the core reset's flag, set at once by its source, clears the drive enables from arm until done, and a flag already set at the done edge holds the clear until the run is aborted (doc/clocks_resets.rst, The abort net). Such a run reads done for two or three `ctl_clk` cycles before it reads aborted (doc/interface.rst, Run states). The top-level runs make the reset by the soft reset only; a PLL B unlock is swept across the done edge only in the control unit testbench, whose `ctl_clk` does not drift against `pin_clk` (a half period of 10.0003 ns rounds to 10 ns at 1 ps), so one phase of the two clocks is covered there and in that testbench's other latency checks. No top-level run resets the core domain while armed or ready, or after done to check that the enables are kept. The assertion path from the reset's source through the flag's asynchronous set to the enable registers' clear is not timed, so no routed delay bounds "at once". The crossing check judges the clear's row by its first stage and launch clock. In the upgrade's RTL one LUT forms the clear for all channels and synthesis names the `run_open` flop after it (`enable_clear_LUT4_Z_B_TRELLIS_FF_Q`), so the row's source name matches no flop there; release 1.0.1 forms the clear in one LUT per channel, and there the flop keeps its name. The upgrade keeps the single LUT and the expander's command store read that the 1.0.1 line changed for timing, so the `pin_clk` and `core_clk` paths that run 2026-12-25-a missed on are still in its RTL. The flop that takes the flag at the done edge has no synchronizer, so a flag set within its aperture can still end the clear early; this is reasoned from the RTL and not simulated. Run 2026-12-25-a placed and routed release 1.0.1 at f84cce6 on four seeds, and only seed 1 met every clock: the committed seed 3 missed `core_clk` (83.7 MHz, inside expander 1 from `store_read` into the command store, as in item 1) and `pin_clk` (123.3 MHz, from `pin_rst_local` through the clear into the enable registers' reset input, 7.44 ns of routing). With the expander's command flags in registers and one clear LUT per channel, run 2026-12-25-b (47e148c) meets `core_clk` and `pin_clk` on every seed and every clock on the committed seed 3, whose image was packed, but seeds 1, 2 and 4 miss `sram_clk` (120.4 to 123.0 MHz) on the host engine's reset copy and previous-address logic. Synthesis had flattened the design before mapping and left the engine's logic up to nine LUT levels deep (five when mapped alone), and the engine's `frame_start` carried a redundant reset term. Both lines now map the engine, the MAC receiver and the flash controller apart and drop that term (line 04ac281 and 8c532fb, here 66ff8f8 and 54902df; doc/host_engine.rst, Mapping in the full netlist); no routed run of the upgrade with them exists. Run 2026-12-25-c (`make release` on the line at 8c532fb) routed seeds 2 to 4 before the session ended (seed 1 had 4,094 arcs left): `sram_clk` rose to 136.1 to 138.7 MHz, but seeds 2 and 4 miss `core_clk` (85.1 and 89.7 MHz) in one expander, whose logic the new mapping left eleven LUT levels deep, and the committed seed 3 misses `pin_clk` (124.2 MHz) on the route of pin group 2's late flag into run control, so no image was packed. Mapping the expander apart as well, tried in synthesis only on the line, leaves each expander seven levels deep for 643 more logic cells and 1,089 more flip-flops; it was not placed. The upgrade's expanders and late flags are the same on those paths. The clear passes the crossing check on every seed of both runs. So no signed-off image carries the fix yet. On that line the top-level testbench reads the drive enables 100 ps after each term of the clear rises, by internal names, so a `pin_clk` edge inside that window could hide a fault; no run has drive enables set when the abort net rises from a program error, a parity error or a late event, so the abort term is tested only by the `sram_clk` and `ctl_clk` resets; the expander's check of its command flags caught six planted faults that its other checks also caught, so it adds the cycle of the first wrong flag, not a new catch; and the per-channel clear LUTs' routes were not read from an SDF file. Clocks and resets says that during a run the abort net is asserted first on a pin, `sram_clk` or `ctl_clk` reset; for the pin reset the reset itself releases the enables at once and the abort net follows, so "first" holds only against the reset's release. An earlier run of that line (d19f275) was stopped during routing when the done-edge hold went in.
 32. **Release 1.0.1 has no watchdog, and its reboot returns to release 1.0.** Release 1.0.1 runs from the second slot with boot address 0. Its operation 4 checks the second slot, which holds release 1.0.1 itself, and the `PROGRAMN` pulse then loads release 1.0 from address 0. A board whose host link fails in release 1.0.1 stays in it until a power cycle loads release 1.0, because only the upgrade has the watchdog (doc/later_release.rst, Second image). On that line the image field is a constant 1 and the boot address a Makefile setting, so `make bit BOOT_ADDR=0x400000` there would pack an image for address 0 that reports 1. Its other open points are those of release 1.0 (items 4 and 8), and its seed figures are in Release 1.0.1.

@@ -40,6 +40,7 @@ cells. Logs, netlists and bitstreams are not kept here.
 | 2026-12-24-b | 187658d | field upgrade with the core reset's drive enable clear, `make release SEEDS=3` from a clean clone and ten more seeds beside it, 80.7% of the logic cells | placed on eleven seeds with 698,407 to 720,051 of wire (seed 3 demand 122.1); rate run, coverage 97.6% and both smoke tests pass; after about 14,000 s of router1 seeds 1, 3, 4 and 7 still had 30,179 to 51,275 arcs left, where release 1.0's seed 3 routed again beside them had 4,566; no routed figures, the stop ends it |
 | 2026-12-25-a | f84cce6 | release 1.0.1: release 1.0 with the core reset's drive enable clear held at the done edge, image field 1, boot address 0, `make release` from a clean clone | routed on four seeds in 6,411 to 11,614 s of router1; only seed 1 meets every clock, the committed seed 3 misses core_clk (83.7 MHz, the expander's store path) and pin_clk (123.3, the pin reset through the enable clear), seed 2 sram_clk (111.5) and seed 4 core_clk (88.4); hold, 63 crossings, settling and I/O registers pass on every seed; rate run, coverage (96.9%) and both smoke tests pass; `make bit` refuses seed 3; an earlier run at d19f275 was stopped during routing for the done-edge hold |
 | 2026-12-25-b | 47e148c | release 1.0.1 with the expander's command flags in registers and one enable clear LUT per channel beside its I/O cell, `make release` from a clean clone | routed on four seeds in 6,219 to 14,250 s of router1; the committed seed 3 meets every clock (core_clk 97.0, sram_clk 125.7, pin_clk 138.6 MHz) and `make bit` packed it, but seeds 1, 2 and 4 miss sram_clk (121.2, 123.0, 120.4) on the host engine's reset copy and previous-address logic, so `make full` fails; core_clk and pin_clk meet on every seed; hold, 63 crossings, settling and I/O registers pass on every seed; rate run, coverage (96.95%) and both smoke tests pass |
+| 2026-12-25-c | 8c532fb | release 1.0.1 with the host engine, MAC receiver and flash controller mapped apart and the engine's frame start without its reset term, `make release` from a clean clone | seeds 2 to 4 routed in 10,227 to 14,627 s of router1, seed 1 not finished when the session ended; sram_clk 136.1 to 138.7 MHz on every routed seed (from 120.4 to 125.7), but seeds 2 and 4 miss core_clk (85.1 and 89.7 MHz, expander 11) and the committed seed 3 misses pin_clk (124.2 MHz, a late flag's route to run control), so no image was packed |
 
 Release 1.0 candidates
 ----------------------
