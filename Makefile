@@ -49,10 +49,15 @@ $(SYNTH)/units.txt: $(SYNTH)/inputs.sha syn/units.ys
 units: $(SYNTH)/units.txt
 
 # PACKING
+# The LUT depth checks hold the host units' sram_clk logic to the depth it has
+# when each is mapped alone (syn/synth.ys keeps them apart for the mapping).
 pack: $(SYNTH)/pms_top.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf syn/pms_top.lpf --pack-only \
 		--json $(SYNTH)/pms_top.json --write $(SYNTH)/packed.json -l $(SYNTH)/pack.log -q
 	python3 syn/check_io_registers.py $(SYNTH)/packed.json
+	python3 syn/lut_depth.py $(SYNTH)/pms_top.json --top pms_top --prefix u_host_engine. --list 99 --max 6
+	python3 syn/lut_depth.py $(SYNTH)/pms_top.json --top pms_top --prefix u_mac_rx. --list 99 --max 5
+	python3 syn/lut_depth.py $(SYNTH)/pms_top.json --top pms_top --prefix u_flash_spi. --list 99 --max 5
 	grep -A30 "Device utilisation" $(SYNTH)/pack.log | grep -E "TRELLIS_(COMB|FF|IO)|DP16KD|EHXPLLL"
 
 # PLACE AND ROUTE

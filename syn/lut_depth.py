@@ -78,6 +78,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--list", type=int, default=6, help="list endpoints at this depth or more")
     parser.add_argument("--max", type=int, help="fail if any endpoint is deeper")
+    parser.add_argument("--prefix", help="take only registers whose cell name starts with this, "
+                        "and no output ports, for one unit of a flattened netlist")
     args = parser.parse_args()
 
     module, names = load(args.netlist, args.top)
@@ -87,6 +89,8 @@ def main():
     for name, cell in module["cells"].items():
         if cell["type"] != "TRELLIS_FF":
             continue
+        if args.prefix is not None and not name.startswith(args.prefix):
+            continue
         register = names.get(cell["connections"]["Q"][0], name)
         if made_up(register):
             register = cell["attributes"].get("src", register).split("|")[0].rsplit("/", 1)[-1]
@@ -95,7 +99,7 @@ def main():
             for bit in cell["connections"].get(pin, []):
                 endpoints.append((depth(bit), register, pin))
     for name, port in module["ports"].items():
-        if port["direction"] == "output":
+        if port["direction"] == "output" and args.prefix is None:
             for bit in port["bits"]:
                 endpoints.append((depth(bit), name, "port"))
 
@@ -114,7 +118,10 @@ def main():
         for (levels, register, pin), bits in sorted(deep.items(), key=lambda item: (-item[0][0], item[0][1])):
             print(f"{levels:3d}  {register}  {pin}  {bits}")
 
-    deepest = max(histogram) if histogram else 0
+    if not endpoints:
+        print("FAIL no endpoints" + (f" under {args.prefix}" if args.prefix else ""))
+        return 1
+    deepest = max(histogram)
     print(f"\ndeepest endpoint {deepest} LUT levels")
     if args.max is not None and deepest > args.max:
         print(f"FAIL deeper than {args.max} LUT levels")
