@@ -126,10 +126,20 @@ every check then fails.
      - fail record shifted instead of selected
      - 2,582
      - byte taken one bit low, 8 unproven
+   * - ``frame_start_reset``
+     - db16cc5
+     - 04ac281
+     - ``frame_start`` without the reset term
+     - 3,080
+     - frame start that also waits for a loaded session, 66 unproven
 
-Every check passes with Yosys 0.69. ``make equiv`` takes 29 s with three
-checks at a time (the engine rows 7 to 21 s each), and
-``make equiv-planted`` 55 s with 13 of 13 changes found.
+Every check passes with Yosys 0.69. ``make equiv`` takes 34 s with three
+checks at a time (the engine rows 8 to 25 s each), and
+``make equiv-planted`` 60 s with 14 of 14 changes found (both run at 974a474).
+The ``frame_start_reset`` row shows that the reset term was redundant: while
+the reset is asserted the registers that ``frame_start`` reads hold their
+reset values. A change that removes the term from the kept session logic as
+well is therefore equal too, and is not used as the planted change.
 
 Side-by-side simulation
 -----------------------
@@ -273,3 +283,12 @@ five levels.
 The rework of d1e9bc9 took out 173 of the 185 six-level endpoints, not all
 of them. Its out-of-context limiting paths are five levels deep (Host engine,
 Results), and the present engine has none deeper than five.
+
+These figures are for the engine synthesized alone. In the full netlist the
+same listing runs on one unit's registers (``--prefix``), counting LUT levels
+from whatever drives the unit's inputs. ``make pack`` fails if the engine has
+an endpoint deeper than six levels, or the MAC receiver or the flash
+controller one deeper than five. The netlist of run 2026-12-25-b (47e148c),
+flattened before mapping, had nine, eight and eight, and fails all three
+checks; at 8c532fb, with the three units mapped apart (Host engine, Mapping
+in the full netlist), they have six, five and five.

@@ -711,6 +711,41 @@ cycle late so that the pulse lasts two cycles. The fault that sends the last
 word of a write burst straight to RESULT now leaves that word unsent, because
 only ACCESS raises ``cmd_valid``, and it is caught by the word count.
 
+Mapping in the full netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LUT depths in Results are those of the engine synthesized alone. The
+full design was flattened before mapping, and ABC9 maps a module for its least
+depth and then recovers area on every path that is shorter, up to that depth;
+the engine's deeper paths in the flat netlist fit that reading. The depth is
+set by the expanders' ``core_clk`` logic, ten LUT levels, so in the netlist
+of run 2026-12-25-b (47e148c) the engine had endpoints nine levels deep and
+the MAC receiver and flash controller eight, with LUTs shared between the MAC
+receiver's frame flag and the engine's ``frame_start``. Three of that run's
+four seeds missed ``sram_clk`` on such paths: seeds 1 and 4 from the engine's
+reset copy through the MAC frame flag and the engine state, seed 2 inside the
+engine through nine levels.
+
+``syn/synth.ys`` therefore keeps the engine, the MAC receiver and the flash
+controller as modules of their own (``keep_hierarchy``) through
+``synth_ecp5`` and flattens the netlist afterwards, so each is mapped against
+its own depth and the netlist keeps the names of a flat run. At 8c532fb their
+deepest endpoints in the full netlist are six, five and five levels, the
+engine's six counting a level in front of its inputs, and the design packs
+12 more TRELLIS_COMB and 12 more flip-flops, from logic that can no longer be
+shared across the boundaries. ``make pack`` fails if the depths grow
+(Equivalence of changes, LUT depth of the host engine). The rest of the
+design is mapped again too, and its deepest endpoint moved from ten to
+eleven levels, in one expander's ``event_last`` input on ``core_clk``.
+
+``frame_start`` also lost its reset term (04ac281). While the reset is
+asserted, ``state`` and ``frame_valid_seen`` hold IDLE and 0, so the term was
+redundant, but it put the engine's reset copy, with about 2,000 loads placed
+near the middle of the die, at the head of the main block's next-state
+logic. The kept session logic, outside the reset, still ANDs the reset in.
+Yosys equivalence proves the engine equal to db16cc5 (Equivalence of
+changes, ``frame_start_reset``).
+
 Fail buffer read
 ----------------
 

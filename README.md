@@ -67,7 +67,7 @@ Other targets, run outside CI:
 | `make model` | the Murphi models and their planted faults (rumur from apt) |
 | `make rate` | the full-length rate run, 1,000,000 ticks at 45 M events/s per group in Verilator (627 s of simulation at 735dddf beside two full-size runs) |
 | `make test-host-link-faults` | eight planted faults in the host engine and fail logger against the host link cases (about 15 minutes) |
-| `make equiv`, `make equiv-planted` | Yosys equivalence of the logic cuts, `pair_select`, the run control copies and the shifted fail record against their earlier commits, and the same checks with a planted change, which must fail (doc/equivalence.rst) |
+| `make equiv`, `make equiv-planted` | Yosys equivalence of the logic cuts, `pair_select`, the run control copies, the shifted fail record and the engine's frame start against their earlier commits, and the same checks with a planted change, which must fail (doc/equivalence.rst) |
 | `make sidebyside`, `make sidebyside-planted` | the earlier and new RTL of eight changes run side by side on the unit testbenches, and the same with a planted change (doc/equivalence.rst) |
 | `make lut-depth` | LUT levels in front of every host engine register, failing above five |
 | `make test-netlist` | the smoke case on the synthesized netlist in Verilator, compared with the model as in the RTL run (112 s of simulation at 0125cbc, 34 minutes in all from an empty build folder, beside a CI run for part of it) |
@@ -96,14 +96,27 @@ registers, so that the command register's advance, take and leave start
 from flip-flops instead of the command store's read (doc/expander.rst,
 Command queue), and each channel clears its drive enable from its own LUT,
 which the floorplan puts beside the channel's I/O cell (doc/floorplan.rst,
-Enable clear LUTs). Nothing else differs from release 1.0: `git diff
-12d587a` touches run control, the clock and reset block, the top level's
-enable clear, the expander's command queue, the engine's image field, the
-floorplan, the boot address, the testbenches and the notes.
+Enable clear LUTs). Run 2026-12-25-b then met `core_clk` and `pin_clk` on
+every seed but `sram_clk` on the committed seed only, on paths in the host
+engine that synthesis had mapped up to nine LUT levels deep, five when the
+engine is mapped alone. Synthesis now maps the host engine, the MAC receiver
+and the flash controller each as a module of its own and flattens the
+netlist afterwards, `make pack` fails if their depth grows again, and the
+engine's frame start no longer carries the reset term, which was redundant
+and put the engine's reset copy at the head of those paths (doc/host_engine.rst,
+Mapping in the full netlist; proven equal in doc/equivalence.rst). Nothing
+else differs from release 1.0: `git diff 12d587a` touches run control, the
+clock and reset block, the top level's enable clear, the expander's command
+queue, the engine's image field and frame start, the synthesis script, the
+floorplan, the boot address, the pack target's depth checks, the
+testbenches and the notes.
 
-Run 2026-12-25-b is `make release` from a clean clone at 47e148c with an
-empty build folder, whose RTL, constraints, floorplan and flags are those of
-this commit. The committed seed meets every clock and its bitstream was
+Run 2026-12-25-c is `make release` from a clean clone at 8c532fb, with
+the mapping and frame start changes; it started at 15:08 and its results are
+not in yet. The figures below are from run 2026-12-25-b, `make release` from
+a clean clone at 47e148c with an empty build folder, whose RTL differs from
+this commit only in the frame start, which is proven equal, and whose
+synthesis script flattened before mapping. The committed seed meets every clock and its bitstream was
 packed, but no second seed meets `sram_clk`, so the release is not signed
 off.
 
@@ -163,7 +176,7 @@ notes and this README. The out-of-context and model rows name their own commits.
 | Pattern memory out of context, 167 and 120 MHz | met | core_clk 162.2 to 177.6, sram_clk 188.4 to 195.6 MHz on 3 seeds at 62f32cc, memory RTL unchanged since (doc/pattern_memory.rst) |
 | Pin path out of context, 120 and 167 MHz | met | at 8d69477, with the entry queue and root credits: core_clk 175.3, 160.3 and 161.3, pin_clk 195.5, 182.2 and 204.1, sram_clk 216.9, 227.3 and 220.2 MHz on seeds 1 to 3; the fail logger's read port registers (a3353a7) were run on seeds 1 and 2 only (doc/pin_path.rst) |
 | MAC, flash and MDIO out of context, 167 MHz | met | on 3 seeds: MAC rx_clk 175.0 to 191.9 and sram_clk 174.0 to 194.8 MHz at 3ed2ba4 (MAC RTL unchanged since), flash 247.0, 248.1 and 202.8 MHz at 45d98d9 with the extended slot check (flash RTL unchanged since), MDIO 257.5 to 276.8 MHz at 989f5ae (doc/host_engine.rst) |
-| Host engine out of context, 167 MHz | met | 206.2, 186.7 and 189.7 MHz on seeds 1 to 3 at da332cc, with the registered command link, the fail logger links and the run-state refusals; engine RTL unchanged since (doc/host_engine.rst) |
+| Host engine out of context, 167 MHz | met | 206.2, 186.7 and 189.7 MHz on seeds 1 to 3 at da332cc, with the registered command link, the fail logger links and the run-state refusals; the engine RTL changed since only in its frame start (04ac281), proven equal to the RTL before by Yosys equivalence, and was not run out of context again (doc/host_engine.rst) |
 | Whole design synthesized and packed | done | run 2026-12-25-b, 47e148c: 67,236 of 83,640 TRELLIS_COMB (80%), 62,407 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC |
 | Place and route of the whole design | routed on four seeds | run 2026-12-25-b, 47e148c, `make release` from a clean clone in 4 hours 23 minutes: placed wire length 635,979 to 643,407, router1 finished in 6,219 to 14,250 s on every seed |
 | Timing closure of every clock | met on the committed seed only | run 2026-12-25-b, 47e148c, routed, seeds 1 to 4: core_clk 97.1, 95.1, 97.0 and 95.5 MHz (90); sram_clk **121.2**, **123.0**, 125.7 and **120.4** (125); pin_clk 131.3, 138.7, 138.6 and 148.7 (125); rx_clk 137.8 to 143.9 (125) and ctl_clk 136.1 to 148.0 (50) on every seed |
@@ -190,7 +203,7 @@ credit links:
 
 ## Known issues
 
-1. **Only the committed seed meets every clock; the others miss `sram_clk`.** Run 2026-12-25-b (`make release` at 47e148c, release 1.0.1) routed every seed, in 6,219 to 14,250 s of router1. Seed 3 meets every clock, with `sram_clk` at 125.7 MHz (0.6% to spare). Seeds 1, 2 and 4 miss `sram_clk` at 121.2, 123.0 and 120.4 MHz. On seeds 1 and 4 the path starts at the host engine's reset copy (`sram_host_copy[3]`), runs through the MAC receive side's frame flag, the engine's state and its previous-address logic into the flash controller, with 1.48 ns of logic and 6.8 ns of routing, 2.5 to 2.9 ns of it on the first route. That copy has about 2,000 loads spread from x 2 to 74 and y 2 to 85 on seed 1, and is placed near the middle of the die. On seed 2 the path stays inside the engine, from `offset_arriving` through nine LUT levels into the previous-address logic (2.02 ns of logic, 6.11 ns of routing). `core_clk` (95.1 to 97.1 MHz) and `pin_clk` (131.3 to 148.7 MHz) meet on every seed since the expander's command flags and the per-channel enable clear; in run 2026-12-25-a (f84cce6) seeds 3 and 4 had missed `core_clk` on the command store path and seed 3 `pin_clk` on the clear. Release 1.0 had `sram_clk` at 126.6 to 135.9 MHz on its seeds (run 2026-12-23-b). Changes that would address it, not made here: more reset copies for the engine, one per group of its registers, and fewer LUT levels in the previous-address logic.
+1. **Only the committed seed meets every clock; the others miss `sram_clk`.** Run 2026-12-25-b (`make release` at 47e148c, release 1.0.1) routed every seed, in 6,219 to 14,250 s of router1. Seed 3 meets every clock, with `sram_clk` at 125.7 MHz (0.6% to spare). Seeds 1, 2 and 4 miss `sram_clk` at 121.2, 123.0 and 120.4 MHz. On seeds 1 and 4 the path starts at the host engine's reset copy (`sram_host_copy[3]`), runs through the MAC receive side's frame flag, the engine's state and its previous-address logic into the flash controller, with 1.48 ns of logic and 6.8 ns of routing, 2.5 to 2.9 ns of it on the first route. That copy has about 2,000 loads spread from x 2 to 74 and y 2 to 85 on seed 1, and is placed near the middle of the die. On seed 2 the path stays inside the engine, from `offset_arriving` through nine LUT levels into the previous-address logic (2.02 ns of logic, 6.11 ns of routing). `core_clk` (95.1 to 97.1 MHz) and `pin_clk` (131.3 to 148.7 MHz) meet on every seed since the expander's command flags and the per-channel enable clear; in run 2026-12-25-a (f84cce6) seeds 3 and 4 had missed `core_clk` on the command store path and seed 3 `pin_clk` on the clear. Release 1.0 had `sram_clk` at 126.6 to 135.9 MHz on its seeds (run 2026-12-23-b). The netlist of that run had been flattened before mapping, and ABC9 had mapped the engine's logic up to nine LUT levels deep, the MAC receiver's and the flash controller's up to eight, against five when the engine is mapped alone; the LUTs named after the MAC receive flag hold the engine's `frame_start`, which ANDed in the reset. Two changes followed, both on this line: `frame_start` without the redundant reset term (04ac281, proven equal to db16cc5), and synthesis that maps the engine, the MAC receiver and the flash controller each as a module of its own, leaving their deepest endpoints at six, five and five levels, with `make pack` failing if they grow (8c532fb, 974a474). The engine's reset copy keeps its 2,000 loads, now only on flip-flop resets and the kept session logic; more copies by register group were not made. The remapping also moved the rest of the design: one expander's `event_last` input went from ten to eleven LUT levels on `core_clk`. Run 2026-12-25-c (`make release` at 8c532fb, started 15:08) has not finished, so whether every seed now meets `sram_clk` is not known.
 2. **Logic use is above the unit table.** The design is 63,021 logic cells against the unit table's 47,800 (`make units` on the RTL of this commit) and packs into 79% of the logic cells (66,173 TRELLIS_COMB, 60,935 flip-flops, run 2026-12-22-e), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders' credit links, with their decode and event queues and the pick stage, took the expanders from 18,496 to 21,788 cells, and the take-time values in the command store to 21,825, against an estimate of 18,000. The trees (17,352 against 14,000), pin groups and timebases (10,783 against 8,000), pattern memory (5,010 against 1,800), host units (4,307 against 3,000) and control units (2,754 against 1,500) exceed their estimates as well; the fail logger (985 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the later field upgrade.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
