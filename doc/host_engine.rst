@@ -737,6 +737,10 @@ shared across the boundaries. ``make pack`` fails if the depths grow
 (Equivalence of changes, LUT depth of the host engine). The rest of the
 design is mapped again too, and its deepest endpoint moved from ten to
 eleven levels, in one expander's ``event_last`` input on ``core_clk``.
+In run 2026-12-25-c (8c532fb) ``sram_clk`` reached 136.1 to 138.7 MHz on the
+three seeds that routed, against 120.4 to 125.7 MHz in run 2026-12-25-b, and
+no worst ``sram_clk`` path ran through the engine; two of those seeds missed
+``core_clk`` in that expander (README, known issue 1).
 
 ``frame_start`` also lost its reset term (04ac281). While the reset is
 asserted, ``state`` and ``frame_valid_seen`` hold IDLE and 0, so the term was

@@ -31,9 +31,9 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. `.ci/run` from a clean clone at 4346913, whose RTL and
-tests are those of this commit, with an empty HOME passed in 10 minutes 32
-seconds beside a full-size run. It runs
+what is missing. `.ci/run` from a clean clone at af3cac5, whose RTL,
+tests and scripts are those of this commit, with an empty HOME passed in 10
+minutes 10 seconds beside a full-size run. It runs
 the following,
 five at a time, with synthesis, the top-level regression and the planted
 faults started first because they are the longest:
@@ -111,31 +111,34 @@ queue, the engine's image field and frame start, the synthesis script, the
 floorplan, the boot address, the pack target's depth checks, the
 testbenches and the notes.
 
-Run 2026-12-25-c is `make release` from a clean clone at 8c532fb, with
-the mapping and frame start changes; it started at 15:08 and its results are
-not in yet. The figures below are from run 2026-12-25-b, `make release` from
-a clean clone at 47e148c with an empty build folder, whose RTL differs from
-this commit only in the frame start, which is proven equal, and whose
-synthesis script flattened before mapping. The committed seed meets every clock and its bitstream was
-packed, but no second seed meets `sram_clk`, so the release is not signed
-off.
+Run 2026-12-25-c is `make release` from a clean clone at 8c532fb, the RTL,
+constraints, floorplan, flags and synthesis script of this commit, started
+at 15:08 with an empty build folder. Seeds 2 to 4 routed; seed 1 was still
+routing when the session ended, so `make full` and `make bit` did not
+finish. `sram_clk` meets on every routed seed at 136.1 to 138.7 MHz, but no
+routed seed meets every clock, so the release is not signed off.
 
-* met: synthesis; every clock on seed 3, the committed seed (`core_clk`
-  97.0, `sram_clk` 125.7, `pin_clk` 138.6 MHz); `core_clk` and `pin_clk` on
-  every seed; hold, the 63 listed clock crossings, synchronizer settling and
-  the channel I/O registers on every seed; the full-length rate run at 45.00
+* met, run 2026-12-25-c: synthesis; `sram_clk` on seeds 2 to 4 (138.1,
+  138.7, 136.1 MHz), `core_clk` on seed 3 (94.4), `pin_clk` on seeds 2 and
+  4 (146.7, 144.2); hold, the 63 listed clock crossings, synchronizer
+  settling and the channel I/O registers on seeds 2 to 4, checked by
+  running the release's scripts by hand; the full-length rate run at 45.00
   M events/s per group; line coverage 96.95%; the netlist and four-state
-  smoke tests; `make bit`, which packed seed 3 with boot address 0 (1,833,386
-  bytes, SHA-256
-  7d618256f2d7ce64c1557e0d6d42f50abbfc0802da9992ef6107033e52f7769e);
-  `.ci/run` at 4346913, with the four core reset runs of
+  smoke tests;
+* met, CI: `.ci/run` at af3cac5, with the four core reset runs of
   `core_reset_release`, each of which fails on the RTL of release 1.0, the
   control testbench's core reset swept across the done edge, which fails on
-  d19f275, and a check in every run that each term of the drive enable
-  clear releases the enables at once (doc/testbench.rst);
-* open: seeds 1, 2 and 4 miss `sram_clk` (121.2, 123.0 and 120.4 MHz), so
-  `make full` fails ("no seed other than 3 meets timing") and the image is
-  not a release (known issue 1).
+  d19f275, a check in every run that each term of the drive enable clear
+  releases the enables at once (doc/testbench.rst), and the host units'
+  LUT depth checks of `make pack`;
+* open: seeds 2 and 4 miss `core_clk` (85.1 and 89.7 MHz) in expander 11
+  and the committed seed 3 misses `pin_clk` (124.2 MHz) on pin group 2's
+  late flag into run control; seed 1 has no routed figure; no image of this
+  commit was packed (known issue 1). Run 2026-12-25-b (47e148c, flattened
+  before mapping) met every clock on seed 3 and packed it (1,833,386 bytes,
+  SHA-256 7d618256f2d7ce64c1557e0d6d42f50abbfc0802da9992ef6107033e52f7769e),
+  but missed `sram_clk` on seeds 1, 2 and 4; that image is not a release
+  either.
 
 ## Release 1.0
 
@@ -152,24 +155,25 @@ pin events (known issue 26).
 Figures name the commit and the run that made them. The full-size design is
 what was built, simulated, synthesized, placed and routed: twelve expanders,
 four trees of twelve inputs, 32 channels, the gigabit MAC and host engine,
-nothing reduced. The release check figures come from run 2026-12-25-b, `make release` from a
-clean clone at 47e148c, whose RTL, constraints, floorplan and flags are
-those of this commit. The commits after 47e148c add the expander's flag
-check, the top-level check of the enable clear with three regression runs,
-notes and this README. The out-of-context and model rows name their own commits.
+nothing reduced. The release check figures come from run 2026-12-25-c, `make release` from a
+clean clone at 8c532fb, whose RTL, constraints, floorplan, flags and
+synthesis script are those of this commit; the commits after it add the
+host units' depth checks to `make pack`, an equivalence row and notes. Some
+rows also give run 2026-12-25-b (47e148c), the run before the host units
+were mapped apart. The out-of-context and model rows name their own commits.
 
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface and review table | written | doc/, including doc/design_review.rst with DR-01 to DR-11, SR-1 to SR-4, the host engine review HE-1 to HE-16, the link review LK-1 to LK-5 and the field upgrade review FU-1 to FU-5 |
 | Protocol models | pass | `make model` at d0241f7: order messages 2,850,873 states, merge-node pipeline 2,014,636 with a mirror run of 1,838,514 and a fill run of 1,243,920, host link 2,283,086; 21 of 21 planted faults caught; 466 s (doc/models.rst). The models have not changed since |
-| Reference model and assembler | pass | `.ci/run` at 4346913: 335 unit tests and 19 self-tests |
-| Top-level testbench against the model | pass | `.ci/run` at 4346913: 45 of 45 runs, the four core reset runs of `core_reset_release` and the three `full_rate` resets included, each run checking that every term of the drive enable clear releases the enables at once, every host access by Ethernet frames |
-| Host link cases | pass | `.ci/run` at 4346913: 26 of 26 runs, the status block read with image 1 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
-| Unit testbenches | pass | `.ci/run` at 4346913: merge tree, expander (142 cases, with the command flags checked against the decoder's writes on every cycle), pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle, and a core reset swept across the done edge), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
-| Planted faults | caught | `.ci/run` at 4346913: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, expander 22 of 22 at de2a660 (`tb/unit/expander/plant.sh`, with the command flags), and on the RTL of release 1.0 (3017632), not run again on this release: host engine 26 of 26, flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, pin path 36 of 36, top-level control 3 of 3, reference monitor 6 of 6, host link cases 8 of 8 (`make test-host-link-faults`) |
-| RTL line coverage, 90% | met | run 2026-12-25-b, 47e148c: 3,750 of 3,868 lines (96.95%) over the regression, the four core reset runs included, and the host link cases (doc/testbench.rst, Line coverage) |
-| Full-length rate run | pass | run 2026-12-25-b, 47e148c: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model (doc/testbench.rst, Rate run) |
-| Netlist smoke test and four-state Icarus run | pass | run 2026-12-25-b, 47e148c: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
+| Reference model and assembler | pass | `.ci/run` at af3cac5: 335 unit tests and 19 self-tests |
+| Top-level testbench against the model | pass | `.ci/run` at af3cac5: 45 of 45 runs, the four core reset runs of `core_reset_release` and the three `full_rate` resets included, each run checking that every term of the drive enable clear releases the enables at once, every host access by Ethernet frames |
+| Host link cases | pass | `.ci/run` at af3cac5: 26 of 26 runs, the status block read with image 1 (DR-09, SR-1, drops, ARP, minimum gap at 100 ppm either way, resets of every domain, flash, reboot, address change, the three cases written from Interface alone, and six written from Interface and Host protocol alone for the refusals during a run, NO_REFERENCE, BAD_VALUE, the fallback region and the second slot check); each of the six was seen to fail on the RTL before the change except `fallback_region`, which was seen to fail on planted faults |
+| Unit testbenches | pass | `.ci/run` at af3cac5: merge tree, expander (142 cases, with the command flags checked against the decoder's writes on every cycle), pattern memory, pin path, top-level control (with every control copy compared with its signal on every cycle, and a core reset swept across the done edge), reference monitor (window sweep from 1.5 to 400 ns), MAC, host engine, flash and MDIO, host model |
+| Planted faults | caught | `.ci/run` at af3cac5: 5 of 5 of tests/mutation/mutants.tsv. Outside CI, expander 22 of 22 at de2a660 (`tb/unit/expander/plant.sh`, with the command flags), and on the RTL of release 1.0 (3017632), not run again on this release: host engine 26 of 26, flash and MDIO 35 of 35, MAC 20 of 20, merge tree 11 of 11 on four seeds, pin path 36 of 36, top-level control 3 of 3, reference monitor 6 of 6, host link cases 8 of 8 (`make test-host-link-faults`) |
+| RTL line coverage, 90% | met | run 2026-12-25-c, 8c532fb, as in run 2026-12-25-b: 3,750 of 3,868 lines (96.95%) over the regression, the four core reset runs included, and the host link cases (doc/testbench.rst, Line coverage) |
+| Full-length rate run | pass | run 2026-12-25-c, 8c532fb, as in run 2026-12-25-b: 1,000,000 ticks, every group at 0.3600 events per tick (45.00 M events/s), ring pops 45.08 M words/s and SRAM reads 46.85 M words/s, 601,319 edges and 219 fail records as the model (doc/testbench.rst, Rate run) |
+| Netlist smoke test and four-state Icarus run | pass | run 2026-12-25-c, 8c532fb, as in run 2026-12-25-b: the smoke case on the synthesized netlist in Verilator and on the RTL in Icarus, each 10 edges and 2 fail records as the model |
 | Start latency | 24 `pin_clk` ticks | fixed in doc/interface.rst (Start latency); every regression case that writes edges asserts it exactly (doc/testbench.rst) |
 | Merge tree out of context, 120 MHz | met | 150.5, 152.8 and 159.0 MHz on seeds 1 to 3 at 8d69477, with the root credits; tree RTL unchanged since (doc/merge_tree.rst) |
 | Expander out of context, 120 MHz | met | at 1a80ac1, expander RTL unchanged since: 176.5, 168.4 and 162.3 MHz alone and 172.0, 169.9 and 170.6 MHz with the ring, seeds 1 to 3, heap placer (doc/expander.rst) |
@@ -177,13 +181,13 @@ notes and this README. The out-of-context and model rows name their own commits.
 | Pin path out of context, 120 and 167 MHz | met | at 8d69477, with the entry queue and root credits: core_clk 175.3, 160.3 and 161.3, pin_clk 195.5, 182.2 and 204.1, sram_clk 216.9, 227.3 and 220.2 MHz on seeds 1 to 3; the fail logger's read port registers (a3353a7) were run on seeds 1 and 2 only (doc/pin_path.rst) |
 | MAC, flash and MDIO out of context, 167 MHz | met | on 3 seeds: MAC rx_clk 175.0 to 191.9 and sram_clk 174.0 to 194.8 MHz at 3ed2ba4 (MAC RTL unchanged since), flash 247.0, 248.1 and 202.8 MHz at 45d98d9 with the extended slot check (flash RTL unchanged since), MDIO 257.5 to 276.8 MHz at 989f5ae (doc/host_engine.rst) |
 | Host engine out of context, 167 MHz | met | 206.2, 186.7 and 189.7 MHz on seeds 1 to 3 at da332cc, with the registered command link, the fail logger links and the run-state refusals; the engine RTL changed since only in its frame start (04ac281), proven equal to the RTL before by Yosys equivalence, and was not run out of context again (doc/host_engine.rst) |
-| Whole design synthesized and packed | done | run 2026-12-25-b, 47e148c: 67,236 of 83,640 TRELLIS_COMB (80%), 62,407 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC |
-| Place and route of the whole design | routed on four seeds | run 2026-12-25-b, 47e148c, `make release` from a clean clone in 4 hours 23 minutes: placed wire length 635,979 to 643,407, router1 finished in 6,219 to 14,250 s on every seed |
-| Timing closure of every clock | met on the committed seed only | run 2026-12-25-b, 47e148c, routed, seeds 1 to 4: core_clk 97.1, 95.1, 97.0 and 95.5 MHz (90); sram_clk **121.2**, **123.0**, 125.7 and **120.4** (125); pin_clk 131.3, 138.7, 138.6 and 148.7 (125); rx_clk 137.8 to 143.9 (125) and ctl_clk 136.1 to 148.0 (50) on every seed |
-| Hold | passes on every seed | syn/check_hold.py on the four seeds of run 2026-12-25-b, 47e148c: no hold violation reported by nextpnr, the one fabric-clocked endpoint group (the reference toggle on `ref_in`) judged by nextpnr alone |
-| Routed clock crossings and synchronizer settling | pass on every seed | run 2026-12-25-b, 47e148c: 63 crossings of doc/crossings.rst within their bounds, the drive enable clear with the core reset's flag among them (6.92 to 7.19 ns against 20 ns); 1,119 first-stage loads, least settling time 4.92 ns on sram_clk (seed 3), smallest MTBF 2.2e28 years with assumed device figures (doc/crossings.rst) |
-| Channel I/O registers | pass | run 2026-12-25-b, 47e148c, every seed, and the packed design in CI: 128 of 128 channel pads in their I/O cell registers on pin_clk |
-| Bitstream | packed, not a release | run 2026-12-25-b, 47e148c: seed 3 with boot address 0, 1,833,386 bytes, SHA-256 7d618256f2d7ce64c1557e0d6d42f50abbfc0802da9992ef6107033e52f7769e; the release needs a second seed to meet every clock as well |
+| Whole design synthesized and packed | done | run 2026-12-25-c, 8c532fb: 67,248 of 83,640 TRELLIS_COMB (80%), 62,419 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC; the host engine, MAC receiver and flash controller mapped apart, their deepest endpoints six, five and five LUT levels (`make pack` in CI at af3cac5) |
+| Place and route of the whole design | routed on three of four seeds | run 2026-12-25-c, 8c532fb, `make release` from a clean clone started 15:08: placed wire length 644,482 to 655,964, router1 finished in 10,227, 12,539 and 14,627 s on seeds 4, 3 and 2; seed 1 had 4,094 arcs left after 14,617 s when the session ended. Run 2026-12-25-b (47e148c) routed all four in 6,219 to 14,250 s |
+| Timing closure of every clock | not met on any routed seed | run 2026-12-25-c, 8c532fb, routed seeds 2 to 4: core_clk **85.1**, 94.4 and **89.7** MHz (90); sram_clk 138.1, 138.7 and 136.1 (125); pin_clk 146.7, **124.2** and 144.2 (125); rx_clk 153.7 to 182.5 (125) and ctl_clk 135.1 to 150.9 (50). Run 2026-12-25-b (47e148c) met every clock on seed 3 only, with sram_clk **121.2**, **123.0**, 125.7 and **120.4** on seeds 1 to 4 |
+| Hold | passes on every routed seed | syn/check_hold.py run by hand on seeds 2 to 4 of run 2026-12-25-c, 8c532fb, and by `make full` on the four seeds of run 2026-12-25-b, 47e148c: no hold violation reported by nextpnr, the one fabric-clocked endpoint group (the reference toggle on `ref_in`) judged by nextpnr alone |
+| Routed clock crossings and synchronizer settling | pass on every routed seed | run 2026-12-25-c, 8c532fb, seeds 2 to 4, scripts run by hand: 63 crossings of doc/crossings.rst within their bounds, the drive enable clear with the core reset's flag among them (6.90 to 8.22 ns against 20 ns); 1,119 first-stage loads, least settling time 4.73 ns on sram_clk (seed 4), smallest MTBF 4.6e26 years with assumed device figures (doc/crossings.rst) |
+| Channel I/O registers | pass | run 2026-12-25-c, 8c532fb, seeds 2 to 4 (by hand), and the packed design in CI at af3cac5: 128 of 128 channel pads in their I/O cell registers on pin_clk |
+| Bitstream | not packed for this commit | run 2026-12-25-c did not reach `make bit`, which packs only a committed seed that meets every clock, and seed 3 misses pin_clk. Run 2026-12-25-b packed seed 3 of 47e148c with boot address 0 (1,833,386 bytes, SHA-256 7d618256f2d7ce64c1557e0d6d42f50abbfc0802da9992ef6107033e52f7769e), not a release |
 
 Per-unit use from `make units` on the RTL of release 1.0 (3017632;
 hierarchical synthesis, LUT4 plus two per carry cell and four per
@@ -203,7 +207,7 @@ credit links:
 
 ## Known issues
 
-1. **Only the committed seed meets every clock; the others miss `sram_clk`.** Run 2026-12-25-b (`make release` at 47e148c, release 1.0.1) routed every seed, in 6,219 to 14,250 s of router1. Seed 3 meets every clock, with `sram_clk` at 125.7 MHz (0.6% to spare). Seeds 1, 2 and 4 miss `sram_clk` at 121.2, 123.0 and 120.4 MHz. On seeds 1 and 4 the path starts at the host engine's reset copy (`sram_host_copy[3]`), runs through the MAC receive side's frame flag, the engine's state and its previous-address logic into the flash controller, with 1.48 ns of logic and 6.8 ns of routing, 2.5 to 2.9 ns of it on the first route. That copy has about 2,000 loads spread from x 2 to 74 and y 2 to 85 on seed 1, and is placed near the middle of the die. On seed 2 the path stays inside the engine, from `offset_arriving` through nine LUT levels into the previous-address logic (2.02 ns of logic, 6.11 ns of routing). `core_clk` (95.1 to 97.1 MHz) and `pin_clk` (131.3 to 148.7 MHz) meet on every seed since the expander's command flags and the per-channel enable clear; in run 2026-12-25-a (f84cce6) seeds 3 and 4 had missed `core_clk` on the command store path and seed 3 `pin_clk` on the clear. Release 1.0 had `sram_clk` at 126.6 to 135.9 MHz on its seeds (run 2026-12-23-b). The netlist of that run had been flattened before mapping, and ABC9 had mapped the engine's logic up to nine LUT levels deep, the MAC receiver's and the flash controller's up to eight, against five when the engine is mapped alone; the LUTs named after the MAC receive flag hold the engine's `frame_start`, which ANDed in the reset. Two changes followed, both on this line: `frame_start` without the redundant reset term (04ac281, proven equal to db16cc5), and synthesis that maps the engine, the MAC receiver and the flash controller each as a module of its own, leaving their deepest endpoints at six, five and five levels, with `make pack` failing if they grow (8c532fb, 974a474). The engine's reset copy keeps its 2,000 loads, now only on flip-flop resets and the kept session logic; more copies by register group were not made. The remapping also moved the rest of the design: one expander's `event_last` input went from ten to eleven LUT levels on `core_clk`. Run 2026-12-25-c (`make release` at 8c532fb, started 15:08) has not finished, so whether every seed now meets `sram_clk` is not known.
+1. **No seed meets every clock: `sram_clk` is mended, and `core_clk` and `pin_clk` now miss by less than 1%.** Run 2026-12-25-b (`make release` at 47e148c) routed every seed; seed 3 met every clock, with `sram_clk` at 125.7 MHz, and seeds 1, 2 and 4 missed `sram_clk` at 121.2, 123.0 and 120.4 MHz, on seeds 1 and 4 from the host engine's reset copy (`sram_host_copy[3]`, about 2,000 loads, placed mid-die) through the MAC receive side's frame flag and the engine's state, on seed 2 inside the engine through nine LUT levels. The netlist had been flattened before mapping, and ABC9 had mapped the engine's logic up to nine LUT levels deep, the MAC receiver's and the flash controller's up to eight, against five when the engine is mapped alone; the LUTs named after the MAC receive flag held the engine's `frame_start`, which ANDed in the reset. Two changes followed: `frame_start` without the redundant reset term (04ac281, proven equal to db16cc5), and synthesis that maps the engine, the MAC receiver and the flash controller each as a module of its own (8c532fb), leaving their deepest endpoints at six, five and five levels, with `make pack` failing if they grow (974a474). Run 2026-12-25-c (`make release` at 8c532fb) routed seeds 2 to 4; seed 1 had 4,094 arcs left after 14,617 s of router1 when the session ended. `sram_clk` rose to 138.1, 138.7 and 136.1 MHz on seeds 2 to 4, and no worst path runs through the engine's reset copy. But the rest of the design was mapped again too, and expander 11's deepest endpoint went from ten to eleven levels: seeds 2 and 4 miss `core_clk` at 85.14 and 89.66 MHz (11.74 and 11.15 ns against 11.11) on one path in expander 11, from the generator's `event_last` through the flag store read, the word step and `pick_tight` into a `stop` register, nine LUT levels with 9.1 to 9.7 ns of routing. The committed seed 3 misses `pin_clk` at 124.21 MHz (8.05 ns against 8.00) from run control's register of pin group 2's late flag, placed beside the group at x 109, y 15, through a 4.90 ns route to run control's logic at x 62, y 74; that path also led `pin_clk` on seeds 1 and 2 of run 2026-12-25-b (131.3 and 138.7 MHz). Neither change was made here. For `core_clk`, a `keep_hierarchy` attribute on the expander module, tried in synthesis only, gives each of the twelve expanders a deepest endpoint of seven LUT levels instead of ten or eleven, and packs 67,891 TRELLIS_COMB (+643) and 63,508 flip-flops (+1,089), mostly each expander's own copy of the `pin_lower` and horizon registers, which the flat netlist shares; it has not been placed. For `pin_clk`, the late flags need a register at each end of their route, one `pin_clk` cycle more before a late event's abort, or run control placed nearer the groups. The engine's reset copy keeps its 2,000 loads, on flip-flop resets and the kept session logic; more copies by register group were not made. Release 1.0 had `sram_clk` at 126.6 to 135.9 MHz on its seeds (run 2026-12-23-b).
 2. **Logic use is above the unit table.** The design is 63,021 logic cells against the unit table's 47,800 (`make units` on the RTL of this commit) and packs into 79% of the logic cells (66,173 TRELLIS_COMB, 60,935 flip-flops, run 2026-12-22-e), against 69,390 and 85% at 0ccaf32 before the logic cuts and 59,829 and 73% at 0125cbc. The expanders' credit links, with their decode and event queues and the pick stage, took the expanders from 18,496 to 21,788 cells, and the take-time values in the command store to 21,825, against an estimate of 18,000. The trees (17,352 against 14,000), pin groups and timebases (10,783 against 8,000), pattern memory (5,010 against 1,800), host units (4,307 against 3,000) and control units (2,754 against 1,500) exceed their estimates as well; the fail logger (985 against 1,500) does not. The unit notes give the figures per module (doc/expander.rst, doc/merge_tree.rst, doc/pin_path.rst, doc/pattern_memory.rst, doc/host_engine.rst). Routing at 85% did not finish in up to 3.8 hours of router1 (runs 2026-12-21-d to -f), so little room is left for the later field upgrade.
 3. **Match loops (later release) are not built.** The rules for the match delay `R` (SR-4), ready with a match pending (SR-3) and the wait itself (DR-05) are in doc/later_release.rst, and the top-level cases are listed as planned in doc/testbench.rst.
 4. **Host interface figures rest on assumptions.** The RGMII receive budget leaves 0.445 ns of setup and 0.553 ns of hold only if the global clock network adds no more than 0.553 ns, and the Trellis database gives that network 0 ns, so the real insertion delay is unknown until a board is measured (doc/host_engine.rst, RGMII budgets). The delay from `USRMCLK` to the flash clock pin is assumed at 2 to 8 ns. The PHY must be strapped for its internal delays and 1000BASE-T only, because the engine cannot reach it by MDIO before the host can reach the engine (HE-6), and a 100 Mb/s link is not supported.
@@ -211,7 +215,7 @@ credit links:
 6. **Some crossings are judged by their clock pair only.** syn/check_crossings.py judges each crossing that doc/crossings.rst lists on its own, from the routed net timings, and fails on a missed bound, a first stage it cannot find or a clock pair that no row lists. Five rows keep no register name through synthesis (`start_addr` and `pin_priority`, the held status registers and the two snapshot holds), and an endpoint that nextpnr reaches from several clocks through one LUT has no named launch clock (1,272 core, 1,082 ctl and 666 sram endpoints in run 2026-12-21-h). Those are judged by the worst path of their clock pair against the pair's tightest bound. The PLL locks, the I/O cell inputs and the data of the four dual-clock RAMs are untimed and are only checked to exist.
 7. **The backplane pairs need a board receiver.** `ref_in` and `trig_in` enter bank 7 as LVCMOS33 from a board LVDS receiver, on the balls the LVDS inputs had (C2, PLL A's dedicated input, and C4). The LVDS input at a VCCIO of 3.3 V could not be settled from the ECP5 and ECP5-5G sysI/O Usage Guide, which is reachable here only as its overview, and no 2.5 V bank can take a differential input with nextpnr 0.11.1 and ecppack (`make test-lvds`). The receiver's delay lies ahead of the pad that PLL A aligns `pin_clk` to, so each board's edge grid lags the backplane reference by it, and its channel-to-channel skew narrows the trigger window. Both are assumed figures (0.5 ns of skew, 1 ns of spread from board to board) until a part is chosen (doc/pins.rst, Backplane reference and start trigger). The constraint check refuses LVDS in a 3.3 V bank.
 8. **Assumed interface figures.** Every external interface has one budget, listed in doc/budgets.rst with each assumed figure marked and where it is to come from. The SRAM capture budget rests on assumed SRAM, ECP5 I/O and board figures and leaves 0.2 ns of setup and 0.4 ns of hold (doc/pattern_memory.rst), and was not recomputed with the Trellis I/O cell figures, which are looser (2.85 to 2.88 ns clock to pad, 1.23 and -0.68 ns setup and hold at the `IDDRX1F`). The flash chip select and data outputs leave fabric registers in step with the flash clock, which cannot leave an I/O cell, and with the routes of run 2026-12-22-e the read sample holds while the `USRMCLK` delay to the clock pin stays below 8.3 ns, which covers its assumed 2 to 8 ns with 0.3 ns to spare (7.3 ns with the routes of run 2026-12-21-h); a run whose SCK route exceeds 5.26 ns loses that (doc/host_engine.rst, Flash budget). The comparator capture, drive clock-to-out and channel spread rest on assumed buffer and clock network figures. `trig_out` leaves fabric registers, so its delay to the ball moves from seed to seed and between its two bits (5.1 to 9.3 ns in run 2026-12-22-e). The routed figures of doc/budgets.rst (channel routes, reference loss, trigger outputs, flash and MDIO routes) were read from the SDF files of run 2026-12-22-e, partly by hand; the packed netlist's I/O register check there is still that of run 2026-12-21-h. The PLL model's jitter tolerance of 1000 ps is an assumed figure (doc/testbench.rst, Clock watch). No figure comes from a datasheet read here.
-9. **Release sign-off does not pass, and coverage is of lines only.** `make release` at 47e148c (run 2026-12-25-b) fails on `make full`, because no seed other than the committed seed 3 meets every clock (item 1). Synthesis, hold, the 63 crossings, synchronizer settling and the I/O registers on every seed, the rate run, line coverage, the netlist smoke test, the four-state Icarus smoke test and `make bit` pass. The netlist smoke test runs in two-state Verilator with zero delays and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (96.95%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage.
+9. **Release sign-off does not pass, and coverage is of lines only.** `make release` at 8c532fb (run 2026-12-25-c) did not finish within the session, and no routed seed meets every clock (item 1); at 47e148c (run 2026-12-25-b) it failed on `make full`, because no seed other than the committed seed 3 met every clock. In run 2026-12-25-c synthesis, the rate run, line coverage, the netlist smoke test and the four-state Icarus smoke test pass, and hold, the 63 crossings, synchronizer settling and the I/O registers pass on the three routed seeds, checked by hand. The netlist smoke test runs in two-state Verilator with zero delays and leaves out the checks that read signals that synthesis removes (doc/testbench.rst, Netlist smoke test). Line coverage (96.95%, Status) is measured in two-state Verilator with no branch, toggle or expression coverage.
 10. **Model limits.** The reference model has no cycle timing, so it never predicts a late-event abort, and it refuses cases whose outcome depends on timing (doc/model.rst). The Murphi models run at reduced sizes (doc/models.rst): the merge-node pipeline with two events on one expander and one on the other, in both orders, because the run with two events each took 563 s against the 5-minute limit; the host link with two frames per direction.
 11. **Testbench limits.** The PLL model follows every input edge without filtering. RGMII timing at the pins is ideal, and MDIO, the PHY reset and the flash are exercised by the unit testbenches and the host link cases but not by the case regression. Through the Ethernet host, an access "in the first cycle after a reset" is sent as soon as the host sees the reset end, which puts it 0.5 to 2.4 us after the release at the host port. The merge-tree unit testbench runs in Icarus only, because Verilator 5.046 crashes building it. `run_host_link.sh` and `run_case.sh` take a set `COVERAGE_DIR` from the environment as a request for the coverage model, so a planted-fault or regression run started with it set would run that model. A tree FIFO written while its RAM holds 512 entries is caught only by the RAM-level check, not by the edge comparison (the two-write margin of doc/merge_tree.rst). The tree root now pops on a credit count of the pin group's four-entry queue, so no `core_clk` wire between units ends in the root's pop logic (doc/merge_tree.rst, Root credits); the credit loop's full-rate margin is derived there and shown by the rate run and the tree testbench, not by a test that starves the credits on purpose at the top level.
 12. **`W` and guarantees are not monotone** (doc/ordering.rst). This is allowed, but a node that publishes its output event's time rather than the exact minimum of the rule is a valid, slightly tighter bound that the Murphi models do not cover.
