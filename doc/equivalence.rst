@@ -126,21 +126,10 @@ every check then fails.
      - fail record shifted instead of selected
      - 2,582
      - byte taken one bit low, 8 unproven
-   * - ``frame_start_reset``
-     - 44a6036
-     - 66ff8f8
-     - ``frame_start`` without the reset term
-     - 3,212
-     - frame start that also waits for a loaded session, 66 unproven
 
-Every check passes with Yosys 0.69. ``make equiv`` takes 16 s with three
-checks at a time (the engine rows 4 to 11 s each), and
-``make equiv-planted`` 37 s with 14 of 14 changes found (both run at 54902df,
-with no full-size run beside them but the release 1.0.1 line's).
-The ``frame_start_reset`` row shows that the reset term was redundant: while
-the reset is asserted the registers that ``frame_start`` reads hold their
-reset values. A change that removes the term from the kept session logic as
-well is therefore equal too, and is not used as the planted change.
+Every check passes with Yosys 0.69. ``make equiv`` takes 29 s with three
+checks at a time (the engine rows 7 to 21 s each), and
+``make equiv-planted`` 55 s with 13 of 13 changes found.
 
 Side-by-side simulation
 -----------------------
@@ -303,5 +292,5 @@ from whatever drives the unit's inputs. ``make pack`` fails if the engine has
 an endpoint deeper than six levels, or the MAC receiver or the flash
 controller one deeper than five. The netlist of 44a6036, flattened before
 mapping, had eight levels in each of the three and fails all three checks;
-at 54902df, with the three units mapped apart (Host engine, Mapping in the
-full netlist), they have six, five and four.
+with the three units mapped apart (Host engine, Mapping in the full
+netlist), they have six, five and four.

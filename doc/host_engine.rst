@@ -960,21 +960,21 @@ paths.
 ``syn/synth.ys`` therefore keeps the engine, the MAC receiver and the flash
 controller as modules of their own (``keep_hierarchy``) through
 ``synth_ecp5`` and flattens the netlist afterwards, so each is mapped against
-its own depth and the netlist keeps the names of a flat run. At 54902df their
-deepest endpoints in the full netlist are six, five and four levels, the
-engine's six counting a level in front of its inputs, and the design packs
-60 fewer TRELLIS_COMB and 12 more flip-flops. ``make pack`` fails if the
+its own depth and the netlist keeps the names of a flat run. With that
+mapping their deepest endpoints in the full netlist are six, five and four
+levels, the engine's six counting a level in front of its inputs, and the
+design packs 34 fewer TRELLIS_COMB and 12 more flip-flops than at 44a6036. ``make pack`` fails if the
 depths grow (Equivalence of changes, LUT depth of the host engine). The rest
 of the design is mapped again too; its deepest endpoints stay at eleven
 levels (3 of them against 17 before). No full-size run of this netlist has
 been made.
 
-``frame_start`` also lost its reset term (66ff8f8). While the reset is
-asserted, ``state`` and ``frame_valid_seen`` hold IDLE and 0, so the term was
-redundant, but it put the engine's reset copy, with about 2,000 loads, at the
-head of the main block's next-state logic. The kept session logic, outside
-the reset, still ANDs the reset in. Yosys equivalence proves the engine equal
-to 44a6036 (Equivalence of changes, ``frame_start_reset``).
+The release 1.0.1 line also takes the reset term out of the engine's
+``frame_start`` (04ac281 there), which is redundant because the registers
+it reads hold IDLE and 0 during the reset. That change was tried here and
+taken back: with it, this engine synthesized alone maps to six LUT levels
+(56 endpoints, in ``header_table``, ``local_byte_2`` and the main block),
+where it maps to five without it, so ``make lut-depth`` would fail.
 
 Fail buffer read
 ----------------

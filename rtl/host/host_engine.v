@@ -592,13 +592,9 @@ module host_engine #(
 
     // KEPT STATE UPDATES
     // Each sram_clk reset advances the session once, at its first cycle.
-    // frame_start leaves out the reset: during the reset it is 0 anyway, as
-    // state and frame_valid_seen are held at IDLE and 0, and the registers it
-    // feeds in the main block are held too. The kept state below, outside the
-    // reset, still ANDs the reset in. The reset copy, with its many loads,
-    // then no longer heads the main block's next-state logic.
     wire frame_start = state == IDLE && frame_valid_seen && !tx_busy_seen && hold_count == 3'd0
-                       && !control_pending && !reboot_pending && !mdio_pending && !phy_pending;
+                       && !control_pending && !reboot_pending && !mdio_pending && !phy_pending
+                       && !sram_rst;
     wire drop_frame = state == DECIDE && !arp_answer && !request_ok;
     wire executing = state == EXECUTE;
 
@@ -625,7 +621,7 @@ module host_engine #(
         reset_before <= sram_rst;
 
         if (!session_loaded) begin
-            if (frame_start && !sram_rst) begin
+            if (frame_start) begin
                 session_loaded <= 1'b1;
                 if (session == 16'd0)
                     session <= 16'd1;

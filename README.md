@@ -70,7 +70,7 @@ Other targets, run outside CI:
 | `make rate-match` | the full-length rate run with match polls in every group, with the group rates printed for every segment of 20,000 ticks |
 | `make fallback-bit` | release 1.0's bitstream rebuilt from its commit (syn/fallback_image.txt) in a clean checkout, its boot address checked and its SHA-256 compared with the record |
 | `make test-host-link-faults` | 25 planted faults in the host engine, flash controller and fail logger against the host link cases (about 50 minutes with two copies at a time) |
-| `make equiv`, `make equiv-planted` | Yosys equivalence of the logic cuts, `pair_select`, the run control copies, the shifted fail record and the engine's frame start against their earlier commits, and the same checks with a planted change, which must fail (doc/equivalence.rst) |
+| `make equiv`, `make equiv-planted` | Yosys equivalence of the logic cuts, `pair_select`, the run control copies and the shifted fail record against their earlier commits, and the same checks with a planted change, which must fail (doc/equivalence.rst) |
 | `make sidebyside`, `make sidebyside-planted` | the earlier and new RTL of seven changes run side by side on the unit testbenches, and the same with a planted change (doc/equivalence.rst) |
 | `make lut-depth` | LUT levels in front of every host engine register, failing above five |
 | `make test-netlist` | the smoke case on the synthesized netlist in Verilator, compared with the model as in the RTL run (112 s of simulation at 0125cbc, 34 minutes in all from an empty build folder, beside a CI run for part of it) |
@@ -244,8 +244,8 @@ whose figures are in Release 1.0.1.
 | Pattern memory out of context, 167 and 120 MHz | met | core_clk 162.2 to 177.6, sram_clk 188.4 to 195.6 MHz on 3 seeds at 62f32cc, memory RTL unchanged since (doc/pattern_memory.rst) |
 | Pin path out of context, 120 and 167 MHz | met | at 8d69477, with the entry queue and root credits: core_clk 175.3, 160.3 and 161.3, pin_clk 195.5, 182.2 and 204.1, sram_clk 216.9, 227.3 and 220.2 MHz on seeds 1 to 3; the fail logger's read port registers (a3353a7) were run on seeds 1 and 2 only (doc/pin_path.rst) |
 | MAC, flash and MDIO out of context, 167 MHz | met | on 3 seeds: MAC rx_clk 175.0 to 191.9 and sram_clk 174.0 to 194.8 MHz at 3ed2ba4 (MAC RTL unchanged since), flash 247.0, 248.1 and 202.8 MHz at 45d98d9 with the extended slot check (flash RTL unchanged since), MDIO 257.5 to 276.8 MHz at 989f5ae (doc/host_engine.rst) |
-| Host engine out of context, 167 MHz | met | 206.2, 186.7 and 189.7 MHz on seeds 1 to 3 at da332cc, with the registered command link, the fail logger links and the run-state refusals; engine RTL since changed by the upgrade and in its frame start (66ff8f8, proven equal to the RTL before by Yosys equivalence), not run out of context again (doc/host_engine.rst) |
-| Whole design synthesized and packed | done | run 2026-12-23-b, 12d587a: 66,929 of 83,640 TRELLIS_COMB (80%), 62,346 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC; the upgrade, packed in run 2026-12-23-c at ea2dac9: 70,319 TRELLIS_COMB (84.1%) and 64,455 flip-flops, with logic given back in run 2026-12-23-d at f2ee2e0: 67,436 (80.6%) and 64,389, and with the match unit's part selects in run 2026-12-24-a at be7b5cb: 67,576 (80.8%) and 64,558; with the core reset's enable clear in run 2026-12-24-b at 187658d: 67,530 (80.7%) and 64,560; with the host engine, MAC receiver and flash controller mapped apart, `make pack` at 54902df: 67,565 (80.8%) and 64,572 |
+| Host engine out of context, 167 MHz | met | 206.2, 186.7 and 189.7 MHz on seeds 1 to 3 at da332cc, with the registered command link, the fail logger links and the run-state refusals; engine RTL unchanged since (doc/host_engine.rst) |
+| Whole design synthesized and packed | done | run 2026-12-23-b, 12d587a: 66,929 of 83,640 TRELLIS_COMB (80%), 62,346 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC; the upgrade, packed in run 2026-12-23-c at ea2dac9: 70,319 TRELLIS_COMB (84.1%) and 64,455 flip-flops, with logic given back in run 2026-12-23-d at f2ee2e0: 67,436 (80.6%) and 64,389, and with the match unit's part selects in run 2026-12-24-a at be7b5cb: 67,576 (80.8%) and 64,558; with the core reset's enable clear in run 2026-12-24-b at 187658d: 67,530 (80.7%) and 64,560; with the host engine, MAC receiver and flash controller mapped apart, `make pack` in CI at this commit: 67,591 (80.8%) and 64,572 |
 | Place and route of the whole design | routed on four seeds | runs/2026-12-23-b, `make release` at 12d587a from a clean clone in 3 hours 43 minutes: placed wire length 640,430 to 650,284, router1 finished in 9,335 to 12,193 s on every seed; the upgrade placed on four seeds in run 2026-12-23-c with 718,052 to 739,423 of wire and not routed, router1 still had 32,707 to 57,568 arcs left after about 13,300 s; at f2ee2e0 in run 2026-12-23-d with 707,817 to 717,236 and about 75,000 arcs left after 7,000 s; HeAP placements in run 2026-12-23-e with 657,505 to 668,593 and 152,082 to 176,816 arcs left after about 5,600 s; with the part selects at be7b5cb in run 2026-12-24-a with 693,515 to 712,047, and router1 still had 72,005, 82,373, 24,722 and 82,797 arcs left on seeds 1 to 4 after about 11,000 s; at 187658d in run 2026-12-24-b on eleven seeds with 698,407 to 720,051, and after about 14,000 s the four seeds still routing had 30,179 to 51,275 arcs left when this commit was made (known issue 3) |
 | Timing closure of every clock | met on seed 3, the committed seed, and on seed 4 | runs/2026-12-23-b, 12d587a, routed, seeds 1 to 4: core_clk 97.3, **83.9**, 90.3 and 92.2 MHz (90); sram_clk 133.0, 135.9, 126.6 and 135.6 (125); pin_clk **116.8**, 131.8, 135.8 and 140.8 (125); rx_clk 137.2 to 166.5 (125) and ctl_clk 125.5 to 143.9 (50) on every seed |
 | Hold | passes on every seed | syn/check_hold.py on the four seeds of runs/2026-12-23-b: no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on core_clk, the one fabric-clocked endpoint group (the reference toggle on `ref_in`) judged by nextpnr alone |
@@ -304,5 +304,5 @@ The upgrade's figures by unit, at d73a264 and f2ee2e0, are in doc/later_release.
 28. **The field upgrade path is simulated in part, and needs history.** The host link case `field_upgrade` runs release 1.0's RTL, taken from its commit into the build folder, to erase and program the second slot, read it and the fallback region back and reboot, and then starts the present RTL from the flash it left (doc/testbench.rst, Host link cases). It erases only the three sectors that hold bytes, writes a 3,000-byte image of the testbench's own builder rather than a bitstream, so the slot check is short, and does not model the device's reconfiguration, load time or PHY reset; the boot half runs on the engine built with 9-bit watchdog steps, and release 1.0 is built with today's testbench, host model and primitive models. Both images take their first session from an `sram_clk` count from configuration to the first frame, so the upgrade can start in the session release 1.0 last used (about 1 in 65,535), and the host's next request is then answered BAD_SEQUENCE and the host restarts, where Later release says it is refused as stale; the case sends its first request 20 us later to avoid that. The case and `make check-pins` read release 1.0 from commit 12d587a, so `.ci/run` fetches the full history of a shallow clone and stops with 'missing history' when it cannot. In Verilator the flash model reads an `x` or `z` digit of a dump file as 0.
 29. **Two host faults are seen only indirectly.** With the session owner taken from the destination address instead of the source, the engine testbench fails 138 checks but not the one its fault row names, because every request after the address change is refused and the owner phase never runs, so the row is counted as caught on another check (doc/host_engine.rst). With the engine's fallback region bound a page short, `flash_spi` refuses the program on its own second check and answers FLASH_FAILED, so only the status code shows the engine's fault. A reset that stops the watchdog, the device ID check in the engine and the silence count across a reset have no planted fault of their own.
 30. **Logic given back, and points found on the way.** Three changes measured by the size analysis of doc/units.rst (Logic cells and routing) are in the RTL from f2ee2e0: the arm clear of the expanders' queue heads kept on the 24 bits read without their valid flag, one counter select in each snapshot read and one conflict counter incrementer per group. `make units` gives 64,354 logic cells, 2,707 fewer, and the design packs 2,883 fewer TRELLIS_COMB (run 2026-12-23-d). They pass CI, the rate run and the rate run with match loops; the equivalence checks were not run on them, and the select from `select_q` to `hold` and the shared counter have no routed figure yet. The ring burst address formed in the arbiter (186 cells) was left out for `sram_clk`. The shared counter rests on one conflict per group per core cycle, which holds because a resolver's `near_valid` decodes the event's pin field; the pin group testbench checks it on every cycle (it fails 500 times on a copy whose resolvers all flag every event), the top-level runs do not. The match unit's late test takes the 32-bit difference of the request's tick and pin time, so a request that arrives more than 2^31 ticks (about 17 s) late would be taken as waiting rather than late; this is reasoned from the RTL and not simulated. `run_case.sh smoke --abort` and `smoke --reset core` fail their testbench checks because smoke's last drive enable falls at tick 24 and its run ends about 250 ns later, before a host frame (about 700 ns to the host port) can reach it; smoke stays out of the disruption lists, whose runs use `fails_overflow` and `match_wait_disrupt`. The host-abort check now reads the drive enables when the request reaches the host port, not when it is sent, after `match_wait_disrupt --abort@4680` passed with its pins released before the request arrived.
-31. **Release 1.0 can leave a pin driving without its events after a core reset.** In release 1.0 (12d587a), the image at flash address 0, a `core_clk` reset during a run, from the soft reset or from PLL B losing lock, empties the pin FIFOs and the formatter heads at the next `pin_clk` edge, while the drive enables fall only when the abort net rises, two to three `ctl_clk` cycles later. A pin can then miss its events with its enable still on until the enables fall: in the top-level case `core_reset_release` the enables fell 60 ns after the reset and the events of six to seven ticks were lost, on the RTL of 0bc53c8 and of release 1.0 alike (doc/testbench.rst). A host abort and the pin, `sram_clk` and `ctl_clk` resets lose no tick. On release 1.0 a host should abort the run before it writes the core soft reset. Release 1.0.1 and the upgrade mend it: the core reset's flag, set at once by its source, clears the drive enables from arm until done, and a flag already set at the done edge holds the clear until the run is aborted (doc/clocks_resets.rst, The abort net). Such a run reads done for two or three `ctl_clk` cycles before it reads aborted (doc/interface.rst, Run states). The top-level runs make the reset by the soft reset only; a PLL B unlock is swept across the done edge only in the control unit testbench, whose `ctl_clk` does not drift against `pin_clk` (a half period of 10.0003 ns rounds to 10 ns at 1 ps), so one phase of the two clocks is covered there and in that testbench's other latency checks. No top-level run resets the core domain while armed or ready, or after done to check that the enables are kept. The assertion path from the reset's source through the flag's asynchronous set to the enable registers' clear is not timed, so no routed delay bounds "at once". The crossing check judges the clear's row by its first stage and launch clock. In the upgrade's RTL one LUT forms the clear for all channels and synthesis names the `run_open` flop after it (`enable_clear_LUT4_Z_B_TRELLIS_FF_Q`), so the row's source name matches no flop there; release 1.0.1 forms the clear in one LUT per channel, and there the flop keeps its name. The upgrade keeps the single LUT and the expander's command store read that the 1.0.1 line changed for timing, so the `pin_clk` and `core_clk` paths that run 2026-12-25-a missed on are still in its RTL. The flop that takes the flag at the done edge has no synchronizer, so a flag set within its aperture can still end the clear early; this is reasoned from the RTL and not simulated. Run 2026-12-25-a placed and routed release 1.0.1 at f84cce6 on four seeds, and only seed 1 met every clock: the committed seed 3 missed `core_clk` (83.7 MHz, inside expander 1 from `store_read` into the command store, as in item 1) and `pin_clk` (123.3 MHz, from `pin_rst_local` through the clear into the enable registers' reset input, 7.44 ns of routing). With the expander's command flags in registers and one clear LUT per channel, run 2026-12-25-b (47e148c) meets `core_clk` and `pin_clk` on every seed and every clock on the committed seed 3, whose image was packed, but seeds 1, 2 and 4 miss `sram_clk` (120.4 to 123.0 MHz) on the host engine's reset copy and previous-address logic. Synthesis had flattened the design before mapping and left the engine's logic up to nine LUT levels deep (five when mapped alone), and the engine's `frame_start` carried a redundant reset term. Both lines now map the engine, the MAC receiver and the flash controller apart and drop that term (line 04ac281 and 8c532fb, here 66ff8f8 and 54902df; doc/host_engine.rst, Mapping in the full netlist); no routed run of the upgrade with them exists. Run 2026-12-25-c (`make release` on the line at 8c532fb) routed seeds 2 to 4 before the session ended (seed 1 had 4,094 arcs left): `sram_clk` rose to 136.1 to 138.7 MHz, but seeds 2 and 4 miss `core_clk` (85.1 and 89.7 MHz) in one expander, whose logic the new mapping left eleven LUT levels deep, and the committed seed 3 misses `pin_clk` (124.2 MHz) on the route of pin group 2's late flag into run control, so no image was packed. Mapping the expander apart as well, tried in synthesis only on the line, leaves each expander seven levels deep for 643 more logic cells and 1,089 more flip-flops; it was not placed. The upgrade's expanders and late flags are the same on those paths. The clear passes the crossing check on every seed of both runs. So no signed-off image carries the fix yet. On that line the top-level testbench reads the drive enables 100 ps after each term of the clear rises, by internal names, so a `pin_clk` edge inside that window could hide a fault; no run has drive enables set when the abort net rises from a program error, a parity error or a late event, so the abort term is tested only by the `sram_clk` and `ctl_clk` resets; the expander's check of its command flags caught six planted faults that its other checks also caught, so it adds the cycle of the first wrong flag, not a new catch; and the per-channel clear LUTs' routes were not read from an SDF file. Clocks and resets says that during a run the abort net is asserted first on a pin, `sram_clk` or `ctl_clk` reset; for the pin reset the reset itself releases the enables at once and the abort net follows, so "first" holds only against the reset's release. An earlier run of that line (d19f275) was stopped during routing when the done-edge hold went in.
+31. **Release 1.0 can leave a pin driving without its events after a core reset.** In release 1.0 (12d587a), the image at flash address 0, a `core_clk` reset during a run, from the soft reset or from PLL B losing lock, empties the pin FIFOs and the formatter heads at the next `pin_clk` edge, while the drive enables fall only when the abort net rises, two to three `ctl_clk` cycles later. A pin can then miss its events with its enable still on until the enables fall: in the top-level case `core_reset_release` the enables fell 60 ns after the reset and the events of six to seven ticks were lost, on the RTL of 0bc53c8 and of release 1.0 alike (doc/testbench.rst). A host abort and the pin, `sram_clk` and `ctl_clk` resets lose no tick. On release 1.0 a host should abort the run before it writes the core soft reset. Release 1.0.1 and the upgrade mend it: the core reset's flag, set at once by its source, clears the drive enables from arm until done, and a flag already set at the done edge holds the clear until the run is aborted (doc/clocks_resets.rst, The abort net). Such a run reads done for two or three `ctl_clk` cycles before it reads aborted (doc/interface.rst, Run states). The top-level runs make the reset by the soft reset only; a PLL B unlock is swept across the done edge only in the control unit testbench, whose `ctl_clk` does not drift against `pin_clk` (a half period of 10.0003 ns rounds to 10 ns at 1 ps), so one phase of the two clocks is covered there and in that testbench's other latency checks. No top-level run resets the core domain while armed or ready, or after done to check that the enables are kept. The assertion path from the reset's source through the flag's asynchronous set to the enable registers' clear is not timed, so no routed delay bounds "at once". The crossing check judges the clear's row by its first stage and launch clock. In the upgrade's RTL one LUT forms the clear for all channels and synthesis names the `run_open` flop after it (`enable_clear_LUT4_Z_B_TRELLIS_FF_Q`), so the row's source name matches no flop there; release 1.0.1 forms the clear in one LUT per channel, and there the flop keeps its name. The upgrade keeps the single LUT and the expander's command store read that the 1.0.1 line changed for timing, so the `pin_clk` and `core_clk` paths that run 2026-12-25-a missed on are still in its RTL. The flop that takes the flag at the done edge has no synchronizer, so a flag set within its aperture can still end the clear early; this is reasoned from the RTL and not simulated. Run 2026-12-25-a placed and routed release 1.0.1 at f84cce6 on four seeds, and only seed 1 met every clock: the committed seed 3 missed `core_clk` (83.7 MHz, inside expander 1 from `store_read` into the command store, as in item 1) and `pin_clk` (123.3 MHz, from `pin_rst_local` through the clear into the enable registers' reset input, 7.44 ns of routing). With the expander's command flags in registers and one clear LUT per channel, run 2026-12-25-b (47e148c) meets `core_clk` and `pin_clk` on every seed and every clock on the committed seed 3, whose image was packed, but seeds 1, 2 and 4 miss `sram_clk` (120.4 to 123.0 MHz) on the host engine's reset copy and previous-address logic. Synthesis had flattened the design before mapping and left the engine's logic up to nine LUT levels deep (five when mapped alone), and the engine's `frame_start` carried a redundant reset term. Both lines now map the engine, the MAC receiver and the flash controller apart (line 8c532fb, here 54902df; doc/host_engine.rst, Mapping in the full netlist), and the line also drops that term (04ac281); here the term stays, because without it this engine synthesized alone maps one LUT level deeper (six) and `make lut-depth` would fail. No routed run of the upgrade with the new mapping exists. Run 2026-12-25-c (`make release` on the line at 8c532fb) routed seeds 2 to 4 before the session ended (seed 1 had 4,094 arcs left): `sram_clk` rose to 136.1 to 138.7 MHz, but seeds 2 and 4 miss `core_clk` (85.1 and 89.7 MHz) in one expander, whose logic the new mapping left eleven LUT levels deep, and the committed seed 3 misses `pin_clk` (124.2 MHz) on the route of pin group 2's late flag into run control, so no image was packed. Mapping the expander apart as well, tried in synthesis only on the line, leaves each expander seven levels deep for 643 more logic cells and 1,089 more flip-flops; it was not placed. The upgrade's expanders and late flags are the same on those paths. The clear passes the crossing check on every seed of both runs. So no signed-off image carries the fix yet. On that line the top-level testbench reads the drive enables 100 ps after each term of the clear rises, by internal names, so a `pin_clk` edge inside that window could hide a fault; no run has drive enables set when the abort net rises from a program error, a parity error or a late event, so the abort term is tested only by the `sram_clk` and `ctl_clk` resets; the expander's check of its command flags caught six planted faults that its other checks also caught, so it adds the cycle of the first wrong flag, not a new catch; and the per-channel clear LUTs' routes were not read from an SDF file. Clocks and resets says that during a run the abort net is asserted first on a pin, `sram_clk` or `ctl_clk` reset; for the pin reset the reset itself releases the enables at once and the abort net follows, so "first" holds only against the reset's release. An earlier run of that line (d19f275) was stopped during routing when the done-edge hold went in.
 32. **Release 1.0.1 has no watchdog, and its reboot returns to release 1.0.** Release 1.0.1 runs from the second slot with boot address 0. Its operation 4 checks the second slot, which holds release 1.0.1 itself, and the `PROGRAMN` pulse then loads release 1.0 from address 0. A board whose host link fails in release 1.0.1 stays in it until a power cycle loads release 1.0, because only the upgrade has the watchdog (doc/later_release.rst, Second image). On that line the image field is a constant 1 and the boot address a Makefile setting, so `make bit BOOT_ADDR=0x400000` there would pack an image for address 0 that reports 1. Its other open points are those of release 1.0 (items 4 and 8), and its seed figures are in Release 1.0.1.
