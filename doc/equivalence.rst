@@ -292,5 +292,5 @@ from whatever drives the unit's inputs. ``make pack`` fails if the engine has
 an endpoint deeper than six levels, or the MAC receiver or the flash
 controller one deeper than five. The netlist of 44a6036, flattened before
 mapping, had eight levels in each of the three and fails all three checks;
-with the three units mapped apart (Host engine, Mapping in the full
-netlist), they have six, five and four.
+at 1e526ef, with the three units mapped apart (Host engine, Mapping in the
+full netlist), they have six, five and four.

@@ -960,13 +960,13 @@ paths.
 ``syn/synth.ys`` therefore keeps the engine, the MAC receiver and the flash
 controller as modules of their own (``keep_hierarchy``) through
 ``synth_ecp5`` and flattens the netlist afterwards, so each is mapped against
-its own depth and the netlist keeps the names of a flat run. With that
-mapping their deepest endpoints in the full netlist are six, five and four
-levels, the engine's six counting a level in front of its inputs, and the
-design packs 34 fewer TRELLIS_COMB and 12 more flip-flops than at 44a6036. ``make pack`` fails if the
-depths grow (Equivalence of changes, LUT depth of the host engine). The rest
-of the design is mapped again too; its deepest endpoints stay at eleven
-levels (3 of them against 17 before). No full-size run of this netlist has
+its own depth and the netlist keeps the names of a flat run. At 1e526ef
+their deepest endpoints in the full netlist are six, five and four levels,
+the engine's six counting a level in front of its inputs, and the design
+packs 34 fewer TRELLIS_COMB and 12 more flip-flops than at 44a6036.
+``make pack`` fails if the depths grow (Equivalence of changes, LUT depth of
+the host engine). The rest of the design is mapped again too; at 1e526ef its
+deepest endpoints stay at eleven levels (3 of them against 17 at 44a6036). No full-size run of this netlist has
 been made.
 
 The release 1.0.1 line also takes the reset term out of the engine's

@@ -31,9 +31,9 @@ the ports and registers) and doc/host_protocol.rst with doc/host_engine.rst
 ## Building and testing
 
 The test command is `make -j5 ci`, which `.ci/run` calls after installing
-what is missing. `.ci/run` from a clean clone at 48e745c, whose RTL and tests
-are those of this commit, with an empty HOME passed in 11 minutes 34
-seconds, beside a full-size run. It runs the following,
+what is missing. `.ci/run` from a clean clone at 1e526ef, whose RTL, tests and scripts
+are those of this commit, with an empty HOME passed in 7 minutes 45
+seconds, beside a full-size run of the release 1.0.1 line. It runs the following,
 five at a time, with synthesis, the top-level regression and the planted
 faults started first because they are the longest:
 
@@ -50,8 +50,9 @@ faults started first because they are the longest:
   cases (doc/testbench.rst, Host link cases), and the self-tests of the hold,
   crossing, synchronizer settling and I/O register checks, the LVDS
   placement and the block RAM data pin order;
-* `make pack`: synthesis of the whole design and packing for the device, and
-  the I/O register check on the packed design;
+* `make pack`: synthesis of the whole design and packing for the device,
+  the I/O register check on the packed design, and the LUT depth checks of
+  the host engine, MAC receiver and flash controller in the full netlist;
 * `make check-pins`: the site and I/O standard lines of syn/pms_top.lpf
   must be those of release 1.0's commit;
 * `make mutation`: every planted fault of tests/mutation/mutants.tsv must be
@@ -245,7 +246,7 @@ whose figures are in Release 1.0.1.
 | Pin path out of context, 120 and 167 MHz | met | at 8d69477, with the entry queue and root credits: core_clk 175.3, 160.3 and 161.3, pin_clk 195.5, 182.2 and 204.1, sram_clk 216.9, 227.3 and 220.2 MHz on seeds 1 to 3; the fail logger's read port registers (a3353a7) were run on seeds 1 and 2 only (doc/pin_path.rst) |
 | MAC, flash and MDIO out of context, 167 MHz | met | on 3 seeds: MAC rx_clk 175.0 to 191.9 and sram_clk 174.0 to 194.8 MHz at 3ed2ba4 (MAC RTL unchanged since), flash 247.0, 248.1 and 202.8 MHz at 45d98d9 with the extended slot check (flash RTL unchanged since), MDIO 257.5 to 276.8 MHz at 989f5ae (doc/host_engine.rst) |
 | Host engine out of context, 167 MHz | met | 206.2, 186.7 and 189.7 MHz on seeds 1 to 3 at da332cc, with the registered command link, the fail logger links and the run-state refusals; engine RTL unchanged since (doc/host_engine.rst) |
-| Whole design synthesized and packed | done | run 2026-12-23-b, 12d587a: 66,929 of 83,640 TRELLIS_COMB (80%), 62,346 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC; the upgrade, packed in run 2026-12-23-c at ea2dac9: 70,319 TRELLIS_COMB (84.1%) and 64,455 flip-flops, with logic given back in run 2026-12-23-d at f2ee2e0: 67,436 (80.6%) and 64,389, and with the match unit's part selects in run 2026-12-24-a at be7b5cb: 67,576 (80.8%) and 64,558; with the core reset's enable clear in run 2026-12-24-b at 187658d: 67,530 (80.7%) and 64,560; with the host engine, MAC receiver and flash controller mapped apart, `make pack` in CI at this commit: 67,591 (80.8%) and 64,572 |
+| Whole design synthesized and packed | done | run 2026-12-23-b, 12d587a: 66,929 of 83,640 TRELLIS_COMB (80%), 62,346 flip-flops, 148 of 208 EBR, 3 PLLs, 223 I/O, 129 IOLOGIC and 80 SIOLOGIC; the upgrade, packed in run 2026-12-23-c at ea2dac9: 70,319 TRELLIS_COMB (84.1%) and 64,455 flip-flops, with logic given back in run 2026-12-23-d at f2ee2e0: 67,436 (80.6%) and 64,389, and with the match unit's part selects in run 2026-12-24-a at be7b5cb: 67,576 (80.8%) and 64,558; with the core reset's enable clear in run 2026-12-24-b at 187658d: 67,530 (80.7%) and 64,560; with the host engine, MAC receiver and flash controller mapped apart, `make pack` in `.ci/run` at 1e526ef: 67,591 (80.8%) and 64,572 |
 | Place and route of the whole design | routed on four seeds | runs/2026-12-23-b, `make release` at 12d587a from a clean clone in 3 hours 43 minutes: placed wire length 640,430 to 650,284, router1 finished in 9,335 to 12,193 s on every seed; the upgrade placed on four seeds in run 2026-12-23-c with 718,052 to 739,423 of wire and not routed, router1 still had 32,707 to 57,568 arcs left after about 13,300 s; at f2ee2e0 in run 2026-12-23-d with 707,817 to 717,236 and about 75,000 arcs left after 7,000 s; HeAP placements in run 2026-12-23-e with 657,505 to 668,593 and 152,082 to 176,816 arcs left after about 5,600 s; with the part selects at be7b5cb in run 2026-12-24-a with 693,515 to 712,047, and router1 still had 72,005, 82,373, 24,722 and 82,797 arcs left on seeds 1 to 4 after about 11,000 s; at 187658d in run 2026-12-24-b on eleven seeds with 698,407 to 720,051, and after about 14,000 s the four seeds still routing had 30,179 to 51,275 arcs left when this commit was made (known issue 3) |
 | Timing closure of every clock | met on seed 3, the committed seed, and on seed 4 | runs/2026-12-23-b, 12d587a, routed, seeds 1 to 4: core_clk 97.3, **83.9**, 90.3 and 92.2 MHz (90); sram_clk 133.0, 135.9, 126.6 and 135.6 (125); pin_clk **116.8**, 131.8, 135.8 and 140.8 (125); rx_clk 137.2 to 166.5 (125) and ctl_clk 125.5 to 143.9 (50) on every seed |
 | Hold | passes on every seed | syn/check_hold.py on the four seeds of runs/2026-12-23-b: no hold violation reported by nextpnr, worst same-clock minimum arrival 0.413 ns against 0.33 ns on core_clk, the one fabric-clocked endpoint group (the reference toggle on `ref_in`) judged by nextpnr alone |

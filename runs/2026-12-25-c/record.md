@@ -28,9 +28,11 @@ The rest of the design was mapped again as well, and its deepest endpoint
 went from ten to eleven levels, in expander 11's `event_last` input. The
 unit and host link testbenches passed before the run, `.ci/run` passed at
 8c532fb (about 10.5 minutes) and at af3cac5 (610 s), which adds the
-full-netlist depth checks to `make pack`. The two `.ci/run` passes, a
-synthesis and packing of the main line and Yosys runs of the expander
-mapped alone ran beside this run. No other full-size run was on the
+full-netlist depth checks to `make pack`. Those two `.ci/run` passes,
+three `.ci/run` runs of the main line (one stopped by hand when its commit
+was superseded), two syntheses and packings of the main line, Yosys
+equivalence runs and Yosys runs of the expander mapped alone and of a
+full-design synthesis with the expander kept apart ran beside this run. No other full-size run was on the
 machine.
 
 ## Release checks
